@@ -1,0 +1,147 @@
+module cdc_fifo #(
+  parameter int WIDTH      = 8,
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit RAM        = 1'b0
+) (
+  input  logic             wclk,
+  input  logic             wrst_n,
+  input  logic             w_valid,
+  output logic             w_ready,
+  input  logic [WIDTH-1:0] w_data,
+
+  input  logic             rclk,
+  input  logic             rrst_n,
+  output logic             r_valid,
+  input  logic             r_ready,
+  output logic [WIDTH-1:0] r_data,
+
+  output logic             w_up,
+  output logic             r_up
+);
+
+  localparam int PTR_W = DEPTH_LOG2 + 1;
+
+  if (DEPTH_LOG2 < 2) begin : g_depth_check
+    $error("cdc_fifo needs DEPTH_LOG2 of at least 2");
+  end
+
+  // joint reset
+  // Either side's reset clears both sides at once, and each side leaves
+  // reset through its own synchronizer once both requests are gone, so the
+  // pointers always restart together.
+  logic joint_arst_n;
+  logic w_rst_n;
+  logic r_rst_n;
+
+  assign joint_arst_n = wrst_n && rrst_n;
+
+  reset_sync u_wreset (
+    .clk    (wclk),
+    .arst_n (joint_arst_n),
+    .rst_n  (w_rst_n)
+  );
+
+  reset_sync u_rreset (
+    .clk    (rclk),
+    .arst_n (joint_arst_n),
+    .rst_n  (r_rst_n)
+  );
+
+  assign w_up = w_rst_n;
+  assign r_up = r_rst_n;
+
+  // write pointer
+  logic [PTR_W-1:0] w_bin;
+  logic [PTR_W-1:0] w_gray;
+  logic [PTR_W-1:0] w_bin_next;
+  logic [PTR_W-1:0] r_gray_at_w;
+  logic [PTR_W-1:0] r_gray;
+  logic             full;
+  logic             write;
+
+  assign full  = w_gray == {~r_gray_at_w[PTR_W-1 -: 2], r_gray_at_w[PTR_W-3:0]};
+  assign w_ready = w_rst_n && !full;
+  assign write = w_valid && w_ready;
+  assign w_bin_next = w_bin + PTR_W'(write);
+
+  always_ff @(posedge wclk or negedge w_rst_n)
+    if (!w_rst_n) begin
+      w_bin  <= '0;
+      w_gray <= '0;
+    end else begin
+      w_bin  <= w_bin_next;
+      w_gray <= w_bin_next ^ (w_bin_next >> 1);
+    end
+
+  cdc_sync #(.WIDTH(PTR_W)) u_cdc_rptr (
+    .clk   (wclk),
+    .rst_n (w_rst_n),
+    .d     (r_gray),
+    .q     (r_gray_at_w)
+  );
+
+  // read pointer
+  logic [PTR_W-1:0] r_bin;
+  logic [PTR_W-1:0] r_bin_next;
+  logic [PTR_W-1:0] w_gray_at_r;
+  logic             empty;
+  logic             fetch;
+
+  assign empty = r_gray == w_gray_at_r;
+  assign r_bin_next = r_bin + PTR_W'(fetch);
+
+  always_ff @(posedge rclk or negedge r_rst_n)
+    if (!r_rst_n) begin
+      r_bin  <= '0;
+      r_gray <= '0;
+    end else begin
+      r_bin  <= r_bin_next;
+      r_gray <= r_bin_next ^ (r_bin_next >> 1);
+    end
+
+  cdc_sync #(.WIDTH(PTR_W)) u_cdc_wptr (
+    .clk   (rclk),
+    .rst_n (r_rst_n),
+    .d     (w_gray),
+    .q     (w_gray_at_r)
+  );
+
+  // storage
+  if (RAM) begin : g_ram
+    logic out_valid;
+
+    // the macro's read register is the output register, it holds while not read
+    assign fetch = r_rst_n && !empty && (!out_valid || r_ready);
+    assign r_valid = out_valid;
+
+    always_ff @(posedge rclk or negedge r_rst_n)
+      if (!r_rst_n)
+        out_valid <= 1'b0;
+      else if (fetch)
+        out_valid <= 1'b1;
+      else if (r_ready)
+        out_valid <= 1'b0;
+
+    sram_2p #(.WORDS(2 ** DEPTH_LOG2), .BITS(WIDTH)) u_storage (
+      .wclk  (wclk),
+      .we    (write),
+      .waddr (w_bin[DEPTH_LOG2-1:0]),
+      .wdata (w_data),
+      .rclk  (rclk),
+      .re    (fetch),
+      .raddr (r_bin[DEPTH_LOG2-1:0]),
+      .rdata (r_data)
+    );
+  end else begin : g_registers
+    logic [WIDTH-1:0] storage [2 ** DEPTH_LOG2];
+
+    assign r_valid = r_rst_n && !empty;
+    assign fetch = r_valid && r_ready;
+    assign r_data = storage[r_bin[DEPTH_LOG2-1:0]];
+
+    always_ff @(posedge wclk)
+      if (write)
+        storage[w_bin[DEPTH_LOG2-1:0]] <= w_data;
+  end
+
+endmodule
