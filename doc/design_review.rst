@@ -1,0 +1,171 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements by working concrete cases through it. Each row is
+a fault shown with its failing case, the fix made to the plan or the reason for none, and the test or run that
+covers it. Scenario names refer to ``tests/cases``, unit testbenches to ``tb/unit`` and model runs to the
+targets of ``model/Makefile``.
+
+Faults in the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Frames waiting for their session's bucket sit in readers. Two re-requests from sessions with empty
+       buckets hold both reserved readers for about 3 ms, and a full-bucket request on an idle port waits up to
+       3 ms for a reader. A shared first-frame FIFO lets ten requests on port 1 delay one on port 2 by 25 us.
+     - high
+     - Only due sessions are dispatched, finished frames go to per-port TX slots, first frames are chosen round
+       robin over ports with at most one per port being built.
+     - ``pacing_empty_buckets``, ``pacing_one_port_burst``
+   * - 2
+     - Eligibility ignored conformance. One 1 Mb/s session among 199 at 50 Mb/s on port 1 holds the single
+       continuation slot for about 10 ms per visit, and the port carries 200 Mb/s instead of its share of the
+       cap.
+     - high
+     - Round robin over pending, due and port room.
+     - ``pacing_mixed_rates``, session unit case ``case_mixed``
+   * - 3
+     - A port starts a 1,538-byte continuation at a boundary while a first frame is being built, so the first
+       frame starts 13.3 us after the request. A replaced range's prepared frame blocks the new first frame for
+       a whole frame time.
+     - high
+     - While a request's hold is outstanding on a port, the port starts only continuations that end before
+       its deadline (see 14). A replacing request discards the prepared frame, never charged.
+     - ``pacing_request_phase``, session unit case ``case_replace``
+   * - 4
+     - Round-robin bank arbitration with four readers active gives a first frame 0.43 words per cycle, 184 words
+       take 432 cycles and the total is 507 cycles, over the 500-cycle limit. With eight readers it is 18.8 us.
+     - high
+     - Arbiter order logger, first-frame readers by age, then round robin. The budget is recomputed at 1.70
+       words per cycle.
+     - ``latency_full_load``, history unit test ``test_saturate``
+   * - 5
+     - Read data returns through one response FIFO popped once per core cycle (400 MB/s), while readout at the
+       cap needs 59.5 M words/s, so egress saturates near 3.4 Gb/s.
+     - high
+     - One response FIFO per bank, both popped every cycle (800 MB/s).
+     - ``long_full`` (full-length run)
+   * - 6
+     - Several ports see the cap level reach zero in one TX cycle and all start. Five 1,538-byte frames
+       charge 7,690 bytes at once and a 100 us window holds 53,830 bytes against 51,538. A first frame waits
+       behind four continuations at the cap.
+     - medium
+     - One start per TX cycle, charged before the next grant, ready first frames ahead of continuations.
+     - ``cap_all_ports``, cap window check in every scenario, port unit testbench ``tb_egress_cap``
+   * - 7
+     - Index entries had no sequence tag. After a feed gap from 100,000 to 110,000, slot 100,001 still held
+       seq 83,617 and was served for 100,001. With 102-byte records the oldest-record walk fell 40,000 records
+       behind and overwritten bytes were served.
+     - high
+     - Index entries hold the byte address, 3 lap bits and a 10-bit tag. Availability comes from the tag and
+       the frontier distance, and readers compare each embedded sequence number.
+     - ``gap``, ``long_wrap``, history unit tests ``test_gap`` and ``test_window``
+   * - 8
+     - A reset of one side of a crossing FIFO desynchronized its pointers. After a pulled cable on port 2 the
+       core saw 3,096 stale entries, a core reset alone replayed stale SRAM commands as writes, and an SRAM
+       reset alone left read tags outstanding forever.
+     - medium
+     - Crossing FIFOs reset as a whole and are released when both sides are out of reset, outstanding tags
+       return with an error.
+     - ``reset_core``, ``reset_sram``, ``reset_tx``, ``reset_rx``, ``reset_usb``, platform unit testbench
+       ``cdc_fifo_tb``
+   * - 9
+     - Every SRAM DQ pin needed output registers on ``clk_sram`` and an input register on a phase-shifted clock
+       in one I/O cell, but an ECP5 I/O cell takes one clock, so packing stops at the first DQ pin.
+     - medium
+     - All DQ registers on ``clk_sram``, capture point set with DELAYF input delays.
+     - CI pack step (``make pack``), and the SRAM interface timing budget (planned, not written)
+   * - 10
+     - After the host raises the largest feed payload, a session with a 522-byte limit meets a 1,000-byte
+       record that never fits, and its reader stalls.
+     - low
+     - A record that cannot fit is reported as TOO_LARGE and skipped.
+     - ``errors``
+   * - 11
+     - A record that ends in the middle of a word is followed by a rewrite of that whole word, which also
+       overwrites the oldest record's length prefix in the rest of the word. A byte-exact write pointer still
+       passes the distance check for that record, and a corrupt length is served.
+     - high
+     - ``frontier`` is the end of the highest word whose write is granted, so a partial-word write counts as
+       an overwrite of the whole word.
+     - ``model/history_frontier_exact``, history unit test ``test_wrap``, ``long_wrap``
+   * - 12
+     - The due test uses the wire bytes of a frame at the size limit, so a short first datagram waits for a
+       full-size frame's tokens. At 5 Mb/s with 1,538 bytes to gather that is 2.5 ms.
+     - high
+     - First frames are dispatched without a due test and handed at once if the bucket holds their exact
+       length. Otherwise they wait for that length and are not subject to the 10 us limit.
+     - ``pacing_empty_buckets``, session unit case ``case_first``
+   * - 13
+     - A reset of the SRAM domain discards granted writes still in the command FIFOs while the frontier and the
+       index already count them, so the old bytes at those addresses are served as valid records.
+     - high
+     - Write completions are reported back, and the logger holds a loss window over every granted write not
+       known to be complete. Overlapping records read as LOST.
+     - ``reset_sram``, ``model/history_no_loss_window``, history unit test ``test_sram_reset``
+   * - 14
+     - A continuation frame starts just after a request's last byte and before the request reaches the
+       session engine, so no first frame is being built yet and the first frame waits a whole continuation
+       (12.3 us).
+     - high
+     - The hold starts when the port's RX recognizes the request, before its FCS, in the TX domain.
+     - ``pacing_request_phase``, port unit testbench ``tb_port_tx``
+   * - 15
+     - A range that starts in a long run of missing records is scanned entry by entry, so a status datagram
+       for 100,000 missing sequence numbers takes hundreds of microseconds of index lookups.
+     - medium
+     - Below the index window the lookup returns the run length to the window edge. Inside it a status covers
+       at most 64 missing entries (the scan limit).
+     - ``gap``
+   * - 16
+     - A reset of the TX domain loses the frames in the TX slots and the START and DONE events in flight, so
+       sessions wait for start reports that never come and their slots stay taken.
+     - high
+     - TX recovery charges every handed, unreported frame if it was not charged, frees its slot and returns its
+       session to pending from the frame's first sequence number.
+     - ``reset_tx``, ``model/session_tx_reset``, session unit case ``case_tx_reset``
+
+Faults found by the protocol models
+-----------------------------------
+
+The protocol models (Retransmission server specification, section Protocol models) found three more faults
+in the design as first stated. They are fixed in that specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - A reader takes the next record after the newest one of its dispatch check, parsing its header from a
+       word read before that record was written. After an SRAM reset the stale bytes are a dropped copy of the
+       expected record with a matching embedded sequence number.
+     - high
+     - A datagram stops at the newest sequence number sampled by its dispatch check.
+     - ``model/history_live_newest``, ``history_newest_at_dispatch``
+   * - 18
+     - A record dropped at an SRAM reset stays in the byte stream when the logger continues at the frontier,
+       and a reader streaming on from the previous record serves the partly written record.
+     - high
+     - The logger rewinds to the dropped record's start and keeps the frontier.
+     - ``model/history_drop_skips``, ``model/history_no_rewind``, ``history_dropped_record``
+   * - 19
+     - A TX reset that ends before the TX down operation reaches S6 lets the restarted port accept a hand-off,
+       and the recovery frees the slot of a frame that the port then sends.
+     - medium
+     - Hand-offs and cancels are held until the recovery has ended. A requested reset lasts at least 1.28 us,
+       which also covers the case.
+     - ``model/session_early_handoff``, ``session_tx_reset_handoff``

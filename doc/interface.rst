@@ -1,0 +1,323 @@
+Retransmission server interface
+===============================
+
+This document gives what is seen at the pins and registers of the retransmission server, and the outcome
+wherever two requests can meet on one address or resource. Formats and rules are given in the Retransmission
+server specification.
+
+Top-level ports
+---------------
+
+``retx_fpga_top`` has the ports below. Port p of a flat RGMII vector uses bits [4p+3:4p] of ``rgmii_rxd`` and
+``rgmii_txd`` and bit p of the other vectors. Package pins are listed from the highest bit to the lowest.
+
+=================== ===== ==== ======== ========== ========================================================
+port                dir   bank standard clock      package pins
+=================== ===== ==== ======== ========== ========================================================
+osc_25m             in    0    LVCMOS33 25 MHz     B3 (PLL input)
+usb_clkout          in    0    LVCMOS33 60 MHz     A17 (PCLK)
+usb_d[7:0]          inout 0    LVCMOS33 usb        C15 A15 F16 E16 D16 C16 D17 B17
+usb_rxf_n           in    0    LVCMOS33 usb        D15
+usb_txe_n           in    0    LVCMOS33 usb        F15
+usb_rd_n            out   0    LVCMOS33 usb        A14
+usb_wr_n            out   0    LVCMOS33 usb        B14
+usb_oe_n            out   0    LVCMOS33 usb        C14
+usb_siwu_n          out   0    LVCMOS33 usb        D14
+reset_n             in    1    LVCMOS33 none       F17
+led[4:0]            out   1    LVCMOS33 hk         D19 C19 B19 A19 C18
+rgmii_rxc[5:0]      in    2, 7 LVCMOS25 125 MHz    N30 P27 N27 N3 P6 N6 (PCLK)
+rgmii_rx_ctl[5:0]   in    2, 7 LVCMOS25 rx p       H31 K29 N26 H2 K4 N7
+rgmii_rxd[23:0]     in    2, 7 LVCMOS25 rx p       F31 E32 F32 H32 L32 L31 L30 J29 L29 N29 L27 P26
+                                                   F2 E1 F1 H1 L1 L2 L3 J4 L4 N4 L6 P7
+rgmii_txc[5:0]      out   2, 7 LVCMOS25 tx90       D32 K32 K28 D1 K1 K5
+rgmii_tx_ctl[5:0]   out   2, 7 LVCMOS25 tx         C32 J32 K26 C1 J1 K7
+rgmii_txd[23:0]     out   2, 7 LVCMOS25 tx         D30 D31 F30 E30 H30 J30 K30 K31 H27 H28 J27 K27
+                                                   D3 D2 F3 E3 H3 J3 K3 K2 H6 H5 J6 K6
+mdc[1:0]            out   2, 7 LVCMOS25 hk         D28 D5
+mdio[1:0]           inout 2, 7 LVCMOS25 hk         C29 C4
+phy_reset_n[5:0]    out   2, 7 LVCMOS25 hk         E29 D29 C30 E4 D4 C3
+sram_a[18:0]        out   4    LVCMOS18 sram       AK29 AG30 AH30 AH28 AJ28 AG29 AG28 AL32 AM31 AJ31 AK31
+                                                   AL30 AM30 AJ32 AK32 AK28 AL28 AM29 AM28
+sram_ce_n           out   4    LVCMOS18 sram       AK30
+sram_we_n           out   4    LVCMOS18 sram       AH32
+sram_adv_ld_n       out   4    LVCMOS18 sram       AG32
+sram_oe_n           out   4    LVCMOS18 sram       AJ29
+sram0_clk           out   6    LVCMOS18 sram90     P4
+sram0_dq[35:0]      inout 6    LVCMOS18 sram       AB6 AB5 AC6 AB7 W4 Y4 W5 Y5 Y6 Y7 W1 V1 U1 T1 Y3 W3 T2 R1
+                                                   U3 U2 P1 N1 T3 R3 P3 P2 V7 V6 U4 U5 T4 T5 R4 U7 T6 T7
+sram0_bw_n[3:0]     out   6    LVCMOS18 sram       AE6 AD6 AD7 AC7
+sram1_clk           out   3    LVCMOS18 sram90     P29
+sram1_dq[35:0]      inout 3    LVCMOS18 sram       AB27 AB28 AC27 AB26 W29 Y29 W28 Y28 Y27 Y26 W32 V32 U32 T32
+                                                   Y30 W30 T31 R32 U30 U31 P32 N32 T30 R30 P30 P31 V26 V27
+                                                   U29 U28 T29 T28 R29 U26 T27 T26
+sram1_bw_n[3:0]     out   3    LVCMOS18 sram       AE27 AD27 AD26 AC26
+=================== ===== ==== ======== ========== ========================================================
+
+Ports 0 to 2 are in bank 7 and ports 3 to 5 in bank 2, and MDIO interface 0 and PHY resets 0 to 2 are in bank
+7. The pins are generated from the device's I/O database by the pin planner in the FPGA directory.
+
+The two SRAMs form one 72-bit word. ``sram0_dq[31:0]`` holds data[31:0] and ``sram0_dq[35:32]`` ECC bits 3:0,
+``sram1_dq[31:0]`` holds data[63:32] and ``sram1_dq[35:32]`` ECC bits 7:4. The SRAMs are of the pipelined NoBL
+type (ADV/LD#, read data two clocks after the address, write data two clocks after the write command, BW# with
+the data, OE# asynchronous). Every SRAM pin is registered in its I/O cell on ``clk_sram``, and ``sram0_clk``
+and ``sram1_clk`` run 2.5 ns later (section SRAM interface).
+
+RGMII pins carry data on both edges. TXC is driven from ``clk_tx90``, so TX data changes 2 ns before each TXC
+edge. RX data is captured on the RXC edges of each port.
+
+``led[0]`` blinks at about 0.75 Hz while the housekeeping clock runs. ``led[1]`` is the feed port's port_up,
+``led[2]`` is high while any client port is up, ``led[3]`` is the SRAM domain's up state and ``led[4]`` the
+bridge's.
+
+``retx_asic_top`` has the same ports without ``osc_25m`` and the ``sram_*`` ports, and adds the inputs
+``clk_core`` (50 MHz in the prototype's timing), ``clk_tx`` and ``clk_tx90`` (125 MHz, the second 90 degrees
+later). Its history banks are on-chip macros.
+
+SRAM interface
+--------------
+
+The controller issues at most one command per ``clk_sram`` cycle on the shared address and control pins. Write
+data and BW# follow a write command by two cycles. Read data enters input registers on ``clk_sram`` through
+DELAYG, four cycles after the read command leaves its output register (``CAPTURE_CYCLES`` of
+``history_banks_fpga``). The SRAM clock pins are driven through ODDRX1F from a PLL copy of ``clk_sram`` that is
+φ = 2.5 ns later (1.5 VCO periods of PLL A). Writes go first within a pair of commands, and one idle cycle is
+placed before a write that follows a read, so the controller completes at least two commands in every three
+cycles. After a reset of the SRAM domain OE# and BW# are held high until the controller runs.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The figures marked assumed come from the data sheet class of the parts and from a board that has not been
+built. They must be replaced by the figures of the chosen SRAM and of the board, and the budget repeated.
+
+=================================================================== =============== ========
+figure                                                              value           status
+=================================================================== =============== ========
+clock period T                                                      6.667 ns        design
+SRAM clock phase φ                                                  2.5 ns          design
+FPGA output register clock-to-pad, LVCMOS18, every SRAM output      3.0 to 5.5 ns   assumed
+skew between any two SRAM output pins, board matching included      ±0.5 ns         assumed
+board flight, each way                                              0.3 to 0.7 ns   assumed
+SRAM clock to data valid tCO (200 MHz class pipelined NoBL part)    3.0 ns max      assumed
+SRAM data output hold tDOH                                          1.3 ns min      assumed
+SRAM clock to high impedance tCHZ                                   3.0 ns max      assumed
+SRAM setup of address, control and data                             1.4 ns min      assumed
+SRAM hold of address, control and data                              0.4 ns min      assumed
+FPGA input register setup and hold with no input delay              0.5 ns each     assumed
+DELAYG step                                                         25 ps           assumed
+=================================================================== =============== ========
+
+The clock pins leave the FPGA with the same clock-to-pad delay as the other outputs, so only the skew counts at
+the SRAM inputs. The read data valid window at the FPGA pin starts no later than
+2T + φ + 5.5 + 0.7 + 3.0 + 0.7 = 4T - 0.93 ns and ends no earlier than 2T + T + φ + 3.0 + 0.3 + 1.3 + 0.3 =
+4T + 0.73 ns after the command's output register edge, so it is only 1.67 ns wide, because the whole spread of
+the output delay reaches the read data through the forwarded clock. After a read, the SRAM releases DQ tCHZ after
+the clock edge that follows its data, while the FPGA drives the first write data from the next ``clk_sram``
+edge.
+
+========================================================================== ===================================
+path                                                                       slack
+========================================================================== ===================================
+address, control and write data setup at the SRAM, φ - skew - 1.4         +0.60 ns
+address, control and write data hold at the SRAM, T - φ - skew - 0.4      +3.27 ns
+read data setup at the capture register, capture at 4T                    +0.43 ns, +0.33 ns with DEL_VALUE 4
+read data hold at the capture register, capture at 4T                     +0.23 ns, +0.33 ns with DEL_VALUE 4
+DQ release after a read against the first write data, one idle cycle,      -0.73 ns
+T - φ - 2 x 0.7 - 3.0 - skew
+========================================================================== ===================================
+
+The last row is an overlap of up to 0.73 ns between the SRAM's output turning off and the FPGA's driver turning
+on, at the worst combination of assumed figures. It is a risk of those figures and is not removed by the design.
+A second idle cycle after a read would remove it, but would drain alternating reads and writes at two commands
+in four cycles (600 MB/s), below the 625 MB/s that logging and readout need. A smaller φ trades the overlap
+against the SRAM setup, and at the assumed figures no φ meets both (the setup needs φ >= 1.9 ns, the turnaround
+φ <= 1.77 ns). The overlap is gone with a part whose tCHZ is at most 2.27 ns or with board flight of at most
+0.33 ns each way, and the figures of the chosen part and board must show one of these before the board is
+built. At φ = 1.667 ns (one VCO period, 90 degrees) the setup at the SRAM would fail by 0.23 ns.
+
+``DQ_DELAY`` (the DEL_VALUE of every DQ input) is 0 and is to be set to the centre of the window once the
+board's figures are known.
+
+Host bridge
+-----------
+
+The host talks to the server through the USB FIFO bridge. Every command starts with one byte from the host.
+
+================== ================================================ =============================
+command            bytes from the host                              answer
+================== ================================================ =============================
+write              0x57, A[15:8], A[7:0], D[31:24], D[23:16],       none
+                   D[15:8], D[7:0]
+read               0x52, A[15:8], A[7:0]                            D[31:24], D[23:16], D[15:8],
+                                                                    D[7:0]
+================== ================================================ =============================
+
+Any other first byte is skipped. Commands are executed in order, and a read's answer is sent before the next
+command is executed. A command whose bytes are cut by a loss of CLKOUT is lost, and the host repeats it.
+
+Register map
+------------
+
+Registers are 32 bits wide at byte addresses. Only word-aligned addresses are mapped. Unmapped and unaligned
+addresses read as 0 and ignore writes. Reset values are 0 unless given. All registers except the counters live
+in the housekeeping domain and keep their values through a reset of the core alone.
+
+=============== ================ ======= ===================================================================
+address         name             access  contents
+=============== ================ ======= ===================================================================
+0x0000          ID               R       0x52545831
+0x0004          STATUS           R       [5:0] port_up, [6] tx up, [7] sram up, [8] PLL A lock, [9] PLL B lock
+0x0008          RESET_CTRL       W       request pulses, [0] core, [1] sram, [2] tx, [8+p] rx port p. Reads 0
+0x0010          SERVER_IP        RW      server IP address
+0x0014          UDP_PORTS        RW      [15:0] server UDP port, [31:16] feed UDP port
+0x0018          MAX_FEED_PAYLOAD RW      [10:0], reset value 1,450. A write above 1,450 stores 1,450
+0x0020 + 8p     PORT_MAC_HI p    RW      [15:0] MAC bytes 0 and 1 of port p
+0x0024 + 8p     PORT_MAC_LO p    RW      MAC bytes 2 to 5 of port p
+0x0100          SESS_INDEX       RW      [9:0] session
+0x0104          SESS_CFG         RW      [31] enable, [26:24] port, [10:0] size limit
+0x0108          SESS_RATE        RW      [15:0] rate
+0x010C          SESS_DEPTH       RW      [19:0] depth
+0x0110          SESS_COMMIT      W, R    write any value to commit. Read: [31] busy, [2:0] last result
+0x0200-0x02FF   MDIO             RW      MDIO master
+0x0400-0x047F   TRACE            RW      trace capture control and readout
+0x1000 + 4i     COUNTER i        R       counter i, 0 to 143
+=============== ================ ======= ===================================================================
+
+STATUS bits are synchronized to the housekeeping clock one by one, so bits read together can come from
+different cycles. A RESET_CTRL bit requests a reset of its domain, which the reset sequencer holds for at least
+1.28 us. The order of the counters is given in the Retransmission server specification, section Counters. A
+counter read while the core is in reset answers 0xDEADDEAD. A counter is sampled in the core when the read
+reaches it, so a read returns the counter's value of one core cycle.
+
+A commit takes SESS_INDEX, SESS_CFG, SESS_RATE and SESS_DEPTH as they are when SESS_COMMIT is written.
+SESS_COMMIT reads busy until the session engine has applied or rejected the values, and then gives the result
+code listed in the Retransmission server specification, section Provisioning. A write to SESS_COMMIT while busy
+waits until the commit in progress has ended, so no commit is lost, and the commands behind it wait too. Writes
+to the other session registers while busy affect only the next commit. A commit that a core reset interrupts is
+offered again once the core is out of reset.
+
+MDIO registers
+~~~~~~~~~~~~~~
+
+=========== =========== ====== ================================================================================
+address     name        access contents
+=========== =========== ====== ================================================================================
+0x0200      MDIO_CMD    W      [28] interface (0 or 1), [27:26] op (01 write, 10 read), [25:21] PHY address,
+                               [20:16] register, [15:0] write data. Starts a clause 22 frame, ignored while busy
+0x0200      MDIO_CMD    R      [31] busy, [15:0] data of the last read
+0x0204      PHY_RESET   RW     [5:0] PHY p held in reset (phy_reset_n[p] low) while bit p is set. All PHYs are
+                               held in reset while the housekeeping domain is in reset
+=========== =========== ====== ================================================================================
+
+MDC runs at 2.5 MHz (the housekeeping clock divided by 10) and only during a frame. MDIO changes after the
+falling MDC edge, and read data is sampled at the rising edge.
+
+Trace registers
+~~~~~~~~~~~~~~~
+
+The trace unit records up to 4,096 entries of 108 bits, one in every core cycle in which its input is valid
+while a capture runs. Offsets are from 0x0400.
+
+====== ============= ====== =====================================================================================
+offset name          access contents
+====== ============= ====== =====================================================================================
+0x00   CONTROL       W      [0] arm, [1] stop, [2] trigger now. Write 1 to request, reads as 0
+0x04   STATUS        R      [0] running, [1] triggered, [2] done, [28:16] entries held
+0x08   PRE_TRIGGER   RW     [11:0] entries kept before the trigger entry
+0x0C   TRIGGER_INDEX R      [11:0] index of the trigger entry
+0x10   VALUE0-3      RW     trigger value, bits [31:0] at 0x10 up to bits [107:96] in [11:0] at 0x1C
+0x20   MASK0-3       RW     trigger mask, laid out as VALUE
+0x30   READ_INDEX    RW     [11:0] entry to read. A write loads that entry into DATA0 to DATA3
+0x40   DATA0-3       R      entry, bits [31:0] at 0x40 up to bits [107:96] in [11:0] at 0x4C
+====== ============= ====== =====================================================================================
+
+The trigger fires on the first entry after arming for which (entry AND MASK) = (VALUE AND MASK), or on a trigger
+request. Arming clears the previous capture. Before the trigger the buffer is a ring. After the trigger entry the
+unit keeps the newest min(PRE_TRIGGER, entries held) entries before it, captures 4,095 - PRE_TRIGGER more and
+sets done. A stop ends a capture at once. Index 0 is the oldest entry held. VALUE, MASK and PRE_TRIGGER must not
+change while a capture runs, and readout is for a stopped capture.
+
+Meeting points
+--------------
+
+The table gives the outcome wherever two requests can meet on one address or resource, or states that their
+order is free. "Order free" means that either order can occur and both outcomes are correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - meeting
+     - outcome
+   * - both history banks in one cycle
+     - Each bank grants one access per cycle on its own. One requestor can be granted on both banks in the same
+       cycle. The order between the banks is free.
+   * - two requestors on one bank
+     - The logger first, then the readers building a first frame in the order in which they started it, then
+       the other readers round robin. Grants of one bank execute in grant order.
+   * - logger write and reader read of one word in one cycle
+     - The write is granted and the read is granted in a later cycle and returns the written data. A read
+       granted before a rewrite of a partial word returns the same bytes for every record that ends in that
+       word.
+   * - lookup and publish of the same index slot in one cycle
+     - The lookup sees the new entry but the old newest sequence number. The new sequence number reads
+       NOT_YET and the one 16,384 below reads MISSING, which are the verdicts before and after the publish.
+   * - index lookups of several readers in one cycle
+     - One lookup per cycle. Readers building a first frame first, then round robin.
+   * - frame words of several readers for one port in one cycle
+     - One write per port and cycle, round robin over the readers. Readers write disjoint slots.
+   * - request against a frame being built
+     - The slot is marked stale and the session may dispatch again. The reader's result is discarded and its
+       slot freed.
+   * - request against a frame waiting for its hand-off
+     - The frame is withdrawn and never handed. A hand-off handshake in the same cycle as the request's
+       decision counts as done, and the frame is then treated as handed.
+   * - request against a frame handed and not started
+     - A cancel is sent. If it reaches the port first, the port answers CANCELLED and the frame is never
+       sent or charged. If the port has started the frame, the cancel needs no answer and the frame is sent
+       and charged (START, then DONE). The session dispatches again after CANCELLED or START.
+   * - request against a frame under way
+     - The frame finishes and is charged. The new range starts with a first frame.
+   * - two requests of one session in consecutive cycles
+     - Both are accepted in arrival order, and the later one replaces the earlier one's range.
+   * - bucket updates of one session in consecutive cycles
+     - Every operation sees the bucket, time and flags left by the operation issued just before it, through
+       the pipeline's bypasses, so the result equals applying the operations one at a time in issue order.
+       Issue order is TX down, TX recovery, TX events (round robin over ports), reader results (round robin),
+       accepts, dispatch, provisioning, timing wheel, port drop, refresh.
+   * - dispatch behind a change of the session's range
+     - A dispatch that has an accept, reader result or TX recovery of its session one or two places ahead is
+       aborted and proposed again.
+   * - cap grants of several ports in one TX cycle
+     - At most one grant per TX cycle, only at a level of 0 or more, ready first frames before continuations,
+       round robin within each class. The grant's charge is applied before the next cycle.
+   * - start of a continuation during a hold
+     - The continuation starts only if it ends before the oldest hold's deadline. A first frame is not held.
+   * - port-down flush against a frame start
+     - The flush treats the port's prepared frames like a replacing request. A frame whose START is processed
+       first is under way, finishes and is charged. A handed frame is cancelled, and the port then either
+       answers CANCELLED or has started it (sent and charged). Both orders are correct.
+   * - TX reset against frames and events in flight
+     - Events in flight are lost. Frames handed and not reported DONE are charged if not charged and their
+       sessions return to pending from the frame's first sequence number. No hand-off or cancel is sent until
+       the recovery has ended.
+   * - SRAM reset against outstanding reads and writes
+     - Every outstanding command returns with the error flag. Reads go to their readers as errors, and writes
+       form the loss window, which ends at the first byte of the record dropped at the reset. The logger
+       writes the next record from there. Lookups wait until the window is complete.
+   * - two SRAM resets before the first window has expired
+     - The windows merge into one that runs from the start of the first to the end of the second and expires
+       when ``frontier`` is 4,194,304 bytes past its end.
+   * - post-read check against a write granted in its grant cycle
+     - The check sees the write in ``frontier``, as a dispatch lookup does, so bytes overwritten before the
+       check read as MISSING.
+   * - provisioning against traffic of the same session
+     - Provisioning is applied only in an empty session pipeline and nothing is issued behind it until it has
+       been written. It drops the session's range and prepared frame like a replacing request.
+   * - register write against a hardware update of the same field
+     - The only fields that hardware updates are STATUS, the busy and result bits of SESS_COMMIT, the counters
+       and the RESET_CTRL pulses, none of which a write changes. A write to SESS_COMMIT while busy waits. A
+       write to MAX_FEED_PAYLOAD, SERVER_IP, UDP_PORTS or a PORT_MAC applies to frames whose tests are made
+       after the write reaches the core, and its order with a frame in progress is free.
+   * - counter read against a counter update in the same cycle
+     - Order free. The read returns the value before or after the update.

@@ -1,0 +1,837 @@
+Retransmission server specification
+===================================
+
+The retransmission server logs every packet of the gateway feed into a circular history and serves range
+requests for it. The feed arrives on port 0. Client sessions send requests on ports 1 to 5, and the server
+answers each request with datagrams that carry the requested records, paced by the session's token bucket and
+by a global egress cap. The history holds 4 MB of byte-packed records and the index covers the last 16,384
+sequence numbers. Up to 1,024 sessions are provisioned by the host through the register bus.
+
+The chip form runs the core at 1 GHz with on-chip history banks. The prototype on the LFE5U-85F-8BG756 runs the
+core at 50 MHz, keeps the history in two external 512K x 36 synchronous SRAMs and runs the six ports at their
+real line rate of 1 Gb/s. Both forms are built from one source, and everything in this specification holds for
+both unless a section names one form. Times in core cycles are given for the 50 MHz prototype.
+
+All multi-byte fields are big-endian. Byte 0 of a 64-bit word is held in bits [63:56].
+
+Data path
+---------
+
+A feed frame is received by port 0, crosses into the core and is appended to the history by the feed logger,
+which then publishes the record's index entry. A request frame is received by a client port, reduced by the
+port to a request descriptor and passed to the session engine, which checks it against the session table and
+marks the session pending. The session scheduler hands datagram jobs to eight range readers. A reader looks up
+the index, reads records through the bank arbiter, builds the complete response frame directly in a TX slot of
+the session's port and reports the result. The session engine then hands the frame to the port with the first
+microsecond at which the session's bucket holds it, and the port starts it when the egress cap grants it.
+
+Formats
+-------
+
+Frames
+~~~~~~
+
+Frames are Ethernet II without VLAN tags. On the wire a frame carries 7 bytes of 0x55, the SFD 0xD5, the
+frame and its FCS. In this specification the frame length counts the destination MAC address through the
+last payload byte and excludes the FCS. The wire bytes of a frame are its frame length plus 24 (FCS 4,
+preamble and SFD 8, inter-frame gap 12). Every bucket, the egress cap and the TX counters count wire bytes.
+
+Feed frame
+~~~~~~~~~~
+
+A feed frame is accepted when all of the following hold. The destination MAC address is not tested.
+
+* ethertype 0x0800, IPv4 version 4 and IHL 5, MF clear and fragment offset 0, protocol 17,
+* a valid IPv4 header checksum,
+* UDP destination port equal to the feed port (UDP_PORTS[31:16]),
+* UDP length equal to 8 plus the payload length and consistent with the IPv4 total length,
+* a payload of 8 to MAX_FEED_PAYLOAD bytes (MAX_FEED_PAYLOAD is at most 1,450),
+* a good FCS.
+
+The UDP checksum is not tested. Bytes after the IPv4 total length (Ethernet padding) are ignored. The payload
+is the gateway packet and begins with its 64-bit sequence number.
+
+.. table:: Classification of received frames
+
+   ======================================================= ===================== ==================
+   frame                                                   port 0                ports 1 to 5
+   ======================================================= ===================== ==================
+   bad FCS or RX_ER                                        FCS error             FCS error
+   ethertype, protocol, UDP port or address mismatch       ignored               ignored
+   header checksum, IPv4 version or IHL, fragment, length  malformed             malformed
+   payload below 8 or above MAX_FEED_PAYLOAD bytes         short or long         not applicable
+   request version, type, session or count out of range    not applicable        malformed
+   ======================================================= ===================== ==================
+
+A frame that fails several tests is counted once, under the first row that applies. The address test of a
+client port compares the destination MAC address with the port's own address (PORT_MAC of that port) and the
+destination IP address with SERVER_IP.
+
+Sequence rule of the feed logger. The first accepted packet after a core reset sets the newest sequence number.
+A packet whose sequence number is newest + 1 is logged. A larger sequence number is a gap, which is counted and
+logged. A sequence number at or below newest is dropped and counted as a duplicate.
+
+History record
+~~~~~~~~~~~~~~
+
+A record is a 16-bit payload length followed by the payload. Records are packed byte after byte, without
+alignment, into 64-bit words. Each record is written at a monotonic byte address ``maddr`` of 25 bits, which is
+3 lap bits above the 22-bit byte address of the 4 MB history. The word address is ``maddr[21:3]`` and the bank
+is ``maddr[3]``, so consecutive words alternate between the two banks.
+
+Index entry
+~~~~~~~~~~~
+
+The index has 16,384 entries of 36 bits. The entry of sequence number s is at slot ``s[13:0]``.
+
+======== ===============================================
+bits     field
+======== ===============================================
+35       valid
+34:25    tag, ``s[23:14]``
+24:22    lap bits of the record's ``maddr``
+21:0     byte address of the record's ``maddr``
+======== ===============================================
+
+Three lap bits are enough, because the index spans at most 16,384 records of at most 1,452 bytes, which is
+23,789,568 bytes and less than the 33,554,432 bytes of the ``maddr`` range. The record's length comes from its
+own prefix.
+
+Request datagram
+~~~~~~~~~~~~~~~~
+
+The UDP payload of a request is exactly 20 bytes, so its UDP length is 28 and its IPv4 total length is 48.
+
+====== ===========================================
+bytes  field
+====== ===========================================
+0      version 0x01
+1      type 0x01
+2-3    session, 0 to 1,023
+4-7    request identifier
+8-15   first sequence number
+16-17  count, 1 to 65,535
+18-19  reserved, ignored
+====== ===========================================
+
+The range is first to first + count - 1. The reply address of the request is its source MAC address, source
+IP address and source UDP port.
+
+Response frame
+~~~~~~~~~~~~~~
+
+Every response is one frame with the fields below. The UDP payload is the 20-byte response header followed, in
+a data datagram, by whole records copied verbatim from the history, length prefix included. A status datagram
+carries no records. A response frame is 62 to 1,514 bytes long, so it never needs padding, and takes 86 to
+1,538 wire bytes.
+
+====== ==========================================================
+bytes  field
+====== ==========================================================
+0-5    destination MAC address, the reply MAC address
+6-11   source MAC address, PORT_MAC of the sending port
+12-13  0x0800
+14     0x45
+15     0x00
+16-17  IPv4 total length, 28 + UDP payload length
+18-19  identification 0x0000
+20-21  0x4000 (DF set, offset 0)
+22     TTL 64
+23     protocol 17
+24-25  IPv4 header checksum
+26-29  source IP address, SERVER_IP
+30-33  destination IP address, the reply IP address
+34-35  UDP source port, UDP_PORTS[15:0]
+36-37  UDP destination port, the reply UDP port
+38-39  UDP length, 8 + UDP payload length
+40-41  UDP checksum 0x0000 (not computed, which UDP over IPv4 allows)
+42-61  response header
+62-    records (data datagram only)
+====== ==========================================================
+
+The IPv4 header checksum is the ones' complement of the ones' complement sum of the ten 16-bit words of bytes
+14 to 33 with bytes 24 and 25 taken as zero.
+
+Response header
+~~~~~~~~~~~~~~~
+
+====== ==================================================================================
+bytes  field
+====== ==================================================================================
+0      version 0x01
+1      type, 0x02 data or 0x03 status
+2-3    flags. Bit 0 FIRST, bit 1 LAST, bits 11:8 reason (status only), other bits zero
+4-5    session
+6-7    count. Data: records in the datagram. Status: sequence numbers reported
+8-11   request identifier
+12-19  first sequence number. Data: that of the first record. Status: the first one reported
+====== ==================================================================================
+
+========= ====== =====================================================================
+reason    value  meaning
+========= ====== =====================================================================
+NOT_YET   1      newer than the newest logged sequence number
+MISSING   2      older than the history, overwritten, or lost in a feed gap
+ERROR     3      uncorrectable ECC error, SRAM reset, or embedded sequence number mismatch
+TOO_LARGE 4      the record does not fit a datagram at the session's size limit
+========= ====== =====================================================================
+
+FIRST is set in the first datagram sent after a request is accepted. LAST is set in the datagram with which
+the range is complete.
+
+Sessions and requests
+---------------------
+
+Provisioning
+~~~~~~~~~~~~
+
+The host writes SESS_INDEX, SESS_CFG, SESS_RATE and SESS_DEPTH and then SESS_COMMIT (see the interface
+document). The commit checks the values in the order below and rejects the first one that fails with its
+result code. A rejected commit changes nothing.
+
+====== ============ ==================================================================
+result name         accepted values
+====== ============ ==================================================================
+0      ok
+1      bad port     port 1 to 5
+2      bad size     size limit (UDP payload bytes) from MAX_FEED_PAYLOAD + 22 to 1,472
+3      bad rate     rate 1 to 65,535
+4      bad depth    depth at least size limit + 66
+====== ============ ==================================================================
+
+The checks apply to a disabled session as well. The rate is in wire bytes per microsecond with 8 fraction bits,
+so one unit is 1/256 byte/us (31.25 kb/s) and 65,535 units are 2.048 Gb/s. The depth is in bytes, at most
+1,048,575. The smallest depth is the wire bytes of a frame at the size limit (42 bytes of headers, 24 bytes on
+the wire). The size limit range makes sure that a record of MAX_FEED_PAYLOAD bytes (1,452 bytes with its
+prefix) fits a datagram together with the 20-byte response header.
+
+An accepted commit writes the session's configuration, sets its bucket full (level = depth, at the current
+microsecond), starts a new generation and drops any pending range and prepared frame of the session, as a
+replacing request does (below).
+
+Request rules
+~~~~~~~~~~~~~
+
+A request that passes the frame tests is checked against its session.
+
+* A disabled session drops it, counted as disabled.
+* A request received on a port other than the session's port is dropped, counted as wrong port.
+* Otherwise it is accepted. The reply address, the request identifier and the range are stored, the session
+  becomes pending with a first frame due, and any range in service is replaced.
+
+Replacing a range discards the session's prepared frame, whether it is still being built, waiting for its
+hand-off or handed to the port and not started. A discarded frame is never charged. A frame already under way
+finishes and is charged. A handed frame is withdrawn with a cancel, and if the port starts it before the cancel
+arrives, it is sent and charged like any started frame. A request for a session whose range is complete starts
+a new range in the same way.
+
+Datagram building
+~~~~~~~~~~~~~~~~~
+
+Each job builds exactly one datagram for one session, starting at the session's next sequence number
+(``next_seq``). The reader first looks up ``next_seq`` in the index (the dispatch check) and samples the newest
+sequence number in the same lookup.
+
+A data datagram holds consecutive records from ``next_seq`` whose embedded sequence number equals the expected
+one, as many whole records as fit in size limit - 20 bytes. It stops at the end of the range, at the newest
+sequence number sampled by the dispatch check, before a record that fails a check and before a gap (an embedded
+sequence number ahead of the expected one). Records that are published after the dispatch check belong to the
+next datagram, because a word read earlier can hold stale bytes of a record published since.
+
+When the record at ``next_seq`` cannot be sent, the datagram is a status datagram.
+
+========= ==================================================================================================
+reason    sequence numbers covered
+========= ==================================================================================================
+NOT_YET   ``next_seq`` to the end of the range, and the range ends
+MISSING   the run of missing sequence numbers from ``next_seq``. Below the index window the run extends to the
+          window edge. Otherwise it covers up to 64 consecutive missing index entries (the scan limit). The run
+          is capped at the end of the range and at 65,535
+ERROR     one sequence number
+TOO_LARGE one sequence number
+========= ==================================================================================================
+
+A range partly outside the history is therefore served as status datagrams for its old part (MISSING), data
+datagrams for the part held, and one status datagram for its new part (NOT_YET). A record that cannot fit a
+datagram at the session's size limit, which can happen after MAX_FEED_PAYLOAD is raised, is reported as
+TOO_LARGE and skipped, so it never stalls a reader.
+
+Post-read check. After the last read of a datagram is granted, the reader looks up the datagram's first sequence
+number again with a span of the bytes it has read. If the answer is no longer OK, the frame is discarded and
+the reader builds the same job again from ``next_seq``, whose dispatch check then reports the lost part. An
+uncorrectable ECC error or an embedded sequence number mismatch in record k ends the datagram before record k
+when k > 0, and makes the datagram an ERROR status for that sequence number when k = 0. A read answered with
+the error flag after an SRAM reset is treated as an uncorrectable error.
+
+History
+-------
+
+Logging
+~~~~~~~
+
+The logger keeps the partial last word of the history in a register and writes only whole words. When the next
+record's bytes fill the partial word, the logger writes that word again, with the earlier record's bytes
+unchanged. A record is published (index entry written, newest sequence number advanced) in the cycle after its
+last word write is granted, so a lookup that answers OK is always ordered after every write of the record.
+
+``frontier`` is the ``maddr`` just past the highest word whose write has been granted. It is word aligned,
+advances at the grant and never moves back, also not when the logger rewinds after a dropped record. A word
+write therefore counts as an overwrite of the whole word, including the bytes of the partial word beyond the
+last byte written, which hold the oldest record's bytes from the previous lap.
+
+The index is held in 16 parts of 1,024 entries, selected by ``slot[13:10]``. After a core reset all parts are
+cleared at once in 1,024 cycles (20.5 us). A 1 Gb/s feed brings at most 320 words in that time, which the ingest
+buffer of 512 words holds, so the feed is not stalled. Until the clear has ended, lookups answer NOT_YET and no
+record is published.
+
+Availability
+~~~~~~~~~~~~
+
+A lookup of sequence number s with span n (the bytes from the record's start that the reader has read or will
+read, 0 at the dispatch check) answers one of the verdicts below, tested in this order.
+
+======== ================================================================================================
+verdict  condition
+======== ================================================================================================
+NOT_YET  nothing logged since the core reset, or s above newest
+MISSING  s below newest - 16,383, or the entry is invalid, or its tag differs from ``s[23:14]``, or the
+         record is not intact, or it lies within the guard
+LOST     some byte of [a, a + max(n, 1)) lies in the SRAM loss window
+OK       otherwise
+======== ================================================================================================
+
+With a = the entry's ``maddr`` and all arithmetic modulo 2^25, the record is intact when
+frontier - a <= 4,194,304 and frontier - a >= n. The first test finds the record overwritten, and the second
+makes sure that every byte of the span has been written. The record lies within the guard when
+frontier - a > 4,194,304 - 65,536 = 4,128,768. The guard keeps a datagram from starting with a record that the
+logger is about to overwrite. At the full feed rate of 125 MB/s the logger needs about 524 us to write 65,536
+bytes, far longer than a datagram takes to read.
+
+A post-read check is a lookup with ``ix_req_check`` set. Its ``ix_req_seq[24:0]`` carries the ``maddr`` a of the
+datagram's first record as the dispatch check returned it, and the higher bits are ignored. It tests the bytes
+[a, a + n) alone. The verdict is MISSING when they are not intact by the rule above, LOST when some byte of
+[a, a + max(n, 1)) lies in the SRAM loss window, and OK otherwise. The index window, the entry, its tag and the
+guard are not tested, and the lookup returns a as its address. The check follows the bytes rather than the
+sequence number, because the index entry can change between the two lookups (its slot reused by a sequence
+number 16,384 higher) while the bytes already read stay intact.
+
+A stale index entry can carry the right tag only after a feed gap of 2^24 or more sequence numbers. Its record
+then fails the embedded sequence number check and is reported as ERROR.
+
+SRAM loss window
+~~~~~~~~~~~~~~~~
+
+A reset of the SRAM domain discards the granted commands still in the bank command FIFOs. The history store
+reports write completions back to the logger in order. At the reset, every outstanding command returns with
+the error flag. Read responses go back to their readers. For writes, the logger holds a loss window
+[from, to) in ``maddr`` terms. It runs from the start of the oldest word whose write came back with the error
+flag to the end of the newest one, but never past the logger's restart point, which is the first byte of the
+record dropped at the reset, or the end of the last record when none was being logged. A word that lies wholly
+at or beyond the restart point is left out. A window still held is merged with the new one into a single window
+that covers both and the bytes between them. Records that overlap the window read as LOST until ``frontier``
+has passed ``to`` by a whole history (4,194,304 bytes), after which they read as MISSING anyway. Lookups are
+held while a bank is down and writes granted to it are still without a response, and until the last of those
+responses has entered the window, so no lookup sees an incomplete window.
+
+A record still being logged at the reset is dropped, not published, and counted. The logger rewinds to the
+dropped record's first byte, with the partial word as it was when that record began, so that the next record
+overwrites the dropped one. A dropped record must not stay in the byte stream, because its length prefix and
+embedded sequence number (that of the next expected packet) are already written, and a reader streaming on from
+the previous record would take it for that sequence number. The window ends at the restart point because every
+byte from there on is written again by later records, and the record written over the dropped one therefore
+does not read as LOST. ``frontier`` keeps its value over the rewind, because the dropped record's granted
+writes did overwrite the old bytes up to it.
+
+ECC
+~~~
+
+Each 64-bit word is stored with a (72,64) SECDED code in the four spare bits of each SRAM. A single-bit error is
+corrected and counted. A double-bit error is counted and makes the record an ERROR. The chip form uses the same
+code in its 72-bit macros.
+
+Bank arbiter
+~~~~~~~~~~~~
+
+Each bank grants at most one access per core cycle, so the two banks together grant at most two. A requestor
+may present one request to each bank in the same cycle. The order within a bank is the logger first, then the
+readers that build a first frame in the order in which they started it, then the other readers round robin.
+Grants of one bank execute in grant order. There is no order between the banks, and none is needed, because
+a record's publish follows all its grants and every reader read is ordered after the publish that it relies
+on.
+
+Scheduling and pacing
+---------------------
+
+Session bucket
+~~~~~~~~~~~~~~
+
+Each session has a bucket level in bytes with 8 fraction bits. It refills at the session's rate up to its depth
+and is charged the wire bytes of a frame when the frame starts on the wire, at the start time that the port
+reports (a microsecond of ``now_us``). A frame is handed to its port with ``earliest_us``, the first whole
+microsecond at which the bucket holds the frame's wire bytes, rounded up so that it is never early. The port
+does not start the frame before then.
+
+As a consequence the wire bytes of a session's frames that start in any interval of length T microseconds are
+at most depth + rate x (T + 1) bytes. The extra microsecond covers the rounding of start times to the
+microsecond.
+
+A session has at most one frame between dispatch and its start on the wire.
+
+First and continuation frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first frame (the first datagram of an accepted request) is dispatched without a due test, ahead of every
+continuation, round robin over ports, with at most one first frame per port being built or waiting in the port's
+first slot. When it is built, its exact wire bytes are known. If the bucket holds them, it is handed to the port
+at once. If not, the frame is discarded (never charged, ``next_seq`` unchanged), its slot is freed and the
+session waits until its bucket holds that length, and then the frame is built again. Such a request is not
+subject to the 10 us limit, because its bucket did not allow it.
+
+A continuation frame is dispatched when the session is pending, not first, has no frame in flight, is due, and
+its port has a free continuation slot. A session is due when its bucket will hold the wire bytes of a frame at
+its size limit within 4 us, the build allowance. A 1,024-bit due vector holds the due bits, and a timing wheel
+of 1 us slots sets a session's bit when that time comes. Continuations are chosen round robin by a two-level
+find-first-set over pending, due and port room.
+
+TX slots
+~~~~~~~~
+
+Each client port has three TX slots of 2,048 bytes (256 words). At any time they hold at most the frame under
+way, one first frame and one continuation frame, each being built or ready. A slot is reserved at dispatch, so a
+reader writes its frame straight into the port's slot RAM. Word k of a slot holds frame bytes 8k to 8k + 7.
+
+Egress cap
+~~~~~~~~~~
+
+The cap lives in the TX clock domain. Its level is in bytes, rises by 4 in every 8 ns TX cycle (4 Gb/s) and is
+held at a ceiling of 0. In each TX cycle at most one port is granted a start, and only while the level is not
+negative. Ready first frames go ahead of continuations, round robin among ports within each class. A grant
+charges the frame's wire bytes at once, before the next grant.
+
+The window rule follows. Let g be the first grant at or after the window's start t. The level just before g is
+at least 0, and the level at the end of the window is at least -1,538, because a grant needs a level of at
+least 0 and charges at most 1,538. Between them the level rises by at most 0.5 bytes per ns. The wire bytes of
+the frames that start in any window of 100 us are therefore at most 50,000 + 1,538 = 51,538. A window is any
+interval [t, t + 100 us), and each frame counts at its start time, the first preamble nibble at the TX pins,
+which is a fixed number of TX cycles after its grant.
+
+Hold rule
+~~~~~~~~~
+
+When a client port's RX recognizes a request for this server (address, ports, version and type match), it
+starts a 10 us hold in its TX domain, before the request has passed its FCS. While a hold is outstanding, the
+port starts a continuation frame only if that frame will end (its wire bytes at 8 ns each) before the oldest
+outstanding hold's deadline. A hold ends when a first frame starts on the port or its deadline passes. Each port
+tracks four holds, and more collapse into the newest. A request that later fails its checks leaves a hold that
+simply expires.
+
+The 10 us rule
+~~~~~~~~~~~~~~
+
+A request qualifies when its session's bucket holds the wire bytes of its first datagram at the moment the
+request's last byte (the end of its FCS at the RX pins) arrives. The first datagram of a qualifying request
+starts (first preamble nibble at the TX pins) within 10 us of that last byte, not counting three waits:
+
+* the rest of the frame already under way on that port when the last byte arrived,
+* the time during which the egress cap level was negative,
+* the time in which the frame waited for its own ``earliest_us``.
+
+Budget of one first frame, in core cycles of 20 ns:
+
+==================================================================================== ======
+step                                                                                 cycles
+==================================================================================== ======
+RX MAC, field extractor, crossing into the core                                      20
+request parser, accept operation through the session pipeline, scheduler proposal    20
+dispatch operation, job to the reader, dispatch lookup                               12
+reads of up to 1,452 record bytes (183 words) at 1.70 words per cycle                108
+SRAM round trip (command FIFO, controller, response FIFO) and post-read check        18
+reader done operation, hand-off side pipe, crossing to TX, cap grant, preamble       22
+total                                                                                200
+==================================================================================== ======
+
+One first frame thus starts within 4.0 us. The 1.70 words per cycle are what the logger leaves of the two
+grants per cycle when it logs a 1 Gb/s feed of maximum payloads (0.30 words per cycle, see the sizes below).
+
+First frames built at the same time. Readers that build first frames are served in age order, so the k-th
+oldest of them finishes reading after the builds ahead of it. A build takes 1.47 ns per record byte plus 24 ns,
+and a started frame holds the cap level negative for 2 ns per wire byte, which is longer than its own build.
+While the cap is negative the time is excluded, so a frame's counted time grows only where its build is longer
+than the cap time of the frame started before it. That excess is at most 1.97 us (a 1,452-byte record after a
+10-byte one) and, with one first frame per port, occurs at most twice among five frames (short, long, short,
+long, short). Each of the five first frames therefore starts within 4.0 + 2 x 1.97 = 7.9 us of counted
+time.
+
+Two first frames on one port. A port holds one first frame at a time, so a second request on the same port,
+arriving at least 0.69 us (one request frame, 86 wire bytes) after the first, has its first frame built
+after the first one starts and started after the first one ends. The second frame's counted time is at most
+4.0 - 0.69 us + 6 ns x W, where W is the wire bytes of the first request's first frame (8 ns per byte on the
+wire less 2 ns per byte of negative cap). The limit holds for the second request when W is at most 1,114 wire
+bytes, a frame length of 1,090 bytes. With a first frame of 1,538 wire bytes, the second one can start up to
+12.5 us after its request, and this case does not meet the requirement's 10 us. The requirement's exclusion
+covers only the frame already under way when the request arrived, and one 1 Gb/s port cannot carry two frames
+of 1,538 wire bytes within 10 us of the second request.
+
+Resets and clocks
+-----------------
+
+Clocks
+~~~~~~
+
+========== ========== ============================ ==================================================
+clock      MHz        source                       use
+========== ========== ============================ ==================================================
+clk_core   50         PLL A                        every core unit
+clk_sram   150        PLL A                        SRAM controller, and a 90 degree copy for the SRAM CLK
+                                                   pins
+clk_tx     125        PLL B                        TX MACs and egress cap, and a 90 degree copy for TXC
+clk_rx0-5  125 +-100  RXC pins                     one domain per port
+           ppm
+clk_usb    60         bridge CLKOUT pin            host bridge
+clk_hk     25         ``clock_div2`` of clk_core   register bank, MDIO, reset sequencer
+========== ========== ============================ ==================================================
+
+The time base ``now_us`` (24 bits) counts microseconds in the core, one tick every 50 core cycles, and a
+Gray-coded copy is carried into the TX domain. Times compare modulo 2^24. A time t has passed when
+``now - t``, taken as a signed number, is at least 0.
+
+The housekeeping clock is a divided clock and not a separate domain. In the chip it is a flop divider. On the
+FPGA ``clk_hk`` is ``clk_core`` itself and every housekeeping register is enabled in every second cycle by the
+divider's phase enable, so every port between the core and housekeeping logic sees either the divided clock or
+``clk_core`` with that phase. A housekeeping register changes only at an enabled edge, so its output holds for
+two core cycles. A core signal that a housekeeping register samples is held for at least two core cycles
+before it is sampled, which the provisioning and counter handshakes do by loading their data a core cycle
+before they raise their acknowledge.
+
+Domain resets
+~~~~~~~~~~~~~
+
+Every domain has its own reset, asserted asynchronously and released synchronously. A reset of one domain alone
+is requested through RESET_CTRL, by RXC loss on a port or by USB CLKOUT loss. The reset sequencer holds each
+requested domain reset for at least 1.28 us (32 housekeeping cycles), longer than three cycles of the slowest
+clock that observes it, so that every neighbour sees the domain down. The board reset button and a PLL's loss
+of lock reset everything behind that PLL. The reset sequencer itself is reset only by the button and at
+power-up.
+
+A crossing FIFO is reset as a whole when either of its sides is reset and is released only when both sides are
+out of reset. Until then it presents not ready on its write side and empty on its read side, and it tells each
+side whether it is in service. No port therefore accepts a transfer while the logic behind it is in reset, and
+the first transfer after a reset ends is taken in the first cycle in which both sides are out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - domain
+     - effect of its reset alone
+     - what its neighbours see
+   * - core
+     - Every core unit restarts. Sessions return to unprovisioned, the history restarts empty (the index is
+       cleared in 1,024 cycles, during which lookups answer NOT_YET), and the core's counters clear.
+     - STATUS keeps reading and counter reads answer 0xDEADDEAD. The ports drop received frames while their
+       crossing FIFOs are down and send nothing, because no frame is handed.
+   * - sram
+     - Commands in the bank FIFOs are discarded, outstanding reads return with the error flag, the loss window
+       covers the outstanding writes, and the record being logged is dropped.
+     - STATUS sram up falls. Readers get error responses and report ERROR. The logger holds the feed until the
+       banks return, and port 0 counts the frames lost to its full crossing FIFO.
+   * - tx
+     - Every TX MAC and the egress cap restart. Frames in the TX slots and TX events in flight are lost.
+     - STATUS tx up falls, and the session engine recovers (below). The cap restarts at 0.
+   * - rx p
+     - Port p's receiver restarts, and a frame in progress is lost.
+     - port_up p falls. For a client port the session engine drops the port's sessions. For port 0 the logger
+       drops the record in progress and counts it as truncated.
+   * - usb
+     - The bridge restarts, and a command in progress is lost.
+     - The register bank's answer to a read in progress is dropped.
+
+TX recovery. When tx_up falls, the session engine stops dispatch and every hand-off and cancel to the ports
+until its recovery sequence has ended. Every frame that was handed to a port and not reported DONE is charged
+as sent if it was not charged, because the reset hides whether it started. Its slot is freed. A session whose
+frame was ready or under way and whose generation is current returns to pending from that frame's first
+sequence number, with its first flag restored. Frames that were ready or cancelling are recovered before frames
+under way, so that a session with both ends at the earlier frame. A frame being built is marked stale, and its
+reader's result is discarded. A replaced frame whose cancel was outstanding at the reset is charged by the
+recovery, which is the one case in which a replaced frame is charged without having been seen to start. Dispatch
+resumes when the sequence has ended and tx_up is high.
+
+RXC loss and return. A core-side monitor holds a port's RX domain in reset while it sees no RXC edge for 2 us,
+and port_up falls. The port's sessions are dropped (pending ranges and prepared frames discarded, buckets keep
+their state), dispatch to the port stops, and every other port keeps serving. When RXC returns, the RX domain
+leaves reset, port_up rises, and the port accepts requests again from the next frame that starts after the
+release. A session of the port needs a new request to be served again.
+
+USB clock loss. The same monitor holds the USB domain in reset while CLKOUT is absent. A command that was being
+received is lost, and the host repeats it. The register bank and the core are unaffected.
+
+Counters
+--------
+
+The counter bus is read at COUNTER i (address 0x1000 + 4i). Every counter is 32 bits, counts from zero after the
+reset of its domain and wraps.
+
+===================== ============ ==================================================================
+index                 unit         counters, in index order
+===================== ============ ==================================================================
+8p to 8p + 7          port p       0 RX good frames, 1 RX FCS errors, 2 RX ignored, 3 RX malformed,
+                                   4 RX FIFO overflows, 5 TX frames, 6 TX wire bytes, 7 RXC losses
+48 to 63              history      0 records logged, 1 feed gaps, 2 duplicates, 3 short payloads,
+                                   4 long payloads, 5 bad frames, 6 records dropped at an SRAM
+                                   reset, 7 truncated frames, 8 corrected ECC errors, 9 uncorrectable
+                                   ECC errors, 10 SRAM resets, 11 reads lost, 12 writes lost,
+                                   13 index lookups, 14 SRAM reads, 15 SRAM writes
+64 to 79              session      0 accepted, 1 disabled, 2 wrong port, 3 replaced, 4 first frames
+                                   waiting for tokens, 5 dispatched, 6 handed, 7 started,
+                                   8 cancels sent, 9 cancelled, 10 stale results, 11 ranges completed,
+                                   12 sessions dropped at port loss, 13 frames recovered,
+                                   14 provisioned, 15 unexpected events
+80 + 8r to 80 + 8r+7  reader r     0 data datagrams, 1 records sent, 2 NOT_YET, 3 MISSING, 4 ERROR,
+                                   5 TOO_LARGE, 6 rebuilds after a failed post-read check,
+                                   7 datagrams that met an ECC error
+===================== ============ ==================================================================
+
+Port counter 4 counts frames lost because the crossing into the core was full, and counter 6 counts the wire
+bytes of started frames. The history's bad frames are feed frames that ended with a bad FCS or a failed header
+test after their payload had started. The session engine's unexpected events (15) count TX events and reader
+results that match no slot entry and must stay zero.
+
+Sizes and margins
+-----------------
+
+SRAM bandwidth
+~~~~~~~~~~~~~~
+
+On the FPGA the two SRAMs share the address and control pins and work as one 72-bit memory, so one SRAM cycle
+moves one 64-bit word of either bank. The controller issues writes before reads within a pair and inserts one
+idle cycle where read data would be followed directly by write data, so it completes at least two commands in
+every three SRAM cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - figure
+   * - raw bus, 8 bytes at 150 MHz
+     - 1,200 MB/s
+   * - controller, at least 2 accesses in 3 cycles
+     - 800 MB/s
+   * - arbiter, two grants per core cycle
+     - 800 MB/s
+   * - return path, two response FIFOs each popped every core cycle
+     - 800 MB/s
+   * - logging, 1 Gb/s feed of 1,450-byte payloads, 183 word writes per 1,516 wire bytes
+     - 121 MB/s (0.30 words per cycle)
+   * - readout at the 4 Gb/s cap, 1,452 record bytes per 1,538 wire bytes, and up to four extra words per
+       datagram for alignment and the next record's header
+     - 483 MB/s (1.21 words per cycle)
+   * - demand
+     - 604 MB/s
+
+The requirement states the demand as 625 MB/s (125 MB/s of feed and 500 MB/s of egress at line rate), which
+bounds the 604 MB/s above, and the SRAM capacity as 840 MB/s, a 64-bit path at 150 MHz at 70% efficiency. The
+controller's worst case is two accesses in three cycles, 66.7% efficiency and 800 MB/s, which is below the
+stated 840 MB/s. The requirement's figure is kept as the target, and the design's guaranteed figure is 800
+MB/s, which still carries the 625 MB/s demand with 22% margin. The arbiter's two grants per core cycle cap the
+core side at the same 800 MB/s, so more than 800 MB/s cannot be used. The return path needs 60.4 M words/s
+at the cap, and one response FIFO popped once per cycle (50 M words/s) would not carry it. In the chip form
+each bank is a single-port macro with one access per core cycle, so the same 800 MB/s figure holds at 50 MHz
+and scales with the core clock.
+
+Memories and multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LFE5U-85F has 83,640 LUTs, 208 DP16KD block RAMs of 18 Kbit and 156 18 x 18 multipliers. The main memories
+map as below. Smaller FIFOs take distributed RAM.
+
+================================== ====================== ===========================================
+memory                             size                   DP16KD
+================================== ====================== ===========================================
+index, 16 parts                    16 x 1,024 x 36        32 (1,024 x 18 each)
+ingest buffer of the logger        512 x 64               2
+TX slots, per client port          768 x 64               4 (5 ports, 20)
+RX crossing FIFO, per port         256 x 70               2 (6 ports, 12)
+session configuration              1,024 x 72             4
+session bucket                     1,024 x 54             3
+session flags                      1,024 x 21             2
+session request                    1,024 x 192            11
+session next_seq                   1,024 x 64             4
+scheduler bitmaps                  2 x 256 x 64           4
+timing wheel                       1,024 + 1,024 links    2
+trace buffer                       4,096 x 108            24 (1,024 x 18 each)
+total                                                     120
+================================== ====================== ===========================================
+
+The requirement's estimate of 144 block RAMs leaves 24 for FIFOs and rounding, and either figure is within the
+208 of the device. The synthesis report gives the figure that counts. The session table and pacer take 30 block
+RAMs rather than the 20 of the requirement's table, because the request, next_seq and scheduler RAMs that the
+session engine uses add up to more than the estimate. The multipliers serve three products of the session
+pipeline (rate x elapsed time in S3, and the reciprocal and rate x (t - 1) products of the earliest-time side
+pipe), against the requirement's four, and the synthesis report gives the count.
+
+Pins and banks
+~~~~~~~~~~~~~~
+
+The CABGA756 package has 365 user I/O pins. Bank 8 (13 pins) is the configuration bank.
+
+===== ============= ====== ======================================================== ========
+bank  edge          VCCIO  use                                                      pins
+===== ============= ====== ======================================================== ========
+0     top           3.3 V  USB FIFO bridge, 25 MHz oscillator                       16 of 56
+1     top           3.3 V  reset button, LEDs                                       6 of 48
+7     left, upper   2.5 V  RGMII ports 0 to 2, MDC and MDIO 0, PHY resets 0 to 2    41 of 48
+2     right, upper  2.5 V  RGMII ports 3 to 5, MDC and MDIO 1, PHY resets 3 to 5    41 of 48
+6     left, lower   1.8 V  SRAM 0 DQ[35:0], BW#[3:0], CLK                           41 of 64
+3     right, lower  1.8 V  SRAM 1 DQ[35:0], BW#[3:0], CLK                           41 of 64
+4     bottom        1.8 V  shared A[18:0], CE#, WE#, ADV/LD#, OE#                   23 of 24
+===== ============= ====== ======================================================== ========
+
+The total is 209 pins, against the requirement's estimate of about 205. The requirement places the SRAMs at
+1.8 V on the bottom edge, whose only user bank (bank 4) has 24 pins, while the two SRAMs need 105 (72 DQ, 8 BW#,
+2 CLK, 19 address and 4 control). The 1.8 V supply and the board's placement are kept. Bank 4 takes the shared
+address and control (23 pins), and the data of each SRAM goes to the lower bank of the nearer side edge (banks
+6 and 3, 41 pins each), also at 1.8 V. The PHYs keep 2.5 V on the upper banks of the side edges and the bridge
+3.3 V on the top.
+
+PLL settings
+~~~~~~~~~~~~
+
+Both PLLs take the 25 MHz oscillator with an input divider of 1, so the phase detector runs at 25 MHz. A VCO
+phase step (CPHASE) is one VCO period and a fine step (FPHASE) is one eighth of it.
+
+===== ======= ========= ================ ========== ============================================
+PLL   VCO     feedback  output           divider    phase
+===== ======= ========= ================ ========== ============================================
+A     600 MHz CLKOP x 2 CLKOP, clk_core  12 (50)    reference
+A                       CLKOS, clk_sram  4 (150)    same as CLKOP
+A                       CLKOS2, SRAM CLK 4 (150)    one VCO period later, 1.667 ns, 90 degrees
+B     625 MHz CLKOP x 5 CLKOP, clk_tx    5 (125)    reference
+B                       CLKOS, TXC       5 (125)    1.25 VCO periods later, 2.0 ns, 90 degrees
+===== ======= ========= ================ ========== ============================================
+
+The VCO of PLL B is 625 MHz rather than the 500 MHz that also divides to 125 MHz, because 90 degrees of 8 ns is
+1.25 periods of 1.6 ns and is then exact in fine steps. Both VCOs lie in the 400 to 800 MHz range of the device.
+
+Protocol models
+---------------
+
+Two Murphi models check the two protocols whose ordering rules carry the design, and ``make -C model`` runs
+them with rumur. Each run must end with no error found within five minutes. The same targets also run each
+model with one design rule broken and require the model to find the fault, so that every check is seen to fail
+on a bad design.
+
+History ordering model
+~~~~~~~~~~~~~~~~~~~~~~
+
+``model/history_order.m`` models the feed logger, the index, the frontier, the loss window, two banks with a
+command FIFO each (two entries), and one range reader, at message level. A word is two bytes, the history
+four words, the index four entries, and records are two or three bytes, so a record straddles words and banks,
+a partial word is rewritten, and the logger overtakes the reader within a few records. Each run logs five
+records with at most one feed gap and at most one SRAM reset, then starts over. The reader takes jobs of one or
+two records at any time, and the model treats every byte that is not an embedded sequence number as able to
+look like one.
+
+The model checks that a datagram never carries a byte that is not its record's (data and order, including the
+records' sequence), that read data only ever arrives for an outstanding tag (ownership), and that no state is
+left from which nothing can progress (deadlock). Grant order is free between the logger and the reader, which
+covers the arbiter's fixed priority.
+
+It leaves out ECC errors, which reach the reader by the same path as the error responses of an SRAM reset, a
+second reader, whose reads never conflict with the first, and the chip form's fixed one-cycle banks, which are
+the FIFO model with a FIFO of one.
+
+Session pipeline model
+~~~~~~~~~~~~~~~~~~~~~~
+
+``model/session_pipeline.m`` models the session update pipeline cycle by cycle: stages S0 to S7, the RAM reads
+at the end of S0 and the writes at the end of S7, the last_us, level and flag bypasses with their exact source
+windows, the dispatch abort on the request and next_seq RAMs, the scheduler's one proposal at a time, the slot
+table, the hand-off side pipe of five stages, the hand-off and cancel queues, and the TX recovery sequence. One
+session on one client port is served by one reader. The port (command FIFO, start, done, cancel), the reader,
+requests, the timing wheel's wake-ups and the microsecond tick (at most one per four cycles) act between any two
+cycles. Buckets are scaled to a depth of 2 and frames of 1 or 2 at a rate of 1 per microsecond. The model runs
+in three configurations (two requests, one request with a port loss, one request with a TX reset).
+
+It checks that every value taken through a bypass is the one written by the operation issued just before
+(the bypasses), that a frame starts only when its bucket holds it, that a session never has two frames between
+dispatch and start, that a replaced frame is never handed to the port and never charged unless it started or
+the TX recovery charged it as described above, that a free slot holds no frame at the port, that no TX event or
+reader result arrives for a slot state that does not expect it, and that every run ends with all slots free
+(slots never lost, no deadlock).
+
+It leaves out a second session (sessions share only the slot table, which changes in S6 alone), provisioning
+(issued only into an empty pipeline), the refresh sweep (whose only purpose is to keep the elapsed time below
+its saturation) and the egress cap (a delay of the port's start, which the model's free start timing covers).
+
+Model results
+~~~~~~~~~~~~~
+
+================== ================================================= ============ ========
+run                configuration                                     states       seconds
+================== ================================================= ============ ========
+history_order      five records, one gap, one SRAM reset             14,892,225   57
+session_replace    two requests                                      14,804,045   97
+session_port_loss  one request, one RXC loss                         8,440,287    48
+session_tx_reset   one request, one TX reset                         4,059,828    21
+================== ================================================= ============ ========
+
+Every run ended with no error found. The times were taken with 15 threads on a machine shared with other
+jobs.
+
+Each run below breaks one rule and must report the error that the model makefile gives for it. Each found
+its fault within 30 s, and ``model/trace.py`` prints a counterexample one rule per line. The test case under ``tests/cases/model`` describes the sequence found and has a
+scenario for the top-level testbench.
+
+========================== ================================================= =============================
+run                        rule broken                                       test case
+========================== ================================================= =============================
+history_frontier_exact     frontier kept exact to the byte                   history_partial_word
+history_no_recheck         no post-read check                                history_loss_window
+history_overtaken          no post-read check, no SRAM reset                 history_overtaken_reader
+history_no_loss_window     no loss window at an SRAM reset                   history_loss_window
+history_no_rewind          dropped record left where it was                  history_dropped_record
+history_drop_skips         logger continues at the frontier after a drop     history_dropped_record
+history_no_drain           reader rebuilds with reads outstanding            history_late_read_data
+history_no_fifo_order      bank executes out of grant order                  history_bank_order
+history_live_newest        datagram stops at the live newest                 history_newest_at_dispatch
+session_short_level_bypass level bypass misses the fourth written record     session_level_bypass
+session_no_range_abort     no dispatch abort behind a range change           session_range_abort
+session_early_handoff      hand-offs during the TX recovery                  session_tx_reset_handoff
+session_stale_ignored      stale reader results not discarded                session_stale_result
+session_strict_replaced    no exception for a cancel outstanding at a        session_replaced_at_tx_reset
+                           TX reset
+========================== ================================================= =============================
+
+Findings of the models
+~~~~~~~~~~~~~~~~~~~~~~
+
+The models found three faults in the design as first stated, and each is fixed in this specification.
+
+1. A datagram that continues past the newest record of its dispatch check can use stale bytes. The reader
+   reads the word that holds the end of the newest record and the start of the next one, the logger then
+   publishes the next record, and the reader, testing the live newest sequence number, parses the next record's
+   header from the word read earlier. After an SRAM reset the stale bytes can be a dropped copy of exactly the
+   expected record, so the embedded sequence number matches. Fix: a datagram stops at the newest sequence
+   number sampled by its dispatch check.
+2. A record dropped at an SRAM reset stays in the byte stream if the logger continues at the frontier. Its
+   prefix and embedded sequence number are those of the next expected packet, and a reader streaming on from
+   the previous record takes the partly written record for it. Fix: the logger rewinds to the dropped
+   record's start, and ``frontier`` keeps its value, because the dropped record's granted writes did overwrite
+   the old bytes up to it.
+3. A TX domain reset that ends before the TX down operation reaches S6 lets the restarted port accept a
+   hand-off. The recovery then frees the slot and charges the frame while the port still holds it and starts
+   it. Fix: hand-offs and cancels are held from the fall of tx_up until the recovery sequence has ended. The
+   1.28 us of a requested reset also cover it, because the TX down operation passes S6 about 10 cycles after
+   tx_up falls.
+
+The models also settled these rules. A reader waits for every outstanding read before it builds a job again,
+or tags its reads so that late data of a discarded build is recognized. The post-read check is a lookup
+granted after the last read grant with the span of all bytes read, including the header of a record that was
+read and not taken. A replaced frame whose cancel is outstanding at a TX reset is charged, because the bucket
+must not be exceeded. The model keeps times as ages that saturate, and two saturated ages lose their
+difference, so the model allows at most one microsecond tick in four cycles (the design has one in 50).
+
+Each counterexample is kept as a test case under ``tests/cases/model``. Every scenario of those test cases was
+expanded by the reference model's generator and passed its checker against the reference model's own
+emulator. Their runs on the RTL are not recorded here.
