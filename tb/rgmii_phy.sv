@@ -1,0 +1,181 @@
+`timescale 1ns/1ps
+
+module rgmii_phy #(
+  parameter int  PORT = 0,
+  parameter real SKEW_NS = 2.0
+) (
+  output logic       rxc,
+  output logic [3:0] rxd,
+  output logic       rx_ctl
+);
+  import tb_pkg::*;
+
+  string  source;
+  int     file;
+  int     event_index;
+  real    next_edge;
+  real    last_fall;
+  longint idle_bytes;
+
+  // current frame and the event after it
+  logic [7:0] frame [0:16383];
+  int     frame_length;
+  int     frame_error_index;
+  bit     frame_pending;
+  longint frame_time;
+  string  next_kind;
+  longint next_time;
+  longint next_count;
+  longint next_error_index;
+  longint next_duration;
+  bit     fatal;
+
+  function automatic real half_period();
+    return 4.0 / (1.0 + 1.0e-6 * ppm_at(rx_ppm_start[PORT], rx_ppm_end[PORT], $realtime));
+  endfunction
+
+  // one byte on both edges, data centered between clock edges
+  task automatic send_byte(input logic [7:0] data, input logic valid, input logic fault);
+    real half;
+    half = half_period();
+    if (rxd !== data[3:0] || rx_ctl !== valid) begin
+      #(next_edge - SKEW_NS - $realtime);
+      rxd = data[3:0];
+      rx_ctl = valid;
+    end
+    #(next_edge - $realtime);
+    rxc = 1'b1;
+    next_edge = next_edge + half;
+    if (rxd !== data[7:4] || rx_ctl !== (valid ^ fault)) begin
+      #(next_edge - SKEW_NS - $realtime);
+      rxd = data[7:4];
+      rx_ctl = valid ^ fault;
+    end
+    #(next_edge - $realtime);
+    rxc = 1'b0;
+    last_fall = next_edge;
+    next_edge = next_edge + half_period();
+    idle_bytes = valid ? 0 : idle_bytes + 1;
+  endtask
+
+  task automatic stop_clock(input longint duration);
+    #(next_edge - SKEW_NS - $realtime);
+    rxc = 1'b0;
+    rxd = 4'h0;
+    rx_ctl = 1'b0;
+    #(real'(duration));
+    next_edge = $realtime + SKEW_NS;
+    idle_bytes = 12;
+  endtask
+
+  // a stimulus that cannot be read ends the run
+  task automatic parse_error(input string message);
+    error(source, $sformatf("port%0d.ev event %0d: %s", PORT, event_index, message));
+    fatal = 1;
+    next_kind = "";
+    end_reached = 1;
+  endtask
+
+  task automatic read_number(output longint value);
+    string token;
+    read_token(file, token);
+    if (!is_decimal(token)) begin
+      parse_error($sformatf("expected a decimal number, found '%s'", token));
+      value = 0;
+    end else begin
+      value = decimal_value(token);
+    end
+  endtask
+
+  // header of the next event, its bytes stay in the file
+  task automatic read_header();
+    string token;
+    read_token(file, token);
+    event_index++;
+    next_kind = token;
+    if (token == "") return;
+    if (token != "P" && token != "G" && token != "K") begin
+      parse_error($sformatf("unknown event '%s'", token));
+      return;
+    end
+    read_number(next_time);
+    if (fatal) return;
+    if (token == "K") begin
+      read_number(next_duration);
+      return;
+    end
+    read_number(next_count);
+    if (!fatal && (next_count < 1 || next_count > 16384)) parse_error($sformatf("frame length %0d", next_count));
+    next_error_index = -1;
+    if (!fatal && token == "G") read_number(next_error_index);
+  endtask
+
+  task automatic read_frame();
+    string token;
+    frame_length = int'(next_count);
+    frame_error_index = int'(next_error_index);
+    frame_time = next_time;
+    for (int i = 0; i < frame_length && !fatal; i++) begin
+      read_token(file, token);
+      if (!is_hex(token, 2)) parse_error($sformatf("byte %0d of the frame is '%s'", i, token));
+      else frame[i] = 8'(hex_value(token));
+    end
+    frame_pending = !fatal;
+    if (!fatal) read_header();
+  endtask
+
+  function automatic bit stop_due();
+    return next_kind == "K" && next_edge >= real'(next_time);
+  endfunction
+
+  task automatic run_stop();
+    stop_clock(next_duration);
+    read_header();
+  endtask
+
+  // preamble, SFD, frame; a due clock stop cuts the frame
+  task automatic send_frame();
+    real start;
+    bit cut;
+    cut = 0;
+    start = next_edge;
+    for (int i = 0; i < frame_length + 8; i++) begin
+      if (i > 0 && stop_due()) begin
+        cut = 1;
+        break;
+      end
+      if (i < 7) send_byte(8'h55, 1'b1, 1'b0);
+      else if (i == 7) send_byte(8'hD5, 1'b1, 1'b0);
+      else send_byte(frame[i-8], 1'b1, (i - 8) == frame_error_index);
+    end
+    $fdisplay(rx_log, "Q %0d %0d %0d", PORT, longint'(start), longint'(last_fall));
+    frame_pending = 0;
+    if (cut) run_stop();
+  endtask
+
+  initial begin
+    rxc = 1'b0;
+    rxd = 4'h0;
+    rx_ctl = 1'b0;
+    source = $sformatf("port%0d rx", PORT);
+    wait (ready);
+    file = $fopen($sformatf("%s/port%0d.ev", ev_dir, PORT), "r");
+    if (file == 0) begin
+      parse_error($sformatf("cannot open %s/port%0d.ev", ev_dir, PORT));
+    end else begin
+      read_header();
+    end
+    next_edge = $realtime + SKEW_NS + 0.25 * PORT;
+    idle_bytes = 12;
+
+    forever begin
+      if (!frame_pending && (next_kind == "P" || next_kind == "G")) read_frame();
+      if (stop_due()) run_stop();
+      else if (frame_pending && idle_bytes >= 12 && next_edge >= real'(frame_time)) send_frame();
+      else send_byte(8'h00, 1'b0, 1'b0);
+    end
+  end
+
+  final if (file != 0) $fclose(file);
+
+endmodule
