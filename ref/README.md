@@ -1,0 +1,260 @@
+# Reference model and checker
+
+`retx_ref` holds the C++ reference model of the retransmission server, the generator that expands a scenario
+into testbench events, and the checker that judges a testbench run. The model is written from the interface
+specification alone. It predicts every response and status frame bit for bit from the register writes, the
+feed frames and the request frames, and it takes the times of those frames from what the testbench observed.
+Where an outcome depends on hardware timing, the checker accepts exactly the outcomes that some timing
+within stated tolerances could produce, and nothing else.
+
+## Building and running
+
+The programs use only the C++17 standard library and build with a plain Makefile. `BUILD` names the build
+directory, either absolute or relative to `ref/` (default `../build/ref`).
+
+| command | action |
+|---|---|
+| `make -C ref BUILD=dir` | builds `dir/retx_ref` and `dir/ref_test` |
+| `make -C ref test BUILD=dir` | runs the unit tests, ending with `N passed, N failed` |
+| `make -C ref scenarios BUILD=dir` | runs every top-level scenario except `long_*` through the emulator and the checker, with fixed and with random latencies |
+| `retx_ref gen SCENARIO EVENT_DIR` | writes `host.ev`, `port0.ev` to `port5.ev` and `clocks.ev` |
+| `retx_ref check SCENARIO EVENT_DIR LOG_DIR` | checks `tx.log`, `rx.log`, `host.log` and `tb.log` in LOG_DIR |
+| `retx_ref emulate SCENARIO EVENT_DIR LOG_DIR [SEED]` | writes the events and the logs of an ideal server, with fixed latencies or, given a nonzero seed, random ones within the tolerances |
+
+The scenario language is described in SCENARIO.md. The checker regenerates the events from the scenario and
+compares them with EVENT_DIR, so a stale event directory fails. It prints one line per check group, starting
+with `PASS` or `FAIL`, followed by up to 25 indented details of each failure, and ends with
+`N passed, N failed` counting groups. It exits with status 1 on any failed group. A missing log, a log line that
+cannot be parsed or a scenario that cannot be read fails its group, and every later group then fails as not run.
+
+## Event and log formats
+
+Event times are integer nanoseconds. Register addresses and data in `host.ev` are hexadecimal without a prefix
+(four and eight digits). Frame bytes are two-digit hexadecimal, destination MAC first, FCS last. A `G` line
+carries the index of the byte with RX_ER asserted right after the byte count: `G t n index b0 ... b(n-1)`.
+The checker reads `host.log` addresses and values as hexadecimal, with or without `0x`. Every line of
+`tb.log` that begins with `ERROR` is a failure, and other lines are ignored.
+
+## Model
+
+### Ports
+
+A frame with a bad FCS, RX_ER or fewer than 64 bytes counts as an FCS error. The model then applies the
+address tests, all at fixed offsets: destination MAC equal to the port's own (client ports only), ethertype
+0x0800, IPv4 protocol 17, destination IP equal to SERVER_IP (client ports only) and UDP destination port equal
+to the feed or server port. A frame that fails one of them is ignored. A frame that passes them is malformed
+when its version and IHL byte is not 0x45, it is fragmented, its header checksum is wrong, its total length is
+below 28 or beyond the frame, or its UDP length differs from the total length minus 20. A feed payload of fewer
+than 8 or more than MAX_FEED_PAYLOAD bytes is malformed. A request is malformed unless its total length is 48,
+its version and type are 1, its session is below 1,024 and its count is not zero. Bytes after the IPv4 total
+length are padding.
+
+### Logger and history
+
+The first feed payload accepted after a reset sets the newest sequence number. A payload with a higher
+sequence number is logged (a gap when it is more than one higher), and any other is dropped as a duplicate.
+Each record holds a 16-bit length and the payload, packed at a monotonic byte address that starts at zero.
+A record is published when its frame has ended, at a time within the log tolerance.
+
+The history image holds what the server holds: a 4 MB buffer of packed records, the 16,384-entry index
+(valid bit, 10-bit tag, 3 lap bits and 22-bit byte address, slot = sequence bits 13 to 0) and the frontier,
+the word-aligned end of the newest record written. Sequence number s is NOT_YET while nothing is logged or s is
+above the newest. At dispatch (the lookup of a datagram's first sequence number, and every lookup of a MISSING
+scan) it is MISSING when it is more than 16,383 below the newest, when its index entry is invalid or carries
+another tag, or when its record lies within the guard of 65,536 bytes of being written over, that is when the
+frontier minus the record's address exceeds 4,194,304 - 65,536 (modulo 2^25). The records after the first are
+read on from the first record's address and are not looked up. The post-read check tests the address found at
+dispatch for an overwrite without the guard (frontier minus address above 4,194,304) and not the index window,
+so a record that leaves the index window while it is read is still sent. A record whose embedded sequence
+number differs from the one expected reads as ERROR.
+
+The checker cannot use one image, because the state of the history at the moment a datagram was built is known
+only within a time window. It works on the list of logged records instead, where each record has the interval
+in which it may be published and the interval in which a slot reuse, the window edge or the frontier may
+remove it, once with the guard for the dispatch lookup and once without it, and it asks whether an outcome is
+possible within the window. The unit tests require the image and the record list to give the same datagram for
+thousands of ranges on a history that leaves the index window and wraps the buffer, and the emulator builds its
+frames from the image.
+
+### Datagrams
+
+A range is served one datagram at a time from its next sequence number. When that record is available, a data
+datagram carries it and the following records, each copied verbatim, while they fit the size limit less 20
+bytes, stay within the range and at or below the newest, and follow without a gap. A record larger than the
+size limit less 20 bytes gives a TOO_LARGE status for one sequence number. NOT_YET covers the rest of the range.
+MISSING below the index window runs to the window edge. MISSING inside the window covers consecutive missing
+sequence numbers, at most 64, and stops at the range end. ERROR covers one sequence number. FIRST is set on the
+first datagram sent for a request, and LAST on the datagram that completes the range. The frame carries the
+Ethernet, IPv4 and UDP headers of the specification with the port's MAC, SERVER_IP and the server port as the
+source and the request's addresses as the destination.
+
+### Requests and provisioning
+
+A request for a disabled session or on a port other than its session's port is dropped. Any other request
+replaces the session's range. The first datagrams of one port are served in the order in which their requests
+arrived, and the emulator does the same. A commit to SESS_COMMIT is rejected when the port is outside 1 to 5, the size
+limit is outside MAX_FEED_PAYLOAD + 22 to 1,472, the rate is zero or the depth is below the size limit plus 66
+or above 1,048,575. An accepted commit fills the bucket and drops the range in service.
+
+## Checks
+
+| group | check |
+|---|---|
+| scenario | the scenario can be read; notes list provisioning that the server must reject |
+| events | EVENT_DIR matches the scenario line for line |
+| logs | all four logs exist and every line parses |
+| rx frames | `rx.log` has one line per injected frame per port, no earlier than its event, with the frame's duration (except frames cut by an RXC stop) |
+| frames | every response frame matches the model bit for bit, FCS included, in order within its session |
+| unexpected frames | no frame that fails to parse, lies on the feed port, or belongs to no range in service |
+| missing frames | every range that must be served is complete by the end (see below) |
+| buckets | each session's bucket, replayed from the provisioning and the observed starts, never falls below zero |
+| cap window | no 100 us window holds more than 51,538 wire bytes of frames started in it, across TX resets as well |
+| tx starts | no two ports start frames in the same 8 ns TX cycle, and frames on one port are at least 88 ns apart |
+| latency | every qualifying request's first datagram starts within 10 us of its last byte, excluded waits aside, and the first datagrams of qualifying requests on one port start in request order |
+| throughput | the rate of each `throughput` statement is reached (only when the scenario has one) |
+| host reads | every read is answered in order, within the settle tolerance of its time (except around a USB stop), with the expected value where the scenario gives one |
+| testbench errors | `tb.log` holds no `ERROR` line |
+
+The bucket replay uses the observed start of each frame, its wire bytes (frame length plus 24), the
+session's rate with continuous refill and its depth as the ceiling, and starts full at each accepted commit.
+Because the server charges on its microsecond time base, a level below zero by no more than 1.1 us of refill is
+attributed to that quantum.
+
+A request qualifies for the 10 us rule when the replayed bucket, less 1.1 us of refill, holds the wire bytes of
+its first datagram at the request's last byte. For this test only, every reset of the TX domain charges each
+session enabled at the end of its window two frames at the size limit at that time. The server charges a frame
+that was handed to a port and not reported done, or one whose cancel was unanswered at the reset, and the
+start of a cut frame is not seen. A later and larger charge can only lower the replayed level, so the replay
+never credits the session with tokens that the server did not have. A request whose last byte lies in a TX
+reset window or within the time in which its session's rate refills two frames at the size limit after it is
+not checked.
+
+Three waits are excluded from a qualifying request's delay. The first is the rest of the frame under way on its
+port at the last byte plus the inter-frame gap. First frames of one port are served in request order, so the
+first datagram of an earlier request on the same port that starts after the last byte counts as a frame under
+way as well, for its whole length plus the gap. The second is every interval in which the egress cap level
+replayed from the observed starts (4 bytes per 8 ns, ceiling zero) is negative. The third is the wait for the
+session's own bucket when another frame of the session started after the last byte, up to 1 us after the
+replayed bucket again holds the first datagram. A qualifying request's first datagram that starts ahead of that
+of a qualifying request received earlier on the same port fails, unless the earlier session had such a wait.
+
+The cap level leaves a TX reset at -1,538 bytes, one maximum frame of debt, so the window bound holds across the
+reset and the cap window is checked without an exemption.
+
+A range still unfinished at the end is missing frames unless its session started a frame or received the
+request within the tail tolerance before the end, or its replayed bucket could not hold a frame at the size
+limit until then.
+
+## Timing-dependent outcomes
+
+| case | resolution |
+|---|---|
+| records logged in the same microsecond as a lookup | A datagram is built between the request's last byte (first datagram) or the session's previous start (later datagrams) and its own start. It may include any record published possibly before its start, and may stop before any record not certainly published by the earlier bound. NOT_YET, MISSING below the window and the window edge are judged against every newest sequence number possible in that interval. |
+| overwrite races | A record may read as written over from the start of the frame whose words could pass its address plus 4 MB (with 1,456 bytes of margin for words of frames that are later dropped), and does read so once that record is certainly published. Between the two, both outcomes are accepted. |
+| replaced range | Frames of the replaced range may start until the new request's last byte plus the accept tolerance, so any prefix of its datagrams may have been sent, including none. The new range begins with a FIRST datagram. A request replaced before it sent anything is not checked for latency. |
+| provisioning | A commit takes effect within the settle tolerance of its write. The range in service ends with any prefix, with frames allowed until then. A request within that interval of a change to its session or to the addressing is optional. |
+| optional request | An optional request may be served or not. If served, its datagrams are checked as usual, and it need not be complete. |
+| core reset | The window runs from the RESET_CTRL write for the settle and reset tolerances, extended past any host write inside it by the settle tolerance. Ranges accepted before it end with any prefix. Requests and feed frames in it may or may not take effect. A datagram built across it may carry any status and any logged records. Records logged before it may afterwards read as MISSING or ERROR. Requests for sessions not provisioned again after it are optional. Reads in it may return 0xDEADDEAD, and counter lower bounds fall to zero after it. |
+| SRAM reset | Feed records whose frames ended from 20 us before the window to its end may be dropped (MISSING) or read as ERROR. A datagram built across the window may end early or report ERROR for any record. |
+| TX reset | Frames that are under way at some time in the window and fail to parse are cut frames and are ignored, also when they started before the write. A session may resend from the first datagram of any frame that started from 13 us before the window to its end, with FIRST either way on a resent first datagram. The resend may come as late as 20 us after the window plus the time in which the session's rate refills three frames at its size limit, because the reset charges the frames that it may have hidden. |
+| RXC stop, rx reset | The port is down from the stop (or the write) to its end plus the link tolerance. Frames received on it in that time may be lost. Ranges of its sessions accepted before it end with any prefix. |
+| latency near a reset | The 10 us rule is not applied to a request whose last byte lies within 10 us before or inside a core, SRAM, TX window, or a down window of its own port or the feed port. |
+| USB stop | A read issued within 2 us before the stop may be lost. Every other read must be answered. |
+| counter reads | A counter must read between the count of events certainly done by the read time less the counter tolerance and the count of events possibly done by the read time. |
+
+## Tolerances
+
+| name | default | meaning |
+|---|---|---|
+| `log` | 5 us | a feed record is published at most this long after its frame ends |
+| `accept` | 3 us | a request takes effect at most this long after its last byte |
+| `settle` | 10 us | a register write takes effect at most this long after its event time |
+| `reset` | 20 us | a domain reset requested through RESET_CTRL has ended this long after the write settles |
+| `link` | 20 us | a port or the bridge is back this long after its clock returns |
+| `counter` | 20 us | a counted event is visible in its counter this long after it |
+| `tail` | 200 us | activity within this time of the end excuses an unfinished range |
+
+## Counters for `expect model`
+
+| name | count |
+|---|---|
+| `portP.rx_good` | frames on port P that pass every port check |
+| `portP.rx_fcs` | frames on port P with a bad FCS, RX_ER or a runt length |
+| `portP.rx_ignored` | frames on port P that fail an address test |
+| `portP.rx_malformed` | frames on port P that fail a header, length or content test |
+| `portP.tx_frames` | frames started on port P, from `tx.log` |
+| `portP.tx_bytes` | wire bytes of frames started on port P, from `tx.log` |
+| `logger.records` | feed payloads logged |
+| `logger.gaps`, `logger.duplicates` | feed payloads logged after a gap, and dropped as duplicates |
+| `session.disabled`, `session.wrong_port`, `session.accepted` | request outcomes |
+| `session.provisioned` | commits that pass the provisioning checks |
+| `session.unexpected`, `history.ecc_corrected`, `history.ecc_uncorrectable` | zero, because the testbench injects no ECC errors and no TX event or reader result may go unmatched |
+
+Any other name with `expect model` fails the host reads group. A scenario maps a name to a counter index with
+`counter NAME INDEX`. The scenarios in tests/cases/ share `counters.inc`, which names every counter of the
+counter bus: `portP.*` at 8P to 8P + 7, `logger.*` and `history.*` at 48 to 63, `session.*` at 64 to 79 and
+`readerR.*` at 80 + 8R to 87 + 8R, each in the order of its unit's counter list.
+
+## Unit tests
+
+`ref_test` first checks the byte utilities against known values (the CRC-32 check value, an IPv4 header
+checksum), the frame classification for every fault kind, and the datagram rules on hand-built histories:
+packing to the size limit, NOT_YET, the scan limit, a feed gap, the window edge, a reused slot, the frontier at
+word granularity, the guard at the overwrite edge and the acceptance of timing-dependent alternatives. The
+counter bounds are tested on their own, including the refusal of a counter that the model does not predict. Every datagram that the rules build must
+also pass the checker's validation. The history image and the record list must then agree on several thousand
+random ranges of a history that leaves the index window and wraps the buffer, and the same comparison must see
+a planted change of the size limit.
+
+It then takes each scenario in tests/cases/ref/. The emulator's logs must pass the checker, with fixed
+latencies and with three sets of random publish, accept and build times within the tolerances, and each
+mutation listed in the scenario's `.case` file must fail the named group, or pass where the group is `none`.
+
+| mutation | change to the emulated logs |
+|---|---|
+| `wrong_byte` | one record byte of a data datagram flipped, FCS recomputed |
+| `bad_fcs` | FCS of the first frame corrupted |
+| `late_first` | a first datagram and everything after it on its port started 12 us later |
+| `late_first_last`, `late_first_after_reset` | the same for the last first datagram, or the first one that starts more than 30 us after the RESET_CTRL write, 25 us later |
+| `first_order` | two first datagrams of different sessions that follow each other on one port change places |
+| `missing_frame` | the last datagram of a range removed |
+| `extra_frame` | a copy of the last frame sent 50 us later |
+| `same_cycle` | two ports start in one TX cycle |
+| `bucket_overdraw` | a session's third frame moved up to right after its second |
+| `cap_overdraw` | every port sends back to back |
+| `clear_first`, `drop_first` | FIRST cleared on, or removal of, the first datagram of a session's second request |
+| `status_count`, `status_reason` | a status datagram's count decremented, or its reason changed |
+| `resend`, `late_resend`, `cut_frame`, `cut_before` | after a TX reset, a frame sent again 1 us or 60 us after the write, a cut copy of it, or a frame under way at the write cut there and sent again (all must pass) |
+| `drop_rx`, `tb_error`, `host_value`, `host_value_last`, `host_missing`, `late_read` | an rx line removed, an `ERROR` line added, the first or the last read value changed, a read removed, a read answered 30 us late |
+
+A mutation passes its test only if the run got past the scenario, events, logs and rx frames groups, unless
+one of those is the group named. Fixed logs in tests/cases/ref/NAME/VARIANT/ (kept as `tx.in`, `rx.in`,
+`host.in` and `tb.in`, and copied into the build directory under their log names) must fail exactly the groups
+listed in their `expect` file, one per line (or `pass`): correct logs, a wrong byte, a late first frame, a
+missing frame, a bucket overdraw, missing logs and an unparsable line. Finally a changed event file must fail `events`, and an unreadable scenario must fail every group.
+
+## Limits
+
+The tolerances are the model's assumptions about the design's latencies, not figures of the specification,
+and a scenario can change them. Where the specification does not say which counter a faulty frame reaches, the
+model decides: a wrong version and IHL byte, a fragment, and a feed payload outside its limits count as
+malformed, and a runt counts as an FCS error. These choices affect only counter reads.
+
+The model treats every record as free of ECC errors, since the testbench injects none. The checker's record
+list does not model a tag alias (a slot holding a sequence number 2^24 away, which the image reports as
+ERROR), so the checker accepts an ERROR status only around an SRAM or core reset or for a record logged before
+a core reset.
+
+The bucket replay starts full at the write time of a commit, so a frame of the same session inside the settle
+tolerance of its own commit can be misjudged. The cap window is judged in testbench time, so a positive
+oscillator offset in a scenario at the cap makes a compliant design exceed it by the offset.
+
+A request replaced before its first datagram started is not checked for latency. Two requests of one session
+with the same identifier and range within the accept tolerance of each other may be matched to the wrong one.
+A range that stalls is reported only when the stall began more than the tail tolerance before the end, so
+scenarios leave the traffic room to finish.
+
+Two full-size first frames on one port cannot both start within 10 us of requests that arrive together, because
+the second waits 12.3 us of wire time. The checker counts that wait as a frame under way. A first datagram that
+waits behind an earlier request's first datagram which has not been identified (a resend after a TX reset, or a
+request replaced before it sent anything) gets no such allowance.
