@@ -77,9 +77,9 @@ SRAM interface
 --------------
 
 The controller issues at most one command per ``clk_sram`` cycle on the shared address and control pins. Write
-data and BW# follow a write command by two cycles. Read data enters input registers on ``clk_sram`` through
-DELAYG, four cycles after the read command leaves its output register (``CAPTURE_CYCLES`` of
-``history_banks_fpga``). The SRAM clock pins are driven through ODDRX1F from a PLL copy of ``clk_sram`` that is
+data follows a write command by two cycles, and BW# is held low, so every write covers all four byte lanes of
+both parts. Read data enters input registers on ``clk_sram`` through DELAYG, four cycles after the read command
+leaves its output register (``CAPTURE_CYCLES`` of ``history_banks_fpga``). The SRAM clock pins are driven through ODDRX1F from a PLL copy of ``clk_sram`` that is
 φ = 2.5 ns later (1.5 VCO periods of PLL A). Writes go first within a pair of commands, and one idle cycle is
 placed before a write that follows a read, so the controller completes at least two commands in every three
 cycles. After a reset of the SRAM domain OE# and BW# are held high until the controller runs.
@@ -109,22 +109,21 @@ DELAYG step                                                         25 ps       
 
 The clock pins leave the FPGA with the same clock-to-pad delay as the other outputs, so only the skew counts at
 the SRAM inputs. The read data valid window at the FPGA pin starts no later than
-2T + φ + 5.5 + 0.7 + 3.0 + 0.7 = 4T - 0.93 ns and ends no earlier than 2T + T + φ + 3.0 + 0.3 + 1.3 + 0.3 =
+2T + φ + 5.5 + 0.7 + 3.0 + 0.7 = 4T - 0.93 ns and ends no earlier than 3T + φ + 3.0 + 0.3 + 1.3 + 0.3 =
 4T + 0.73 ns after the command's output register edge, so it is only 1.67 ns wide, because the whole spread of
 the output delay reaches the read data through the forwarded clock. After a read, the SRAM releases DQ tCHZ after
 the clock edge that follows its data, while the FPGA drives the first write data from the next ``clk_sram``
 edge.
 
-========================================================================== ===================================
-path                                                                       slack
-========================================================================== ===================================
-address, control and write data setup at the SRAM, φ - skew - 1.4         +0.60 ns
-address, control and write data hold at the SRAM, T - φ - skew - 0.4      +3.27 ns
-read data setup at the capture register, capture at 4T                    +0.43 ns, +0.33 ns with DEL_VALUE 4
-read data hold at the capture register, capture at 4T                     +0.23 ns, +0.33 ns with DEL_VALUE 4
-DQ release after a read against the first write data, one idle cycle,      -0.73 ns
-T - φ - 2 x 0.7 - 3.0 - skew
-========================================================================== ===================================
+================================================================================= ===================================
+path                                                                              slack
+================================================================================= ===================================
+address, control and write data setup at the SRAM, φ - skew - 1.4                 +0.60 ns
+address, control and write data hold at the SRAM, T - φ - skew - 0.4              +3.27 ns
+read data setup at the capture register at 4T                                     +0.43 ns, +0.33 ns with DEL_VALUE 4
+read data hold at the capture register at 4T                                      +0.23 ns, +0.33 ns with DEL_VALUE 4
+DQ release after a read against the next write data, T - φ - 2 x 0.7 - 3.0 - skew -0.73 ns (overlap)
+================================================================================= ===================================
 
 The last row is an overlap of up to 0.73 ns between the SRAM's output turning off and the FPGA's driver turning
 on, at the worst combination of assumed figures. It is a risk of those figures and is not removed by the design.
@@ -275,7 +274,9 @@ order is free. "Order free" means that either order can occur and both outcomes 
    * - request against a frame handed and not started
      - A cancel is sent. If it reaches the port first, the port answers CANCELLED and the frame is never
        sent or charged. If the port has started the frame, the cancel needs no answer and the frame is sent
-       and charged (START, then DONE). The session dispatches again after CANCELLED or START.
+       and charged (START, then DONE). The session dispatches again after CANCELLED or START. A cancel that
+       reaches the port after the frame's cap grant and before its start wins. The frame is not started and
+       is answered CANCELLED, and the cap keeps the grant's charge.
    * - request against a frame under way
      - The frame finishes and is charged. The new range starts with a first frame.
    * - two requests of one session in consecutive cycles
@@ -290,9 +291,18 @@ order is free. "Order free" means that either order can occur and both outcomes 
        aborted and proposed again.
    * - cap grants of several ports in one TX cycle
      - At most one grant per TX cycle, only at a level of 0 or more, ready first frames before continuations,
-       round robin within each class. The grant's charge is applied before the next cycle.
+       round robin within each class. The grant's charge is in the level before the next grant, and the
+       granted port starts in the next TX cycle.
    * - start of a continuation during a hold
-     - The continuation starts only if it ends before the oldest hold's deadline. A first frame is not held.
+     - The continuation starts only if it ends before the oldest hold's deadline and no hold outstanding is of
+       its own session. A first frame is not held. A hold that reaches the TX side between a continuation's
+       grant and its start stops the start, and the cap keeps the grant's charge.
+   * - hold ends against holds of the same session
+     - A first frame or a release of a session ends every hold of that session. A request frame that fails
+       ends only the hold that it raised. The hold events of one core cycle cross together, and a raise stands
+       against a release of the same session in the same core cycle.
+   * - descriptor with a frame length outside 62 to 1,514 bytes
+     - The port answers CANCELLED without a cancel and never starts the frame.
    * - port-down flush against a frame start
      - The flush treats the port's prepared frames like a replacing request. A frame whose START is processed
        first is under way, finishes and is charged. A handed frame is cancelled, and the port then either

@@ -256,12 +256,25 @@ datagrams for the part held, and one status datagram for its new part (NOT_YET).
 datagram at the session's size limit, which can happen after MAX_FEED_PAYLOAD is raised, is reported as
 TOO_LARGE and skipped, so it never stalls a reader.
 
-Post-read check. After the last read of a datagram is granted, the reader looks up the datagram's first sequence
-number again with a span of the bytes it has read. If the answer is no longer OK, the frame is discarded and
-the reader builds the same job again from ``next_seq``, whose dispatch check then reports the lost part. An
-uncorrectable ECC error or an embedded sequence number mismatch in record k ends the datagram before record k
-when k > 0, and makes the datagram an ERROR status for that sequence number when k = 0. A read answered with
-the error flag after an SRAM reset is treated as an uncorrectable error.
+Post-read check. After the last read of a datagram is granted, the reader checks the datagram's bytes again with
+a post-read check lookup (see Availability). It names the first record by the ``maddr`` that the dispatch check
+returned, with a span of the bytes of the records taken (2 for a status datagram built from read data). The
+check does not test the index window, so a record that leaves the window of 16,384 sequence numbers while it is
+read is still sent. If the answer is not OK, the frame is discarded and the reader builds the same job again
+from ``next_seq``, whose dispatch check then reports the lost part. The rebuild takes at most one record, and a
+LOST answer to its check makes it an ERROR status for that sequence number. An uncorrectable ECC error or an
+embedded sequence number mismatch in record k ends the datagram before record k when k > 0, and makes the
+datagram an ERROR status for that sequence number when k = 0. A read answered with the error flag after an SRAM
+reset is treated as an uncorrectable error.
+
+First-frame priority. A first frame's job carries a budget, the session bucket's level in wire bytes at
+dispatch, saturated at 2,047. While the wire bytes of the frame so far (its headers and the records taken, plus
+24) stay within the budget, the reader asks for priority at the index, at the bank arbiter and on the write path
+into the TX slots. Once a record takes the frame past the budget, the bucket cannot send the frame at once, and
+the reader drops to ordinary priority for the rest of the build. A budget below 86 gives no priority at all. A
+rebuild after a failed post-read check starts again with priority, and a continuation frame never has it. On the
+write path into a port's TX slots, readers with priority are served ahead of the others and round robin within
+each class, so a first frame is never slowed by a continuation being written to the same port.
 
 History
 -------
@@ -387,6 +400,11 @@ at once. If not, the frame is discarded (never charged, ``next_seq`` unchanged),
 session waits until its bucket holds that length, and then the frame is built again. Such a request is not
 subject to the 10 us limit, because its bucket did not allow it.
 
+First frames of one port are dispatched in the order in which their requests were accepted, so a later request
+never overtakes an earlier one on the same port. The order is kept for up to eight first frames waiting on a
+port. Further first frames of that port are dispatched after those eight, in an order that is not specified. A
+first frame that was discarded for its bucket takes its place again when its bucket holds the frame.
+
 A continuation frame is dispatched when the session is pending, not first, has no frame in flight, is due, and
 its port has a free continuation slot. A session is due when its bucket will hold the wire bytes of a frame at
 its size limit within 4 us, the build allowance. A 1,024-bit due vector holds the due bits, and a timing wheel
@@ -400,6 +418,9 @@ Each client port has three TX slots of 2,048 bytes (256 words). At any time they
 way, one first frame and one continuation frame, each being built or ready. A slot is reserved at dispatch, so a
 reader writes its frame straight into the port's slot RAM. Word k of a slot holds frame bytes 8k to 8k + 7.
 
+A descriptor whose frame length is outside 62 to 1,514 bytes is never sent. The port answers it with CANCELLED,
+as if it had been cancelled, and the slot is free again.
+
 Egress cap
 ~~~~~~~~~~
 
@@ -408,6 +429,11 @@ held at a ceiling of 0. In each TX cycle at most one port is granted a start, an
 negative. Ready first frames go ahead of continuations, round robin among ports within each class. A grant
 charges the frame's wire bytes at once, before the next grant.
 
+The grant is registered, and the granted port starts its frame in the TX cycle after the grant. A frame that can
+no longer start when its grant arrives is not started, and the charge stands. This happens when a cancel of the
+frame has reached the port, or when a hold raised since the request stops a continuation. The port then asks
+again with whatever it holds, so no frame is lost or sent twice, and the cap's egress can only be lower.
+
 The window rule follows. Let g be the first grant at or after the window's start t. The level just before g is
 at least 0, and the level at the end of the window is at least -1,538, because a grant needs a level of at
 least 0 and charges at most 1,538. Between them the level rises by at most 0.5 bytes per ns. The wire bytes of
@@ -415,15 +441,37 @@ the frames that start in any window of 100 us are therefore at most 50,000 + 1,5
 interval [t, t + 100 us), and each frame counts at its start time, the first preamble nibble at the TX pins,
 which is a fixed number of TX cycles after its grant.
 
+A reset of the TX domain sets the level to -1,538, the debt of one maximum frame. The level is never lower than
+that, so the reset never raises it, and the bound holds for windows across a reset as well. The first frame
+after the reset therefore starts no earlier than 385 TX cycles (3.1 us) after it.
+
 Hold rule
 ~~~~~~~~~
 
-When a client port's RX recognizes a request for this server (address, ports, version and type match), it
-starts a 10 us hold in its TX domain, before the request has passed its FCS. While a hold is outstanding, the
-port starts a continuation frame only if that frame will end (its wire bytes at 8 ns each) before the oldest
-outstanding hold's deadline. A hold ends when a first frame starts on the port or its deadline passes. Each port
-tracks four holds, and more collapse into the newest. A request that later fails its checks leaves a hold that
-simply expires.
+When a client port's RX recognizes a request for this server (address, ports, version and type match, and a
+session number below 1,024), it raises a 10 us hold in its TX domain, before the request has passed its FCS. The
+hold carries the request's session. It is raised from frame byte 45, the session's low byte, and reaches the TX
+domain through the RX crossing, the core and the hold crossing in about 21 byte times. The request's last byte
+is byte 65, so the hold arrives close to it and at most 3 TX cycles after it. A continuation that starts in
+those cycles is not kept back.
+
+While holds are outstanding, the port starts a continuation frame only if the frame will end (its wire bytes at
+8 ns each) before the oldest hold's deadline, and never a continuation of a session that has a hold outstanding.
+That session's replacing request is on its way, and its cancel will follow. First frames are never held.
+
+A hold ends when its deadline passes, and earlier on any of these:
+
+* a first frame of its session starts on the port, which ends every hold of that session,
+* the session engine releases the session for a request that it was given and dropped (session disabled, wrong
+  port), or for a first frame that it discarded because the bucket did not hold it, which ends every hold of
+  that session,
+* the request frame that raised the hold fails after all (bad FCS, RX_ER, malformed, truncated, lost to a full
+  crossing, or cut by a reset of the RX domain), which ends that hold alone,
+* a reset of the core or of the TX domain, which ends every hold of the port.
+
+Each port keeps four holds. A fifth takes the place of the newest, with its own session and deadline. The
+session of the fourth request is then no longer held, and the continuation test uses the fifth deadline for it,
+which is later.
 
 The 10 us rule
 ~~~~~~~~~~~~~~
@@ -529,7 +577,7 @@ the first transfer after a reset ends is taken in the first cycle in which both 
      - Every core unit restarts. Sessions return to unprovisioned, the history restarts empty (the index is
        cleared in 1,024 cycles, during which lookups answer NOT_YET), and the core's counters clear.
      - STATUS keeps reading and counter reads answer 0xDEADDEAD. The ports drop received frames while their
-       crossing FIFOs are down and send nothing, because no frame is handed.
+       crossing FIFOs are down and send nothing, because no frame is handed. Every request hold ends.
    * - sram
      - Commands in the bank FIFOs are discarded, outstanding reads return with the error flag, the loss window
        covers the outstanding writes, and the record being logged is dropped.
@@ -537,7 +585,7 @@ the first transfer after a reset ends is taken in the first cycle in which both 
        banks return, and port 0 counts the frames lost to its full crossing FIFO.
    * - tx
      - Every TX MAC and the egress cap restart. Frames in the TX slots and TX events in flight are lost.
-     - STATUS tx up falls, and the session engine recovers (below). The cap restarts at 0.
+     - STATUS tx up falls, and the session engine recovers (below). The cap restarts at a level of -1,538.
    * - rx p
      - Port p's receiver restarts, and a frame in progress is lost.
      - port_up p falls. For a client port the session engine drops the port's sessions. For port 0 the logger
