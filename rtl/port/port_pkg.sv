@@ -1,0 +1,77 @@
+package port_pkg;
+
+  // rx crossing entries
+  localparam int ENTRY_W = 70;
+
+  typedef enum logic [1:0] {
+    ENTRY_HEADER = 2'd0,
+    ENTRY_DATA   = 2'd1,
+    ENTRY_END    = 2'd2
+  } entry_kind_e;
+
+  typedef struct packed {
+    entry_kind_e kind;
+    logic [3:0]  aux;
+    logic [63:0] data;
+  } rx_entry_t;
+
+  // aux 0
+  typedef struct packed {
+    logic [47:0] dst_mac;
+    logic [15:0] udp_dst;
+  } header_address_t;
+
+  // aux 1
+  typedef struct packed {
+    logic [31:0] dst_ip;
+    logic [15:0] payload_len;
+    logic [1:0]  spare;
+    logic [retx_pkg::SESSION_W-1:0] session;
+    logic        session_ok;
+    logic        ignored;
+    logic        malformed;
+    logic        request_ok;
+  } header_check_t;
+
+  typedef struct packed {
+    logic [15:0] count;
+    logic [15:0] session;
+    logic [7:0]  dropped;
+    logic [15:0] spare;
+    logic        fcs_bad;
+    logic        truncated;
+    logic        ignored;
+    logic        malformed;
+    logic        overflow;
+    logic        header_complete;
+    logic [1:0]  spare_flags;
+  } frame_end_t;
+
+  // tx crossing entries
+  typedef struct packed {
+    logic                  cancel;
+    retx_pkg::tx_desc_t    desc;
+  } tx_command_t;
+
+  // hold events of one core cycle
+  typedef struct packed {
+    logic                           release_valid;
+    logic [retx_pkg::SESSION_W-1:0] release_session;
+    logic                           raise;
+    logic                           fail;
+    logic [retx_pkg::SESSION_W-1:0] session;
+  } hold_event_t;
+
+  localparam logic [31:0] CRC32_INIT    = 32'hFFFF_FFFF;
+  localparam logic [31:0] CRC32_RESIDUE = 32'hDEBB_20E3;
+
+  // reflected CRC-32, least significant bit first as on the wire
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] next;
+    next = crc;
+    for (int i = 0; i < 8; i++)
+      next = (next >> 1) ^ ((next[0] ^ data[i]) ? 32'hEDB8_8320 : 32'h0);
+    return next;
+  endfunction
+
+endpackage

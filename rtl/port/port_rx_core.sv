@@ -1,0 +1,283 @@
+module port_rx_core
+  import retx_pkg::*;
+  import port_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  cfg_t        cfg,
+
+  input  logic        fifo_up,
+  input  logic        entry_valid,
+  output logic        entry_ready,
+  input  rx_entry_t   entry,
+
+  output logic        feed_valid,
+  input  logic        feed_ready,
+  output logic [63:0] feed_data,
+  output logic [3:0]  feed_bytes,
+  output logic        feed_first,
+  output logic        feed_last,
+  output logic        feed_good,
+
+  output logic        req_valid,
+  input  logic        req_ready,
+  output req_desc_t   req_desc,
+
+  output logic                 hold_raise,
+  output logic                 hold_fail,
+  output logic [SESSION_W-1:0] hold_session,
+  input  logic                 hold_ready,
+
+  output logic        count_good,
+  output logic        count_fcs,
+  output logic        count_ignored,
+  output logic        count_malformed,
+  output logic [8:0]  count_overflow
+);
+
+  localparam bit FEED = PORT == 0;
+
+  header_address_t head_address;
+  header_check_t   head_check;
+  frame_end_t      head_end;
+
+  assign head_address = entry.data;
+  assign head_check   = entry.data;
+  assign head_end     = entry.data;
+
+  logic unused_fields;
+  assign unused_fields = ^{head_check.spare, head_end.spare, head_end.spare_flags};
+
+  // address tests against the configuration
+  logic [47:0] own_mac;
+  logic [15:0] own_udp;
+  logic        mac_match;
+  logic        udp_match;
+  logic        ip_match;
+
+  assign own_mac   = cfg.port_mac[PORT];
+  assign own_udp   = FEED ? cfg.feed_udp : cfg.server_udp;
+  assign mac_match = FEED || head_address.dst_mac == own_mac;
+  assign udp_match = head_address.udp_dst == own_udp;
+  assign ip_match  = FEED || head_check.dst_ip == cfg.server_ip;
+
+  // entry decode
+  logic is_address;
+  logic is_check;
+  logic is_data;
+  logic is_end;
+
+  assign is_address = entry_valid && entry.kind == ENTRY_HEADER && entry.aux == 4'd0;
+  assign is_check   = entry_valid && entry.kind == ENTRY_HEADER && entry.aux == 4'd1;
+  assign is_data    = entry_valid && entry.kind == ENTRY_DATA;
+  assign is_end     = entry_valid && entry.kind == ENTRY_END;
+
+  // frame state
+  logic        address_ok;
+  logic        too_long;
+  logic        started;
+  logic        sent_first;
+  logic        tail_valid;
+  logic [63:0] tail_data;
+  logic [2:0]  tail_lane;
+  logic [2:0][63:0] request_word;
+  logic        out_free;
+  logic        end_good;
+  logic        end_counted_ignored;
+  logic        end_counted_malformed;
+  logic        cut;
+  logic        crossing_reset;
+  logic        hold_raised;
+  logic [SESSION_W-1:0] hold_frame_session;
+
+  assign end_counted_ignored = head_end.ignored ||
+                               (head_end.header_complete && !address_ok);
+  assign end_counted_malformed = head_end.malformed || head_end.truncated || too_long;
+  assign end_good = !head_end.overflow && !head_end.fcs_bad && !end_counted_ignored &&
+                    !end_counted_malformed && (!FEED || started);
+
+  assign out_free = !feed_valid || feed_ready;
+  assign cut      = crossing_reset && started;
+
+  // crossing reset
+  // A reset of the crossing from either side cuts the frame under way. The
+  // flag outlives the reset until a cut feed frame has been closed with a bad
+  // last word.
+  always_ff @(posedge clk or negedge fifo_up)
+    if (!fifo_up)
+      crossing_reset <= 1'b1;
+    else if (!started || out_free)
+      crossing_reset <= 1'b0;
+
+  always_comb begin
+    entry_ready = 1'b1;
+    if (FEED && is_data && started && !entry.aux[3])
+      entry_ready = out_free;
+    if (FEED && is_end && started)
+      entry_ready = out_free;
+    if (!FEED && is_end && end_good)
+      entry_ready = !req_valid || req_ready;
+    if (crossing_reset)
+      entry_ready = 1'b0;
+  end
+
+  // request holds
+  // A hold is raised from the header, before the frame's FCS is known, and is
+  // ended again if the frame then fails or is cut. Its end is sent only when
+  // its raise was taken by the crossing.
+  assign hold_raise = !FEED && !crossing_reset && is_check && address_ok && ip_match &&
+                      !head_check.ignored && head_check.request_ok && head_check.session_ok;
+  assign hold_fail  = hold_raised && (crossing_reset || (is_end && !end_good));
+  assign hold_session = hold_raise ? head_check.session : hold_frame_session;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      hold_raised <= 1'b0;
+    end else if (hold_raise) begin
+      hold_raised <= hold_ready;
+    end else if (crossing_reset || (is_end && entry_ready)) begin
+      hold_raised <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (hold_raise)
+      hold_frame_session <= head_check.session;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      address_ok  <= 1'b1;
+      too_long    <= 1'b0;
+      started     <= 1'b0;
+      sent_first  <= 1'b0;
+      tail_valid  <= 1'b0;
+    end else if (crossing_reset) begin
+      address_ok <= 1'b1;
+      too_long   <= 1'b0;
+      tail_valid <= 1'b0;
+      if (out_free) begin
+        started    <= 1'b0;
+        sent_first <= 1'b0;
+      end
+    end else if (entry_valid && entry_ready) begin
+      if (is_address)
+        address_ok <= mac_match && udp_match;
+
+      if (is_check) begin
+        address_ok <= address_ok && ip_match;
+        too_long   <= FEED && head_check.payload_len > 16'(cfg.max_feed_payload);
+        if (FEED)
+          started <= address_ok && !head_check.ignored && !head_check.malformed &&
+                     head_check.payload_len <= 16'(cfg.max_feed_payload);
+      end
+
+      if (is_data && started) begin
+        if (entry.aux[3])
+          tail_valid <= 1'b1;
+        else
+          sent_first <= 1'b1;
+      end
+
+      if (is_end) begin
+        address_ok <= 1'b1;
+        too_long   <= 1'b0;
+        started    <= 1'b0;
+        sent_first <= 1'b0;
+        tail_valid <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (entry_valid && entry_ready && is_data) begin
+      if (FEED) begin
+        tail_data <= entry.data;
+        tail_lane <= entry.aux[2:0];
+      end else begin
+        request_word <= {request_word[1:0], entry.data};
+      end
+    end
+
+  // feed output register
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      feed_valid <= 1'b0;
+      feed_data  <= '0;
+      feed_bytes <= '0;
+      feed_first <= 1'b0;
+      feed_last  <= 1'b0;
+      feed_good  <= 1'b0;
+    end else if (FEED && out_free) begin
+      feed_valid <= 1'b0;
+      if (cut) begin
+        feed_valid <= 1'b1;
+        feed_data  <= '0;
+        feed_bytes <= 4'd1;
+        feed_first <= !sent_first;
+        feed_last  <= 1'b1;
+        feed_good  <= 1'b0;
+      end else if (!crossing_reset && is_data && started && !entry.aux[3]) begin
+        feed_valid <= 1'b1;
+        feed_data  <= entry.data;
+        feed_bytes <= 4'd8;
+        feed_first <= !sent_first;
+        feed_last  <= 1'b0;
+        feed_good  <= 1'b0;
+      end else if (!crossing_reset && is_end && started) begin
+        feed_valid <= 1'b1;
+        feed_data  <= tail_valid ? tail_data : '0;
+        feed_bytes <= tail_valid ? {1'b0, tail_lane} + 4'd1 : 4'd1;
+        feed_first <= !sent_first;
+        feed_last  <= 1'b1;
+        feed_good  <= end_good && tail_valid;
+      end
+    end
+
+  // request descriptor register
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      req_desc  <= '0;
+    end else begin
+      if (req_ready)
+        req_valid <= 1'b0;
+      if (!FEED && is_end && end_good && entry_ready) begin
+        req_valid <= 1'b1;
+        req_desc.port       <= PORT_W'(PORT);
+        req_desc.src_mac    <= request_word[2][63:16];
+        req_desc.src_ip     <= request_word[1][63:32];
+        req_desc.src_udp    <= request_word[2][15:0];
+        req_desc.session    <= head_end.session[SESSION_W-1:0];
+        req_desc.request_id <= request_word[1][31:0];
+        req_desc.first_seq  <= request_word[0];
+        req_desc.count      <= head_end.count;
+      end
+    end
+
+  // counter events
+  logic end_taken;
+
+  assign end_taken = is_end && entry_ready;
+
+  always_comb begin
+    count_good      = 1'b0;
+    count_fcs       = 1'b0;
+    count_ignored   = 1'b0;
+    count_malformed = 1'b0;
+    count_overflow  = '0;
+    if (end_taken) begin
+      count_overflow = {1'b0, head_end.dropped} + {8'd0, head_end.overflow};
+      if (!head_end.overflow) begin
+        if (head_end.fcs_bad)
+          count_fcs = 1'b1;
+        else if (end_counted_ignored)
+          count_ignored = 1'b1;
+        else if (end_counted_malformed)
+          count_malformed = 1'b1;
+        else
+          count_good = 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,572 @@
+module port_tx
+  import retx_pkg::*;
+  import port_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [TIME_W-1:0]        now_us,
+
+  input  logic                     command_valid,
+  output logic                     command_ready,
+  input  tx_command_t              command,
+
+  output logic                     event_valid,
+  input  logic                     event_ready,
+  output tx_event_t                event_out,
+
+  output logic                     ram_read,
+  output logic [SLOT_W+SLOT_ADDR_W-1:0] ram_address,
+  input  logic [63:0]              ram_data,
+
+  input  logic                     hold_up,
+  input  logic                     hold_valid,
+  input  hold_event_t              hold_event,
+
+  output logic                     cap_req_first,
+  output logic                     cap_req_cont,
+  output logic [LEN_W-1:0]         cap_bytes_first,
+  output logic [LEN_W-1:0]         cap_bytes_cont,
+  input  logic                     cap_grant,
+  input  logic                     cap_grant_first,
+
+  output logic [7:0]               tx_byte,
+  output logic                     tx_enable
+);
+
+  localparam int HOLD_CYCLES = 1250;
+  localparam int HOLDS       = 4;
+  localparam int MIN_FRAME   = 62;
+  localparam int MAX_FRAME   = 1514;
+
+  typedef enum logic [1:0] {
+    SLOT_EMPTY,
+    SLOT_READY,
+    SLOT_SENDING,
+    SLOT_REJECTED
+  } slot_state_e;
+
+  typedef enum logic [2:0] {
+    MAC_IDLE,
+    MAC_PREAMBLE,
+    MAC_DATA,
+    MAC_FCS,
+    MAC_GAP
+  } mac_state_e;
+
+  // slot table
+  slot_state_e [SLOTS-1:0] slot_state;
+  tx_desc_t    [SLOTS-1:0] slot_desc;
+  logic        [SLOTS-1:0][LEN_W-1:0] slot_wire;
+  logic        [SLOTS-1:0][LEN_W:0]   slot_hold_need;
+  logic        [SLOTS-1:0] time_ok;
+  logic        [SLOTS-1:0] hold_ok;
+  logic                    hold_fresh;
+  logic                    raise_now;
+  logic [1:0]              raise_recent;
+
+  // cancel waiting for its answer
+  logic              cancel_pending;
+  logic [SLOT_W-1:0] cancel_slot;
+  logic              cancel_answer;
+  logic              cancel_answered;
+  logic              cancel_drop;
+
+  // mac
+  mac_state_e        mac_state;
+  logic [LEN_W-1:0]  mac_count;
+  logic [LEN_W-1:0]  mac_last;
+  logic [SLOT_W-1:0] mac_slot;
+  logic [63:0]       mac_word;
+  logic [31:0]       mac_crc;
+  logic [7:0]        mac_byte;
+  logic              mac_valid;
+  logic              done_pending;
+  logic              start_pending;
+
+  // the event register is empty and takes the next event
+  logic event_take;
+
+  assign event_take = !event_valid;
+
+  // commands, registered once after the crossing
+  logic        queued_valid;
+  tx_command_t queued;
+  logic        queued_taken;
+  logic        load;
+  logic        length_ok;
+  logic        cancel_take;
+
+  assign queued_taken  = queued_valid && (!queued.cancel || !cancel_pending);
+  assign command_ready = !queued_valid || queued_taken;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      queued_valid <= 1'b0;
+    else if (command_ready)
+      queued_valid <= command_valid;
+
+  always_ff @(posedge clk)
+    if (command_ready)
+      queued <= command;
+
+  assign load          = queued_valid && !queued.cancel && 32'(queued.desc.slot) < SLOTS;
+  assign cancel_take   = queued_valid && queued.cancel && !cancel_pending &&
+                         32'(queued.desc.slot) < SLOTS;
+  assign length_ok     = queued.desc.frame_len >= LEN_W'(MIN_FRAME) &&
+                         queued.desc.frame_len <= LEN_W'(MAX_FRAME);
+
+  // a cancel that finds its slot sending or empty lost the race and needs no answer
+  assign cancel_answer   = cancel_pending && !done_pending && !start_pending &&
+                           slot_state[cancel_slot] == SLOT_READY;
+  assign cancel_answered = cancel_answer && event_take;
+  assign cancel_drop     = cancel_pending && slot_state[cancel_slot] != SLOT_READY;
+
+  // rejected descriptors
+  // A descriptor whose length is outside 62 to 1,514 bytes is never sent and
+  // is answered as if it had been cancelled.
+  logic [SLOTS-1:0]  rejected;
+  logic [SLOT_W-1:0] reject_slot;
+  logic              reject_answer;
+  logic              reject_answered;
+
+  always_comb begin
+    reject_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      rejected[s] = slot_state[s] == SLOT_REJECTED;
+      if (rejected[s])
+        reject_slot = SLOT_W'(s);
+    end
+  end
+
+  assign reject_answer   = rejected != '0 && !start_pending && !done_pending && !cancel_answer;
+  assign reject_answered = reject_answer && event_take;
+
+  // start selection
+  logic [SLOTS-1:0]  first_ready;
+  logic [SLOTS-1:0]  cont_ready;
+  logic [SLOT_W-1:0] first_slot;
+  logic [SLOT_W-1:0] cont_slot;
+  logic              can_request;
+  logic              request_first;
+  logic              request_cont;
+  logic [SLOT_W-1:0] request_first_slot;
+  logic [SLOT_W-1:0] request_cont_slot;
+  logic [SLOT_W-1:0] granted_first_slot;
+  logic [SLOT_W-1:0] granted_cont_slot;
+  logic              start;
+  logic              start_allowed;
+  logic [SLOT_W-1:0] start_slot;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++) begin
+      first_ready[s] = slot_state[s] == SLOT_READY && slot_desc[s].first && time_ok[s];
+      cont_ready[s]  = slot_state[s] == SLOT_READY && !slot_desc[s].first && time_ok[s] &&
+                       hold_ok[s] && !hold_fresh;
+    end
+
+  always_comb begin
+    first_slot = '0;
+    cont_slot  = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (first_ready[s])
+        first_slot = SLOT_W'(s);
+      if (cont_ready[s])
+        cont_slot = SLOT_W'(s);
+    end
+  end
+
+  // cap requests
+  // A request is registered, shown to the cap in the next cycle, and its grant
+  // arrives registered one cycle later still. A port therefore asks from the
+  // eleventh gap byte on, so that a granted frame starts right after the gap.
+  assign can_request = (mac_state == MAC_IDLE ||
+                        (mac_state == MAC_GAP && mac_count >= LEN_W'(10))) &&
+                       !done_pending && !cancel_pending && !cancel_take && !start;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      request_first <= 1'b0;
+      request_cont  <= 1'b0;
+    end else begin
+      request_first <= can_request && |first_ready;
+      request_cont  <= can_request && |cont_ready && !raise_now && !raise_recent[0];
+    end
+
+  always_ff @(posedge clk) begin
+    request_first_slot <= first_slot;
+    request_cont_slot  <= cont_slot;
+    cap_bytes_first    <= slot_wire[first_slot];
+    cap_bytes_cont     <= slot_wire[cont_slot];
+    granted_first_slot <= request_first_slot;
+    granted_cont_slot  <= request_cont_slot;
+  end
+
+  // a continuation request is withdrawn behind a hold raised since its test
+  assign cap_req_first = request_first;
+  assign cap_req_cont  = request_cont;
+
+  // A grant whose frame can no longer start starts nothing, and the cap's
+  // charge for it stands. Whether each class could start is registered a
+  // cycle ahead, so that the grant meets a single gate before the start
+  // logic. The test refuses a start behind any cancel, and a continuation
+  // behind a hold raised since its request.
+  logic first_startable;
+  logic cont_startable;
+  logic mac_free_next;
+
+  assign mac_free_next = (mac_state == MAC_IDLE ||
+                          (mac_state == MAC_GAP && mac_count == LEN_W'(11))) && !start;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      first_startable <= 1'b0;
+      cont_startable  <= 1'b0;
+    end else begin
+      first_startable <= mac_free_next && !cancel_pending && !cancel_take &&
+                         slot_state[request_first_slot] == SLOT_READY;
+      cont_startable  <= mac_free_next && !cancel_pending && !cancel_take &&
+                         slot_state[request_cont_slot] == SLOT_READY &&
+                         !raise_now && !raise_recent[0];
+    end
+
+  assign start_slot    = cap_grant_first ? granted_first_slot : granted_cont_slot;
+  assign start_allowed = cap_grant_first ? first_startable : cont_startable;
+  assign start         = cap_grant && start_allowed;
+
+  // slot states
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      slot_state     <= {SLOTS{SLOT_EMPTY}};
+      cancel_pending <= 1'b0;
+      cancel_slot    <= '0;
+    end else begin
+      if (load)
+        slot_state[queued.desc.slot] <= length_ok ? SLOT_READY : SLOT_REJECTED;
+
+      if (cancel_take) begin
+        cancel_pending <= 1'b1;
+        cancel_slot    <= queued.desc.slot;
+      end else if (cancel_answered || cancel_drop) begin
+        cancel_pending <= 1'b0;
+      end
+      if (cancel_answered)
+        slot_state[cancel_slot] <= SLOT_EMPTY;
+      if (reject_answered)
+        slot_state[reject_slot] <= SLOT_EMPTY;
+
+      if (start)
+        slot_state[start_slot] <= SLOT_SENDING;
+      if (done_pending && !start_pending && event_take)
+        slot_state[mac_slot] <= SLOT_EMPTY;
+    end
+
+  always_ff @(posedge clk)
+    if (load) begin
+      slot_desc[queued.desc.slot]      <= queued.desc;
+      slot_wire[queued.desc.slot]      <= wire_bytes_of(queued.desc.frame_len);
+      slot_hold_need[queued.desc.slot] <= {1'b0, wire_bytes_of(queued.desc.frame_len)} +
+                                           (LEN_W + 1)'(3);
+    end
+
+  // earliest start, compared one cycle ahead
+  // A slot loaded in this cycle or the one before is not yet eligible, which
+  // also covers its hold test, computed from the old length in those cycles.
+  logic [SLOTS-1:0] just_loaded;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      time_ok     <= '0;
+      just_loaded <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        just_loaded[s] <= load && queued.desc.slot == SLOT_W'(s);
+        time_ok[s]     <= !(load && queued.desc.slot == SLOT_W'(s)) && !just_loaded[s] &&
+                          $signed(now_us - slot_desc[s].earliest_us) >= 0;
+      end
+    end
+
+  // hold events
+  // The events are used straight from the crossing and not registered again,
+  // because a raise arrives close to the request's last byte.
+  logic        release_now;
+  logic        fail_now;
+  hold_event_t held;
+
+  assign held        = hold_event;
+  assign raise_now   = hold_valid && held.raise;
+  assign release_now = hold_valid && held.release_valid;
+  assign fail_now    = hold_valid && held.fail;
+
+  // hold table
+  // The hold crossing is out of service while either domain is in reset, and
+  // its reset clears the table, because no request survives a core reset.
+  // Each entry counts the cycles left to its deadline. A raise takes a free
+  // entry, or the newest one when all four are in use. A release or a first
+  // frame ends every hold of its session, and a failed request frame ends the
+  // hold that it raised, which is always the newest.
+  logic [HOLDS-1:0]                hold_live;
+  logic [HOLDS-1:0][SESSION_W-1:0] hold_session;
+  logic [HOLDS-1:0][LEN_W-1:0]     hold_left;
+  logic [1:0]                      hold_newest;
+  logic [1:0]                      hold_write;
+  logic [HOLDS-1:0]                hold_end;
+  logic [SLOTS-1:0]                hold_clear;
+  logic [SLOTS*HOLDS-1:0]          hold_fits;
+  logic [SLOTS*HOLDS-1:0]          hold_same;
+  logic                            first_started;
+  logic [SESSION_W-1:0]            first_started_session;
+
+  always_comb begin
+    hold_write = hold_newest;
+    for (int e = HOLDS - 1; e >= 0; e--)
+      if (!hold_live[e])
+        hold_write = 2'(e);
+  end
+
+  always_comb
+    for (int e = 0; e < HOLDS; e++)
+      hold_end[e] = hold_left[e] == '0 ||
+                    (release_now && hold_session[e] == held.release_session) ||
+                    (first_started && hold_session[e] == first_started_session) ||
+                    (fail_now && hold_newest == 2'(e) && hold_session[e] == held.session);
+
+  always_ff @(posedge clk or negedge hold_up)
+    if (!hold_up) begin
+      hold_live    <= '0;
+      hold_left    <= '0;
+      hold_newest  <= '0;
+      raise_recent <= '0;
+    end else begin
+      for (int e = 0; e < HOLDS; e++) begin
+        hold_left[e] <= hold_left[e] - LEN_W'(1);
+        if (hold_end[e])
+          hold_live[e] <= 1'b0;
+        if (raise_now && hold_write == 2'(e)) begin
+          hold_live[e] <= 1'b1;
+          hold_left[e] <= LEN_W'(HOLD_CYCLES - 1);
+        end
+      end
+      if (raise_now)
+        hold_newest <= hold_write;
+      raise_recent <= {raise_recent[0], raise_now};
+    end
+
+  assign hold_fresh = raise_recent != '0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      hold_ok       <= '0;
+      first_started <= 1'b0;
+    end else begin
+      hold_ok       <= hold_clear;
+      first_started <= start && cap_grant_first;
+    end
+
+  // hold test per slot
+  // The comparisons are registered, so the test sees the table of two cycles
+  // before, for a start two cycles later. A raise is kept out of that window
+  // by hold_fresh, and a late end only makes the test stricter. A
+  // continuation of a session with a hold is kept back whatever its length.
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      for (int e = 0; e < HOLDS; e++) begin
+        hold_fits[s * HOLDS + e] <= {1'b0, hold_left[e]} > slot_hold_need[s];
+        hold_same[s * HOLDS + e] <= hold_session[e] == slot_desc[s].session;
+      end
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++) begin
+      hold_clear[s] = 1'b1;
+      for (int e = 0; e < HOLDS; e++)
+        if (hold_live[e] && (!hold_fits[s * HOLDS + e] || hold_same[s * HOLDS + e]))
+          hold_clear[s] = 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < HOLDS; e++)
+      if (raise_now && hold_write == 2'(e))
+        hold_session[e] <= held.session;
+    if (start)
+      first_started_session <= slot_desc[start_slot].session;
+  end
+
+  // mac
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      mac_state    <= MAC_IDLE;
+      mac_count    <= '0;
+      mac_last     <= '0;
+      mac_slot     <= '0;
+      done_pending <= 1'b0;
+      mac_byte     <= '0;
+      mac_valid    <= 1'b0;
+    end else begin
+      mac_byte  <= '0;
+      mac_valid <= 1'b0;
+      if (done_pending && !start_pending && event_take)
+        done_pending <= 1'b0;
+
+      case (mac_state)
+        MAC_IDLE:
+          if (start) begin
+            mac_state <= MAC_PREAMBLE;
+            mac_count <= LEN_W'(1);
+            mac_slot  <= start_slot;
+            mac_last  <= slot_desc[start_slot].frame_len - LEN_W'(1);
+            mac_byte  <= 8'h55;
+            mac_valid <= 1'b1;
+          end
+        MAC_PREAMBLE: begin
+          mac_byte  <= mac_count == LEN_W'(7) ? 8'hD5 : 8'h55;
+          mac_valid <= 1'b1;
+          mac_count <= mac_count + LEN_W'(1);
+          if (mac_count == LEN_W'(7)) begin
+            mac_state <= MAC_DATA;
+            mac_count <= '0;
+          end
+        end
+        MAC_DATA: begin
+          mac_byte  <= mac_word[63:56];
+          mac_valid <= 1'b1;
+          mac_count <= mac_count + LEN_W'(1);
+          if (mac_count == mac_last) begin
+            mac_state <= MAC_FCS;
+            mac_count <= '0;
+          end
+        end
+        MAC_FCS: begin
+          mac_byte  <= ~mac_crc[7:0];
+          mac_valid <= 1'b1;
+          mac_count <= mac_count + LEN_W'(1);
+          if (mac_count == LEN_W'(3)) begin
+            mac_state    <= MAC_GAP;
+            mac_count    <= '0;
+            done_pending <= 1'b1;
+          end
+        end
+        MAC_GAP: begin
+          mac_count <= mac_count + LEN_W'(1);
+          if (mac_count == LEN_W'(11))
+            mac_state <= MAC_IDLE;
+        end
+        default:
+          mac_state <= MAC_IDLE;
+      endcase
+    end
+
+  // The pins are driven from a register of their own, away from the start
+  // logic, which delays every frame by one cycle.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      tx_byte   <= '0;
+      tx_enable <= 1'b0;
+    end else begin
+      tx_byte   <= mac_byte;
+      tx_enable <= mac_valid;
+    end
+
+  // slot words are read two byte times ahead of their first byte, and the
+  // read data is registered once before it joins the byte shifter
+  logic [63:0] ram_word;
+
+  always_comb begin
+    ram_read    = 1'b0;
+    ram_address = {mac_slot, SLOT_ADDR_W'(0)};
+    if (mac_state == MAC_PREAMBLE && mac_count == LEN_W'(5)) begin
+      ram_read = 1'b1;
+    end else if (mac_state == MAC_DATA && mac_count[2:0] == 3'd5) begin
+      ram_read    = 1'b1;
+      ram_address = {mac_slot, SLOT_ADDR_W'(mac_count[LEN_W-1:3] + 1'b1)};
+    end
+  end
+
+  always_ff @(posedge clk)
+    ram_word <= ram_data;
+
+  always_ff @(posedge clk)
+    case (mac_state)
+      MAC_PREAMBLE: begin
+        mac_crc <= CRC32_INIT;
+        if (mac_count == LEN_W'(7))
+          mac_word <= ram_word;
+      end
+      MAC_DATA: begin
+        mac_crc  <= crc32_byte(mac_crc, mac_word[63:56]);
+        mac_word <= mac_count[2:0] == 3'd7 ? ram_word : {mac_word[55:0], 8'd0};
+      end
+      MAC_FCS:
+        mac_crc <= {8'd0, mac_crc[31:8]};
+      default: ;
+    endcase
+
+  // events
+  // done and cancelled events are built ahead, when their slot becomes known
+  tx_event_t done_event;
+  tx_event_t cancel_event;
+  tx_event_t reject_event;
+  tx_event_t start_event;
+
+  always_ff @(posedge clk) begin
+    if (mac_state == MAC_FCS && mac_count == LEN_W'(3)) begin
+      done_event.kind       <= TXE_DONE;
+      done_event.slot       <= mac_slot;
+      done_event.session    <= slot_desc[mac_slot].session;
+      done_event.wire_bytes <= slot_wire[mac_slot];
+      done_event.start_us   <= '0;
+    end
+    if (cancel_take) begin
+      cancel_event.kind       <= TXE_CANCELLED;
+      cancel_event.slot       <= queued.desc.slot;
+      cancel_event.session    <= slot_desc[queued.desc.slot].session;
+      cancel_event.wire_bytes <= slot_wire[queued.desc.slot];
+      cancel_event.start_us   <= '0;
+    end
+  end
+
+  always_comb begin
+    reject_event.kind       = TXE_CANCELLED;
+    reject_event.slot       = reject_slot;
+    reject_event.session    = slot_desc[reject_slot].session;
+    reject_event.wire_bytes = slot_wire[reject_slot];
+    reject_event.start_us   = '0;
+  end
+
+  // The start event goes out from the cycle after the start, ahead of any other.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      start_pending <= 1'b0;
+    else if (start)
+      start_pending <= 1'b1;
+    else if (event_take)
+      start_pending <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (start) begin
+      start_event.kind       <= TXE_START;
+      start_event.slot       <= start_slot;
+      start_event.session    <= slot_desc[start_slot].session;
+      start_event.wire_bytes <= slot_wire[start_slot];
+      start_event.start_us   <= now_us;
+    end
+
+  // Events leave through a register that takes one only when it is empty, so
+  // that no handshake of the crossing reaches back into the slot logic.
+  tx_event_t event_next;
+
+  assign event_next = start_pending ? start_event :
+                      done_pending  ? done_event :
+                      cancel_answer ? cancel_event : reject_event;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      event_valid <= 1'b0;
+    else if (event_valid)
+      event_valid <= !event_ready;
+    else
+      event_valid <= start_pending || done_pending || cancel_answer || reject_answer;
+
+  always_ff @(posedge clk)
+    if (event_take)
+      event_out <= event_next;
+
+endmodule
