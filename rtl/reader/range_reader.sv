@@ -1,0 +1,896 @@
+module range_reader
+  import retx_pkg::*;
+#(
+  parameter int ID = 0
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cfg_t                            cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic                            job_valid,
+  output logic                            job_ready,
+  input  job_t                            job,
+
+  output logic                            done_valid,
+  input  logic                            done_ready,
+  output done_t                           done,
+
+  output logic                            ix_req_valid,
+  input  logic                            ix_req_ready,
+  output logic [63:0]                     ix_req_seq,
+  output logic [LEN_W:0]                  ix_req_span,
+  output logic                            ix_req_priority,
+  output logic                            ix_req_check,
+  input  logic                            ix_resp_valid,
+  input  logic [1:0]                      ix_resp_status,
+  input  logic [MADDR_W-1:0]              ix_resp_addr,
+  input  logic [15:0]                     ix_resp_run,
+
+  output logic [1:0]                      rd_valid,
+  input  logic [1:0]                      rd_ready,
+  output logic [1:0][WADDR_W-1:0]         rd_addr,
+  output logic [1:0][TAG_W-1:0]           rd_tag,
+  output logic                            rd_first,
+  input  logic [1:0]                      rsp_valid,
+  input  logic [1:0][READER_W-1:0]        rsp_reader,
+  input  logic [1:0][TAG_W-1:0]           rsp_tag,
+  input  logic [1:0][63:0]                rsp_data,
+  input  logic [1:0]                      rsp_error,
+
+  input  logic [63:0]                     newest_seq,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                            logged_any,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic                            txw_valid,
+  input  logic                            txw_ready,
+  output logic [PORT_W-1:0]               txw_port,
+  output logic [CLIENT_PORTS-1:0]         txw_port_select,
+  output logic [SLOT_W-1:0]               txw_slot,
+  output logic [SLOT_ADDR_W-1:0]          txw_addr,
+  output logic [63:0]                     txw_data,
+
+  output logic [7:0][31:0]                counters
+);
+
+  // The reorder buffer holds ROB_DEPTH words, half of them per bank, and the
+  // tag is {epoch, buffer index}. Responses of an older epoch are dropped.
+  localparam int ROB_DEPTH = 32;
+  localparam int ROB_W     = 5;
+  localparam int EPOCH_W   = 2;
+  localparam int EPOCHS    = 4;
+  localparam int WORD_W    = 8;
+  localparam int POS_W     = 11;
+  localparam int SCAN_W    = 7;
+  localparam logic [LEN_W:0] PREFIX_SPAN = 12'd2;
+
+  typedef enum logic [3:0] {
+    S_IDLE,
+    S_LOOKUP,
+    S_LOOKUP_WAIT,
+    S_SCAN,
+    S_START,
+    S_STREAM,
+    S_FINISH,
+    S_DONE
+  } state_e;
+
+  state_e state;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  job_t                job_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                single_mode;
+  logic                rebuilt;
+  logic [7:0]          newest_span;
+  logic [16:0]         remaining;
+  logic [LEN_W-1:0]    record_room;
+  logic [18:0]         header_sum;
+
+  // result of the datagram
+  logic                result_status;
+  reason_e             result_reason;
+  logic [15:0]         result_count;
+  logic [POS_W-1:0]    result_bytes;
+  logic                result_ecc;
+
+  // post-read check and header writes
+  logic                check_needed;
+  logic                check_issued;
+  logic                check_answered;
+  logic [3:0]          header_word;
+  logic [7:0]          header_select;
+  logic                header_written;
+
+  // missing run scan
+  logic [SCAN_W-1:0]   scan_target;
+  logic [SCAN_W-1:0]   scan_issued;
+  logic [SCAN_W-1:0]   scan_answered;
+  logic [SCAN_W-1:0]   scan_count;
+  logic                scan_stopped;
+
+  // stream geometry
+  logic [2:0]          first_lap;
+  logic [WADDR_W-1:0]  first_word;
+  logic [2:0]          first_offset;
+  logic                shift_extra;
+  logic [2:0]          shift_bytes;
+  logic [WORD_W-1:0]   issue_limit;
+  logic [7:0]          allowed;
+
+  // read issue
+  logic [1:0][WORD_W-1:0]     issue_index;
+  logic [EPOCH_W-1:0]         epoch;
+  logic [EPOCHS-1:0][5:0]     epoch_outstanding;
+  logic [5:0]                 outstanding;
+  logic [ROB_DEPTH-1:0]       rob_valid;
+
+  // slot write queue
+  logic [1:0]                   out_count;
+  logic                         out_space;
+  logic                         out_push;
+  logic                         out_pop;
+  logic [SLOT_ADDR_W+63:0]      out_word;
+  logic [1:0][SLOT_ADDR_W+63:0] out_queue;
+
+  // fetch pipeline
+  logic [WORD_W-1:0]   fetch_index;
+  logic                fetch_valid;
+  logic                fetch_virtual;
+  logic                fetch_half;
+  logic                use_valid;
+  logic [63:0]         use_data;
+  logic                use_error;
+  logic [WORD_W-1:0]   use_index;
+  logic [63:0]         prev_data;
+  logic [63:0]         prev2_data;
+  logic                prev_error;
+  logic                prev2_error;
+  logic [15:0]         tail_bytes;
+
+  // record parser
+  logic                parse_done;
+  logic                record_open;
+  logic [POS_W-1:0]    record_start;
+  logic [WORD_W-1:0]   record_last_word;
+  logic [POS_W-1:0]    next_start;
+  logic [7:0]          record_count;
+  logic [63:0]         cursor_seq;
+  logic                record_is_last;
+
+  // first-frame priority
+  logic                budget_short;
+  logic                over_budget;
+  logic [POS_W-1:0]    budget_limit;
+  logic [CLIENT_PORTS-1:0] port_select;
+
+  logic [1:0][64:0]    rob_rdata;
+  logic [64:0]         rob_word;
+
+  // index responses
+  avail_e              lookup_status;
+  assign lookup_status = avail_e'(ix_resp_status);
+
+  logic [63:0] newest_distance;
+  logic        below_window;
+  assign newest_distance = newest_seq - job_q.next_seq;
+  assign below_window    = newest_distance > 64'(INDEX_ENTRIES - 1);
+
+  // A range spans at most 65,535 sequence numbers, so the part still to serve
+  // is kept as a 17-bit offset from next_seq.
+  logic [15:0] remaining_count;
+  assign remaining_count = remaining[16] || (&remaining[15:0]) ? 16'hFFFF : remaining[15:0] + 16'd1;
+
+  logic [15:0] missing_run;
+  assign missing_run = (ix_resp_run > remaining_count) ? remaining_count : ix_resp_run;
+
+  // one adder for every sequence number past next_seq
+  logic [15:0] seq_offset;
+  logic [63:0] seq_sum;
+  assign seq_sum = job_q.next_seq + 64'(seq_offset);
+
+  // job intake, closed while in reset
+  logic alive;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      alive <= 1'b0;
+    else
+      alive <= 1'b1;
+
+  // A first frame keeps its priority while its wire bytes so far fit the
+  // budget, because past it the bucket cannot send the frame at once.
+  assign job_ready       = alive && (state == S_IDLE);
+  assign rd_first        = (state != S_IDLE) && (state != S_DONE) && job_q.first && !over_budget;
+  assign ix_req_priority = rd_first;
+
+  logic [18:0] header_base;
+  always_comb
+    header_base = 19'h04500 + 19'h04000 + 19'h04011
+                + 19'(cfg.server_ip[31:16]) + 19'(cfg.server_ip[15:0])
+                + 19'(job.reply_ip[31:16]) + 19'(job.reply_ip[15:0]);
+
+  // read issue
+  logic [1:0]              issue_allowed;
+  logic [1:0]              issue_grant;
+  logic                    streaming;
+
+  assign streaming = (state == S_STREAM) && !parse_done;
+
+  for (genvar b = 0; b < 2; b++) begin : g_issue
+    logic [WORD_W-1:0] ahead;
+    logic [WORD_W-1:0] index;
+    assign index            = issue_index[b];
+    assign ahead            = index - fetch_index;
+    assign issue_allowed[b] = streaming && (index < issue_limit) && (ahead < WORD_W'(ROB_DEPTH))
+                            && (outstanding <= 6'(ROB_DEPTH - 2));
+    assign rd_valid[b]      = issue_allowed[b];
+    assign rd_addr[b]       = first_word + WADDR_W'(index);
+    assign rd_tag[b]        = TAG_W'({epoch, index[ROB_W-1:0]});
+  end
+
+  assign issue_grant = rd_valid & rd_ready;
+
+  // responses for this reader
+  logic [1:0]               response_mine;
+  logic [1:0]               response_live;
+  logic [1:0][EPOCH_W-1:0]  response_epoch;
+  logic [1:0][ROB_W-1:0]    response_index;
+
+  for (genvar b = 0; b < 2; b++) begin : g_response
+    logic [ROB_W+EPOCH_W-1:0] tag;
+    assign tag               = rsp_tag[b][ROB_W+EPOCH_W-1:0];
+    assign response_epoch[b] = tag[ROB_W +: EPOCH_W];
+    assign response_index[b] = tag[ROB_W-1:0];
+    assign response_mine[b]  = rsp_valid[b] && (rsp_reader[b] == READER_W'(ID));
+    assign response_live[b]  = response_mine[b] && (response_epoch[b] == epoch) && (state == S_STREAM);
+  end
+
+  // reorder buffer, one half per bank
+  logic              fetch_now;
+  logic              fetch_real;
+  logic              fetch_bank;
+  logic [1:0]        rob_re;
+
+  for (genvar b = 0; b < 2; b++) begin : g_rob
+    sram_2p #(
+      .WORDS (ROB_DEPTH / 2),
+      .BITS  (65)
+    ) u_rob (
+      .wclk  (clk),
+      .we    (response_live[b]),
+      .waddr (response_index[b][ROB_W-1:1]),
+      .wdata ({rsp_error[b], rsp_data[b]}),
+      .rclk  (clk),
+      .re    (rob_re[b]),
+      .raddr (fetch_index[ROB_W-1:1]),
+      .rdata (rob_rdata[b])
+    );
+  end
+
+  assign rob_word = rob_rdata[fetch_half];
+
+  // fetch, read, use
+  logic              use_fire;
+  logic              use_free;
+  logic              fetch_move;
+  logic              fetch_open;
+  logic [WORD_W-1:0] frame_word;
+  logic              frame_write;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0]      shift_window;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0]       shifted_word;
+
+  assign frame_word   = use_index + WORD_W'(7) - WORD_W'(shift_extra);
+  assign frame_write  = frame_word >= WORD_W'(8);
+  assign shift_window = {prev_data, use_data} << {shift_bytes, 3'b000};
+  assign shifted_word = shift_window[127:64];
+
+  assign use_fire   = streaming && use_valid && (!frame_write || out_space);
+  assign use_free   = !use_valid || use_fire;
+  assign fetch_move = fetch_valid && use_free;
+  assign fetch_open = !fetch_valid || use_free;
+  assign fetch_bank = first_word[0] ^ fetch_index[0];
+  // Two words past the issue limit enter as zeros without a read, so that the
+  // parser, which looks two words ahead, can finish at the end of the stream.
+  assign fetch_real = fetch_index < issue_limit;
+  assign fetch_now  = streaming && fetch_open
+                   && (fetch_real ? rob_valid[fetch_index[ROB_W-1:0]] : (fetch_index < issue_limit + WORD_W'(2)));
+  assign rob_re     = {2{fetch_now && fetch_real}} & {fetch_bank, !fetch_bank};
+
+  // record parser, one step per word, looking at words m, m+1 and m+2
+  logic [WORD_W-1:0] step_word;
+  logic              step_valid;
+  logic [191:0]      step_window;
+  logic [2:0]        step_offset;
+  logic              step_close;
+  logic              step_start;
+  logic [15:0]       step_length;
+  logic [63:0]       step_seq;
+  logic [POS_W-1:0]  step_room;
+  logic [POS_W-1:0]  step_end;
+  logic              step_prefix_error;
+  logic              step_seq_error;
+  logic              step_fits;
+  logic              step_seq_ok;
+  logic              step_full;
+
+  assign step_word   = use_index - WORD_W'(2);
+  assign step_valid  = use_fire && (use_index >= WORD_W'(2));
+  assign step_window = {prev2_data, prev_data, use_data};
+  assign step_offset = next_start[2:0];
+  assign step_close  = record_open && (record_last_word == step_word);
+  assign step_start  = (!record_open || step_close) && (next_start[POS_W-1:3] == step_word);
+  assign step_room   = POS_W'(record_room) - (next_start - POS_W'(first_offset));
+  assign step_full   = step_room < POS_W'(10);
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  always_comb begin
+    logic [191:0] aligned;
+    aligned     = step_window << {step_offset, 3'b000};
+    step_length = aligned[191:176];
+    step_seq    = aligned[175:112];
+  end
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign step_end          = next_start + POS_W'(2) + step_length[POS_W-1:0];
+  assign step_prefix_error = (step_offset == 3'd7) && prev_error;
+  assign step_seq_error    = prev_error || ((step_offset == 3'd7) && use_error);
+  assign step_fits         = (step_length <= 16'(step_room)) && (step_length + 16'd2 <= 16'(step_room));
+  assign step_seq_ok       = (step_length >= 16'd8) && (step_seq == cursor_seq);
+
+  // header words
+  logic [15:0]      ip_total;
+  logic [15:0]      udp_length;
+  logic [18:0]      checksum_sum;
+  logic [16:0]      checksum_fold;
+  logic [15:0]      checksum;
+  logic [15:0]      flags;
+  logic             last_flag;
+  logic [47:0]      source_mac;
+  logic [PORTS-1:0][47:0] port_macs;
+
+  assign ip_total      = 16'd48 + 16'(result_bytes);
+  assign udp_length    = 16'd28 + 16'(result_bytes);
+  assign checksum_sum  = header_sum + 19'(ip_total);
+  assign checksum_fold = 17'(checksum_sum[15:0]) + 17'(checksum_sum[18:16]);
+  assign checksum      = ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
+  assign last_flag     = !remaining[16] && (result_count > remaining[15:0]);
+  assign flags         = {4'd0, result_reason, 6'd0, last_flag, job_q.first};
+  assign port_macs     = cfg.port_mac;
+
+  // The header words and the source address are picked by one-hot registers,
+  // which map to smaller and-or trees than binary multiplexers would.
+  always_comb begin
+    source_mac = '0;
+    for (int p = 0; p < CLIENT_PORTS; p++)
+      source_mac = source_mac | (port_macs[p + 1] & {48{port_select[p]}});
+  end
+
+  logic [7:0][63:0] header_words;
+  assign header_words[0] = {job_q.reply_mac, source_mac[47:32]};
+  assign header_words[1] = {source_mac[31:0], 16'h0800, 8'h45, 8'h00};
+  assign header_words[2] = {ip_total, 16'h0000, 16'h4000, 8'd64, 8'd17};
+  assign header_words[3] = {checksum, cfg.server_ip, job_q.reply_ip[31:16]};
+  assign header_words[4] = {job_q.reply_ip[15:0], cfg.server_udp, job_q.reply_udp, udp_length};
+  assign header_words[5] = {16'h0000, PROTO_VERSION, result_status ? TYPE_STATUS : TYPE_DATA, flags,
+                            6'd0, job_q.session};
+  assign header_words[6] = {result_count, job_q.request_id, job_q.next_seq[63:48]};
+  assign header_words[7] = {job_q.next_seq[47:0], tail_bytes};
+
+  logic [63:0] header_data;
+  always_comb begin
+    header_data = '0;
+    for (int w = 0; w < 8; w++)
+      header_data = header_data | (header_words[w] & {64{header_select[w]}});
+  end
+
+  // the two address words are written while the first reads are under way
+  logic header_active;
+  logic header_early;
+  logic data_write;
+  assign data_write    = streaming && use_valid && frame_write;
+  assign header_early  = (header_word < 4'd2) && !data_write
+                      && (state == S_LOOKUP_WAIT || state == S_SCAN || state == S_START || state == S_STREAM);
+  assign header_active = ((state == S_FINISH) && !header_written) || header_early;
+
+  // slot writes leave through a two-word queue, so that the crossbar grant
+  // reaches only the queue and never the stream pipeline
+  assign out_space = out_count != 2'd2;
+  assign out_push  = (header_active || data_write) && out_space;
+  assign out_pop   = txw_valid && txw_ready;
+  assign out_word  = header_active ? {SLOT_ADDR_W'(header_word), header_data}
+                                   : {SLOT_ADDR_W'(frame_word), shifted_word};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      out_count <= '0;
+    else
+      out_count <= out_count + 2'(out_push) - 2'(out_pop);
+
+  always_ff @(posedge clk) begin
+    if (out_pop)
+      out_queue[0] <= out_queue[1];
+    if (out_push) begin
+      if (out_count == 2'd0 || (out_count == 2'd1 && out_pop))
+        out_queue[0] <= out_word;
+      else
+        out_queue[1] <= out_word;
+    end
+  end
+
+  assign txw_valid = out_count != 2'd0;
+  assign txw_port  = job_q.port;
+  assign txw_port_select = port_select;
+  assign txw_slot  = job_q.slot;
+  assign txw_addr  = out_queue[0][SLOT_ADDR_W+63:64];
+  assign txw_data  = out_queue[0][63:0];
+
+  // index requests
+  logic check_pending;
+  assign check_pending = (state == S_FINISH) && check_needed && !check_issued;
+
+  // The post-read check names the first record by its address, so a record
+  // that leaves the index window during the read is still sent. The bits above
+  // the address are ignored by the history unit.
+  always_comb begin
+    ix_req_valid = 1'b0;
+    ix_req_check = 1'b0;
+    ix_req_seq   = seq_sum;
+    ix_req_span  = PREFIX_SPAN;
+    case (state)
+      S_LOOKUP: ix_req_valid = 1'b1;
+      S_SCAN:   ix_req_valid = !scan_stopped && (scan_issued < scan_target);
+      S_FINISH: begin
+        ix_req_valid = check_pending;
+        ix_req_check = 1'b1;
+        ix_req_seq[MADDR_W-1:0] = {first_lap, first_word, first_offset};
+        ix_req_span  = (result_bytes == '0) ? PREFIX_SPAN : (LEN_W+1)'(result_bytes);
+      end
+      default: ;
+    endcase
+  end
+
+  // Offsets from next_seq for the shared adder. The scan lookups take their
+  // sequence numbers straight from it.
+  always_comb
+    case (state)
+      S_SCAN:   seq_offset = 16'(scan_issued);
+      S_STREAM: seq_offset = 16'(record_count) + 16'd1;
+      S_FINISH: seq_offset = result_count;
+      default:  seq_offset = '0;
+    endcase
+
+  // stream start
+  logic [EPOCH_W-1:0] next_epoch;
+  logic [7:0]         remaining_span;
+  logic [7:0]         seq_span;
+  logic               start_now;
+
+  assign next_epoch = epoch + 1'b1;
+  // records allowed in the datagram, saturated well above the most that fit
+  assign remaining_span = (|remaining[16:8]) || (&remaining[7:0]) ? 8'hFE : remaining[7:0];
+  assign seq_span       = (newest_span < remaining_span) ? newest_span : remaining_span;
+  assign start_now  = (state == S_START) && (epoch_outstanding[next_epoch] == '0);
+
+  // outstanding reads per epoch
+  logic [EPOCHS-1:0][5:0] epoch_delta;
+  logic [5:0]             total_delta;
+
+  always_comb begin
+    for (int e = 0; e < EPOCHS; e++)
+      epoch_delta[e] = 6'(issue_grant[0] && epoch == EPOCH_W'(e)) + 6'(issue_grant[1] && epoch == EPOCH_W'(e))
+                     - 6'(response_mine[0] && response_epoch[0] == EPOCH_W'(e))
+                     - 6'(response_mine[1] && response_epoch[1] == EPOCH_W'(e));
+    total_delta = 6'(issue_grant[0]) + 6'(issue_grant[1]) - 6'(response_mine[0]) - 6'(response_mine[1]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      epoch_outstanding <= '0;
+      outstanding       <= '0;
+    end else begin
+      for (int e = 0; e < EPOCHS; e++)
+        epoch_outstanding[e] <= epoch_outstanding[e] + epoch_delta[e];
+      outstanding <= outstanding + total_delta;
+    end
+
+  // control
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state            <= S_IDLE;
+      job_q            <= '0;
+      single_mode      <= 1'b0;
+      rebuilt          <= 1'b0;
+      newest_span      <= '0;
+      remaining        <= '0;
+      record_room      <= '0;
+      header_sum       <= '0;
+      result_status    <= 1'b0;
+      result_reason    <= REASON_NONE;
+      result_count     <= '0;
+      result_bytes     <= '0;
+      result_ecc       <= 1'b0;
+      check_needed     <= 1'b0;
+      check_issued     <= 1'b0;
+      check_answered   <= 1'b0;
+      header_word      <= '0;
+      header_select    <= '0;
+      header_written   <= 1'b0;
+      scan_target      <= '0;
+      scan_issued      <= '0;
+      scan_answered    <= '0;
+      scan_count       <= '0;
+      scan_stopped     <= 1'b0;
+      first_lap        <= '0;
+      first_word       <= '0;
+      first_offset     <= '0;
+      budget_short     <= 1'b0;
+      over_budget      <= 1'b0;
+      budget_limit     <= '0;
+      port_select      <= '0;
+      shift_extra      <= 1'b0;
+      shift_bytes      <= '0;
+      issue_limit      <= '0;
+      allowed          <= '0;
+      issue_index      <= '0;
+      epoch            <= '0;
+      rob_valid        <= '0;
+      fetch_index      <= '0;
+      fetch_valid      <= 1'b0;
+      fetch_virtual    <= 1'b0;
+      fetch_half       <= 1'b0;
+      use_valid        <= 1'b0;
+      use_data         <= '0;
+      use_error        <= 1'b0;
+      use_index        <= '0;
+      prev_data        <= '0;
+      prev2_data       <= '0;
+      prev_error       <= 1'b0;
+      prev2_error      <= 1'b0;
+      tail_bytes       <= '0;
+      parse_done       <= 1'b0;
+      record_open      <= 1'b0;
+      record_start     <= '0;
+      record_last_word <= '0;
+      next_start       <= '0;
+      record_count     <= '0;
+      cursor_seq       <= '0;
+      record_is_last   <= 1'b0;
+      done_valid       <= 1'b0;
+      done             <= '0;
+    end else begin
+
+      // buffer entries arrive
+      for (int b = 0; b < 2; b++)
+        if (response_live[b])
+          rob_valid[response_index[b]] <= 1'b1;
+
+      for (int b = 0; b < 2; b++)
+        if (issue_grant[b])
+          issue_index[b] <= issue_index[b] + WORD_W'(2);
+
+      case (state)
+
+        S_IDLE:
+          if (job_valid && job_ready) begin
+            header_word   <= '0;
+            header_select <= 8'd1;
+            job_q       <= job;
+            single_mode <= 1'b0;
+            remaining   <= job.last_seq[16:0] - job.next_seq[16:0];
+            port_select <= CLIENT_PORTS'(1) << (job.port - PORT_W'(1));
+            budget_short <= job.budget < LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA);
+            over_budget  <= job.budget < LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA);
+            record_room <= job.size_limit - LEN_W'(RESP_HDR_BYTES);
+            header_sum  <= header_base;
+            state       <= S_LOOKUP;
+          end
+
+        S_LOOKUP: begin
+          if (ix_req_ready)
+            state <= S_LOOKUP_WAIT;
+        end
+
+        S_LOOKUP_WAIT:
+          if (ix_resp_valid) begin
+            newest_span    <= (|newest_distance[63:8]) || (&newest_distance[7:0]) ? 8'hFE : newest_distance[7:0];
+            first_lap      <= ix_resp_addr[MADDR_W-1:22];
+            first_word     <= ix_resp_addr[21:3];
+            first_offset   <= ix_resp_addr[2:0];
+            result_status  <= 1'b1;
+            result_bytes   <= '0;
+            result_ecc     <= 1'b0;
+            check_needed   <= 1'b0;
+            check_issued   <= 1'b0;
+            check_answered <= 1'b0;
+            header_written <= 1'b0;
+            tail_bytes     <= '0;
+            case (lookup_status)
+              AVAIL_OK: begin
+                result_status <= 1'b0;
+                state         <= S_START;
+              end
+              AVAIL_NOT_YET: begin
+                result_reason <= REASON_NOT_YET;
+                result_count  <= remaining_count;
+                state         <= S_FINISH;
+              end
+              AVAIL_LOST: begin
+                result_reason <= REASON_ERROR;
+                result_count  <= 16'd1;
+                state         <= S_FINISH;
+              end
+              default: begin
+                result_reason <= REASON_MISSING;
+                result_count  <= missing_run;
+                if (below_window || remaining == '0) begin
+                  state <= S_FINISH;
+                end else begin
+                  scan_target   <= (remaining >= 17'(SCAN_LIMIT - 1)) ? SCAN_W'(SCAN_LIMIT) : SCAN_W'(remaining) + 1'b1;
+                  scan_issued   <= SCAN_W'(1);
+                  scan_answered <= SCAN_W'(1);
+                  scan_count    <= SCAN_W'(1);
+                  scan_stopped  <= 1'b0;
+                  state         <= S_SCAN;
+                end
+              end
+            endcase
+          end
+
+        S_SCAN: begin
+          logic [SCAN_W-1:0] issued;
+          logic [SCAN_W-1:0] answered;
+          logic [SCAN_W-1:0] count;
+          logic              stopped;
+          issued   = scan_issued + SCAN_W'(ix_req_valid && ix_req_ready);
+          answered = scan_answered + SCAN_W'(ix_resp_valid);
+          count    = scan_count;
+          stopped  = scan_stopped;
+          if (ix_resp_valid && !scan_stopped) begin
+            if (lookup_status == AVAIL_MISSING)
+              count = count + 1'b1;
+            else
+              stopped = 1'b1;
+          end
+          scan_issued   <= issued;
+          scan_answered <= answered;
+          scan_count    <= count;
+          scan_stopped  <= stopped;
+          if (answered == issued && (stopped || issued == scan_target)) begin
+            result_count <= 16'(count);
+            state        <= S_FINISH;
+          end
+        end
+
+        S_START:
+          if (start_now) begin
+            epoch            <= next_epoch;
+            rob_valid        <= '0;
+            shift_extra      <= first_offset >= 3'd6;
+            shift_bytes      <= first_offset + 3'd2;
+            issue_limit      <= WORD_W'((POS_W'(first_offset) + POS_W'(record_room) + POS_W'(7)) >> 3);
+            allowed          <= single_mode ? 8'd1 : seq_span + 8'd1;
+            issue_index[0]   <= WORD_W'(first_word[0]);
+            issue_index[1]   <= WORD_W'(!first_word[0]);
+            fetch_index      <= '0;
+            fetch_valid      <= 1'b0;
+            use_valid        <= 1'b0;
+            use_index        <= '0;
+            prev_error       <= 1'b0;
+            prev2_error      <= 1'b0;
+            parse_done       <= 1'b0;
+            record_open      <= 1'b0;
+            next_start       <= POS_W'(first_offset);
+            record_count     <= '0;
+            cursor_seq       <= seq_sum;
+            budget_limit     <= job_q.budget + POS_W'(first_offset) - LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA);
+            record_is_last   <= 1'b0;
+            state            <= S_STREAM;
+          end
+
+        S_STREAM: begin
+
+          // fetch stage
+          if (fetch_now) begin
+            fetch_index   <= fetch_index + 1'b1;
+            fetch_valid   <= 1'b1;
+            fetch_virtual <= !fetch_real;
+            fetch_half    <= fetch_bank;
+            if (fetch_real)
+              rob_valid[fetch_index[ROB_W-1:0]] <= 1'b0;
+          end else if (fetch_move) begin
+            fetch_valid <= 1'b0;
+          end
+
+          // use stage
+          if (fetch_move) begin
+            use_valid <= 1'b1;
+            use_data  <= fetch_virtual ? '0 : rob_word[63:0];
+            use_error <= !fetch_virtual && rob_word[64];
+          end else if (use_fire) begin
+            use_valid <= 1'b0;
+          end
+
+          if (use_fire) begin
+            use_index  <= use_index + 1'b1;
+            prev_data  <= use_data;
+            prev2_data <= prev_data;
+            prev_error <= use_error;
+            prev2_error <= prev_error;
+            if (frame_word == WORD_W'(7))
+              tail_bytes <= shifted_word[15:0];
+          end
+
+          // parser step
+          if (step_valid && !parse_done) begin
+            logic finish;
+            logic too_large;
+            logic drop_open;
+            finish    = 1'b0;
+            too_large = 1'b0;
+            drop_open = 1'b0;
+
+            if (prev2_error) begin
+              finish    = 1'b1;
+              drop_open = record_open;
+              result_ecc <= 1'b1;
+            end else begin
+              if (step_close) begin
+                record_open <= 1'b0;
+                if (record_is_last) begin
+                  finish = 1'b1;
+                end else if (step_full) begin
+                  finish = 1'b1;
+                end
+              end
+              if (!finish && step_start) begin
+                if (step_full) begin
+                  finish = 1'b1;
+                end else if (step_prefix_error) begin
+                  finish = 1'b1;
+                  result_ecc <= 1'b1;
+                end else if (!step_fits) begin
+                  finish = 1'b1;
+                  too_large = 1'b1;
+                end else if (step_seq_error) begin
+                  finish = 1'b1;
+                  result_ecc <= 1'b1;
+                end else if (!step_seq_ok) begin
+                  finish = 1'b1;
+                end else begin
+                  record_open      <= 1'b1;
+                  record_start     <= next_start;
+                  record_last_word <= WORD_W'((step_end - POS_W'(1)) >> 3);
+                  next_start       <= step_end;
+                  record_count     <= record_count + 1'b1;
+                  cursor_seq       <= seq_sum;
+                  if (step_end > budget_limit)
+                    over_budget <= 1'b1;
+                  record_is_last   <= (record_count + 8'd1) == allowed;
+                  if ((record_count + 8'd1) == allowed)
+                    issue_limit <= WORD_W'((step_end + POS_W'(7)) >> 3);
+                end
+              end
+            end
+
+            if (finish) begin
+              logic [7:0]       kept;
+              logic [POS_W-1:0] kept_end;
+              kept     = drop_open ? record_count - 1'b1 : record_count;
+              kept_end = drop_open ? record_start : next_start;
+              parse_done   <= 1'b1;
+              result_bytes <= kept_end - POS_W'(first_offset);
+              check_needed <= 1'b1;
+              if (kept == '0) begin
+                result_status <= 1'b1;
+                result_count  <= 16'd1;
+                result_bytes  <= '0;
+                result_reason <= reason_e'(too_large ? REASON_TOO_LARGE : REASON_ERROR);
+              end else begin
+                result_status <= 1'b0;
+                result_count  <= 16'(kept);
+                result_reason <= REASON_NONE;
+              end
+              state <= S_FINISH;
+            end
+          end
+        end
+
+        default: ;
+      endcase
+
+      if (header_early && out_space) begin
+        header_word   <= header_word + 1'b1;
+        header_select <= header_select << 1;
+      end
+
+      case (state)
+        S_FINISH: begin
+          if (header_active && out_space) begin
+            header_word   <= header_word + 1'b1;
+            header_select <= header_select << 1;
+            if (header_word == 4'd7)
+              header_written <= 1'b1;
+          end
+          if (check_pending && ix_req_ready)
+            check_issued <= 1'b1;
+          if (check_needed && check_issued && !check_answered && ix_resp_valid) begin
+            check_answered <= 1'b1;
+            if (lookup_status != AVAIL_OK) begin
+              if (single_mode && lookup_status == AVAIL_LOST) begin
+                result_status  <= 1'b1;
+                result_reason  <= REASON_ERROR;
+                result_count   <= 16'd1;
+                result_bytes   <= '0;
+                header_word    <= (header_word > 4'd2) ? 4'd2 : header_word;
+                header_select  <= (header_word > 4'd2) ? 8'd4 : header_select;
+                header_written <= 1'b0;
+              end else begin
+                // The rebuild takes one record only. A lost part of a later record
+                // would otherwise fail every check of the rebuilt datagram again.
+                single_mode <= 1'b1;
+                rebuilt     <= 1'b1;
+                over_budget <= budget_short;
+                header_word   <= (header_word > 4'd2) ? 4'd2 : header_word;
+                header_select <= (header_word > 4'd2) ? 8'd4 : header_select;
+                state       <= S_LOOKUP;
+              end
+            end
+          end
+          if (header_written && (!check_needed || check_answered) && out_count == 2'd0) begin
+            done_valid       <= 1'b1;
+            done.session     <= job_q.session;
+            done.generation  <= job_q.generation;
+            done.port        <= job_q.port;
+            done.slot        <= job_q.slot;
+            done.first       <= job_q.first;
+            done.status      <= result_status;
+            done.frame_len   <= LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES) + LEN_W'(result_bytes);
+            done.frame_seq   <= job_q.next_seq;
+            done.next_seq    <= seq_sum;
+            done.range_done  <= last_flag;
+            state            <= S_DONE;
+          end
+        end
+
+        S_DONE:
+          if (done_ready) begin
+            done_valid <= 1'b0;
+            rebuilt    <= 1'b0;
+            state      <= S_IDLE;
+          end
+
+        S_IDLE, S_LOOKUP, S_LOOKUP_WAIT, S_SCAN, S_START, S_STREAM: ;
+
+        default: state <= S_IDLE;
+      endcase
+    end
+
+  // counters
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      counters <= '0;
+    end else if (state == S_DONE && done_ready) begin
+      if (!result_status) begin
+        counters[0] <= counters[0] + 1'b1;
+        counters[1] <= counters[1] + 32'(result_count);
+      end
+      if (result_status && result_reason == REASON_NOT_YET)
+        counters[2] <= counters[2] + 1'b1;
+      if (result_status && result_reason == REASON_MISSING)
+        counters[3] <= counters[3] + 1'b1;
+      if (result_status && result_reason == REASON_ERROR)
+        counters[4] <= counters[4] + 1'b1;
+      if (result_status && result_reason == REASON_TOO_LARGE)
+        counters[5] <= counters[5] + 1'b1;
+      if (rebuilt)
+        counters[6] <= counters[6] + 1'b1;
+      if (result_ecc)
+        counters[7] <= counters[7] + 1'b1;
+    end
+
+endmodule

@@ -1,0 +1,134 @@
+#!/usr/bin/env bash
+# Lints the reader units and the trace capture, runs their testbenches in Icarus
+# and Verilator, and shows that every check fails on a deliberately broken input.
+# Usage: tb/unit/reader/run.sh [build directory]
+set -u
+cd "$(dirname "$0")/../../.."
+out=${1:-build/reader/unit}
+mkdir -p "$out"
+failures=0
+
+fail() {
+  echo "FAIL $*"
+  failures=$((failures + 1))
+}
+
+pkg=rtl/retx_pkg.sv
+cells="lib/asic/sram_2p.sv"
+reader="$pkg $cells rtl/reader/range_reader.sv"
+crossbar="$pkg rtl/reader/tx_crossbar.sv"
+trace="$cells rtl/host/trace_capture.sv"
+
+# lint
+# The package's unused parameters are reported against the package itself and
+# are left out, together with Verilator's closing count. Every other warning fails.
+lint() {
+  local top=$1
+  shift
+  verilator --lint-only -Wall --top-module "$top" "$@" > "$out/lint_$top.log" 2>&1
+  if grep -E '^%(Warning|Error)' "$out/lint_$top.log" | grep -v -e "$pkg" -e 'Exiting due to' | grep -q .; then
+    fail "verilator lint of $top"
+    grep -E '^%(Warning|Error)' "$out/lint_$top.log" | grep -v -e "$pkg" -e 'Exiting due to'
+  fi
+  if grep -q '^%Error' "$out/lint_$top.log" && ! grep -q '^%Warning' "$out/lint_$top.log"; then
+    fail "verilator lint of $top stopped"
+  fi
+  if ! yosys -q -p "read_slang $* --top $top; hierarchy -check -top $top" > "$out/slang_$top.log" 2>&1; then
+    fail "yosys read_slang of $top"
+    tail -5 "$out/slang_$top.log"
+  fi
+  if ! iverilog -g2012 -o "$out/lint_$top.vvp" "$@" > "$out/iverilog_$top.log" 2>&1; then
+    fail "iverilog of $top"
+    tail -5 "$out/iverilog_$top.log"
+  fi
+}
+
+lint range_reader $reader
+lint tx_crossbar $crossbar
+lint trace_capture $trace
+
+# testbench builds
+build_icarus() {
+  local name=$1
+  shift
+  iverilog -g2012 -o "$out/$name.vvp" "$@" > "$out/build_icarus_$name.log" 2>&1 || fail "icarus build of $name"
+}
+
+build_verilator() {
+  local name=$1
+  shift
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$name" \
+    -Mdir "$out/obj_$name" "$@" > "$out/build_verilator_$name.log" 2>&1 || fail "verilator build of $name"
+}
+
+build_icarus range_reader_tb $reader tb/unit/reader/range_reader_tb.sv
+build_icarus tx_crossbar_tb $crossbar tb/unit/reader/tx_crossbar_tb.sv
+build_icarus trace_capture_tb $trace tb/unit/reader/trace_capture_tb.sv
+build_verilator range_reader_tb $reader tb/unit/reader/range_reader_tb.sv
+build_verilator tx_crossbar_tb $crossbar tb/unit/reader/tx_crossbar_tb.sv
+build_verilator trace_capture_tb $trace tb/unit/reader/trace_capture_tb.sv
+
+# a run passes only with exit status 0 and a PASS line
+run_pass() {
+  local log=$1
+  shift
+  if "$@" > "$log" 2>&1 && grep -q '^PASS' "$log"; then
+    echo "pass $(basename "$log" .log)"
+  else
+    fail "$(basename "$log" .log)"
+    grep -m5 ERROR "$log"
+  fi
+}
+
+# a broken run must stop with an error from the named check
+run_break() {
+  local log=$1 check=$2
+  shift 2
+  if "$@" > "$log" 2>&1; then
+    fail "$(basename "$log" .log) passed on a broken input"
+  elif grep -q "^ERROR $check:" "$log"; then
+    echo "caught $(basename "$log" .log) by $check"
+  else
+    fail "$(basename "$log" .log) did not fail in check $check"
+    grep -m3 ERROR "$log"
+  fi
+}
+
+icarus() {
+  vvp -n "$out/$1.vvp" "${@:2}"
+}
+
+verilated() {
+  "$out/obj_$1/V$1" "${@:2}"
+}
+
+for seed in 1 2; do
+  run_pass "$out/icarus_reader_$seed.log" icarus range_reader_tb +seed=$seed +jobs=300
+done
+for seed in 1 2 3 4 5 6; do
+  run_pass "$out/verilator_reader_$seed.log" verilated range_reader_tb +seed=$seed +jobs=4000
+done
+run_pass "$out/verilator_reader_ideal.log" verilated range_reader_tb +ideal=1 +jobs=400
+run_pass "$out/icarus_crossbar.log" icarus tx_crossbar_tb
+run_pass "$out/verilator_crossbar.log" verilated tx_crossbar_tb +seed=7
+run_pass "$out/icarus_trace_phase.log" icarus trace_capture_tb
+run_pass "$out/verilator_trace_divided.log" verilated trace_capture_tb +divided=1
+
+# broken inputs
+for pair in data:frame_bytes size:frame_length last:done_result session:done_identity slot:slot first:first \
+            bank:bank retire:tag outstanding:outstanding stall:timeout nocover:coverage latency:latency \
+            late:late_write reset:reset_ready budget:first check:done_result; do
+  run_break "$out/break_reader_${pair%%:*}.log" "${pair##*:}" verilated range_reader_tb +break=${pair%%:*} +jobs=300
+done
+for pair in write:port_write valid:port_valid grant:grant fair:fairness priority:priority reset:reset_grant; do
+  run_break "$out/break_crossbar_${pair%%:*}.log" "${pair##*:}" verilated tx_crossbar_tb +break=${pair%%:*}
+done
+for pair in data:entry count:entries trigger:trigger_entry status:status stream:finish reset:reset_state; do
+  run_break "$out/break_trace_${pair%%:*}.log" "${pair##*:}" verilated trace_capture_tb +break=${pair%%:*}
+done
+
+if [ "$failures" -ne 0 ]; then
+  echo "$failures failures"
+  exit 1
+fi
+echo "all reader unit checks passed"
