@@ -1,0 +1,136 @@
+module request_parser
+  import retx_pkg::*;
+  import session_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [CLIENT_PORTS-1:0]       port_open,
+
+  input  logic [CLIENT_PORTS-1:0]       req_valid,
+  output logic [CLIENT_PORTS-1:0]       req_ready,
+  input  req_desc_t [CLIENT_PORTS-1:0]  req_desc,
+
+  output logic                          issue_valid,
+  output logic                          issue_index,
+  output logic [SESSION_W-1:0]          issue_session,
+  output logic [2:0]                    issue_port,
+  input  logic                          issue_taken,
+
+  input  logic                          commit,
+  output logic [63:0]                   commit_first_seq,
+  output session_request_t              commit_request
+);
+
+  typedef struct packed {
+    logic [2:0]           port;
+    logic [SESSION_W-1:0] session;
+    logic [63:0]          first_seq;
+    session_request_t     request;
+  } entry_t;
+
+  entry_t     entries [2];
+  logic [1:0] entry_valid;
+  logic [1:0] entry_issued;
+  logic       write_pointer;
+  logic       issue_pointer;
+  logic       commit_pointer;
+
+  logic       grant_valid;
+  logic [2:0] grant_port;
+  logic [2:0] last_port;
+
+  // grant one port per two cycles, round robin
+  logic [2:0] next_port;
+  logic       next_found;
+  logic [1:0] used;
+
+  always_comb begin
+    next_found = |(req_valid & port_open);
+    next_port  = round_robin({3'b000, req_valid & port_open}, last_port);
+    used = 2'(entry_valid[0]) + 2'(entry_valid[1]);
+  end
+
+  always_comb begin
+    req_ready = '0;
+    if (grant_valid)
+      req_ready[grant_port] = 1'b1;
+  end
+
+  wire capture = grant_valid && req_valid[grant_port];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      grant_port  <= '0;
+      last_port   <= 3'(CLIENT_PORTS - 1);
+    end else begin
+      grant_valid <= 1'b0;
+      if (!grant_valid && next_found && used != 2'd2) begin
+        grant_valid <= 1'b1;
+        grant_port  <= next_port;
+        last_port   <= next_port;
+      end
+    end
+  end
+
+  // capture
+  entry_t captured;
+
+  // Icarus cannot select a member of an array element, so elements are copied out whole
+  // verilator lint_off UNUSEDSIGNAL
+  req_desc_t granted;
+  entry_t    issue_entry;
+  entry_t    commit_entry;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign granted = req_desc[grant_port];
+
+  always_comb begin
+    captured.port               = grant_port + 3'd1;
+    captured.session            = granted.session;
+    captured.first_seq          = granted.first_seq;
+    captured.request.reply_mac  = granted.src_mac;
+    captured.request.reply_ip   = granted.src_ip;
+    captured.request.reply_udp  = granted.src_udp;
+    captured.request.request_id = granted.request_id;
+    captured.request.last_low   = granted.first_seq[15:0] + granted.count - 16'd1;
+  end
+
+  always_ff @(posedge clk)
+    if (capture)
+      entries[write_pointer] <= captured;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid    <= '0;
+      entry_issued   <= '0;
+      write_pointer  <= 1'b0;
+      issue_pointer  <= 1'b0;
+      commit_pointer <= 1'b0;
+    end else begin
+      if (commit) begin
+        entry_valid[commit_pointer]  <= 1'b0;
+        entry_issued[commit_pointer] <= 1'b0;
+        commit_pointer               <= !commit_pointer;
+      end
+      if (issue_taken) begin
+        entry_issued[issue_pointer] <= 1'b1;
+        issue_pointer               <= !issue_pointer;
+      end
+      if (capture) begin
+        entry_valid[write_pointer] <= 1'b1;
+        write_pointer              <= !write_pointer;
+      end
+    end
+  end
+
+  assign issue_valid      = entry_valid[issue_pointer] && !entry_issued[issue_pointer];
+  assign issue_index      = issue_pointer;
+  assign issue_entry      = entries[issue_pointer];
+  assign commit_entry     = entries[commit_pointer];
+  assign issue_session    = issue_entry.session;
+  assign issue_port       = issue_entry.port;
+  assign commit_first_seq = commit_entry.first_seq;
+  assign commit_request   = commit_entry.request;
+
+endmodule

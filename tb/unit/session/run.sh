@@ -1,0 +1,142 @@
+#!/bin/bash
+# Runs the session engine testbench in Verilator and Icarus, then plants each fault of the table
+# below in a copy of the design and checks that its test fails.
+# usage: run.sh [verilator] [icarus] [faults]   (default: all three)
+# FAULTS="name ..." limits the fault step to the named rows.
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/session/unit}
+mkdir -p "$out"
+cd "$root"
+
+steps=${*:-verilator icarus faults}
+status=0
+
+design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/session/request_parser.sv
+        rtl/session/session_table.sv rtl/session/session_scheduler.sv rtl/session/rate_reciprocal.sv
+        rtl/session/timing_wheel.sv rtl/session/pacer.sv rtl/session/session_engine.sv)
+bench=tb/unit/session/session_engine_tb.sv
+tests=(single mixed first replace backtoback rxc txreset provision order holds txgate txreplace)
+
+build_verilator() {
+  local dir=$1; shift
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb/unit/session \
+    --top-module session_engine_tb -Mdir "$dir" -o tb "$@" "$bench" -j 8 > "$dir.build.log" 2>&1
+}
+
+# a run passes only with its PASS line and no ERROR line
+passed() {
+  grep -q "^PASS $2\$" "$1" && ! grep -q '^ERROR' "$1"
+}
+
+if [[ " $steps " == *" verilator "* ]]; then
+  if ! build_verilator "$out/verilator" "${design[@]}"; then
+    echo "verilator: build FAILED (log in $out/verilator.build.log)"
+    status=1
+  else
+    for name in "${tests[@]}"; do
+      timeout 900 "$out/verilator/tb" +test=$name > "$out/verilator_$name.log" 2>&1
+      if passed "$out/verilator_$name.log" $name; then
+        echo "verilator $name: pass"
+      else
+        echo "verilator $name: FAIL (log in $out/verilator_$name.log)"
+        status=1
+      fi
+    done
+  fi
+fi
+
+# Icarus runs about a thousand cycles a second on this design, so the two longest cases run a
+# shorter measurement window there (+short) and every case runs in parallel.
+if [[ " $steps " == *" icarus "* ]]; then
+  if ! iverilog -g2012 -Itb/unit/session -o "$out/icarus.vvp" -s session_engine_tb "${design[@]}" "$bench" \
+       > "$out/icarus.build.log" 2>&1; then
+    echo "icarus: build FAILED (log in $out/icarus.build.log)"
+    status=1
+  else
+    pids=()
+    for name in "${tests[@]}"; do
+      timeout 3600 vvp -n "$out/icarus.vvp" +test=$name +short > "$out/icarus_$name.log" 2>&1 &
+      pids+=($!)
+    done
+    for pid in "${pids[@]}"; do wait "$pid"; done
+    for name in "${tests[@]}"; do
+      if passed "$out/icarus_$name.log" $name; then
+        echo "icarus $name: pass"
+      else
+        echo "icarus $name: FAIL (log in $out/icarus_$name.log)"
+        status=1
+      fi
+    done
+  fi
+fi
+
+# planted faults: name~file~patterns~replacements~test that must fail~extra plusargs
+# (several patterns of one file are separated by @@, sed uses # as its delimiter)
+faults=(
+  "early_handoff~rtl/session/pacer.sv~assign handoff_earliest = e5_base + TIME_W'(wait_us);~assign handoff_earliest = e5_base + TIME_W'(wait_us) - 1'b1;~single~"
+  "port_ignores_earliest~~~~single~+ignore_earliest"
+  "slow_refill~rtl/session/pacer.sv~refill_product  = rate_s3 \\* elapsed_s3;~refill_product  = (rate_s3 >> 1) * elapsed_s3;~single~"
+  "due_ignored~rtl/session/pacer.sv~due_next             = level_plus_allowance >= due_units;@@guard_next           = level_plus_allowance >= need_units;~due_next             = 1'b1;@@guard_next           = 1'b1;~mixed~"
+  "first_behind~rtl/session/session_scheduler.sv~pick_first      = |first_candidates;~pick_first      = |first_candidates \\&\\& !(|cont_candidates);~first~"
+  "stale_kept~rtl/session/session_engine.sv~result_stale   = slot_stale\\[result_entry\\] ||@@slot_generation\\[result_entry\\] != result.generation;~result_stale   = 1'b0 \\&\\& (slot_stale[result_entry] ||@@slot_generation[result_entry] != result.generation);~replace~"
+  "no_cancel~rtl/session/session_engine.sv~cancel_next\\[drop_entry\\]     = 1'b1;~cancel_next[drop_entry]     = 1'b0;~replace~"
+  "race_lost~rtl/session/session_engine.sv~slot_state\\[event_entry\\] == SLOT_CANCEL)) begin~1'b0)) begin~replace~"
+  "flag_bypass~rtl/session/session_table.sv~match_s5\\[0\\] = stage_valid\\[6\\] .*;~match_s5[0] = 1'b0;~backtoback~"
+  "level_bypass~rtl/session/pacer.sv~level_match\\[distance - 1\\] <= valid.*;~level_match[distance - 1] <= 1'b0;~backtoback~"
+  "time_bypass~rtl/session/pacer.sv~last_match\\[distance - 1\\] <= valid.*;~last_match[distance - 1] <= 1'b0;~backtoback~"
+  "drop_ignored~rtl/session/session_engine.sv~if (port_named \\&\\& drop_mask\\[cfg_port\\[6\\] - 3'd1\\]) begin~if (1'b0) begin~rxc~"
+  "no_rewind~rtl/session/session_engine.sv~recover_prior != SLOT_CANCEL) begin~1'b0) begin~txreset~"
+  "size_bound~rtl/session/session_engine.sv~cfg.max_feed_payload + 11'd22~cfg.max_feed_payload + 11'd21~provision~"
+  "budget_zero~rtl/session/session_engine.sv~job_next.budget     = s6.arg.first ? level_bytes_s6 : '0;~job_next.budget     = '0;~single~"
+  "release_missing~rtl/session/session_engine.sv~hold_release\\[release_port\\]         <= 1'b1;~hold_release[release_port]         <= 1'b0;~holds~"
+  "order_scan~rtl/session/session_scheduler.sv~update_first_s7 \\&\\& !was_first \\&\\& !queue_overflow~1'b0 \\&\\& !was_first \\&\\& !queue_overflow~order~"
+  "handoff_in_recovery~rtl/session/session_engine.sv~txd_valid\\[port\\] = tx_up \\&\\& tx_serving \\&\\&~txd_valid[port] = tx_up \\&\\&~txgate~"
+  "replaced_restored~rtl/session/session_engine.sv~if (slot_generation\\[s6.arg.entry\\] == flags_s6.generation \\&\\& !slot_stale~if (!slot_stale~txreplace~"
+  "replaced_uncharged~rtl/session/session_engine.sv~if (slot_prior\\[index\\] != SLOT_START \\&\\& slot_handed~if (slot_prior[index] == SLOT_READY \\&\\& slot_handed~txreplace~"
+)
+
+if [[ " $steps " == *" faults "* ]]; then
+  for row in "${faults[@]}"; do
+    IFS='~' read -r name file from to test extra <<< "$row"
+    if [ -n "${FAULTS:-}" ] && [[ " $FAULTS " != *" $name "* ]]; then
+      continue
+    fi
+    dir=$out/fault_$name
+    mkdir -p "$dir"
+    sources=()
+    for source in "${design[@]}"; do
+      if [ -n "$file" ] && [ "$source" = "$file" ]; then
+        copy=$dir/$(basename "$source")
+        cp "$source" "$copy"
+        mapfile -t froms < <(printf '%s\n' "${from//@@/$'\n'}")
+        mapfile -t tos < <(printf '%s\n' "${to//@@/$'\n'}")
+        for index in "${!froms[@]}"; do
+          sed -i "s#${froms[$index]}#${tos[$index]}#" "$copy"
+        done
+        if cmp -s "$copy" "$source"; then
+          echo "fault $name: pattern not found"
+          status=1
+          continue 2
+        fi
+        sources+=("$copy")
+      else
+        sources+=("$source")
+      fi
+    done
+    if ! build_verilator "$dir/obj" "${sources[@]}"; then
+      echo "fault $name: build FAILED (log in $dir/obj.build.log)"
+      status=1
+      continue
+    fi
+    timeout 900 "$dir/obj/tb" +test=$test $extra > "$dir/run.log" 2>&1
+    if passed "$dir/run.log" $test; then
+      echo "fault $name: NOT detected by $test"
+      status=1
+    else
+      echo "fault $name: detected by $test ($(grep -m1 '^ERROR' "$dir/run.log" | cut -c1-100))"
+    fi
+  done
+fi
+
+exit $status
