@@ -753,7 +753,7 @@ PLL   VCO     feedback  output           divider    phase
 ===== ======= ========= ================ ========== ============================================
 A     600 MHz CLKOP x 2 CLKOP, clk_core  12 (50)    reference
 A                       CLKOS, clk_sram  4 (150)    same as CLKOP
-A                       CLKOS2, SRAM CLK 4 (150)    one VCO period later, 1.667 ns, 90 degrees
+A                       CLKOS2, SRAM CLK 4 (150)    1.5 VCO periods later, 2.5 ns, 135 degrees
 B     625 MHz CLKOP x 5 CLKOP, clk_tx    5 (125)    reference
 B                       CLKOS, TXC       5 (125)    1.25 VCO periods later, 2.0 ns, 90 degrees
 ===== ======= ========= ================ ========== ============================================

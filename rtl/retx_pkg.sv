@@ -38,6 +38,7 @@ package retx_pkg;
   localparam int MAX_UDP_PAYLOAD  = 1472;
   localparam int WIRE_EXTRA       = 24;
   localparam int SCAN_LIMIT       = 64;
+  localparam int NUM_COUNTERS     = 8 * PORTS + 16 + 16 + 8 * READERS;
 
   localparam logic [7:0] PROTO_VERSION = 8'h01;
   localparam logic [7:0] TYPE_REQUEST  = 8'h01;
@@ -98,6 +99,7 @@ package retx_pkg;
     logic [31:0]          request_id;
     logic [63:0]          next_seq;
     logic [63:0]          last_seq;
+    logic [LEN_W-1:0]     budget;
   } job_t;
 
   // a range reader's result for the datagram it built

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Build tb_top with the design and run one event directory.
-# usage: tb/run.sh [--sim verilator|icarus] [--form fpga|asic] [--timeout SECONDS]
+# usage: tb/run.sh [--sim verilator|icarus] [--form fpga|asic] [--timeout SECONDS] [--build-only]
 #                  [--files LIST] [--seed N] [+plusarg ...] EVENT_DIR OUTPUT_DIR
 set -u
 
@@ -10,6 +10,7 @@ form=fpga
 timeout=1800
 files=""
 seed=1
+build_only=0
 plusargs=()
 positional=()
 
@@ -20,12 +21,16 @@ while [ $# -gt 0 ]; do
     --timeout) timeout=$2; shift 2 ;;
     --files) files=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --build-only) build_only=1; shift ;;
     +*) plusargs+=("$1"); shift ;;
     -*) echo "run.sh: unknown option $1" >&2; exit 2 ;;
     *) positional+=("$1"); shift ;;
   esac
 done
 
+if [ "$build_only" = 1 ]; then
+  positional+=(/ /tmp)
+fi
 if [ ${#positional[@]} -ne 2 ]; then
   echo "usage: tb/run.sh [--sim verilator|icarus] [--form fpga|asic] [--timeout SECONDS] [--files LIST] [--seed N] [+plusarg ...] EVENT_DIR OUTPUT_DIR" >&2
   exit 2
@@ -97,6 +102,8 @@ else
   fi
   command=(vvp -n "$binary")
 fi
+
+[ "$build_only" = 1 ] && exit 0
 
 # run under a wall-clock limit
 rm -f "$output_dir"/{tx,rx,host,tb}.log

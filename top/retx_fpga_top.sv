@@ -76,7 +76,7 @@ module retx_fpga_top
     .CLKOS2_ENABLE    ("ENABLED"),
     .CLKOS2_DIV       (4),
     .CLKOS2_CPHASE    (6),
-    .CLKOS2_FPHASE    (0)
+    .CLKOS2_FPHASE    (4)
   ) u_pll_a (
     .CLKI         (osc_25m),
     .CLKFB        (clk_core),

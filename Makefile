@@ -1,0 +1,170 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+BUILD ?= build
+override BUILD := $(abspath $(BUILD))
+export TMPDIR ?= /tmp
+export TB_BUILD := $(BUILD)/tb
+
+ROOT := $(abspath .)
+STAMP := python3 $(ROOT)/scripts/stamp.py
+NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
+SEED := $(shell cat fpga/seed)
+SEEDS := $(SEED) 2 3 4
+
+# sources, in compile order, from the committed lists
+list = $(shell grep -v '^[[:space:]]*\(\#\|$$\)' $(1))
+ASIC_FILES := $(call list,fpga/files_asic.f)
+FPGA_FILES := $(call list,fpga/files_fpga.f)
+FPGA_SIM := $(filter-out $(FPGA_FILES),$(call list,fpga/files_fpga_sim.f))
+LPF := fpga/retx.lpf
+
+# scenarios run in CI, each on both forms unless listed as fpga only
+CI_CASES := smoke errors gap pacing_request_phase reset_sram reset_rx
+CI_ASIC_CASES := smoke errors
+FOUR_STATE_CASE := four_state
+
+.PHONY: all test ci lint ref ref-test tb-selftest sim sim-fpga sim-asic four-state synth pack pins \
+        pnr pnr-seeds bit crossings model mutants mutant-sim mutant-pins release clean
+
+all: test
+
+test: ci
+
+ci: lint ref-test tb-selftest sim four-state pack pins mutants
+	@echo "ci: all stages passed"
+
+# lint
+$(BUILD)/lint/%.sources: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --text "$(if $(filter asic,$*),$(ASIC_FILES),$(FPGA_FILES))" \
+	  $(if $(filter asic,$*),$(ASIC_FILES),$(FPGA_FILES)) lint.vlt
+
+$(BUILD)/lint/%.ok: $(BUILD)/lint/%.sources
+	verilator --lint-only -Wall lint.vlt --top-module retx_$*_top \
+	  $(if $(filter fpga,$*),$(FPGA_SIM) lib/fpga/sim/models.vlt) \
+	  $(if $(filter asic,$*),$(ASIC_FILES),$(FPGA_FILES)) > $(BUILD)/lint/$*.verilator.log 2>&1 \
+	  || { cat $(BUILD)/lint/$*.verilator.log; exit 1; }
+	yosys -q -l $(BUILD)/lint/$*.yosys.log -p "$(if $(filter fpga,$*),read_verilog -lib +/ecp5/cells_bb.v;) \
+	  read_slang --top retx_$*_top $(if $(filter asic,$*),$(ASIC_FILES),$(FPGA_FILES)); hierarchy -check" > /dev/null
+	iverilog -g2012 -o $(BUILD)/lint/$*.vvp -s retx_$*_top $(if $(filter fpga,$*),$(FPGA_SIM)) \
+	  $(if $(filter asic,$*),$(ASIC_FILES),$(FPGA_FILES)) > $(BUILD)/lint/$*.iverilog.log 2>&1 \
+	  || { cat $(BUILD)/lint/$*.iverilog.log; exit 1; }
+	@touch $@
+
+lint: $(BUILD)/lint/asic.ok $(BUILD)/lint/fpga.ok
+	@echo "lint: both forms pass Verilator -Wall, yosys read_slang and Icarus"
+
+# reference model
+ref:
+	$(MAKE) -C ref BUILD=$(BUILD)/ref all
+
+ref-test:
+	$(MAKE) -C ref BUILD=$(BUILD)/ref test
+
+tb-selftest:
+	tb/check_cases.sh --sim verilator --form asic --timeout 600
+
+# top-level scenarios
+define scenario
+$(BUILD)/sim/$(2)/$(1)/check.txt: ref $(BUILD)/sim/$(2).built FORCE
+	@mkdir -p $(BUILD)/sim/$(2)/$(1)
+	rm -rf $(BUILD)/sim/$(2)/$(1)/ev
+	$(BUILD)/ref/retx_ref gen tests/cases/$(1).scn $(BUILD)/sim/$(2)/$(1)/ev
+	tb/run.sh --sim verilator --form $(2) --files $(if $(filter asic,$(2)),fpga/files_asic.f,fpga/files_fpga_sim.f) \
+	  --timeout 3000 $(BUILD)/sim/$(2)/$(1)/ev $(BUILD)/sim/$(2)/$(1)/out || true
+	$(BUILD)/ref/retx_ref check tests/cases/$(1).scn $(BUILD)/sim/$(2)/$(1)/ev $(BUILD)/sim/$(2)/$(1)/out \
+	  > $(BUILD)/sim/$(2)/$(1)/check.tmp || { cat $(BUILD)/sim/$(2)/$(1)/check.tmp; exit 1; }
+	mv $(BUILD)/sim/$(2)/$(1)/check.tmp $$@
+endef
+
+$(BUILD)/sim/%.sources: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(if $(filter asic,$*),$(ASIC_FILES),$(FPGA_FILES) $(FPGA_SIM))
+
+# one testbench build per form, before its scenarios run side by side
+$(BUILD)/sim/%.built: $(BUILD)/sim/%.sources
+	tb/run.sh --build-only --sim verilator --form $* \
+	  --files $(if $(filter asic,$*),fpga/files_asic.f,fpga/files_fpga_sim.f)
+	@touch $@
+
+$(foreach case,$(CI_CASES),$(eval $(call scenario,$(case),fpga)))
+$(foreach case,$(CI_ASIC_CASES),$(eval $(call scenario,$(case),asic)))
+
+sim-fpga: $(foreach case,$(CI_CASES),$(BUILD)/sim/fpga/$(case)/check.txt)
+sim-asic: $(foreach case,$(CI_ASIC_CASES),$(BUILD)/sim/asic/$(case)/check.txt)
+sim: sim-fpga sim-asic
+	@for file in $^; do echo "$$file: $$(tail -1 $$file)"; done
+
+four-state: ref
+	@mkdir -p $(BUILD)/four-state
+	rm -rf $(BUILD)/four-state/ev
+	$(BUILD)/ref/retx_ref gen tests/cases/$(FOUR_STATE_CASE).scn $(BUILD)/four-state/ev
+	tb/run.sh --sim icarus --form fpga --files fpga/files_fpga_sim.f --timeout 5000 $(BUILD)/four-state/ev $(BUILD)/four-state/out
+
+# synthesis and packing
+$(BUILD)/synth/sources: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --text "$(FPGA_FILES)" $(FPGA_FILES) fpga/flow.sh fpga/files_fpga.f
+
+$(BUILD)/synth/retx_fpga.json: $(BUILD)/synth/sources
+	bash fpga/flow.sh synth $(BUILD)/synth
+	mv $(BUILD)/synth/retx.json $@
+
+synth: $(BUILD)/synth/retx_fpga.json
+
+$(BUILD)/pack/pack.ok: $(BUILD)/synth/retx_fpga.json $(LPF)
+	@mkdir -p $(@D)
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --pack-only \
+	  --log $(BUILD)/pack/pack.log -q
+	@touch $@
+
+pack: $(BUILD)/pack/pack.ok
+
+$(BUILD)/pins/ports.json: $(BUILD)/synth/sources
+	@mkdir -p $(@D)
+	yosys -q -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang --top retx_fpga_top \
+	  --blackboxed-module retx_core --blackboxed-module history_banks_fpga $(FPGA_FILES); \
+	  hierarchy -top retx_fpga_top; write_json $@" > /dev/null
+
+pins: $(BUILD)/pins/ports.json $(LPF)
+	python3 scripts/check_pins.py $(LPF) $< retx_fpga_top
+
+# place and route, outside CI
+$(BUILD)/pnr/seed%/retx.config: $(BUILD)/synth/retx_fpga.json $(LPF)
+	@mkdir -p $(@D)
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --seed $* --placer static \
+	  --router router2 --threads 4 \
+	  --report $(@D)/report.json --detailed-timing-report --textcfg $@.tmp \
+	  --log $(@D)/pnr.log --placed-svg $(@D)/placement.svg -q
+	mv $@.tmp $@
+
+pnr: $(BUILD)/pnr/seed$(SEED)/retx.config
+	python3 scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/report.json --table $(BUILD)/pnr/seed$(SEED)/crossings.md
+
+pnr-seeds:
+	$(MAKE) -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/retx.config)
+
+crossings: pnr
+
+bit: $(BUILD)/pnr/seed$(SEED)/retx.config
+	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/retx.bit
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model BUILD=$(BUILD)/model
+
+# planted faults
+mutants:
+	python3 scripts/mutate.py run --jobs 4 --workdir $(BUILD)
+
+mutant-sim: lint $(BUILD)/sim/fpga/smoke/check.txt
+
+mutant-pins: pins
+
+release: pnr-seeds pnr bit model
+	@echo "release: see runs/ for the record of this run"
+
+clean:
+	rm -rf $(BUILD)/lint $(BUILD)/sim $(BUILD)/synth $(BUILD)/pack $(BUILD)/pins $(BUILD)/pnr
+
+FORCE:

@@ -1,0 +1,89 @@
+#!/bin/bash
+# Simulate the synthesized FPGA netlist with tb_top under Icarus and check one scenario.
+# usage: scripts/sim_netlist.sh [--netlist FILE] [--scenario FILE] [--timeout SECONDS] [--compile-timeout SECONDS] [--build DIR] [+plusarg ...]
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+netlist=build/fpga/retx_netlist.v
+scenario=tests/cases/four_state.scn
+timeout=14400
+compile_timeout=7200
+build=build/netlist
+plusargs=()
+
+fail() {
+  echo "sim_netlist: FAIL: $*" >&2
+  exit 1
+}
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --netlist) netlist=$2; shift 2 ;;
+    --scenario) scenario=$2; shift 2 ;;
+    --timeout) timeout=$2; shift 2 ;;
+    --compile-timeout) compile_timeout=$2; shift 2 ;;
+    --build) build=$2; shift 2 ;;
+    +*) plusargs+=("$1"); shift ;;
+    *) sed -n '3s/^# //p' "$0" >&2; exit 2 ;;
+  esac
+done
+
+library=/usr/local/share/yosys/ecp5
+for tool in iverilog vvp make python3; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
+[ -f "$library/cells_sim.v" ] || fail "no $library/cells_sim.v"
+[ -s "$netlist" ] || fail "no netlist $netlist (fpga/flow.sh synth writes retx_netlist.v)"
+[ -f "$scenario" ] || fail "no scenario $scenario"
+grep -q '^module retx_fpga_top' "$netlist" || fail "$netlist has no module retx_fpga_top"
+
+netlist=$(realpath "$netlist")
+name=$(basename "$scenario" .scn)
+mkdir -p "$build" || fail "cannot create $build"
+build=$(realpath "$build")
+
+# reference model and event directory
+make -s -C ref BUILD="$build/ref" all > "$build/ref.log" 2>&1 || fail "reference model build failed, see $build/ref.log"
+rm -rf "$build/$name/ev"
+mkdir -p "$build/$name"
+"$build/ref/retx_ref" gen "$scenario" "$build/$name/ev" > "$build/$name/gen.log" 2>&1 ||
+  fail "scenario generation failed, see $build/$name/gen.log"
+
+# models of the cells that the netlist instantiates and the yosys library leaves undefined
+modules() {
+  sed -n 's/^[[:space:]]*module[[:space:]]\{1,\}\\\{0,1\}\([A-Za-z_][A-Za-z0-9_$]*\).*/\1/p' "$@" | sort -u
+}
+modules "$netlist" "$library"/cells_sim.v "$library"/*.vh > "$build/defined.txt"
+sed -n 's/^  \\\{0,1\}\([A-Za-z_][A-Za-z0-9_$]*\) \(#(\|[^ ]\{1,\}  *(\).*/\1/p' "$netlist" | sort -u > "$build/instantiated.txt"
+[ -s "$build/instantiated.txt" ] || fail "no cell instances found in $netlist"
+models=()
+for cell in $(comm -23 "$build/instantiated.txt" "$build/defined.txt"); do
+  model=$(grep -l "^module $cell\b" lib/fpga/sim/*.v | head -1)
+  [ -n "$model" ] || fail "no model of $cell, which the netlist instantiates"
+  models+=("$root/$model")
+done
+echo "sim_netlist: $(wc -l < "$build/instantiated.txt") cell types, project models for: $(printf '%s\n' "${models[@]}" | xargs -r -n1 basename | sort -u | tr '\n' ' ')"
+
+# cells_sim.v and common_sim.vh would each include these two files, so they are listed once here instead
+printf '%s\n' +define+NO_INCLUDES "+incdir+$library" "$library/cells_sim.v" "$library/cells_ff.vh" "$library/cells_io.vh" \
+  "$netlist" "${models[@]}" | awk '!seen[$0]++' > "$build/files.f"
+
+# simulation, then the checker
+# run.sh limits the simulation alone, and elaborating the netlist can take longer than simulating it
+rm -rf "$build/$name/out"
+timeout --kill-after=30 $((compile_timeout + timeout)) env TB_BUILD="$build/tb" tb/run.sh --sim icarus --form fpga \
+  --files "$build/files.f" --timeout "$timeout" "${plusargs[@]}" "$build/$name/ev" "$build/$name/out"
+run_status=$?
+[ $run_status -eq 124 ] || [ $run_status -eq 137 ] && fail "time-out after $((compile_timeout + timeout)) s of compilation and simulation"
+
+"$build/ref/retx_ref" check "$scenario" "$build/$name/ev" "$build/$name/out" > "$build/$name/check.txt" 2>&1
+check_status=$?
+grep -v '^PASS' "$build/$name/check.txt" | head -20
+tail -1 "$build/$name/check.txt"
+
+[ -f "$build/$name/out/tb.log" ] && grep -q '^ERROR' "$build/$name/out/tb.log" &&
+  fail "testbench errors, see $build/$name/out/tb.log"
+[ $run_status -eq 0 ] || fail "simulation did not finish cleanly (status $run_status), see $build/$name/out/sim.log"
+[ $check_status -eq 0 ] || fail "checker failed, see $build/$name/check.txt"
+echo "sim_netlist: PASS $name on $(basename "$netlist")"
