@@ -50,27 +50,44 @@ module cdc_fifo #(
   assign w_up = w_rst_n;
   assign r_up = r_rst_n;
 
-  // write pointer
-  logic [PTR_W-1:0] w_bin;
-  logic [PTR_W-1:0] w_gray;
-  logic [PTR_W-1:0] w_bin_next;
-  logic [PTR_W-1:0] r_gray_at_w;
-  logic [PTR_W-1:0] r_gray;
-  logic             full;
-  logic             write;
+  function automatic logic [PTR_W-1:0] gray(input logic [PTR_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
 
-  assign full  = w_gray == {~r_gray_at_w[PTR_W-1 -: 2], r_gray_at_w[PTR_W-3:0]};
+  // write pointer
+  // The pointer after the next write is kept ready in binary and Gray code,
+  // and full is a register, so a write only selects between registers. Full
+  // sees the read pointer one cycle later than a combinational test would,
+  // which can only hold a write back, never let one overrun.
+  logic [DEPTH_LOG2-1:0] w_addr;
+  logic [PTR_W-1:0]      w_bin_ahead;
+  logic [PTR_W-1:0]      w_gray;
+  logic [PTR_W-1:0]      w_gray_ahead;
+  logic [PTR_W-1:0]      w_gray_next;
+  logic [PTR_W-1:0]      r_gray_at_w;
+  logic [PTR_W-1:0]      r_gray;
+  logic                  full;
+  logic                  write;
+
   assign w_ready = w_rst_n && !full;
   assign write = w_valid && w_ready;
-  assign w_bin_next = w_bin + PTR_W'(write);
+  assign w_gray_next = write ? w_gray_ahead : w_gray;
 
   always_ff @(posedge wclk or negedge w_rst_n)
     if (!w_rst_n) begin
-      w_bin  <= '0;
-      w_gray <= '0;
+      w_addr       <= '0;
+      w_bin_ahead  <= PTR_W'(1);
+      w_gray       <= '0;
+      w_gray_ahead <= gray(PTR_W'(1));
+      full         <= 1'b0;
     end else begin
-      w_bin  <= w_bin_next;
-      w_gray <= w_bin_next ^ (w_bin_next >> 1);
+      if (write) begin
+        w_addr       <= w_bin_ahead[DEPTH_LOG2-1:0];
+        w_bin_ahead  <= w_bin_ahead + 1'b1;
+        w_gray       <= w_gray_ahead;
+        w_gray_ahead <= gray(w_bin_ahead + 1'b1);
+      end
+      full <= w_gray_next == {~r_gray_at_w[PTR_W-1 -: 2], r_gray_at_w[PTR_W-3:0]};
     end
 
   cdc_sync #(.WIDTH(PTR_W)) u_cdc_rptr (
@@ -80,23 +97,32 @@ module cdc_fifo #(
     .q     (r_gray_at_w)
   );
 
-  // read pointer
-  logic [PTR_W-1:0] r_bin;
-  logic [PTR_W-1:0] r_bin_next;
-  logic [PTR_W-1:0] w_gray_at_r;
-  logic             empty;
-  logic             fetch;
+  // read pointer, the same way round
+  logic [DEPTH_LOG2-1:0] r_addr;
+  logic [PTR_W-1:0]      r_bin_ahead;
+  logic [PTR_W-1:0]      r_gray_ahead;
+  logic [PTR_W-1:0]      r_gray_next;
+  logic [PTR_W-1:0]      w_gray_at_r;
+  logic                  empty;
+  logic                  fetch;
 
-  assign empty = r_gray == w_gray_at_r;
-  assign r_bin_next = r_bin + PTR_W'(fetch);
+  assign r_gray_next = fetch ? r_gray_ahead : r_gray;
 
   always_ff @(posedge rclk or negedge r_rst_n)
     if (!r_rst_n) begin
-      r_bin  <= '0;
-      r_gray <= '0;
+      r_addr       <= '0;
+      r_bin_ahead  <= PTR_W'(1);
+      r_gray       <= '0;
+      r_gray_ahead <= gray(PTR_W'(1));
+      empty        <= 1'b1;
     end else begin
-      r_bin  <= r_bin_next;
-      r_gray <= r_bin_next ^ (r_bin_next >> 1);
+      if (fetch) begin
+        r_addr       <= r_bin_ahead[DEPTH_LOG2-1:0];
+        r_bin_ahead  <= r_bin_ahead + 1'b1;
+        r_gray       <= r_gray_ahead;
+        r_gray_ahead <= gray(r_bin_ahead + 1'b1);
+      end
+      empty <= r_gray_next == w_gray_at_r;
     end
 
   cdc_sync #(.WIDTH(PTR_W)) u_cdc_wptr (
@@ -125,11 +151,11 @@ module cdc_fifo #(
     sram_2p #(.WORDS(2 ** DEPTH_LOG2), .BITS(WIDTH)) u_storage (
       .wclk  (wclk),
       .we    (write),
-      .waddr (w_bin[DEPTH_LOG2-1:0]),
+      .waddr (w_addr),
       .wdata (w_data),
       .rclk  (rclk),
       .re    (fetch),
-      .raddr (r_bin[DEPTH_LOG2-1:0]),
+      .raddr (r_addr),
       .rdata (r_data)
     );
   end else begin : g_registers
@@ -137,11 +163,11 @@ module cdc_fifo #(
 
     assign r_valid = r_rst_n && !empty;
     assign fetch = r_valid && r_ready;
-    assign r_data = storage[r_bin[DEPTH_LOG2-1:0]];
+    assign r_data = storage[r_addr];
 
     always_ff @(posedge wclk)
       if (write)
-        storage[w_bin[DEPTH_LOG2-1:0]] <= w_data;
+        storage[w_addr] <= w_data;
   end
 
 endmodule

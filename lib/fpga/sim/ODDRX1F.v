@@ -14,6 +14,13 @@ module ODDRX1F (
   reg fall_data;
   reg fall_launch;
 
+  // configuration clears the registers, as the global set and reset does in the device
+  initial begin
+    rise_data = 1'b0;
+    fall_data = 1'b0;
+    fall_launch = 1'b0;
+  end
+
   always @(posedge SCLK or posedge RST)
     if (RST) begin
       rise_data <= 1'b0;

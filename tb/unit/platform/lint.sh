@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/platform/lint
+out=${PLATFORM_BUILD:-$root/build/platform}/lint
 mkdir -p "$out"
 cd "$root"
 

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/platform/unit
+out=${PLATFORM_BUILD:-$root/build/platform}/unit
 mkdir -p "$out"
 cd "$root"
 
@@ -104,6 +104,8 @@ plant() {
 plant own_reset_only rtl/common/cdc_fifo.sv cdc_fifo_tb 'assign joint_arst_n = wrst_n \&\& rrst_n;' 'assign joint_arst_n = wrst_n;'
 plant read_overrun rtl/common/cdc_fifo.sv cdc_fifo_tb '(!out_valid || r_ready)' '1'"'"'b1'
 plant full_late rtl/common/cdc_fifo.sv cdc_fifo_tb 'assign w_ready = w_rst_n \&\& !full;' 'assign w_ready = w_rst_n;'
+plant full_stale rtl/common/cdc_fifo.sv cdc_fifo_tb 'full <= w_gray_next ==' 'full <= w_gray =='
+plant empty_stale rtl/common/cdc_fifo.sv cdc_fifo_tb 'empty <= r_gray_next ==' 'empty <= r_gray =='
 plant usb_loss_early rtl/common/clock_reset.sv clock_reset_tb 'USB_LOSS_CYCLES    = 100' 'USB_LOSS_CYCLES    = 10'
 plant sram_with_core rtl/common/clock_reset.sv clock_reset_tb 'a_domains_n \&\& !held\[1\]' 'a_domains_n \&\& !held[0]'
 plant commit_lost rtl/host/reg_bank.sv host_unit_tb 'if (!writing || addr != ADDR_SESS_COMMIT || !commit_busy)' 'if (1'"'"'b1)'
