@@ -1171,6 +1171,11 @@ module session_engine
               slot_state_next[drop_entry] = SLOT_CANCEL;
               cancel_next[drop_entry]     = 1'b1;
             end
+          end else if (session_match[drop_entry] && slot_state[drop_entry] == SLOT_BUILD &&
+                       slot_generation[drop_entry] == flags_s6.generation) begin
+            // A TX reset marks a frame in a reader stale and leaves in_flight to its result, which clears
+            // it only while the generation is current. The new generation would keep it set for good.
+            flags_next.in_flight = 1'b0;
           end
         end
       end

@@ -16,7 +16,7 @@ design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/sessi
         rtl/session/session_table.sv rtl/session/session_scheduler.sv rtl/session/rate_reciprocal.sv
         rtl/session/timing_wheel.sv rtl/session/pacer.sv rtl/session/session_engine.sv)
 bench=tb/unit/session/session_engine_tb.sv
-tests=(single mixed first replace backtoback rxc txreset provision order holds txgate txreplace)
+tests=(single mixed first replace backtoback rxc txreset provision order holds txgate txreplace txbuild)
 
 build_verilator() {
   local dir=$1; shift
@@ -94,6 +94,7 @@ faults=(
   "handoff_in_recovery~rtl/session/session_engine.sv~txd_valid\\[port\\] = tx_up \\&\\& tx_serving \\&\\&~txd_valid[port] = tx_up \\&\\&~txgate~"
   "replaced_restored~rtl/session/session_engine.sv~if (slot_generation\\[s6.arg.entry\\] == flags_s6.generation \\&\\& !slot_stale~if (!slot_stale~txreplace~"
   "replaced_uncharged~rtl/session/session_engine.sv~if (slot_prior\\[index\\] != SLOT_START \\&\\& slot_handed~if (slot_prior[index] == SLOT_READY \\&\\& slot_handed~txreplace~"
+  "stale_build_kept~rtl/session/session_engine.sv~slot_generation\\[drop_entry\\] == flags_s6.generation) begin~1'b0) begin~txbuild~"
 )
 
 if [[ " $steps " == *" faults "* ]]; then

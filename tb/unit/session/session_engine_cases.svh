@@ -503,3 +503,51 @@
       fail($sformatf("bucket level %0d after the TX reset, expected %0d with the replaced frame charged",
                      stored, expected));
   endtask
+
+  // frames in readers at a TX reset, replaced by a request and dropped by an RXC loss before their results
+  task automatic case_tx_build();
+    longint stale_before;
+    longint recovered_before;
+    provision_ok(70, 2, 1472, 800, 20000);
+    provision_ok(71, 3, 1472, 800, 20000);
+    build_cycles     = 4000;
+    stale_before     = longint'(counters[10]);
+    recovered_before = longint'(counters[13]);
+    start_range(2, 70, 1, 1000, 100);
+    start_range(3, 71, 1, 2000, 100);
+    while (first_job_cycle[70] < 0 || first_job_cycle[71] < 0)
+      @(negedge clk);
+    build_cycles = 60;
+    run_us(1);
+    @(negedge clk);
+    tx_up = 1'b0;
+    run_us(2);
+    @(negedge clk);
+    tx_up = 1'b1;
+    run_us(2);
+
+    // the replacing request and the RXC loss both come while the stale frames are still being built
+    first_start_us[70] = -1;
+    start_range(2, 70, 2, 5000, 3);
+    @(negedge clk);
+    port_up[2] = 1'b0;
+    run_us(5);
+    @(negedge clk);
+    port_up[2] = 1'b1;
+    if (longint'(counters[10]) != stale_before)
+      fail("a stale result came back before the replacing request and the RXC loss");
+    first_start_us[71] = -1;
+    start_range(3, 71, 2, 6000, 3);
+    run_us(300);
+
+    if (longint'(counters[10]) != stale_before + 2)
+      fail($sformatf("stale reader results %0d, expected %0d", longint'(counters[10]) - stale_before, 2));
+    if (longint'(counters[13]) != recovered_before)
+      fail($sformatf("%0d frames rewound, expected none", longint'(counters[13]) - recovered_before));
+    for (int session = 70; session < 72; session++) begin
+      if (late_frames[session] != 0)
+        fail($sformatf("%0d frames of the dropped range of session %0d started", late_frames[session], session));
+      if (first_start_us[session] < 0 || !covered(session))
+        fail($sformatf("the new range of session %0d was not served", session));
+    end
+  endtask

@@ -683,6 +683,7 @@ module session_engine_tb;
     else if (test_name == "holds")      case_holds();
     else if (test_name == "txgate")     case_tx_gate();
     else if (test_name == "txreplace")  case_tx_replace();
+    else if (test_name == "txbuild")    case_tx_build();
     else                                fail($sformatf("unknown test %s", test_name));
 
     if (dut.counters[15] != 0 && test_name != "backtoback")
