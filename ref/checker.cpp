@@ -826,7 +826,10 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
           for (const TxFrame &frame : logs.tx) {
             if (frame.port != port) continue;
             i64 amount = bytes ? i64(frame.bytes.size()) + 20 : 1;
-            if (frame.start <= read.time - tolerance.counter) minimum += amount;
+            // a frame cut by a TX reset is never reported done, so it may be missing from the count
+            bool cut = false;
+            for (const Window &window : model.tx_windows) cut |= frame.start <= window.high && frame.end >= window.low;
+            if (frame.start <= read.time - tolerance.counter && !cut) minimum += amount;
             if (frame.start <= read.time) maximum += amount;
           }
         } else if (!model.counter_range(name, read.time - tolerance.counter, read.time, minimum, maximum)) {
