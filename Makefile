@@ -18,19 +18,21 @@ FPGA_FILES := $(call list,fpga/files_fpga.f)
 FPGA_SIM := $(filter-out $(FPGA_FILES),$(call list,fpga/files_fpga_sim.f))
 LPF := fpga/retx.lpf
 
-# scenarios run in CI, each on both forms unless listed as fpga only
-CI_CASES := smoke errors gap pacing_request_phase reset_sram reset_rx
-CI_ASIC_CASES := smoke errors
+# scenarios run in CI on each form
+CI_ASIC_CASES := smoke errors gap four_state cap_all_ports latency_full_load pacing_empty_buckets \
+  pacing_mixed_rates pacing_one_port_burst pacing_request_phase reset_core reset_rx reset_sram reset_tx reset_usb
+CI_CASES := smoke reset_sram
 FOUR_STATE_CASE := four_state
+MUTANT_CASES := smoke errors gap pacing_request_phase reset_core
 
-.PHONY: all test ci lint ref ref-test tb-selftest sim sim-fpga sim-asic four-state synth pack pins \
+.PHONY: all test ci lint ref ref-test tb-selftest unit-history mutant-history sim sim-fpga sim-asic four-state synth pack pins \
         pnr pnr-seeds bit crossings model mutants mutant-sim mutant-pins release clean
 
 all: test
 
 test: ci
 
-ci: lint ref-test tb-selftest sim four-state pack pins mutants
+ci: lint ref-test tb-selftest unit-history sim four-state pack pins mutants
 	@echo "ci: all stages passed"
 
 # lint
@@ -44,8 +46,9 @@ $(BUILD)/lint/%.ok: $(BUILD)/lint/%.sources
 	  $(if $(filter fpga,$*),$(FPGA_SIM) lib/fpga/sim/models.vlt) \
 	  $(if $(filter asic,$*),$(ASIC_FILES),$(FPGA_FILES)) > $(BUILD)/lint/$*.verilator.log 2>&1 \
 	  || { cat $(BUILD)/lint/$*.verilator.log; exit 1; }
-	yosys -q -l $(BUILD)/lint/$*.yosys.log -p "$(if $(filter fpga,$*),read_verilog -lib +/ecp5/cells_bb.v;) \
-	  read_slang --top retx_$*_top $(if $(filter asic,$*),$(ASIC_FILES),$(FPGA_FILES)); hierarchy -check" > /dev/null
+	yosys -q -l $(BUILD)/lint/$*.yosys.log -p "$(if $(filter fpga,$*),read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh;) \
+	  read_slang --top retx_$*_top $(if $(filter fpga,$*),/usr/local/share/yosys/ecp5/cells_bb.v) \
+	  $(if $(filter asic,$*),$(ASIC_FILES),$(FPGA_FILES)); hierarchy -check" > /dev/null
 	iverilog -g2012 -o $(BUILD)/lint/$*.vvp -s retx_$*_top $(if $(filter fpga,$*),$(FPGA_SIM)) \
 	  $(if $(filter asic,$*),$(ASIC_FILES),$(FPGA_FILES)) > $(BUILD)/lint/$*.iverilog.log 2>&1 \
 	  || { cat $(BUILD)/lint/$*.iverilog.log; exit 1; }
@@ -60,6 +63,9 @@ ref:
 
 ref-test:
 	$(MAKE) -C ref BUILD=$(BUILD)/ref test
+
+unit-history:
+	HISTORY_UNIT_OUT=$(BUILD)/unit/history sh tb/unit/history/run.sh ci
 
 tb-selftest:
 	tb/check_cases.sh --sim verilator --form asic --timeout 600
@@ -120,11 +126,11 @@ $(BUILD)/pack/pack.ok: $(BUILD)/synth/retx_fpga.json $(LPF)
 
 pack: $(BUILD)/pack/pack.ok
 
-$(BUILD)/pins/ports.json: $(BUILD)/synth/sources
+$(BUILD)/pins/ports.json: $(FPGA_FILES)
 	@mkdir -p $(@D)
-	yosys -q -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang --top retx_fpga_top \
-	  --blackboxed-module retx_core --blackboxed-module history_banks_fpga $(FPGA_FILES); \
-	  hierarchy -top retx_fpga_top; write_json $@" > /dev/null
+	yosys -q -p "read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh; \
+	  read_slang --top retx_fpga_top --blackboxed-module retx_core --blackboxed-module history_banks_fpga \
+	  /usr/local/share/yosys/ecp5/cells_bb.v $(FPGA_FILES); write_json $@" > /dev/null
 
 pins: $(BUILD)/pins/ports.json $(LPF)
 	python3 scripts/check_pins.py $(LPF) $< retx_fpga_top
@@ -157,7 +163,9 @@ model:
 mutants:
 	python3 scripts/mutate.py run --jobs 4 --workdir $(BUILD)
 
-mutant-sim: lint $(BUILD)/sim/fpga/smoke/check.txt
+mutant-sim: lint $(foreach case,$(MUTANT_CASES),$(BUILD)/sim/asic/$(case)/check.txt)
+
+mutant-history: unit-history
 
 mutant-pins: pins
 
@@ -166,5 +174,7 @@ release: pnr-seeds pnr bit model
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/sim $(BUILD)/synth $(BUILD)/pack $(BUILD)/pins $(BUILD)/pnr
+
+.SECONDARY:
 
 FORCE:

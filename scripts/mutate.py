@@ -83,6 +83,7 @@ RTL_OPERATORS = {
 CONSTRAINT_OPERATORS = {"drop_line": op_drop_line, "swap_iotype": op_swap_iotype}
 OPERATORS = {**RTL_OPERATORS, **CONSTRAINT_OPERATORS}
 CHECKS = {"rtl": "mutant-sim", "constraints": "mutant-pins"}
+KNOWN_CHECKS = {"mutant-sim", "mutant-history", "mutant-pins"}
 
 
 def read_table():
@@ -185,6 +186,9 @@ def run(args):
         sys.exit("mutate.py: fewer than three rows to run")
     if not any(row["check"] == CHECKS["constraints"] for row in rows):
         sys.exit("mutate.py: no row in constraints or flow settings")
+    for row in rows:
+        if row["check"] not in KNOWN_CHECKS or row["operator"] not in OPERATORS:
+            sys.exit(f"mutate.py: row {row['id']} names an unknown check or operator")
     jobs_dir = tempfile.mkdtemp(prefix="mutants.", dir=args.workdir)
     from concurrent.futures import ThreadPoolExecutor
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Unit tests of the history: both bank forms under Icarus and Verilator,
-# then every break case, which must fail. Usage: run.sh [quick]
+# then every break case, which must fail. Usage: run.sh [quick|ci]
+# ci runs the Verilator builds and their passing cases only.
 # The build directory can be moved with HISTORY_UNIT_OUT.
 set -u
 cd "$(dirname "$0")/../../.."
@@ -18,6 +19,13 @@ bench="-Itb/unit/history tb/unit/history/tb_history.sv"
 failures=0
 
 build() {
+  if [ "${1:-}" = ci ]; then
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_history -j 8 \
+      -Mdir "$out/vl_asic" -o tb $unit $asic $bench >"$out/vl_asic.log" 2>&1 || return 1
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_history -j 8 -DFPGA_BANKS \
+      -Mdir "$out/vl_fpga" -o tb $unit $fpga $bench >"$out/vl_fpga.log" 2>&1 || return 1
+    return 0
+  fi
   iverilog -g2012 -o "$out/ivl_asic" $unit $asic $bench 2>"$out/ivl_asic.log" || return 1
   iverilog -g2012 -DFPGA_BANKS -o "$out/ivl_fpga" $unit $fpga $bench 2>"$out/ivl_fpga.log" || return 1
   printf 'module wrong_capture;\n  defparam tb_history.u_banks.CAPTURE_CYCLES = 3;\nendmodule\n' >"$out/wrong_capture.v"
@@ -45,13 +53,15 @@ run() {
   esac
 }
 
-if ! build; then
+if ! build "${1:-}"; then
   echo "build failed, see $out"
   exit 1
 fi
 
 tests="align gap duplicate length fcs window saturate ecc reset clear check wrap"
-for simulator in vl ivl; do
+simulators="vl ivl"
+[ "${1:-}" = ci ] && simulators=vl
+for simulator in $simulators; do
   for test in $tests; do
     if [ "$simulator" = ivl ] && [ "$test" = wrap ] && [ "${1:-}" = quick ]; then
       echo "skip  ivl asic wrap (quick)"
@@ -67,6 +77,12 @@ done
 # a whole history of logging behind the sram model, too slow for Icarus
 echo "skip  ivl fpga sram-expiry (Verilator only)"
 run PASS vl fpga sram-expiry
+
+if [ "${1:-}" = ci ]; then
+  echo "$failures unexpected results"
+  [ "$failures" -eq 0 ]
+  exit
+fi
 
 # break cases, each must make its check fail
 run FAIL vl asic align +break=align
