@@ -32,7 +32,7 @@ Faults in the plan
        cap.
      - high
      - Round robin over pending, due and port room.
-     - ``pacing_mixed_rates``, session unit case ``case_mixed``
+     - ``pacing_mixed_rates``, session unit case ``mixed``
    * - 3
      - A port starts a 1,538-byte continuation at a boundary while a first frame is being built, so the first
        frame starts 13.3 us after the request. A replaced range's prepared frame blocks the new first frame for
@@ -40,14 +40,15 @@ Faults in the plan
      - high
      - While a request's hold is outstanding on a port, the port starts only continuations that end before
        its deadline (see 14). A replacing request discards the prepared frame, never charged.
-     - ``pacing_request_phase``, session unit case ``case_replace``
+     - ``pacing_request_phase``, session unit case ``replace``
    * - 4
      - Round-robin bank arbitration with four readers active gives a first frame 0.43 words per cycle, 184 words
        take 432 cycles and the total is 507 cycles, over the 500-cycle limit. With eight readers it is 18.8 us.
      - high
-     - Arbiter order logger, first-frame readers by age, then round robin. The budget is recomputed at 1.70
-       words per cycle.
-     - ``latency_full_load``, history unit test ``test_saturate``
+     - Arbiter order logger, first-frame readers by age, then round robin. With the banks no longer the limit,
+       the budget is set by the slot write path of one word per cycle, about 270 cycles (Retransmission server
+       specification, section The 10 us rule).
+     - ``latency_full_load``, history unit test ``saturate``
    * - 5
      - Read data returns through one response FIFO popped once per core cycle (400 MB/s), while readout at the
        cap needs 59.5 M words/s, so egress saturates near 3.4 Gb/s.
@@ -68,7 +69,7 @@ Faults in the plan
      - high
      - Index entries hold the byte address, 3 lap bits and a 10-bit tag. Availability comes from the tag and
        the frontier distance, and readers compare each embedded sequence number.
-     - ``gap``, ``long_wrap``, history unit tests ``test_gap`` and ``test_window``
+     - ``gap``, ``long_wrap``, history unit tests ``gap`` and ``window``
    * - 8
      - A reset of one side of a crossing FIFO desynchronized its pointers. After a pulled cable on port 2 the
        core saw 3,096 stale entries, a core reset alone replayed stale SRAM commands as writes, and an SRAM
@@ -83,7 +84,8 @@ Faults in the plan
        in one I/O cell, but an ECP5 I/O cell takes one clock, so packing stops at the first DQ pin.
      - medium
      - All DQ registers on ``clk_sram``, capture point set with DELAYF input delays.
-     - CI pack step (``make pack``), and the SRAM interface timing budget (planned, not written)
+     - CI pack step (``make pack``), and the SRAM interface timing budget (Retransmission server interface,
+       section SRAM interface)
    * - 10
      - After the host raises the largest feed payload, a session with a 522-byte limit meets a 1,000-byte
        record that never fits, and its reader stalls.
@@ -97,21 +99,21 @@ Faults in the plan
      - high
      - ``frontier`` is the end of the highest word whose write is granted, so a partial-word write counts as
        an overwrite of the whole word.
-     - ``model/history_frontier_exact``, history unit test ``test_wrap``, ``long_wrap``
+     - ``model/history_frontier_exact``, history unit test ``wrap``, ``long_wrap``
    * - 12
      - The due test uses the wire bytes of a frame at the size limit, so a short first datagram waits for a
        full-size frame's tokens. At 5 Mb/s with 1,538 bytes to gather that is 2.5 ms.
      - high
      - First frames are dispatched without a due test and handed at once if the bucket holds their exact
        length. Otherwise they wait for that length and are not subject to the 10 us limit.
-     - ``pacing_empty_buckets``, session unit case ``case_first``
+     - ``pacing_empty_buckets``, session unit case ``first``
    * - 13
      - A reset of the SRAM domain discards granted writes still in the command FIFOs while the frontier and the
        index already count them, so the old bytes at those addresses are served as valid records.
      - high
      - Write completions are reported back, and the logger holds a loss window over every granted write not
        known to be complete. Overlapping records read as LOST.
-     - ``reset_sram``, ``model/history_no_loss_window``, history unit test ``test_sram_reset``
+     - ``reset_sram``, ``model/history_no_loss_window``, history unit test ``sram-reset``
    * - 14
      - A continuation frame starts just after a request's last byte and before the request reaches the
        session engine, so no first frame is being built yet and the first frame waits a whole continuation
@@ -132,7 +134,7 @@ Faults in the plan
      - high
      - TX recovery charges every handed, unreported frame if it was not charged, frees its slot and returns its
        session to pending from the frame's first sequence number.
-     - ``reset_tx``, ``model/session_tx_reset``, session unit case ``case_tx_reset``
+     - ``reset_tx``, ``model/session_tx_reset``, session unit case ``txreset``
 
 Faults found by the protocol models
 -----------------------------------
@@ -169,3 +171,118 @@ in the design as first stated. They are fixed in that specification.
      - Hand-offs and cancels are held until the recovery has ended. A requested reset lasts at least 1.28 us,
        which also covers the case.
      - ``model/session_early_handoff``, ``session_tx_reset_handoff``
+
+Faults in the later changes
+---------------------------
+
+The changes made to the plan after these reviews (the post-read check, the first-frame budget, request holds,
+TX recovery, the cap's reset level, the loss window and the timing wheel) were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - A request that starts at the oldest record of the index window, with the feed at full rate. While the
+       record is read the logger publishes more records, the record falls below newest - 16,383, and the
+       post-read check by sequence number answers MISSING. The next datagram starts at the new oldest record,
+       and the request never gets data.
+     - high
+     - The post-read check names the first record by its ``maddr`` and tests only the bytes read, not the
+       index window. A dispatch lookup answers MISSING within 65,536 bytes of the overwrite edge, so a record
+       that passes it cannot be overwritten while it is read.
+     - history unit tests ``check`` and ``wrap``
+   * - 21
+     - A record dropped at an SRAM reset stayed in the byte stream. Its length prefix and embedded sequence
+       number (the next expected one) were written, and a reader streaming on from the previous record took
+       the partial record for that sequence number.
+     - high
+     - The logger rewinds to the dropped record's first byte and restores the partial word, so the next record
+       overwrites it.
+     - history unit test ``sram-reset``, ``model/history_no_rewind``
+   * - 22
+     - Two requests on one port 0.688 us apart, each with a full-size first frame. The second frame waits
+       12.3 us of wire time for the first and starts about 14.0 us of counted time after its request. The 10 us
+       limit holds only while the first one's first frame is at most about 1,070 wire bytes.
+     - medium
+     - None possible at the line rate. The arithmetic is recorded as a contradiction between the requirement's
+       10 us and the line rate (Retransmission server specification, section The 10 us rule). First frames of
+       one port are served in request order, and an earlier request's first datagram counts as a frame under
+       way for a later one.
+     - session unit case ``order``, the reference checker's latency group (mutation ``first_order``)
+   * - 23
+     - Sessions with nearly empty buckets re-request on four ports. Their first frames, which will be discarded
+       for their bucket, take first-frame priority at the index, the banks and the slot write path, and a
+       qualifying first frame on the fifth port waits behind them.
+     - high
+     - A first frame's job carries the bucket level at dispatch (``job.budget``). The reader drops to ordinary
+       priority once the frame passes its budget. The TX crossbar serves first-frame writes ahead of others.
+     - reader unit testbenches ``range_reader_tb`` and ``tx_crossbar_tb``
+   * - 24
+     - Holds carried no session. A first frame or a release ended a hold that belonged to another request, and
+       holds that nothing ended stood for their full 10 us. A full-size continuation takes 12.3 us and cannot
+       start while any hold is outstanding, so a port with steady requests started none.
+     - high
+     - A hold carries its request's session. A first frame ends every hold of its session, and the session
+       engine releases a session's holds when it drops the request or discards its first frame for the bucket.
+     - port unit testbench ``tb_port_tx``, session unit case ``holds``
+   * - 25
+     - A replacing request raises its hold, but the replaced range's continuation is ready and ends before the
+       hold's deadline, so the port starts it before the cancel arrives, and the new first frame waits a whole
+       frame time.
+     - medium
+     - The port starts no continuation of a session that has a hold outstanding.
+     - port unit testbench ``tb_port_tx``
+   * - 26
+     - A TX reset while the cancel of a replaced frame is outstanding. The recovery returned the session to
+       pending from the replaced frame's first sequence number, so the new range was extended from an old
+       frame. A reset shorter than the recovery also let hand-offs reach the restarted port.
+     - high
+     - The recovery restores only frames of the session's current generation that were ready or under way.
+       A replaced frame is freed, and charged if it was handed. Hand-offs and cancels are held until the
+       recovery has ended.
+     - session unit cases ``txreplace`` and ``txgate``, ``reset_tx``
+   * - 27
+     - The cap level was reset to 0 at a TX reset, which forgot the charge of a frame granted just before it.
+       A 100 us window across the reset then held up to 53,076 wire bytes against 51,538.
+     - medium
+     - The cap level leaves a TX reset at -1,538 bytes, one maximum frame of debt.
+     - port unit testbench ``tb_egress_cap``
+   * - 28
+     - A second SRAM reset before the first loss window expired replaced that window. Records in the first
+       window read as OK again, and their lost bytes were served.
+     - high
+     - The two windows merge into one that covers both and the bytes between them.
+     - history unit test ``sram-merge``
+   * - 29
+     - The timing wheel's horizon was not stated. A session at 5 Mb/s waits 2.46 ms for a full-size frame,
+       which a wheel of 1,024 slots of 1 us cannot hold, so its wake time would fall into a slot that comes
+       due too early or too late.
+     - low
+     - The wheel has 1,024 slots of 1 us. A longer wait is entered at 1,000 us, and the session enters the
+       wheel again when that slot comes due.
+     - session unit case ``mixed``
+
+Top-level results
+-----------------
+
+The top-level scenarios were run at commit 53b95f4 in Verilator and judged by the reference checker. The ASIC
+form passes all 15 scenarios of CI length. On the FPGA form ``smoke`` fails, because every record read from the
+external SRAM models returns with an error and the design answers with ERROR status datagrams. The full-length
+scenarios ``long_wrap`` and ``long_full`` have not been run on the RTL.
+
+============================================================================= ========= ============
+scenario                                                                      ASIC form FPGA form
+============================================================================= ========= ============
+``smoke``                                                                     pass      fail
+``errors``, ``gap``, ``four_state``, ``cap_all_ports``, ``latency_full_load`` pass      not recorded
+``pacing_empty_buckets``, ``pacing_mixed_rates``                              pass      not recorded
+``pacing_one_port_burst``, ``pacing_request_phase``                           pass      not recorded
+``reset_core``, ``reset_rx``, ``reset_sram``, ``reset_tx``, ``reset_usb``     pass      not recorded
+``long_wrap``, ``long_full``                                                  not run   not run
+============================================================================= ========= ============

@@ -78,11 +78,12 @@ SRAM interface
 
 The controller issues at most one command per ``clk_sram`` cycle on the shared address and control pins. Write
 data follows a write command by two cycles, and BW# is held low, so every write covers all four byte lanes of
-both parts. Read data enters input registers on ``clk_sram`` through DELAYG, four cycles after the read command
-leaves its output register (``CAPTURE_CYCLES`` of ``history_banks_fpga``). The SRAM clock pins are driven through ODDRX1F from a PLL copy of ``clk_sram`` that is
-φ = 2.5 ns later (1.5 VCO periods of PLL A). Writes go first within a pair of commands, and one idle cycle is
-placed before a write that follows a read, so the controller completes at least two commands in every three
-cycles. After a reset of the SRAM domain OE# and BW# are held high until the controller runs.
+both parts. Read data enters input registers on ``clk_sram`` through DELAYG, three cycles after the read command
+leaves its output register (``CAPTURE_CYCLES`` of ``history_banks_fpga``). The SRAM clock pins are driven
+through ODDRX1F from a PLL copy of ``clk_sram`` that is φ = 2.5 ns later (1.5 VCO periods of PLL A). Writes go
+first within a pair of commands, and one idle cycle is placed before a write that follows a read, so the
+controller completes at least two commands in every three cycles. After a reset of the SRAM domain OE# and BW#
+are held high until the controller runs.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -101,6 +102,7 @@ board flight, each way                                              0.3 to 0.7 n
 SRAM clock to data valid tCO (200 MHz class pipelined NoBL part)    3.0 ns max      assumed
 SRAM data output hold tDOH                                          1.3 ns min      assumed
 SRAM clock to high impedance tCHZ                                   3.0 ns max      assumed
+SRAM clock to low impedance tCLZ                                    1.3 ns min      assumed
 SRAM setup of address, control and data                             1.4 ns min      assumed
 SRAM hold of address, control and data                              0.4 ns min      assumed
 FPGA input register setup and hold with no input delay              0.5 ns each     assumed
@@ -108,31 +110,48 @@ DELAYG step                                                         25 ps       
 =================================================================== =============== ========
 
 The clock pins leave the FPGA with the same clock-to-pad delay as the other outputs, so only the skew counts at
-the SRAM inputs. The read data valid window at the FPGA pin starts no later than
-2T + φ + 5.5 + 0.7 + 3.0 + 0.7 = 4T - 0.93 ns and ends no earlier than 3T + φ + 3.0 + 0.3 + 1.3 + 0.3 =
-4T + 0.73 ns after the command's output register edge, so it is only 1.67 ns wide, because the whole spread of
-the output delay reaches the read data through the forwarded clock. After a read, the SRAM releases DQ tCHZ after
-the clock edge that follows its data, while the FPGA drives the first write data from the next ``clk_sram``
-edge.
+the SRAM inputs, and the SRAM takes a command at the clock edge φ after the command's output register edge. The
+SRAM drives the read data tCO after the next clock edge and holds it until tDOH after the edge after that, so read
+data occupies the bus in the same cycle as the write data of a write command would. The read data valid window at
+the FPGA pin starts no later than T + φ + 5.5 + 0.7 + 3.0 + 0.7 = 3T - 0.93 ns and ends no earlier than
+2T + φ + 3.0 + 0.3 + 1.3 + 0.3 = 3T + 0.73 ns after the command's output register edge, so it is only 1.67 ns
+wide, because the whole spread of the output delay reaches the read data through the forwarded clock. After a
+read, the SRAM releases DQ tCHZ after the clock edge that follows its data. The idle cycle places the next write
+command 2T after the read, and its write data leaves the output registers 2T later still.
 
 ================================================================================= ===================================
 path                                                                              slack
 ================================================================================= ===================================
 address, control and write data setup at the SRAM, φ - skew - 1.4                 +0.60 ns
 address, control and write data hold at the SRAM, T - φ - skew - 0.4              +3.27 ns
-read data setup at the capture register at 4T                                     +0.43 ns, +0.33 ns with DEL_VALUE 4
-read data hold at the capture register at 4T                                      +0.23 ns, +0.33 ns with DEL_VALUE 4
-DQ release after a read against the next write data, T - φ - 2 x 0.7 - 3.0 - skew -0.73 ns (overlap)
+read data setup at the capture register at 3T                                     +0.43 ns, +0.33 ns with DEL_VALUE 4
+read data hold at the capture register at 3T                                      +0.23 ns, +0.33 ns with DEL_VALUE 4
+DQ release after a read against the next write, 2T - φ - 2 x 0.7 - 3.0 - skew      +5.93 ns
+DQ release after a write against the next read, 1.3 + 2 x 0.3 - (T - φ) - skew       -2.77 ns (overlap)
 ================================================================================= ===================================
 
-The last row is an overlap of up to 0.73 ns between the SRAM's output turning off and the FPGA's driver turning
-on, at the worst combination of assumed figures. It is a risk of those figures and is not removed by the design.
-A second idle cycle after a read would remove it, but would drain alternating reads and writes at two commands
-in four cycles (600 MB/s), below the 625 MB/s that logging and readout need. A smaller φ trades the overlap
-against the SRAM setup, and at the assumed figures no φ meets both (the setup needs φ >= 1.9 ns, the turnaround
-φ <= 1.77 ns). The overlap is gone with a part whose tCHZ is at most 2.27 ns or with board flight of at most
-0.33 ns each way, and the figures of the chosen part and board must show one of these before the board is
-built. At φ = 1.667 ns (one VCO period, 90 degrees) the setup at the SRAM would fail by 0.23 ns.
+Without the idle cycle the write data would follow the read data one cycle earlier, and the release would
+overlap the FPGA's driver by up to 0.73 ns (T - φ - 2 x 0.7 - 3.0 - skew) at the worst combination of assumed
+figures. The idle cycle can go only with a part whose tCHZ is at most 2.27 ns or with board flight of at most
+0.33 ns each way. The SRAM setup needs φ >= 1.9 ns, and the read capture at 3T with no input delay needs φ
+between 2.27 ns and 2.93 ns. At φ = 1.667 ns (one VCO period, 90 degrees) the setup at the SRAM would fail by
+0.23 ns.
+
+The last row is a risk that the design does not remove. The FPGA drives write data until its next ``clk_sram``
+edge, T - φ after the SRAM edge that samples the data, and the SRAM turns its outputs on for the read tCLZ after
+that edge. A read right after a write, as in every pair of a write and a read, therefore meets the write data on
+the bus for up to 2.77 ns at the assumed figures. Removing it needs φ between 5.27 ns and 5.77 ns, which puts
+the read data window between two ``clk_sram`` edges, so that the capture needs at least 3.17 ns of input delay,
+the end of the DELAYG range. An idle cycle between a write and a read would remove it too, but would drain
+alternating reads and writes at two commands in four cycles (600 MB/s), below the 625 MB/s that logging and
+readout need.
+
+The simulation models in ``lib/fpga/sim`` give every SRAM output register an assumed clock-to-pad delay of
+4.0 ns and ODDRX1F none. In a simulation the SRAM clock pins therefore run 4.0 ns ahead of the other SRAM
+outputs, the SRAM takes each command at its clock edge T + φ after the output register edge, and the read data
+is valid at the FPGA pin from 2T + φ + 3.4 ns to 3T + φ + 1.5 ns with the testbench's SRAM figures. The capture
+at 3T falls inside that window as well. The same offset hides the overlap of a read after a write, because in a
+simulation the FPGA releases DQ at the moment the testbench's SRAM turns its outputs on.
 
 ``DQ_DELAY`` (the DEL_VALUE of every DQ input) is 0 and is to be set to the centre of the window once the
 board's figures are known.
@@ -152,7 +171,13 @@ read               0x52, A[15:8], A[7:0]                            D[31:24], D[
 ================== ================================================ =============================
 
 Any other first byte is skipped. Commands are executed in order, and a read's answer is sent before the next
-command is executed. A command whose bytes are cut by a loss of CLKOUT is lost, and the host repeats it.
+command is executed. A command whose bytes are cut by a loss of CLKOUT is lost, and the host repeats it. A write
+to SESS_COMMIT while a commit is busy stalls the bridge until that commit has ended.
+
+The bridge works on the rising CLKOUT edge. Its outputs change on that edge and its inputs are sampled on it.
+A byte moves at an edge before which both the strobe (RD# or WR#) and the flag (RXF# or TXE#) were low. OE#
+falls one cycle before RD#, and WR# is high for one cycle after each byte written. SIWU# is pulsed low for one
+CLKOUT cycle after the fourth byte of each read answer, so the bridge sends the answer at once.
 
 Register map
 ------------
@@ -182,11 +207,12 @@ address         name             access  contents
 0x1000 + 4i     COUNTER i        R       counter i, 0 to 143
 =============== ================ ======= ===================================================================
 
-STATUS bits are synchronized to the housekeeping clock one by one, so bits read together can come from
-different cycles. A RESET_CTRL bit requests a reset of its domain, which the reset sequencer holds for at least
-1.28 us. The order of the counters is given in the Retransmission server specification, section Counters. A
-counter read while the core is in reset answers 0xDEADDEAD. A counter is sampled in the core when the read
-reaches it, so a read returns the counter's value of one core cycle.
+STATUS bits are synchronized to the housekeeping clock one by one, so bits read together can come from different
+cycles. A PLL lock bit is set once the PLL has been locked for 64 housekeeping cycles (2.56 us). A RESET_CTRL bit
+requests a reset of its domain, which the reset sequencer holds for at least 1.28 us. The order of the counters
+is given in the Retransmission server specification, section Counters. A counter read while the core is in reset
+answers 0xDEADDEAD. A counter is sampled in the core when the read reaches it, so a read returns the counter's
+value of one core cycle.
 
 A commit takes SESS_INDEX, SESS_CFG, SESS_RATE and SESS_DEPTH as they are when SESS_COMMIT is written.
 SESS_COMMIT reads busy until the session engine has applied or rejected the values, and then gives the result
@@ -201,8 +227,9 @@ MDIO registers
 =========== =========== ====== ================================================================================
 address     name        access contents
 =========== =========== ====== ================================================================================
-0x0200      MDIO_CMD    W      [28] interface (0 or 1), [27:26] op (01 write, 10 read), [25:21] PHY address,
-                               [20:16] register, [15:0] write data. Starts a clause 22 frame, ignored while busy
+0x0200      MDIO_CMD    W      [28] interface (0 or 1), [27:26] op (01 write, 10 read, other values ignored),
+                               [25:21] PHY address, [20:16] register, [15:0] write data. Starts a clause 22
+                               frame, ignored while busy
 0x0200      MDIO_CMD    R      [31] busy, [15:0] data of the last read
 0x0204      PHY_RESET   RW     [5:0] PHY p held in reset (phy_reset_n[p] low) while bit p is set. All PHYs are
                                held in reset while the housekeeping domain is in reset
@@ -252,8 +279,9 @@ order is free. "Order free" means that either order can occur and both outcomes 
      - Each bank grants one access per cycle on its own. One requestor can be granted on both banks in the same
        cycle. The order between the banks is free.
    * - two requestors on one bank
-     - The logger first, then the readers building a first frame in the order in which they started it, then
-       the other readers round robin. Grants of one bank execute in grant order.
+     - The logger first, then the readers with first-frame priority in the order in which they raised it, then
+       the other readers round robin. Grants of one bank execute in grant order. A reader has first-frame
+       priority while it builds a first frame whose wire bytes so far are within its job's budget.
    * - logger write and reader read of one word in one cycle
      - The write is granted and the read is granted in a later cycle and returns the written data. A read
        granted before a rewrite of a partial word returns the same bytes for every record that ends in that
@@ -262,9 +290,10 @@ order is free. "Order free" means that either order can occur and both outcomes 
      - The lookup sees the new entry but the old newest sequence number. The new sequence number reads
        NOT_YET and the one 16,384 below reads MISSING, which are the verdicts before and after the publish.
    * - index lookups of several readers in one cycle
-     - One lookup per cycle. Readers building a first frame first, then round robin.
+     - One lookup per cycle. Readers with first-frame priority first, then round robin.
    * - frame words of several readers for one port in one cycle
-     - One write per port and cycle, round robin over the readers. Readers write disjoint slots.
+     - One write per port and cycle. Readers with first-frame priority go first, round robin within each
+       class. Readers write disjoint slots.
    * - request against a frame being built
      - The slot is marked stale and the session may dispatch again. The reader's result is discarded and its
        slot freed.
@@ -291,8 +320,17 @@ order is free. "Order free" means that either order can occur and both outcomes 
        aborted and proposed again.
    * - cap grants of several ports in one TX cycle
      - At most one grant per TX cycle, only at a level of 0 or more, ready first frames before continuations,
-       round robin within each class. The grant's charge is in the level before the next grant, and the
-       granted port starts in the next TX cycle.
+       round robin within each class. The grant is registered and the granted port starts in the next TX
+       cycle. No grant is made in the two TX cycles after a grant, and the charge is in the level before the
+       next one.
+   * - first frames of several requests on one port
+     - Dispatched and started in the order in which their requests were accepted, for up to eight waiting
+       first frames per port. Further ones follow those eight in an order that is not specified. A first frame
+       discarded for its bucket takes its place again when its bucket holds it.
+   * - dispatch lookup near the overwrite edge
+     - A dispatch lookup or MISSING scan answers MISSING once ``frontier`` is more than 4,128,768 bytes past the
+       record (the guard of 65,536 bytes). The post-read check tests the bytes read by their address, without
+       the guard and without the index window.
    * - start of a continuation during a hold
      - The continuation starts only if it ends before the oldest hold's deadline and no hold outstanding is of
        its own session. A first frame is not held. A hold that reaches the TX side between a continuation's
@@ -308,9 +346,11 @@ order is free. "Order free" means that either order can occur and both outcomes 
        first is under way, finishes and is charged. A handed frame is cancelled, and the port then either
        answers CANCELLED or has started it (sent and charged). Both orders are correct.
    * - TX reset against frames and events in flight
-     - Events in flight are lost. Frames handed and not reported DONE are charged if not charged and their
-       sessions return to pending from the frame's first sequence number. No hand-off or cancel is sent until
-       the recovery has ended.
+     - Events in flight are lost. Frames handed and not reported DONE are charged if not charged. A frame of
+       the session's current generation that was ready or under way returns its session to pending from the
+       frame's first sequence number. A frame of a replaced range (older generation, or cancelling) is freed
+       and never restored. No hand-off or cancel is sent until the recovery has ended. The egress cap restarts
+       at a level of -1,538 bytes.
    * - SRAM reset against outstanding reads and writes
      - Every outstanding command returns with the error flag. Reads go to their readers as errors, and writes
        form the loss window, which ends at the first byte of the record dropped at the reset. The logger

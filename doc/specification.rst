@@ -59,7 +59,7 @@ is the gateway packet and begins with its 64-bit sequence number.
    bad FCS or RX_ER                                        FCS error             FCS error
    ethertype, protocol, UDP port or address mismatch       ignored               ignored
    header checksum, IPv4 version or IHL, fragment, length  malformed             malformed
-   payload below 8 or above MAX_FEED_PAYLOAD bytes         short or long         not applicable
+   payload below 8 or above MAX_FEED_PAYLOAD bytes         malformed             not applicable
    request version, type, session or count out of range    not applicable        malformed
    ======================================================= ===================== ==================
 
@@ -267,14 +267,15 @@ embedded sequence number mismatch in record k ends the datagram before record k 
 datagram an ERROR status for that sequence number when k = 0. A read answered with the error flag after an SRAM
 reset is treated as an uncorrectable error.
 
-First-frame priority. A first frame's job carries a budget, the session bucket's level in wire bytes at
-dispatch, saturated at 2,047. While the wire bytes of the frame so far (its headers and the records taken, plus
-24) stay within the budget, the reader asks for priority at the index, at the bank arbiter and on the write path
-into the TX slots. Once a record takes the frame past the budget, the bucket cannot send the frame at once, and
-the reader drops to ordinary priority for the rest of the build. A budget below 86 gives no priority at all. A
-rebuild after a failed post-read check starts again with priority, and a continuation frame never has it. On the
-write path into a port's TX slots, readers with priority are served ahead of the others and round robin within
-each class, so a first frame is never slowed by a continuation being written to the same port.
+First-frame priority. A first frame's job carries a budget (``job.budget``), the session bucket's level in whole
+bytes at dispatch, saturated at 2,047. A continuation's budget is 0. While the wire bytes of the frame so far
+(its headers and the records taken, plus 24) stay within the budget, the reader asks for priority at the index,
+at the bank arbiter and on the write path into the TX slots. Once a record takes the frame past the budget, the
+bucket cannot send the frame at once, and the reader drops to ordinary priority for the rest of the build. A
+budget below 86 gives no priority at all. A rebuild after a failed post-read check starts again with priority,
+and a continuation frame never has it. On the write path into a port's TX slots, readers with priority are served
+ahead of the others and round robin within each class, so a first frame is never slowed by a continuation being
+written to the same port.
 
 History
 -------
@@ -301,7 +302,7 @@ Availability
 ~~~~~~~~~~~~
 
 A lookup of sequence number s with span n (the bytes from the record's start that the reader has read or will
-read, 0 at the dispatch check) answers one of the verdicts below, tested in this order.
+read, 2 at the dispatch check and in a MISSING scan) answers one of the verdicts below, tested in this order.
 
 ======== ================================================================================================
 verdict  condition
@@ -367,7 +368,7 @@ Bank arbiter
 
 Each bank grants at most one access per core cycle, so the two banks together grant at most two. A requestor
 may present one request to each bank in the same cycle. The order within a bank is the logger first, then the
-readers that build a first frame in the order in which they started it, then the other readers round robin.
+readers with first-frame priority in the order in which they raised it, then the other readers round robin.
 Grants of one bank execute in grant order. There is no order between the banks, and none is needed, because
 a record's publish follows all its grants and every reader read is ordered after the publish that it relies
 on.
@@ -411,6 +412,11 @@ its size limit within 4 us, the build allowance. A 1,024-bit due vector holds th
 of 1 us slots sets a session's bit when that time comes. Continuations are chosen round robin by a two-level
 find-first-set over pending, due and port room.
 
+The timing wheel has 1,024 slots of 1 us. A wait longer than 1,000 us is entered at 1,000 us, and when that
+slot comes due the session is evaluated again and entered for the rest of its wait. A first frame discarded for
+its bucket waits in the wheel the same way until its bucket holds the frame. Every evaluation is exact, so a
+wake that comes early costs one more pass through the session pipeline.
+
 TX slots
 ~~~~~~~~
 
@@ -429,7 +435,9 @@ held at a ceiling of 0. In each TX cycle at most one port is granted a start, an
 negative. Ready first frames go ahead of continuations, round robin among ports within each class. A grant
 charges the frame's wire bytes at once, before the next grant.
 
-The grant is registered, and the granted port starts its frame in the TX cycle after the grant. A frame that can
+The grant is registered, and the granted port starts its frame in the TX cycle after the grant. No decision is
+made in the two TX cycles after a grant, while the charge is applied, so grants are at least three TX cycles
+apart. A frame that can
 no longer start when its grant arrives is not started, and the charge stands. This happens when a cancel of the
 frame has reached the port, or when a hold raised since the request stops a continuation. The port then asks
 again with whatever it holds, so no frame is lost or sent twice, and the cap's egress can only be lower.
@@ -480,9 +488,20 @@ A request qualifies when its session's bucket holds the wire bytes of its first 
 request's last byte (the end of its FCS at the RX pins) arrives. The first datagram of a qualifying request
 starts (first preamble nibble at the TX pins) within 10 us of that last byte, not counting three waits:
 
-* the rest of the frame already under way on that port when the last byte arrived,
+* the rest of the frame already under way on that port when the last byte arrived, and the whole first datagram
+  of every earlier request on that port that starts after the last byte, with its inter-frame gap,
 * the time during which the egress cap level was negative,
 * the time in which the frame waited for its own ``earliest_us``.
+
+First frames of one port are served in request order (section First and continuation frames), so an earlier
+request's first datagram is a frame under way for a later one.
+
+The rule does not apply to a request whose last byte arrives within 10 us before a reset of the core, the SRAM
+or the TX domain or during it, or while its own port is down, because its first datagram can be lost or built
+again. After a reset of the TX domain it also does not apply until the session's rate has refilled two frames at
+its size limit. The TX recovery charges a handed frame that may never have started, and a frame cut on the wire
+by the reset was charged in full, so for that time the bucket can hold up to two such frames less than the
+frames seen on the wire leave. A TX reset ends when the recovery sequence has ended and tx_up is high.
 
 Budget of one first frame, in core cycles of 20 ns:
 
@@ -490,35 +509,38 @@ Budget of one first frame, in core cycles of 20 ns:
 step                                                                                 cycles
 ==================================================================================== ======
 RX MAC, field extractor, crossing into the core                                      20
-request parser, accept operation through the session pipeline, scheduler proposal    20
-dispatch operation, job to the reader, dispatch lookup                               12
-reads of up to 1,452 record bytes (183 words) at 1.70 words per cycle                108
-SRAM round trip (command FIFO, controller, response FIFO) and post-read check        18
+request parser, accept operation, scheduler proposal, dispatch operation, job        25
+reader, dispatch lookup to done, for a frame of 1,514 bytes (190 slot words)         205
 reader done operation, hand-off side pipe, crossing to TX, cap grant, preamble       22
-total                                                                                200
+total                                                                                272
 ==================================================================================== ======
 
-One first frame thus starts within 4.0 us. The 1.70 words per cycle are what the logger leaves of the two
-grants per cycle when it logs a 1 Gb/s feed of maximum payloads (0.30 words per cycle, see the sizes below).
+The write path into a port's TX slots takes one 64-bit word per cycle, so the frame's words rather than the
+bank reads set the reader's time. A frame of 1,514 bytes is 190 words, and the reader needs about 15 cycles more
+for its lookup, the read latency, the header words and the post-read check. One full-size first frame thus
+starts within about 270 cycles (5.4 us) of its request. A frame of W wire bytes takes about
+82 + (W - 24) / 8 cycles.
 
-First frames built at the same time. Readers that build first frames are served in age order, so the k-th
-oldest of them finishes reading after the builds ahead of it. A build takes 1.47 ns per record byte plus 24 ns,
-and a started frame holds the cap level negative for 2 ns per wire byte, which is longer than its own build.
-While the cap is negative the time is excluded, so a frame's counted time grows only where its build is longer
-than the cap time of the frame started before it. That excess is at most 1.97 us (a 1,452-byte record after a
-10-byte one) and, with one first frame per port, occurs at most twice among five frames (short, long, short,
-long, short). Each of the five first frames therefore starts within 4.0 + 2 x 1.97 = 7.9 us of counted
-time.
+First frames on different ports. Readers write into the slots of their own ports in parallel. The banks give the
+readers 1.70 words per cycle (two grants per cycle less the logger's 0.30 words per cycle at a 1 Gb/s feed of
+maximum payloads, see the sizes below), readers with first-frame priority in age order. An older first frame
+therefore delays a younger one by at most 1 / 1.70 = 0.59 cycles per word that it reads. Once started, the older
+frame holds the cap level negative for 2 ns per wire byte, which is 0.8 cycles per word, and that time is not
+counted. A younger frame that is read to its end while an older one is still being read gains no cap time,
+but it reads at 0.70 words per cycle while the older one reads at one, so it is still read within the 190
+cycles of a full-size frame. First frames that arrive together on the five ports therefore each start within
+about 270 cycles of counted time.
 
-Two first frames on one port. A port holds one first frame at a time, so a second request on the same port,
-arriving at least 0.69 us (one request frame, 86 wire bytes) after the first, has its first frame built
-after the first one starts and started after the first one ends. The second frame's counted time is at most
-4.0 - 0.69 us + 6 ns x W, where W is the wire bytes of the first request's first frame (8 ns per byte on the
-wire less 2 ns per byte of negative cap). The limit holds for the second request when W is at most 1,114 wire
-bytes, a frame length of 1,090 bytes. With a first frame of 1,538 wire bytes, the second one can start up to
-12.5 us after its request, and this case does not meet the requirement's 10 us. The requirement's exclusion
-covers only the frame already under way when the request arrived, and one 1 Gb/s port cannot carry two frames
-of 1,538 wire bytes within 10 us of the second request.
+Two first frames on one port. A port holds one first frame at a time, so a second request that arrives 0.688 us
+after the first (one request frame of 86 wire bytes at 8 ns per byte) has its first frame built after the first
+one starts and started after the first one ends. With W the wire bytes of the first request's first frame, that
+frame starts at most 1.58 us + 2.5 ns x W after its request, takes 8 ns x W on the wire and holds the cap
+negative for 2 ns x W. Counted without the exclusion for an earlier first datagram, the second frame starts
+0.89 us + 8.5 ns x W after its request, which is within 10 us only while W is at most about 1,070 wire bytes. Two
+full-size first frames on one port cannot both start within 10 us, because the second waits 12.3 us of wire
+time (1,538 wire bytes at 8 ns) for the first and starts about 14.0 us of counted time after its request. The
+requirement's 10 us and the 1 Gb/s line rate contradict each other in this case. The requirement's 10 us is
+kept, and an earlier request's first datagram on the same port counts as a frame under way.
 
 Resets and clocks
 -----------------
@@ -530,8 +552,8 @@ Clocks
 clock      MHz        source                       use
 ========== ========== ============================ ==================================================
 clk_core   50         PLL A                        every core unit
-clk_sram   150        PLL A                        SRAM controller, and a 90 degree copy for the SRAM CLK
-                                                   pins
+clk_sram   150        PLL A                        SRAM controller, and a copy 2.5 ns (135 degrees) later
+                                                   for the SRAM CLK pins
 clk_tx     125        PLL B                        TX MACs and egress cap, and a 90 degree copy for TXC
 clk_rx0-5  125 +-100  RXC pins                     one domain per port
            ppm
@@ -616,33 +638,200 @@ received is lost, and the host repeats it. The register bank and the core are un
 Counters
 --------
 
-The counter bus is read at COUNTER i (address 0x1000 + 4i). Every counter is 32 bits, counts from zero after the
-reset of its domain and wraps.
+The counter bus is read at COUNTER i (address 0x1000 + 4i). Every counter is 32 bits wide, counts from zero after
+a reset of the core and wraps. The names are those of the test scenarios' counter list. The port, history and
+reader counters count in the cycle of their event. The session engine adds its events to its counters one
+counter per cycle in turn, so a session counter lags its events by at most 16 cycles.
 
-===================== ============ ==================================================================
-index                 unit         counters, in index order
-===================== ============ ==================================================================
-8p to 8p + 7          port p       0 RX good frames, 1 RX FCS errors, 2 RX ignored, 3 RX malformed,
-                                   4 RX FIFO overflows, 5 TX frames, 6 TX wire bytes, 7 RXC losses
-48 to 63              history      0 records logged, 1 feed gaps, 2 duplicates, 3 short payloads,
-                                   4 long payloads, 5 bad frames, 6 records dropped at an SRAM
-                                   reset, 7 truncated frames, 8 corrected ECC errors, 9 uncorrectable
-                                   ECC errors, 10 SRAM resets, 11 reads lost, 12 writes lost,
-                                   13 index lookups, 14 SRAM reads, 15 SRAM writes
-64 to 79              session      0 accepted, 1 disabled, 2 wrong port, 3 replaced, 4 first frames
-                                   waiting for tokens, 5 dispatched, 6 handed, 7 started,
-                                   8 cancels sent, 9 cancelled, 10 stale results, 11 ranges completed,
-                                   12 sessions dropped at port loss, 13 frames recovered,
-                                   14 provisioned, 15 unexpected events
-80 + 8r to 80 + 8r+7  reader r     0 data datagrams, 1 records sent, 2 NOT_YET, 3 MISSING, 4 ERROR,
-                                   5 TOO_LARGE, 6 rebuilds after a failed post-read check,
-                                   7 datagrams that met an ECC error
-===================== ============ ==================================================================
+.. list-table:: Port counters, index 8p + k for port p
+   :header-rows: 1
+   :widths: 6 18 76
 
-Port counter 4 counts frames lost because the crossing into the core was full, and counter 6 counts the wire
-bytes of started frames. The history's bad frames are feed frames that ended with a bad FCS or a failed header
-test after their payload had started. The session engine's unexpected events (15) count TX events and reader
-results that match no slot entry and must stay zero.
+   * - k
+     - name
+     - counts
+   * - 0
+     - rx_good
+     - received frames that pass every test of the port and are passed on whole (port 0: feed frames to the
+       logger, ports 1 to 5: requests to the session engine)
+   * - 1
+     - rx_fcs
+     - received frames with a bad FCS or RX_ER
+   * - 2
+     - rx_ignored
+     - received frames that fail an address, ethertype, protocol or UDP port test
+   * - 3
+     - rx_malformed
+     - received frames that pass those tests and fail a header checksum, version, length, session or count
+       test, or are cut short. Port 0 finds a feed payload outside 8 to MAX_FEED_PAYLOAD bytes from its UDP
+       length and counts it here
+   * - 4
+     - rx_overflows
+     - received frames cut because the crossing into the core was full. Such a frame is counted here alone
+   * - 5
+     - tx_frames
+     - frames reported DONE, that is sent to their last byte
+   * - 6
+     - tx_bytes
+     - wire bytes of the frames counted in tx_frames
+   * - 7
+     - rxc_losses
+     - losses of RXC, counted when the monitor has seen no RXC edge for 2 us
+
+.. list-table:: History counters, index 48 + k
+   :header-rows: 1
+   :widths: 6 24 70
+
+   * - k
+     - name
+     - counts
+   * - 0
+     - logger.records
+     - records published
+   * - 1
+     - logger.gaps
+     - packets logged with a sequence number more than one above newest
+   * - 2
+     - logger.duplicates
+     - packets dropped with a sequence number at or below newest
+   * - 3
+     - logger.short
+     - payloads that reach the logger with fewer than 8 bytes
+   * - 4
+     - logger.long
+     - payloads that reach the logger with more than MAX_FEED_PAYLOAD bytes
+   * - 5
+     - logger.bad_frames
+     - feed frames that end with a bad FCS or a failed test after their payload has started
+   * - 6
+     - logger.sram_drops
+     - records dropped at a reset of the SRAM domain
+   * - 7
+     - logger.truncated
+     - feed frames cut by a loss of port 0 while they were received
+   * - 8
+     - history.ecc_corrected
+     - words read with a corrected single-bit error
+   * - 9
+     - history.ecc_uncorrectable
+     - words read with an uncorrectable error
+   * - 10
+     - history.sram_resets
+     - times the banks went out of service (resets of the SRAM domain)
+   * - 11
+     - history.reads_lost
+     - word reads returned with the error flag after a reset of the SRAM domain
+   * - 12
+     - history.writes_lost
+     - word writes returned with the error flag after a reset of the SRAM domain
+   * - 13
+     - history.lookups
+     - index lookups granted, dispatch checks, MISSING scans and post-read checks alike
+   * - 14
+     - history.sram_reads
+     - word reads granted
+   * - 15
+     - history.sram_writes
+     - word writes granted, rewrites of a partial word included
+
+Counters 3 and 4 normally stay zero, because port 0 counts such frames as malformed from their UDP length.
+Counters 8, 9, 11, 12, 14 and 15 count words of both banks and can rise by two in one cycle.
+
+.. list-table:: Session engine counters, index 64 + k
+   :header-rows: 1
+   :widths: 6 24 70
+
+   * - k
+     - name
+     - counts
+   * - 0
+     - session.accepted
+     - requests accepted
+   * - 1
+     - session.disabled
+     - requests dropped because the session is disabled
+   * - 2
+     - session.wrong_port
+     - requests dropped because they arrived on a port other than the session's
+   * - 3
+     - session.replaced
+     - accepted requests whose session was pending or had a frame between dispatch and start
+   * - 4
+     - session.first_waits
+     - first frames discarded because the bucket did not hold them
+   * - 5
+     - session.dispatched
+     - jobs dispatched to readers
+   * - 6
+     - session.handed
+     - frames handed to a port (txd)
+   * - 7
+     - session.started
+     - START events that match a handed or cancelling frame
+   * - 8
+     - session.cancels_sent
+     - cancels sent to a port (txx)
+   * - 9
+     - session.cancelled
+     - CANCELLED events that match a cancelling frame
+   * - 10
+     - session.stale_results
+     - reader results discarded because their frame was dropped or belongs to an older generation
+   * - 11
+     - session.completed
+     - reader results that complete their range and are kept for hand-off
+   * - 12
+     - session.port_drops
+     - sessions that were pending or had a frame in flight when their port was dropped
+   * - 13
+     - session.rewound
+     - frames of the current generation that the TX recovery returned to pending
+   * - 14
+     - session.provisioned
+     - commits applied
+   * - 15
+     - session.unexpected
+     - TX events and reader results that match no slot entry in the state that expects them, and continuation
+       frames discarded by the continuation guard
+
+Counter 15 must stay zero. A range that a TX reset rewinds after its last datagram was handed counts in counter
+11 again when that datagram is built again.
+
+.. list-table:: Reader counters, index 80 + 8r + k for reader r
+   :header-rows: 1
+   :widths: 6 18 76
+
+   * - k
+     - name
+     - counts
+   * - 0
+     - data
+     - data datagrams
+   * - 1
+     - records
+     - records in those data datagrams
+   * - 2
+     - not_yet
+     - NOT_YET status datagrams
+   * - 3
+     - missing
+     - MISSING status datagrams
+   * - 4
+     - error
+     - ERROR status datagrams
+   * - 5
+     - too_large
+     - TOO_LARGE status datagrams
+   * - 6
+     - rebuilds
+     - jobs built again after a failed post-read check, counted once per job
+   * - 7
+     - read_errors
+     - datagrams ended early or made an ERROR status by a read error (an uncorrectable ECC error or an error
+       response after a reset of the SRAM domain)
+
+A reader counts a datagram when it reports the job done, also when the session engine then discards the frame
+(a stale result, or a first frame that its bucket does not hold).
 
 Sizes and margins
 -----------------
@@ -828,8 +1017,8 @@ Every run ended with no error found. The times were taken with 15 threads on a m
 jobs.
 
 Each run below breaks one rule and must report the error that the model makefile gives for it. Each found
-its fault within 30 s, and ``model/trace.py`` prints a counterexample one rule per line. The test case under ``tests/cases/model`` describes the sequence found and has a
-scenario for the top-level testbench.
+its fault within 30 s, and ``model/trace.py`` prints a counterexample one rule per line. The test case under
+``tests/cases/model`` describes the sequence found and has a scenario for the top-level testbench.
 
 ========================== ================================================= =============================
 run                        rule broken                                       test case
