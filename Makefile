@@ -61,14 +61,14 @@ lint: $(BUILD)/lint/asic.ok $(BUILD)/lint/fpga.ok
 ref:
 	$(MAKE) -C ref BUILD=$(BUILD)/ref all
 
-ref-test:
+ref-test: ref
 	$(MAKE) -C ref BUILD=$(BUILD)/ref test
 
 unit-history:
 	HISTORY_UNIT_OUT=$(BUILD)/unit/history sh tb/unit/history/run.sh ci
 
 tb-selftest:
-	tb/check_cases.sh --sim verilator --form asic --timeout 600
+	TB_BUILD=$(BUILD)/tb-selftest tb/check_cases.sh --sim verilator --form asic --files fpga/files_asic.f --timeout 600
 
 # top-level scenarios
 define scenario

@@ -7,7 +7,7 @@ module history_banks_fpga
   import retx_pkg::*;
   import history_pkg::*;
 #(
-  parameter int CAPTURE_CYCLES = 4,
+  parameter int CAPTURE_CYCLES = 3,
   parameter int DQ_DELAY       = 0
 ) (
   input  logic                        clk,

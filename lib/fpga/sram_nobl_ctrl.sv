@@ -1,7 +1,7 @@
 module sram_nobl_ctrl
   import retx_pkg::*;
 #(
-  parameter int CAPTURE_CYCLES = 4,
+  parameter int CAPTURE_CYCLES = 3,
   parameter int DQ_DELAY       = 0
 ) (
   input  logic                        clk_sram,
@@ -32,7 +32,9 @@ module sram_nobl_ctrl
   output logic                        sram1_clk
 );
 
-  // capture in the I/O cell, one register near each part, one register for the FIFO
+  // The part drives read data after the clock edge that follows the address, so
+  // the data is in the input registers CAPTURE_CYCLES after the command leaves its
+  // output register. Then one register near each part and one for the FIFO.
   localparam int TRACK = CAPTURE_CYCLES + 3;
 
   // the crossings are in service, registered because a late start or stop by one cycle is harmless
@@ -86,10 +88,10 @@ module sram_nobl_ctrl
   assign load           = pair_done && link_up && room;
 
   // Writes go first within a pair, and a write right after a read waits one cycle
-  // for the read data to leave the DQ bus. At the worst assumed board and part
-  // figures the release can still overlap the first write data by 0.73 ns, which
-  // the interface budget lists as a risk, because a second idle cycle would drain
-  // alternating reads and writes at only two commands in four cycles.
+  // for the read data to leave the DQ bus. Without that cycle the release would
+  // overlap the first write data by up to 0.73 ns at the worst assumed figures.
+  // A read right after a write still meets the write data on the bus, which the
+  // interface budget lists as a risk.
   logic new_first;
   logic new_first_write;
   logic new_idle;

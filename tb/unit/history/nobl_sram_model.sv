@@ -82,9 +82,9 @@ module nobl_sram_model #(
       memory[stage_addr[1]] = (memory[stage_addr[1]] & ~mask) | (sample & mask);
     end
 
-    // read data of the command two clocks back
-    next_read  = stage_read[1];
-    next_value = memory[stage_addr[1]];
+    // read data of the command one clock back leaves tCO after this edge and is taken at the next one
+    next_read  = stage_read[0];
+    next_value = memory[stage_addr[0]];
 
     stage_read  = {stage_read[0], !ce_n && we_n && !adv_ld_n};
     stage_write = {stage_write[0], !ce_n && !we_n && !adv_ld_n};

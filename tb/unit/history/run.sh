@@ -28,7 +28,7 @@ build() {
   fi
   iverilog -g2012 -o "$out/ivl_asic" $unit $asic $bench 2>"$out/ivl_asic.log" || return 1
   iverilog -g2012 -DFPGA_BANKS -o "$out/ivl_fpga" $unit $fpga $bench 2>"$out/ivl_fpga.log" || return 1
-  printf 'module wrong_capture;\n  defparam tb_history.u_banks.CAPTURE_CYCLES = 3;\nendmodule\n' >"$out/wrong_capture.v"
+  printf 'module wrong_capture;\n  defparam tb_history.u_banks.CAPTURE_CYCLES = 4;\nendmodule\n' >"$out/wrong_capture.v"
   iverilog -g2012 -DFPGA_BANKS -o "$out/ivl_capture3" $unit $fpga $bench "$out/wrong_capture.v" \
     2>"$out/ivl_capture3.log" || return 1
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_history -j 8 \
