@@ -21,7 +21,7 @@ LPF := fpga/retx.lpf
 # scenarios run in CI on each form
 CI_ASIC_CASES := smoke errors gap four_state cap_all_ports latency_full_load pacing_empty_buckets \
   pacing_mixed_rates pacing_one_port_burst pacing_request_phase reset_core reset_rx reset_sram reset_tx reset_usb
-CI_CASES := smoke reset_sram
+CI_CASES := smoke errors reset_core reset_sram reset_tx
 FOUR_STATE_CASE := four_state
 MUTANT_CASES := smoke errors gap pacing_request_phase reset_core
 

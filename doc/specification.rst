@@ -599,7 +599,9 @@ the first transfer after a reset ends is taken in the first cycle in which both 
      - Every core unit restarts. Sessions return to unprovisioned, the history restarts empty (the index is
        cleared in 1,024 cycles, during which lookups answer NOT_YET), and the core's counters clear.
      - STATUS keeps reading and counter reads answer 0xDEADDEAD. The ports drop received frames while their
-       crossing FIFOs are down and send nothing, because no frame is handed. Every request hold ends.
+       crossing FIFOs are down. Each client port drops every frame handed to it and not yet started, because
+       the core no longer knows it and the time base its earliest start refers to restarts. A frame already
+       on the wire finishes. Every request hold ends.
    * - sram
      - Commands in the bank FIFOs are discarded, outstanding reads return with the error flag, the loss window
        covers the outstanding writes, and the record being logged is dropped.

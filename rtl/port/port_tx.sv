@@ -6,6 +6,7 @@ module port_tx
   input  logic                     rst_n,
   input  logic [TIME_W-1:0]        now_us,
 
+  input  logic                     command_up,
   input  logic                     command_valid,
   output logic                     command_ready,
   input  tx_command_t              command,
@@ -258,6 +259,16 @@ module port_tx
         slot_state[start_slot] <= SLOT_SENDING;
       if (done_pending && !start_pending && event_take)
         slot_state[mac_slot] <= SLOT_EMPTY;
+
+      // A core reset loses every frame that the core handed over, and the
+      // time base they wait on restarts, so waiting frames are dropped. A
+      // frame already on the wire finishes.
+      if (!command_up) begin
+        for (int s = 0; s < SLOTS; s++)
+          if (slot_state[s] != SLOT_SENDING && !(start && start_slot == SLOT_W'(s)))
+            slot_state[s] <= SLOT_EMPTY;
+        cancel_pending <= 1'b0;
+      end
     end
 
   always_ff @(posedge clk)

@@ -261,7 +261,7 @@ module rgmii_port
     // Descriptors and cancels share one crossing, so a cancel can never
     // overtake the descriptor of the frame that it cancels.
     logic        command_w_up;
-    logic        unused_command_r_up;
+    logic        command_r_up;
     logic        command_w_valid;
     logic        command_w_ready;
     tx_command_t command_w_data;
@@ -293,7 +293,7 @@ module rgmii_port
       .r_ready (command_r_ready),
       .r_data  (command_r_data),
       .w_up    (command_w_up),
-      .r_up    (unused_command_r_up)
+      .r_up    (command_r_up)
     );
 
     // events
@@ -371,6 +371,7 @@ module rgmii_port
     );
 
     port_tx u_tx (
+      .command_up      (command_r_up),
       .clk             (clk_tx),
       .rst_n           (rst_tx_n),
       .now_us          (now_us_tx),
