@@ -10,3 +10,6 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/retx_datapath.sv"
 
 // the USB clock monitor's level is kept for the chip's status pin, which the prototype does not bond
 lint_off -rule UNUSEDSIGNAL -file "*rtl/retx_core.sv" -match "*usb_clock_up*"
+
+// a crossing FIFO's up flag is its own synchronized reset, and a port's TX side also reads it as a level
+lint_off -rule SYNCASYNCNET -file "*rtl/common/cdc_fifo.sv"

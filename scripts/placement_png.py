@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""Draw a small occupancy map of a placement from nextpnr's --placed-svg output.
+
+Usage: placement_png.py PLACED_SVG OUT_PNG [COLUMNS ROWS]
+Each pixel block is one tile of the device grid, shaded by the share of its
+used bels (white empty, dark red full). Fails when the SVG holds no used bel."""
+import re
+import struct
+import sys
+import zlib
+
+RECT = re.compile(r'<rect x="([\d.]+)" y="([\d.]+)" width="[\d.]+" height="[\d.]+" stroke="[^"]*" fill="([^"]*)"/>')
+
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(row) for row in pixels)
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def main(argv):
+    if len(argv) < 3:
+        sys.exit("usage: placement_png.py PLACED_SVG OUT_PNG [COLUMNS ROWS]")
+    columns, rows = (int(argv[3]), int(argv[4])) if len(argv) > 4 else (127, 96)
+    text = open(argv[1]).read()
+    size = re.search(r'viewBox="0 0 ([\d.]+) ([\d.]+)"', text)
+    if not size:
+        sys.exit("placement_png.py: no viewBox in the SVG")
+    width, height = float(size.group(1)), float(size.group(2))
+    used = [[0] * columns for _ in range(rows)]
+    total = [[0] * columns for _ in range(rows)]
+    for x, y, fill in RECT.findall(text):
+        column = min(columns - 1, int(float(x) / width * columns))
+        row = min(rows - 1, int(float(y) / height * rows))
+        if fill == "#fff":
+            continue
+        total[row][column] += 1
+        if fill != "none":
+            used[row][column] += 1
+    if not any(any(row) for row in used):
+        sys.exit("placement_png.py: no used bel in the SVG")
+    scale = 5
+    pixels = []
+    for row in range(rows):
+        line = []
+        for column in range(columns):
+            share = used[row][column] / total[row][column] if total[row][column] else 0.0
+            if total[row][column] == 0:
+                colour = (235, 235, 235)
+            else:
+                colour = (255 - int(115 * share), 255 - int(235 * share), 255 - int(235 * share))
+            line.extend(colour * scale)
+        for _ in range(scale):
+            pixels.append(line)
+    write_png(argv[2], columns * scale, rows * scale, pixels)
+    print(f"{argv[2]}: {columns} x {rows} tiles")
+
+
+if __name__ == "__main__":
+    main(sys.argv)
