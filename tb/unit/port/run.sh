@@ -22,11 +22,12 @@ source=tb/unit/port/rgmii_source.sv
 
 # lint
 # The package's unused parameters are reported against the package itself and
-# are left out, every other warning fails.
+# are left out, and so is the repository's waiver of the crossing FIFO's up
+# flag read as a level. Every other warning fails.
 lint() {
   local tag=$1 top=$2 parameter=$3
   shift 3
-  verilator --lint-only -Wall --top-module "$top" $parameter "$@" > "$out/lint_$tag.log" 2>&1
+  verilator --lint-only -Wall --top-module "$top" $parameter "$@" lint.vlt > "$out/lint_$tag.log" 2>&1
   if grep -E '^%(Warning|Error)' "$out/lint_$tag.log" | grep -v "$pkg" |
       grep -v '^%Error: Exiting due to [0-9]* warning' | grep -q .; then
     fail "verilator lint of $tag"

@@ -76,8 +76,9 @@ Figures below come from commit 0b55fa4 unless a row names another. Runs are reco
    53% above the requirements' estimate of 51,900 LUTs. Out-of-context figures per unit against the estimate:
    eight range readers and the crossbar 32,378 against 20,000, the session engine 11,689 against 7,500, five
    client ports and the cap about 12,000 against 12,000, the history unit about 5,300 against 5,500 (plus the
-   SRAM controller). Two placements have been made and neither routed (`runs/pnr-1.md`, `runs/pnr-2.md`).
-   An exploratory run with six readers came to 69,595 cells, 83% (`runs/pnr-3.md`). The readers' 64-bit
+   SRAM controller). Two full placements have been made and neither routed (`runs/pnr-1.md`, `runs/pnr-2.md`).
+   An exploratory run with six readers came to 69,595 cells, 83%, and did not route either, so area is not the
+   only limit (`runs/pnr-3.md`). The readers' 64-bit
    sequence arithmetic, byte shifters and header selects and the session engine's wide slot and pipeline
    registers are the places to cut next.
 2. **Timing.** No clock closes in the full design. After placement at commit 5132151 the estimates were far

@@ -30,7 +30,7 @@ Info: Max frequency for clock                   '$glbnet$clk_core': 31.96 MHz (F
 Info:     iter=3 wires=1436124 overused=82277 overuse=89183 archfail=NA
 ```
 
-Router2 needed about 20 minutes an iteration on the loaded machine and was at 82,277 overused wires after its
+Router2 needed about 6 minutes an iteration on the loaded machine and was at 82,277 overused wires after its
 third iteration when this record was written. It had not routed by the time the work was landed, so no routed
 timing, hold figure, crossing bound or bitstream exists for this commit. The placement is drawn in
 `placement-pnr2.png` (scripts/placement_png.py, each pixel block one tile, darker when more of its bels are
