@@ -271,18 +271,19 @@ TX recovery, the cap's reset level, the loss window and the timing wheel) were r
 Top-level results
 -----------------
 
-The top-level scenarios were run at commit 53b95f4 in Verilator and judged by the reference checker. The ASIC
-form passes all 15 scenarios of CI length. On the FPGA form ``smoke`` fails, because every record read from the
-external SRAM models returns with an error and the design answers with ERROR status datagrams. The full-length
-scenarios ``long_wrap`` and ``long_full`` have not been run on the RTL.
+The top-level scenarios were run in Verilator and judged by the reference checker. The ASIC form passes all 15
+scenarios of CI length at commit 53b95f4. The FPGA form, with the SRAM and PLL models, passes the same 15 at
+commit 5a9731b after the SRAM read capture was moved to the third cycle, and reset_core, reset_tx and smoke pass
+on both forms again at commit 0b55fa4 after the TX slots are emptied on a core reset (the record of these runs
+is in ``runs/sim-1.md``). CI runs all 15 on the ASIC form and five on the FPGA form. The full-length scenarios
+``long_wrap`` and ``long_full`` have not been run on the RTL.
 
 ============================================================================= ========= ============
 scenario                                                                      ASIC form FPGA form
 ============================================================================= ========= ============
-``smoke``                                                                     pass      fail
-``errors``, ``gap``, ``four_state``, ``cap_all_ports``, ``latency_full_load`` pass      not recorded
-``pacing_empty_buckets``, ``pacing_mixed_rates``                              pass      not recorded
-``pacing_one_port_burst``, ``pacing_request_phase``                           pass      not recorded
-``reset_core``, ``reset_rx``, ``reset_sram``, ``reset_tx``, ``reset_usb``     pass      not recorded
+``smoke``, ``errors``, ``gap``, ``four_state``, ``cap_all_ports``             pass      pass
+``latency_full_load``, ``pacing_empty_buckets``, ``pacing_mixed_rates``       pass      pass
+``pacing_one_port_burst``, ``pacing_request_phase``                           pass      pass
+``reset_core``, ``reset_rx``, ``reset_sram``, ``reset_tx``, ``reset_usb``     pass      pass
 ``long_wrap``, ``long_full``                                                  not run   not run
 ============================================================================= ========= ============
