@@ -27,11 +27,12 @@ Placement took 1,435 s. Estimates after placement:
 Info: 	        TRELLIS_COMB:   79495/  83640    95%
 Info: SA placement time 1435.23s
 Info: Max frequency for clock                   '$glbnet$clk_core': 31.96 MHz (FAIL at 50.00 MHz)
-Info:     iter=3 wires=1436124 overused=82277 overuse=89183 archfail=NA
+Info:     iter=4 wires=1461578 overused=77843 overuse=83790 archfail=NA
+Info:     iter=5 wires=1481389 overused=78393 overuse=84414 archfail=NA
 ```
 
-Router2 needed about 6 minutes an iteration on the loaded machine and was at 82,277 overused wires after its
-third iteration when this record was written. It had not routed by the time the work was landed, so no routed
+Router2 needed about 6 minutes an iteration on the loaded machine. Overused wires went from 127,798 after its
+first iteration to 77,843 after the fourth and rose again to 78,393 after the fifth. It had not routed by the time the work was landed, so no routed
 timing, hold figure, crossing bound or bitstream exists for this commit. The placement is drawn in
 `placement-pnr2.png` (scripts/placement_png.py, each pixel block one tile, darker when more of its bels are
 used): the logic covers the whole device.

@@ -26,9 +26,10 @@ alone, because every reader also widens the bank arbiter, the index port and the
 Info:     iter=5 wires=1241687 overused=28779 overuse=29759 archfail=NA
 Info:     iter=7 wires=1260751 overused=26405 overuse=27329 archfail=NA
 Info:     iter=10 wires=1283183 overused=29116 overuse=30207 archfail=NA
+Info:     iter=14 wires=1307856 overused=35446 overuse=36888 archfail=NA
 ```
 
-Router2 fell to 26,405 overused wires by its seventh iteration and then rose again, so even at 83% the
+Router2 fell to 26,405 overused wires by its seventh iteration and then rose again to 35,446 by the fourteenth, so even at 83% the
 design does not route with this flow. Area is therefore not the only limit. The congestion was not located in
 this run; the wide paths that cross the die (the readers' 64-bit slot writes into five ports, the history
 responses broadcast to every reader, and the session scheduler's 1,024-bit vectors) are the first suspects.
