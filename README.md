@@ -66,7 +66,7 @@ Figures below come from commit 0b55fa4 unless a row names another. Runs are reco
 | Pins | all 209 port bits placed in the planned banks with their I/O standards (`make pins`) |
 | Synthesis and packing | synthesize and pack for the LFE5U-85F-8BG756 in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn |
-| CI | `.ci/run` on a clean clone with an empty HOME passed at commit 1ce0f36 in 11 min 22 s |
+| CI | `.ci/run` on a clean clone with an empty HOME passed at commit a8c012d in 11 min 17 s |
 | Full-size place and route | **not met**: logic is at 95% of the device and the design does not route (`runs/pnr-1.md`, `runs/pnr-2.md`) |
 | Clocks | **not met**: no clock has been shown to close in the full design |
 | Line coverage, netlist smoke test, full-length runs, four seeds, routed crossing bounds | **not run** at this commit (see the known issues) |
