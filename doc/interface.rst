@@ -211,8 +211,8 @@ STATUS bits are synchronized to the housekeeping clock one by one, so bits read 
 cycles. A PLL lock bit is set once the PLL has been locked for 64 housekeeping cycles (2.56 us). A RESET_CTRL bit
 requests a reset of its domain, which the reset sequencer holds for at least 1.28 us. The order of the counters
 is given in the Retransmission server specification, section Counters. A counter read while the core is in reset
-answers 0xDEADDEAD. A counter is sampled in the core when the read reaches it, so a read returns the counter's
-value of one core cycle.
+answers 0xDEADDEAD. A counter read waits in the core for the counter bank's next visit of that counter, at most 144 core
+cycles, and returns the value written at that visit, so a read returns the counter's value of one core cycle.
 
 A commit takes SESS_INDEX, SESS_CFG, SESS_RATE and SESS_DEPTH as they are when SESS_COMMIT is written.
 SESS_COMMIT reads busy until the session engine has applied or rejected the values, and then gives the result

@@ -640,10 +640,17 @@ received is lost, and the host repeats it. The register bank and the core are un
 Counters
 --------
 
-The counter bus is read at COUNTER i (address 0x1000 + 4i). Every counter is 32 bits wide, counts from zero after
-a reset of the core and wraps. The names are those of the test scenarios' counter list. The port, history and
-reader counters count in the cycle of their event. The session engine adds its events to its counters one
-counter per cycle in turn, so a session counter lags its events by at most 16 cycles.
+The counters are read at COUNTER i (address 0x1000 + 4i). Every counter is 32 bits wide, counts from zero after
+a reset of the core and wraps. The names are those of the test scenarios' counter list.
+
+Each unit presents the events of a cycle as one step per counter, registered, and the counter bank in the host
+unit holds the 144 counters in one block RAM. The bank visits one counter per core cycle in turn. A pending count
+per counter collects the steps between two visits, and the visit adds it to the stored value. A counter therefore
+lags its events by at most 146 core cycles (2.92 us): one cycle in the unit's step register, up to 144 cycles
+until the visit, and one cycle for the write. The pending count of a counter is 8 bits wider than its widest step
+(9 bits for rx_overflows, 11 for tx_bytes, 2 for the history word counts, 3 for session.handed and
+session.cancels_sent, 16 for records sent, 1 elsewhere), so it holds the steps of 255 cycles. The first pass
+after a reset of the core writes the pending counts alone, which clears the RAM.
 
 .. list-table:: Port counters, index 8p + k for port p
    :header-rows: 1

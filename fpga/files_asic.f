@@ -17,6 +17,7 @@ rtl/history/history_banks_asic.sv
 rtl/history/history_index.sv
 rtl/history/history_store.sv
 rtl/history/history_unit.sv
+rtl/host/counter_bank.sv
 rtl/host/host_unit.sv
 rtl/host/mdio_master.sv
 rtl/host/reg_bank.sv

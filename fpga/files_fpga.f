@@ -18,6 +18,7 @@ rtl/history/feed_logger.sv
 rtl/history/history_index.sv
 rtl/history/history_store.sv
 rtl/history/history_unit.sv
+rtl/host/counter_bank.sv
 rtl/host/host_unit.sv
 rtl/host/mdio_master.sv
 rtl/host/reg_bank.sv

@@ -110,7 +110,7 @@ module retx_core
   logic [2:0]                    prov_result;
   logic [PORTS-1:0]              port_up;
   logic                          tx_up;
-  logic [NUM_COUNTERS-1:0][31:0] counters;
+  logic [NUM_COUNTERS-1:0][COUNTER_STEP_W-1:0] counter_steps;
   logic                          trace_valid;
   logic [107:0]                  trace_data;
 
@@ -152,7 +152,7 @@ module retx_core
     .bank_up         (bank_up),
     .port_up         (port_up),
     .tx_up           (tx_up),
-    .counters        (counters),
+    .counter_steps   (counter_steps),
     .trace_valid     (trace_valid),
     .trace_data      (trace_data)
   );
@@ -206,7 +206,7 @@ module retx_core
     .sram_up         (&bank_up),
     .pll_a_ready     (pll_a_ready),
     .pll_b_ready     (pll_b_ready),
-    .counters        (counters),
+    .counter_steps   (counter_steps),
     .trace_write     (trace_write),
     .trace_addr      (trace_addr),
     .trace_wdata     (trace_wdata),

@@ -48,7 +48,7 @@ module retx_datapath
   // status and observation
   output logic [PORTS-1:0]            port_up,
   output logic                        tx_up,
-  output logic [NUM_COUNTERS-1:0][31:0] counters,
+  output logic [NUM_COUNTERS-1:0][COUNTER_STEP_W-1:0] counter_steps,
   output logic                        trace_valid,
   output logic [107:0]                trace_data
 );
@@ -102,7 +102,7 @@ module retx_datapath
   logic [PORTS-1:0][LEN_W-1:0]      cap_bytes_cont_port;
   logic [PORTS-1:0]                 cap_grant_port;
   logic                             cap_grant_first;
-  logic [PORTS-1:0][7:0][31:0]      port_counters;
+  logic [PORTS-1:0][7:0][COUNTER_STEP_W-1:0] port_steps;
   logic [PORTS-1:0]                 hold_release_port;
   logic [PORTS-1:0][SESSION_W-1:0]  hold_release_session_port;
 
@@ -173,7 +173,7 @@ module retx_datapath
       .cap_grant_first (cap_grant_first),
       .hold_release    (hold_release_port[port]),
       .hold_release_session (hold_release_session_port[port]),
-      .counters        (port_counters[port])
+      .counter_steps   (port_steps[port])
     );
   end
 
@@ -214,7 +214,7 @@ module retx_datapath
   logic [1:0][TAG_W-1:0]                 rsp_tag;
   logic [1:0][63:0]                      rsp_data;
   logic [1:0]                            rsp_error;
-  logic [15:0][31:0]                     history_counters;
+  logic [15:0][COUNTER_STEP_W-1:0]       history_steps;
 
   history_unit u_history (
     .clk             (clk_core),
@@ -262,7 +262,7 @@ module retx_datapath
     .bank_rsp_data   (bank_rsp_data),
     .bank_rsp_error  (bank_rsp_error),
     .bank_up         (bank_up),
-    .counters        (history_counters)
+    .counter_steps   (history_steps)
   );
 
   // session engine
@@ -272,7 +272,7 @@ module retx_datapath
   logic [READERS-1:0]  done_valid;
   logic [READERS-1:0]  done_ready;
   done_t [READERS-1:0] done;
-  logic [15:0][31:0]   session_counters;
+  logic [15:0][COUNTER_STEP_W-1:0] session_steps;
   logic [CLIENT_PORTS-1:0]                hold_release;
   logic [CLIENT_PORTS-1:0][SESSION_W-1:0] hold_release_session;
 
@@ -317,7 +317,7 @@ module retx_datapath
     .txe             (txe_port[PORTS-1:1]),
     .hold_release    (hold_release),
     .hold_release_session (hold_release_session),
-    .counters        (session_counters)
+    .counter_steps   (session_steps)
   );
 
   // range readers
@@ -327,7 +327,7 @@ module retx_datapath
   logic [READERS-1:0][SLOT_W-1:0]      txw_slot;
   logic [READERS-1:0][SLOT_ADDR_W-1:0] txw_addr;
   logic [READERS-1:0][63:0]            txw_data;
-  logic [READERS-1:0][7:0][31:0]       reader_counters;
+  logic [READERS-1:0][7:0][COUNTER_STEP_W-1:0] reader_steps;
 
   for (genvar reader = 0; reader < READERS; reader++) begin : g_reader
     range_reader #(.ID(reader)) u_reader (
@@ -369,7 +369,7 @@ module retx_datapath
       .txw_slot        (txw_slot[reader]),
       .txw_addr        (txw_addr[reader]),
       .txw_data        (txw_data[reader]),
-      .counters        (reader_counters[reader])
+      .counter_steps   (reader_steps[reader])
     );
   end
 
@@ -389,8 +389,8 @@ module retx_datapath
     .port_txw_data  (txw_data_port[PORTS-1:1])
   );
 
-  // counter bus
-  assign counters = {reader_counters, session_counters, history_counters, port_counters};
+  // counter steps
+  assign counter_steps = {reader_steps, session_steps, history_steps, port_steps};
 
   // trace events
   // One event per cycle is kept, frame starts first, then requests, reader

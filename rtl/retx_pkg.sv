@@ -39,6 +39,7 @@ package retx_pkg;
   localparam int WIRE_EXTRA       = 24;
   localparam int SCAN_LIMIT       = 64;
   localparam int NUM_COUNTERS     = 8 * PORTS + 16 + 16 + 8 * READERS;
+  localparam int COUNTER_STEP_W   = 16;
 
   localparam logic [7:0] PROTO_VERSION = 8'h01;
   localparam logic [7:0] TYPE_REQUEST  = 8'h01;
@@ -139,6 +140,23 @@ package retx_pkg;
     logic [LEN_W-1:0]     wire_bytes;
     logic [TIME_W-1:0]    start_us;
   } tx_event_t;
+
+  // widest step that each counter's source can add in one cycle, in bits
+  function automatic int counter_step_bits(input int index);
+    int unit_index;
+    unit_index = index % 8;
+    if (index < 8 * PORTS)
+      return unit_index == 6 ? LEN_W : unit_index == 4 ? 9 : 1;
+    if (index < 8 * PORTS + 16) begin
+      unit_index = index - 8 * PORTS;
+      return unit_index == 8 || unit_index == 9 || unit_index == 11 || unit_index == 12 || unit_index >= 14 ? 2 : 1;
+    end
+    if (index < 8 * PORTS + 32) begin
+      unit_index = index - 8 * PORTS - 16;
+      return unit_index == 6 || unit_index == 8 ? 3 : 1;
+    end
+    return unit_index == 1 ? 16 : 1;
+  endfunction
 
   function automatic logic [LEN_W-1:0] wire_bytes_of(input logic [LEN_W-1:0] frame_len);
     return frame_len + LEN_W'(WIRE_EXTRA);

@@ -56,7 +56,7 @@ module history_unit
   input  logic [1:0]                            bank_rsp_error,
   input  logic [1:0]                            bank_up,
 
-  output logic [15:0][31:0]                     counters
+  output logic [15:0][COUNTER_STEP_W-1:0]       counter_steps
 );
 
   logic                write_valid;
@@ -219,17 +219,11 @@ module history_unit
   assign increment[14] = 2'(count_read[0]) + 2'(count_read[1]);
   assign increment[15] = 2'(count_write[0]) + 2'(count_write[1]);
 
-  // the events are registered first, so a counter trails its event by one cycle
-  logic [15:0][1:0] counted;
-
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      counted  <= '0;
-      counters <= '0;
-    end else begin
-      counted <= increment;
+    if (!rst_n)
+      counter_steps <= '0;
+    else
       for (int i = 0; i < 16; i++)
-        counters[i] <= counters[i] + 32'(counted[i]);
-    end
+        counter_steps[i] <= COUNTER_STEP_W'(increment[i]);
 
 endmodule

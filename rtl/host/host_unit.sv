@@ -52,7 +52,7 @@ module host_unit
   input  logic                      pll_a_ready,
   input  logic                      pll_b_ready,
 
-  input  logic [COUNTERS-1:0][31:0] counters,
+  input  logic [COUNTERS-1:0][COUNTER_STEP_W-1:0] counter_steps,
 
   output logic                      trace_write,
   output logic [6:0]                trace_addr,
@@ -102,6 +102,20 @@ module host_unit
     .rsp_up     (rsp_up)
   );
 
+  // counters
+  logic                        sample_valid;
+  logic [$clog2(COUNTERS)-1:0] sample_index;
+  logic [31:0]                 sample_value;
+
+  counter_bank #(.COUNTERS(COUNTERS)) u_counter_bank (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .steps        (counter_steps),
+    .sample_valid (sample_valid),
+    .sample_index (sample_index),
+    .sample_value (sample_value)
+  );
+
   reg_bank #(.COUNTERS(COUNTERS)) u_reg_bank (
     .clk_hk          (clk_hk),
     .hk_enable       (hk_enable),
@@ -137,7 +151,9 @@ module host_unit
     .sram_up         (sram_up),
     .pll_a_ready     (pll_a_ready),
     .pll_b_ready     (pll_b_ready),
-    .counters        (counters),
+    .sample_valid    (sample_valid),
+    .sample_index    (sample_index),
+    .sample_value    (sample_value),
     .mdio_write      (mdio_write),
     .mdio_addr       (mdio_addr),
     .mdio_wdata      (mdio_wdata),

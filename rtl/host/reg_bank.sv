@@ -43,7 +43,9 @@ module reg_bank
   input  logic                      pll_a_ready,
   input  logic                      pll_b_ready,
 
-  input  logic [COUNTERS-1:0][31:0] counters,
+  input  logic                      sample_valid,
+  input  logic [$clog2(COUNTERS)-1:0] sample_index,
+  input  logic [31:0]               sample_value,
 
   output logic                      mdio_write,
   output logic [7:0]                mdio_addr,
@@ -397,6 +399,7 @@ module reg_bank
   provision_state_e provision_state;
   logic             request_seen;
   logic             snapshot_loaded;
+  logic             sample_hit;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -438,7 +441,7 @@ module reg_bank
       endcase
 
       request_seen <= read_request;
-      if (request_seen && !read_ack && !snapshot_loaded) begin
+      if (request_seen && !read_ack && !snapshot_loaded && sample_hit) begin
         snapshot_loaded <= 1'b1;
       end else if (snapshot_loaded) begin
         snapshot_loaded <= 1'b0;
@@ -448,8 +451,11 @@ module reg_bank
       end
     end
 
+  // the counter bank visits one counter per cycle, and a read takes the value written at its visit
+  assign sample_hit = sample_valid && sample_index == read_index;
+
   always_ff @(posedge clk_core)
-    if (request_seen && !read_ack && !snapshot_loaded)
-      snapshot <= counters[read_index];
+    if (request_seen && !read_ack && !snapshot_loaded && sample_hit)
+      snapshot <= sample_value;
 
 endmodule

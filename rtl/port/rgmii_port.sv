@@ -64,7 +64,7 @@ module rgmii_port
   input  logic                   hold_release,
   input  logic [SESSION_W-1:0]   hold_release_session,
 
-  output logic [7:0][31:0]       counters
+  output logic [7:0][COUNTER_STEP_W-1:0] counter_steps
 );
 
   localparam int RX_FIFO_DEPTH_LOG2 = 8;
@@ -422,22 +422,19 @@ module rgmii_port
     .pad    (rgmii_txc)
   );
 
-  // counters
+  // counter steps
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
-      counters <= '0;
+      counter_steps <= '0;
     end else begin
-      counters[0] <= counters[0] + 32'(count_good);
-      counters[1] <= counters[1] + 32'(count_fcs);
-      counters[2] <= counters[2] + 32'(count_ignored);
-      counters[3] <= counters[3] + 32'(count_malformed);
-      counters[4] <= counters[4] + 32'(count_overflow);
-      if (count_tx) begin
-        counters[5] <= counters[5] + 32'd1;
-        counters[6] <= counters[6] + 32'(txe.wire_bytes);
-      end
-      if (rxc_loss)
-        counters[7] <= counters[7] + 32'd1;
+      counter_steps[0] <= COUNTER_STEP_W'(count_good);
+      counter_steps[1] <= COUNTER_STEP_W'(count_fcs);
+      counter_steps[2] <= COUNTER_STEP_W'(count_ignored);
+      counter_steps[3] <= COUNTER_STEP_W'(count_malformed);
+      counter_steps[4] <= COUNTER_STEP_W'(count_overflow);
+      counter_steps[5] <= COUNTER_STEP_W'(count_tx);
+      counter_steps[6] <= count_tx ? COUNTER_STEP_W'(txe.wire_bytes) : '0;
+      counter_steps[7] <= COUNTER_STEP_W'(rxc_loss);
     end
 
 endmodule

@@ -52,7 +52,7 @@ module range_reader
   output logic [SLOT_ADDR_W-1:0]          txw_addr,
   output logic [63:0]                     txw_data,
 
-  output logic [7:0][31:0]                counters
+  output logic [7:0][COUNTER_STEP_W-1:0]  counter_steps
 );
 
   // The reorder buffer holds ROB_DEPTH words, half of them per bank, and the
@@ -870,27 +870,21 @@ module range_reader
       endcase
     end
 
-  // counters
+  // counter steps
+  wire finished = state == S_DONE && done_ready;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      counters <= '0;
-    end else if (state == S_DONE && done_ready) begin
-      if (!result_status) begin
-        counters[0] <= counters[0] + 1'b1;
-        counters[1] <= counters[1] + 32'(result_count);
-      end
-      if (result_status && result_reason == REASON_NOT_YET)
-        counters[2] <= counters[2] + 1'b1;
-      if (result_status && result_reason == REASON_MISSING)
-        counters[3] <= counters[3] + 1'b1;
-      if (result_status && result_reason == REASON_ERROR)
-        counters[4] <= counters[4] + 1'b1;
-      if (result_status && result_reason == REASON_TOO_LARGE)
-        counters[5] <= counters[5] + 1'b1;
-      if (rebuilt)
-        counters[6] <= counters[6] + 1'b1;
-      if (result_ecc)
-        counters[7] <= counters[7] + 1'b1;
+      counter_steps <= '0;
+    end else begin
+      counter_steps[0] <= COUNTER_STEP_W'(finished && !result_status);
+      counter_steps[1] <= finished && !result_status ? COUNTER_STEP_W'(result_count) : '0;
+      counter_steps[2] <= COUNTER_STEP_W'(finished && result_status && result_reason == REASON_NOT_YET);
+      counter_steps[3] <= COUNTER_STEP_W'(finished && result_status && result_reason == REASON_MISSING);
+      counter_steps[4] <= COUNTER_STEP_W'(finished && result_status && result_reason == REASON_ERROR);
+      counter_steps[5] <= COUNTER_STEP_W'(finished && result_status && result_reason == REASON_TOO_LARGE);
+      counter_steps[6] <= COUNTER_STEP_W'(finished && rebuilt);
+      counter_steps[7] <= COUNTER_STEP_W'(finished && result_ecc);
     end
 
 endmodule

@@ -50,7 +50,7 @@ module session_engine
 
   output logic [4:0]                          hold_release,
   output logic [4:0][SESSION_W-1:0]           hold_release_session,
-  output logic [15:0][31:0]                   counters
+  output logic [15:0][COUNTER_STEP_W-1:0]     counter_steps
 );
 
   // counter numbers
@@ -1446,27 +1446,14 @@ module session_engine
       if (txe_valid[port] && txe_ready[port])
         event_queue[port] <= txe[port];
 
-  // Each counter collects its events in a small pending count, and one adder adds the pending count of
-  // one counter per cycle in turn, so a counter lags its events by at most 16 cycles.
-  logic [6:0] counter_pending [16];
-  logic [3:0] counter_turn;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counters     <= '0;
-      counter_turn <= '0;
+  // counter steps
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      counter_steps <= '0;
+    else
       for (int index = 0; index < 16; index++)
-        counter_pending[index] <= '0;
-    end else begin
-      for (int index = 0; index < 16; index++) begin
-        logic [6:0] increment;
-        increment = index == COUNT_HANDED ? 7'(handed_count) :
-                    index == COUNT_CANCEL_SENT ? 7'(cancel_sent_count) : 7'(count_pulse[index]);
-        counter_pending[index] <= (int'(counter_turn) == index ? 7'd0 : counter_pending[index]) + increment;
-      end
-      counters[counter_turn] <= counters[counter_turn] + 32'(counter_pending[counter_turn]);
-      counter_turn           <= counter_turn + 1'b1;
-    end
-  end
+        counter_steps[index] <= index == COUNT_HANDED ? COUNTER_STEP_W'(handed_count) :
+                                index == COUNT_CANCEL_SENT ? COUNTER_STEP_W'(cancel_sent_count) :
+                                COUNTER_STEP_W'(count_pulse[index]);
 
 endmodule

@@ -65,6 +65,14 @@ module tb_history;
   logic [2*64-1:0]                       rsp_data;
   logic [1:0]                            rsp_error;
   logic [16*32-1:0]                      counters;
+  logic [15:0][COUNTER_STEP_W-1:0]       counter_steps;
+
+  // counter totals from the unit's steps
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) counters <= '0;
+    else
+      for (int i = 0; i < 16; i++)
+        counters[i * 32 +: 32] <= counters[i * 32 +: 32] + 32'(counter_steps[i]);
 
   logic [1:0]                  bank_cmd_valid;
   logic [1:0]                  bank_cmd_ready;
@@ -126,7 +134,7 @@ module tb_history;
     .bank_rsp_data   (bank_rsp_data),
     .bank_rsp_error  (bank_rsp_error),
     .bank_up         (bank_up),
-    .counters        (counters)
+    .counter_steps   (counter_steps)
   );
 
   // error injection on the read data path

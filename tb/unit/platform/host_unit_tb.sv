@@ -1,4 +1,4 @@
-// files: rtl/retx_pkg.sv lib/asic/reset_sync.sv lib/asic/cdc_sync.sv lib/asic/clock_div2.sv rtl/common/cdc_fifo.sv rtl/common/clock_reset.sv rtl/host/usb_bridge.sv rtl/host/reg_bank.sv rtl/host/mdio_master.sv rtl/host/host_unit.sv
+// files: rtl/retx_pkg.sv lib/asic/reset_sync.sv lib/asic/cdc_sync.sv lib/asic/clock_div2.sv lib/asic/sram_2p.sv rtl/common/cdc_fifo.sv rtl/common/clock_reset.sv rtl/host/usb_bridge.sv rtl/host/reg_bank.sv rtl/host/mdio_master.sv rtl/host/counter_bank.sv rtl/host/host_unit.sv
 // forms: asic fpga
 `timescale 1ps/1ps
 
@@ -53,7 +53,7 @@ module host_unit_tb;
   logic [10:0] prov_size_limit;
   logic [15:0] prov_rate;
   logic [19:0] prov_depth;
-  logic [COUNTERS-1:0][31:0] counters;
+  logic [COUNTERS-1:0][COUNTER_STEP_W-1:0] counter_steps;
   logic        trace_write;
   logic [6:0]  trace_addr;
   logic [31:0] trace_wdata;
@@ -69,7 +69,7 @@ module host_unit_tb;
     .prov_depth, .prov_done, .prov_result,
     .request_core, .request_sram, .request_tx, .request_rx,
     .port_up (6'b100101), .tx_up (1'b1), .sram_up (1'b0), .pll_a_ready, .pll_b_ready,
-    .counters, .trace_write, .trace_addr, .trace_wdata, .trace_rdata
+    .counter_steps, .trace_write, .trace_addr, .trace_wdata, .trace_rdata
   );
 
   int errors;
@@ -79,16 +79,24 @@ module host_unit_tb;
     errors++;
   endtask
 
-  // counters: index in the top half, a running count below
+  // counter steps: counter i steps for 10 (i + 1) cycles after each core reset, counter 6 by 37 at a time
   logic [15:0] core_count;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) core_count <= '0;
-    else core_count <= core_count + 1'b1;
+    else if (core_count != 16'hffff) core_count <= core_count + 1'b1;
+
+  function automatic int counter_step(input int index);
+    return index == 6 ? 37 : 1;
+  endfunction
+
+  function automatic logic [31:0] counter_total(input int index);
+    return 32'(counter_step(index) * 10 * (index + 1));
+  endfunction
 
   always_comb
     for (int i = 0; i < COUNTERS; i++)
-      counters[i] = {16'(i + 1), core_count};
+      counter_steps[i] = int'(core_count) < 10 * (i + 1) ? COUNTER_STEP_W'(counter_step(i)) : '0;
 
   // session engine stand-in: accepts an offer after 60 cycles, answers a cycle later
   int provisions;
@@ -250,9 +258,10 @@ module host_unit_tb;
     if (cfg.port_mac[4] !== 48'h0) fail("port 4 MAC written");
 
     // counters
-    for (int i = 0; i < COUNTERS; i += 5) begin
+    wait (core_count > 16'(10 * COUNTERS + COUNTERS + 2));
+    for (int i = 0; i < COUNTERS; i++) begin
       host_read(16'h1000 + 16'(4 * i), value);
-      if (value[31:16] !== 16'(i + 1)) fail($sformatf("counter %0d read as %h", i, value));
+      if (value !== counter_total(i)) fail($sformatf("counter %0d read as %0d, expected %0d", i, value, counter_total(i)));
     end
     expect_read(16'h1000 + 16'(4 * COUNTERS), 32'd0);
     expect_read(16'h0402, 32'd0);
@@ -284,7 +293,9 @@ module host_unit_tb;
     expect_read(16'h0110, 32'd0);
     if (provisions != 3) fail($sformatf("commit in core reset not applied (%0d)", provisions));
     host_read(16'h1000, value);
-    if (value[31:16] !== 16'd1) fail($sformatf("counter 0 after reset read as %h", value));
+    if (value !== counter_total(0)) fail($sformatf("counter 0 after reset read as %0d", value));
+    host_read(16'h1000 + 16'(4 * 6), value);
+    if (value !== counter_total(6)) fail($sformatf("counter 6 after reset read as %0d", value));
 
     // MDIO write and read on bus 1
     host_write(16'h0200, {3'b0, 1'b1, 2'b01, 5'd3, 5'd9, 16'h1234});

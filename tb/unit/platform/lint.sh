@@ -13,7 +13,7 @@ status=0
 asic=(lib/asic/cdc_sync.sv lib/asic/reset_sync.sv lib/asic/clock_div2.sv lib/asic/sram_2p.sv)
 fpga=(lib/fpga/cdc_sync.sv lib/fpga/reset_sync.sv lib/fpga/clock_div2.sv lib/fpga/sram_2p.sv)
 primitives=(lib/fpga/sim/models.vlt lib/fpga/sim/IDDRX1F.v lib/fpga/sim/ODDRX1F.v)
-host=(rtl/common/cdc_fifo.sv rtl/host/usb_bridge.sv rtl/host/reg_bank.sv rtl/host/mdio_master.sv rtl/host/host_unit.sv)
+host=(rtl/common/cdc_fifo.sv rtl/host/usb_bridge.sv rtl/host/reg_bank.sv rtl/host/mdio_master.sv rtl/host/counter_bank.sv rtl/host/host_unit.sv)
 
 # check TOP[:PARAMETER=VALUE] FILES...
 check() {

@@ -46,6 +46,17 @@ module port_block
   logic                               cap_grant_first;
   logic [CLIENT_PORTS-1:0][71:0]      unused_feed;
 
+  // counter totals from the ports' steps
+  logic [CLIENT_PORTS-1:0][7:0][COUNTER_STEP_W-1:0] counter_steps;
+
+  for (genvar p = 0; p < CLIENT_PORTS; p++) begin : g_total
+    for (genvar c = 0; c < 8; c++) begin : g_counter
+      always_ff @(posedge clk_core or negedge rst_core_n)
+        if (!rst_core_n) counters[p][c] <= '0;
+        else counters[p][c] <= counters[p][c] + 32'(counter_steps[p][c]);
+    end
+  end
+
   // client ports
   for (genvar p = 0; p < CLIENT_PORTS; p++) begin : g_port
     rgmii_port #(.PORT(p + 1)) u_port (
@@ -67,7 +78,7 @@ module port_block
       .cap_bytes_first (cap_bytes_first[p]), .cap_bytes_cont (cap_bytes_cont[p]),
       .cap_grant (cap_grant[p]), .cap_grant_first (cap_grant_first),
       .hold_release (hold_release[p]), .hold_release_session (hold_release_session),
-      .counters (counters[p])
+      .counter_steps (counter_steps[p])
     );
   end
 

@@ -63,6 +63,14 @@ module tb_port_rx;
   logic              req_ready;
   req_desc_t         req_desc;
   logic [7:0][31:0]  counters[2];
+  logic [7:0][COUNTER_STEP_W-1:0] counter_steps[2];
+
+  // counter totals from the ports' steps
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 8; c++)
+        if (!rst_core_n) counters[p][c] <= '0;
+        else counters[p][c] <= counters[p][c] + 32'(counter_steps[p][c]);
 
   rgmii_port #(.PORT(0)) u_feed (
     .clk_core (clk_core), .rst_core_n (rst_core_n), .cfg (cfg),
@@ -82,7 +90,7 @@ module tb_port_rx;
     .cap_req_first (), .cap_req_cont (), .cap_bytes_first (), .cap_bytes_cont (),
     .cap_grant (1'b0), .cap_grant_first (1'b0),
     .hold_release (1'b0), .hold_release_session ('0),
-    .counters (counters[0])
+    .counter_steps (counter_steps[0])
   );
 
   rgmii_port #(.PORT(1)) u_client (
@@ -102,7 +110,7 @@ module tb_port_rx;
     .cap_req_first (), .cap_req_cont (), .cap_bytes_first (), .cap_bytes_cont (),
     .cap_grant (1'b0), .cap_grant_first (1'b0),
     .hold_release (1'b0), .hold_release_session ('0),
-    .counters (counters[1])
+    .counter_steps (counter_steps[1])
   );
 
   // error report

@@ -213,7 +213,7 @@ module tb_port_tx;
       .cap_bytes_first (port_bytes_first), .cap_bytes_cont (port_bytes_cont),
       .cap_grant (port_grant), .cap_grant_first (cap_grant_first),
       .hold_release (hold_release), .hold_release_session (hold_release_session),
-      .counters ()
+      .counter_steps ()
     );
 
     // model: frame bytes by serial, slot bookkeeping

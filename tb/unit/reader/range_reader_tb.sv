@@ -66,6 +66,14 @@ module range_reader_tb;
   logic [SLOT_ADDR_W-1:0]   txw_addr;
   logic [63:0]              txw_data;
   logic [7:0][31:0]         counters;
+  logic [7:0][COUNTER_STEP_W-1:0] counter_steps;
+
+  // counter totals from the reader's steps
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) counters <= '0;
+    else
+      for (int i = 0; i < 8; i++)
+        counters[i] <= counters[i] + 32'(counter_steps[i]);
 
   range_reader #(.ID(ID)) dut (.*);
 

@@ -100,6 +100,14 @@ module session_engine_tb;
   logic [4:0]           hold_release;
   logic [4:0][9:0]      hold_release_session;
   logic [15:0][31:0]    counters;
+  logic [15:0][COUNTER_STEP_W-1:0] counter_steps;
+
+  // counter totals from the engine's steps
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) counters <= '0;
+    else
+      for (int i = 0; i < 16; i++)
+        counters[i] <= counters[i] + 32'(counter_steps[i]);
 
   session_engine dut (
     .clk             (clk),
@@ -139,7 +147,7 @@ module session_engine_tb;
     .txe             (txe),
     .hold_release    (hold_release),
     .hold_release_session (hold_release_session),
-    .counters        (counters)
+    .counter_steps   (counter_steps)
   );
 
   // session model: provisioning, bucket replay and request identity
@@ -686,8 +694,8 @@ module session_engine_tb;
     else if (test_name == "txbuild")    case_tx_build();
     else                                fail($sformatf("unknown test %s", test_name));
 
-    if (dut.counters[15] != 0 && test_name != "backtoback")
-      fail($sformatf("%0d unexpected events or results", dut.counters[15]));
+    if (counters[15] != 0 && test_name != "backtoback")
+      fail($sformatf("%0d unexpected events or results", counters[15]));
     if (errors == 0)
       $display("PASS %s", test_name);
     else
