@@ -112,8 +112,9 @@ Figures below come from commit 0b55fa4 unless a row names another. Runs are reco
    about 5.4 us from dispatch to start.
 10. **Hold timing.** A request's hold reaches the TX side about three TX cycles after the request's last byte,
     so a continuation that starts in that gap is not held back.
-11. **Counters.** The session engine's 16 counters share one adder and can lag their events by up to 16 core
-    cycles. Port TX counters count frames reported done, so a frame cut by a TX reset is not counted.
+11. **Counters.** Every counter lags its events by up to 146 core cycles (2.92 us), because the counter bank
+    visits one counter per cycle. Port TX counters count frames reported done, so a frame cut by a TX reset is
+    not counted.
 12. **Protocol models.** The history model covers five records, two banks and one reader; the session model
     one session on one port. What they leave out is listed in the specification, Protocol models.
 13. **Models of board parts.** The MDIO side has no PHY model (reads return ones), and the SRAM, USB bridge and
