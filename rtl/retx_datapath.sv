@@ -376,6 +376,7 @@ module retx_datapath
   tx_crossbar u_tx_crossbar (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .cfg            (cfg),
     .txw_valid      (txw_valid),
     .txw_ready      (txw_ready),
     .txw_first      (rd_first),

@@ -88,6 +88,7 @@ module range_reader
   logic [16:0]         remaining;
   logic [LEN_W-1:0]    record_room;
   logic [18:0]         header_sum;
+  logic [31:0]         server_ip;
 
   // result of the datagram
   logic                result_status;
@@ -206,6 +207,8 @@ module range_reader
   assign rd_first        = (state != S_IDLE) && (state != S_DONE) && job_q.first && !over_budget;
   assign ix_req_priority = rd_first;
 
+  // SERVER_IP is copied at job accept together with its part of the checksum,
+  // so that a register write during the build cannot make the two disagree.
   logic [18:0] header_base;
   always_comb
     header_base = 19'h04500 + 19'h04000 + 19'h04011
@@ -350,8 +353,6 @@ module range_reader
   logic [15:0]      checksum;
   logic [15:0]      flags;
   logic             last_flag;
-  logic [47:0]      source_mac;
-  logic [PORTS-1:0][47:0] port_macs;
 
   assign ip_total      = 16'd48 + 16'(result_bytes);
   assign udp_length    = 16'd28 + 16'(result_bytes);
@@ -360,27 +361,21 @@ module range_reader
   assign checksum      = ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
   assign last_flag     = !remaining[16] && (result_count > remaining[15:0]);
   assign flags         = {4'd0, result_reason, 6'd0, last_flag, job_q.first};
-  assign port_macs     = cfg.port_mac;
 
-  // The header words and the source address are picked by one-hot registers,
-  // which map to smaller and-or trees than binary multiplexers would.
-  always_comb begin
-    source_mac = '0;
-    for (int p = 0; p < CLIENT_PORTS; p++)
-      source_mac = source_mac | (port_macs[p + 1] & {48{port_select[p]}});
-  end
-
+  // The source MAC address bytes are left zero, because the crossbar puts in
+  // the address of the port that it writes to.
   logic [7:0][63:0] header_words;
-  assign header_words[0] = {job_q.reply_mac, source_mac[47:32]};
-  assign header_words[1] = {source_mac[31:0], 16'h0800, 8'h45, 8'h00};
+  assign header_words[0] = {job_q.reply_mac, 16'h0000};
+  assign header_words[1] = {32'h0000_0000, 16'h0800, 8'h45, 8'h00};
   assign header_words[2] = {ip_total, 16'h0000, 16'h4000, 8'd64, 8'd17};
-  assign header_words[3] = {checksum, cfg.server_ip, job_q.reply_ip[31:16]};
+  assign header_words[3] = {checksum, server_ip, job_q.reply_ip[31:16]};
   assign header_words[4] = {job_q.reply_ip[15:0], cfg.server_udp, job_q.reply_udp, udp_length};
   assign header_words[5] = {16'h0000, PROTO_VERSION, result_status ? TYPE_STATUS : TYPE_DATA, flags,
                             6'd0, job_q.session};
   assign header_words[6] = {result_count, job_q.request_id, job_q.next_seq[63:48]};
   assign header_words[7] = {job_q.next_seq[47:0], tail_bytes};
 
+  // a one-hot register picks the header word
   logic [63:0] header_data;
   always_comb begin
     header_data = '0;
@@ -509,6 +504,7 @@ module range_reader
       remaining        <= '0;
       record_room      <= '0;
       header_sum       <= '0;
+      server_ip        <= '0;
       result_status    <= 1'b0;
       result_reason    <= REASON_NONE;
       result_count     <= '0;
@@ -580,6 +576,7 @@ module range_reader
             header_word   <= '0;
             header_select <= 8'd1;
             job_q       <= job;
+            server_ip   <= cfg.server_ip;
             single_mode <= 1'b0;
             remaining   <= job.last_seq[16:0] - job.next_seq[16:0];
             port_select <= CLIENT_PORTS'(1) << (job.port - PORT_W'(1));

@@ -3,6 +3,9 @@ module tx_crossbar
 (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cfg_t                                       cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [READERS-1:0]                         txw_valid,
   output logic [READERS-1:0]                         txw_ready,
@@ -51,6 +54,10 @@ module tx_crossbar
     logic                 valid_q;
     logic [READERS-1:0][WRITE_W-1:0] captured;
     logic [WRITE_W-1:0]   merged;
+    logic [47:0]          source_mac;
+    logic                 header_zero;
+    logic                 header_one;
+    logic [63:0]          source_bytes;
 
     for (genvar r = 0; r < READERS; r++) begin : g_request
       assign request[r] = alive && txw_valid[r] && txw_port_select[r][p];
@@ -105,10 +112,18 @@ module tx_crossbar
           last_other <= winner;
       end
 
+    // The readers leave the source MAC address zero, and the port's own address
+    // is put into frame bytes 6 and 7 (end of word 0) and 8 to 11 (start of word 1).
+    assign source_mac   = cfg.port_mac[p + 1];
+    assign header_zero  = valid_q && (port_txw_addr[p] == SLOT_ADDR_W'(0));
+    assign header_one   = valid_q && (port_txw_addr[p] == SLOT_ADDR_W'(1));
+    assign source_bytes = {source_mac[31:0] & {32{header_one}}, 16'h0000,
+                           source_mac[47:32] & {16{header_zero}}};
+
     assign port_txw_valid[p] = valid_q;
     assign port_txw_slot[p]  = merged[WRITE_W-1 -: SLOT_W];
     assign port_txw_addr[p]  = merged[63 + SLOT_ADDR_W -: SLOT_ADDR_W];
-    assign port_txw_data[p]  = merged[63:0];
+    assign port_txw_data[p]  = merged[63:0] | source_bytes;
   end
 
   always_comb begin

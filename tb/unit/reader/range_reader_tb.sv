@@ -368,9 +368,7 @@ module range_reader_tb;
     logic               ecc_stop;
     logic [63:0]        remaining;
     int                 checksum;
-    logic [47:0]        source_mac;
     logic [47:0]        reply_mac;
-    logic [PORTS-1:0][47:0] port_macs;
     logic               first_pass;
     logic               checked;
     int                 outcome;
@@ -480,13 +478,11 @@ module range_reader_tb;
     expect_length = FRAME_HDR_BYTES + RESP_HDR_BYTES + bytes;
     expect_last   = (64'(expect_count) > remaining);
 
-    // headers
-    port_macs  = cfg.port_mac;
-    source_mac = port_macs[j.port];
-    reply_mac  = j.reply_mac;
+    // headers, with the source MAC address left zero for the crossbar
+    reply_mac = j.reply_mac;
     for (int i = 0; i < 6; i++) begin
       expect_frame[i]     = reply_mac[8 * (5 - i) +: 8];
-      expect_frame[6 + i] = source_mac[8 * (5 - i) +: 8];
+      expect_frame[6 + i] = 8'h00;
     end
     put16(12, 16'h0800);
     expect_frame[14] = 8'h45;
@@ -839,6 +835,10 @@ module range_reader_tb;
     @(negedge clk);
     job_valid = 1'b0;
     job       = '0;
+
+    // a SERVER_IP write during the build leaves the frame as the job found it
+    if (random32() % 2 == 0)
+      cfg.server_ip = random32();
     if (break_mode == "late" && jobs_run == 5)
       job_active = 1'b0;
     waited = 1;

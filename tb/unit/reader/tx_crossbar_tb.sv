@@ -12,6 +12,7 @@ module tx_crossbar_tb;
   logic rst_n = 1'b0;
   always #5 clk = !clk;
 
+  cfg_t                                     cfg;
   logic [READERS-1:0]                       txw_valid;
   logic [READERS-1:0]                       txw_ready;
   logic [READERS-1:0]                       txw_first;
@@ -28,6 +29,7 @@ module tx_crossbar_tb;
   tx_crossbar dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .cfg             (cfg),
     .txw_valid       (txw_valid),
     .txw_ready       (txw_ready),
     .txw_first       (txw_first),
@@ -54,6 +56,30 @@ module tx_crossbar_tb;
 
   int errors = 0;
 
+  // The readers leave the source MAC address zero and the crossbar puts in the
+  // address of the port that it writes to, as it stands in the write cycle.
+  function automatic logic [63:0] source_bytes(input int p, input logic [SLOT_ADDR_W-1:0] address);
+    logic [PORTS-1:0][47:0] macs;
+    logic [47:0]            mac;
+    macs = cfg.port_mac;
+    mac  = macs[(break_mode == "mac") ? (p + 2) % PORTS : p + 1];
+    if (address == SLOT_ADDR_W'(0))
+      return {48'h0, mac[47:32]};
+    if (address == SLOT_ADDR_W'(1))
+      return {mac[31:0], 32'h0};
+    return '0;
+  endfunction
+
+  function automatic logic [63:0] reader_data(input logic [SLOT_ADDR_W-1:0] address);
+    logic [63:0] data;
+    data = {random32(), random32()};
+    if (address == SLOT_ADDR_W'(0))
+      data[15:0] = '0;
+    if (address == SLOT_ADDR_W'(1))
+      data[63:32] = '0;
+    return data;
+  endfunction
+
   task automatic fail(input string check, input string text);
     errors++;
     if (errors <= 20)
@@ -69,6 +95,7 @@ module tx_crossbar_tb;
   int                            writes = 0;
   int                            first_writes = 0;
   int                            first_conflicts = 0;
+  int                            header_writes = 0;
   int                            worst_wait = 0;
 
   always @(posedge clk) begin
@@ -78,13 +105,19 @@ module tx_crossbar_tb;
 
     // outputs of the previous cycle, none after a reset
     for (int p = 0; p < CLIENT_PORTS; p++) begin
+      logic [73:0] written;
+      logic [73:0] expected;
+      written  = expect_write[p];
+      expected = written | 74'(source_bytes(p, written[71:64]));
       if (!rst_n)
         ;
       else if (port_txw_valid[p] != expect_valid[p])
         fail("port_valid", $sformatf("port %0d valid %0d, expected %0d", p + 1, port_txw_valid[p], expect_valid[p]));
-      else if (expect_valid[p] && {port_txw_slot[p], port_txw_addr[p], port_txw_data[p]} != expect_write[p])
+      else if (expect_valid[p] && {port_txw_slot[p], port_txw_addr[p], port_txw_data[p]} != expected)
         fail("port_write", $sformatf("port %0d wrote %h, expected %h", p + 1,
-                                     {port_txw_slot[p], port_txw_addr[p], port_txw_data[p]}, expect_write[p]));
+                                     {port_txw_slot[p], port_txw_addr[p], port_txw_data[p]}, expected));
+      if (rst_n && expect_valid[p] && written[71:65] == '0)
+        header_writes++;
     end
 
     // grants of this cycle
@@ -154,20 +187,33 @@ module tx_crossbar_tb;
       expect_valid[0] <= !granted_port[0];
   end
 
-  // requests
+  // requests, one in eight to a header word that holds source address bytes
   always @(posedge clk)
     for (int r = 0; r < READERS; r++)
       if (!txw_valid[r] || txw_ready[r]) begin
+        logic [SLOT_ADDR_W-1:0] address;
+        address = (random32() % 8 == 0) ? SLOT_ADDR_W'(random32() % 2) : SLOT_ADDR_W'(random32());
         txw_valid[r] <= rst_n && (random32() % 4 != 0);
         txw_port[r]  <= PORT_W'(1 + random32() % ((r < 4) ? 2 : 5));
         txw_first[r] <= random32() % 4 == 0;
         txw_slot[r]  <= SLOT_W'(random32());
-        txw_addr[r]  <= SLOT_ADDR_W'(random32());
-        txw_data[r]  <= {random32(), random32()};
+        txw_addr[r]  <= address;
+        txw_data[r]  <= reader_data(address);
       end else if (txw_first[r] && random32() % 16 == 0) begin
         // a first frame that outgrows its budget drops to ordinary priority
         txw_first[r] <= 1'b0;
       end
+
+  // port addresses change now and then, as register writes do
+  always @(negedge clk)
+    if (random32() % 512 == 0) begin
+      logic [PORTS-1:0][47:0] macs;
+      for (int p = 0; p < PORTS; p++)
+        macs[p] = {random32(), random32()};
+      cfg.port_mac <= macs;
+    end
+
+  logic [PORTS-1:0][47:0] macs;
 
   initial begin
     if (!$value$plusargs("break=%s", break_mode))
@@ -175,6 +221,10 @@ module tx_crossbar_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 64'd1;
     seed = seed * 64'd2654435761 + 64'd12345;
+    cfg          = '0;
+    for (int p = 0; p < PORTS; p++)
+      macs[p] = {random32(), random32()};
+    cfg.port_mac = macs;
     txw_valid    = '0;
     txw_port     = '0;
     txw_first    = '0;
@@ -195,10 +245,12 @@ module tx_crossbar_tb;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (CYCLES / 2) @(negedge clk);
-    $display("%0d writes, %0d of first frames, %0d cycles of a first frame meeting another, longest wait %0d cycles, %0d errors",
-             writes, first_writes, first_conflicts, worst_wait, errors);
+    $display("%0d writes, %0d of first frames, %0d to header words 0 and 1, %0d cycles of a first frame meeting another, longest wait %0d cycles, %0d errors",
+             writes, first_writes, header_writes, first_conflicts, worst_wait, errors);
     if (writes < CYCLES)
       fail("traffic", "too few writes");
+    if (header_writes < 1000)
+      fail("coverage", "too few writes to header words 0 and 1");
     if (first_conflicts < 1000)
       fail("coverage", "too few first-frame writes meeting other writes");
     if (errors == 0) begin
