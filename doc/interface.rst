@@ -368,6 +368,7 @@ order is free. "Order free" means that either order can occur and both outcomes 
      - The only fields that hardware updates are STATUS, the busy and result bits of SESS_COMMIT, the counters
        and the RESET_CTRL pulses, none of which a write changes. A write to SESS_COMMIT while busy waits. A
        write to MAX_FEED_PAYLOAD, SERVER_IP, UDP_PORTS or a PORT_MAC applies to frames whose tests are made
-       after the write reaches the core, and its order with a frame in progress is free.
+       after the write reaches the core, and its order with a frame in progress is free. A response frame
+       carries one value of SERVER_IP, so its source IP address and header checksum always agree.
    * - counter read against a counter update in the same cycle
      - Order free. The read returns the value before or after the update.

@@ -423,6 +423,9 @@ TX slots
 Each client port has three TX slots of 2,048 bytes (256 words). At any time they hold at most the frame under
 way, one first frame and one continuation frame, each being built or ready. A slot is reserved at dispatch, so a
 reader writes its frame straight into the port's slot RAM. Word k of a slot holds frame bytes 8k to 8k + 7.
+The reader leaves the source MAC address (bytes 6 to 11, in words 0 and 1) zero, and the TX crossbar that
+carries the readers' writes to the ports puts in the PORT_MAC of the port that it writes to. A reader takes
+SERVER_IP once, when it accepts the job, for both the source IP address and the header checksum.
 
 A descriptor whose frame length is outside 62 to 1,514 bytes is never sent. The port answers it with CANCELLED,
 as if it had been cancelled, and the slot is free again.
