@@ -29,7 +29,7 @@ if [ "$stage" = synth ] || [ "$stage" = all ]; then
   yosys -q -l "$build/synth.log" -p "
     read_verilog -lib +/ecp5/cells_ff.vh +/ecp5/cells_io.vh
     read_slang --top retx_fpga_top /usr/local/share/yosys/ecp5/cells_bb.v -f $files
-    synth_ecp5 -top retx_fpga_top -json $build/retx.json
+    synth_ecp5 -nowidelut -top retx_fpga_top -json $build/retx.json
     write_verilog -noattr $build/retx_netlist.v"
 fi
 

@@ -12,15 +12,29 @@ module sram_2p #(
   output logic [BITS-1:0]          rdata
 );
 
-  logic [BITS-1:0] memory [WORDS];
+  // A memory of 1,024 bits or more goes to block RAM even when it is shallow. Distributed RAM would take
+  // a slice and a half for every 16 x 4 bits, and the fabric is the scarce resource, not block RAM.
+  // A read of the word being written in the same cycle is undefined in block RAM.
+  if (WORDS * BITS >= 1024) begin : g_block
+    (* ram_style = "block" *) logic [BITS-1:0] memory [WORDS];
 
-  always_ff @(posedge wclk)
-    if (we)
-      memory[waddr] <= wdata;
+    always_ff @(posedge wclk)
+      if (we)
+        memory[waddr] <= wdata;
 
-  // a read of the word being written in the same cycle is undefined in block RAM
-  always_ff @(posedge rclk)
-    if (re)
-      rdata <= memory[raddr];
+    always_ff @(posedge rclk)
+      if (re)
+        rdata <= memory[raddr];
+  end else begin : g_distributed
+    logic [BITS-1:0] memory [WORDS];
+
+    always_ff @(posedge wclk)
+      if (we)
+        memory[waddr] <= wdata;
+
+    always_ff @(posedge rclk)
+      if (re)
+        rdata <= memory[raddr];
+  end
 
 endmodule
