@@ -22,13 +22,14 @@ module request_parser
 );
 
   typedef struct packed {
-    logic [2:0]           port;
-    logic [SESSION_W-1:0] session;
-    logic [63:0]          first_seq;
-    session_request_t     request;
-  } entry_t;
+    logic [63:0]      first_seq;
+    session_request_t request;
+  } payload_t;
 
-  entry_t     entries [2];
+  // the payload is read only at commit, so it lives in distributed RAM
+  logic [2:0]           entry_port    [2];
+  logic [SESSION_W-1:0] entry_session [2];
+  payload_t             payloads      [2];
   logic [1:0] entry_valid;
   logic [1:0] entry_issued;
   logic       write_pointer;
@@ -74,20 +75,17 @@ module request_parser
   end
 
   // capture
-  entry_t captured;
+  payload_t captured;
 
   // Icarus cannot select a member of an array element, so elements are copied out whole
   // verilator lint_off UNUSEDSIGNAL
   req_desc_t granted;
-  entry_t    issue_entry;
-  entry_t    commit_entry;
+  payload_t  commit_entry;
   // verilator lint_on UNUSEDSIGNAL
 
   assign granted = req_desc[grant_port];
 
   always_comb begin
-    captured.port               = grant_port + 3'd1;
-    captured.session            = granted.session;
     captured.first_seq          = granted.first_seq;
     captured.request.reply_mac  = granted.src_mac;
     captured.request.reply_ip   = granted.src_ip;
@@ -97,8 +95,11 @@ module request_parser
   end
 
   always_ff @(posedge clk)
-    if (capture)
-      entries[write_pointer] <= captured;
+    if (capture) begin
+      entry_port[write_pointer]    <= grant_port + 3'd1;
+      entry_session[write_pointer] <= granted.session;
+      payloads[write_pointer]      <= captured;
+    end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,10 +127,9 @@ module request_parser
 
   assign issue_valid      = entry_valid[issue_pointer] && !entry_issued[issue_pointer];
   assign issue_index      = issue_pointer;
-  assign issue_entry      = entries[issue_pointer];
-  assign commit_entry     = entries[commit_pointer];
-  assign issue_session    = issue_entry.session;
-  assign issue_port       = issue_entry.port;
+  assign commit_entry     = payloads[commit_pointer];
+  assign issue_session    = entry_session[issue_pointer];
+  assign issue_port       = entry_port[issue_pointer];
   assign commit_first_seq = commit_entry.first_seq;
   assign commit_request   = commit_entry.request;
 

@@ -468,20 +468,22 @@ module session_engine
   always_ff @(posedge clk) begin
     logic [ENTRY_W-1:0]   entry;
     logic [SESSION_W-1:0] session;
-    logic [11:0]          charge;
-    entry   = '0;
-    session = '0;
-    charge  = '0;
+    logic                 uncharged;
+    logic [LEN_W-1:0]     frame_len;
+    entry     = '0;
+    session   = '0;
+    uncharged = 1'b0;
+    frame_len = '0;
     for (int index = 0; index < SLOT_ENTRIES; index++)
       if (recover_vector[index]) begin
-        entry   = entry | ENTRY_W'(index);
-        session = session | slot_session[index];
-        if (slot_prior[index] != SLOT_START && slot_handed[index] && !slot_charged[index])
-          charge = charge | 12'(wire_bytes_of(slot_frame_len[index]));
+        entry     = entry | ENTRY_W'(index);
+        session   = session | slot_session[index];
+        uncharged = slot_prior[index] != SLOT_START && slot_handed[index] && !slot_charged[index];
+        frame_len = frame_len | slot_frame_len[index];
       end
     recover_offer_entry   <= entry;
     recover_offer_session <= session;
-    recover_offer_charge  <= charge;
+    recover_offer_charge  <= uncharged ? 12'(wire_bytes_of(frame_len)) : '0;
     drop_offer_session    <= slot_session[drop_index[3:0]];
   end
 
@@ -794,7 +796,7 @@ module session_engine
     return ENTRY_W'({port, 1'b0}) + ENTRY_W'(port) + ENTRY_W'(slot);
   endfunction
 
-  // reader result and slot indices, registered in S5 (a reader holds its result until done_ready)
+  // reader result and slot entries, registered in S5 (a reader holds its result until done_ready)
   // verilator lint_off UNUSEDSIGNAL
   done_t              result;
   done_t              done_s5;
@@ -802,25 +804,31 @@ module session_engine
 
   assign done_s5 = done[stage_reader[5]];
 
-  logic [ENTRY_W-1:0] result_entry;
-  logic [10:0]        result_wire;
-  logic               result_named;
-  logic [ENTRY_W-1:0] event_entry;
-  logic               event_named;
-  logic [ENTRY_W-1:0] port_base;
-  logic               port_named;
+  logic [10:0]             result_wire;
+  logic                    result_named;
+  logic                    event_named;
+  logic                    port_named;
+  logic [SLOT_ENTRIES-1:0] result_hit;
+  logic [SLOT_ENTRIES-1:0] event_hit;
+  logic [SLOT_ENTRIES-1:0] port_hit;
+  logic [SLOT_ENTRIES-1:0] dispatch_port_hit;
+  logic [SLOT_ENTRIES-1:0] recover_hit;
   logic [SLOT_ENTRIES-1:0] session_match;
 
   always_ff @(posedge clk) begin
     result       <= done_s5;
-    result_entry <= entry_of(done_s5.port - 3'd1, done_s5.slot);
     result_wire  <= wire_bytes_of(done_s5.frame_len);
     result_named <= done_s5.port != 3'd0 && int'(done_s5.port) <= CLIENT_PORTS && int'(done_s5.slot) < SLOTS &&
                     done_s5.session == stage_session[5];
-    event_entry  <= entry_of(stage_port[5], stage_event_slot[5]);
     event_named  <= int'(stage_event_slot[5]) < SLOTS;
-    port_base    <= entry_of(cfg_port[5] - 3'd1, 2'd0);
     port_named   <= cfg_port[5] != 3'd0 && int'(cfg_port[5]) <= CLIENT_PORTS;
+    for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
+      result_hit[entry]        <= entry_of(done_s5.port - 3'd1, done_s5.slot) == ENTRY_W'(entry);
+      event_hit[entry]         <= entry_of(stage_port[5], stage_event_slot[5]) == ENTRY_W'(entry);
+      port_hit[entry]          <= entry_port(ENTRY_W'(entry)) == cfg_port[5] - 3'd1;
+      dispatch_port_hit[entry] <= entry_port(ENTRY_W'(entry)) == stage[5].arg.port;
+      recover_hit[entry]       <= stage[5].arg.entry == ENTRY_W'(entry);
+    end
   end
 
   logic [15:0]  count_pulse;
@@ -831,12 +839,10 @@ module session_engine
   logic [2:0]   job_target;
   logic         dispatch_commit;
   logic [2*CLIENT_PORTS-1:0] handoff_valid_next;
-  tx_desc_t     handoff_queue_next [2*CLIENT_PORTS];
-  logic [SLOT_W-1:0] queue_slot_next [2*CLIENT_PORTS];
+  logic [2*CLIENT_PORTS-1:0] handoff_write;
   logic [SLOT_ENTRIES-1:0] cancel_next;
   logic [SLOT_ENTRIES-1:0] handed_now;
 
-  logic [ENTRY_W-1:0] handoff_entry;
   tx_desc_t           handoff_desc;
   logic [SLOT_W-1:0]  presented_slot [CLIENT_PORTS];
 
@@ -856,8 +862,69 @@ module session_engine
         handed_now[port * SLOTS + int'(presented_slot[port])] = 1'b1;
   end
 
-  logic [ENTRY_W-1:0] dispatch_entry;
-  logic [ENTRY_W-1:0] drop_entry;
+  // slot table fields read through the one-hot entry selects
+  logic [2:0]              event_state;
+  logic                    event_handed;
+  logic                    event_match;
+  logic [2:0]              result_state;
+  logic                    result_match;
+  logic                    result_slot_stale;
+  logic [3:0]              result_slot_generation;
+  logic [2:0]              recover_prior;
+  logic                    recover_stale;
+  logic                    recover_first;
+  logic [3:0]              recover_generation;
+  logic [15:0]             recover_low;
+  logic [SLOT_ENTRIES-1:0] handoff_hit;
+  logic                    handoff_open;
+  logic [SLOT_ENTRIES-1:0] slot_free;
+  logic [SLOT_ENTRIES-1:0] dispatch_hit;
+
+  always_comb begin
+    event_state            = '0;
+    event_handed           = 1'b0;
+    event_match            = 1'b0;
+    result_state           = '0;
+    result_match           = 1'b0;
+    result_slot_stale      = 1'b0;
+    result_slot_generation = '0;
+    recover_prior          = '0;
+    recover_stale          = 1'b0;
+    recover_first          = 1'b0;
+    recover_generation     = '0;
+    recover_low            = '0;
+    handoff_open           = 1'b0;
+    for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
+      if (event_hit[entry]) begin
+        event_state  = event_state | slot_state[entry];
+        event_handed = event_handed | slot_handed[entry];
+        event_match  = event_match | session_match[entry];
+      end
+      if (result_hit[entry]) begin
+        result_state           = result_state | slot_state[entry];
+        result_match           = result_match | session_match[entry];
+        result_slot_stale      = result_slot_stale | slot_stale[entry];
+        result_slot_generation = result_slot_generation | slot_generation[entry];
+      end
+      if (recover_hit[entry]) begin
+        recover_prior      = recover_prior | slot_prior[entry];
+        recover_stale      = recover_stale | slot_stale[entry];
+        recover_first      = recover_first | slot_first[entry];
+        recover_generation = recover_generation | slot_generation[entry];
+        recover_low        = recover_low | slot_frame_low[entry];
+      end
+
+      // hand-off out of the side pipe, only while the frame still waits for it
+      handoff_hit[entry] = handoff_out && handoff_tag.handoff &&
+                           entry_of(handoff_tag.port, handoff_tag.slot) == ENTRY_W'(entry) &&
+                           int'(handoff_tag.port) < CLIENT_PORTS && int'(handoff_tag.slot) < SLOTS &&
+                           slot_state[entry] == SLOT_READY && !slot_queued[entry] && !slot_handed[entry] &&
+                           slot_session[entry] == handoff_tag.session;
+      handoff_open = handoff_open | handoff_hit[entry];
+      slot_free[entry] = slot_state[entry] == SLOT_FREE;
+    end
+  end
+
   logic               drop_frame;
   logic               dispatch_ready;
   logic               dispatch_abort;
@@ -867,9 +934,15 @@ module session_engine
   logic               cont_ready;
   logic               needs_wake;
   logic               result_stale;
-  slot_state_e        recover_prior;
   logic               release_valid;
   logic [2:0]         release_port;
+  logic               start_taken;
+  logic               event_free;
+  logic               result_build;
+  logic               result_free;
+  logic               tx_down;
+  logic               recover_free;
+  logic [SLOT_ENTRIES-1:0] drop_hit;
 
   always_comb begin
     for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
@@ -886,12 +959,8 @@ module session_engine
       slot_frame_len_next[entry]      = slot_frame_len[entry];
       slot_frame_low_next[entry]      = slot_frame_low[entry];
     end
-    for (int port = 0; port < CLIENT_PORTS; port++)
-      for (int role = 0; role < 2; role++) begin
-        handoff_queue_next[port * 2 + role] = handoff_queue[port * 2 + role];
-        queue_slot_next[port * 2 + role]    = queue_slot[port * 2 + role];
-      end
     handoff_valid_next = handoff_valid_q;
+    handoff_write      = '0;
     cancel_next        = cancel_request;
     count_pulse        = '0;
     handed_count       = '0;
@@ -912,16 +981,10 @@ module session_engine
       end
     end
 
-    // hand-off out of the side pipe, only while the frame still waits for it
-    handoff_entry = entry_of(handoff_tag.port, handoff_tag.slot);
-    if (handoff_out && handoff_tag.handoff &&
-        int'(handoff_tag.port) < CLIENT_PORTS && int'(handoff_tag.slot) < SLOTS &&
-        slot_state[handoff_entry] == SLOT_READY && !slot_queued[handoff_entry] &&
-        !slot_handed[handoff_entry] && slot_session[handoff_entry] == handoff_tag.session) begin
-      slot_queued_next[handoff_entry] = 1'b1;
+    // hand-off into the port's queue
+    if (handoff_open) begin
+      handoff_write[int'(handoff_tag.port) * 2 + int'(handoff_tag.first)]      = 1'b1;
       handoff_valid_next[int'(handoff_tag.port) * 2 + int'(handoff_tag.first)] = 1'b1;
-      handoff_queue_next[int'(handoff_tag.port) * 2 + int'(handoff_tag.first)] = handoff_desc;
-      queue_slot_next[int'(handoff_tag.port) * 2 + int'(handoff_tag.first)]    = handoff_tag.slot;
     end
 
     // decision
@@ -939,29 +1002,42 @@ module session_engine
     side_tag         = '0;
     side_tag.session = s6.session;
     drop_frame       = 1'b0;
-    drop_entry       = '0;
     first_ready      = 1'b0;
     cont_ready       = 1'b0;
     needs_wake       = 1'b0;
-    recover_prior    = slot_prior[s6.arg.entry];
     release_valid    = 1'b0;
     release_port     = s6.arg.port - 3'd1;
+    start_taken      = 1'b0;
+    event_free       = 1'b0;
+    result_build     = 1'b0;
+    result_free      = 1'b0;
+    tx_down          = 1'b0;
+    recover_free     = 1'b0;
 
-    result_stale   = slot_stale[result_entry] || result.generation != flags_s6.generation ||
-                     slot_generation[result_entry] != result.generation;
+    result_stale   = result_slot_stale || result.generation != flags_s6.generation ||
+                     result_slot_generation != result.generation;
     dispatch_ready = s6.arg.first ?
                      flags_s6.pending && flags_s6.first && !flags_s6.in_flight && !flags_s6.first_wait :
                      flags_s6.pending && !flags_s6.first && flags_s6.due && !flags_s6.in_flight;
     dispatch_abort = stage_valid[7] && stage_session[7] == s6.session && writes_range(stage_kind[7]) ||
                      left_valid && left_session == s6.session && writes_range(left_kind);
+
+    // lowest free slot of the port
     dispatch_found = 1'b0;
     dispatch_slot  = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--)
-      if (slot_state[entry_of(s6.arg.port, SLOT_W'(slot))] == SLOT_FREE) begin
+    dispatch_hit   = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      logic slot_open;
+      slot_open = 1'b0;
+      for (int port = 0; port < CLIENT_PORTS; port++)
+        slot_open = slot_open | (dispatch_port_hit[port * SLOTS + slot] && slot_free[port * SLOTS + slot]);
+      if (slot_open) begin
         dispatch_found = 1'b1;
         dispatch_slot  = SLOT_W'(slot);
       end
-    dispatch_entry = entry_of(s6.arg.port, dispatch_slot);
+    end
+    for (int port = 0; port < CLIENT_PORTS; port++)
+      dispatch_hit[port * SLOTS + int'(dispatch_slot)] = dispatch_port_hit[port * SLOTS + int'(dispatch_slot)];
 
     // job fields, loaded only by a dispatch
     job_next.session    = s6.session;
@@ -982,12 +1058,10 @@ module session_engine
     if (s6.valid) begin
       case (s6.kind)
         OP_START: begin
-          if (event_named && session_match[event_entry] &&
-              (slot_state[event_entry] == SLOT_READY && slot_handed[event_entry] ||
-               slot_state[event_entry] == SLOT_CANCEL)) begin
-            slot_state_next[event_entry]   = SLOT_START;
-            slot_charged_next[event_entry] = 1'b1;
-            cancel_next[event_entry]       = 1'b0;
+          if (event_named && event_match &&
+              (event_state == SLOT_READY && event_handed ||
+               event_state == SLOT_CANCEL)) begin
+            start_taken          = 1'b1;
             flags_next.in_flight = 1'b0;
             count_pulse[COUNT_STARTED] = 1'b1;
           end else begin
@@ -996,15 +1070,15 @@ module session_engine
         end
 
         OP_TX_DONE: begin
-          if (event_named && slot_state[event_entry] == SLOT_START)
-            slot_state_next[event_entry] = SLOT_FREE;
+          if (event_named && event_state == SLOT_START)
+            event_free = 1'b1;
           else
             count_pulse[COUNT_UNEXPECTED] = 1'b1;
         end
 
         OP_CANCELLED: begin
-          if (event_named && slot_state[event_entry] == SLOT_CANCEL) begin
-            slot_state_next[event_entry] = SLOT_FREE;
+          if (event_named && event_state == SLOT_CANCEL) begin
+            event_free           = 1'b1;
             flags_next.in_flight = 1'b0;
             count_pulse[COUNT_CANCELLED] = 1'b1;
           end else begin
@@ -1013,21 +1087,15 @@ module session_engine
         end
 
         OP_READER: begin
-          if (!result_named || slot_state[result_entry] != SLOT_BUILD ||
-              !session_match[result_entry]) begin
+          if (!result_named || result_state != SLOT_BUILD || !result_match) begin
             count_pulse[COUNT_UNEXPECTED] = 1'b1;
           end else if (result_stale) begin
-            slot_state_next[result_entry] = SLOT_FREE;
+            result_free = 1'b1;
             if (result.generation == flags_s6.generation)
               flags_next.in_flight = 1'b0;
             count_pulse[COUNT_STALE] = 1'b1;
           end else if (result.first ? holds_s6 : guard_s6) begin
-            slot_state_next[result_entry]     = SLOT_READY;
-            slot_handed_next[result_entry]    = 1'b0;
-            slot_charged_next[result_entry]   = 1'b0;
-            slot_queued_next[result_entry]    = 1'b0;
-            slot_frame_len_next[result_entry] = result.frame_len;
-            slot_frame_low_next[result_entry] = result.frame_seq[15:0];
+            result_build       = 1'b1;
             side_valid         = 1'b1;
             side_bytes         = result_wire;
             side_tag.handoff   = 1'b1;
@@ -1042,8 +1110,8 @@ module session_engine
             if (result.range_done)
               count_pulse[COUNT_COMPLETED] = 1'b1;
           end else begin
-            slot_state_next[result_entry] = SLOT_FREE;
-            flags_next.in_flight          = 1'b0;
+            result_free          = 1'b1;
+            flags_next.in_flight = 1'b0;
             if (result.first) begin
               flags_next.first_wait = 1'b1;
               flags_next.wait_len   = result_wire;
@@ -1079,15 +1147,6 @@ module session_engine
         OP_DISPATCH: begin
           if (dispatch_ready && !dispatch_abort && cfg_enable[6] && cfg_port[6] == s6.arg.port + 3'd1 &&
               dispatch_found && (s6.arg.first ? first_open[s6.arg.port] : cont_open[s6.arg.port])) begin
-            slot_state_next[dispatch_entry]      = SLOT_BUILD;
-            slot_prior_next[dispatch_entry]      = SLOT_FREE;
-            slot_stale_next[dispatch_entry]      = 1'b0;
-            slot_first_next[dispatch_entry]      = s6.arg.first;
-            slot_handed_next[dispatch_entry]     = 1'b0;
-            slot_charged_next[dispatch_entry]    = 1'b0;
-            slot_queued_next[dispatch_entry]     = 1'b0;
-            slot_session_next[dispatch_entry]    = s6.session;
-            slot_generation_next[dispatch_entry] = flags_s6.generation;
             flags_next.in_flight = 1'b1;
             dispatch_commit      = 1'b1;
             job_load             = 1'b1;
@@ -1119,31 +1178,21 @@ module session_engine
         end
 
         OP_TX_DOWN: begin
-          for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
-            if (slot_state[entry] == SLOT_BUILD)
-              slot_stale_next[entry] = 1'b1;
-            if (slot_state[entry] == SLOT_READY || slot_state[entry] == SLOT_START ||
-                slot_state[entry] == SLOT_CANCEL) begin
-              slot_prior_next[entry]          = slot_state[entry];
-              slot_state_next[entry]          = SLOT_RECOVER;
-              slot_recover_issued_next[entry] = 1'b0;
-            end
-          end
+          tx_down            = 1'b1;
           handoff_valid_next = '0;
-          cancel_next        = '0;
         end
 
         OP_RECOVER: begin
-          slot_state_next[s6.arg.entry] = SLOT_FREE;
+          recover_free = 1'b1;
           if (recover_prior != SLOT_START)
             flags_next.in_flight = 1'b0;
-          if (slot_generation[s6.arg.entry] == flags_s6.generation && !slot_stale[s6.arg.entry] &&
+          if (recover_generation == flags_s6.generation && !recover_stale &&
               recover_prior != SLOT_CANCEL) begin
             flags_next.pending    = 1'b1;
-            flags_next.first      = slot_first[s6.arg.entry];
+            flags_next.first      = recover_first;
             flags_next.first_wait = 1'b0;
             next_write_s6         = 1'b1;
-            next_delta_s6         = -17'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry]);
+            next_delta_s6         = -17'(next_seq_s6[15:0] - recover_low);
             count_pulse[COUNT_RECOVERED] = 1'b1;
           end
         end
@@ -1154,21 +1203,21 @@ module session_engine
       // next_seq moves by less than 65,536 within one request, so a reader result and a slot entry carry
       // only its low half, and the new value is next_seq, read in S5, plus the signed difference
       next_value_s6 = next_seq_s6 + 64'($signed(next_delta_s6));
+    end
 
-      // drop of the prepared frame on the session's current port
-      if (drop_frame && port_named) begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          drop_entry = port_base + ENTRY_W'(slot);
+    // drop of the prepared frame on the session's current port
+    drop_hit = '0;
+    if (s6.valid && drop_frame && port_named)
+      for (int drop_entry = 0; drop_entry < SLOT_ENTRIES; drop_entry++)
+        if (port_hit[drop_entry]) begin
           if (session_match[drop_entry] && !slot_stale[drop_entry]) begin
+            drop_hit[drop_entry] = 1'b1;
             if (slot_state[drop_entry] == SLOT_BUILD) begin
-              slot_stale_next[drop_entry] = 1'b1;
-              flags_next.in_flight        = 1'b0;
+              flags_next.in_flight = 1'b0;
             end else if (slot_state[drop_entry] == SLOT_READY && !handed_now[drop_entry]) begin
-              slot_state_next[drop_entry] = SLOT_FREE;
-              flags_next.in_flight        = 1'b0;
+              flags_next.in_flight = 1'b0;
               handoff_valid_next[(int'(cfg_port[6]) - 1) * 2 + int'(slot_first[drop_entry])] = 1'b0;
             end else if (slot_state[drop_entry] == SLOT_READY) begin
-              slot_state_next[drop_entry] = SLOT_CANCEL;
               cancel_next[drop_entry]     = 1'b1;
             end
           end else if (session_match[drop_entry] && slot_state[drop_entry] == SLOT_BUILD &&
@@ -1178,26 +1227,79 @@ module session_engine
             flags_next.in_flight = 1'b0;
           end
         end
-      end
 
-      // due, first-frame wait and the scheduler's ready bits
-      if (s6.kind != OP_TX_DOWN) begin
-        flags_next.due = dispatch_commit ? 1'b0 : due_s6;
-        // only a reader result changes wait_len, and it never releases the wait in the same operation
-        if (flags_next.first_wait && s6.kind != OP_READER && level_bytes_s6 >= flags_s6.wait_len)
-          flags_next.first_wait = 1'b0;
-        first_ready = cfg_enable[6] && flags_next.pending && flags_next.first && !flags_next.in_flight &&
-                      !flags_next.first_wait;
-        cont_ready  = cfg_enable[6] && flags_next.pending && !flags_next.first && flags_next.due &&
-                      !flags_next.in_flight;
-        needs_wake  = cfg_enable[6] && flags_next.pending && !flags_next.in_flight &&
-                      (flags_next.first ? flags_next.first_wait : !flags_next.due);
-        if (needs_wake && !flags_next.in_wheel && !side_valid) begin
-          side_valid          = 1'b1;
-          side_due            = !flags_next.first;
-          side_bytes          = flags_next.wait_len;
-          flags_next.in_wheel = 1'b1;
+    // slot table, one entry at a time, from the decision above
+    for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
+      if (handoff_hit[entry])
+        slot_queued_next[entry] = 1'b1;
+      if (event_hit[entry] && start_taken) begin
+        slot_state_next[entry]   = SLOT_START;
+        slot_charged_next[entry] = 1'b1;
+        cancel_next[entry]       = 1'b0;
+      end
+      if (event_hit[entry] && event_free)
+        slot_state_next[entry] = SLOT_FREE;
+      if (result_hit[entry] && result_free)
+        slot_state_next[entry] = SLOT_FREE;
+      if (result_hit[entry] && result_build) begin
+        slot_state_next[entry]     = SLOT_READY;
+        slot_handed_next[entry]    = 1'b0;
+        slot_charged_next[entry]   = 1'b0;
+        slot_queued_next[entry]    = 1'b0;
+        slot_frame_len_next[entry] = result.frame_len;
+        slot_frame_low_next[entry] = result.frame_seq[15:0];
+      end
+      if (dispatch_hit[entry] && dispatch_commit) begin
+        slot_state_next[entry]      = SLOT_BUILD;
+        slot_prior_next[entry]      = SLOT_FREE;
+        slot_stale_next[entry]      = 1'b0;
+        slot_first_next[entry]      = s6.arg.first;
+        slot_handed_next[entry]     = 1'b0;
+        slot_charged_next[entry]    = 1'b0;
+        slot_queued_next[entry]     = 1'b0;
+        slot_session_next[entry]    = s6.session;
+        slot_generation_next[entry] = flags_s6.generation;
+      end
+      if (tx_down) begin
+        if (slot_state[entry] == SLOT_BUILD)
+          slot_stale_next[entry] = 1'b1;
+        if (slot_state[entry] == SLOT_READY || slot_state[entry] == SLOT_START ||
+            slot_state[entry] == SLOT_CANCEL) begin
+          slot_prior_next[entry]          = slot_state[entry];
+          slot_state_next[entry]          = SLOT_RECOVER;
+          slot_recover_issued_next[entry] = 1'b0;
         end
+        cancel_next[entry] = 1'b0;
+      end
+      if (recover_hit[entry] && recover_free)
+        slot_state_next[entry] = SLOT_FREE;
+      if (drop_hit[entry]) begin
+        if (slot_state[entry] == SLOT_BUILD)
+          slot_stale_next[entry] = 1'b1;
+        else if (slot_state[entry] == SLOT_READY && !handed_now[entry])
+          slot_state_next[entry] = SLOT_FREE;
+        else if (slot_state[entry] == SLOT_READY)
+          slot_state_next[entry] = SLOT_CANCEL;
+      end
+    end
+
+    // due, first-frame wait and the scheduler's ready bits
+    if (s6.valid && s6.kind != OP_TX_DOWN) begin
+      flags_next.due = dispatch_commit ? 1'b0 : due_s6;
+      // only a reader result changes wait_len, and it never releases the wait in the same operation
+      if (flags_next.first_wait && s6.kind != OP_READER && level_bytes_s6 >= flags_s6.wait_len)
+        flags_next.first_wait = 1'b0;
+      first_ready = cfg_enable[6] && flags_next.pending && flags_next.first && !flags_next.in_flight &&
+                    !flags_next.first_wait;
+      cont_ready  = cfg_enable[6] && flags_next.pending && !flags_next.first && flags_next.due &&
+                    !flags_next.in_flight;
+      needs_wake  = cfg_enable[6] && flags_next.pending && !flags_next.in_flight &&
+                    (flags_next.first ? flags_next.first_wait : !flags_next.due);
+      if (needs_wake && !flags_next.in_wheel && !side_valid) begin
+        side_valid          = 1'b1;
+        side_due            = !flags_next.first;
+        side_bytes          = flags_next.wait_len;
+        flags_next.in_wheel = 1'b1;
       end
     end
   end
@@ -1213,7 +1315,7 @@ module session_engine
   // result by entry. Only a dispatch writes an entry's session, so its write is folded in here.
   always_ff @(posedge clk)
     for (int entry = 0; entry < SLOT_ENTRIES; entry++)
-      session_match[entry] <= dispatch_commit && dispatch_entry == ENTRY_W'(entry) ?
+      session_match[entry] <= dispatch_commit && dispatch_hit[entry] ?
                               s6.session == stage_session[5] : slot_session[entry] == stage_session[5];
 
   // hold releases to the ports
@@ -1296,10 +1398,10 @@ module session_engine
   end
 
   always_ff @(posedge clk) begin
-    for (int port = 0; port < CLIENT_PORTS; port++)
-      for (int role = 0; role < 2; role++) begin
-        handoff_queue[port * 2 + role] <= handoff_queue_next[port * 2 + role];
-        queue_slot[port * 2 + role]    <= queue_slot_next[port * 2 + role];
+    for (int index = 0; index < 2 * CLIENT_PORTS; index++)
+      if (handoff_write[index]) begin
+        handoff_queue[index] <= handoff_desc;
+        queue_slot[index]    <= handoff_tag.slot;
       end
     if (job_load)
       job_register <= job_next;

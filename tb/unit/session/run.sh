@@ -79,9 +79,9 @@ faults=(
   "slow_refill~rtl/session/pacer.sv~refill_product  = rate_s3 \\* elapsed_s3;~refill_product  = (rate_s3 >> 1) * elapsed_s3;~single~"
   "due_ignored~rtl/session/pacer.sv~due_next             = level_plus_allowance >= due_units;@@guard_next           = level_plus_allowance >= need_units;~due_next             = 1'b1;@@guard_next           = 1'b1;~mixed~"
   "first_behind~rtl/session/session_scheduler.sv~pick_first      = |first_candidates;~pick_first      = |first_candidates \\&\\& !(|cont_candidates);~first~"
-  "stale_kept~rtl/session/session_engine.sv~result_stale   = slot_stale\\[result_entry\\] ||@@slot_generation\\[result_entry\\] != result.generation;~result_stale   = 1'b0 \\&\\& (slot_stale[result_entry] ||@@slot_generation[result_entry] != result.generation);~replace~"
+  "stale_kept~rtl/session/session_engine.sv~result_stale   = result_slot_stale ||@@result_slot_generation != result.generation;~result_stale   = 1'b0 \\&\\& (result_slot_stale ||@@result_slot_generation != result.generation);~replace~"
   "no_cancel~rtl/session/session_engine.sv~cancel_next\\[drop_entry\\]     = 1'b1;~cancel_next[drop_entry]     = 1'b0;~replace~"
-  "race_lost~rtl/session/session_engine.sv~slot_state\\[event_entry\\] == SLOT_CANCEL)) begin~1'b0)) begin~replace~"
+  "race_lost~rtl/session/session_engine.sv~event_state == SLOT_CANCEL)) begin~1'b0)) begin~replace~"
   "flag_bypass~rtl/session/session_table.sv~match_s5\\[0\\] = stage_valid\\[6\\] .*;~match_s5[0] = 1'b0;~backtoback~"
   "level_bypass~rtl/session/pacer.sv~level_match\\[distance - 1\\] <= valid.*;~level_match[distance - 1] <= 1'b0;~backtoback~"
   "time_bypass~rtl/session/pacer.sv~last_match\\[distance - 1\\] <= valid.*;~last_match[distance - 1] <= 1'b0;~backtoback~"
@@ -92,8 +92,8 @@ faults=(
   "release_missing~rtl/session/session_engine.sv~hold_release\\[release_port\\]         <= 1'b1;~hold_release[release_port]         <= 1'b0;~holds~"
   "order_scan~rtl/session/session_scheduler.sv~update_first_s7 \\&\\& !was_first \\&\\& !queue_overflow~1'b0 \\&\\& !was_first \\&\\& !queue_overflow~order~"
   "handoff_in_recovery~rtl/session/session_engine.sv~txd_valid\\[port\\] = tx_up \\&\\& tx_serving \\&\\&~txd_valid[port] = tx_up \\&\\&~txgate~"
-  "replaced_restored~rtl/session/session_engine.sv~if (slot_generation\\[s6.arg.entry\\] == flags_s6.generation \\&\\& !slot_stale~if (!slot_stale~txreplace~"
-  "replaced_uncharged~rtl/session/session_engine.sv~if (slot_prior\\[index\\] != SLOT_START \\&\\& slot_handed~if (slot_prior[index] == SLOT_READY \\&\\& slot_handed~txreplace~"
+  "replaced_restored~rtl/session/session_engine.sv~if (recover_generation == flags_s6.generation \\&\\& !recover_stale~if (!recover_stale~txreplace~"
+  "replaced_uncharged~rtl/session/session_engine.sv~uncharged = slot_prior\\[index\\] != SLOT_START \\&\\& slot_handed~uncharged = slot_prior[index] == SLOT_READY \\&\\& slot_handed~txreplace~"
   "stale_build_kept~rtl/session/session_engine.sv~slot_generation\\[drop_entry\\] == flags_s6.generation) begin~1'b0) begin~txbuild~"
 )
 
