@@ -129,10 +129,8 @@ module pacer
 
   logic                   last_history_valid;
   logic [SESSION_W-1:0]   last_history_session [1:LAST_HISTORY];
-  logic [TIME_W-1:0]      last_history [1:LAST_HISTORY];
   logic [LEVEL_HISTORY:1] level_history_valid;
   logic [SESSION_W-1:0]   level_history_session [1:LEVEL_HISTORY];
-  units_t                 level_history [1:LEVEL_HISTORY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,17 +144,30 @@ module pacer
 
   always_ff @(posedge clk) begin
     last_history_session[1]  <= session[7];
-    last_history[1]          <= last_out[7];
     level_history_session[1] <= session[7];
-    level_history[1]         <= level_out[7];
-    for (int age = 2; age <= LAST_HISTORY; age++) begin
+    for (int age = 2; age <= LAST_HISTORY; age++)
       last_history_session[age] <= last_history_session[age - 1];
-      last_history[age]         <= last_history[age - 1];
-    end
-    for (int age = 2; age <= LEVEL_HISTORY; age++) begin
+    for (int age = 2; age <= LEVEL_HISTORY; age++)
       level_history_session[age] <= level_history_session[age - 1];
-      level_history[age]         <= level_history[age - 1];
-    end
+  end
+
+  // The results of S2 and S4 of the last seven cycles are kept in distributed RAM, one written per
+  // cycle, and a bypass reads the nearest matching one from there. Only the operation directly ahead
+  // is taken from its own output register, which keeps the one-cycle loops short.
+  logic [2:0]        recent_pointer;
+  logic [TIME_W-1:0] last_recent  [8];
+  units_t            level_recent [8];
+  logic [TIME_W-1:0] last_next;
+  units_t            level_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) recent_pointer <= '0;
+    else        recent_pointer <= recent_pointer + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    last_recent[recent_pointer]  <= last_next;
+    level_recent[recent_pointer] <= level_next;
   end
 
   // S2 time, with the last_us bypass selected in S1, nearest first
@@ -172,27 +183,22 @@ module pacer
   logic [TIME_W-1:0] last_in;
   logic [TIME_W-1:0] time_diff;
   logic [15:0]       elapsed;
-  logic [TIME_W-1:0] last_next;
-
-  logic [6:0] last_select;
-  logic       last_none;
+  logic [2:0]        last_distance;
 
   always_comb begin
-    last_none = 1'b1;
-    for (int index = 0; index < 7; index++) begin
-      last_select[index] = last_match[index] && last_none;
-      if (last_match[index])
-        last_none = 1'b0;
-    end
+    last_distance = '0;
+    for (int distance = 7; distance >= 1; distance--)
+      if (last_match[distance - 1])
+        last_distance = 3'(distance);
   end
 
   always_comb begin
-    last_in = last_none ? bucket_s2.last_us : '0;
-    if (last_select[6]) last_in = last_in | last_history[2];
-    if (last_select[5]) last_in = last_in | last_history[1];
-    for (int distance = 5; distance >= 1; distance--)
-      if (last_select[distance - 1])
-        last_in = last_in | last_out[2 + distance];
+    if (last_match[0])
+      last_in = last_out[3];
+    else if (last_match != '0)
+      last_in = last_recent[recent_pointer - last_distance];
+    else
+      last_in = bucket_s2.last_us;
 
     time_diff = time_s[2] - last_in;
     if (time_diff[TIME_W-1])
@@ -279,33 +285,28 @@ module pacer
 
   units_t level_in;
   units_t level_plus_refill;
-  units_t level_next;
   units_t floor_minus_charge;
 
   localparam units_t LEVEL_FLOOR = units_t'(-(32'sd1 <<< (LEVEL_W - 1)));
 
   assign floor_minus_charge = LEVEL_FLOOR - refill_minus_charge;
 
-  logic [6:0] level_select;
-  logic       level_none;
+  logic [2:0] level_distance;
 
   always_comb begin
-    level_none = 1'b1;
-    for (int index = 0; index < 7; index++) begin
-      level_select[index] = level_match[index] && level_none;
-      if (level_match[index])
-        level_none = 1'b0;
-    end
+    level_distance = '0;
+    for (int distance = 7; distance >= 1; distance--)
+      if (level_match[distance - 1])
+        level_distance = 3'(distance);
   end
 
   always_comb begin
-    level_in = level_none ? level_ram_s4 : '0;
-    for (int age = 4; age >= 1; age--)
-      if (level_select[2 + age])
-        level_in = level_in | level_history[age];
-    for (int distance = 3; distance >= 1; distance--)
-      if (level_select[distance - 1])
-        level_in = level_in | level_out[4 + distance];
+    if (level_match[0])
+      level_in = level_out[5];
+    else if (level_match != '0)
+      level_in = level_recent[recent_pointer - level_distance];
+    else
+      level_in = level_ram_s4;
 
     level_plus_refill = level_in + refill_minus_charge;
 

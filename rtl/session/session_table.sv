@@ -99,29 +99,36 @@ module session_table
       stage_flags[stage] <= stage_flags[stage - 1];
   end
 
-  // written records, one per cycle
+  // Written records, one per cycle. Their flags are kept in distributed RAM, which the bypass reads
+  // at the nearest matching record.
   logic [HISTORY:1]     history_valid;
   logic [SESSION_W-1:0] history_session [1:HISTORY];
-  session_flags_t       history_flags   [1:HISTORY];
+  logic [2:0]           history_pointer;
+  session_flags_t       history_flags   [8];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) history_valid <= '0;
-    else        history_valid <= {history_valid[HISTORY-1:1], write_valid && !init_write};
+    if (!rst_n) begin
+      history_valid   <= '0;
+      history_pointer <= '0;
+    end else begin
+      history_valid   <= {history_valid[HISTORY-1:1], write_valid && !init_write};
+      history_pointer <= history_pointer + 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    history_session[1] <= write_session;
-    history_flags[1]   <= write_flags;
-    for (int age = 2; age <= HISTORY; age++) begin
+    history_session[1]             <= write_session;
+    history_flags[history_pointer] <= write_flags;
+    for (int age = 2; age <= HISTORY; age++)
       history_session[age] <= history_session[age - 1];
-      history_flags[age]   <= history_flags[age - 1];
-    end
   end
 
   // bypass, nearest first, with the match bits computed and resolved to one source one stage early
   logic [HISTORY:0] match_s5;
-  logic [HISTORY:0] select_s6;
+  logic [2:0]       age_s5;
+  logic             nearest_s6;
   logic             none_s6;
+  logic [2:0]       history_address;
 
   always_comb begin
     match_s5[0] = stage_valid[6] && stage_session[6] == stage_session[5];
@@ -130,18 +137,27 @@ module session_table
       match_s5[age] = history_valid[age - 1] && history_session[age - 1] == stage_session[5];
   end
 
+  always_comb begin
+    age_s5 = '0;
+    for (int age = HISTORY; age >= 1; age--)
+      if (match_s5[age])
+        age_s5 = 3'(age);
+  end
+
+  // the record of age a is read in S6, when the pointer has moved on by one
   always_ff @(posedge clk) begin
-    select_s6 <= match_s5 & ~(match_s5 - 1'b1);
-    none_s6   <= match_s5 == '0;
+    nearest_s6      <= match_s5[0];
+    none_s6         <= match_s5 == '0;
+    history_address <= history_pointer + 3'd1 - age_s5;
   end
 
   always_comb begin
-    flags_s6 = none_s6 ? stage_flags[6] : '0;
-    for (int age = 1; age <= HISTORY; age++)
-      if (select_s6[age])
-        flags_s6 = flags_s6 | history_flags[age];
-    if (select_s6[0])
-      flags_s6 = flags_s6 | write_flags;
+    if (nearest_s6)
+      flags_s6 = write_flags;
+    else if (none_s6)
+      flags_s6 = stage_flags[6];
+    else
+      flags_s6 = history_flags[history_address];
   end
 
 endmodule
