@@ -20,9 +20,12 @@ module rate_reciprocal (
     normalized = rate << (4'd15 - log2_rate);
   end
 
+  // The numerator is 2^32 + normalized rate - 1. The rate is never zero, so the normalized rate has its
+  // top bit set, the low 18 bits of the numerator are the normalized rate - 1 and the division starts
+  // with the remainder 2^14.
   logic        busy;
-  logic [5:0]  count;
-  logic [32:0] numerator;
+  logic [4:0]  count;
+  logic [17:0] numerator;
   logic [16:0] remainder;
   logic [16:0] quotient;
   logic [15:0] divisor;
@@ -45,9 +48,9 @@ module rate_reciprocal (
       done <= 1'b0;
       if (start) begin
         busy      <= 1'b1;
-        count     <= 6'd17;
-        numerator <= 33'h1_0000_0000 + {17'd0, normalized} - 33'd1;
-        remainder <= {2'b00, 15'((33'h1_0000_0000 + {17'd0, normalized} - 33'd1) >> 18)};
+        count     <= 5'd17;
+        numerator <= {2'b00, normalized - 16'd1};
+        remainder <= 17'h04000;
         divisor   <= normalized;
         quotient  <= '0;
         shift     <= log2_rate;
@@ -57,7 +60,7 @@ module rate_reciprocal (
           remainder <= trial[16:0];
         else
           remainder <= {remainder[15:0], numerator[count]};
-        if (count == 6'd0) begin
+        if (count == 5'd0) begin
           busy    <= 1'b0;
           done    <= 1'b1;
           inverse <= 17'(next_quotient - 18'd1);

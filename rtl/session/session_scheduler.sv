@@ -101,20 +101,48 @@ module session_scheduler
     .rdata (search_rdata)
   );
 
-  // word summaries
-  logic [CLIENT_PORTS*WORDS_PER_PORT-1:0] summary_first;
-  logic [CLIENT_PORTS*WORDS_PER_PORT-1:0] summary_cont;
+  // Word summaries, one word per class and port with a bit per bitmap word, in distributed RAM.
+  // The RAM is cleared during initialization, and a register per class and port tells whether any
+  // bit of its word is set.
+  logic [WORDS_PER_PORT-1:0] summary_first [CLIENT_PORTS];
+  logic [WORDS_PER_PORT-1:0] summary_cont  [CLIENT_PORTS];
+  logic [CLIENT_PORTS-1:0]   any_first;
+  logic [CLIENT_PORTS-1:0]   any_cont;
+  logic [2:0]                summary_port;
+  logic                      summary_write;
+  logic [WORDS_PER_PORT-1:0] first_summary_next;
+  logic [WORDS_PER_PORT-1:0] cont_summary_next;
+
+  always_comb begin
+    summary_port       = update_address_s7[7:5];
+    summary_write      = update_s7 && !init_write && int'(summary_port) < CLIENT_PORTS;
+    first_summary_next = summary_first[summary_port];
+    cont_summary_next  = summary_cont[summary_port];
+    first_summary_next[update_address_s7[4:0]] = |merged[63:32];
+    cont_summary_next[update_address_s7[4:0]]  = |merged[31:0];
+  end
+
+  always_ff @(posedge clk)
+    if (init_write) begin
+      if (int'(init_index[2:0]) < CLIENT_PORTS) begin
+        summary_first[init_index[2:0]] <= '0;
+        summary_cont[init_index[2:0]]  <= '0;
+      end
+    end else if (summary_write) begin
+      summary_first[summary_port] <= first_summary_next;
+      summary_cont[summary_port]  <= cont_summary_next;
+    end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_write_valid <= 1'b0;
-      summary_first    <= '0;
-      summary_cont     <= '0;
+      any_first        <= '0;
+      any_cont         <= '0;
     end else begin
       last_write_valid <= update_s7 && !init_write;
-      if (update_s7 && !init_write && int'(update_address_s7[7:5]) < CLIENT_PORTS) begin
-        summary_first[update_address_s7] <= |merged[63:32];
-        summary_cont[update_address_s7]  <= |merged[31:0];
+      if (summary_write) begin
+        any_first[summary_port] <= |first_summary_next;
+        any_cont[summary_port]  <= |cont_summary_next;
       end
     end
   end
@@ -186,7 +214,7 @@ module session_scheduler
                        queue_count[queue_push_port] != 4'(QUEUE_DEPTH);
     queue_push_index = queue_head[queue_push_port] + queue_count[queue_push_port][2:0];
     for (int port = 0; port < CLIENT_PORTS; port++)
-      queue_flush[port] = summary_first[port * WORDS_PER_PORT +: WORDS_PER_PORT] == '0 &&
+      queue_flush[port] = !any_first[port] &&
                           !(update_s7 && int'(update_address_s7[7:5]) == port && update_first_s7);
   end
 
@@ -253,8 +281,8 @@ module session_scheduler
 
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
-      first_candidates[port] = first_open_q[port] && |summary_first[port * WORDS_PER_PORT +: WORDS_PER_PORT];
-      cont_candidates[port]  = cont_open_q[port] && |summary_cont[port * WORDS_PER_PORT +: WORDS_PER_PORT];
+      first_candidates[port] = first_open_q[port] && any_first[port];
+      cont_candidates[port]  = cont_open_q[port] && any_cont[port];
     end
     pick_first      = |first_candidates;
     pick_candidates = pick_first ? first_candidates : cont_candidates;
@@ -282,8 +310,7 @@ module session_scheduler
 
   always_comb begin
     word_bits    = chosen_first ? search_word[63:32] : search_word[31:0];
-    word_summary = chosen_first ? summary_first[int'(chosen_port) * WORDS_PER_PORT +: WORDS_PER_PORT] :
-                                  summary_cont[int'(chosen_port) * WORDS_PER_PORT +: WORDS_PER_PORT];
+    word_summary = chosen_first ? summary_first[chosen_port] : summary_cont[chosen_port];
     bit_lowest   = lowest(word_bits);
     bit_above    = lowest(word_bits & above_mask);
   end
