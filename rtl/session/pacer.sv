@@ -250,14 +250,10 @@ module pacer
   // S3 refill on a multiplier
   logic [31:0] refill_product;
   units_t      refill;
-  units_t      depth_units_s3;
-  units_t      charge_units_s3;
 
   always_comb begin
     refill_product  = rate_s3 * elapsed_s3;
     refill          = |refill_product[31:30] ? units_t'(32'h3FFF_FFFF) : units_t'({2'b00, refill_product[29:0]});
-    depth_units_s3  = units_t'({4'd0, depth_s3, 8'd0});
-    charge_units_s3 = units_t'({12'd0, charge_s3, 8'd0});
   end
 
   units_t refill_minus_charge;
@@ -265,10 +261,11 @@ module pacer
   units_t depth_minus_charge;
   units_t level_ram_s4;
 
+  // depth and charge are whole bytes, so the low eight bits of the differences need no adder
   always_ff @(posedge clk) begin
-    refill_minus_charge <= refill - charge_units_s3;
-    refill_minus_depth  <= refill - depth_units_s3;
-    depth_minus_charge  <= depth_units_s3 - charge_units_s3;
+    refill_minus_charge <= {refill[31:8] - 24'(charge_s3), refill[7:0]};
+    refill_minus_depth  <= {refill[31:8] - 24'(depth_s3), refill[7:0]};
+    depth_minus_charge  <= {24'(depth_s3) - 24'(charge_s3), 8'd0};
     level_ram_s4        <= units_t'($signed(level_ram_s3));
   end
 
@@ -285,11 +282,8 @@ module pacer
 
   units_t level_in;
   units_t level_plus_refill;
-  units_t floor_minus_charge;
 
   localparam units_t LEVEL_FLOOR = units_t'(-(32'sd1 <<< (LEVEL_W - 1)));
-
-  assign floor_minus_charge = LEVEL_FLOOR - refill_minus_charge;
 
   logic [2:0] level_distance;
 
@@ -310,13 +304,13 @@ module pacer
 
     level_plus_refill = level_in + refill_minus_charge;
 
-    // the floor test compares against floor - P, which does not depend on the bypass, so the three
-    // carry chains after the bypass mux run side by side
+    // Level and P are bounded well inside 32 bits, so level + P lies below the floor exactly when it is
+    // negative and its bits from the floor's position up are not all ones.
     if (provision_s[4])
       level_next = units_t'({4'd0, new_depth_s[4], 8'd0});
     else if (level_in + refill_minus_depth >= 0)
       level_next = depth_minus_charge;
-    else if (level_in < floor_minus_charge)
+    else if (level_plus_refill[31] && !(&level_plus_refill[31:LEVEL_W-1]))
       level_next = LEVEL_FLOOR;
     else
       level_next = level_plus_refill;
@@ -329,23 +323,32 @@ module pacer
   end
 
   // S5 checks
-  units_t need_units;
-  units_t four_rate;
-  units_t due_units;
-  units_t level_plus_allowance;
+
+  // A level covers a length when its whole bytes are not negative and reach 4,096 or the length, which
+  // takes a 12-bit compare instead of a 32-bit one.
+  function automatic logic covers(input logic [23:0] whole_bytes, input logic [11:0] bytes);
+    return !whole_bytes[23] && (|whole_bytes[22:12] || whole_bytes[11:0] >= bytes);
+  endfunction
+
+  units_t      four_rate;
+  units_t      due_units;
+  logic [11:0] due_bytes;
+  // verilator lint_off UNUSEDSIGNAL
+  units_t      level_plus_allowance;
+  // verilator lint_on UNUSEDSIGNAL
   logic   holds_next;
   logic   guard_next;
   logic   due_next;
   logic [10:0] level_bytes_next;
 
   always_comb begin
-    need_units           = units_t'({12'd0, need_s[5], 8'd0});
     four_rate            = units_t'({14'd0, rate_s[5], 2'b00});
-    due_units            = units_t'({13'd0, 11'(size_limit_s[5] + 11'(WIRE_AT_LIMIT)), 8'd0});
+    due_bytes            = 12'(11'(size_limit_s[5] + 11'(WIRE_AT_LIMIT)));
+    due_units            = units_t'({12'd0, due_bytes, 8'd0});
     level_plus_allowance = level_out[5] + four_rate;
-    holds_next           = level_out[5] >= need_units;
-    guard_next           = level_plus_allowance >= need_units;
-    due_next             = level_plus_allowance >= due_units;
+    holds_next           = covers(level_out[5][31:8], need_s[5]);
+    guard_next           = covers(level_plus_allowance[31:8], need_s[5]);
+    due_next             = covers(level_plus_allowance[31:8], due_bytes);
     if (level_out[5][31])
       level_bytes_next = '0;
     else if (|level_out[5][30:19])

@@ -77,7 +77,7 @@ faults=(
   "early_handoff~rtl/session/pacer.sv~assign handoff_earliest = e5_base + TIME_W'(wait_us);~assign handoff_earliest = e5_base + TIME_W'(wait_us) - 1'b1;~single~"
   "port_ignores_earliest~~~~single~+ignore_earliest"
   "slow_refill~rtl/session/pacer.sv~refill_product  = rate_s3 \\* elapsed_s3;~refill_product  = (rate_s3 >> 1) * elapsed_s3;~single~"
-  "due_ignored~rtl/session/pacer.sv~due_next             = level_plus_allowance >= due_units;@@guard_next           = level_plus_allowance >= need_units;~due_next             = 1'b1;@@guard_next           = 1'b1;~mixed~"
+  "due_ignored~rtl/session/pacer.sv~due_next             = covers(level_plus_allowance\\[31:8\\], due_bytes);@@guard_next           = covers(level_plus_allowance\\[31:8\\], need_s\\[5\\]);~due_next             = 1'b1;@@guard_next           = 1'b1;~mixed~"
   "first_behind~rtl/session/session_scheduler.sv~pick_first      = |first_candidates;~pick_first      = |first_candidates \\&\\& !(|cont_candidates);~first~"
   "stale_kept~rtl/session/session_engine.sv~result_stale   = result_slot_stale ||@@result_slot_generation != result.generation;~result_stale   = 1'b0 \\&\\& (result_slot_stale ||@@result_slot_generation != result.generation);~replace~"
   "no_cancel~rtl/session/session_engine.sv~cancel_next\\[drop_entry\\]     = 1'b1;~cancel_next[drop_entry]     = 1'b0;~replace~"
