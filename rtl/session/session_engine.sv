@@ -150,9 +150,7 @@ module session_engine
   logic [3:0]           slot_generation     [SLOT_ENTRIES];
   logic [3:0]           slot_generation_next[SLOT_ENTRIES];
   logic [LEN_W-1:0]     slot_frame_len      [SLOT_ENTRIES];
-  logic [LEN_W-1:0]     slot_frame_len_next [SLOT_ENTRIES];
   logic [15:0]          slot_frame_low      [SLOT_ENTRIES];
-  logic [15:0]          slot_frame_low_next [SLOT_ENTRIES];
   logic [2*CLIENT_PORTS-1:0]    handoff_valid_q;
   tx_desc_t                    handoff_queue [2*CLIENT_PORTS];
   logic [SLOT_W-1:0]           queue_slot    [2*CLIENT_PORTS];
@@ -469,21 +467,18 @@ module session_engine
     logic [ENTRY_W-1:0]   entry;
     logic [SESSION_W-1:0] session;
     logic                 uncharged;
-    logic [LEN_W-1:0]     frame_len;
     entry     = '0;
     session   = '0;
     uncharged = 1'b0;
-    frame_len = '0;
     for (int index = 0; index < SLOT_ENTRIES; index++)
       if (recover_vector[index]) begin
         entry     = entry | ENTRY_W'(index);
         session   = session | slot_session[index];
         uncharged = slot_prior[index] != SLOT_START && slot_handed[index] && !slot_charged[index];
-        frame_len = frame_len | slot_frame_len[index];
       end
     recover_offer_entry   <= entry;
     recover_offer_session <= session;
-    recover_offer_charge  <= uncharged ? 12'(wire_bytes_of(frame_len)) : '0;
+    recover_offer_charge  <= uncharged ? 12'(wire_bytes_of(slot_frame_len[entry])) : '0;
     drop_offer_session    <= slot_session[drop_index[3:0]];
   end
 
@@ -804,6 +799,7 @@ module session_engine
 
   assign done_s5 = done[stage_reader[5]];
 
+  logic [ENTRY_W-1:0]      result_entry;
   logic [10:0]             result_wire;
   logic                    result_named;
   logic                    event_named;
@@ -820,6 +816,7 @@ module session_engine
     result_wire  <= wire_bytes_of(done_s5.frame_len);
     result_named <= done_s5.port != 3'd0 && int'(done_s5.port) <= CLIENT_PORTS && int'(done_s5.slot) < SLOTS &&
                     done_s5.session == stage_session[5];
+    result_entry <= entry_of(done_s5.port - 3'd1, done_s5.slot);
     event_named  <= int'(stage_event_slot[5]) < SLOTS;
     port_named   <= cfg_port[5] != 3'd0 && int'(cfg_port[5]) <= CLIENT_PORTS;
     for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
@@ -874,7 +871,6 @@ module session_engine
   logic                    recover_stale;
   logic                    recover_first;
   logic [3:0]              recover_generation;
-  logic [15:0]             recover_low;
   logic [SLOT_ENTRIES-1:0] handoff_hit;
   logic                    handoff_open;
   logic [SLOT_ENTRIES-1:0] slot_free;
@@ -892,7 +888,6 @@ module session_engine
     recover_stale          = 1'b0;
     recover_first          = 1'b0;
     recover_generation     = '0;
-    recover_low            = '0;
     handoff_open           = 1'b0;
     for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
       if (event_hit[entry]) begin
@@ -911,7 +906,6 @@ module session_engine
         recover_stale      = recover_stale | slot_stale[entry];
         recover_first      = recover_first | slot_first[entry];
         recover_generation = recover_generation | slot_generation[entry];
-        recover_low        = recover_low | slot_frame_low[entry];
       end
 
       // hand-off out of the side pipe, only while the frame still waits for it
@@ -956,8 +950,6 @@ module session_engine
       slot_recover_issued_next[entry] = slot_recover_issued[entry];
       slot_session_next[entry]        = slot_session[entry];
       slot_generation_next[entry]     = slot_generation[entry];
-      slot_frame_len_next[entry]      = slot_frame_len[entry];
-      slot_frame_low_next[entry]      = slot_frame_low[entry];
     end
     handoff_valid_next = handoff_valid_q;
     handoff_write      = '0;
@@ -1192,7 +1184,7 @@ module session_engine
             flags_next.first      = recover_first;
             flags_next.first_wait = 1'b0;
             next_write_s6         = 1'b1;
-            next_delta_s6         = -17'(next_seq_s6[15:0] - recover_low);
+            next_delta_s6         = -17'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry]);
             count_pulse[COUNT_RECOVERED] = 1'b1;
           end
         end
@@ -1246,8 +1238,6 @@ module session_engine
         slot_handed_next[entry]    = 1'b0;
         slot_charged_next[entry]   = 1'b0;
         slot_queued_next[entry]    = 1'b0;
-        slot_frame_len_next[entry] = result.frame_len;
-        slot_frame_low_next[entry] = result.frame_seq[15:0];
       end
       if (dispatch_hit[entry] && dispatch_commit) begin
         slot_state_next[entry]      = SLOT_BUILD;
@@ -1303,6 +1293,14 @@ module session_engine
       end
     end
   end
+
+  // An entry's frame length and first sequence number are read only while it recovers, so they are kept
+  // in distributed RAM, written when a reader result makes the entry ready.
+  always_ff @(posedge clk)
+    if (result_build) begin
+      slot_frame_len[result_entry] <= result.frame_len;
+      slot_frame_low[result_entry] <= result.frame_seq[15:0];
+    end
 
   always_comb begin
     schedule_update = s6.valid && s6.kind != OP_TX_DOWN && port_named;
@@ -1364,8 +1362,6 @@ module session_engine
           slot_recover_issued[entry] <= '0;
           slot_session[entry] <= '0;
           slot_generation[entry] <= '0;
-          slot_frame_len[entry] <= '0;
-          slot_frame_low[entry] <= '0;
       end
       handoff_valid_q <= '0;
       cancel_request  <= '0;
@@ -1382,8 +1378,6 @@ module session_engine
         slot_recover_issued[entry] <= slot_recover_issued_next[entry];
         slot_session[entry] <= slot_session_next[entry];
         slot_generation[entry] <= slot_generation_next[entry];
-        slot_frame_len[entry] <= slot_frame_len_next[entry];
-        slot_frame_low[entry] <= slot_frame_low_next[entry];
       end
       if (issued[OP_RECOVER])
         slot_recover_issued[issue.arg.entry] <= 1'b1;

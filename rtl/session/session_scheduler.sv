@@ -168,9 +168,11 @@ module session_scheduler
     after = above != 0 ? lowest(above) : lowest(bits);
   endfunction
 
-  // round robin pointers per class and port
-  logic [4:0]  last_word [2][CLIENT_PORTS];
-  logic [4:0]  last_bit  [2][CLIENT_PORTS];
+  // Round robin pointers per class and port, in distributed RAM addressed by {class, port}. They are
+  // set to word 0 and bit 31 during initialization.
+  logic [4:0]  last_word [16];
+  logic [4:0]  last_bit  [16];
+  logic        pointer_write;
 
   typedef enum logic [2:0] {
     SEARCH_IDLE,
@@ -318,8 +320,8 @@ module session_scheduler
   // the next word and the mask above the last bit are found while the current word is read
   always_ff @(posedge clk) begin
     next_word  <= after(word_summary, chosen_word);
-    above_mask <= last_bit[chosen_first][chosen_port] == 5'd31 ? '0 :
-                  ~((32'd2 << last_bit[chosen_first][chosen_port]) - 32'd1);
+    above_mask <= last_bit[{chosen_first, chosen_port}] == 5'd31 ? '0 :
+                  ~((32'd2 << last_bit[{chosen_first, chosen_port}]) - 32'd1);
   end
 
   always_comb begin
@@ -327,7 +329,7 @@ module session_scheduler
     search_raddr = {chosen_port, chosen_word};
     if (state == SEARCH_IDLE && allow && pick_found && !(pick_first && queue_count[pick_port] != 0)) begin
       search_re    = 1'b1;
-      search_raddr = {pick_port, last_word[pick_first][pick_port]};
+      search_raddr = {pick_port, last_word[{pick_first, pick_port}]};
     end else if (state == SEARCH_CURRENT && bit_above[5] && !next_word[5] && next_word[4:0] != chosen_word) begin
       search_re    = 1'b1;
       search_raddr = {chosen_port, next_word[4:0]};
@@ -342,20 +344,15 @@ module session_scheduler
       chosen_word  <= '0;
       chosen_bit   <= '0;
       from_queue   <= 1'b0;
-      for (int class_index = 0; class_index < 2; class_index++) begin
+      for (int class_index = 0; class_index < 2; class_index++)
         port_above[class_index] <= '0;
-        for (int port = 0; port < CLIENT_PORTS; port++) begin
-          last_word[class_index][port] <= '0;
-          last_bit[class_index][port]  <= 5'd31;
-        end
-      end
     end else begin
       case (state)
         SEARCH_IDLE:
           if (allow && pick_found) begin
             chosen_first <= pick_first;
             chosen_port  <= pick_port;
-            chosen_word  <= last_word[pick_first][pick_port];
+            chosen_word  <= last_word[{pick_first, pick_port}];
             from_queue   <= pick_first && queue_count[pick_port] != 0;
             if (pick_first && queue_count[pick_port] != 0)
               state <= SEARCH_QUEUE;
@@ -402,10 +399,6 @@ module session_scheduler
           if (proposal_taken) begin
             for (int port = 0; port < CLIENT_PORTS; port++)
               port_above[chosen_first][port] <= port > int'(chosen_port);
-            if (!from_queue) begin
-              last_word[chosen_first][chosen_port] <= chosen_word;
-              last_bit[chosen_first][chosen_port]  <= chosen_bit;
-            end
             state <= SEARCH_WAIT;
           end
         SEARCH_WAIT:
@@ -417,6 +410,17 @@ module session_scheduler
       endcase
     end
   end
+
+  assign pointer_write = state == SEARCH_PROPOSE && proposal_taken && !from_queue;
+
+  always_ff @(posedge clk)
+    if (init_write) begin
+      last_word[init_index[3:0]] <= '0;
+      last_bit[init_index[3:0]]  <= 5'd31;
+    end else if (pointer_write) begin
+      last_word[{chosen_first, chosen_port}] <= chosen_word;
+      last_bit[{chosen_first, chosen_port}]  <= chosen_bit;
+    end
 
   // the dispatch leaves the queue unless its own update shows the session still ready (an aborted dispatch)
   assign queue_pop = state == SEARCH_WAIT && retire && from_queue && queue_count[chosen_port] != 0 &&
