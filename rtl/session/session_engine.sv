@@ -937,6 +937,7 @@ module session_engine
   logic               tx_down;
   logic               recover_free;
   logic [SLOT_ENTRIES-1:0] drop_hit;
+  logic [SLOT_ENTRIES-1:0] drop_withdraw;
 
   always_comb begin
     for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
@@ -1198,7 +1199,8 @@ module session_engine
     end
 
     // drop of the prepared frame on the session's current port
-    drop_hit = '0;
+    drop_hit      = '0;
+    drop_withdraw = '0;
     if (s6.valid && drop_frame && port_named)
       for (int drop_entry = 0; drop_entry < SLOT_ENTRIES; drop_entry++)
         if (port_hit[drop_entry]) begin
@@ -1208,7 +1210,7 @@ module session_engine
               flags_next.in_flight = 1'b0;
             end else if (slot_state[drop_entry] == SLOT_READY && !handed_now[drop_entry]) begin
               flags_next.in_flight = 1'b0;
-              handoff_valid_next[(int'(cfg_port[6]) - 1) * 2 + int'(slot_first[drop_entry])] = 1'b0;
+              drop_withdraw[drop_entry] = 1'b1;
             end else if (slot_state[drop_entry] == SLOT_READY) begin
               cancel_next[drop_entry]     = 1'b1;
             end
@@ -1219,6 +1221,11 @@ module session_engine
             flags_next.in_flight = 1'b0;
           end
         end
+
+    // withdrawn hand-offs
+    for (int entry = 0; entry < SLOT_ENTRIES; entry++)
+      if (drop_withdraw[entry])
+        handoff_valid_next[entry / SLOTS * 2 + int'(slot_first[entry])] = 1'b0;
 
     // slot table, one entry at a time, from the decision above
     for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
