@@ -1398,12 +1398,14 @@ module session_engine
     end
   end
 
+  // The hand-off queue is distributed RAM with one read port per port, addressed by the port and by
+  // whether its first-frame entry is waiting.
   always_ff @(posedge clk) begin
+    if (handoff_open)
+      handoff_queue[int'(handoff_tag.port) * 2 + int'(handoff_tag.first)] <= handoff_desc;
     for (int index = 0; index < 2 * CLIENT_PORTS; index++)
-      if (handoff_write[index]) begin
-        handoff_queue[index] <= handoff_desc;
-        queue_slot[index]    <= handoff_tag.slot;
-      end
+      if (handoff_write[index])
+        queue_slot[index] <= handoff_tag.slot;
     if (job_load)
       job_register <= job_next;
   end
@@ -1416,7 +1418,7 @@ module session_engine
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
       txd_valid[port] = tx_up && tx_serving && |handoff_valid_q[port * 2 +: 2];
-      txd[port]       = handoff_valid_q[port * 2 + 1] ? handoff_queue[port * 2 + 1] : handoff_queue[port * 2];
+      txd[port]       = handoff_queue[port * 2 + int'(handoff_valid_q[port * 2 + 1])];
       txx_valid[port] = tx_up && tx_serving && |cancel_request[port * SLOTS +: SLOTS];
       txx_slot[port]  = cancel_request[port * SLOTS] ? 2'd0 : cancel_request[port * SLOTS + 1] ? 2'd1 : 2'd2;
     end
