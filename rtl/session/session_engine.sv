@@ -109,6 +109,9 @@ module session_engine
   logic         cfg_write;
   logic         job_read;
   op_t          stage [1:PIPE_STAGES];
+  // verilator lint_off UNUSEDSIGNAL
+  op_t          s5;
+  // verilator lint_on UNUSEDSIGNAL
   op_t          s6;
 
   // Icarus cannot select a member of an array element, so elements are copied out whole
@@ -785,6 +788,7 @@ module session_engine
 
 
   // S6 decide, together with every other change of the slot table and the port queues
+  assign s5 = stage[5];
   assign s6 = stage[6];
 
   function automatic logic [ENTRY_W-1:0] entry_of(input logic [2:0] port, input logic [SLOT_W-1:0] slot);
@@ -823,8 +827,8 @@ module session_engine
       result_hit[entry]        <= entry_of(done_s5.port - 3'd1, done_s5.slot) == ENTRY_W'(entry);
       event_hit[entry]         <= entry_of(stage_port[5], stage_event_slot[5]) == ENTRY_W'(entry);
       port_hit[entry]          <= entry_port(ENTRY_W'(entry)) == cfg_port[5] - 3'd1;
-      dispatch_port_hit[entry] <= entry_port(ENTRY_W'(entry)) == stage[5].arg.port;
-      recover_hit[entry]       <= stage[5].arg.entry == ENTRY_W'(entry);
+      dispatch_port_hit[entry] <= entry_port(ENTRY_W'(entry)) == stage_port[5];
+      recover_hit[entry]       <= s5.arg.entry == ENTRY_W'(entry);
     end
   end
 
