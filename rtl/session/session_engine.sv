@@ -149,6 +149,7 @@ module session_engine
   logic                 slot_recover_issued [SLOT_ENTRIES];
   logic                 slot_recover_issued_next[SLOT_ENTRIES];
   logic [SESSION_W-1:0] slot_session        [SLOT_ENTRIES];
+  logic [SESSION_W-1:0] entry_sessions      [16];
   logic [SESSION_W-1:0] slot_session_next   [SLOT_ENTRIES];
   logic [3:0]           slot_generation     [SLOT_ENTRIES];
   logic [3:0]           slot_generation_next[SLOT_ENTRIES];
@@ -468,21 +469,18 @@ module session_engine
 
   always_ff @(posedge clk) begin
     logic [ENTRY_W-1:0]   entry;
-    logic [SESSION_W-1:0] session;
     logic                 uncharged;
     entry     = '0;
-    session   = '0;
     uncharged = 1'b0;
     for (int index = 0; index < SLOT_ENTRIES; index++)
       if (recover_vector[index]) begin
         entry     = entry | ENTRY_W'(index);
-        session   = session | slot_session[index];
         uncharged = slot_prior[index] != SLOT_START && slot_handed[index] && !slot_charged[index];
       end
     recover_offer_entry   <= entry;
-    recover_offer_session <= session;
+    recover_offer_session <= entry_sessions[entry];
     recover_offer_charge  <= uncharged ? 12'(wire_bytes_of(slot_frame_len[entry])) : '0;
-    drop_offer_session    <= slot_session[drop_index[3:0]];
+    drop_offer_session    <= entry_sessions[drop_index[3:0]];
   end
 
   localparam int SOURCES = 11;
@@ -1306,12 +1304,17 @@ module session_engine
   end
 
   // An entry's frame length and first sequence number are read only while it recovers, so they are kept
-  // in distributed RAM, written when a reader result makes the entry ready.
-  always_ff @(posedge clk)
+  // in distributed RAM, written when a reader result makes the entry ready. A copy of the entries'
+  // sessions in distributed RAM serves the recovery and drop searches, and the registers serve the
+  // comparisons against every entry.
+  always_ff @(posedge clk) begin
     if (result_build) begin
       slot_frame_len[result_entry] <= result.frame_len;
       slot_frame_low[result_entry] <= result.frame_seq[15:0];
     end
+    if (dispatch_commit)
+      entry_sessions[entry_of(s6.arg.port, dispatch_slot)] <= s6.session;
+  end
 
   always_comb begin
     schedule_update = s6.valid && s6.kind != OP_TX_DOWN && port_named;
