@@ -101,20 +101,48 @@ module session_scheduler
     .rdata (search_rdata)
   );
 
-  // word summaries
-  logic [CLIENT_PORTS*WORDS_PER_PORT-1:0] summary_first;
-  logic [CLIENT_PORTS*WORDS_PER_PORT-1:0] summary_cont;
+  // Word summaries, one word per class and port with a bit per bitmap word, in distributed RAM.
+  // The RAM is cleared during initialization, and a register per class and port tells whether any
+  // bit of its word is set.
+  logic [WORDS_PER_PORT-1:0] summary_first [CLIENT_PORTS];
+  logic [WORDS_PER_PORT-1:0] summary_cont  [CLIENT_PORTS];
+  logic [CLIENT_PORTS-1:0]   any_first;
+  logic [CLIENT_PORTS-1:0]   any_cont;
+  logic [2:0]                summary_port;
+  logic                      summary_write;
+  logic [WORDS_PER_PORT-1:0] first_summary_next;
+  logic [WORDS_PER_PORT-1:0] cont_summary_next;
+
+  always_comb begin
+    summary_port       = update_address_s7[7:5];
+    summary_write      = update_s7 && !init_write && int'(summary_port) < CLIENT_PORTS;
+    first_summary_next = summary_first[summary_port];
+    cont_summary_next  = summary_cont[summary_port];
+    first_summary_next[update_address_s7[4:0]] = |merged[63:32];
+    cont_summary_next[update_address_s7[4:0]]  = |merged[31:0];
+  end
+
+  always_ff @(posedge clk)
+    if (init_write) begin
+      if (int'(init_index[2:0]) < CLIENT_PORTS) begin
+        summary_first[init_index[2:0]] <= '0;
+        summary_cont[init_index[2:0]]  <= '0;
+      end
+    end else if (summary_write) begin
+      summary_first[summary_port] <= first_summary_next;
+      summary_cont[summary_port]  <= cont_summary_next;
+    end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_write_valid <= 1'b0;
-      summary_first    <= '0;
-      summary_cont     <= '0;
+      any_first        <= '0;
+      any_cont         <= '0;
     end else begin
       last_write_valid <= update_s7 && !init_write;
-      if (update_s7 && !init_write && int'(update_address_s7[7:5]) < CLIENT_PORTS) begin
-        summary_first[update_address_s7] <= |merged[63:32];
-        summary_cont[update_address_s7]  <= |merged[31:0];
+      if (summary_write) begin
+        any_first[summary_port] <= |first_summary_next;
+        any_cont[summary_port]  <= |cont_summary_next;
       end
     end
   end
@@ -140,9 +168,11 @@ module session_scheduler
     after = above != 0 ? lowest(above) : lowest(bits);
   endfunction
 
-  // round robin pointers per class and port
-  logic [4:0]  last_word [2][CLIENT_PORTS];
-  logic [4:0]  last_bit  [2][CLIENT_PORTS];
+  // Round robin pointers per class and port, in distributed RAM addressed by {class, port}. They are
+  // set to word 0 and bit 31 during initialization.
+  logic [4:0]  last_word [16];
+  logic [4:0]  last_bit  [16];
+  logic        pointer_write;
 
   typedef enum logic [2:0] {
     SEARCH_IDLE,
@@ -186,7 +216,7 @@ module session_scheduler
                        queue_count[queue_push_port] != 4'(QUEUE_DEPTH);
     queue_push_index = queue_head[queue_push_port] + queue_count[queue_push_port][2:0];
     for (int port = 0; port < CLIENT_PORTS; port++)
-      queue_flush[port] = summary_first[port * WORDS_PER_PORT +: WORDS_PER_PORT] == '0 &&
+      queue_flush[port] = !any_first[port] &&
                           !(update_s7 && int'(update_address_s7[7:5]) == port && update_first_s7);
   end
 
@@ -253,8 +283,8 @@ module session_scheduler
 
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
-      first_candidates[port] = first_open_q[port] && |summary_first[port * WORDS_PER_PORT +: WORDS_PER_PORT];
-      cont_candidates[port]  = cont_open_q[port] && |summary_cont[port * WORDS_PER_PORT +: WORDS_PER_PORT];
+      first_candidates[port] = first_open_q[port] && any_first[port];
+      cont_candidates[port]  = cont_open_q[port] && any_cont[port];
     end
     pick_first      = |first_candidates;
     pick_candidates = pick_first ? first_candidates : cont_candidates;
@@ -282,8 +312,7 @@ module session_scheduler
 
   always_comb begin
     word_bits    = chosen_first ? search_word[63:32] : search_word[31:0];
-    word_summary = chosen_first ? summary_first[int'(chosen_port) * WORDS_PER_PORT +: WORDS_PER_PORT] :
-                                  summary_cont[int'(chosen_port) * WORDS_PER_PORT +: WORDS_PER_PORT];
+    word_summary = chosen_first ? summary_first[chosen_port] : summary_cont[chosen_port];
     bit_lowest   = lowest(word_bits);
     bit_above    = lowest(word_bits & above_mask);
   end
@@ -291,8 +320,8 @@ module session_scheduler
   // the next word and the mask above the last bit are found while the current word is read
   always_ff @(posedge clk) begin
     next_word  <= after(word_summary, chosen_word);
-    above_mask <= last_bit[chosen_first][chosen_port] == 5'd31 ? '0 :
-                  ~((32'd2 << last_bit[chosen_first][chosen_port]) - 32'd1);
+    above_mask <= last_bit[{chosen_first, chosen_port}] == 5'd31 ? '0 :
+                  ~((32'd2 << last_bit[{chosen_first, chosen_port}]) - 32'd1);
   end
 
   always_comb begin
@@ -300,7 +329,7 @@ module session_scheduler
     search_raddr = {chosen_port, chosen_word};
     if (state == SEARCH_IDLE && allow && pick_found && !(pick_first && queue_count[pick_port] != 0)) begin
       search_re    = 1'b1;
-      search_raddr = {pick_port, last_word[pick_first][pick_port]};
+      search_raddr = {pick_port, last_word[{pick_first, pick_port}]};
     end else if (state == SEARCH_CURRENT && bit_above[5] && !next_word[5] && next_word[4:0] != chosen_word) begin
       search_re    = 1'b1;
       search_raddr = {chosen_port, next_word[4:0]};
@@ -315,20 +344,15 @@ module session_scheduler
       chosen_word  <= '0;
       chosen_bit   <= '0;
       from_queue   <= 1'b0;
-      for (int class_index = 0; class_index < 2; class_index++) begin
+      for (int class_index = 0; class_index < 2; class_index++)
         port_above[class_index] <= '0;
-        for (int port = 0; port < CLIENT_PORTS; port++) begin
-          last_word[class_index][port] <= '0;
-          last_bit[class_index][port]  <= 5'd31;
-        end
-      end
     end else begin
       case (state)
         SEARCH_IDLE:
           if (allow && pick_found) begin
             chosen_first <= pick_first;
             chosen_port  <= pick_port;
-            chosen_word  <= last_word[pick_first][pick_port];
+            chosen_word  <= last_word[{pick_first, pick_port}];
             from_queue   <= pick_first && queue_count[pick_port] != 0;
             if (pick_first && queue_count[pick_port] != 0)
               state <= SEARCH_QUEUE;
@@ -375,10 +399,6 @@ module session_scheduler
           if (proposal_taken) begin
             for (int port = 0; port < CLIENT_PORTS; port++)
               port_above[chosen_first][port] <= port > int'(chosen_port);
-            if (!from_queue) begin
-              last_word[chosen_first][chosen_port] <= chosen_word;
-              last_bit[chosen_first][chosen_port]  <= chosen_bit;
-            end
             state <= SEARCH_WAIT;
           end
         SEARCH_WAIT:
@@ -390,6 +410,17 @@ module session_scheduler
       endcase
     end
   end
+
+  assign pointer_write = state == SEARCH_PROPOSE && proposal_taken && !from_queue;
+
+  always_ff @(posedge clk)
+    if (init_write) begin
+      last_word[init_index[3:0]] <= '0;
+      last_bit[init_index[3:0]]  <= 5'd31;
+    end else if (pointer_write) begin
+      last_word[{chosen_first, chosen_port}] <= chosen_word;
+      last_bit[{chosen_first, chosen_port}]  <= chosen_bit;
+    end
 
   // the dispatch leaves the queue unless its own update shows the session still ready (an aborted dispatch)
   assign queue_pop = state == SEARCH_WAIT && retire && from_queue && queue_count[chosen_port] != 0 &&
