@@ -18,9 +18,9 @@ module sram_2p #(
     if (we)
       memory[waddr] <= wdata;
 
-  // a read of the word being written in the same cycle is undefined in the macro
+  // a read of the word being written in the same cycle is undefined in the macro, and returns X here
   always_ff @(posedge rclk)
     if (re)
-      rdata <= memory[raddr];
+      rdata <= we && waddr == raddr ? 'x : memory[raddr];
 
 endmodule

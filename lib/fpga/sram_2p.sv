@@ -14,9 +14,10 @@ module sram_2p #(
 
   // A memory of 1,024 bits or more goes to block RAM even when it is shallow. Distributed RAM would take
   // a slice and a half for every 16 x 4 bits, and the fabric is the scarce resource, not block RAM.
-  // A read of the word being written in the same cycle is undefined in block RAM.
+  // A read of the word being written in the same cycle is undefined, as in the chip's macro. Simulation
+  // returns X for it, and synthesis is told not to build logic that would return the old word.
   if (WORDS * BITS >= 1024) begin : g_block
-    (* ram_style = "block" *) logic [BITS-1:0] memory [WORDS];
+    (* ram_style = "block", no_rw_check *) logic [BITS-1:0] memory [WORDS];
 
     always_ff @(posedge wclk)
       if (we)
@@ -24,9 +25,13 @@ module sram_2p #(
 
     always_ff @(posedge rclk)
       if (re)
+`ifdef SYNTHESIS
         rdata <= memory[raddr];
+`else
+        rdata <= we && waddr == raddr ? 'x : memory[raddr];
+`endif
   end else begin : g_distributed
-    logic [BITS-1:0] memory [WORDS];
+    (* no_rw_check *) logic [BITS-1:0] memory [WORDS];
 
     always_ff @(posedge wclk)
       if (we)
@@ -34,7 +39,11 @@ module sram_2p #(
 
     always_ff @(posedge rclk)
       if (re)
+`ifdef SYNTHESIS
         rdata <= memory[raddr];
+`else
+        rdata <= we && waddr == raddr ? 'x : memory[raddr];
+`endif
   end
 
 endmodule
