@@ -101,14 +101,13 @@ module history_banks_fpga
     assign link_up = command_up && response_up;
 
     // open commands, in order, so that responses get their tags back
-    logic [(2**OPEN_LOG2)-1:0]                 open_write;
-    logic [(2**OPEN_LOG2)-1:0][BANK_TAG_W-1:0] open_tag;
-    logic [OPEN_LOG2:0]                        open_head;
-    logic [OPEN_LOG2:0]                        open_tail;
-    logic                                      open_empty;
-    logic                                      open_full;
+    logic [OPEN_LOG2:0] open_head;
+    logic [OPEN_LOG2:0] open_tail;
+    logic [OPEN_LOG2:0] open_head_next;
+    logic               open_empty;
+    logic               open_full;
 
-    logic                                      drained;
+    logic               drained;
 
     assign open_empty = open_head == open_tail;
     assign drained    = open_tail + (OPEN_LOG2 + 1)'(push) == open_head + (OPEN_LOG2 + 1)'(pop);
@@ -127,19 +126,27 @@ module history_banks_fpga
         draining  <= 1'b0;
       end else begin
         open_tail <= open_tail + (OPEN_LOG2 + 1)'(push);
-        open_head <= open_head + (OPEN_LOG2 + 1)'(pop);
+        open_head <= open_head_next;
         draining  <= (draining || !link_up) && !drained;
       end
 
-    always_ff @(posedge clk)
-      if (push) begin
-        open_write[open_tail[OPEN_LOG2-1:0]] <= bank_cmd_write[b];
-        open_tag[open_tail[OPEN_LOG2-1:0]]   <= bank_cmd_tag[b];
-      end
+    // The entry at the next head is read one cycle ahead. A command pushed in
+    // one cycle returns two cycles later at the earliest, so the read never
+    // needs the word being written.
+    assign open_head_next = open_head + (OPEN_LOG2 + 1)'(pop);
+
+    sram_2p #(.WORDS(2 ** OPEN_LOG2), .BITS(1 + BANK_TAG_W)) u_open (
+      .wclk  (clk),
+      .we    (push),
+      .waddr (open_tail[OPEN_LOG2-1:0]),
+      .wdata ({bank_cmd_write[b], bank_cmd_tag[b]}),
+      .rclk  (clk),
+      .re    (1'b1),
+      .raddr (open_head_next[OPEN_LOG2-1:0]),
+      .rdata ({bank_rsp_write[b], bank_rsp_tag[b]})
+    );
 
     assign bank_rsp_valid[b] = pop;
-    assign bank_rsp_write[b] = open_write[open_head[OPEN_LOG2-1:0]];
-    assign bank_rsp_tag[b]   = open_tag[open_head[OPEN_LOG2-1:0]];
     assign bank_rsp_error[b] = !response_valid;
     assign bank_up[b]        = link_up && !draining;
   end
