@@ -127,28 +127,26 @@ module history_store
     assign open[b]         = active && bank_cmd_ready[b];
     assign logger_grant[b] = open[b] && write_valid && write_word[0] == 1'(b);
 
+    // round robin, the first request at or above the pointer, else the first one from zero
+    logic [READERS-1:0] upper;
+    logic [READERS-1:0] candidates;
+
+    for (genvar i = 0; i < READERS - 1; i++) begin : g_upper
+      assign upper[i] = requests[b][i] && READER_W'(i) >= pointer[b];
+    end
+    assign upper[READERS-1] = requests[b][READERS-1];
+
+    assign rotated    = !(|first_requests[b]) && |requests[b];
+    assign candidates = |first_requests[b] ? eligible[b] : |upper ? upper : requests[b];
+
     always_comb begin
-      logic [READER_W-1:0] index;
-      grant   = '0;
-      winner  = '0;
-      rotated = 1'b0;
-      index   = '0;
-      if (|first_requests[b]) begin
-        for (int i = READERS - 1; i >= 0; i--)
-          if (eligible[b][i]) begin
-            grant  = '0;
-            grant[i] = 1'b1;
-            winner = READER_W'(i);
-          end
-      end else
-        for (int k = READERS - 1; k >= 0; k--) begin
-          index = pointer[b] + READER_W'(k);
-          if (requests[b][index]) begin
-            grant        = '0;
-            grant[index] = 1'b1;
-            winner       = index;
-            rotated      = 1'b1;
-          end
+      grant  = '0;
+      winner = '0;
+      for (int i = READERS - 1; i >= 0; i--)
+        if (candidates[i]) begin
+          grant    = '0;
+          grant[i] = 1'b1;
+          winner   = READER_W'(i);
         end
     end
 
