@@ -137,6 +137,14 @@ module feed_logger
   logic [BUFFER_LOG2-1:0] read_ptr;
   logic [63:0]            buffer_word;
 
+  // Reads cover committed frames only and writes never do, so the read address
+  // never meets the write address. The read is moved one word off in that case
+  // all the same, so that synthesis sees it and builds no bypass around the
+  // block RAM.
+  logic [BUFFER_LOG2-1:0] buffer_address;
+  assign buffer_address = {read_ptr[BUFFER_LOG2-1:1],
+                           read_ptr[0] ^ (store_word && word_ptr[BUFFER_LOG2-1:0] == read_ptr)};
+
   sram_2p #(.WORDS(2 ** BUFFER_LOG2), .BITS(64)) u_ingest (
     .wclk  (clk),
     .we    (store_word),
@@ -144,7 +152,7 @@ module feed_logger
     .wdata (feed_data),
     .rclk  (clk),
     .re    (buffer_read),
-    .raddr (read_ptr),
+    .raddr (buffer_address),
     .rdata (buffer_word)
   );
 
@@ -171,7 +179,7 @@ module feed_logger
   logic [63:0]        partial;
   logic [63:0]        start_partial;
   logic [2:0]         fill;
-  logic [63:0]        newest_next;
+  logic [63:0]        write_payload;
   logic               write_free;
   logic               abort;
 
@@ -180,14 +188,17 @@ module feed_logger
   assign fill       = head[2:0];
   assign write_free = !write_valid || write_grant;
 
-  // sequence check
-  logic seq_in_order;
-  logic seq_ahead;
-  logic seq_accept;
+  // sequence check, one sum gives seq - newest - 1 and the carry seq > newest
+  // A newest of all ones accepts every seq, because newest + 1 wraps to zero.
+  logic [64:0] seq_step;
+  logic        seq_in_order;
+  logic        seq_ahead;
+  logic        seq_accept;
 
-  assign seq_in_order = buffer_word == newest_next;
-  assign seq_ahead    = buffer_word > newest_next;
-  assign seq_accept   = !logged_any || seq_in_order || seq_ahead;
+  assign seq_step     = {1'b0, buffer_word} + {1'b0, ~newest_seq};
+  assign seq_in_order = seq_step[63:0] == '0;
+  assign seq_accept   = !logged_any || seq_step[64] || &newest_seq;
+  assign seq_ahead    = seq_accept && !seq_in_order;
 
   // chunk k is record bytes 8k..8k+7, the length prefix shifts the payload by two
   logic [63:0] chunk_data;
@@ -201,10 +212,13 @@ module feed_logger
   assign chunk_last    = chunk == last_chunk;
   assign chunk_bytes   = chunk_last ? last_bytes : 4'd8;
 
-  // merge into the partial word
-  logic [127:0] merged;
+  // Merge into the partial word. The chunk is rotated by the fill, its bytes
+  // ahead of the fill point end the partial word and the rest begin the next.
+  // The partial word holds zeros past its fill point, so it needs no mask.
   logic [63:0]  chunk_masked;
-  logic [63:0]  partial_masked;
+  logic [63:0]  rotated;
+  logic [63:0]  merged_high;
+  logic [63:0]  merged_low;
   logic [4:0]   merged_fill;
   logic         advance;
 
@@ -213,11 +227,17 @@ module feed_logger
     for (int b = 0; b < 8; b++)
       if (b >= int'(chunk_bytes))
         chunk_masked[63 - 8 * b -: 8] = 8'd0;
-    partial_masked = partial;
+    rotated = fill[2] ? {chunk_masked[31:0], chunk_masked[63:32]} : chunk_masked;
+    rotated = fill[1] ? {rotated[15:0], rotated[63:16]} : rotated;
+    rotated = fill[0] ? {rotated[7:0], rotated[63:8]} : rotated;
     for (int b = 0; b < 8; b++)
-      if (b >= int'(fill))
-        partial_masked[63 - 8 * b -: 8] = 8'd0;
-    merged = {partial_masked, 64'd0} | ({chunk_masked, 64'd0} >> {fill, 3'd0});
+      if (b < int'(fill)) begin
+        merged_high[63 - 8 * b -: 8] = partial[63 - 8 * b -: 8];
+        merged_low[63 - 8 * b -: 8]  = rotated[63 - 8 * b -: 8];
+      end else begin
+        merged_high[63 - 8 * b -: 8] = rotated[63 - 8 * b -: 8];
+        merged_low[63 - 8 * b -: 8]  = 8'd0;
+      end
     merged_fill = 5'(fill) + 5'(chunk_bytes);
   end
 
@@ -260,10 +280,9 @@ module feed_logger
       start_partial <= '0;
       write_valid   <= 1'b0;
       write_word    <= '0;
-      write_data    <= '0;
+      write_payload <= '0;
       frontier      <= '0;
       newest_seq    <= '0;
-      newest_next   <= '0;
       logged_any    <= 1'b0;
     end else begin
       // the frontier only advances, because a rewrite after a rewind lies behind it
@@ -313,8 +332,8 @@ module feed_logger
               head          <= head + MADDR_W'(chunk_bytes);
               write_valid   <= merged_fill >= 5'd8 || chunk_last;
               write_word    <= head[MADDR_W-1:3];
-              write_data    <= ecc_encode(merged[127:64]);
-              partial       <= (merged_fill >= 5'd8) ? merged[63:0] : merged[127:64];
+              write_payload <= merged_high;
+              partial       <= (merged_fill >= 5'd8) ? merged_low : merged_high;
               if (chunk_last && merged_fill > 5'd8)
                 state <= FLUSH;
               else if (chunk_last)
@@ -323,16 +342,15 @@ module feed_logger
 
           FLUSH:
             if (write_free) begin
-              write_valid <= 1'b1;
-              write_word  <= head[MADDR_W-1:3];
-              write_data  <= ecc_encode(partial_masked);
-              state       <= PUBLISH;
+              write_valid   <= 1'b1;
+              write_word    <= head[MADDR_W-1:3];
+              write_payload <= partial;
+              state         <= PUBLISH;
             end
 
           PUBLISH:
             if (!write_valid) begin
               newest_seq  <= record_seq;
-              newest_next <= record_seq + 64'd1;
               logged_any  <= 1'b1;
               state       <= IDLE;
             end
@@ -341,6 +359,9 @@ module feed_logger
             state <= IDLE;
         endcase
     end
+
+  // the check bits follow the register, so both write steps share one encoder
+  assign write_data = ecc_encode(write_payload);
 
   assign publish       = state == PUBLISH && !write_valid && !abort;
   assign publish_slot  = record_seq[INDEX_W-1:0];
