@@ -122,7 +122,23 @@ module history_index
 
   // Index parts, all written at once during the clear. Every part is read for
   // a lookup, which keeps a part decode off the path from the grant.
+  // A part that is written at the address being read is read one word off. Its
+  // entry is not used, because a publish in the grant cycle is forwarded and a
+  // lookup during the clear answers NOT_YET. Synthesis then sees that a read
+  // never meets a write and builds no bypass around the block RAM.
   logic [INDEX_PARTS-1:0][35:0] part_read;
+  logic [PART_W-1:0]            write_address;
+  logic [READERS-1:0]           request_collision;
+  logic                         write_collision;
+
+  assign write_address = index_ready ? publish_slot[PART_W-1:0] : clear_addr[PART_W-1:0];
+
+  // address test for every request, off the path from the grant
+  for (genvar i = 0; i < READERS; i++) begin : g_collision
+    assign request_collision[i] = write_address == ix_req_seq[i][PART_W-1:0];
+  end
+
+  assign write_collision = |(grant & request_collision);
 
   for (genvar p = 0; p < INDEX_PARTS; p++) begin : g_part
     logic part_write;
@@ -132,11 +148,11 @@ module history_index
     sram_2p #(.WORDS(PART_WORDS), .BITS(36)) u_index (
       .wclk  (clk),
       .we    (part_write),
-      .waddr (index_ready ? publish_slot[PART_W-1:0] : clear_addr[PART_W-1:0]),
+      .waddr (write_address),
       .wdata (index_ready ? publish_entry : 36'd0),
       .rclk  (clk),
       .re    (grant_any),
-      .raddr (lookup_address),
+      .raddr ({lookup_address[PART_W-1:1], lookup_address[0] ^ (part_write && write_collision)}),
       .rdata (part_read[p])
     );
   end
@@ -182,13 +198,14 @@ module history_index
   // stage 2, distances
   logic [35:0]          entry;
   logic [MADDR_W-1:0]   start;
-  logic [63:0]          behind;
+  logic [64:0]          behind;
   logic [MADDR_W-1:0]   span_frontier;
 
   // a publish in the grant cycle is seen in the entry, see the ordering rules
   assign entry  = (s1_publish && s1_publish_slot == s1_seq[INDEX_W-1:0]) ? s1_publish_entry : part_read[s1_seq[INDEX_W-1:PART_W]];
   assign start  = s1_check ? s1_seq[MADDR_W-1:0] : entry[MADDR_W-1:0];
-  assign behind = s1_newest - s1_seq;
+  // one difference gives the distance below newest and, in its borrow, a seq above it
+  assign behind = {1'b0, s1_newest} - {1'b0, s1_seq};
 
   // the frontier less the span is ready before the index read, so one subtraction follows it
   assign span_frontier = s1_frontier - MADDR_W'(s1_span);
@@ -217,10 +234,10 @@ module history_index
   always_ff @(posedge clk) begin
     s2_reader         <= s1_reader;
     s2_check          <= s1_check;
-    s2_not_yet        <= !s1_logged || s1_seq > s1_newest;
-    s2_below          <= behind > 64'(INDEX_ENTRIES - 1);
-    s2_run_saturated  <= behind >= 64'(INDEX_ENTRIES + 65534);
-    s2_run            <= 16'(behind - 64'(INDEX_ENTRIES - 1));
+    s2_not_yet        <= !s1_logged || behind[64];
+    s2_below          <= behind[63:INDEX_W] != '0;
+    s2_run_saturated  <= behind[63:17] != '0 || behind[16:0] >= 17'(INDEX_ENTRIES + 65534);
+    s2_run            <= 16'(behind[15:0] - 16'(INDEX_ENTRIES - 1));
     s2_entry_bad      <= !entry[35] || entry[34:25] != s1_seq[23:14];
     s2_addr           <= start;
     s2_start_distance <= s1_frontier - start;
