@@ -14,8 +14,8 @@ module history_index
   input  logic                          logged_any,
   input  logic [MADDR_W-1:0]            frontier,
   input  logic                          loss_active,
-  input  logic [MADDR_W-1:0]            loss_from,
-  input  logic [MADDR_W-1:0]            loss_to,
+  input  logic [MADDR_W-1:0]            loss_from_distance,
+  input  logic [MADDR_W-1:0]            loss_to_distance,
   input  logic                          hold,
 
   input  logic [READERS-1:0]            ix_req_valid,
@@ -188,8 +188,8 @@ module history_index
     s1_frontier      <= frontier;
     s1_span          <= lookup_span;
     s1_loss_active   <= loss_active;
-    s1_from_distance <= frontier - loss_from;
-    s1_to_distance   <= frontier - loss_to;
+    s1_from_distance <= loss_from_distance;
+    s1_to_distance   <= loss_to_distance;
     s1_publish       <= publish && index_ready;
     s1_publish_slot  <= publish_slot;
     s1_publish_entry <= publish_entry;

@@ -42,6 +42,8 @@ module history_store
   output logic                                        loss_active,
   output logic [MADDR_W-1:0]                          loss_from,
   output logic [MADDR_W-1:0]                          loss_to,
+  output logic [MADDR_W-1:0]                          loss_from_distance,
+  output logic [MADDR_W-1:0]                          loss_to_distance,
 
   output logic [1:0]                                  count_corrected,
   output logic [1:0]                                  count_uncorrectable,
@@ -278,18 +280,21 @@ module history_store
   logic [1:0][MADDR_W-1:0]   lost_start;
   logic [1:0][MADDR_W-1:0]   lost_end;
 
+  // A lost word and the restart point both lie a few kilobytes behind the
+  // frontier at most (16 writes open per bank, a rewind of one record), so the
+  // sign of their difference orders them as their distances from the frontier would.
   for (genvar b = 0; b < 2; b++) begin : g_lost
     logic [MADDR_W-1:0] word_start;
     logic [MADDR_W-1:0] word_end;
-    logic [MADDR_W-1:0] restart_distance;
+    logic [MADDR_W-1:0] restart_lead;
     logic               before_restart;
     logic               past_restart;
 
-    assign word_start       = {r1_tag[b], 3'd0};
-    assign word_end         = {r1_tag[b] + 1'b1, 3'd0};
-    assign restart_distance = frontier - restart;
-    assign before_restart   = frontier - word_start > restart_distance;
-    assign past_restart     = frontier - word_end < restart_distance;
+    assign word_start     = {r1_tag[b], 3'd0};
+    assign word_end       = {r1_tag[b] + 1'b1, 3'd0};
+    assign restart_lead   = restart - word_start;
+    assign before_restart = !restart_lead[MADDR_W-1] && restart_lead != '0;
+    assign past_restart   = restart_lead[MADDR_W-1] || restart_lead[MADDR_W-2:3] == '0;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
@@ -319,8 +324,11 @@ module history_store
   logic [MADDR_W-1:0]  from_next;
   logic [MADDR_W-1:0]  to_next;
 
+  assign loss_from_distance = frontier - loss_from;
+  assign loss_to_distance   = frontier - loss_to;
+
   always_comb begin
-    active_next = loss_active && (frontier - loss_to) < HISTORY_SIZE;
+    active_next = loss_active && loss_to_distance < HISTORY_SIZE;
     from_next   = loss_from;
     to_next     = loss_to;
     for (int b = 0; b < 2; b++)

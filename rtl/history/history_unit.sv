@@ -74,6 +74,8 @@ module history_unit
   logic                loss_active;
   logic [MADDR_W-1:0]  loss_from;
   logic [MADDR_W-1:0]  loss_to;
+  logic [MADDR_W-1:0]  loss_from_distance;
+  logic [MADDR_W-1:0]  loss_to_distance;
 
   logic count_logged;
   logic count_gap;
@@ -128,30 +130,30 @@ module history_unit
   );
 
   history_index u_index (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .publish         (publish),
-    .publish_slot    (publish_slot),
-    .publish_entry   (publish_entry),
-    .index_ready     (index_ready),
-    .newest_seq      (newest_seq),
-    .logged_any      (logged_any),
-    .frontier        (frontier),
-    .loss_active     (loss_active),
-    .loss_from       (loss_from),
-    .loss_to         (loss_to),
-    .hold            (lookup_hold),
-    .ix_req_valid    (ix_req_valid),
-    .ix_req_ready    (ix_req_ready),
-    .ix_req_seq      (ix_req_seq),
-    .ix_req_span     (ix_req_span),
-    .ix_req_priority (ix_req_priority),
-    .ix_req_check    (ix_req_check),
-    .ix_resp_valid   (ix_resp_valid),
-    .ix_resp_status  (ix_resp_status),
-    .ix_resp_addr    (ix_resp_addr),
-    .ix_resp_run     (ix_resp_run),
-    .count_lookup    (count_lookup)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .publish            (publish),
+    .publish_slot       (publish_slot),
+    .publish_entry      (publish_entry),
+    .index_ready        (index_ready),
+    .newest_seq         (newest_seq),
+    .logged_any         (logged_any),
+    .frontier           (frontier),
+    .loss_active        (loss_active),
+    .loss_from_distance (loss_from_distance),
+    .loss_to_distance   (loss_to_distance),
+    .hold               (lookup_hold),
+    .ix_req_valid       (ix_req_valid),
+    .ix_req_ready       (ix_req_ready),
+    .ix_req_seq         (ix_req_seq),
+    .ix_req_span        (ix_req_span),
+    .ix_req_priority    (ix_req_priority),
+    .ix_req_check       (ix_req_check),
+    .ix_resp_valid      (ix_resp_valid),
+    .ix_resp_status     (ix_resp_status),
+    .ix_resp_addr       (ix_resp_addr),
+    .ix_resp_run        (ix_resp_run),
+    .count_lookup       (count_lookup)
   );
 
   history_store u_store (
@@ -190,6 +192,8 @@ module history_unit
     .loss_active         (loss_active),
     .loss_from           (loss_from),
     .loss_to             (loss_to),
+    .loss_from_distance  (loss_from_distance),
+    .loss_to_distance    (loss_to_distance),
     .count_corrected     (count_corrected),
     .count_uncorrectable (count_uncorrectable),
     .count_read_lost     (count_read_lost),
