@@ -101,18 +101,32 @@ module sram_nobl_ctrl
   assign new_idle        = next_valid != 2'b00 && new_first_write && issue && !issue_is_write;
 
   for (genvar b = 0; b < 2; b++) begin : g_next
-    // the pop depends on registers only, the next pair refills while the current one issues
-    assign cmd_ready[b] = link_up && !next_valid[b];
+    // The pop is a flip-flop of its own, equal to link_up && !next_valid, so it
+    // reaches the FIFO's pointer logic without a gate. The next pair refills
+    // while the current one issues.
+    logic valid_next;
+    logic pop;
+
+    always_comb
+      if (!link_up)
+        valid_next = 1'b0;
+      else if (cmd_ready[b])
+        valid_next = cmd_valid[b];
+      else if (load)
+        valid_next = 1'b0;
+      else
+        valid_next = next_valid[b];
 
     always_ff @(posedge clk_sram or negedge rst_sram_n)
-      if (!rst_sram_n)
+      if (!rst_sram_n) begin
         next_valid[b] <= 1'b0;
-      else if (!link_up)
-        next_valid[b] <= 1'b0;
-      else if (cmd_ready[b])
-        next_valid[b] <= cmd_valid[b];
-      else if (load)
-        next_valid[b] <= 1'b0;
+        pop           <= 1'b0;
+      end else begin
+        next_valid[b] <= valid_next;
+        pop           <= &cmd_up && &rsp_up && !valid_next;
+      end
+
+    assign cmd_ready[b] = pop;
 
     always_ff @(posedge clk_sram) begin
       if (cmd_ready[b]) begin
