@@ -212,9 +212,10 @@ module feed_logger
   assign chunk_last    = chunk == last_chunk;
   assign chunk_bytes   = chunk_last ? last_bytes : 4'd8;
 
-  // Merge into the partial word. The chunk is rotated by the fill, its bytes
-  // ahead of the fill point end the partial word and the rest begin the next.
-  // The partial word holds zeros past its fill point, so it needs no mask.
+  // Merge into the partial word. The chunk is rotated by the fill. The bytes
+  // that land at and past the fill point complete the partial word, and those
+  // that wrap around begin the next one. The partial word holds zeros past its
+  // fill point, so it needs no mask.
   logic [63:0]  chunk_masked;
   logic [63:0]  rotated;
   logic [63:0]  merged_high;
