@@ -42,6 +42,8 @@ module history_store
   output logic                                        loss_active,
   output logic [MADDR_W-1:0]                          loss_from,
   output logic [MADDR_W-1:0]                          loss_to,
+  output logic [MADDR_W-1:0]                          loss_from_distance,
+  output logic [MADDR_W-1:0]                          loss_to_distance,
 
   output logic [1:0]                                  count_corrected,
   output logic [1:0]                                  count_uncorrectable,
@@ -127,28 +129,26 @@ module history_store
     assign open[b]         = active && bank_cmd_ready[b];
     assign logger_grant[b] = open[b] && write_valid && write_word[0] == 1'(b);
 
+    // round robin, the first request at or above the pointer, else the first one from zero
+    logic [READERS-1:0] upper;
+    logic [READERS-1:0] candidates;
+
+    for (genvar i = 0; i < READERS - 1; i++) begin : g_upper
+      assign upper[i] = requests[b][i] && READER_W'(i) >= pointer[b];
+    end
+    assign upper[READERS-1] = requests[b][READERS-1];
+
+    assign rotated    = !(|first_requests[b]) && |requests[b];
+    assign candidates = |first_requests[b] ? eligible[b] : |upper ? upper : requests[b];
+
     always_comb begin
-      logic [READER_W-1:0] index;
-      grant   = '0;
-      winner  = '0;
-      rotated = 1'b0;
-      index   = '0;
-      if (|first_requests[b]) begin
-        for (int i = READERS - 1; i >= 0; i--)
-          if (eligible[b][i]) begin
-            grant  = '0;
-            grant[i] = 1'b1;
-            winner = READER_W'(i);
-          end
-      end else
-        for (int k = READERS - 1; k >= 0; k--) begin
-          index = pointer[b] + READER_W'(k);
-          if (requests[b][index]) begin
-            grant        = '0;
-            grant[index] = 1'b1;
-            winner       = index;
-            rotated      = 1'b1;
-          end
+      grant  = '0;
+      winner = '0;
+      for (int i = READERS - 1; i >= 0; i--)
+        if (candidates[i]) begin
+          grant    = '0;
+          grant[i] = 1'b1;
+          winner   = READER_W'(i);
         end
     end
 
@@ -280,18 +280,21 @@ module history_store
   logic [1:0][MADDR_W-1:0]   lost_start;
   logic [1:0][MADDR_W-1:0]   lost_end;
 
+  // A lost word and the restart point both lie a few kilobytes behind the
+  // frontier at most (16 writes open per bank, a rewind of one record), so the
+  // sign of their difference orders them as their distances from the frontier would.
   for (genvar b = 0; b < 2; b++) begin : g_lost
     logic [MADDR_W-1:0] word_start;
     logic [MADDR_W-1:0] word_end;
-    logic [MADDR_W-1:0] restart_distance;
+    logic [MADDR_W-1:0] restart_lead;
     logic               before_restart;
     logic               past_restart;
 
-    assign word_start       = {r1_tag[b], 3'd0};
-    assign word_end         = {r1_tag[b] + 1'b1, 3'd0};
-    assign restart_distance = frontier - restart;
-    assign before_restart   = frontier - word_start > restart_distance;
-    assign past_restart     = frontier - word_end < restart_distance;
+    assign word_start     = {r1_tag[b], 3'd0};
+    assign word_end       = {r1_tag[b] + 1'b1, 3'd0};
+    assign restart_lead   = restart - word_start;
+    assign before_restart = !restart_lead[MADDR_W-1] && restart_lead != '0;
+    assign past_restart   = restart_lead[MADDR_W-1] || restart_lead[MADDR_W-2:3] == '0;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
@@ -321,8 +324,11 @@ module history_store
   logic [MADDR_W-1:0]  from_next;
   logic [MADDR_W-1:0]  to_next;
 
+  assign loss_from_distance = frontier - loss_from;
+  assign loss_to_distance   = frontier - loss_to;
+
   always_comb begin
-    active_next = loss_active && (frontier - loss_to) < HISTORY_SIZE;
+    active_next = loss_active && loss_to_distance < HISTORY_SIZE;
     from_next   = loss_from;
     to_next     = loss_to;
     for (int b = 0; b < 2; b++)
