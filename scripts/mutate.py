@@ -58,7 +58,7 @@ def op_const_plus_one(line):
 
 
 def op_stuck_zero(line):
-    match = re.match(r"(\s*[\w\[\]\.]+\s*<=\s*)(.+);(.*)$", line)
+    match = re.match(r"(\s*(?:assign\s+)?[\w\[\]\.]+\s*(?:<=|=(?!=))\s*)(.+);(.*)$", line)
     if not match or match.group(2).strip() in ("'0", "1'b0", "0"):
         return None
     return f"{match.group(1)}'0;{match.group(3)}"
