@@ -892,7 +892,15 @@ Memories and multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The LFE5U-85F has 83,640 LUTs, 208 DP16KD block RAMs of 18 Kbit and 156 18 x 18 multipliers. The main memories
-map as below. Smaller FIFOs take distributed RAM.
+map as below. Every ``sram_2p`` of 1,024 bits or more takes block RAM, also when it is shallow, because
+distributed RAM takes a slice and a half of fabric for every 16 x 4 bits. The readers' reorder buffers (eight
+readers, two 16 x 65 memories each, 32 DP16KD) are such memories. Smaller FIFOs take distributed RAM.
+
+A read of the word being written in the same cycle returns undefined data in the chip's two-port macro, and the
+FPGA memories are built the same way, without the logic that would return the old word. Both cell libraries
+return X for such a read in simulation. A unit that can read a word in the cycle it is written takes the value from a
+bypass or discards the read. The session pipeline's RAMs and the scheduler's merge RAM are such units, and the
+index parts and the ingest buffer move the read address off the written word.
 
 ================================== ====================== ===========================================
 memory                             size                   DP16KD
@@ -909,7 +917,8 @@ session next_seq                   1,024 x 64             4
 scheduler bitmaps                  2 x 256 x 64           4
 timing wheel                       1,024 + 1,024 links    2
 trace buffer                       4,096 x 108            24 (1,024 x 18 each)
-total                                                     120
+reader reorder buffers             8 x 2 x 16 x 65        32 (2 each)
+total                                                     152
 ================================== ====================== ===========================================
 
 The requirement's estimate of 144 block RAMs leaves 24 for FIFOs and rounding, and either figure is within the
