@@ -62,6 +62,16 @@ package port_pkg;
     logic [retx_pkg::SESSION_W-1:0] session;
   } hold_event_t;
 
+  // A compare with a constant written out bit by bit maps to a few LUTs,
+  // where a magnitude compare would take a carry chain.
+  function automatic logic at_least(input logic [15:0] value, input logic [15:0] bound);
+    logic above;
+    above = 1'b1;
+    for (int i = 0; i < 16; i++)
+      above = bound[i] ? value[i] && above : value[i] || above;
+    return above;
+  endfunction
+
   localparam logic [31:0] CRC32_INIT    = 32'hFFFF_FFFF;
   localparam logic [31:0] CRC32_RESIDUE = 32'hDEBB_20E3;
 

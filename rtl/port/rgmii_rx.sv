@@ -112,10 +112,16 @@ module rgmii_rx
   logic [63:0] first_seq;
   logic [15:0] count;
   logic [7:0]  checksum_high;
-  logic [19:0] checksum_sum;
+  logic [16:0] checksum_sum;
 
+  // Every field lies in the first 64 bytes, so a field is decoded from the
+  // low six position bits through a constant mask. Range compares of the
+  // position would each cost a carry chain.
   function automatic logic in_field(input logic [11:0] at, input int first, input int last);
-    return int'(at) >= first && int'(at) <= last;
+    logic [63:0] mask;
+    for (int i = 0; i < 64; i++)
+      mask[i] = i >= first && i <= last;
+    return at[11:6] == '0 && mask[at[5:0]];
   endfunction
 
   always_ff @(posedge clk)
@@ -142,19 +148,23 @@ module rgmii_rx
       if (in_field(position, 58, 59)) count           <= {count[7:0], rx_byte};
 
       // ipv4 header sum over bytes 14 to 33
+      // The carry out of each word is added back with the next one, through the
+      // spare low bit of one adder, so the sum stays within 17 bits.
       if (in_field(position, 14, 33)) begin
         if (!position[0])
           checksum_high <= rx_byte;
         else
-          checksum_sum <= checksum_sum + {4'd0, checksum_high, rx_byte};
+          checksum_sum <= 17'(({1'b0, checksum_sum[15:0], 1'b1} +
+                               {1'b0, checksum_high, rx_byte, checksum_sum[16]}) >> 1);
       end
     end
 
   // header verdicts
   // The verdicts are registered, so they lag the fields by one byte, and the
   // header sum by three. They are complete for the feed at byte 42 and for
-  // requests at byte 45.
-  logic [16:0] checksum_fold;
+  // requests at byte 45. A ones' complement sum of 0xFFFF or 0x1FFFE before
+  // its last fold is a good header.
+  logic        checksum_folded;
   logic        checksum_ok;
   logic        length_bad;
   logic [15:0] payload_len;
@@ -163,19 +173,20 @@ module rgmii_rx
   logic        protocol_bad;
   logic        header_malformed;
   logic        request_malformed;
-  logic [16:0] frame_need;
+  logic        frame_short;
 
-  assign payload_len = udp_len - 16'd8;
-
+  // A request's lengths are fixed, so its payload length goes unused.
   if (FEED) begin : g_feed_length
-    assign length_bad = total_len < 16'd36 || udp_len != total_len - 16'd20;
+    assign payload_len = udp_len - 16'd8;
+    assign length_bad  = !at_least(total_len, 16'd36) || udp_len != total_len - 16'd20;
   end else begin : g_request_length
-    assign length_bad = total_len != 16'd48 || udp_len != 16'd28;
+    assign payload_len = '0;
+    assign length_bad  = total_len != 16'd48 || udp_len != 16'd28;
   end
 
   always_ff @(posedge clk) begin
-    checksum_fold     <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
-    checksum_ok       <= checksum_fold[15:0] + {15'd0, checksum_fold[16]} == 16'hFFFF;
+    checksum_folded   <= checksum_sum == 17'h0FFFF || checksum_sum == 17'h1FFFE;
+    checksum_ok       <= checksum_folded;
     request_ok        <= FEED || (request_version == retx_pkg::PROTO_VERSION &&
                                   request_type == retx_pkg::TYPE_REQUEST);
     ethertype_bad     <= ethertype != 16'h0800;
@@ -183,7 +194,6 @@ module rgmii_rx
     header_malformed  <= version_ihl != 8'h45 || fragment[13] || fragment[12:0] != '0 ||
                          !checksum_ok || length_bad;
     request_malformed <= !FEED && (session[15:10] != '0 || count == '0);
-    frame_need        <= {1'b0, total_len} + 17'd18;
   end
 
   // end verdicts, for a frame of position bytes with its fcs
@@ -193,10 +203,23 @@ module rgmii_rx
   logic end_fcs_bad;
   logic header_complete;
 
-  assign header_complete = position >= 12'd48;
-  assign end_ignored     = (position >= 12'd18 && ethertype_bad) ||
-                           (position >= 12'd28 && protocol_bad);
-  assign end_truncated   = !header_complete || {5'd0, position} < frame_need;
+  // A request is measured against the 66 bytes of a well formed one, because
+  // one with another total length is malformed anyway.
+  if (FEED) begin : g_feed_need
+    logic [16:0] frame_need;
+
+    always_ff @(posedge clk)
+      frame_need <= {1'b0, total_len} + 17'd18;
+
+    assign frame_short = {5'd0, position} < frame_need;
+  end else begin : g_request_need
+    assign frame_short = !at_least({4'd0, position}, 16'd66);
+  end
+
+  assign header_complete = at_least({4'd0, position}, 16'd48);
+  assign end_ignored     = (at_least({4'd0, position}, 16'd18) && ethertype_bad) ||
+                           (at_least({4'd0, position}, 16'd28) && protocol_bad);
+  assign end_truncated   = !header_complete || frame_short;
   assign end_malformed   = header_malformed || !request_ok || request_malformed;
   assign end_fcs_bad     = crc != CRC32_RESIDUE || error_seen;
 
@@ -257,41 +280,42 @@ module rgmii_rx
   header_address_t address_fields;
   header_check_t   check_fields;
 
+  // the feed port tests neither its addresses nor a session
   always_comb begin
     address_fields         = '0;
-    address_fields.dst_mac = dst_mac;
+    address_fields.dst_mac = FEED ? '0 : dst_mac;
     address_fields.udp_dst = udp_dst;
 
     // The check entry leaves with byte 45, the session's low byte, so the
     // session is taken from the byte stage directly.
     check_fields             = '0;
-    check_fields.dst_ip      = dst_ip;
+    check_fields.dst_ip      = FEED ? '0 : dst_ip;
     check_fields.payload_len = payload_len;
-    check_fields.session     = retx_pkg::SESSION_W'({session[7:0], rx_byte});
-    check_fields.session_ok  = {session[7:0], rx_byte} < 16'(retx_pkg::SESSIONS);
+    check_fields.session     = FEED ? '0 : retx_pkg::SESSION_W'({session[7:0], rx_byte});
+    check_fields.session_ok  = !FEED && {session[7:0], rx_byte} >> retx_pkg::SESSION_W == '0;
     check_fields.ignored     = ethertype_bad || protocol_bad;
     check_fields.malformed   = header_malformed || !request_ok;
     check_fields.request_ok  = request_ok;
   end
 
+  // The entry is chosen by position alone, because it is pushed only at the
+  // two header positions and, on the feed port, at payload words, which never
+  // fall on them.
   always_comb begin
-    frame_push       = 1'b0;
-    frame_entry.kind = ENTRY_DATA;
-    frame_entry.aux  = 4'b0111;
-    frame_entry.data = payload_word_next;
-    if (take && position == 12'd38) begin
-      frame_push       = 1'b1;
-      frame_entry.kind = ENTRY_HEADER;
-      frame_entry.aux  = 4'd0;
-      frame_entry.data = address_fields;
-    end else if (take && position == 12'd45) begin
-      frame_push       = 1'b1;
-      frame_entry.kind = ENTRY_HEADER;
+    frame_entry.kind = ENTRY_HEADER;
+    frame_entry.aux  = 4'd0;
+    frame_entry.data = address_fields;
+    if (in_field(position, 45, 45)) begin
       frame_entry.aux  = 4'd1;
       frame_entry.data = check_fields;
-    end else if (payload_take && payload_on && payload_lane == 3'd7 && !payload_last) begin
-      frame_push = 1'b1;
+    end else if (FEED && !in_field(position, 38, 38)) begin
+      frame_entry.kind = ENTRY_DATA;
+      frame_entry.aux  = 4'b0111;
+      frame_entry.data = payload_word_next;
     end
+
+    frame_push = take && (in_field(position, 38, 38) || in_field(position, 45, 45)) ||
+                 payload_take && payload_on && payload_lane == 3'd7 && !payload_last;
     frame_push = frame_push && !frame_overflow;
   end
 
@@ -359,8 +383,8 @@ module rgmii_rx
 
   always_comb begin
     end_fields                 = '0;
-    end_fields.count           = count;
-    end_fields.session         = session;
+    end_fields.count           = FEED ? '0 : count;
+    end_fields.session         = FEED ? '0 : session;
     end_fields.fcs_bad         = end_fcs_bad;
     end_fields.truncated       = end_truncated;
     end_fields.ignored         = end_ignored;
@@ -393,8 +417,8 @@ module rgmii_rx
 
   always_ff @(posedge clk)
     if (frame_ended && sequence_free) begin
-      sequence_entry[0] <= {ENTRY_DATA, 4'd0, src_mac, udp_src};
-      sequence_entry[1] <= {ENTRY_DATA, 4'd0, src_ip, request_id};
+      sequence_entry[0] <= FEED ? '0 : {ENTRY_DATA, 4'd0, src_mac, udp_src};
+      sequence_entry[1] <= FEED ? '0 : {ENTRY_DATA, 4'd0, src_ip, request_id};
       sequence_entry[2] <= FEED ? {ENTRY_DATA, 1'b1, tail_lane, tail_word}
                                 : {ENTRY_DATA, 4'd0, first_seq};
       sequence_entry[3] <= {ENTRY_END, 4'd0, end_fields};
