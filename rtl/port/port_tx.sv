@@ -55,9 +55,12 @@ module port_tx
   } mac_state_e;
 
   // slot table
+  // The fields read by a slot number are kept again in arrays without reset,
+  // so that each read maps to a distributed RAM instead of a multiplexer.
   slot_state_e [SLOTS-1:0] slot_state;
   tx_desc_t    [SLOTS-1:0] slot_desc;
-  logic        [SLOTS-1:0][LEN_W-1:0] slot_wire;
+  (* ram_style = "distributed" *) logic [LEN_W-1:0]     slot_wire [SLOTS];
+  (* ram_style = "distributed" *) logic [SESSION_W-1:0] slot_session [SLOTS];
   logic        [SLOTS-1:0][LEN_W:0]   slot_hold_need;
   logic        [SLOTS-1:0] time_ok;
   logic        [SLOTS-1:0] hold_ok;
@@ -78,7 +81,9 @@ module port_tx
   logic [LEN_W-1:0]  mac_last;
   logic [SLOT_W-1:0] mac_slot;
   logic [63:0]       mac_word;
+  logic [7:0]        mac_data;
   logic [31:0]       mac_crc;
+  logic [7:0]        mac_fcs;
   logic [7:0]        mac_byte;
   logic              mac_valid;
   logic              done_pending;
@@ -113,8 +118,8 @@ module port_tx
   assign load          = queued_valid && !queued.cancel && 32'(queued.desc.slot) < SLOTS;
   assign cancel_take   = queued_valid && queued.cancel && !cancel_pending &&
                          32'(queued.desc.slot) < SLOTS;
-  assign length_ok     = queued.desc.frame_len >= LEN_W'(MIN_FRAME) &&
-                         queued.desc.frame_len <= LEN_W'(MAX_FRAME);
+  assign length_ok     = at_least(16'(queued.desc.frame_len), 16'(MIN_FRAME)) &&
+                         !at_least(16'(queued.desc.frame_len), 16'(MAX_FRAME + 1));
 
   // a cancel that finds its slot sending or empty lost the race and needs no answer
   assign cancel_answer   = cancel_pending && !done_pending && !start_pending &&
@@ -181,7 +186,7 @@ module port_tx
   // arrives registered one cycle later still. A port therefore asks from the
   // eleventh gap byte on, so that a granted frame starts right after the gap.
   assign can_request = (mac_state == MAC_IDLE ||
-                        (mac_state == MAC_GAP && mac_count >= LEN_W'(10))) &&
+                        (mac_state == MAC_GAP && at_least(16'(mac_count), 16'd10))) &&
                        !done_pending && !cancel_pending && !cancel_take && !start;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -275,6 +280,7 @@ module port_tx
     if (load) begin
       slot_desc[queued.desc.slot]      <= queued.desc;
       slot_wire[queued.desc.slot]      <= wire_bytes_of(queued.desc.frame_len);
+      slot_session[queued.desc.slot]   <= queued.desc.session;
       slot_hold_need[queued.desc.slot] <= {1'b0, wire_bytes_of(queued.desc.frame_len)} +
                                            (LEN_W + 1)'(3);
     end
@@ -321,8 +327,10 @@ module port_tx
   logic [1:0]                      hold_newest;
   logic [1:0]                      hold_write;
   logic [HOLDS-1:0]                hold_end;
+  logic [HOLDS*HOLDS-1:0]          hold_older;
+  logic [HOLDS-1:0]                hold_oldest;
+  logic [LEN_W-1:0]                oldest_left;
   logic [SLOTS-1:0]                hold_clear;
-  logic [SLOTS*HOLDS-1:0]          hold_fits;
   logic [SLOTS*HOLDS-1:0]          hold_same;
   logic                            first_started;
   logic [SESSION_W-1:0]            first_started_session;
@@ -345,6 +353,7 @@ module port_tx
     if (!hold_up) begin
       hold_live    <= '0;
       hold_left    <= '0;
+      hold_older   <= '0;
       hold_newest  <= '0;
       raise_recent <= '0;
     end else begin
@@ -357,8 +366,15 @@ module port_tx
           hold_left[e] <= LEN_W'(HOLD_CYCLES - 1);
         end
       end
-      if (raise_now)
+      // age order, bit i * HOLDS + j set while entry i is older than entry j
+      if (raise_now) begin
         hold_newest <= hold_write;
+        for (int j = 0; j < HOLDS; j++)
+          if (hold_write != 2'(j)) begin
+            hold_older[int'(hold_write) * HOLDS + j] <= 1'b0;
+            hold_older[j * HOLDS + int'(hold_write)] <= 1'b1;
+          end
+      end
       raise_recent <= {raise_recent[0], raise_now};
     end
 
@@ -374,22 +390,35 @@ module port_tx
     end
 
   // hold test per slot
-  // The comparisons are registered, so the test sees the table of two cycles
-  // before, for a start two cycles later. A raise is kept out of that window
-  // by hold_fresh, and a late end only makes the test stricter. A
-  // continuation of a session with a hold is kept back whatever its length.
+  // Every entry counts down from the same start, so the oldest live entry has
+  // the fewest cycles left and only its deadline is compared. At least the
+  // wire bytes plus three left now is more than that left one cycle before,
+  // the count that the registered session matches see. The test is used two
+  // cycles later, a raise is kept out of that window by hold_fresh and a new
+  // descriptor by just_loaded. A continuation of a session with a hold is
+  // kept back whatever its length.
+  always_comb begin
+    oldest_left = '0;
+    for (int e = 0; e < HOLDS; e++) begin
+      hold_oldest[e] = hold_live[e];
+      for (int j = 0; j < HOLDS; j++)
+        if (j != e && hold_live[j] && !hold_older[e * HOLDS + j])
+          hold_oldest[e] = 1'b0;
+      if (hold_oldest[e])
+        oldest_left = oldest_left | hold_left[e];
+    end
+  end
+
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++)
-      for (int e = 0; e < HOLDS; e++) begin
-        hold_fits[s * HOLDS + e] <= {1'b0, hold_left[e]} > slot_hold_need[s];
+      for (int e = 0; e < HOLDS; e++)
         hold_same[s * HOLDS + e] <= hold_session[e] == slot_desc[s].session;
-      end
 
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
-      hold_clear[s] = 1'b1;
+      hold_clear[s] = hold_live == '0 || {1'b0, oldest_left} >= slot_hold_need[s];
       for (int e = 0; e < HOLDS; e++)
-        if (hold_live[e] && (!hold_fits[s * HOLDS + e] || hold_same[s * HOLDS + e]))
+        if (hold_live[e] && hold_same[s * HOLDS + e])
           hold_clear[s] = 1'b0;
     end
 
@@ -398,7 +427,7 @@ module port_tx
       if (raise_now && hold_write == 2'(e))
         hold_session[e] <= held.session;
     if (start)
-      first_started_session <= slot_desc[start_slot].session;
+      first_started_session <= slot_session[start_slot];
   end
 
   // mac
@@ -423,7 +452,7 @@ module port_tx
             mac_state <= MAC_PREAMBLE;
             mac_count <= LEN_W'(1);
             mac_slot  <= start_slot;
-            mac_last  <= slot_desc[start_slot].frame_len - LEN_W'(1);
+            mac_last  <= slot_wire[start_slot] - LEN_W'(WIRE_EXTRA + 1);
             mac_byte  <= 8'h55;
             mac_valid <= 1'b1;
           end
@@ -437,7 +466,7 @@ module port_tx
           end
         end
         MAC_DATA: begin
-          mac_byte  <= mac_word[63:56];
+          mac_byte  <= mac_data;
           mac_valid <= 1'b1;
           mac_count <= mac_count + LEN_W'(1);
           if (mac_count == mac_last) begin
@@ -446,7 +475,7 @@ module port_tx
           end
         end
         MAC_FCS: begin
-          mac_byte  <= ~mac_crc[7:0];
+          mac_byte  <= mac_fcs;
           mac_valid <= 1'b1;
           mac_count <= mac_count + LEN_W'(1);
           if (mac_count == LEN_W'(3)) begin
@@ -477,7 +506,7 @@ module port_tx
     end
 
   // slot words are read two byte times ahead of their first byte, and the
-  // read data is registered once before it joins the byte shifter
+  // read data is registered once before it reaches the word register
   logic [63:0] ram_word;
 
   always_comb begin
@@ -494,6 +523,11 @@ module port_tx
   always_ff @(posedge clk)
     ram_word <= ram_data;
 
+  // bytes are picked from the word and the fcs by the byte count, so
+  // neither register shifts
+  assign mac_data = mac_word[8 * (7 - mac_count[2:0]) +: 8];
+  assign mac_fcs  = ~mac_crc[8 * mac_count[1:0] +: 8];
+
   always_ff @(posedge clk)
     case (mac_state)
       MAC_PREAMBLE: begin
@@ -502,11 +536,10 @@ module port_tx
           mac_word <= ram_word;
       end
       MAC_DATA: begin
-        mac_crc  <= crc32_byte(mac_crc, mac_word[63:56]);
-        mac_word <= mac_count[2:0] == 3'd7 ? ram_word : {mac_word[55:0], 8'd0};
+        mac_crc <= crc32_byte(mac_crc, mac_data);
+        if (mac_count[2:0] == 3'd7)
+          mac_word <= ram_word;
       end
-      MAC_FCS:
-        mac_crc <= {8'd0, mac_crc[31:8]};
       default: ;
     endcase
 
@@ -521,14 +554,14 @@ module port_tx
     if (mac_state == MAC_FCS && mac_count == LEN_W'(3)) begin
       done_event.kind       <= TXE_DONE;
       done_event.slot       <= mac_slot;
-      done_event.session    <= slot_desc[mac_slot].session;
+      done_event.session    <= slot_session[mac_slot];
       done_event.wire_bytes <= slot_wire[mac_slot];
       done_event.start_us   <= '0;
     end
     if (cancel_take) begin
       cancel_event.kind       <= TXE_CANCELLED;
       cancel_event.slot       <= queued.desc.slot;
-      cancel_event.session    <= slot_desc[queued.desc.slot].session;
+      cancel_event.session    <= slot_session[queued.desc.slot];
       cancel_event.wire_bytes <= slot_wire[queued.desc.slot];
       cancel_event.start_us   <= '0;
     end
@@ -537,7 +570,7 @@ module port_tx
   always_comb begin
     reject_event.kind       = TXE_CANCELLED;
     reject_event.slot       = reject_slot;
-    reject_event.session    = slot_desc[reject_slot].session;
+    reject_event.session    = slot_session[reject_slot];
     reject_event.wire_bytes = slot_wire[reject_slot];
     reject_event.start_us   = '0;
   end
@@ -555,7 +588,7 @@ module port_tx
     if (start) begin
       start_event.kind       <= TXE_START;
       start_event.slot       <= start_slot;
-      start_event.session    <= slot_desc[start_slot].session;
+      start_event.session    <= slot_session[start_slot];
       start_event.wire_bytes <= slot_wire[start_slot];
       start_event.start_us   <= now_us;
     end
