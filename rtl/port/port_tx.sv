@@ -81,9 +81,7 @@ module port_tx
   logic [LEN_W-1:0]  mac_last;
   logic [SLOT_W-1:0] mac_slot;
   logic [63:0]       mac_word;
-  logic [7:0]        mac_data;
   logic [31:0]       mac_crc;
-  logic [7:0]        mac_fcs;
   logic [7:0]        mac_byte;
   logic              mac_valid;
   logic              done_pending;
@@ -466,7 +464,7 @@ module port_tx
           end
         end
         MAC_DATA: begin
-          mac_byte  <= mac_data;
+          mac_byte  <= mac_word[63:56];
           mac_valid <= 1'b1;
           mac_count <= mac_count + LEN_W'(1);
           if (mac_count == mac_last) begin
@@ -475,7 +473,7 @@ module port_tx
           end
         end
         MAC_FCS: begin
-          mac_byte  <= mac_fcs;
+          mac_byte  <= ~mac_crc[7:0];
           mac_valid <= 1'b1;
           mac_count <= mac_count + LEN_W'(1);
           if (mac_count == LEN_W'(3)) begin
@@ -506,7 +504,7 @@ module port_tx
     end
 
   // slot words are read two byte times ahead of their first byte, and the
-  // read data is registered once before it reaches the word register
+  // read data is registered once before it joins the byte shifter
   logic [63:0] ram_word;
 
   always_comb begin
@@ -523,11 +521,6 @@ module port_tx
   always_ff @(posedge clk)
     ram_word <= ram_data;
 
-  // bytes are picked from the word and the fcs by the byte count, so
-  // neither register shifts
-  assign mac_data = mac_word[8 * (7 - mac_count[2:0]) +: 8];
-  assign mac_fcs  = ~mac_crc[8 * mac_count[1:0] +: 8];
-
   always_ff @(posedge clk)
     case (mac_state)
       MAC_PREAMBLE: begin
@@ -536,10 +529,11 @@ module port_tx
           mac_word <= ram_word;
       end
       MAC_DATA: begin
-        mac_crc <= crc32_byte(mac_crc, mac_data);
-        if (mac_count[2:0] == 3'd7)
-          mac_word <= ram_word;
+        mac_crc  <= crc32_byte(mac_crc, mac_word[63:56]);
+        mac_word <= mac_count[2:0] == 3'd7 ? ram_word : {mac_word[55:0], 8'd0};
       end
+      MAC_FCS:
+        mac_crc <= {8'd0, mac_crc[31:8]};
       default: ;
     endcase
 

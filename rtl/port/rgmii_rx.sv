@@ -44,6 +44,8 @@ module rgmii_rx
 
   state_e      state;
   logic [11:0] position;
+  logic        header_zone;
+  logic [6:0]  header_position;
   logic [31:0] crc;
   logic        error_seen;
   logic        take;
@@ -54,10 +56,11 @@ module rgmii_rx
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state      <= WAIT_IDLE;
-      position   <= '0;
-      crc        <= CRC32_INIT;
-      error_seen <= 1'b0;
+      state       <= WAIT_IDLE;
+      position    <= '0;
+      header_zone <= 1'b1;
+      crc         <= CRC32_INIT;
+      error_seen  <= 1'b0;
     end else begin
       case (state)
         WAIT_IDLE:
@@ -80,12 +83,15 @@ module rgmii_rx
       endcase
 
       if (state != FRAME) begin
-        position   <= '0;
-        crc        <= CRC32_INIT;
-        error_seen <= 1'b0;
+        position    <= '0;
+        header_zone <= 1'b1;
+        crc         <= CRC32_INIT;
+        error_seen  <= 1'b0;
       end else if (rx_dv) begin
-        if (position != '1)
-          position <= position + 12'd1;
+        if (position != '1) begin
+          position    <= position + 12'd1;
+          header_zone <= header_zone && position[5:0] != 6'h3F;
+        end
         crc <= crc32_byte(crc, rx_byte);
         if (rx_er)
           error_seen <= 1'b1;
@@ -115,42 +121,45 @@ module rgmii_rx
   logic [16:0] checksum_sum;
 
   // Every field lies in the first 64 bytes, so a field is decoded from the
-  // low six position bits through a constant mask. Range compares of the
-  // position would each cost a carry chain.
-  function automatic logic in_field(input logic [11:0] at, input int first, input int last);
+  // low six position bits through a constant mask, and a register keeps the
+  // position below 64. Range compares of the position would each cost a carry
+  // chain.
+  assign header_position = {!header_zone, position[5:0]};
+
+  function automatic logic in_field(input logic [6:0] at, input int first, input int last);
     logic [63:0] mask;
     for (int i = 0; i < 64; i++)
       mask[i] = i >= first && i <= last;
-    return at[11:6] == '0 && mask[at[5:0]];
+    return !at[6] && mask[at[5:0]];
   endfunction
 
   always_ff @(posedge clk)
     if (state != FRAME) begin
       checksum_sum <= '0;
     end else if (rx_dv) begin
-      if (in_field(position, 0, 5))   dst_mac         <= {dst_mac[39:0], rx_byte};
-      if (in_field(position, 6, 11))  src_mac         <= {src_mac[39:0], rx_byte};
-      if (in_field(position, 12, 13)) ethertype       <= {ethertype[7:0], rx_byte};
-      if (in_field(position, 14, 14)) version_ihl     <= rx_byte;
-      if (in_field(position, 16, 17)) total_len       <= {total_len[7:0], rx_byte};
-      if (in_field(position, 20, 21)) fragment        <= {fragment[5:0], rx_byte};
-      if (in_field(position, 23, 23)) protocol        <= rx_byte;
-      if (in_field(position, 26, 29)) src_ip          <= {src_ip[23:0], rx_byte};
-      if (in_field(position, 30, 33)) dst_ip          <= {dst_ip[23:0], rx_byte};
-      if (in_field(position, 34, 35)) udp_src         <= {udp_src[7:0], rx_byte};
-      if (in_field(position, 36, 37)) udp_dst         <= {udp_dst[7:0], rx_byte};
-      if (in_field(position, 38, 39)) udp_len         <= {udp_len[7:0], rx_byte};
-      if (in_field(position, 42, 42)) request_version <= rx_byte;
-      if (in_field(position, 43, 43)) request_type    <= rx_byte;
-      if (in_field(position, 44, 45)) session         <= {session[7:0], rx_byte};
-      if (in_field(position, 46, 49)) request_id      <= {request_id[23:0], rx_byte};
-      if (in_field(position, 50, 57)) first_seq       <= {first_seq[55:0], rx_byte};
-      if (in_field(position, 58, 59)) count           <= {count[7:0], rx_byte};
+      if (in_field(header_position, 0, 5))   dst_mac         <= {dst_mac[39:0], rx_byte};
+      if (in_field(header_position, 6, 11))  src_mac         <= {src_mac[39:0], rx_byte};
+      if (in_field(header_position, 12, 13)) ethertype       <= {ethertype[7:0], rx_byte};
+      if (in_field(header_position, 14, 14)) version_ihl     <= rx_byte;
+      if (in_field(header_position, 16, 17)) total_len       <= {total_len[7:0], rx_byte};
+      if (in_field(header_position, 20, 21)) fragment        <= {fragment[5:0], rx_byte};
+      if (in_field(header_position, 23, 23)) protocol        <= rx_byte;
+      if (in_field(header_position, 26, 29)) src_ip          <= {src_ip[23:0], rx_byte};
+      if (in_field(header_position, 30, 33)) dst_ip          <= {dst_ip[23:0], rx_byte};
+      if (in_field(header_position, 34, 35)) udp_src         <= {udp_src[7:0], rx_byte};
+      if (in_field(header_position, 36, 37)) udp_dst         <= {udp_dst[7:0], rx_byte};
+      if (in_field(header_position, 38, 39)) udp_len         <= {udp_len[7:0], rx_byte};
+      if (in_field(header_position, 42, 42)) request_version <= rx_byte;
+      if (in_field(header_position, 43, 43)) request_type    <= rx_byte;
+      if (in_field(header_position, 44, 45)) session         <= {session[7:0], rx_byte};
+      if (in_field(header_position, 46, 49)) request_id      <= {request_id[23:0], rx_byte};
+      if (in_field(header_position, 50, 57)) first_seq       <= {first_seq[55:0], rx_byte};
+      if (in_field(header_position, 58, 59)) count           <= {count[7:0], rx_byte};
 
       // ipv4 header sum over bytes 14 to 33
       // The carry out of each word is added back with the next one, through the
       // spare low bit of one adder, so the sum stays within 17 bits.
-      if (in_field(position, 14, 33)) begin
+      if (in_field(header_position, 14, 33)) begin
         if (!position[0])
           checksum_high <= rx_byte;
         else
@@ -305,16 +314,16 @@ module rgmii_rx
     frame_entry.kind = ENTRY_HEADER;
     frame_entry.aux  = 4'd0;
     frame_entry.data = address_fields;
-    if (in_field(position, 45, 45)) begin
+    if (in_field(header_position, 45, 45)) begin
       frame_entry.aux  = 4'd1;
       frame_entry.data = check_fields;
-    end else if (FEED && !in_field(position, 38, 38)) begin
+    end else if (FEED && !in_field(header_position, 38, 38)) begin
       frame_entry.kind = ENTRY_DATA;
       frame_entry.aux  = 4'b0111;
       frame_entry.data = payload_word_next;
     end
 
-    frame_push = take && (in_field(position, 38, 38) || in_field(position, 45, 45)) ||
+    frame_push = take && (in_field(header_position, 38, 38) || in_field(header_position, 45, 45)) ||
                  payload_take && payload_on && payload_lane == 3'd7 && !payload_last;
     frame_push = frame_push && !frame_overflow;
   end
