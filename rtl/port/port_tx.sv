@@ -325,10 +325,8 @@ module port_tx
   logic [1:0]                      hold_newest;
   logic [1:0]                      hold_write;
   logic [HOLDS-1:0]                hold_end;
-  logic [HOLDS*HOLDS-1:0]          hold_older;
-  logic [HOLDS-1:0]                hold_oldest;
-  logic [LEN_W-1:0]                oldest_left;
   logic [SLOTS-1:0]                hold_clear;
+  logic [SLOTS*HOLDS-1:0]          hold_fits;
   logic [SLOTS*HOLDS-1:0]          hold_same;
   logic                            first_started;
   logic [SESSION_W-1:0]            first_started_session;
@@ -351,7 +349,6 @@ module port_tx
     if (!hold_up) begin
       hold_live    <= '0;
       hold_left    <= '0;
-      hold_older   <= '0;
       hold_newest  <= '0;
       raise_recent <= '0;
     end else begin
@@ -364,15 +361,8 @@ module port_tx
           hold_left[e] <= LEN_W'(HOLD_CYCLES - 1);
         end
       end
-      // age order, bit i * HOLDS + j set while entry i is older than entry j
-      if (raise_now) begin
+      if (raise_now)
         hold_newest <= hold_write;
-        for (int j = 0; j < HOLDS; j++)
-          if (hold_write != 2'(j)) begin
-            hold_older[int'(hold_write) * HOLDS + j] <= 1'b0;
-            hold_older[j * HOLDS + int'(hold_write)] <= 1'b1;
-          end
-      end
       raise_recent <= {raise_recent[0], raise_now};
     end
 
@@ -388,35 +378,22 @@ module port_tx
     end
 
   // hold test per slot
-  // Every entry counts down from the same start, so the oldest live entry has
-  // the fewest cycles left and only its deadline is compared. At least the
-  // wire bytes plus three left now is more than that left one cycle before,
-  // the count that the registered session matches see. The test is used two
-  // cycles later, a raise is kept out of that window by hold_fresh and a new
-  // descriptor by just_loaded. A continuation of a session with a hold is
-  // kept back whatever its length.
-  always_comb begin
-    oldest_left = '0;
-    for (int e = 0; e < HOLDS; e++) begin
-      hold_oldest[e] = hold_live[e];
-      for (int j = 0; j < HOLDS; j++)
-        if (j != e && hold_live[j] && !hold_older[e * HOLDS + j])
-          hold_oldest[e] = 1'b0;
-      if (hold_oldest[e])
-        oldest_left = oldest_left | hold_left[e];
-    end
-  end
-
+  // The comparisons are registered, so the test sees the table of two cycles
+  // before, for a start two cycles later. A raise is kept out of that window
+  // by hold_fresh, and a late end only makes the test stricter. A
+  // continuation of a session with a hold is kept back whatever its length.
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++)
-      for (int e = 0; e < HOLDS; e++)
+      for (int e = 0; e < HOLDS; e++) begin
+        hold_fits[s * HOLDS + e] <= {1'b0, hold_left[e]} > slot_hold_need[s];
         hold_same[s * HOLDS + e] <= hold_session[e] == slot_desc[s].session;
+      end
 
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
-      hold_clear[s] = hold_live == '0 || {1'b0, oldest_left} >= slot_hold_need[s];
+      hold_clear[s] = 1'b1;
       for (int e = 0; e < HOLDS; e++)
-        if (hold_live[e] && hold_same[s * HOLDS + e])
+        if (hold_live[e] && (!hold_fits[s * HOLDS + e] || hold_same[s * HOLDS + e]))
           hold_clear[s] = 1'b0;
     end
 

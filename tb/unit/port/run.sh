@@ -173,11 +173,11 @@ plant refusal rtl/port/port_tx.sv tb_port_tx race \
 plant first_session rtl/port/port_tx.sv tb_port_tx hold \
   '(first_started && hold_session[e] == first_started_session)' 'first_started'
 plant own_session rtl/port/port_tx.sv tb_port_tx hold \
-  'hold_live[e] && hold_same[s * HOLDS + e]' "1'b0"
+  '!hold_fits[s * HOLDS + e] || hold_same[s * HOLDS + e]' '!hold_fits[s * HOLDS + e]'
 plant failed_request rtl/port/port_tx.sv tb_port_tx hold \
   '(fail_now && hold_newest == 2'"'"'(e) && hold_session[e] == held.session)' "1'b0"
 plant hold_need rtl/port/port_tx.sv tb_port_tx hold \
-  '{1'"'"'b0, oldest_left} >= slot_hold_need[s]' "{1'b0, oldest_left} + 12'd200 >= slot_hold_need[s]"
+  '{1'"'"'b0, hold_left[e]} > slot_hold_need[s]' "{1'b0, hold_left[e]} + 12'd200 > slot_hold_need[s]"
 
 if [ $failures -ne 0 ]; then
   echo "$failures failures"
