@@ -55,9 +55,12 @@ module port_tx
   } mac_state_e;
 
   // slot table
+  // The fields read by a slot number are kept again in arrays without reset,
+  // so that each read maps to a distributed RAM instead of a multiplexer.
   slot_state_e [SLOTS-1:0] slot_state;
   tx_desc_t    [SLOTS-1:0] slot_desc;
-  logic        [SLOTS-1:0][LEN_W-1:0] slot_wire;
+  (* ram_style = "distributed" *) logic [LEN_W-1:0]     slot_wire [SLOTS];
+  (* ram_style = "distributed" *) logic [SESSION_W-1:0] slot_session [SLOTS];
   logic        [SLOTS-1:0][LEN_W:0]   slot_hold_need;
   logic        [SLOTS-1:0] time_ok;
   logic        [SLOTS-1:0] hold_ok;
@@ -113,8 +116,8 @@ module port_tx
   assign load          = queued_valid && !queued.cancel && 32'(queued.desc.slot) < SLOTS;
   assign cancel_take   = queued_valid && queued.cancel && !cancel_pending &&
                          32'(queued.desc.slot) < SLOTS;
-  assign length_ok     = queued.desc.frame_len >= LEN_W'(MIN_FRAME) &&
-                         queued.desc.frame_len <= LEN_W'(MAX_FRAME);
+  assign length_ok     = at_least(16'(queued.desc.frame_len), 16'(MIN_FRAME)) &&
+                         !at_least(16'(queued.desc.frame_len), 16'(MAX_FRAME + 1));
 
   // a cancel that finds its slot sending or empty lost the race and needs no answer
   assign cancel_answer   = cancel_pending && !done_pending && !start_pending &&
@@ -181,7 +184,7 @@ module port_tx
   // arrives registered one cycle later still. A port therefore asks from the
   // eleventh gap byte on, so that a granted frame starts right after the gap.
   assign can_request = (mac_state == MAC_IDLE ||
-                        (mac_state == MAC_GAP && mac_count >= LEN_W'(10))) &&
+                        (mac_state == MAC_GAP && at_least(16'(mac_count), 16'd10))) &&
                        !done_pending && !cancel_pending && !cancel_take && !start;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -275,6 +278,7 @@ module port_tx
     if (load) begin
       slot_desc[queued.desc.slot]      <= queued.desc;
       slot_wire[queued.desc.slot]      <= wire_bytes_of(queued.desc.frame_len);
+      slot_session[queued.desc.slot]   <= queued.desc.session;
       slot_hold_need[queued.desc.slot] <= {1'b0, wire_bytes_of(queued.desc.frame_len)} +
                                            (LEN_W + 1)'(3);
     end
@@ -398,7 +402,7 @@ module port_tx
       if (raise_now && hold_write == 2'(e))
         hold_session[e] <= held.session;
     if (start)
-      first_started_session <= slot_desc[start_slot].session;
+      first_started_session <= slot_session[start_slot];
   end
 
   // mac
@@ -423,7 +427,7 @@ module port_tx
             mac_state <= MAC_PREAMBLE;
             mac_count <= LEN_W'(1);
             mac_slot  <= start_slot;
-            mac_last  <= slot_desc[start_slot].frame_len - LEN_W'(1);
+            mac_last  <= slot_wire[start_slot] - LEN_W'(WIRE_EXTRA + 1);
             mac_byte  <= 8'h55;
             mac_valid <= 1'b1;
           end
@@ -521,14 +525,14 @@ module port_tx
     if (mac_state == MAC_FCS && mac_count == LEN_W'(3)) begin
       done_event.kind       <= TXE_DONE;
       done_event.slot       <= mac_slot;
-      done_event.session    <= slot_desc[mac_slot].session;
+      done_event.session    <= slot_session[mac_slot];
       done_event.wire_bytes <= slot_wire[mac_slot];
       done_event.start_us   <= '0;
     end
     if (cancel_take) begin
       cancel_event.kind       <= TXE_CANCELLED;
       cancel_event.slot       <= queued.desc.slot;
-      cancel_event.session    <= slot_desc[queued.desc.slot].session;
+      cancel_event.session    <= slot_session[queued.desc.slot];
       cancel_event.wire_bytes <= slot_wire[queued.desc.slot];
       cancel_event.start_us   <= '0;
     end
@@ -537,7 +541,7 @@ module port_tx
   always_comb begin
     reject_event.kind       = TXE_CANCELLED;
     reject_event.slot       = reject_slot;
-    reject_event.session    = slot_desc[reject_slot].session;
+    reject_event.session    = slot_session[reject_slot];
     reject_event.wire_bytes = slot_wire[reject_slot];
     reject_event.start_us   = '0;
   end
@@ -555,7 +559,7 @@ module port_tx
     if (start) begin
       start_event.kind       <= TXE_START;
       start_event.slot       <= start_slot;
-      start_event.session    <= slot_desc[start_slot].session;
+      start_event.session    <= slot_session[start_slot];
       start_event.wire_bytes <= slot_wire[start_slot];
       start_event.start_us   <= now_us;
     end
