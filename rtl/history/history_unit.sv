@@ -72,8 +72,11 @@ module history_unit
   logic                store_up;
   logic                lookup_hold;
   logic                loss_active;
+  // loss window ends, kept for the unit testbench
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [MADDR_W-1:0]  loss_from;
   logic [MADDR_W-1:0]  loss_to;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [MADDR_W-1:0]  loss_from_distance;
   logic [MADDR_W-1:0]  loss_to_distance;
 
