@@ -42,6 +42,7 @@ rtl/session/session_table.sv
 rtl/session/timing_wheel.sv
 rtl/timebase.sv
 top/retx_fpga_top.sv
+lib/fpga/sim/DCCA.v
 lib/fpga/sim/DELAYF.v
 lib/fpga/sim/DELAYG.v
 lib/fpga/sim/EHXPLLL.v

@@ -1,5 +1,6 @@
 module reset_sync #(
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter bit TREE   = 1'b0
 ) (
   input  logic clk,
   input  logic arst_n,
@@ -14,6 +15,20 @@ module reset_sync #(
     else
       stage <= {stage[STAGES-2:0], 1'b1};
 
-  assign rst_n = stage[STAGES-1];
+  // A reset with thousands of loads is put on a global network through a DCCA, which reaches the LSR input
+  // of every slice. In the fabric the core reset alone took more than 13,000 general routing arcs.
+  if (TREE) begin : g_tree
+    logic reset;
+
+    DCCA u_global (
+      .CLKI (!stage[STAGES-1]),
+      .CE   (1'b1),
+      .CLKO (reset)
+    );
+
+    assign rst_n = !reset;
+  end else begin : g_local
+    assign rst_n = stage[STAGES-1];
+  end
 
 endmodule

@@ -171,7 +171,7 @@ module clock_reset #(
   assign a_domains_n = button_n && pll_a_lock && pll_a_ready;
   assign b_domains_n = button_n && pll_b_lock && pll_b_ready;
 
-  reset_sync u_reset_core (
+  reset_sync #(.TREE(1'b1)) u_reset_core (
     .clk    (clk_core),
     .arst_n (a_domains_n && !held[0]),
     .rst_n  (rst_core_n)

@@ -11,7 +11,7 @@ printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*rtl/retx_pkg.sv"\n
 
 status=0
 asic=(lib/asic/cdc_sync.sv lib/asic/reset_sync.sv lib/asic/clock_div2.sv lib/asic/sram_2p.sv)
-fpga=(lib/fpga/cdc_sync.sv lib/fpga/reset_sync.sv lib/fpga/clock_div2.sv lib/fpga/sram_2p.sv)
+fpga=(lib/fpga/cdc_sync.sv lib/fpga/reset_sync.sv lib/fpga/clock_div2.sv lib/fpga/sram_2p.sv lib/fpga/sim/DCCA.v)
 primitives=(lib/fpga/sim/models.vlt lib/fpga/sim/IDDRX1F.v lib/fpga/sim/ODDRX1F.v)
 host=(rtl/common/cdc_fifo.sv rtl/host/usb_bridge.sv rtl/host/reg_bank.sv rtl/host/mdio_master.sv rtl/host/counter_bank.sv rtl/host/host_unit.sv)
 
@@ -48,8 +48,9 @@ for cell in sram_1rw sram_2p clock_gate clock_div2 cdc_sync reset_sync ddr_in dd
   check "$cell" "lib/asic/$cell.sv"
 done
 for cell in sram_1rw sram_2p clock_gate clock_div2 cdc_sync reset_sync; do
-  check "$cell" "lib/fpga/$cell.sv"
+  check "$cell" "lib/fpga/$cell.sv" lib/fpga/sim/DCCA.v
 done
+check reset_sync:TREE=1 lib/fpga/reset_sync.sv lib/fpga/sim/DCCA.v
 check ddr_in lib/fpga/ddr_in.sv "${primitives[@]}"
 check ddr_out lib/fpga/ddr_out.sv "${primitives[@]}"
 check cdc_fifo "${asic[@]}" rtl/common/cdc_fifo.sv

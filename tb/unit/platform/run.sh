@@ -13,7 +13,7 @@ bench() {
   local name files log
   name=$(basename "$bench" .sv)_$form${copy:+_$(basename "$copy" .sv)}
   files=$(sed -n 's|^// files: ||p' "$bench")
-  [ "$form" = fpga ] && files=${files//lib\/asic\//lib\/fpga\/}
+  [ "$form" = fpga ] && files="${files//lib\/asic\//lib\/fpga\/} lib/fpga/sim/DCCA.v"
   [ -n "$original" ] && files=${files//$original/$copy}
   log=$out/$name.log
   iverilog -g2012 -s "$(basename "$bench" .sv)" -o "$out/$name.vvp" $files "$bench" > "$log" 2>&1 &&
