@@ -107,6 +107,14 @@ module rgmii_monitor #(
     int first;
     bit exempt;
     in_frame = 0;
+
+    // TX_CTL high before the board reset ends is the pins' power-up state under random initial values
+    if (start_time < real'(reset_ns)) begin
+      frame_fault = 0;
+      frame_unknown = 0;
+      return;
+    end
+
     frames++;
     exempt = near_reset(tx_reset_from, start_time, last_fall);
     if (count > 16384) begin

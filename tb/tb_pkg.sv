@@ -7,6 +7,7 @@ package tb_pkg;
   bit     end_reached;
   string  ev_dir;
   longint end_ns;
+  longint reset_ns;
   longint check_from_ns;
   real    rx_ppm_start [6];
   real    rx_ppm_end [6];

@@ -27,7 +27,6 @@ module tb_top;
   pullup (mdio[0]);
   pullup (mdio[1]);
 
-  longint reset_ns;
   longint timeout_ns;
   string  out_dir;
 

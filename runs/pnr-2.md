@@ -33,8 +33,8 @@ Info:     iter=5 wires=1481389 overused=78393 overuse=84414 archfail=NA
 
 Router2 needed about 6 minutes an iteration on the loaded machine. Overused wires went from 127,798 after its
 first iteration to 77,843 after the fourth and rose again to 78,393 after the fifth. It had not routed by the time the work was landed, so no routed
-timing, hold figure, crossing bound or bitstream exists for this commit. The placement is drawn in
-`placement-pnr2.png` (scripts/placement_png.py, each pixel block one tile, darker when more of its bels are
-used): the logic covers the whole device.
+timing, hold figure, crossing bound or bitstream exists for this commit. The placement, drawn with
+scripts/placement_png.py (each pixel block one tile, darker when more of its bels are used), covered the whole
+device. The picture kept in runs/ is that of run 6.
 
 The cause is the same as in run 1, logic well above the estimate. Run 3 tests whether area alone is the limit.
