@@ -52,42 +52,43 @@ inputs changes.
 
 ## Status
 
-Figures below come from commit 0b55fa4 unless a row names another. Runs are recorded in `runs/`.
+Figures below come from commit 6c66560 (synthesis, scenarios, CI) unless a row names another. Runs are
+recorded in `runs/`.
 
 | item | state |
 |---|---|
 | Top-level scenarios, ASIC form (Verilator, reference checker) | all 15 CI-length scenarios pass: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, pacing_empty_buckets, pacing_mixed_rates, pacing_one_port_burst, pacing_request_phase, reset_core, reset_rx, reset_sram, reset_tx, reset_usb |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | the same 15 pass (smoke, errors, reset_sram and the rest at 5a9731b, reset_core, reset_tx and smoke again at 0b55fa4) |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the five CI scenarios pass (smoke, errors, reset_core, reset_sram, reset_tx), again at 5e1f0b4, and all 15 pass in the coverage build of 5e1f0b4 |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule | checked by the reference checker in each of those runs |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset (`make four-state`) |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus |
-| Unit testbenches | port, history, session engine, reader, platform: each passes its own regression and catches its planted faults |
-| Protocol models | `make model` passes both Murphi models and their broken-rule runs (see the specification, Protocol models) |
+| Unit testbenches | port, history (`ci` mode), session engine, reader, platform: each passes its own regression and catches its planted faults; the history unit's full mode has three failing cases (known issue 14) |
+| Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4 (see the specification, Protocol models) |
 | Pins | all 209 port bits placed in the planned banks with their I/O standards (`make pins`) |
-| Synthesis and packing | synthesize and pack for the LFE5U-85F-8BG756 in CI |
-| Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn |
-| CI | `.ci/run` on a clean clone with an empty HOME passed at commit a8c012d in 11 min 17 s |
-| Full-size place and route | **not met**: logic is at 95% of the device and the design does not route (`runs/pnr-1.md`, `runs/pnr-2.md`) |
+| Synthesis and packing | 63,134 TRELLIS_COMB (75%), 34,365 TRELLIS_FF, 150 DP16KD, 3 MULT18X18D; in CI |
+| Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn, and row 2 follows its line into the history store |
+| CI | `.ci/run` on a clean clone with an empty HOME passed at commit 6c66560 in 10 min 18 s |
+| Full-size place and route | **not met**: the design is placed at 75% of the device (runs 5 and 6) but router2 levels off at 35,000 to 49,000 overused wires, with the overuse concentrated in the upper middle of the die (`runs/pnr-6.md`); no routed timing, crossing bounds or bitstream exist |
 | Clocks | **not met**: no clock has been shown to close in the full design |
 | Line coverage, netlist smoke test, full-length runs, four seeds, routed crossing bounds | **not run** at this commit (see the known issues) |
 
 ## Known issues
 
-1. **Area.** The design synthesizes to 79,495 TRELLIS_COMB cells at commit 5132151, 95% of the device and
-   53% above the requirements' estimate of 51,900 LUTs. Out-of-context figures per unit against the estimate:
-   eight range readers and the crossbar 32,378 against 20,000, the session engine 11,689 against 7,500, five
-   client ports and the cap about 12,000 against 12,000, the history unit about 5,300 against 5,500 (plus the
-   SRAM controller). Two full placements have been made and neither routed (`runs/pnr-1.md`, `runs/pnr-2.md`).
-   An exploratory run with six readers came to 69,595 cells, 83%, and did not route either, so area is not the
-   only limit (`runs/pnr-3.md`). The readers' 64-bit
-   sequence arithmetic, byte shifters and header selects and the session engine's wide slot and pipeline
-   registers are the places to cut next.
-2. **Timing.** No clock closes in the full design. After placement at commit 5132151 the estimates were far
-   below target (see `runs/pnr-2.md`). Out of context: the history unit 71.5 to 73.7 MHz, the session engine
-   67.9 and 72.4 MHz, one range reader 91.7 MHz, the crossbar 85.5 MHz (each against 67 MHz, 50 MHz plus a
-   third), the crossing FIFO 275 MHz or better, the SRAM controller 163 to 187 MHz against an aim of 200 MHz
-   (before the crossing FIFO change), and five client ports with the cap 148.6 and 121.4 MHz on clk_tx against
-   167 MHz (121.4 MHz fails even 125 MHz).
+1. **Area.** The design synthesizes to 63,134 TRELLIS_COMB cells at commit 6c66560, 75% of the device and
+   22% above the requirements' estimate of 51,900 LUTs (from 79,495 at commit 5132151). The eight range
+   readers (24,213 positions in a hierarchical count, `runs/pnr-5.md`, against 20,000) and the counter bank
+   (4,617, whose pending counts are eight bits wider than each counter's step and whose visit decode is one
+   comparator per counter) are the places to cut next. The ports, the session engine and the history unit are
+   within about 15% of their estimates. Single-unit synthesis figures move by up to 5% from one run to the
+   next with ABC's choices, so small changes were judged by averages.
+2. **Timing.** No clock closes in the full design. After placement at commit a51781c the estimates were
+   clk_core 34.5, clk_sram 102.0, clk_tx 70.2 and rgmii_rxc 96.1 to 162.9 MHz (`runs/pnr-5.md`). Out of
+   context: the history unit 76.2 to 77.6 MHz, the session engine 73.7 to 78.9 MHz, one range reader 95.1 MHz,
+   the crossbar 87.2 MHz (each against 67 MHz, 50 MHz plus a third), one client port 172.7 MHz on clk_tx, five
+   client ports with the cap 136.6 to 146.3 MHz on clk_tx against 167 MHz (limited by the TX-side reset
+   synchronizers of the crossing FIFOs, which synthesis merges into one heavily loaded flip-flop, and the CRC
+   update), and the SRAM domain 180.4 to 188.2 MHz against an aim of 200 MHz (reset fanout and the crossing
+   FIFO pointers). These unit figures were measured on the units' working copies before they were merged.
 3. **SRAM write-then-read overlap.** With the assumed data-sheet figures the FPGA keeps driving a write's data
    up to 2.77 ns into the SRAM's turn-on for the read that follows it in the same pair (doc/interface.rst,
    SRAM interface). The simulation models hide it, because ODDRX1F has no clock-to-pad delay in them. An idle
@@ -100,11 +101,11 @@ Figures below come from commit 0b55fa4 unless a row names another. Runs are reco
 5. **Netlist smoke test.** `scripts/sim_netlist.sh` runs a scenario on the synthesized netlist under Icarus,
    but Icarus had not finished elaborating the 110 MB netlist after 45 minutes, so there is no result.
 6. **Coverage.** `scripts/coverage.sh` measured 92.3% of the RTL's lines with the six CI scenarios and
-   four_state on both forms, but on sources before the fixes of this commit, when those runs failed the
-   checker. It has not been rerun on passing runs.
-7. **Not run at this commit:** the full-length runs (`long_full`, `long_wrap`) on the RTL, place and route on
-   four seeds, the routed crossing bounds (`scripts/check_crossings.py`, which needs a routed report), the
-   bitstream, and `make model` after the latest RTL changes.
+   four_state on both forms, but on sources before the fixes of commit 0b55fa4, when those runs failed the
+   checker. It has not been rerun on passing runs or after the area work.
+7. **Not run at this commit:** the full-length runs (`long_full`, `long_wrap`) on the RTL, a routed design on
+   four seeds, the routed crossing bounds (`scripts/check_crossings.py`, which needs a routed report) and the
+   bitstream.
 8. **Bank grants under load.** In reset_tx a reader waited 32 us for its SRAM reads (123 grants in about
    1,625 cycles of requests) while other readers were served. The latency checks pass, but the arbiter's
    fairness between continuation readers has not been examined.
@@ -119,3 +120,25 @@ Figures below come from commit 0b55fa4 unless a row names another. Runs are reco
     one session on one port. What they leave out is listed in the specification, Protocol models.
 13. **Models of board parts.** The MDIO side has no PHY model (reads return ones), and the SRAM, USB bridge and
     RGMII figures are assumed from data-sheet classes, as listed in tb/README.md and doc/interface.rst.
+14. **History unit, full mode.** Three Icarus runs of the FPGA form in `tb/unit/history/run.sh` full mode
+    (saturate, reset, sram-reset) fail with DQ contention reported by the SRAM model. They fail the same way at
+    commit 2ae77de, and look like the write-then-read overlap of known issue 3. CI runs the `ci` mode, which
+    leaves them out.
+15. **Collisions in two-port RAMs.** A read of the word being written returns X in both cell libraries, and
+    every scenario passes with that model. The scenarios exercise such collisions only in the pacer's bucket
+    RAM, the scheduler's merge RAM and the flags RAM (counted in smoke, latency_full_load and reset_core), so
+    other memories are covered by reasoning alone.
+16. **Initialization instead of reset.** The scheduler's word summaries and round-robin pointers are distributed
+    RAM cleared by the 1,024-cycle initialization that follows every core reset, and several session engine
+    RAMs (slot frame fields, the session copy, the bypass records) are read only for entries written since the
+    reset. This is exact because initialization always follows a reset.
+17. **Sequence wrap.** When the newest sequence number is 2^64 - 1, the feed logger accepts every sequence
+    number, where the specification's sequence rule drops those at or below newest.
+18. **Loss window.** If resets of the SRAM domain follow each other less than a history apart, the loss window
+    never expires, and once its start lies more than 2^25 bytes behind the frontier its distance wraps and the
+    LOST test misjudges records.
+19. **TX slot after a core reset.** `port_tx` accepts a descriptor into a slot that is still sending, which can
+    happen after a core reset because the core no longer knows what the TX side is sending. The new frame is
+    then lost when the old frame's DONE frees the slot.
+20. **Shared machine.** `tb/run.sh` builds Verilator with `-j $(nproc)` and `tb/unit/reader/run.sh` with
+    `-j 4`, whatever the make job count.
