@@ -70,7 +70,8 @@ recorded in `runs/`.
 | CI | `.ci/run` on a clean clone with an empty HOME passed at commit 6c66560 in 10 min 18 s |
 | Full-size place and route | **not met**: the design is placed at 75% of the device (runs 5 and 6) but router2 levels off at 35,000 to 49,000 overused wires, with the overuse concentrated in the upper middle of the die (`runs/pnr-6.md`); no routed timing, crossing bounds or bitstream exist |
 | Clocks | **not met**: no clock has been shown to close in the full design |
-| Line coverage, netlist smoke test, full-length runs, four seeds, routed crossing bounds | **not run** at this commit (see the known issues) |
+| Line coverage | 95.2% of the RTL's lines with coverage points (3,383 of 3,554) and 97.1% of the cell libraries', from all 15 scenarios on both forms at 09e3c9c, every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
+| Netlist smoke test, full-length runs, four seeds, routed crossing bounds | **not run** at this commit (see the known issues) |
 
 ## Known issues
 
@@ -100,9 +101,10 @@ recorded in `runs/`.
    frame as a frame under way, as the checker does.
 5. **Netlist smoke test.** `scripts/sim_netlist.sh` runs a scenario on the synthesized netlist under Icarus,
    but Icarus had not finished elaborating the 110 MB netlist after 45 minutes, so there is no result.
-6. **Coverage.** `scripts/coverage.sh` measured 92.3% of the RTL's lines with the six CI scenarios and
-   four_state on both forms, but on sources before the fixes of commit 0b55fa4, when those runs failed the
-   checker. It has not been rerun on passing runs or after the area work.
+6. **Coverage.** The lines never executed are listed in the coverage summary. The lowest files are
+   `mdio_master.sv` (54.9%, the scenarios issue no MDIO read) and `trace_capture.sv` (56.0%, few trigger
+   modes are exercised). `scripts/coverage.sh` reports a figure even when a run fails the checker, so the
+   figure counts only together with the per-run verdicts that its summary lists.
 7. **Not run at this commit:** the full-length runs (`long_full`, `long_wrap`) on the RTL, a routed design on
    four seeds, the routed crossing bounds (`scripts/check_crossings.py`, which needs a routed report) and the
    bitstream.
