@@ -268,6 +268,37 @@ TX recovery, the cap's reset level, the loss window and the timing wheel) were r
        wheel again when that slot comes due.
      - session unit case ``mixed``
 
+Faults in later changes
+-----------------------
+
+Three later changes to the architecture were worked through in the same way: the counter bank, which holds
+every counter in one block RAM and visits one counter per cycle (the largest step of every source against its
+pending width, the 146-cycle lag, reads across and just after a core reset and during the clearing pass), the
+source MAC address put into response frames by the TX crossbar (the byte layout of slot words 0 and 1, every
+write that can reach those words, a PORT_MAC write during a frame), and two-port RAMs whose read of the word
+being written is undefined (every ``sram_2p`` instance). The first two showed no fault. The third showed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 30
+     - The scheduler's search reads a bitmap word while an S7 update of a session in the same 32-session word
+       writes it. The FPGA memory returns an undefined word, so the search can propose a session that is not
+       ready (the dispatch is refused in S6 and about ten cycles are lost) or pass over ready sessions until
+       the round robin comes back to them. With about 200 sessions on a port, about one search read in seven
+       meets a write while the pipeline is busy.
+     - low
+     - Each search read keeps whether it met a write of its word and the written word, which is taken in place
+       of the RAM output.
+     - not exercised: an instrumented run of smoke, latency_full_load and reset_core saw no search read meet a
+       write. The scenarios and the session unit testbench pass with the change.
+
 Top-level results
 -----------------
 
@@ -275,7 +306,8 @@ The top-level scenarios were run in Verilator and judged by the reference checke
 scenarios of CI length at commit 53b95f4. The FPGA form, with the SRAM and PLL models, passes the same 15 at
 commit 5a9731b after the SRAM read capture was moved to the third cycle, and reset_core, reset_tx and smoke pass
 on both forms again at commit 0b55fa4 after the TX slots are emptied on a core reset (the record of these runs
-is in ``runs/sim-1.md``). CI runs all 15 on the ASIC form and five on the FPGA form. The full-length scenarios
+is in ``runs/sim-1.md``). After the area work all 15 pass on both forms in the coverage build of commit
+09e3c9c. CI runs all 15 on the ASIC form and five on the FPGA form. The full-length scenarios
 ``long_wrap`` and ``long_full`` have not been run on the RTL.
 
 ============================================================================= ========= ============

@@ -304,11 +304,22 @@ module session_scheduler
   logic [5:0]  next_word;
   logic [31:0] above_mask;
 
+  // The search reads its word while a pipeline update may write the same word, which the two-port RAM
+  // leaves undefined, so the written word is kept with each read and taken in its place.
+  logic        search_collided;
+  logic [63:0] search_written;
+
+  always_ff @(posedge clk)
+    if (search_re) begin
+      search_collided <= bitmap_we && bitmap_waddr == search_raddr;
+      search_written  <= bitmap_wdata;
+    end
+
   // the bitmap word is registered before the search, for timing
   logic [63:0] search_word;
 
   always_ff @(posedge clk)
-    search_word <= search_rdata;
+    search_word <= search_collided ? search_written : search_rdata;
 
   always_comb begin
     word_bits    = chosen_first ? search_word[63:32] : search_word[31:0];
