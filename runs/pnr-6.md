@@ -56,5 +56,5 @@ The placement of seed 1 is drawn in `placement-pnr6.png` (scripts/placement_png.
 The design is placed at 75% and does not route because a region of the fabric is overfull, while the device
 as a whole has room. The wide paths that meet there (the eight readers' 64-bit writes into the crossbar and
 five ports, the two 64-bit history responses broadcast to eight readers, and the session engine between them)
-are the candidates. A third run with the analytic placer at a lower target density was started to test
-whether spreading the logic is enough; its outcome is recorded in the README.
+are the candidates. Run 7 (`runs/pnr-7.md`) tests whether spreading the logic with the analytic placer at
+a lower target density is enough.
