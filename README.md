@@ -52,13 +52,13 @@ inputs changes.
 
 ## Status
 
-Figures below come from commit 6c66560 (synthesis, scenarios, CI) unless a row names another. Runs are
+Figures below come from commit 6c66560 (synthesis) and 9142482 (scenarios, CI) unless a row names another. Runs are
 recorded in `runs/`.
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 15 CI-length scenarios pass: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, pacing_empty_buckets, pacing_mixed_rates, pacing_one_port_burst, pacing_request_phase, reset_core, reset_rx, reset_sram, reset_tx, reset_usb |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | the five CI scenarios pass (smoke, errors, reset_core, reset_sram, reset_tx), again at 5e1f0b4, and all 15 pass in the coverage build of 5e1f0b4 |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | all 15 CI-length scenarios pass at 9142482: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, pacing_empty_buckets, pacing_mixed_rates, pacing_one_port_burst, pacing_request_phase, reset_core, reset_rx, reset_sram, reset_tx, reset_usb |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the five CI scenarios pass at 9142482 (smoke, errors, reset_core, reset_sram, reset_tx), and all 15 pass in the coverage build of 09e3c9c |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule | checked by the reference checker in each of those runs |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset (`make four-state`) |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus |
@@ -67,7 +67,7 @@ recorded in `runs/`.
 | Pins | all 209 port bits placed in the planned banks with their I/O standards (`make pins`) |
 | Synthesis and packing | 63,134 TRELLIS_COMB (75%), 34,365 TRELLIS_FF, 150 DP16KD, 3 MULT18X18D; in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn, and row 2 follows its line into the history store |
-| CI | `.ci/run` on a clean clone with an empty HOME passed at commit 6c66560 in 10 min 18 s |
+| CI | `.ci/run` on a clean clone with an empty HOME passed at commit 9142482 in 9 min 46 s (and at 6c66560 in 10 min 18 s) |
 | Full-size place and route | **not met**: the design is placed at 75% of the device (runs 5 to 7) but router2 levels off at 28,000 to 49,000 overused wires, with the overuse where the eight readers, the TX crossbar and the ports meet (`runs/pnr-6.md`, `runs/pnr-7.md`); no routed timing, crossing bounds or bitstream exist |
 | Clocks | **not met**: no clock has been shown to close in the full design |
 | Line coverage | 95.2% of the RTL's lines with coverage points (3,383 of 3,554) and 97.1% of the cell libraries', from all 15 scenarios on both forms at 09e3c9c, every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
