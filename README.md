@@ -68,7 +68,7 @@ recorded in `runs/`.
 | Synthesis and packing | 63,134 TRELLIS_COMB (75%), 34,365 TRELLIS_FF, 150 DP16KD, 3 MULT18X18D; in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn, and row 2 follows its line into the history store |
 | CI | `.ci/run` on a clean clone with an empty HOME passed at commit 9142482 in 9 min 46 s (and at 6c66560 in 10 min 18 s) |
-| Full-size place and route | **not met**: the design is placed at 75% of the device (runs 5 to 7) but router2 levels off at 28,000 to 49,000 overused wires, with the overuse where the eight readers, the TX crossbar and the ports meet (`runs/pnr-6.md`, `runs/pnr-7.md`); no routed timing, crossing bounds or bitstream exist |
+| Full-size place and route | **not met**: the design is placed at 75% of the device (runs 5 to 7) but router2 levels off at 27,000 to 49,000 overused wires, with the overuse where the eight readers, the TX crossbar and the ports meet (`runs/pnr-6.md`, `runs/pnr-7.md`); no routed timing, crossing bounds or bitstream exist |
 | Clocks | **not met**: no clock has been shown to close in the full design |
 | Line coverage | 95.2% of the RTL's lines with coverage points (3,383 of 3,554) and 97.1% of the cell libraries', from all 15 scenarios on both forms at 09e3c9c, every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
 | Netlist smoke test, full-length runs, four seeds, routed crossing bounds | **not run** at this commit (see the known issues) |
@@ -82,7 +82,7 @@ recorded in `runs/`.
    comparator per counter) are the places to cut next. The ports, the session engine and the history unit are
    within about 15% of their estimates. Single-unit synthesis figures move by up to 5% from one run to the
    next with ABC's choices, so small changes were judged by averages. At 75% the design still does not
-   route. Router2 levels off at about 28,000 overused wires with the analytic placer at 70% density and at
+   route. Router2 levels off at about 27,000 to 29,000 overused wires with the analytic placer and at
    35,000 to 49,000 with the static placer, and the overuse lies where the eight readers, the TX crossbar and
    the ports meet (`runs/pnr-7.md`), so the history response broadcast and the crossbar are the paths to
    restructure before the next run. The flow's `pnr` target still uses the static placer.

@@ -1,7 +1,7 @@
-# Place and route 7: analytic placer at a lower density
+# Place and route 7: analytic placer
 
-The netlist of run 6 (commit 5e1f0b4), seed 1, placed with `--placer heap --placer-heap-beta 0.7` (a target
-density of 70% per region against the placer's default of 90%) and routed with router2, to test whether
+The netlist of run 6 (commit 5e1f0b4), seed 1, placed with `--placer heap --placer-heap-beta 0.7` (meant as a
+target density of 70% per region against the default of 90%) and routed with router2, to test whether
 spreading the logic relieves the region that run 6 found overfull. The placement was dumped before routing
 (a `--pre-route` script writing each cell's bel) so that the congestion map could be read against the units.
 
@@ -20,9 +20,15 @@ HeAP took 552 s and the annealing refinement 873 s. Estimates after placement:
 | overused wires, run 6 static seed 1 | 95,259 | 67,700 | 53,881 | 48,814 | | | | |
 | overused wires, run 7 | 93,030 | 62,091 | 45,097 | 35,722 | 31,291 | 29,098 | 28,379 | 29,028 |
 
-The lower density cut the overuse faster and further than the static placer on the same netlist, and the
+The analytic placer cut the overuse faster and further than the static placer on the same netlist, and the
 iterations took about three minutes instead of eight, but router2 levelled off again at about 28,000 overused
-wires and rose at its eighth iteration. The design is still not routed.
+wires, rose at its eighth iteration and stood at 31,908 after the tenth. The design is still not routed.
+
+Two more runs went side by side. With `--placer-heap-beta 0.6` and seed 1, every iteration so far overused
+exactly as many wires as with 0.7 (93,030 to 29,098 over six iterations), so the density setting made no
+difference, and the gain over run 6 comes from the analytic placer itself. Seed 2 at 0.7 came to 92,521,
+61,432, 43,753, 34,005, 28,959 and 26,747 over its first six iterations. Both were stopped there when the
+work was landed.
 
 ## Where the overuse is
 
