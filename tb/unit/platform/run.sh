@@ -110,8 +110,9 @@ plant usb_loss_early rtl/common/clock_reset.sv clock_reset_tb 'USB_LOSS_CYCLES  
 plant sram_with_core rtl/common/clock_reset.sv clock_reset_tb 'a_domains_n \&\& !held\[1\]' 'a_domains_n \&\& !held[0]'
 plant commit_lost rtl/host/reg_bank.sv host_unit_tb 'if (!writing || addr != ADDR_SESS_COMMIT || !commit_busy)' 'if (1'"'"'b1)'
 plant pop_unphased rtl/host/usb_bridge.sv host_unit_tb 'assign cmd_pop = cmd_ready \&\& hk_enable;' 'assign cmd_pop = cmd_ready;'
-plant bank_keep rtl/host/counter_bank.sv host_unit_tb "(int'(turn) == index ? '0 : pending)" "pending"
-plant bank_no_clear rtl/host/counter_bank.sv host_unit_tb "(visit_clear ? 32'd0 : stored)" "stored"
+plant bank_keep rtl/host/counter_bank.sv host_unit_tb "{1'b0, count_now} - {1'b0, last_count}" "{1'b0, count_now}"
+plant bank_no_clear rtl/host/counter_bank.sv host_unit_tb "clear_one ? '0 : stored" "stored"
+plant bank_late_carry rtl/host/counter_bank.sv counter_bank_tb "late_held <= carry;" "late_held <= 1'b0;"
 plant mac_index rtl/host/reg_bank.sv host_unit_tb "assign mac_port = 3'(addr\[7:3\] - 5'd4);" "assign mac_port = addr[5:3];"
 plant fine_phase lib/fpga/sim/EHXPLLL.v pll_model_tb '(fphase - CLKOP_FPHASE) \/ 8.0' '(fphase - CLKOP_FPHASE) \/ 4.0'
 plant delay_direction lib/fpga/sim/DELAYF.v delay_model_tb 'if (!DIRECTION \&\& steps < MAX_STEPS)' 'if (DIRECTION \&\& steps < MAX_STEPS)'
