@@ -647,13 +647,16 @@ The counters are read at COUNTER i (address 0x1000 + 4i). Every counter is 32 bi
 a reset of the core and wraps. The names are those of the test scenarios' counter list.
 
 Each unit presents the events of a cycle as one step per counter, registered, and the counter bank in the host
-unit holds the 144 counters in one block RAM. The bank visits one counter per core cycle in turn. A pending count
-per counter collects the steps between two visits, and the visit adds it to the stored value. A counter therefore
-lags its events by at most 146 core cycles (2.92 us): one cycle in the unit's step register, up to 144 cycles
-until the visit, and one cycle for the write. The pending count of a counter is 8 bits wider than its widest step
-(9 bits for rx_overflows, 11 for tx_bytes, 2 for the history word counts, 3 for session.handed and
-session.cancels_sent, 16 for records sent, 1 elsewhere), so it holds the steps of 255 cycles. The first pass
-after a reset of the core writes the pending counts alone, which clears the RAM.
+unit holds the totals of the 144 counters in a RAM of 256 x 56 bits. A counter whose steps are one bit wide counts
+them in an 8-bit LFSR that is never cleared. A wider counter adds its steps into low bits as wide as its widest
+step (9 bits for rx_overflows, 11 for tx_bytes, 2 for the history word counts, 3 for session.handed and
+session.cancels_sent, 16 for records sent) and counts their carries in the LFSR. The bank visits one counter per
+core cycle in turn. The RAM keeps the LFSR's place in its sequence and the low bits of every counter as they were
+at the last visit, and the visit adds the difference to the total. A table of 256 x 16 bits gives the place of
+an LFSR state and of its successor. A counter carries at most once a cycle, and so at most 144 times between two
+visits, which is within the 255 states of the LFSR. A counter lags its events by at most 146 core cycles
+(2.92 us): one cycle in the unit's step register, up to 143 cycles until the visit, and two cycles for the
+update. The first pass after a reset of the core takes the stored values as zero, which clears the RAM.
 
 .. list-table:: Port counters, index 8p + k for port p
    :header-rows: 1
