@@ -211,7 +211,7 @@ module range_reader
   // so that a register write during the build cannot make the two disagree.
   logic [18:0] header_base;
   always_comb
-    header_base = 19'h04500 + 19'h04000 + 19'h04011
+    header_base = 19'h04500 + 19'h04000 + 19'h04011 + 19'd48
                 + 19'(cfg.server_ip[31:16]) + 19'(cfg.server_ip[15:0])
                 + 19'(job.reply_ip[31:16]) + 19'(job.reply_ip[15:0]);
 
@@ -345,22 +345,25 @@ module range_reader
   assign step_fits         = (step_length <= 16'(step_room)) && (step_length + 16'd2 <= 16'(step_room));
   assign step_seq_ok       = (step_length >= 16'd8) && (step_seq == cursor_seq);
 
-  // header words
+  // header fields, one cycle behind the result
   logic [15:0]      ip_total;
   logic [15:0]      udp_length;
-  logic [18:0]      checksum_sum;
-  logic [16:0]      checksum_fold;
   logic [15:0]      checksum;
-  logic [15:0]      flags;
   logic             last_flag;
+  logic [15:0]      flags;
 
-  assign ip_total      = 16'd48 + 16'(result_bytes);
-  assign udp_length    = 16'd28 + 16'(result_bytes);
-  assign checksum_sum  = header_sum + 19'(ip_total);
-  assign checksum_fold = 17'(checksum_sum[15:0]) + 17'(checksum_sum[18:16]);
-  assign checksum      = ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
-  assign last_flag     = !remaining[16] && (result_count > remaining[15:0]);
-  assign flags         = {4'd0, result_reason, 6'd0, last_flag, job_q.first};
+  always_ff @(posedge clk) begin
+    logic [18:0] checksum_sum;
+    logic [16:0] checksum_fold;
+    checksum_sum  = header_sum + 19'(result_bytes);
+    checksum_fold = 17'(checksum_sum[15:0]) + 17'(checksum_sum[18:16]);
+    ip_total      <= 16'd48 + 16'(result_bytes);
+    udp_length    <= 16'd28 + 16'(result_bytes);
+    checksum      <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
+    last_flag     <= !remaining[16] && (result_count > remaining[15:0]);
+  end
+
+  assign flags = {4'd0, result_reason, 6'd0, last_flag, job_q.first};
 
   // The source MAC address bytes are left zero, because the crossbar puts in
   // the address of the port that it writes to.
@@ -375,22 +378,32 @@ module range_reader
   assign header_words[6] = {result_count, job_q.request_id, job_q.next_seq[63:48]};
   assign header_words[7] = {job_q.next_seq[47:0], tail_bytes};
 
-  // a one-hot register picks the header word
-  logic [63:0] header_data;
-  always_comb begin
-    header_data = '0;
-    for (int w = 0; w < 8; w++)
-      header_data = header_data | (header_words[w] & {64{header_select[w]}});
-  end
-
   // the two address words are written while the first reads are under way
-  logic header_active;
-  logic header_early;
-  logic data_write;
-  assign data_write    = streaming && use_valid && frame_write;
-  assign header_early  = (header_word < 4'd2) && !data_write
-                      && (state == S_LOOKUP_WAIT || state == S_SCAN || state == S_START || state == S_STREAM);
-  assign header_active = ((state == S_FINISH) && !header_written) || header_early;
+  logic       header_active;
+  logic       header_early;
+  logic       header_advance;
+  logic       data_write;
+  logic [1:0] header_settle;
+  assign data_write     = streaming && use_valid && frame_write;
+  assign header_early   = (header_word < 4'd2) && !data_write
+                       && (state == S_LOOKUP_WAIT || state == S_SCAN || state == S_START || state == S_STREAM);
+  assign header_active  = ((state == S_FINISH) && !header_written && header_settle[1]) || header_early;
+  assign header_advance = header_active && out_space;
+
+  // The header word is registered, and its fields are registered before it,
+  // so the words of a finished datagram wait two cycles after the last change
+  // of the result.
+  logic [7:0]  header_select_next;
+  logic [63:0] header_data;
+  assign header_select_next = header_advance ? header_select << 1 : header_select;
+
+  always_ff @(posedge clk) begin
+    logic [63:0] word;
+    word = '0;
+    for (int w = 0; w < 8; w++)
+      word = word | (header_words[w] & {64{header_select_next[w]}});
+    header_data <= word;
+  end
 
   // slot writes leave through a two-word queue, so that the crossbar grant
   // reaches only the queue and never the stream pipeline
@@ -516,6 +529,7 @@ module range_reader
       header_word      <= '0;
       header_select    <= '0;
       header_written   <= 1'b0;
+      header_settle    <= '0;
       scan_target      <= '0;
       scan_issued      <= '0;
       scan_answered    <= '0;
@@ -800,19 +814,17 @@ module range_reader
         default: ;
       endcase
 
-      if (header_early && out_space) begin
+      if (header_advance) begin
         header_word   <= header_word + 1'b1;
-        header_select <= header_select << 1;
+        header_select <= header_select_next;
       end
+
+      header_settle <= (state == S_FINISH) ? {header_settle[0], 1'b1} : 2'b00;
 
       case (state)
         S_FINISH: begin
-          if (header_active && out_space) begin
-            header_word   <= header_word + 1'b1;
-            header_select <= header_select << 1;
-            if (header_word == 4'd7)
-              header_written <= 1'b1;
-          end
+          if (header_advance && header_word == 4'd7)
+            header_written <= 1'b1;
           if (check_pending && ix_req_ready)
             check_issued <= 1'b1;
           if (check_needed && check_issued && !check_answered && ix_resp_valid) begin
@@ -826,6 +838,7 @@ module range_reader
                 header_word    <= (header_word > 4'd2) ? 4'd2 : header_word;
                 header_select  <= (header_word > 4'd2) ? 8'd4 : header_select;
                 header_written <= 1'b0;
+                header_settle  <= 2'b00;
               end else begin
                 // The rebuild takes one record only. A lost part of a later record
                 // would otherwise fail every check of the rebuilt datagram again.
