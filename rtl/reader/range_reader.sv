@@ -177,7 +177,7 @@ module range_reader
   logic [63:0] newest_distance;
   logic        below_window;
   assign newest_distance = newest_seq - job_q.next_seq;
-  assign below_window    = newest_distance > 64'(INDEX_ENTRIES - 1);
+  assign below_window    = |newest_distance[63:INDEX_W];
 
   // A range spans at most 65,535 sequence numbers, so the part still to serve
   // is kept as a 17-bit offset from next_seq.
@@ -191,6 +191,14 @@ module range_reader
   logic [15:0] seq_offset;
   logic [63:0] seq_sum;
   assign seq_sum = job_q.next_seq + 64'(seq_offset);
+
+  // Compares with a constant are written as logic, because the carry chain
+  // that synthesis gives them costs more than the few LUTs.
+  function automatic logic below(input logic [15:0] value, input logic [15:0] limit);
+    below = 1'b0;
+    for (int i = 0; i < 16; i++)
+      below = limit[i] ? (!value[i] || below) : (!value[i] && below);
+  endfunction
 
   // job intake, closed while in reset
   logic alive;
@@ -223,12 +231,14 @@ module range_reader
   assign streaming = (state == S_STREAM) && !parse_done;
 
   for (genvar b = 0; b < 2; b++) begin : g_issue
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [WORD_W-1:0] ahead;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [WORD_W-1:0] index;
     assign index            = issue_index[b];
     assign ahead            = index - fetch_index;
-    assign issue_allowed[b] = streaming && (index < issue_limit) && (ahead < WORD_W'(ROB_DEPTH))
-                            && (outstanding <= 6'(ROB_DEPTH - 2));
+    assign issue_allowed[b] = streaming && (index < issue_limit) && !(|ahead[WORD_W-1:ROB_W])
+                            && below(16'(outstanding), 16'(ROB_DEPTH - 1));
     assign rd_valid[b]      = issue_allowed[b];
     assign rd_addr[b]       = first_word + WADDR_W'(index);
     assign rd_tag[b]        = TAG_W'({epoch, index[ROB_W-1:0]});
@@ -288,7 +298,7 @@ module range_reader
   logic [63:0]       shifted_word;
 
   assign frame_word   = use_index + WORD_W'(7) - WORD_W'(shift_extra);
-  assign frame_write  = frame_word >= WORD_W'(8);
+  assign frame_write  = |frame_word[WORD_W-1:3];
   assign shift_window = {prev_data, use_data} << {shift_bytes, 3'b000};
   assign shifted_word = shift_window[127:64];
 
@@ -322,13 +332,13 @@ module range_reader
   logic              step_full;
 
   assign step_word   = use_index - WORD_W'(2);
-  assign step_valid  = use_fire && (use_index >= WORD_W'(2));
+  assign step_valid  = use_fire && (|use_index[WORD_W-1:1]);
   assign step_window = {prev2_data, prev_data, use_data};
   assign step_offset = next_start[2:0];
   assign step_close  = record_open && (record_last_word == step_word);
   assign step_start  = (!record_open || step_close) && (next_start[POS_W-1:3] == step_word);
   assign step_room   = POS_W'(record_room) - (next_start - POS_W'(first_offset));
-  assign step_full   = step_room < POS_W'(10);
+  assign step_full   = below(16'(step_room), 16'd10);
 
   /* verilator lint_off UNUSEDSIGNAL */
   always_comb begin
@@ -342,8 +352,13 @@ module range_reader
   assign step_end          = next_start + POS_W'(2) + step_length[POS_W-1:0];
   assign step_prefix_error = (step_offset == 3'd7) && prev_error;
   assign step_seq_error    = prev_error || ((step_offset == 3'd7) && use_error);
-  assign step_fits         = (step_length <= 16'(step_room)) && (step_length + 16'd2 <= 16'(step_room));
-  assign step_seq_ok       = (step_length >= 16'd8) && (step_seq == cursor_seq);
+  assign step_seq_ok       = (|step_length[15:3]) && (step_seq == cursor_seq);
+
+  // A record fits when its length and prefix, step_length + 2, are within the
+  // room. The room is below 2,048, so one 12-bit difference decides it.
+  logic [POS_W:0] step_margin;
+  assign step_margin = {1'b0, step_room} - {1'b0, step_length[POS_W-1:0]};
+  assign step_fits   = !(|step_length[15:POS_W]) && !step_margin[POS_W] && (|step_margin[POS_W-1:1]);
 
   // header fields, one cycle behind the result
   logic [15:0]      ip_total;
@@ -594,8 +609,8 @@ module range_reader
             single_mode <= 1'b0;
             remaining   <= job.last_seq[16:0] - job.next_seq[16:0];
             port_select <= CLIENT_PORTS'(1) << (job.port - PORT_W'(1));
-            budget_short <= job.budget < LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA);
-            over_budget  <= job.budget < LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA);
+            budget_short <= below(16'(job.budget), 16'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA));
+            over_budget  <= below(16'(job.budget), 16'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA));
             record_room <= job.size_limit - LEN_W'(RESP_HDR_BYTES);
             header_sum  <= header_base;
             state       <= S_LOOKUP;
@@ -641,7 +656,7 @@ module range_reader
                 if (below_window || remaining == '0) begin
                   state <= S_FINISH;
                 end else begin
-                  scan_target   <= (remaining >= 17'(SCAN_LIMIT - 1)) ? SCAN_W'(SCAN_LIMIT) : SCAN_W'(remaining) + 1'b1;
+                  scan_target   <= (|remaining[16:6] || &remaining[5:0]) ? SCAN_W'(SCAN_LIMIT) : SCAN_W'(remaining) + 1'b1;
                   scan_issued   <= SCAN_W'(1);
                   scan_answered <= SCAN_W'(1);
                   scan_count    <= SCAN_W'(1);
