@@ -88,6 +88,7 @@ module range_reader
   logic [16:0]         remaining;
   logic [LEN_W-1:0]    record_room;
   logic [18:0]         header_sum;
+  logic [2:0]          sum_step;
   logic [31:0]         server_ip;
 
   // result of the datagram
@@ -157,6 +158,7 @@ module range_reader
   logic [POS_W-1:0]    record_start;
   logic [WORD_W-1:0]   record_last_word;
   logic [POS_W-1:0]    next_start;
+  logic [POS_W-1:0]    step_room;  // size limit - 20 - (next_start - first_offset)
   logic [7:0]          record_count;
   logic [63:0]         cursor_seq;
   logic                record_is_last;
@@ -215,13 +217,21 @@ module range_reader
   assign rd_first        = (state != S_IDLE) && (state != S_DONE) && job_q.first && !over_budget;
   assign ix_req_priority = rd_first;
 
-  // SERVER_IP is copied at job accept together with its part of the checksum,
-  // so that a register write during the build cannot make the two disagree.
-  logic [18:0] header_base;
+  // SERVER_IP is copied at job accept and the header sum is taken from the
+  // copy, so that a register write during the build cannot make the two
+  // disagree. The sum starts from the constant fields and the total length of
+  // an empty datagram and adds one address half per cycle. The header words
+  // of a datagram wait until it is complete.
+  localparam logic [18:0] HEADER_CONSTANT = 19'h04500 + 19'h04000 + 19'h04011 + 19'd48;
+
+  logic [15:0] sum_term;
   always_comb
-    header_base = 19'h04500 + 19'h04000 + 19'h04011 + 19'd48
-                + 19'(cfg.server_ip[31:16]) + 19'(cfg.server_ip[15:0])
-                + 19'(job.reply_ip[31:16]) + 19'(job.reply_ip[15:0]);
+    case (sum_step[1:0])
+      2'd0:    sum_term = server_ip[31:16];
+      2'd1:    sum_term = server_ip[15:0];
+      2'd2:    sum_term = job_q.reply_ip[31:16];
+      default: sum_term = job_q.reply_ip[15:0];
+    endcase
 
   // read issue
   logic [1:0]              issue_allowed;
@@ -323,7 +333,6 @@ module range_reader
   logic              step_start;
   logic [15:0]       step_length;
   logic [63:0]       step_seq;
-  logic [POS_W-1:0]  step_room;
   logic [POS_W-1:0]  step_end;
   logic              step_prefix_error;
   logic              step_seq_error;
@@ -337,7 +346,6 @@ module range_reader
   assign step_offset = next_start[2:0];
   assign step_close  = record_open && (record_last_word == step_word);
   assign step_start  = (!record_open || step_close) && (next_start[POS_W-1:3] == step_word);
-  assign step_room   = POS_W'(record_room) - (next_start - POS_W'(first_offset));
   assign step_full   = below(16'(step_room), 16'd10);
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -532,6 +540,7 @@ module range_reader
       remaining        <= '0;
       record_room      <= '0;
       header_sum       <= '0;
+      sum_step         <= 3'd4;
       server_ip        <= '0;
       result_status    <= 1'b0;
       result_reason    <= REASON_NONE;
@@ -582,12 +591,19 @@ module range_reader
       record_start     <= '0;
       record_last_word <= '0;
       next_start       <= '0;
+      step_room        <= '0;
       record_count     <= '0;
       cursor_seq       <= '0;
       record_is_last   <= 1'b0;
       done_valid       <= 1'b0;
       done             <= '0;
     end else begin
+
+      // header sum
+      if (!sum_step[2]) begin
+        header_sum <= header_sum + 19'(sum_term);
+        sum_step   <= sum_step + 1'b1;
+      end
 
       // buffer entries arrive
       for (int b = 0; b < 2; b++)
@@ -612,7 +628,8 @@ module range_reader
             budget_short <= below(16'(job.budget), 16'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA));
             over_budget  <= below(16'(job.budget), 16'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA));
             record_room <= job.size_limit - LEN_W'(RESP_HDR_BYTES);
-            header_sum  <= header_base;
+            header_sum  <= HEADER_CONSTANT;
+            sum_step    <= '0;
             state       <= S_LOOKUP;
           end
 
@@ -711,6 +728,7 @@ module range_reader
             parse_done       <= 1'b0;
             record_open      <= 1'b0;
             next_start       <= POS_W'(first_offset);
+            step_room        <= POS_W'(record_room);
             record_count     <= '0;
             cursor_seq       <= seq_sum;
             budget_limit     <= job_q.budget + POS_W'(first_offset) - LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA);
@@ -792,6 +810,7 @@ module range_reader
                   record_start     <= next_start;
                   record_last_word <= WORD_W'((step_end - POS_W'(1)) >> 3);
                   next_start       <= step_end;
+                  step_room        <= step_margin[POS_W-1:0] - POS_W'(2);
                   record_count     <= record_count + 1'b1;
                   cursor_seq       <= seq_sum;
                   if (step_end > budget_limit)
@@ -834,7 +853,7 @@ module range_reader
         header_select <= header_select_next;
       end
 
-      header_settle <= (state == S_FINISH) ? {header_settle[0], 1'b1} : 2'b00;
+      header_settle <= (state == S_FINISH && sum_step[2]) ? {header_settle[0], 1'b1} : 2'b00;
 
       case (state)
         S_FINISH: begin
