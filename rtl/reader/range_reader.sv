@@ -97,6 +97,8 @@ module range_reader
   logic [15:0]         result_count;
   logic [POS_W-1:0]    result_bytes;
   logic                result_ecc;
+  logic [LEN_W-1:0]    done_frame_len;
+  logic [63:0]         done_next_seq;
 
   // post-read check and header writes
   logic                check_needed;
@@ -380,8 +382,8 @@ module range_reader
     logic [16:0] checksum_fold;
     checksum_sum  = header_sum + 19'(result_bytes);
     checksum_fold = 17'(checksum_sum[15:0]) + 17'(checksum_sum[18:16]);
-    ip_total      <= 16'd48 + 16'(result_bytes);
-    udp_length    <= 16'd28 + 16'(result_bytes);
+    ip_total      <= 16'(12'd48 + 12'(result_bytes));
+    udp_length    <= 16'(12'd28 + 12'(result_bytes));
     checksum      <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
     last_flag     <= !remaining[16] && (result_count > remaining[15:0]);
   end
@@ -596,7 +598,8 @@ module range_reader
       cursor_seq       <= '0;
       record_is_last   <= 1'b0;
       done_valid       <= 1'b0;
-      done             <= '0;
+      done_frame_len   <= '0;
+      done_next_seq    <= '0;
     end else begin
 
       // header sum
@@ -887,16 +890,8 @@ module range_reader
           end
           if (header_written && (!check_needed || check_answered) && out_count == 2'd0) begin
             done_valid       <= 1'b1;
-            done.session     <= job_q.session;
-            done.generation  <= job_q.generation;
-            done.port        <= job_q.port;
-            done.slot        <= job_q.slot;
-            done.first       <= job_q.first;
-            done.status      <= result_status;
-            done.frame_len   <= LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES) + LEN_W'(result_bytes);
-            done.frame_seq   <= job_q.next_seq;
-            done.next_seq    <= seq_sum;
-            done.range_done  <= last_flag;
+            done_frame_len   <= LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES) + LEN_W'(result_bytes);
+            done_next_seq    <= seq_sum;
             state            <= S_DONE;
           end
         end
@@ -913,6 +908,22 @@ module range_reader
         default: state <= S_IDLE;
       endcase
     end
+
+  // The job and result registers hold still from the done decision until
+  // done_ready, so the record takes them directly. Only its two sums have
+  // registers of their own.
+  always_comb begin
+    done.session    = job_q.session;
+    done.generation = job_q.generation;
+    done.port       = job_q.port;
+    done.slot       = job_q.slot;
+    done.first      = job_q.first;
+    done.status     = result_status;
+    done.frame_len  = done_frame_len;
+    done.frame_seq  = job_q.next_seq;
+    done.next_seq   = done_next_seq;
+    done.range_done = last_flag;
+  end
 
   // counter steps
   wire finished = state == S_DONE && done_ready;
