@@ -87,7 +87,7 @@ module range_reader
   logic [7:0]          newest_span;
   logic [16:0]         remaining;
   logic [LEN_W-1:0]    record_room;
-  logic [18:0]         header_sum;
+  logic [16:0]         header_sum;
   logic [2:0]          sum_step;
   logic [31:0]         server_ip;
 
@@ -222,9 +222,10 @@ module range_reader
   // SERVER_IP is copied at job accept and the header sum is taken from the
   // copy, so that a register write during the build cannot make the two
   // disagree. The sum starts from the constant fields and the total length of
-  // an empty datagram and adds one address half per cycle. The header words
+  // an empty datagram and adds one address half per cycle, in ones' complement
+  // with the carry kept in bit 16 and added in the next step. The header words
   // of a datagram wait until it is complete.
-  localparam logic [18:0] HEADER_CONSTANT = 19'h04500 + 19'h04000 + 19'h04011 + 19'd48;
+  localparam logic [16:0] HEADER_CONSTANT = 17'h04500 + 17'h04000 + 17'h04011 + 17'd48;
 
   logic [15:0] sum_term;
   always_comb
@@ -377,16 +378,18 @@ module range_reader
   logic             last_flag;
   logic [15:0]      flags;
 
+  /* verilator lint_off UNUSEDSIGNAL */
   always_ff @(posedge clk) begin
-    logic [18:0] checksum_sum;
-    logic [16:0] checksum_fold;
-    checksum_sum  = header_sum + 19'(result_bytes);
-    checksum_fold = 17'(checksum_sum[15:0]) + 17'(checksum_sum[18:16]);
+    logic [17:0] checksum_sum;
+    logic [15:0] checksum_fold;
+    checksum_sum  = {1'b0, header_sum[15:0], header_sum[16]} + {6'd0, result_bytes, header_sum[16]};
+    checksum_fold = checksum_sum[16:1] + 16'(checksum_sum[17]);
     ip_total      <= 16'(12'd48 + 12'(result_bytes));
     udp_length    <= 16'(12'd28 + 12'(result_bytes));
-    checksum      <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
+    checksum      <= ~checksum_fold;
     last_flag     <= !remaining[16] && (result_count > remaining[15:0]);
   end
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign flags = {4'd0, result_reason, 6'd0, last_flag, job_q.first};
 
@@ -602,9 +605,13 @@ module range_reader
       done_next_seq    <= '0;
     end else begin
 
-      // header sum
+      // The carry enters as bit 0 of both operands, so one adder takes it.
       if (!sum_step[2]) begin
-        header_sum <= header_sum + 19'(sum_term);
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [17:0] sum;
+        /* verilator lint_on UNUSEDSIGNAL */
+        sum        = {1'b0, header_sum[15:0], header_sum[16]} + {1'b0, sum_term, header_sum[16]};
+        header_sum <= sum[17:1];
         sum_step   <= sum_step + 1'b1;
       end
 
