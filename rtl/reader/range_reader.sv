@@ -162,6 +162,7 @@ module range_reader
   logic [POS_W-1:0]    next_start;
   logic [POS_W-1:0]    step_room;  // size limit - 20 - (next_start - first_offset)
   logic [7:0]          record_count;
+  logic [7:0]          record_next;
   logic [63:0]         cursor_seq;
   logic                record_is_last;
 
@@ -190,6 +191,9 @@ module range_reader
 
   logic [15:0] missing_run;
   assign missing_run = (ix_resp_run > remaining_count) ? remaining_count : ix_resp_run;
+
+  // A datagram takes at most 255 records, because allowed is at most 255.
+  assign record_next = record_count + 1'b1;
 
   // one adder for every sequence number past next_seq
   logic [15:0] seq_offset;
@@ -337,6 +341,7 @@ module range_reader
   logic [15:0]       step_length;
   logic [63:0]       step_seq;
   logic [POS_W-1:0]  step_end;
+  logic [WORD_W-1:0] step_last_word;
   logic              step_prefix_error;
   logic              step_seq_error;
   logic              step_fits;
@@ -361,6 +366,7 @@ module range_reader
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign step_end          = next_start + POS_W'(2) + step_length[POS_W-1:0];
+  assign step_last_word    = WORD_W'((step_end - POS_W'(1)) >> 3);
   assign step_prefix_error = (step_offset == 3'd7) && prev_error;
   assign step_seq_error    = prev_error || ((step_offset == 3'd7) && use_error);
   assign step_seq_ok       = (|step_length[15:3]) && (step_seq == cursor_seq);
@@ -384,8 +390,8 @@ module range_reader
     logic [15:0] checksum_fold;
     checksum_sum  = {1'b0, header_sum[15:0], header_sum[16]} + {6'd0, result_bytes, header_sum[16]};
     checksum_fold = checksum_sum[16:1] + 16'(checksum_sum[17]);
-    ip_total      <= 16'(12'd48 + 12'(result_bytes));
-    udp_length    <= 16'(12'd28 + 12'(result_bytes));
+    ip_total      <= 16'({8'(result_bytes[POS_W-1:4]) + 8'd3, result_bytes[3:0]});
+    udp_length    <= 16'({10'(result_bytes[POS_W-1:2]) + 10'd7, result_bytes[1:0]});
     checksum      <= ~checksum_fold;
     last_flag     <= !remaining[16] && (result_count > remaining[15:0]);
   end
@@ -495,7 +501,7 @@ module range_reader
   always_comb
     case (state)
       S_SCAN:   seq_offset = 16'(scan_issued);
-      S_STREAM: seq_offset = 16'(record_count) + 16'd1;
+      S_STREAM: seq_offset = 16'(record_next);
       S_FINISH: seq_offset = result_count;
       default:  seq_offset = '0;
     endcase
@@ -818,16 +824,16 @@ module range_reader
                 end else begin
                   record_open      <= 1'b1;
                   record_start     <= next_start;
-                  record_last_word <= WORD_W'((step_end - POS_W'(1)) >> 3);
+                  record_last_word <= step_last_word;
                   next_start       <= step_end;
                   step_room        <= step_margin[POS_W-1:0] - POS_W'(2);
-                  record_count     <= record_count + 1'b1;
+                  record_count     <= record_next;
                   cursor_seq       <= seq_sum;
                   if (step_end > budget_limit)
                     over_budget <= 1'b1;
-                  record_is_last   <= (record_count + 8'd1) == allowed;
-                  if ((record_count + 8'd1) == allowed)
-                    issue_limit <= WORD_W'((step_end + POS_W'(7)) >> 3);
+                  record_is_last   <= record_next == allowed;
+                  if (record_next == allowed)
+                    issue_limit <= step_last_word + 1'b1;
                 end
               end
             end
@@ -897,7 +903,7 @@ module range_reader
           end
           if (header_written && (!check_needed || check_answered) && out_count == 2'd0) begin
             done_valid       <= 1'b1;
-            done_frame_len   <= LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES) + LEN_W'(result_bytes);
+            done_frame_len   <= {result_bytes[POS_W-1:1] + 10'((FRAME_HDR_BYTES + RESP_HDR_BYTES) / 2), result_bytes[0]};
             done_next_seq    <= seq_sum;
             state            <= S_DONE;
           end
