@@ -46,7 +46,7 @@ Faults in the plan
        take 432 cycles and the total is 507 cycles, over the 500-cycle limit. With eight readers it is 18.8 us.
      - high
      - Arbiter order logger, first-frame readers by age, then round robin. With the banks no longer the limit,
-       the budget is set by the slot write path of one word per cycle, about 270 cycles (Retransmission server
+       the budget is set by the slot write path of one word per cycle, about 275 cycles (Retransmission server
        specification, section The 10 us rule).
      - ``latency_full_load``, history unit test ``saturate``
    * - 5
@@ -277,6 +277,11 @@ pending width, the 146-cycle lag, reads across and just after a core reset and d
 source MAC address put into response frames by the TX crossbar (the byte layout of slot words 0 and 1, every
 write that can reach those words, a PORT_MAC write during a frame), and two-port RAMs whose read of the word
 being written is undefined (every ``sram_2p`` instance). The first two showed no fault. The third showed one.
+The counter bank's later form, which counts steps in LFSRs that are never cleared and keeps their last place in
+the RAM, was worked through as well (a one-bit counter stepping in every cycle of its 144-cycle visit period, the
+widest step of every wide counter, a place that wraps past the end of the sequence, the first visit after a core
+reset and the visit in the first cycle after it) and showed no fault. Its testbench ``counter_bank_tb`` steps
+every counter at its largest step in every cycle.
 
 .. list-table::
    :header-rows: 1

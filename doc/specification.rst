@@ -513,16 +513,16 @@ step                                                                            
 ==================================================================================== ======
 RX MAC, field extractor, crossing into the core                                      20
 request parser, accept operation, scheduler proposal, dispatch operation, job        25
-reader, dispatch lookup to done, for a frame of 1,514 bytes (190 slot words)         205
+reader, dispatch lookup to done, for a frame of 1,514 bytes (190 slot words)         207
 reader done operation, hand-off side pipe, crossing to TX, cap grant, preamble       22
-total                                                                                272
+total                                                                                274
 ==================================================================================== ======
 
 The write path into a port's TX slots takes one 64-bit word per cycle, so the frame's words rather than the
-bank reads set the reader's time. A frame of 1,514 bytes is 190 words, and the reader needs about 15 cycles more
-for its lookup, the read latency, the header words and the post-read check. One full-size first frame thus
-starts within about 270 cycles (5.4 us) of its request. A frame of W wire bytes takes about
-82 + (W - 24) / 8 cycles.
+bank reads set the reader's time. A frame of 1,514 bytes is 190 words, and the reader needs about 17 cycles more
+for its lookup, the read latency, the registered header fields, the header words and the post-read check. One
+full-size first frame thus starts within about 275 cycles (5.5 us) of its request. A frame of W wire bytes takes
+about 84 + (W - 24) / 8 cycles.
 
 First frames on different ports. Readers write into the slots of their own ports in parallel. The banks give the
 readers 1.70 words per cycle (two grants per cycle less the logger's 0.30 words per cycle at a 1 Gb/s feed of
@@ -532,7 +532,7 @@ frame holds the cap level negative for 2 ns per wire byte, which is 0.8 cycles p
 counted. A younger frame that is read to its end while an older one is still being read gains no cap time,
 but it reads at 0.70 words per cycle while the older one reads at one, so it is still read within the 190
 cycles of a full-size frame. First frames that arrive together on the five ports therefore each start within
-about 270 cycles of counted time.
+about 275 cycles of counted time.
 
 Two first frames on one port. A port holds one first frame at a time, so a second request that arrives 0.688 us
 after the first (one request frame of 86 wire bytes at 8 ns per byte) has its first frame built after the first

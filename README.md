@@ -116,7 +116,7 @@ recorded in `runs/`.
    1,625 cycles of requests) while other readers were served. The latency checks pass, but the arbiter's
    fairness between continuation readers has not been examined.
 9. **Due allowance.** The due test allows 4 us for a frame to be built, while a full-size frame now takes
-   about 5.4 us from dispatch to start.
+   about 5.5 us from dispatch to start.
 10. **Hold timing.** A request's hold reaches the TX side about three TX cycles after the request's last byte,
     so a continuation that starts in that gap is not held back.
 11. **Counters.** Every counter lags its events by up to 146 core cycles (2.92 us), because the counter bank
