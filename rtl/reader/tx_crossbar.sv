@@ -25,7 +25,16 @@ module tx_crossbar
 
   logic [CLIENT_PORTS-1:0][READERS-1:0] grant;
   logic [READERS-1:0][WRITE_W-1:0]      write;
+  logic [READERS-1:0][WRITE_W-1:0]      captured;
   logic                                 alive;
+
+  function automatic logic [READERS-1:0] lowest(input logic [READERS-1:0] set);
+    logic [READERS-1:0] below;
+    below = '0;
+    for (int r = 1; r < READERS; r++)
+      below[r] = below[r-1] | set[r-1];
+    return set & ~below;
+  endfunction
 
   // no grants while in reset, because the port side would drop the write
   always_ff @(posedge clk or negedge rst_n)
@@ -38,6 +47,10 @@ module tx_crossbar
     assign write[r] = {txw_slot[r], txw_addr[r], txw_data[r]};
   end
 
+  // every reader's word, captured once for all ports
+  always_ff @(posedge clk)
+    captured <= write;
+
   for (genvar p = 0; p < CLIENT_PORTS; p++) begin : g_port
     logic [READERS-1:0]   request;
     logic [READERS-1:0]   urgent;
@@ -47,13 +60,11 @@ module tx_crossbar
     logic [READER_W-1:0]  last_urgent;
     logic [READER_W-1:0]  last_other;
     logic [READER_W-1:0]  last;
-    logic [2*READERS-1:0] doubled;
-    logic [2*READERS-1:0] masked;
-    logic [2*READERS-1:0] lowest;
+    logic [READERS-1:0]   after;
     logic [READER_W-1:0]  winner;
     logic                 valid_q;
-    logic [READERS-1:0][WRITE_W-1:0] captured;
-    logic [WRITE_W-1:0]   merged;
+    logic [READERS-1:0]   granted;
+    logic [WRITE_W-1:0]   written;
     logic [47:0]          source_mac;
     logic                 header_zero;
     logic                 header_one;
@@ -69,10 +80,9 @@ module tx_crossbar
     assign candidates = urgent_any ? urgent : request;
     assign last       = urgent_any ? last_urgent : last_other;
 
-    assign doubled = {candidates, candidates};
-    assign masked  = doubled & ~((2*READERS)'((2 << last) - 1));
-    assign lowest  = masked & (~masked + 1'b1);
-    assign chosen  = lowest[READERS-1:0] | lowest[2*READERS-1:READERS];
+    // first candidate after the last winner, else the first of all
+    assign after  = candidates & (~READERS'(1) << last);
+    assign chosen = lowest(|after ? after : candidates);
     assign grant[p] = chosen;
 
     always_comb begin
@@ -82,21 +92,16 @@ module tx_crossbar
           winner = winner | READER_W'(r);
     end
 
-    // Each reader's word is captured in its own register of this port, which
-    // is cleared by its synchronous reset when the reader is not granted. The
-    // and of the and-or tree thus costs no logic, and only the or is left.
-    for (genvar r = 0; r < READERS; r++) begin : g_capture
-      always_ff @(posedge clk)
-        if (chosen[r])
-          captured[r] <= write[r];
-        else
-          captured[r] <= '0;
-    end
+    // Select after the register, from the captures that all ports share. An
+    // and-or ahead of it takes the arbiter's last level into every data bit
+    // when mapped to LUTs, at nearly twice the size.
+    always_ff @(posedge clk)
+      granted <= chosen;
 
     always_comb begin
-      merged = '0;
+      written = '0;
       for (int r = 0; r < READERS; r++)
-        merged = merged | captured[r];
+        written = written | (captured[r] & {WRITE_W{granted[r]}});
     end
 
     always_ff @(posedge clk or negedge rst_n)
@@ -121,9 +126,9 @@ module tx_crossbar
                            source_mac[47:32] & {16{header_zero}}};
 
     assign port_txw_valid[p] = valid_q;
-    assign port_txw_slot[p]  = merged[WRITE_W-1 -: SLOT_W];
-    assign port_txw_addr[p]  = merged[63 + SLOT_ADDR_W -: SLOT_ADDR_W];
-    assign port_txw_data[p]  = merged[63:0] | source_bytes;
+    assign port_txw_slot[p]  = written[WRITE_W-1 -: SLOT_W];
+    assign port_txw_addr[p]  = written[63 + SLOT_ADDR_W -: SLOT_ADDR_W];
+    assign port_txw_data[p]  = written[63:0] | source_bytes;
   end
 
   always_comb begin
