@@ -21,7 +21,8 @@ module tx_crossbar
   output logic [CLIENT_PORTS-1:0][63:0]              port_txw_data
 );
 
-  localparam int WRITE_W = SLOT_W + SLOT_ADDR_W + 64;
+  localparam int WORD_W  = SLOT_W + SLOT_ADDR_W + 64;
+  localparam int WRITE_W = WORD_W + 2;
 
   logic [CLIENT_PORTS-1:0][READERS-1:0] grant;
   logic [READERS-1:0][WRITE_W-1:0]      write;
@@ -43,8 +44,11 @@ module tx_crossbar
     else
       alive <= 1'b1;
 
+  // Slot words 0 and 1 are flagged on each reader's address before the
+  // capture, so the source MAC does not wait for the selected address.
   for (genvar r = 0; r < READERS; r++) begin : g_write
-    assign write[r] = {txw_slot[r], txw_addr[r], txw_data[r]};
+    assign write[r] = {txw_addr[r] == SLOT_ADDR_W'(1), txw_addr[r] == SLOT_ADDR_W'(0),
+                       txw_slot[r], txw_addr[r], txw_data[r]};
   end
 
   // every reader's word, captured once for all ports
@@ -63,7 +67,9 @@ module tx_crossbar
     logic [READERS-1:0]   after;
     logic [READER_W-1:0]  winner;
     logic                 valid_q;
-    logic [READERS-1:0]   granted;
+    logic [READERS/2-1:0] pair;
+    logic [READERS/2-1:0] pair_q;
+    logic                 odd_q;
     logic [WRITE_W-1:0]   written;
     logic [47:0]          source_mac;
     logic                 header_zero;
@@ -92,16 +98,25 @@ module tx_crossbar
           winner = winner | READER_W'(r);
     end
 
-    // Select after the register, from the captures that all ports share. An
-    // and-or ahead of it takes the arbiter's last level into every data bit
-    // when mapped to LUTs, at nearly twice the size.
-    always_ff @(posedge clk)
-      granted <= chosen;
+    // winner as its pair and its odd bit
+    for (genvar k = 0; k < READERS / 2; k++) begin : g_pair
+      assign pair[k] = chosen[2*k] | chosen[2*k + 1];
+    end
 
+    always_ff @(posedge clk) begin
+      pair_q <= pair;
+      odd_q  <= winner[0];
+    end
+
+    // The granted word is selected after the register by a chain of one LUT
+    // per reader pair. Unless pair zero won, the first link passes on the
+    // winner's odd bit, and the winning pair's link uses it to pick its reader.
+    // The other links pass the value on, so no winner gives zero.
     always_comb begin
-      written = '0;
-      for (int r = 0; r < READERS; r++)
-        written = written | (captured[r] & {WRITE_W{granted[r]}});
+      written = pair_q[0] ? (odd_q ? captured[1] : captured[0]) : {WRITE_W{odd_q}};
+      for (int k = 1; k < READERS / 2; k++)
+        if (pair_q[k])
+          written = (written & captured[2*k + 1]) | (~written & captured[2*k]);
     end
 
     always_ff @(posedge clk or negedge rst_n)
@@ -120,13 +135,13 @@ module tx_crossbar
     // The readers leave the source MAC address zero, and the port's own address
     // is put into frame bytes 6 and 7 (end of word 0) and 8 to 11 (start of word 1).
     assign source_mac   = cfg.port_mac[p + 1];
-    assign header_zero  = valid_q && (port_txw_addr[p] == SLOT_ADDR_W'(0));
-    assign header_one   = valid_q && (port_txw_addr[p] == SLOT_ADDR_W'(1));
+    assign header_zero  = valid_q && written[WORD_W];
+    assign header_one   = valid_q && written[WORD_W + 1];
     assign source_bytes = {source_mac[31:0] & {32{header_one}}, 16'h0000,
                            source_mac[47:32] & {16{header_zero}}};
 
     assign port_txw_valid[p] = valid_q;
-    assign port_txw_slot[p]  = written[WRITE_W-1 -: SLOT_W];
+    assign port_txw_slot[p]  = written[WORD_W-1 -: SLOT_W];
     assign port_txw_addr[p]  = written[63 + SLOT_ADDR_W -: SLOT_ADDR_W];
     assign port_txw_data[p]  = written[63:0] | source_bytes;
   end
