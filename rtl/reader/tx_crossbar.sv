@@ -108,10 +108,11 @@ module tx_crossbar
       odd_q  <= winner[0];
     end
 
-    // The granted word is selected after the register by a chain of one LUT
-    // per reader pair. Unless pair zero won, the first link passes on the
-    // winner's odd bit, and the winning pair's link uses it to pick its reader.
-    // The other links pass the value on, so no winner gives zero.
+    // The granted word is selected after the register, because a select ahead
+    // of it pulls the arbiter into the LUTs of every data bit. A chain of one
+    // LUT per reader pair does it. Unless pair zero won, the first link passes
+    // on the winner's odd bit, and the winning pair's link uses it to pick its
+    // reader. The other links pass the value on, so no winner gives zero.
     always_comb begin
       written = pair_q[0] ? (odd_q ? captured[1] : captured[0]) : {WRITE_W{odd_q}};
       for (int k = 1; k < READERS / 2; k++)
