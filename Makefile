@@ -25,7 +25,7 @@ CI_CASES := smoke errors reset_core reset_sram reset_tx
 FOUR_STATE_CASE := four_state
 MUTANT_CASES := smoke errors gap pacing_request_phase reset_core
 
-.PHONY: all test ci lint ref ref-test tb-selftest unit-history mutant-history sim sim-fpga sim-asic four-state synth pack pins \
+.PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history mutant-history sim sim-fpga sim-asic four-state synth pack pins \
         pnr pnr-seeds bit crossings model mutants mutant-sim mutant-pins release clean
 
 all: test
@@ -74,7 +74,7 @@ tb-selftest:
 define scenario
 $(BUILD)/sim/$(2)/$(1)/check.txt: ref $(BUILD)/sim/$(2).built FORCE
 	@mkdir -p $(BUILD)/sim/$(2)/$(1)
-	rm -rf $(BUILD)/sim/$(2)/$(1)/ev
+	rm -rf $(BUILD)/sim/$(2)/$(1)/ev $(BUILD)/sim/$(2)/$(1)/out
 	$(BUILD)/ref/retx_ref gen tests/cases/$(1).scn $(BUILD)/sim/$(2)/$(1)/ev
 	tb/run.sh --sim verilator --form $(2) --files $(if $(filter asic,$(2)),fpga/files_asic.f,fpga/files_fpga_sim.f) \
 	  --timeout 3000 $(BUILD)/sim/$(2)/$(1)/ev $(BUILD)/sim/$(2)/$(1)/out || true
