@@ -138,8 +138,8 @@ pins: $(BUILD)/pins/ports.json $(LPF)
 # place and route, outside CI
 $(BUILD)/pnr/seed%/retx.config: $(BUILD)/synth/retx_fpga.json $(LPF)
 	@mkdir -p $(@D)
-	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --seed $* --placer static \
-	  --router router2 --threads 4 \
+	PLACEMENT_LIST=$(@D)/placement.txt nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --seed $* \
+	  --placer static --router router2 --router2-alt-weights --threads 2 --pre-route fpga/placement_list.py \
 	  --report $(@D)/report.json --detailed-timing-report --textcfg $@.tmp \
 	  --log $(@D)/pnr.log --placed-svg $(@D)/placement.svg -q
 	mv $@.tmp $@

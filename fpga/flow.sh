@@ -41,7 +41,7 @@ fi
 if [ "$stage" = pnr ] || [ "$stage" = all ]; then
   seed=${SEED:-1}
   nextpnr-ecp5 "${device[@]}" --lpf fpga/retx.lpf --json "$build/retx.json" \
-    --placer static --seed "$seed" --report "$build/report_seed$seed.json" \
+    --placer static --router router2 --router2-alt-weights --threads 2 --seed "$seed" --report "$build/report_seed$seed.json" \
     --textcfg "$build/retx.config" --log "$build/pnr_seed$seed.log"
 fi
 

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Draw a small occupancy map of a placement from nextpnr's --placed-svg output.
+"""Draw a small occupancy map of a placement from nextpnr's --placed-svg output,
+or from a placement list (fpga/placement_list.py, one "cell type bel" per line).
 
-Usage: placement_png.py PLACED_SVG OUT_PNG [COLUMNS ROWS]
+Usage: placement_png.py PLACED_SVG|PLACEMENT_TXT OUT_PNG [COLUMNS ROWS]
 Each pixel block is one tile of the device grid, shaded by the share of its
-used bels (white empty, dark red full). Fails when the SVG holds no used bel."""
+used bels (white empty, dark red full). From a placement list the share is
+that of the tile's eight LUT positions, and the range readers' share is drawn
+in blue. Fails when the input holds no used bel."""
 import re
 import struct
 import sys
@@ -29,6 +32,9 @@ def main(argv):
     if len(argv) < 3:
         sys.exit("usage: placement_png.py PLACED_SVG OUT_PNG [COLUMNS ROWS]")
     columns, rows = (int(argv[3]), int(argv[4])) if len(argv) > 4 else (127, 96)
+    if argv[1].endswith(".txt"):
+        draw_list(argv[1], argv[2], columns, rows)
+        return
     text = open(argv[1]).read()
     size = re.search(r'viewBox="0 0 ([\d.]+) ([\d.]+)"', text)
     if not size:
@@ -61,6 +67,39 @@ def main(argv):
             pixels.append(line)
     write_png(argv[2], columns * scale, rows * scale, pixels)
     print(f"{argv[2]}: {columns} x {rows} tiles")
+
+
+def draw_list(path, out, columns, rows):
+    logic = [[0] * columns for _ in range(rows)]
+    reader = [[0] * columns for _ in range(rows)]
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 3:
+            sys.exit(f"placement_png.py: unparsed line: {line.strip()}")
+        name, kind, bel = fields
+        place = re.match(r"X(\d+)/Y(\d+)/", bel)
+        if kind != "TRELLIS_COMB" or not place:
+            continue
+        column, row = min(columns - 1, int(place.group(1))), min(rows - 1, int(place.group(2)))
+        logic[row][column] += 1
+        if ".g_reader[" in name:
+            reader[row][column] += 1
+    if not any(any(row) for row in logic):
+        sys.exit("placement_png.py: no placed LUT in the list")
+    scale = 5
+    pixels = []
+    for row in range(rows):
+        line = []
+        for column in range(columns):
+            other = (logic[row][column] - reader[row][column]) / 8
+            mine = reader[row][column] / 8
+            colour = (255 - int(115 * other) - int(200 * mine), 255 - int(235 * other) - int(130 * mine),
+                      255 - int(235 * other))
+            line.extend(tuple(max(0, value) for value in colour) * scale)
+        for _ in range(scale):
+            pixels.append(line)
+    write_png(out, columns * scale, rows * scale, pixels)
+    print(f"{out}: {columns} x {rows} tiles")
 
 
 if __name__ == "__main__":
