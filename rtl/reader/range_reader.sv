@@ -471,6 +471,10 @@ module range_reader
   assign txw_addr  = out_queue[0][SLOT_ADDR_W+63:64];
   assign txw_data  = out_queue[0][63:0];
 
+  // done decision
+  logic done_now;
+  assign done_now = (state == S_FINISH) && header_written && (!check_needed || check_answered) && (out_count == 2'd0);
+
   // index requests
   logic check_pending;
   assign check_pending = (state == S_FINISH) && check_needed && !check_issued;
@@ -544,7 +548,6 @@ module range_reader
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state            <= S_IDLE;
-      job_q            <= '0;
       single_mode      <= 1'b0;
       rebuilt          <= 1'b0;
       newest_span      <= '0;
@@ -552,7 +555,6 @@ module range_reader
       record_room      <= '0;
       header_sum       <= '0;
       sum_step         <= 3'd4;
-      server_ip        <= '0;
       result_status    <= 1'b0;
       result_reason    <= REASON_NONE;
       result_count     <= '0;
@@ -589,11 +591,8 @@ module range_reader
       fetch_virtual    <= 1'b0;
       fetch_half       <= 1'b0;
       use_valid        <= 1'b0;
-      use_data         <= '0;
       use_error        <= 1'b0;
       use_index        <= '0;
-      prev_data        <= '0;
-      prev2_data       <= '0;
       prev_error       <= 1'b0;
       prev2_error      <= 1'b0;
       tail_bytes       <= '0;
@@ -608,7 +607,6 @@ module range_reader
       record_is_last   <= 1'b0;
       done_valid       <= 1'b0;
       done_frame_len   <= '0;
-      done_next_seq    <= '0;
     end else begin
 
       // The carry enters as bit 0 of both operands, so one adder takes it.
@@ -636,8 +634,6 @@ module range_reader
           if (job_valid && job_ready) begin
             header_word   <= '0;
             header_select <= 8'd1;
-            job_q       <= job;
-            server_ip   <= cfg.server_ip;
             single_mode <= 1'b0;
             remaining   <= job.last_seq[16:0] - job.next_seq[16:0];
             port_select <= CLIENT_PORTS'(1) << (job.port - PORT_W'(1));
@@ -769,7 +765,6 @@ module range_reader
           // use stage
           if (fetch_move) begin
             use_valid <= 1'b1;
-            use_data  <= fetch_virtual ? '0 : rob_word[63:0];
             use_error <= !fetch_virtual && rob_word[64];
           end else if (use_fire) begin
             use_valid <= 1'b0;
@@ -777,8 +772,6 @@ module range_reader
 
           if (use_fire) begin
             use_index  <= use_index + 1'b1;
-            prev_data  <= use_data;
-            prev2_data <= prev_data;
             prev_error <= use_error;
             prev2_error <= prev_error;
             if (frame_word == WORD_W'(7))
@@ -901,10 +894,9 @@ module range_reader
               end
             end
           end
-          if (header_written && (!check_needed || check_answered) && out_count == 2'd0) begin
+          if (done_now) begin
             done_valid       <= 1'b1;
             done_frame_len   <= {result_bytes[POS_W-1:1] + 10'((FRAME_HDR_BYTES + RESP_HDR_BYTES) / 2), result_bytes[0]};
-            done_next_seq    <= seq_sum;
             state            <= S_DONE;
           end
         end
@@ -921,6 +913,26 @@ module range_reader
         default: state <= S_IDLE;
       endcase
     end
+
+  // The job and data registers are loaded before every use, so they need no
+  // reset.
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      job_q     <= job;
+      server_ip <= cfg.server_ip;
+    end
+
+    if (state == S_STREAM && fetch_move)
+      use_data <= fetch_virtual ? '0 : rob_word[63:0];
+
+    if (use_fire) begin
+      prev_data  <= use_data;
+      prev2_data <= prev_data;
+    end
+
+    if (done_now)
+      done_next_seq <= seq_sum;
+  end
 
   // The job and result registers hold still from the done decision until
   // done_ready, so the record takes them directly. Only its two sums have
