@@ -356,10 +356,14 @@ module range_reader
   assign step_start  = (!record_open || step_close) && (next_start[POS_W-1:3] == step_word);
   assign step_full   = below(16'(step_room), 16'd10);
 
+  // The record alignment shifts by the largest step first, because fewer bits
+  // then pass through the later stages.
   /* verilator lint_off UNUSEDSIGNAL */
   always_comb begin
     logic [191:0] aligned;
-    aligned     = step_window << {step_offset, 3'b000};
+    aligned     = step_offset[2] ? step_window << 32 : step_window;
+    aligned     = step_offset[1] ? aligned << 16 : aligned;
+    aligned     = step_offset[0] ? aligned << 8 : aligned;
     step_length = aligned[191:176];
     step_seq    = aligned[175:112];
   end
