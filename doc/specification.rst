@@ -921,7 +921,9 @@ scheduler bitmaps                  2 x 256 x 64           4
 timing wheel                       1,024 + 1,024 links    2
 trace buffer                       4,096 x 108            24 (1,024 x 18 each)
 reader reorder buffers             8 x 2 x 16 x 65        32 (2 each)
-total                                                     152
+counter bank totals                256 x 56               2
+counter bank LFSR log table        256 x 16 (constant)    1
+total                                                     155
 ================================== ====================== ===========================================
 
 The requirement's estimate of 144 block RAMs leaves 24 for FIFOs and rounding, and either figure is within the
