@@ -52,48 +52,52 @@ inputs changes.
 
 ## Status
 
-Figures below come from commit 6c66560 (synthesis) and 9142482 (scenarios, CI) unless a row names another. Runs are
+Figures below come from commit 192dfef (synthesis, place and route) and f7cf988 (scenarios, CI) unless a row names another. Runs are
 recorded in `runs/`.
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 15 CI-length scenarios pass at 9142482: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, pacing_empty_buckets, pacing_mixed_rates, pacing_one_port_burst, pacing_request_phase, reset_core, reset_rx, reset_sram, reset_tx, reset_usb |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | the five CI scenarios pass at 9142482 (smoke, errors, reset_core, reset_sram, reset_tx), and all 15 pass in the coverage build of 09e3c9c |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | all 15 CI-length scenarios pass at f7cf988: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, pacing_empty_buckets, pacing_mixed_rates, pacing_one_port_burst, pacing_request_phase, reset_core, reset_rx, reset_sram, reset_tx, reset_usb |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the five CI scenarios pass at f7cf988 (smoke, errors, reset_core, reset_sram, reset_tx), and all 15 pass in the coverage build of 09e3c9c |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule | checked by the reference checker in each of those runs |
-| Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset (`make four-state`) |
+| Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset (`make four-state`, f7cf988) |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus |
 | Unit testbenches | port, history (`ci` mode), session engine, reader, platform: each passes its own regression and catches its planted faults; the history unit's full mode has three failing cases (known issue 14) |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4 (see the specification, Protocol models) |
 | Pins | all 209 port bits placed in the planned banks with their I/O standards (`make pins`) |
-| Synthesis and packing | 63,134 TRELLIS_COMB (75%), 34,365 TRELLIS_FF, 150 DP16KD, 3 MULT18X18D; in CI |
+| Synthesis and packing | 59,279 TRELLIS_COMB (70%), 34,308 TRELLIS_FF, 152 DP16KD, 3 MULT18X18D at f7cf988 (59,593 at 192dfef, the netlist of the routing runs); in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn, and row 2 follows its line into the history store |
 | CI | `.ci/run` on a clean clone with an empty HOME passed at commit 9142482 in 9 min 46 s (and at 6c66560 in 10 min 18 s) |
-| Full-size place and route | **not met**: the design is placed at 75% of the device (runs 5 to 7) but router2 levels off at 27,000 to 49,000 overused wires, with the overuse where the eight readers, the TX crossbar and the ports meet (`runs/pnr-6.md`, `runs/pnr-7.md`); no routed timing, crossing bounds or bitstream exist |
+| Full-size place and route | **not met**: at 192dfef the design is placed at 71% of the device, and router2 with its alternate weights after the static placer comes down to 17,460 overused wires after 27 iterations, falling by about 140 an iteration, with the overuse where the eight readers are placed (`runs/pnr-8.md`); no routed timing, crossing bounds or bitstream exist |
 | Clocks | **not met**: no clock has been shown to close in the full design |
 | Line coverage | 95.2% of the RTL's lines with coverage points (3,383 of 3,554) and 97.1% of the cell libraries', from all 15 scenarios on both forms at 09e3c9c, every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
 | Netlist smoke test, full-length runs, four seeds, routed crossing bounds | **not run** at this commit (see the known issues) |
 
 ## Known issues
 
-1. **Area.** The design synthesizes to 63,134 TRELLIS_COMB cells at commit 6c66560, 75% of the device and
-   22% above the requirements' estimate of 51,900 LUTs (from 79,495 at commit 5132151). The eight range
-   readers (24,213 positions in a hierarchical count, `runs/pnr-5.md`, against 20,000) and the counter bank
-   (4,617, whose pending counts are eight bits wider than each counter's step and whose visit decode is one
-   comparator per counter) are the places to cut next. The ports, the session engine and the history unit are
-   within about 15% of their estimates. Single-unit synthesis figures move by up to 5% from one run to the
-   next with ABC's choices, so small changes were judged by averages. At 75% the design still does not
-   route. Router2 levels off at about 27,000 to 29,000 overused wires with the analytic placer and at
-   35,000 to 49,000 with the static placer, and the overuse lies where the eight readers, the TX crossbar and
-   the ports meet (`runs/pnr-7.md`), so the history response broadcast and the crossbar are the paths to
-   restructure before the next run. The flow's `pnr` target still uses the static placer.
-2. **Timing.** No clock closes in the full design. After placement at commit a51781c the estimates were
-   clk_core 34.5, clk_sram 102.0, clk_tx 70.2 and rgmii_rxc 96.1 to 162.9 MHz (`runs/pnr-5.md`). Out of
-   context: the history unit 76.2 to 77.6 MHz, the session engine 73.7 to 78.9 MHz, one range reader 95.1 MHz,
-   the crossbar 87.2 MHz (each against 67 MHz, 50 MHz plus a third), one client port 172.7 MHz on clk_tx, five
-   client ports with the cap 136.6 to 146.3 MHz on clk_tx against 167 MHz (limited by the TX-side reset
-   synchronizers of the crossing FIFOs, which synthesis merges into one heavily loaded flip-flop, and the CRC
-   update), and the SRAM domain 180.4 to 188.2 MHz against an aim of 200 MHz (reset fanout and the crossing
-   FIFO pointers). These unit figures were measured on the units' working copies before they were merged.
+1. **Area and routing.** The design synthesizes to 59,279 TRELLIS_COMB cells at commit f7cf988, 70% of the
+   device and 14% above the requirements' estimate of 51,900 LUTs (79,495 at commit 5132151, 63,134 at
+   6c66560). The range readers (2,779 positions each when synthesized alone at f7cf988, against 2,500) are the
+   largest unit above its estimate. The design does not route. With the static placer and router2's alternate weights
+   the overuse falls to 17,460 wires after 27 iterations (seed 1) and is still falling by about 140 wires an
+   iteration, while router2's default weights turn back up at about 21,000 after eight iterations, and the
+   analytic placer does worse than the static one (`runs/pnr-8.md`). About half of the overuse is on nets of
+   the readers, in the region where they are placed: the 64-bit sequence adder and its operands, the record
+   parser's end-of-record logic, the slot write word and the reorder buffer read. Router1, small placement
+   regions (the placers did not finish their first iteration) and a screen over the whole device did not
+   help. Single-unit synthesis figures move by up to 5% with ABC's choices, so small changes were judged by
+   averages.
+2. **Timing.** No clock closes in the full design, and no routed figures exist. After the static placement of
+   commit 192dfef (seed 1) the estimates were clk_core 37.0, clk_sram 100.9, clk_tx 67.5, rgmii_rxc 96.5 to
+   173.3 and usb_clkout 164.7 MHz (`runs/pnr-8.md`). Out of context: the history unit 76.2 to 77.6 MHz, the
+   session engine 73.7 to 78.9 MHz, one range reader 87.2 to 92.3 MHz (f7cf988, seeds 1 to 4), the crossbar
+   103.0 and 113.0 MHz (9573908, seeds 1 and 2), the counter bank 117.9 to 121.5 MHz (8ae5065), each against
+   67 MHz (50 MHz plus a third), one client port 172.7 MHz on clk_tx, five client ports with the cap 136.6 to
+   146.3 MHz on clk_tx against 167 MHz (limited by the TX-side reset synchronizers of the crossing FIFOs, which
+   synthesis merges into one heavily loaded flip-flop, and the CRC update), and the SRAM domain 180.4 to 188.2
+   MHz against an aim of 200 MHz (reset fanout and the crossing FIFO pointers). The clk_tx estimate in the
+   full design is about half of the unit figures, so the TX paths between the ports, the cap and the crossing
+   FIFOs across the device are the first to examine once the design routes.
 3. **SRAM write-then-read overlap.** With the assumed data-sheet figures the FPGA keeps driving a write's data
    up to 2.77 ns into the SRAM's turn-on for the read that follows it in the same pair (doc/interface.rst,
    SRAM interface). The simulation models hide it, because ODDRX1F has no clock-to-pad delay in them. An idle
@@ -137,7 +141,9 @@ recorded in `runs/`.
 16. **Initialization instead of reset.** The scheduler's word summaries and round-robin pointers are distributed
     RAM cleared by the 1,024-cycle initialization that follows every core reset, and several session engine
     RAMs (slot frame fields, the session copy, the bypass records) are read only for entries written since the
-    reset. This is exact because initialization always follows a reset.
+    reset. This is exact because initialization always follows a reset. The range reader's job, stream data and
+    done sequence registers have no reset, so after a core reset its outputs driven from them show old values
+    while their valid signals are low.
 17. **Sequence wrap.** When the newest sequence number is 2^64 - 1, the feed logger accepts every sequence
     number, where the specification's sequence rule drops those at or below newest.
 18. **Loss window.** If resets of the SRAM domain follow each other less than a history apart, the loss window
@@ -148,3 +154,12 @@ recorded in `runs/`.
     then lost when the old frame's DONE frees the slot.
 20. **Shared machine.** `tb/run.sh` builds Verilator with `-j $(nproc)` and `tb/unit/reader/run.sh` with
     `-j 4`, whatever the make job count.
+21. **Counter bank table and size.** The counter bank's 256 x 16 LFSR log table is a constant that synthesis
+    puts in one DP16KD by its memory mapping choice (a 256 x 8 table built the same way went to 316 LUT4), and
+    nothing checks where it goes. The LFSR bound holds for at most 254 counters, which no elaboration check
+    enforces (there are 144).
+22. **Unit testbench seeds.** The reader unit testbench's random job mix for a given seed changes with RTL
+    edits that leave every port cycle the same, so runs of different RTL versions with one seed are not
+    comparable. The crossbar testbench checks fairness bounds, not the exact round-robin order. The order of
+    the crossbar of 9573908 was shown equal to the previous one by an equivalence run that is not part of the
+    repository.
