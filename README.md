@@ -68,7 +68,7 @@ recorded in `runs/`.
 | Synthesis and packing | 59,279 TRELLIS_COMB (70%), 34,308 TRELLIS_FF, 152 DP16KD, 3 MULT18X18D at f7cf988 (59,593 at 192dfef, the netlist of the routing runs); in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn, and row 2 follows its line into the history store |
 | CI | `.ci/run` on a clean clone with an empty HOME passed at commit 9142482 in 9 min 46 s (and at 6c66560 in 10 min 18 s) |
-| Full-size place and route | **not met**: at 192dfef the design is placed at 71% of the device, and router2 with its alternate weights after the static placer comes down to 17,460 overused wires after 27 iterations, falling by about 140 an iteration, with the overuse where the eight readers are placed (`runs/pnr-8.md`); no routed timing, crossing bounds or bitstream exist |
+| Full-size place and route | **not met**: the design is placed at 70% of the device, and router2 with its alternate weights after the static placer levels off at 13,334 overused wires (f7cf988, seed 2, 24th iteration) and 13,499 (192dfef, seed 2, 45th), with the overuse where the eight readers and the request parser are placed (`runs/pnr-8.md`); no routed timing, crossing bounds or bitstream exist |
 | Clocks | **not met**: no clock has been shown to close in the full design |
 | Line coverage | 95.2% of the RTL's lines with coverage points (3,383 of 3,554) and 97.1% of the cell libraries', from all 15 scenarios on both forms at 09e3c9c, every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
 | Netlist smoke test, full-length runs, four seeds, routed crossing bounds | **not run** at this commit (see the known issues) |
@@ -79,11 +79,12 @@ recorded in `runs/`.
    device and 14% above the requirements' estimate of 51,900 LUTs (79,495 at commit 5132151, 63,134 at
    6c66560). The range readers (2,779 positions each when synthesized alone at f7cf988, against 2,500) are the
    largest unit above its estimate. The design does not route. With the static placer and router2's alternate weights
-   the overuse falls to 17,460 wires after 27 iterations (seed 1) and is still falling by about 140 wires an
-   iteration, while router2's default weights turn back up at about 21,000 after eight iterations, and the
-   analytic placer does worse than the static one (`runs/pnr-8.md`). About half of the overuse is on nets of
-   the readers, in the region where they are placed: the 64-bit sequence adder and its operands, the record
-   parser's end-of-record logic, the slot write word and the reorder buffer read. Router1, small placement
+   the overuse levels off at about 13,300 to 14,300 wires after 25 to 45 iterations (seeds 2 and 3, lowest
+   13,334 at f7cf988), while router2's default weights turn back up at about 21,000 after eight iterations, and
+   the analytic placer does worse than the static one (`runs/pnr-8.md`). The overuse lies in one region where
+   the readers are placed. The readers carry 38% of it and the request parser, where the five ports' request
+   descriptors meet in one multiplexer, has the highest overuse per cell, so the descriptor path and the
+   readers' sequence datapath and record parser are the next cuts. Router1, small placement
    regions (the placers did not finish their first iteration) and a screen over the whole device did not
    help. Single-unit synthesis figures move by up to 5% with ABC's choices, so small changes were judged by
    averages.

@@ -68,26 +68,33 @@ That script is not part of the repository.
 
 ## Routing
 
-Overused wires after each router2 iteration:
+Overused wires after router2 iterations 1 to 40, and the lowest count with its iteration. The runs of 192dfef
+and f7cf988 with the static placer and the alternate weights were still running when they were stopped.
 
-| netlist, placer, weights | 1 | 4 | 5 | 7 | 8 | 10 | 14 | 22 | 27 |
+| netlist, placer, weights | 1 | 4 | 7 | 10 | 15 | 20 | 30 | 40 | lowest (iteration) |
 |---|---|---|---|---|---|---|---|---|---|
-| 9c90a4c, HeAP seed 1, default | 95,427 | 36,199 | 31,694 | 29,049 | 29,738 | 32,361 | | | |
-| 9c90a4c, HeAP seed 1, alternate | | 39,176 | 36,464 | 33,509 | 31,866 | | 28,430 | 26,888 | |
-| d74be86, HeAP seed 1, default | 97,162 | 40,958 | 37,154 | 36,451 | | | | | |
-| d74be86 with wide-LUT muxes, HeAP seed 1, default | 97,200 | 40,882 | | | | | | | |
-| 192dfef, HeAP seed 1, default | 91,286 | 31,879 | 26,251 | 22,245 | 21,689 | 21,909 | | | |
-| 192dfef, static seed 1, default | 87,283 | 29,116 | 24,419 | 21,577 | 21,363 | 22,484 | | | |
-| 192dfef, static seed 1, alternate | 54,968 | 32,808 | 29,823 | 25,992 | 24,885 | 23,217 | 20,594 | 18,151 | 17,460 |
-| 192dfef, static seed 2, alternate | 53,954 | 30,541 | 27,465 | 23,078 | 21,743 | 19,612 | | | |
-| 192dfef, static seed 3, alternate | 54,261 | 30,383 | 27,217 | 22,993 | 21,720 | | | | |
+| 9c90a4c, HeAP seed 1, default | 95,427 | 36,199 | 29,049 | 32,361 |  |  |  |  | 29,049 (7) |
+| 9c90a4c, HeAP seed 1, alternate | 59,846 | 39,176 | 33,509 | 30,296 | 28,140 | 26,726 |  |  | 25,613 (26) |
+| d74be86, HeAP seed 1, default | 97,162 | 40,958 | 36,451 |  |  |  |  |  | 36,062 (6) |
+| d74be86 with wide-LUT muxes, HeAP seed 1, default | 97,200 | 40,882 |  |  |  |  |  |  | 40,882 (4) |
+| 192dfef, HeAP seed 1, default | 91,286 | 31,879 | 22,245 | 21,909 |  |  |  |  | 21,434 (9) |
+| 192dfef, static seed 1, default | 87,283 | 29,116 | 21,577 | 22,484 |  |  |  |  | 21,363 (8) |
+| 192dfef, static seed 1, alternate | 54,968 | 32,808 | 25,992 | 23,217 | 19,969 | 18,764 | 17,350 |  | 16,820 (36) |
+| 192dfef, static seed 2, alternate | 53,954 | 30,541 | 23,078 | 19,612 | 16,995 | 15,407 | 14,603 | 14,263 | 13,499 (45) |
+| 192dfef, static seed 3, alternate | 54,261 | 30,383 | 22,993 | 19,516 | 17,283 | 15,801 | 14,343 | 14,344 | 14,193 (36) |
+| f7cf988, static seed 2, alternate | 53,153 | 28,731 | 21,234 | 17,944 | 15,214 | 14,128 |  |  | 13,334 (24) |
+| f7cf988, static seed 3, alternate | 53,507 | 30,407 | 23,520 | 20,652 | 18,002 |  |  |  | 16,685 (19) |
 
 With the default weights router2 turns back up after seven to nine iterations on every placement. With the
 alternate weights (`--router2-alt-weights`) it uses about 5% fewer wires and keeps falling, but by fewer
-wires each iteration (about 140 an iteration at the 27th). The static placer starts router2 with half the
+wires each iteration, and levels off at about 13,300 to 14,300 after 25 to 45 iterations on seeds 2 and 3. The static placer starts router2 with half the
 overuse of the analytic placer. The cuts of the crossbar showed in the map (its overuse per cell fell from
 1.73 to 1.04), while the cuts of d74be86 alone did not show in the figures, because the analytic placement of
 that netlist came out worse. Synthesis with wide-LUT multiplexers gave the same overuse as without.
+
+The reader changes of f7cf988 (no reset on the data registers and a reordered record alignment, 2,779 positions
+against 2,877, 59,279 TRELLIS_COMB) lowered the overuse of seed 2 at every iteration, to 13,334 at the 24th
+against 14,128 at the 20th on 192dfef, while seed 3 came out worse.
 
 The flow's `pnr` target now uses the static placer with router2's alternate weights on two threads.
 
