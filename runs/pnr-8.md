@@ -87,14 +87,17 @@ and f7cf988 with the static placer and the alternate weights were still running 
 
 With the default weights router2 turns back up after seven to nine iterations on every placement. With the
 alternate weights (`--router2-alt-weights`) it uses about 5% fewer wires and keeps falling, but by fewer
-wires each iteration, and levels off at about 13,300 to 14,300 after 25 to 45 iterations on seeds 2 and 3. The static placer starts router2 with half the
-overuse of the analytic placer. The cuts of the crossbar showed in the map (its overuse per cell fell from
+wires each iteration, and levels off at about 13,300 to 14,300 after 25 to 45 iterations on seeds 2 and 3.
+The alternate weights also start router2 with about 55,000 overused wires instead of about 90,000. With the
+alternate weights on 192dfef the static placer was ahead of the analytic placer at the fourth iteration on every
+seed (30,383 to 32,808 against 34,334 and 35,857 for analytic seeds 2 and 3, which were then stopped), while
+with the default weights the two placers came to the same 21,400. The cuts of the crossbar showed in the map (its overuse per cell fell from
 1.73 to 1.04), while the cuts of d74be86 alone did not show in the figures, because the analytic placement of
 that netlist came out worse. Synthesis with wide-LUT multiplexers gave the same overuse as without.
 
 The reader changes of f7cf988 (no reset on the data registers and a reordered record alignment, 2,779 positions
-against 2,877, 59,279 TRELLIS_COMB) lowered the overuse of seed 2 at every iteration, to 13,334 at the 24th
-against 14,128 at the 20th on 192dfef, while seed 3 came out worse.
+against 2,877, 59,279 TRELLIS_COMB) lowered the overuse of seed 2 at every iteration (14,128 at the 20th against 15,407 on 192dfef, and
+13,334 at the 24th), while seed 3 came out worse.
 
 The flow's `pnr` target now uses the static placer with router2's alternate weights on two threads.
 
