@@ -98,8 +98,11 @@ $(foreach case,$(CI_ASIC_CASES),$(eval $(call scenario,$(case),asic)))
 
 sim-fpga: $(foreach case,$(CI_CASES),$(BUILD)/sim/fpga/$(case)/check.txt)
 sim-asic: $(foreach case,$(CI_ASIC_CASES),$(BUILD)/sim/asic/$(case)/check.txt)
+SIM_CHECKS := $(foreach case,$(CI_CASES),$(BUILD)/sim/fpga/$(case)/check.txt) \
+  $(foreach case,$(CI_ASIC_CASES),$(BUILD)/sim/asic/$(case)/check.txt)
+
 sim: sim-fpga sim-asic
-	@for file in $^; do echo "$$file: $$(tail -1 $$file)"; done
+	@for file in $(SIM_CHECKS); do echo "$$file: $$(tail -1 $$file)"; done
 
 four-state: ref
 	@mkdir -p $(BUILD)/four-state
