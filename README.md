@@ -67,7 +67,7 @@ recorded in `runs/`.
 | Pins | all 209 port bits placed in the planned banks with their I/O standards (`make pins`) |
 | Synthesis and packing | 59,279 TRELLIS_COMB (70%), 34,308 TRELLIS_FF, 152 DP16KD, 3 MULT18X18D at f7cf988 (59,593 at 192dfef, the netlist of the routing runs); in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn, and row 2 follows its line into the history store |
-| CI | `.ci/run` on a clean clone with an empty HOME passed at commit d0875a7 in 10 min 49 s (and at c32b310 in 10 min 8 s) |
+| CI | `.ci/run` on a clean clone with an empty HOME passed at commit ede4922 in 12 min 4 s (and at d0875a7 in 10 min 49 s) |
 | Full-size place and route | **not met**: the design is placed at 70% of the device, and router2 with its alternate weights after the static placer levels off at 13,334 overused wires (f7cf988, seed 2, 24th iteration) and 13,499 (192dfef, seed 2, 45th), with the overuse where the eight readers and the request parser are placed (`runs/pnr-8.md`); no routed timing, crossing bounds or bitstream exist |
 | Clocks | **not met**: no clock has been shown to close in the full design |
 | Line coverage | 95.2% of the RTL's lines with coverage points (3,383 of 3,554) and 97.1% of the cell libraries', from all 15 scenarios on both forms at 09e3c9c, every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
