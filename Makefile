@@ -139,10 +139,16 @@ pins: $(BUILD)/pins/ports.json $(LPF)
 	python3 scripts/check_pins.py $(LPF) $< retx_fpga_top
 
 # place and route, outside CI
-$(BUILD)/pnr/seed%/retx.config: $(BUILD)/synth/retx_fpga.json $(LPF)
+# router2's bounding box margin is a design setting (fpga/pnr_settings.py); the placer is not timing-driven
+# (runs/pnr-9.md)
+PNR_SETTINGS := router2/bbMargin/x=8 router2/bbMargin/y=8
+PNR_OPTIONS := --placer static --no-tmdriv --router router2 --router2-alt-weights --threads 2
+
+$(BUILD)/pnr/seed%/retx.config: $(BUILD)/synth/retx_fpga.json $(LPF) fpga/pnr_settings.py
 	@mkdir -p $(@D)
-	PLACEMENT_LIST=$(@D)/placement.txt nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --seed $* \
-	  --placer static --router router2 --router2-alt-weights --threads 2 --pre-route fpga/placement_list.py \
+	python3 fpga/pnr_settings.py $< $(@D)/retx_pnr.json $(PNR_SETTINGS)
+	PLACEMENT_LIST=$(@D)/placement.txt nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(@D)/retx_pnr.json --lpf $(LPF) --seed $* \
+	  $(PNR_OPTIONS) --pre-route fpga/placement_list.py \
 	  --report $(@D)/report.json --detailed-timing-report --textcfg $@.tmp \
 	  --log $(@D)/pnr.log --placed-svg $(@D)/placement.svg -q
 	mv $@.tmp $@
