@@ -81,7 +81,7 @@ module retx_datapath
 
   logic [PORTS-1:0]                 req_valid_port;
   logic [PORTS-1:0]                 req_ready_port;
-  req_desc_t [PORTS-1:0]            req_desc_port;
+  logic [PORTS-1:0][REQ_BEAT_W-1:0] req_beat_port;
 
   logic [PORTS-1:0]                 txw_valid_port;
   logic [PORTS-1:0][SLOT_W-1:0]     txw_slot_port;
@@ -151,7 +151,7 @@ module retx_datapath
       .feed_good       (feed_good_port[port]),
       .req_valid       (req_valid_port[port]),
       .req_ready       (req_ready_port[port]),
-      .req_desc        (req_desc_port[port]),
+      .req_beat        (req_beat_port[port]),
       .txw_valid       (txw_valid_port[port]),
       .txw_slot        (txw_slot_port[port]),
       .txw_addr        (txw_addr_port[port]),
@@ -275,6 +275,8 @@ module retx_datapath
   logic [15:0][COUNTER_STEP_W-1:0] session_steps;
   logic [CLIENT_PORTS-1:0]                hold_release;
   logic [CLIENT_PORTS-1:0][SESSION_W-1:0] hold_release_session;
+  logic                                   request_event_valid;
+  req_event_t                             request_event;
 
   assign hold_release_port[PORTS-1:1]         = hold_release;
   assign hold_release_session_port[PORTS-1:1] = hold_release_session;
@@ -289,7 +291,9 @@ module retx_datapath
     .tx_up           (tx_up),
     .req_valid       (req_valid_port[PORTS-1:1]),
     .req_ready       (req_ready_port[PORTS-1:1]),
-    .req_desc        (req_desc_port[PORTS-1:1]),
+    .req_beat        (req_beat_port[PORTS-1:1]),
+    .request_event_valid (request_event_valid),
+    .request_event   (request_event),
     .prov_valid      (prov_valid),
     .prov_ready      (prov_ready),
     .prov_session    (prov_session),
@@ -395,29 +399,22 @@ module retx_datapath
 
   // trace events
   // One event per cycle is kept, frame starts first, then requests, reader
-  // results and feed frames.
+  // results and feed frames. A request is recorded when the parser has
+  // assembled it.
   logic [PORTS-1:0] start_seen;
-  logic [PORTS-1:0] request_seen;
   logic [READERS-1:0] done_seen;
   logic [2:0] start_port;
-  logic [2:0] request_port;
   logic [2:0] done_reader;
 
   always_comb begin
-    start_seen   = '0;
-    request_seen = '0;
-    done_seen    = done_valid & done_ready;
-    for (int index = 1; index < PORTS; index++) begin
-      start_seen[index]   = txe_valid_port[index] && txe_ready_port[index] && txe_port[index].kind == TXE_START;
-      request_seen[index] = req_valid_port[index] && req_ready_port[index];
-    end
-    start_port   = '0;
-    request_port = '0;
-    done_reader  = '0;
-    for (int index = PORTS - 1; index >= 1; index--) begin
-      if (start_seen[index])   start_port = 3'(index);
-      if (request_seen[index]) request_port = 3'(index);
-    end
+    start_seen  = '0;
+    done_seen   = done_valid & done_ready;
+    for (int index = 1; index < PORTS; index++)
+      start_seen[index] = txe_valid_port[index] && txe_ready_port[index] && txe_port[index].kind == TXE_START;
+    start_port  = '0;
+    done_reader = '0;
+    for (int index = PORTS - 1; index >= 1; index--)
+      if (start_seen[index]) start_port = 3'(index);
     for (int index = READERS - 1; index >= 0; index--)
       if (done_seen[index]) done_reader = 3'(index);
   end
@@ -434,12 +431,9 @@ module retx_datapath
         trace_data[83:80] <= 4'd1;
         trace_data[79:0]  <= 80'({start_port, txe_port[start_port].session, txe_port[start_port].slot,
                                   txe_port[start_port].wire_bytes, txe_port[start_port].start_us});
-      end else if (|request_seen) begin
+      end else if (request_event_valid) begin
         trace_data[83:80] <= 4'd2;
-        trace_data[79:0]  <= 80'({request_port, req_desc_port[request_port].session,
-                                  req_desc_port[request_port].request_id[15:0],
-                                  req_desc_port[request_port].first_seq[34:0],
-                                  req_desc_port[request_port].count});
+        trace_data[79:0]  <= 80'(request_event);
       end else if (|done_seen) begin
         trace_data[83:80] <= 4'd3;
         trace_data[79:0]  <= 80'({done_reader, done[done_reader].session, done[done_reader].status,

@@ -86,6 +86,19 @@ package retx_pkg;
     logic [15:0]          count;
   } req_desc_t;
 
+  // a held descriptor leaves its port in beats, lowest bits first
+  localparam int REQ_BEAT_W = 56;
+  localparam int REQ_BEATS  = ($bits(req_desc_t) + REQ_BEAT_W - 1) / REQ_BEAT_W;
+
+  // request as the trace records it
+  typedef struct packed {
+    logic [PORT_W-1:0]    port;
+    logic [SESSION_W-1:0] session;
+    logic [15:0]          request_id;
+    logic [34:0]          first_seq;
+    logic [15:0]          count;
+  } req_event_t;
+
   // one datagram for a range reader
   typedef struct packed {
     logic [SESSION_W-1:0] session;

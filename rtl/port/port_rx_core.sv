@@ -21,9 +21,9 @@ module port_rx_core
   output logic        feed_last,
   output logic        feed_good,
 
-  output logic        req_valid,
-  input  logic        req_ready,
-  output req_desc_t   req_desc,
+  output logic                  req_valid,
+  input  logic                  req_ready,
+  output logic [REQ_BEAT_W-1:0] req_beat,
 
   output logic                 hold_raise,
   output logic                 hold_fail,
@@ -88,6 +88,7 @@ module port_rx_core
   logic        end_counted_ignored;
   logic        end_counted_malformed;
   logic        cut;
+  logic        req_last;
   logic        crossing_reset;
   logic        hold_raised;
   logic [SESSION_W-1:0] hold_frame_session;
@@ -118,7 +119,7 @@ module port_rx_core
     if (FEED && is_end && started)
       entry_ready = out_free;
     if (!FEED && is_end && end_good)
-      entry_ready = !req_valid || req_ready;
+      entry_ready = !req_valid || req_last;
     if (crossing_reset)
       entry_ready = 1'b0;
   end
@@ -234,24 +235,38 @@ module port_rx_core
     end
 
   // request descriptor register
+  // The descriptor is held as beats and shifted out one beat per transfer, so
+  // that only a beat's width runs to the parser. It counts as taken when its
+  // last beat is.
+  req_desc_t desc_next;
+  logic [REQ_BEATS-1:0][REQ_BEAT_W-1:0] desc_beats;
+  logic [REQ_BEATS-1:0]                 beats_held;
+
+  always_comb begin
+    desc_next.port       = PORT_W'(PORT);
+    desc_next.src_mac    = request_word[2][63:16];
+    desc_next.src_ip     = request_word[1][63:32];
+    desc_next.src_udp    = request_word[2][15:0];
+    desc_next.session    = head_end.session[SESSION_W-1:0];
+    desc_next.request_id = request_word[1][31:0];
+    desc_next.first_seq  = request_word[0];
+    desc_next.count      = head_end.count;
+  end
+
+  assign req_valid = beats_held[0];
+  assign req_beat  = desc_beats[0];
+  assign req_last  = req_valid && req_ready && !beats_held[1];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      req_valid <= 1'b0;
-      req_desc  <= '0;
-    end else begin
-      if (req_ready)
-        req_valid <= 1'b0;
-      if (!FEED && is_end && end_good && entry_ready) begin
-        req_valid <= 1'b1;
-        req_desc.port       <= PORT_W'(PORT);
-        req_desc.src_mac    <= request_word[2][63:16];
-        req_desc.src_ip     <= request_word[1][63:32];
-        req_desc.src_udp    <= request_word[2][15:0];
-        req_desc.session    <= head_end.session[SESSION_W-1:0];
-        req_desc.request_id <= request_word[1][31:0];
-        req_desc.first_seq  <= request_word[0];
-        req_desc.count      <= head_end.count;
-      end
+      beats_held <= '0;
+      desc_beats <= '0;
+    end else if (!FEED && is_end && end_good && entry_ready) begin
+      beats_held <= '1;
+      desc_beats <= (REQ_BEATS * REQ_BEAT_W)'(desc_next);
+    end else if (req_valid && req_ready) begin
+      beats_held <= beats_held >> 1;
+      desc_beats <= desc_beats >> REQ_BEAT_W;
     end
 
   // counter events

@@ -35,7 +35,7 @@ module rgmii_port
 
   output logic                   req_valid,
   input  logic                   req_ready,
-  output req_desc_t              req_desc,
+  output logic [REQ_BEAT_W-1:0]  req_beat,
 
   input  logic                   txw_valid,
   input  logic [SLOT_W-1:0]      txw_slot,
@@ -216,7 +216,7 @@ module rgmii_port
     .feed_good       (feed_good),
     .req_valid       (req_valid),
     .req_ready       (req_ready),
-    .req_desc        (req_desc),
+    .req_beat        (req_beat),
     .hold_raise      (hold_raise),
     .hold_fail       (hold_fail),
     .hold_session    (hold_session),

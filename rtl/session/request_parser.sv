@@ -6,9 +6,9 @@ module request_parser
   input  logic                          rst_n,
   input  logic [CLIENT_PORTS-1:0]       port_open,
 
-  input  logic [CLIENT_PORTS-1:0]       req_valid,
-  output logic [CLIENT_PORTS-1:0]       req_ready,
-  input  req_desc_t [CLIENT_PORTS-1:0]  req_desc,
+  input  logic [CLIENT_PORTS-1:0]                 req_valid,
+  output logic [CLIENT_PORTS-1:0]                 req_ready,
+  input  logic [CLIENT_PORTS-1:0][REQ_BEAT_W-1:0] req_beat,
 
   output logic                          issue_valid,
   output logic                          issue_index,
@@ -18,7 +18,10 @@ module request_parser
 
   input  logic                          commit,
   output logic [63:0]                   commit_first_seq,
-  output session_request_t              commit_request
+  output session_request_t              commit_request,
+
+  output logic                          event_valid,
+  output req_event_t                    event_request
 );
 
   typedef struct packed {
@@ -39,8 +42,11 @@ module request_parser
   logic       grant_valid;
   logic [2:0] grant_port;
   logic [2:0] last_port;
+  logic [$clog2(REQ_BEATS)-1:0] beat_count;
+  logic       assembled_valid;
 
-  // grant one port per two cycles, round robin
+  // grant one port at a time, round robin
+  // An entry is reserved at the grant, and the one being written counts as used.
   logic [2:0] next_port;
   logic       next_found;
   logic [1:0] used;
@@ -48,7 +54,7 @@ module request_parser
   always_comb begin
     next_found = |(req_valid & port_open);
     next_port  = round_robin({3'b000, req_valid & port_open}, last_port);
-    used = 2'(entry_valid[0]) + 2'(entry_valid[1]);
+    used = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(assembled_valid);
   end
 
   always_comb begin
@@ -57,16 +63,23 @@ module request_parser
       req_ready[grant_port] = 1'b1;
   end
 
-  wire capture = grant_valid && req_valid[grant_port];
+  wire beat_taken = grant_valid && req_valid[grant_port];
+  wire last_beat  = beat_taken && beat_count == $bits(beat_count)'(REQ_BEATS - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      grant_valid <= 1'b0;
-      grant_port  <= '0;
-      last_port   <= 3'(CLIENT_PORTS - 1);
+      grant_valid     <= 1'b0;
+      grant_port      <= '0;
+      last_port       <= 3'(CLIENT_PORTS - 1);
+      beat_count      <= '0;
+      assembled_valid <= 1'b0;
     end else begin
-      grant_valid <= 1'b0;
-      if (!grant_valid && next_found && used != 2'd2) begin
+      assembled_valid <= last_beat;
+      if (beat_taken)
+        beat_count <= last_beat ? '0 : beat_count + 1'b1;
+      if (last_beat)
+        grant_valid <= 1'b0;
+      if (!grant_valid && next_found && used < 2'd2) begin
         grant_valid <= 1'b1;
         grant_port  <= next_port;
         last_port   <= next_port;
@@ -74,7 +87,16 @@ module request_parser
     end
   end
 
+  // assembly, lowest beat first
+  logic [REQ_BEATS-1:0][REQ_BEAT_W-1:0] assembled;
+
+  always_ff @(posedge clk)
+    if (beat_taken)
+      assembled <= {req_beat[grant_port], assembled[REQ_BEATS-1:1]};
+
   // capture
+  // grant_port still names the assembled descriptor's port here, because a new
+  // grant takes effect only at the end of this cycle.
   payload_t captured;
 
   // Icarus cannot select a member of an array element, so elements are copied out whole
@@ -83,7 +105,8 @@ module request_parser
   payload_t  commit_entry;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign granted = req_desc[grant_port];
+  assign granted = $bits(req_desc_t)'(assembled);
+  wire   capture = assembled_valid;
 
   always_comb begin
     captured.first_seq          = granted.first_seq;
@@ -132,5 +155,15 @@ module request_parser
   assign issue_port       = entry_port[issue_pointer];
   assign commit_first_seq = commit_entry.first_seq;
   assign commit_request   = commit_entry.request;
+
+  // trace event
+  always_comb begin
+    event_valid              = assembled_valid;
+    event_request.port       = grant_port + 3'd1;
+    event_request.session    = granted.session;
+    event_request.request_id = granted.request_id[15:0];
+    event_request.first_seq  = granted.first_seq[34:0];
+    event_request.count      = granted.count;
+  end
 
 endmodule

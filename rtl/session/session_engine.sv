@@ -15,7 +15,9 @@ module session_engine
 
   input  logic [4:0]                          req_valid,
   output logic [4:0]                          req_ready,
-  input  req_desc_t [4:0]                     req_desc,
+  input  logic [4:0][REQ_BEAT_W-1:0]         req_beat,
+  output logic                                request_event_valid,
+  output req_event_t                          request_event,
 
   input  logic                                prov_valid,
   output logic                                prov_ready,
@@ -311,7 +313,7 @@ module session_engine
     .port_open        (running ? port_up & port_up_q & ~drop_mask : 5'd0),
     .req_valid        (req_valid),
     .req_ready        (req_ready),
-    .req_desc         (req_desc),
+    .req_beat         (req_beat),
     .issue_valid      (request_issue_valid),
     .issue_index      (request_issue_index),
     .issue_session    (request_issue_session),
@@ -319,7 +321,9 @@ module session_engine
     .issue_taken      (accept_taken),
     .commit           (request_commit),
     .commit_first_seq (request_first_seq),
-    .commit_request   (request_committed)
+    .commit_request   (request_committed),
+    .event_valid      (request_event_valid),
+    .event_request    (request_event)
   );
 
   // scheduler

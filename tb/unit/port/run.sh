@@ -165,6 +165,10 @@ plant cap_reset rtl/port/egress_cap.sv tb_egress_cap reset,level \
   'level       <= RESET_LEVEL;' "level       <= '0;"
 plant cap_charge rtl/port/egress_cap.sv tb_egress_cap level \
   'REFILL + REFILL - ' 'REFILL - '
+plant beat_unheld rtl/port/port_rx_core.sv tb_port_rx request \
+  'end else if (req_valid && req_ready) begin' 'end else if (req_valid) begin'
+plant beat_overwritten rtl/port/port_rx_core.sv tb_port_rx request \
+  'entry_ready = !req_valid || req_last;' 'entry_ready = !req_valid || req_ready;'
 plant guard rtl/port/port_tx.sv tb_port_tx guard \
   'length_ok ? SLOT_READY : SLOT_REJECTED' 'SLOT_READY'
 plant refusal rtl/port/port_tx.sv tb_port_tx race \

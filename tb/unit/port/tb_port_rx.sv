@@ -61,7 +61,7 @@ module tb_port_rx;
   logic              feed_good;
   logic              req_valid;
   logic              req_ready;
-  req_desc_t         req_desc;
+  logic [REQ_BEAT_W-1:0] req_beat;
   logic [7:0][31:0]  counters[2];
   logic [7:0][COUNTER_STEP_W-1:0] counter_steps[2];
 
@@ -82,7 +82,7 @@ module tb_port_rx;
     .feed_valid (feed_valid), .feed_ready (feed_ready), .feed_data (feed_data),
     .feed_bytes (feed_bytes), .feed_first (feed_first), .feed_last (feed_last),
     .feed_good (feed_good),
-    .req_valid (), .req_ready (1'b1), .req_desc (),
+    .req_valid (), .req_ready (1'b1), .req_beat (),
     .txw_valid (1'b0), .txw_slot ('0), .txw_addr ('0), .txw_data ('0),
     .txd_valid (1'b0), .txd_ready (), .txd ('0),
     .txx_valid (1'b0), .txx_ready (), .txx_slot ('0),
@@ -102,7 +102,7 @@ module tb_port_rx;
     .port_up (port_up[1]), .tx_up (),
     .feed_valid (), .feed_ready (1'b1), .feed_data (), .feed_bytes (), .feed_first (),
     .feed_last (), .feed_good (),
-    .req_valid (req_valid), .req_ready (req_ready), .req_desc (req_desc),
+    .req_valid (req_valid), .req_ready (req_ready), .req_beat (req_beat),
     .txw_valid (1'b0), .txw_slot ('0), .txw_addr ('0), .txw_data ('0),
     .txd_valid (1'b0), .txd_ready (), .txd ('0),
     .txx_valid (1'b0), .txx_ready (), .txx_slot ('0),
@@ -426,12 +426,32 @@ module tb_port_rx;
   endtask
 
   // request monitor
+  // A beat that is not taken must be offered again unchanged.
+  logic [REQ_BEATS-1:0][REQ_BEAT_W-1:0] beats_seen;
+  logic [REQ_BEAT_W-1:0] beat_offered;
+  bit                    beat_waiting;
+  int                    beat_index;
+
   always @(posedge clk_core)
-    if (rst_core_n && req_valid && req_ready) begin
-      if (expected_req.size() == 0)
-        fail("request", "unexpected request descriptor");
-      else if (req_desc != expected_req.pop_front())
-        fail("request", $sformatf("descriptor mismatch %h", req_desc));
+    if (!rst_core_n) begin
+      beat_waiting = 1'b0;
+      beat_index   = 0;
+    end else begin
+      if (beat_waiting && (!req_valid || req_beat != beat_offered))
+        fail("request", "descriptor beat changed before it was taken");
+      beat_waiting = req_valid && !req_ready;
+      beat_offered = req_beat;
+      if (req_valid && req_ready) begin
+        beats_seen[beat_index] = req_beat;
+        beat_index++;
+      end
+      if (beat_index == REQ_BEATS) begin
+        beat_index = 0;
+        if (expected_req.size() == 0)
+          fail("request", "unexpected request descriptor");
+        else if ($bits(req_desc_t)'(beats_seen) != expected_req.pop_front())
+          fail("request", $sformatf("descriptor mismatch %h", beats_seen));
+      end
     end
 
   // hold raises and ends seen at the crossing into the tx domain
@@ -465,10 +485,11 @@ module tb_port_rx;
 
   // backpressure
   bit stall_feed;
+  bit stall_requests;
 
   always @(posedge clk_core) begin
     feed_ready <= !stall_feed && ($urandom % 4 != 0);
-    req_ready  <= $urandom % 3 != 0;
+    req_ready  <= !stall_requests && ($urandom % 3 != 0);
   end
 
   // rxc removal in the middle of a frame
@@ -499,6 +520,7 @@ module tb_port_rx;
     feed_ready = 1'b0;
     req_ready  = 1'b0;
     stall_feed = 1'b0;
+    stall_requests = 1'b0;
     #95;
     rst_core_n = 1'b1;
     rst_tx_n   = 1'b1;
@@ -620,6 +642,17 @@ module tb_port_rx;
     drain(1);
     #3000;
 
+    // requests that wait behind a held descriptor
+    stall_requests = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      default_header(1);
+      request_case(8'h01, 8'h01, 16'(300 + i), 16'(i + 2), 0, 1'b1, 0, 1'b0);
+    end
+    drain(1);
+    #2000;
+    stall_requests = 1'b0;
+    #2000;
+
     // feed overflow while the consumer stalls
     stall_feed = breaking != "overflow";
     for (int i = 0; i < 8; i++) begin
@@ -680,8 +713,9 @@ module tb_port_rx;
     // final checks
     if (expected_length.size() != 0)
       fail("feed", $sformatf("%0d feed frames missing", expected_length.size()));
-    if (expected_req.size() != 0)
-      fail("request", $sformatf("%0d request descriptors missing", expected_req.size()));
+    if (expected_req.size() != 0 || beat_index != 0)
+      fail("request", $sformatf("%0d request descriptors missing, %0d beats of one taken",
+                                expected_req.size(), beat_index));
     // frames of the overflow burst that arrived whole count as good
     expected_count[0][0] += 8 - (optional_dropped - 1);
     if (holds_seen != expected_holds || fails_seen != expected_fails)

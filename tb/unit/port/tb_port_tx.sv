@@ -204,7 +204,7 @@ module tb_port_tx;
       .port_up (), .tx_up (port_tx_up),
       .feed_valid (), .feed_ready (1'b1), .feed_data (), .feed_bytes (), .feed_first (),
       .feed_last (), .feed_good (),
-      .req_valid (), .req_ready (1'b1), .req_desc (),
+      .req_valid (), .req_ready (1'b1), .req_beat (),
       .txw_valid (txw_valid), .txw_slot (txw_slot), .txw_addr (txw_addr), .txw_data (txw_data),
       .txd_valid (txd_valid), .txd_ready (txd_ready), .txd (txd),
       .txx_valid (txx_valid), .txx_ready (txx_ready), .txx_slot (txx_slot),

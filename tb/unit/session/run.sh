@@ -94,6 +94,8 @@ faults=(
   "handoff_in_recovery~rtl/session/session_engine.sv~txd_valid\\[port\\] = tx_up \\&\\& tx_serving \\&\\&~txd_valid[port] = tx_up \\&\\&~txgate~"
   "replaced_restored~rtl/session/session_engine.sv~if (recover_generation == flags_s6.generation \\&\\& !recover_stale~if (!recover_stale~txreplace~"
   "replaced_uncharged~rtl/session/session_engine.sv~uncharged = slot_prior\\[index\\] != SLOT_START \\&\\& slot_handed~uncharged = slot_prior[index] == SLOT_READY \\&\\& slot_handed~txreplace~"
+  "event_port~rtl/session/request_parser.sv~event_request.port       = grant_port + 3'd1;~event_request.port       = grant_port;~first~"
+  "event_early~rtl/session/request_parser.sv~event_valid              = assembled_valid;~event_valid              = last_beat;~single~"
   "stale_build_kept~rtl/session/session_engine.sv~slot_generation\\[drop_entry\\] == flags_s6.generation) begin~1'b0) begin~txbuild~"
 )
 

@@ -71,7 +71,9 @@ module session_engine_tb;
   logic                 tx_up;
   logic [4:0]           req_valid;
   logic [4:0]           req_ready;
-  req_desc_t [4:0]      req_desc;
+  logic [4:0][REQ_BEAT_W-1:0] req_beat;
+  logic                 request_event_valid;
+  req_event_t           request_event;
   logic                 prov_valid;
   logic                 prov_ready;
   logic [9:0]           prov_session;
@@ -119,7 +121,9 @@ module session_engine_tb;
     .tx_up           (tx_up),
     .req_valid       (req_valid),
     .req_ready       (req_ready),
-    .req_desc        (req_desc),
+    .req_beat        (req_beat),
+    .request_event_valid (request_event_valid),
+    .request_event   (request_event),
     .prov_valid      (prov_valid),
     .prov_ready      (prov_ready),
     .prov_session    (prov_session),
@@ -262,6 +266,8 @@ module session_engine_tb;
   req_desc_t request_fifo  [5][REQUEST_DEPTH];
   int        request_head  [5];
   int        request_count [5];
+  int        request_beat  [5];
+  req_event_t expected_events[$];
   longint    accept_cycle  [MAX_SESSIONS];
   longint    first_job_cycle [MAX_SESSIONS];
   int        first_job_rank  [MAX_SESSIONS];
@@ -269,10 +275,13 @@ module session_engine_tb;
   longint    first_start_us  [MAX_SESSIONS];
   longint    accept_us       [MAX_SESSIONS];
 
+  // a descriptor goes out in beats, lowest bits first
   always_comb
     for (int port = 0; port < 5; port++) begin
+      logic [REQ_BEATS-1:0][REQ_BEAT_W-1:0] beats;
+      beats           = (REQ_BEATS * REQ_BEAT_W)'(request_fifo[port][request_head[port]]);
       req_valid[port] = request_count[port] != 0;
-      req_desc[port]  = request_fifo[port][request_head[port]];
+      req_beat[port]  = beats[request_beat[port]];
     end
 
   task automatic request(input int port, input int session, input int request_id,
@@ -309,7 +318,8 @@ module session_engine_tb;
   logic [4:0]      at_txe_ready;
   logic [4:0]      at_req_valid;
   logic [4:0]      at_req_ready;
-  req_desc_t [4:0] at_req_desc;
+  logic            at_event_valid;
+  req_event_t      at_event;
   logic [23:0]     at_now;
   longint          at_cycle;
   logic            at_tx_up;
@@ -332,7 +342,8 @@ module session_engine_tb;
     at_txe_ready  = txe_ready;
     at_req_valid  = req_valid;
     at_req_ready  = req_ready;
-    at_req_desc   = req_desc;
+    at_event_valid = request_event_valid;
+    at_event       = request_event;
     at_now        = now_us;
     at_cycle      = cycle;
     at_tx_up      = tx_up;
@@ -530,15 +541,33 @@ module session_engine_tb;
         end
       end
 
-      // requests
+      // requests, each recorded by the trace event after its last beat
+      if (at_event_valid) begin
+        if (expected_events.size() == 0)
+          fail($sformatf("request event %h without a request", at_event));
+        else if (at_event != expected_events[0])
+          fail($sformatf("request event %h, expected %h", at_event, expected_events[0]));
+        if (expected_events.size() != 0)
+          void'(expected_events.pop_front());
+      end
       for (int port = 0; port < 5; port++)
-        if (at_req_valid[port] && at_req_ready[port]) begin
-          req_desc_t sent;
-          sent = at_req_desc[port];
+        if (at_req_valid[port] && at_req_ready[port] && request_beat[port] == REQ_BEATS - 1) begin
+          req_desc_t  sent;
+          req_event_t recorded;
+          sent = request_fifo[port][request_head[port]];
           accept_cycle[sent.session] = at_cycle;
           accept_us[sent.session]    = longint'(at_now);
+          recorded.port       = 3'(port + 1);
+          recorded.session    = sent.session;
+          recorded.request_id = sent.request_id[15:0];
+          recorded.first_seq  = sent.first_seq[34:0];
+          recorded.count      = sent.count;
+          expected_events.push_back(recorded);
+          request_beat[port]  = 0;
           request_head[port]  = (request_head[port] + 1) % REQUEST_DEPTH;
           request_count[port] = request_count[port] - 1;
+        end else if (at_req_valid[port] && at_req_ready[port]) begin
+          request_beat[port]++;
         end
     end
   end
@@ -672,6 +701,7 @@ module session_engine_tb;
       event_count[port]       = 0;
       request_head[port]      = 0;
       request_count[port]     = 0;
+      request_beat[port]      = 0;
     end
 
     rst_n = 1'b0;
@@ -694,6 +724,8 @@ module session_engine_tb;
     else if (test_name == "txbuild")    case_tx_build();
     else                                fail($sformatf("unknown test %s", test_name));
 
+    if (expected_events.size() != 0)
+      fail($sformatf("%0d request events missing", expected_events.size()));
     if (counters[15] != 0 && test_name != "backtoback")
       fail($sformatf("%0d unexpected events or results", counters[15]));
     if (errors == 0)
