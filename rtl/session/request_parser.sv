@@ -11,7 +11,7 @@ module request_parser
   input  logic [CLIENT_PORTS-1:0][REQ_BEAT_W-1:0] req_beat,
 
   output logic                          issue_valid,
-  output logic                          issue_index,
+  output logic [1:0]                    issue_index,
   output logic [SESSION_W-1:0]          issue_session,
   output logic [2:0]                    issue_port,
   input  logic                          issue_taken,
@@ -29,15 +29,19 @@ module request_parser
     session_request_t request;
   } payload_t;
 
+  // The pipeline frees an entry only at commit, about ten cycles after it was
+  // written. Four entries let the parser take a descriptor every five cycles.
+  localparam int ENTRIES = 4;
+
   // the payload is read only at commit, so it lives in distributed RAM
-  logic [2:0]           entry_port    [2];
-  logic [SESSION_W-1:0] entry_session [2];
-  payload_t             payloads      [2];
-  logic [1:0] entry_valid;
-  logic [1:0] entry_issued;
-  logic       write_pointer;
-  logic       issue_pointer;
-  logic       commit_pointer;
+  logic [2:0]           entry_port    [ENTRIES];
+  logic [SESSION_W-1:0] entry_session [ENTRIES];
+  payload_t             payloads      [ENTRIES];
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_issued;
+  logic [1:0]         write_pointer;
+  logic [1:0]         issue_pointer;
+  logic [1:0]         commit_pointer;
 
   logic       grant_valid;
   logic [2:0] grant_port;
@@ -49,12 +53,14 @@ module request_parser
   // An entry is reserved at the grant, and the one being written counts as used.
   logic [2:0] next_port;
   logic       next_found;
-  logic [1:0] used;
+  logic [2:0] used;
 
   always_comb begin
     next_found = |(req_valid & port_open);
     next_port  = round_robin({3'b000, req_valid & port_open}, last_port);
-    used = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(assembled_valid);
+    used       = 3'(assembled_valid);
+    for (int entry = 0; entry < ENTRIES; entry++)
+      used += 3'(entry_valid[entry]);
   end
 
   always_comb begin
@@ -79,7 +85,7 @@ module request_parser
         beat_count <= last_beat ? '0 : beat_count + 1'b1;
       if (last_beat)
         grant_valid <= 1'b0;
-      if (!grant_valid && next_found && used < 2'd2) begin
+      if (!grant_valid && next_found && used < 3'(ENTRIES)) begin
         grant_valid <= 1'b1;
         grant_port  <= next_port;
         last_port   <= next_port;
@@ -128,22 +134,22 @@ module request_parser
     if (!rst_n) begin
       entry_valid    <= '0;
       entry_issued   <= '0;
-      write_pointer  <= 1'b0;
-      issue_pointer  <= 1'b0;
-      commit_pointer <= 1'b0;
+      write_pointer  <= '0;
+      issue_pointer  <= '0;
+      commit_pointer <= '0;
     end else begin
       if (commit) begin
         entry_valid[commit_pointer]  <= 1'b0;
         entry_issued[commit_pointer] <= 1'b0;
-        commit_pointer               <= !commit_pointer;
+        commit_pointer               <= commit_pointer + 2'd1;
       end
       if (issue_taken) begin
         entry_issued[issue_pointer] <= 1'b1;
-        issue_pointer               <= !issue_pointer;
+        issue_pointer               <= issue_pointer + 2'd1;
       end
       if (capture) begin
         entry_valid[write_pointer] <= 1'b1;
-        write_pointer              <= !write_pointer;
+        write_pointer              <= write_pointer + 2'd1;
       end
     end
   end

@@ -300,7 +300,7 @@ module session_engine
 
   // request parser
   logic                 request_issue_valid;
-  logic                 request_issue_index;
+  logic [1:0]           request_issue_index;
   logic [SESSION_W-1:0] request_issue_session;
   logic [2:0]           request_issue_port;
   logic                 request_commit;

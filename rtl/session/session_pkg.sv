@@ -57,7 +57,7 @@ package session_pkg;
     logic [2:0] port;
     tx_event_t  tx_event;
     logic [2:0] reader;
-    logic       index;
+    logic [1:0] index;
     logic       first;
     logic [3:0] entry;
   } op_arg_t;

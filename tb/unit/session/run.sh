@@ -16,7 +16,7 @@ design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/sessi
         rtl/session/session_table.sv rtl/session/session_scheduler.sv rtl/session/rate_reciprocal.sv
         rtl/session/timing_wheel.sv rtl/session/pacer.sv rtl/session/session_engine.sv)
 bench=tb/unit/session/session_engine_tb.sv
-tests=(single mixed first replace backtoback rxc txreset provision order holds txgate txreplace txbuild)
+tests=(single mixed first replace backtoback rxc txreset provision order holds txgate txreplace txbuild rate)
 
 build_verilator() {
   local dir=$1; shift
@@ -94,6 +94,7 @@ faults=(
   "handoff_in_recovery~rtl/session/session_engine.sv~txd_valid\\[port\\] = tx_up \\&\\& tx_serving \\&\\&~txd_valid[port] = tx_up \\&\\&~txgate~"
   "replaced_restored~rtl/session/session_engine.sv~if (recover_generation == flags_s6.generation \\&\\& !recover_stale~if (!recover_stale~txreplace~"
   "replaced_uncharged~rtl/session/session_engine.sv~uncharged = slot_prior\\[index\\] != SLOT_START \\&\\& slot_handed~uncharged = slot_prior[index] == SLOT_READY \\&\\& slot_handed~txreplace~"
+  "entries_halved~rtl/session/request_parser.sv~used < 3'(ENTRIES)~used < 3'(ENTRIES) - 3'd2~rate~"
   "event_port~rtl/session/request_parser.sv~event_request.port       = grant_port + 3'd1;~event_request.port       = grant_port;~first~"
   "event_early~rtl/session/request_parser.sv~event_valid              = assembled_valid;~event_valid              = last_beat;~single~"
   "stale_build_kept~rtl/session/session_engine.sv~slot_generation\\[drop_entry\\] == flags_s6.generation) begin~1'b0) begin~txbuild~"

@@ -551,3 +551,28 @@
         fail($sformatf("the new range of session %0d was not served", session));
     end
   endtask
+
+  // requests on all five ports at once, taken at least as fast as five ports can receive them
+  task automatic case_rate();
+    longint first_taken;
+    longint last_taken;
+    for (int session = 0; session < 100; session++)
+      provision_ok(session, session % 5 + 1, 1472, 65535, 20000);
+    for (int session = 0; session < 100; session++)
+      start_range(session % 5 + 1, session, 1, 100, 3);
+    run_us(40);
+    first_taken = accept_cycle[0];
+    last_taken  = accept_cycle[0];
+    for (int session = 0; session < 100; session++) begin
+      if (accept_cycle[session] < 0)
+        fail($sformatf("request of session %0d never taken", session));
+      if (accept_cycle[session] < first_taken)
+        first_taken = accept_cycle[session];
+      if (accept_cycle[session] > last_taken)
+        last_taken = accept_cycle[session];
+    end
+    $display("rate: 100 requests taken in %0d cycles", last_taken - first_taken);
+    // one request frame of 86 wire bytes per port is one request per 6.88 core cycles
+    if ((last_taken - first_taken) * 25 > 99 * 172)
+      fail($sformatf("100 requests took %0d cycles, more than 6.88 cycles each", last_taken - first_taken));
+  endtask

@@ -722,6 +722,7 @@ module session_engine_tb;
     else if (test_name == "txgate")     case_tx_gate();
     else if (test_name == "txreplace")  case_tx_replace();
     else if (test_name == "txbuild")    case_tx_build();
+    else if (test_name == "rate")       case_rate();
     else                                fail($sformatf("unknown test %s", test_name));
 
     if (expected_events.size() != 0)
