@@ -209,6 +209,23 @@ An accepted commit writes the session's configuration, sets its bucket full (lev
 microsecond), starts a new generation and drops any pending range and prepared frame of the session, as a
 replacing request does (below).
 
+Request descriptors
+~~~~~~~~~~~~~~~~~~~
+
+A client port reduces each request frame that passes the frame tests to a descriptor of 221 bits (its port,
+source MAC address, source IP address and UDP port, session, request identifier, first sequence number and count)
+and holds it in one register until the request parser has taken it. The next request frame waits in the port's
+crossing FIFO until then. The descriptor goes to the parser in four beats of 56 bits, lowest bits first, each with
+its own valid and ready handshake, so that each port runs 58 signals to the parser rather than the whole
+descriptor.
+
+The parser grants one port at a time, round robin over the ports that are up, and takes its four beats in four
+cycles. In the next cycle it writes the assembled request into one of its four entries for the session pipeline
+and can grant the next port. An entry is freed when the session pipeline commits the request, about ten cycles
+after it was written, so four entries let the parser take one descriptor every five core cycles (10 M
+requests/s). Five ports that each receive request frames back to back (86 wire bytes, 0.688 us each) bring 7.3 M
+requests/s. When all five ports hold a request, the last one is granted 20 cycles after the first.
+
 Request rules
 ~~~~~~~~~~~~~
 
@@ -512,17 +529,18 @@ Budget of one first frame, in core cycles of 20 ns:
 step                                                                                 cycles
 ==================================================================================== ======
 RX MAC, field extractor, crossing into the core                                      20
-request parser, accept operation, scheduler proposal, dispatch operation, job        25
+request parser, accept operation, scheduler proposal, dispatch operation, job        29
 reader, dispatch lookup to done, for a frame of 1,514 bytes (190 slot words)         207
 reader done operation, hand-off side pipe, crossing to TX, cap grant, preamble       22
-total                                                                                274
+total                                                                                278
 ==================================================================================== ======
 
 The write path into a port's TX slots takes one 64-bit word per cycle, so the frame's words rather than the
 bank reads set the reader's time. A frame of 1,514 bytes is 190 words, and the reader needs about 17 cycles more
 for its lookup, the read latency, the registered header fields, the header words and the post-read check. One
-full-size first frame thus starts within about 275 cycles (5.5 us) of its request. A frame of W wire bytes takes
-about 84 + (W - 24) / 8 cycles.
+full-size first frame thus starts within about 280 cycles (5.6 us) of its request. A frame of W wire bytes takes
+about 88 + (W - 24) / 8 cycles. The parser's row includes the five cycles in which the descriptor is granted and
+its four beats are taken.
 
 First frames on different ports. Readers write into the slots of their own ports in parallel. The banks give the
 readers 1.70 words per cycle (two grants per cycle less the logger's 0.30 words per cycle at a 1 Gb/s feed of
@@ -532,14 +550,14 @@ frame holds the cap level negative for 2 ns per wire byte, which is 0.8 cycles p
 counted. A younger frame that is read to its end while an older one is still being read gains no cap time,
 but it reads at 0.70 words per cycle while the older one reads at one, so it is still read within the 190
 cycles of a full-size frame. First frames that arrive together on the five ports therefore each start within
-about 275 cycles of counted time.
+about 300 cycles of counted time, which includes the 20 cycles that the last request waits in the parser.
 
 Two first frames on one port. A port holds one first frame at a time, so a second request that arrives 0.688 us
 after the first (one request frame of 86 wire bytes at 8 ns per byte) has its first frame built after the first
 one starts and started after the first one ends. With W the wire bytes of the first request's first frame, that
-frame starts at most 1.58 us + 2.5 ns x W after its request, takes 8 ns x W on the wire and holds the cap
+frame starts at most 1.66 us + 2.5 ns x W after its request, takes 8 ns x W on the wire and holds the cap
 negative for 2 ns x W. Counted without the exclusion for an earlier first datagram, the second frame starts
-0.89 us + 8.5 ns x W after its request, which is within 10 us only while W is at most about 1,070 wire bytes. Two
+0.97 us + 8.5 ns x W after its request, which is within 10 us only while W is at most about 1,060 wire bytes. Two
 full-size first frames on one port cannot both start within 10 us, because the second waits 12.3 us of wire
 time (1,538 wire bytes at 8 ns) for the first and starts about 14.0 us of counted time after its request. The
 requirement's 10 us and the 1 Gb/s line rate contradict each other in this case. The requirement's 10 us is
