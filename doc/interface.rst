@@ -257,6 +257,26 @@ offset name          access contents
 0x40   DATA0-3       R      entry, bits [31:0] at 0x40 up to bits [107:96] in [11:0] at 0x4C
 ====== ============= ====== =====================================================================================
 
+An entry holds the microsecond count ``now_us`` in bits [107:84], the event kind in [83:80] and the event's
+fields in [79:0], with unused bits zero. One event is recorded per core cycle, and of several events in one cycle
+only the first kind in the table below is recorded, and of one kind the lowest port or reader number. Ports are
+numbered 1 to 5.
+
+==== ============================================ ===================================================================
+kind event                                        fields
+==== ============================================ ===================================================================
+1    a frame starts on a client port              [49:47] port, [46:37] session, [36:35] slot, [34:24] wire bytes,
+                                                  [23:0] start microsecond
+2    the request parser has assembled a request   [79:77] port, [76:67] session, [66:51] request identifier [15:0],
+                                                  [50:16] first sequence number [34:0], [15:0] count
+3    a range reader reports a result              [65:63] reader, [62:53] session, [52] status, [51:41] frame length,
+                                                  [40:1] frame sequence number [39:0], [0] range done
+4    port 0 passes a feed frame's first word      [63:0] the word (the packet's sequence number)
+==== ============================================ ===================================================================
+
+A request is recorded in the cycle after the request parser takes the last of its four descriptor beats, at least
+five core cycles after its port offered the descriptor.
+
 The trigger fires on the first entry after arming for which (entry AND MASK) = (VALUE AND MASK), or on a trigger
 request. Arming clears the previous capture. Before the trigger the buffer is a ring. After the trigger entry the
 unit keeps the newest min(PRE_TRIGGER, entries held) entries before it, captures 4,095 - PRE_TRIGGER more and
