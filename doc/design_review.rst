@@ -46,7 +46,7 @@ Faults in the plan
        take 432 cycles and the total is 507 cycles, over the 500-cycle limit. With eight readers it is 18.8 us.
      - high
      - Arbiter order logger, first-frame readers by age, then round robin. With the banks no longer the limit,
-       the budget is set by the slot write path of one word per cycle, about 275 cycles (Retransmission server
+       the budget is set by the slot write path of one word per cycle, about 280 cycles (Retransmission server
        specification, section The 10 us rule).
      - ``latency_full_load``, history unit test ``saturate``
    * - 5
@@ -208,7 +208,7 @@ TX recovery, the cap's reset level, the loss window and the timing wheel) were r
    * - 22
      - Two requests on one port 0.688 us apart, each with a full-size first frame. The second frame waits
        12.3 us of wire time for the first and starts about 14.0 us of counted time after its request. The 10 us
-       limit holds only while the first one's first frame is at most about 1,070 wire bytes.
+       limit holds only while the first one's first frame is at most about 1,060 wire bytes.
      - medium
      - None possible at the line rate. The arithmetic is recorded as a contradiction between the requirement's
        10 us and the line rate (Retransmission server specification, section The 10 us rule). First frames of

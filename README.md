@@ -105,7 +105,7 @@ recorded in `runs/`.
    cycle between a write and a read would cost the bandwidth that the requirement needs (600 against 625 MB/s),
    and moving the SRAM clock phase needs more input delay than DELAYG has. Not resolved.
 4. **Two first frames on one port.** Two qualifying requests on one port 0.688 us apart cannot both start
-   within 10 us when the first one's first frame is longer than about 1,070 wire bytes, because the second
+   within 10 us when the first one's first frame is longer than about 1,060 wire bytes, because the second
    waits for the first on the wire. The specification records the arithmetic and counts the earlier first
    frame as a frame under way, as the checker does.
 5. **Netlist smoke test.** `scripts/sim_netlist.sh` runs a scenario on the synthesized netlist under Icarus,
