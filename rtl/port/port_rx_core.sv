@@ -237,7 +237,8 @@ module port_rx_core
   // request descriptor register
   // The descriptor is held as beats and shifted out one beat per transfer, so
   // that only a beat's width runs to the parser. It counts as taken when its
-  // last beat is.
+  // last beat is. The top beat is kept rather than cleared, which needs no
+  // logic in front of its register.
   req_desc_t desc_next;
   logic [REQ_BEATS-1:0][REQ_BEAT_W-1:0] desc_beats;
   logic [REQ_BEATS-1:0]                 beats_held;
@@ -266,7 +267,7 @@ module port_rx_core
       desc_beats <= (REQ_BEATS * REQ_BEAT_W)'(desc_next);
     end else if (req_valid && req_ready) begin
       beats_held <= beats_held >> 1;
-      desc_beats <= desc_beats >> REQ_BEAT_W;
+      desc_beats <= {desc_beats[REQ_BEATS-1], desc_beats[REQ_BEATS-1:1]};
     end
 
   // counter events
