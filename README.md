@@ -65,7 +65,7 @@ recorded in `runs/`.
 | Unit testbenches | port, history (`ci` mode), session engine, reader, platform: each passes its own regression and catches its planted faults; the history unit's full mode has three failing cases (known issue 14) |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4 (see the specification, Protocol models) |
 | Pins | all 209 port bits placed in the planned banks with their I/O standards (`make pins`) |
-| Synthesis and packing | 59,279 TRELLIS_COMB (70%), 34,308 TRELLIS_FF, 152 DP16KD, 3 MULT18X18D at f7cf988 (59,593 at 192dfef, the netlist of the routing runs); in CI |
+| Synthesis and packing | 59,279 TRELLIS_COMB (70%), 34,308 TRELLIS_FF, 152 DP16KD, 3 MULT18X18D at f7cf988 (59,593 at 192dfef, the netlist of the routing runs), and 59,424 TRELLIS_COMB (71%), 34,561 TRELLIS_FF at 0b7879d with the request descriptors in beats; in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn, and row 2 follows its line into the history store |
 | CI | `.ci/run` on a clean clone with an empty HOME passed at commit ede4922 in 12 min 4 s (and at d0875a7 in 10 min 49 s) |
 | Full-size place and route | **not met**: the design is placed at 70% of the device, and router2 with its alternate weights after the static placer levels off at 13,334 overused wires (f7cf988, seed 2, 24th iteration) and 13,499 (192dfef, seed 2, 45th), with the overuse where the eight readers and the request parser are placed (`runs/pnr-8.md`); no routed timing, crossing bounds or bitstream exist |
@@ -83,8 +83,10 @@ recorded in `runs/`.
    13,334 at f7cf988), while router2's default weights turn back up at about 21,000 after eight iterations, and
    the analytic placer does worse than the static one (`runs/pnr-8.md`). The overuse lies in one region where
    the readers are placed. The readers carry 38% of it and the request parser, where the five ports' request
-   descriptors meet in one multiplexer, has the highest overuse per cell, so the descriptor path and the
-   readers' sequence datapath and record parser are the next cuts. Router1, small placement
+   descriptors met in one multiplexer, had the highest overuse per cell. The descriptors now reach the parser
+   in 56-bit beats (280 data bits from the five ports instead of 1,105, and the trace's own request
+   multiplexer is gone) at a cost of 145 TRELLIS_COMB (`runs/synth-request-beats.md`). This has not been
+   placed and routed yet, and the readers' sequence datapath and record parser are the next cuts. Router1, small placement
    regions (the placers did not finish their first iteration) and a screen over the whole device did not
    help. Single-unit synthesis figures move by up to 5% with ABC's choices, so small changes were judged by
    averages.
@@ -164,3 +166,13 @@ recorded in `runs/`.
     comparable. The crossbar testbench checks fairness bounds, not the exact round-robin order. The order of
     the crossbar of 9573908 was shown equal to the previous one by an equivalence run that is not part of the
     repository.
+23. **Request path.** A request descriptor passes from its port to the request parser in four beats, so the
+    request path is four cycles longer and the parser takes one descriptor every five cycles, 38% above the
+    rate of five ports that receive request frames back to back. In the session unit's `first` case the
+    slowest first dispatch came 35 cycles after the descriptor was taken (its bound is 40), because a
+    continuation dispatch already in the pipeline went first. The 10 us budget's parser row of 29 cycles is
+    the usual figure, not a bound. By reading the RTL (no test covers it), a descriptor that its port still
+    holds when port_up falls stays in the port's register and is served once the port is back, although the
+    specification serves only requests from frames that start after the RX domain's release. It needs the
+    parser to leave the descriptor for the 2 us in which the RXC monitor decides, which it normally takes
+    within 25 cycles.
