@@ -267,7 +267,8 @@ module session_engine_tb;
   int        request_head  [5];
   int        request_count [5];
   int        request_beat  [5];
-  req_event_t expected_events[$];
+  // Icarus keeps no queue of structures, so the events are queued as bits
+  logic [$bits(req_event_t)-1:0] expected_events[$];
   longint    accept_cycle  [MAX_SESSIONS];
   longint    first_job_cycle [MAX_SESSIONS];
   int        first_job_rank  [MAX_SESSIONS];
