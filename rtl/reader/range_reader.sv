@@ -548,360 +548,127 @@ module range_reader
       outstanding <= outstanding + total_delta;
     end
 
+  // scan progress
+  logic [SCAN_W-1:0] scan_issued_next;
+  logic [SCAN_W-1:0] scan_answered_next;
+  logic [SCAN_W-1:0] scan_count_next;
+  logic              scan_stopped_next;
+  logic              scan_done;
+
+  always_comb begin
+    scan_issued_next   = scan_issued + SCAN_W'(ix_req_valid && ix_req_ready);
+    scan_answered_next = scan_answered + SCAN_W'(ix_resp_valid);
+    scan_count_next    = scan_count;
+    scan_stopped_next  = scan_stopped;
+    if (ix_resp_valid && !scan_stopped) begin
+      if (lookup_status == AVAIL_MISSING)
+        scan_count_next = scan_count + 1'b1;
+      else
+        scan_stopped_next = 1'b1;
+    end
+    scan_done = (scan_answered_next == scan_issued_next) && (scan_stopped_next || scan_issued_next == scan_target);
+  end
+
+  // parser decision for the word pair under the step
+  logic parse_step;
+  logic parse_finish;
+  logic parse_take;
+  logic parse_ecc;
+  logic parse_too_large;
+  logic parse_drop_open;
+
+  assign parse_step = step_valid && !parse_done;
+
+  always_comb begin
+    parse_finish    = 1'b0;
+    parse_take      = 1'b0;
+    parse_ecc       = 1'b0;
+    parse_too_large = 1'b0;
+    parse_drop_open = 1'b0;
+    if (prev2_error) begin
+      parse_finish    = 1'b1;
+      parse_ecc       = 1'b1;
+      parse_drop_open = record_open;
+    end else begin
+      if (step_close && (record_is_last || step_full))
+        parse_finish = 1'b1;
+      if (!parse_finish && step_start) begin
+        if (step_full) begin
+          parse_finish = 1'b1;
+        end else if (step_prefix_error) begin
+          parse_finish = 1'b1;
+          parse_ecc    = 1'b1;
+        end else if (!step_fits) begin
+          parse_finish    = 1'b1;
+          parse_too_large = 1'b1;
+        end else if (step_seq_error) begin
+          parse_finish = 1'b1;
+          parse_ecc    = 1'b1;
+        end else if (!step_seq_ok) begin
+          parse_finish = 1'b1;
+        end else begin
+          parse_take = 1'b1;
+        end
+      end
+    end
+  end
+
+  // post-read check outcome
+  logic check_failed;
+  logic check_rebuild;
+
+  assign check_failed  = (state == S_FINISH) && check_needed && check_issued && !check_answered && ix_resp_valid
+                      && (lookup_status != AVAIL_OK);
+  assign check_rebuild = check_failed && !(single_mode && lookup_status == AVAIL_LOST);
+
   // control
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state            <= S_IDLE;
-      single_mode      <= 1'b0;
-      rebuilt          <= 1'b0;
-      newest_span      <= '0;
-      remaining        <= '0;
-      record_room      <= '0;
-      header_sum       <= '0;
-      sum_step         <= 3'd4;
-      result_status    <= 1'b0;
-      result_reason    <= REASON_NONE;
-      result_count     <= '0;
-      result_bytes     <= '0;
-      result_ecc       <= 1'b0;
-      check_needed     <= 1'b0;
-      check_issued     <= 1'b0;
-      check_answered   <= 1'b0;
-      header_word      <= '0;
-      header_select    <= '0;
-      header_written   <= 1'b0;
-      header_settle    <= '0;
-      scan_target      <= '0;
-      scan_issued      <= '0;
-      scan_answered    <= '0;
-      scan_count       <= '0;
-      scan_stopped     <= 1'b0;
-      first_lap        <= '0;
-      first_word       <= '0;
-      first_offset     <= '0;
-      budget_short     <= 1'b0;
-      over_budget      <= 1'b0;
-      budget_limit     <= '0;
-      port_select      <= '0;
-      shift_extra      <= 1'b0;
-      shift_bytes      <= '0;
-      issue_limit      <= '0;
-      allowed          <= '0;
-      issue_index      <= '0;
-      epoch            <= '0;
-      rob_valid        <= '0;
-      fetch_index      <= '0;
-      fetch_valid      <= 1'b0;
-      fetch_virtual    <= 1'b0;
-      fetch_half       <= 1'b0;
-      use_valid        <= 1'b0;
-      use_error        <= 1'b0;
-      use_index        <= '0;
-      prev_error       <= 1'b0;
-      prev2_error      <= 1'b0;
-      tail_bytes       <= '0;
-      parse_done       <= 1'b0;
-      record_open      <= 1'b0;
-      record_start     <= '0;
-      record_last_word <= '0;
-      next_start       <= '0;
-      step_room        <= '0;
-      record_count     <= '0;
-      cursor_seq       <= '0;
-      record_is_last   <= 1'b0;
-      done_valid       <= 1'b0;
-      done_frame_len   <= '0;
+      state      <= S_IDLE;
+      rebuilt    <= 1'b0;
+      epoch      <= '0;
+      done_valid <= 1'b0;
     end else begin
-
-      // The carry enters as bit 0 of both operands, so one adder takes it.
-      if (!sum_step[2]) begin
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [17:0] sum;
-        /* verilator lint_on UNUSEDSIGNAL */
-        sum        = {1'b0, header_sum[15:0], header_sum[16]} + {1'b0, sum_term, header_sum[16]};
-        header_sum <= sum[17:1];
-        sum_step   <= sum_step + 1'b1;
-      end
-
-      // buffer entries arrive
-      for (int b = 0; b < 2; b++)
-        if (response_live[b])
-          rob_valid[response_index[b]] <= 1'b1;
-
-      for (int b = 0; b < 2; b++)
-        if (issue_grant[b])
-          issue_index[b] <= issue_index[b] + WORD_W'(2);
-
       case (state)
-
         S_IDLE:
-          if (job_valid && job_ready) begin
-            header_word   <= '0;
-            header_select <= 8'd1;
-            single_mode <= 1'b0;
-            remaining   <= job.last_seq[16:0] - job.next_seq[16:0];
-            port_select <= CLIENT_PORTS'(1) << (job.port - PORT_W'(1));
-            budget_short <= below(16'(job.budget), 16'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA));
-            over_budget  <= below(16'(job.budget), 16'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA));
-            record_room <= job.size_limit - LEN_W'(RESP_HDR_BYTES);
-            header_sum  <= HEADER_CONSTANT;
-            sum_step    <= '0;
-            state       <= S_LOOKUP;
-          end
+          if (job_valid && job_ready)
+            state <= S_LOOKUP;
 
-        S_LOOKUP: begin
+        S_LOOKUP:
           if (ix_req_ready)
             state <= S_LOOKUP_WAIT;
-        end
 
         S_LOOKUP_WAIT:
-          if (ix_resp_valid) begin
-            newest_span    <= (|newest_distance[63:8]) || (&newest_distance[7:0]) ? 8'hFE : newest_distance[7:0];
-            first_lap      <= ix_resp_addr[MADDR_W-1:22];
-            first_word     <= ix_resp_addr[21:3];
-            first_offset   <= ix_resp_addr[2:0];
-            result_status  <= 1'b1;
-            result_bytes   <= '0;
-            result_ecc     <= 1'b0;
-            check_needed   <= 1'b0;
-            check_issued   <= 1'b0;
-            check_answered <= 1'b0;
-            header_written <= 1'b0;
-            tail_bytes     <= '0;
-            case (lookup_status)
-              AVAIL_OK: begin
-                result_status <= 1'b0;
-                state         <= S_START;
-              end
-              AVAIL_NOT_YET: begin
-                result_reason <= REASON_NOT_YET;
-                result_count  <= remaining_count;
-                state         <= S_FINISH;
-              end
-              AVAIL_LOST: begin
-                result_reason <= REASON_ERROR;
-                result_count  <= 16'd1;
-                state         <= S_FINISH;
-              end
-              default: begin
-                result_reason <= REASON_MISSING;
-                result_count  <= missing_run;
-                if (below_window || remaining == '0) begin
-                  state <= S_FINISH;
-                end else begin
-                  scan_target   <= (|remaining[16:6] || &remaining[5:0]) ? SCAN_W'(SCAN_LIMIT) : SCAN_W'(remaining) + 1'b1;
-                  scan_issued   <= SCAN_W'(1);
-                  scan_answered <= SCAN_W'(1);
-                  scan_count    <= SCAN_W'(1);
-                  scan_stopped  <= 1'b0;
-                  state         <= S_SCAN;
-                end
-              end
-            endcase
-          end
-
-        S_SCAN: begin
-          logic [SCAN_W-1:0] issued;
-          logic [SCAN_W-1:0] answered;
-          logic [SCAN_W-1:0] count;
-          logic              stopped;
-          issued   = scan_issued + SCAN_W'(ix_req_valid && ix_req_ready);
-          answered = scan_answered + SCAN_W'(ix_resp_valid);
-          count    = scan_count;
-          stopped  = scan_stopped;
-          if (ix_resp_valid && !scan_stopped) begin
-            if (lookup_status == AVAIL_MISSING)
-              count = count + 1'b1;
+          if (ix_resp_valid)
+            if (lookup_status == AVAIL_OK)
+              state <= S_START;
+            else if (lookup_status != AVAIL_MISSING || below_window || remaining == '0)
+              state <= S_FINISH;
             else
-              stopped = 1'b1;
-          end
-          scan_issued   <= issued;
-          scan_answered <= answered;
-          scan_count    <= count;
-          scan_stopped  <= stopped;
-          if (answered == issued && (stopped || issued == scan_target)) begin
-            result_count <= 16'(count);
-            state        <= S_FINISH;
-          end
-        end
+              state <= S_SCAN;
+
+        S_SCAN:
+          if (scan_done)
+            state <= S_FINISH;
 
         S_START:
           if (start_now) begin
-            epoch            <= next_epoch;
-            rob_valid        <= '0;
-            shift_extra      <= first_offset >= 3'd6;
-            shift_bytes      <= first_offset + 3'd2;
-            issue_limit      <= WORD_W'((POS_W'(first_offset) + POS_W'(record_room) + POS_W'(7)) >> 3);
-            allowed          <= single_mode ? 8'd1 : seq_span + 8'd1;
-            issue_index[0]   <= WORD_W'(first_word[0]);
-            issue_index[1]   <= WORD_W'(!first_word[0]);
-            fetch_index      <= '0;
-            fetch_valid      <= 1'b0;
-            use_valid        <= 1'b0;
-            use_index        <= '0;
-            prev_error       <= 1'b0;
-            prev2_error      <= 1'b0;
-            parse_done       <= 1'b0;
-            record_open      <= 1'b0;
-            next_start       <= POS_W'(first_offset);
-            step_room        <= POS_W'(record_room);
-            record_count     <= '0;
-            cursor_seq       <= seq_sum;
-            budget_limit     <= job_q.budget + POS_W'(first_offset) - LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA);
-            record_is_last   <= 1'b0;
-            state            <= S_STREAM;
+            epoch <= next_epoch;
+            state <= S_STREAM;
           end
 
-        S_STREAM: begin
+        S_STREAM:
+          if (parse_step && parse_finish)
+            state <= S_FINISH;
 
-          // fetch stage
-          if (fetch_now) begin
-            fetch_index   <= fetch_index + 1'b1;
-            fetch_valid   <= 1'b1;
-            fetch_virtual <= !fetch_real;
-            fetch_half    <= fetch_bank;
-            if (fetch_real)
-              rob_valid[fetch_index[ROB_W-1:0]] <= 1'b0;
-          end else if (fetch_move) begin
-            fetch_valid <= 1'b0;
-          end
-
-          // use stage
-          if (fetch_move) begin
-            use_valid <= 1'b1;
-            use_error <= !fetch_virtual && rob_word[64];
-          end else if (use_fire) begin
-            use_valid <= 1'b0;
-          end
-
-          if (use_fire) begin
-            use_index  <= use_index + 1'b1;
-            prev_error <= use_error;
-            prev2_error <= prev_error;
-            if (frame_word == WORD_W'(7))
-              tail_bytes <= shifted_word[15:0];
-          end
-
-          // parser step
-          if (step_valid && !parse_done) begin
-            logic finish;
-            logic too_large;
-            logic drop_open;
-            finish    = 1'b0;
-            too_large = 1'b0;
-            drop_open = 1'b0;
-
-            if (prev2_error) begin
-              finish    = 1'b1;
-              drop_open = record_open;
-              result_ecc <= 1'b1;
-            end else begin
-              if (step_close) begin
-                record_open <= 1'b0;
-                if (record_is_last) begin
-                  finish = 1'b1;
-                end else if (step_full) begin
-                  finish = 1'b1;
-                end
-              end
-              if (!finish && step_start) begin
-                if (step_full) begin
-                  finish = 1'b1;
-                end else if (step_prefix_error) begin
-                  finish = 1'b1;
-                  result_ecc <= 1'b1;
-                end else if (!step_fits) begin
-                  finish = 1'b1;
-                  too_large = 1'b1;
-                end else if (step_seq_error) begin
-                  finish = 1'b1;
-                  result_ecc <= 1'b1;
-                end else if (!step_seq_ok) begin
-                  finish = 1'b1;
-                end else begin
-                  record_open      <= 1'b1;
-                  record_start     <= next_start;
-                  record_last_word <= step_last_word;
-                  next_start       <= step_end;
-                  step_room        <= step_margin[POS_W-1:0] - POS_W'(2);
-                  record_count     <= record_next;
-                  cursor_seq       <= seq_sum;
-                  if (step_end > budget_limit)
-                    over_budget <= 1'b1;
-                  record_is_last   <= record_next == allowed;
-                  if (record_next == allowed)
-                    issue_limit <= step_last_word + 1'b1;
-                end
-              end
-            end
-
-            if (finish) begin
-              logic [7:0]       kept;
-              logic [POS_W-1:0] kept_end;
-              kept     = drop_open ? record_count - 1'b1 : record_count;
-              kept_end = drop_open ? record_start : next_start;
-              parse_done   <= 1'b1;
-              result_bytes <= kept_end - POS_W'(first_offset);
-              check_needed <= 1'b1;
-              if (kept == '0) begin
-                result_status <= 1'b1;
-                result_count  <= 16'd1;
-                result_bytes  <= '0;
-                result_reason <= reason_e'(too_large ? REASON_TOO_LARGE : REASON_ERROR);
-              end else begin
-                result_status <= 1'b0;
-                result_count  <= 16'(kept);
-                result_reason <= REASON_NONE;
-              end
-              state <= S_FINISH;
-            end
-          end
-        end
-
-        default: ;
-      endcase
-
-      if (header_advance) begin
-        header_word   <= header_word + 1'b1;
-        header_select <= header_select_next;
-      end
-
-      header_settle <= (state == S_FINISH && sum_step[2]) ? {header_settle[0], 1'b1} : 2'b00;
-
-      case (state)
         S_FINISH: begin
-          if (header_advance && header_word == 4'd7)
-            header_written <= 1'b1;
-          if (check_pending && ix_req_ready)
-            check_issued <= 1'b1;
-          if (check_needed && check_issued && !check_answered && ix_resp_valid) begin
-            check_answered <= 1'b1;
-            if (lookup_status != AVAIL_OK) begin
-              if (single_mode && lookup_status == AVAIL_LOST) begin
-                result_status  <= 1'b1;
-                result_reason  <= REASON_ERROR;
-                result_count   <= 16'd1;
-                result_bytes   <= '0;
-                header_word    <= (header_word > 4'd2) ? 4'd2 : header_word;
-                header_select  <= (header_word > 4'd2) ? 8'd4 : header_select;
-                header_written <= 1'b0;
-                header_settle  <= 2'b00;
-              end else begin
-                // The rebuild takes one record only. A lost part of a later record
-                // would otherwise fail every check of the rebuilt datagram again.
-                single_mode <= 1'b1;
-                rebuilt     <= 1'b1;
-                over_budget <= budget_short;
-                header_word   <= (header_word > 4'd2) ? 4'd2 : header_word;
-                header_select <= (header_word > 4'd2) ? 8'd4 : header_select;
-                state       <= S_LOOKUP;
-              end
-            end
+          if (check_rebuild) begin
+            rebuilt <= 1'b1;
+            state   <= S_LOOKUP;
           end
           if (done_now) begin
-            done_valid       <= 1'b1;
-            done_frame_len   <= {result_bytes[POS_W-1:1] + 10'((FRAME_HDR_BYTES + RESP_HDR_BYTES) / 2), result_bytes[0]};
-            state            <= S_DONE;
+            done_valid <= 1'b1;
+            state      <= S_DONE;
           end
         end
 
@@ -912,11 +679,236 @@ module range_reader
             state      <= S_IDLE;
           end
 
-        S_IDLE, S_LOOKUP, S_LOOKUP_WAIT, S_SCAN, S_START, S_STREAM: ;
-
         default: state <= S_IDLE;
       endcase
     end
+
+  // Datagram registers have no reset, because each is loaded at the job
+  // accept, the lookup answer or the stream start before its first use.
+  always_ff @(posedge clk) begin
+
+    // The carry enters as bit 0 of both operands, so one adder takes it.
+    if (!sum_step[2]) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [17:0] sum;
+      /* verilator lint_on UNUSEDSIGNAL */
+      sum        = {1'b0, header_sum[15:0], header_sum[16]} + {1'b0, sum_term, header_sum[16]};
+      header_sum <= sum[17:1];
+      sum_step   <= sum_step + 1'b1;
+    end
+
+    // buffer entries arrive
+    for (int b = 0; b < 2; b++)
+      if (response_live[b])
+        rob_valid[response_index[b]] <= 1'b1;
+
+    for (int b = 0; b < 2; b++)
+      if (issue_grant[b])
+        issue_index[b] <= issue_index[b] + WORD_W'(2);
+
+    case (state)
+
+      S_IDLE:
+        if (job_valid && job_ready) begin
+          header_word   <= '0;
+          header_select <= 8'd1;
+          single_mode   <= 1'b0;
+          remaining     <= job.last_seq[16:0] - job.next_seq[16:0];
+          port_select   <= CLIENT_PORTS'(1) << (job.port - PORT_W'(1));
+          budget_short  <= below(16'(job.budget), 16'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA));
+          over_budget   <= below(16'(job.budget), 16'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA));
+          record_room   <= job.size_limit - LEN_W'(RESP_HDR_BYTES);
+          header_sum    <= HEADER_CONSTANT;
+          sum_step      <= '0;
+        end
+
+      S_LOOKUP_WAIT:
+        if (ix_resp_valid) begin
+          newest_span    <= (|newest_distance[63:8]) || (&newest_distance[7:0]) ? 8'hFE : newest_distance[7:0];
+          first_lap      <= ix_resp_addr[MADDR_W-1:22];
+          first_word     <= ix_resp_addr[21:3];
+          first_offset   <= ix_resp_addr[2:0];
+          result_status  <= 1'b1;
+          result_bytes   <= '0;
+          result_ecc     <= 1'b0;
+          check_needed   <= 1'b0;
+          check_issued   <= 1'b0;
+          check_answered <= 1'b0;
+          header_written <= 1'b0;
+          tail_bytes     <= '0;
+          case (lookup_status)
+            AVAIL_OK:
+              result_status <= 1'b0;
+            AVAIL_NOT_YET: begin
+              result_reason <= REASON_NOT_YET;
+              result_count  <= remaining_count;
+            end
+            AVAIL_LOST: begin
+              result_reason <= REASON_ERROR;
+              result_count  <= 16'd1;
+            end
+            default: begin
+              result_reason <= REASON_MISSING;
+              result_count  <= missing_run;
+              if (!below_window && remaining != '0) begin
+                scan_target   <= (|remaining[16:6] || &remaining[5:0]) ? SCAN_W'(SCAN_LIMIT) : SCAN_W'(remaining) + 1'b1;
+                scan_issued   <= SCAN_W'(1);
+                scan_answered <= SCAN_W'(1);
+                scan_count    <= SCAN_W'(1);
+                scan_stopped  <= 1'b0;
+              end
+            end
+          endcase
+        end
+
+      S_SCAN: begin
+        scan_issued   <= scan_issued_next;
+        scan_answered <= scan_answered_next;
+        scan_count    <= scan_count_next;
+        scan_stopped  <= scan_stopped_next;
+        if (scan_done)
+          result_count <= 16'(scan_count_next);
+      end
+
+      S_START:
+        if (start_now) begin
+          rob_valid      <= '0;
+          shift_extra    <= first_offset >= 3'd6;
+          shift_bytes    <= first_offset + 3'd2;
+          issue_limit    <= WORD_W'((POS_W'(first_offset) + POS_W'(record_room) + POS_W'(7)) >> 3);
+          allowed        <= single_mode ? 8'd1 : seq_span + 8'd1;
+          issue_index[0] <= WORD_W'(first_word[0]);
+          issue_index[1] <= WORD_W'(!first_word[0]);
+          fetch_index    <= '0;
+          fetch_valid    <= 1'b0;
+          use_valid      <= 1'b0;
+          use_index      <= '0;
+          prev_error     <= 1'b0;
+          prev2_error    <= 1'b0;
+          parse_done     <= 1'b0;
+          record_open    <= 1'b0;
+          next_start     <= POS_W'(first_offset);
+          step_room      <= POS_W'(record_room);
+          record_count   <= '0;
+          cursor_seq     <= seq_sum;
+          budget_limit   <= job_q.budget + POS_W'(first_offset) - LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA);
+          record_is_last <= 1'b0;
+        end
+
+      S_STREAM: begin
+
+        // fetch stage
+        if (fetch_now) begin
+          fetch_index   <= fetch_index + 1'b1;
+          fetch_valid   <= 1'b1;
+          fetch_virtual <= !fetch_real;
+          fetch_half    <= fetch_bank;
+          if (fetch_real)
+            rob_valid[fetch_index[ROB_W-1:0]] <= 1'b0;
+        end else if (fetch_move) begin
+          fetch_valid <= 1'b0;
+        end
+
+        // use stage
+        if (fetch_move) begin
+          use_valid <= 1'b1;
+          use_error <= !fetch_virtual && rob_word[64];
+        end else if (use_fire) begin
+          use_valid <= 1'b0;
+        end
+
+        if (use_fire) begin
+          use_index   <= use_index + 1'b1;
+          prev_error  <= use_error;
+          prev2_error <= prev_error;
+          if (frame_word == WORD_W'(7))
+            tail_bytes <= shifted_word[15:0];
+        end
+
+        // parser step
+        if (parse_step) begin
+          if (!prev2_error && step_close)
+            record_open <= 1'b0;
+          if (parse_ecc)
+            result_ecc <= 1'b1;
+
+          if (parse_take) begin
+            record_open      <= 1'b1;
+            record_start     <= next_start;
+            record_last_word <= step_last_word;
+            next_start       <= step_end;
+            step_room        <= step_margin[POS_W-1:0] - POS_W'(2);
+            record_count     <= record_next;
+            cursor_seq       <= seq_sum;
+            if (step_end > budget_limit)
+              over_budget <= 1'b1;
+            record_is_last   <= record_next == allowed;
+            if (record_next == allowed)
+              issue_limit <= step_last_word + 1'b1;
+          end
+
+          if (parse_finish) begin
+            logic [7:0]       kept;
+            logic [POS_W-1:0] kept_end;
+            kept     = parse_drop_open ? record_count - 1'b1 : record_count;
+            kept_end = parse_drop_open ? record_start : next_start;
+            parse_done   <= 1'b1;
+            result_bytes <= kept_end - POS_W'(first_offset);
+            check_needed <= 1'b1;
+            if (kept == '0) begin
+              result_status <= 1'b1;
+              result_count  <= 16'd1;
+              result_bytes  <= '0;
+              result_reason <= reason_e'(parse_too_large ? REASON_TOO_LARGE : REASON_ERROR);
+            end else begin
+              result_status <= 1'b0;
+              result_count  <= 16'(kept);
+              result_reason <= REASON_NONE;
+            end
+          end
+        end
+      end
+
+      default: ;
+    endcase
+
+    if (header_advance) begin
+      header_word   <= header_word + 1'b1;
+      header_select <= header_select_next;
+    end
+
+    header_settle <= (state == S_FINISH && sum_step[2]) ? {header_settle[0], 1'b1} : 2'b00;
+
+    if (state == S_FINISH) begin
+      if (header_advance && header_word == 4'd7)
+        header_written <= 1'b1;
+      if (check_pending && ix_req_ready)
+        check_issued <= 1'b1;
+      if (check_needed && check_issued && !check_answered && ix_resp_valid)
+        check_answered <= 1'b1;
+
+      // The rebuild takes one record only. A lost part of a later record would
+      // otherwise fail every check of the rebuilt datagram again.
+      if (check_failed) begin
+        header_word   <= (header_word > 4'd2) ? 4'd2 : header_word;
+        header_select <= (header_word > 4'd2) ? 8'd4 : header_select;
+        if (check_rebuild) begin
+          single_mode <= 1'b1;
+          over_budget <= budget_short;
+        end else begin
+          result_status  <= 1'b1;
+          result_reason  <= REASON_ERROR;
+          result_count   <= 16'd1;
+          result_bytes   <= '0;
+          header_written <= 1'b0;
+          header_settle  <= 2'b00;
+        end
+      end
+
+      if (done_now)
+        done_frame_len <= {result_bytes[POS_W-1:1] + 10'((FRAME_HDR_BYTES + RESP_HDR_BYTES) / 2), result_bytes[0]};
+    end
+  end
 
   // The job and data registers are loaded before every use, so they need no
   // reset.
