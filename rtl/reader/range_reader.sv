@@ -403,6 +403,13 @@ module range_reader
 
   assign flags = {4'd0, result_reason, 6'd0, last_flag, job_q.first};
 
+  // A header word is taken with the server UDP port of the cycle before its
+  // write, as its registered fields are.
+  logic [15:0] server_udp;
+
+  always_ff @(posedge clk)
+    server_udp <= cfg.server_udp;
+
   // The source MAC address bytes are left zero, because the crossbar puts in
   // the address of the port that it writes to.
   logic [7:0][63:0] header_words;
@@ -410,7 +417,7 @@ module range_reader
   assign header_words[1] = {32'h0000_0000, 16'h0800, 8'h45, 8'h00};
   assign header_words[2] = {ip_total, 16'h0000, 16'h4000, 8'd64, 8'd17};
   assign header_words[3] = {checksum, server_ip, job_q.reply_ip[31:16]};
-  assign header_words[4] = {job_q.reply_ip[15:0], cfg.server_udp, job_q.reply_udp, udp_length};
+  assign header_words[4] = {job_q.reply_ip[15:0], server_udp, job_q.reply_udp, udp_length};
   assign header_words[5] = {16'h0000, PROTO_VERSION, result_status ? TYPE_STATUS : TYPE_DATA, flags,
                             6'd0, job_q.session};
   assign header_words[6] = {result_count, job_q.request_id, job_q.next_seq[63:48]};
@@ -428,19 +435,15 @@ module range_reader
   assign header_active  = ((state == S_FINISH) && !header_written && header_settle[1]) || header_early;
   assign header_advance = header_active && out_space;
 
-  // The header word is registered, and its fields are registered before it,
-  // so the words of a finished datagram wait two cycles after the last change
-  // of the result.
-  logic [7:0]  header_select_next;
+  // The header word is chosen by the registered one-hot select. The words of a
+  // finished datagram wait two cycles after the last change of the result, so
+  // every field has held still for a cycle when its word is written.
   logic [63:0] header_data;
-  assign header_select_next = header_advance ? header_select << 1 : header_select;
 
-  always_ff @(posedge clk) begin
-    logic [63:0] word;
-    word = '0;
+  always_comb begin
+    header_data = '0;
     for (int w = 0; w < 8; w++)
-      word = word | (header_words[w] & {64{header_select_next[w]}});
-    header_data <= word;
+      header_data = header_data | (header_words[w] & {64{header_select[w]}});
   end
 
   // slot writes leave through a two-word queue, so that the crossbar grant
@@ -874,7 +877,7 @@ module range_reader
 
     if (header_advance) begin
       header_word   <= header_word + 1'b1;
-      header_select <= header_select_next;
+      header_select <= header_select << 1;
     end
 
     header_settle <= (state == S_FINISH && sum_step[2]) ? {header_settle[0], 1'b1} : 2'b00;
