@@ -163,7 +163,6 @@ module range_reader
   logic [POS_W-1:0]    step_room;  // size limit - 20 - (next_start - first_offset)
   logic [7:0]          record_count;
   logic [7:0]          record_next;
-  logic [63:0]         cursor_seq;
   logic                record_is_last;
 
   // first-frame priority
@@ -373,7 +372,7 @@ module range_reader
   assign step_last_word    = WORD_W'((step_end - POS_W'(1)) >> 3);
   assign step_prefix_error = (step_offset == 3'd7) && prev_error;
   assign step_seq_error    = prev_error || ((step_offset == 3'd7) && use_error);
-  assign step_seq_ok       = (|step_length[15:3]) && (step_seq == cursor_seq);
+  assign step_seq_ok       = (|step_length[15:3]) && (step_seq == seq_sum);
 
   // A record fits when its length and prefix, step_length + 2, are within the
   // room. The room is below 2,048, so one 12-bit difference decides it.
@@ -508,11 +507,12 @@ module range_reader
   end
 
   // Offsets from next_seq for the shared adder. The scan lookups take their
-  // sequence numbers straight from it.
+  // sequence numbers straight from it, and in the stream it gives the number
+  // that the next record must carry.
   always_comb
     case (state)
       S_SCAN:   seq_offset = 16'(scan_issued);
-      S_STREAM: seq_offset = 16'(record_next);
+      S_STREAM: seq_offset = 16'(record_count);
       S_FINISH: seq_offset = result_count;
       default:  seq_offset = '0;
     endcase
@@ -793,7 +793,6 @@ module range_reader
           next_start     <= POS_W'(first_offset);
           step_room      <= POS_W'(record_room);
           record_count   <= '0;
-          cursor_seq     <= seq_sum;
           budget_limit   <= job_q.budget + POS_W'(first_offset) - LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA);
           record_is_last <= 1'b0;
         end
@@ -842,7 +841,6 @@ module range_reader
             next_start       <= step_end;
             step_room        <= step_margin[POS_W-1:0] - POS_W'(2);
             record_count     <= record_next;
-            cursor_seq       <= seq_sum;
             if (step_end > budget_limit)
               over_budget <= 1'b1;
             record_is_last   <= record_next == allowed;
