@@ -9,7 +9,7 @@ ROOT := $(abspath .)
 STAMP := python3 $(ROOT)/scripts/stamp.py
 NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
 SEED := $(shell cat fpga/seed)
-SEEDS := $(SEED) 2 3 4
+SEEDS := 1 2 3 4
 
 # sources, in compile order, from the committed lists
 list = $(shell grep -v '^[[:space:]]*\(\#\|$$\)' $(1))

@@ -52,7 +52,7 @@ inputs changes.
 
 ## Status
 
-Figures below come from commit 192dfef (synthesis, place and route) and f7cf988 (scenarios, CI) unless a row names another. Runs are
+Figures below come from commit bbc5c53 (synthesis, placement and routing runs) and f7cf988 (scenarios) unless a row names another. Runs are
 recorded in `runs/`.
 
 | item | state |
@@ -65,10 +65,10 @@ recorded in `runs/`.
 | Unit testbenches | port, history (`ci` mode), session engine, reader, platform: each passes its own regression and catches its planted faults; the history unit's full mode has three failing cases (known issue 14) |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4 (see the specification, Protocol models) |
 | Pins | all 209 port bits placed in the planned banks with their I/O standards (`make pins`) |
-| Synthesis and packing | 59,279 TRELLIS_COMB (70%), 34,308 TRELLIS_FF, 152 DP16KD, 3 MULT18X18D at f7cf988 (59,593 at 192dfef, the netlist of the routing runs), and 59,424 TRELLIS_COMB (71%), 34,561 TRELLIS_FF at 0b7879d with the request descriptors in beats; in CI |
+| Synthesis and packing | 58,424 TRELLIS_COMB (69%), 33,545 TRELLIS_FF, 152 DP16KD, 667 TRELLIS_RAMW at bbc5c53 (the placement log of `runs/pnr-9.md`), against 59,279 (70%) and 34,308 at f7cf988; in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn, and row 2 follows its line into the history store |
 | CI | `.ci/run` on a clean clone with an empty HOME passed at commit ede4922 in 12 min 4 s (and at d0875a7 in 10 min 49 s) |
-| Full-size place and route | **not met**: the design is placed at 70% of the device, and router2 with its alternate weights after the static placer levels off at 13,334 overused wires (f7cf988, seed 2, 24th iteration) and 13,499 (192dfef, seed 2, 45th), with the overuse where the eight readers and the request parser are placed (`runs/pnr-8.md`); no routed timing, crossing bounds or bitstream exist |
+| Full-size place and route | **not met**: the design is placed at 69% of the device and does not route. With the flow's settings (static placer without timing weights, router2's alternate weights, a bounding box margin of 8) the overuse of f7cf988 moved around 5,000 wires after 70 to 106 iterations (lowest 4,600, seed 4), and the netlist of bbc5c53 on seed 4 is 5 to 22% lower at the same iteration (seed 1 about the same); pushed by a growing present-congestion weight it reaches 2,769 overused wires (bbc5c53, seed 4, 17th iteration) against 5,681 for f7cf988, and then turns back up (`runs/pnr-9.md`); no routed timing, crossing bounds or bitstream exist |
 | Clocks | **not met**: no clock has been shown to close in the full design |
 | Line coverage | 95.2% of the RTL's lines with coverage points (3,383 of 3,554) and 97.1% of the cell libraries', from all 15 scenarios on both forms at 09e3c9c, every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
 | Netlist smoke test, full-length runs, four seeds, routed crossing bounds | **not run** at this commit (see the known issues) |
@@ -85,22 +85,33 @@ recorded in `runs/`.
    the readers are placed. The readers carry 38% of it and the request parser, where the five ports' request
    descriptors met in one multiplexer, had the highest overuse per cell. The descriptors now reach the parser
    in 56-bit beats (280 data bits from the five ports instead of 1,105, and the trace's own request
-   multiplexer is gone) at a cost of 145 TRELLIS_COMB (`runs/synth-request-beats.md`). This has not been
-   placed and routed yet, and the readers' sequence datapath and record parser are the next cuts. Router1, small placement
+   multiplexer is gone) at a cost of 145 TRELLIS_COMB (`runs/synth-request-beats.md`). Its effect on routing is given
+   below. Router1, small placement
    regions (the placers did not finish their first iteration) and a screen over the whole device did not
    help. Single-unit synthesis figures move by up to 5% with ABC's choices, so small changes were judged by
    averages.
+
+   Placed without timing weights and routed with a router2 bounding box margin of 8 tiles, the overuse no
+   longer levels off at 13,300 but moves around 5,000 wires after 70 to 106 iterations (f7cf988, seeds 1 and 4,
+   four hours each). A present-congestion weight that grows each iteration reaches about 5,700 within 15
+   iterations and then turns back up at every growth rate tried. With the request descriptors in beats and the
+   reader cuts of bbc5c53 (58,424 TRELLIS_COMB), the lowest count of that run fell to 2,769 on seed 4, the ports
+   and the session engine nearly left the congestion map, and the readers (46%), the done and job buses
+   between the readers and the session engine (24%) and the TX crossbar (11%) hold the rest (`runs/pnr-9.md`).
+   Seeds differ widely. Seed 1 had about a third more overuse than seed 4 on the new netlist, and more on the
+   old one too, so the committed seed (`fpga/seed`) is now 4.
 2. **Timing.** No clock closes in the full design, and no routed figures exist. After the static placement of
    commit 192dfef (seed 1) the estimates were clk_core 37.0, clk_sram 100.9, clk_tx 67.5, rgmii_rxc 96.5 to
    173.3 and usb_clkout 164.7 MHz (`runs/pnr-8.md`). Out of context: the history unit 76.2 to 77.6 MHz, the
-   session engine 73.7 to 78.9 MHz, one range reader 87.2 to 92.3 MHz (f7cf988, seeds 1 to 4), the crossbar
+   session engine 72.4 and 72.2 MHz (0b7879d, seeds 1 and 2), one range reader 83.1 and 89.0 MHz (97cc23e, seeds 1 and 2), the crossbar
    103.0 and 113.0 MHz (9573908, seeds 1 and 2), the counter bank 117.9 to 121.5 MHz (8ae5065), each against
    67 MHz (50 MHz plus a third), one client port 172.7 MHz on clk_tx, five client ports with the cap 136.6 to
    146.3 MHz on clk_tx against 167 MHz (limited by the TX-side reset synchronizers of the crossing FIFOs, which
    synthesis merges into one heavily loaded flip-flop, and the CRC update), and the SRAM domain 180.4 to 188.2
    MHz against an aim of 200 MHz (reset fanout and the crossing FIFO pointers). The clk_tx estimate in the
    full design is about half of the unit figures, so the TX paths between the ports, the cap and the crossing
-   FIFOs across the device are the first to examine once the design routes.
+   FIFOs across the device are the first to examine once the design routes. The flow's placer no longer weighs timing (`runs/pnr-9.md`), which may
+   cost frequency once the design routes.
 3. **SRAM write-then-read overlap.** With the assumed data-sheet figures the FPGA keeps driving a write's data
    up to 2.77 ns into the SRAM's turn-on for the read that follows it in the same pair (doc/interface.rst,
    SRAM interface). The simulation models hide it, because ODDRX1F has no clock-to-pad delay in them. An idle
@@ -144,8 +155,9 @@ recorded in `runs/`.
 16. **Initialization instead of reset.** The scheduler's word summaries and round-robin pointers are distributed
     RAM cleared by the 1,024-cycle initialization that follows every core reset, and several session engine
     RAMs (slot frame fields, the session copy, the bypass records) are read only for entries written since the
-    reset. This is exact because initialization always follows a reset. The range reader's job, stream data and
-    done sequence registers have no reset, so after a core reset its outputs driven from them show old values
+    reset. This is exact because initialization always follows a reset. The range reader's job, stream data,
+    done sequence and datagram registers have no reset (only its state, epoch, rebuilt and done-valid registers
+    keep one), so after a core reset its outputs driven from them show old values
     while their valid signals are low.
 17. **Sequence wrap.** When the newest sequence number is 2^64 - 1, the feed logger accepts every sequence
     number, where the specification's sequence rule drops those at or below newest.
