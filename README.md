@@ -67,7 +67,7 @@ recorded in `runs/`.
 | Pins | all 209 port bits placed in the planned banks with their I/O standards (`make pins`) |
 | Synthesis and packing | 58,424 TRELLIS_COMB (69%), 33,545 TRELLIS_FF, 152 DP16KD, 667 TRELLIS_RAMW at bbc5c53 (the placement log of `runs/pnr-9.md`), against 59,279 (70%) and 34,308 at f7cf988; in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn, and row 2 follows its line into the history store |
-| CI | `.ci/run` on a clean clone with an empty HOME passed at commit ede4922 in 12 min 4 s (and at d0875a7 in 10 min 49 s) |
+| CI | `.ci/run` on a clean clone with an empty HOME passed at commit bbc5c53 in 12 min 59 s, with two place-and-route runs beside it on the machine (and at ede4922 in 12 min 4 s) |
 | Full-size place and route | **not met**: the design is placed at 69% of the device and does not route. With the flow's settings (static placer without timing weights, router2's alternate weights, a bounding box margin of 8) the overuse of f7cf988 moved around 5,000 wires after 70 to 106 iterations (lowest 4,600, seed 4), and the netlist of bbc5c53 on seed 4 is 5 to 22% lower at the same iteration (seed 1 about the same); pushed by a growing present-congestion weight it reaches 2,769 overused wires (bbc5c53, seed 4, 17th iteration) against 5,681 for f7cf988, and then turns back up (`runs/pnr-9.md`); no routed timing, crossing bounds or bitstream exist |
 | Clocks | **not met**: no clock has been shown to close in the full design |
 | Line coverage | 95.2% of the RTL's lines with coverage points (3,383 of 3,554) and 97.1% of the cell libraries', from all 15 scenarios on both forms at 09e3c9c, every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
