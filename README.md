@@ -77,8 +77,8 @@ recorded in `runs/`.
 
 1. **Area and routing.** The design synthesizes to 59,279 TRELLIS_COMB cells at commit f7cf988, 70% of the
    device and 14% above the requirements' estimate of 51,900 LUTs (79,495 at commit 5132151, 63,134 at
-   6c66560). The range readers (2,779 positions each when synthesized alone at f7cf988, against 2,500) are the
-   largest unit above its estimate. The design does not route. With the static placer and router2's alternate weights
+   6c66560). The range readers (2,720 positions each when synthesized alone at 97cc23e, 2,779 at f7cf988,
+   against 2,500) are the largest unit above its estimate. The design does not route. With the static placer and router2's alternate weights
    the overuse levels off at about 13,300 to 14,300 wires after 25 to 45 iterations (seeds 2 and 3, lowest
    13,334 at f7cf988), while router2's default weights turn back up at about 21,000 after eight iterations, and
    the analytic placer does worse than the static one (`runs/pnr-8.md`). The overuse lies in one region where
@@ -155,9 +155,9 @@ recorded in `runs/`.
 16. **Initialization instead of reset.** The scheduler's word summaries and round-robin pointers are distributed
     RAM cleared by the 1,024-cycle initialization that follows every core reset, and several session engine
     RAMs (slot frame fields, the session copy, the bypass records) are read only for entries written since the
-    reset. This is exact because initialization always follows a reset. The range reader's job, stream data,
-    done sequence and datagram registers have no reset (only its state, epoch, rebuilt and done-valid registers
-    keep one), so after a core reset its outputs driven from them show old values
+    reset. This is exact because initialization always follows a reset. Only the range reader's state, epoch,
+    rebuild flag, done_valid, output queue count, read counts and counter steps have a reset
+    (`runs/synth-reader.md`), so after a core reset its outputs driven from them show old values
     while their valid signals are low.
 17. **Sequence wrap.** When the newest sequence number is 2^64 - 1, the feed logger accepts every sequence
     number, where the specification's sequence rule drops those at or below newest.
@@ -188,3 +188,11 @@ recorded in `runs/`.
     specification serves only requests from frames that start after the RX domain's release. It needs the
     parser to leave the descriptor for the 2 us in which the RXC monitor decides, which it normally takes
     within 25 cycles.
+24. **Range reader equivalence.** Of the three reader cuts of `runs/synth-reader.md`, only the removal of
+    resets was proven equal to the previous reader (yosys `equiv_induct` with reset released). The removal of
+    the header word and cursor registers was checked by running the new reader in lock step with the old one in
+    the unit testbench (six seeds, 4,000 jobs each, no difference on any port), not by a proof, and the
+    lock-step and equivalence scripts are not part of the repository. Output fields that nothing samples while
+    their valid signal is low now carry other values than before. The shared sequence adder now also feeds the
+    record check, so its nets carry more of the overuse, and the header word multiplexer and the output word
+    remain the readers' most congested nets.
