@@ -21,9 +21,10 @@ A feed frame is received by port 0, crosses into the core and is appended to the
 which then publishes the record's index entry. A request frame is received by a client port, reduced by the
 port to a request descriptor and passed to the session engine, which checks it against the session table and
 marks the session pending. The session scheduler hands datagram jobs to eight range readers. A reader looks up
-the index, reads records through the bank arbiter, builds the complete response frame directly in a TX slot of
-the session's port and reports the result. The session engine then hands the frame to the port with the first
-microsecond at which the session's bucket holds it, and the port starts it when the egress cap grants it.
+the index, reads records through the bank arbiter, writes them directly into a TX slot of the session's port
+and reports the result. The header writer then writes the frame's headers into the same slot, and only then does
+the session engine see the result. It hands the frame to the port with the first microsecond at which the
+session's bucket holds it, and the port starts it when the egress cap grants it.
 
 Formats
 -------
@@ -440,9 +441,26 @@ TX slots
 Each client port has three TX slots of 2,048 bytes (256 words). At any time they hold at most the frame under
 way, one first frame and one continuation frame, each being built or ready. A slot is reserved at dispatch, so a
 reader writes its frame straight into the port's slot RAM. Word k of a slot holds frame bytes 8k to 8k + 7.
-The reader leaves the source MAC address (bytes 6 to 11, in words 0 and 1) zero, and the TX crossbar that
-carries the readers' writes to the ports puts in the PORT_MAC of the port that it writes to. A reader takes
-SERVER_IP once, when it accepts the job, for both the source IP address and the header checksum.
+The reader writes words 8 and up, and the header writer words 0 to 7 (see Header writer). The header writer
+leaves the source MAC address (bytes 6 to 11, in words 0 and 1) zero, and the TX crossbar that carries the
+writes to the ports puts in the PORT_MAC of the port that it writes to.
+
+Header writer
+~~~~~~~~~~~~~
+
+One header writer serves the eight readers. When a reader accepts a job, the header writer keeps the job's
+session, port, slot, FIRST flag, reply addresses, request identifier and ``next_seq`` for that reader, together
+with SERVER_IP of the same cycle, so the source IP address and the header checksum always use one value. A
+reader's result carries what the header needs from the build: status or data, reason, count, the bytes of the
+records taken, LAST, frame bytes 62 and 63 (the start of the first record, which share word 7 with the header)
+and whether the frame still has first-frame priority.
+
+Once a reader's result is waiting, the header writer writes the eight header words of its frame into the slot,
+with the reader's first-frame priority, and marks the header written. Results with priority are taken ahead of
+the others, round robin within each class. The session engine sees a reader's result only after its header is
+written, and the mark is cleared when the session engine takes the result. The header writer takes one header
+every eight cycles when the crossbar accepts every word. The UDP source port is UDP_PORTS of the cycle before
+word 4 is written.
 
 A descriptor whose frame length is outside 62 to 1,514 bytes is never sent. The port answers it with CANCELLED,
 as if it had been cancelled, and the slot is free again.

@@ -128,6 +128,11 @@ package retx_pkg;
     logic [63:0]          frame_seq;
     logic [63:0]          next_seq;
     logic                 range_done;
+    reason_e              reason;
+    logic [15:0]          count;
+    logic [LEN_W-1:0]     bytes;
+    logic [15:0]          tail;
+    logic                 urgent;
   } done_t;
 
   // hand-off of a complete frame in a TX slot

@@ -945,6 +945,11 @@ module range_reader
     done.frame_seq  = job_q.next_seq;
     done.next_seq   = done_next_seq;
     done.range_done = last_flag;
+    done.reason     = result_reason;
+    done.count      = result_count;
+    done.bytes      = result_bytes;
+    done.tail       = tail_bytes;
+    done.urgent     = job_q.first && !over_budget;
   end
 
   // counter steps
