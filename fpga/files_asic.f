@@ -28,6 +28,7 @@ rtl/port/port_rx_core.sv
 rtl/port/port_tx.sv
 rtl/port/rgmii_port.sv
 rtl/port/rgmii_rx.sv
+rtl/reader/header_writer.sv
 rtl/reader/range_reader.sv
 rtl/reader/tx_crossbar.sv
 rtl/retx_core.sv

@@ -272,6 +272,8 @@ module retx_datapath
   logic [READERS-1:0]  done_valid;
   logic [READERS-1:0]  done_ready;
   done_t [READERS-1:0] done;
+  logic [READERS-1:0]  header_done;
+  logic [READERS-1:0]  done_complete;
   logic [15:0][COUNTER_STEP_W-1:0] session_steps;
   logic [CLIENT_PORTS-1:0]                hold_release;
   logic [CLIENT_PORTS-1:0][SESSION_W-1:0] hold_release_session;
@@ -307,7 +309,7 @@ module retx_datapath
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job             (job),
-    .done_valid      (done_valid),
+    .done_valid      (done_complete),
     .done_ready      (done_ready),
     .done            (done),
     .txd_valid       (txd_valid_port[PORTS-1:1]),
@@ -324,13 +326,14 @@ module retx_datapath
     .counter_steps   (session_steps)
   );
 
-  // range readers
-  logic [READERS-1:0]                  txw_valid;
-  logic [READERS-1:0]                  txw_ready;
-  logic [READERS-1:0][CLIENT_PORTS-1:0] txw_port_select;
-  logic [READERS-1:0][SLOT_W-1:0]      txw_slot;
-  logic [READERS-1:0][SLOT_ADDR_W-1:0] txw_addr;
-  logic [READERS-1:0][63:0]            txw_data;
+  // range readers, then the header writer, as sources of the crossbar
+  logic [TX_SOURCES-1:0]                  txw_valid;
+  logic [TX_SOURCES-1:0]                  txw_ready;
+  logic [TX_SOURCES-1:0]                  txw_first;
+  logic [TX_SOURCES-1:0][CLIENT_PORTS-1:0] txw_port_select;
+  logic [TX_SOURCES-1:0][SLOT_W-1:0]      txw_slot;
+  logic [TX_SOURCES-1:0][SLOT_ADDR_W-1:0] txw_addr;
+  logic [TX_SOURCES-1:0][63:0]            txw_data;
   logic [READERS-1:0][7:0][COUNTER_STEP_W-1:0] reader_steps;
 
   for (genvar reader = 0; reader < READERS; reader++) begin : g_reader
@@ -377,13 +380,36 @@ module retx_datapath
     );
   end
 
+  // The session engine sees a result only once its header is written.
+  header_writer u_header_writer (
+    .clk             (clk_core),
+    .rst_n           (rst_core_n),
+    .cfg             (cfg),
+    .job_accept      (job_valid & job_ready),
+    .job             (job[0]),
+    .result_valid    (done_valid),
+    .result          (done),
+    .result_taken    (done_ready),
+    .header_done     (header_done),
+    .txw_valid       (txw_valid[READERS]),
+    .txw_ready       (txw_ready[READERS]),
+    .txw_first       (txw_first[READERS]),
+    .txw_port_select (txw_port_select[READERS]),
+    .txw_slot        (txw_slot[READERS]),
+    .txw_addr        (txw_addr[READERS]),
+    .txw_data        (txw_data[READERS])
+  );
+
+  assign done_complete = done_valid & header_done;
+  assign txw_first[READERS-1:0] = rd_first;
+
   tx_crossbar u_tx_crossbar (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .cfg            (cfg),
     .txw_valid      (txw_valid),
     .txw_ready      (txw_ready),
-    .txw_first      (rd_first),
+    .txw_first      (txw_first),
     .txw_port_select (txw_port_select),
     .txw_slot       (txw_slot),
     .txw_addr       (txw_addr),
@@ -408,7 +434,7 @@ module retx_datapath
 
   always_comb begin
     start_seen  = '0;
-    done_seen   = done_valid & done_ready;
+    done_seen   = done_complete & done_ready;
     for (int index = 1; index < PORTS; index++)
       start_seen[index] = txe_valid_port[index] && txe_ready_port[index] && txe_port[index].kind == TXE_START;
     start_port  = '0;

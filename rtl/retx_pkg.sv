@@ -12,6 +12,8 @@ package retx_pkg;
   localparam int SLOT_W        = 2;
   localparam int SLOT_WORDS    = 256;
   localparam int SLOT_ADDR_W   = 8;
+  localparam int TX_SOURCES    = READERS + 1;
+  localparam int TX_SOURCE_W   = 4;
 
   // history and index
   localparam int INDEX_ENTRIES = 16384;

@@ -7,13 +7,13 @@ module tx_crossbar
   input  cfg_t                                       cfg,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  input  logic [READERS-1:0]                         txw_valid,
-  output logic [READERS-1:0]                         txw_ready,
-  input  logic [READERS-1:0]                         txw_first,
-  input  logic [READERS-1:0][CLIENT_PORTS-1:0]       txw_port_select,
-  input  logic [READERS-1:0][SLOT_W-1:0]             txw_slot,
-  input  logic [READERS-1:0][SLOT_ADDR_W-1:0]        txw_addr,
-  input  logic [READERS-1:0][63:0]                   txw_data,
+  input  logic [TX_SOURCES-1:0]                      txw_valid,
+  output logic [TX_SOURCES-1:0]                      txw_ready,
+  input  logic [TX_SOURCES-1:0]                      txw_first,
+  input  logic [TX_SOURCES-1:0][CLIENT_PORTS-1:0]    txw_port_select,
+  input  logic [TX_SOURCES-1:0][SLOT_W-1:0]          txw_slot,
+  input  logic [TX_SOURCES-1:0][SLOT_ADDR_W-1:0]     txw_addr,
+  input  logic [TX_SOURCES-1:0][63:0]                txw_data,
 
   output logic [CLIENT_PORTS-1:0]                    port_txw_valid,
   output logic [CLIENT_PORTS-1:0][SLOT_W-1:0]        port_txw_slot,
@@ -23,16 +23,18 @@ module tx_crossbar
 
   localparam int WORD_W  = SLOT_W + SLOT_ADDR_W + 64;
   localparam int WRITE_W = WORD_W + 2;
+  localparam int PAIRS   = (TX_SOURCES + 1) / 2;
 
-  logic [CLIENT_PORTS-1:0][READERS-1:0] grant;
-  logic [READERS-1:0][WRITE_W-1:0]      write;
-  logic [READERS-1:0][WRITE_W-1:0]      captured;
-  logic                                 alive;
+  logic [CLIENT_PORTS-1:0][TX_SOURCES-1:0] grant;
+  logic [TX_SOURCES-1:0][WRITE_W-1:0]      write;
+  logic [TX_SOURCES-1:0][WRITE_W-1:0]      captured;
+  logic [2*PAIRS-1:0][WRITE_W-1:0]         paired;
+  logic                                    alive;
 
-  function automatic logic [READERS-1:0] lowest(input logic [READERS-1:0] set);
-    logic [READERS-1:0] below;
+  function automatic logic [TX_SOURCES-1:0] lowest(input logic [TX_SOURCES-1:0] set);
+    logic [TX_SOURCES-1:0] below;
     below = '0;
-    for (int r = 1; r < READERS; r++)
+    for (int r = 1; r < TX_SOURCES; r++)
       below[r] = below[r-1] | set[r-1];
     return set & ~below;
   endfunction
@@ -44,63 +46,70 @@ module tx_crossbar
     else
       alive <= 1'b1;
 
-  // Slot words 0 and 1 are flagged on each reader's address before the
+  // Slot words 0 and 1 are flagged on each source's address before the
   // capture, so the source MAC does not wait for the selected address.
-  for (genvar r = 0; r < READERS; r++) begin : g_write
+  for (genvar r = 0; r < TX_SOURCES; r++) begin : g_write
     assign write[r] = {txw_addr[r] == SLOT_ADDR_W'(1), txw_addr[r] == SLOT_ADDR_W'(0),
                        txw_slot[r], txw_addr[r], txw_data[r]};
   end
 
-  // every reader's word, captured once for all ports
+  // every source's word, captured once for all ports
   always_ff @(posedge clk)
     captured <= write;
 
-  for (genvar p = 0; p < CLIENT_PORTS; p++) begin : g_port
-    logic [READERS-1:0]   request;
-    logic [READERS-1:0]   urgent;
-    logic [READERS-1:0]   candidates;
-    logic                 urgent_any;
-    logic [READERS-1:0]   chosen;
-    logic [READER_W-1:0]  last_urgent;
-    logic [READER_W-1:0]  last_other;
-    logic [READER_W-1:0]  last;
-    logic [READERS-1:0]   after;
-    logic [READER_W-1:0]  winner;
-    logic                 valid_q;
-    logic [READERS/2-1:0] pair;
-    logic [READERS/2-1:0] pair_q;
-    logic                 odd_q;
-    logic [WRITE_W-1:0]   written;
-    logic [47:0]          source_mac;
-    logic                 header_zero;
-    logic                 header_one;
-    logic [63:0]          source_bytes;
+  // The header writer, source 8, is the even member of the last pair. Its odd
+  // partner is a constant zero, which synthesis removes from that link.
+  assign paired = (2*PAIRS*WRITE_W)'(captured);
 
-    for (genvar r = 0; r < READERS; r++) begin : g_request
+  for (genvar p = 0; p < CLIENT_PORTS; p++) begin : g_port
+    logic [TX_SOURCES-1:0]  request;
+    logic [TX_SOURCES-1:0]  urgent;
+    logic [TX_SOURCES-1:0]  candidates;
+    logic                   urgent_any;
+    logic [TX_SOURCES-1:0]  chosen;
+    logic [2*PAIRS-1:0]     chosen_pairs;
+    logic [TX_SOURCE_W-1:0] last_urgent;
+    logic [TX_SOURCE_W-1:0] last_other;
+    logic [TX_SOURCE_W-1:0] last;
+    logic [TX_SOURCES-1:0]  after;
+    logic [TX_SOURCE_W-1:0] winner;
+    logic                   valid_q;
+    logic [PAIRS-1:0]       pair;
+    logic [PAIRS-1:0]       pair_q;
+    logic                   odd_q;
+    logic [WRITE_W-1:0]     written;
+    logic [47:0]            source_mac;
+    logic                   header_zero;
+    logic                   header_one;
+    logic [63:0]            source_bytes;
+
+    for (genvar r = 0; r < TX_SOURCES; r++) begin : g_request
       assign request[r] = alive && txw_valid[r] && txw_port_select[r][p];
     end
 
-    // readers building a first frame go first, round robin within each class
+    // writes of a first frame go first, round robin within each class
     assign urgent     = request & txw_first;
     assign urgent_any = |urgent;
     assign candidates = urgent_any ? urgent : request;
     assign last       = urgent_any ? last_urgent : last_other;
 
     // first candidate after the last winner, else the first of all
-    assign after  = candidates & (~READERS'(1) << last);
+    assign after  = candidates & (~TX_SOURCES'(1) << last);
     assign chosen = lowest(|after ? after : candidates);
     assign grant[p] = chosen;
 
     always_comb begin
       winner = '0;
-      for (int r = 0; r < READERS; r++)
+      for (int r = 0; r < TX_SOURCES; r++)
         if (chosen[r])
-          winner = winner | READER_W'(r);
+          winner = winner | TX_SOURCE_W'(r);
     end
 
     // winner as its pair and its odd bit
-    for (genvar k = 0; k < READERS / 2; k++) begin : g_pair
-      assign pair[k] = chosen[2*k] | chosen[2*k + 1];
+    assign chosen_pairs = (2*PAIRS)'(chosen);
+
+    for (genvar k = 0; k < PAIRS; k++) begin : g_pair
+      assign pair[k] = |chosen_pairs[2*k +: 2];
     end
 
     always_ff @(posedge clk) begin
@@ -110,14 +119,14 @@ module tx_crossbar
 
     // The granted word is selected after the register, because a select ahead
     // of it pulls the arbiter into the LUTs of every data bit. A chain of one
-    // LUT per reader pair does it. Unless pair zero won, the first link passes
+    // LUT per source pair does it. Unless pair zero won, the first link passes
     // on the winner's odd bit, and the winning pair's link uses it to pick its
-    // reader. The other links pass the value on, so no winner gives zero.
+    // source. The other links pass the value on, so no winner gives zero.
     always_comb begin
-      written = pair_q[0] ? (odd_q ? captured[1] : captured[0]) : {WRITE_W{odd_q}};
-      for (int k = 1; k < READERS / 2; k++)
+      written = pair_q[0] ? (odd_q ? paired[1] : paired[0]) : {WRITE_W{odd_q}};
+      for (int k = 1; k < PAIRS; k++)
         if (pair_q[k])
-          written = (written & captured[2*k + 1]) | (~written & captured[2*k]);
+          written = (written & paired[2*k + 1]) | (~written & paired[2*k]);
     end
 
     always_ff @(posedge clk or negedge rst_n)
@@ -133,7 +142,7 @@ module tx_crossbar
           last_other <= winner;
       end
 
-    // The readers leave the source MAC address zero, and the port's own address
+    // The sources leave the source MAC address zero, and the port's own address
     // is put into frame bytes 6 and 7 (end of word 0) and 8 to 11 (start of word 1).
     assign source_mac   = cfg.port_mac[p + 1];
     assign header_zero  = valid_q && written[WORD_W];

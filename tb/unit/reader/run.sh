@@ -120,7 +120,8 @@ for pair in data:frame_bytes size:frame_length last:done_result session:done_ide
             late:late_write reset:reset_ready budget:first check:done_result; do
   run_break "$out/break_reader_${pair%%:*}.log" "${pair##*:}" verilated range_reader_tb +break=${pair%%:*} +jobs=300
 done
-for pair in write:port_write mac:port_write valid:port_valid grant:grant fair:fairness priority:priority reset:reset_grant; do
+for pair in write:port_write mac:port_write valid:port_valid grant:grant fair:fairness priority:priority reset:reset_grant \
+            silent:coverage; do
   run_break "$out/break_crossbar_${pair%%:*}.log" "${pair##*:}" verilated tx_crossbar_tb +break=${pair%%:*}
 done
 for pair in data:entry count:entries trigger:trigger_entry status:status stream:finish reset:reset_state; do

@@ -13,14 +13,14 @@ module tx_crossbar_tb;
   always #5 clk = !clk;
 
   cfg_t                                     cfg;
-  logic [READERS-1:0]                       txw_valid;
-  logic [READERS-1:0]                       txw_ready;
-  logic [READERS-1:0]                       txw_first;
-  logic [READERS-1:0][CLIENT_PORTS-1:0]     txw_port_select;
-  logic [READERS-1:0][PORT_W-1:0]           txw_port;
-  logic [READERS-1:0][SLOT_W-1:0]           txw_slot;
-  logic [READERS-1:0][SLOT_ADDR_W-1:0]      txw_addr;
-  logic [READERS-1:0][63:0]                 txw_data;
+  logic [TX_SOURCES-1:0]                    txw_valid;
+  logic [TX_SOURCES-1:0]                    txw_ready;
+  logic [TX_SOURCES-1:0]                    txw_first;
+  logic [TX_SOURCES-1:0][CLIENT_PORTS-1:0]  txw_port_select;
+  logic [TX_SOURCES-1:0][PORT_W-1:0]        txw_port;
+  logic [TX_SOURCES-1:0][SLOT_W-1:0]        txw_slot;
+  logic [TX_SOURCES-1:0][SLOT_ADDR_W-1:0]   txw_addr;
+  logic [TX_SOURCES-1:0][63:0]              txw_data;
   logic [CLIENT_PORTS-1:0]                  port_txw_valid;
   logic [CLIENT_PORTS-1:0][SLOT_W-1:0]      port_txw_slot;
   logic [CLIENT_PORTS-1:0][SLOT_ADDR_W-1:0] port_txw_addr;
@@ -43,7 +43,7 @@ module tx_crossbar_tb;
     .port_txw_data   (port_txw_data)
   );
 
-  for (genvar r = 0; r < READERS; r++) begin : g_select
+  for (genvar r = 0; r < TX_SOURCES; r++) begin : g_select
     assign txw_port_select[r] = CLIENT_PORTS'(1) << (txw_port[r] - PORT_W'(1));
   end
 
@@ -56,7 +56,7 @@ module tx_crossbar_tb;
 
   int errors = 0;
 
-  // The readers leave the source MAC address zero and the crossbar puts in the
+  // The sources leave the source MAC address zero and the crossbar puts in the
   // address of the port that it writes to, as it stands in the write cycle.
   function automatic logic [63:0] source_bytes(input int p, input logic [SLOT_ADDR_W-1:0] address);
     logic [PORTS-1:0][47:0] macs;
@@ -70,7 +70,7 @@ module tx_crossbar_tb;
     return '0;
   endfunction
 
-  function automatic logic [63:0] reader_data(input logic [SLOT_ADDR_W-1:0] address);
+  function automatic logic [63:0] source_data(input logic [SLOT_ADDR_W-1:0] address);
     logic [63:0] data;
     data = {random32(), random32()};
     if (address == SLOT_ADDR_W'(0))
@@ -86,22 +86,23 @@ module tx_crossbar_tb;
       $display("ERROR %s: %s (time %0t)", check, text, $time);
   endtask
 
-  // each reader holds its request until granted, then moves on
+  // each source holds its request until granted, then moves on
   logic [CLIENT_PORTS-1:0]       expect_valid;
   logic [CLIENT_PORTS-1:0][73:0] expect_write;
-  int                            waiting [READERS];
-  logic [READERS-1:0]            passed [READERS];
-  logic [READERS-1:0]            waiting_first;
+  int                            waiting [TX_SOURCES];
+  logic [TX_SOURCES-1:0]         passed [TX_SOURCES];
+  logic [TX_SOURCES-1:0]         waiting_first;
   int                            writes = 0;
   int                            first_writes = 0;
   int                            first_conflicts = 0;
   int                            header_writes = 0;
+  int                            writer_writes = 0;
   int                            worst_wait = 0;
 
   always @(posedge clk) begin
     logic [PORT_W-1:0]       port;
     logic [CLIENT_PORTS-1:0] granted_port;
-    logic [READERS-1:0]      requesting;
+    logic [TX_SOURCES-1:0]   requesting;
 
     // outputs of the previous cycle, none after a reset
     for (int p = 0; p < CLIENT_PORTS; p++) begin
@@ -125,13 +126,13 @@ module tx_crossbar_tb;
       fail("reset_grant", "grant while in reset");
     granted_port = '0;
     expect_valid <= '0;
-    for (int r = 0; r < READERS; r++) begin
+    for (int r = 0; r < TX_SOURCES; r++) begin
       port = txw_port[r];
       if (txw_ready[r] && (!txw_valid[r] || (break_mode == "grant" && r == 0)))
-        fail("grant", $sformatf("reader %0d granted without a request", r));
+        fail("grant", $sformatf("source %0d granted without a request", r));
       if (txw_valid[r] && txw_ready[r]) begin
         if (port < 1 || port > CLIENT_PORTS)
-          fail("grant", $sformatf("reader %0d granted for port %0d", r, port));
+          fail("grant", $sformatf("source %0d granted for port %0d", r, port));
         else if (granted_port[port - 1])
           fail("grant", $sformatf("two grants for port %0d", port));
         else begin
@@ -142,40 +143,42 @@ module tx_crossbar_tb;
             expect_write[port - 1] <= {txw_slot[r], txw_addr[r], ~txw_data[r]};
         end
         writes++;
+        if (r == READERS)
+          writer_writes++;
       end
     end
 
-    // a reader building a first frame wins over every other reader of its port
-    for (int r = 0; r < READERS; r++)
+    // a write of a first frame wins over every other write of its port
+    for (int r = 0; r < TX_SOURCES; r++)
       if (rst_n && txw_valid[r] && txw_ready[r]) begin
         if (txw_first[r])
           first_writes++;
-        for (int other = 0; other < READERS; other++)
+        for (int other = 0; other < TX_SOURCES; other++)
           if (other != r && txw_valid[other] && txw_port[other] == txw_port[r]
               && (txw_first[other] ^ (break_mode == "priority" && other == 1)) && !txw_first[r]) begin
-            fail("priority", $sformatf("reader %0d granted port %0d ahead of first-frame reader %0d",
+            fail("priority", $sformatf("source %0d granted port %0d ahead of first-frame source %0d",
                                        r, txw_port[r], other));
           end
       end
-    for (int r = 0; r < READERS; r++)
+    for (int r = 0; r < TX_SOURCES; r++)
       if (rst_n && txw_valid[r] && txw_first[r])
-        for (int other = 0; other < READERS; other++)
+        for (int other = 0; other < TX_SOURCES; other++)
           if (other != r && txw_valid[other] && txw_port[other] == txw_port[r] && !txw_first[other])
             first_conflicts++;
 
-    // a waiting reader is passed over at most once by each other reader of its class and port
+    // a waiting source is passed over at most once by each other source of its class and port
     requesting = '0;
-    for (int r = 0; r < READERS; r++)
+    for (int r = 0; r < TX_SOURCES; r++)
       if (rst_n && txw_valid[r] && !txw_ready[r] && (waiting[r] == 0 || waiting_first[r] == txw_first[r])) begin
         waiting[r]++;
         waiting_first[r] = txw_first[r];
         if (waiting[r] > worst_wait)
           worst_wait = waiting[r];
-        for (int other = 0; other < READERS; other++)
+        for (int other = 0; other < TX_SOURCES; other++)
           if (txw_valid[other] && txw_ready[other] && txw_port[other] == txw_port[r]
               && txw_first[other] == txw_first[r]) begin
             if (passed[r][other] || (break_mode == "fair" && waiting[r] > 2))
-              fail("fairness", $sformatf("reader %0d passed twice by reader %0d", r, other));
+              fail("fairness", $sformatf("source %0d passed twice by source %0d", r, other));
             passed[r][other] = 1'b1;
           end
       end else begin
@@ -187,18 +190,22 @@ module tx_crossbar_tb;
       expect_valid[0] <= !granted_port[0];
   end
 
-  // requests, one in eight to a header word that holds source address bytes
+  // Requests of a reader go one in eight to a header word that holds source
+  // address bytes. The header writer, the last source, writes words 0 to 7.
   always @(posedge clk)
-    for (int r = 0; r < READERS; r++)
+    for (int r = 0; r < TX_SOURCES; r++)
       if (!txw_valid[r] || txw_ready[r]) begin
         logic [SLOT_ADDR_W-1:0] address;
-        address = (random32() % 8 == 0) ? SLOT_ADDR_W'(random32() % 2) : SLOT_ADDR_W'(random32());
-        txw_valid[r] <= rst_n && (random32() % 4 != 0);
+        if (r == READERS)
+          address = SLOT_ADDR_W'(random32() % 8);
+        else
+          address = (random32() % 8 == 0) ? SLOT_ADDR_W'(random32() % 2) : SLOT_ADDR_W'(random32());
+        txw_valid[r] <= rst_n && (random32() % 4 != 0) && !(break_mode == "silent" && r == READERS);
         txw_port[r]  <= PORT_W'(1 + random32() % ((r < 4) ? 2 : 5));
         txw_first[r] <= random32() % 4 == 0;
         txw_slot[r]  <= SLOT_W'(random32());
         txw_addr[r]  <= address;
-        txw_data[r]  <= reader_data(address);
+        txw_data[r]  <= source_data(address);
       end else if (txw_first[r] && random32() % 16 == 0) begin
         // a first frame that outgrows its budget drops to ordinary priority
         txw_first[r] <= 1'b0;
@@ -234,7 +241,7 @@ module tx_crossbar_tb;
     txw_data     = '0;
     expect_valid = '0;
     expect_write = '0;
-    for (int r = 0; r < READERS; r++) begin
+    for (int r = 0; r < TX_SOURCES; r++) begin
       waiting[r] = 0;
       passed[r]  = '0;
     end
@@ -245,12 +252,14 @@ module tx_crossbar_tb;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (CYCLES / 2) @(negedge clk);
-    $display("%0d writes, %0d of first frames, %0d to header words 0 and 1, %0d cycles of a first frame meeting another, longest wait %0d cycles, %0d errors",
-             writes, first_writes, header_writes, first_conflicts, worst_wait, errors);
+    $display("%0d writes, %0d of first frames, %0d to header words 0 and 1, %0d by the header writer, %0d cycles of a first frame meeting another, longest wait %0d cycles, %0d errors",
+             writes, first_writes, header_writes, writer_writes, first_conflicts, worst_wait, errors);
     if (writes < CYCLES)
       fail("traffic", "too few writes");
     if (header_writes < 1000)
       fail("coverage", "too few writes to header words 0 and 1");
+    if (writer_writes < 1000)
+      fail("coverage", "too few writes by the header writer");
     if (first_conflicts < 1000)
       fail("coverage", "too few first-frame writes meeting other writes");
     if (errors == 0) begin
