@@ -269,13 +269,14 @@ kind event                                        fields
                                                   [23:0] start microsecond
 2    the request parser has assembled a request   [79:77] port, [76:67] session, [66:51] request identifier [15:0],
                                                   [50:16] first sequence number [34:0], [15:0] count
-3    a range reader reports a result              [65:63] reader, [62:53] session, [52] status, [51:41] frame length,
+3    the session engine takes a reader's result   [65:63] reader, [62:53] session, [52] status, [51:41] frame length,
                                                   [40:1] frame sequence number [39:0], [0] range done
 4    port 0 passes a feed frame's first word      [63:0] the word (the packet's sequence number)
 ==== ============================================ ===================================================================
 
 A request is recorded in the cycle after the request parser takes the last of its four descriptor beats, at least
-five core cycles after its port offered the descriptor.
+five core cycles after its port offered the descriptor. A reader's result is recorded when the session engine
+takes it, which is after its header is written.
 
 The trigger fires on the first entry after arming for which (entry AND MASK) = (VALUE AND MASK), or on a trigger
 request. Arming clears the previous capture. Before the trigger the buffer is a ring. After the trigger entry the
@@ -311,9 +312,13 @@ order is free. "Order free" means that either order can occur and both outcomes 
        NOT_YET and the one 16,384 below reads MISSING, which are the verdicts before and after the publish.
    * - index lookups of several readers in one cycle
      - One lookup per cycle. Readers with first-frame priority first, then round robin.
-   * - frame words of several readers for one port in one cycle
+   * - frame words of several readers and the header writer for one port in one cycle
      - One write per port and cycle. Readers with first-frame priority go first, round robin within each
-       class. Readers write disjoint slots.
+       class. Readers write disjoint slots. A header word has the priority of the result whose header it
+       carries.
+   * - results of several readers waiting for their headers
+     - One header at a time. Results with first-frame priority first, round robin within each class. The
+       session engine sees a result only after its header is written.
    * - request against a frame being built
      - The slot is marked stale and the session may dispatch again. The reader's result is discarded and its
        slot freed.

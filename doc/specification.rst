@@ -462,6 +462,15 @@ written, and the mark is cleared when the session engine takes the result. The h
 every eight cycles when the crossbar accepts every word. The UDP source port is UDP_PORTS of the cycle before
 word 4 is written.
 
+A word is written in the cycle in which the crossbar takes it. The order of the eight words is not specified
+(the header writer writes word 3, which holds the header checksum, last). One header is written at a time, and
+the next result is chosen and its job fields read while the last words of the current one are written. A result
+raised in cycle 0 that finds the header writer idle has its first word offered in cycle 3, and its header is
+marked written in cycle 11 when the crossbar takes every word at once.
+
+The job fields are kept in a two-port RAM of eight words, one per reader. A reader with a waiting result cannot
+accept a job, so the field word of a waiting result is never written while it is read.
+
 A descriptor whose frame length is outside 62 to 1,514 bytes is never sent. The port answers it with CANCELLED,
 as if it had been cancelled, and the slot is free again.
 
@@ -548,17 +557,29 @@ step                                                                            
 ==================================================================================== ======
 RX MAC, field extractor, crossing into the core                                      20
 request parser, accept operation, scheduler proposal, dispatch operation, job        29
-reader, dispatch lookup to done, for a frame of 1,514 bytes (190 slot words)         207
+reader, dispatch lookup to result, 1,514-byte frame (182 words after the header)     199
+header writer, result to header written                                              11
 reader done operation, hand-off side pipe, crossing to TX, cap grant, preamble       22
-total                                                                                278
+total                                                                                281
 ==================================================================================== ======
 
 The write path into a port's TX slots takes one 64-bit word per cycle, so the frame's words rather than the
-bank reads set the reader's time. A frame of 1,514 bytes is 190 words, and the reader needs about 17 cycles more
-for its lookup, the read latency, the registered header fields, the header words and the post-read check. One
-full-size first frame thus starts within about 280 cycles (5.6 us) of its request. A frame of W wire bytes takes
-about 88 + (W - 24) / 8 cycles. The parser's row includes the five cycles in which the descriptor is granted and
-its four beats are taken.
+bank reads set the reader's time. A frame of 1,514 bytes is 190 words. The reader writes the 182 words after
+the header and needs about 17 cycles more for its lookup, the read latency and the post-read check. Its row
+assumes the same 17 cycles as when it wrote the header words itself (207 cycles for 190 words), since the
+post-read check ran alongside those words. The header writer's row was measured in simulation for a result that
+finds it idle (section Header writer), and each header that it writes ahead of this one adds 8 cycles. One
+full-size first frame thus starts within about 281 cycles (5.6 us) of its request. A frame of W wire bytes
+takes about 91 + (W - 24) / 8 cycles. The parser's row includes the five cycles in which the descriptor is
+granted and its four beats are taken.
+
+Header waits. A header with first-frame priority never waits for the crossbar, because the only first frame of
+its port is its own. It can wait for a header without priority that the header writer took before it, when a
+reader writing another first frame holds that header's port. That reader writes at most 182 words, and the four
+other first frames that can be waiting with priority add 8 cycles each. A full-size first frame whose result
+meets all of this has its header written about 220 cycles late and starts about 500 cycles after its request.
+Three of the frames released meanwhile start on other ports before it, and the cap time of each (8.6 cycles for
+a datagram of 86 wire bytes) is not counted, so the rule holds with a margin of about 26 cycles.
 
 First frames on different ports. Readers write into the slots of their own ports in parallel. The banks give the
 readers 1.70 words per cycle (two grants per cycle less the logger's 0.30 words per cycle at a 1 Gb/s feed of
@@ -567,8 +588,9 @@ therefore delays a younger one by at most 1 / 1.70 = 0.59 cycles per word that i
 frame holds the cap level negative for 2 ns per wire byte, which is 0.8 cycles per word, and that time is not
 counted. A younger frame that is read to its end while an older one is still being read gains no cap time,
 but it reads at 0.70 words per cycle while the older one reads at one, so it is still read within the 190
-cycles of a full-size frame. First frames that arrive together on the five ports therefore each start within
-about 300 cycles of counted time, which includes the 20 cycles that the last request waits in the parser.
+cycles of a full-size frame. Their headers are written one at a time, which delays the last of five by at most
+32 cycles. First frames that arrive together on the five ports therefore each start within about 330 cycles of
+counted time, which includes the 20 cycles that the last request waits in the parser.
 
 Two first frames on one port. A port holds one first frame at a time, so a second request that arrives 0.688 us
 after the first (one request frame of 86 wire bytes at 8 ns per byte) has its first frame built after the first
