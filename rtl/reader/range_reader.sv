@@ -87,9 +87,6 @@ module range_reader
   logic [7:0]          newest_span;
   logic [16:0]         remaining;
   logic [LEN_W-1:0]    record_room;
-  logic [16:0]         header_sum;
-  logic [2:0]          sum_step;
-  logic [31:0]         server_ip;
 
   // result of the datagram
   logic                result_status;
@@ -100,13 +97,10 @@ module range_reader
   logic [LEN_W-1:0]    done_frame_len;
   logic [63:0]         done_next_seq;
 
-  // post-read check and header writes
+  // post-read check
   logic                check_needed;
   logic                check_issued;
   logic                check_answered;
-  logic [3:0]          header_word;
-  logic [7:0]          header_select;
-  logic                header_written;
 
   // missing run scan
   logic [SCAN_W-1:0]   scan_target;
@@ -221,23 +215,6 @@ module range_reader
   assign job_ready       = alive && (state == S_IDLE);
   assign rd_first        = (state != S_IDLE) && (state != S_DONE) && job_q.first && !over_budget;
   assign ix_req_priority = rd_first;
-
-  // SERVER_IP is copied at job accept and the header sum is taken from the
-  // copy, so that a register write during the build cannot make the two
-  // disagree. The sum starts from the constant fields and the total length of
-  // an empty datagram and adds one address half per cycle, in ones' complement
-  // with the carry kept in bit 16 and added in the next step. The header words
-  // of a datagram wait until it is complete.
-  localparam logic [16:0] HEADER_CONSTANT = 17'h04500 + 17'h04000 + 17'h04011 + 17'd48;
-
-  logic [15:0] sum_term;
-  always_comb
-    case (sum_step[1:0])
-      2'd0:    sum_term = server_ip[31:16];
-      2'd1:    sum_term = server_ip[15:0];
-      2'd2:    sum_term = job_q.reply_ip[31:16];
-      default: sum_term = job_q.reply_ip[15:0];
-    endcase
 
   // read issue
   logic [1:0]              issue_allowed;
@@ -380,78 +357,23 @@ module range_reader
   assign step_margin = {1'b0, step_room} - {1'b0, step_length[POS_W-1:0]};
   assign step_fits   = !(|step_length[15:POS_W]) && !step_margin[POS_W] && (|step_margin[POS_W-1:1]);
 
-  // header fields, one cycle behind the result
-  logic [15:0]      ip_total;
-  logic [15:0]      udp_length;
-  logic [15:0]      checksum;
-  logic             last_flag;
-  logic [15:0]      flags;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  always_ff @(posedge clk) begin
-    logic [17:0] checksum_sum;
-    logic [15:0] checksum_fold;
-    checksum_sum  = {1'b0, header_sum[15:0], header_sum[16]} + {6'd0, result_bytes, header_sum[16]};
-    checksum_fold = checksum_sum[16:1] + 16'(checksum_sum[17]);
-    ip_total      <= 16'({8'(result_bytes[POS_W-1:4]) + 8'd3, result_bytes[3:0]});
-    udp_length    <= 16'({10'(result_bytes[POS_W-1:2]) + 10'd7, result_bytes[1:0]});
-    checksum      <= ~checksum_fold;
-    last_flag     <= !remaining[16] && (result_count > remaining[15:0]);
-  end
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign flags = {4'd0, result_reason, 6'd0, last_flag, job_q.first};
-
-  // A header word is taken with the server UDP port of the cycle before its
-  // write, as its registered fields are.
-  logic [15:0] server_udp;
+  // LAST is registered one cycle behind the result. The result never changes
+  // in the cycle of the done decision, so the flag takes its final value at
+  // the edge that raises done_valid.
+  logic last_flag;
 
   always_ff @(posedge clk)
-    server_udp <= cfg.server_udp;
+    last_flag <= !remaining[16] && (result_count > remaining[15:0]);
 
-  // The source MAC address bytes are left zero, because the crossbar puts in
-  // the address of the port that it writes to.
-  logic [7:0][63:0] header_words;
-  assign header_words[0] = {job_q.reply_mac, 16'h0000};
-  assign header_words[1] = {32'h0000_0000, 16'h0800, 8'h45, 8'h00};
-  assign header_words[2] = {ip_total, 16'h0000, 16'h4000, 8'd64, 8'd17};
-  assign header_words[3] = {checksum, server_ip, job_q.reply_ip[31:16]};
-  assign header_words[4] = {job_q.reply_ip[15:0], server_udp, job_q.reply_udp, udp_length};
-  assign header_words[5] = {16'h0000, PROTO_VERSION, result_status ? TYPE_STATUS : TYPE_DATA, flags,
-                            6'd0, job_q.session};
-  assign header_words[6] = {result_count, job_q.request_id, job_q.next_seq[63:48]};
-  assign header_words[7] = {job_q.next_seq[47:0], tail_bytes};
-
-  // the two address words are written while the first reads are under way
-  logic       header_active;
-  logic       header_early;
-  logic       header_advance;
-  logic       data_write;
-  logic [1:0] header_settle;
-  assign data_write     = streaming && use_valid && frame_write;
-  assign header_early   = (header_word < 4'd2) && !data_write
-                       && (state == S_LOOKUP_WAIT || state == S_SCAN || state == S_START || state == S_STREAM);
-  assign header_active  = ((state == S_FINISH) && !header_written && header_settle[1]) || header_early;
-  assign header_advance = header_active && out_space;
-
-  // The header word is chosen by the registered one-hot select. The words of a
-  // finished datagram wait two cycles after the last change of the result, so
-  // every field has held still for a cycle when its word is written.
-  logic [63:0] header_data;
-
-  always_comb begin
-    header_data = '0;
-    for (int w = 0; w < 8; w++)
-      header_data = header_data | (header_words[w] & {64{header_select[w]}});
-  end
+  logic data_write;
+  assign data_write = streaming && use_valid && frame_write;
 
   // slot writes leave through a two-word queue, so that the crossbar grant
   // reaches only the queue and never the stream pipeline
   assign out_space = out_count != 2'd2;
-  assign out_push  = (header_active || data_write) && out_space;
+  assign out_push  = data_write && out_space;
   assign out_pop   = txw_valid && txw_ready;
-  assign out_word  = header_active ? {SLOT_ADDR_W'(header_word), header_data}
-                                   : {SLOT_ADDR_W'(frame_word), shifted_word};
+  assign out_word  = {SLOT_ADDR_W'(frame_word), shifted_word};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -479,7 +401,7 @@ module range_reader
 
   // done decision
   logic done_now;
-  assign done_now = (state == S_FINISH) && header_written && (!check_needed || check_answered) && (out_count == 2'd0);
+  assign done_now = (state == S_FINISH) && (!check_needed || check_answered) && (out_count == 2'd0);
 
   // index requests
   logic check_pending;
@@ -690,16 +612,6 @@ module range_reader
   // accept, the lookup answer or the stream start before its first use.
   always_ff @(posedge clk) begin
 
-    // The carry enters as bit 0 of both operands, so one adder takes it.
-    if (!sum_step[2]) begin
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [17:0] sum;
-      /* verilator lint_on UNUSEDSIGNAL */
-      sum        = {1'b0, header_sum[15:0], header_sum[16]} + {1'b0, sum_term, header_sum[16]};
-      header_sum <= sum[17:1];
-      sum_step   <= sum_step + 1'b1;
-    end
-
     // buffer entries arrive
     for (int b = 0; b < 2; b++)
       if (response_live[b])
@@ -713,16 +625,12 @@ module range_reader
 
       S_IDLE:
         if (job_valid && job_ready) begin
-          header_word   <= '0;
-          header_select <= 8'd1;
           single_mode   <= 1'b0;
           remaining     <= job.last_seq[16:0] - job.next_seq[16:0];
           port_select   <= CLIENT_PORTS'(1) << (job.port - PORT_W'(1));
           budget_short  <= below(16'(job.budget), 16'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA));
           over_budget   <= below(16'(job.budget), 16'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA));
           record_room   <= job.size_limit - LEN_W'(RESP_HDR_BYTES);
-          header_sum    <= HEADER_CONSTANT;
-          sum_step      <= '0;
         end
 
       S_LOOKUP_WAIT:
@@ -737,7 +645,6 @@ module range_reader
           check_needed   <= 1'b0;
           check_issued   <= 1'b0;
           check_answered <= 1'b0;
-          header_written <= 1'b0;
           tail_bytes     <= '0;
           case (lookup_status)
             AVAIL_OK:
@@ -873,16 +780,7 @@ module range_reader
       default: ;
     endcase
 
-    if (header_advance) begin
-      header_word   <= header_word + 1'b1;
-      header_select <= header_select << 1;
-    end
-
-    header_settle <= (state == S_FINISH && sum_step[2]) ? {header_settle[0], 1'b1} : 2'b00;
-
     if (state == S_FINISH) begin
-      if (header_advance && header_word == 4'd7)
-        header_written <= 1'b1;
       if (check_pending && ix_req_ready)
         check_issued <= 1'b1;
       if (check_needed && check_issued && !check_answered && ix_resp_valid)
@@ -891,18 +789,14 @@ module range_reader
       // The rebuild takes one record only. A lost part of a later record would
       // otherwise fail every check of the rebuilt datagram again.
       if (check_failed) begin
-        header_word   <= (header_word > 4'd2) ? 4'd2 : header_word;
-        header_select <= (header_word > 4'd2) ? 8'd4 : header_select;
         if (check_rebuild) begin
           single_mode <= 1'b1;
           over_budget <= budget_short;
         end else begin
-          result_status  <= 1'b1;
-          result_reason  <= REASON_ERROR;
-          result_count   <= 16'd1;
-          result_bytes   <= '0;
-          header_written <= 1'b0;
-          header_settle  <= 2'b00;
+          result_status <= 1'b1;
+          result_reason <= REASON_ERROR;
+          result_count  <= 16'd1;
+          result_bytes  <= '0;
         end
       end
 
@@ -914,10 +808,8 @@ module range_reader
   // The job and data registers are loaded before every use, so they need no
   // reset.
   always_ff @(posedge clk) begin
-    if (job_valid && job_ready) begin
-      job_q     <= job;
-      server_ip <= cfg.server_ip;
-    end
+    if (job_valid && job_ready)
+      job_q <= job;
 
     if (state == S_STREAM && fetch_move)
       use_data <= fetch_virtual ? '0 : rob_word[63:0];

@@ -255,6 +255,8 @@ module range_reader_tb;
   reason_e     expect_reason;
   logic [15:0] expect_count;
   logic        expect_last;
+  logic        expect_urgent;
+  logic        urgent_known;
   logic        expect_rebuild;
   logic        expect_ecc;
   logic [MADDR_W-1:0] expect_start;
@@ -344,18 +346,6 @@ module range_reader_tb;
     end
   endtask
 
-  task automatic put16(input int at, input logic [15:0] value);
-    expect_frame[at]     = value[15:8];
-    expect_frame[at + 1] = value[7:0];
-  endtask
-
-  task automatic put32(input int at, input logic [31:0] value);
-    expect_frame[at]     = value[31:24];
-    expect_frame[at + 1] = value[23:16];
-    expect_frame[at + 2] = value[15:8];
-    expect_frame[at + 3] = value[7:0];
-  endtask
-
   task automatic expect_job(input job_t j);
     avail_e             status;
     logic [MADDR_W-1:0] start;
@@ -367,8 +357,6 @@ module range_reader_tb;
     int                 stop_kind;
     logic               ecc_stop;
     logic [63:0]        remaining;
-    int                 checksum;
-    logic [47:0]        reply_mac;
     logic               first_pass;
     logic               checked;
     int                 outcome;
@@ -393,6 +381,8 @@ module range_reader_tb;
       if (status == AVAIL_OK && first_pass)
         front = frontier_after;
       first_pass = 1'b0;
+      expect_urgent = start_priority;
+      urgent_known  = 1'b1;
       expect_status = 1'b1;
       bytes         = 0;
       checked       = 1'b1;
@@ -445,6 +435,8 @@ module range_reader_tb;
         // post-read check
         check_priority[checks] = j.first && STATUS_WIRE + bytes <= int'(j.budget);
         check_known[checks]    = !ecc_stop;
+        expect_urgent          = check_priority[checks];
+        urgent_known           = check_known[checks];
         checks++;
         lookup(64'(start), (bytes == 0) ? 2 : bytes, front, 1'b1, status, start, run);
         if (status != AVAIL_OK) begin
@@ -478,41 +470,7 @@ module range_reader_tb;
     expect_length = FRAME_HDR_BYTES + RESP_HDR_BYTES + bytes;
     expect_last   = (64'(expect_count) > remaining);
 
-    // headers, with the source MAC address left zero for the crossbar
-    reply_mac = j.reply_mac;
-    for (int i = 0; i < 6; i++) begin
-      expect_frame[i]     = reply_mac[8 * (5 - i) +: 8];
-      expect_frame[6 + i] = 8'h00;
-    end
-    put16(12, 16'h0800);
-    expect_frame[14] = 8'h45;
-    expect_frame[15] = 8'h00;
-    put16(16, 16'(28 + RESP_HDR_BYTES + bytes));
-    put16(18, 16'h0000);
-    put16(20, 16'h4000);
-    expect_frame[22] = 8'd64;
-    expect_frame[23] = 8'd17;
-    put16(24, 16'h0000);
-    put32(26, cfg.server_ip);
-    put32(30, j.reply_ip);
-    checksum = 0;
-    for (int i = 14; i < 34; i += 2)
-      checksum += {expect_frame[i], expect_frame[i + 1]};
-    while (checksum > 32'hFFFF)
-      checksum = (checksum & 32'hFFFF) + (checksum >> 16);
-    put16(24, ~16'(checksum));
-    put16(34, cfg.server_udp);
-    put16(36, j.reply_udp);
-    put16(38, 16'(8 + RESP_HDR_BYTES + bytes));
-    put16(40, 16'h0000);
-    expect_frame[42] = 8'h01;
-    expect_frame[43] = expect_status ? 8'h03 : 8'h02;
-    put16(44, {4'd0, expect_status ? expect_reason : REASON_NONE, 6'd0, expect_last, j.first});
-    put16(46, 16'(j.session));
-    put16(48, expect_count);
-    put32(50, j.request_id);
-    put32(54, j.next_seq[63:32]);
-    put32(58, j.next_seq[31:0]);
+    // records, from frame byte 62
     for (int i = 0; i < bytes; i++)
       expect_frame[62 + i] = byte_at(start + MADDR_W'(i));
     expect_start        = start;
@@ -722,8 +680,27 @@ module range_reader_tb;
       if (txw_port != job_model.port || txw_slot != job_model.slot)
         fail("slot", $sformatf("write to port %0d slot %0d, job has port %0d slot %0d",
                                txw_port, txw_slot, job_model.port, job_model.slot));
+      if (txw_addr < SLOT_ADDR_W'(8))
+        fail("header_write", $sformatf("write to header word %0d", txw_addr));
       slot_memory[txw_addr] <= txw_data;
     end
+  end
+
+  // The done record holds still from done_valid until done_ready, and no slot
+  // write is pending meanwhile.
+  done_t done_held;
+  done_t done_taken;
+  logic  done_waiting = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && done_waiting && (!done_valid || done !== done_held))
+      fail("done_stable", "done record changed before done_ready");
+    if (rst_n && done_valid && txw_valid)
+      fail("done_stable", $sformatf("write to word %0d offered with done_valid", txw_addr));
+    if (done_valid && done_ready)
+      done_taken <= done;
+    done_waiting <= rst_n && done_valid && !done_ready;
+    done_held    <= done;
   end
 
   // jobs
@@ -801,8 +778,10 @@ module range_reader_tb;
     end
     if (break_mode == "session" && jobs_run == 3)
       sent.session = j.session ^ 10'h001;
-    if (break_mode == "slot" && jobs_run == 3)
-      sent.slot = j.slot ^ 2'd1;
+    if (break_mode == "slot" && !last_broken && jobs_run >= 3 && !expect_status) begin
+      sent.slot   = j.slot ^ 2'd1;
+      last_broken = 1'b1;
+    end
     if (break_mode == "budget" && !last_broken && start_priority && checks == 1 && check_known[0]
         && !check_priority[0]) begin
       sent.budget = 11'd2047;
@@ -836,11 +815,10 @@ module range_reader_tb;
     job_valid = 1'b0;
     job       = '0;
 
-    // a SERVER_IP write during the build leaves the frame as the job found it
-    if (random32() % 2 == 0)
-      cfg.server_ip = random32();
-    if (break_mode == "late" && jobs_run == 5)
-      job_active = 1'b0;
+    if (break_mode == "late" && !last_broken && jobs_run >= 5 && !expect_status) begin
+      job_active  = 1'b0;
+      last_broken = 1'b1;
+    end
     waited = 1;
     while (!done_valid && waited < TIMEOUT) begin
       @(negedge clk);
@@ -869,19 +847,36 @@ module range_reader_tb;
       fail("timeout", $sformatf("job %0d for seq %0d did not finish", jobs_run, j.next_seq - seq_base));
       return;
     end
-    if (done.session != j.session || done.generation != j.generation || done.port != j.port
-        || done.slot != j.slot || done.first != j.first)
+    if (done_taken.session != j.session || done_taken.generation != j.generation || done_taken.port != j.port
+        || done_taken.slot != j.slot || done_taken.first != j.first)
       fail("done_identity", $sformatf("job %0d done names another job", jobs_run));
-    if (done.status != expect_status || done.next_seq != j.next_seq + 64'(expect_count)
-        || done.range_done != expect_last || done.frame_seq != j.next_seq)
+    if (done_taken.status != expect_status || done_taken.next_seq != j.next_seq + 64'(expect_count)
+        || done_taken.range_done != expect_last || done_taken.frame_seq != j.next_seq)
       fail("done_result", $sformatf("job %0d seq +%0d status %0d/%0d next +%0d/+%0d last %0d/%0d",
-                                    jobs_run, j.next_seq - seq_base, done.status, expect_status,
-                                    done.next_seq - seq_base, j.next_seq + 64'(expect_count) - seq_base,
-                                    done.range_done, expect_last));
-    if (int'(done.frame_len) != expect_length) begin
-      fail("frame_length", $sformatf("job %0d frame length %0d, expected %0d", jobs_run, done.frame_len, expect_length));
+                                    jobs_run, j.next_seq - seq_base, done_taken.status, expect_status,
+                                    done_taken.next_seq - seq_base, j.next_seq + 64'(expect_count) - seq_base,
+                                    done_taken.range_done, expect_last));
+
+    // header fields of the result
+    if (done_taken.reason !== expect_reason)
+      fail("reason", $sformatf("job %0d reason %0d, expected %0d", jobs_run, done_taken.reason, expect_reason));
+    if (done_taken.count !== expect_count)
+      fail("count", $sformatf("job %0d count %0d, expected %0d", jobs_run, done_taken.count, expect_count));
+    if (int'(done_taken.bytes) != expect_length - FRAME_HDR_BYTES - RESP_HDR_BYTES)
+      fail("bytes", $sformatf("job %0d record bytes %0d, expected %0d", jobs_run, done_taken.bytes,
+                              expect_length - FRAME_HDR_BYTES - RESP_HDR_BYTES));
+    if (!expect_status && done_taken.tail !== {expect_frame[62], expect_frame[63]})
+      fail("tail", $sformatf("job %0d frame bytes 62 and 63 %h, expected %h", jobs_run, done_taken.tail,
+                             {expect_frame[62], expect_frame[63]}));
+    if (urgent_known && done_taken.urgent !== expect_urgent)
+      fail("urgent", $sformatf("job %0d urgent %0d, expected %0d", jobs_run, done_taken.urgent, expect_urgent));
+
+    // data words, from frame byte 64
+    if (int'(done_taken.frame_len) != expect_length) begin
+      fail("frame_length", $sformatf("job %0d frame length %0d, expected %0d", jobs_run, done_taken.frame_len,
+                                     expect_length));
     end else begin
-      for (int i = 0; i < expect_length; i++) begin
+      for (int i = 64; i < expect_length; i++) begin
         frame_byte = slot_memory[i / 8][8 * (7 - i % 8) +: 8];
         if (frame_byte !== expect_frame[i]) begin
           fail("frame_bytes", $sformatf("job %0d seq +%0d byte %0d is %h, expected %h", jobs_run,
@@ -1130,6 +1125,8 @@ module range_reader_tb;
       ideal = 0;
     if (!$value$plusargs("saturated=%d", saturated))
       saturated = 0;
+    if (!$value$plusargs("slot_ready=%d", tx_ready_percent))
+      tx_ready_percent = 80;
     if (break_mode == "latency") begin
       ideal = 1;
       latency_bound = 150;
