@@ -57,7 +57,7 @@ build_icarus() {
 build_verilator() {
   local name=$1
   shift
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$name" \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --top-module "$name" \
     -Mdir "$out/obj_$name" "$@" > "$out/build_verilator_$name.log" 2>&1 || fail "verilator build of $name"
 }
 
@@ -109,6 +109,7 @@ for seed in 1 2 3 4 5 6; do
   run_pass "$out/verilator_reader_$seed.log" verilated range_reader_tb +seed=$seed +jobs=4000
 done
 run_pass "$out/verilator_reader_ideal.log" verilated range_reader_tb +ideal=1 +jobs=400
+run_pass "$out/verilator_reader_slow_slots.log" verilated range_reader_tb +seed=7 +slot_ready=25 +jobs=1000
 run_pass "$out/icarus_crossbar.log" icarus tx_crossbar_tb
 run_pass "$out/verilator_crossbar.log" verilated tx_crossbar_tb +seed=7
 run_pass "$out/icarus_trace_phase.log" icarus trace_capture_tb
@@ -120,6 +121,44 @@ for pair in data:frame_bytes size:frame_length last:done_result session:done_ide
             late:late_write reset:reset_ready budget:first check:done_result; do
   run_break "$out/break_reader_${pair%%:*}.log" "${pair##*:}" verilated range_reader_tb +break=${pair%%:*} +jobs=300
 done
+
+# Faults planted in copies of the reader. Each replaces one whole line, which
+# must occur exactly once, and the copy must then fail in the named check.
+plant() {
+  local name=$1 check=$2 from=$3 to=$4
+  shift 4
+  local copy="$out/fault_$name"
+  mkdir -p "$copy"
+  if [ "$(grep -cxF -- "$from" rtl/reader/range_reader.sv)" != 1 ]; then
+    fail "fault $name: its line is not in the reader exactly once"
+    return
+  fi
+  FROM=$from TO=$to perl -pe 's/^\Q$ENV{FROM}\E$/$ENV{TO}/' rtl/reader/range_reader.sv > "$copy/range_reader.sv"
+  if cmp -s rtl/reader/range_reader.sv "$copy/range_reader.sv"; then
+    fail "fault $name was not planted"
+    return
+  fi
+  if ! iverilog -g2012 -o "$copy/tb.vvp" $pkg $cells "$copy/range_reader.sv" tb/unit/reader/range_reader_tb.sv \
+       > "$copy/build.log" 2>&1; then
+    fail "icarus build of fault $name"
+    return
+  fi
+  run_break "$out/fault_reader_$name.log" "$check" vvp -n "$copy/tb.vvp" +jobs=300 "$@"
+}
+
+plant header_write header_write '  assign frame_write  = |frame_word[WORD_W-1:3];' \
+      '  assign frame_write  = frame_word >= WORD_W'"'"'(7);'
+plant reason reason '              result_reason <= REASON_NONE;' ''
+plant count count '    done.count      = result_count;' '    done.count      = 16'"'"'(record_count);'
+plant bytes bytes '    done.bytes      = result_bytes;' "    done.bytes      = '0;"
+plant tail tail '          if (frame_word == WORD_W'"'"'(7))' '          if (frame_word == WORD_W'"'"'(8))'
+plant urgent urgent '    done.urgent     = job_q.first && !over_budget;' '    done.urgent     = job_q.first;'
+plant next_seq done_stable '    if (done_now)' '    if (done_now || done_valid)'
+plant hold done_stable '          if (done_ready) begin' '          if (1'"'"'b1) begin'
+plant drain done_stable \
+      "  assign done_now = (state == S_FINISH) && (!check_needed || check_answered) && (out_count == 2'd0);" \
+      "  assign done_now = (state == S_FINISH) && (!check_needed || check_answered);" +slot_ready=10
+
 for pair in write:port_write mac:port_write valid:port_valid grant:grant fair:fairness priority:priority reset:reset_grant; do
   run_break "$out/break_crossbar_${pair%%:*}.log" "${pair##*:}" verilated tx_crossbar_tb +break=${pair%%:*}
 done
