@@ -554,11 +554,11 @@ total                                                                           
 ==================================================================================== ======
 
 The write path into a port's TX slots takes one 64-bit word per cycle, so the frame's words rather than the
-bank reads set the reader's time. A frame of 1,514 bytes is 190 words, and the reader needs about 17 cycles more
-for its lookup, the read latency, the registered header fields, the header words and the post-read check. One
-full-size first frame thus starts within about 280 cycles (5.6 us) of its request. A frame of W wire bytes takes
-about 88 + (W - 24) / 8 cycles. The parser's row includes the five cycles in which the descriptor is granted and
-its four beats are taken.
+bank reads set the reader's time. A frame of 1,514 bytes is 190 words, and about 17 cycles more go to the
+reader's lookup, the read latency, the post-read check and the eight header words, which the header writer
+writes once the reader's result is final. One full-size first frame thus starts within about 280 cycles
+(5.6 us) of its request. A frame of W wire bytes takes about 88 + (W - 24) / 8 cycles. The parser's row includes
+the five cycles in which the descriptor is granted and its four beats are taken.
 
 First frames on different ports. Readers write into the slots of their own ports in parallel. The banks give the
 readers 1.70 words per cycle (two grants per cycle less the logger's 0.30 words per cycle at a 1 Gb/s feed of
