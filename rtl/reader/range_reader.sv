@@ -290,6 +290,8 @@ module range_reader
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0]       shifted_word;
 
+  // Words 0 to 7 of the slot are the header writer's. Only frame bytes 62 and
+  // 63 of word 7 come from the stream, and they leave in the result.
   assign frame_word   = use_index + WORD_W'(7) - WORD_W'(shift_extra);
   assign frame_write  = |frame_word[WORD_W-1:3];
   assign shift_window = {prev_data, use_data} << {shift_bytes, 3'b000};
