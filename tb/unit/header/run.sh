@@ -103,19 +103,28 @@ for pair in reset:reset_offer checksum:header_word server_ip:header_word server_
 done
 run_break "$out/break_unknown.log" unknown vvp -n "$out/icarus.vvp" +break=unknown +cycles=3000
 
-# planted faults: name~pattern~replacement (sed, # as delimiter)
+# planted faults: name|pattern|replacement (sed with # as delimiter, every match replaced)
 faults=(
+  "checksum_term|3'd3:    checksum_term = entry.reply_ip\\[15:0\\];|3'd3:    checksum_term = entry.reply_ip[31:16];"
+  "done_early|out_last        <= word_last;|out_last        <= word == 3'd7;"
+  "urgent_ignored|assign class_candidates  = urgent_any ? urgent_candidates : candidates;|assign class_candidates  = candidates;"
+  "ip_at_write|entry.server_ip|cfg.server_ip"
+  "udp_at_load|end else if (txw_addr == SLOT_ADDR_W'(4)) begin|end else if (1'b0) begin"
+  "fixed_order|assign after  = class_candidates \\& (~READERS'(1) << last);|assign after  = '0;"
+  "done_kept|header_done <= (header_done \\& ~result_taken)|header_done <= header_done"
+  "first_from_job|txw_first       <= fields.urgent;|txw_first       <= entry.first;"
+  "reset_pending|entry_valid <= 1'b0;\\n    else if (take)|entry_valid <= 1'b1;\\n    else if (take)"
 )
 
 if [ "${#faults[@]}" -eq 0 ]; then
   fail "no planted faults"
 fi
 for row in "${faults[@]}"; do
-  IFS='~' read -r name from to <<< "$row"
+  IFS='|' read -r name from to <<< "$row"
   dir=$out/fault_$name
   mkdir -p "$dir"
   cp $unit "$dir/header_writer.sv"
-  sed -i "s#$from#$to#" "$dir/header_writer.sv"
+  sed -i -z "s#$from#$to#g" "$dir/header_writer.sv"
   if cmp -s $unit "$dir/header_writer.sv"; then
     fail "fault $name: pattern not found"
     continue
