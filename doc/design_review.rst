@@ -304,16 +304,18 @@ every counter at its largest step in every cycle.
      - not exercised: an instrumented run of smoke, latency_full_load and reset_core saw no search read meet a
        write. The scenarios and the session unit testbench pass with the change.
 
-The header writer, which takes the header words out of the eight readers, was worked through in the same way
-and showed no fault. At the cap, datagrams of the minimum 86 wire bytes come at 5.8 M per second, one every 8.6
+The header writer, which takes the header words out of the eight readers, was worked through in the same way.
+At the cap, datagrams of the minimum 86 wire bytes come at 5.8 M per second, one every 8.6
 core cycles, against one header every 8 cycles, and at that size the readers write no slot words, so the crossbar
-takes every header word at once. A header without priority stops the header writer while a reader writing a first
-frame holds its port, for up to the 182 words of a full-size frame (an instrumented run of ``latency_full_load``
-saw 200 cycles from result to header written). A first frame whose header waits behind it starts about 500 cycles
-after its request, of which about 26 cycles are cap time that is not counted (Retransmission server
-specification, section The 10 us rule). A job accept by the reader whose field word is being read cannot happen
-while its result waits, and the read is held off in that cycle anyway. SERVER_IP is kept with the job fields, so
-a register write while a header waits cannot make the address and the checksum disagree.
+takes every header word at once. One case did fail: a header without priority stopped the header writer while a
+reader writing a first frame held its port, for up to the 182 words of a full-size frame (an instrumented run of
+``latency_full_load`` saw 200 cycles from result to header written), and a first frame whose header waited behind
+it started about 500 cycles after its request. Header words now always ask with priority, so a header takes at
+most 16 cycles and a first frame starts within about 366 cycles (Retransmission server specification, section The
+10 us rule). The header writer's unit testbench checks that every header word asks with priority. A job
+accept by the reader whose field word is being read cannot happen while its result waits, and the read is held
+off in that cycle anyway. SERVER_IP is kept with the job fields, so a register write while a header waits cannot
+make the address and the checksum disagree.
 
 Top-level results
 -----------------

@@ -314,8 +314,7 @@ order is free. "Order free" means that either order can occur and both outcomes 
      - One lookup per cycle. Readers with first-frame priority first, then round robin.
    * - frame words of several readers and the header writer for one port in one cycle
      - One write per port and cycle. Readers with first-frame priority go first, round robin within each
-       class. Readers write disjoint slots. A header word has the priority of the result whose header it
-       carries.
+       class. Readers write disjoint slots. Header words always have priority.
    * - results of several readers waiting for their headers
      - One header at a time. Results with first-frame priority first, round robin within each class. The
        session engine sees a result only after its header is written.

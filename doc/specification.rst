@@ -293,7 +293,8 @@ bucket cannot send the frame at once, and the reader drops to ordinary priority 
 budget below 86 gives no priority at all. A rebuild after a failed post-read check starts again with priority,
 and a continuation frame never has it. On the write path into a port's TX slots, readers with priority are served
 ahead of the others and round robin within each class, so a first frame is never slowed by a continuation being
-written to the same port.
+written to the same port. The header writer's words always ask with priority, so a first frame's words can
+alternate with the eight header words of a continuation frame of its port.
 
 History
 -------
@@ -441,6 +442,9 @@ TX slots
 Each client port has three TX slots of 2,048 bytes (256 words). At any time they hold at most the frame under
 way, one first frame and one continuation frame, each being built or ready. A slot is reserved at dispatch, so a
 reader writes its frame straight into the port's slot RAM. Word k of a slot holds frame bytes 8k to 8k + 7.
+A descriptor whose frame length is outside 62 to 1,514 bytes is never sent. The port answers it with CANCELLED,
+as if it had been cancelled, and the slot is free again.
+
 The reader writes words 8 and up, and the header writer words 0 to 7 (see Header writer). The header writer
 leaves the source MAC address (bytes 6 to 11, in words 0 and 1) zero, and the TX crossbar that carries the
 writes to the ports puts in the PORT_MAC of the port that it writes to.
@@ -455,8 +459,10 @@ reader's result carries what the header needs from the build: status or data, re
 records taken, LAST, frame bytes 62 and 63 (the start of the first record, which share word 7 with the header)
 and whether the frame still has first-frame priority.
 
-Once a reader's result is waiting, the header writer writes the eight header words of its frame into the slot,
-with the reader's first-frame priority, and marks the header written. Results with priority are taken ahead of
+Once a reader's result is waiting, the header writer writes the eight header words of its frame into the slot
+and marks the header written. Its words ask for the write path with priority whatever the frame, because a
+header without priority would wait behind a first frame that holds its port, and every header behind it would
+wait as well. Results with priority are taken ahead of
 the others, round robin within each class. The session engine sees a reader's result only after its header is
 written, and the mark is cleared when the session engine takes the result. The header writer takes one header
 every eight cycles when the crossbar accepts every word. The UDP source port is UDP_PORTS of the cycle before
@@ -470,9 +476,6 @@ marked written in cycle 11 when the crossbar takes every word at once.
 
 The job fields are kept in a two-port RAM of eight words, one per reader. A reader with a waiting result cannot
 accept a job, so the field word of a waiting result is never written while it is read.
-
-A descriptor whose frame length is outside 62 to 1,514 bytes is never sent. The port answers it with CANCELLED,
-as if it had been cancelled, and the slot is free again.
 
 Egress cap
 ~~~~~~~~~~
@@ -573,13 +576,12 @@ full-size first frame thus starts within about 281 cycles (5.6 us) of its reques
 takes about 91 + (W - 24) / 8 cycles. The parser's row includes the five cycles in which the descriptor is
 granted and its four beats are taken.
 
-Header waits. A header with first-frame priority never waits for the crossbar, because the only first frame of
-its port is its own. It can wait for a header without priority that the header writer took before it, when a
-reader writing another first frame holds that header's port. That reader writes at most 182 words, and the four
-other first frames that can be waiting with priority add 8 cycles each. A full-size first frame whose result
-meets all of this has its header written about 220 cycles late and starts about 500 cycles after its request.
-Three of the frames released meanwhile start on other ports before it, and the cap time of each (8.6 cycles for
-a datagram of 86 wire bytes) is not counted, so the rule holds with a margin of about 26 cycles.
+Header waits. A header waits for the crossbar only while a reader writes a first frame into another slot of the
+same port, and the two then take turns, so no header takes more than 16 cycles. A first frame's header waits for
+at most the header under way and the headers of the first frames of the four other ports, which are taken ahead
+of every header without priority, 80 cycles in all. With its own header at 16 cycles, a full-size first frame
+then starts about 366 cycles (7.3 us) after its request. A first frame's own words are slowed by 8 cycles for
+each continuation header of its port written meanwhile.
 
 First frames on different ports. Readers write into the slots of their own ports in parallel. The banks give the
 readers 1.70 words per cycle (two grants per cycle less the logger's 0.30 words per cycle at a 1 Gb/s feed of

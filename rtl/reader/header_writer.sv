@@ -47,7 +47,6 @@ module header_writer
     logic [LEN_W-1:0] bytes;
     logic [15:0]      tail;
     logic             last;
-    logic             urgent;
   } fields_t;
 
   localparam logic [16:0] HEADER_CONSTANT = 17'h04500 + 17'h04000 + 17'h04011 + 17'd48;
@@ -199,7 +198,7 @@ module header_writer
     for (int r = 0; r < READERS; r++)
       if (pick[r])
         fields_in = fields_in | {result[r].status, result[r].reason, result[r].count, result[r].bytes,
-                                 result[r].tail, result[r].range_done, result[r].urgent};
+                                 result[r].tail, result[r].range_done};
   end
 
   always_ff @(posedge clk) begin
@@ -276,7 +275,6 @@ module header_writer
   // the word carries UDP_PORTS of the cycle before its write.
   always_ff @(posedge clk)
     if (load_word) begin
-      txw_first       <= fields.urgent;
       txw_port_select <= CLIENT_PORTS'(1) << (entry.port - PORT_W'(1));
       txw_slot        <= entry.slot;
       txw_addr        <= SLOT_ADDR_W'(word);
@@ -286,6 +284,11 @@ module header_writer
     end else if (txw_addr == SLOT_ADDR_W'(4)) begin
       txw_data[47:32] <= cfg.server_udp;
     end
+
+  // Header words always ask in the priority class. A header without priority
+  // would otherwise wait behind a first frame that holds its port, and every
+  // header after it would wait too.
+  assign txw_first = 1'b1;
 
   // header marks
   always_ff @(posedge clk or negedge rst_n)

@@ -414,8 +414,6 @@ module header_writer_tb;
           kept_result[r] = result[r];
           held_result[r] = result[r];
           kept_urgent[r] = result[r].urgent;
-          if (break_mode == "first" && r == 3)
-            kept_urgent[r] = !kept_urgent[r];
           if (break_mode == "class")
             kept_urgent[r] = 1'b0;
           if (break_mode == "invert")
@@ -456,9 +454,9 @@ module header_writer_tb;
           fail("target", $sformatf("offer to port select %b slot %0d word %0d, no waiting header there",
                                    txw_port_select, txw_slot, txw_addr));
         else begin
-          if (txw_first !== kept_urgent[writer])
-            fail("priority_flag", $sformatf("reader %0d word %0d txw_first %b, urgent %b", writer, txw_addr,
-                                            txw_first, kept_urgent[writer]));
+          if (txw_first !== !(break_mode == "first" && writer == 3))
+            fail("priority_flag", $sformatf("reader %0d word %0d txw_first %b, header words ask with priority",
+                                            writer, txw_addr, txw_first));
           if (started[writer] < 0) begin
             longint bound;
             started[writer] = cycle;

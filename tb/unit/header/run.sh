@@ -112,7 +112,7 @@ faults=(
   "udp_at_load|end else if (txw_addr == SLOT_ADDR_W'(4)) begin|end else if (1'b0) begin"
   "fixed_order|assign after  = class_candidates \\& (~READERS'(1) << last);|assign after  = '0;"
   "done_kept|header_done <= (header_done \\& ~result_taken)|header_done <= header_done"
-  "first_from_job|txw_first       <= fields.urgent;|txw_first       <= entry.first;"
+  "first_from_job|assign txw_first = 1'b1;|assign txw_first = entry.first;"
   "reset_pending|entry_valid <= 1'b0;\\n    else if (take)|entry_valid <= 1'b1;\\n    else if (take)"
 )
 
