@@ -139,9 +139,9 @@ pins: $(BUILD)/pins/ports.json $(LPF)
 	python3 scripts/check_pins.py $(LPF) $< retx_fpga_top
 
 # place and route, outside CI
-# router2's bounding box margin is a design setting (fpga/pnr_settings.py); the placer is not timing-driven
-# (runs/pnr-9.md)
-PNR_SETTINGS := router2/bbMargin/x=8 router2/bbMargin/y=8
+# router2's bounding box margin and congestion weights are design settings (fpga/pnr_settings.py); the
+# placer is not timing-driven (runs/pnr-9.md, runs/pnr-10.md)
+PNR_SETTINGS := router2/bbMargin/x=8 router2/bbMargin/y=8 router2/currCongWeightMult=1.05 router2/histCongWeight=0.1
 PNR_OPTIONS := --placer static --no-tmdriv --router router2 --router2-alt-weights --threads 2
 
 $(BUILD)/pnr/seed%/retx.config: $(BUILD)/synth/retx_fpga.json $(LPF) fpga/pnr_settings.py
