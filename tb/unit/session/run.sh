@@ -11,6 +11,12 @@ cd "$root"
 
 steps=${*:-verilator icarus faults}
 status=0
+for step in $steps; do
+  case $step in
+    verilator|icarus|faults) ;;
+    *) echo "run.sh: unknown step '$step' (steps: verilator icarus faults; OUT sets the build directory)" >&2; exit 2 ;;
+  esac
+done
 
 design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/session/request_parser.sv
         rtl/session/session_table.sv rtl/session/session_scheduler.sv rtl/session/rate_reciprocal.sv
