@@ -25,7 +25,7 @@ CI_CASES := smoke errors reset_core reset_sram reset_tx
 FOUR_STATE_CASE := four_state
 MUTANT_CASES := smoke errors gap pacing_request_phase reset_core
 
-.PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history mutant-history sim sim-fpga sim-asic four-state synth pack pins \
+.PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history unit-header mutant-history sim sim-fpga sim-asic four-state synth pack pins \
         pnr pnr-seeds bit crossings model mutants mutant-sim mutant-pins release clean
 
 all: test
@@ -66,6 +66,10 @@ ref-test: ref
 
 unit-history:
 	HISTORY_UNIT_OUT=$(BUILD)/unit/history sh tb/unit/history/run.sh ci
+
+# the header writer's unit run, outside CI (about six minutes)
+unit-header:
+	bash tb/unit/header/run.sh $(BUILD)/unit/header
 
 tb-selftest:
 	TB_BUILD=$(BUILD)/tb-selftest tb/check_cases.sh --sim verilator --form asic --files fpga/files_asic.f --timeout 600
