@@ -44,6 +44,7 @@ Icarus Verilog, g++ and Python 3. `rumur` (Debian package) is needed for `make m
 ```
 make test                # what CI runs: lint, reference tests, scenarios, four-state run, synthesis, pack, pins, planted faults
 make model               # the Murphi models, outside CI
+make unit-header         # the header writer's unit testbench and planted faults, outside CI
 make release             # full-size place and route on four seeds, crossings, bitstream, outside CI
 ```
 
@@ -52,66 +53,55 @@ inputs changes.
 
 ## Status
 
-Figures below come from commit bbc5c53 (synthesis, placement and routing runs) and f7cf988 (scenarios) unless a row names another. Runs are
+Figures below come from commit b3f9da4 (synthesis, placement and routing runs, whose RTL is that of c1d6bb8) and a1efd3c
+(scenarios and unit runs, the same RTL as c1d6bb8) unless a row names another. Runs are
 recorded in `runs/`.
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 15 CI-length scenarios pass at f7cf988: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, pacing_empty_buckets, pacing_mixed_rates, pacing_one_port_burst, pacing_request_phase, reset_core, reset_rx, reset_sram, reset_tx, reset_usb |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | the five CI scenarios pass at f7cf988 (smoke, errors, reset_core, reset_sram, reset_tx), and all 15 pass in the coverage build of 09e3c9c |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | all 15 CI-length scenarios pass at a1efd3c: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, pacing_empty_buckets, pacing_mixed_rates, pacing_one_port_burst, pacing_request_phase, reset_core, reset_rx, reset_sram, reset_tx, reset_usb |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the five CI scenarios pass at a1efd3c (smoke, errors, reset_core, reset_sram, reset_tx), and all 15 passed in the coverage build of 09e3c9c |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule | checked by the reference checker in each of those runs |
-| Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset (`make four-state`, f7cf988) |
+| Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset (`make four-state`, a1efd3c) |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus |
-| Unit testbenches | port, history (`ci` mode), session engine, reader, platform: each passes its own regression and catches its planted faults; the history unit's full mode has three failing cases (known issue 14) |
+| Unit testbenches | port, history (`ci` mode), session engine, reader, header writer (`make unit-header`), platform: each passes its own regression and catches its planted faults; the session engine, reader and header writer runs at a1efd3c, the others at earlier commits; the history unit's full mode has three failing cases (known issue 14) |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4 (see the specification, Protocol models) |
 | Pins | all 209 port bits placed in the planned banks with their I/O standards (`make pins`) |
-| Synthesis and packing | 58,424 TRELLIS_COMB (69%), 33,545 TRELLIS_FF, 152 DP16KD, 667 TRELLIS_RAMW at bbc5c53 (the placement log of `runs/pnr-9.md`), against 59,279 (70%) and 34,308 at f7cf988; in CI |
+| Synthesis and packing | 55,440 TRELLIS_COMB (66%), 31,943 TRELLIS_FF, 159 DP16KD, 667 TRELLIS_RAMW at b3f9da4 (`runs/pnr-10.md`), against 58,424 (69%) at bbc5c53; in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn, and row 2 follows its line into the history store |
 | CI | `.ci/run` on a clean clone with an empty HOME passed at commit bbc5c53 in 12 min 59 s, with two place-and-route runs beside it on the machine (and at ede4922 in 12 min 4 s) |
-| Full-size place and route | **not met**: the design is placed at 69% of the device and does not route. With the flow's settings (static placer without timing weights, router2's alternate weights, a bounding box margin of 8) the overuse of f7cf988 moved around 5,000 wires after 70 to 106 iterations (lowest 4,600, seed 4), and the netlist of bbc5c53 on seed 4 is 5 to 22% lower at the same iteration (seed 1 about the same); pushed by a growing present-congestion weight it reaches 2,769 overused wires (bbc5c53, seed 4, 17th iteration) against 5,681 for f7cf988, and then turns back up (`runs/pnr-9.md`); no routed timing, crossing bounds or bitstream exist |
-| Clocks | **not met**: no clock has been shown to close in the full design |
+| Full-size place and route | **routed, timing not met**: `make pnr-seeds` at b3f9da4 places and routes the whole design on all four seeds (187 to 389 router2 iterations, 13 to 17 minutes of routing each), and router1's legality check passes; nextpnr then ends with timing errors, so `make pnr` fails (`runs/pnr-10.md`); the configuration of seed 4 packs into a bitstream |
+| Clocks | **not met**: seed 4 (committed) reaches clk_core 33.6 MHz (target 50), clk_sram 102.9 (150), clk_tx 49.6 (125), rgmii_rxc 120.8 to 148.3 (125, two of six missed) and usb_clkout 135.9 (60); no seed meets clk_core, clk_sram or clk_tx; no hold violation reported (known issue 2) |
 | Line coverage | 95.2% of the RTL's lines with coverage points (3,383 of 3,554) and 97.1% of the cell libraries', from all 15 scenarios on both forms at 09e3c9c, every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
-| Netlist smoke test, full-length runs, four seeds, routed crossing bounds | **not run** at this commit (see the known issues) |
+| Routed crossing bounds | **not met**: `scripts/check_crossings.py` on seed 4 finds all 74 synchronizer instances within their bounds and fails on 14 crossings into the clock and reset unit's synchronizers (known issue 25) |
+| Netlist smoke test, full-length runs | **not run** at this commit (see the known issues) |
 
 ## Known issues
 
-1. **Area and routing.** The design synthesizes to 59,279 TRELLIS_COMB cells at commit f7cf988, 70% of the
-   device and 14% above the requirements' estimate of 51,900 LUTs (79,495 at commit 5132151, 63,134 at
-   6c66560). The range readers (2,720 positions each when synthesized alone at 97cc23e, 2,779 at f7cf988,
-   against 2,500) are the largest unit above its estimate. The design does not route. With the static placer and router2's alternate weights
-   the overuse levels off at about 13,300 to 14,300 wires after 25 to 45 iterations (seeds 2 and 3, lowest
-   13,334 at f7cf988), while router2's default weights turn back up at about 21,000 after eight iterations, and
-   the analytic placer does worse than the static one (`runs/pnr-8.md`). The overuse lies in one region where
-   the readers are placed. The readers carry 38% of it and the request parser, where the five ports' request
-   descriptors met in one multiplexer, had the highest overuse per cell. The descriptors now reach the parser
-   in 56-bit beats (280 data bits from the five ports instead of 1,105, and the trace's own request
-   multiplexer is gone) at a cost of 145 TRELLIS_COMB (`runs/synth-request-beats.md`). Its effect on routing is given
-   below. Router1, small placement
-   regions (the placers did not finish their first iteration) and a screen over the whole device did not
-   help. Single-unit synthesis figures move by up to 5% with ABC's choices, so small changes were judged by
-   averages.
-
-   Placed without timing weights and routed with a router2 bounding box margin of 8 tiles, the overuse no
-   longer levels off at 13,300 but moves around 5,000 wires after 70 to 106 iterations (f7cf988, seeds 1 and 4,
-   four hours each). A present-congestion weight that grows each iteration reaches about 5,700 within 15
-   iterations and then turns back up at every growth rate tried. With the request descriptors in beats and the
-   reader cuts of bbc5c53 (58,424 TRELLIS_COMB), the lowest count of that run fell to 2,769 on seed 4, the ports
-   and the session engine nearly left the congestion map, and the readers (46%), the done and job buses
-   between the readers and the session engine (24%) and the TX crossbar (11%) hold the rest (`runs/pnr-9.md`).
-   Seeds differ widely. Seed 1 had about a third more overuse than seed 4 on the new netlist, and more on the
-   old one too, so the committed seed (`fpga/seed`) is now 4.
-2. **Timing.** No clock closes in the full design, and no routed figures exist. After the static placement of
-   commit 192dfef (seed 1) the estimates were clk_core 37.0, clk_sram 100.9, clk_tx 67.5, rgmii_rxc 96.5 to
-   173.3 and usb_clkout 164.7 MHz (`runs/pnr-8.md`). Out of context: the history unit 76.2 to 77.6 MHz, the
-   session engine 72.4 and 72.2 MHz (0b7879d, seeds 1 and 2), one range reader 83.1 and 89.0 MHz (97cc23e, seeds 1 and 2), the crossbar
-   103.0 and 113.0 MHz (9573908, seeds 1 and 2), the counter bank 117.9 to 121.5 MHz (8ae5065), each against
-   67 MHz (50 MHz plus a third), one client port 172.7 MHz on clk_tx, five client ports with the cap 136.6 to
-   146.3 MHz on clk_tx against 167 MHz (limited by the TX-side reset synchronizers of the crossing FIFOs, which
-   synthesis merges into one heavily loaded flip-flop, and the CRC update), and the SRAM domain 180.4 to 188.2
-   MHz against an aim of 200 MHz (reset fanout and the crossing FIFO pointers). The clk_tx estimate in the
-   full design is about half of the unit figures, so the TX paths between the ports, the cap and the crossing
-   FIFOs across the device are the first to examine once the design routes. The flow's placer no longer weighs timing (`runs/pnr-9.md`), which may
-   cost frequency once the design routes.
+1. **Area.** The design synthesizes to 55,440 TRELLIS_COMB cells at commit b3f9da4, 66% of the device and 6.8%
+   above the requirements' estimate of 51,900 LUTs (58,424 at bbc5c53, 59,279 at f7cf988, 79,495 at 5132151).
+   By unit (`runs/pnr-10.md`), the client ports (15,260 against 14,400), the session engine with its parser and
+   table (6,500 against 4,000), the history wrapper with the SRAM controller (4,249 against 2,500) and the host
+   side with the logic that synthesis names after no unit (5,101 against 2,000) are above their estimates, and
+   the readers with the crossbar and the header writer (19,396 against 20,000) are below. Block RAMs are 159
+   against 144, seven of them for the header writer's job fields. The design routes since the header words moved
+   from the readers into one header writer and router2's history weight was lowered to 0.1 with a present weight
+   growing by 1.05 an iteration. Before, the overuse levelled off at about 1,200 to 5,000 wires, whatever the
+   weights (`runs/pnr-8.md` to `runs/pnr-10.md`).
+2. **Timing.** No seed meets clk_core, clk_sram or clk_tx, and each seed misses one to three of the six RX
+   clocks (`runs/pnr-10.md`, b3f9da4). Best figures over the four seeds, against their targets: clk_core 35.7 MHz
+   (50), clk_sram 102.9 (150), clk_tx 50.8 (125), the RX clocks 106.7 to 148.3 (125). The worst paths of seed 4:
+   clk_core 29.7 ns from a reader's first-frame priority through `ix_req_priority` to the crossbar's urgent
+   choice and grant and the header writer's word load, three units in one cycle because the crossbar's grant is
+   combinational; clk_tx 20.2 ns from the synchronized microsecond count `now_us_tx` through a port's TX load
+   decision to the egress cap's first-frame choice; clk_sram 9.7 ns on the SRAM controller's `issue_select`,
+   8.3 ns of it wire; rgmii_rxc[3] 8.3 ns in the RX field extractor's frame end and register enables. Every path
+   is mostly wire, and the placer does not weigh timing (`--no-tmdriv`), which the routing needed before the
+   header writer. Out of context (earlier commits) the units reached: the history unit 76.2 to 77.6 MHz, the
+   session engine 72.2 and 72.4, one range reader 84.2 and 87.1 (c1d6bb8), the header writer 109.7, the crossbar
+   103.0 and 113.0, the counter bank 117.9 to 121.5 (each against 67 MHz), five client ports with the cap 136.6 to
+   146.3 MHz on clk_tx against 167, and the SRAM domain 180.4 to 188.2 MHz against 200. This is the first routed
+   run, and so the first attempt at each clock.
 3. **SRAM write-then-read overlap.** With the assumed data-sheet figures the FPGA keeps driving a write's data
    up to 2.77 ns into the SRAM's turn-on for the read that follows it in the same pair (doc/interface.rst,
    SRAM interface). The simulation models hide it, because ODDRX1F has no clock-to-pad delay in them. An idle
@@ -127,9 +117,9 @@ recorded in `runs/`.
    `mdio_master.sv` (54.9%, the scenarios issue no MDIO read) and `trace_capture.sv` (56.0%, few trigger
    modes are exercised). `scripts/coverage.sh` reports a figure even when a run fails the checker, so the
    figure counts only together with the per-run verdicts that its summary lists.
-7. **Not run at this commit:** the full-length runs (`long_full`, `long_wrap`) on the RTL, a routed design on
-   four seeds, the routed crossing bounds (`scripts/check_crossings.py`, which needs a routed report) and the
-   bitstream.
+7. **Not run at this commit:** the full-length runs (`long_full`, `long_wrap`) on the RTL and the netlist smoke
+   test. The bitstream was packed from the configuration that nextpnr wrote before it ended with its timing
+   errors, and is not a release.
 8. **Bank grants under load.** In reset_tx a reader waited 32 us for its SRAM reads (123 grants in about
    1,625 cycles of requests) while other readers were served. The latency checks pass, but the arbiter's
    fairness between continuation readers has not been examined.
@@ -167,8 +157,8 @@ recorded in `runs/`.
 19. **TX slot after a core reset.** `port_tx` accepts a descriptor into a slot that is still sending, which can
     happen after a core reset because the core no longer knows what the TX side is sending. The new frame is
     then lost when the old frame's DONE frees the slot.
-20. **Shared machine.** `tb/run.sh` builds Verilator with `-j $(nproc)` and `tb/unit/reader/run.sh` with
-    `-j 4`, whatever the make job count.
+20. **Shared machine.** `tb/run.sh` builds Verilator with `-j $(nproc)`, `tb/unit/reader/run.sh` with
+    `-j 3` and `tb/unit/session/run.sh` with `-j 8`, whatever the make job count.
 21. **Counter bank table and size.** The counter bank's 256 x 16 LFSR log table is a constant that synthesis
     puts in one DP16KD by its memory mapping choice (a 256 x 8 table built the same way went to 316 LUT4), and
     nothing checks where it goes. The LFSR bound holds for at most 254 counters, which no elaboration check
@@ -193,6 +183,31 @@ recorded in `runs/`.
     the header word and cursor registers was checked by running the new reader in lock step with the old one in
     the unit testbench (six seeds, 4,000 jobs each, no difference on any port), not by a proof, and the
     lock-step and equivalence scripts are not part of the repository. Output fields that nothing samples while
-    their valid signal is low now carry other values than before. The shared sequence adder now also feeds the
-    record check, so its nets carry more of the overuse, and the header word multiplexer and the output word
-    remain the readers' most congested nets.
+    their valid signal is low now carry other values than before. The header word logic has since left the
+    reader (known issue 27).
+25. **Crossings into the reset synchronizers.** `scripts/check_crossings.py` on the routed design of seed 4 reports
+    14 crossings that reach a flip-flop outside a synchronizer instance, all in the clock and reset unit: the
+    PLL lock logic of clk_tx into the first stages of the TX reset synchronizer, the asynchronous reset nets of
+    the SRAM and USB reset synchronizers, and the housekeeping reset into the host's response flag. The 74
+    synchronizer instances are within their bounds. The 14 were not examined, so whether they are faults of the
+    design or of the check is open.
+26. **Header writer.** One header writer writes the eight header words of every frame, one header every eight
+    cycles. At the cap, datagrams of the minimum 86 wire bytes come one every 8.6 cycles, so the margin is 7%.
+    Header words always ask for the write path with priority, so a first frame's words are slowed by 8 cycles
+    for each continuation header of its port written meanwhile, and a full-size first frame starts about 366
+    cycles (7.3 us) after its request in the worst case worked through in the specification (section The 10 us
+    rule). The reader's row of that budget assumes the reader's 17 cycles of overhead as before; in
+    `latency_full_load` the longest counted wait rose from 5.189 to 5.309 us. The header writer takes UDP_PORTS
+    of the cycle before a word's transfer, where the reader took that of the cycle before it queued the word;
+    they differ only if the register is written while the word waits. Its output registers other than
+    `txw_valid` have no reset and are X until the first header. Its unit testbench (`make unit-header`, about six
+    minutes) is not part of CI; it models the crossbar and the session engine instead of instantiating them,
+    drives data results with reason 0 only, cannot tell the result's copies of session, port and slot from the
+    job's, and shows the RAM's undefined same-address read only in its Icarus run.
+27. **Range reader result.** The header fields of the reader's result are checked by its unit testbench against
+    the testbench's model of the datagram. `tail` is undefined for a status datagram, whose frame ends before it,
+    and is checked for data datagrams only. After a rebuilt record fails its check with LOST, `urgent` keeps the
+    record's priority rather than the status frame's, and after an ECC error drops an open record `urgent` can
+    read low although the frame fits, which the testbench cannot check. The removal of the header logic was
+    compared with the previous reader in lock step (six seeds of 4,000 jobs, identical while slots accept every
+    cycle) by a harness that is not part of the repository, not by a proof.
