@@ -115,9 +115,10 @@ writer loads its next word from the grant.
 
 `scripts/check_crossings.py` on the report of seed 4 finds 74 synchronizer instances, each within its bound
 (the largest, 7.23 ns against 8.00, is port 0's RX reset synchronizer), and fails with 14 crossings that reach a
-flip-flop outside a synchronizer instance. All of them are in the clock and reset unit: the PLL lock logic of
-`clk_tx` into the TX reset synchronizer's first stages, the async reset nets of the SRAM and USB reset
-synchronizers, and the housekeeping reset into the host's response flag. They were not examined further.
+flip-flop outside a synchronizer instance. Twelve enter the TX, SRAM and USB reset synchronizers of the clock and
+reset unit, whose instance names (`u_reset_*`) the check does not count as synchronizers. The other two go from
+the USB domain into the host's response flag `rsp_up` through a LUT that also takes the housekeeping reset, and
+were not examined.
 
 ## Utilization against the estimate
 
