@@ -186,13 +186,13 @@ recorded in `runs/`.
     their valid signal is low now carry other values than before. The header word logic has since left the
     reader (known issue 27).
 25. **Crossings into the reset synchronizers.** `scripts/check_crossings.py` on the routed design of seed 4 reports
-    14 crossings that reach a flip-flop outside a synchronizer instance, and fails. Twelve of them enter the
-    reset synchronizers of the clock and reset unit (`u_reset_tx`, `u_reset_sram`, `u_reset_usb`, whose
-    asynchronous reset inputs are the AND of a lock or button signal and a core-domain hold bit), which the
-    check does not recognize because it knows synchronizers by the names `u_cdc_*`, `u_xfifo_*` and
-    `u_rsync_*` only. The other two go from the USB domain into the host's `rsp_up` flip-flop in the core domain
-    through a LUT that also takes the housekeeping reset, and were not examined. The 74 recognized synchronizer
-    instances are within their bounds.
+    14 crossings that reach a flip-flop outside a synchronizer instance, and fails. Each of them ends at the
+    asynchronous reset (LSR) of a reset synchronizer stage. Twelve are the TX, SRAM and USB reset synchronizers
+    of the clock and reset unit, named `u_reset_*`, and two end at a stage of the USB bridge's FIFO reset
+    synchronizers that synthesis merged with its twin and named after the net it drives (`rsp_up`). The check
+    knows synchronizers by the names `u_cdc_*`, `u_xfifo_*` and `u_rsync_*` only, so it cannot accept them. The
+    74 recognized synchronizer instances are within their bounds. The check is not yet changed, so the crossing
+    requirement stays open.
 26. **Header writer.** One header writer writes the eight header words of every frame, one header every eight
     cycles. At the cap, datagrams of the minimum 86 wire bytes come one every 8.6 cycles, so the margin is 7%.
     Header words always ask for the write path with priority, so a first frame's words are slowed by 8 cycles

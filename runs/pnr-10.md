@@ -115,10 +115,11 @@ writer loads its next word from the grant.
 
 `scripts/check_crossings.py` on the report of seed 4 finds 74 synchronizer instances, each within its bound
 (the largest, 7.23 ns against 8.00, is port 0's RX reset synchronizer), and fails with 14 crossings that reach a
-flip-flop outside a synchronizer instance. Twelve enter the TX, SRAM and USB reset synchronizers of the clock and
-reset unit, whose instance names (`u_reset_*`) the check does not count as synchronizers. The other two go from
-the USB domain into the host's response flag `rsp_up` through a LUT that also takes the housekeeping reset, and
-were not examined.
+flip-flop outside a synchronizer instance. Each ends at the asynchronous reset (LSR) of a reset synchronizer
+stage. Twelve are in the TX, SRAM and USB reset synchronizers of the clock and reset unit, whose instance names
+(`u_reset_*`) the check does not count as synchronizers. Two end at a stage of the USB bridge's FIFO reset
+synchronizers, which synthesis merged with its twin and named `rsp_up` after the net that it drives (its source
+is `lib/fpga/reset_sync.sv`).
 
 ## Utilization against the estimate
 
