@@ -158,7 +158,8 @@ $(BUILD)/pnr/seed%/retx.config: $(BUILD)/synth/retx_fpga.json $(LPF) fpga/pnr_se
 	mv $@.tmp $@
 
 pnr: $(BUILD)/pnr/seed$(SEED)/retx.config
-	python3 scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/report.json --table $(BUILD)/pnr/seed$(SEED)/crossings.md
+	python3 scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/report.json --netlist $(BUILD)/pnr/seed$(SEED)/retx_pnr.json \
+	  --table $(BUILD)/pnr/seed$(SEED)/crossings.md
 
 pnr-seeds:
 	$(MAKE) -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/retx.config)

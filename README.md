@@ -73,7 +73,7 @@ recorded in `runs/`.
 | Full-size place and route | **routed, timing not met**: `make pnr-seeds` at b3f9da4 places and routes the whole design on all four seeds (187 to 389 router2 iterations, 13 to 17 minutes of routing each), and router1's legality check passes; nextpnr then ends with timing errors, so `make pnr` fails (`runs/pnr-10.md`); the configuration of seed 4 packs into a bitstream |
 | Clocks | **not met**: seed 4 (committed) reaches clk_core 33.6 MHz (target 50), clk_sram 102.9 (150), clk_tx 49.6 (125), rgmii_rxc 120.8 to 148.3 (125, two of six missed) and usb_clkout 135.9 (60); no seed meets clk_core, clk_sram or clk_tx; no hold violation reported (known issue 2) |
 | Line coverage | 95.2% of the RTL's lines with coverage points (3,383 of 3,554) and 97.1% of the cell libraries', from all 15 scenarios on both forms at 09e3c9c, every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
-| Routed crossing bounds | **not met**: `scripts/check_crossings.py` on seed 4 finds all 74 synchronizer instances within their bounds and fails on 14 crossings into the clock and reset unit's synchronizers (known issue 25) |
+| Routed crossing bounds | every crossing of seed 4 ends in a synchronizer and is within its bound: `scripts/check_crossings.py` with the netlist finds 81 synchronizer instances and no error (known issue 25); seeds 1 to 3 not checked |
 | Netlist smoke test, full-length runs | **not run** at this commit (see the known issues) |
 
 ## Known issues
@@ -185,14 +185,15 @@ recorded in `runs/`.
     lock-step and equivalence scripts are not part of the repository. Output fields that nothing samples while
     their valid signal is low now carry other values than before. The header word logic has since left the
     reader (known issue 27).
-25. **Crossings into the reset synchronizers.** `scripts/check_crossings.py` on the routed design of seed 4 reports
-    14 crossings that reach a flip-flop outside a synchronizer instance, and fails. Each of them ends at the
-    asynchronous reset (LSR) of a reset synchronizer stage. Twelve are the TX, SRAM and USB reset synchronizers
-    of the clock and reset unit, named `u_reset_*`, and two end at a stage of the USB bridge's FIFO reset
-    synchronizers that synthesis merged with its twin and named after the net it drives (`rsp_up`). The check
-    knows synchronizers by the names `u_cdc_*`, `u_xfifo_*` and `u_rsync_*` only, so it cannot accept them. The
-    74 recognized synchronizer instances are within their bounds. The check is not yet changed, so the crossing
-    requirement stays open.
+25. **Crossings into the reset synchronizers.** The routed design of seed 4 has 14 crossings that end at the
+    asynchronous reset (LSR) of a reset synchronizer stage: the TX, SRAM and USB reset synchronizers of the
+    clock and reset unit, named `u_reset_*`, and a stage of the USB bridge's FIFO reset synchronizers that
+    synthesis merged with its twin and named after the net it drives (`rsp_up`). `scripts/check_crossings.py`
+    knew synchronizers by name only and failed on them. It now also takes the netlist given to nextpnr and
+    accepts a crossing into the LSR of a flip-flop whose source attribute is `lib/fpga/reset_sync.sv`, and it
+    passes on seed 4 with 81 synchronizer instances, all within their bounds (2cf60f5 and later; it fails on a
+    report with such a crossing moved to another flip-flop). The routed crossings of seeds 1 to 3 were not
+    checked.
 26. **Header writer.** One header writer writes the eight header words of every frame, one header every eight
     cycles. At the cap, datagrams of the minimum 86 wire bytes come one every 8.6 cycles, so the margin is 7%.
     Header words always ask for the write path with priority, so a first frame's words are slowed by 8 cycles

@@ -113,13 +113,18 @@ writer loads its next word from the grant.
 
 ## Crossings
 
-`scripts/check_crossings.py` on the report of seed 4 finds 74 synchronizer instances, each within its bound
-(the largest, 7.23 ns against 8.00, is port 0's RX reset synchronizer), and fails with 14 crossings that reach a
+`scripts/check_crossings.py` on the report of seed 4 found 74 synchronizer instances, each within its bound (the
+largest, 7.23 ns against 8.00, is port 0's RX reset synchronizer), and failed with 14 crossings that reach a
 flip-flop outside a synchronizer instance. Each ends at the asynchronous reset (LSR) of a reset synchronizer
 stage. Twelve are in the TX, SRAM and USB reset synchronizers of the clock and reset unit, whose instance names
-(`u_reset_*`) the check does not count as synchronizers. Two end at a stage of the USB bridge's FIFO reset
+(`u_reset_*`) the check did not count as synchronizers. Two end at a stage of the USB bridge's FIFO reset
 synchronizers, which synthesis merged with its twin and named `rsp_up` after the net that it drives (its source
-is `lib/fpga/reset_sync.sv`).
+attribute is `lib/fpga/reset_sync.sv`).
+
+The check now also reads the netlist given to nextpnr and accepts a crossing into the LSR of a flip-flop whose
+source is the reset synchronizer. On seed 4 it then passes with 81 synchronizer instances and no error. With one
+of those crossings moved to another flip-flop of the report, or with a netlist without reset synchronizers, it
+fails.
 
 ## Utilization against the estimate
 
@@ -146,6 +151,6 @@ list, with the readers in blue.
 ## Not run or not met
 
 Every clock but usb_clkout misses on at least one seed, and clk_core, clk_sram and clk_tx miss on all four, so
-`make pnr` fails. The crossing check fails on the 14 crossings above. The bitstream was packed from the
+`make pnr` fails. The crossings of seeds 1 to 3 were not checked. The bitstream was packed from the
 configuration that nextpnr wrote before it ended with the timing errors. The netlist smoke test and the
 full-length runs were not run.
