@@ -73,7 +73,7 @@ recorded in `runs/`.
 | Full-size place and route | **routed, timing not met**: `make pnr-seeds` at b3f9da4 places and routes the whole design on all four seeds (187 to 389 router2 iterations, 13 to 17 minutes of routing each), and router1's legality check passes; nextpnr then ends with timing errors, so `make pnr` fails (`runs/pnr-10.md`); the configuration of seed 4 packs into a bitstream |
 | Clocks | **not met**: seed 4 (committed) reaches clk_core 33.6 MHz (target 50), clk_sram 102.9 (150), clk_tx 49.6 (125), rgmii_rxc 120.8 to 148.3 (125, two of six missed) and usb_clkout 135.9 (60); no seed meets clk_core, clk_sram or clk_tx; no hold violation reported (known issue 2) |
 | Line coverage | 95.2% of the RTL's lines with coverage points (3,383 of 3,554) and 97.1% of the cell libraries', from all 15 scenarios on both forms at 09e3c9c, every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
-| Routed crossing bounds | every crossing of seed 4 ends in a synchronizer and is within its bound: `scripts/check_crossings.py` with the netlist finds 81 synchronizer instances and no error (known issue 25); seeds 1 to 3 not checked |
+| Routed crossing bounds | seeds 4 (committed) and 3: every crossing ends in a synchronizer and is within its bound (81 synchronizer instances, `scripts/check_crossings.py` with the netlist); **not met** on seeds 1 and 2, where SRAM bank 0's command FIFO crossing exceeds its 6.67 ns bound (known issue 25) |
 | Netlist smoke test, full-length runs | **not run** at this commit (see the known issues) |
 
 ## Known issues
@@ -191,9 +191,10 @@ recorded in `runs/`.
     synthesis merged with its twin and named after the net it drives (`rsp_up`). `scripts/check_crossings.py`
     knew synchronizers by name only and failed on them. It now also takes the netlist given to nextpnr and
     accepts a crossing into the LSR of a flip-flop whose source attribute is `lib/fpga/reset_sync.sv`, and it
-    passes on seed 4 with 81 synchronizer instances, all within their bounds (2cf60f5 and later; it fails on a
-    report with such a crossing moved to another flip-flop). The routed crossings of seeds 1 to 3 were not
-    checked.
+    passes on seeds 4 and 3 with 81 synchronizer instances, all within their bounds (6f95df1; it fails on a
+    report with such a crossing moved to another flip-flop). On seeds 1 and 2 the crossing of SRAM bank 0's
+    command FIFO from clk_core to clk_sram takes 7.17 and 6.86 ns of routed delay against its bound of 6.67 ns
+    (one clk_sram period), so the check fails there (6.09 ns on seed 4).
 26. **Header writer.** One header writer writes the eight header words of every frame, one header every eight
     cycles. At the cap, datagrams of the minimum 86 wire bytes come one every 8.6 cycles, so the margin is 7%.
     Header words always ask for the write path with priority, so a first frame's words are slowed by 8 cycles

@@ -122,9 +122,10 @@ synchronizers, which synthesis merged with its twin and named `rsp_up` after the
 attribute is `lib/fpga/reset_sync.sv`).
 
 The check now also reads the netlist given to nextpnr and accepts a crossing into the LSR of a flip-flop whose
-source is the reset synchronizer. On seed 4 it then passes with 81 synchronizer instances and no error. With one
-of those crossings moved to another flip-flop of the report, or with a netlist without reset synchronizers, it
-fails.
+source is the reset synchronizer. It then passes on seeds 4 and 3 with 81 synchronizer instances and no error.
+On seeds 1 and 2 it fails, because the crossing of SRAM bank 0's command FIFO from clk_core to clk_sram has 7.17
+and 6.86 ns of routed delay against one clk_sram period (6.67 ns). With one of the reset crossings of seed 4
+moved to another flip-flop of the report, or with a netlist without reset synchronizers, it fails.
 
 ## Utilization against the estimate
 
@@ -151,6 +152,6 @@ list, with the readers in blue.
 ## Not run or not met
 
 Every clock but usb_clkout misses on at least one seed, and clk_core, clk_sram and clk_tx miss on all four, so
-`make pnr` fails. The crossings of seeds 1 to 3 were not checked. The bitstream was packed from the
+`make pnr` fails. The crossing bounds are missed on seeds 1 and 2. The bitstream was packed from the
 configuration that nextpnr wrote before it ended with the timing errors. The netlist smoke test and the
 full-length runs were not run.
