@@ -99,7 +99,7 @@ recorded in `runs/`.
    is mostly wire, and the placer does not weigh timing (`--no-tmdriv`), which the routing needed before the
    header writer. Out of context (earlier commits) the units reached: the history unit 76.2 to 77.6 MHz, the
    session engine 72.2 and 72.4, one range reader 84.2 and 87.1 (c1d6bb8), the header writer 109.7, the crossbar
-   103.0 and 113.0, the counter bank 117.9 to 121.5 (each against 67 MHz), five client ports with the cap 136.6 to
+   103.0 and 113.0 (9573908, before the header writer became its ninth source), the counter bank 117.9 to 121.5 (each against 67 MHz), five client ports with the cap 136.6 to
    146.3 MHz on clk_tx against 167, and the SRAM domain 180.4 to 188.2 MHz against 200. This is the first routed
    run, and so the first attempt at each clock.
 3. **SRAM write-then-read overlap.** With the assumed data-sheet figures the FPGA keeps driving a write's data
