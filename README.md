@@ -96,8 +96,9 @@ recorded in `runs/`.
    combinational; clk_tx 20.2 ns from the synchronized microsecond count `now_us_tx` through a port's TX load
    decision to the egress cap's first-frame choice; clk_sram 9.7 ns on the SRAM controller's `issue_select`,
    8.3 ns of it wire; rgmii_rxc[3] 8.3 ns in the RX field extractor's frame end and register enables. Every path
-   is mostly wire, and the placer does not weigh timing (`--no-tmdriv`), which the routing needed before the
-   header writer. Out of context (earlier commits) the units reached: the history unit 76.2 to 77.6 MHz, the
+   is mostly wire, and the placer does not weigh timing (`--no-tmdriv`). A timing-driven placement of seed 4
+   estimated clk_core 42.8, clk_tx 67.4 and clk_sram 96.1 MHz after placement, but router2 did not finish it in
+   1,070 iterations (lowest 5 overused wires, `runs/pnr-10.md`). Out of context (earlier commits) the units reached: the history unit 76.2 to 77.6 MHz, the
    session engine 72.2 and 72.4, one range reader 84.2 and 87.1 (c1d6bb8), the header writer 109.7, the crossbar
    103.0 and 113.0 (9573908, before the header writer became its ninth source), the counter bank 117.9 to 121.5 (each against 67 MHz), five client ports with the cap 136.6 to
    146.3 MHz on clk_tx against 167, and the SRAM domain 180.4 to 188.2 MHz against 200. This is the first routed

@@ -111,6 +111,16 @@ Every path is mostly wire, which the placement without timing weights does not s
 crosses three units in one cycle, because the crossbar's grant is combinational from the requests and the header
 writer loads its next word from the grant.
 
+## A timing-driven placement
+
+The same netlist was placed on seed 4 by the static placer with timing weights (no `--no-tmdriv`) and routed in
+the same process with the flow's router2 settings. The wirelength after placement was 510,769 against 447,166,
+and the estimates after placement were clk_core 42.8 MHz, clk_tx 67.4 and clk_sram 96.1, against 33.8, 51.0 and
+84.9 for the flow's placement. Router2 reached 6,486 overused wires at iteration 10, 202 at 50, 21 at 300 and
+5 at 522, then moved between 6 and 59 until it was stopped at iteration 1,070 after about 90 minutes. The flow
+keeps the placement without timing weights, which routes, and the timing-driven one is the first thing to try
+again once the worst paths are cut.
+
 ## Crossings
 
 `scripts/check_crossings.py` on the report of seed 4 found 74 synchronizer instances, each within its bound (the
