@@ -60,7 +60,7 @@ recorded in `runs/`.
 | item | state |
 |---|---|
 | Top-level scenarios, ASIC form (Verilator, reference checker) | all 15 CI-length scenarios pass at a1efd3c: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, pacing_empty_buckets, pacing_mixed_rates, pacing_one_port_burst, pacing_request_phase, reset_core, reset_rx, reset_sram, reset_tx, reset_usb |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | the five CI scenarios pass at a1efd3c (smoke, errors, reset_core, reset_sram, reset_tx), and all 15 passed in the coverage build of 09e3c9c |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the five CI scenarios pass at a1efd3c (smoke, errors, reset_core, reset_sram, reset_tx), and all 15 pass in the coverage build of the same RTL (run at e9dd8c0) |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule | checked by the reference checker in each of those runs |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset (`make four-state`, a1efd3c) |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus |
@@ -72,7 +72,7 @@ recorded in `runs/`.
 | CI | `.ci/run` on a clean clone with an empty HOME passed at commit bbc5c53 in 12 min 59 s, with two place-and-route runs beside it on the machine (and at ede4922 in 12 min 4 s) |
 | Full-size place and route | **routed, timing not met**: `make pnr-seeds` at b3f9da4 places and routes the whole design on all four seeds (187 to 389 router2 iterations, 13 to 17 minutes of routing each), and router1's legality check passes; nextpnr then ends with timing errors, so `make pnr` fails (`runs/pnr-10.md`); the configuration of seed 4 packs into a bitstream |
 | Clocks | **not met**: seed 4 (committed) reaches clk_core 33.6 MHz (target 50), clk_sram 102.9 (150), clk_tx 49.6 (125), rgmii_rxc 120.8 to 148.3 (125, two of six missed) and usb_clkout 135.9 (60); no seed meets clk_core, clk_sram or clk_tx; no hold violation reported (known issue 2) |
-| Line coverage | 95.2% of the RTL's lines with coverage points (3,383 of 3,554) and 97.1% of the cell libraries', from all 15 scenarios on both forms at 09e3c9c, every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
+| Line coverage | 95.5% of the RTL's lines with coverage points (3,532 of 3,700; the header writer 100%, the range reader 94.3%) and 97.1% of the cell libraries', from all 15 scenarios on both forms with the RTL of c1d6bb8 (run at e9dd8c0), every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
 | Routed crossing bounds | seeds 4 (committed) and 3: every crossing ends in a synchronizer and is within its bound (81 synchronizer instances, `scripts/check_crossings.py` with the netlist); **not met** on seeds 1 and 2, where SRAM bank 0's command FIFO crossing exceeds its 6.67 ns bound (known issue 25) |
 | Netlist smoke test, full-length runs | **not run** at this commit (see the known issues) |
 
