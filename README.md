@@ -69,7 +69,7 @@ recorded in `runs/`.
 | Pins | all 209 port bits placed in the planned banks with their I/O standards (`make pins`) |
 | Synthesis and packing | 55,440 TRELLIS_COMB (66%), 31,943 TRELLIS_FF, 159 DP16KD, 667 TRELLIS_RAMW at b3f9da4 (`runs/pnr-10.md`), against 58,424 (69%) at bbc5c53; in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught, each by a scenario, unit or pin check; a drawn row whose fault did not build was removed and another drawn, and row 2 follows its line into the history store |
-| CI | `.ci/run` on a clean clone with an empty HOME passed at commit bbc5c53 in 12 min 59 s, with two place-and-route runs beside it on the machine (and at ede4922 in 12 min 4 s) |
+| CI | `.ci/run` on a clean clone with an empty HOME passed at commit d17a0fe in 12 min 48 s and at 71e1507 in 12 min 47 s (and at bbc5c53 in 12 min 59 s) |
 | Full-size place and route | **routed, timing not met**: `make pnr-seeds` at b3f9da4 places and routes the whole design on all four seeds (187 to 389 router2 iterations, 13 to 17 minutes of routing each), and router1's legality check passes; nextpnr then ends with timing errors, so `make pnr` fails (`runs/pnr-10.md`); the configuration of seed 4 packs into a bitstream |
 | Clocks | **not met**: seed 4 (committed) reaches clk_core 33.6 MHz (target 50), clk_sram 102.9 (150), clk_tx 49.6 (125), rgmii_rxc 120.8 to 148.3 (125, two of six missed) and usb_clkout 135.9 (60); no seed meets clk_core, clk_sram or clk_tx; no hold violation reported (known issue 2) |
 | Line coverage | 95.5% of the RTL's lines with coverage points (3,532 of 3,700; the header writer 100%, the range reader 94.3%) and 97.1% of the cell libraries', from all 15 scenarios on both forms with the RTL of c1d6bb8 (run at e9dd8c0), every run passing the checker (`scripts/coverage.sh --require 90`); Verilator puts no points on continuous assignments |
