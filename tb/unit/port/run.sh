@@ -164,8 +164,10 @@ plant cap_rogue rtl/port/egress_cap.sv tb_egress_cap grant \
   'choice = pick(req_cont, above_cont);' "choice = pick(req_cont | 5'b00001, above_cont);"
 plant cap_reset rtl/port/egress_cap.sv tb_egress_cap reset,level \
   'level       <= RESET_LEVEL;' "level       <= '0;"
-plant cap_charge rtl/port/egress_cap.sv tb_egress_cap level \
-  'REFILL + REFILL - ' 'REFILL - '
+plant cap_charge rtl/port/egress_cap.sv tb_egress_cap level,rate \
+  'pending || refilled < CEILING' 'refilled < CEILING'
+plant cap_ceiling rtl/port/egress_cap.sv tb_egress_cap level,rate \
+  "LEVEL_W'(3);" "LEVEL_W'(0);"
 plant cap_priority rtl/port/egress_cap.sv tb_egress_cap priority \
   "if (req_first != '0) begin" "if (req_first != '0 && req_cont == '0) begin"
 plant cap_echo rtl/port/egress_cap.sv tb_egress_cap echo \
@@ -194,7 +196,9 @@ plant first_session rtl/port/port_tx.sv tb_port_tx hold \
 plant own_session rtl/port/port_tx.sv tb_port_tx hold \
   '!hold_fits[s * HOLDS + e] || hold_same[s * HOLDS + e]' '!hold_fits[s * HOLDS + e]'
 plant failed_request rtl/port/port_tx.sv tb_port_tx hold \
-  '(fail_now && hold_newest == 2'"'"'(e) && hold_session[e] == held.session)' "1'b0"
+  '(fail_now && !newest_overflow && hold_newest == 2'"'"'(e) && hold_session[e] == held.session)' "1'b0"
+plant overflow_fail rtl/port/port_tx.sv tb_port_tx hold \
+  'fail_now && !newest_overflow && hold_newest' 'fail_now && hold_newest'
 plant hold_need rtl/port/port_tx.sv tb_port_tx hold \
   '{1'"'"'b0, hold_left[e]} > slot_hold_need[s]' "{1'b0, hold_left[e]} + 12'd200 > slot_hold_need[s]"
 
