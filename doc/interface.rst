@@ -231,9 +231,6 @@ tristate flip-flop clock to IOLTO                                     0.763     
 PIO to IOLOGIC input, IOLOGIC output to PIO                           0.050, 0.100     read     nextpnr
 fabric flip-flop clock to Q                                           0.329 to 0.395   read     nextpnr
 fabric flip-flop hold of its data input                               0.231            read     nextpnr
-routed, bridge strobe registers to their pins                         1.812 to 2.051   read     routed seed 4
-routed, bridge data registers to their pins                           2.104 to 2.553   read     routed seed 4
-routed, bridge enable register through its inverter to the pins       0.561 + 3.010    read     routed seed 4
 routed, bridge input pins to their fabric registers                   0.756 to 1.401   read     routed seed 4
 clock insertion X, clock pin PADDI to a register's clock              1.0 to 2.5       assumed  nextpnr: 0.25
 skew between the two TX clock nets at one port's I/O cells            ±0.3             assumed
@@ -244,7 +241,7 @@ board skew between a clock and its data, one RGMII direction          ±0.1     
 ===================================================================== ================ ======== ====================
 
 All values are in ns. The routed figures come from the timing report of seed 4 in the run record Place and route
-10, whose bridge registers were still in the fabric. No place and route has been run since the bridge inputs and
+10, whose bridge registers were still in the fabric. No place and route has been run since the bridge pins and
 MDIO moved into the I/O cells.
 
 RGMII receive
@@ -273,8 +270,29 @@ with the PHY's receive delay on, hold, 1.0 - Δmax - 0.197                   -1.
 The capture has no margin at the low end of the assumed insertion delay. With the PHY's receive clock delay on,
 the PHY guarantees only 1.0 ns of setup and hold at the FPGA pins (RGMII 2.0 class, assumed), and the capture
 edge, already delayed by Δ, would meet the next data transition. That mode holds only for Δ below 0.80 ns, and
-the delay-off mode is the one assumed. If the measured insertion delay falls outside both ranges, the data
-inputs need a DELAYG, which the I/O cells have room for and the design does not yet use.
+the delay-off mode is the one assumed.
+
+An input delay on the data and control inputs cannot add the missing setup. A DELAYG of D (25 ps a step, at most
+127 steps, assumed) moves the data window at the IDDRX1F later by D, so the capture holds for Δ - D between 0.905
+ns and 2.803 ns. Setup at the low end needs D of at most -0.005 ns, and a capture centred over the assumed range
+would need D = 1.70 - 1.854 = -0.154 ns. Capturing each half period on the RXC edge after it would need D
+between Δmax + 0.6 + 0.197 = 3.297 ns and Δmin + 3.6 - 0.6 - 0.305 = 3.595 ns, beyond the 3.175 ns of the delay
+line. With the PHY's receive delay on, the capture holds for Δ - D between -0.695 ns and 0.803 ns. That window
+is 1.498 ns wide, against the 1.6 ns spread of Δ, so the best value (66 steps, 1.65 ns) leaves -0.05 ns of setup
+at Δmin and -0.05 ns of hold at Δmax. The RGMII inputs therefore have no input delay.
+
+=========================================================================== ==========================
+input delay D on the data and control inputs                                worst slack over Δ
+=========================================================================== ==========================
+delay off, D = 0, capture on the launching edge                             -0.005 ns
+delay off, D = 3.175 ns (127 steps), capture on the next edge               -0.122 ns
+delay on, D = 1.65 ns (66 steps)                                            -0.055 ns
+=========================================================================== ==========================
+
+Positive margin over the whole range needs the capture edge between 0.005 ns and 0.303 ns later against the data
+than Δ alone gives, which only the board or the PHY can add (0.15 ns centres the capture with ±0.15 ns). Once the
+insertion delay of the board has been measured, a DELAYG of D = Δ - 1.854 ns centres the capture in the delay-off
+mode where Δ exceeds 1.854 ns, and D = Δ - 0.054 ns in the delay-on mode.
 
 The testbench's PHY model drives receive data 2.0 ns ahead of each RXC edge, as a PHY with its receive delay on
 would. That suits the simulation models, whose clocks have no insertion delay, and differs from the mode assumed
@@ -316,12 +334,18 @@ from 8.87 ns after its rising CLKOUT edge (7.15 + 0.7 + 0.970 + 0.05) until 2.27
 the falling-edge capture falls between 10.554 ns and 12.503 ns. The rising-edge fabric registers used before
 were clocked up to 4.17 ns after the bridge's edge, while new data can reach them 2.98 ns after that edge.
 
-The strobes, the write data and the data enable leave registers in the fabric, because the bridge logic reads
-RD# and WR# back to count the bytes moved and has no separate next-state signal from which I/O-cell copies could
-be loaded. The data enable also passes an inverter, since the bridge's register is high to drive. A pin copy on
-the rising edge would add a cycle and change the bridge's byte count, and one on the falling edge would leave
-less than the bridge's 8.0 ns of setup. An output of the bridge must reach the bridge's pin by T - 8.0 = 8.667
-ns after its CLKOUT edge.
+RD#, WR#, OE#, SIWU# and the write data leave output flip-flops of their I/O cells on the rising CLKOUT edge,
+and the data enable leaves the tristate flip-flop of each data pin. The bridge logic loads every pin register
+from its next bus state in every cycle and counts the bytes moved from its bus state, so no pin register feeds
+the fabric. Each data pin has its own enable register, a device flip-flop of the FPGA top level loaded from the
+bridge logic's next enable, because synthesis would merge eight equal registers into one that no I/O cell can
+hold. The enable registers are high to release the bus, the sense of the PIO's tristate input, so no inverter
+lies between them and the pads. The output and tristate flip-flops of one I/O cell share one clock enable and one
+reset, so the data and enable registers have no enable, and the falling-edge captures take the bridge's reset.
+The simulation model of the device flip-flop gives the enable the 4.0 ns clock-to-pad delay of the SRAM outputs,
+well inside the bridge's setup. An output of the bridge must reach the bridge's pin by T - 8.0 = 8.667 ns after its CLKOUT edge. With
+both board flights, a strobe or data bit reaches it at most 1.4 + 0.970 + X + 1.018 + 0.100 + 2.193 = 5.681 + X
+ns after that edge, and the data enable at most 1.4 + 0.970 + X + 0.763 + 0.100 + 2.542 = 5.775 + X ns.
 
 =========================================================================== ==========================
 path                                                                        slack
@@ -329,18 +353,16 @@ path                                                                        slac
 read data and flags, setup at the falling-edge capture                      +1.37 ns
 read data and flags, hold at the falling-edge capture                       +6.18 ns
 before: hold at a rising-edge fabric capture, X = 1.0 to 2.5                +0.08 to -1.42 ns
-RD#, WR#, OE#, SIWU#, setup at the bridge, 1.658 - X                        +0.66 to -0.84 ns
-write data, setup at the bridge, 1.156 - X                                  +0.16 to -1.34 ns
-first byte of each answer, data enable, setup at the bridge, -0.211 - X     -1.21 to -2.71 ns
-hold at the bridge, any output                                              +6.48 ns
-with output and tristate flip-flops in the I/O cells, setup, 2.892 - X      +1.89 to +0.39 ns
+RD#, WR#, OE#, SIWU# and write data, setup at the bridge, 2.986 - X         +1.99 to +0.49 ns
+first byte of each answer, data enable, setup at the bridge, 2.892 - X      +1.89 to +0.39 ns
+hold at the bridge, any output                                              +5.46 ns
+before: first byte of each answer from fabric registers, -0.211 - X         -1.21 to -2.71 ns
 =========================================================================== ==========================
 
-The outputs miss the bridge's setup at the assumed figures, and the first byte of each read answer misses it at
-any insertion delay, because its data enable and data are launched in the same cycle as WR#. The last row shows
-the budget with the outputs in their I/O cells, which needs pin copies of RD# and WR# and a drive register of the
-opposite sense in the bridge logic. The path from the input flip-flops to the bridge logic has half a cycle
-(8.333 ns) and has not been routed yet.
+The first byte of each read answer is the tightest output, because its data enable and data are launched in the
+same cycle as WR# and the driver turns on through the slower tristate path. The earliest change reaches the
+bridge 0.3 + 0.921 + 1.0 + 1.018 + 0.100 + 1.819 + 0.3 = 5.46 ns after its edge, and the bridge needs no hold.
+The path from the input flip-flops to the bridge logic has half a cycle (8.333 ns) and has not been routed yet.
 
 MDIO
 ~~~~
@@ -376,9 +398,6 @@ pin and path                        state        reason
 =================================== ============ =============================================================
 ``rgmii_rxc[5:0]`` input            clock        drives the primary clock network of its port
 ``usb_clkout`` input                clock        drives the primary clock network of the bridge
-``usb_rd_n``, ``usb_wr_n`` output   fabric       read back by the bridge logic to count the bytes moved
-``usb_oe_n``, ``usb_siwu_n`` output fabric       loaded in the bridge's sequencer with RD# and WR#
-``usb_d[7:0]`` output and enable    fabric       as above, and the enable passes an inverter
 =================================== ============ =============================================================
 
 Host bridge
