@@ -987,7 +987,7 @@ the first transfer after a reset ends is taken in the first cycle in which both 
      - Every core unit restarts. Sessions return to unprovisioned, the history restarts empty (the index is
        cleared in 1,024 cycles, during which lookups answer NOT_YET), and the core's counters clear.
      - STATUS keeps reading and counter reads answer 0xDEADDEAD. The ports drop received frames while their
-       crossing FIFOs are down. Each client port drops every frame handed to it and not yet started, because
+       crossing FIFOs are down, which lasts until the RXC monitor has seen each port's clock again (below). Each client port drops every frame handed to it and not yet started, because
        the core no longer knows it and the time base its earliest start refers to restarts. A frame already
        on the wire finishes, and a frame handed into its slot after the reset waits for it. Every request
        hold ends.
@@ -1040,6 +1040,13 @@ their state), dispatch to the port stops, and every other port keeps serving. Wh
 leaves reset, port_up rises, and the port accepts requests again from the next frame that starts after the
 release. A descriptor that waited in the port or in the parser's assembly is not served (section Request
 descriptors), and the port's holds end. A session of the port needs a new request to be served again.
+
+The monitor counts every port as lost from a core reset until it sees the port's RXC, because it cannot tell
+a live clock from a stopped one before an edge has crossed. The monitor samples RXC divided by two through a
+two-stage synchronizer in clk_core, and the RX domain's own reset synchronizer follows, so each RX domain
+leaves reset about 14 RXC cycles (112 ns) after the core does. A frame that starts on the pins before that
+release is dropped whole, as during any reset of the RX domain. The ``reset_core`` test times its feed frame
+and request to the release of the RX domain, not of the core.
 
 USB clock loss. The same monitor holds the USB domain in reset while CLKOUT is absent. A command that was being
 received is lost, and the host repeats it. The register bank and the core are unaffected.
