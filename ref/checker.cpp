@@ -970,6 +970,78 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
     if (skipped) reads.summary += ", " + std::to_string(skipped) + " lost around USB stops";
   }
 
+  // Word reads against the readout bound of the specification's SRAM bandwidth section, (D - 86) / 8 + 4 words for
+  // a datagram of D wire bytes, between quiet points of the run.
+  if (!scenario.readouts.empty()) {
+    Group &readout = group("readout");
+    std::string figures;
+    i64 previous_time = 0, previous_reads = 0, previous_extra = 0, previous_words = 0;
+    for (int point = 0; point < int(scenario.readouts.size()); point++) {
+      i64 reads = -1, extra = 0, first_read = NEVER, last_read = 0;
+      bool answered = true;
+      for (size_t k = 0; k < scenario.host.size(); k++) {
+        const HostOp &op = scenario.host[k];
+        if (op.readout != point) continue;
+        if (!answers[k]) {
+          answered = false;
+          continue;
+        }
+        first_read = std::min(first_read, answers[k]->time);
+        last_read = std::max(last_read, answers[k]->time);
+        if (op.expect_name == "history.sram_reads")
+          reads = answers[k]->value;
+        else
+          extra += answers[k]->value;
+      }
+      std::string where = "at " + format_time(scenario.readouts[size_t(point)]);
+      if (!answered || reads < 0) {
+        readout.fail(where + ": counters not read, the bound cannot be judged");
+        continue;
+      }
+      bool reset = false;
+      for (const auto *windows : {&model.history.core_windows, &model.history.sram_windows, &model.tx_windows})
+        for (const Window &window : *windows) reset |= window.low <= last_read;
+      if (reset) {
+        readout.fail(where + ": a domain reset before the read, the bound cannot be judged");
+        continue;
+      }
+      int busy = 0;
+      for (const TxFrame &frame : logs.tx)
+        busy += frame.start >= first_read - tolerance.counter && frame.start <= last_read + tolerance.counter;
+      if (busy) {
+        readout.fail(where + ": " + std::to_string(busy) + " frames start within " + format_time(tolerance.counter) +
+                     " of the reads, the bound cannot be judged");
+        continue;
+      }
+      if (extra != previous_extra)
+        readout.fail(where + ": " + std::to_string(extra - previous_extra) +
+                     " builds repeated or thrown away (first waits, stale results, rebuilds), whose reads the bound leaves out");
+      i64 datagrams = 0, wire = 0, words = 0, ignored = 0;
+      for (const TxFrame &frame : logs.tx) {
+        if (frame.start <= previous_time || frame.start > first_read) continue;
+        datagrams++;
+        wire += i64(frame.bytes.size()) + 20;
+      }
+      model.frame_counter("history.sram_reads", logs.tx, first_read, first_read, words, ignored);
+      i64 bound = (wire - 54 * datagrams) / 8;
+      i64 interval_reads = reads - previous_reads, interval_words = words - previous_words;
+      std::string text = "to " + format_time(first_read) + " " + std::to_string(datagrams) + " datagrams, " +
+                         std::to_string(interval_words) + " record words, " + std::to_string(interval_reads) +
+                         " reads, bound " + std::to_string(bound);
+      figures += (figures.empty() ? "" : "; ") + text;
+      if (interval_reads > bound)
+        readout.fail("from " + format_time(previous_time) + " to " + format_time(first_read) + ": " +
+                     std::to_string(interval_reads) + " word reads for " + std::to_string(datagrams) +
+                     " datagrams of " + std::to_string(wire) + " wire bytes, above the bound of " +
+                     std::to_string(bound));
+      previous_time = first_read;
+      previous_reads = reads;
+      previous_extra = extra;
+      previous_words = words;
+    }
+    readout.summary = figures.empty() ? "no point judged" : figures;
+  }
+
   if (!scenario.traces.empty()) {
     Group &trace = group("trace");
     std::vector<std::string> failures;

@@ -22,6 +22,7 @@ constexpr int INDEX_ENTRIES = 16384;
 constexpr u64 HISTORY_BYTES = 4194304;
 constexpr u64 HISTORY_GUARD = 65536;
 constexpr int SCAN_LIMIT = 64;
+constexpr int READERS = 8;
 constexpr int WIRE_EXTRA = 24;
 constexpr i64 CAP_WINDOW_NS = 100000;
 constexpr i64 CAP_WINDOW_BYTES = 50000 + 1538;
@@ -101,6 +102,7 @@ struct HostOp {
   u32 expect_value = 0;
   std::string expect_name;
   int trace = -1;
+  int readout = -1;
   std::string timed;
 };
 
@@ -168,6 +170,7 @@ struct Scenario {
   std::map<std::string, int> counter_index;
   std::vector<Throughput> throughput;
   std::vector<PhaseSweep> sweeps;
+  std::vector<i64> readouts;
 };
 
 bool load_scenario(const std::string &path, Scenario &scenario, std::string &error);

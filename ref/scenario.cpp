@@ -834,6 +834,27 @@ struct Builder {
           scenario.host.push_back(op);
           time += gap;
         }
+      } else if (verb == "readout_bound") {
+        if (!find(line, "at", text) || !time_value(line, text, time)) return fail(line, "readout_bound at TIME");
+        // the word reads, then the counters of datagrams built again or thrown away, which the bound leaves out
+        std::vector<std::string> names = {"history.sram_reads", "session.first_waits", "session.stale_results"};
+        for (int reader = 0; reader < READERS; reader++) names.push_back("reader" + std::to_string(reader) + ".rebuilds");
+        i64 gap = std::max<i64>(host_gap, 3200);
+        int point = int(scenario.readouts.size());
+        scenario.readouts.push_back(time);
+        for (const std::string &name : names) {
+          auto entry = scenario.counter_index.find(name);
+          if (entry == scenario.counter_index.end()) return fail(line, "readout_bound needs the counter " + name);
+          HostOp op;
+          op.kind = 'R';
+          op.time = time;
+          op.address = REG_COUNTER + 4 * u32(entry->second);
+          op.expect_kind = 2;
+          op.expect_name = name;
+          op.readout = point;
+          scenario.host.push_back(op);
+          time += gap;
+        }
       } else if (verb == "ecc_error") {
         if (!statement_ecc_error(line)) return false;
       } else if (verb == "rxc_stop") {

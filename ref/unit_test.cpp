@@ -431,7 +431,7 @@ void refresh_fcs(TxFrame &frame) {
   frame.bytes = append_fcs(frame.bytes);
 }
 
-bool mutate(const std::string &kind, Logs &logs, i64 reset_time) {
+bool mutate(const std::string &kind, Logs &logs, i64 reset_time, const Scenario &scenario) {
   std::vector<TxFrame> &tx = logs.tx;
   if (kind == "wrong_byte") {
     for (TxFrame &frame : tx)
@@ -648,6 +648,34 @@ bool mutate(const std::string &kind, Logs &logs, i64 reset_time) {
     logs.reads[0].time += 30000;
     return true;
   }
+  if (kind == "extra_reads" || kind == "rebuilt" || kind == "readout_busy") {
+    // the answer to the last read of the named counter at a readout point
+    const char *name = kind == "extra_reads" ? "history.sram_reads" : "reader3.rebuilds";
+    size_t read = 0, found = logs.reads.size();
+    for (const HostOp &op : scenario.host) {
+      if (op.kind != 'R') continue;
+      if (op.readout >= 0 && op.expect_name == name) found = read;
+      read++;
+    }
+    if (found >= logs.reads.size()) return false;
+    HostRead &answer = logs.reads[found];
+    if (kind == "rebuilt") {
+      answer.value += 1;
+      return true;
+    }
+    if (kind == "readout_busy") {
+      // the last frame moved to the time of the read
+      if (tx.empty()) return false;
+      i64 length = tx.back().end - tx.back().start;
+      tx.back().start = answer.time;
+      tx.back().end = answer.time + length;
+      return true;
+    }
+    // five words a datagram more than the words of the records sent, one more than the bound allows
+    for (const TxFrame &frame : tx)
+      if (frame.start <= answer.time) answer.value += 5;
+    return true;
+  }
   if (kind == "host_missing") {
     if (logs.reads.empty()) return false;
     logs.reads.pop_back();
@@ -712,7 +740,7 @@ void checker_case(const std::string &cases, const std::string &build, const std:
     i64 reset_time = 0;
     for (const HostOp &op : scenario.host)
       if (op.kind == 'W' && op.address == REG_RESET_CTRL) reset_time = op.time;
-    if (!mutate(words[1], changed, reset_time)) {
+    if (!mutate(words[1], changed, reset_time, scenario)) {
       expect(false, name + ": mutation " + words[1] + " found nothing to change");
       continue;
     }

@@ -114,6 +114,7 @@ or above 1,048,575. An accepted commit fills the bucket and drops the range in s
 | hold | no continuation starts on a port after a qualifying request's last byte and before the first frame of the request's session starts there, unless it ends within 10 us of that last byte and belongs to another session |
 | phase sweep | for each `phase_sweep` statement, every step of the sweep holds a qualifying request on its port whose port was busy at the request's header (below) |
 | throughput | the rate of each `throughput` statement is reached (only when the scenario has one) |
+| readout | only when the scenario has a `readout_bound`: the word reads between two points are within the readout bound of the datagrams started in between, and no datagram was built again or thrown away (below) |
 | host reads | every read is answered in order, within the settle tolerance of its time (except around a USB stop), with the expected value where the scenario gives one |
 | trace | only when the scenario reads a trace capture: every entry read is an event of the run (below), entries are in time order, the trigger entry and PRE_TRIGGER rule hold, and no event certainly recorded within the span read is missing |
 | testbench errors | `tb.log` holds no `ERROR` line |
@@ -153,6 +154,13 @@ A phase sweep measures, for each qualifying request on its port, where the frame
 header (160 ns before the last byte) ends, as the start of the next frame relative to the last byte. Each step
 of the sweep must hold one such request. A request counts as held when its first frame starts ahead of the next
 continuation of the busy session.
+
+A readout point compares the rise of `history.sram_reads` since the previous point (or since the start) with
+the sum of (D - 86) / 8 + 4 over the datagrams started in between, D being a datagram's wire bytes. The bound
+covers each datagram built once, so the point fails when `session.first_waits`, `session.stale_results` or a
+reader's `rebuilds` has risen. It also fails, as not judged, when a frame starts within the counter tolerance of
+its reads or a core, SRAM or TX reset came before them, because reads and datagrams can then fall on different
+sides of the point.
 
 The cap level leaves a TX reset at -1,538 bytes, one maximum frame of debt, so the window bound holds across the
 reset and the cap window is checked without an exemption.
@@ -253,6 +261,7 @@ A scenario with a `phase_sweep` must also fail the phase sweep group, and no oth
 | `status_count`, `status_reason` | a status datagram's count decremented, or its reason changed |
 | `resend`, `late_resend`, `cut_frame`, `cut_before` | after a TX reset, a frame sent again 1 us or 60 us after the write, a cut copy of it, or a frame under way at the write cut there and sent again (all must pass) |
 | `drop_rx`, `tb_error`, `host_value`, `host_value_last`, `host_missing`, `late_read` | an rx line removed, an `ERROR` line added, the first or the last read value changed, a read removed, a read answered 30 us late |
+| `extra_reads`, `rebuilt`, `readout_busy` | the last readout point's `history.sram_reads` raised by five words a datagram, its `reader3.rebuilds` raised by one, or the last frame moved to the time of its reads |
 
 A mutation passes its test only if the run got past the scenario, events, logs and rx frames groups, unless
 one of those is the group named. Fixed logs in tests/cases/ref/NAME/VARIANT/ (kept as `tx.in`, `rx.in`,
