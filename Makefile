@@ -25,6 +25,8 @@ CI_ASIC_CASES := smoke errors gap four_state cap_all_ports latency_full_load pac
 CI_CASES := smoke errors reset_core reset_sram reset_tx ecc mdio
 # the hold, replace and cap round-trip sweeps on both forms, outside CI
 CLOSURE_CASES := hold_phase hold_phase_full replace_round_trip cap_slot_refill
+# bursts of first frames and early-ending datagrams on both forms, outside CI
+BURST_CASES := first_burst first_burst_ports early_end
 # host-side scenarios on both forms, outside CI (trace_wrap simulates 18 ms)
 HOST_CASES := ecc mdio trace_capture counters trace_wrap
 # wall-clock limit in seconds of a scenario that runs longer than the default 3000 (the FPGA form takes about
@@ -35,7 +37,7 @@ RESET_CASES := reset_core reset_rx reset_sram reset_tx reset_usb
 FOUR_STATE_CASE := four_state
 MUTANT_CASES := smoke errors gap pacing_request_phase reset_core
 
-.PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history unit-header mutant-history sim sim-fpga sim-asic sim-host sim-reset sim-closure \
+.PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history unit-header mutant-history sim sim-fpga sim-asic sim-host sim-reset sim-closure sim-burst \
         four-state synth pack pins \
         pnr pnr-seeds hold-probe bit crossings model mutants mutant-sim mutant-pins long long-asic long-fpga netlist-smoke \
         release clean
@@ -109,8 +111,8 @@ $(BUILD)/sim/%.built: $(BUILD)/sim/%.sources
 	  --files $(if $(filter asic,$*),fpga/files_asic.f,fpga/files_fpga_sim.f)
 	@touch $@
 
-$(foreach case,$(sort $(CI_CASES) $(HOST_CASES) $(RESET_CASES) $(CLOSURE_CASES)),$(eval $(call scenario,$(case),fpga)))
-$(foreach case,$(sort $(CI_ASIC_CASES) $(HOST_CASES) $(RESET_CASES) $(CLOSURE_CASES)),$(eval $(call scenario,$(case),asic)))
+$(foreach case,$(sort $(CI_CASES) $(HOST_CASES) $(RESET_CASES) $(CLOSURE_CASES) $(BURST_CASES)),$(eval $(call scenario,$(case),fpga)))
+$(foreach case,$(sort $(CI_ASIC_CASES) $(HOST_CASES) $(RESET_CASES) $(CLOSURE_CASES) $(BURST_CASES)),$(eval $(call scenario,$(case),asic)))
 
 sim-fpga: $(foreach case,$(CI_CASES),$(BUILD)/sim/fpga/$(case)/check.txt)
 sim-asic: $(foreach case,$(CI_ASIC_CASES),$(BUILD)/sim/asic/$(case)/check.txt)
@@ -134,6 +136,11 @@ CLOSURE_CHECKS := $(foreach form,asic fpga,$(foreach case,$(CLOSURE_CASES),$(BUI
 
 sim-closure: $(CLOSURE_CHECKS)
 	@for file in $(CLOSURE_CHECKS); do echo "$$file: $$(tail -1 $$file)"; done
+
+BURST_CHECKS := $(foreach form,asic fpga,$(foreach case,$(BURST_CASES),$(BUILD)/sim/$(form)/$(case)/check.txt))
+
+sim-burst: $(BURST_CHECKS)
+	@for file in $(BURST_CHECKS); do echo "$$file: $$(tail -1 $$file)"; done
 
 four-state: ref
 	@mkdir -p $(BUILD)/four-state
