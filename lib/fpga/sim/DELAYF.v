@@ -18,8 +18,10 @@ module DELAYF (
 
   integer steps;
 
+  // output equal to the input until its first change
   initial begin
     steps = DEL_VALUE;
+    Z = A;
     if (DEL_MODE != "USER_DEFINED") begin
       $display("ERROR DELAYF %m: DEL_MODE %s is not modelled", DEL_MODE);
       $finish;
