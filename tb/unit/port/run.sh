@@ -2,6 +2,7 @@
 # Lints the port units, runs their testbenches in Icarus and Verilator, and
 # shows that every check fails on a deliberately broken input.
 # Usage: tb/unit/port/run.sh [build directory]
+#        tb/unit/port/run.sh DIRECTORY --bench [--build-only] [--excuse BENCH:CHECK]... BENCH...
 set -u
 cd "$(dirname "$0")/../../.."
 out=${1:-build/port/unit}
@@ -60,6 +61,59 @@ files[tb_port_rx]="$port $source tb/unit/port/tb_port_rx.sv"
 files[tb_port_tx]="$port rtl/port/cap_link.sv rtl/port/egress_cap.sv $check $source tb/unit/port/tb_port_tx.sv"
 files[tb_egress_cap]="$cap $check tb/unit/port/tb_egress_cap.sv"
 benches="tb_port_rx tb_port_tx tb_egress_cap"
+
+# named benches alone, Verilator only
+# This is the planted-fault table's check. A run passes with its PASS line, or
+# with its FAIL line when every check that it reports is excused for its bench.
+if [ "${2:-}" = --bench ]; then
+  shift 2
+  build_only=0
+  excused="|"
+  while [ $# -gt 0 ]; do
+    case $1 in
+      --build-only) build_only=1; shift ;;
+      --excuse) excused+="$2|"; shift 2 ;;
+      *) break ;;
+    esac
+  done
+  [ $# -gt 0 ] || fail "no bench named"
+  for bench in "$@"; do
+    if [ -z "${files[$bench]:-}" ]; then
+      fail "no bench $bench"
+      continue
+    fi
+    if [ $build_only = 1 ]; then
+      verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module "$bench" \
+        -Mdir "$out/obj_$bench" ${files[$bench]} > "$out/build_verilator_$bench.log" 2>&1 ||
+        fail "verilator build of $bench (log in $out/build_verilator_$bench.log)"
+      continue
+    fi
+    log=$out/verilator_${bench}_alone.log
+    timeout 900 "$out/obj_$bench/V$bench" > "$log" 2>&1
+    status=$?
+    if ! grep -q "^\(PASS\|FAIL\) $bench" "$log"; then
+      echo "reported by $bench: no verdict, exit status $status"
+      fail "$bench (log in $log)"
+      continue
+    fi
+    unexcused=0
+    while read -r count check; do
+      if [[ "$excused" == *"|$bench:$check|"* ]]; then
+        echo "excused in $bench: [$check] $count"
+      else
+        echo "reported by $bench: [$check] $count"
+        unexcused=1
+      fi
+    done < <(sed -n 's/^ERROR \[\([^]]*\)\].*/\1/p' "$log" | sort | uniq -c | sed 's/^ *//')
+    if [ $unexcused = 1 ] || ! { grep -q "^PASS $bench" "$log" || grep -q '^ERROR' "$log"; }; then
+      fail "$bench (log in $log)"
+    else
+      echo "$bench: pass"
+    fi
+  done
+  [ $failures -eq 0 ] || exit 1
+  exit 0
+fi
 
 for bench in $benches; do
   iverilog -g2012 -s "$bench" -o "$out/$bench.vvp" ${files[$bench]} \
