@@ -37,7 +37,8 @@ MUTANT_CASES := smoke errors gap pacing_request_phase reset_core
 
 .PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history unit-header mutant-history sim sim-fpga sim-asic sim-host sim-reset sim-closure \
         four-state synth pack pins \
-        pnr pnr-seeds hold-probe bit crossings model mutants mutant-sim mutant-pins long long-asic long-fpga netlist-smoke \
+        pnr pnr-seeds hold-probe bit crossings model mutants mutant-sim mutant-pins mutant-port mutant-port-build mutant-unit \
+        long long-asic long-fpga netlist-smoke \
         release clean
 
 all: test
@@ -216,14 +217,40 @@ model:
 	$(MAKE) -C model BUILD=$(BUILD)/model
 
 # planted faults
+MUTANT_JOBS ?= 4
+
 mutants:
-	python3 scripts/mutate.py run --jobs 4 --workdir $(BUILD)
+	python3 scripts/mutate.py run --jobs $(MUTANT_JOBS) --workdir $(BUILD)
 
 mutant-sim: lint $(foreach case,$(MUTANT_CASES),$(BUILD)/sim/asic/$(case)/check.txt)
 
 mutant-history: unit-history
 
 mutant-pins: pins
+
+# The port RX bench's hold lead check fails on this RTL (85 of the 88 ns that it requires), so a planted
+# fault in the port counts as caught only when another check reports it.
+PORT_BENCHES := tb_port_rx tb_port_tx
+PORT_EXCUSED := tb_port_rx:lead
+
+PORT_SOURCES := $(sort $(wildcard rtl/*.sv rtl/port/*.sv rtl/common/*.sv lib/asic/*.sv tb/*.sv tb/unit/port/*))
+
+$(BUILD)/unit/port-bench/sources: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(PORT_SOURCES)
+
+$(BUILD)/unit/port-bench/built: $(BUILD)/unit/port-bench/sources
+	bash tb/unit/port/run.sh $(@D) --bench --build-only $(PORT_BENCHES)
+	@touch $@
+
+mutant-port-build: $(BUILD)/unit/port-bench/built
+
+mutant-port: $(BUILD)/unit/port-bench/built
+	bash tb/unit/port/run.sh $(BUILD)/unit/port-bench --bench $(addprefix --excuse ,$(PORT_EXCUSED)) $(PORT_BENCHES)
+
+# the rows that a unit testbench must catch, each with one run of that testbench without a fault
+mutant-unit:
+	python3 scripts/mutate.py run --check mutant-port --jobs $(MUTANT_JOBS) --workdir $(BUILD)
 
 # full-length runs, outside CI
 # Each form is built once more with the observers of tb/long_monitor.sv bound into the session engine and

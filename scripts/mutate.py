@@ -3,13 +3,20 @@
 
   mutate.py draw --seed N --rtl K --constraints M   add K + M rows to the table
         [--changed-since REV] [--files PATH...]   draw only from lines added since REV, in PATHs
-  mutate.py run [--jobs J] [--only ID]              run every row, fail on a miss
+        [--changed-in COMMIT...]                  or from lines that COMMITs added to their first parent
+        [--check TARGET]                          name TARGET instead of the kind's usual check
+  mutate.py run [--jobs J] [--only ID] [--check TARGET...] [--skip-check TARGET...]
+                                                    run the rows, fail on a miss
 
 Rows live in tests/mutations.tsv. Each row names a file, the exact text of the
 line that carries the fault, the operator, and the make target whose failure
 shows the fault was caught. A row follows its line by content, so a line that
 moves keeps its fault; a line that is rewritten must have its row's text
-rewritten to match. Draws only ever add rows."""
+rewritten to match. Draws only ever add rows.
+
+A row counts as caught only when its copy builds and its check then fails. A
+unit check runs once more on a copy without a fault, and its rows count only if
+that run passes."""
 import argparse
 import os
 import random
@@ -84,14 +91,17 @@ RTL_OPERATORS = {
 CONSTRAINT_OPERATORS = {"drop_line": op_drop_line, "swap_iotype": op_swap_iotype}
 OPERATORS = {**RTL_OPERATORS, **CONSTRAINT_OPERATORS}
 CHECKS = {"rtl": "mutant-sim", "constraints": "mutant-pins"}
-KNOWN_CHECKS = {"mutant-sim", "mutant-history", "mutant-pins"}
+KNOWN_CHECKS = {"mutant-sim", "mutant-history", "mutant-pins", "mutant-port"}
+# build step of a check, so that a copy that does not build is not counted as caught
+BUILD_STEPS = {"mutant-sim": "{build}/sim/asic.built", "mutant-port": "mutant-port-build"}
+UNIT_CHECKS = {"mutant-port"}
 
 
-def read_table():
-    if not os.path.exists(TABLE):
+def read_table(table=TABLE):
+    if not os.path.exists(table):
         return []
     rows = []
-    with open(TABLE) as handle:
+    with open(table) as handle:
         lines = handle.read().splitlines()
     if not lines or lines[0] + "\n" != HEADER:
         sys.exit("mutate.py: table header is wrong")
@@ -103,8 +113,8 @@ def read_table():
     return rows
 
 
-def added_lines(revision, paths):
-    output = subprocess.run(["git", "diff", "--unified=0", revision, "--"] + paths, cwd=ROOT,
+def added_lines(revisions, paths):
+    output = subprocess.run(["git", "diff", "--unified=0"] + revisions + ["--"] + paths, cwd=ROOT,
                             capture_output=True, text=True, check=True).stdout
     added = set()
     path = None
@@ -154,11 +164,16 @@ def draw(args):
         pool = [item for item in candidate_lines(paths, operators)
                 if (item[0], item[1]) not in taken and "retx_pkg" not in item[0]]
         if args.changed_since:
-            changed = added_lines(args.changed_since, paths)
+            changed = added_lines([args.changed_since], paths)
+            pool = [item for item in pool if (item[0], item[1]) in changed]
+        if args.changed_in:
+            changed = set()
+            for commit in args.changed_in:
+                changed |= added_lines([f"{commit}^1", commit], paths)
             pool = [item for item in pool if (item[0], item[1]) in changed]
         for path, line, usable in generator.sample(pool, min(count, len(pool))):
             added.append({"id": str(next_id), "file": path, "operator": generator.choice(usable),
-                          "check": CHECKS[kind], "line": line})
+                          "check": args.check or CHECKS[kind], "line": line})
             next_id += 1
     with open(TABLE, "a" if rows else "w") as handle:
         if not rows:
@@ -169,13 +184,42 @@ def draw(args):
         print(f"added {row['id']} {row['file']} {row['operator']}: {row['line'].strip()}")
 
 
-def run_row(row, jobs_dir):
-    work = os.path.join(jobs_dir, f"mutant{row['id']}")
+def copy_tree(work):
     files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
     for path in files:
         target = os.path.join(work, path)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy2(os.path.join(ROOT, path), target)
+
+
+def run_check(work, build, check, log):
+    with open(log, "w") as handle:
+        step = BUILD_STEPS.get(check)
+        if step is not None:
+            built = subprocess.run(["make", "-C", work, f"BUILD={build}", step.format(build=build)],
+                                   stdout=handle, stderr=subprocess.STDOUT)
+            if built.returncode != 0:
+                return "unbuilt"
+        result = subprocess.run(["make", "-C", work, f"BUILD={build}", check],
+                                stdout=handle, stderr=subprocess.STDOUT)
+    return "failed" if result.returncode != 0 else "passed"
+
+
+def reported(log):
+    with open(log, errors="replace") as handle:
+        return "; ".join(line.strip() for line in handle if line.startswith("reported by "))
+
+
+def run_baseline(check, jobs_dir):
+    work = os.path.join(jobs_dir, f"baseline-{check}")
+    copy_tree(work)
+    log = os.path.join(jobs_dir, f"baseline-{check}.log")
+    return run_check(work, os.path.join(jobs_dir, f"build-baseline-{check}"), check, log), log
+
+
+def run_row(row, jobs_dir):
+    work = os.path.join(jobs_dir, f"mutant{row['id']}")
+    copy_tree(work)
     path = os.path.join(work, row["file"])
     if not os.path.exists(path):
         return "error", f"file {row['file']} is gone"
@@ -192,29 +236,48 @@ def run_row(row, jobs_dir):
         handle.write("\n".join(lines))
     build = os.path.join(jobs_dir, f"build{row['id']}")
     log = os.path.join(jobs_dir, f"mutant{row['id']}.log")
-    with open(log, "w") as handle:
-        result = subprocess.run(["make", "-C", work, f"BUILD={build}", row["check"]],
-                                stdout=handle, stderr=subprocess.STDOUT)
-    return ("caught" if result.returncode != 0 else "missed"), log
+    outcome = run_check(work, build, row["check"], log)
+    if outcome == "unbuilt":
+        return "error", f"the copy does not build, {log}"
+    if outcome == "passed":
+        return "missed", log
+    found = reported(log) if row["check"] in UNIT_CHECKS else ""
+    return "caught", f"{log}{'; ' + found if found else ''}"
 
 
 def run(args):
-    rows = read_table()
+    rows = read_table(args.table)
     if args.only:
         rows = [row for row in rows if row["id"] in args.only.split(",")]
-    if len(rows) < 3:
-        sys.exit("mutate.py: fewer than three rows to run")
-    if not any(row["check"] == CHECKS["constraints"] for row in rows):
-        sys.exit("mutate.py: no row in constraints or flow settings")
+    if args.check:
+        rows = [row for row in rows if row["check"] in args.check]
+    if args.skip_check:
+        rows = [row for row in rows if row["check"] not in args.skip_check]
     for row in rows:
         if row["check"] not in KNOWN_CHECKS or row["operator"] not in OPERATORS:
             sys.exit(f"mutate.py: row {row['id']} names an unknown check or operator")
+    if not args.only and not args.check:
+        if len(rows) < 3:
+            sys.exit("mutate.py: fewer than three rows to run")
+        if not any(row["check"] == CHECKS["constraints"] for row in rows):
+            sys.exit("mutate.py: no row in constraints or flow settings")
+    if not rows:
+        sys.exit("mutate.py: no rows to run")
     jobs_dir = tempfile.mkdtemp(prefix="mutants.", dir=args.workdir)
     from concurrent.futures import ThreadPoolExecutor
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda row: (row, run_row(row, jobs_dir)), rows))
+        baselines = {check: pool.submit(run_baseline, check, jobs_dir)
+                     for check in sorted({row["check"] for row in rows} & UNIT_CHECKS)}
+        futures = [(row, pool.submit(run_row, row, jobs_dir)) for row in rows]
+        results = [(row, future.result()) for row, future in futures]
+        baselines = {check: future.result() for check, future in baselines.items()}
     failed = 0
+    for check, (outcome, log) in baselines.items():
+        print(f"baseline {check}: {outcome} ({log})")
     for row, (verdict, detail) in results:
+        baseline = baselines.get(row["check"])
+        if baseline is not None and baseline[0] != "passed":
+            verdict, detail = "error", f"{row['check']} does not pass without a fault ({baseline[1]})"
         print(f"mutant {row['id']} {row['file']} {row['operator']}: {verdict} ({detail})")
         if verdict != "caught":
             failed += 1
@@ -231,9 +294,14 @@ def main():
     draw_parser.add_argument("--constraints", type=int, default=0)
     draw_parser.add_argument("--changed-since", default=None)
     draw_parser.add_argument("--files", nargs="*", default=None)
+    draw_parser.add_argument("--changed-in", nargs="+", default=None)
+    draw_parser.add_argument("--check", choices=sorted(KNOWN_CHECKS), default=None)
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("--only")
+    run_parser.add_argument("--check", nargs="+", default=None)
+    run_parser.add_argument("--skip-check", nargs="+", default=None)
+    run_parser.add_argument("--table", default=TABLE)
     run_parser.add_argument("--workdir", default=None)
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
