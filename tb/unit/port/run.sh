@@ -22,40 +22,7 @@ cap="$pkg rtl/port/port_pkg.sv rtl/port/cap_link.sv rtl/port/egress_cap.sv"
 check="tb/tb_pkg.sv tb/cap_check.sv"
 source=tb/unit/port/rgmii_source.sv
 
-# lint
-# The package's unused parameters are reported against the package itself and
-# are left out, and so is the repository's waiver of the crossing FIFO's up
-# flag read as a level. Every other warning fails.
-lint() {
-  local tag=$1 top=$2 parameter=$3
-  shift 3
-  verilator --lint-only -Wall --top-module "$top" $parameter "$@" lint.vlt > "$out/lint_$tag.log" 2>&1
-  if grep -E '^%(Warning|Error)' "$out/lint_$tag.log" | grep -v "$pkg" |
-      grep -v '^%Error: Exiting due to [0-9]* warning' | grep -q .; then
-    fail "verilator lint of $tag"
-    grep -E '^%(Warning|Error)' "$out/lint_$tag.log" | grep -v "$pkg"
-  fi
-  local slang_parameter=${parameter/-G/-G }
-  if ! yosys -q -p "read_slang $* --top $top $slang_parameter; hierarchy -check -top $top" \
-      > "$out/slang_$tag.log" 2>&1; then
-    fail "yosys read_slang of $tag"
-    tail -5 "$out/slang_$tag.log"
-  fi
-  local icarus_parameter=${parameter/-GPORT=/-P$top.PORT=}
-  if ! iverilog -g2012 -s "$top" $icarus_parameter -o "$out/lint_$tag.vvp" "$@" \
-      > "$out/iverilog_$tag.log" 2>&1; then
-    fail "iverilog of $tag"
-    tail -5 "$out/iverilog_$tag.log"
-  fi
-}
-
-lint rgmii_port0 rgmii_port -GPORT=0 $port
-lint rgmii_port1 rgmii_port -GPORT=1 $port
-lint rgmii_port5 rgmii_port -GPORT=5 $port
-lint egress_cap egress_cap "" $cap
-lint port_block port_block "" $port rtl/port/cap_link.sv rtl/port/egress_cap.sv tb/unit/port/port_block.sv
-
-# testbench builds
+# testbench sources
 declare -A files
 files[tb_port_rx]="$port $source tb/unit/port/tb_port_rx.sv"
 files[tb_port_tx]="$port rtl/port/cap_link.sv rtl/port/egress_cap.sv $check $source tb/unit/port/tb_port_tx.sv"
@@ -91,12 +58,11 @@ if [ "${2:-}" = --bench ]; then
     log=$out/verilator_${bench}_alone.log
     timeout 900 "$out/obj_$bench/V$bench" > "$log" 2>&1
     status=$?
+    unexcused=0
     if ! grep -q "^\(PASS\|FAIL\) $bench" "$log"; then
       echo "reported by $bench: no verdict, exit status $status"
-      fail "$bench (log in $log)"
-      continue
+      unexcused=1
     fi
-    unexcused=0
     while read -r count check; do
       if [[ "$excused" == *"|$bench:$check|"* ]]; then
         echo "excused in $bench: [$check] $count"
@@ -115,6 +81,40 @@ if [ "${2:-}" = --bench ]; then
   exit 0
 fi
 
+# lint
+# The package's unused parameters are reported against the package itself and
+# are left out, and so is the repository's waiver of the crossing FIFO's up
+# flag read as a level. Every other warning fails.
+lint() {
+  local tag=$1 top=$2 parameter=$3
+  shift 3
+  verilator --lint-only -Wall --top-module "$top" $parameter "$@" lint.vlt > "$out/lint_$tag.log" 2>&1
+  if grep -E '^%(Warning|Error)' "$out/lint_$tag.log" | grep -v "$pkg" |
+      grep -v '^%Error: Exiting due to [0-9]* warning' | grep -q .; then
+    fail "verilator lint of $tag"
+    grep -E '^%(Warning|Error)' "$out/lint_$tag.log" | grep -v "$pkg"
+  fi
+  local slang_parameter=${parameter/-G/-G }
+  if ! yosys -q -p "read_slang $* --top $top $slang_parameter; hierarchy -check -top $top" \
+      > "$out/slang_$tag.log" 2>&1; then
+    fail "yosys read_slang of $tag"
+    tail -5 "$out/slang_$tag.log"
+  fi
+  local icarus_parameter=${parameter/-GPORT=/-P$top.PORT=}
+  if ! iverilog -g2012 -s "$top" $icarus_parameter -o "$out/lint_$tag.vvp" "$@" \
+      > "$out/iverilog_$tag.log" 2>&1; then
+    fail "iverilog of $tag"
+    tail -5 "$out/iverilog_$tag.log"
+  fi
+}
+
+lint rgmii_port0 rgmii_port -GPORT=0 $port
+lint rgmii_port1 rgmii_port -GPORT=1 $port
+lint rgmii_port5 rgmii_port -GPORT=5 $port
+lint egress_cap egress_cap "" $cap
+lint port_block port_block "" $port rtl/port/cap_link.sv rtl/port/egress_cap.sv tb/unit/port/port_block.sv
+
+# testbench builds
 for bench in $benches; do
   iverilog -g2012 -s "$bench" -o "$out/$bench.vvp" ${files[$bench]} \
     > "$out/build_icarus_$bench.log" 2>&1 || fail "icarus build of $bench"
