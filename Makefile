@@ -219,8 +219,10 @@ model:
 # planted faults
 MUTANT_JOBS ?= 4
 
+# The port bench rows run in mutant-unit, outside CI, because with two rows at a time they added 3.6 minutes
+# to this target.
 mutants:
-	python3 scripts/mutate.py run --jobs $(MUTANT_JOBS) --workdir $(BUILD)
+	python3 scripts/mutate.py run --skip-check mutant-port --jobs $(MUTANT_JOBS) --workdir $(BUILD)
 
 mutant-sim: lint $(foreach case,$(MUTANT_CASES),$(BUILD)/sim/asic/$(case)/check.txt)
 
@@ -248,7 +250,7 @@ mutant-port-build: $(BUILD)/unit/port-bench/built
 mutant-port: $(BUILD)/unit/port-bench/built
 	bash tb/unit/port/run.sh $(BUILD)/unit/port-bench --bench $(addprefix --excuse ,$(PORT_EXCUSED)) $(PORT_BENCHES)
 
-# the rows that a unit testbench must catch, each with one run of that testbench without a fault
+# the rows that a unit testbench must catch, each with one run of that testbench without a fault, outside CI
 mutant-unit:
 	python3 scripts/mutate.py run --check mutant-port --jobs $(MUTANT_JOBS) --workdir $(BUILD)
 
@@ -293,7 +295,7 @@ netlist-smoke: $(BUILD)/synth/retx_fpga.json
 	scripts/sim_netlist.sh --sim verilator --netlist $(BUILD)/synth/retx_netlist.v --scenario tests/cases/smoke.scn \
 	  --build $(BUILD)/netlist
 
-release: hold-probe pnr-seeds pnr bit model long netlist-smoke
+release: hold-probe pnr-seeds pnr bit model long netlist-smoke mutant-unit
 	@echo "release: see runs/ for the record of this run"
 
 clean:
