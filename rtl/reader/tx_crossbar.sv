@@ -29,8 +29,6 @@ module tx_crossbar
 
   logic [CLIENT_PORTS-1:0][TX_SOURCES-1:0] grant;
   logic [TX_SOURCES-1:0][WRITE_W-1:0]      write;
-  logic [TX_SOURCES-1:0][WRITE_W-1:0]      captured;
-  logic [2*PAIRS-1:0][WRITE_W-1:0]         paired;
   logic [TX_SOURCES-1:0]                   granted;
   logic                                    alive;
 
@@ -56,18 +54,9 @@ module tx_crossbar
                        txw_slot[r], txw_addr[r], txw_data[r]};
   end
 
-  // A source sees its grant one cycle after the choice and takes the word
-  // off its head at the end of that cycle, so that is when the word is
-  // captured. Until then the head still holds a word granted before, and a
-  // source with a grant outstanding competes with its second word.
-  always_ff @(posedge clk)
-    captured <= write;
-
-  // The header writer, source 8, is the even member of the last pair. Its odd
-  // partner is a constant zero, which synthesis removes from that link.
-  assign paired = (2*PAIRS*WRITE_W)'(captured);
-
   for (genvar p = 0; p < CLIENT_PORTS; p++) begin : g_port
+    logic [TX_SOURCES-1:0][WRITE_W-1:0] captured;
+    logic [2*PAIRS-1:0][WRITE_W-1:0]    paired;
     logic [TX_SOURCES-1:0]  request;
     logic [TX_SOURCES-1:0]  urgent;
     logic [TX_SOURCES-1:0]  candidates;
@@ -144,6 +133,21 @@ module tx_crossbar
         else if (|request)
           last_other <= winner;
       end
+
+    // A source sees its grant one cycle after the choice and takes the word
+    // off its head at the end of that cycle, so that is when the word is
+    // captured. Until then the head still holds a word granted before, and a
+    // source with a grant outstanding competes with its second word. Each port
+    // captures its own copy, and only in its grant cycle, so that the five
+    // selects can be placed apart, beside their ports; one shared copy read by
+    // every select was the most congested place of the die.
+    always_ff @(posedge clk)
+      if (grant_valid)
+        captured <= write;
+
+    // The header writer, source 8, is the even member of the last pair. Its odd
+    // partner is a constant zero, which synthesis removes from that link.
+    assign paired = (2*PAIRS*WRITE_W)'(captured);
 
     // The granted word is selected after the capture, because a select ahead
     // of it pulls the arbiter into the LUTs of every data bit. A chain of one
