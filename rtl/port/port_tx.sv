@@ -163,6 +163,10 @@ module port_tx
   assign reject_answered = reject_answer && event_take;
 
   // start selection
+  // A port can hold several first frames, and they start in the order in
+  // which their descriptors were taken, which is their requests' order.
+  logic [SLOTS-1:0]  first_waiting;
+  logic [SLOTS-1:0][SLOTS-1:0] first_behind;
   logic [SLOTS-1:0]  first_ready;
   logic [SLOTS-1:0]  cont_ready;
   logic [SLOT_W-1:0] first_slot;
@@ -172,8 +176,12 @@ module port_tx
   logic [SLOT_W-1:0] start_slot;
 
   always_comb
+    for (int s = 0; s < SLOTS; s++)
+      first_waiting[s] = slot_state[s] == SLOT_READY && slot_desc[s].first;
+
+  always_comb
     for (int s = 0; s < SLOTS; s++) begin
-      first_ready[s] = slot_state[s] == SLOT_READY && slot_desc[s].first && time_ok[s];
+      first_ready[s] = first_waiting[s] && (first_behind[s] & first_waiting) == '0 && time_ok[s];
       cont_ready[s]  = slot_state[s] == SLOT_READY && !slot_desc[s].first && time_ok[s] &&
                        hold_ok[s] && !hold_fresh;
     end
@@ -311,6 +319,16 @@ module port_tx
       end
     end
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      first_behind <= '0;
+    else if (load)
+      for (int s = 0; s < SLOTS; s++) begin
+        first_behind[s][queued.desc.slot] <= 1'b0;
+        if (queued.desc.slot == SLOT_W'(s))
+          first_behind[s] <= first_waiting & ~(SLOTS'(1) << s);
+      end
+
   always_ff @(posedge clk)
     if (load) begin
       slot_desc[queued.desc.slot]      <= queued.desc;
@@ -358,9 +376,8 @@ module port_tx
   // The hold crossing is out of service while either domain is in reset, and
   // its reset clears the table, because no request survives a core reset.
   // Each entry counts the cycles left to its deadline. A raise takes a free
-  // entry. A release or a first frame ends every hold of its session, and a
-  // failed request frame ends the hold that it raised, which is always the
-  // newest.
+  // entry. A release ends every hold of its session, and a failed request
+  // frame ends the hold that it raised, which is always the newest.
   logic [HOLDS-1:0]                hold_live;
   logic [HOLDS-1:0][SESSION_W-1:0] hold_session;
   logic [HOLDS-1:0][LEN_W-1:0]     hold_left;
@@ -372,7 +389,7 @@ module port_tx
   logic [SLOTS*HOLDS-1:0]          hold_fits;
   logic [SLOTS*HOLDS-1:0]          hold_same;
   logic                            first_started;
-  logic [SESSION_W-1:0]            first_started_session;
+  logic [HOLDS-1:0]                first_started_hold;
 
   always_comb begin
     hold_write = hold_newest;
@@ -414,7 +431,7 @@ module port_tx
     for (int e = 0; e < HOLDS; e++)
       hold_end[e] = hold_left[e] == '0 ||
                     (release_now && hold_session[e] == held.release_session) ||
-                    (first_started && hold_session[e] == first_started_session) ||
+                    (first_started && first_started_hold[e]) ||
                     (fail_now && !newest_overflow && hold_newest == 2'(e) && hold_session[e] == held.session);
 
   always_ff @(posedge clk or negedge hold_up)
@@ -440,6 +457,47 @@ module port_tx
 
   assign hold_fresh = raise_recent != '0;
 
+  // hold of a first frame
+  // A first frame ends one hold, the oldest of its session among those raised
+  // before its descriptor was taken. A later request of the session raises
+  // its hold after that, unless it races the frame's hand-off, and the frame
+  // then ends its own older hold, so a replacing request keeps its hold.
+  logic [HOLDS-1:0][HOLDS-1:0] hold_before;
+  logic [SLOTS-1:0][HOLDS-1:0] slot_holds;
+  logic [HOLDS-1:0]            start_holds;
+  logic [HOLDS-1:0]            start_oldest;
+
+  always_ff @(posedge clk or negedge hold_up)
+    if (!hold_up) begin
+      hold_before <= '0;
+    end else if (raise_now && !hold_full) begin
+      for (int e = 0; e < HOLDS; e++) begin
+        hold_before[hold_write][e] <= e != int'(hold_write);
+        hold_before[e][hold_write] <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk or negedge hold_up)
+    if (!hold_up) begin
+      slot_holds <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (raise_now && !hold_full)
+          slot_holds[s][hold_write] <= 1'b0;
+        if (load && queued.desc.slot == SLOT_W'(s))
+          for (int e = 0; e < HOLDS; e++)
+            slot_holds[s][e] <= hold_live[e] && hold_session[e] == queued.desc.session &&
+                                !(raise_now && !hold_full && hold_write == 2'(e));
+      end
+    end
+
+  always_comb begin
+    start_holds  = slot_holds[start_slot] & hold_live;
+    start_oldest = '0;
+    for (int e = 0; e < HOLDS; e++)
+      start_oldest[e] = start_holds[e] && (hold_before[e] & start_holds) == '0;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       hold_ok       <= '0;
@@ -448,6 +506,9 @@ module port_tx
       hold_ok       <= hold_clear;
       first_started <= start && granted_first;
     end
+
+  always_ff @(posedge clk)
+    first_started_hold <= start_oldest;
 
   // hold test per slot
   // The comparisons are registered, so the test sees the table of two cycles
@@ -473,8 +534,6 @@ module port_tx
     for (int e = 0; e < HOLDS; e++)
       if (raise_now && !hold_full && hold_write == 2'(e))
         hold_session[e] <= held.session;
-    if (start)
-      first_started_session <= slot_session[start_slot];
   end
 
   // mac

@@ -192,7 +192,13 @@ plant release_unchecked rtl/port/rgmii_port.sv tb_port_rx release \
 plant guard rtl/port/port_tx.sv tb_port_tx guard \
   'length_ok ? SLOT_READY : SLOT_REJECTED' 'SLOT_READY'
 plant first_session rtl/port/port_tx.sv tb_port_tx hold \
-  '(first_started && hold_session[e] == first_started_session)' 'first_started'
+  '(first_started && first_started_hold[e])' 'first_started'
+plant first_every rtl/port/port_tx.sv tb_port_tx hold \
+  '(first_started && first_started_hold[e])' '(first_started && hold_session[e] == slot_session[mac_slot])'
+plant first_oldest rtl/port/port_tx.sv tb_port_tx hold \
+  "start_oldest[e] = start_holds[e] && (hold_before[e] & start_holds) == '0;" 'start_oldest[e] = start_holds[e];'
+plant first_order rtl/port/port_tx.sv tb_port_tx order \
+  "first_waiting[s] && (first_behind[s] & first_waiting) == '0 && time_ok[s];" 'first_waiting[s] && time_ok[s];'
 plant own_session rtl/port/port_tx.sv tb_port_tx hold \
   '!hold_fits[s * HOLDS + e] || hold_same[s * HOLDS + e]' '!hold_fits[s * HOLDS + e]'
 plant failed_request rtl/port/port_tx.sv tb_port_tx hold \

@@ -1005,16 +1005,43 @@ module tb_port_tx;
     if (g_port[0].serial_start_time[serial] > short_handed + 500.0)
       fail("hold", "short continuation was held");
 
-    // a first frame ends every hold of its own session
-    send_request(SERVER_UDP, 300);
+    // a first frame ends the hold of its own session
     send_request(SERVER_UDP, 300);
     g_port[0].hand(2, 300, 1'b1, now_us, 300);
     g_port[0].hand(0, 1514, 1'b0, now_us);
     settle(0, 30_000.0);
     expect_start(0, 0.0, request_header_time + 6_000.0, "long continuation after the first frame");
 
-    // a first frame of another session leaves the hold standing
+    // of two holds of its session, a first frame ends the older one
     send_request(SERVER_UDP, 301);
+    send_request(SERVER_UDP, 301);
+    g_port[0].hand(2, 300, 1'b1, now_us, 301);
+    g_port[0].hand(0, 1514, 1'b0, now_us);
+    settle(0, 30_000.0);
+    expect_start(0, request_header_time + 10_000.0, request_header_time + 10_500.0,
+                 "long continuation behind the newer of two holds of the first frame's session");
+
+    // a hold raised after the first frame was taken belongs to a later request and stays
+    send_request(SERVER_UDP, 303);
+    g_port[0].hand(2, 300, 1'b1, now_us + 24'd4, 303);
+    send_request(SERVER_UDP, 303);
+    g_port[0].hand(0, 1514, 1'b0, now_us);
+    settle(0, 30_000.0);
+    if (started_at(2) < request_end_time)
+      fail("hold", "first frame of session 303 started before the later request ended");
+    expect_start(0, request_header_time + 10_000.0, request_header_time + 10_500.0,
+                 "long continuation behind a later request of the first frame's session");
+
+    // two first frames start in the order in which they were taken
+    g_port[0].hand(2, 200, 1'b1, now_us + 24'd3, 370);
+    g_port[0].hand(0, 100, 1'b1, now_us, 371);
+    settle(0, 30_000.0);
+    if (!(started_at(2) < started_at(0)))
+      fail("order", $sformatf("first frame taken second started at %0.0f ns, the one taken first at %0.0f ns",
+                              started_at(0), started_at(2)));
+
+    // a first frame of another session leaves the hold standing
+    send_request(SERVER_UDP, 304);
     g_port[0].hand(2, 300, 1'b1, now_us, 302);
     g_port[0].hand(0, 1514, 1'b0, now_us);
     settle(0, 30_000.0);
