@@ -244,9 +244,11 @@ module session_engine
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_state_e state;
         state = slot_state[port * SLOTS + slot];
-        if (state == SLOT_BUILD || state == SLOT_READY || state == SLOT_CANCEL) begin
-          if (slot_first[port * SLOTS + slot]) first_busy = 1'b1;
-          else                                  cont_busy  = 1'b1;
+        if (slot_first[port * SLOTS + slot]) begin
+          if (state == SLOT_BUILD || state == SLOT_READY && !slot_handed[port * SLOTS + slot])
+            first_busy = 1'b1;
+        end else if (state == SLOT_BUILD || state == SLOT_READY || state == SLOT_CANCEL) begin
+          cont_busy = 1'b1;
         end
         if (state == SLOT_FREE)
           any_free = 1'b1;

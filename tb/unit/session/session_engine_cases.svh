@@ -383,6 +383,35 @@
     end
   endtask
 
+  // the next first frame of a port is built while the one before waits in the port
+  task automatic case_first_pipe();
+    int sessions [3];
+    sessions = '{200, 201, 202};
+    for (int index = 0; index < 3; index++)
+      provision_ok(sessions[index], 5, 1472, 65535, 20000);
+    port_hold[4] = 1'b1;
+    for (int index = 0; index < 3; index++)
+      start_range(5, sessions[index], 1, 100 * index, 1);
+    run_us(20);
+    for (int index = 0; index < 3; index++)
+      if (first_job_cycle[sessions[index]] < 0)
+        fail($sformatf("first frame of session %0d not dispatched while the port's first frames wait",
+                       sessions[index]));
+      else if (index > 0 && first_job_cycle[sessions[index]] <= first_job_cycle[sessions[index - 1]])
+        fail($sformatf("first frame of session %0d overtook session %0d", sessions[index], sessions[index - 1]));
+    port_hold[4] = 1'b0;
+    run_us(60);
+    for (int index = 0; index < 3; index++) begin
+      if (first_start_us[sessions[index]] < 0)
+        fail($sformatf("first frame of session %0d never started", sessions[index]));
+      else if (index > 0 && first_start_rank[sessions[index]] <= first_start_rank[sessions[index - 1]])
+        fail($sformatf("first frame of session %0d started ahead of session %0d", sessions[index],
+                       sessions[index - 1]));
+      if (!covered(sessions[index]))
+        fail($sformatf("range of session %0d not served", sessions[index]));
+    end
+  endtask
+
   // hold releases for dropped requests and for first frames that the bucket does not hold
   task automatic case_holds();
     int result;

@@ -274,6 +274,8 @@ module session_engine_tb;
   int        first_job_rank  [MAX_SESSIONS];
   int        jobs_taken;
   longint    first_start_us  [MAX_SESSIONS];
+  int        first_start_rank [MAX_SESSIONS];
+  int        starts_taken;
   longint    accept_us       [MAX_SESSIONS];
 
   // a descriptor goes out in beats, lowest bits first
@@ -498,7 +500,7 @@ module session_engine_tb;
               end
           end
 
-          // start of the next frame, first frames ahead of continuations
+          // start of the next frame, first frames ahead of continuations and in the order handed
           if (line_slot[port] < 0 && !port_hold[port]) begin
             int pick;
             pick = -1;
@@ -506,6 +508,8 @@ module session_engine_tb;
               if (port_slot_state[port][slot] == 1 &&
                   (ignore_earliest || $signed(at_now - port_slot_earliest[port][slot]) >= 0) &&
                   (pick < 0 || port_slot_first[port][slot] && !port_slot_first[port][pick] ||
+                   port_slot_first[port][slot] && port_slot_first[port][pick] &&
+                   port_slot_time[port][slot] < port_slot_time[port][pick] ||
                    port_slot_force[port][slot]))
                 pick = slot;
             if (pick >= 0) begin
@@ -535,8 +539,11 @@ module session_engine_tb;
                 port_window_bytes[port] += wire_len;
               if (slot_request[port][pick] != current_request[session])
                 late_frames[session] += 1;
-              if (port_slot_first[port][pick] && first_start_us[session] < 0)
+              if (port_slot_first[port][pick] && first_start_us[session] < 0) begin
                 first_start_us[session] = longint'(at_now);
+                starts_taken++;
+                first_start_rank[session] = starts_taken;
+              end
             end
           end
         end
@@ -646,6 +653,7 @@ module session_engine_tb;
     budget_exact    = 1'b1;
     window_from     = 0;
     jobs_taken      = 0;
+    starts_taken    = 0;
     window_to       = 0;
     if (!$value$plusargs("timeout_us=%d", timeout_us))
       timeout_us = 20000;
@@ -719,6 +727,7 @@ module session_engine_tb;
     else if (test_name == "txreset")    case_tx_reset();
     else if (test_name == "provision")  case_provision();
     else if (test_name == "order")      case_order();
+    else if (test_name == "firstpipe")  case_first_pipe();
     else if (test_name == "holds")      case_holds();
     else if (test_name == "txgate")     case_tx_gate();
     else if (test_name == "txreplace")  case_tx_replace();
