@@ -505,16 +505,18 @@ First and continuation frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A first frame (the first datagram of an accepted request) is dispatched without a due test, ahead of every
-continuation, round robin over ports, with at most one first frame per port being built or waiting in the port's
-first slot. When it is built, its exact wire bytes are known. If the bucket holds them, it is handed to the port
-at once. If not, the frame is discarded (never charged, ``next_seq`` unchanged), its slot is freed and the
-session waits until its bucket holds that length, and then the frame is built again. Such a request is not
-subject to the 10 us limit, because its bucket did not allow it.
+continuation, round robin over ports, with at most one first frame per port being built or waiting for its
+hand-off. The next first frame of a port is dispatched once the one before has been handed to the port, so it is
+built while the earlier one waits in the port or is on the wire. When it is built, its exact wire bytes are known.
+If the bucket holds them, it is handed to the port at once. If not, the frame is discarded (never charged,
+``next_seq`` unchanged), its slot is freed and the session waits until its bucket holds that length, and then the
+frame is built again. Such a request is not subject to the 10 us limit, because its bucket did not allow it.
 
-First frames of one port are dispatched in the order in which their requests were accepted, so a later request
-never overtakes an earlier one on the same port. The order is kept for up to eight first frames waiting on a
-port. Further first frames of that port are dispatched after those eight, in an order that is not specified. A
-first frame that was discarded for its bucket takes its place again when its bucket holds the frame.
+First frames of one port are dispatched in the order in which their requests were accepted, and the port starts
+them in the order in which it took their descriptors (section TX side), so a later request never overtakes an
+earlier one on the same port. The order is kept for up to eight first frames waiting for dispatch on a port.
+Further first frames of that port are dispatched after those eight, in an order that is not specified. A first
+frame that was discarded for its bucket takes its place again when its bucket holds the frame.
 
 A continuation frame is dispatched when the session is pending, not first, has no frame in flight, is due, and
 its port has a free continuation slot. A session is due when its bucket will hold the wire bytes of a frame at
@@ -564,11 +566,13 @@ wake that comes early costs one more pass through the session pipeline.
 TX slots
 ~~~~~~~~
 
-Each client port has three TX slots of 2,048 bytes (256 words). At any time they hold at most the frame under
-way, one first frame and one continuation frame, each being built or ready. A slot is reserved at dispatch, so a
-reader writes its frame straight into the port's slot RAM. Word k of a slot holds frame bytes 8k to 8k + 7.
-A descriptor whose frame length is outside 62 to 1,514 bytes is never sent. The port answers it with CANCELLED,
-as if it had been cancelled, and the slot is free again.
+Each client port has three TX slots of 2,048 bytes (256 words). A slot is reserved at dispatch and is free again
+when its frame has left the wire or has been withdrawn, so a reader writes its frame straight into the port's slot
+RAM. A port has at most one first frame being built or waiting for its hand-off and at most one continuation frame
+being built, ready or withdrawn, so the slots can hold the frame under way, a first frame that waits for its start
+and the next first frame being built. A continuation then waits for a free slot. Word k of a slot holds frame bytes
+8k to 8k + 7. A descriptor whose frame length is outside 62 to 1,514 bytes is never sent. The port answers it with
+CANCELLED, as if it had been cancelled, and the slot is free again.
 
 The reader writes words 8 and up, and the header writer words 0 to 7 (see Header writer). The header writer
 leaves the source MAC address (bytes 6 to 11, in words 0 and 1) zero, and the TX crossbar that carries the
@@ -717,6 +721,11 @@ longer knows that a frame started before the reset is still on the wire. That fr
 reported to the restarted core, and the new frame then loads into the slot and is sent in turn. A command that
 the port holds when the command crossing goes out of service is dropped with the core's other frames.
 
+A port can hold two or three first frames at once. It offers the first frames to the cap in the order in which
+it took their descriptors, and a first frame is not offered while one taken before it is still ready, even when
+its own earliest start has come. Each slot keeps the set of ready first frames that were taken before it, and a
+slot taken later is removed from every set.
+
 Each port compares a frame's ``earliest_us`` with its own registered copy of the TX time base. The time base
 crosses from the core as a Gray code through a two-stage synchronizer, is decoded into a register in the TX
 domain and is registered again in each port, so a port sees each microsecond about 6 TX cycles after the core.
@@ -786,7 +795,7 @@ cap.
 
 A hold ends when its deadline passes, and earlier on any of these:
 
-* a first frame of its session starts on the port, which ends every hold of that session,
+* a first frame of its session starts on the port, which ends one hold of that session (below),
 * the session engine releases the session for a request that it was given and dropped (session disabled, wrong
   port), or for a first frame that it discarded because the bucket did not hold it, which ends every hold of
   that session (under the order rules below),
@@ -814,6 +823,23 @@ continuations wait up to 10 us after the fifth raise, even those that would end 
 unit testbench sends five requests back to back whose fifth fails, and again with the fifth's session released,
 releases the first three sessions and requires a long continuation of another session to wait for the fourth
 deadline.
+
+Hold of a first frame. When the port takes a first frame's descriptor, it notes the live holds of the frame's
+session. When the frame starts, it ends the oldest of those that is still live, and no other. A request's hold is
+raised before its last byte, and its first frame is dispatched only after the request was accepted, so the
+frame's own hold is among those noted. A hold raised after the descriptor was taken belongs to a later request
+and is never ended by this frame. A later request of the same session whose hold was raised before that, which
+can happen when it races the hand-off of the frame that it replaces, raised the newer hold, so the frame ends
+its own older one and the later request keeps its protection. The frame ends the later request's hold only when
+its own hold has already ended, which takes a frame handed 10 us or more after its request's raise or a raise
+that went to the overflow hold. The order of the entries' raises is kept as a matrix of older-than bits, which
+a raise updates for the entry that it takes.
+
+A request whose first frame is discarded before it starts (replaced, or withdrawn with a cancel) leaves its hold
+in the table. The first frame of the replacing request then ends that older hold and leaves its own standing
+until its deadline. That keeps continuations of the port back for up to 10 us longer and costs egress only.
+The port unit testbench requires a first frame to end the single hold of its session, the older of two holds
+raised before its hand-off, and not a hold of its session raised after its hand-off.
 
 Order of releases and raises. Releases come from the core through the port's release crossing and can reach the
 TX side after the raise of a later request, which the receive side sends directly. A release for an earlier
@@ -918,16 +944,37 @@ cycles of a full-size frame. Their headers are written one at a time, which dela
 32 cycles. First frames that arrive together on the five ports therefore each start within about 345 cycles of
 counted time, which includes the 20 cycles that the last request waits in the parser.
 
-Two first frames on one port. A port holds one first frame at a time, so a second request that arrives 0.688 us
-after the first (one request frame of 86 wire bytes at 8 ns per byte) has its first frame built after the first
-one starts and started after the first one ends. With W the wire bytes of the first request's first frame, that
-frame starts at most 1.70 us + 2.5 ns x W after its request, takes 8 ns x W on the wire and holds the cap
-negative for 2 ns x W. Counted without the exclusion for an earlier first datagram, the second frame starts
-1.01 us + 8.5 ns x W after its request, which is within 10 us only while W is at most about 1,060 wire bytes. Two
-full-size first frames on one port cannot both start within 10 us, because the second waits 12.3 us of wire
-time (1,538 wire bytes at 8 ns) for the first and starts about 14.1 us of counted time after its request. The
-requirement's 10 us and the 1 Gb/s line rate contradict each other in this case. The requirement's 10 us is
-kept, and an earlier request's first datagram on the same port counts as a frame under way.
+Two first frames on one port. A port builds one first frame at a time, so a second request that arrives 0.688 us
+after the first (one request frame of 86 wire bytes at 8 ns per byte) has its first frame built while the first
+one waits in the port or is on the wire, and started after the first one ends. With W the wire bytes of the first
+request's first frame, that frame starts at most 1.70 us + 2.5 ns x W after its request, takes 8 ns x W on the
+wire and holds the cap negative for 2 ns x W. Counted without the exclusion for an earlier first datagram, the
+second frame starts 1.01 us + 8.5 ns x W after its request, which is within 10 us only while W is at most about
+1,060 wire bytes. Two full-size first frames on one port cannot both start within 10 us, because the second waits
+12.3 us of wire time (1,538 wire bytes at 8 ns) for the first and starts about 14.1 us of counted time after its
+request. The requirement's 10 us and the 1 Gb/s line rate contradict each other in this case. The requirement's
+10 us is kept, and an earlier request's first datagram on the same port counts as a frame under way.
+
+A burst of requests on one port. Request frames of 86 wire bytes arrive back to back on one port, one every
+a = 0.688 us, and each is answered by a first datagram that takes w on the wire. The port's first frames follow
+one another at the longer of w and the dispatch period P, the time from one first frame's dispatch to the next
+one's. P is the reader's build from its dispatch lookup, the header writer, the reader done operation and the
+hand-off side pipe, the hand-off into the port, and the scheduler's proposal and the dispatch operation of the
+next first frame. For a status datagram it is about 45 core cycles (0.90 us), seen as 112 to 115 TX cycles from
+one start to the next at the TX pins.
+
+When w is at least P (datagrams of 113 wire bytes or more), the port sends first frames back to back, every wait
+beyond a frame's own build is the wire time of earlier first datagrams, and the counted wait stays at that of a
+single request. When w is shorter, the port falls behind by P - a per request and is idle for P - w of every P. The
+k-th request of the burst then waits W(k) = W(0) + k (P - a), of which about W(k) / P earlier first datagrams that
+start after its last byte are excluded, w each. The counted wait therefore grows by (P - a) (P - w) / P per
+request, which is 0.050 us for status datagrams of 86 wire bytes (w = a = 0.688 us, such as NOT_YET). From about 2
+us for the first request, it passes 10 us at about the 160th request of a burst without a break (110 us of
+back-to-back requests on one port), and shorter bursts meet the rule. A bound for bursts of every length needs P to
+be at most 0.688 us (34 core cycles), which needs two first frames of one port in build at once. The dispatch order
+would then no longer fix the order of the hand-offs, and the three slots would have to cycle within 103 core cycles
+(3 x 34.4) from dispatch to the next dispatch, against an estimated 98 (build and hand-off 30, hand-off to start 8,
+wire and gap 34, DONE to free slot 13, proposal and dispatch 13), which leaves no margin. This limit is not fixed.
 
 Resets and clocks
 -----------------
