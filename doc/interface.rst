@@ -594,9 +594,10 @@ order is free. "Order free" means that either order can occur and both outcomes 
        grant, whose charge stands. No grant is made in the 8 TX cycles after a grant, and the charge is in the
        level before the next one.
    * - first frames of several requests on one port
-     - Dispatched and started in the order in which their requests were accepted, for up to eight waiting
-       first frames per port. Further ones follow those eight in an order that is not specified. A first frame
-       discarded for its bucket takes its place again when its bucket holds it.
+     - Dispatched in the order in which their requests were accepted, for up to eight first frames per port
+       waiting for dispatch, and started in the order in which the port took their descriptors. Further ones
+       follow those eight in an order that is not specified. A first frame discarded for its bucket takes its
+       place again when its bucket holds it.
    * - dispatch lookup near the overwrite edge
      - A dispatch lookup or MISSING scan answers MISSING once ``frontier`` is more than 4,128,768 bytes past the
        record (the guard of 65,536 bytes). The post-read check tests the bytes read by their address, without
@@ -608,9 +609,9 @@ order is free. "Order free" means that either order can occur and both outcomes 
        the grant, and the cap keeps the grant's charge. A hold event that enters in the cycle before the start
        cycle, or later, does not stop it.
    * - hold ends against holds of the same session
-     - A first frame of a session ends every hold of that session, and so does a release, which is dropped
-       wherever it could meet a later request of its port (Retransmission server specification, section Hold
-       rule). A request frame that fails ends only the hold that it raised. Raises and fails reach the TX side
+     - A first frame ends the oldest hold of its session among those live when the port took its descriptor,
+       and never a hold raised after that. A release ends every hold of its session and is dropped wherever it
+       could meet a later request of its port (Retransmission server specification, section Hold rule). A request frame that fails ends only the hold that it raised. Raises and fails reach the TX side
        in frame order, and a release that reaches it within 16 TX cycles of a raise is dropped.
    * - descriptor with a frame length outside 62 to 1,514 bytes
      - The port answers CANCELLED without a cancel and never starts the frame.
