@@ -323,11 +323,9 @@ module port_tx
     if (!rst_n)
       first_behind <= '0;
     else if (load)
-      for (int s = 0; s < SLOTS; s++) begin
-        first_behind[s][queued.desc.slot] <= 1'b0;
-        if (queued.desc.slot == SLOT_W'(s))
-          first_behind[s] <= first_waiting & ~(SLOTS'(1) << s);
-      end
+      for (int s = 0; s < SLOTS; s++)
+        first_behind[s] <= queued.desc.slot == SLOT_W'(s) ? first_waiting & ~(SLOTS'(1) << s) :
+                                                            first_behind[s] & ~(SLOTS'(1) << queued.desc.slot);
 
   always_ff @(posedge clk)
     if (load) begin
@@ -464,32 +462,31 @@ module port_tx
   // then ends its own older hold, so a replacing request keeps its hold.
   logic [HOLDS-1:0][HOLDS-1:0] hold_before;
   logic [SLOTS-1:0][HOLDS-1:0] slot_holds;
+  logic [HOLDS-1:0]            load_holds;
   logic [HOLDS-1:0]            start_holds;
   logic [HOLDS-1:0]            start_oldest;
 
   always_ff @(posedge clk or negedge hold_up)
-    if (!hold_up) begin
+    if (!hold_up)
       hold_before <= '0;
-    end else if (raise_now && !hold_full) begin
-      for (int e = 0; e < HOLDS; e++) begin
-        hold_before[hold_write][e] <= e != int'(hold_write);
-        hold_before[e][hold_write] <= 1'b0;
-      end
-    end
+    else if (raise_now && !hold_full)
+      for (int e = 0; e < HOLDS; e++)
+        hold_before[e] <= hold_write == 2'(e) ? ~(HOLDS'(1) << e) : hold_before[e] & ~(HOLDS'(1) << hold_write);
+
+  always_comb
+    for (int e = 0; e < HOLDS; e++)
+      load_holds[e] = hold_live[e] && hold_session[e] == queued.desc.session &&
+                      !(raise_now && !hold_full && hold_write == 2'(e));
 
   always_ff @(posedge clk or negedge hold_up)
-    if (!hold_up) begin
+    if (!hold_up)
       slot_holds <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (raise_now && !hold_full)
-          slot_holds[s][hold_write] <= 1'b0;
+    else
+      for (int s = 0; s < SLOTS; s++)
         if (load && queued.desc.slot == SLOT_W'(s))
-          for (int e = 0; e < HOLDS; e++)
-            slot_holds[s][e] <= hold_live[e] && hold_session[e] == queued.desc.session &&
-                                !(raise_now && !hold_full && hold_write == 2'(e));
-      end
-    end
+          slot_holds[s] <= load_holds;
+        else if (raise_now && !hold_full)
+          slot_holds[s] <= slot_holds[s] & ~(HOLDS'(1) << hold_write);
 
   always_comb begin
     start_holds  = slot_holds[start_slot] & hold_live;
