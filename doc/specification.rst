@@ -831,8 +831,8 @@ frame's own hold is among those noted. A hold raised after the descriptor was ta
 and is never ended by this frame. A later request of the same session whose hold was raised before that, which
 can happen when it races the hand-off of the frame that it replaces, raised the newer hold, so the frame ends
 its own older one and the later request keeps its protection. The frame ends the later request's hold only when
-its own hold has already ended, which takes a frame handed 10 us or more after its request's raise or a raise
-that went to the overflow hold. The order of the entries' raises is kept as a matrix of older-than bits, which
+its own hold has already ended, which takes a frame that starts 10 us or more after its request's raise, or a
+raise that went to the overflow hold. The order of the entries' raises is kept as a matrix of older-than bits, which
 a raise updates for the entry that it takes.
 
 A request whose first frame is discarded before it starts (replaced, or withdrawn with a cancel) leaves its hold
