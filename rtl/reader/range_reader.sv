@@ -66,6 +66,8 @@ module range_reader
   localparam int POS_W     = 11;
   localparam int SCAN_W    = 7;
   localparam logic [LEN_W:0] PREFIX_SPAN = 12'd2;
+  localparam int LEAD      = 16;
+  localparam int SLACK     = 8;
 
   typedef enum logic [3:0] {
     S_IDLE,
@@ -117,6 +119,7 @@ module range_reader
   logic                shift_extra;
   logic [2:0]          shift_bytes;
   logic [WORD_W-1:0]   issue_limit;
+  logic [WORD_W-1:0]   lead_limit;
   logic [7:0]          allowed;
 
   // read issue
@@ -227,8 +230,8 @@ module range_reader
     logic [WORD_W-1:0] index;
     assign index            = issue_index[b];
     assign ahead            = index - fetch_index;
-    assign issue_allowed[b] = streaming && (index < issue_limit) && !(|ahead[WORD_W-1:ROB_W])
-                            && below(16'(outstanding), 16'(ROB_DEPTH - 1));
+    assign issue_allowed[b] = streaming && (index < issue_limit) && (index < lead_limit)
+                            && !(|ahead[WORD_W-1:ROB_W]) && below(16'(outstanding), 16'(ROB_DEPTH - 1));
     assign rd_valid[b]      = issue_allowed[b] || read_held[b];
     assign rd_addr[b]       = first_word + WADDR_W'(index);
     assign rd_tag[b]        = TAG_W'({epoch, index[ROB_W-1:0]});
@@ -469,6 +472,28 @@ module range_reader
   assign remaining_span = (|remaining[16:8]) || (&remaining[7:0]) ? 8'hFE : remaining[7:0];
   assign seq_span       = (newest_span < remaining_span) ? newest_span : remaining_span;
   assign start_now  = (state == S_START) && (epoch_outstanding[next_epoch] == '0);
+
+  // read lead
+  // Reads run at most LEAD words past those that the parser needs for the
+  // next record. Without first-frame priority, and for the last allowed record
+  // of a first frame, they also stay within SLACK words of the end that the
+  // records still allowed reach at 10 bytes each, so a datagram that ends at
+  // its count reads at most SLACK words past it. The limit lags next_start by
+  // a cycle, which only holds reads back.
+  logic [7:0]        records_left;
+  logic [9:0]        least_words;
+  logic [WORD_W-1:0] spare_words;
+
+  assign records_left = allowed - record_count;
+  assign least_words  = 10'(records_left) + 10'(records_left[7:2]) + 10'(SLACK);
+  assign spare_words  = (least_words >= 10'(LEAD + 3)) || (rd_first && records_left != 8'd1) ? WORD_W'(LEAD)
+                      : (least_words > 10'd3) ? WORD_W'(least_words - 10'd3) : '0;
+
+  always_ff @(posedge clk)
+    if (start_now)
+      lead_limit <= WORD_W'(3);
+    else
+      lead_limit <= WORD_W'(next_start[POS_W-1:3]) + WORD_W'(3) + spare_words;
 
   // outstanding reads per epoch
   logic [EPOCHS-1:0][5:0] epoch_delta;

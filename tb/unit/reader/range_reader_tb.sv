@@ -12,10 +12,14 @@ module range_reader_tb;
   localparam int SPAN_LIMIT  = 900000;
   localparam int GUARD_BYTES = 65536;
   localparam int STATUS_WIRE = FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA;
+  localparam int READ_LEAD   = 16;
+  localparam int READ_SLACK  = 8;
 
   // run options
   int     ideal = 0;
   int     saturated = 0;
+  int     speed = 0;
+  int     early = 0;
   string  break_mode;
   int     job_total;
   longint seed;
@@ -197,6 +201,64 @@ module range_reader_tb;
     loss_to         = '0;
   endtask
 
+  // history for the speed case: runs of records of one length each
+  localparam int SPEED_CLASSES = 8;
+
+  function automatic int speed_length(input int class_index);
+    case (class_index)
+      0:       return 8;
+      1:       return 28;
+      2:       return 88;
+      3:       return 178;
+      4:       return 360;
+      5:       return 480;
+      6:       return 724;
+      default: return 1450;
+    endcase
+  endfunction
+
+  int speed_start [SPEED_CLASSES];
+
+  task automatic build_runs(input logic [MADDR_W-1:0] start);
+    logic [MADDR_W-1:0] address;
+    logic [63:0]        seq;
+    int                 fit;
+    for (int i = 0; i < 2 ** MEMORY_W; i++) begin
+      memory[i]     = {random32(), random32()};
+      word_error[i] = 1'b0;
+    end
+    for (int i = 0; i < SEQ_TABLE; i++)
+      seq_record[i] = -1;
+    seq_base = {random32(), random32()} & 64'h0000_0FFF_FFFF_0000 | 64'h0000_0001_0000_0000;
+    address  = start;
+    seq      = seq_base;
+    record_total = 0;
+    for (int c = 0; c < SPEED_CLASSES; c++) begin
+      speed_start[c] = record_total;
+      fit = 1452 / (speed_length(c) + 2);
+      for (int n = 0; n < 3 * fit + 8; n++) begin
+        record_seq[record_total]    = seq;
+        record_addr[record_total]   = address;
+        record_length[record_total] = speed_length(c);
+        record_corrupt[record_total] = 1'b0;
+        seq_record[int'(seq - seq_base)] = record_total;
+        put_byte(address, 8'(speed_length(c) >> 8));
+        put_byte(address + 1'b1, 8'(speed_length(c)));
+        for (int i = 0; i < speed_length(c); i++)
+          put_byte(address + MADDR_W'(2 + i), (i < 8) ? seq[8 * (7 - i) +: 8] : 8'(random32()));
+        address = address + MADDR_W'(2 + speed_length(c));
+        record_total++;
+        seq = seq + 1'b1;
+      end
+    end
+    newest_model    = record_seq[record_total - 1];
+    frontier        = (address + MADDR_W'(7)) & ~MADDR_W'(7);
+    frontier_after  = frontier;
+    overwrite_armed = 1'b0;
+    loss_from       = '0;
+    loss_to         = '0;
+  endtask
+
   // index lookup as the history unit answers it
   // A post-read check names the record by its address and tests its bytes
   // alone. A dispatch lookup also answers MISSING for a record within
@@ -285,9 +347,13 @@ module range_reader_tb;
   int length_seen  [4];
   int limit_seen   [4];
 
+  // reads of the last build against the words of its records
+  int read_limit;
+  int expect_words;
+
   task automatic build_records(input job_t j, input logic single, input logic [MADDR_W-1:0] start,
                                         output int kept, output int bytes, output int stop_kind,
-                                        output logic ecc_stop);
+                                        output logic ecc_stop, output int reach);
     logic [63:0]        seq_limit;
     logic [63:0]        allowed;
     logic [MADDR_W-1:0] position;
@@ -301,6 +367,7 @@ module range_reader_tb;
     kept      = 0;
     bytes     = 0;
     ecc_stop  = 1'b0;
+    reach     = 0;
     // stop kinds: 0 limit, 1 full, 2 too large, 3 bad record
     forever begin
       if (64'(kept) == allowed) begin
@@ -339,10 +406,12 @@ module range_reader_tb;
       if (byte_error(position + MADDR_W'(10), length - 8)) begin
         stop_kind = 3;
         ecc_stop  = 1'b1;
+        reach     = bytes + 2 + length;
         return;
       end
       kept     = kept + 1;
       bytes    = bytes + 2 + length;
+      reach    = bytes;
       position = position + MADDR_W'(2 + length);
     end
   endtask
@@ -365,6 +434,7 @@ module range_reader_tb;
     avail_e             next_status;
     logic [MADDR_W-1:0] unused_address;
     logic [15:0]        unused_run;
+    int                 reach;
 
     remaining      = j.last_seq - j.next_seq;
     start_priority = j.first && int'(j.budget) >= STATUS_WIRE;
@@ -387,6 +457,8 @@ module range_reader_tb;
       expect_status = 1'b1;
       bytes         = 0;
       checked       = 1'b1;
+      read_limit    = 0;
+      expect_words  = 0;
       if (status == AVAIL_NOT_YET) begin
         expect_reason = REASON_NOT_YET;
         expect_count  = (remaining >= 64'd65535) ? 16'hFFFF : 16'(remaining + 1'b1);
@@ -414,8 +486,15 @@ module range_reader_tb;
         if (expect_rebuild)
           outcome = OUTCOME_REBUILD_MISSING;
       end else begin
-        build_records(j, single, start, kept, bytes, stop_kind, ecc_stop);
+        build_records(j, single, start, kept, bytes, stop_kind, ecc_stop, reach);
         checked = 1'b0;
+        expect_words = (int'(start[2:0]) + bytes + 7) / 8;
+        if (stop_kind == 0 && !(start_priority && kept >= 2))
+          read_limit = expect_words + READ_SLACK;
+        else
+          read_limit = (int'(start[2:0]) + reach) / 8 + 3 + READ_LEAD;
+        if (read_limit > (int'(start[2:0]) + int'(j.size_limit) - RESP_HDR_BYTES + 7) / 8)
+          read_limit = (int'(start[2:0]) + int'(j.size_limit) - RESP_HDR_BYTES + 7) / 8;
         if (kept == 0) begin
           expect_reason = (stop_kind == 2) ? REASON_TOO_LARGE : REASON_ERROR;
           expect_count  = 16'd1;
@@ -578,6 +657,7 @@ module range_reader_tb;
   int          window_passes = 0;
   logic read_priority_dropped = 1'b0;
   int   reads_in_build = 0;
+  int   reads_granted = 0;
   logic               read_waiting [2] = '{1'b0, 1'b0};
   logic [WADDR_W-1:0] waiting_addr [2];
   logic [TAG_W-1:0]   waiting_tag  [2];
@@ -589,6 +669,7 @@ module range_reader_tb;
     if (ix_req_valid && ix_req_ready && !ix_req_check) begin
       read_priority_dropped = 1'b0;
       reads_in_build        = 0;
+      reads_granted         = 0;
     end
     if (!rst_n) begin
       for (int b = 0; b < 2; b++)
@@ -637,6 +718,7 @@ module range_reader_tb;
         tag_busy[tag] = 1'b1;
         outstanding_reads++;
         reads_total++;
+        reads_granted++;
         if (outstanding_reads > outstanding_limit)
           fail("outstanding", $sformatf("%0d reads outstanding", outstanding_reads));
         if (outstanding_reads > max_outstanding)
@@ -780,6 +862,11 @@ module range_reader_tb;
   endfunction
 
   int jobs_run = 0;
+  int job_cycles;
+  logic early_case = 1'b0;
+  int   early_jobs [2] = '{0, 0};
+  int   early_reads [2] = '{0, 0};
+  int   early_words [2] = '{0, 0};
   int resets_done = 0;
   int latency_bound = 230;
   int full_frames = 0;
@@ -863,7 +950,7 @@ module range_reader_tb;
     end
     if (!expect_status && !expect_rebuild && !expect_ecc && waited - (expect_length + 7) / 8 > overhead_max)
       overhead_max = waited - (expect_length + 7) / 8;
-    if (ideal != 0 && !expect_status && expect_length >= 1400 && waited > latency_bound)
+    if (ideal != 0 && !expect_status && expect_length >= 1400 && waited > latency_bound && (speed == 0 || j.first))
       fail("latency", $sformatf("job %0d took %0d cycles for a %0d-byte frame", jobs_run + 1, waited, expect_length));
     while (!(done_valid && done_ready) && waited < TIMEOUT) begin
       @(negedge clk);
@@ -873,9 +960,20 @@ module range_reader_tb;
     job_active = 1'b0;
     @(negedge clk);
     jobs_run++;
+    job_cycles = waited;
     if (waited >= TIMEOUT) begin
       fail("timeout", $sformatf("job %0d for seq %0d did not finish", jobs_run, j.next_seq - seq_base));
       return;
+    end
+
+    // reads of the last build
+    if (reads_granted > read_limit)
+      fail("read_lead", $sformatf("job %0d read %0d words for %0d words of records, at most %0d expected",
+                                  jobs_run, reads_granted, expect_words, read_limit));
+    if (early_case) begin
+      early_jobs[start_priority]++;
+      early_reads[start_priority] += reads_granted;
+      early_words[start_priority] += expect_words;
     end
     if (done_taken.session != j.session || done_taken.generation != j.generation || done_taken.port != j.port
         || done_taken.slot != j.slot || done_taken.first != j.first)
@@ -950,6 +1048,16 @@ module range_reader_tb;
     return -1;
   endfunction
 
+  // three intact consecutive records of at most 40 bytes
+  function automatic int find_short(input int min_index);
+    for (int i = min_index; i < record_total - 3; i++)
+      if (record_length[i] <= 40 && record_length[i + 1] <= 40 && record_length[i + 2] <= 40
+          && record_seq[i + 2] == record_seq[i] + 2 && record_seq[i + 3] == record_seq[i] + 3
+          && !record_corrupt[i] && !record_corrupt[i + 1] && !record_corrupt[i + 2] && !record_corrupt[i + 3])
+        return i;
+    return -1;
+  endfunction
+
   // two intact consecutive records that fit one full-size datagram
   function automatic int find_pair(input int min_index);
     for (int i = min_index; i < record_total - 1; i++)
@@ -960,8 +1068,58 @@ module range_reader_tb;
     return -1;
   endfunction
 
+  // datagrams that end early: at the range end, at the sampled newest, at a
+  // gap, at a failed check and at a record that does not fit
+  task automatic early_jobs_run();
+    int record;
+    int count;
+    early_case = 1'b1;
+    record = 0;
+    for (int n = 0; n < 12; n++) begin
+      record = find_short(record + 1);
+      if (record < 0)
+        break;
+      run_job(random_job(record_seq[record], n % 3, 1472));
+      begin
+        logic [63:0] newest_before;
+        newest_before = newest_model;
+        newest_model  = record_seq[record + 1];
+        run_job(random_job(record_seq[record], 50, 1472));
+        newest_model = newest_before;
+      end
+    end
+    count = 0;
+    for (int i = 40; i < record_total - 2 && count < 6; i++)
+      if (record_seq[i + 1] != record_seq[i] + 1 && record_length[i] <= 200 && !record_corrupt[i]) begin
+        run_job(random_job(record_seq[i], 20, 1472));
+        count++;
+      end
+    count = 0;
+    for (int i = 40; i < record_total - 2 && count < 4; i++)
+      if (record_corrupt[i + 1] && record_seq[i + 1] == record_seq[i] + 1 && !record_corrupt[i]
+          && record_length[i] <= 200) begin
+        run_job(random_job(record_seq[i], 20, 1472));
+        count++;
+      end
+    count = 0;
+    for (int i = 40; i < record_total - 2 && count < 4; i++)
+      if (record_length[i] >= 300 && record_length[i] <= 700 && record_length[i + 1] >= 800
+          && record_seq[i + 1] == record_seq[i] + 1 && !record_corrupt[i] && !record_corrupt[i + 1]) begin
+        run_job(random_job(record_seq[i], 20, 1472));
+        count++;
+      end
+    early_case = 1'b0;
+    $display("early-ending datagrams without first-frame priority %0d, reads %0d for %0d words of records",
+             early_jobs[0], early_reads[0], early_words[0]);
+    $display("early-ending datagrams with first-frame priority %0d, reads %0d for %0d words of records",
+             early_jobs[1], early_reads[1], early_words[1]);
+    if (early_jobs[0] < 10 || early_jobs[1] < 10)
+      fail("coverage", $sformatf("only %0d and %0d datagrams that end early", early_jobs[0], early_jobs[1]));
+  endtask
+
   task automatic directed_jobs();
     int                 record;
+    int                 count;
     job_t               j;
     logic [WADDR_W-1:0] word;
     logic [MADDR_W-1:0] at;
@@ -1094,6 +1252,8 @@ module range_reader_tb;
       newest_model = newest_before;
     end
 
+    early_jobs_run();
+
     // missing scans: at the scan limit, capped by last_seq, below the window
     run_job(random_job(seq_base - 64'd200, 1000, 1472));
     run_job(random_job(seq_base - 64'd200, 10, 1472));
@@ -1103,6 +1263,33 @@ module range_reader_tb;
     run_job(random_job(newest_model - 64'(INDEX_ENTRIES) - 64'd70000, 65534, 1472));
     j = random_job(newest_model - 64'(INDEX_ENTRIES), 500, 1472);
     run_job(j);
+  endtask
+
+  // full frames of each record length, ended by the size limit and by the count
+  // Only first frames are held to the latency bound. A continuation that ends
+  // at its count waits for the parse of each of its last records.
+  task automatic speed_jobs();
+    int   fit;
+    int   record;
+    int   most [2][2];
+    job_t j;
+    for (int c = 0; c < SPEED_CLASSES; c++) begin
+      fit  = 1452 / (speed_length(c) + 2);
+      most = '{'{0, 0}, '{0, 0}};
+      for (int n = 0; n < 3; n++)
+        for (int first = 0; first < 2; first++)
+          for (int counted = 0; counted < 2; counted++) begin
+            record = speed_start[c] + n * fit + n;
+            j = random_job(record_seq[record], counted != 0 ? fit - 1 : 65534, 1472);
+            j.first  = 1'(first);
+            j.budget = 11'd2047;
+            run_job(j);
+            if (job_cycles > most[first][counted])
+              most[first][counted] = job_cycles;
+          end
+      $display("speed: %0d records of %0d bytes, first frame in %0d cycles (%0d ended by its count), continuation in %0d (%0d)",
+               fit, speed_length(c), most[1][0], most[1][1], most[0][0], most[0][1]);
+    end
   endtask
 
   // protocol and outcome summary
@@ -1158,12 +1345,17 @@ module range_reader_tb;
       ideal = 0;
     if (!$value$plusargs("saturated=%d", saturated))
       saturated = 0;
+    if (!$value$plusargs("speed=%d", speed))
+      speed = 0;
+    if (!$value$plusargs("early=%d", early))
+      early = 0;
     if (!$value$plusargs("slot_ready=%d", tx_ready_percent))
       tx_ready_percent = 80;
     if (break_mode == "latency") begin
       ideal = 1;
       latency_bound = 150;
     end
+    void'($value$plusargs("latency_bound=%d", latency_bound));
     if (ideal != 0) begin
       index_ready_percent = 100;
       read_ready_percent  = 100;
@@ -1192,16 +1384,25 @@ module range_reader_tb;
     for (int i = 0; i < 256; i++)
       tag_busy[i] = 1'b0;
 
-    build_history(MADDR_W'(HIST_SPACE - 180000 + random_range(0, 7)), 4, 2);
+    if (speed != 0)
+      build_runs(MADDR_W'(HIST_SPACE - 180000 + random_range(0, 7)));
+    else
+      build_history(MADDR_W'(HIST_SPACE - 180000 + random_range(0, 7)), 4, 2);
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
 
-    if (break_mode != "nocover")
-      directed_jobs();
-    random_jobs(job_total);
-    if (break_mode != "bank" && break_mode != "retire" && break_mode != "stall")
-      report_coverage();
+    if (speed != 0) begin
+      speed_jobs();
+    end else if (early != 0) begin
+      early_jobs_run();
+    end else begin
+      if (break_mode != "nocover")
+        directed_jobs();
+      random_jobs(job_total);
+      if (break_mode != "bank" && break_mode != "retire" && break_mode != "stall")
+        report_coverage();
+    end
 
     $display("%0d full frames in %0d to %0d cycles, most cycles beyond the frame words %0d",
              full_frames, full_cycles_min, full_cycles_max, overhead_max);

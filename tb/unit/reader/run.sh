@@ -57,7 +57,7 @@ build_icarus() {
 build_verilator() {
   local name=$1
   shift
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --top-module "$name" \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module "$name" \
     -Mdir "$out/obj_$name" "$@" > "$out/build_verilator_$name.log" 2>&1 || fail "verilator build of $name"
 }
 
@@ -110,6 +110,10 @@ for seed in 1 2 3 4 5 6; do
 done
 run_pass "$out/verilator_reader_ideal.log" verilated range_reader_tb +ideal=1 +jobs=400
 run_pass "$out/verilator_reader_slow_slots.log" verilated range_reader_tb +seed=7 +slot_ready=25 +jobs=1000
+run_pass "$out/verilator_reader_speed.log" verilated range_reader_tb +ideal=1 +speed=1
+grep '^speed' "$out/verilator_reader_speed.log"
+run_pass "$out/icarus_reader_early.log" icarus range_reader_tb +early=1
+grep '^early' "$out/icarus_reader_early.log"
 run_pass "$out/icarus_crossbar.log" icarus tx_crossbar_tb
 run_pass "$out/verilator_crossbar.log" verilated tx_crossbar_tb +seed=7
 run_pass "$out/icarus_trace_phase.log" icarus trace_capture_tb
@@ -161,6 +165,13 @@ plant read_hold read_hold '    assign rd_valid[b]      = issue_allowed[b] || rea
 plant queue_depth latency "  assign out_space = out_count != 2'd3;" "  assign out_space = !out_count[1];" +ideal=1 +jobs=400
 plant next_seq done_stable '    if (done_now)' '    if (done_now || done_valid)'
 plant hold done_stable '          if (done_ready) begin' '          if (1'"'"'b1) begin'
+plant lead read_lead \
+      '    assign issue_allowed[b] = streaming && (index < issue_limit) && (index < lead_limit)' \
+      '    assign issue_allowed[b] = streaming && (index < issue_limit)'
+plant count_lead read_lead \
+      "  assign spare_words  = (least_words >= 10'(LEAD + 3)) || (rd_first && records_left != 8'd1) ? WORD_W'(LEAD)" \
+      "  assign spare_words  = (least_words >= 10'(LEAD + 3)) || rd_first ? WORD_W'(LEAD)"
+plant short_lead latency '  localparam int LEAD      = 16;' '  localparam int LEAD      = 4;' +ideal=1 +speed=1
 plant drain done_stable \
       "  assign done_now = (state == S_FINISH) && (!check_needed || check_answered) && (out_count == 2'd0);" \
       "  assign done_now = (state == S_FINISH) && (!check_needed || check_answered);" +slot_ready=10
