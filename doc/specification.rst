@@ -309,6 +309,37 @@ first frame is never slowed by a continuation being written to the same port. Th
 ask with priority, so a first frame's words can alternate with the eight header words of a continuation frame of
 its port.
 
+Read lead. The reader parses its records as their words leave the reorder buffer, one word per cycle, and it
+decides on a record once it holds the word in which the record starts and the two after it. It issues reads
+ahead of the parser, one per bank and cycle, and the reorder buffer holds 32 words. The words up to two past the
+one in which the next record starts are needed, and reads run at most 16 words (the lead) past them. The lead
+covers the read round trip, so a frame of short records is still read at one word per cycle. Without
+first-frame priority the reads also stay within 8 words of the end that the records still allowed would reach if
+each were 10 bytes, the smallest record, so a datagram that ends at its range end or at the sampled newest reads
+at most 8 words past its records. Once the last allowed record is taken, reads stop at its last word, and they
+never pass the words of the size limit. A first frame keeps the 8-word limit for its last allowed record only,
+because under that limit each record waits one read round trip for the parse of the one before it. The limit
+lags the parser by one cycle, which can only hold reads back.
+
+Words read for one datagram whose records take B bytes (a record dropped for an uncorrectable error counts in
+B), and never more than (size limit - 6) / 8:
+
+======================================================================================== ================
+datagram                                                                                 words read
+======================================================================================== ================
+ends at its size limit, or at its range end or the sampled newest without first-frame    (B + 78) / 8
+priority or with one record
+ends before a gap, a failed check or a record that does not fit, or is a first frame of  (B + 159) / 8
+two or more records that ends at its range end or the sampled newest
+======================================================================================== ================
+
+The reader testbench counts every build's reads against this table. Its case ``early`` builds datagrams that
+end at each of these points, and its case ``speed`` builds full frames of records of 8 to 1,450 bytes, ended by
+the size limit and by the count. At a read latency of 12 cycles a first frame took 208 to 222 cycles and a
+continuation 208 to 257, the most for eight records of 178 bytes that end at their count. Before the lead was
+limited every frame took 208 to 213 cycles, and a datagram of three words that ends at its range end read 31
+words.
+
 History
 -------
 
@@ -1284,36 +1315,50 @@ accesses, because consecutive words lie in alternate banks.
      - 800 MB/s
    * - logging, 1 Gb/s feed of 1,450-byte payloads, 183 word writes per 1,516 wire bytes
      - 121 MB/s (0.30 words per cycle)
-   * - readout at the 4 Gb/s cap, 1,452 record bytes per 1,538 wire bytes, and up to four extra words per
-       datagram for alignment and the next record's header
-     - 483 MB/s (1.21 words per cycle)
+   * - readout at the 4 Gb/s cap, (B + 78) / 8 words for B record bytes per datagram (section Datagram
+       building), the most at 1,386 record bytes per 1,472 wire bytes
+     - 497 MB/s (1.24 words per cycle)
    * - demand
-     - 604 MB/s
-   * - SRAM cycles at the demand, R + 3W = 60.4 M + 3 x 15.1 M
-     - 105.8 M of 150 M per second
+     - 618 MB/s
+   * - SRAM cycles at the demand, R + 3W = 62.2 M + 3 x 15.1 M
+     - 107.5 M of 150 M per second
 
 Write fraction. A record of payload P bytes touches at most (P + 16) / 8 words, and at 1 Gb/s a feed frame of
 P bytes takes P + 66 wire bytes (84 for the smallest payloads, which are padded). The logger therefore writes
 at most W = 125 M x (P + 16) / (8 (P + 66)) words per second, which grows with P, from 4.5 M (at most three
-words for each of 1.49 M records of 8 bytes, 3.3 M on average) to 15.1 M at 1,450 bytes. Readout at the cap
-reads at most R = 60.4 M words per second (the table) whatever the record sizes, because a datagram of D wire
-bytes needs at most (D - 86) / 8 + 4 words and the cap allows 500 M / D datagrams per second, which gives the
-most words for D = 1,538. The largest write fraction W / (R + W) is therefore 0.20, with the largest payloads, against
-0.07 with the smallest. If every write were isolated between reads, the bus would need R + 3 W SRAM cycles per
-second, which is 105.8 M of the 150 M available (70%) in the worst case and 73.8 M with the smallest payloads.
-The logger's bursts (section Bank arbiter) keep a burst's writes together in both bank FIFOs, so with the
-controller serving them as one run there are at most two idle cycles per burst. That is one burst per record
-and one per eight words: 79.3 M cycles per second with the largest payloads and 66.7 M with the smallest (1.49
-M records of 2.25 words on average). Rebuilt datagrams read again and are not counted. The full-length run
-measures the sustained figure.
+words for each of 1.49 M records of 8 bytes, 3.3 M on average) to 15.1 M at 1,450 bytes.
+
+Readout at the cap reads at most R = 62.2 M words per second whatever the record sizes, as long as datagrams
+end at their size limit, their range end or the sampled newest (the first row of the table of words read in
+section Datagram building). The cap allows 500 M / D datagrams of D = B + 86 wire bytes per second, and each
+reads at most (B + 78) / 8 words, which gives 62.5 M x (D - 8) / D. The words of the largest size limit, 183,
+cut this off for long datagrams, so the most is 62.2 M at D = 1,472, and 59.5 M at D = 1,538. The largest write
+fraction W / (R + W) is therefore 0.20, with the largest payloads, against 0.07 with the smallest. If every
+write were isolated between reads, the bus would need R + 3 W SRAM cycles per second, which is 107.5 M of the
+150 M available (72%) in the worst case and 75.7 M with the smallest payloads. The logger's bursts (section
+Bank arbiter) keep a burst's writes together in both bank FIFOs, so with the controller serving them as one run
+there are at most two idle cycles per burst. That is one burst per record and one per eight words: 81.1 M
+cycles per second with the largest payloads and 68.5 M with the smallest (1.49 M records of 2.25 words on
+average). Rebuilt datagrams read again and are not counted. The full-length run measures the sustained figure.
+
+Datagrams of the second row of that table read up to 10 words more. If every datagram at the cap were of that
+kind, readout would read 62.5 M x (D + 73) / D words per second, 110 M at D = 96 (one 10-byte record) and 67 M at
+D = 1,000, and with logging that is more than the arbiter's 100 M grants per second at small D. Egress then
+falls below the cap, while logging keeps its priority. In a session's own stream such datagrams are rare, because
+one that ends before a gap is followed by a MISSING status that reads nothing, and one that ends before a record
+that does not fit is followed by the datagram that carries that record. A gap after every 10-byte record gives
+58 M words per second, and a feed that alternates payloads of 8 and 1,450 bytes gives 62.5 M. The workload that
+approaches the bound is a stream of first frames of two or more short records each, for example requests for
+two 10-byte records at the cap, which read 105.5 M words per second at D = 106. A datagram that ends at an
+uncorrectable error has read the dropped record as well, and such datagrams are left out of the bound.
 
 The requirement states the demand as 625 MB/s (125 MB/s of feed and 500 MB/s of egress at line rate), which
-bounds the 604 MB/s above, and the SRAM capacity as 840 MB/s, a 64-bit path at 150 MHz at 70% efficiency. At
+bounds the 618 MB/s above, and the SRAM capacity as 840 MB/s, a 64-bit path at 150 MHz at 70% efficiency. At
 the demand's write fraction the controller carries 857 MB/s with every write isolated (71% efficiency), above the
-stated 840 MB/s, and the demand takes 70% of the SRAM cycles. Alternating reads and writes would give 600 MB/s,
+stated 840 MB/s, and the demand takes 72% of the SRAM cycles. Alternating reads and writes would give 600 MB/s,
 but a write fraction of 0.5 cannot occur at the demand, because logging is at most a fifth of it. The arbiter's
 two grants per core cycle cap the core side at 800 MB/s, so more than 800 MB/s cannot be used. The return path
-needs 60.4 M words/s at the cap, and one response FIFO popped once per cycle (50 M words/s) would not carry it.
+needs 62.2 M words/s at the cap, and one response FIFO popped once per cycle (50 M words/s) would not carry it.
 In the chip form each bank is a single-port macro with one access per core cycle, so the 800 MB/s figure holds
 at 50 MHz and scales with the core clock.
 
