@@ -34,8 +34,10 @@ TIMEOUT_trace_wrap := 7200
 RESET_CASES := reset_core reset_rx reset_sram reset_tx reset_usb
 FOUR_STATE_CASE := four_state
 MUTANT_CASES := smoke errors gap pacing_request_phase reset_core
+# first-frame latency with the read lead and the logger, on both forms, outside CI
+LEAD_CASES := latency_count_end latency_logger_phase latency_logger_idle
 
-.PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history unit-header mutant-history sim sim-fpga sim-asic sim-host sim-reset sim-closure \
+.PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history unit-header mutant-history sim sim-fpga sim-asic sim-host sim-reset sim-closure sim-lead \
         four-state synth pack pins \
         pnr pnr-seeds hold-probe bit crossings model mutants mutant-sim mutant-pins long long-asic long-fpga netlist-smoke \
         release clean
@@ -109,8 +111,8 @@ $(BUILD)/sim/%.built: $(BUILD)/sim/%.sources
 	  --files $(if $(filter asic,$*),fpga/files_asic.f,fpga/files_fpga_sim.f)
 	@touch $@
 
-$(foreach case,$(sort $(CI_CASES) $(HOST_CASES) $(RESET_CASES) $(CLOSURE_CASES)),$(eval $(call scenario,$(case),fpga)))
-$(foreach case,$(sort $(CI_ASIC_CASES) $(HOST_CASES) $(RESET_CASES) $(CLOSURE_CASES)),$(eval $(call scenario,$(case),asic)))
+$(foreach case,$(sort $(CI_CASES) $(HOST_CASES) $(RESET_CASES) $(CLOSURE_CASES) $(LEAD_CASES)),$(eval $(call scenario,$(case),fpga)))
+$(foreach case,$(sort $(CI_ASIC_CASES) $(HOST_CASES) $(RESET_CASES) $(CLOSURE_CASES) $(LEAD_CASES)),$(eval $(call scenario,$(case),asic)))
 
 sim-fpga: $(foreach case,$(CI_CASES),$(BUILD)/sim/fpga/$(case)/check.txt)
 sim-asic: $(foreach case,$(CI_ASIC_CASES),$(BUILD)/sim/asic/$(case)/check.txt)
@@ -134,6 +136,11 @@ CLOSURE_CHECKS := $(foreach form,asic fpga,$(foreach case,$(CLOSURE_CASES),$(BUI
 
 sim-closure: $(CLOSURE_CHECKS)
 	@for file in $(CLOSURE_CHECKS); do echo "$$file: $$(tail -1 $$file)"; done
+
+LEAD_CHECKS := $(foreach form,asic fpga,$(foreach case,$(LEAD_CASES),$(BUILD)/sim/$(form)/$(case)/check.txt))
+
+sim-lead: $(LEAD_CHECKS)
+	@for file in $(LEAD_CHECKS); do echo "$$file: $$(grep latency: $$file)"; done
 
 four-state: ref
 	@mkdir -p $(BUILD)/four-state

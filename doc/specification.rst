@@ -909,33 +909,50 @@ step                                                                            
 ==================================================================================== ======
 RX MAC, field extractor, crossing into the core                                      21
 request parser, accept operation, scheduler proposal, dispatch operation, job        29
-reader, dispatch lookup to result, 1,514-byte frame (182 words after the header)     206
+reader, dispatch lookup to result, 1,514-byte frame (182 words after the header)     216
+feed logger, bursts ahead of the reader's first and last reads                       8
 header writer, result to header written                                              12
 reader done operation, hand-off side pipe, crossing to TX, cap grant, preamble       25
-total                                                                                293
+total                                                                                311
 ==================================================================================== ======
 
-The write path into a port's TX slots takes one 64-bit word per cycle, so the frame's words rather than the
-bank reads set the reader's time. A frame of 1,514 bytes is 190 words. The reader writes the 182 words after
-the header and needs about 17 cycles more for its lookup, the read latency and the post-read check, as when it
-wrote the header words itself (207 cycles for 190 words), and one cycle more, because its last word leaves its
-queue in the cycle after its grant (section TX slots). The registered arbiters add 6 cycles to that row. The
-lookup arbiter adds 2 to the dispatch lookup and 2 to the post-read check, which follows the frame's last
-words, and the bank arbiter adds 2 to the first read (the head of its entry and the command stage). The two
-places of each reader entry keep the reads ahead of the words, so the words still set the reader's time. The
-receive row includes the registered write into the RX crossing, and the last row the egress cap's registered
-round trip (section Egress cap) and the port's registered copy of the microsecond count, about 3 core cycles
-together. The header writer's row was measured in simulation for a result that finds it idle (section Header
-writer), and each header that it writes ahead of this one adds 8 cycles. One full-size first frame thus starts
-within about 293 cycles (5.9 us) of its request. A frame of W wire bytes takes about 103 + (W - 24) / 8
-cycles. The parser's row includes the five cycles in which the descriptor is granted and its four beats are
-taken.
+The write path into a port's TX slots takes one 64-bit word per cycle, so the frame's words rather than the bank
+reads set the reader's time. A frame of 1,514 bytes is 190 words. The reader writes the 182 words after the header
+and needs about 17 cycles more for its lookup, the read latency and the post-read check, as when it wrote the header
+words itself (207 cycles for 190 words), and one cycle more, because its last word leaves its queue in the cycle
+after its grant (section TX slots). The registered arbiters add 6 cycles to that row. The lookup arbiter adds 2 to
+the dispatch lookup and 2 to the post-read check, which follows the frame's last words, and the bank arbiter adds 2
+to the first read (the head of its entry and the command stage). The two places of each reader entry keep the reads
+ahead of the words, so the words still set the reader's time. A first frame that ends at its count reads only 9
+words of its last allowed record before it has parsed that record's length (section Datagram building), and then
+waits one read round trip for the rest. That adds 10 cycles to the row. In the scenario ``latency_count_end`` (first
+frames of 8 records of 178 bytes and of 16 records of 88 bytes that end at their count) the longest counted wait
+grew by 10 cycles on the FPGA form and by 3 in the chip form when the lead was limited. The receive row includes the
+registered write into the RX crossing, and the last row the egress cap's registered round trip (section Egress cap)
+and the port's registered copy of the microsecond count, about 3 core cycles together. The header writer's row was
+measured in simulation for a result that finds it idle (section Header writer), and each header that it writes ahead
+of this one adds 8 cycles. One full-size first frame thus starts within about 311 cycles (6.2 us) of its request. A
+frame of W wire bytes takes about 111 + (W - 24) / 8 cycles, and 10 more if its last record is longer than about 64
+bytes. The parser's row includes the five cycles in which the descriptor is granted and its four beats are taken.
+
+The logger has priority at both banks. While it writes a record it adds at most one word per cycle to its write
+queues, so a burst of 8 words, which takes both banks for 4 cycles, comes at most every 8 cycles (about every 9.4 at
+the 0.85 words per cycle that it reaches). Between bursts the banks give the reader two words per cycle (section
+Bank arbiter), so over a burst period it can read at least the one word per cycle that its write path takes, and its
+lead of 16 words carries it through each burst. The logger therefore delays a first frame only where a burst holds
+its first read or its last read, which the post-read check waits for, by at most 4 cycles each. The logger row is
+this bound. The scenario ``latency_logger_phase`` requests single-record first frames at 60 phases 10 cycles apart
+through the record period of a 1 Gb/s feed of maximum payloads, and ``latency_logger_idle`` makes the same requests
+with the feed idle. In the chip form their longest counted waits were 5.693 and 5.597 us, 5 cycles apart. The
+history unit case ``stream`` bounds the share that the logger leaves a reader with first-frame priority (at least
+1.65 words per cycle with the feed at line rate), and the bank arbiter check bound into the history store asserts
+the logger's priority and the waits of the other readers in every Verilator top-level run.
 
 Header waits. A header waits for the crossbar only while a reader writes a first frame into another slot of the
 same port, and the two then take turns, so no header takes more than 16 cycles. A first frame's header waits for
 at most the header under way and the headers of the first frames of the four other ports, which are taken ahead
 of every header without priority, 80 cycles in all. With its own header at 17 cycles (16 and the cycle from its
-last word to its mark), a full-size first frame then starts about 378 cycles (7.6 us) after its request. A first
+last word to its mark), a full-size first frame then starts about 396 cycles (7.9 us) after its request. A first
 frame's own words are slowed by 8 cycles for each continuation header of its port written meanwhile.
 
 First frames on different ports. Readers write into the slots of their own ports in parallel. The banks give the
@@ -946,8 +963,12 @@ frame holds the cap level negative for 2 ns per wire byte, which is 0.8 cycles p
 counted. A younger frame that is read to its end while an older one is still being read gains no cap time,
 but it reads at 0.70 words per cycle while the older one reads at one, so it is still read within the 190
 cycles of a full-size frame. Their headers are written one at a time, which delays the last of five by at most
-32 cycles. First frames that arrive together on the five ports therefore each start within about 345 cycles of
-counted time, which includes the 20 cycles that the last request waits in the parser.
+32 cycles. While the logger writes a record, the readers keep only about 1.15 words per cycle, and the 0.30
+words per cycle above are its average. Five full-size first frames are read within about 550 cycles, and in
+any 550 cycles the logger takes at most one record's 183 grants, because its records start 606 cycles apart,
+against the 165 that the average allows, so the last frame can be read 9 cycles later. First frames that arrive
+together on the five ports therefore each start within about 364 cycles (7.3 us) of counted time, which includes
+the 20 cycles that the last request waits in the parser and the 10 cycles of the last frame's count.
 
 Two first frames on one port. A port holds one first frame at a time, so a second request that arrives 0.688 us
 after the first (one request frame of 86 wire bytes at 8 ns per byte) has its first frame built after the first
