@@ -973,11 +973,11 @@ the 20 cycles that the last request waits in the parser and the 10 cycles of the
 Two first frames on one port. A port holds one first frame at a time, so a second request that arrives 0.688 us
 after the first (one request frame of 86 wire bytes at 8 ns per byte) has its first frame built after the first
 one starts and started after the first one ends. With W the wire bytes of the first request's first frame, that
-frame starts at most 1.70 us + 2.5 ns x W after its request, takes 8 ns x W on the wire and holds the cap
+frame starts at most 2.06 us + 2.5 ns x W after its request, takes 8 ns x W on the wire and holds the cap
 negative for 2 ns x W. Counted without the exclusion for an earlier first datagram, the second frame starts
-1.01 us + 8.5 ns x W after its request, which is within 10 us only while W is at most about 1,060 wire bytes. Two
+1.37 us + 8.5 ns x W after its request, which is within 10 us only while W is at most about 1,015 wire bytes. Two
 full-size first frames on one port cannot both start within 10 us, because the second waits 12.3 us of wire
-time (1,538 wire bytes at 8 ns) for the first and starts about 14.1 us of counted time after its request. The
+time (1,538 wire bytes at 8 ns) for the first and starts about 14.4 us of counted time after its request. The
 requirement's 10 us and the 1 Gb/s line rate contradict each other in this case. The requirement's 10 us is
 kept, and an earlier request's first datagram on the same port counts as a frame under way.
 
