@@ -943,10 +943,11 @@ lead of 16 words carries it through each burst. The logger therefore delays a fi
 its first read or its last read, which the post-read check waits for, by at most 4 cycles each. The logger row is
 this bound. The scenario ``latency_logger_phase`` requests single-record first frames at 60 phases 10 cycles apart
 through the record period of a 1 Gb/s feed of maximum payloads, and ``latency_logger_idle`` makes the same requests
-with the feed idle. In the chip form their longest counted waits were 5.693 and 5.597 us, 5 cycles apart. The
-history unit case ``stream`` bounds the share that the logger leaves a reader with first-frame priority (at least
-1.65 words per cycle with the feed at line rate), and the bank arbiter check bound into the history store asserts
-the logger's priority and the waits of the other readers in every Verilator top-level run.
+with the feed idle. Their longest counted waits were 5.693 and 5.597 us in the chip form and 5.984 and 5.888 us on
+the FPGA form, 5 cycles apart in both. The history unit case ``stream`` bounds the share that the logger leaves a
+reader with first-frame priority (at least 1.65 words per cycle with the feed at line rate), and the bank arbiter
+check bound into the history store asserts the logger's priority and the waits of the other readers in every
+Verilator top-level run.
 
 Header waits. A header waits for the crossbar only while a reader writes a first frame into another slot of the
 same port, and the two then take turns, so no header takes more than 16 cycles. A first frame's header waits for
