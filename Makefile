@@ -145,6 +145,11 @@ BURST_CHECKS := $(foreach form,asic fpga,$(foreach case,$(BURST_CASES),$(BUILD)/
 sim-burst: $(BURST_CHECKS)
 	@for file in $(BURST_CHECKS); do echo "$$file: $$(tail -1 $$file)"; done
 
+LEAD_CHECKS := $(foreach form,asic fpga,$(foreach case,$(LEAD_CASES),$(BUILD)/sim/$(form)/$(case)/check.txt))
+
+sim-lead: $(LEAD_CHECKS)
+	@for file in $(LEAD_CHECKS); do echo "$$file: $$(grep latency: $$file)"; done
+
 four-state: ref
 	@mkdir -p $(BUILD)/four-state
 	rm -rf $(BUILD)/four-state/ev
