@@ -344,9 +344,9 @@ side with strobes in flight, and the 10 us budget with registered arbiters. Five
        miss 10 us.
      - high
      - The port's receive side raises the hold when it recognizes the request's header, against its own copy
-       of the addresses, through a crossing from its RX clock into the TX domain, at least 11 TX cycles before
-       the last byte. The parser lifts it when it drops the request, and a port drops a cap grant that would
-       break a hold (the charge stays).
+       of the addresses, through a crossing from its RX clock into the TX domain, at least 84 ns (10.5 TX
+       cycles) before the last byte. The parser lifts it when it drops the request, and a port drops a cap
+       grant that would break a hold (the charge stays).
      - port unit testbench ``tb_port_rx`` (hold lead and release phase checks), ``tb_port_tx``,
        ``pacing_request_phase``
    * - 32

@@ -765,13 +765,38 @@ received during the write can meet a mix of old and new bits, as it can while th
 PORT_MAC.
 
 The hold is raised from frame byte 45, the session's low byte, and crosses from the RX clock into the TX domain
-through a crossing of its own. The raise is written into that crossing 3.5 RX cycles after the second nibble of
-byte 45 is sampled at the pins. It reaches the port's hold table after up to one TX cycle of phase and four TX
-cycles more (two synchronizer stages, the empty flag and the merge register below), 60 to 68 ns after byte 45.
+through a crossing of its own. The raise passes the registers below, timed from the falling RXC edge at which
+the second nibble of byte 45 is sampled at the pins. The raise is written into the crossing 3.5 RX cycles after
+that edge. The first synchronizer stage takes it up to one TX cycle later, and each register after it adds one
+TX cycle.
+
+=========================================================  =====  ===================
+register                                                   clock  after byte 45
+=========================================================  =====  ===================
+IDDR output                                                RX     4 ns
+byte stage (``rx_byte``)                                   RX     12 ns
+raise register (``hold_raise``)                            RX     20 ns
+crossing write pointer                                     RX     28 ns
+first synchronizer stage                                   TX     28 to 36 ns
+second synchronizer stage                                  TX     36 to 44 ns
+empty flag                                                 TX     44 to 52 ns
+merge register (see below)                                 TX     52 to 60 ns
+entry register of the port's TX logic (``held``)           TX     60 to 68 ns
+hold table                                                 TX     68 to 76 ns
+=========================================================  =====  ===================
+
 The request's last byte (byte 65, the end of its FCS) is sampled 160 ns after byte 45, so the hold is in the
-table 92 to 100 ns (at least 11 TX cycles) before it, and the start logic sees it one TX cycle earlier still. A
-continuation whose start is decided after the request's last byte is therefore held. The port unit testbench
-requires the 11 cycles of every request.
+table 84 to 92 ns (at least 10.5 TX cycles) before it. In clock cycles the lead is 16.5 RX cycles less 5 to 6 TX
+cycles, which is at least 83.987 ns with the receive clock 100 ppm fast. The hold event enters the port's TX
+logic from the merge register two TX cycles before the table write, so the first start cycle that it stops (see
+below) is the one that begins with the table write.
+
+A continuation that starts at the TX pins after the request's last byte must be held. Its first preamble nibble
+reaches the pins 3 TX cycles after its start cycle begins (section Egress cap), so the hold must be in the table
+24 ns before the last byte. The lead leaves 60 ns (7.5 TX cycles) of margin over that need, and 52 ns when a
+synchronizer stage resolves one cycle late. A continuation whose start is decided after the last byte also
+starts after it, so it is held as well. The port unit testbench requires a lead of 16.5 RX cycles at 100 ppm
+fast less 6 TX cycles for every request, so one more register anywhere on the path fails it.
 
 While holds are outstanding, the port starts a continuation frame only if the frame will end (its wire bytes at
 8 ns each) before the oldest hold's deadline, and never a continuation of a session that has a hold outstanding.

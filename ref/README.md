@@ -142,8 +142,8 @@ session's own bucket when another frame of the session started after the last by
 replayed bucket again holds the first datagram. A qualifying request's first datagram that starts ahead of that
 of a qualifying request received earlier on the same port fails, unless the earlier session had such a wait.
 
-The hold test follows the Hold rule of the specification. The hold is in the port's table at least 92 ns
-before the request's last byte and stops every start at least 52 ns before it at the pins, so a continuation
+The hold test follows the Hold rule of the specification. The hold is in the port's table at least 84 ns
+before the request's last byte and stops every start at least 60 ns before it at the pins, so a continuation
 that starts after the last byte was started in spite of the hold. The test applies to the requests of the
 latency test and is skipped for a request with four or more other request frames on its port within 10 us of
 its last byte, because a fifth hold takes the place of the newest. The latency test alone cannot show a late
