@@ -237,6 +237,8 @@ plant granted_cancel rtl/port/port_tx.sv tb_port_tx race \
   'cancel_pending && offer_quiet &&' 'cancel_pending &&'
 plant late_raise rtl/port/rgmii_rx.sv tb_port_rx lead \
   'take && select.check_push && address_match' 'take && select.count && address_match'
+plant raise_stage rtl/port/port_rx.sv tb_port_rx lead \
+  '.DEPTH_LOG2(2)) u_xfifo_raise (' ".DEPTH_LOG2(2), .RAM(1'b1)) u_xfifo_raise ("
 plant no_withdraw rtl/port/port_rx_core.sv tb_port_rx stale \
   'assign withdraw  = crossing_reset && &beats_held;' "assign withdraw  = 1'b0;"
 plant release_unshadowed rtl/port/rgmii_port.sv tb_port_rx release \

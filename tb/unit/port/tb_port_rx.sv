@@ -499,9 +499,10 @@ module tb_port_rx;
     end
 
   // hold lead over the request's last byte
-  // The raise must be in the TX side's hold table HOLD_LEAD TX cycles before
-  // the last byte of its request has been sampled at the pins.
-  localparam real HOLD_LEAD_NS = 8.0 * 11;
+  // The raise must be in the TX side's hold table 16.5 RX cycles less 6 TX
+  // cycles before the last byte of its request is sampled at the pins, with
+  // the RX clock 100 ppm fast. One more register on the path fails this.
+  localparam real HOLD_LEAD_NS = 16.5 * 8.0 * (1.0 - 100.0e-6) - 6.0 * 8.0;
 
   real last_fall;
   bit  dv_seen;
@@ -527,7 +528,7 @@ module tb_port_rx;
       if (lead < least_lead)
         least_lead = lead;
       if (lead < HOLD_LEAD_NS)
-        fail("lead", $sformatf("hold raised %0.1f ns before its request's last byte, %0.1f needed",
+        fail("lead", $sformatf("hold raised %0.3f ns before its request's last byte, %0.3f needed",
                                lead, HOLD_LEAD_NS));
     end
 
@@ -877,7 +878,7 @@ module tb_port_rx;
                counters[p][4], counters[p][5], counters[p][6], counters[p][7]);
     $display("feed frames %0d, holds %0d, ended by their frames %0d", feed_frames_seen, holds_seen,
              fails_seen);
-    $display("hold lead over the request's last byte at least %0.1f ns in %0d requests, %0d releases",
+    $display("hold lead over the request's last byte at least %0.3f ns in %0d requests, %0d releases",
              least_lead, leads_measured, releases_sent);
     if (leads_measured == 0)
       fail("lead", "no hold was timed");
