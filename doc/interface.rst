@@ -99,7 +99,11 @@ address and control pins. A history bank is SRAM address bit A[0], and it is iss
 BW# is held low, so every write covers all four byte lanes of both parts.
 
 One cycle after it chooses a command, the controller sends each data part a registered strobe (valid, write,
-bank), three cycles ahead of the command's bus cycle. The data part registers the strobe again, takes the head
+bank), five cycles ahead of the command's bus cycle. The strobe passes two link registers on its way, because
+SRAM 0's data part lies across the die from the controller and one 150 MHz cycle does not cover that route, and
+the controller's address and control outputs wait the same two cycles. SRAM 1's part gets the same stages, so
+both parts stay in step. Each part's service flag returns to the controller through two link registers as well.
+The data part registers the strobe again, takes the head
 of that bank's write-data FIFO for a write, and answers every command into that bank's read-data FIFO in strobe
 order: a read with its captured data, a write once its data has been driven. The core pops the two halves of a
 bank and that bank's tag FIFO together once all three hold data, for both banks in every core cycle, so a write
@@ -109,7 +113,9 @@ edge at which the command enters its output registers.
 ===== ==============================================================================
 edge  step
 ===== ==============================================================================
--1    command chosen in the cycle before, issue and strobe registers loaded
+-3    command chosen in the cycle before, issue and strobe registers loaded
+-2    first address and control delay register, first strobe link register
+-1    second address and control delay register, second strobe link register
 0     A, CE#, WE# output registers; strobe registered in each data part
 1     write word and per-pin drive enables registered in the data parts
 2     DQ output and output-enable registers (write data on the bus)

@@ -1486,7 +1486,8 @@ The TX sides of ports 1 and 2 and of ports 3 to 5 sit on their edges beside the 
 between them at the top reaches every port through the same two link registers in each direction (section
 Egress cap), so no TX path crosses the die in one TX cycle. The SRAM controller drives the shared address and
 control pins of bank 4, and each data part drives and captures its own SRAM's 36 data bits, so only the
-registered strobes cross the die at 150 MHz. The core units (session engine, readers, crossbar, header writer,
+strobes and the service flags cross the die at 150 MHz, each through two link registers (Retransmission server
+interface, section SRAM interface). The core units (session engine, readers, crossbar, header writer,
 history store, host side) are not constrained, and every path between them leaves and enters a register.
 
 PLL settings

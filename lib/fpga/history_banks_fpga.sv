@@ -46,6 +46,7 @@ module history_banks_fpga
   // holds twice that, so none of them fills even with its far pointer late.
   localparam int OPEN_LOG2 = 4;
   localparam int FIFO_LOG2 = OPEN_LOG2 + 1;
+  localparam int LINK_STAGES = 2;
 
   logic [1:0]                  held_valid;
   logic [1:0]                  held_write;
@@ -59,6 +60,10 @@ module history_banks_fpga
   logic [1:0][1:0][35:0]       read_half;
   logic [1:0][1:0]             read_up;
   logic [1:0]                  part_up;
+  logic [1:0]                  part_seen;
+  logic [1:0]                  link_valid;
+  logic [1:0]                  link_write;
+  logic [1:0]                  link_bank;
   logic [1:0]                  strobe_valid;
   logic [1:0]                  strobe_write;
   logic [1:0]                  strobe_bank;
@@ -155,7 +160,7 @@ module history_banks_fpga
   end
 
   // controller, address and control pins (bank 4)
-  sram_nobl_ctrl #(.DEPTH_LOG2(FIFO_LOG2)) u_controller (
+  sram_nobl_ctrl #(.DEPTH_LOG2(FIFO_LOG2), .LINK_STAGES(LINK_STAGES)) u_controller (
     .clk           (clk),
     .rst_n         (rst_n),
     .clk_sram      (clk_sram),
@@ -164,7 +169,7 @@ module history_banks_fpga
     .cmd_write     (held_write),
     .cmd_addr      (held_addr),
     .cmd_up        (command_up),
-    .part_up       (part_up),
+    .part_up       (part_seen),
     .strobe_valid  (strobe_valid),
     .strobe_write  (strobe_write),
     .strobe_bank   (strobe_bank),
@@ -174,6 +179,36 @@ module history_banks_fpga
     .sram_adv_ld_n (sram_adv_ld_n),
     .sram_oe_n     (sram_oe_n)
   );
+
+  // strobe and service links
+  // SRAM 0's data part lies across the die from the controller, so its
+  // strobes and its service flag pass LINK_STAGES registers on the way, which
+  // the placer spreads along the route. SRAM 1 gets the same stages to keep
+  // both parts in step. The copies are device flip-flops because synthesis
+  // merges equal registers.
+  for (genvar p = 0; p < 2; p++) begin : g_link
+    logic [LINK_STAGES:0] valid_stage;
+    logic [LINK_STAGES:0] write_stage;
+    logic [LINK_STAGES:0] bank_stage;
+    logic [LINK_STAGES:0] up_stage;
+
+    assign valid_stage[0] = strobe_valid[p];
+    assign write_stage[0] = strobe_write[p];
+    assign bank_stage[0]  = strobe_bank[p];
+    assign up_stage[0]    = part_up[p];
+
+    for (genvar k = 1; k <= LINK_STAGES; k++) begin : g_stage
+      (* keep *) FD1S3DX u_valid (.CD(!rst_sram_n), .D(valid_stage[k-1]), .CK(clk_sram), .Q(valid_stage[k]));
+      (* keep *) FD1S3DX u_write (.CD(!rst_sram_n), .D(write_stage[k-1]), .CK(clk_sram), .Q(write_stage[k]));
+      (* keep *) FD1S3DX u_bank  (.CD(!rst_sram_n), .D(bank_stage[k-1]),  .CK(clk_sram), .Q(bank_stage[k]));
+      (* keep *) FD1S3DX u_up    (.CD(!rst_sram_n), .D(up_stage[k-1]),    .CK(clk_sram), .Q(up_stage[k]));
+    end
+
+    assign link_valid[p] = valid_stage[LINK_STAGES];
+    assign link_write[p] = write_stage[LINK_STAGES];
+    assign link_bank[p]  = bank_stage[LINK_STAGES];
+    assign part_seen[p]  = up_stage[LINK_STAGES];
+  end
 
   // data parts, SRAM 0 (bank 6) and SRAM 1 (bank 3)
   sram_data_part #(.CAPTURE_CYCLES(CAPTURE_CYCLES), .DQ_DELAY(DQ_DELAY), .DEPTH_LOG2(FIFO_LOG2)) u_data0 (
@@ -189,9 +224,9 @@ module history_banks_fpga
     .read_ready   ({read_ready[1][0], read_ready[0][0]}),
     .read_data    ({read_half[1][0], read_half[0][0]}),
     .read_up      ({read_up[1][0], read_up[0][0]}),
-    .strobe_valid (strobe_valid[0]),
-    .strobe_write (strobe_write[0]),
-    .strobe_bank  (strobe_bank[0]),
+    .strobe_valid (link_valid[0]),
+    .strobe_write (link_write[0]),
+    .strobe_bank  (link_bank[0]),
     .part_up      (part_up[0]),
     .dq           (sram0_dq),
     .bw_n         (sram0_bw_n),
@@ -211,9 +246,9 @@ module history_banks_fpga
     .read_ready   ({read_ready[1][1], read_ready[0][1]}),
     .read_data    ({read_half[1][1], read_half[0][1]}),
     .read_up      ({read_up[1][1], read_up[0][1]}),
-    .strobe_valid (strobe_valid[1]),
-    .strobe_write (strobe_write[1]),
-    .strobe_bank  (strobe_bank[1]),
+    .strobe_valid (link_valid[1]),
+    .strobe_write (link_write[1]),
+    .strobe_bank  (link_bank[1]),
     .part_up      (part_up[1]),
     .dq           (sram1_dq),
     .bw_n         (sram1_bw_n),

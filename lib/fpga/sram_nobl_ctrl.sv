@@ -1,7 +1,8 @@
 module sram_nobl_ctrl
   import retx_pkg::*;
 #(
-  parameter int DEPTH_LOG2 = 5
+  parameter int DEPTH_LOG2   = 5,
+  parameter int LINK_STAGES  = 2
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -170,16 +171,44 @@ module sram_nobl_ctrl
     (* keep *) FD1S3DX u_bank  (.CD(!rst_sram_n), .D(select), .CK(clk_sram), .Q(strobe_bank[p]));
   end
 
+  // The pins wait as many cycles as the strobes take through their link
+  // stages to the far data part.
+  logic [LINK_STAGES:0][WADDR_W-1:0] address_delay;
+  logic [LINK_STAGES:0]              valid_delay;
+  logic [LINK_STAGES:0]              write_delay;
+
+  assign address_delay[0] = {issue_addr, issue_bank};
+  assign valid_delay[0]   = issue_valid;
+  assign write_delay[0]   = issue_write;
+
+  for (genvar k = 1; k <= LINK_STAGES; k++) begin : g_delay
+    always_ff @(posedge clk_sram or negedge rst_sram_n)
+      if (!rst_sram_n)
+        valid_delay[k] <= 1'b0;
+      else
+        valid_delay[k] <= valid_delay[k-1];
+
+    always_ff @(posedge clk_sram) begin
+      address_delay[k] <= address_delay[k-1];
+      write_delay[k]   <= write_delay[k-1];
+    end
+  end
+
   // address and control pins, registered in their I/O cells
   logic [WADDR_W-1:0] address_out;
-  assign address_out = {issue_addr, issue_bank};
+  logic               valid_out;
+  logic               write_out;
+
+  assign address_out = address_delay[LINK_STAGES];
+  assign valid_out   = valid_delay[LINK_STAGES];
+  assign write_out   = write_delay[LINK_STAGES];
 
   for (genvar i = 0; i < WADDR_W; i++) begin : g_address
     OFS1P3DX u_register (.CD(1'b0), .SP(1'b1), .SCLK(clk_sram), .D(address_out[i]), .Q(sram_a[i]));
   end
 
-  OFS1P3BX u_ce_register  (.PD(1'b0), .SP(1'b1), .SCLK(clk_sram), .D(!issue_valid), .Q(sram_ce_n));
-  OFS1P3BX u_we_register  (.PD(1'b0), .SP(1'b1), .SCLK(clk_sram), .D(!(issue_valid && issue_write)), .Q(sram_we_n));
+  OFS1P3BX u_ce_register  (.PD(1'b0), .SP(1'b1), .SCLK(clk_sram), .D(!valid_out), .Q(sram_ce_n));
+  OFS1P3BX u_we_register  (.PD(1'b0), .SP(1'b1), .SCLK(clk_sram), .D(!(valid_out && write_out)), .Q(sram_we_n));
   OFS1P3DX u_adv_register (.CD(1'b0), .SP(1'b1), .SCLK(clk_sram), .D(1'b0), .Q(sram_adv_ld_n));
 
   // output enable held high in reset, from a flip-flop next to its pin
