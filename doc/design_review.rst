@@ -228,8 +228,9 @@ TX recovery, the cap's reset level, the loss window and the timing wheel) were r
        holds that nothing ended stood for their full 10 us. A full-size continuation takes 12.3 us and cannot
        start while any hold is outstanding, so a port with steady requests started none.
      - high
-     - A hold carries its request's session. A first frame ends every hold of its session, and the session
-       engine releases a session's holds when it drops the request or discards its first frame for the bucket.
+     - A hold carries its request's session. A first frame ends the oldest hold of its session that was live
+       when the port took its descriptor, and the session engine releases a session's holds when it drops the
+       request or discards its first frame for the bucket.
      - port unit testbench ``tb_port_tx``, session unit case ``holds``
    * - 25
      - A replacing request raises its hold, but the replaced range's continuation is ready and ends before the
