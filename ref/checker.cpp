@@ -222,6 +222,20 @@ bool write_logs(const std::string &directory, const Logs &logs, std::string &err
   return true;
 }
 
+// The replay charges each start at once. The cap charges two cycles after its decision and does not hold the
+// level at the ceiling meanwhile, so both levels agree from the third cycle on.
+std::vector<Window> cap_negative_windows(const std::vector<const TxFrame *> &starts) {
+  std::vector<Window> windows;
+  i64 level = CAP_CEILING, last = 0;
+  for (const TxFrame *frame : starts) {
+    level = std::min(CAP_CEILING, level + (frame->start - last));
+    level -= 2 * (i64(frame->bytes.size()) + 20);
+    last = frame->start;
+    if (level < 0) windows.push_back({frame->start, frame->start - level});
+  }
+  return windows;
+}
+
 int run_checker(const std::string &scenario_path, const std::string &event_directory,
                 const std::string &log_directory, std::string &summary, bool quiet) {
   std::deque<Group> groups;
@@ -631,14 +645,8 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
     cap.summary = "largest 100 us window " + std::to_string(worst) + " wire bytes of " +
                   std::to_string(CAP_WINDOW_BYTES);
 
-    i64 level = 0, last = 0;
-    for (const TxFrame *frame : starts) {
-      level = std::min<i64>(0, level + (frame->start - last));
-      level -= 2 * (i64(frame->bytes.size()) + 20);
-      last = frame->start;
-      cap_negative.push_back({frame->start, frame->start - level});
-      longest_negative = std::max(longest_negative, -level);
-    }
+    cap_negative = cap_negative_windows(starts);
+    for (const Window &window : cap_negative) longest_negative = std::max(longest_negative, window.high - window.low);
   }
 
   {

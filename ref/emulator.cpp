@@ -171,7 +171,7 @@ bool emulate(const Scenario &scenario, Logs &logs, std::string &error, u64 jitte
                      holds[p].end());
     }
 
-    cap = std::min<i64>(0, cap + 8);
+    cap = std::min(CAP_CEILING, cap + 8);
     if (cap < 0) continue;
 
     // one start per cycle, first frames ahead of continuations

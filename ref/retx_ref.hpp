@@ -27,6 +27,10 @@ constexpr i64 CAP_WINDOW_NS = 100000;
 constexpr i64 CAP_WINDOW_BYTES = 50000 + 1538;
 constexpr i64 LATENCY_LIMIT_NS = 10000;
 
+// The egress cap level is kept in half bytes, so that its refill of 4 bytes per 8 ns TX cycle adds one a
+// nanosecond. The ceiling is 3 bytes.
+constexpr i64 CAP_CEILING = 6;
+
 // register map
 constexpr u32 REG_ID = 0x0000;
 constexpr u32 REG_STATUS = 0x0004;
@@ -381,6 +385,9 @@ struct Logs {
 
 bool read_logs(const std::string &directory, Logs &logs, std::vector<std::string> &errors);
 bool write_logs(const std::string &directory, const Logs &logs, std::string &error);
+
+// intervals in which the egress cap level, replayed from starts in time order, is negative
+std::vector<Window> cap_negative_windows(const std::vector<const TxFrame *> &starts);
 
 int run_checker(const std::string &scenario_path, const std::string &event_directory, const std::string &log_directory,
                 std::string &summary, bool quiet);

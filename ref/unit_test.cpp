@@ -401,6 +401,45 @@ void image_tests() {
 }
 
 // checker cases: emulated logs must pass, and each mutation must fail its group
+void cap_tests() {
+  auto frames_of = [](const std::vector<i64> &times, size_t wire) {
+    std::vector<TxFrame> frames;
+    for (i64 time : times) {
+      TxFrame frame;
+      frame.port = 1 + int(frames.size() % 5);
+      frame.start = time;
+      frame.bytes.resize(wire - 20);
+      frames.push_back(frame);
+    }
+    return frames;
+  };
+  auto windows_of = [](const std::vector<TxFrame> &frames) {
+    std::vector<const TxFrame *> starts;
+    for (const TxFrame &frame : frames) starts.push_back(&frame);
+    return cap_negative_windows(starts);
+  };
+
+  // an idle cap holds 3 bytes, so a start of 86 wire bytes leaves it 83 bytes short
+  std::vector<Window> windows = windows_of(frames_of({1000}, 86));
+  expect(windows.size() == 1 && windows[0].low == 1000 && windows[0].high == 1166,
+         "cap replay: 86 wire bytes after an idle cap are refilled in 166 ns");
+
+  // 86-byte frames granted whenever the level is 0 or more follow 168 and 176 ns apart at 4 Gb/s, and no
+  // start may fall where the replayed level is negative
+  std::vector<i64> times;
+  for (i64 time = 0, level = 3; times.size() < 200; time += 8) {
+    level = std::min<i64>(3, level + 4);
+    if (level < 0) continue;
+    times.push_back(time);
+    level -= 86;
+  }
+  windows = windows_of(frames_of(times, 86));
+  bool clear = windows.size() == times.size();
+  for (size_t i = 1; clear && i < times.size(); i++) clear = windows[i - 1].high <= times[i];
+  expect(clear && times[2] - times[0] == 344 && times.back() - times.front() == 199 * 172 - 4,
+         "cap replay: back-to-back 86-byte grants never start while the replayed level is negative");
+}
+
 std::set<std::string> failed_groups(const std::string &summary) {
   std::set<std::string> groups;
   std::istringstream in(summary);
@@ -796,6 +835,7 @@ int main(int argc, char **argv) {
   datagram_tests();
   counter_tests();
   image_tests();
+  cap_tests();
   std::vector<std::string> names;
   for (const std::string &file : list_directory(argv[1]))
     if (file.size() > 4 && file.compare(file.size() - 4, 4, ".scn") == 0) names.push_back(file.substr(0, file.size() - 4));

@@ -136,7 +136,8 @@ Three waits are excluded from a qualifying request's delay. The first is the res
 port at the last byte plus the inter-frame gap. First frames of one port are served in request order, so the
 first datagram of an earlier request on the same port that starts after the last byte counts as a frame under
 way as well, for its whole length plus the gap. The second is every interval in which the egress cap level
-replayed from the observed starts (4 bytes per 8 ns, ceiling zero) is negative. The third is the wait for the
+replayed from the observed starts is negative. The replay refills 4 bytes per 8 ns up to a ceiling of 3 bytes
+and charges each start at once, which gives the cap's own level from the third TX cycle after its decision. The third is the wait for the
 session's own bucket when another frame of the session started after the last byte, up to 1 us after the
 replayed bucket again holds the first datagram. A qualifying request's first datagram that starts ahead of that
 of a qualifying request received earlier on the same port fails, unless the earlier session had such a wait.
@@ -229,7 +230,11 @@ word granularity, the guard at the overwrite edge and the acceptance of timing-d
 counter bounds are tested on their own, including the refusal of a counter that the model does not predict. Every datagram that the rules build must
 also pass the checker's validation. The history image and the record list must then agree on several thousand
 random ranges of a history that leaves the index window and wraps the buffer, and the same comparison must see
-a planted change of the size limit.
+a planted change of the size limit. The cap replay must give the level that the specification's Egress cap
+section gives, 83 bytes short for 166 ns after an 86-byte start from the ceiling, and must never show a start of
+back-to-back 86-byte grants while its level is negative. The emulator grants from the same level, so the
+`cap_rate` scenario, whose 97-byte frames fill the cap from five ports, must reach 3.95 Gb/s (4.000 with a
+ceiling of 3, 3.880 with a ceiling of 0).
 
 It then takes each scenario in tests/cases/ref/. The emulator's logs must pass the checker, with fixed
 latencies and with three sets of random publish, accept and build times within the tolerances, and each
