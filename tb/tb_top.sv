@@ -387,6 +387,9 @@ module tb_top;
   x_watch #(.NAME("mdc"), .WIDTH(2)) u_x_mdc (.value(mdc));
   x_watch #(.NAME("phy_reset_n"), .WIDTH(6)) u_x_phy_reset_n (.value(phy_reset_n));
 
+  // Probes into the design's hierarchy, which a synthesized netlist no longer has. A netlist run leaves them
+  // out, so a scenario timed to a domain reset cannot run on it.
+`ifndef TB_NETLIST
   // egress cap round trip and grant-to-start latency
   cap_check u_cap_check (
     .clk_tx    (u_dut.u_core.u_datapath.u_egress_cap.clk_tx),
@@ -412,6 +415,7 @@ module tb_top;
   // bank arbiter wait bound; Icarus has no bind, so it runs in the Verilator builds only
 `ifndef __ICARUS__
   bind history_store history_arbiter_check u_arbiter_check (.*, .log_file(tb_pkg::tb_log));
+`endif
 `endif
 
 endmodule
