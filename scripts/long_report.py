@@ -13,6 +13,9 @@ import sys
 
 CORE_NS = 20.0
 CAP_BITS = 4e9
+# cap level in half bytes, one a nanosecond, up to a ceiling of 3 bytes (the checker's replay)
+CAP_CEILING = 6
+TX_NS = 8
 
 
 class Missing(Exception):
@@ -96,6 +99,100 @@ def uncovered(low, high, windows):
     return length + max(0, high - reach)
 
 
+def cap_negative(frames):
+    windows, level, last = [], CAP_CEILING, 0
+    for frame in frames:
+        level = min(CAP_CEILING, level + (frame['start'] - last)) - 2 * frame['wire']
+        last = frame['start']
+        windows.append((frame['start'], frame['start'] - level))
+    return windows
+
+
+def request_ends(run):
+    ends = {}
+    for line in read(os.path.join(run, 'out', 'rx.log')).splitlines():
+        words = line.split()
+        if words[:1] == ['Q'] and words[1] != '0':
+            ends.setdefault(int(words[1]), []).append(int(words[3]))
+    return ends
+
+
+def ceiling_time(run, low, high):
+    """Time of the window in which the replayed cap level stands at its ceiling, where its refill is lost,
+    sampled every TX cycle and split by what the client ports were doing. A port is on the wire from its start
+    to 96 ns after its end. A hold stands from 160 ns before a request's last byte until the next first frame
+    starts on its port, or for 10 us."""
+    import bisect
+    frames = tx_frames(run)
+    ports = sorted({frame['port'] for frame in frames})
+    busy = {port: [(frame['start'], frame['end'] + 96) for frame in frames if frame['port'] == port]
+            for port in ports}
+    firsts = {port: [frame['start'] for frame in frames if frame['port'] == port and frame['first']]
+              for port in ports}
+    holds = {}
+    for port, ends in request_ends(run).items():
+        for end in ends:
+            index = bisect.bisect_left(firsts.get(port, []), end)
+            stop = end + 10000
+            if index < len(firsts.get(port, [])):
+                stop = min(stop, firsts[port][index])
+            holds.setdefault(port, []).append((end - 160, stop))
+    for windows in holds.values():
+        windows.sort()
+    hold_starts = {port: [window[0] for window in windows] for port, windows in holds.items()}
+    busy_starts = {port: [window[0] for window in windows] for port, windows in busy.items()}
+
+    # windows of one port, sorted by start and never longer than reach
+    def inside(windows, starts, time, reach):
+        index = bisect.bisect_right(starts, time)
+        return any(window[1] > time for window in windows[bisect.bisect_right(starts, time - reach):index])
+
+    # intervals at the ceiling between one start and the next
+    spans, level, last = [], CAP_CEILING, 0
+    for frame in frames:
+        full = last + (CAP_CEILING - level)
+        if frame['start'] > full:
+            spans.append((max(full, low), min(frame['start'], high)))
+        level = min(CAP_CEILING, level + (frame['start'] - last)) - 2 * frame['wire']
+        last = frame['start']
+    # slots of idle ports from the session monitor, in the core's view of the TX events
+    slots = {port: [] for port in ports}
+    for found in re.finditer(r'^idle (\d+) (\d+) (\d+) ([rbfn])$', read(os.path.join(run, 'out', 'monitor.log')),
+                             re.M):
+        slots.setdefault(int(found.group(1)), []).append((int(found.group(2)), int(found.group(3)), found.group(4)))
+    slot_starts = {port: [segment[0] for segment in segments] for port, segments in slots.items()}
+
+    def slot_state(port, time):
+        index = bisect.bisect_right(slot_starts.get(port, []), time) - 1
+        if index >= 0 and slots[port][index][1] > time:
+            return slots[port][index][2]
+        return 'n'
+
+    counts = {'all on the wire': 0, 'every idle port held': 0, 'a port idle and not held': 0}
+    kinds = {'r': 0, 'b': 0, 'f': 0, 'n': 0}
+    idle_unheld = {port: 0 for port in ports}
+    total = 0
+    for start, stop in spans:
+        time = start
+        while time < stop:
+            idle = [port for port in ports if not inside(busy[port], busy_starts[port], time, 12400)]
+            unheld = [port for port in idle
+                      if not inside(holds.get(port, []), hold_starts.get(port, []), time, 10160)]
+            if not idle:
+                counts['all on the wire'] += TX_NS
+            elif not unheld:
+                counts['every idle port held'] += TX_NS
+            else:
+                counts['a port idle and not held'] += TX_NS
+                states = {slot_state(port, time) for port in unheld}
+                kinds[next(kind for kind in 'rbfn' if kind in states or kind == 'n')] += TX_NS
+            for port in unheld:
+                idle_unheld[port] += TX_NS
+            total += TX_NS
+            time += TX_NS
+    return total, counts, idle_unheld, kinds, any(slots.values())
+
+
 def own_wait(run):
     """Wait of each continuation frame after its replayed bucket first held it, counted only while its port
     had nothing on the wire and the replayed cap level was not negative. The bucket replay is the checker's
@@ -103,11 +200,7 @@ def own_wait(run):
     import bisect
     configs = session_configs(run)
     frames = tx_frames(run)
-    cap, level, last = [], 0, 0
-    for frame in frames:
-        level = min(0, level + (frame['start'] - last)) - 2 * frame['wire']
-        last = frame['start']
-        cap.append((frame['start'], frame['start'] - level))
+    cap = cap_negative(frames)
     busy = {}
     for frame in frames:
         busy.setdefault(frame['port'], []).append((frame['start'], frame['end'] + 96))
@@ -222,6 +315,26 @@ def main():
             problems.append(f'egress: {error}')
         rows.append(('egress', 'no throughput statement' if not re.search(r'^throughput ', text, re.M)
                      else 'not available'))
+
+    def ceiling():
+        if not window:
+            raise Missing('no throughput window')
+        low, high = window
+        total, counts, idle_unheld, kinds, monitored = ceiling_time(run, low, high)
+        span = high - low
+        parts = ', '.join(f'{name} {count * 100 / span:.2f}%' for name, count in counts.items())
+        ports = ' '.join(f'{port}:{count * 100 / span:.2f}%' for port, count in sorted(idle_unheld.items()))
+        names = {'r': 'a continuation ready', 'b': 'a continuation being built', 'f': 'a first frame alone',
+                 'n': 'nothing dispatched'}
+        slots = ', '.join(f'{names[kind]} {count * 100 / span:.2f}%' for kind, count in kinds.items())
+        if not monitored:
+            problems.append('cap at its ceiling: no idle lines in monitor.log')
+            slots = 'not recorded'
+        return (f'{total * 100 / span:.2f}% of the throughput window ({total * CAP_BITS / span / 1e9:.3f} Gb/s '
+                f'of refill lost): {parts} (by the best slot of those ports: {slots}); idle and not held by port '
+                f'{ports}')
+
+    figure('cap at its ceiling', ceiling)
 
     def sram():
         monitor = read(os.path.join(run, 'out', 'bank_monitor.log'))

@@ -5,6 +5,7 @@
 
 module session_monitor
   import retx_pkg::*;
+  import session_pkg::*;
 (
   input logic                          clk,
   input logic                          rst_n,
@@ -17,7 +18,9 @@ module session_monitor
   input tx_desc_t [4:0]                txd,
   input logic [4:0]                    txe_valid,
   input logic [4:0]                    txe_ready,
-  input tx_event_t [4:0]               txe
+  input tx_event_t [4:0]               txe,
+  input slot_state_e                   slot_state [SLOT_ENTRIES],
+  input logic                          slot_first [SLOT_ENTRIES]
 );
 
   localparam int BINS = 40;
@@ -52,6 +55,18 @@ module session_monitor
   real    us_start_ns;
   logic [TIME_W-1:0] last_us;
 
+  // what an idle port's slots hold, one line a change
+  typedef enum int {
+    IDLE_NONE,
+    IDLE_CONTINUATION_READY,
+    IDLE_CONTINUATION_BUILD,
+    IDLE_FIRST_ONLY,
+    IDLE_NOTHING
+  } idle_e;
+
+  idle_e  idle_state [5];
+  real    idle_since [5];
+
   initial begin
     if (!$value$plusargs("out=%s", out_dir))
       out_dir = ".";
@@ -63,6 +78,8 @@ module session_monitor
     for (int port = 0; port < 5; port++) begin
       port_busy[port]    = 0;
       port_free_ns[port] = 0.0;
+      idle_state[port]   = IDLE_NONE;
+      idle_since[port]   = 0.0;
     end
     for (int kind = 0; kind < 2; kind++) begin
       started[kind]      = 0;
@@ -141,6 +158,40 @@ module session_monitor
             end
           end
         end
+
+      // slots of each idle port
+      // Lines give the port, the start and end in ns and the state: a continuation ready (r), one being built
+      // (b), a first frame alone (f), or nothing dispatched (n).
+      for (int port = 0; port < 5; port++) begin
+        idle_e state;
+        bit    ready;
+        bit    build;
+        bit    first;
+        ready = 0;
+        build = 0;
+        first = 0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          slot_state_e entry;
+          entry = slot_state[port * SLOTS + slot];
+          if (slot_first[port * SLOTS + slot])
+            first |= entry == SLOT_BUILD || entry == SLOT_READY;
+          else begin
+            ready |= entry == SLOT_READY;
+            build |= entry == SLOT_BUILD;
+          end
+        end
+        state = port_busy[port] ? IDLE_NONE : ready ? IDLE_CONTINUATION_READY : build ? IDLE_CONTINUATION_BUILD :
+                first ? IDLE_FIRST_ONLY : IDLE_NOTHING;
+        if (state != idle_state[port]) begin
+          if (idle_state[port] != IDLE_NONE)
+            $fdisplay(log_file, "idle %0d %0.0f %0.0f %s", port + 1, idle_since[port], now_ns,
+                      idle_state[port] == IDLE_CONTINUATION_READY ? "r" :
+                      idle_state[port] == IDLE_CONTINUATION_BUILD ? "b" :
+                      idle_state[port] == IDLE_FIRST_ONLY ? "f" : "n");
+          idle_state[port] = state;
+          idle_since[port] = now_ns;
+        end
+      end
 
       // frames on the wire
       for (int port = 0; port < 5; port++)
