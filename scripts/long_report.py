@@ -318,7 +318,7 @@ def main():
 
     def ceiling():
         if not window:
-            raise Missing('no throughput window')
+            return 'no throughput statement'
         low, high = window
         total, counts, idle_unheld, kinds, monitored = ceiling_time(run, low, high)
         span = high - low
