@@ -1,12 +1,13 @@
 #!/bin/bash
 # Simulate the synthesized FPGA netlist with tb_top and check one scenario.
-# usage: scripts/sim_netlist.sh [--sim verilator|icarus] [--netlist FILE] [--scenario FILE] [--timeout SECONDS] [--compile-timeout SECONDS] [--build DIR] [+plusarg ...]
+# usage: scripts/sim_netlist.sh [--sim verilator|icarus] [--netlist FILE] [--json FILE] [--scenario FILE] [--timeout SECONDS] [--compile-timeout SECONDS] [--build DIR] [+plusarg ...]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 sim=verilator
 netlist=build/fpga/retx_netlist.v
+json=
 scenario=tests/cases/smoke.scn
 timeout=14400
 compile_timeout=7200
@@ -22,6 +23,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --sim) sim=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
+    --json) json=$2; shift 2 ;;
     --scenario) scenario=$2; shift 2 ;;
     --timeout) timeout=$2; shift 2 ;;
     --compile-timeout) compile_timeout=$2; shift 2 ;;
@@ -45,7 +47,11 @@ done
 [ -f "$scenario" ] || fail "no scenario $scenario"
 grep -q '^module retx_fpga_top' "$netlist" || fail "$netlist has no module retx_fpga_top"
 
+json=${json:-$(dirname "$netlist")/retx_fpga.json}
+[ -s "$json" ] || fail "no synthesis JSON $json (its attributes mark the output I/O registers)"
+
 netlist=$(realpath "$netlist")
+json=$(realpath "$json")
 name=$(basename "$scenario" .scn)
 mkdir -p "$build" || fail "cannot create $build"
 build=$(realpath "$build")
@@ -60,6 +66,58 @@ rm -rf "$build/$name/ev"
 mkdir -p "$build/$name"
 "$build/ref/retx_ref" gen "$scenario" "$build/$name/ev" > "$build/$name/gen.log" 2>&1 ||
   fail "scenario generation failed, see $build/$name/gen.log"
+
+# output I/O registers
+# Synthesis maps the OFS1P3DX and OFS1P3BX cells of the RTL to TRELLIS_FF, which switches at the clock edge,
+# while the RTL run gives them the assumed clock-to-pad delay of io_registers.v and the SRAM clock pin keeps
+# its ODDRX1F delay in both. The netlist copy therefore takes the output registers that synthesis marked
+# (ioff_dir "output") back to those cells, so that the SRAM sees the same pin timing in both runs.
+python3 - "$json" "$netlist" "$build/retx_netlist_io.v" > "$build/io_registers.txt" <<'PYTHON' ||
+import json
+import re
+import sys
+
+json_path, netlist_path, out_path = sys.argv[1:]
+top = json.load(open(json_path))['modules']['retx_fpga_top']
+marked = {name: cell for name, cell in top['cells'].items()
+          if cell.get('attributes', {}).get('ioff_dir') == 'output'}
+if not marked:
+    sys.exit('no output I/O registers marked in ' + json_path)
+expected = {'CEMUX': 'CE', 'LSRMUX': 'LSR', 'CLKMUX': 'CLK', 'SRMODE': 'ASYNC'}
+for name, cell in marked.items():
+    parameters = {key: str(value).strip('"') for key, value in cell['parameters'].items()}
+    if cell['type'] != 'TRELLIS_FF' or any(parameters.get(key) != value for key, value in expected.items()):
+        sys.exit(f'output I/O register {name} is a {cell["type"]} with {parameters}, which has no model')
+
+instance = re.compile(r'^  TRELLIS_FF #\((.*?)\n  \) \\?(\S+) +\((.*?)\n  \);$', re.S | re.M)
+replaced = set()
+
+
+def rewrite(found):
+    name = found.group(2)
+    if name not in marked:
+        return found.group(0)
+    ports = dict(re.findall(r'\.(\w+)\((.*?)\),?\n', found.group(3) + '\n'))
+    if set(ports) != {'CE', 'CLK', 'DI', 'LSR', 'Q'}:
+        sys.exit(f'output I/O register {name} has ports {sorted(ports)}')
+    replaced.add(name)
+    if 'REGSET("SET")' in found.group(1):
+        cell, reset = 'OFS1P3BX', 'PD'
+    else:
+        cell, reset = 'OFS1P3DX', 'CD'
+    return (f'  {cell} \\{name} (.{reset}({ports["LSR"]}), .D({ports["DI"]}), .SP({ports["CE"]}), '
+            f'.SCLK({ports["CLK"]}), .Q({ports["Q"]}));')
+
+
+text = instance.sub(rewrite, open(netlist_path).read())
+missing = sorted(set(marked) - replaced)
+if missing:
+    sys.exit(f'{len(missing)} output I/O registers not found in the netlist, first {missing[0]}')
+open(out_path, 'w').write(text)
+print(f'{len(replaced)} output I/O registers modelled with io_registers.v')
+PYTHON
+  fail "the output I/O registers could not be taken back to their cells"
+cat "$build/io_registers.txt"
 
 # models of the cells that the netlist instantiates and the yosys library leaves undefined
 modules() {
@@ -82,12 +140,13 @@ echo "sim_netlist: $(wc -l < "$build/instantiated.txt") cell types, project mode
 # netlist does not use, are left out. Icarus takes no second definition of a module, so it would run the
 # netlist with block RAMs that never drive their outputs.
 if [ "$sim" = verilator ]; then
-  library_files=("$root/lib/fpga/sim/verilator/TRELLIS_IO.v" "$root/lib/fpga/sim/DP16KD.v" "$library/cells_sim.v")
+  library_files=("$root/lib/fpga/sim/verilator/TRELLIS_IO.v" "$root/lib/fpga/sim/DP16KD.v"
+    "$root/lib/fpga/sim/io_registers.v" "$library/cells_sim.v")
 else
   fail "Icarus cannot replace the installed DP16KD blackbox, use --sim verilator"
 fi
-printf '%s\n' +define+NO_INCLUDES "+incdir+$library" "${library_files[@]}" \
-  "$netlist" "${models[@]}" | awk '!seen[$0]++' > "$build/files.f"
+printf '%s\n' +define+NO_INCLUDES +define+TB_NETLIST "+incdir+$library" "${library_files[@]}" \
+  "$build/retx_netlist_io.v" "${models[@]}" | awk '!seen[$0]++' > "$build/files.f"
 
 # simulation, then the checker
 # run.sh limits the simulation alone, and elaborating the netlist can take longer than simulating it
