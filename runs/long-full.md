@@ -2,50 +2,85 @@
 
 `long_full` logs a 1 Gb/s feed of 13,000 records of 8 to 1,450 bytes (9.49 MB of history, 2.3 laps of the
 4 MB history) while 1,024 sessions on five ports (40 Mb/s, depth 20,000 bytes) receive a new request every
-10 us for 80 ms. The scenario of main logged 5,000 records (0.9 laps), so it never wrapped the history, and it
-read no counter. Both forms ran under `make long` (`$(BUILD)/long/<form>/long_full/report.md`) with the RTL of
-commit 40dc440 and the observers of `tb/long_monitor.sv`. The ASIC build was made before accd65f, which only
-gives the observers a time unit of their own, and the FPGA run was started again after it.
+10 us for 80 ms. Each form runs under `make long` (`$(BUILD)/long/<form>/long_full/report.md`) with the observers
+of `tb/long_monitor.sv`, and the checker requires 3.9 Gb/s of egress from ready+5 ms to ready+82 ms.
+
+The run was repeated on cf17b8d, whose egress cap no longer holds its level at the ceiling in the decision
+cycle and the one after and has a ceiling of 3 bytes (specification, section Egress cap). The checker and the
+emulator model that cap since a4bfdc9. The ASIC form ran twice on cf17b8d, once more with the session monitor's
+idle lines of 91fe163, and both runs wrote the same `tx.log` byte for byte.
 
 ## Results
 
-| figure | ASIC form | FPGA form |
-|---|---|---|
-| wall time | 1,568 s for 89.175 ms | 5,676 s for 89.175 ms |
-| feed logged | 13,000 frames at 1.000 Gb/s, `logger.records` 13,000 (model 13,000) | the same |
-| egress, ready+5 ms to ready+82 ms | 3.865 Gb/s, 96.6% of the cap, **below 3.9 Gb/s** | 3.860 Gb/s, 96.5%, **below 3.9 Gb/s** |
-| SRAM, core side of the banks | 627.9 MB/s (511.9 read, 116.0 write), highest 100 us 671.6 MB/s | 632.9 MB/s (516.9, 116.0), highest 676.9 MB/s |
-| largest cap window | 51,262 wire bytes of 51,538 | 51,217 |
-| first frames, 10 us rule | 7,999 qualifying, longest counted wait 3.932 us | 7,998, 4.444 us |
-| reader wait for a bank grant | first frames 2 cycles, continuations 182 cycles (3.64 us) | 2 and 181 cycles |
-| dispatch to hand-off | continuations mean 4.43 us, longest 12.46 us; first frames 3.29 and 4.66 us | 4.63 and 13.50 us; 3.43 and 4.80 us |
-| checker | 35,474 frames bit for bit, 35,474 bucket charges, cap window, tx starts, latency and host reads pass; throughput fails | the same groups pass, throughput fails |
+| figure | ASIC, 40dc440 | ASIC, cf17b8d | FPGA, 40dc440 |
+|---|---|---|---|
+| wall time | 1,568 s | 2,739 s and 3,164 s (shared machine) | 5,676 s |
+| feed logged | 13,000 frames at 1.000 Gb/s | the same | the same |
+| egress, ready+5 ms to ready+82 ms | 3.865 Gb/s | **3.869 Gb/s, below 3.9 Gb/s** | 3.860 Gb/s |
+| cap level at its ceiling | 3.50% of the window (replayed with a ceiling of 3 bytes) | 3.30% | not replayed |
+| SRAM, core side of the banks | 627.9 MB/s, highest 100 us 671.6 MB/s | 635.3 MB/s (519.2 read, 116.0 write), highest 683.3 MB/s | 632.9 MB/s |
+| largest cap window | 51,262 of 51,538 bytes | 51,479 | 51,217 |
+| first frames, 10 us rule | 7,999 qualifying, longest counted 3.932 us | 7,999, 3.782 us | 7,998, 4.444 us |
+| reader wait for a bank grant | first 2 cycles, continuations 182 | first 18, continuations 236 (4.72 us) | 2 and 181 |
+| dispatch to hand-off, continuations | mean 4.43 us, longest 12.46 us | mean 4.75 us, longest 13.60 us | 4.63 and 13.50 us |
+| checker | throughput fails | throughput fails, 14 other groups pass | throughput fails |
 
 ```
-FAIL throughput: 3.865 Gb/s from 10175.000 us to 87175.000 us
-  3.865 Gb/s from 10175.000 us to 87175.000 us, below 3.900000 Gb/s
-PASS cap window: largest 100 us window 51262 wire bytes of 51538
-PASS latency: 7999 qualifying requests, longest counted wait 3.932 us, longest wait 20.620 us
+FAIL throughput: 3.869 Gb/s from 10175.000 us to 87175.000 us
+  3.869 Gb/s from 10175.000 us to 87175.000 us, below 3.900000 Gb/s
+PASS cap window: largest 100 us window 51479 wire bytes of 51538
+PASS latency: 7999 qualifying requests, longest counted wait 3.782 us, longest wait 19.956 us
+PASS hold: 7999 holds, 699 continuations started under them
 ```
+
+The FPGA form of cf17b8d was started and had simulated 8.2 ms of 89.175 ms after 25 minutes when this record
+was written. Its report will be in `$(BUILD)/long/fpga/long_full/report.md`.
 
 ## Egress below the cap
 
-The cap level, replayed from the starts, sits at its ceiling for 3.4% (ASIC) and 3.5% (FPGA) of the window,
-which is the 0.135 and 0.140 Gb/s missing. Sampling that time every 20 ns against the ports gives, on the
-ASIC form, 1.8% of the window with a port idle and no hold on it, 1.1% with every idle port held by the hold
-rule (a request arrived and its first frame was not yet started), and 0.9% with all five ports sending. The
-FPGA form gives 1.8%, 1.2% and 0.9%. The first part is time in which a port had nothing ready, because its
-single continuation slot was still being built (up to 12.5 us under load). The analysis script is not in the
-repository. The miss stands as a failing run.
+The cap change gained 0.004 Gb/s. Refill can now be lost only while the level stands at its ceiling, and the
+report's ceiling figure replays the level from the starts and samples that time every TX cycle against the
+ports. The 3.30% of the window at the ceiling is the 0.131 Gb/s missing, and 3.9 Gb/s needs it below 2.5%.
+
+```
+| cap at its ceiling | 3.30% of the throughput window (0.132 Gb/s of refill lost): all on the wire 0.87%,
+  every idle port held 1.22%, a port idle and not held 1.21% (by the best slot of those ports: a continuation
+  ready 0.16%, a continuation being built 1.05%, a first frame alone 0.00%, nothing dispatched 0.00%) |
+```
+
+| share of the window at the ceiling | time | cause |
+|---|---|---|
+| all five ports on the wire | 0.87% | no port can start. A ceiling above 4 bytes would break the window bound of 51,537 bytes |
+| every idle port held | 1.22% | the hold rule keeps back continuations that would end after a first frame's deadline, while the first frame is built (mean 3.46 us) |
+| a port idle, its continuation being built | 1.05% | the port's single continuation slot is still being built |
+| a port idle, its continuation ready | 0.16% | earliest start, round trip, or the report's approximate holds |
+
+The third row is the part that a design change can recover. A port holds one continuation, and the next one is
+dispatched only when that continuation starts and frees its slot. Dispatch to hand-off takes 4.75 us on average,
+and 22% of the 27,535 continuations took 6 us or more, because readers of continuations wait for the banks
+behind the logger and first frames (up to 236 cycles per grant). A frame of W wire bytes covers 8W ns, so a
+frame under about 600 wire bytes (4.8 us) cannot cover the build of the one after it. Such frames are 8.8% of
+the 33,197 starts in the window (4.4% under 300 bytes), mostly the last datagram of a range and status
+datagrams. Of the idle time with a continuation being built while the cap stood at its ceiling, summed over
+ports, 1.04% of the window followed a frame under 300 wire bytes, 0.18% one of 300 to 600 and 0.13% one of 600 to
+900.
+
+A second continuation slot per port would let the next continuation be built while the previous one waits for
+the cap, so a short frame would be followed at once. The slot RAM would grow from three to four slots of 256
+words, which by the block arithmetic still fits the four DP16KD of each port (two of 512 words in depth and two of
+36 bits in width, not synthesized),
+and the scheduler's port room would count two continuation slots. Recovering all of the 1.05% gives about
+3.91 Gb/s, which clears 3.9 Gb/s by about 0.01 Gb/s only, because the first two rows stay. The change was not
+made or simulated. The target is unchanged and the throughput check stands failed.
 
 ## Build allowance
 
-The same run with the 4 us allowance of 1d5c9e4 (ASIC form, 1,597 s) wrote a `tx.log` identical byte for byte
-to that of 40dc440. Every bucket holds far more than a frame at the cap, so the due test never decides here,
-and no session of `long_full` falls below its rate because of the allowance. `long_pacing` shows the
-allowance at work. The report's line on the continuations' own wait is dominated in this run by the rounds of
-205 sessions per port and does not measure the allowance.
+On 40dc440 the same run with the 4 us allowance of 1d5c9e4 (ASIC form, 1,597 s) wrote a `tx.log` identical
+byte for byte to that of the 7 us allowance. Every bucket holds far more than a frame at the cap, so the due
+test never decides here. `long_pacing` shows the allowance at work.
 
 ## Not run
 
-The netlist was not run with this scenario. Only seed 1 of the testbench's random initial state was used.
+The FPGA form of cf17b8d had not finished, and the netlist was not run with this scenario. Only seed 1 of the
+testbench's random initial state was used. The hold windows of the ceiling figure run from 160 ns before a
+request's last byte to the next first frame on its port or 10 us, which approximates the port's own table.

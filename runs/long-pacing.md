@@ -34,7 +34,28 @@ The specification derives the 7 us in section First and continuation frames. The
 rate x 7 in a register one stage ahead of the due test, which synthesis maps to one more MULT18X18D
 (`runs/ooc-session.md`).
 
+## Run on cf17b8d
+
+The run was repeated on the ASIC form of cf17b8d, with the egress cap of section Egress cap (ceiling of 3 bytes,
+level not held at the ceiling in the decision cycle and the one after) and the cap model of a4bfdc9 in the
+checker. Every checker group passes.
+
+| figure | 7 us (40dc440) | cf17b8d |
+|---|---|---|
+| continuations waiting more than 1.1 us, port free and cap not negative | 0 of 2,227 | 0 of 2,227 |
+| longest such wait | 0.62 us | 0.62 us |
+| dispatch to hand-off, continuations | mean 5.33 us, longest 6.40 us | mean 5.48 us, longest 6.56 us |
+| sessions 5 to 9 alone (Mb/s) | 206.7, 405.0, 593.9, 691.5, 776.8 | 206.8, 405.1, 593.9, 691.6, 776.9 |
+| sessions 0 to 4 together (Mb/s) | 193.7, 385.7, 577.8, 587.3, 587.6 | 193.7, 385.8, 577.8, 587.3, 587.6 |
+| largest cap window | | 33,836 of 51,538 bytes |
+| wall time | 522 s | 902 s (shared machine) |
+
+Sessions 3 and 4 still stay at 587 Mb/s when served together. Their frames are ready on time, and they lose
+refill while the cap level is negative after the other sessions' full-size grants, which the cap change does not
+alter.
+
 ## Not run
 
-The FPGA form of `long_pacing` was not run. Sessions with size limits below the largest, whose frames wait in
+The FPGA form of cf17b8d was started and had not finished when this record was written. Its report will be in
+`$(BUILD)/long/fpga/long_pacing/report.md`. Sessions with size limits below the largest, whose frames wait in
 their slot for longer, were not measured.

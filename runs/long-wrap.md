@@ -2,19 +2,35 @@
 
 `long_wrap` logs 20,000 records of 8 to 30 bytes, which leave the 16,384-entry index window, then 3,200
 records of 1,450 bytes (4.65 MB), which wrap the history, and then asks ten sessions at 800 Mb/s for ranges
-across the overwritten edge and the window. Two counter reads were added so that the logged records are
-checked against the model. The RTL is that of 40dc440, run with `make long` and the observers of
-`tb/long_monitor.sv` (accd65f).
+across the overwritten edge and the window. Two counter reads check the logged records against the model. The
+run uses `make long` and the observers of `tb/long_monitor.sv`.
 
-| figure | ASIC form |
-|---|---|
-| wall time | 992 s for 58.066 ms |
-| feed logged | 23,200 frames at 0.981 Gb/s, `logger.records` 23,200 (model 23,200) |
-| SRAM, core side | 103.0 MB/s over the run, highest 100 us 353.7 MB/s |
-| largest cap window | 39,396 wire bytes of 51,538 |
-| first frames, 10 us rule | 50 qualifying, longest counted wait 4.656 us |
-| reader wait for a bank grant | first frames 1 cycle, continuations 29 cycles |
-| checker | every group passes, 13 of 13 |
+| figure | ASIC, 40dc440 | ASIC, cf17b8d | FPGA, 40dc440 |
+|---|---|---|---|
+| wall time | 992 s for 58.066 ms | 1,770 s (shared machine) | 3,415 s |
+| feed logged | 23,200 frames at 0.981 Gb/s, `logger.records` 23,200 | the same | the same |
+| SRAM, core side | 103.0 MB/s, highest 100 us 353.7 MB/s | 103.0 MB/s, highest 356.9 MB/s | 103.0 MB/s, highest 354.8 MB/s |
+| largest cap window | 39,396 of 51,538 bytes | 39,396 | 39,396 |
+| first frames, 10 us rule | 50 qualifying, longest counted 4.656 us | 50, 5.351 us | 50, 4.776 us |
+| reader wait for a bank grant | first frames 1 cycle, continuations 29 | 1 and 27 | 1 and 22 |
+| dispatch to hand-off, continuations | | mean 4.31 us, longest 8.46 us | mean 4.16 us, longest 5.88 us |
+| checker | 13 of 13 groups pass | 14 of 14 pass (the hold group is new) | 13 of 13 pass |
 
-The FPGA form was still running when this record was written (54.7 ms of 58.066 ms simulated after about
-50 minutes); its figures are in `$(BUILD)/long/fpga/long_wrap/report.md` once `make long-fpga` ends.
+The FPGA run of 40dc440 finished after the earlier record was written. On cf17b8d the longest counted wait of a
+first frame rose from 4.656 to 5.351 us, within the 10 us rule. The run has no throughput statement, so the
+egress cap change shows only through the different start times.
+
+The first report of the cf17b8d run failed although every checker group passed, because the report's new cap
+ceiling figure required a throughput window. The figure now reads "no throughput statement" (fc2d621), and the
+report was made again from the same run directory and passes.
+
+```
+PASS latency: 50 qualifying requests, longest counted wait 5.351 us, longest wait 12.325 us
+PASS hold: 50 holds, 0 continuations started under them
+14 passed, 0 failed
+```
+
+## Not run
+
+The FPGA form of cf17b8d had not started when this record was written. It follows `long_full` on that form
+under `make long-fpga`.
