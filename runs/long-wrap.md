@@ -21,7 +21,7 @@ first frame rose from 4.656 to 5.351 us, within the 10 us rule. The run has no t
 egress cap change shows only through the different start times.
 
 The first report of the cf17b8d run failed although every checker group passed, because the report's new cap
-ceiling figure required a throughput window. The figure now reads "no throughput statement" (fc2d621), and the
+ceiling figure required a throughput window. The figure now reads "no throughput statement" (542e208), and the
 report was made again from the same run directory and passes.
 
 ```
