@@ -1,6 +1,7 @@
 module sram_2p #(
   parameter int WORDS = 1024,
-  parameter int BITS  = 32
+  parameter int BITS  = 32,
+  parameter bit OUTPUT_REGISTER = 1'b0
 ) (
   input  logic                     wclk,
   input  logic                     we,
@@ -13,6 +14,7 @@ module sram_2p #(
 );
 
   logic [BITS-1:0] memory [WORDS];
+  logic [BITS-1:0] array_data;
 
   always_ff @(posedge wclk)
     if (we)
@@ -21,6 +23,14 @@ module sram_2p #(
   // a read of the word being written in the same cycle is undefined in the macro, and returns X here
   always_ff @(posedge rclk)
     if (re)
-      rdata <= we && waddr == raddr ? 'x : memory[raddr];
+      array_data <= we && waddr == raddr ? 'x : memory[raddr];
+
+  // the macro's pipelined read option adds an output register that loads in every cycle
+  if (OUTPUT_REGISTER) begin : g_output_register
+    always_ff @(posedge rclk)
+      rdata <= array_data;
+  end else begin : g_direct
+    assign rdata = array_data;
+  end
 
 endmodule

@@ -1,8 +1,8 @@
 `timescale 1ps/1fs
 
 // The installed library declares DP16KD as a blackbox, so netlist runs list this model ahead of it.
-// It covers the modes that synthesis uses for this design: ports of 9, 18 and 36 bits without output
-// registers, byte enables on the low address bits, and a 36-bit write on port A with its read on port B.
+// It covers the modes that synthesis uses for this design: ports of 9, 18 and 36 bits, byte enables on the
+// low address bits, a 36-bit write on port A with its read on port B, and the output register of port B.
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2,
   input  DIA1, DIA0,
@@ -65,6 +65,7 @@ module DP16KD (
   reg [17:0] out_a;
   reg [17:0] out_b;
   reg [17:0] out_wide;
+  reg [17:0] held_b;
 
   function [2:0] decode(input [39:0] text);
     decode = {text[16], text[8], text[0]};
@@ -98,7 +99,7 @@ module DP16KD (
   initial begin
     if (!((DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36) &&
           (DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18 || DATA_WIDTH_B == 36) &&
-          REGMODE_A == "NOREG" && REGMODE_B == "NOREG")) begin
+          REGMODE_A == "NOREG" && (REGMODE_B == "NOREG" || (REGMODE_B == "OUTREG" && DATA_WIDTH_B != 36)))) begin
       $display("ERROR - DP16KD model: width %0d and %0d or output registers not modelled", DATA_WIDTH_A,
                DATA_WIDTH_B);
       $finish;
@@ -110,6 +111,7 @@ module DP16KD (
     out_a    = 18'd0;
     out_b    = 18'd0;
     out_wide = 18'd0;
+    held_b   = 18'd0;
   end
 
   // port A
@@ -184,7 +186,15 @@ module DP16KD (
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2,
           DOA1, DOA0} = DATA_WIDTH_B == 36 ? out_wide : out_a;
+
+  // port B output register
+  always @(posedge clock_b or posedge RSTB)
+    if (RSTB)
+      held_b <= 18'd0;
+    else if (OCEB)
+      held_b <= out_b;
+
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2,
-          DOB1, DOB0} = out_b;
+          DOB1, DOB0} = REGMODE_B == "OUTREG" ? held_b : out_b;
 
 endmodule

@@ -48,6 +48,7 @@ module dp16kd_tb;
   `MEMORY(512, 36)
   `MEMORY(1024, 64)
   `MEMORY(256, 64)
+  `MEMORY(768, 64)
 
   initial begin
     #2000000;

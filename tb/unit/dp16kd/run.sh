@@ -1,5 +1,6 @@
 #!/bin/bash
-# Compares the DP16KD model with sram_2p in the block RAM modes that synthesis uses (9, 18 and 36 bits).
+# Compares the DP16KD model with sram_2p in the block RAM modes that synthesis uses (9, 18 and 36 bits,
+# and 18 bits with the output register).
 # usage: tb/unit/dp16kd/run.sh [BUILD_DIR]
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -12,20 +13,26 @@ done
 
 # one netlist per memory shape, from the same source as the design
 netlists=()
-for shape in 1024x18 2048x9 512x36 1024x64 256x64; do
+for shape in 1024x18 2048x9 512x36 1024x64 256x64 768x64r; do
+  register=0
+  case $shape in *r) register=1; shape=${shape%r} ;; esac
   words=${shape%x*}
   bits=${shape#*x}
   cat > "$out/rtl_$shape.sv" <<WRAPPER
 module rtl_${words}_${bits} (
   input logic wclk, input logic we, input logic [\$clog2($words)-1:0] waddr, input logic [$bits-1:0] wdata,
   input logic rclk, input logic re, input logic [\$clog2($words)-1:0] raddr, output logic [$bits-1:0] rdata);
-  sram_2p #(.WORDS($words), .BITS($bits)) u_memory (.*);
+  sram_2p #(.WORDS($words), .BITS($bits), .OUTPUT_REGISTER($register)) u_memory (.*);
 endmodule
 WRAPPER
   yosys -q -l "$out/synth_$shape.log" -p "read_slang --top rtl_${words}_${bits} lib/fpga/sram_2p.sv $out/rtl_$shape.sv;
     synth_ecp5 -nowidelut -top rtl_${words}_${bits}; rename rtl_${words}_${bits} net_${words}_${bits};
     write_verilog -noattr $out/net_$shape.v" > /dev/null || { echo "dp16kd: FAIL: synthesis of $shape"; exit 1; }
   grep -q 'DP16KD' "$out/net_$shape.v" || { echo "dp16kd: FAIL: $shape has no DP16KD"; exit 1; }
+  if [ $register = 1 ] && ! grep -q 'REGMODE_B("OUTREG")' "$out/net_$shape.v"; then
+    echo "dp16kd: FAIL: $shape has no output register"
+    exit 1
+  fi
   netlists+=("$out/rtl_$shape.sv" "$out/net_$shape.v")
 done
 
