@@ -663,8 +663,9 @@ without the granted frame. The charge is in the level by then, and a request is 
 sees each port's requests four cycles after the port tested them, and first frames go ahead of continuations
 among the requests in its input registers.
 
-The charge is taken from the grant registers and applied in cycle d + 2. The level is not held at the ceiling in
-cycles d and d + 1, so a decision at level L (0 to 3) gives L + 4 and L + 8 in those two cycles and L + 12 - W
+The charge is taken from the grant registers and applied in cycle d + 2. The cap keeps it less the 4 bytes of
+refill, and keeps whether any port asks in a flag beside its input registers, so the level does not wait on
+the choice of port. The level is not held at the ceiling in cycles d and d + 1, so a decision at level L (0 to 3) gives L + 4 and L + 8 in those two cycles and L + 12 - W
 after the charge of a frame of W wire bytes. That is the level that a charge made at the decision itself would
 give in cycle d + 3, and the level is exact from then on. No decision falls in cycles d + 1 and d + 2, because of
 the quiet cycles. The smallest frame (86 wire bytes) keeps the next decision back for at least 21 cycles, so the
@@ -1331,12 +1332,19 @@ return X for such a read in simulation. A unit that can read a word in the cycle
 bypass or discards the read. The session pipeline's RAMs and the scheduler's merge RAM are such units, and the
 index parts and the ingest buffer move the read address off the written word.
 
+An ``sram_2p`` can be built with an output register (OUTPUT_REGISTER), the pipelined read option of the chip's
+macro. A read then returns its word two cycles after the address instead of one, in both cell libraries. The
+FPGA library builds such a memory from DP16KD lanes of 1,024 x 18 with the block RAM's own output register,
+because synthesis does not use that register for an inferred memory. The TX slots use the option, so the
+block RAM's clock to output of about 4.1 ns is no longer on a TX path, and the port reads each slot word two
+cycles ahead of its first byte.
+
 ================================== ====================== ===========================================
 memory                             size                   DP16KD
 ================================== ====================== ===========================================
 index, 16 parts                    16 x 1,024 x 36        32 (1,024 x 18 each)
 ingest buffer of the logger        512 x 64               2
-TX slots, per client port          768 x 64               4 (5 ports, 20)
+TX slots, per client port          768 x 64               4 (5 ports, 20), output register on
 RX crossing FIFO, per port         256 x 70               2 (6 ports, 12)
 session configuration              1,024 x 72             4
 session bucket                     1,024 x 54             3

@@ -28,9 +28,24 @@ module egress_cap
   logic [CLIENT_PORTS-1:0][LEN_W-1:0]          bytes_first;
   logic [CLIENT_PORTS-1:0][LEN_W-1:0]          bytes_cont;
 
+  // whether any port asks, from the two valid bits that lead each request
+  localparam int FIRST_VALID = $bits(cap_request_t) - 1;
+
+  logic [CLIENT_PORTS-1:0] asking;
+  logic                    offered_any;
+
+  for (genvar p = 0; p < CLIENT_PORTS; p++) begin : g_asking
+    assign asking[p] = request[p][FIRST_VALID] || request[p][FIRST_VALID - 1];
+  end
+
   always_ff @(posedge clk_tx or negedge rst_tx_n)
-    if (!rst_tx_n) offered <= '0;
-    else           offered <= request;
+    if (!rst_tx_n) begin
+      offered     <= '0;
+      offered_any <= 1'b0;
+    end else begin
+      offered     <= request;
+      offered_any <= asking != '0;
+    end
 
   // Icarus cannot select a member of an array element, so elements are copied out whole
   always_comb
@@ -103,7 +118,8 @@ module egress_cap
   // decision itself would have left, and no refill is lost to the delay.
   logic                               charging;
   logic [LEN_W-1:0]                   charge;
-  logic [LEN_W-1:0]                   charge_due;
+  logic signed [LEVEL_W-1:0]          debit;
+  logic                               granted_any;
   logic [CLIENT_PORTS-1:0]            granted;
   logic [CLIENT_PORTS-1:0][LEN_W-1:0] granted_bytes;
   logic                               grant_first;
@@ -130,15 +146,17 @@ module egress_cap
   // Refill stops at a ceiling of 3, the largest level at which the refill of
   // the cycle before cannot reach 4. A frame whose wire bytes are not a
   // multiple of 4 then carries the rest of its last refill to the next
-  // decision instead of losing it.
+  // decision instead of losing it. A decision is pending exactly when the
+  // cap is open and a port asks, which keeps the choice itself off the
+  // level's path, and the charge is held less the refill.
   logic                      pending;
-  logic signed [LEVEL_W-1:0] refilled;
+  logic                      level_low;
   logic signed [LEVEL_W-1:0] level_next;
 
-  assign pending    = choice != '0 || granted != '0;
-  assign refilled   = level + REFILL;
-  assign level_next = charging ? refilled - $signed(LEVEL_W'(charge_due)) :
-                      pending || refilled < CEILING ? refilled : CEILING;
+  assign pending    = (open && offered_any) || granted_any;
+  assign level_low  = level < CEILING - REFILL;
+  assign level_next = charging ? level - debit :
+                      pending || level_low ? level + REFILL : CEILING;
 
   // A TX reset leaves one maximum frame of debt, which stands for the frames
   // granted just before the reset, so that a window across the reset keeps
@@ -148,7 +166,8 @@ module egress_cap
       level       <= RESET_LEVEL;
       quiet       <= '0;
       charging    <= 1'b0;
-      charge_due  <= '0;
+      debit       <= '0;
+      granted_any <= 1'b0;
       grant       <= '0;
       grant_first <= 1'b0;
       granted     <= '0;
@@ -157,8 +176,8 @@ module egress_cap
       above_cont  <= '0;
     end else begin
       level      <= level_next;
-      charging   <= granted != '0;
-      charge_due <= charge;
+      charging   <= granted_any;
+      debit      <= $signed(LEVEL_W'(charge)) - REFILL;
 
       if (choice != '0)
         quiet <= 4'(QUIET);
@@ -168,6 +187,7 @@ module egress_cap
       grant       <= grant_next;
       grant_first <= choice_first;
       granted     <= choice;
+      granted_any <= choice != '0;
       for (int p = 0; p < CLIENT_PORTS; p++)
         granted_bytes[p] <= choice[p] ? (choice_first ? bytes_first[p] : bytes_cont[p]) : '0;
 

@@ -494,15 +494,16 @@ module port_tx
         done_pending <= 1'b0;
 
       case (mac_state)
-        MAC_IDLE:
+        MAC_IDLE: begin
+          mac_byte <= 8'h55;
           if (start) begin
             mac_state <= MAC_PREAMBLE;
             mac_count <= LEN_W'(1);
             mac_slot  <= start_slot;
             mac_last  <= slot_wire[start_slot] - LEN_W'(WIRE_EXTRA + 1);
-            mac_byte  <= 8'h55;
             mac_valid <= 1'b1;
           end
+        end
         MAC_PREAMBLE: begin
           mac_byte  <= mac_count == LEN_W'(7) ? 8'hD5 : 8'h55;
           mac_valid <= 1'b1;
@@ -542,19 +543,19 @@ module port_tx
     end
 
   // The pins are driven from a register of their own, away from the start
-  // logic, which delays every frame by one cycle.
+  // logic, which delays every frame by one cycle. The byte of an idle cycle
+  // is cleared here, so that the MAC loads its first byte without the start.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       tx_byte   <= '0;
       tx_enable <= 1'b0;
     end else begin
-      tx_byte   <= mac_byte;
+      tx_byte   <= mac_valid ? mac_byte : '0;
       tx_enable <= mac_valid;
     end
 
-  // slot words are read two byte times ahead of their first byte, and the
-  // read data is registered once before it joins the byte shifter
-  logic [63:0] ram_word;
+  // Slot words are read two byte times ahead of their first byte, because
+  // the slot RAM has its output register on.
 
   always_comb begin
     ram_read    = 1'b0;
@@ -568,18 +569,15 @@ module port_tx
   end
 
   always_ff @(posedge clk)
-    ram_word <= ram_data;
-
-  always_ff @(posedge clk)
     case (mac_state)
       MAC_PREAMBLE: begin
         mac_crc <= CRC32_INIT;
         if (mac_count == LEN_W'(7))
-          mac_word <= ram_word;
+          mac_word <= ram_data;
       end
       MAC_DATA: begin
         mac_crc  <= crc32_byte(mac_crc, mac_word[63:56]);
-        mac_word <= mac_count[2:0] == 3'd7 ? ram_word : {mac_word[55:0], 8'd0};
+        mac_word <= mac_count[2:0] == 3'd7 ? ram_data : {mac_word[55:0], 8'd0};
       end
       MAC_FCS:
         mac_crc <= {8'd0, mac_crc[31:8]};

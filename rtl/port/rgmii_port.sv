@@ -284,7 +284,7 @@ module rgmii_port
     logic [SLOT_W+SLOT_ADDR_W-1:0] ram_address;
     logic [63:0]                   ram_data;
 
-    sram_2p #(.WORDS(SLOTS * SLOT_WORDS), .BITS(64)) u_slots (
+    sram_2p #(.WORDS(SLOTS * SLOT_WORDS), .BITS(64), .OUTPUT_REGISTER(1'b1)) u_slots (
       .wclk  (clk_core),
       .we    (txw_valid),
       .waddr ({txw_slot, txw_addr}),

@@ -165,7 +165,7 @@ plant cap_rogue rtl/port/egress_cap.sv tb_egress_cap grant \
 plant cap_reset rtl/port/egress_cap.sv tb_egress_cap reset,level \
   'level       <= RESET_LEVEL;' "level       <= '0;"
 plant cap_charge rtl/port/egress_cap.sv tb_egress_cap level,rate \
-  'pending || refilled < CEILING' 'refilled < CEILING'
+  'pending || level_low ?' 'level_low ?'
 plant cap_ceiling rtl/port/egress_cap.sv tb_egress_cap level,rate \
   "LEVEL_W'(3);" "LEVEL_W'(0);"
 plant cap_priority rtl/port/egress_cap.sv tb_egress_cap priority \
