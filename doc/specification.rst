@@ -1546,7 +1546,7 @@ y from 0 (top edge) to 95. Each region holds the cells whose instance path begin
 cell that the packer keeps with one of them (the rest of a carry chain, a LUT and the flip-flop that it feeds,
 the cells of one distributed RAM). Block RAMs and multipliers lie in fixed rows (block RAM at y = 22, 46, 70
 and 82) and follow their logic unconstrained. The script ends the run when a region holds no cell or more cells
-of a kind than 85% of its sites.
+of a kind than 60% of its sites, because the two flip-flops of a slice share one clock, set/reset and enable.
 
 .. list-table::
    :header-rows: 1
@@ -1555,21 +1555,6 @@ of a kind than 85% of its sites.
    * - region
      - tiles
      - instances
-   * - receive0, receive1, receive2
-     - x 2-16; y 41-57, 26-40, 8-25
-     - ``g_port[0..2].u_port.u_receive``, beside bank 7
-   * - receive3, receive4, receive5
-     - x 110-124; y 41-57, 26-40, 8-25
-     - ``g_port[3..5].u_port.u_receive``, beside bank 2
-   * - transmit_left
-     - x 17-44; y 4-50
-     - ``g_port[1].u_port.g_tx``, ``g_port[2].u_port.g_tx``
-   * - transmit_right
-     - x 82-109; y 4-50
-     - ``g_port[3..5].u_port.g_tx``
-   * - egress_cap
-     - x 54-72; y 4-20
-     - ``u_egress_cap``
    * - sram_control
      - x 92-124; y 82-93
      - ``u_banks.u_controller``, beside bank 4
@@ -1580,15 +1565,19 @@ of a kind than 85% of its sites.
      - x 106-124; y 58-88
      - ``u_banks.u_data1``, beside bank 3
 
-Instance paths lie below ``u_core.u_datapath`` except those of ``u_banks``. Each port's receive logic runs on
-its own RXC and sits beside its pins, so its paths from the IDDRX1F cells and into the RX crossing stay short.
-The TX sides of ports 1 and 2 and of ports 3 to 5 sit on their edges beside the upper banks, and the egress cap
-between them at the top reaches every port through the same two link registers in each direction (section
-Egress cap), so no TX path crosses the die in one TX cycle. The SRAM controller drives the shared address and
-control pins of bank 4, and each data part drives and captures its own SRAM's 36 data bits, so only the
-strobes and the service flags cross the die at 150 MHz, each through two link registers (Retransmission server
-interface, section SRAM interface). The core units (session engine, readers, crossbar, header writer,
-history store, host side) are not constrained, and every path between them leaves and enters a register.
+The SRAM controller drives the shared address and control pins of bank 4, and each data part drives and
+captures its own SRAM's 36 data bits, so only the strobes and the service flags cross the die at 150 MHz, each
+through two link registers (Retransmission server interface, section SRAM interface). Every other unit is
+placed without a region, and every path between units leaves and enters a register. The egress cap reaches
+every port through the same two link registers in each direction (section Egress cap), so the placer can
+spread a cap round trip across the die.
+
+Regions were also laid out for each client port's receive side beside its pins (x 2-24 and 102-124), for the
+TX sides of ports 1 and 2 and of ports 3 to 5 (x 25-52 and 74-101, y 4-50) and for the egress cap between them
+(x 54-72, y 4-20), with no region above 42% of its flip-flops. With them, the analytic placer did not finish
+its second iteration and the static placer did not finish its strict legalization, each in over 20 minutes,
+while the placement with the SRAM regions alone legalized in every iteration. Those regions are therefore not
+applied.
 
 PLL settings
 ~~~~~~~~~~~~

@@ -5,19 +5,9 @@ import collections
 import os
 
 # name, (x0, y0, x1, y1) inclusive tile coordinates, cell name prefixes
+# Regions for the receive sides, the TX sides and the egress cap made both placers stall in legalization
+# (runs/pnr-12.md), so only the SRAM domain is constrained.
 REGIONS = [
-    ("receive0", (2, 41, 16, 57), ["u_core.u_datapath.g_port[0].u_port.u_receive."]),
-    ("receive1", (2, 26, 16, 40), ["u_core.u_datapath.g_port[1].u_port.u_receive."]),
-    ("receive2", (2, 8, 16, 25), ["u_core.u_datapath.g_port[2].u_port.u_receive."]),
-    ("receive3", (110, 41, 124, 57), ["u_core.u_datapath.g_port[3].u_port.u_receive."]),
-    ("receive4", (110, 26, 124, 40), ["u_core.u_datapath.g_port[4].u_port.u_receive."]),
-    ("receive5", (110, 8, 124, 25), ["u_core.u_datapath.g_port[5].u_port.u_receive."]),
-    ("transmit_left", (17, 4, 44, 50), ["u_core.u_datapath.g_port[1].u_port.g_tx.",
-                                        "u_core.u_datapath.g_port[2].u_port.g_tx."]),
-    ("transmit_right", (82, 4, 109, 50), ["u_core.u_datapath.g_port[3].u_port.g_tx.",
-                                          "u_core.u_datapath.g_port[4].u_port.g_tx.",
-                                          "u_core.u_datapath.g_port[5].u_port.g_tx."]),
-    ("egress_cap", (54, 4, 72, 20), ["u_core.u_datapath.u_egress_cap."]),
     ("sram_control", (92, 82, 124, 93), ["u_banks.u_controller."]),
     ("sram_data0", (2, 58, 20, 88), ["u_banks.u_data0."]),
     ("sram_data1", (106, 58, 124, 88), ["u_banks.u_data1."]),
@@ -26,8 +16,9 @@ REGIONS = [
 # block RAMs and multipliers sit in fixed rows, so they follow their logic unconstrained
 FREE_KINDS = {"DP16KD", "MULT18X18D"}
 
-# share of a region's bels that its own cells may fill
-FILL_LIMIT = {"TRELLIS_COMB": 0.85, "TRELLIS_FF": 0.85, "TRELLIS_RAMW": 0.85, "DP16KD": 1.0, "MULT18X18D": 1.0}
+# share of a region's bels that its own cells may fill, kept well below one because the two flip-flops of a
+# slice share its clock, set/reset and clock enable
+FILL_LIMIT = {"TRELLIS_COMB": 0.6, "TRELLIS_FF": 0.6, "TRELLIS_RAMW": 0.6, "DP16KD": 1.0, "MULT18X18D": 1.0}
 
 report = os.environ.get("FLOORPLAN_REPORT")
 
