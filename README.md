@@ -45,7 +45,12 @@ Icarus Verilog, g++ and Python 3. `rumur` (Debian package) is needed for `make m
 make test                # what CI runs: lint, reference tests, scenarios, four-state run, synthesis, pack, pins, planted faults
 make model               # the Murphi models, outside CI
 make unit-header         # the header writer's unit testbench and planted faults, outside CI
-make sim-host            # the ecc, mdio, trace_capture and counters scenarios on both forms
+make sim-host            # the ecc, mdio, trace_capture, counters and trace_wrap scenarios on both forms
+make sim-reset           # the five domain reset scenarios on both forms
+make sim-closure         # the hold, replace and cap round-trip sweeps on both forms
+make sim-burst           # line-rate request bursts and early-ending datagrams on both forms
+make sim-lead            # first-frame latency with the read lead and the logger on both forms
+make mutant-unit         # the planted faults that the port unit benches judge
 make long                # the full-length runs (long_full, long_wrap, long_pacing) on both forms, outside CI
 make netlist-smoke       # a scenario on the synthesized netlist in Verilator, outside CI
 make hold-probe          # nextpnr's hold report on a probe, and the summary failing on it
@@ -58,142 +63,141 @@ inputs changes.
 
 ## Status
 
-Figures below name the commit and run that made them. The RTL of the closure changes was merged into main at
-e6cf272 (registered crossbar, header writer and reader priority), 4896b49 (registered bank and index lookup
-arbiters, logger bursts) and 5fe34f9 (due allowance of 7 us); CI-length runs at e6cf272 are from a clean clone
-(`make -k -j6 test`), and the later merges were checked by the runs named in their rows. Runs are recorded in
-`runs/`.
+Figures below name the commit and run that made them. Runs are recorded in `runs/`. The CI-length figures
+come from `.ci/run` on a clean clone with an empty HOME.
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 19 CI scenarios pass at e6cf272: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, pacing_empty_buckets, pacing_mixed_rates, pacing_one_port_burst, pacing_request_phase, reset_core, reset_rx, reset_sram, reset_tx, reset_usb, and the new ecc, mdio, trace_capture and counters |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at e6cf272 (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio); `make sim-host` runs ecc, mdio, trace_capture and counters on both forms |
-| Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule | checked by the reference checker in each of those runs; the egress cap's round trip (grant-to-start latency of 5 TX cycles on every port, the grant's echo, the window) by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check, both in every scenario since 2e4f0d3 |
-| Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors (`make four-state` after 1ebbfb7; at e6cf272 it did not build, because Icarus cannot bind the arbiter check) |
-| Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus at e1edae3 |
-| Unit testbenches | each passes its own regression and catches its planted faults on its branch before the merge: port (`tb/unit/port/run.sh`), history (`ci` mode, and full mode with the three Icarus cases of the old known issue 14 passing), session engine, reader and crossbar, header writer (`make unit-header`), platform |
-| Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; the history model does not yet cover reads granted ahead of an unfinished logger burst (see the specification, Bank arbiter) |
-| Pins | all 209 port bits placed in the planned banks with their I/O standards (`make pins`) |
-| I/O cells | `scripts/check_io_registers.py` (in `make pack`) passes at e6cf272: every RGMII, bridge and MDIO pin path is registered in its I/O cell or is one of 27 listed exceptions; budgets for every interface in doc/interface.rst, section I/O timing (known issue 5) |
-| Synthesis and packing | 57,918 TRELLIS_COMB (69%), 37,744 TRELLIS_FF, 159 DP16KD, 727 TRELLIS_RAMW, 3 MULT18X18D at e6cf272, against 55,440 TRELLIS_COMB and 31,943 TRELLIS_FF at b3f9da4; in CI |
-| Planted faults | the four rows of `tests/mutations.tsv` (three RTL, one LPF) are caught at e6cf272; the rows for the three departures fixed at their cause (known issue 9) are not drawn yet |
-| CI | `.ci/run` on a clean clone with an empty HOME passed at e1edae3 in 19 min 52 s (later commits change documents only); at e6cf272 `make -k -j6 test` failed only the four-state build, fixed in 1ebbfb7 |
-| Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (3542631, `runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz on clk_sram (744768c, `runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **144.9 MHz** against 167 (3d03e35, known issue 2); range reader 82.4 and 85.2, crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (40dc440, `runs/ooc-session.md`) |
-| Full-size place and route | **not closed**: no place and route of the closure RTL has finished: the floorplanned runs of the netlist of e6cf272 had not finished placement (`runs/pnr-11.md`); `make pnr` has not passed on any commit (known issue 2) |
-| Line coverage | 95.5% of the RTL's lines with every one of 30 runs passing the checker (15 scenarios on both forms, RTL of 40dc440, `scripts/coverage.sh`, which now fails when a run fails); `mdio_master.sv` 100% and `trace_capture.sv` 95.4% from the four new scenarios on the ASIC form |
-| Full-length runs | `long_full` (40dc440): every frame bit for bit, buckets, cap window (largest 51,262 of 51,538 bytes) and the 10 us rule pass on both forms, but egress is **3.865 Gb/s (ASIC) and 3.860 Gb/s (FPGA), below the 3.9 Gb/s check** (known issue 3); `long_wrap` passes on the ASIC form; records in `runs/long-*.md` |
-| Netlist smoke test | runs under Verilator with DP16KD and pad models, but **fails**: SRAM reads come back with ECC errors (`runs/netlist-smoke.md`, known issue 4) |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at a1e9eb9: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at a1e9eb9 (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
+| Scenarios outside CI | `sim-host` and `sim-reset` passed on both forms on their branch before the merge (dc9711f), `sim-closure` on its branch (7196a38), `sim-lead` on its branch (834bff4, latency_count_end on the ASIC form only); none of them has run on main at the latest commit. `first_burst` fails the 10 us rule on the ASIC form at e3ea105 (known issue 5) |
+| Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
+| Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at a1e9eb9 |
+| Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at a1e9eb9 |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns), history (`ci` mode in CI), session engine, reader and crossbar, header writer (`make unit-header`), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed on main at b3897b2 |
+| Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
+| Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at a1e9eb9); budgets in doc/interface.rst, section I/O timing |
+| Synthesis and packing | 58,757 TRELLIS_COMB (70%), 41,645 TRELLIS_FF, 159 DP16KD, 727 TRELLIS_RAMW at b3897b2 (`runs/pnr-12.md`); in CI |
+| Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at a1e9eb9; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131) |
+| CI | `.ci/run` passed at a1e9eb9 in 26 min 45 s on a machine shared with four place-and-route runs (19 min 52 s at e1edae3 on a quieter one) |
+| Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **149.6 and 150.7 MHz** against 166.7 (1d50e4f, `runs/ooc-tx.md`); range reader 81.7 and 76.3 MHz (0e0c9ae); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
+| Full-size place and route | **not closed, not routed**: eleven placements of the closure RTL (`runs/pnr-12.md`); the best estimates after placement are clk_core 46.4 MHz (50), clk_sram 111.3 (150) and clk_tx 92.8 (125), and router2 did not converge on any of them; `make pnr` has not passed (known issue 2) |
+| Line coverage | 95.5% of the RTL's lines with every one of 30 runs passing the checker (RTL of 40dc440, `scripts/coverage.sh`); not measured since |
+| Full-length runs | `long_full` on the ASIC form at cf17b8d: every frame bit for bit, buckets, cap window (51,479 of 51,538 bytes) and the 10 us rule pass, but egress is **3.869 Gb/s, below the 3.9 Gb/s check** (known issue 3); `long_wrap` and `long_pacing` pass on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; `long_full` and `long_pacing` on the FPGA form of cf17b8d had not finished (`runs/long-*.md`) |
+| Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
 
 ## Known issues
 
-1. **Area.** The design synthesizes to 57,918 TRELLIS_COMB at e6cf272, 69% of the device and 11.6% above the
-   requirements' estimate of 51,900 LUTs, and to 37,744 flip-flops. The registered boundaries, the receive
-   side's own copies of the port addresses (3 x 96 bits per client port), the bank arbiter's entries and write
-   queues and the SRAM domain's 32-deep crossing FIFOs added about 2,500 LUTs and 5,800 flip-flops since
-   b3f9da4. Block RAMs are 159 against 144.
-2. **Timing.** No commit meets every clock yet. The last complete run (`runs/pnr-10.md`, b3f9da4, before the
-   closure changes) reached clk_core 35.7 MHz (50), clk_sram 102.9 (150) and clk_tx 50.8 (125) at best. The
-   closure RTL (registered arbiters and unit boundaries, the registered cap round trip, the SRAM domain split,
-   the pipelined receive side) and the floorplan are the second attempt at each clock; no full run of it has
-   finished (`runs/pnr-11.md`). Out of context, the five ports' TX side with the cap reaches 144.9 MHz against
-   the 167 MHz goal: its worst path is the slot RAM's DP16KD output (4.26 ns clock to output) into the port's
-   word register, which needs the block RAM's output register in `lib/fpga/sram_2p.sv` and a read one cycle
-   earlier. The session engine reaches 69.9 MHz, close to the 67 MHz goal, limited by its slot logic and the
-   scheduler's merge RAM. nextpnr's static placer with regions legalizes region cells from wherever its
-   unconstrained global placement left them and took over 40 minutes on this netlist, and its analytic
-   placer failed to legalize distributed RAM until the floorplan kept packed groups in one region
-   (`runs/pnr-11.md`).
-3. **Egress in `long_full`.** 3.865 Gb/s on the ASIC form and 3.860 on the FPGA form against the run's 3.9 Gb/s
-   check (40dc440). The cap was unused 3.4% of the time: 1.8% a port idle with nothing built in its one
-   continuation slot, 1.1% the hold rule, 0.9% all five ports busy. Worked through by hand, the cap itself
-   sustains 3.74 Gb/s with 86-byte frames and 3.98 with 1,538-byte frames, because its charge lags the decision
-   by a TX cycle while the level is clipped at 0; charging 12 - bytes instead of 8 - bytes would keep the window
-   bound. Not fixed.
-4. **Netlist smoke test.** `make netlist-smoke` builds the synthesized netlist in Verilator (about 55 minutes)
-   with a DP16KD model (the installed yosys cell library has DP16KD as an empty blackbox) and a pad model, and
-   the four_state scenario then runs, answers requests and reads matching counters, but SRAM reads return ECC
-   errors (4 corrected, 3 uncorrectable) and the check fails. The cause is not found; read capture in the
-   zero-delay netlist and the write path to the pins are the suspects.
-5. **I/O budgets.** The USB bridge's outputs (RD#, WR#, OE#, SIWU#, data and its enable) are fabric
-   registers, and the data enable passes an inverter, so the budget against the bridge's 8 ns setup misses by
-   up to 1.34 ns and the first byte of a read answer by up to 2.71 ns. RGMII receive has -0.005 ns of setup at
-   the low end of the assumed clock insertion delay (1.0 ns), and the testbench's PHY model drives data 2 ns
-   ahead of RXC, as a PHY with its delay on would, which is not the mode assumed. Every budget rests on
-   assumed figures that doc/interface.rst marks; nextpnr's own I/O timing model gives placeholders.
-6. **Closure review, open faults.** Working the changed sections through found six faults that are not fixed:
-   a fifth hold on a port takes the place of the fourth, and a fail or release of the fifth then clears both,
-   so a qualifying fourth request can start 11.3 us after its last byte (high); first frames of one port are
-   built one after another, so a line-rate burst of requests on one port passes 10 us from about its 16th
-   request (medium, arithmetic only); a reader reads up to 32 words ahead, so the readout bound of 60.4 M
-   words/s does not hold for short datagrams (the counters scenario read 4,135 words for 3,599 sent, medium);
-   the budget's reader row assumes the logger's average 0.30 words per cycle, while a record write takes
-   about 0.85 with priority, which gives 354 cycles instead of 293 for a first frame (low, still within
-   10 us); the cap rate of known issue 3 (low); and the interface's hold meeting point says one cycle where
-   the design needs two (low). An order hazard remains as well: a first frame of an earlier request that
-   starts after a later request's raise ends every hold of its session, including the later one.
+1. **Area.** The design synthesizes to 58,757 TRELLIS_COMB at b3897b2, 70% of the device and 13% above the
+   requirements' estimate of 51,900 LUTs, and to 41,645 flip-flops. The eight range readers take 13,421 LUT4
+   and 1,875 carry cells and the five client ports 10,250 LUT4. Block RAMs are 159 against 144.
+2. **Timing.** No commit meets every clock, and the closure RTL has not routed. The last routed run
+   (`runs/pnr-10.md`, b3f9da4, before the closure changes) reached clk_core 35.7 MHz (50), clk_sram 102.9
+   (150) and clk_tx 50.8 (125) at best. The closure RTL was the second attempt at each clock and the crossbar's
+   per-port capture with the SRAM link stages the third (`runs/pnr-12.md`): the best estimates after placement
+   are clk_core 46.4, clk_sram 111.3 and clk_tx 92.8 MHz, and router2 fell to a few hundred overused wires and
+   rose again on every placement, so no routed figure or worst path exists. The netlist with the SRAM link
+   stages (e3ea105) and the TX slot RAM output register (ee313a4) has not finished placement. Regions for the
+   receive sides, the TX sides and the cap stall both placers' legalization, so the floorplan constrains only
+   the SRAM domain. Out of context, the TX side reaches 150.7 MHz against 166.7, limited by `port_tx`'s command
+   take (8 LUT levels, 5 ns of routing), and the session engine 69.9 MHz against 67.
+3. **Egress in `long_full`.** 3.869 Gb/s on the ASIC form at cf17b8d against the run's 3.9 Gb/s check. The
+   cap stood at its ceiling for 3.30% of the window: 0.87% with all five ports on the wire, 1.22% with every
+   idle port held for a first frame, 1.05% with a port idle while its one continuation slot was still being
+   built (4.75 us on average from dispatch to hand-off) and 0.16% not analysed. A second continuation slot per
+   port would recover at most the 1.05% (about 3.91 Gb/s); it is not built. The first-frame dispatch of 9a8db73
+   lets a port hold up to three frames, which was not run at full length.
+4. **I/O budgets.** RGMII receive has -0.005 ns of setup at the low end of the assumed clock insertion delay
+   (1.0 ns), and a DELAYG cannot add it: the board or the PHY must add 0.005 to 0.3 ns of clock delay
+   (doc/interface.rst, section RGMII receive). The testbench's PHY model drives data 2 ns ahead of RXC, as a
+   PHY with its delay on would. Every budget rests on assumed figures that doc/interface.rst marks; nextpnr's
+   own I/O timing model gives placeholders.
+5. **First frames under a line-rate burst on one port.** A port's next first frame is dispatched once the one
+   before is handed over (9a8db73), so first frames follow every 0.90 us, but requests arrive every 0.688 us.
+   The counted wait grows by (P - a)(P - w)/P per request, and the specification derives the limit. On the
+   ASIC form at e3ea105, `first_burst` (three bursts of 40 requests on one port) has 3 of 120 requests over 10
+   us, the longest 10.784 us counted, in its burst of one-record data datagrams (22.2 us and 38 late at
+   cf17b8d). A bound for every burst needs two first frames of one port in build at once, which is not done.
+6. **Readout bound.** The range reader reads at most 16 words past what the parser needs (0e0c9ae), so
+   datagrams that end at their size limit, range end or sampled newest fit a bound of 62.2 M words per second.
+   First frames of two or more records and datagrams that end before a gap, a failed check or a record that
+   does not fit keep the 16-word lead, and a stream of them at the cap reads up to 110 M words per second,
+   more than the bank arbiter's 100 M grants, so egress would then fall below the cap. Continuations that end
+   at their count are up to 47 cycles slower in the reader bench. The reference model's `history.sram_reads`
+   bound still allows 32 words a datagram.
 7. **Two first frames on one port.** Two qualifying requests on one port 0.688 us apart cannot both start
-   within 10 us when the first one's first frame is longer than about 1,060 wire bytes. The specification
+   within 10 us when the first one's first frame is longer than about 1,015 wire bytes. The specification
    records the arithmetic and counts the earlier first frame as a frame under way, as the checker does.
-8. **Not done at the top level.** The first cycle after each reset has no scenario of its own, and the
-   specification's reset table names no such test; the trace capture's 4,096-entry wrap and PRE_TRIGGER 4095
-   readout have no scenario (a 14 ms scenario was written, but the checker did not finish judging it in 40
-   minutes). `long_wrap` has not finished on the FPGA form, and `long_pacing` has not run on it.
-9. **Planted faults for the fixed departures.** The hold raised from the receive side, the TX slot after a
-   core reset and a request held while its port falls are fixed with unit tests that fail on 1d5c9e4
-   (`tb/unit/port`: lead, release and stale checks, and the core reset case of `tb_port_tx`), but the
-   planted-fault table has no rows for them yet, because the unit runs that catch them are not CI targets.
+8. **Hold rule remainders.** A first frame ends a later request's hold only when its own has ended by its
+   start, which means it started 10 us or more after its request's raise, or that raise went to the overflow
+   hold. A replaced request's frame ends the old hold while the replacing request's hold stands to its
+   deadline, which keeps the port's continuations back up to 10 us longer (egress only, not measured). First
+   frames start in the order the port took them, and beyond the port's slots the order of waiting first
+   frames is not specified. The hold lead bound of the port RX bench (83.987 ns) is the design's minimum, so
+   any added stage on the raise path fails it.
+9. **Planted faults for the fixed departures.** Rows 6 to 8 run outside CI (`make mutant-unit`), because they
+   added 3.6 minutes to CI. Rows 6 and 8 were drawn on lines of the fix merges that are not the fix itself (the
+   RXC divider, the feed port's UDP test), row 7 is caught by a deadlock rather than the core reset case, and
+   the parser half of departure 3 has no unit test. The port check excuses nothing now that the lead bound is
+   corrected.
 10. **Counters.** Every counter lags its events by up to 146 core cycles (2.92 us), because the counter bank
     visits one counter per cycle. TX frame counters count frames reported done, so a frame cut by a TX reset is
     not counted, which is what the register map defines.
-11. **Protocol models.** The history model covers five records, two banks and one reader; the session model
+11. **Receive domains after a core reset.** Each RX domain leaves reset about 14 RXC cycles after the core,
+    because the RXC monitor counts every port as lost until it sees its clock; a frame that starts before then
+    is dropped. The specification states this, and `reset_core` times its accesses to the RX domain's release.
+12. **Protocol models.** The history model covers five records, two banks and one reader; the session model
     one session on one port. Neither covers the registered arbiters, the logger's bursts or the split SRAM
     domain.
-12. **Models of board parts.** The SRAM, USB bridge, RGMII and MDIO figures are assumed from data-sheet
+13. **Models of board parts.** The SRAM, USB bridge, RGMII and MDIO figures are assumed from data-sheet
     classes, as listed in tb/README.md and doc/interface.rst. The MDIO PHY model's power-up register values
-    are a testbench convention.
-13. **Collisions in two-port RAMs.** A read of the word being written returns X in both cell libraries, and
+    are a testbench convention. The DELAYG and DELAYF models start with their output equal to the input, since
+    a DQ pin that no write had changed read Verilator's random initial value.
+14. **Collisions in two-port RAMs.** A read of the word being written returns X in both cell libraries, and
     every scenario passes with that model. The scenarios exercise such collisions only in the pacer's bucket
     RAM, the scheduler's merge RAM and the flags RAM, so other memories are covered by reasoning alone.
-14. **Initialization instead of reset.** The scheduler's word summaries and round-robin pointers and several
+15. **Initialization instead of reset.** The scheduler's word summaries and round-robin pointers and several
     session engine RAMs are cleared by the 1,024-cycle initialization that follows every core reset, and the
     range reader resets only its state, epoch, flags and counts (`runs/synth-reader.md`).
-15. **Arguments without proofs.** In the split SRAM domain, write data reaching a data part before its
+16. **Arguments without proofs.** In the split SRAM domain, write data reaching a data part before its
     command reaches the controller rests on a one-core-cycle lead and bounded synchronizer skew, and renewing a
     FIFO head in time rests on each bank issuing at most every second cycle; simulation-only checks guard both
     (`synthesis translate_off`). The 16-cycle shadow in which the TX side drops a release after a raise is
-    derived (88 ns against 128) and the port bench passed with a shadow as small as 4 cycles. A header is
-    marked written one cycle before its last word reaches the slot, which relies on the session pipeline being
-    longer. The loss window's merge was rewritten and compared with the old logic by a SAT miter that is not
-    part of the repository.
-16. **Dropped releases.** A release that the hold rules drop leaves its holds to their 10 us deadline, which can
+    derived and the port bench passed with a shadow as small as 4 cycles. A header is marked written one cycle
+    before its last word reaches the slot, which relies on the session pipeline being longer. The loss window's
+    merge was compared with the old logic by a SAT miter that is not part of the repository. The egress cap's
+    rewritten level logic (1d50e4f) rests on the benches and scenarios, because a bounded equivalence check
+    timed out.
+17. **Dropped releases.** A release that the hold rules drop leaves its holds to their 10 us deadline, which can
     cut continuation throughput on a port with frequent dropped or bucket-starved requests; not measured.
-17. **Due allowance.** The due test allows 7 us (derived in the specification, First and continuation frames).
+18. **Due allowance.** The due test allows 7 us (derived in the specification, First and continuation frames).
     A larger allowance keeps frames of smaller size limits waiting in their slot for up to about 6 us.
-18. **Register writes during a frame.** The receive side's copies of PORT_MAC, SERVER_IP and UDP_PORTS are
+19. **Register writes during a frame.** The receive side's copies of PORT_MAC, SERVER_IP and UDP_PORTS are
     synchronized bit by bit, so a frame arriving during a write can be judged against a mix of old and new
     bits. The specification states this.
-19. **Shared machine.** `tb/run.sh`, `tb/unit/reader/run.sh`, `tb/unit/session/run.sh` and
-    `tb/unit/history/run.sh` build Verilator with their own job counts, whatever the make job count.
-20. **Counter bank table and size.** The counter bank's 256 x 16 LFSR log table is a constant that synthesis
+20. **Shared machine.** `tb/run.sh` and the unit runs build Verilator with their own job counts, whatever the
+    make job count, and the FPGA form of the full-length runs simulated at about 200 s a millisecond on a loaded
+    machine.
+21. **Counter bank table and size.** The counter bank's 256 x 16 LFSR log table is a constant that synthesis
     puts in one DP16KD by its memory mapping choice, and nothing checks where it goes. The LFSR bound holds for
     at most 254 counters, which no elaboration check enforces (there are 144).
-21. **Unit testbench seeds.** The reader unit testbench's random job mix for a given seed changes with RTL
+22. **Unit testbench seeds.** The reader unit testbench's random job mix for a given seed changes with RTL
     edits, so runs of different RTL versions with one seed are not comparable.
-22. **nextpnr's hold analysis.** nextpnr 0.11.1 checks hold and prints each violation, and
+23. **nextpnr's hold analysis.** nextpnr 0.11.1 checks hold and prints each violation, and
     `scripts/pnr_summary.py` fails on any (`make hold-probe` shows both). For two clocks that it relates
     through a common source it applies the clock-to-clock delay with the sign reversed: on the probe it
     reports a violation where the launch clock is the late one and none where the capture clock is late. The
     design's clocks come from separate global buffers.
-23. **Crossings into reset synchronizers and merged synchronizers.** `scripts/check_crossings.py` accepts
+24. **Crossings into reset synchronizers and merged synchronizers.** `scripts/check_crossings.py` accepts
     crossings into the asynchronous reset of a reset synchronizer by its source attribute. Synthesis merges
     identical reset synchronizers of different FIFOs, which can pull logic across the die; the SRAM data parts
     avoid it with their own reset flip-flop.
-24. **Open work on branches.** Directed top-level scenarios for the closure review's C1 to C4 (hold phase
-    sweeps, a replace in the cap round trip, a slot refilled in the round trip) and the fixes of review
-    findings 1, 5 and 6 (an overflow hold, a cap charge that sustains 4 Gb/s, the interface's hold text) were
-    written but not merged or run in CI at this commit. The port RX unit bench fails its hold lead check on
-    main (hold raised 85 ns before the last byte against 88 ns needed; the specification derives 92 to 100).
 25. **Reference model limits.** A request whose range reaches 2^64 - 1 makes the emulator send hundreds of
     frames and the checker reports wrong FIRST flags, so the sequence-wrap case leaves such requests out. The
-    emulator sends every job to reader 0. The trace checker is too slow for 4,096-entry dumps under heavy
-    traffic, and it excuses a missing event when an entry of a higher-priority kind shares its microsecond.
+    emulator sends every job to reader 0. The trace checker excuses a missing event when an entry of a
+    higher-priority kind shares its microsecond. The checker's order rule fails any overtaking of first frames
+    on a port, which is stricter than the specification beyond the port's slots.
+26. **Netlist runs.** The netlist build leaves out the cap check, the domain reset watches and the bank
+    arbiter's bound check, which reach into the RTL hierarchy, so it cannot run scenarios timed to a domain
+    reset. It was not run with the DP16KD output register of ee313a4. The FPGA memory wrapper's output register
+    option handles at most 1,024 words.
