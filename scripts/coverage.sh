@@ -54,7 +54,8 @@ done
 make -s -C ref BUILD="$build/ref" all > "$build/ref.log" 2>&1 || fail "reference model build failed, see $build/ref.log"
 
 testbench=(tb/tb_pkg.sv tb/tb_clock.sv tb/x_watch.sv tb/rgmii_phy.sv tb/rgmii_monitor.sv tb/ft_host.sv
-           tb/zbt_sram.sv tb/mdio_phy.sv tb/cap_check.sv tb/unit/history/tb_history_arbiter_check.sv tb/tb_top.sv)
+           tb/zbt_sram.sv tb/mdio_phy.sv tb/cap_check.sv tb/domain_watch.sv tb/unit/history/tb_history_arbiter_check.sv
+           tb/tb_top.sv)
 runs=0
 failed=()
 for form in $forms; do
