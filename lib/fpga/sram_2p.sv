@@ -13,8 +13,6 @@ module sram_2p #(
   output logic [BITS-1:0]          rdata
 );
 
-  localparam int LANES = (BITS + 17) / 18;
-
   // A memory of 1,024 bits or more goes to block RAM even when it is shallow. Distributed RAM would take
   // a slice and a half for every 16 x 4 bits, and the fabric is the scarce resource, not block RAM.
   // A read of the word being written in the same cycle is undefined, as in the chip's macro. Simulation
@@ -32,6 +30,8 @@ module sram_2p #(
   // built from DP16KD lanes of 1,024 x 18 with REGMODE_B set. The register then replaces a fabric
   // flip-flop behind the RAM, whose clock to output of over 4 ns left little of a 125 MHz cycle.
   if (LANES_BUILT) begin : g_lanes
+    localparam int LANES = (BITS + 17) / 18;
+
     if (WORDS > 1024) begin : g_depth_check
       $error("sram_2p: the output register is built for 1,024 words at most");
     end
