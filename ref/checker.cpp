@@ -978,8 +978,9 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
     if (skipped) reads.summary += ", " + std::to_string(skipped) + " lost around USB stops";
   }
 
-  // Word reads against the readout bound of the specification's SRAM bandwidth section, (D - 86) / 8 + 4 words for
-  // a datagram of D wire bytes, between quiet points of the run.
+  // Word reads against the words read per datagram of the specification's section Datagram building, between
+  // quiet points of the run. Every datagram is allowed the table's larger row, (B + 159) / 8 words for B record
+  // bytes, because the log does not say where a datagram ended.
   if (!scenario.readouts.empty()) {
     Group &readout = group("readout");
     std::string figures;
@@ -1031,7 +1032,8 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
         wire += i64(frame.bytes.size()) + 20;
       }
       model.frame_counter("history.sram_reads", logs.tx, first_read, first_read, words, ignored);
-      i64 bound = (wire - 54 * datagrams) / 8;
+      i64 interval_words_sent = words - previous_words;
+      i64 bound = interval_words_sent + 159 * datagrams / 8;
       i64 interval_reads = reads - previous_reads, interval_words = words - previous_words;
       std::string text = "to " + format_time(first_read) + " " + std::to_string(datagrams) + " datagrams, " +
                          std::to_string(interval_words) + " record words, " + std::to_string(interval_reads) +

@@ -710,9 +710,9 @@ bool mutate(const std::string &kind, Logs &logs, i64 reset_time, const Scenario 
       tx.back().end = answer.time + length;
       return true;
     }
-    // five words a datagram more than the words of the records sent, one more than the bound allows
+    // 21 words a datagram more than the words of the records sent, more than the larger row allows
     for (const TxFrame &frame : tx)
-      if (frame.start <= answer.time) answer.value += 5;
+      if (frame.start <= answer.time) answer.value += 21;
     return true;
   }
   if (kind == "host_missing") {

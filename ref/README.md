@@ -157,9 +157,10 @@ of the sweep must hold one such request. A request counts as held when its first
 continuation of the busy session.
 
 A readout point compares the rise of `history.sram_reads` since the previous point (or since the start) with
-the sum of (D - 86) / 8 + 4 over the datagrams started in between, D being a datagram's wire bytes. The bound
-covers each datagram built once, so the point fails when `session.first_waits`, `session.stale_results` or a
-reader's `rebuilds` has risen. It also fails, as not judged, when a frame starts within the counter tolerance of
+the words of the records of the datagrams started in between plus 159 / 8 words a datagram, the larger row of
+the words read per datagram in the specification's section Datagram building, because the logs do not say
+where a datagram ended. The bound covers each datagram built once, so the point fails when
+`session.first_waits`, `session.stale_results` or a reader's `rebuilds` has risen. It also fails, as not judged, when a frame starts within the counter tolerance of
 its reads or a core, SRAM or TX reset came before them, because reads and datagrams can then fall on different
 sides of the point.
 
@@ -266,7 +267,7 @@ A scenario with a `phase_sweep` must also fail the phase sweep group, and no oth
 | `status_count`, `status_reason` | a status datagram's count decremented, or its reason changed |
 | `resend`, `late_resend`, `cut_frame`, `cut_before` | after a TX reset, a frame sent again 1 us or 60 us after the write, a cut copy of it, or a frame under way at the write cut there and sent again (all must pass) |
 | `drop_rx`, `tb_error`, `host_value`, `host_value_last`, `host_missing`, `late_read` | an rx line removed, an `ERROR` line added, the first or the last read value changed, a read removed, a read answered 30 us late |
-| `extra_reads`, `rebuilt`, `readout_busy` | the last readout point's `history.sram_reads` raised by five words a datagram, its `reader3.rebuilds` raised by one, or the last frame moved to the time of its reads |
+| `extra_reads`, `rebuilt`, `readout_busy` | the last readout point's `history.sram_reads` raised by 21 words a datagram, its `reader3.rebuilds` raised by one, or the last frame moved to the time of its reads |
 
 A mutation passes its test only if the run got past the scenario, events, logs and rx frames groups, unless
 one of those is the group named. Fixed logs in tests/cases/ref/NAME/VARIANT/ (kept as `tx.in`, `rx.in`,

@@ -141,7 +141,7 @@ Counters are read when the traffic that they count has settled.
 |---|---|
 | `throughput from TIME to TIME at_least R` | the wire bytes of frames started in the interval must reach rate R |
 | `phase_sweep port P from TIME to TIME [step TIME]` | every step (default 8 ns) from the first offset to the second, relative to a request's last byte and either of them negative, must hold the end of a frame under way on port P at the header of a qualifying request of that port |
-| `readout_bound at TIME` | reads `history.sram_reads`, `session.first_waits`, `session.stale_results` and `reader0.rebuilds` to `reader7.rebuilds` from TIME on, 3.2 us apart, each compared with the model. The word reads since the previous point must stay within the readout bound of the specification's SRAM bandwidth section, (D - 86) / 8 + 4 words for each datagram of D wire bytes started in between. The counters must be named with `counter` |
+| `readout_bound at TIME` | reads `history.sram_reads`, `session.first_waits`, `session.stale_results` and `reader0.rebuilds` to `reader7.rebuilds` from TIME on, 3.2 us apart, each compared with the model. The word reads since the previous point must stay within the words read per datagram of the specification's section Datagram building, taken at its larger row, (B + 159) / 8 words for each datagram of B record bytes started in between. The counters must be named with `counter` |
 
 Every scenario gets the checker's standard checks, listed in the checker's README.
 
