@@ -70,7 +70,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 |---|---|
 | Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at a1e9eb9: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
 | Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at a1e9eb9 (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
-| Scenarios outside CI | `sim-host` and `sim-reset` passed on both forms on their branch before the merge (dc9711f), `sim-closure` on its branch (7196a38), `sim-lead` on its branch (834bff4, latency_count_end on the ASIC form only); none of them has run on main at the latest commit. `first_burst` fails the 10 us rule on the ASIC form at e3ea105 (known issue 5) |
+| Scenarios outside CI | `sim-host` and `sim-reset` passed on both forms on their branch before the merge (dc9711f), `sim-closure` on its branch (7196a38), `sim-lead` on its branch (834bff4, latency_count_end on the ASIC form only); none of them has run on main at the latest commit. `sim-burst` at e3ea105: `first_burst` fails the 10 us rule on both forms and `first_burst_ports` fails the checker's first-frame order on both forms (known issue 5); `early_end` passes its readout check on both forms at a79d816 |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at a1e9eb9 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at a1e9eb9 |
@@ -81,7 +81,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at a1e9eb9; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131) |
 | CI | `.ci/run` passed at a1e9eb9 in 26 min 45 s on a machine shared with four place-and-route runs (19 min 52 s at e1edae3 on a quieter one) |
 | Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **149.6 and 150.7 MHz** against 166.7 (1d50e4f, `runs/ooc-tx.md`); range reader 81.7 and 76.3 MHz (0e0c9ae); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | **not closed, not routed**: eleven placements of the closure RTL (`runs/pnr-12.md`); the best estimates after placement are clk_core 46.4 MHz (50), clk_sram 111.3 (150) and clk_tx 92.8 (125), and router2 did not converge on any of them; `make pnr` has not passed (known issue 2) |
+| Full-size place and route | **not closed, not routed**: thirteen placements of the closure RTL (`runs/pnr-12.md`); the best estimates after placement are clk_core 46.4 MHz (50), clk_sram 126.1 (150) and clk_tx 92.8 (125), each from a different run, and router2 did not converge on any of them; `make pnr` has not passed (known issue 2) |
 | Line coverage | 95.5% of the RTL's lines with every one of 30 runs passing the checker (RTL of 40dc440, `scripts/coverage.sh`); not measured since |
 | Full-length runs | `long_full` on the ASIC form at cf17b8d: every frame bit for bit, buckets, cap window (51,479 of 51,538 bytes) and the 10 us rule pass, but egress is **3.869 Gb/s, below the 3.9 Gb/s check** (known issue 3); `long_wrap` and `long_pacing` pass on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; `long_full` and `long_pacing` on the FPGA form of cf17b8d had not finished (`runs/long-*.md`) |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
@@ -95,9 +95,9 @@ come from `.ci/run` on a clean clone with an empty HOME.
    (`runs/pnr-10.md`, b3f9da4, before the closure changes) reached clk_core 35.7 MHz (50), clk_sram 102.9
    (150) and clk_tx 50.8 (125) at best. The closure RTL was the second attempt at each clock and the crossbar's
    per-port capture with the SRAM link stages the third (`runs/pnr-12.md`): the best estimates after placement
-   are clk_core 46.4, clk_sram 111.3 and clk_tx 92.8 MHz, and router2 fell to a few hundred overused wires and
-   rose again on every placement, so no routed figure or worst path exists. The netlist with the SRAM link
-   stages (e3ea105) and the TX slot RAM output register (ee313a4) has not finished placement. Regions for the
+   are clk_core 46.4, clk_sram 126.1 and clk_tx 92.8 MHz, and router2 fell to a few hundred overused wires and
+   rose again on every placement, so no routed figure or worst path exists. The TX slot RAM output register
+   (ee313a4) came after the last placed netlist (e3ea105). Regions for the
    receive sides, the TX sides and the cap stall both placers' legalization, so the floorplan constrains only
    the SRAM domain. Out of context, the TX side reaches 150.7 MHz against 166.7, limited by `port_tx`'s command
    take (8 LUT levels, 5 ns of routing), and the session engine 69.9 MHz against 67.
@@ -117,14 +117,19 @@ come from `.ci/run` on a clean clone with an empty HOME.
    The counted wait grows by (P - a)(P - w)/P per request, and the specification derives the limit. On the
    ASIC form at e3ea105, `first_burst` (three bursts of 40 requests on one port) has 3 of 120 requests over 10
    us, the longest 10.784 us counted, in its burst of one-record data datagrams (22.2 us and 38 late at
-   cf17b8d). A bound for every burst needs two first frames of one port in build at once, which is not done.
+   cf17b8d); on the FPGA form the longest is 15.392 us (27.15 us at cf17b8d). A bound for every burst needs
+   two first frames of one port in build at once, which is not done. In `first_burst_ports` (the bursts on all
+   five ports at once) every counted wait is within 10 us (5.874 us on the ASIC form), but on port 1 the first
+   frames of requests 33 to 36 start up to 9.8 us ahead of request 22's, which the checker fails as an order
+   fault; the cause is not found.
 6. **Readout bound.** The range reader reads at most 16 words past what the parser needs (0e0c9ae), so
    datagrams that end at their size limit, range end or sampled newest fit a bound of 62.2 M words per second.
    First frames of two or more records and datagrams that end before a gap, a failed check or a record that
    does not fit keep the 16-word lead, and a stream of them at the cap reads up to 110 M words per second,
    more than the bank arbiter's 100 M grants, so egress would then fall below the cap. Continuations that end
    at their count are up to 47 cycles slower in the reader bench. The reference model's `history.sram_reads`
-   bound still allows 32 words a datagram.
+   bound still allows 32 words a datagram, and the top-level readout check (`early_end`) holds every datagram to
+   the table's larger row, (B + 159) / 8 words, because the logs do not say where a datagram ended.
 7. **Two first frames on one port.** Two qualifying requests on one port 0.688 us apart cannot both start
    within 10 us when the first one's first frame is longer than about 1,015 wire bytes. The specification
    records the arithmetic and counts the earlier first frame as a frame under way, as the checker does.

@@ -8,7 +8,7 @@ placement. All runs used seed 4, two threads and router2, on a machine shared wi
 |---|---|---|---|---|---|
 | A | cf17b8d (main with the closure branches merged) | 58,774 (70%) | 38,929 | 159 | 727 |
 | B | b3897b2 (A with one crossbar capture per port) | 58,757 | 41,645 | 159 | 727 |
-| C | e3ea105 (B with first frames dispatched at hand-off, the bounded read lead and the SRAM link stages) | see below | 42,267 (synthesis) | | |
+| C | e3ea105 (B with first frames dispatched at hand-off, the bounded read lead and the SRAM link stages) | 59,840 (71%) | 41,982 | 159 | 727 |
 
 ## Regions
 
@@ -37,12 +37,16 @@ other nine regions stalls the legalizer was not found.
 | 9 | B | static, no timing weights | flow | 557,746 | 33.4 / 67.0 / 65.1 | 3,363 at 25, 3,844 at 34, stopped |
 | 10 | B | static, timing weights | flow | 587,982 | 46.4 / 111.3 / 83.7 | 6,176 at 24, stopped |
 | 11 | B | HeAP, SRAM regions | flow | 613,597 | 44.3 / 97.8 / 92.8 | 9,108 at 18, stopped |
+| 12 | C | static, timing weights | flow | 605,945 | 46.2 / 126.1 / 82.4 | 7,294 lowest in 38 iterations, stopped |
+| 13 | C | HeAP, SRAM regions | flow | 639,610 | 43.8 / 102.2 / 91.6 | 9,142 lowest in 30 iterations, stopped |
 
 Router2 fell to a few hundred overused wires and then rose again in every run that got that far, as the
 present-congestion weight grew. Run 10 of `runs/pnr-10.md` on the netlist of b3f9da4 (55,440 TRELLIS_COMB)
 routed after 312 iterations with the same router settings on a placement without timing weights, so the closure RTL's 3,300 more LUTs and 7,000 more
 flip-flops at 70% of the device leave the router without the room it needed then. The receive clocks were
-estimated above 125 MHz on every run except rgmii_rxc[1] and [3] (110.4 and 121.4 MHz on run 5).
+estimated above 125 MHz on the analytic placements with the SRAM regions (132.4 MHz or more on run 13), and
+below it on some static placements (rgmii_rxc[1] and [3] at 110.4 and 121.4 MHz on run 5, 103.9 and 100.7 on
+run 12).
 
 ## Congestion in the crossbar
 
@@ -58,8 +62,9 @@ estimate of clk_core rose from 42.1 to 46.4 MHz and of clk_sram from 99.6 to 111
 
 The strobes from the SRAM controller (bank 4) to SRAM 0's data part (bank 6) crossed the die in one clk_sram
 cycle, and so did the data parts' service flags back. Both now pass two link registers, and the controller's
-pins wait the same two cycles (7474b14, Retransmission server interface, section SRAM interface). Netlist C has
-them, with the TX side's slot RAM output register of `runs/ooc-tx.md` still to come.
+pins wait the same two cycles (7474b14, Retransmission server interface, section SRAM interface). On netlist C
+the static placement's estimate of clk_sram rose from 111.3 to 126.1 MHz (runs 10 and 12). The TX side's slot
+RAM output register of `runs/ooc-tx.md` (ee313a4) came after netlist C and was not placed.
 
 ## Not done
 
