@@ -206,3 +206,8 @@ come from `.ci/run` on a clean clone with an empty HOME.
     arbiter's bound check, which reach into the RTL hierarchy, so it cannot run scenarios timed to a domain
     reset. It was not run with the DP16KD output register of ee313a4. The FPGA memory wrapper's output register
     option handles at most 1,024 words.
+27. **Changes without a review of their sections.** The first-frame dispatch at hand-off and the start order
+    (c828e02, 6c91342), the bounded read lead (0e0c9ae), the crossbar's per-port capture (b3897b2), the SRAM link
+    stages (7474b14) and the TX side's slot RAM register and cap level logic (1d50e4f) were tested by their unit
+    benches and the scenarios named above, but their specification sections were not worked through by a
+    separate review with concrete cases, as the closure changes were.
