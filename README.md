@@ -82,7 +82,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | CI | `.ci/run` passed at a1e9eb9 in 26 min 45 s on a machine shared with four place-and-route runs (19 min 52 s at e1edae3 on a quieter one) |
 | Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **149.6 and 150.7 MHz** against 166.7 (1d50e4f, `runs/ooc-tx.md`); range reader 81.7 and 76.3 MHz (0e0c9ae); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
 | Full-size place and route | **not closed, not routed**: thirteen placements of the closure RTL (`runs/pnr-12.md`); the best estimates after placement are clk_core 46.4 MHz (50), clk_sram 126.1 (150) and clk_tx 92.8 (125), each from a different run, and router2 did not converge on any of them; `make pnr` has not passed (known issue 2) |
-| Line coverage | 95.5% of the RTL's lines with every one of 30 runs passing the checker (RTL of 40dc440, `scripts/coverage.sh`); not measured since |
+| Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form at cf17b8d: every frame bit for bit, buckets, cap window (51,479 of 51,538 bytes) and the 10 us rule pass, but egress is **3.869 Gb/s, below the 3.9 Gb/s check** (known issue 3); `long_wrap` and `long_pacing` pass on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; `long_full` and `long_pacing` on the FPGA form of cf17b8d had not finished (`runs/long-*.md`) |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
 
