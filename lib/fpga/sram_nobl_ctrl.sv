@@ -173,25 +173,19 @@ module sram_nobl_ctrl
 
   // The pins wait as many cycles as the strobes take through their link
   // stages to the far data part.
-  logic [LINK_STAGES:0][WADDR_W-1:0] address_delay;
-  logic [LINK_STAGES:0]              valid_delay;
-  logic [LINK_STAGES:0]              write_delay;
+  logic [LINK_STAGES-1:0][WADDR_W-1:0] address_delay;
+  logic [LINK_STAGES-1:0]              valid_delay;
+  logic [LINK_STAGES-1:0]              write_delay;
 
-  assign address_delay[0] = {issue_addr, issue_bank};
-  assign valid_delay[0]   = issue_valid;
-  assign write_delay[0]   = issue_write;
+  always_ff @(posedge clk_sram or negedge rst_sram_n)
+    if (!rst_sram_n)
+      valid_delay <= '0;
+    else
+      valid_delay <= {valid_delay[LINK_STAGES-2:0], issue_valid};
 
-  for (genvar k = 1; k <= LINK_STAGES; k++) begin : g_delay
-    always_ff @(posedge clk_sram or negedge rst_sram_n)
-      if (!rst_sram_n)
-        valid_delay[k] <= 1'b0;
-      else
-        valid_delay[k] <= valid_delay[k-1];
-
-    always_ff @(posedge clk_sram) begin
-      address_delay[k] <= address_delay[k-1];
-      write_delay[k]   <= write_delay[k-1];
-    end
+  always_ff @(posedge clk_sram) begin
+    address_delay <= {address_delay[LINK_STAGES-2:0], {issue_addr, issue_bank}};
+    write_delay   <= {write_delay[LINK_STAGES-2:0], issue_write};
   end
 
   // address and control pins, registered in their I/O cells
@@ -199,9 +193,9 @@ module sram_nobl_ctrl
   logic               valid_out;
   logic               write_out;
 
-  assign address_out = address_delay[LINK_STAGES];
-  assign valid_out   = valid_delay[LINK_STAGES];
-  assign write_out   = write_delay[LINK_STAGES];
+  assign address_out = address_delay[LINK_STAGES-1];
+  assign valid_out   = valid_delay[LINK_STAGES-1];
+  assign write_out   = write_delay[LINK_STAGES-1];
 
   for (genvar i = 0; i < WADDR_W; i++) begin : g_address
     OFS1P3DX u_register (.CD(1'b0), .SP(1'b1), .SCLK(clk_sram), .D(address_out[i]), .Q(sram_a[i]));
