@@ -386,6 +386,130 @@ side with strobes in flight, and the 10 us budget with registered arbiters. Five
        write not known to be complete, as before the split.
      - history unit test ``sram-reset`` and ``sram-repeat``, ``reset_sram`` on the split controller
 
+Changes after the closure review
+--------------------------------
+
+Five changes made after the closure review were worked through in the same way, each against the figures of its
+own sections: the dispatch of a port's next first frame at the hand-off of the one before, with the start order
+of first frames in the port (Retransmission server specification, sections First and continuation frames, TX
+side and The 10 us rule), the range reader's read lead of 16 words and the readout bound (sections Datagram
+building and SRAM bandwidth), the TX crossbar's capture of the source words for each port (section TX slots),
+the link registers on the SRAM strobes and service flags with the address and control pins delayed to match
+(Retransmission server interface, section SRAM interface, and the specification's section Floorplan), and the TX
+slot RAM's output register with the egress cap's level logic (sections Memories and multipliers and Egress cap).
+
+The last three showed no fault. For the crossbar the cases were a reader granted in every cycle, the header
+writer granted by port 2 and then by port 3 in the next cycle, a cycle in which a port has no grant and its copy
+is not loaded, and the flip-flops of the five copies (5 x 9 x 76 bits less the one shared copy, 2,736, against
+the 2,716 more that synthesis reports). For the SRAM links they were the edge table counted again (strobe at edge
+-3, five cycles ahead of the bus cycle, capture at edge 3 unchanged because the pins and the data parts move
+together), a write held in a link register at a reset of the SRAM domain (cleared, answered with the error flag
+and so in the loss window), a core reset with two commands in the delay and link registers (they reach the pins
+while the history restarts), the start after a reset (the parts' flags reach the controller three cycles late
+while commands wait in FIFOs of 32 entries, with at most 16 open per bank), and a round trip longer by two SRAM
+cycles against those 16 open commands. For the TX side they were the new level logic compared with the old one
+term by term (a decision is pending when the cap is open and any port asks, or a grant was made in the cycle
+before, and the debit is the charge less 4), a decision at level 3 for a frame of 86 wire bytes (levels 7, 11 and
+-71, the next decision 21 cycles later, 4.000 Gb/s), the window bound of 51,537 bytes, the level of -1,538 after a
+TX reset (no start before 385 TX cycles), and a slot word read at preamble byte 5 and loaded at byte 7 with the
+block RAM's output register enabled in every cycle, so the array is read at the same edge as before and the
+crossing of the slot RAM keeps its margin.
+
+The first two changes showed the five faults below. In the first, the dispatch period of 0.90 us and the growth
+of 0.050 us per request held for bursts of status datagrams served in order (``first_burst`` measures 0.906 us),
+and so did the order sets of three first frames in one port with the oldest one cancelled. In the second, the
+words read by datagrams that end at their range end (9 for one 10-byte record against 11, 13 for four against
+14), the 9 words and 10 cycles of a first frame's last record, the lead of 16 words against the logger's bursts of
+4 cycles, and the figures of 62.2 M, 110 M and 105.5 M words and 107.5 M SRAM cycles per second held as stated.
+The runs named in rows 36, 37 and 39 were made on the chip form at commit 27c8c0f, outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 36
+     - Forty requests arrive back to back on one port, each for one 10-byte record, so every first frame is a
+       data datagram of 96 wire bytes (0.768 us). The burst arithmetic of the 10 us rule takes the dispatch
+       period of a status datagram (0.90 us) for every datagram, so datagrams of 113 wire bytes or more are said
+       to leave back to back and bursts shorter than about 160 requests to meet the rule. A data datagram's
+       period also holds the read round trip, the parse and the post-read check, and ``first_burst`` shows
+       1.294 us from start to start. The counted wait then grows by (1.294 - 0.688) (1.294 - 0.768) / 1.294 =
+       0.246 us per request and passes 10 us at the 38th request (10.784 us counted at the 40th).
+     - medium
+     - Open. The specification is to give the period of a data datagram (about 65 core cycles for one short
+       record, 20 more than a status datagram, and one more for every further word), so that data datagrams
+       below about 190 wire bytes fall behind, and the burst length at which each kind passes 10 us. A bound
+       for bursts of every length still needs two first frames of one port in build at once.
+     - ``first_burst`` (its data burst fails the 10 us rule on both forms)
+   * - 37
+     - Eighty requests for NOT_YET status arrive back to back on port 1 from sessions 99 down to 20. The
+       backlog grows by about 0.24 first frames per request, the port's queue of eight is full at the 34th
+       request, and the rest are dispatched by the round-robin scan of the bitmap, which takes the ready
+       sessions above its pointer in session order. Later requests then go ahead of earlier ones, and their
+       first datagrams count against the earlier ones' 10 us. The specification keeps request order for eight
+       waiting first frames only, but derives the burst limit as if every first frame were served in order.
+       In a run of this burst, 13 of the 80 requests waited more than 10 us, the longest 18.267 us counted. The
+       same scan causes the order fault of ``first_burst_ports``: port 1's queue was full at request 22, and the
+       scan began above session 31, where the pointer stands after reset, so sessions 32 to 39 went ahead of
+       sessions 21 to 31. The other ports' starts held the cap negative for most of that wait, so there only
+       the order check fails.
+     - medium
+     - Open. Request order is to be kept for every first frame that a burst within the rule can leave waiting,
+       with a queue per port deep enough for that backlog (a status burst of 160 requests leaves about 38
+       waiting, so 64 entries, 5 x 64 x 10 bits in one block RAM). Until then the burst arithmetic holds only
+       while at most eight first frames wait, about 34 status requests.
+     - order check of ``first_burst_ports``. No committed scenario shows the waits yet.
+   * - 38
+     - Two requests 0.688 us apart on one port, the first answered by a first frame of 1,000 wire bytes that
+       ends at its count with a record longer than 64 bytes. The budget of the 10 us rule gives that frame's
+       start as 121 + (W - 24) / 8 cycles, 4.86 us, so the second frame starts 4.86 - 0.688 + 8.0 - 2.0 = 10.17
+       us after its request in counted time. The section on two first frames takes the start as 2.06 us + 2.5 ns
+       x W, 0.30 us earlier than that budget (0.10 us for a shorter last record), and finds 9.87 us, within 10
+       us up to about 1,015 wire bytes.
+     - low
+     - Open. The start is 2.36 us + 2.5 ns x W (2.16 us when the last record is at most 64 bytes), so the
+       second frame is within 10 us up to about 980 wire bytes of the first (1,003), and two full-size first
+       frames start about 14.7 us apart in counted time. The exclusion of an earlier first datagram stands.
+     - none needed, because the reference checker counts the earlier first datagram as under way
+   * - 39
+     - A session with a size limit of 311 bytes reads a range of 146-byte records, so each datagram carries one
+       record and ends because the next one does not fit the 145 bytes left. The table of words read puts a
+       datagram that ends at its size limit in the first row, (146 + 78) / 8 = 28 words, and the readout at the
+       cap is derived from that row as at most 62.2 M words per second. The lead runs 16 words into the record
+       that does not fit, up to the words of the size limit, so each datagram reads up to 38 words. One
+       session's 40 such datagrams read 1,425 words against 1,120, and with 727-byte records at a size limit of
+       1,472 they read 4,330 against 4,025. At the cap that is 76.8 M and 66.6 M words per second, and by the
+       second row up to 82 M. With a 1 Gb/s feed of 144-byte payloads the banks then carry 89 M to 94 M of
+       their 100 M grants per second, against the 77.3 M of the bandwidth table.
+     - medium
+     - Open. The first row is to keep only datagrams that end at their range end or the sampled newest, and a
+       datagram that ends at its size limit is to be counted in the second row, never above (size limit - 6) /
+       8 words, as the reader testbench already counts it. The readout bound then becomes about 82 M words per
+       second, and the demand about 94 M grants and 118 M SRAM cycles per second with every write isolated,
+       which the arbiter and the controller still carry.
+     - not covered, because the readout check of ``early_end`` holds every datagram to the second row
+   * - 40
+     - A continuation that ends at its count with eight records of 178 bytes reads each of its last records only
+       after the record before is parsed, because its reads stay within 8 words of the end that the records
+       still allowed would reach. The reader testbench measures 257 cycles for it against 208 for a full frame
+       (section Datagram building). The build allowance counts the reader at 199 cycles, totals 1 us + 252
+       cycles (6.04 us) and rounds up to 7 us to leave the shared banks about 1 us. With 49 cycles more the
+       total is 1 us + 301 cycles (7.02 us), so the frame is late for its bucket with the banks to itself, and
+       up to about 1.9 us late with five continuations built together (6.4 us against 4.5 us from dispatch to
+       hand-off). A session whose depth is one frame loses that refill at the last frame of each range, up to
+       about 490 bytes at 2.048 Gb/s.
+     - low
+     - Open. The allowance is to be derived from the slowest build, about 8 us, or a continuation is to keep
+       the 8-word limit for its last allowed record only, as a first frame does, which moves such datagrams to
+       the second row of the words read.
+     - reader unit testbench, case ``speed`` (the 257 cycles). No scenario measures the frame's wait for its
+       bucket.
+
 Top-level results
 -----------------
 
