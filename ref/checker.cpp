@@ -671,6 +671,7 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
     u32 id;
     i64 end, first;
     bool bucket_wait;
+    int ahead;
   };
   std::vector<Checked> checked;
   std::array<std::vector<const TxFrame *>, PORTS> by_port;
@@ -696,6 +697,24 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
       const AcceptedRequest &request = model.requests[entry.first.first][entry.first.second];
       queued[request.request.port].push_back({request.end, entry.second.start, entry.second.end + 96});
     }
+
+    // Every accepted request, with the start of its first datagram or NEVER. A request's first frame waits for
+    // dispatch at most as long as it has not started, so the requests of its port that arrived before it and
+    // had not started at its last byte bound the first frames waiting ahead of it when it was accepted.
+    std::array<std::vector<std::pair<i64, i64>>, PORTS> accepted;
+    for (int session = 0; session < SESSIONS; session++)
+      for (int j = 0; j < int(model.requests[session].size()); j++) {
+        const AcceptedRequest &request = model.requests[session][j];
+        auto found = first_frames.find({session, j});
+        i64 start = found == first_frames.end() ? NEVER : found->second.start;
+        accepted[request.request.port].push_back({request.end, start});
+      }
+    auto waiting_ahead = [&](int port, i64 end) {
+      int count = 0;
+      for (const auto &other : accepted[port]) count += other.first < end && other.second > end;
+      return count;
+    };
+    int unordered = 0;
 
     for (int session = 0; session < SESSIONS; session++) {
       const std::vector<AcceptedRequest> &requests = model.requests[session];
@@ -739,7 +758,9 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
             excluded.push_back({end, ready + 1000});
           }
         }
-        checked.push_back({session, request.request.port, request.request.id, end, first, charge_time >= 0});
+        int ahead = waiting_ahead(request.request.port, end);
+        unordered += ahead >= ORDERED_FIRST_FRAMES;
+        checked.push_back({session, request.request.port, request.request.id, end, first, charge_time >= 0, ahead});
         std::sort(excluded.begin(), excluded.end(),
                   [](const Window &a, const Window &b) { return a.low < b.low; });
         i64 covered = 0, reach = end;
@@ -760,17 +781,22 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
       }
     }
 
-    // request order of first frames on one port, unless the earlier one waited for its own bucket
+    // Request order of first frames on one port, unless the earlier one waited for its own bucket. The order is
+    // kept only for a request accepted behind fewer than eight waiting first frames of its port, and a request
+    // that may have found eight is not judged.
     for (const Checked &earlier : checked)
       for (const Checked &later : checked)
         if (earlier.port == later.port && earlier.session != later.session && earlier.end < later.end &&
-            later.first < earlier.first && !earlier.bucket_wait)
+            later.first < earlier.first && !earlier.bucket_wait && earlier.ahead < ORDERED_FIRST_FRAMES)
           latency.fail("port " + std::to_string(earlier.port) + ": first frame of session " +
                        std::to_string(later.session) + " request id " + std::to_string(later.id) + " at " +
                        format_time(later.first) + " goes ahead of session " + std::to_string(earlier.session) +
-                       " request id " + std::to_string(earlier.id) + " at " + format_time(earlier.first));
+                       " request id " + std::to_string(earlier.id) + " at " + format_time(earlier.first) +
+                       ", which had " + std::to_string(earlier.ahead) +
+                       " earlier first frames not started at its last byte");
     latency.summary = std::to_string(qualifying) + " qualifying requests, longest counted wait " + format_time(worst) +
-                      ", longest wait " + format_time(longest_raw);
+                      ", longest wait " + format_time(longest_raw) + ", " + std::to_string(unordered) +
+                      " behind eight or more first frames not started";
   }
 
   // A qualifying request's hold stands from its last byte until the first frame of its session starts on the

@@ -27,6 +27,8 @@ constexpr int WIRE_EXTRA = 24;
 constexpr i64 CAP_WINDOW_NS = 100000;
 constexpr i64 CAP_WINDOW_BYTES = 50000 + 1538;
 constexpr i64 LATENCY_LIMIT_NS = 10000;
+// first frames of one port kept in request order while waiting for dispatch
+constexpr int ORDERED_FIRST_FRAMES = 8;
 
 // The egress cap level is kept in half bytes, so that its refill of 4 bytes per 8 ns TX cycle adds one a
 // nanosecond. The ceiling is 3 bytes.

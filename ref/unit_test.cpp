@@ -521,6 +521,34 @@ bool mutate(const std::string &kind, Logs &logs, i64 reset_time, const Scenario 
     }
     return false;
   }
+  if (kind == "burst_order" || kind == "burst_order_late") {
+    // A port that falls behind a burst: its first datagrams re-timed 1.2 us apart, then two that follow each
+    // other change places. burst_order takes the last pair whose earlier request had fewer than eight earlier
+    // first datagrams not started at its last byte, burst_order_late the first pair whose earlier request had
+    // eight or more.
+    const int port = 1;
+    std::vector<size_t> firsts;
+    for (size_t i = 0; i < tx.size(); i++)
+      if (tx[i].port == port && (flags_of(tx[i]) & 1)) firsts.push_back(i);
+    const std::vector<RxTime> &requests = logs.rx[port];
+    if (firsts.size() < 2 || requests.size() != firsts.size()) return false;
+    for (size_t k = 1; k < firsts.size(); k++) {
+      TxFrame &frame = tx[firsts[k]];
+      i64 length = frame.end - frame.start;
+      frame.start = tx[firsts[0]].start + 1200 * i64(k);
+      frame.end = frame.start + length;
+    }
+    size_t pair = firsts.size();
+    for (size_t m = 0; m + 1 < firsts.size(); m++) {
+      int ahead = 0;
+      for (size_t j = 0; j < m; j++) ahead += tx[firsts[j]].start > requests[m].end;
+      if (kind == "burst_order" ? ahead < 8 : ahead >= 8 && pair == firsts.size()) pair = m;
+    }
+    if (pair == firsts.size() || tx[firsts[pair]].bytes.size() != tx[firsts[pair + 1]].bytes.size()) return false;
+    std::swap(tx[firsts[pair]].bytes, tx[firsts[pair + 1]].bytes);
+    std::stable_sort(tx.begin(), tx.end(), [](const TxFrame &a, const TxFrame &b) { return a.start < b.start; });
+    return true;
+  }
   if (kind == "clear_first" || kind == "drop_first") {
     // the first datagram of the second request seen for some session
     std::map<int, int> firsts;

@@ -90,11 +90,12 @@ source and the request's addresses as the destination.
 
 ### Requests and provisioning
 
-A request for a disabled session or on a port other than its session's port is dropped. Any other request
-replaces the session's range. The first datagrams of one port are served in the order in which their requests
-arrived, and the emulator does the same. A commit to SESS_COMMIT is rejected when the port is outside 1 to 5, the size
-limit is outside MAX_FEED_PAYLOAD + 22 to 1,472, the rate is zero or the depth is below the size limit plus 66
-or above 1,048,575. An accepted commit fills the bucket and drops the range in service.
+A request for a disabled session or on a port other than its session's port is dropped. Any other request replaces
+the session's range. The first datagrams of one port are served in the order in which their requests arrived while
+fewer than eight of them wait for dispatch, and the emulator keeps that order always. A commit to SESS_COMMIT is
+rejected when the port is outside 1 to 5, the size limit is outside MAX_FEED_PAYLOAD + 22 to 1,472, the rate is
+zero or the depth is below the size limit plus 66 or above 1,048,575. An accepted commit fills the bucket and
+drops the range in service.
 
 ## Checks
 
@@ -110,7 +111,7 @@ or above 1,048,575. An accepted commit fills the bucket and drops the range in s
 | buckets | each session's bucket, replayed from the provisioning and the observed starts, never falls below zero |
 | cap window | no 100 us window holds more than 51,538 wire bytes of frames started in it, across TX resets as well |
 | tx starts | no two ports start frames in the same 8 ns TX cycle, and frames on one port are at least 88 ns apart |
-| latency | every qualifying request's first datagram starts within 10 us of its last byte, excluded waits aside, and the first datagrams of qualifying requests on one port start in request order |
+| latency | every qualifying request's first datagram starts within 10 us of its last byte, excluded waits aside, and the first datagrams of qualifying requests on one port start in request order while fewer than eight earlier first datagrams of the port wait |
 | hold | no continuation starts on a port after a qualifying request's last byte and before the first frame of the request's session starts there, unless it ends within 10 us of that last byte and belongs to another session |
 | phase sweep | for each `phase_sweep` statement, every step of the sweep holds a qualifying request on its port whose port was busy at the request's header (below) |
 | throughput | the rate of each `throughput` statement is reached (only when the scenario has one) |
@@ -134,14 +135,21 @@ reset window or within the time in which its session's rate refills two frames a
 not checked.
 
 Three waits are excluded from a qualifying request's delay. The first is the rest of the frame under way on its
-port at the last byte plus the inter-frame gap. First frames of one port are served in request order, so the
-first datagram of an earlier request on the same port that starts after the last byte counts as a frame under
-way as well, for its whole length plus the gap. The second is every interval in which the egress cap level
-replayed from the observed starts is negative. The replay refills 4 bytes per 8 ns up to a ceiling of 3 bytes
-and charges each start at once, which gives the cap's own level from the third TX cycle after its decision. The third is the wait for the
-session's own bucket when another frame of the session started after the last byte, up to 1 us after the
-replayed bucket again holds the first datagram. A qualifying request's first datagram that starts ahead of that
-of a qualifying request received earlier on the same port fails, unless the earlier session had such a wait.
+port at the last byte plus the inter-frame gap. The first datagram of an earlier request on the same port that
+starts after the last byte counts as a frame under way as well, for its whole length plus the gap. The second is
+every interval in which the egress cap level replayed from the observed starts is negative. The replay refills 4
+bytes per 8 ns up to a ceiling of 3 bytes and charges each start at once, which gives the cap's own level from the
+third TX cycle after its decision. The third is the wait for the session's own bucket when another frame of the
+session started after the last byte, up to 1 us after the replayed bucket again holds the first datagram.
+
+A qualifying request's first datagram that starts ahead of that of a qualifying request received earlier on the
+same port fails, unless the earlier session had such a wait or the earlier request may have been accepted behind
+eight first frames of its port waiting for dispatch. The specification keeps the request order for eight such
+frames and leaves the order of further ones free. The logs do not show dispatch, so the checker counts the
+accepted requests of the port that arrived before the earlier one and whose first datagrams had not started by
+its last byte, which bounds the frames waiting ahead of it from above. A request with eight or more of them is
+not judged, so an overtaking of a request that in fact found only six or seven waiting can pass. The latency
+summary gives the number of requests not judged.
 
 The hold test follows the Hold rule of the specification. The hold is in the port's table at least 84 ns
 before the request's last byte and stops every start at least 60 ns before it at the pins, so a continuation
@@ -257,6 +265,7 @@ A scenario with a `phase_sweep` must also fail the phase sweep group, and no oth
 | `late_first` | a first datagram and everything after it on its port started 12 us later |
 | `late_first_last`, `late_first_after_reset` | the same for the last first datagram, or the first one that starts more than 30 us after the RESET_CTRL write, 25 us later |
 | `first_order` | two first datagrams of different sessions that follow each other on one port change places |
+| `burst_order`, `burst_order_late` | the first datagrams of port 1 re-timed 1.2 us apart, and the last two that follow each other whose earlier request had fewer than eight earlier first datagrams not started at its last byte change places, or the first two whose earlier request had eight or more (must pass) |
 | `missing_frame` | the last datagram of a range removed |
 | `extra_frame` | a copy of the last frame sent 50 us later |
 | `same_cycle` | two ports start in one TX cycle |
