@@ -197,9 +197,23 @@ bool Model::frame_counter(const std::string &name, const std::vector<TxFrame> &t
     }
   }
   if (name == "history.sram_reads") {
-    // reads beyond the records sent, up to the 32 entries of a reader's two reorder buffers a datagram
-    for (const TxFrame &frame : tx)
-      if (frame.start <= high) maximum += 32;
+    // the specification's larger row of words read per datagram, (B + 159) / 8 for B record bytes, and never
+    // more than (size limit - 6) / 8
+    maximum = 0;
+    for (const TxFrame &frame : tx) {
+      if (frame.start > high) continue;
+      Datagram datagram;
+      Reply reply;
+      std::string why;
+      if (!parse_response(frame.bytes, datagram, reply, why)) {
+        // at the largest size limit
+        maximum += (1472 - 6) / 8;
+        continue;
+      }
+      i64 bytes = i64(frame.bytes.size()) - 66;
+      i64 limit = session_at(reply.session, frame.start).size_limit;
+      maximum += std::min((bytes + 159) / 8, (limit - 6) / 8);
+    }
   }
   if (reader) minimum = 0;
   if (!quiet) maximum = i64(1) << 32;

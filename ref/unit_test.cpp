@@ -715,13 +715,14 @@ bool mutate(const std::string &kind, Logs &logs, i64 reset_time, const Scenario 
     logs.reads[0].time += 30000;
     return true;
   }
-  if (kind == "extra_reads" || kind == "rebuilt" || kind == "readout_busy") {
-    // the answer to the last read of the named counter at a readout point
-    const char *name = kind == "extra_reads" ? "history.sram_reads" : "reader3.rebuilds";
+  if (kind == "extra_reads" || kind == "model_reads" || kind == "rebuilt" || kind == "readout_busy") {
+    // the answer to the last read of the named counter at a readout point, or compared with the model
+    const char *name = kind == "extra_reads" || kind == "model_reads" ? "history.sram_reads" : "reader3.rebuilds";
     size_t read = 0, found = logs.reads.size();
     for (const HostOp &op : scenario.host) {
       if (op.kind != 'R') continue;
-      if (op.readout >= 0 && op.expect_name == name) found = read;
+      bool model = op.readout < 0 && op.expect_kind == 2;
+      if ((kind == "model_reads" ? model : op.readout >= 0) && op.expect_name == name) found = read;
       read++;
     }
     if (found >= logs.reads.size()) return false;

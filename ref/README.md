@@ -231,7 +231,7 @@ The expected events are the feed frames that pass port 0 (kind 4, from the frame
 | `history.ecc_corrected`, `history.ecc_uncorrectable` | reads of words with a planted error: one for every datagram that carries the record and every ERROR status for it, and possibly one for a datagram that ends just before it |
 | `portP.rx_overflows`, `portP.rxc_losses`, `logger.short`, `logger.long`, `logger.bad_frames`, `logger.sram_drops`, `logger.truncated` | zero without resets, RXC stops of 1.5 to 2.5 us counted or not, feed frames with a bad FCS or RX_ER after a header that passes |
 | `history.sram_resets`, `history.reads_lost`, `history.writes_lost`, `history.sram_writes` | SRAM resets requested; lost words, zero without SRAM resets; every word that a published record touches |
-| `history.lookups`, `history.sram_reads`, session engine counters 3 to 13, `readerR.*` | from the datagrams in `tx.log`: two lookups a data datagram and one or more a status datagram, every word of the records sent plus up to 32 (a reader's two reorder buffers), one dispatch, hand-off and start per datagram, one completion per LAST. Exact only in a quiet run (no reset, clock stop, second request of a session or planted error before the read), otherwise lower bounds. A reader counter alone lies in 0 to the total, and the eight readers' counts of one kind, read together, must add up to it |
+| `history.lookups`, `history.sram_reads`, session engine counters 3 to 13, `readerR.*` | from the datagrams in `tx.log`: two lookups a data datagram and one or more a status datagram, at most (B + 159) / 8 word reads a datagram of B record bytes and never more than (size limit - 6) / 8, the larger row of the specification's words read per datagram (section Datagram building), one dispatch, hand-off and start per datagram, one completion per LAST. Exact only in a quiet run (no reset, clock stop, second request of a session or planted error before the read), otherwise lower bounds. A reader counter alone lies in 0 to the total, and the eight readers' counts of one kind, read together, must add up to it |
 
 Any other name with `expect model` fails the host reads group. A scenario maps a name to a counter index with
 `counter NAME INDEX`. The scenarios in tests/cases/ share `counters.inc`, which names every counter of the
@@ -276,7 +276,7 @@ A scenario with a `phase_sweep` must also fail the phase sweep group, and no oth
 | `status_count`, `status_reason` | a status datagram's count decremented, or its reason changed |
 | `resend`, `late_resend`, `cut_frame`, `cut_before` | after a TX reset, a frame sent again 1 us or 60 us after the write, a cut copy of it, or a frame under way at the write cut there and sent again (all must pass) |
 | `drop_rx`, `tb_error`, `host_value`, `host_value_last`, `host_missing`, `late_read` | an rx line removed, an `ERROR` line added, the first or the last read value changed, a read removed, a read answered 30 us late |
-| `extra_reads`, `rebuilt`, `readout_busy` | the last readout point's `history.sram_reads` raised by 21 words a datagram, its `reader3.rebuilds` raised by one, or the last frame moved to the time of its reads |
+| `extra_reads`, `model_reads`, `rebuilt`, `readout_busy` | the last readout point's `history.sram_reads`, or the last one compared with the model, raised by 21 words a datagram, its `reader3.rebuilds` raised by one, or the last frame moved to the time of its reads |
 
 A mutation passes its test only if the run got past the scenario, events, logs and rx frames groups, unless
 one of those is the group named. Fixed logs in tests/cases/ref/NAME/VARIANT/ (kept as `tx.in`, `rx.in`,
