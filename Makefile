@@ -26,7 +26,7 @@ CI_CASES := smoke errors reset_core reset_sram reset_tx ecc mdio
 # the hold, replace and cap round-trip sweeps on both forms, outside CI
 CLOSURE_CASES := hold_phase hold_phase_full replace_round_trip cap_slot_refill
 # bursts of first frames and early-ending datagrams on both forms, outside CI
-BURST_CASES := first_burst first_burst_ports early_end
+BURST_CASES := first_burst first_burst_ports first_burst_refill early_end
 # host-side scenarios on both forms, outside CI (trace_wrap simulates 18 ms)
 HOST_CASES := ecc mdio trace_capture counters trace_wrap
 # wall-clock limit in seconds of a scenario that runs longer than the default 3000 (the FPGA form takes about
