@@ -70,7 +70,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 |---|---|
 | Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at 725367c: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
 | Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at 725367c (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
-| Scenarios outside CI | `sim-host` and `sim-reset` passed on both forms on their branch before the merge (dc9711f), `sim-closure` on its branch (7196a38), `sim-lead` on its branch (834bff4, latency_count_end on the ASIC form only); none of them has run on main at the latest commit. `sim-burst` at e3ea105: `first_burst` fails the 10 us rule on both forms and `first_burst_ports` fails the checker's first-frame order on both forms (known issue 5); `early_end` passes its readout check on both forms at a79d816 |
+| Scenarios outside CI | `sim-host` and `sim-reset` passed on both forms on their branch before the merge (dc9711f), `sim-closure` on its branch (7196a38), `sim-lead` on its branch (834bff4, latency_count_end on the ASIC form only); none of them has run on main at the latest commit. `sim-burst` at 27c8c0f with the checker of f78c6a3: `first_burst` fails the 10 us rule on both forms (known issue 5), `first_burst_refill` fails the first-frame order on both forms (known issue 28), and `first_burst_ports` and `early_end` pass on both forms |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 725367c |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 725367c |
@@ -117,19 +117,21 @@ come from `.ci/run` on a clean clone with an empty HOME.
    The counted wait grows by (P - a)(P - w)/P per request, and the specification derives the limit. On the
    ASIC form at e3ea105, `first_burst` (three bursts of 40 requests on one port) has 3 of 120 requests over 10
    us, the longest 10.784 us counted, in its burst of one-record data datagrams (22.2 us and 38 late at
-   cf17b8d); on the FPGA form the longest is 15.392 us (27.15 us at cf17b8d). A bound for every burst needs
-   two first frames of one port in build at once, which is not done. In `first_burst_ports` (the bursts on all
-   five ports at once) every counted wait is within 10 us (5.874 us on the ASIC form), but on port 1 the first
-   frames of requests 33 to 36 start up to 9.8 us ahead of request 22's, which the checker fails as an order
-   fault; the cause is not found.
+   cf17b8d); on the FPGA form 15 of 120 are late, the longest 15.392 us (27.15 us at cf17b8d). Both forms
+   give these figures again at 27c8c0f. A bound for every burst needs two first frames of one port in build at
+   once, which is not done. In `first_burst_ports` (the bursts on all five ports at once) every counted wait is
+   within 10 us at 27c8c0f (5.874 us on the ASIC form, 7.418 us on the FPGA form). Port 1's first frames of
+   requests 33 to 40 start up to 9.8 us ahead of request 22's, because request 22 found eight first frames
+   waiting for dispatch and the scan that takes over from the full queue starts at the next bitmap word. The
+   specification leaves that order free, and the checker no longer fails it (`runs/sim-burst.md`).
 6. **Readout bound.** The range reader reads at most 16 words past what the parser needs (0e0c9ae), so
    datagrams that end at their size limit, range end or sampled newest fit a bound of 62.2 M words per second.
    First frames of two or more records and datagrams that end before a gap, a failed check or a record that
    does not fit keep the 16-word lead, and a stream of them at the cap reads up to 110 M words per second,
    more than the bank arbiter's 100 M grants, so egress would then fall below the cap. Continuations that end
    at their count are up to 47 cycles slower in the reader bench. The reference model's `history.sram_reads`
-   bound still allows 32 words a datagram, and the top-level readout check (`early_end`) holds every datagram to
-   the table's larger row, (B + 159) / 8 words, because the logs do not say where a datagram ended.
+   bound and the top-level readout check (`early_end`) both hold every datagram to the table's larger row,
+   (B + 159) / 8 words, because the logs do not say where a datagram ended.
 7. **Two first frames on one port.** Two qualifying requests on one port 0.688 us apart cannot both start
    within 10 us when the first one's first frame is longer than about 1,015 wire bytes. The specification
    records the arithmetic and counts the earlier first frame as a frame under way, as the checker does.
@@ -137,9 +139,9 @@ come from `.ci/run` on a clean clone with an empty HOME.
    start, which means it started 10 us or more after its request's raise, or that raise went to the overflow
    hold. A replaced request's frame ends the old hold while the replacing request's hold stands to its
    deadline, which keeps the port's continuations back up to 10 us longer (egress only, not measured). First
-   frames start in the order the port took them, and beyond the port's slots the order of waiting first
-   frames is not specified. The hold lead bound of the port RX bench (83.987 ns) is the design's minimum, so
-   any added stage on the raise path fails it.
+   frames start in the order the port took them, and a request accepted behind eight first frames of its port
+   waiting for dispatch has an order that is not specified. The hold lead bound of the port RX bench
+   (83.987 ns) is the design's minimum, so any added stage on the raise path fails it.
 9. **Planted faults for the fixed departures.** Rows 6 to 8 run outside CI (`make mutant-unit`), because they
    added 3.6 minutes to CI. Rows 6 and 8 were drawn on lines of the fix merges that are not the fix itself (the
    RXC divider, the feed port's UDP test), row 7 is caught by a deadlock rather than the core reset case, and
@@ -200,8 +202,10 @@ come from `.ci/run` on a clean clone with an empty HOME.
 25. **Reference model limits.** A request whose range reaches 2^64 - 1 makes the emulator send hundreds of
     frames and the checker reports wrong FIRST flags, so the sequence-wrap case leaves such requests out. The
     emulator sends every job to reader 0. The trace checker excuses a missing event when an entry of a
-    higher-priority kind shares its microsecond. The checker's order rule fails any overtaking of first frames
-    on a port, which is stricter than the specification beyond the port's slots.
+    higher-priority kind shares its microsecond. The checker judges the first-frame order only for a request
+    with fewer than eight earlier first datagrams of its port not started at its last byte, an upper bound of
+    the first frames waiting for dispatch ahead of it. An overtaking of a request that found fewer than eight
+    waiting therefore passes when enough first frames ahead of it had been dispatched but not started.
 26. **Netlist runs.** The netlist build leaves out the cap check, the domain reset watches and the bank
     arbiter's bound check, which reach into the RTL hierarchy, so it cannot run scenarios timed to a domain
     reset. It was not run with the DP16KD output register of ee313a4. The FPGA memory wrapper's output register
@@ -211,3 +215,9 @@ come from `.ci/run` on a clean clone with an empty HOME.
     stages (7474b14) and the TX side's slot RAM register and cap level logic (1d50e4f) were tested by their unit
     benches and the scenarios named above, but their specification sections were not worked through by a
     separate review with concrete cases, as the closure changes were.
+28. **First-frame queue after an overflow.** A port's first-frame queue takes no entry after it has overflowed
+    until no first frame of the port is ready, so a request accepted while fewer than eight first frames wait
+    during that drain is left to the round-robin scan, and a later request can overtake it, which the
+    specification forbids. `first_burst_refill` shows it on port 1 at 27c8c0f (`runs/sim-burst.md`) and fails
+    the checker's order rule. A fix needs a count of each port's ready first frames, so that the queue takes a
+    request whenever fewer than eight wait, and it has not been made.

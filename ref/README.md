@@ -148,8 +148,8 @@ eight first frames of its port waiting for dispatch. The specification keeps the
 frames and leaves the order of further ones free. The logs do not show dispatch, so the checker counts the
 accepted requests of the port that arrived before the earlier one and whose first datagrams had not started by
 its last byte, which bounds the frames waiting ahead of it from above. A request with eight or more of them is
-not judged, so an overtaking of a request that in fact found only six or seven waiting can pass. The latency
-summary gives the number of requests not judged.
+not judged, so an overtaking of a request that found fewer than eight waiting passes when enough first frames
+ahead of it had been dispatched but not started. The latency summary gives the number of requests not judged.
 
 The hold test follows the Hold rule of the specification. The hold is in the port's table at least 84 ns
 before the request's last byte and stops every start at least 60 ns before it at the pins, so a continuation
