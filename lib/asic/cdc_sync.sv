@@ -10,7 +10,8 @@ module cdc_sync #(
 
   logic [STAGES-1:0][WIDTH-1:0] stage;
 
-  always_ff @(posedge clk or negedge rst_n)
+  // kept apart, because synthesis merges equal synchronizers of different units
+  (* keep *) always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       stage <= '0;
     else

@@ -12,7 +12,9 @@ module reset_sync #(
 
   logic [STAGES-1:0] stage;
 
-  always_ff @(posedge clk or negedge arst_n)
+  // kept apart, because synthesis merges the equal synchronizers of different units into one flip-flop
+  // whose loads then span the die
+  (* keep *) always_ff @(posedge clk or negedge arst_n)
     if (!arst_n)
       stage <= '0;
     else

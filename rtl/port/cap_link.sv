@@ -18,7 +18,9 @@ module cap_link
   cap_request_t [STAGES-1:0] request_stage;
   cap_grant_t   [STAGES-1:0] grant_stage;
 
-  always_ff @(posedge clk_tx or negedge rst_tx_n)
+  // Kept, because synthesis merges the equal grant bits of the five links,
+  // which then cross the die from one flip-flop.
+  (* keep *) always_ff @(posedge clk_tx or negedge rst_tx_n)
     if (!rst_tx_n) begin
       request_stage <= '0;
       grant_stage   <= '0;

@@ -92,7 +92,8 @@ module port_tx
   // own copy of the time base
   logic [TIME_W-1:0] now_local;
 
-  always_ff @(posedge clk)
+  // kept, because synthesis merges the five ports' copies into one
+  (* keep *) always_ff @(posedge clk)
     now_local <= now_us;
 
   // commands, registered once after the crossing
