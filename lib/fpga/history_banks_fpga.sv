@@ -91,10 +91,14 @@ module history_banks_fpga
     logic               open_full;
     logic               drained;
 
-    assign open_empty = open_head == open_tail;
-    assign drained    = open_tail + (OPEN_LOG2 + 1)'(push) == open_head + (OPEN_LOG2 + 1)'(pop);
-    assign open_full  = (open_tail - open_head) == (OPEN_LOG2 + 1)'(2 ** OPEN_LOG2);
+    logic [OPEN_LOG2:0] open_tail_next;
 
+    assign open_empty     = open_head == open_tail;
+    assign open_tail_next = open_tail + (OPEN_LOG2 + 1)'(push);
+    assign drained        = open_tail_next == open_head_next;
+
+    // The full flag is registered, so that the ready and the write strobes of
+    // the data parts at both edges of the die come straight from registers.
     assign bank_cmd_ready[b] = link_up && !draining && !open_full;
     assign push = bank_cmd_valid[b] && bank_cmd_ready[b];
 
@@ -131,10 +135,12 @@ module history_banks_fpga
       if (!rst_n) begin
         open_head <= '0;
         open_tail <= '0;
+        open_full <= 1'b0;
         draining  <= 1'b0;
       end else begin
-        open_tail <= open_tail + (OPEN_LOG2 + 1)'(push);
+        open_tail <= open_tail_next;
         open_head <= open_head_next;
+        open_full <= (open_tail_next - open_head_next) == (OPEN_LOG2 + 1)'(2 ** OPEN_LOG2);
         draining  <= (draining || !link_up) && !drained;
       end
 

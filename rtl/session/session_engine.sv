@@ -170,17 +170,22 @@ module session_engine
   endfunction
 
   // port and tx state
+  // The ports' flags enter a register first, because the ports lie at the
+  // edges of the die and the flags feed the parser and the dispatch tests.
+  logic [4:0] port_up_now;
   logic [4:0] port_up_q;
   logic       tx_up_q;
   logic [4:0] drop_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_up_q <= '0;
-      tx_up_q   <= 1'b0;
+      port_up_now <= '0;
+      port_up_q   <= '0;
+      tx_up_q     <= 1'b0;
     end else begin
-      port_up_q <= port_up;
-      tx_up_q   <= tx_up;
+      port_up_now <= port_up;
+      port_up_q   <= port_up_now;
+      tx_up_q     <= tx_up;
     end
   end
 
@@ -253,7 +258,7 @@ module session_engine
         if (state == SLOT_FREE)
           any_free = 1'b1;
       end
-      usable[port]     = running && port_up[port] && port_up_q[port] && !drop_mask[port] && tx_ok;
+      usable[port]     = running && port_up_now[port] && port_up_q[port] && !drop_mask[port] && tx_ok;
       first_open[port] = usable[port] && !first_busy && any_free;
       cont_open[port]  = usable[port] && !cont_busy && any_free;
     end
@@ -316,7 +321,7 @@ module session_engine
   request_parser u_request_parser (
     .clk              (clk),
     .rst_n            (rst_n),
-    .port_open        (running ? port_up & port_up_q & ~drop_mask : 5'd0),
+    .port_open        (running ? port_up_now & port_up_q & ~drop_mask : 5'd0),
     .req_valid        (req_valid),
     .req_ready        (req_ready),
     .req_beat         (req_beat),
@@ -379,7 +384,7 @@ module session_engine
 
   drop_phase_e          drop_phase;
   logic [SESSION_W-1:0] drop_index;
-  wire [4:0]            port_fall = port_up_q & ~port_up;
+  wire [4:0]            port_fall = port_up_q & ~port_up_now;
 
   wire drop_entry_candidate =
     drop_phase == DROP_ENTRIES && int'(drop_index) < SLOT_ENTRIES &&
