@@ -51,11 +51,11 @@ module timebase
   // copy, so no path runs from the decoder to a port's start test.
   logic [TIME_W-1:0] now_binary_tx;
 
-  always_comb begin
-    now_binary_tx[TIME_W-1] = now_gray_tx[TIME_W-1];
-    for (int bit_index = TIME_W - 2; bit_index >= 0; bit_index--)
-      now_binary_tx[bit_index] = now_binary_tx[bit_index + 1] ^ now_gray_tx[bit_index];
-  end
+  // Each bit is the parity of the gray bits above it, written as its own
+  // reduction, because the chained form was mapped into a chain of 16 LUTs.
+  always_comb
+    for (int bit_index = 0; bit_index < TIME_W; bit_index++)
+      now_binary_tx[bit_index] = ^(now_gray_tx >> bit_index);
 
   always_ff @(posedge clk_tx or negedge rst_tx_n)
     if (!rst_tx_n) now_us_tx <= '0;
