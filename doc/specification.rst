@@ -1101,6 +1101,12 @@ out of reset. Until then it presents not ready on its write side and empty on it
 side whether it is in service. No port therefore accepts a transfer while the logic behind it is in reset, and
 the first transfer after a reset ends is taken in the first cycle in which both sides are out of reset.
 
+On the FPGA, the core, SRAM and TX domain resets leave their synchronizers through a global buffer (DCCA),
+which reaches the set/reset input of every slice, because each of them spans the die. Synchronizers, the ports'
+copies of the microsecond count and the cap's link registers are kept apart in synthesis, which would otherwise
+merge equal registers of different units into one flip-flop whose loads span the die. The receive, USB and
+housekeeping resets and the resets of the crossing FIFOs stay in the fabric beside their logic.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 40 40 12
