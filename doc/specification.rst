@@ -1541,12 +1541,11 @@ Floorplan
 ~~~~~~~~~
 
 The FPGA form is placed with region constraints that a nextpnr pre-place script (``fpga/floorplan.py``) applies
-before a timing-driven placement. Coordinates are tiles of the LFE5U-85F grid, x from 0 (left edge) to 126 and
-y from 0 (top edge) to 95. Each region holds the cells whose instance path begins with its prefix, and every
-cell that the packer keeps with one of them (the rest of a carry chain, a LUT and the flip-flop that it feeds,
-the cells of one distributed RAM). Block RAMs and multipliers lie in fixed rows (block RAM at y = 22, 46, 70
-and 82) and follow their logic unconstrained. The script ends the run when a region holds no cell or more cells
-of a kind than 60% of its sites, because the two flip-flops of a slice share one clock, set/reset and enable.
+before a timing-driven analytic placement. Coordinates are tiles of the LFE5U-85F grid, x from 0 (left edge) to
+126 and y from 0 (top edge) to 95. Each region holds the cells whose instance path begins with its prefix, and
+every cell that the packer keeps with one of them (the rest of a carry chain, a LUT and the flip-flop that it
+feeds, the cells of one distributed RAM). Block RAMs and multipliers lie in fixed rows (block RAM at y = 22, 46,
+70 and 82) and follow their logic unconstrained.
 
 .. list-table::
    :header-rows: 1
@@ -1555,6 +1554,21 @@ of a kind than 60% of its sites, because the two flip-flops of a slice share one
    * - region
      - tiles
      - instances
+   * - receive0 to receive2
+     - x 2-24; y 41-57, 26-40 and 8-25
+     - ``g_port[0]`` to ``g_port[2]`` ``.u_port.u_receive``, beside bank 7
+   * - receive3 to receive5
+     - x 102-124; y 41-57, 26-40 and 8-25
+     - ``g_port[3]`` to ``g_port[5]`` ``.u_port.u_receive``, beside bank 2
+   * - transmit_left
+     - x 25-52; y 4-50
+     - ``g_port[1]`` and ``g_port[2]`` ``.u_port.g_tx``
+   * - transmit_right
+     - x 73-101; y 4-52
+     - ``g_port[3]`` to ``g_port[5]`` ``.u_port.g_tx``
+   * - egress_cap
+     - x 54-72; y 4-20
+     - ``u_core.u_datapath.u_egress_cap``
    * - sram_control
      - x 92-124; y 82-93
      - ``u_banks.u_controller``, beside bank 4
@@ -1565,19 +1579,27 @@ of a kind than 60% of its sites, because the two flip-flops of a slice share one
      - x 106-124; y 58-88
      - ``u_banks.u_data1``, beside bank 3
 
-The SRAM controller drives the shared address and control pins of bank 4, and each data part drives and
-captures its own SRAM's 36 data bits, so only the strobes and the service flags cross the die at 150 MHz, each
-through two link registers (Retransmission server interface, section SRAM interface). Every other unit is
-placed without a region, and every path between units leaves and enters a register. The egress cap reaches
-every port through the same two link registers in each direction (section Egress cap), so the placer can
-spread a cap round trip across the die.
+The receive side of each port lies beside its pins, and the TX logic of ports 1 and 2 and of ports 3 to 5
+beside its bank with the egress cap between the two. The cap's requests and grants cross to every port through
+the same two link registers in each direction (section Egress cap). The SRAM controller drives the shared
+address and control pins of bank 4, and each data part drives and captures its own SRAM's 36 data bits, so only
+the strobes and the service flags cross the die at 150 MHz, each through two link registers (Retransmission
+server interface, section SRAM interface). Every other unit is placed without a region, and every path between
+units leaves and enters a register.
 
-Regions were also laid out for each client port's receive side beside its pins (x 2-24 and 102-124), for the
-TX sides of ports 1 and 2 and of ports 3 to 5 (x 25-52 and 74-101, y 4-50) and for the egress cap between them
-(x 54-72, y 4-20), with no region above 42% of its flip-flops. With them, the analytic placer did not finish
-its second iteration and the static placer did not finish its strict legalization, each in over 20 minutes,
-while the placement with the SRAM regions alone legalized in every iteration. Those regions are therefore not
-applied.
+The eight flip-flops of a PLC tile share one clock and one set/reset, and the two of a slice one clock enable.
+nextpnr's analytic placer legalizes a flip-flop that the packer did not pair with a LUT after every paired cell,
+only in a tile of its own clock and set/reset or in an empty one, and it cannot evict a pair to make room. Two
+kinds of flip-flop are therefore left out of the regions and placed by their connections:
+
+- flip-flops fed by no LUT (register and synchronizer stages), in the receive regions, where they are about
+  three quarters of a client port's flip-flops;
+- flip-flops that share their clock and set/reset with fewer than seven others in their region, with their
+  packed groups, in every region.
+
+The script ends the run when a region holds no cell, when its LUTs or distributed RAMs fill more than 60% of
+their sites, or when its flip-flops need more than 60% of its PLC tiles, counted as whole tiles for each clock
+and set/reset and as slices for each clock enable.
 
 PLL settings
 ~~~~~~~~~~~~

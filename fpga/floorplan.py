@@ -1,13 +1,22 @@
 # nextpnr-ecp5 pre-place script: region constraints of the floorplan
 # (specification, section Floorplan). Run with --pre-place; it ends the run with
-# an error when a region holds no cell or more cells of a kind than it has bels.
+# an error when a region holds no cell or more cells of a kind than its limit.
 import collections
+import math
 import os
 
 # name, (x0, y0, x1, y1) inclusive tile coordinates, cell name prefixes
-# Regions for the receive sides, the TX sides and the egress cap made both placers stall in legalization
-# (runs/pnr-12.md), so only the SRAM domain is constrained.
+PORT = "u_core.u_datapath.g_port[%d].u_port."
 REGIONS = [
+    ("receive0", (2, 41, 24, 57), [PORT % 0 + "u_receive."]),
+    ("receive1", (2, 26, 24, 40), [PORT % 1 + "u_receive."]),
+    ("receive2", (2, 8, 24, 25), [PORT % 2 + "u_receive."]),
+    ("receive3", (102, 41, 124, 57), [PORT % 3 + "u_receive."]),
+    ("receive4", (102, 26, 124, 40), [PORT % 4 + "u_receive."]),
+    ("receive5", (102, 8, 124, 25), [PORT % 5 + "u_receive."]),
+    ("transmit_left", (25, 4, 52, 50), [PORT % 1 + "g_tx.", PORT % 2 + "g_tx."]),
+    ("transmit_right", (73, 4, 101, 52), [PORT % 3 + "g_tx.", PORT % 4 + "g_tx.", PORT % 5 + "g_tx."]),
+    ("egress_cap", (54, 4, 72, 20), ["u_core.u_datapath.u_egress_cap."]),
     ("sram_control", (92, 82, 124, 93), ["u_banks.u_controller."]),
     ("sram_data0", (2, 58, 20, 88), ["u_banks.u_data0."]),
     ("sram_data1", (106, 58, 124, 88), ["u_banks.u_data1."]),
@@ -16,9 +25,19 @@ REGIONS = [
 # block RAMs and multipliers sit in fixed rows, so they follow their logic unconstrained
 FREE_KINDS = {"DP16KD", "MULT18X18D"}
 
-# share of a region's bels that its own cells may fill, kept well below one because the two flip-flops of a
-# slice share its clock, set/reset and clock enable
+# share of a region's sites that its own cells may fill; flip-flops are counted in PLC tiles, because the
+# eight flip-flops of a tile share one clock and one set/reset, and the two of a slice one clock enable
 FILL_LIMIT = {"TRELLIS_COMB": 0.6, "TRELLIS_FF": 0.6, "TRELLIS_RAMW": 0.6, "DP16KD": 1.0, "MULT18X18D": 1.0}
+
+# HeAP's legalizer places a flip-flop that the packer did not pair with a LUT after every paired cell of the
+# design, and then only in a PLC tile of its own clock and set/reset or in an empty one, because it cannot evict
+# a pair. A receive side is mostly such register and synchronizer stages, so inside its region those tiles are
+# gone by then and two of them evict each other without end (run record Place and route 13). Flip-flops fed by
+# no LUT are therefore left out of the receive regions. A clock and set/reset that fewer than SMALL_SET
+# flip-flops of a region use still takes a whole tile, so those flip-flops and their packed groups are left out
+# of every region.
+UNPAIRED_LEFT_OUT = {"receive0", "receive1", "receive2", "receive3", "receive4", "receive5"}
+SMALL_SET = 8
 
 report = os.environ.get("FLOORPLAN_REPORT")
 
@@ -95,12 +114,70 @@ for members in groups.values():
             followers += 1
         assigned[member] = region
 
-# demand and capacity by kind of bel
+
+def net_name(cell, port_name):
+    if port_name not in cell.ports or cell.ports[port_name].net is None:
+        return ""
+    return cell.ports[port_name].net.name
+
+
+def setting(cell, name):
+    return str(cell.params[name]) if name in cell.params else ""
+
+
+def control_set(cell):
+    return (net_name(cell, "CLK"), net_name(cell, "LSR"), setting(cell, "CLKMUX"), setting(cell, "LSRMUX"),
+            setting(cell, "SRMODE"))
+
+
+def enable_set(cell):
+    return net_name(cell, "CE"), setting(cell, "CEMUX"), setting(cell, "GSR")
+
+
+# unpaired flip-flops and small control sets
+left_out = 0
+for cell_name in list(assigned):
+    cell = ctx.cells[cell_name]
+    if cell.type == "TRELLIS_FF" and assigned[cell_name] in UNPAIRED_LEFT_OUT:
+        feeder = driver_of(cell, "DI")
+        if feeder is None or feeder.type != "TRELLIS_COMB":
+            del assigned[cell_name]
+            left_out += 1
+
+while True:
+    set_size = collections.Counter()
+    for cell_name, region in assigned.items():
+        cell = ctx.cells[cell_name]
+        if cell.type == "TRELLIS_FF":
+            set_size[region, control_set(cell)] += 1
+    small = [cell_name for cell_name, region in assigned.items()
+             if ctx.cells[cell_name].type == "TRELLIS_FF"
+             and set_size[region, control_set(ctx.cells[cell_name])] < SMALL_SET]
+    if not small:
+        break
+    for cell_name in small:
+        for member in groups.get(find(cell_name), [cell_name]):
+            if assigned.pop(member, None) is not None:
+                left_out += 1
+
+# demand and capacity by kind of bel, flip-flops in tiles
 demand = collections.defaultdict(collections.Counter)
+slices = collections.defaultdict(collections.Counter)
 for cell_name, region in assigned.items():
-    demand[region][ctx.cells[cell_name].type] += 1
+    cell = ctx.cells[cell_name]
+    demand[region][cell.type] += 1
+    if cell.type == "TRELLIS_FF":
+        slices[region][control_set(cell), enable_set(cell)] += 1
+
+tiles_needed = collections.Counter()
+for region, counts in slices.items():
+    per_set = collections.Counter()
+    for (clock_set, enable), count in counts.items():
+        per_set[clock_set] += math.ceil(count / 2)
+    tiles_needed[region] = sum(math.ceil(count / 4) for count in per_set.values())
 
 capacity = collections.defaultdict(collections.Counter)
+tiles = collections.defaultdict(set)
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
     if kind not in FILL_LIMIT:
@@ -109,6 +186,8 @@ for bel in ctx.getBels():
     for name, (x0, y0, x1, y1), prefixes in REGIONS:
         if x0 <= location.x <= x1 and y0 <= location.y <= y1:
             capacity[name][kind] += 1
+            if kind == "TRELLIS_FF":
+                tiles[name].add((location.x, location.y))
 
 lines = []
 failures = []
@@ -122,11 +201,18 @@ for name, (x0, y0, x1, y1), prefixes in REGIONS:
         if kind not in FILL_LIMIT:
             continue
         used, available = demand[name][kind], capacity[name][kind]
-        shares.append("%s %d/%d" % (kind, used, available))
+        if kind == "TRELLIS_FF":
+            shares.append("%s %d in %d/%d tiles" % (kind, used, tiles_needed[name], len(tiles[name])))
+            used, available = tiles_needed[name], len(tiles[name])
+            unit = "PLC tiles for TRELLIS_FF"
+        else:
+            shares.append("%s %d/%d" % (kind, used, available))
+            unit = kind
         if used > FILL_LIMIT[kind] * available:
-            failures.append("region %s needs %d %s and has %d" % (name, used, kind, available))
+            failures.append("region %s needs %d %s and has %d" % (name, used, unit, available))
     lines.append("floorplan: region %s (%d,%d)-(%d,%d) holds %d cells: %s" % (name, x0, y0, x1, y1, cells, ", ".join(shares)))
 lines.append("floorplan: %d cells follow the region of the cells they are packed with" % followers)
+lines.append("floorplan: %d unpaired flip-flops and cells of control sets under %d are left out" % (left_out, SMALL_SET))
 
 for cell_name, region in assigned.items():
     ctx.constrainCellToRegion(cell_name, region)
