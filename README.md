@@ -81,7 +81,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 725367c; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131) |
 | CI | `.ci/run` passed at 725367c in 16 min 27 s (later commits change documents only); at a1e9eb9 it took 26 min 45 s on a machine shared with four place-and-route runs |
 | Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **149.6 and 150.7 MHz** against 166.7 (1d50e4f, `runs/ooc-tx.md`); range reader 81.7 and 76.3 MHz (0e0c9ae); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | **not closed, not routed**: thirteen placements of the closure RTL (`runs/pnr-12.md`); the best estimates after placement are clk_core 46.4 MHz (50), clk_sram 126.1 (150) and clk_tx 92.8 (125), each from a different run, and router2 did not converge on any of them; `make pnr` has not passed (known issue 2) |
+| Full-size place and route | **not closed, not routed**: thirteen placements of the closure RTL (`runs/pnr-12.md`) and ten of the floorplan (run record Place and route 13); the best estimates after placement are clk_core 46.4 MHz (50), clk_sram 126.1 (150) and clk_tx 114.4 (125, with the full floorplan), each from a different run, and router2 did not converge on any of the thirteen, while the floorplan's placements were not routed; `make pnr` has not passed (known issue 2) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form at cf17b8d: every frame bit for bit, buckets, cap window (51,479 of 51,538 bytes) and the 10 us rule pass, but egress is **3.869 Gb/s, below the 3.9 Gb/s check** (known issue 3); `long_wrap` and `long_pacing` pass on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; `long_full` and `long_pacing` on the FPGA form of cf17b8d had not finished (`runs/long-*.md`) |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
@@ -97,10 +97,13 @@ come from `.ci/run` on a clean clone with an empty HOME.
    per-port capture with the SRAM link stages the third (`runs/pnr-12.md`): the best estimates after placement
    are clk_core 46.4, clk_sram 126.1 and clk_tx 92.8 MHz, and router2 fell to a few hundred overused wires and
    rose again on every placement, so no routed figure or worst path exists. The TX slot RAM output register
-   (ee313a4) came after the last placed netlist (e3ea105). Regions for the
-   receive sides, the TX sides and the cap stall both placers' legalization, so the floorplan constrains only
-   the SRAM domain. Out of context, the TX side reaches 150.7 MHz against 166.7, limited by `port_tx`'s command
-   take (8 LUT levels, 5 ns of routing), and the session engine 69.9 MHz against 67.
+   (ee313a4) came after the last placed netlist (e3ea105). The full floorplan (receive and TX sides, cap
+   and SRAM parts) legalizes on the analytic placer since flip-flops fed by no LUT are left out of the receive
+   regions and flip-flops of small clock and set/reset sets out of every region (run record Place and route
+   13). On seed 4 its estimates are clk_core 44.3, clk_sram 122.3 and clk_tx 114.4 MHz against 45.0, 92.2 and
+   94.4 with the SRAM regions alone, one placement each and not routed. Out of context, the TX side reaches
+   150.7 MHz against 166.7, limited by `port_tx`'s command take (8 LUT levels, 5 ns of routing), and the
+   session engine 69.9 MHz against 67.
 3. **Egress in `long_full`.** 3.869 Gb/s on the ASIC form at cf17b8d against the run's 3.9 Gb/s check. The
    cap stood at its ceiling for 3.30% of the window: 0.87% with all five ports on the wire, 1.22% with every
    idle port held for a first frame, 1.05% with a port idle while its one continuation slot was still being
