@@ -77,11 +77,11 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns), history (`ci` mode in CI), session engine, reader and crossbar, header writer (`make unit-header`), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed on main at b3897b2 |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 725367c); budgets in doc/interface.rst, section I/O timing |
-| Synthesis and packing | 58,757 TRELLIS_COMB (70%), 41,645 TRELLIS_FF, 159 DP16KD, 727 TRELLIS_RAMW at b3897b2 (`runs/pnr-12.md`); in CI |
+| Synthesis and packing | 59,998 TRELLIS_COMB (71%), 41,849 TRELLIS_FF, 159 DP16KD, 727 TRELLIS_RAMW, 15 of 56 DCCA at ef36b86 (run record Place and route 14); in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 725367c; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131) |
 | CI | `.ci/run` passed at 725367c in 16 min 27 s (later commits change documents only); at a1e9eb9 it took 26 min 45 s on a machine shared with four place-and-route runs |
 | Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **149.6 and 150.7 MHz** against 166.7 (1d50e4f, `runs/ooc-tx.md`); range reader 81.7 and 76.3 MHz (0e0c9ae); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | **not closed, not routed**: thirteen placements of the closure RTL (`runs/pnr-12.md`) and ten of the floorplan (run record Place and route 13); the best estimates after placement are clk_core 46.4 MHz (50), clk_sram 126.1 (150) and clk_tx 114.4 (125, with the full floorplan), each from a different run, and router2 did not converge on any of the thirteen, while the floorplan's placements were not routed; `make pnr` has not passed (known issue 2) |
+| Full-size place and route | **not closed, not routed**: placements of the closure RTL in the run records Place and route 12 to 14. The best estimates after placement, at ef36b86 on seed 4, are clk_sram 202.96 MHz (150, static placer, SRAM regions), clk_tx 124.64 (125), every receive clock 150.5 or more (125) and clk_usb 145.96 (60) with the twelve regions and the analytic placer, and clk_core 46.29 (50) at 8bbc058, each clock's best from a different run. Router2 turned at about 4,500 overused wires and rose again on every placement routed; `make pnr` has not passed (known issue 2) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form at cf17b8d: every frame bit for bit, buckets, cap window (51,479 of 51,538 bytes) and the 10 us rule pass, but egress is **3.869 Gb/s, below the 3.9 Gb/s check** (known issue 3); `long_wrap` and `long_pacing` pass on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; `long_full` and `long_pacing` on the FPGA form of cf17b8d had not finished (`runs/long-*.md`) |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
@@ -93,17 +93,19 @@ come from `.ci/run` on a clean clone with an empty HOME.
    and 1,875 carry cells and the five client ports 10,250 LUT4. Block RAMs are 159 against 144.
 2. **Timing.** No commit meets every clock, and the closure RTL has not routed. The last routed run
    (`runs/pnr-10.md`, b3f9da4, before the closure changes) reached clk_core 35.7 MHz (50), clk_sram 102.9
-   (150) and clk_tx 50.8 (125) at best. The closure RTL was the second attempt at each clock and the crossbar's
-   per-port capture with the SRAM link stages the third (`runs/pnr-12.md`): the best estimates after placement
-   are clk_core 46.4, clk_sram 126.1 and clk_tx 92.8 MHz, and router2 fell to a few hundred overused wires and
-   rose again on every placement, so no routed figure or worst path exists. The TX slot RAM output register
-   (ee313a4) came after the last placed netlist (e3ea105). The full floorplan (receive and TX sides, cap
-   and SRAM parts) legalizes on the analytic placer since flip-flops fed by no LUT are left out of the receive
-   regions and flip-flops of small clock and set/reset sets out of every region (run record Place and route
-   13). On seed 4 its estimates are clk_core 44.3, clk_sram 122.3 and clk_tx 114.4 MHz against 45.0, 92.2 and
-   94.4 with the SRAM regions alone, one placement each and not routed. Out of context, the TX side reaches
-   150.7 MHz against 166.7, limited by `port_tx`'s command take (8 LUT levels, 5 ns of routing), and the
-   session engine 69.9 MHz against 67.
+   (150) and clk_tx 50.8 (125) at best. The closure RTL was the second attempt at each clock, the crossbar's
+   per-port capture with the SRAM link stages the third, and the kept synchronizers with the global SRAM and TX
+   resets, the entry registers of 322be68 and the full floorplan the fourth (run records Place and route 12, 13
+   and 14). At ef36b86 the estimates after placement on seed 4 are clk_sram 202.96 MHz and clk_tx 124.64 MHz
+   at best, from different placements, and every receive clock passes with the twelve regions; clk_core is
+   40.6 to 46.3 MHz. Its worst paths lie inside the range readers when they are spread (the 64-bit sequence sum
+   into the last-record test), in a bank's joint pop of the read FIFOs at both edges of the die, and from the
+   session engine's slot tests into the hold release beside each port, whose interlock rules out a plain entry
+   register. The paths come from `scripts/placement_paths.py`, an estimate from bel distances, because nextpnr
+   prints none before routing. Router2 fell to about 4,500 overused wires and rose again on every placement,
+   with the overuse at x 80-124, y 36-60 on the TX crossbar's nets; a crossbar region in the middle routed
+   worse. Out of context, the TX side reaches 150.7 MHz against 166.7, limited by `port_tx`'s command take (8
+   LUT levels, 5 ns of routing), and the session engine 69.9 MHz against 67.
 3. **Egress in `long_full`.** 3.869 Gb/s on the ASIC form at cf17b8d against the run's 3.9 Gb/s check. The
    cap stood at its ceiling for 3.30% of the window: 0.87% with all five ports on the wire, 1.22% with every
    idle port held for a first frame, 1.05% with a port idle while its one continuation slot was still being
@@ -198,10 +200,11 @@ come from `.ci/run` on a clean clone with an empty HOME.
     through a common source it applies the clock-to-clock delay with the sign reversed: on the probe it
     reports a violation where the launch clock is the late one and none where the capture clock is late. The
     design's clocks come from separate global buffers.
-24. **Crossings into reset synchronizers and merged synchronizers.** `scripts/check_crossings.py` accepts
-    crossings into the asynchronous reset of a reset synchronizer by its source attribute. Synthesis merges
-    identical reset synchronizers of different FIFOs, which can pull logic across the die; the SRAM data parts
-    avoid it with their own reset flip-flop.
+24. **Crossings into reset synchronizers.** `scripts/check_crossings.py` accepts crossings into the asynchronous
+    reset of a reset synchronizer by its source attribute. Synthesis had merged equal synchronizers of different
+    units, and the ports' time base copies and the cap links' grant bits, into single flip-flops whose loads
+    spanned the die; since 8bbc058 they are kept apart (run record Place and route 14), which nothing but that
+    record's placement shows.
 25. **Reference model limits.** A request whose range reaches 2^64 - 1 makes the emulator send hundreds of
     frames and the checker reports wrong FIRST flags, so the sequence-wrap case leaves such requests out. The
     emulator sends every job to reader 0. The trace checker excuses a missing event when an entry of a
@@ -213,11 +216,16 @@ come from `.ci/run` on a clean clone with an empty HOME.
     arbiter's bound check, which reach into the RTL hierarchy, so it cannot run scenarios timed to a domain
     reset. It was not run with the DP16KD output register of ee313a4. The FPGA memory wrapper's output register
     option handles at most 1,024 words.
-27. **Changes without a review of their sections.** The first-frame dispatch at hand-off and the start order
-    (c828e02, 6c91342), the bounded read lead (0e0c9ae), the crossbar's per-port capture (b3897b2), the SRAM link
-    stages (7474b14) and the TX side's slot RAM register and cap level logic (1d50e4f) were tested by their unit
-    benches and the scenarios named above, but their specification sections were not worked through by a
-    separate review with concrete cases, as the closure changes were.
+27. **Review findings still open.** The five changes made after the closure review were worked through against
+    their sections (doc/design_review.rst, section Changes after the closure review). The crossbar's per-port
+    capture, the SRAM link stages and the TX slot RAM register with the cap level logic showed no fault. Rows 36
+    to 40 are open: the burst arithmetic uses the status datagram's dispatch period for data datagrams, first
+    frames beyond the queue of eight are overtaken (18.267 us counted in a reverse-order burst), the start of a
+    second first frame on one port is 0.30 us later than the specification states (limit about 980 wire bytes,
+    not 1,015), size-limit datagrams read above the readout bound's first row (76.8 M words per second measured
+    at the cap against 62.2 M), and a continuation that ends at its count takes 257 cycles against the 208 of the
+    build allowance. The reset and synthesis changes of 8bbc058, the session engine's entry register on
+    `port_up` and the registered full flag of the history banks (322be68) had no such review.
 28. **First-frame queue after an overflow.** A port's first-frame queue takes no entry after it has overflowed
     until no first frame of the port is ready, so a request accepted while fewer than eight first frames wait
     during that drain is left to the round-robin scan, and a later request can overtake it, which the
