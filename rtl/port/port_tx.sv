@@ -36,11 +36,12 @@ module port_tx
   localparam int MAX_FRAME   = 1514;
   localparam int LEAD        = CAP_ROUND_TRIP + 1;
 
-  typedef enum logic [1:0] {
-    SLOT_EMPTY,
-    SLOT_READY,
-    SLOT_SENDING,
-    SLOT_REJECTED
+  // one flip-flop per state, so that a test of a slot reads a single bit
+  typedef enum logic [3:0] {
+    SLOT_EMPTY    = 4'b0001,
+    SLOT_READY    = 4'b0010,
+    SLOT_SENDING  = 4'b0100,
+    SLOT_REJECTED = 4'b1000
   } slot_state_e;
 
   typedef enum logic [2:0] {
@@ -55,6 +56,10 @@ module port_tx
   // The fields read by a slot number are kept again in arrays without reset,
   // so that each read maps to a distributed RAM instead of a multiplexer.
   slot_state_e [SLOTS-1:0] slot_state;
+  logic        [SLOTS-1:0] slot_empty;
+  logic        [SLOTS-1:0] slot_ready;
+  logic        [SLOTS-1:0] slot_sending;
+  logic        [SLOTS-1:0] slot_rejected;
   tx_desc_t    [SLOTS-1:0] slot_desc;
   (* ram_style = "distributed" *) logic [LEN_W-1:0]     slot_wire [SLOTS];
   (* ram_style = "distributed" *) logic [SESSION_W-1:0] slot_session [SLOTS];
@@ -65,9 +70,16 @@ module port_tx
   logic                    raise_now;
   logic [1:0]              raise_recent;
 
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_flags
+    assign slot_empty[s]    = slot_state[s][0];
+    assign slot_ready[s]    = slot_state[s][1];
+    assign slot_sending[s]  = slot_state[s][2];
+    assign slot_rejected[s] = slot_state[s][3];
+  end
+
   // cancel waiting for its answer
   logic              cancel_pending;
-  logic [SLOT_W-1:0] cancel_slot;
+  logic [SLOTS-1:0]  cancel_target;
   logic              cancel_answer;
   logic              cancel_answered;
   logic              cancel_drop;
@@ -96,12 +108,19 @@ module port_tx
     now_local <= now_us;
 
   // commands, registered once after the crossing
-  logic        queued_valid;
-  tx_command_t queued;
-  logic        queued_taken;
-  logic        load;
-  logic        length_ok;
-  logic        cancel_take;
+  // The command is held decoded: a descriptor as one bit for its slot (none
+  // for a slot beyond the table), a cancel, and the length test, so that the
+  // take is one test against the slot's empty flag.
+  logic             queued_valid;
+  tx_desc_t         queued;
+  logic [SLOTS-1:0] queued_slot;
+  logic             queued_stray;
+  logic             queued_cancel;
+  logic             queued_taken;
+  logic [SLOTS-1:0] load_slot;
+  logic             load;
+  logic             length_ok;
+  logic             cancel_take;
 
   // A descriptor waits until its slot is empty. After a core reset the core
   // can hand a frame to a slot whose old frame is still on the wire. The
@@ -109,28 +128,40 @@ module port_tx
   // most, so that the crossing's read side never waits on the slot states.
   logic slot_open;
 
-  assign slot_open     = 32'(queued.desc.slot) >= SLOTS || slot_state[queued.desc.slot] == SLOT_EMPTY;
-  assign queued_taken  = queued_valid && (queued.cancel ? !cancel_pending : slot_open);
+  assign slot_open     = (queued_slot & ~slot_empty) == '0;
+  assign load_slot     = slot_open ? queued_slot : '0;
+  assign load          = load_slot != '0;
+  assign queued_taken  = (queued_cancel && !cancel_pending) || queued_stray || load;
   assign command_ready = !queued_valid;
 
   // a command held over a core reset belongs to the core before it
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      queued_valid <= 1'b0;
-    else if (!command_up || queued_taken)
-      queued_valid <= 1'b0;
-    else if (command_ready)
-      queued_valid <= command_valid;
+    if (!rst_n) begin
+      queued_valid  <= 1'b0;
+      queued_slot   <= '0;
+      queued_stray  <= 1'b0;
+      queued_cancel <= 1'b0;
+    end else if (!command_up || queued_taken) begin
+      queued_valid  <= 1'b0;
+      queued_slot   <= '0;
+      queued_stray  <= 1'b0;
+      queued_cancel <= 1'b0;
+    end else if (command_ready) begin
+      queued_valid  <= command_valid;
+      queued_stray  <= command_valid && !command.cancel && 32'(command.desc.slot) >= SLOTS;
+      queued_cancel <= command_valid && command.cancel;
+      for (int s = 0; s < SLOTS; s++)
+        queued_slot[s] <= command_valid && !command.cancel && command.desc.slot == SLOT_W'(s);
+    end
 
   always_ff @(posedge clk)
-    if (command_ready)
-      queued <= command;
+    if (command_ready) begin
+      queued    <= command.desc;
+      length_ok <= at_least(16'(command.desc.frame_len), 16'(MIN_FRAME)) &&
+                   !at_least(16'(command.desc.frame_len), 16'(MAX_FRAME + 1));
+    end
 
-  assign load          = queued_valid && !queued.cancel && 32'(queued.desc.slot) < SLOTS && slot_open;
-  assign cancel_take   = queued_valid && queued.cancel && !cancel_pending &&
-                         32'(queued.desc.slot) < SLOTS;
-  assign length_ok     = at_least(16'(queued.desc.frame_len), 16'(MIN_FRAME)) &&
-                         !at_least(16'(queued.desc.frame_len), 16'(MAX_FRAME + 1));
+  assign cancel_take = queued_cancel && !cancel_pending && 32'(queued.slot) < SLOTS;
 
   // A cancel that finds its slot sending or empty lost the race and needs no
   // answer. A ready frame is answered only once no grant for it can still
@@ -138,28 +169,29 @@ module port_tx
   logic offer_quiet;
 
   assign cancel_answer   = cancel_pending && offer_quiet && !done_pending && !start_pending &&
-                           slot_state[cancel_slot] == SLOT_READY;
+                           (cancel_target & slot_ready) != '0;
   assign cancel_answered = cancel_answer && event_take;
-  assign cancel_drop     = cancel_pending && slot_state[cancel_slot] != SLOT_READY;
+  assign cancel_drop     = cancel_pending && (cancel_target & slot_ready) == '0;
 
   // rejected descriptors
   // A descriptor whose length is outside 62 to 1,514 bytes is never sent and
   // is answered as if it had been cancelled.
-  logic [SLOTS-1:0]  rejected;
   logic [SLOT_W-1:0] reject_slot;
+  logic [SLOTS-1:0]  reject_first;
   logic              reject_answer;
   logic              reject_answered;
 
   always_comb begin
-    reject_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      rejected[s] = slot_state[s] == SLOT_REJECTED;
-      if (rejected[s])
-        reject_slot = SLOT_W'(s);
-    end
+    reject_slot  = '0;
+    reject_first = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (slot_rejected[s]) begin
+        reject_slot  = SLOT_W'(s);
+        reject_first = SLOTS'(1) << s;
+      end
   end
 
-  assign reject_answer   = rejected != '0 && !start_pending && !done_pending && !cancel_answer;
+  assign reject_answer   = slot_rejected != '0 && !start_pending && !done_pending && !cancel_answer;
   assign reject_answered = reject_answer && event_take;
 
   // start selection
@@ -177,12 +209,12 @@ module port_tx
 
   always_comb
     for (int s = 0; s < SLOTS; s++)
-      first_waiting[s] = slot_state[s] == SLOT_READY && slot_desc[s].first;
+      first_waiting[s] = slot_ready[s] && slot_desc[s].first;
 
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
       first_ready[s] = first_waiting[s] && (first_behind[s] & first_waiting) == '0 && time_ok[s];
-      cont_ready[s]  = slot_state[s] == SLOT_READY && !slot_desc[s].first && time_ok[s] &&
+      cont_ready[s]  = slot_ready[s] && !slot_desc[s].first && time_ok[s] &&
                        hold_ok[s] && !hold_fresh;
     end
 
@@ -239,16 +271,22 @@ module port_tx
   // A grant starts exactly the frame that it names, and only if that slot
   // still holds a ready frame of the named class and byte count and the frame
   // may start now. Otherwise it is dropped and the cap's charge stands. The
-  // tests are registered a cycle ahead for every slot, so that the grant
-  // meets a single selection before the start logic. A continuation is also
-  // refused behind a hold raised since its test.
+  // tests are registered a cycle ahead for every slot, and the grant is
+  // registered as one bit for its slot and class, so that the start is a
+  // single test per slot. A continuation is also refused behind a hold raised
+  // since its test.
   logic              granted;
   logic              granted_first;
   logic [SLOT_W-1:0] granted_slot;
-  logic              granted_match;
-  logic [SLOTS-1:0] first_startable;
-  logic [SLOTS-1:0] cont_startable;
-  logic             mac_free_next;
+  logic              grant_match;
+  logic [SLOTS-1:0]  granted_first_at;
+  logic [SLOTS-1:0]  granted_cont_at;
+  logic [SLOTS-1:0]  start_at;
+  logic [SLOTS-1:0]  first_startable;
+  logic [SLOTS-1:0]  cont_startable;
+  logic              mac_free_next;
+
+  assign grant_match = cap_grant.bytes == slot_wire[cap_grant.slot];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -259,7 +297,10 @@ module port_tx
   always_ff @(posedge clk) begin
     granted_first <= cap_grant.first;
     granted_slot  <= cap_grant.slot;
-    granted_match <= cap_grant.bytes == slot_wire[cap_grant.slot];
+    for (int s = 0; s < SLOTS; s++) begin
+      granted_first_at[s] <= grant_match && cap_grant.slot == SLOT_W'(s) && cap_grant.first;
+      granted_cont_at[s]  <= grant_match && cap_grant.slot == SLOT_W'(s) && !cap_grant.first;
+    end
   end
 
   assign mac_free_next = (mac_state == MAC_IDLE ||
@@ -272,51 +313,54 @@ module port_tx
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         logic staying;
-        staying = mac_free_next && command_up && !(cancel_answered && cancel_slot == SLOT_W'(s));
+        staying = mac_free_next && command_up && !(cancel_answered && cancel_target[s]);
         first_startable[s] <= staying && first_ready[s];
         cont_startable[s]  <= staying && cont_ready[s] && !raise_now;
       end
     end
 
+  assign start_at   = granted ? (granted_first_at & first_startable) | (granted_cont_at & cont_startable) : '0;
   assign start_slot = granted_slot;
-  assign start      = granted && granted_match &&
-                      (granted_first ? first_startable[granted_slot] : cont_startable[granted_slot]);
+  assign start      = start_at != '0;
 
   // slot states
+  logic done_free;
+
+  assign done_free = done_pending && !start_pending && event_take;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       slot_state     <= {SLOTS{SLOT_EMPTY}};
       cancel_pending <= 1'b0;
-      cancel_slot    <= '0;
+      cancel_target  <= '0;
     end else begin
-      if (load)
-        slot_state[queued.desc.slot] <= length_ok ? SLOT_READY : SLOT_REJECTED;
-
       if (cancel_take) begin
         cancel_pending <= 1'b1;
-        cancel_slot    <= queued.desc.slot;
+        cancel_target  <= SLOTS'(1) << queued.slot;
       end else if (cancel_answered || cancel_drop) begin
         cancel_pending <= 1'b0;
       end
-      if (cancel_answered)
-        slot_state[cancel_slot] <= SLOT_EMPTY;
-      if (reject_answered)
-        slot_state[reject_slot] <= SLOT_EMPTY;
 
-      if (start)
-        slot_state[start_slot] <= SLOT_SENDING;
-      if (done_pending && !start_pending && event_take)
-        slot_state[mac_slot] <= SLOT_EMPTY;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (load_slot[s])
+          slot_state[s] <= length_ok ? SLOT_READY : SLOT_REJECTED;
+        if (cancel_answered && cancel_target[s])
+          slot_state[s] <= SLOT_EMPTY;
+        if (reject_answered && reject_first[s])
+          slot_state[s] <= SLOT_EMPTY;
+        if (start_at[s])
+          slot_state[s] <= SLOT_SENDING;
+        if (done_free && mac_slot == SLOT_W'(s))
+          slot_state[s] <= SLOT_EMPTY;
 
-      // A core reset loses every frame that the core handed over, and the
-      // time base they wait on restarts, so waiting frames are dropped. A
-      // frame already on the wire finishes.
-      if (!command_up) begin
-        for (int s = 0; s < SLOTS; s++)
-          if (slot_state[s] != SLOT_SENDING && !(start && start_slot == SLOT_W'(s)))
-            slot_state[s] <= SLOT_EMPTY;
-        cancel_pending <= 1'b0;
+        // A core reset loses every frame that the core handed over, and the
+        // time base they wait on restarts, so waiting frames are dropped. A
+        // frame already on the wire finishes.
+        if (!command_up && !slot_sending[s] && !start_at[s])
+          slot_state[s] <= SLOT_EMPTY;
       end
+      if (!command_up)
+        cancel_pending <= 1'b0;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -324,16 +368,19 @@ module port_tx
       first_behind <= '0;
     else if (load)
       for (int s = 0; s < SLOTS; s++)
-        first_behind[s] <= queued.desc.slot == SLOT_W'(s) ? first_waiting & ~(SLOTS'(1) << s) :
-                                                            first_behind[s] & ~(SLOTS'(1) << queued.desc.slot);
+        first_behind[s] <= load_slot[s] ? first_waiting & ~(SLOTS'(1) << s) : first_behind[s] & ~load_slot;
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      if (load_slot[s]) begin
+        slot_desc[s]      <= queued;
+        slot_hold_need[s] <= {1'b0, wire_bytes_of(queued.frame_len)} + (LEN_W + 1)'(3);
+      end
 
   always_ff @(posedge clk)
     if (load) begin
-      slot_desc[queued.desc.slot]      <= queued.desc;
-      slot_wire[queued.desc.slot]      <= wire_bytes_of(queued.desc.frame_len);
-      slot_session[queued.desc.slot]   <= queued.desc.session;
-      slot_hold_need[queued.desc.slot] <= {1'b0, wire_bytes_of(queued.desc.frame_len)} +
-                                           (LEN_W + 1)'(3);
+      slot_wire[queued.slot]    <= wire_bytes_of(queued.frame_len);
+      slot_session[queued.slot] <= queued.session;
     end
 
   // earliest start, compared one cycle ahead
@@ -347,8 +394,8 @@ module port_tx
       just_loaded <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        just_loaded[s] <= load && queued.desc.slot == SLOT_W'(s);
-        time_ok[s]     <= !(load && queued.desc.slot == SLOT_W'(s)) && !just_loaded[s] &&
+        just_loaded[s] <= load_slot[s];
+        time_ok[s]     <= !load_slot[s] && !just_loaded[s] &&
                           $signed(now_local - slot_desc[s].earliest_us) >= 0;
       end
     end
@@ -475,7 +522,7 @@ module port_tx
 
   always_comb
     for (int e = 0; e < HOLDS; e++)
-      load_holds[e] = hold_live[e] && hold_session[e] == queued.desc.session &&
+      load_holds[e] = hold_live[e] && hold_session[e] == queued.session &&
                       !(raise_now && !hold_full && hold_write == 2'(e));
 
   always_ff @(posedge clk or negedge hold_up)
@@ -483,7 +530,7 @@ module port_tx
       slot_holds <= '0;
     else
       for (int s = 0; s < SLOTS; s++)
-        if (load && queued.desc.slot == SLOT_W'(s))
+        if (load_slot[s])
           slot_holds[s] <= load_holds;
         else if (raise_now && !hold_full)
           slot_holds[s] <= slot_holds[s] & ~(HOLDS'(1) << hold_write);
@@ -546,7 +593,7 @@ module port_tx
     end else begin
       mac_byte  <= '0;
       mac_valid <= 1'b0;
-      if (done_pending && !start_pending && event_take)
+      if (done_free)
         done_pending <= 1'b0;
 
       case (mac_state)
@@ -657,9 +704,9 @@ module port_tx
     end
     if (cancel_take) begin
       cancel_event.kind       <= TXE_CANCELLED;
-      cancel_event.slot       <= queued.desc.slot;
-      cancel_event.session    <= slot_session[queued.desc.slot];
-      cancel_event.wire_bytes <= slot_wire[queued.desc.slot];
+      cancel_event.slot       <= queued.slot;
+      cancel_event.session    <= slot_session[queued.slot];
+      cancel_event.wire_bytes <= slot_wire[queued.slot];
       cancel_event.start_us   <= '0;
     end
   end

@@ -232,7 +232,7 @@ plant beat_unheld rtl/port/port_rx_core.sv tb_port_rx request \
 plant beat_overwritten rtl/port/port_rx_core.sv tb_port_rx request \
   'entry_ready = !req_valid || req_last;' 'entry_ready = !req_valid || req_ready;'
 plant slot_busy rtl/port/port_tx.sv tb_port_tx "core reset" \
-  "slot_state[queued.desc.slot] == SLOT_EMPTY;" "1'b1;"
+  "(queued_slot & ~slot_empty) == '0;" "1'b1;"
 plant granted_cancel rtl/port/port_tx.sv tb_port_tx race \
   'cancel_pending && offer_quiet &&' 'cancel_pending &&'
 plant late_raise rtl/port/rgmii_rx.sv tb_port_rx lead \
