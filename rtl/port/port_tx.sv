@@ -54,7 +54,9 @@ module port_tx
 
   // slot table
   // The fields read by a slot number are kept again in arrays without reset,
-  // so that each read maps to a distributed RAM instead of a multiplexer.
+  // so that each read maps to a distributed RAM instead of a multiplexer. The
+  // wire bytes are also kept in flip-flops, which a grant is compared with for
+  // every slot at once.
   slot_state_e [SLOTS-1:0] slot_state;
   logic        [SLOTS-1:0] slot_empty;
   logic        [SLOTS-1:0] slot_ready;
@@ -63,6 +65,7 @@ module port_tx
   tx_desc_t    [SLOTS-1:0] slot_desc;
   (* ram_style = "distributed" *) logic [LEN_W-1:0]     slot_wire [SLOTS];
   (* ram_style = "distributed" *) logic [SESSION_W-1:0] slot_session [SLOTS];
+  logic        [SLOTS-1:0][LEN_W-1:0] slot_bytes;
   logic        [SLOTS-1:0][LEN_W:0]   slot_hold_need;
   logic        [SLOTS-1:0] time_ok;
   logic        [SLOTS-1:0] hold_ok;
@@ -85,7 +88,12 @@ module port_tx
   logic              cancel_drop;
 
   // mac
+  // Two flags follow the MAC's state a cycle ahead: whether it is idle or in
+  // its gap from byte 12 - LEAD on, and whether it is idle or in the last gap
+  // byte.
   mac_state_e        mac_state;
+  logic              mac_asking;
+  logic              mac_free_soon;
   logic [LEN_W-1:0]  mac_count;
   logic [LEN_W-1:0]  mac_last;
   logic [SLOT_W-1:0] mac_slot;
@@ -237,9 +245,7 @@ module port_tx
     $error("port_tx: the cap round trip is longer than the inter-frame gap");
   end
 
-  assign can_request = (mac_state == MAC_IDLE ||
-                        (mac_state == MAC_GAP && at_least(16'(mac_count), 16'(12 - LEAD)))) &&
-                       !done_pending && !cancel_pending && !cancel_take && !start && command_up;
+  assign can_request = mac_asking && !done_pending && !cancel_pending && !cancel_take && !start && command_up;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -264,8 +270,9 @@ module port_tx
     else if (offer_idle != 4'(CAP_ROUND_TRIP))
       offer_idle <= offer_idle + 4'd1;
 
-  assign offer_quiet = offer_idle == 4'(CAP_ROUND_TRIP) &&
-                       !cap_request.first_valid && !cap_request.cont_valid;
+  // No request is made while a cancel is pending or being taken, so the
+  // request register is empty whenever the cancel's answer is tested.
+  assign offer_quiet = offer_idle == 4'(CAP_ROUND_TRIP);
 
   // grants, registered again on entry
   // A grant starts exactly the frame that it names, and only if that slot
@@ -278,15 +285,12 @@ module port_tx
   logic              granted;
   logic              granted_first;
   logic [SLOT_W-1:0] granted_slot;
-  logic              grant_match;
   logic [SLOTS-1:0]  granted_first_at;
   logic [SLOTS-1:0]  granted_cont_at;
   logic [SLOTS-1:0]  start_at;
   logic [SLOTS-1:0]  first_startable;
   logic [SLOTS-1:0]  cont_startable;
   logic              mac_free_next;
-
-  assign grant_match = cap_grant.bytes == slot_wire[cap_grant.slot];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -298,13 +302,12 @@ module port_tx
     granted_first <= cap_grant.first;
     granted_slot  <= cap_grant.slot;
     for (int s = 0; s < SLOTS; s++) begin
-      granted_first_at[s] <= grant_match && cap_grant.slot == SLOT_W'(s) && cap_grant.first;
-      granted_cont_at[s]  <= grant_match && cap_grant.slot == SLOT_W'(s) && !cap_grant.first;
+      granted_first_at[s] <= cap_grant.slot == SLOT_W'(s) && cap_grant.bytes == slot_bytes[s] && cap_grant.first;
+      granted_cont_at[s]  <= cap_grant.slot == SLOT_W'(s) && cap_grant.bytes == slot_bytes[s] && !cap_grant.first;
     end
   end
 
-  assign mac_free_next = (mac_state == MAC_IDLE ||
-                          (mac_state == MAC_GAP && mac_count == LEN_W'(11))) && !start;
+  assign mac_free_next = mac_free_soon && !start;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -374,6 +377,7 @@ module port_tx
     for (int s = 0; s < SLOTS; s++)
       if (load_slot[s]) begin
         slot_desc[s]      <= queued;
+        slot_bytes[s]     <= wire_bytes_of(queued.frame_len);
         slot_hold_need[s] <= {1'b0, wire_bytes_of(queued.frame_len)} + (LEN_W + 1)'(3);
       end
 
@@ -401,17 +405,30 @@ module port_tx
     end
 
   // hold events, registered on entry
-  logic        release_now;
-  logic        fail_now;
-  logic        held_valid;
-  hold_event_t held;
+  // A release's session is compared with the table as the event enters (see
+  // ends of holds), so it is not kept.
+  typedef struct packed {
+    logic                 release_valid;
+    logic                 raise;
+    logic                 fail;
+    logic [SESSION_W-1:0] session;
+  } held_t;
+
+  logic  release_now;
+  logic  fail_now;
+  logic  held_valid;
+  held_t held;
 
   always_ff @(posedge clk or negedge hold_up)
     if (!hold_up) held_valid <= 1'b0;
     else          held_valid <= hold_valid;
 
-  always_ff @(posedge clk)
-    held <= hold_event;
+  always_ff @(posedge clk) begin
+    held.release_valid <= hold_event.release_valid;
+    held.raise         <= hold_event.raise;
+    held.fail          <= hold_event.fail;
+    held.session       <= hold_event.session;
+  end
 
   assign raise_now   = held_valid && held.raise;
   assign release_now = held_valid && held.release_valid;
@@ -429,6 +446,7 @@ module port_tx
   logic [1:0]                      hold_newest;
   logic                            hold_full;
   logic [1:0]                      hold_write;
+  logic [HOLDS-1:0]                hold_taken;
   logic [HOLDS-1:0]                hold_end;
   logic [SLOTS-1:0]                hold_clear;
   logic [SLOTS*HOLDS-1:0]          hold_fits;
@@ -472,27 +490,49 @@ module port_tx
         newest_overflow <= hold_full;
     end
 
+  // ends of holds
+  // The deadline and the session tests of the next hold event are made a
+  // cycle ahead, against the entry as it will be when the event arrives.
+  logic [HOLDS-1:0] hold_expired;
+  logic [HOLDS-1:0] release_match;
+  logic [HOLDS-1:0] fail_match;
+
   always_comb
     for (int e = 0; e < HOLDS; e++)
-      hold_end[e] = hold_left[e] == '0 ||
-                    (release_now && hold_session[e] == held.release_session) ||
+      hold_taken[e] = raise_now && !hold_full && hold_write == 2'(e);
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < HOLDS; e++) begin
+      release_match[e] <= hold_taken[e] ? hold_event.release_session == held.session :
+                                          hold_event.release_session == hold_session[e];
+      fail_match[e]    <= hold_taken[e] ? hold_event.session == held.session :
+                                          hold_event.session == hold_session[e];
+    end
+
+  always_comb
+    for (int e = 0; e < HOLDS; e++)
+      hold_end[e] = hold_expired[e] ||
+                    (release_now && release_match[e]) ||
                     (first_started && first_started_hold[e]) ||
-                    (fail_now && !newest_overflow && hold_newest == 2'(e) && hold_session[e] == held.session);
+                    (fail_now && !newest_overflow && hold_newest == 2'(e) && fail_match[e]);
 
   always_ff @(posedge clk or negedge hold_up)
     if (!hold_up) begin
       hold_live    <= '0;
       hold_left    <= '0;
+      hold_expired <= '1;
       hold_newest  <= '0;
       raise_recent <= '0;
     end else begin
       for (int e = 0; e < HOLDS; e++) begin
-        hold_left[e] <= hold_left[e] - LEN_W'(1);
+        hold_left[e]    <= hold_left[e] - LEN_W'(1);
+        hold_expired[e] <= hold_left[e] == LEN_W'(1);
         if (hold_end[e])
           hold_live[e] <= 1'b0;
-        if (raise_now && !hold_full && hold_write == 2'(e)) begin
-          hold_live[e] <= 1'b1;
-          hold_left[e] <= LEN_W'(HOLD_CYCLES - 1);
+        if (hold_taken[e]) begin
+          hold_live[e]    <= 1'b1;
+          hold_left[e]    <= LEN_W'(HOLD_CYCLES - 1);
+          hold_expired[e] <= 1'b0;
         end
       end
       if (raise_now && !hold_full)
@@ -522,8 +562,7 @@ module port_tx
 
   always_comb
     for (int e = 0; e < HOLDS; e++)
-      load_holds[e] = hold_live[e] && hold_session[e] == queued.session &&
-                      !(raise_now && !hold_full && hold_write == 2'(e));
+      load_holds[e] = hold_live[e] && hold_session[e] == queued.session && !hold_taken[e];
 
   always_ff @(posedge clk or negedge hold_up)
     if (!hold_up)
@@ -576,7 +615,7 @@ module port_tx
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < HOLDS; e++)
-      if (raise_now && !hold_full && hold_write == 2'(e))
+      if (hold_taken[e])
         hold_session[e] <= held.session;
   end
 
@@ -586,19 +625,25 @@ module port_tx
       mac_state    <= MAC_IDLE;
       mac_count    <= '0;
       mac_last     <= '0;
-      mac_slot     <= '0;
-      done_pending <= 1'b0;
-      mac_byte     <= '0;
-      mac_valid    <= 1'b0;
+      mac_slot      <= '0;
+      done_pending  <= 1'b0;
+      mac_byte      <= '0;
+      mac_valid     <= 1'b0;
+      mac_asking    <= 1'b1;
+      mac_free_soon <= 1'b1;
     end else begin
-      mac_byte  <= '0;
-      mac_valid <= 1'b0;
+      mac_byte      <= '0;
+      mac_valid     <= 1'b0;
+      mac_asking    <= 1'b0;
+      mac_free_soon <= 1'b0;
       if (done_free)
         done_pending <= 1'b0;
 
       case (mac_state)
         MAC_IDLE: begin
-          mac_byte <= 8'h55;
+          mac_byte      <= 8'h55;
+          mac_asking    <= !start;
+          mac_free_soon <= !start;
           if (start) begin
             mac_state <= MAC_PREAMBLE;
             mac_count <= LEN_W'(1);
@@ -636,12 +681,17 @@ module port_tx
           end
         end
         MAC_GAP: begin
-          mac_count <= mac_count + LEN_W'(1);
+          mac_count     <= mac_count + LEN_W'(1);
+          mac_asking    <= at_least(16'(mac_count), 16'(11 - LEAD));
+          mac_free_soon <= at_least(16'(mac_count), 16'(10));
           if (mac_count == LEN_W'(11))
             mac_state <= MAC_IDLE;
         end
-        default:
-          mac_state <= MAC_IDLE;
+        default: begin
+          mac_state     <= MAC_IDLE;
+          mac_asking    <= 1'b1;
+          mac_free_soon <= 1'b1;
+        end
       endcase
     end
 

@@ -258,7 +258,7 @@ plant first_order rtl/port/port_tx.sv tb_port_tx order \
 plant own_session rtl/port/port_tx.sv tb_port_tx hold \
   '!hold_fits[s * HOLDS + e] || hold_same[s * HOLDS + e]' '!hold_fits[s * HOLDS + e]'
 plant failed_request rtl/port/port_tx.sv tb_port_tx hold \
-  '(fail_now && !newest_overflow && hold_newest == 2'"'"'(e) && hold_session[e] == held.session)' "1'b0"
+  '(fail_now && !newest_overflow && hold_newest == 2'"'"'(e) && fail_match[e])' "1'b0"
 plant overflow_fail rtl/port/port_tx.sv tb_port_tx hold \
   'fail_now && !newest_overflow && hold_newest' 'fail_now && hold_newest'
 plant hold_need rtl/port/port_tx.sv tb_port_tx hold \
