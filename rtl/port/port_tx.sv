@@ -36,12 +36,14 @@ module port_tx
   localparam int MAX_FRAME   = 1514;
   localparam int LEAD        = CAP_ROUND_TRIP + 1;
 
-  // one flip-flop per state, so that a test of a slot reads a single bit
-  typedef enum logic [3:0] {
-    SLOT_EMPTY    = 4'b0001,
-    SLOT_READY    = 4'b0010,
-    SLOT_SENDING  = 4'b0100,
-    SLOT_REJECTED = 4'b1000
+  // One flip-flop per state, so that a test of a slot reads a single bit. A
+  // ready frame's state also tells its class.
+  typedef enum logic [4:0] {
+    SLOT_EMPTY       = 5'b00001,
+    SLOT_READY_FIRST = 5'b00010,
+    SLOT_READY_CONT  = 5'b00100,
+    SLOT_SENDING     = 5'b01000,
+    SLOT_REJECTED    = 5'b10000
   } slot_state_e;
 
   typedef enum logic [2:0] {
@@ -55,10 +57,12 @@ module port_tx
   // slot table
   // The fields read by a slot number are kept again in arrays without reset,
   // so that each read maps to a distributed RAM instead of a multiplexer. The
-  // wire bytes are also kept in flip-flops, which a grant is compared with for
-  // every slot at once.
+  // wire bytes are also kept in flip-flops for the cap request and the grant,
+  // which test every slot at once.
   slot_state_e [SLOTS-1:0] slot_state;
   logic        [SLOTS-1:0] slot_empty;
+  logic        [SLOTS-1:0] first_waiting;
+  logic        [SLOTS-1:0] cont_waiting;
   logic        [SLOTS-1:0] slot_ready;
   logic        [SLOTS-1:0] slot_sending;
   logic        [SLOTS-1:0] slot_rejected;
@@ -75,10 +79,13 @@ module port_tx
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_flags
     assign slot_empty[s]    = slot_state[s][0];
-    assign slot_ready[s]    = slot_state[s][1];
-    assign slot_sending[s]  = slot_state[s][2];
-    assign slot_rejected[s] = slot_state[s][3];
+    assign first_waiting[s] = slot_state[s][1];
+    assign cont_waiting[s]  = slot_state[s][2];
+    assign slot_sending[s]  = slot_state[s][3];
+    assign slot_rejected[s] = slot_state[s][4];
   end
+
+  assign slot_ready = first_waiting | cont_waiting;
 
   // cancel waiting for its answer
   logic              cancel_pending;
@@ -205,7 +212,6 @@ module port_tx
   // start selection
   // A port can hold several first frames, and they start in the order in
   // which their descriptors were taken, which is their requests' order.
-  logic [SLOTS-1:0]  first_waiting;
   logic [SLOTS-1:0][SLOTS-1:0] first_behind;
   logic [SLOTS-1:0]  first_ready;
   logic [SLOTS-1:0]  cont_ready;
@@ -216,24 +222,30 @@ module port_tx
   logic [SLOT_W-1:0] start_slot;
 
   always_comb
-    for (int s = 0; s < SLOTS; s++)
-      first_waiting[s] = slot_ready[s] && slot_desc[s].first;
-
-  always_comb
     for (int s = 0; s < SLOTS; s++) begin
       first_ready[s] = first_waiting[s] && (first_behind[s] & first_waiting) == '0 && time_ok[s];
-      cont_ready[s]  = slot_ready[s] && !slot_desc[s].first && time_ok[s] &&
-                       hold_ok[s] && !hold_fresh;
+      cont_ready[s]  = cont_waiting[s] && time_ok[s] && hold_ok[s] && !hold_fresh;
     end
 
+  // The byte counts come from the flip-flop copies in the same order, which
+  // keeps the slot RAM's read off the request's path.
+  logic [LEN_W-1:0] first_bytes;
+  logic [LEN_W-1:0] cont_bytes;
+
   always_comb begin
-    first_slot = '0;
-    cont_slot  = '0;
+    first_slot  = '0;
+    cont_slot   = '0;
+    first_bytes = slot_bytes[0];
+    cont_bytes  = slot_bytes[0];
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (first_ready[s])
-        first_slot = SLOT_W'(s);
-      if (cont_ready[s])
-        cont_slot = SLOT_W'(s);
+      if (first_ready[s]) begin
+        first_slot  = SLOT_W'(s);
+        first_bytes = slot_bytes[s];
+      end
+      if (cont_ready[s]) begin
+        cont_slot  = SLOT_W'(s);
+        cont_bytes = slot_bytes[s];
+      end
     end
   end
 
@@ -255,8 +267,8 @@ module port_tx
       cap_request.cont_valid  <= can_request && |cont_ready && !raise_now && !raise_recent[0];
       cap_request.first_slot  <= first_slot;
       cap_request.cont_slot   <= cont_slot;
-      cap_request.first_bytes <= slot_wire[first_slot];
-      cap_request.cont_bytes  <= slot_wire[cont_slot];
+      cap_request.first_bytes <= first_bytes;
+      cap_request.cont_bytes  <= cont_bytes;
     end
 
   // cycles since the last request, up to the round trip
@@ -327,9 +339,11 @@ module port_tx
   assign start      = start_at != '0;
 
   // slot states
-  logic done_free;
+  logic        done_free;
+  slot_state_e ready_state;
 
-  assign done_free = done_pending && !start_pending && event_take;
+  assign done_free   = done_pending && !start_pending && event_take;
+  assign ready_state = queued.first ? SLOT_READY_FIRST : SLOT_READY_CONT;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -346,7 +360,7 @@ module port_tx
 
       for (int s = 0; s < SLOTS; s++) begin
         if (load_slot[s])
-          slot_state[s] <= length_ok ? SLOT_READY : SLOT_REJECTED;
+          slot_state[s] <= length_ok ? ready_state : SLOT_REJECTED;
         if (cancel_answered && cancel_target[s])
           slot_state[s] <= SLOT_EMPTY;
         if (reject_answered && reject_first[s])
