@@ -181,12 +181,15 @@ module port_tx
   // A cancel that finds its slot sending or empty lost the race and needs no
   // answer. A ready frame is answered only once no grant for it can still
   // arrive, because a granted frame starts and its START is the answer.
-  logic offer_quiet;
+  logic             offer_quiet;
+  logic             cancel_gate;
+  logic [SLOTS-1:0] cancel_free;
 
-  assign cancel_answer   = cancel_pending && offer_quiet && !done_pending && !start_pending &&
-                           (cancel_target & slot_ready) != '0;
+  assign cancel_gate     = cancel_pending && offer_quiet && !done_pending && !start_pending;
+  assign cancel_answer   = cancel_gate && (cancel_target & slot_ready) != '0;
   assign cancel_answered = cancel_answer && event_take;
   assign cancel_drop     = cancel_pending && (cancel_target & slot_ready) == '0;
+  assign cancel_free     = cancel_gate && event_take ? cancel_target & slot_ready : '0;
 
   // rejected descriptors
   // A descriptor whose length is outside 62 to 1,514 bytes is never sent and
@@ -195,6 +198,7 @@ module port_tx
   logic [SLOTS-1:0]  reject_first;
   logic              reject_answer;
   logic              reject_answered;
+  logic [SLOTS-1:0]  reject_free;
 
   always_comb begin
     reject_slot  = '0;
@@ -208,6 +212,7 @@ module port_tx
 
   assign reject_answer   = slot_rejected != '0 && !start_pending && !done_pending && !cancel_answer;
   assign reject_answered = reject_answer && event_take;
+  assign reject_free     = reject_answered ? reject_first : '0;
 
   // start selection
   // A port can hold several first frames, and they start in the order in
@@ -272,19 +277,22 @@ module port_tx
     end
 
   // cycles since the last request, up to the round trip
+  // No request is made while a cancel is pending or being taken, so the
+  // request register is empty whenever the cancel's answer is tested, and
+  // the round trip's end is kept in a flag of its own.
   logic [3:0] offer_idle;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      offer_idle <= 4'(CAP_ROUND_TRIP);
-    else if (cap_request.first_valid || cap_request.cont_valid)
-      offer_idle <= '0;
-    else if (offer_idle != 4'(CAP_ROUND_TRIP))
-      offer_idle <= offer_idle + 4'd1;
-
-  // No request is made while a cancel is pending or being taken, so the
-  // request register is empty whenever the cancel's answer is tested.
-  assign offer_quiet = offer_idle == 4'(CAP_ROUND_TRIP);
+    if (!rst_n) begin
+      offer_idle  <= 4'(CAP_ROUND_TRIP);
+      offer_quiet <= 1'b1;
+    end else if (cap_request.first_valid || cap_request.cont_valid) begin
+      offer_idle  <= '0;
+      offer_quiet <= 1'b0;
+    end else if (offer_idle != 4'(CAP_ROUND_TRIP)) begin
+      offer_idle  <= offer_idle + 4'd1;
+      offer_quiet <= offer_idle == 4'(CAP_ROUND_TRIP - 1);
+    end
 
   // grants, registered again on entry
   // A grant starts exactly the frame that it names, and only if that slot
@@ -328,7 +336,7 @@ module port_tx
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         logic staying;
-        staying = mac_free_next && command_up && !(cancel_answered && cancel_target[s]);
+        staying = mac_free_next && command_up && !cancel_free[s];
         first_startable[s] <= staying && first_ready[s];
         cont_startable[s]  <= staying && cont_ready[s] && !raise_now;
       end
@@ -361,9 +369,7 @@ module port_tx
       for (int s = 0; s < SLOTS; s++) begin
         if (load_slot[s])
           slot_state[s] <= length_ok ? ready_state : SLOT_REJECTED;
-        if (cancel_answered && cancel_target[s])
-          slot_state[s] <= SLOT_EMPTY;
-        if (reject_answered && reject_first[s])
+        if (cancel_free[s] || reject_free[s])
           slot_state[s] <= SLOT_EMPTY;
         if (start_at[s])
           slot_state[s] <= SLOT_SENDING;
