@@ -36,14 +36,12 @@ module port_tx
   localparam int MAX_FRAME   = 1514;
   localparam int LEAD        = CAP_ROUND_TRIP + 1;
 
-  // One flip-flop per state, so that a test of a slot reads a single bit. A
-  // ready frame's state also tells its class.
-  typedef enum logic [4:0] {
-    SLOT_EMPTY       = 5'b00001,
-    SLOT_READY_FIRST = 5'b00010,
-    SLOT_READY_CONT  = 5'b00100,
-    SLOT_SENDING     = 5'b01000,
-    SLOT_REJECTED    = 5'b10000
+  // one flip-flop per state, so that a test of a slot reads a single bit
+  typedef enum logic [3:0] {
+    SLOT_EMPTY    = 4'b0001,
+    SLOT_READY    = 4'b0010,
+    SLOT_SENDING  = 4'b0100,
+    SLOT_REJECTED = 4'b1000
   } slot_state_e;
 
   typedef enum logic [2:0] {
@@ -61,8 +59,6 @@ module port_tx
   // which test every slot at once.
   slot_state_e [SLOTS-1:0] slot_state;
   logic        [SLOTS-1:0] slot_empty;
-  logic        [SLOTS-1:0] first_waiting;
-  logic        [SLOTS-1:0] cont_waiting;
   logic        [SLOTS-1:0] slot_ready;
   logic        [SLOTS-1:0] slot_sending;
   logic        [SLOTS-1:0] slot_rejected;
@@ -79,13 +75,10 @@ module port_tx
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_flags
     assign slot_empty[s]    = slot_state[s][0];
-    assign first_waiting[s] = slot_state[s][1];
-    assign cont_waiting[s]  = slot_state[s][2];
-    assign slot_sending[s]  = slot_state[s][3];
-    assign slot_rejected[s] = slot_state[s][4];
+    assign slot_ready[s]    = slot_state[s][1];
+    assign slot_sending[s]  = slot_state[s][2];
+    assign slot_rejected[s] = slot_state[s][3];
   end
-
-  assign slot_ready = first_waiting | cont_waiting;
 
   // cancel waiting for its answer
   logic              cancel_pending;
@@ -217,6 +210,7 @@ module port_tx
   // start selection
   // A port can hold several first frames, and they start in the order in
   // which their descriptors were taken, which is their requests' order.
+  logic [SLOTS-1:0]  first_waiting;
   logic [SLOTS-1:0][SLOTS-1:0] first_behind;
   logic [SLOTS-1:0]  first_ready;
   logic [SLOTS-1:0]  cont_ready;
@@ -227,9 +221,14 @@ module port_tx
   logic [SLOT_W-1:0] start_slot;
 
   always_comb
+    for (int s = 0; s < SLOTS; s++)
+      first_waiting[s] = slot_ready[s] && slot_desc[s].first;
+
+  always_comb
     for (int s = 0; s < SLOTS; s++) begin
       first_ready[s] = first_waiting[s] && (first_behind[s] & first_waiting) == '0 && time_ok[s];
-      cont_ready[s]  = cont_waiting[s] && time_ok[s] && hold_ok[s] && !hold_fresh;
+      cont_ready[s]  = slot_ready[s] && !slot_desc[s].first && time_ok[s] &&
+                       hold_ok[s] && !hold_fresh;
     end
 
   // The byte counts come from the flip-flop copies in the same order, which
@@ -347,11 +346,9 @@ module port_tx
   assign start      = start_at != '0;
 
   // slot states
-  logic        done_free;
-  slot_state_e ready_state;
+  logic done_free;
 
-  assign done_free   = done_pending && !start_pending && event_take;
-  assign ready_state = queued.first ? SLOT_READY_FIRST : SLOT_READY_CONT;
+  assign done_free = done_pending && !start_pending && event_take;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -368,7 +365,7 @@ module port_tx
 
       for (int s = 0; s < SLOTS; s++) begin
         if (load_slot[s])
-          slot_state[s] <= length_ok ? ready_state : SLOT_REJECTED;
+          slot_state[s] <= length_ok ? SLOT_READY : SLOT_REJECTED;
         if (cancel_free[s] || reject_free[s])
           slot_state[s] <= SLOT_EMPTY;
         if (start_at[s])

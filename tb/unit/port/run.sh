@@ -246,7 +246,7 @@ plant release_unshadowed rtl/port/rgmii_port.sv tb_port_rx release \
 plant release_unchecked rtl/port/rgmii_port.sv tb_port_rx release \
   '.w_valid (release_valid && !request_pending),' '.w_valid (release_valid),'
 plant guard rtl/port/port_tx.sv tb_port_tx guard \
-  'length_ok ? ready_state : SLOT_REJECTED' 'ready_state'
+  'length_ok ? SLOT_READY : SLOT_REJECTED' 'SLOT_READY'
 plant first_session rtl/port/port_tx.sv tb_port_tx hold \
   '(first_started && first_started_hold[e])' 'first_started'
 plant first_every rtl/port/port_tx.sv tb_port_tx hold \
