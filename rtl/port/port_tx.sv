@@ -55,8 +55,8 @@ module port_tx
   // slot table
   // The fields read by a slot number are kept again in arrays without reset,
   // so that each read maps to a distributed RAM instead of a multiplexer. The
-  // wire bytes are also kept in flip-flops for the cap request and the grant,
-  // which test every slot at once.
+  // wire bytes are also kept in flip-flops, which a grant is compared with for
+  // every slot at once.
   slot_state_e [SLOTS-1:0] slot_state;
   logic        [SLOTS-1:0] slot_empty;
   logic        [SLOTS-1:0] slot_ready;
@@ -174,15 +174,12 @@ module port_tx
   // A cancel that finds its slot sending or empty lost the race and needs no
   // answer. A ready frame is answered only once no grant for it can still
   // arrive, because a granted frame starts and its START is the answer.
-  logic             offer_quiet;
-  logic             cancel_gate;
-  logic [SLOTS-1:0] cancel_free;
+  logic offer_quiet;
 
-  assign cancel_gate     = cancel_pending && offer_quiet && !done_pending && !start_pending;
-  assign cancel_answer   = cancel_gate && (cancel_target & slot_ready) != '0;
+  assign cancel_answer   = cancel_pending && offer_quiet && !done_pending && !start_pending &&
+                           (cancel_target & slot_ready) != '0;
   assign cancel_answered = cancel_answer && event_take;
   assign cancel_drop     = cancel_pending && (cancel_target & slot_ready) == '0;
-  assign cancel_free     = cancel_gate && event_take ? cancel_target & slot_ready : '0;
 
   // rejected descriptors
   // A descriptor whose length is outside 62 to 1,514 bytes is never sent and
@@ -191,7 +188,6 @@ module port_tx
   logic [SLOTS-1:0]  reject_first;
   logic              reject_answer;
   logic              reject_answered;
-  logic [SLOTS-1:0]  reject_free;
 
   always_comb begin
     reject_slot  = '0;
@@ -205,7 +201,6 @@ module port_tx
 
   assign reject_answer   = slot_rejected != '0 && !start_pending && !done_pending && !cancel_answer;
   assign reject_answered = reject_answer && event_take;
-  assign reject_free     = reject_answered ? reject_first : '0;
 
   // start selection
   // A port can hold several first frames, and they start in the order in
@@ -231,25 +226,14 @@ module port_tx
                        hold_ok[s] && !hold_fresh;
     end
 
-  // The byte counts come from the flip-flop copies in the same order, which
-  // keeps the slot RAM's read off the request's path.
-  logic [LEN_W-1:0] first_bytes;
-  logic [LEN_W-1:0] cont_bytes;
-
   always_comb begin
-    first_slot  = '0;
-    cont_slot   = '0;
-    first_bytes = slot_bytes[0];
-    cont_bytes  = slot_bytes[0];
+    first_slot = '0;
+    cont_slot  = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (first_ready[s]) begin
-        first_slot  = SLOT_W'(s);
-        first_bytes = slot_bytes[s];
-      end
-      if (cont_ready[s]) begin
-        cont_slot  = SLOT_W'(s);
-        cont_bytes = slot_bytes[s];
-      end
+      if (first_ready[s])
+        first_slot = SLOT_W'(s);
+      if (cont_ready[s])
+        cont_slot = SLOT_W'(s);
     end
   end
 
@@ -271,27 +255,24 @@ module port_tx
       cap_request.cont_valid  <= can_request && |cont_ready && !raise_now && !raise_recent[0];
       cap_request.first_slot  <= first_slot;
       cap_request.cont_slot   <= cont_slot;
-      cap_request.first_bytes <= first_bytes;
-      cap_request.cont_bytes  <= cont_bytes;
+      cap_request.first_bytes <= slot_wire[first_slot];
+      cap_request.cont_bytes  <= slot_wire[cont_slot];
     end
 
   // cycles since the last request, up to the round trip
-  // No request is made while a cancel is pending or being taken, so the
-  // request register is empty whenever the cancel's answer is tested, and
-  // the round trip's end is kept in a flag of its own.
   logic [3:0] offer_idle;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      offer_idle  <= 4'(CAP_ROUND_TRIP);
-      offer_quiet <= 1'b1;
-    end else if (cap_request.first_valid || cap_request.cont_valid) begin
-      offer_idle  <= '0;
-      offer_quiet <= 1'b0;
-    end else if (offer_idle != 4'(CAP_ROUND_TRIP)) begin
-      offer_idle  <= offer_idle + 4'd1;
-      offer_quiet <= offer_idle == 4'(CAP_ROUND_TRIP - 1);
-    end
+    if (!rst_n)
+      offer_idle <= 4'(CAP_ROUND_TRIP);
+    else if (cap_request.first_valid || cap_request.cont_valid)
+      offer_idle <= '0;
+    else if (offer_idle != 4'(CAP_ROUND_TRIP))
+      offer_idle <= offer_idle + 4'd1;
+
+  // No request is made while a cancel is pending or being taken, so the
+  // request register is empty whenever the cancel's answer is tested.
+  assign offer_quiet = offer_idle == 4'(CAP_ROUND_TRIP);
 
   // grants, registered again on entry
   // A grant starts exactly the frame that it names, and only if that slot
@@ -335,7 +316,7 @@ module port_tx
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         logic staying;
-        staying = mac_free_next && command_up && !cancel_free[s];
+        staying = mac_free_next && command_up && !(cancel_answered && cancel_target[s]);
         first_startable[s] <= staying && first_ready[s];
         cont_startable[s]  <= staying && cont_ready[s] && !raise_now;
       end
@@ -366,7 +347,9 @@ module port_tx
       for (int s = 0; s < SLOTS; s++) begin
         if (load_slot[s])
           slot_state[s] <= length_ok ? SLOT_READY : SLOT_REJECTED;
-        if (cancel_free[s] || reject_free[s])
+        if (cancel_answered && cancel_target[s])
+          slot_state[s] <= SLOT_EMPTY;
+        if (reject_answered && reject_first[s])
           slot_state[s] <= SLOT_EMPTY;
         if (start_at[s])
           slot_state[s] <= SLOT_SENDING;
