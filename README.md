@@ -68,19 +68,19 @@ come from `.ci/run` on a clean clone with an empty HOME.
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at 725367c: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at 725367c (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at 725367c and 68784b4: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at 725367c and 68784b4 (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
 | Scenarios outside CI | `sim-host` and `sim-reset` passed on both forms on their branch before the merge (dc9711f), `sim-closure` on its branch (7196a38), `sim-lead` on its branch (834bff4, latency_count_end on the ASIC form only); none of them has run on main at the latest commit. `sim-burst` at e3ea105: `first_burst` fails the 10 us rule on both forms and `first_burst_ports` fails the checker's first-frame order on both forms (known issue 5); `early_end` passes its readout check on both forms at a79d816 |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 725367c |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 725367c |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns), history (`ci` mode in CI), session engine, reader and crossbar, header writer (`make unit-header`), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed on main at b3897b2 |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar, header writer (`make unit-header`), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed on main at b3897b2 |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 725367c); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 58,757 TRELLIS_COMB (70%), 41,645 TRELLIS_FF, 159 DP16KD, 727 TRELLIS_RAMW at b3897b2 (`runs/pnr-12.md`); in CI |
-| Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 725367c; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131) |
+| Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 725367c; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131); row 7, on `port_tx`'s rewritten `slot_open` line, is caught at 68784b4 |
 | CI | `.ci/run` passed at 725367c in 16 min 27 s (later commits change documents only); at a1e9eb9 it took 26 min 45 s on a machine shared with four place-and-route runs |
-| Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **149.6 and 150.7 MHz** against 166.7 (1d50e4f, `runs/ooc-tx.md`); range reader 81.7 and 76.3 MHz (0e0c9ae); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
+| Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`); range reader 81.7 and 76.3 MHz (0e0c9ae); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
 | Full-size place and route | **not closed, not routed**: thirteen placements of the closure RTL (`runs/pnr-12.md`); the best estimates after placement are clk_core 46.4 MHz (50), clk_sram 126.1 (150) and clk_tx 92.8 (125), each from a different run, and router2 did not converge on any of them; `make pnr` has not passed (known issue 2) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form at cf17b8d: every frame bit for bit, buckets, cap window (51,479 of 51,538 bytes) and the 10 us rule pass, but egress is **3.869 Gb/s, below the 3.9 Gb/s check** (known issue 3); `long_wrap` and `long_pacing` pass on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; `long_full` and `long_pacing` on the FPGA form of cf17b8d had not finished (`runs/long-*.md`) |
@@ -99,8 +99,10 @@ come from `.ci/run` on a clean clone with an empty HOME.
    rose again on every placement, so no routed figure or worst path exists. The TX slot RAM output register
    (ee313a4) came after the last placed netlist (e3ea105). Regions for the
    receive sides, the TX sides and the cap stall both placers' legalization, so the floorplan constrains only
-   the SRAM domain. Out of context, the TX side reaches 150.7 MHz against 166.7, limited by `port_tx`'s command
-   take (8 LUT levels, 5 ns of routing), and the session engine 69.9 MHz against 67.
+   the SRAM domain. Out of context, the TX side reaches 153.3 and 154.9 MHz against 166.7 (395a239), limited
+   by `port_tx`'s slot-state logic as a whole (command take, answers, first-frame order and slot choice, 4 to 8
+   LUT levels with about 5 ns of routing, the worst of them changing with every netlist), and the session
+   engine 69.9 MHz against 67.
 3. **Egress in `long_full`.** 3.869 Gb/s on the ASIC form at cf17b8d against the run's 3.9 Gb/s check. The
    cap stood at its ceiling for 3.30% of the window: 0.87% with all five ports on the wire, 1.22% with every
    idle port held for a first frame, 1.05% with a port idle while its one continuation slot was still being
@@ -172,7 +174,9 @@ come from `.ci/run` on a clean clone with an empty HOME.
     before its last word reaches the slot, which relies on the session pipeline being longer. The loss window's
     merge was compared with the old logic by a SAT miter that is not part of the repository. The egress cap's
     rewritten level logic (1d50e4f) rests on the benches and scenarios, because a bounded equivalence check
-    timed out.
+    timed out. The restructured command take, grant and hold tests of `port_tx` (c1cef8c, 395a239) were
+    compared with the earlier `port_tx` on random inputs (`tb/unit/port/equal.sh`), not proved equal, and its
+    cancel answer no longer tests the request register, which no request fills while a cancel is pending.
 17. **Dropped releases.** A release that the hold rules drop leaves its holds to their 10 us deadline, which can
     cut continuation throughput on a port with frequent dropped or bucket-starved requests; not measured.
 18. **Due allowance.** The due test allows 7 us (derived in the specification, First and continuation frames).
