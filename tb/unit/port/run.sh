@@ -232,7 +232,7 @@ plant beat_unheld rtl/port/port_rx_core.sv tb_port_rx request \
 plant beat_overwritten rtl/port/port_rx_core.sv tb_port_rx request \
   'entry_ready = !req_valid || req_last;' 'entry_ready = !req_valid || req_ready;'
 plant slot_busy rtl/port/port_tx.sv tb_port_tx "core reset" \
-  "slot_state[queued.desc.slot] == SLOT_EMPTY;" "1'b1;"
+  "(queued_slot & ~slot_empty) == '0;" "1'b1;"
 plant granted_cancel rtl/port/port_tx.sv tb_port_tx race \
   'cancel_pending && offer_quiet &&' 'cancel_pending &&'
 plant late_raise rtl/port/rgmii_rx.sv tb_port_rx lead \
@@ -258,7 +258,7 @@ plant first_order rtl/port/port_tx.sv tb_port_tx order \
 plant own_session rtl/port/port_tx.sv tb_port_tx hold \
   '!hold_fits[s * HOLDS + e] || hold_same[s * HOLDS + e]' '!hold_fits[s * HOLDS + e]'
 plant failed_request rtl/port/port_tx.sv tb_port_tx hold \
-  '(fail_now && !newest_overflow && hold_newest == 2'"'"'(e) && hold_session[e] == held.session)' "1'b0"
+  '(fail_now && !newest_overflow && hold_newest == 2'"'"'(e) && fail_match[e])' "1'b0"
 plant overflow_fail rtl/port/port_tx.sv tb_port_tx hold \
   'fail_now && !newest_overflow && hold_newest' 'fail_now && hold_newest'
 plant hold_need rtl/port/port_tx.sv tb_port_tx hold \
