@@ -1607,6 +1607,12 @@ The script ends the run when a region holds no cell, when its LUTs or distribute
 their sites, or when its flip-flops need more than 60% of its PLC tiles, counted as whole tiles for each clock
 and set/reset and as slices for each clock enable.
 
+SRAM 0's eight link registers are placed at fixed sites, because the placer left one of their three hops across
+the whole die. The tile at x 69, y 86 holds the first strobe stage and the second stage of the service flag, and
+the tile at x 40, y 86 the second strobe stage and the first flag stage, so each hop spans about a third of the
+way from the controller (x 92 and beyond) to the data part (x 20 and below). The script ends the run when a
+fixed cell is not in the design.
+
 PLL settings
 ~~~~~~~~~~~~
 

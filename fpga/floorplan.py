@@ -39,6 +39,18 @@ FILL_LIMIT = {"TRELLIS_COMB": 0.6, "TRELLIS_FF": 0.6, "TRELLIS_RAMW": 0.6, "DP16
 UNPAIRED_LEFT_OUT = {"receive0", "receive1", "receive2", "receive3", "receive4", "receive5"}
 SMALL_SET = 8
 
+# SRAM 0's link registers at fixed sites, one tile a third of the way from each end, because the placer left
+# a whole die crossing in one of the three hops (run record Place and route 14). Strobes run from the
+# controller to the data part and the service flag back, so each tile holds the first stage of one direction
+# and the second of the other.
+LINK = "u_banks.g_link[0].g_stage[%d].u_%s"
+FIXED = {}
+for tile, (strobe_stage, flag_stage) in {"X69/Y86": (1, 2), "X40/Y86": (2, 1)}.items():
+    FIXED[LINK % (strobe_stage, "valid")] = tile + "/SLICEA.FF0"
+    FIXED[LINK % (strobe_stage, "write")] = tile + "/SLICEA.FF1"
+    FIXED[LINK % (strobe_stage, "bank")] = tile + "/SLICEB.FF0"
+    FIXED[LINK % (flag_stage, "up")] = tile + "/SLICEB.FF1"
+
 report = os.environ.get("FLOORPLAN_REPORT")
 
 
@@ -216,6 +228,13 @@ lines.append("floorplan: %d unpaired flip-flops and cells of control sets under 
 
 for cell_name, region in assigned.items():
     ctx.constrainCellToRegion(cell_name, region)
+
+for cell_name, bel in FIXED.items():
+    if cell_name not in ctx.cells:
+        failures.append("fixed cell %s is not in the design" % cell_name)
+        continue
+    ctx.cells[cell_name].setAttr("BEL", bel)
+lines.append("floorplan: %d link registers at fixed sites" % len(FIXED))
 
 for line in lines:
     print(line)
