@@ -68,20 +68,20 @@ come from `.ci/run` on a clean clone with an empty HOME.
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at 725367c and 68784b4: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at 725367c and 68784b4 (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at 725367c, 68784b4 and 7be3ed1: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at 725367c, 68784b4 and 7be3ed1 (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
 | Scenarios outside CI | `sim-host` and `sim-reset` passed on both forms on their branch before the merge (dc9711f), `sim-closure` on its branch (7196a38), `sim-lead` on its branch (834bff4, latency_count_end on the ASIC form only); none of them has run on main at the latest commit. `sim-burst` at 27c8c0f with the checker of f78c6a3: `first_burst` fails the 10 us rule on both forms (known issue 5), `first_burst_refill` fails the first-frame order on both forms (known issue 28), and `first_burst_ports` and `early_end` pass on both forms |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
-| Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 725367c |
-| Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 725367c |
+| Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 7be3ed1 |
+| Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 7be3ed1 |
 | Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar, header writer (`make unit-header`), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed on main at b3897b2 |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 725367c); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 59,998 TRELLIS_COMB (71%), 41,849 TRELLIS_FF, 159 DP16KD, 727 TRELLIS_RAMW, 15 of 56 DCCA at ef36b86 (run record Place and route 14); in CI |
-| Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 725367c; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131); row 7, on `port_tx`'s rewritten `slot_open` line, is caught at 68784b4 |
-| CI | `.ci/run` passed at 725367c in 16 min 27 s (later commits change documents only); at a1e9eb9 it took 26 min 45 s on a machine shared with four place-and-route runs |
+| Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 7be3ed1; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131); row 7, on `port_tx`'s rewritten `slot_open` line, is caught at 68784b4 |
+| CI | `.ci/run` passed at 7be3ed1 in 15 min 46 s on a clean clone with an empty HOME (later commits change the floorplan script and documents, which CI does not read); it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run |
 | Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`); range reader 81.7 and 76.3 MHz (0e0c9ae); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | **not closed, not routed**: placements of the closure RTL in the run records Place and route 12 to 14. The best estimates after placement, at ef36b86 on seed 4, are clk_sram 202.96 MHz (150, static placer, SRAM regions), clk_tx 124.64 (125), every receive clock 150.5 or more (125) and clk_usb 145.96 (60) with the twelve regions and the analytic placer, and clk_core 46.29 (50) at 8bbc058, each clock's best from a different run. Router2 turned at about 4,500 overused wires and rose again on every placement routed; `make pnr` has not passed (known issue 2) |
+| Full-size place and route | **not closed, not routed**: placements of the closure RTL in the run records Place and route 12 to 14. On seed 4 with the twelve regions and SRAM 0's fixed link sites (ef36b86, run H1), every clock but clk_core meets its target in nextpnr's estimate after placement: clk_sram 172.56 MHz (150), clk_tx 125.58 (125), the slowest receive clock 146.76 (125), clk_usb 148.79 (60), while clk_core reaches 38.71 (50; 46.29 at best, 8bbc058, run E1). The netlist of 7be3ed1 with the reworked TX side drops clk_core to 28.79 and clk_tx to 122.38 on the same placement settings (run I1). Router2 turned at about 4,500 overused wires or more and rose again on every placement routed; `make pnr` has not passed (known issue 2) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form at cf17b8d: every frame bit for bit, buckets, cap window (51,479 of 51,538 bytes) and the 10 us rule pass, but egress is **3.869 Gb/s, below the 3.9 Gb/s check** (known issue 3); `long_wrap` and `long_pacing` pass on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; `long_full` and `long_pacing` on the FPGA form of cf17b8d had not finished (`runs/long-*.md`) |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
@@ -96,9 +96,11 @@ come from `.ci/run` on a clean clone with an empty HOME.
    (150) and clk_tx 50.8 (125) at best. The closure RTL was the second attempt at each clock, the crossbar's
    per-port capture with the SRAM link stages the third, and the kept synchronizers with the global SRAM and TX
    resets, the entry registers of 322be68 and the full floorplan the fourth (run records Place and route 12, 13
-   and 14). At ef36b86 the estimates after placement on seed 4 are clk_sram 202.96 MHz and clk_tx 124.64 MHz
-   at best, from different placements, and every receive clock passes with the twelve regions; clk_core is
-   40.6 to 46.3 MHz. Its worst paths lie inside the range readers when they are spread (the 64-bit sequence sum
+   and 14). At ef36b86, with the twelve regions and SRAM 0's link registers at fixed sites, one placement on
+   seed 4 meets every clock but clk_core in the estimate after placement (clk_sram 172.56, clk_tx 125.58 MHz);
+   clk_core is 38.6 to 46.3 MHz over the placements of that netlist and its predecessor, and 28.79 MHz on the
+   netlist of 7be3ed1, whose worst path runs from port 2's receive FIFO RAM into port 3's FIFO read logic,
+   not traced. Its worst paths lie inside the range readers when they are spread (the 64-bit sequence sum
    into the last-record test), in a bank's joint pop of the read FIFOs at both edges of the die, and from the
    session engine's slot tests into the hold release beside each port, whose interlock rules out a plain entry
    register. The paths come from `scripts/placement_paths.py`, an estimate from bel distances, because nextpnr

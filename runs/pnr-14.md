@@ -50,6 +50,9 @@ parity per bit (5 levels in a test synthesis against 10 for the chained form).
 | F2 | ef36b86 | static, SRAM regions and the crossbar at x 44-82, y 28-66 | 612,032 | 44.47 | **178.28** | 112.10 | 98.46 | 116.96 |
 | G1 | ef36b86 | HeAP, the twelve regions of Place and route 13 | 694,880 | 40.62 | 143.53 | 124.64 | 150.49 | 145.96 |
 | G2 | ef36b86 | static, the twelve regions | 619,874 | 40.82 | **195.58** | 103.53 | 110.55 | 142.23 |
+| G3 | ef36b86 | HeAP, the twelve regions, seed 1 | 682,569 | 38.59 | **156.03** | 114.72 | **146.76** | **125.61** |
+| H1 | ef36b86 | HeAP, the twelve regions, SRAM 0's link registers at fixed sites | 693,655 | 38.71 | **172.56** | **125.58** | **146.76** | **148.79** |
+| I1 | 7be3ed1 (with the TX side of `runs/ooc-tx.md`) | as H1 | 691,769 | 28.79 | **240.44** | 122.38 | **125.83** | **131.87** |
 
 Targets are 50, 150, 125, 125 and 60 MHz. With the SRAM reset on a global buffer, clk_sram passes its target in
 the estimate of every static placement and of E2. With the twelve regions and the analytic placer (G1) every
@@ -59,21 +62,35 @@ against 43,080 LUT4, and routed worse (25,847 overused wires at iteration 6 agai
 keeps `-nowidelut`. clk_core moves between 39.9 and 46.3 MHz from placement to placement, because its worst paths
 are now spread over several units.
 
+On G1 the longest clk_sram path was one hop of SRAM 0's service flag from the data part (x 11) to the first link
+register beside the controller (x 95), 8.4 ns in the estimate, because the placer had put both link stages near
+one end. Commit ac9040e places SRAM 0's eight link registers at fixed sites a third of the way from each end
+(Retransmission server specification, section Floorplan). With them (H1) every clock but clk_core passes in the estimate after
+placement, and clk_core's worst path runs inside range reader 7, whose cells spread from x 38 to x 98.
+
+The netlist of 7be3ed1, which adds the reworked `port_tx` (I1), keeps clk_sram and every receive clock and loses
+3.2 MHz of clk_tx on the same floorplan and seed. Its clk_core estimate falls to 28.8 MHz: the worst path runs
+from port 2's receive FIFO block RAM (x 15, read without its output register, 4.1 ns clock to output) into the
+read logic of port 3's FIFO at x 71, 11 cells, which points to logic that synthesis shares between the two ports'
+core sides. Its cause was not traced.
+
 ## Routing
 
-| iteration | D2 | E1 | F2 |
-|---|---|---|---|
-| 1 | 53,438 | 55,939 | 56,544 |
-| 5 | 19,868 | 22,219 | 23,881 |
-| 10 | 9,757 | 11,728 | 14,414 |
-| 14 | 6,754 | 8,349 | 12,043 (stopped) |
-| 20 | 5,077 | 5,909 | |
-| lowest | 4,916 (25), then up to 6,094 (38), stopped | 4,508 (30), then up to 7,008 (45), stopped | |
+| iteration | D2 | E1 | F2 | G1 |
+|---|---|---|---|---|
+| 1 | 53,438 | 55,939 | 56,544 | 58,890 |
+| 5 | 19,868 | 22,219 | 23,881 | 26,588 |
+| 10 | 9,757 | 11,728 | 14,414 | 15,091 |
+| 14 | 6,754 | 8,349 | 12,043 (stopped) | |
+| 20 | 5,077 | 5,909 | | 9,160 |
+| lowest | 4,916 (25), then up to 6,094 (38), stopped | 4,508 (30), then up to 7,008 (45), stopped | | 8,807 (22), then up to 9,482 (26), stopped |
 
 Router2 turned at about 5,000 overused wires again. Its congestion map of D2 at iteration 38 put the overuse at x
 80 to 124, y 36 to 60, where the TX sides of ports 3 to 5 and their crossbar selects lie, and 3,154 of the 12,240
 overused wire uses on nets of the TX crossbar (the per-port captures, their load enable `grant_valid` with 702
-loads a port, and the selects). Holding the crossbar to a central region (F2) routed worse at every iteration, so the region is not kept.
+loads a port, and the selects). Holding the crossbar to a central region (F2) routed worse at every iteration, so the region is not kept. The twelve regions (G1) routed worse
+still. Their TX region on the right fills 56% of its LUT sites in the area of the overuse, which is the likely
+cause; it was not tested.
 
 ## Paths that remain
 
@@ -92,7 +109,8 @@ the port's receive side in the same cycle.
 
 ## Not done
 
-No placement routed, so no figure here is a routed one, and no hold, crossing or seed check was made. Each row is
+Every routing run was stopped after 25 to 45 iterations, once its count of overused wires had turned upward. No
+placement routed, so no figure here is a routed one, and no hold, crossing or seed check was made. Each row is
 one placement on one seed, so the differences of a few MHz between rows are within what the seed alone moves.
 
 `placement-pnr14.png` is G1's placement, one pixel block a tile, shaded by the share of its used LUT positions,
