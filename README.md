@@ -76,7 +76,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 7be3ed1 |
 | Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar, header writer (`make unit-header`), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed on main at b3897b2 |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
-| Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 725367c); budgets in doc/interface.rst, section I/O timing |
+| Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 7be3ed1); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 59,998 TRELLIS_COMB (71%), 41,849 TRELLIS_FF, 159 DP16KD, 727 TRELLIS_RAMW, 15 of 56 DCCA at ef36b86 (run record Place and route 14); in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 7be3ed1; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131); row 7, on `port_tx`'s rewritten `slot_open` line, is caught at 68784b4 |
 | CI | `.ci/run` passed at 7be3ed1 in 15 min 46 s on a clean clone with an empty HOME (later commits change the floorplan script and documents, which CI does not read); it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run |
