@@ -613,11 +613,11 @@ The TX crossbar takes registered requests from its nine sources (the eight reade
 gives each port at most one write per cycle. A source offers the word at the head of its queue and shows whether
 a second word waits behind it, each with its port, and whether it has first-frame priority. In each cycle the
 crossbar chooses, for every port, among the sources that ask for it, writes with priority first and round robin
-within each class, and registers the grant. The source sees the grant in the next cycle, and the crossbar takes
-the granted word from the source's head at the end of that cycle. A source whose grant is still to be seen asks
-with its second word, so a source that is granted in every cycle moves one word per cycle. The word is then
-selected for its port and leaves the crossbar from a register. A word granted in cycle c is therefore written
-into the slot at the end of cycle c + 3.
+within each class, and registers the grant. The source sees the grant in the next cycle and takes the word off
+its head at the end of that cycle, when the crossbar registers the word selected for each port. A source whose
+grant is still to be seen asks with its second word, so a source that is granted in every cycle moves one word
+per cycle. The word then leaves the crossbar from a second register. A word granted in cycle c is therefore
+written into the slot at the end of cycle c + 3.
 
 A reader queues up to three words and takes a word from its stream only while fewer than three are queued, so the
 grant reaches its queue and never its stream, and three words keep one write per cycle while it is granted in

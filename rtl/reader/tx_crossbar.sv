@@ -29,6 +29,7 @@ module tx_crossbar
 
   logic [CLIENT_PORTS-1:0][TX_SOURCES-1:0] grant;
   logic [TX_SOURCES-1:0][WRITE_W-1:0]      write;
+  logic [2*PAIRS-1:0][WRITE_W-1:0]         paired;
   logic [TX_SOURCES-1:0]                   granted;
   logic                                    alive;
 
@@ -48,15 +49,17 @@ module tx_crossbar
       alive <= 1'b1;
 
   // Slot words 0 and 1 are flagged on each source's address before the
-  // capture, so the source MAC does not wait for the selected address.
+  // select, so the source MAC does not wait for the selected address.
   for (genvar r = 0; r < TX_SOURCES; r++) begin : g_write
     assign write[r] = {txw_addr[r] == SLOT_ADDR_W'(1), txw_addr[r] == SLOT_ADDR_W'(0),
                        txw_slot[r], txw_addr[r], txw_data[r]};
   end
 
+  // The header writer, source 8, is the even member of the last pair. Its odd
+  // partner is a constant zero, which synthesis removes from that link.
+  assign paired = (2*PAIRS*WRITE_W)'(write);
+
   for (genvar p = 0; p < CLIENT_PORTS; p++) begin : g_port
-    logic [TX_SOURCES-1:0][WRITE_W-1:0] captured;
-    logic [2*PAIRS-1:0][WRITE_W-1:0]    paired;
     logic [TX_SOURCES-1:0]  request;
     logic [TX_SOURCES-1:0]  urgent;
     logic [TX_SOURCES-1:0]  candidates;
@@ -73,8 +76,7 @@ module tx_crossbar
     logic [PAIRS-1:0]       grant_pair;
     logic                   grant_odd;
     logic                   take_valid;
-    logic [PAIRS-1:0]       take_pair;
-    logic                   take_odd;
+    logic [WRITE_W-1:0]     selected;
     logic [WRITE_W-1:0]     written;
     logic [47:0]            source_mac;
     logic                   header_zero;
@@ -111,12 +113,10 @@ module tx_crossbar
       assign pair[k] = |chosen_pairs[2*k +: 2];
     end
 
-    // the grant, then the cycle in which its word is captured
+    // registered grant
     always_ff @(posedge clk) begin
       grant_pair <= pair;
       grant_odd  <= winner[0];
-      take_pair  <= grant_pair;
-      take_odd   <= grant_odd;
     end
 
     always_ff @(posedge clk or negedge rst_n)
@@ -134,32 +134,23 @@ module tx_crossbar
           last_other <= winner;
       end
 
-    // A source sees its grant one cycle after the choice and takes the word
-    // off its head at the end of that cycle, so that is when the word is
-    // captured. Until then the head still holds a word granted before, and a
-    // source with a grant outstanding competes with its second word. Each port
-    // captures its own copy, and only in its grant cycle, so that the five
-    // selects can be placed apart, beside their ports; one shared copy read by
-    // every select was the most congested place of the die.
-    always_ff @(posedge clk)
-      if (grant_valid)
-        captured <= write;
-
-    // The header writer, source 8, is the even member of the last pair. Its odd
-    // partner is a constant zero, which synthesis removes from that link.
-    assign paired = (2*PAIRS*WRITE_W)'(captured);
-
-    // The granted word is selected after the capture, because a select ahead
-    // of it pulls the arbiter into the LUTs of every data bit. A chain of one
-    // LUT per source pair does it. Unless pair zero won, the first link passes
-    // on the winner's odd bit, and the winning pair's link uses it to pick its
-    // source. The other links pass the value on, so no winner gives zero.
+    // A source keeps the granted word at its head until the end of the cycle in
+    // which it sees the grant, so the word is selected from the live heads in
+    // that cycle and only the selected word is registered.
+    //
+    // One LUT per source pair and bit. The chain starts from the winner's odd
+    // bit, the winning pair's link uses it to pick its source, and the other
+    // links pass the value on, so no winner gives zero.
     always_comb begin
-      written = take_pair[0] ? (take_odd ? paired[1] : paired[0]) : {WRITE_W{take_odd}};
-      for (int k = 1; k < PAIRS; k++)
-        if (take_pair[k])
-          written = (written & paired[2*k + 1]) | (~written & paired[2*k]);
+      selected = {WRITE_W{grant_odd}};
+      for (int k = 0; k < PAIRS; k++)
+        if (grant_pair[k])
+          selected = (selected & paired[2*k + 1]) | (~selected & paired[2*k]);
     end
+
+    // loaded without an enable, so the outputs read zero between writes
+    always_ff @(posedge clk)
+      written <= selected;
 
     // The sources leave the source MAC address zero, and the port's own address
     // is put into frame bytes 6 and 7 (end of word 0) and 8 to 11 (start of word 1).

@@ -209,7 +209,7 @@ plant_crossbar second_ignored conserving \
 plant_crossbar grant_unmasked grant \
       '      assign request[r] = alive && (txw_ready[r] ? txw_more[r] && txw_more_select[r][p]' \
       "      assign request[r] = alive && (1'b0 ? txw_more[r] && txw_more_select[r][p]"
-plant_crossbar capture_early port_write '      take_pair  <= grant_pair;' '      take_pair  <= pair;'
+plant_crossbar capture_early port_write '        if (grant_pair[k])' '        if (pair[k])'
 for pair in data:entry count:entries trigger:trigger_entry status:status stream:finish reset:reset_state; do
   run_break "$out/break_trace_${pair%%:*}.log" "${pair##*:}" verilated trace_capture_tb +break=${pair%%:*}
 done
