@@ -74,7 +74,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 7be3ed1 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 7be3ed1 |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar, header writer (`make unit-header`), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed on main at b3897b2 |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way), header writer (`make unit-header`), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 7be3ed1); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 59,998 TRELLIS_COMB (71%), 41,849 TRELLIS_FF, 159 DP16KD, 727 TRELLIS_RAMW, 15 of 56 DCCA at ef36b86 (run record Place and route 14); in CI |
@@ -186,6 +186,9 @@ come from `.ci/run` on a clean clone with an empty HOME.
     timed out. The restructured command take, grant and hold tests of `port_tx` (c1cef8c, 395a239) were
     compared with the earlier `port_tx` on random inputs (`tb/unit/port/equal.sh`), not proved equal, and its
     cancel answer no longer tests the request register, which no request fills while a cancel is pending.
+    The crossbar's select ahead of its register (7494f8c) was compared with the crossbar of 3749359 in the same
+    way (`tb/unit/reader/equal.sh`, run record TX crossbar select). Its slot, address and data outputs differ from
+    that form in one cycle with valid low after a reset that falls while a grant is registered.
 17. **Dropped releases.** A release that the hold rules drop leaves its holds to their 10 us deadline, which can
     cut continuation throughput on a port with frequent dropped or bucket-starved requests; not measured.
 18. **Due allowance.** The due test allows 7 us (derived in the specification, First and continuation frames).
