@@ -4,6 +4,7 @@
 import collections
 import math
 import os
+import re
 
 # name, (x0, y0, x1, y1) inclusive tile coordinates, cell name prefixes
 PORT = "u_core.u_datapath.g_port[%d].u_port."
@@ -92,11 +93,55 @@ def driver_of(cell, port_name):
     return net.driver.cell
 
 
+# Synthesis names a cell after a neighbouring net. A name with one such step (a LUT named after the net that it
+# drives) is the register's or net's own, but longer chains can start in another unit: in one netlist about
+# a thousand core-side cells took port 3's receive FIFO name and were pulled to the right edge, among them part
+# of port 2's FIFO read logic (run record Place and route 15). A cell whose name has more than one step keeps
+# the region of its name only if that region is the most common among the cells with plain names that share
+# its small nets.
+DERIVED = re.compile(r"_(LUT4|TRELLIS_FF|CCU2C|PFUMX|L6MUX21)_")
+SMALL_NET = 32
+
+
+def plain(cell_name):
+    return len(DERIVED.findall(cell_name)) <= 1
+
+
+def neighbour_regions(cell):
+    votes = collections.Counter()
+    for _, port in cell.ports:
+        net = port.net
+        if net is None or len(net.users) > SMALL_NET:
+            continue
+        # the users' iterator has no __iter__ of its own
+        ends = [net.driver.cell]
+        users = iter(net.users)
+        while True:
+            try:
+                ends.append(next(users).cell)
+            except StopIteration:
+                break
+        for other in ends:
+            if other is not None and other.name != cell.name and plain(other.name):
+                region = region_of(other.name)
+                if region is not None:
+                    votes[region] += 1
+    return votes
+
+
 assigned = {}
+unconfirmed = 0
 for cell_name, cell in ctx.cells:
     region = region_of(cell_name)
     if region is not None and cell.type not in FREE_KINDS:
-        assigned[cell_name] = region
+        if plain(cell_name):
+            assigned[cell_name] = region
+        else:
+            votes = neighbour_regions(cell)
+            if votes and votes.most_common(1)[0][0] == region:
+                assigned[cell_name] = region
+            else:
+                unconfirmed += 1
     if cell.type == "TRELLIS_COMB":
         previous = driver_of(cell, "FCI")
         if previous is not None and previous.type == "TRELLIS_COMB":
@@ -223,6 +268,7 @@ for name, (x0, y0, x1, y1), prefixes in REGIONS:
         if used > FILL_LIMIT[kind] * available:
             failures.append("region %s needs %d %s and has %d" % (name, used, unit, available))
     lines.append("floorplan: region %s (%d,%d)-(%d,%d) holds %d cells: %s" % (name, x0, y0, x1, y1, cells, ", ".join(shares)))
+lines.append("floorplan: %d cells with derived names that their neighbours do not confirm are left out" % unconfirmed)
 lines.append("floorplan: %d cells follow the region of the cells they are packed with" % followers)
 lines.append("floorplan: %d unpaired flip-flops and cells of control sets under %d are left out" % (left_out, SMALL_SET))
 
