@@ -6,21 +6,22 @@ import math
 import os
 import re
 
-# name, (x0, y0, x1, y1) inclusive tile coordinates, cell name prefixes
+# name, (x0, y0, x1, y1) inclusive tile coordinates, cell name prefixes, clock of the region's flip-flops
 PORT = "u_core.u_datapath.g_port[%d].u_port."
+RXC = "rgmii_rxc[%d]"
 REGIONS = [
-    ("receive0", (2, 41, 24, 57), [PORT % 0 + "u_receive."]),
-    ("receive1", (2, 26, 24, 40), [PORT % 1 + "u_receive."]),
-    ("receive2", (2, 8, 24, 25), [PORT % 2 + "u_receive."]),
-    ("receive3", (102, 41, 124, 57), [PORT % 3 + "u_receive."]),
-    ("receive4", (102, 26, 124, 40), [PORT % 4 + "u_receive."]),
-    ("receive5", (102, 8, 124, 25), [PORT % 5 + "u_receive."]),
-    ("transmit_left", (25, 4, 52, 50), [PORT % 1 + "g_tx.", PORT % 2 + "g_tx."]),
-    ("transmit_right", (73, 4, 101, 52), [PORT % 3 + "g_tx.", PORT % 4 + "g_tx.", PORT % 5 + "g_tx."]),
-    ("egress_cap", (54, 4, 72, 20), ["u_core.u_datapath.u_egress_cap."]),
-    ("sram_control", (92, 82, 124, 93), ["u_banks.u_controller."]),
-    ("sram_data0", (2, 58, 20, 88), ["u_banks.u_data0."]),
-    ("sram_data1", (106, 58, 124, 88), ["u_banks.u_data1."]),
+    ("receive0", (2, 41, 24, 57), [PORT % 0 + "u_receive."], RXC % 0),
+    ("receive1", (2, 26, 24, 40), [PORT % 1 + "u_receive."], RXC % 1),
+    ("receive2", (2, 8, 24, 25), [PORT % 2 + "u_receive."], RXC % 2),
+    ("receive3", (102, 41, 124, 57), [PORT % 3 + "u_receive."], RXC % 3),
+    ("receive4", (102, 26, 124, 40), [PORT % 4 + "u_receive."], RXC % 4),
+    ("receive5", (102, 8, 124, 25), [PORT % 5 + "u_receive."], RXC % 5),
+    ("transmit_left", (25, 4, 52, 50), [PORT % 1 + "g_tx.", PORT % 2 + "g_tx."], None),
+    ("transmit_right", (73, 4, 101, 52), [PORT % 3 + "g_tx.", PORT % 4 + "g_tx.", PORT % 5 + "g_tx."], None),
+    ("egress_cap", (54, 4, 72, 20), ["u_core.u_datapath.u_egress_cap."], None),
+    ("sram_control", (92, 82, 124, 93), ["u_banks.u_controller."], "clk_sram"),
+    ("sram_data0", (2, 58, 20, 88), ["u_banks.u_data0."], "clk_sram"),
+    ("sram_data1", (106, 58, 124, 88), ["u_banks.u_data1."], "clk_sram"),
 ]
 
 # block RAMs and multipliers sit in fixed rows, so they follow their logic unconstrained
@@ -32,12 +33,10 @@ FILL_LIMIT = {"TRELLIS_COMB": 0.6, "TRELLIS_FF": 0.6, "TRELLIS_RAMW": 0.6, "DP16
 
 # HeAP's legalizer places a flip-flop that the packer did not pair with a LUT after every paired cell of the
 # design, and then only in a PLC tile of its own clock and set/reset or in an empty one, because it cannot evict
-# a pair. A receive side is mostly such register and synchronizer stages, so inside its region those tiles are
-# gone by then and two of them evict each other without end (run record Place and route 13). Flip-flops fed by
-# no LUT are therefore left out of the receive regions. A clock and set/reset that fewer than SMALL_SET
-# flip-flops of a region use still takes a whole tile, so those flip-flops and their packed groups are left out
-# of every region.
-UNPAIRED_LEFT_OUT = {"receive0", "receive1", "receive2", "receive3", "receive4", "receive5"}
+# a pair. Inside a region those tiles can be gone by then, and two such flip-flops evict each other without end
+# (run records Place and route 13 and 15, in the receive regions and in an SRAM data part). Flip-flops fed
+# by no LUT are therefore left out of every region. A clock and set/reset that fewer than SMALL_SET flip-flops
+# of a region use still takes a whole tile, so those flip-flops and their packed groups are left out as well.
 SMALL_SET = 8
 
 # SRAM 0's link registers at fixed sites, one tile a third of the way from each end, because the placer left
@@ -56,7 +55,7 @@ report = os.environ.get("FLOORPLAN_REPORT")
 
 
 def region_of(cell_name):
-    for name, box, prefixes in REGIONS:
+    for name, box, prefixes, clock in REGIONS:
         if any(cell_name.startswith(prefix) for prefix in prefixes):
             return name
     return None
@@ -191,11 +190,24 @@ def enable_set(cell):
     return net_name(cell, "CE"), setting(cell, "CEMUX"), setting(cell, "GSR")
 
 
+# The far side of a crossing FIFO in a region, with its packed cells, is left out, so that it lies beside the
+# logic that it serves. An SRAM data part's read FIFOs are popped together by the core, and with their read
+# sides held at both edges of the die the joint pop crossed it in one core cycle (run record Place and route 14).
+REGION_CLOCK = {name: clock for name, box, prefixes, clock in REGIONS}
+other_clock = 0
+for cell_name in list(assigned):
+    cell = ctx.cells[cell_name]
+    clock = REGION_CLOCK.get(assigned.get(cell_name))
+    if cell.type == "TRELLIS_FF" and clock is not None and clock not in net_name(cell, "CLK"):
+        for member in groups.get(find(cell_name), [cell_name]):
+            if assigned.pop(member, None) is not None:
+                other_clock += 1
+
 # unpaired flip-flops and small control sets
 left_out = 0
 for cell_name in list(assigned):
     cell = ctx.cells[cell_name]
-    if cell.type == "TRELLIS_FF" and assigned[cell_name] in UNPAIRED_LEFT_OUT:
+    if cell.type == "TRELLIS_FF":
         feeder = driver_of(cell, "DI")
         if feeder is None or feeder.type != "TRELLIS_COMB":
             del assigned[cell_name]
@@ -240,7 +252,7 @@ for bel in ctx.getBels():
     if kind not in FILL_LIMIT:
         continue
     location = ctx.getBelLocation(bel)
-    for name, (x0, y0, x1, y1), prefixes in REGIONS:
+    for name, (x0, y0, x1, y1), prefixes, clock in REGIONS:
         if x0 <= location.x <= x1 and y0 <= location.y <= y1:
             capacity[name][kind] += 1
             if kind == "TRELLIS_FF":
@@ -248,11 +260,13 @@ for bel in ctx.getBels():
 
 lines = []
 failures = []
-for name, (x0, y0, x1, y1), prefixes in REGIONS:
+for name, (x0, y0, x1, y1), prefixes, clock in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     cells = sum(demand[name].values())
     if cells == 0:
         failures.append("region %s holds no cell (prefixes %s)" % (name, ", ".join(prefixes)))
+    if clock is not None and demand[name]["TRELLIS_FF"] == 0:
+        failures.append("region %s keeps no flip-flop on a clock named %s" % (name, clock))
     shares = []
     for kind in sorted(demand[name]):
         if kind not in FILL_LIMIT:
@@ -270,6 +284,7 @@ for name, (x0, y0, x1, y1), prefixes in REGIONS:
     lines.append("floorplan: region %s (%d,%d)-(%d,%d) holds %d cells: %s" % (name, x0, y0, x1, y1, cells, ", ".join(shares)))
 lines.append("floorplan: %d cells with derived names that their neighbours do not confirm are left out" % unconfirmed)
 lines.append("floorplan: %d cells follow the region of the cells they are packed with" % followers)
+lines.append("floorplan: %d flip-flops of other clocks than their region's and their packed cells are left out" % other_clock)
 lines.append("floorplan: %d unpaired flip-flops and cells of control sets under %d are left out" % (left_out, SMALL_SET))
 
 for cell_name, region in assigned.items():
