@@ -759,8 +759,8 @@ its own earliest start has come. Each slot keeps the set of ready first frames t
 slot taken later is removed from every set.
 
 Each port compares a frame's ``earliest_us`` with its own registered copy of the TX time base. The time base
-crosses from the core as a Gray code through a two-stage synchronizer, is decoded into a register in the TX
-domain and is registered again in each port, so a port sees each microsecond about 6 TX cycles after the core.
+crosses from the core as a Gray code through a two-stage synchronizer, is decoded in two registered steps in the
+TX domain and is registered again in each port, so a port sees each microsecond about 7 TX cycles after the core.
 A port that sees time late starts frames late, never early. The START event reports the port's copy at the
 start cycle, which is up to one microsecond before the first preamble nibble at the pins and so charges the
 session no later than the frame started.

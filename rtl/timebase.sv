@@ -47,15 +47,33 @@ module timebase
     .q     (now_gray_tx)
   );
 
-  // The decoded count is registered, and every port keeps its own registered
-  // copy, so no path runs from the decoder to a port's start test.
-  logic [TIME_W-1:0] now_binary_tx;
+  // Decoded in two registered steps, because ABC maps any single-cycle form of
+  // the 24 parities into a chain (14 cells in a placed design). The first step
+  // takes each bit's parity within its group of four, the second adds the
+  // parities of the groups above. Every port keeps its own registered copy, so
+  // no path runs from the decoder to a port's start test.
+  localparam int GROUPS = (TIME_W + 3) / 4;
 
-  // Each bit is the parity of the gray bits above it, written as its own
-  // reduction, because the chained form was mapped into a chain of 16 LUTs.
+  logic [4*GROUPS-1:0] now_gray_wide;
+  logic [4*GROUPS-1:0] within_group;
+  logic [TIME_W-1:0]   now_binary_tx;
+
+  assign now_gray_wide = (4*GROUPS)'(now_gray_tx);
+
+  always_ff @(posedge clk_tx or negedge rst_tx_n)
+    if (!rst_tx_n)
+      within_group <= '0;
+    else
+      for (int bit_index = 0; bit_index < 4*GROUPS; bit_index++)
+        within_group[bit_index] <= ^(now_gray_wide[4*(bit_index/4) +: 4] >> (bit_index % 4));
+
   always_comb
-    for (int bit_index = 0; bit_index < TIME_W; bit_index++)
-      now_binary_tx[bit_index] = ^(now_gray_tx >> bit_index);
+    for (int bit_index = 0; bit_index < TIME_W; bit_index++) begin
+      now_binary_tx[bit_index] = within_group[bit_index];
+      for (int group = 0; group < GROUPS; group++)
+        if (group > bit_index/4)
+          now_binary_tx[bit_index] ^= within_group[4*group];
+    end
 
   always_ff @(posedge clk_tx or negedge rst_tx_n)
     if (!rst_tx_n) now_us_tx <= '0;
