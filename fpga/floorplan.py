@@ -16,9 +16,10 @@ REGIONS = [
     ("receive3", (102, 41, 124, 57), [PORT % 3 + "u_receive."], RXC % 3),
     ("receive4", (102, 26, 124, 40), [PORT % 4 + "u_receive."], RXC % 4),
     ("receive5", (102, 8, 124, 25), [PORT % 5 + "u_receive."], RXC % 5),
-    ("transmit_left", (25, 4, 52, 50), [PORT % 1 + "g_tx.", PORT % 2 + "g_tx."], None),
-    ("transmit_right", (73, 4, 101, 52), [PORT % 3 + "g_tx.", PORT % 4 + "g_tx.", PORT % 5 + "g_tx."], None),
-    ("egress_cap", (54, 4, 72, 20), ["u_core.u_datapath.u_egress_cap."], None),
+    ("transmit_left", (25, 4, 52, 50), [PORT % 1 + "g_tx.", PORT % 2 + "g_tx."], "clk_tx"),
+    ("transmit_right", (73, 4, 101, 52), [PORT % 3 + "g_tx.", PORT % 4 + "g_tx.", PORT % 5 + "g_tx."],
+     "clk_tx"),
+    ("egress_cap", (54, 4, 72, 20), ["u_core.u_datapath.u_egress_cap."], "clk_tx"),
     ("sram_control", (92, 82, 124, 93), ["u_banks.u_controller."], "clk_sram"),
     ("sram_data0", (2, 58, 20, 88), ["u_banks.u_data0."], "clk_sram"),
     ("sram_data1", (106, 58, 124, 88), ["u_banks.u_data1."], "clk_sram"),
@@ -193,6 +194,8 @@ def enable_set(cell):
 # The far side of a crossing FIFO in a region, with its packed cells, is left out, so that it lies beside the
 # logic that it serves. An SRAM data part's read FIFOs are popped together by the core, and with their read
 # sides held at both edges of the die the joint pop crossed it in one core cycle (run record Place and route 14).
+# The core sides of a port's TX crossings feed the session engine's hand-off test in the same way, and the read
+# side of a receive side's hold crossing feeds the TX logic (run record Place and route 15).
 REGION_CLOCK = {name: clock for name, box, prefixes, clock in REGIONS}
 other_clock = 0
 for cell_name in list(assigned):
