@@ -150,8 +150,9 @@ for cell_name, cell in ctx.cells:
         feeder = driver_of(cell, "DI")
         if feeder is not None and feeder.type == "TRELLIS_COMB":
             join(feeder.name, cell_name)
-    if "$DPRAM" in cell_name:
-        join(cell_name.split("$DPRAM")[0] + "$DPRAM", cell_name)
+    for piece in ("$DPRAM", "$RAMW"):
+        if piece in cell_name:
+            join(cell_name.split(piece)[0] + "$DPRAM", cell_name)
 
 groups = collections.defaultdict(list)
 for cell_name, cell in ctx.cells:
@@ -196,12 +197,19 @@ def enable_set(cell):
 # sides held at both edges of the die the joint pop crossed it in one core cycle (run record Place and route 14).
 # The core sides of a port's TX crossings feed the session engine's hand-off test in the same way, and the read
 # side of a receive side's hold crossing feeds the TX logic (run record Place and route 15).
+# A crossing's distributed RAM is read without a register, so it goes with the read side too: it is left out
+# where the region's clock writes it (port 4's hold crossing, 7 cells from its read address in the receive
+# region to the TX logic).
 REGION_CLOCK = {name: clock for name, box, prefixes, clock in REGIONS}
 other_clock = 0
 for cell_name in list(assigned):
     cell = ctx.cells[cell_name]
     clock = REGION_CLOCK.get(assigned.get(cell_name))
-    if cell.type == "TRELLIS_FF" and clock is not None and clock not in net_name(cell, "CLK"):
+    if clock is None:
+        continue
+    foreign = cell.type == "TRELLIS_FF" and clock not in net_name(cell, "CLK")
+    read_elsewhere = ".u_xfifo_" in cell_name and "$DPRAM" in cell_name and clock in net_name(cell, "WCK")
+    if foreign or read_elsewhere:
         for member in groups.get(find(cell_name), [cell_name]):
             if assigned.pop(member, None) is not None:
                 other_clock += 1
@@ -287,7 +295,8 @@ for name, (x0, y0, x1, y1), prefixes, clock in REGIONS:
     lines.append("floorplan: region %s (%d,%d)-(%d,%d) holds %d cells: %s" % (name, x0, y0, x1, y1, cells, ", ".join(shares)))
 lines.append("floorplan: %d cells with derived names that their neighbours do not confirm are left out" % unconfirmed)
 lines.append("floorplan: %d cells follow the region of the cells they are packed with" % followers)
-lines.append("floorplan: %d flip-flops of other clocks than their region's and their packed cells are left out" % other_clock)
+lines.append("floorplan: %d cells of other clocks than their region's, crossing RAMs that it writes and their packed cells"
+             " are left out" % other_clock)
 lines.append("floorplan: %d unpaired flip-flops and cells of control sets under %d are left out" % (left_out, SMALL_SET))
 
 for cell_name, region in assigned.items():
