@@ -20,6 +20,7 @@ module range_reader_tb;
   int     saturated = 0;
   int     speed = 0;
   int     early = 0;
+  int     carry = 0;
   string  break_mode;
   int     job_total;
   longint seed;
@@ -154,19 +155,34 @@ module range_reader_tb;
     return random_range(401, 1450);
   endfunction
 
+  // With +carry=1 the history straddles a multiple of a random power of two
+  // from 2^17 to 2^61, so that the sequence numbers of a datagram's records
+  // can carry through a long run of ones.
+  logic [63:0] carry_boundary = '0;
+
+  function automatic logic [63:0] random_base();
+    int width;
+    if (carry == 0)
+      return {random32(), random32()} & 64'h0000_0FFF_FFFF_0000 | 64'h0000_0001_0000_0000;
+    width          = random_range(17, 61);
+    carry_boundary = {random32(), random32()} & ~((64'd1 << width) - 1) & 64'h3FFF_FFFF_FFFF_FFFF | (64'd1 << 61);
+    return carry_boundary - 64'(random_range(300, 1100));
+  endfunction
+
   // history: consecutive records, gaps in the sequence, a few corrupt records
   task automatic build_history(input logic [MADDR_W-1:0] start, input int gap_percent, input int corrupt_percent);
     logic [MADDR_W-1:0] address;
     logic [MADDR_W-1:0] at;
     logic [63:0]        seq;
     int                 length;
+    int                 gap;
     for (int i = 0; i < 2 ** MEMORY_W; i++) begin
       memory[i]     = {random32(), random32()};
       word_error[i] = 1'b0;
     end
     for (int i = 0; i < SEQ_TABLE; i++)
       seq_record[i] = -1;
-    seq_base = {random32(), random32()} & 64'h0000_0FFF_FFFF_0000 | 64'h0000_0001_0000_0000;
+    seq_base = random_base();
     address  = start;
     seq      = seq_base;
     record_total = 0;
@@ -190,8 +206,12 @@ module range_reader_tb;
       address = address + MADDR_W'(2 + length);
       record_total++;
       seq = seq + 1'b1;
-      if (random_range(0, 99) < gap_percent)
-        seq = seq + 64'(random_range(1, 5));
+      if (random_range(0, 99) < gap_percent) begin
+        gap = random_range(1, 5);
+        // no gap over the boundary, whose carry must be read in one datagram
+        if (!(carry != 0 && seq <= carry_boundary && carry_boundary < seq + 64'(gap)))
+          seq = seq + 64'(gap);
+      end
     end
     newest_model    = record_seq[record_total - 1];
     frontier        = (address + MADDR_W'(7)) & ~MADDR_W'(7);
@@ -229,7 +249,7 @@ module range_reader_tb;
     end
     for (int i = 0; i < SEQ_TABLE; i++)
       seq_record[i] = -1;
-    seq_base = {random32(), random32()} & 64'h0000_0FFF_FFFF_0000 | 64'h0000_0001_0000_0000;
+    seq_base = random_base();
     address  = start;
     seq      = seq_base;
     record_total = 0;
@@ -333,6 +353,7 @@ module range_reader_tb;
   } outcome_e;
 
   int outcome_seen [OUTCOME_COUNT];
+  int carry_datagrams = 0;
 
   // expected priority of the job's lookups and reads, per build
   logic start_priority;
@@ -549,6 +570,9 @@ module range_reader_tb;
       budget_holds++;
     expect_length = FRAME_HDR_BYTES + RESP_HDR_BYTES + bytes;
     expect_last   = (64'(expect_count) > remaining);
+
+    if (!expect_status && ((j.next_seq ^ (j.next_seq + 64'(expect_count) - 1'b1)) >> 16) != '0)
+      carry_datagrams++;
 
     // records, from frame byte 62
     for (int i = 0; i < bytes; i++)
@@ -1025,7 +1049,9 @@ module range_reader_tb;
     logic [63:0] next_seq;
     for (int n = 0; n < count && errors == 0; n++) begin
       pick = random_range(0, 19);
-      if (pick < 14)
+      if (carry != 0 && random_range(0, 3) == 0)
+        next_seq = carry_boundary - 64'(random_range(0, 8));
+      else if (pick < 14)
         next_seq = seq_base + 64'(random_range(0, int'(newest_model - seq_base)));
       else if (pick < 15)
         next_seq = newest_model + 64'(random_range(1, 3));
@@ -1349,6 +1375,8 @@ module range_reader_tb;
       speed = 0;
     if (!$value$plusargs("early=%d", early))
       early = 0;
+    if (!$value$plusargs("carry=%d", carry))
+      carry = 0;
     if (!$value$plusargs("slot_ready=%d", tx_ready_percent))
       tx_ready_percent = 80;
     if (break_mode == "latency") begin
@@ -1406,6 +1434,8 @@ module range_reader_tb;
 
     $display("%0d full frames in %0d to %0d cycles, most cycles beyond the frame words %0d",
              full_frames, full_cycles_min, full_cycles_max, overhead_max);
+    if (carry != 0)
+      $display("data datagrams whose records carry past bit 16 of the sequence number %0d", carry_datagrams);
     $display("%0d jobs, %0d errors", jobs_run, errors);
     if (errors == 0) begin
       $display("PASS");
