@@ -164,6 +164,8 @@ module range_reader
   logic [7:0]          record_count;
   logic [7:0]          record_next;
   logic                record_is_last;
+  logic [8:0]          expected_low;  // next_seq[7:0] + record_count
+  logic [55:0]         carried_high;  // next_seq[63:8] + 1
 
   // first-frame priority
   logic                budget_short;
@@ -195,7 +197,7 @@ module range_reader
   // A datagram takes at most 255 records, because allowed is at most 255.
   assign record_next = record_count + 1'b1;
 
-  // one adder for every sequence number past next_seq
+  // shared adder for the lookups, the post-read check and the done record
   logic [15:0] seq_offset;
   logic [63:0] seq_sum;
   assign seq_sum = job_q.next_seq + 64'(seq_offset);
@@ -334,6 +336,8 @@ module range_reader
   logic              step_seq_error;
   logic              step_fits;
   logic              step_seq_ok;
+  logic              step_low_ok;
+  logic              step_high_ok;
   logic              step_full;
 
   assign step_word   = use_index - WORD_W'(2);
@@ -361,7 +365,16 @@ module range_reader
   assign step_last_word    = WORD_W'((step_end - POS_W'(1)) >> 3);
   assign step_prefix_error = (step_offset == 3'd7) && prev_error;
   assign step_seq_error    = prev_error || ((step_offset == 3'd7) && use_error);
-  assign step_seq_ok       = (|step_length[15:3]) && (step_seq == seq_sum);
+  assign step_seq_ok       = (|step_length[15:3]) && step_low_ok && step_high_ok;
+
+  // The record must carry next_seq + record_count. It is compared with
+  // registers, so that the shared adder stays out of the parser decision.
+  // expected_low holds the low byte and its carry, which is enough because a
+  // datagram takes at most 255 records. The upper bits are compared with both
+  // of their values and the carry picks a result, which maps to fewer LUTs
+  // than picking the operand.
+  assign step_low_ok  = step_seq[7:0] == expected_low[7:0];
+  assign step_high_ok = expected_low[8] ? step_seq[63:8] == carried_high : step_seq[63:8] == job_q.next_seq[63:8];
 
   // A record fits when its length and prefix, step_length + 2, are within the
   // room. The room is below 2,048, so one 12-bit difference decides it.
@@ -451,8 +464,8 @@ module range_reader
   end
 
   // Offsets from next_seq for the shared adder. The scan lookups take their
-  // sequence numbers straight from it, and in the stream it gives the number
-  // that the next record must carry.
+  // sequence numbers straight from it. In the stream it follows the record
+  // count, which only ix_req_seq shows.
   always_comb
     case (state)
       S_SCAN:   seq_offset = 16'(scan_issued);
@@ -760,6 +773,7 @@ module range_reader
           next_start     <= POS_W'(first_offset);
           step_room      <= POS_W'(record_room);
           record_count   <= '0;
+          expected_low   <= {1'b0, job_q.next_seq[7:0]};
           budget_limit   <= job_q.budget + POS_W'(first_offset) - LEN_W'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA);
           record_is_last <= 1'b0;
         end
@@ -808,6 +822,7 @@ module range_reader
             next_start       <= step_end;
             step_room        <= step_margin[POS_W-1:0] - POS_W'(2);
             record_count     <= record_next;
+            expected_low     <= expected_low + 1'b1;
             if (step_end > budget_limit)
               over_budget <= 1'b1;
             record_is_last   <= record_next == allowed;
@@ -881,6 +896,9 @@ module range_reader
 
     if (done_now)
       done_next_seq <= seq_sum;
+
+    // lags job_q by a cycle, and every stream starts later than that
+    carried_high <= job_q.next_seq[63:8] + 1'b1;
 
     // The copy lags over_budget by a cycle, which is exact while done_valid is
     // high, because over_budget holds still from the done decision on.
