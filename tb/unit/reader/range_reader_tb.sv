@@ -1435,7 +1435,7 @@ module range_reader_tb;
     $display("%0d full frames in %0d to %0d cycles, most cycles beyond the frame words %0d",
              full_frames, full_cycles_min, full_cycles_max, overhead_max);
     if (carry != 0)
-      $display("data datagrams whose records carry past bit 16 of the sequence number %0d", carry_datagrams);
+      $display("data datagrams whose records carry into bit 16 or above of the sequence number %0d", carry_datagrams);
     $display("%0d jobs, %0d errors", jobs_run, errors);
     if (errors == 0) begin
       $display("PASS");

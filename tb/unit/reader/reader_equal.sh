@@ -53,7 +53,7 @@ equal_run() {
 for seed in 1 2 3 4; do
   equal_run "seed_$seed" +seed=$seed +jobs=$jobs +carry=1
   grep '^data datagrams whose records carry' "$out/design_seed_$seed.log" | grep -qv ' 0$' \
-    || fail "seed $seed: no datagram carried past bit 16"
+    || fail "seed $seed: no datagram carried into bit 16"
 done
 equal_run slow_slots +seed=7 +slot_ready=25 +jobs=$((jobs / 4)) +carry=1
 equal_run speed +ideal=1 +speed=1 +carry=1

@@ -105,3 +105,99 @@ passed all 15 scenarios and `make sim-fpga` all 5, `make four-state` reported no
 After a core reset the reader's data ports (index request fields, read addresses, slot write fields and the
 done record) show values left from before the reset while their valid signals are low, as the job fields
 already did.
+
+## Sequence check from registers
+
+In the placements of run record Place and route 14 each reader is spread over 40 to 70 tiles, and the longest
+clk_core paths of the design lie inside readers. They start at the state, `result_count` or `record_count`,
+pass the offset select of the shared sequence adder, its 64-bit carry chain and the 64-bit compare with the
+record's embedded sequence number (`step_seq_ok`), and end in the record acceptance that loads `record_count`,
+`record_is_last` and `result_count`: 69 to 71 cells and 29 to 30 ns against 20 in the estimate.
+
+At 41b552b the compare reads registers only. A record must carry next_seq + record_count, and a datagram takes
+at most 255 records, so the low byte and its carry fit a 9-bit register (`expected_low`), loaded with
+next_seq[7:0] at the stream start and counted with `record_count`. The upper 56 bits are compared both with
+next_seq[63:8] and with next_seq[63:8] + 1, which a register (`carried_high`) takes from `job_q` in every cycle
+without a load enable, and the carry picks one of the two results. The adder keeps the scan lookups, the
+post-read check, the done record and `ix_req_seq`, whose value in the stream is unchanged.
+
+The reader was synthesized alone with `read_slang rtl/retx_pkg.sv lib/fpga/sram_2p.sv
+rtl/reader/range_reader.sv --top range_reader; synth_ecp5 -nowidelut -top range_reader; stat` and placed and
+routed with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 67 --threads 1` on seeds
+1 and 2. Path cells are counted as nextpnr lists them, a CCU2C once for each half, as in the placement estimate.
+
+| range_reader alone | aeaac12 | 41b552b |
+|---|---|---|
+| LUT4 | 1,708 | 1,789 |
+| CCU2C | 301 | 334 |
+| TRELLIS_FF | 959 | 1,024 |
+| DP16KD | 4 | 4 |
+| sink pins | 8,760 | 9,173 |
+| on nets with fanout above 16 | 2,574 (29.4%) | 2,460 (26.8%) |
+| Fmax, seed 1 (MHz) | 73.24 | 90.26 |
+| Fmax, seed 2 (MHz) | 75.70 | 95.53 |
+| worst path, seed 1 | state to `result_count`, 65 cells | `next_start` to the `issue_limit` enable, 19 cells |
+| worst path, seed 2 | state to a state enable, 65 cells | `next_start` to a state enable, 19 cells |
+
+Before the change both seeds report the same path, a state flip-flop (named by synthesis after a load), 11
+LUT4 and 27 CCU2C of the adder:
+
+```
+Info:   clk-to-q  0.40  0.40 Source done_ready_LUT4_B_Z_LUT4_D_Z_LUT4_B_Z_LUT4_D_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.Q
+Info:      logic  0.29  5.48 Source seq_sum_CCU2C_S1_22$CCU2_COMB1.F
+Info:      logic  0.18  10.00 Source parse_take_LUT4_Z.F
+Info:      setup  0.00  13.65 Source result_count_TRELLIS_FF_Q_10.DI
+Info: 4.48 ns logic, 9.17 ns routing
+```
+
+After it the worst path of both seeds runs from the next record's start (`next_start`) through the step
+alignment, the 12-bit record margin (`step_margin`, 4 CCU2C) and the parser decision, 10 LUT4 in all. It was
+there before, behind the sum.
+
+```
+Info:   clk-to-q  0.40  0.40 Source next_start_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  11.08 Source issue_limit_TRELLIS_FF_Q_5.CE
+Info: 3.01 ns logic, 8.07 ns routing
+```
+
+The change adds 65 flip-flops, 81 LUT4 and 33 CCU2C to each reader. Only `expected_low` is a new load of the
+parser decision, where the 64-bit cursor removed at 97cc23e had loaded 64 flip-flops from it. Much of the LUT
+growth is the mapping for a shorter depth: the reader of aeaac12 with its compare pointed at `job_q` (a wrong
+reader, synthesized for the count only) already takes 1,769 LUT4. The forms below were synthesized and placed
+in the same way and not committed.
+
+| form | LUT4 | CCU2C | TRELLIS_FF | sink pins | Fmax, seeds 1 and 2 (MHz) |
+|---|---|---|---|---|---|
+| 64-bit expected number, counted at each record | 1,857 | 333 | 1,023 | 9,477 | 90.24, 94.51 |
+| `carried_high` or next_seq[63:8] picked before one compare | 1,879 | 334 | 1,024 | 9,390 | 94.73, 93.73 |
+| 6-bit length of the carry run, decoded into a flip mask | 1,886 | 308 | 974 | 9,280 | 77.71, 78.20 |
+| the same, decoded by groups of eight | 1,971 | 306 | 974 | 9,674 | 96.96, 89.21 |
+
+The run length saves 50 flip-flops, but its mask needs about two LUTs a bit, so it has more LUTs and sink pins
+than the kept form. Its first form was mapped with 10 LUT levels from the run length to the compare result and
+18 from next_seq to the run length.
+
+`tb/unit/reader/reader_equal.sh aeaac12` (01bb415) runs the reader beside its text at aeaac12 under the reader
+unit testbench, which the reference drives, and compares every output in every cycle, data outputs also while
+their valid is low. With `+carry=1` (30431d8) the testbench places the history across a multiple of a random
+power of two from 2^17 to 2^61. Every run below passed with no differing cycle at 41b552b.
+
+| run | cycles | data datagrams | records in them | status datagrams | ending the range | carrying into bit 16 or above |
+|---|---|---|---|---|---|---|
+| seed 1, 40,000 jobs | 2,854,364 | 16,310 | 38,848 | 23,766 | 9,579 | 350 |
+| seed 2, 40,000 jobs | 2,998,441 | 19,072 | 51,247 | 21,004 | 9,776 | 1,682 |
+| seed 3, 40,000 jobs | 3,097,924 | 20,349 | 54,405 | 19,727 | 9,871 | 1,888 |
+| seed 4, 40,000 jobs | 3,190,269 | 21,102 | 56,853 | 18,974 | 10,026 | 458 |
+| seed 7, slots ready 25%, 10,000 jobs | 1,691,330 | 5,322 | 13,806 | 4,754 | 2,448 | 67 |
+| speed runs | 20,912 | 96 | 2,724 | 0 | 48 | |
+| early-ending datagrams | 2,361 | 38 | 68 | 0 | 12 | |
+
+On each of seeds 1 to 4 the data datagrams ended 11,042 to 15,652 times at the size limit, 2,887 to 4,008
+times at the range end and 1,405 to 3,444 times at a record whose sequence number or length failed, and 170 to
+341 jobs had their first record rejected for it. The planted fault, a carry in `carried_high` that stops short
+of bit 17, gave 2,845,548 differing cycles on seed 1 from cycle 8,657 on, while the testbench itself passed.
+
+At 41b552b `tb/unit/reader/run.sh` passed with every broken input and planted fault caught (no fault line was
+rewritten), and `make lint` passed. The whole design was not synthesized, placed or routed, so the paths of the
+spread readers were not estimated again, and no top-level scenario was run. The equality rests on the random
+runs above and on the registers matching the sum in every stream cycle, and it was not proved.
