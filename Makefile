@@ -189,7 +189,7 @@ pins: $(BUILD)/pins/ports.json $(LPF)
 # router2's bounding box margin and congestion weights are design settings (fpga/pnr_settings.py); the
 # floorplan's regions (fpga/floorplan.py) are applied before a timing-driven analytic placement (runs/pnr-11.md)
 PNR_SETTINGS := router2/bbMargin/x=8 router2/bbMargin/y=8 router2/currCongWeightMult=1.05 router2/histCongWeight=0.1
-PNR_OPTIONS := --placer heap --router router2 --router2-alt-weights --threads 2
+PNR_OPTIONS := --placer static --router router2 --router2-alt-weights --threads 2
 
 $(BUILD)/pnr/seed%/retx.config: $(BUILD)/synth/retx_fpga.json $(LPF) fpga/pnr_settings.py fpga/floorplan.py
 	@mkdir -p $(@D)

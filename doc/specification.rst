@@ -1547,7 +1547,7 @@ Floorplan
 ~~~~~~~~~
 
 The FPGA form is placed with region constraints that a nextpnr pre-place script (``fpga/floorplan.py``) applies
-before a timing-driven analytic placement. Coordinates are tiles of the LFE5U-85F grid, x from 0 (left edge) to
+before nextpnr's static placement. Coordinates are tiles of the LFE5U-85F grid, x from 0 (left edge) to
 126 and y from 0 (top edge) to 95. Each region holds the cells whose instance path begins with its prefix, and
 every cell that the packer keeps with one of them (the rest of a carry chain, a LUT and the flip-flop that it
 feeds, the cells of one distributed RAM). Block RAMs and multipliers lie in fixed rows (block RAM at y = 22, 46,
@@ -1593,17 +1593,28 @@ the strobes and the service flags cross the die at 150 MHz, each through two lin
 server interface, section SRAM interface). Every other unit is placed without a region, and every path between
 units leaves and enters a register.
 
+A region names the clock of its flip-flops (the receive clock of its port, clk_tx for the TX regions and the
+cap, clk_sram for the SRAM parts). A flip-flop of another clock in a region is the far side of a crossing, such
+as the core side of a port's command crossing or the read side of a data part's read FIFO, and it is left out
+with its packed cells, so that it lies beside the logic that it serves. A crossing's distributed RAM is read
+without a register, so where the region's clock writes it, it is left out with its read side.
+
 The eight flip-flops of a PLC tile share one clock and one set/reset, and the two of a slice one clock enable.
 nextpnr's analytic placer legalizes a flip-flop that the packer did not pair with a LUT after every paired cell,
 only in a tile of its own clock and set/reset or in an empty one, and it cannot evict a pair to make room. Two
-kinds of flip-flop are therefore left out of the regions and placed by their connections:
+kinds of flip-flop are therefore left out of every region and placed by their connections:
 
-- flip-flops fed by no LUT (register and synchronizer stages), in the receive regions, where they are about
-  three quarters of a client port's flip-flops;
+- flip-flops fed by no LUT (register and synchronizer stages), which are about three quarters of a client
+  port's receive flip-flops;
 - flip-flops that share their clock and set/reset with fewer than seven others in their region, with their
-  packed groups, in every region.
+  packed groups.
 
-The script ends the run when a region holds no cell, when its LUTs or distributed RAMs fill more than 60% of
+Synthesis names a LUT, and a flip-flop without a register name of its own, after a neighbouring net, and a
+chain of such names can begin in another unit. A cell whose name was derived through more than one neighbour
+keeps the region of its prefix only if that region is the most common one among the cells with plain names
+that share its nets of up to 32 loads.
+
+The script ends the run when a region holds no cell, when it keeps no flip-flop of its clock, when its LUTs or distributed RAMs fill more than 60% of
 their sites, or when its flip-flops need more than 60% of its PLC tiles, counted as whole tiles for each clock
 and set/reset and as slices for each clock enable.
 

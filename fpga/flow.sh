@@ -43,7 +43,7 @@ if [ "$stage" = pnr ] || [ "$stage" = all ]; then
   python3 fpga/pnr_settings.py "$build/retx.json" "$build/retx_pnr.json" router2/bbMargin/x=8 router2/bbMargin/y=8 \
     router2/currCongWeightMult=1.05 router2/histCongWeight=0.1
   nextpnr-ecp5 "${device[@]}" --lpf fpga/retx.lpf --json "$build/retx_pnr.json" \
-    --placer heap --router router2 --router2-alt-weights --threads 2 --seed "$seed" --pre-place fpga/floorplan.py \
+    --placer static --router router2 --router2-alt-weights --threads 2 --seed "$seed" --pre-place fpga/floorplan.py \
     --report "$build/report_seed$seed.json" \
     --textcfg "$build/retx.config" --log "$build/pnr_seed$seed.log"
 fi
