@@ -1,0 +1,89 @@
+# Place and route 15: names, crossing sides and the static placer
+
+Every run below is one placement on seed 4 with two threads, on a machine shared with other placements and
+simulations, followed by router2 with the flow's settings until its count of overused wires had turned upward.
+Clock figures are nextpnr's estimates after placement, and no run routed.
+
+| netlist | commit | TRELLIS_COMB | TRELLIS_FF | change |
+|---|---|---|---|---|
+| I | 7be3ed1 | 60,230 | 42,119 | reworked TX side (run record Place and route 14) |
+| J | 91a85de | 60,176 | 39,074 | crossbar select ahead of its register (run record TX crossbar select) |
+| K | 12e79b0 | 59,961 | 39,098 | time base decode in two registered steps |
+| L | d2173f8 | 61,098 | 39,618 | reader sequence check from registers (`runs/synth-reader.md`) |
+
+## Names that pulled logic across the die
+
+The worst clk_core path of run I1 (28.79 MHz) ran from port 2's receive FIFO block RAM into a LUT named after
+port 3's receive FIFO at x 97. Its inputs were port 2's read pointer and write pointer synchronizer, so the LUT
+computed port 2's empty flag. Synthesis names a LUT after a neighbouring net, and a chain of such names
+(`fetch_LUT4_Z_D_LUT4_Z_...`) can start in another unit. The floorplan gave regions by name prefix, so 1,066
+cells with names derived from port 3's `fetch` net, most of them core-side logic, were held in port 3's receive
+region, which held 2,118 cells against about 1,070 for the other receive regions. Commit 91a85de keeps the
+region of a derived name only where the plain-named cells on the same small nets confirm it. The receive
+regions then held 921 to 1,017 cells each, and the same netlist on the same settings (I2) estimated clk_core at
+41.40 MHz. The first placement of I2 did not legalize: a synchronizer flip-flop of SRAM 1's write FIFO, fed by no
+LUT, churned in its data part's region. Flip-flops fed by no LUT are now left out of every region (aeaac12), as
+they already were in the receive regions.
+
+## Crossing sides
+
+On J1 the worst clk_tx path (99.08 MHz) ran from the read address of port 4's hold crossing, held in the receive
+region by its name, to the TX logic at x 101, and the worst clk_core path from port 2's command crossing reset in
+the TX region through the session engine's hand-off test (15 cells, 82 tiles). A region now names its clock, and
+a flip-flop of another clock is left out with its packed cells (5b71b4e and the two commits before it). A
+crossing's distributed RAM that the region's clock writes goes with its read side, because it is read without a
+register. The read sides of the SRAM data parts' read FIFOs are left out by the same rule.
+
+The worst clk_tx path of I2 and J2 was the time base's Gray decode, still a chain of 14 cells after ef36b86.
+Commit 12e79b0 decodes it in two registered steps, so a port sees each microsecond one TX cycle later.
+
+## Results after placement
+
+| run | netlist | placer, floorplan | wirelength | clk_core | clk_sram | clk_tx | slowest RXC | clk_usb |
+|---|---|---|---|---|---|---|---|---|
+| I1 | I | HeAP, twelve regions (Place and route 14) | 691,769 | 28.79 | 240.44 | 122.38 | 125.83 | 131.87 |
+| I2 | I | HeAP, derived names confirmed, unpaired flip-flops out | 675,849 | 41.40 | 207.08 | 116.78 | 150.49 | 116.62 |
+| J1 | J | as I2 | 685,818 | 39.92 | 200.44 | 99.08 | 141.60 | 134.07 |
+| J2 | J | HeAP, receive and SRAM regions keep their clock only | 680,339 | 45.18 | 231.05 | 106.03 | 150.63 | 121.91 |
+| J3 | J | static, as J2 | 639,070 | 49.16 | 185.63 | 116.86 | 116.12 | 111.00 |
+| J4 | J | HeAP, TX regions and cap keep clk_tx only | 650,923 | 41.71 | 235.57 | 105.41 | 153.75 | 119.92 |
+| K1 | K | HeAP, crossing RAMs with their read side (5b71b4e) | 643,591 | 45.16 | 239.06 | 129.99 | 159.72 | 138.33 |
+| K2 | K | static, as K1 | 602,090 | **50.36** | **187.79** | **133.53** | **126.73** | **160.49** |
+
+Targets are 50, 150, 125, 125 and 60 MHz. K2 meets every clock in the estimate after placement, the first
+placement to do so. The same netlist and floorplan with HeAP (K1) misses clk_core at 45.16 MHz, its worst path
+inside range reader 2 (66 cells, the 64-bit sequence sum into the record acceptance), which netlist L removes. In
+K2 the worst paths of `scripts/placement_paths.py` are a bank's joint pop of the read FIFOs of both data parts
+(8 cells from x 16 to x 118) and the session scheduler's update into its state (14 cells), both within the
+clock in nextpnr's own estimate. With the static placer, flip-flops left out of the receive regions were placed
+up to 40 tiles from their port in J3 (port 1's receive synchronizer reset at x 39, 9.89 ns in the estimate), and
+HeAP kept them beside the port. The flow now uses the static placer (e380345).
+
+## Routing
+
+| overused wires at iteration | 5 | 10 | 15 | 20 | 30 | 40 | lowest | stopped |
+|---|---|---|---|---|---|---|---|---|
+| J1 | 24,816 | 13,711 | 10,080 | 9,220 | 11,665 | | 9,220 (20) | 35, 14,522 |
+| J2 | 30,138 | 20,585 | 18,690 | 19,713 | | | 18,690 (15) | 22, 21,077 |
+| J3 | 24,612 | 13,081 | 9,826 | 7,818 | 9,412 (31) | | 7,797 (22) | 31 |
+| K1 | 25,863 | | | | | | | 6, 22,238 |
+| K2 | 20,774 | 9,662 | 5,608 | 3,417 | 1,842 | 1,285 | **1,186 (44)** | 62, 3,068 |
+
+I2, on the old crossbar, had 13,621 overused wires at iteration 20 against J1's 9,220 on the same settings. K2
+fell to 1,186, the lowest of any placement of this design (4,508 before, run E1), and then rose again. At its
+44th iteration 2,376 overused wire uses remained, in two places: x 96 to 119, y 24 to 47, beside the receive
+sides of ports 3 and 4, and x 32 to 55, y 24 to 39, in the left TX region. The first box held 938 LUTs and 325
+flip-flops of the crossbar, the selects of all five ports, next to port 3's receive and TX logic. The most
+overused nets were the receive extractors' (435), `port_tx`'s (360), the readers' (239), the crossbar's selects
+and grants (216) and the source words `txw_data` (204).
+
+![placement of K2](placement-pnr15.png)
+
+`placement-pnr15.png` is K2's placement, one pixel block a tile, shaded by the share of its used LUT positions,
+with the range readers in blue.
+
+## Not done
+
+No run routed, so there is no routed timing, hold figure or crossing check. Each row is one placement on one
+seed. The HeAP rows before K2 and the static rows differ in more than the placer, and only K1 and K2 compare the
+placers on the same netlist and floorplan.
