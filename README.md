@@ -77,40 +77,42 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b on its branch |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 7be3ed1); budgets in doc/interface.rst, section I/O timing |
-| Synthesis and packing | 59,998 TRELLIS_COMB (71%), 41,849 TRELLIS_FF, 159 DP16KD, 727 TRELLIS_RAMW, 15 of 56 DCCA at ef36b86 (run record Place and route 14); in CI |
+| Synthesis and packing | 61,098 TRELLIS_COMB (73%), 39,618 TRELLIS_FF, 159 DP16KD, 712 TRELLIS_RAMW at d2173f8, against 59,961 and 39,098 at 12e79b0 before the range reader's sequence registers (run record Place and route 15); in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 7be3ed1; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131); row 7, on `port_tx`'s rewritten `slot_open` line, is caught at 68784b4 |
 | CI | `.ci/run` passed at 7be3ed1 in 15 min 46 s on a clean clone with an empty HOME (later commits change the floorplan script and documents, which CI does not read); it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run |
 | Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`); range reader 90.26 and 95.53 MHz at 41b552b against 73.24 and 75.70 at aeaac12 (run record Range reader routing demand, section Sequence check from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | **not closed, not routed**: placements of the closure RTL in the run records Place and route 12 to 14. On seed 4 with the twelve regions and SRAM 0's fixed link sites (ef36b86, run H1), every clock but clk_core meets its target in nextpnr's estimate after placement: clk_sram 172.56 MHz (150), clk_tx 125.58 (125), the slowest receive clock 146.76 (125), clk_usb 148.79 (60), while clk_core reaches 38.71 (50; 46.29 at best, 8bbc058, run E1). The netlist of 7be3ed1 with the reworked TX side drops clk_core to 28.79 and clk_tx to 122.38 on the same placement settings (run I1). Router2 turned at about 4,500 overused wires or more and rose again on every placement routed; `make pnr` has not passed (known issue 2) |
+| Full-size place and route | **not closed, not routed**: placements of the closure RTL in the run records Place and route 12 to 15. On seed 4 with the static placer and the floorplan of 5b71b4e (12e79b0, run K2), every clock meets its target in nextpnr's estimate after placement: clk_core 50.36 MHz (50), clk_sram 187.79 (150), clk_tx 133.53 (125), the slowest receive clock 126.73 (125), clk_usb 160.49 (60). Router2 fell to 1,186 overused wires at its 44th iteration on that placement, the lowest of any placement of the design, and then rose again; `make pnr` has not passed (known issue 2) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form at cf17b8d: every frame bit for bit, buckets, cap window (51,479 of 51,538 bytes) and the 10 us rule pass, but egress is **3.869 Gb/s, below the 3.9 Gb/s check** (known issue 3); `long_wrap` and `long_pacing` pass on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; `long_full` and `long_pacing` on the FPGA form of cf17b8d had not finished (`runs/long-*.md`) |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
 
 ## Known issues
 
-1. **Area.** The design synthesizes to 58,757 TRELLIS_COMB at b3897b2, 70% of the device and 13% above the
-   requirements' estimate of 51,900 LUTs, and to 41,645 flip-flops. The eight range readers take 13,421 LUT4
+1. **Area.** The design synthesizes to 61,098 TRELLIS_COMB at d2173f8, 73% of the device and 18% above the
+   requirements' estimate of 51,900 LUTs, and to 39,618 flip-flops. The range reader's sequence registers
+   (41b552b) added about 648 LUT4, 264 carry cells and 520 flip-flops over the eight readers. At b3897b2 the eight range readers took 13,421 LUT4
    and 1,875 carry cells and the five client ports 10,250 LUT4. Block RAMs are 159 against 144.
 2. **Timing.** No commit meets every clock, and the closure RTL has not routed. The last routed run
    (`runs/pnr-10.md`, b3f9da4, before the closure changes) reached clk_core 35.7 MHz (50), clk_sram 102.9
    (150) and clk_tx 50.8 (125) at best. The closure RTL was the second attempt at each clock, the crossbar's
-   per-port capture with the SRAM link stages the third, and the kept synchronizers with the global SRAM and TX
-   resets, the entry registers of 322be68 and the full floorplan the fourth (run records Place and route 12, 13
-   and 14). At ef36b86, with the twelve regions and SRAM 0's link registers at fixed sites, one placement on
-   seed 4 meets every clock but clk_core in the estimate after placement (clk_sram 172.56, clk_tx 125.58 MHz);
-   clk_core is 38.6 to 46.3 MHz over the placements of that netlist and its predecessor, and 28.79 MHz on the
-   netlist of 7be3ed1, whose worst path runs from port 2's receive FIFO RAM into port 3's FIFO read logic,
-   not traced. Its worst paths lie inside the range readers when they are spread (the 64-bit sequence sum
-   into the last-record test, which since 41b552b compares with registers instead and has not been placed
-   again), in a bank's joint pop of the read FIFOs at both edges of the die, and from the
-   session engine's slot tests into the hold release beside each port, whose interlock rules out a plain entry
-   register. The paths come from `scripts/placement_paths.py`, an estimate from bel distances, because nextpnr
-   prints none before routing. Router2 fell to about 4,500 overused wires and rose again on every placement,
-   with the overuse at x 80-124, y 36-60 on the TX crossbar's nets; a crossbar region in the middle routed
-   worse. Out of context, the TX side reaches 153.3 and 154.9 MHz against 166.7 (395a239), limited
-   by `port_tx`'s slot-state logic as a whole (command take, answers, first-frame order and slot choice, 4 to 8
-   LUT levels with about 5 ns of routing, the worst of them changing with every netlist), and the session
-   engine 69.9 MHz against 67.
+   per-port capture with the SRAM link stages the third, the kept synchronizers with the global SRAM and TX
+   resets, the entry registers of 322be68 and the full floorplan the fourth (run records Place and route 12 to
+   14), and the crossbar's select ahead of its register, the floorplan's name and crossing-side rules, the
+   two-step time base decode and the static placer the fifth (run record Place and route 15). On the netlist
+   of 12e79b0 with the floorplan of 5b71b4e, one static placement on seed 4 (K2) meets every clock in nextpnr's
+   estimate after placement, clk_core by 0.36 MHz. Its longest clk_core paths in `scripts/placement_paths.py`
+   are a bank's joint pop of the read FIFOs of both data parts, whose ends lie at the two edges of the die, and
+   the session scheduler's update into its state. HeAP on the same netlist and floorplan estimates clk_core at
+   45.16 MHz, inside a spread range reader, which d2173f8 addresses and which was not placed yet. Router2 fell
+   to 1,186 overused wires at the 44th iteration on K2 and then rose again; the remaining overuse lay beside
+   the receive sides of ports 3 and 4, where the placer had put the selects of all five crossbar ports, and in
+   the left TX region. The paths come from `scripts/placement_paths.py`, an estimate from bel distances,
+   because nextpnr prints none before routing. Out of context, the TX side reaches 153.3 and 154.9 MHz against
+   166.7 (395a239), limited by `port_tx`'s slot-state logic as a whole (command take, answers, first-frame
+   order and slot choice, 4 to 8 LUT levels with about 5 ns of routing, the worst of them changing with every
+   netlist), and the session engine 69.9 MHz against 67. With the static placer, flip-flops that the floorplan
+   leaves out of a receive region can be placed far from their port (up to 40 tiles in run J3), so the receive
+   clocks' margin depends on the placement.
 3. **Egress in `long_full`.** 3.869 Gb/s on the ASIC form at cf17b8d against the run's 3.9 Gb/s check. The
    cap stood at its ceiling for 3.30% of the window: 0.87% with all five ports on the wire, 1.22% with every
    idle port held for a first frame, 1.05% with a port idle while its one continuation slot was still being
