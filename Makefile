@@ -39,7 +39,7 @@ MUTANT_CASES := smoke errors gap pacing_request_phase reset_core
 # first-frame latency with the read lead and the logger, on both forms, outside CI
 LEAD_CASES := latency_count_end latency_logger_phase latency_logger_idle
 
-.PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history unit-header mutant-history sim sim-fpga sim-asic sim-host sim-reset sim-closure sim-burst sim-lead \
+.PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history unit-timebase unit-header mutant-history sim sim-fpga sim-asic sim-host sim-reset sim-closure sim-burst sim-lead \
         four-state synth pack pins \
         pnr pnr-seeds hold-probe bit crossings model mutants mutant-sim mutant-pins mutant-port mutant-port-build mutant-unit \
         long long-asic long-fpga netlist-smoke \
@@ -49,7 +49,7 @@ all: test
 
 test: ci
 
-ci: lint ref-test tb-selftest unit-history sim four-state pack pins mutants
+ci: lint ref-test tb-selftest unit-history unit-timebase sim four-state pack pins mutants
 	@echo "ci: all stages passed"
 
 # lint
@@ -83,6 +83,10 @@ ref-test: ref
 
 unit-history:
 	HISTORY_UNIT_OUT=$(BUILD)/unit/history sh tb/unit/history/run.sh ci
+
+# every Gray value of the time base's TX copy, and a planted fault (about a minute)
+unit-timebase:
+	bash tb/unit/timebase/run.sh $(BUILD)/unit/timebase
 
 # the header writer's unit run, outside CI (about six minutes)
 unit-header:

@@ -510,6 +510,37 @@ The runs named in rows 36, 37 and 39 were made on the chip form at commit 27c8c0
      - reader unit testbench, case ``speed`` (the 257 cycles). No scenario measures the frame's wait for its
        bucket.
 
+Later changes
+-------------
+
+Three later changes were worked through in the same way, each against its own sections, and showed no fault.
+
+The TX crossbar now selects the granted word for each port from the live source heads in the cycle in which
+the source sees its grant and registers only that word, so the per-port capture reviewed above is gone (section
+TX slots). The cases were a grant registered at the end of cycle c, the source's take at the end of c + 1 and the
+slot write at the end of c + 3, as stated, a reader granted in two cycles in a row by one port and by two ports,
+the header writer's word 4 with the UDP ports of the cycle before, no grant (the select gives zero), and a reset
+in each cycle of that pipeline. A reset in c + 1 leaves the word's data, with its valid low, different from the
+old form's, and nothing writes it.
+
+The TX copy of the time base is decoded in two registered steps, so a port sees each microsecond 52 to 60 ns
+after the core edge, about 7 TX cycles (section TX side). The cases were a microsecond edge between a frame's
+earliest start and its start test (the port's copy only increases, so no frame starts early), a START reported
+in the cycle of a tick (its time is still within the microsecond before the first preamble nibble), the bucket
+bound across two starts (the lag enters both and cancels), the trace checker's window (22 ns of margin left), a
+first frame's 10 us budget (its earliest start is its issue time, which the port's copy passes before the frame
+reaches the port), the hold deadlines (counted in TX cycles) and the first 385 TX cycles after a TX reset. An
+exhaustive run over the 2^24 values of the code passed, and a copy without the top group's parity failed from
+count 2^20 on. No committed run had reached a count above 2^17, so ``tb/unit/timebase/run.sh`` now runs that
+sweep in CI.
+
+The range reader compares a record's sequence number with a low-byte register that counts with the record count
+and with the upper bits of ``next_seq`` or a registered ``next_seq`` + 2^8, chosen by the low byte's carry
+(section Datagram building). The cases were a job whose ``next_seq`` ends in 0xFF, carries across bit 8 and
+across runs of ones up to bit 17, a range that ends at 2^64 - 1, 255 records in a datagram, a rejected record
+followed by a new stream, a rebuild, and a reset. A comparison of the old and new tests over 431,706 cases gave
+no difference.
+
 Top-level results
 -----------------
 

@@ -74,7 +74,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 7be3ed1 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 7be3ed1 |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b on its branch |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b on its branch |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 7be3ed1); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 61,098 TRELLIS_COMB (73%), 39,618 TRELLIS_FF, 159 DP16KD, 712 TRELLIS_RAMW at d2173f8, against 59,961 and 39,098 at 12e79b0 before the range reader's sequence registers (run record Place and route 15); in CI |
@@ -232,7 +232,10 @@ come from `.ci/run` on a clean clone with an empty HOME.
     option handles at most 1,024 words.
 27. **Review findings still open.** The five changes made after the closure review were worked through against
     their sections (doc/design_review.rst, section Changes after the closure review). The crossbar's per-port
-    capture, the SRAM link stages and the TX slot RAM register with the cap level logic showed no fault. Rows 36
+    capture (since replaced by the select ahead of its register), the SRAM link stages and the TX slot RAM
+    register with the cap level logic showed no fault, and so did the three later changes worked through in the
+    same way: the crossbar's select ahead of its register, the two-step time base decode and the range reader's
+    sequence registers. Rows 36
     to 40 are open: the burst arithmetic uses the status datagram's dispatch period for data datagrams, first
     frames beyond the queue of eight are overtaken (18.267 us counted in a reverse-order burst), the start of a
     second first frame on one port is 0.30 us later than the specification states (limit about 980 wire bytes,
