@@ -9,6 +9,7 @@ import re
 # name, (x0, y0, x1, y1) inclusive tile coordinates, cell name prefixes, clock of the region's flip-flops
 PORT = "u_core.u_datapath.g_port[%d].u_port."
 RXC = "rgmii_rxc[%d]"
+CROSSBAR = "u_core.u_datapath.u_tx_crossbar.g_port[%d]."
 REGIONS = [
     ("receive0", (2, 41, 24, 57), [PORT % 0 + "u_receive."], RXC % 0),
     ("receive1", (2, 26, 24, 40), [PORT % 1 + "u_receive."], RXC % 1),
@@ -20,6 +21,8 @@ REGIONS = [
     ("transmit_right", (73, 4, 101, 52), [PORT % 3 + "g_tx.", PORT % 4 + "g_tx.", PORT % 5 + "g_tx."],
      "clk_tx"),
     ("egress_cap", (54, 4, 72, 20), ["u_core.u_datapath.u_egress_cap."], "clk_tx"),
+    ("crossbar_left", (25, 51, 56, 58), [CROSSBAR % 0, CROSSBAR % 1], None),
+    ("crossbar_right", (70, 53, 101, 60), [CROSSBAR % 2, CROSSBAR % 3, CROSSBAR % 4], None),
     ("sram_control", (92, 82, 124, 93), ["u_banks.u_controller."], "clk_sram"),
     ("sram_data0", (2, 58, 20, 88), ["u_banks.u_data0."], "clk_sram"),
     ("sram_data1", (106, 58, 124, 88), ["u_banks.u_data1."], "clk_sram"),
