@@ -1575,6 +1575,12 @@ feeds, the cells of one distributed RAM). Block RAMs and multipliers lie in fixe
    * - egress_cap
      - x 54-72; y 4-20
      - ``u_core.u_datapath.u_egress_cap``
+   * - crossbar_left
+     - x 25-56; y 51-58
+     - ``u_core.u_datapath.u_tx_crossbar.g_port[0]`` and ``g_port[1]``, the selects of ports 1 and 2
+   * - crossbar_right
+     - x 70-101; y 53-60
+     - ``u_core.u_datapath.u_tx_crossbar.g_port[2]`` to ``g_port[4]``, the selects of ports 3 to 5
    * - sram_control
      - x 92-124; y 82-93
      - ``u_banks.u_controller``, beside bank 4
@@ -1586,7 +1592,9 @@ feeds, the cells of one distributed RAM). Block RAMs and multipliers lie in fixe
      - ``u_banks.u_data1``, beside bank 3
 
 The receive side of each port lies beside its pins, and the TX logic of ports 1 and 2 and of ports 3 to 5
-beside its bank with the egress cap between the two. The cap's requests and grants cross to every port through
+beside its bank with the egress cap between the two. The crossbar's select for each port lies between the
+range readers and that side's TX region, because each select reads the words of all nine sources and, placed
+freely, all five gathered beside one port's logic. The cap's requests and grants cross to every port through
 the same two link registers in each direction (section Egress cap). The SRAM controller drives the shared
 address and control pins of bank 4, and each data part drives and captures its own SRAM's 36 data bits, so only
 the strobes and the service flags cross the die at 150 MHz, each through two link registers (Retransmission
