@@ -77,6 +77,43 @@ flip-flops of the crossbar, the selects of all five ports, next to port 3's rece
 overused nets were the receive extractors' (435), `port_tx`'s (360), the readers' (239), the crossbar's selects
 and grants (216) and the source words `txw_data` (204).
 
+## Crossbar regions and the range reader
+
+Netlist L adds the range reader's sequence registers. Its placements on the flow's settings, with and without
+regions for the crossbar's selects (cb5866b), gave:
+
+| run | placer, floorplan | wirelength | clk_core | clk_sram | clk_tx | slowest RXC | clk_usb |
+|---|---|---|---|---|---|---|---|
+| L4 | static, seed 4, floorplan of 5b71b4e | 621,919 | 44.41 | 165.48 | 118.58 | 104.80 | 201.65 |
+| L2 | static, seed 2, as L4 | 584,993 | 42.77 | 179.24 | 148.96 | 152.04 | 113.26 |
+| L4x | static, seed 4, with the crossbar regions | 582,110 | 42.98 | 180.47 | 138.10 | 147.73 | 114.06 |
+
+| overused wires at iteration | 5 | 10 | 15 | 20 | 30 | 40 | 50 | lowest |
+|---|---|---|---|---|---|---|---|---|
+| L4 | 23,546 | 12,992 | 9,707 | 8,530 (stopped) | | | | 8,519 (19) |
+| L2 | 19,723 | 8,722 | 5,163 | 3,184 | 2,134 | 2,643 | | 2,106 (32) |
+| L4x | 18,688 | 7,935 | 4,348 | 2,628 | 1,436 | 935 | 848 | **811 (51)** |
+
+On seed 4 the crossbar regions cut the overuse at iteration 20 from 8,530 to 2,628, and L4x fell to 811
+overused wires, the lowest so far, before it rose again. A copy of L4 with router2's history weight at 0.5
+instead of 0.1 had 12,705 overused wires at iteration 9 against 14,308. The clk_core estimate of netlist L is 42.8
+to 44.4 MHz against K2's 50.36. Its worst paths lie inside spread range readers again, now from the record start
+offset `next_start` through the record end arithmetic into the record acceptance (15 to 22 cells), the path that
+the reader's own run record names as its slowest out of context once the sequence sum left it, and in the
+session engine's slot tests.
+
+## A likely cause of the turn
+
+Router2 of nextpnr 0.11.1 scales the congestion cost of an arc by max(0.05, 1 - c^2), where c is the arc's
+criticality, so an arc on a path that misses its clock sees a twentieth of the congestion cost of an uncritical
+one. Every placement here misses clk_core in its estimate or comes within 0.4 MHz of it, so the arcs of the longest
+clk_core paths keep their shortest routes through overused wires while the present-congestion weight rises for the
+others. This is the likely cause of the turn seen on every run, not shown by a run yet: the count falls while
+uncritical nets move away, reaches a floor of some hundreds to a few thousand wires, and rises as the remaining
+nets fight for the same wires. The router reads the same `timing_driven` setting as the placer, and nextpnr's
+Python interface cannot change it between the two, and a placement written with `--write` did not route again when
+read back (the packer's carry nets were not found). The next run places and routes with `--no-tmdriv`.
+
 ![placement of K2](placement-pnr15.png)
 
 `placement-pnr15.png` is K2's placement, one pixel block a tile, shaded by the share of its used LUT positions,
