@@ -111,8 +111,9 @@ clk_core paths keep their shortest routes through overused wires while the prese
 others. This is the likely cause of the turn seen on every run, not shown by a run yet: the count falls while
 uncritical nets move away, reaches a floor of some hundreds to a few thousand wires, and rises as the remaining
 nets fight for the same wires. The router reads the same `timing_driven` setting as the placer, and nextpnr's
-Python interface cannot change it between the two, and a placement written with `--write` did not route again when
-read back (the packer's carry nets were not found). The next run places and routes with `--no-tmdriv`.
+Python interface cannot change it between the two. A placement of a small test design written with `--write` did
+not route when read back (a carry net of the packer was not found), so routing a timing-driven placement without
+timing weights was not tried. The next run places and routes with `--no-tmdriv`.
 
 ![placement of K2](placement-pnr15.png)
 
