@@ -339,6 +339,7 @@ module range_reader
   logic              step_low_ok;
   logic              step_high_ok;
   logic              step_full;
+  logic              parse_step;
 
   assign step_word   = use_index - WORD_W'(2);
   assign step_valid  = use_fire && (|use_index[WORD_W-1:1]);
@@ -356,10 +357,38 @@ module range_reader
     aligned     = step_offset[2] ? step_window << 32 : step_window;
     aligned     = step_offset[1] ? aligned << 16 : aligned;
     aligned     = step_offset[0] ? aligned << 8 : aligned;
-    step_length = aligned[191:176];
     step_seq    = aligned[175:112];
   end
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // The length prefix at next_start is registered, so that the record end and
+  // margin start from flip-flops. It is loaded at every shift of the window
+  // from the two words that move up, at the offset that next_start takes. A
+  // start that is not taken ends the parse, so its offset needs no check.
+  logic [2:0]       length_offset;
+  logic [15:0]      length_next;
+  logic [POS_W-1:0] length_low;
+  logic             length_high;
+
+  assign length_offset = parse_step && step_start ? step_end[2:0] : next_start[2:0];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  always_comb begin
+    logic [127:0] aligned;
+    aligned     = length_offset[2] ? {prev_data, use_data} << 32 : {prev_data, use_data};
+    aligned     = length_offset[1] ? aligned << 16 : aligned;
+    aligned     = length_offset[0] ? aligned << 8 : aligned;
+    length_next = aligned[127:112];
+  end
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    if (use_fire) begin
+      length_low  <= length_next[POS_W-1:0];
+      length_high <= |length_next[15:POS_W];
+    end
+
+  assign step_length = {{(16-POS_W){length_high}}, length_low};
 
   assign step_end          = next_start + POS_W'(2) + step_length[POS_W-1:0];
   assign step_last_word    = WORD_W'((step_end - POS_W'(1)) >> 3);
@@ -552,7 +581,6 @@ module range_reader
   end
 
   // parser decision for the word pair under the step
-  logic parse_step;
   logic parse_finish;
   logic parse_take;
   logic parse_ecc;
