@@ -148,8 +148,8 @@ module range_reader
   logic [63:0]         use_data;
   logic                use_error;
   logic [WORD_W-1:0]   use_index;
+  logic [WORD_W-1:0]   step_word;  // use_index - 2
   logic [63:0]         prev_data;
-  logic [63:0]         prev2_data;
   logic                prev_error;
   logic                prev2_error;
   logic [15:0]         tail_bytes;
@@ -322,14 +322,11 @@ module range_reader
   assign rob_re     = {2{fetch_now && fetch_real}} & {fetch_bank, !fetch_bank};
 
   // record parser, one step per word, looking at words m, m+1 and m+2
-  logic [WORD_W-1:0] step_word;
   logic              step_valid;
-  logic [191:0]      step_window;
   logic [2:0]        step_offset;
   logic              step_close;
   logic              step_start;
   logic [15:0]       step_length;
-  logic [63:0]       step_seq;
   logic [POS_W-1:0]  step_end;
   logic [WORD_W-1:0] step_last_word;
   logic              step_prefix_error;
@@ -341,51 +338,63 @@ module range_reader
   logic              step_full;
   logic              parse_step;
 
-  assign step_word   = use_index - WORD_W'(2);
   assign step_valid  = use_fire && (|use_index[WORD_W-1:1]);
-  assign step_window = {prev2_data, prev_data, use_data};
   assign step_offset = next_start[2:0];
   assign step_close  = record_open && (record_last_word == step_word);
   assign step_start  = (!record_open || step_close) && (next_start[POS_W-1:3] == step_word);
   assign step_full   = below(16'(step_room), 16'd10);
 
-  // The record alignment shifts by the largest step first, because fewer bits
-  // then pass through the later stages.
-  /* verilator lint_off UNUSEDSIGNAL */
-  always_comb begin
-    logic [191:0] aligned;
-    aligned     = step_offset[2] ? step_window << 32 : step_window;
-    aligned     = step_offset[1] ? aligned << 16 : aligned;
-    aligned     = step_offset[0] ? aligned << 8 : aligned;
-    step_seq    = aligned[175:112];
-  end
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // The length prefix at next_start is registered, so that the record end and
-  // margin start from flip-flops. It is loaded at every shift of the window
-  // from the two words that move up, at the offset that next_start takes. A
-  // start that is not taken ends the parse, so its offset needs no check.
-  logic [2:0]       length_offset;
+  // The record at next_start is aligned one shift ahead, so that the parser
+  // starts from flip-flops. At every shift of the window the two words that
+  // move up are aligned at the offset that next_start takes. A start that is
+  // not taken ends the parse, so its offset needs no check, and no start is
+  // seen before the first step, because next_start[10:3] is then 0.
+  logic [2:0]       next_offset;
   logic [15:0]      length_next;
+  logic [55:0]      high_next;
+  logic [7:0]       low_next;
   logic [POS_W-1:0] length_low;
   logic             length_high;
+  logic [6:0]       high_base_match;     // sequence bytes 7 to 1 equal next_seq
+  logic [6:0]       high_carried_match;  // the same against carried_high
+  logic [7:0]       low_byte;            // sequence byte 0 below offset 7
 
-  assign length_offset = parse_step && step_start ? step_end[2:0] : next_start[2:0];
+  assign next_offset = step_start ? step_end[2:0] : next_start[2:0];
 
   /* verilator lint_off UNUSEDSIGNAL */
   always_comb begin
     logic [127:0] aligned;
-    aligned     = length_offset[2] ? {prev_data, use_data} << 32 : {prev_data, use_data};
-    aligned     = length_offset[1] ? aligned << 16 : aligned;
-    aligned     = length_offset[0] ? aligned << 8 : aligned;
+    aligned     = next_offset[2] ? {prev_data, use_data} << 32 : {prev_data, use_data};
+    aligned     = next_offset[1] ? aligned << 16 : aligned;
+    aligned     = next_offset[0] ? aligned << 8 : aligned;
     length_next = aligned[127:112];
+    high_next   = aligned[111:56];
+    low_next    = aligned[55:48];
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The sequence compare is split by byte, so that only a 7-input AND is left
+  // in the parser decision.
+  logic [55:0] base_difference;
+  logic [55:0] carried_difference;
+  logic [6:0]  base_match_next;
+  logic [6:0]  carried_match_next;
+
+  assign base_difference    = high_next ^ job_q.next_seq[63:8];
+  assign carried_difference = high_next ^ carried_high;
+
+  for (genvar i = 0; i < 7; i++) begin : g_seq_byte
+    assign base_match_next[i]    = !(|base_difference[8*i +: 8]);
+    assign carried_match_next[i] = !(|carried_difference[8*i +: 8]);
+  end
+
   always_ff @(posedge clk)
     if (use_fire) begin
-      length_low  <= length_next[POS_W-1:0];
-      length_high <= |length_next[15:POS_W];
+      length_low         <= length_next[POS_W-1:0];
+      length_high        <= |length_next[15:POS_W];
+      low_byte           <= low_next;
+      high_base_match    <= base_match_next;
+      high_carried_match <= carried_match_next;
     end
 
   assign step_length = {{(16-POS_W){length_high}}, length_low};
@@ -401,9 +410,10 @@ module range_reader
   // expected_low holds the low byte and its carry, which is enough because a
   // datagram takes at most 255 records. The upper bits are compared with both
   // of their values and the carry picks a result, which maps to fewer LUTs
-  // than picking the operand.
-  assign step_low_ok  = step_seq[7:0] == expected_low[7:0];
-  assign step_high_ok = expected_low[8] ? step_seq[63:8] == carried_high : step_seq[63:8] == job_q.next_seq[63:8];
+  // than picking the operand. At offset 7 the low byte is the first byte of
+  // the newest word, which is not there at the shift.
+  assign step_low_ok  = (step_offset == 3'd7 ? use_data[63:56] : low_byte) == expected_low[7:0];
+  assign step_high_ok = expected_low[8] ? &high_carried_match : &high_base_match;
 
   // A record fits when its length and prefix, step_length + 2, are within the
   // room. The room is below 2,048, so one 12-bit difference decides it.
@@ -794,6 +804,7 @@ module range_reader
           fetch_valid    <= 1'b0;
           use_valid      <= 1'b0;
           use_index      <= '0;
+          step_word      <= WORD_W'(-2);
           prev_error     <= 1'b0;
           prev2_error    <= 1'b0;
           parse_done     <= 1'b0;
@@ -830,6 +841,7 @@ module range_reader
 
         if (use_fire) begin
           use_index   <= use_index + 1'b1;
+          step_word   <= use_index - 1'b1;
           prev_error  <= use_error;
           prev2_error <= prev_error;
           if (frame_word == WORD_W'(7))
@@ -917,10 +929,8 @@ module range_reader
     if (state == S_STREAM && fetch_move)
       use_data <= fetch_virtual ? '0 : rob_word[63:0];
 
-    if (use_fire) begin
-      prev_data  <= use_data;
-      prev2_data <= prev_data;
-    end
+    if (use_fire)
+      prev_data <= use_data;
 
     if (done_now)
       done_next_seq <= seq_sum;
