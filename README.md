@@ -74,13 +74,13 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 7be3ed1 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 7be3ed1 |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b on its branch |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 7be3ed1); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 61,098 TRELLIS_COMB (73%), 39,618 TRELLIS_FF, 159 DP16KD, 712 TRELLIS_RAMW at d2173f8, against 59,961 and 39,098 at 12e79b0 before the range reader's sequence registers (run record Place and route 15); in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 7be3ed1; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131); row 7, on `port_tx`'s rewritten `slot_open` line, is caught at 68784b4 |
 | CI | `.ci/run` passed at 7be3ed1 in 15 min 46 s on a clean clone with an empty HOME (later commits change the floorplan script and documents, which CI does not read); it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run |
-| Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`); range reader 90.26 and 95.53 MHz at 41b552b against 73.24 and 75.70 at aeaac12 (run record Range reader routing demand, section Sequence check from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
+| Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`); range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
 | Full-size place and route | **not closed, not routed**: placements of the closure RTL in the run records Place and route 12 to 15. On seed 4 with the static placer and the floorplan of 5b71b4e (12e79b0, run K2), every clock meets its target in nextpnr's estimate after placement: clk_core 50.36 MHz (50), clk_sram 187.79 (150), clk_tx 133.53 (125), the slowest receive clock 126.73 (125), clk_usb 160.49 (60). Router2 fell to 1,186 overused wires at its 44th iteration on that placement, the lowest of any placement of the design, and then rose again; `make pnr` has not passed (known issue 2) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form at cf17b8d: every frame bit for bit, buckets, cap window (51,479 of 51,538 bytes) and the 10 us rule pass, but egress is **3.869 Gb/s, below the 3.9 Gb/s check** (known issue 3); `long_wrap` and `long_pacing` pass on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; `long_full` and `long_pacing` on the FPGA form of cf17b8d had not finished (`runs/long-*.md`) |
@@ -193,7 +193,8 @@ come from `.ci/run` on a clean clone with an empty HOME.
     way (`tb/unit/reader/equal.sh`, run record TX crossbar select). Its slot, address and data outputs differ from
     that form in one cycle with valid low after a reset that falls while a grant is registered.
     The range reader's sequence check from registers (41b552b) was compared with the reader of aeaac12 under the
-    reader testbench (`tb/unit/reader/reader_equal.sh`), every output in every cycle.
+    reader testbench (`tb/unit/reader/reader_equal.sh`), every output in every cycle, and its record parser from
+    registers (7c15bfc, a69fc52) with the reader of 8b445bc in the same way.
 17. **Dropped releases.** A release that the hold rules drop leaves its holds to their 10 us deadline, which can
     cut continuation throughput on a port with frequent dropped or bucket-starved requests; not measured.
 18. **Due allowance.** The due test allows 7 us (derived in the specification, First and continuation frames).

@@ -201,3 +201,64 @@ At 41b552b `tb/unit/reader/run.sh` passed with every broken input and planted fa
 rewritten), and `make lint` passed. The whole design was not synthesized, placed or routed, so the paths of the
 spread readers were not estimated again, and no top-level scenario was run. The equality rests on the random
 runs above and on the registers matching the sum in every stream cycle, and it was not proved.
+
+## Record parser from registers
+
+After 41b552b the longest reader paths ran from `next_start` through the three-level record alignment, the
+record end and margin arithmetic and the parser decision into the registers that the record acceptance loads.
+Out of context both seeds ended in an enable (`issue_limit` on seed 1, a state flip-flop on seed 2) after 18
+cells, 10 of them LUT4.
+
+The parser now reads only flip-flops for the record at `next_start`. A record's prefix and sequence number lie
+in the two words that move up at the shift before its step, so at every shift those two words are aligned at
+the offset that `next_start` will have, and the results are registered. The offset is the new record end when
+a start is seen and `next_start[2:0]` otherwise, which is exact because a start that is not taken ends the
+parse. The registers hold the length (`length_low`, `length_high`), one match bit for each of the upper seven
+sequence bytes against `next_seq` and against `carried_high`, and the low sequence byte. At offset 7 the low
+byte lies in the newest word, so it is compared at the step from `use_data`. `step_word` became a register as
+well. The 192-bit window and `prev2_data` are gone. At 7c15bfc only the length was registered, and at a69fc52
+the sequence bytes and `step_word` followed.
+
+The reader was synthesized and placed alone as in the previous section, on seeds 1 and 2 at `--freq 67`.
+
+| range_reader alone | 8b445bc | 7c15bfc (length) | a69fc52 (sequence, step_word) |
+|---|---|---|---|
+| LUT4 | 1,789 | 1,823 | 1,766 |
+| CCU2C | 334 | 334 | 334 |
+| TRELLIS_FF | 1,024 | 1,020 | 1,002 |
+| DP16KD | 4 | 4 | 4 |
+| Fmax, seed 1 (MHz) | 90.26 | 98.19 | 104.30 |
+| Fmax, seed 2 (MHz) | 95.53 | 95.90 | 101.99 |
+| worst path, seed 1 | `next_start` to the `issue_limit` enable, 18 cells | `prev_data` to the `issue_limit` enable, 11 cells | `scan_target` to a state enable, 17 cells |
+| worst path, seed 2 | `next_start` to a state enable, 18 cells | `next_start` to the `issue_limit` enable, 12 cells | `job_q` to the `scan_target` reset, 65 cells |
+
+At 7c15bfc the worst path of both seeds was the sequence compare (alignment, 56-bit compare, carry select and
+decision, all LUT4). At a69fc52 no worst path passes through the parser. Seed 1 reports the scan's answer count
+(6 CCU2C halves and 11 LUT4), and seed 2 reports the lookup's 64-bit `newest_distance` (62 CCU2C halves and
+3 LUT4), which was there before and is mostly carry chain:
+
+```
+Info:   clk-to-q  0.40  0.40 Source job_q_TRELLIS_FF_Q_19.Q
+Info:      setup  0.29  9.81 Source scan_target_TRELLIS_FF_Q_4.LSR
+Info: 4.03 ns logic, 5.77 ns routing
+```
+
+The reader loses 23 LUT4 and 22 flip-flops against 8b445bc. The 64 flip-flops of `prev2_data` paid for the 42
+new ones, and the alignment moved to the shift instead of being duplicated.
+
+| form not taken | LUT4 | TRELLIS_FF | Fmax, seeds 1 and 2 (MHz) | worst path |
+|---|---|---|---|---|
+| 7c15bfc with a one-hot copy of `next_start[2:0]` picking the sequence number as an AND-OR | 1,963 | 1,028 | 93.89, 96.49 | `length_low` to an enable, 14 and 16 cells |
+| a69fc52 without the `step_word` register | 1,793 | 994 | 101.21, 101.95 | `use_index` to a sequence match bit, 11 cells |
+
+`tb/unit/reader/reader_equal.sh 8b445bc` passed at 7c15bfc and at a69fc52 with the same figures as in the
+previous section (seeds 1 to 4 of 40,000 jobs with `+carry=1`, 2,854,364 to 3,190,269 cycles, 350 to 1,888
+datagrams carrying into bit 16 or above, the slow-slot, speed and early-ending runs), with no differing cycle.
+Its planted carry, on a line that was not rewritten, gave 2,845,548 differing cycles from cycle 8,657 on. At
+a69fc52 `make lint` passed, and `tb/unit/reader/run.sh` passed with every broken input and all 15 faults planted
+in the reader caught. No fault line of `tb/unit/reader/run.sh` or `tests/mutations.tsv` was rewritten.
+
+The reader's own paths were measured out of context only. The whole design was not synthesized, placed or
+routed, so the paths of the spread readers in a full placement were not estimated again, and no top-level
+scenario was run. Sink pins were not counted. Only the worst path of each run is reported, so the longest
+remaining path into the record acceptance was not measured.
