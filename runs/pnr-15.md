@@ -102,18 +102,32 @@ offset `next_start` through the record end arithmetic into the record acceptance
 the reader's own run record names as its slowest out of context once the sequence sum left it, and in the
 session engine's slot tests.
 
-## A likely cause of the turn
+## Router settings and timing weights
 
 Router2 of nextpnr 0.11.1 scales the congestion cost of an arc by max(0.05, 1 - c^2), where c is the arc's
 criticality, so an arc on a path that misses its clock sees a twentieth of the congestion cost of an uncritical
-one. Every placement here misses clk_core in its estimate or comes within 0.4 MHz of it, so the arcs of the longest
-clk_core paths keep their shortest routes through overused wires while the present-congestion weight rises for the
-others. This is the likely cause of the turn seen on every run, not shown by a run yet: the count falls while
-uncritical nets move away, reaches a floor of some hundreds to a few thousand wires, and rises as the remaining
-nets fight for the same wires. The router reads the same `timing_driven` setting as the placer, and nextpnr's
-Python interface cannot change it between the two. A placement of a small test design written with `--write` did
-not route when read back (a carry net of the packer was not found), so routing a timing-driven placement without
-timing weights was not tried. The next run places and routes with `--no-tmdriv`.
+one. Every placement here misses clk_core in its estimate or comes within 0.4 MHz of it, which made the critical
+arcs a likely cause of the turn. The router reads the same `timing_driven` setting as the placer, and nextpnr's
+Python interface cannot change it between the two. A pre-place script that binds every cell to the bel of an
+earlier run's placement list reproduced L4x exactly (wirelength 582,110, the same clock estimates), so L4x's
+placement could be routed with `--no-tmdriv` (L4xr). Each row below routes on the flow's settings except where
+it says otherwise.
+
+| run | placement | router | 5 | 10 | 20 | 30 | 40 | 50 | lowest | stopped |
+|---|---|---|---|---|---|---|---|---|---|---|
+| L4x | timing-driven | timing-driven | 18,688 | 7,935 | 2,628 | 1,436 | 935 | 848 | 811 (51) | 81, 3,704 |
+| L4xr | L4x's, replayed | without timing | 12,438 | 4,953 | 1,772 | 1,065 | 792 | 926 | **786 (48)** | 65, 2,083 |
+| L4xrh | L4x's, replayed | without timing, history weight 0.5 | 10,297 | 3,900 | 1,752 | | | | 1,691 (21) | 21 |
+| L4xh | timing-driven, as L4x | timing-driven, history weight 0.5 | 15,421 | 6,148 | 2,518 | 1,932 | | | 1,777 (28) | 35, 2,004 |
+| L4xn | without timing (`--no-tmdriv`) | without timing | 13,946 | 6,104 | 2,429 | 2,206 | | | 2,178 (29) | 38, 2,599 |
+
+Without timing weights the router fell faster on the same placement and reached about the same floor, 786 against
+811, and it turned there as well. The criticality scaling is therefore not the cause of the turn. At L4xr's 64th
+iteration the overused wires were general routing (H02 442, NONE 367, V06 313, V02 312, H06 216), not the tiles'
+input wires, spread over about 1,900 nets. A placement without timing weights (L4xn) estimated clk_core at 35.12
+MHz and clk_sram at 92.45 and routed worse. The history weight of 0.5 lowered the early iterations and left the
+floor where it was on L4xh. The remaining overuse lies where the placement is dense, so the next steps are in the
+placement and the logic, not in the router's weights.
 
 ![placement of K2](placement-pnr15.png)
 
@@ -122,6 +136,8 @@ with the range readers in blue.
 
 ## Not done
 
-No run routed, so there is no routed timing, hold figure or crossing check. Each row is one placement on one
+No run routed, so there is no routed timing, hold figure or crossing check. The netlist of 111ecb5, whose reader
+parser reads only flip-flops (104.30 and 101.99 MHz out of context, run record Range reader routing demand,
+section Record parser from registers), was not placed in this record. Each row is one placement on one
 seed. The HeAP rows before K2 and the static rows differ in more than the placer, and only K1 and K2 compare the
 placers on the same netlist and floorplan.
