@@ -81,7 +81,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 7be3ed1; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131); row 7, on `port_tx`'s rewritten `slot_open` line, is caught at 68784b4 |
 | CI | `.ci/run` passed at 7be3ed1 in 15 min 46 s on a clean clone with an empty HOME (later commits change the floorplan script and documents, which CI does not read); it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run |
 | Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`); range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | **not closed, not routed**: placements of the closure RTL in the run records Place and route 12 to 15. On seed 4 with the static placer and the floorplan of 5b71b4e (12e79b0, run K2), every clock meets its target in nextpnr's estimate after placement: clk_core 50.36 MHz (50), clk_sram 187.79 (150), clk_tx 133.53 (125), the slowest receive clock 126.73 (125), clk_usb 160.49 (60). Router2 fell to 1,186 overused wires at its 44th iteration on that placement, the lowest of any placement of the design, and then rose again; `make pnr` has not passed (known issue 2) |
+| Full-size place and route | **not closed, not routed**: placements of the closure RTL in the run records Place and route 12 to 15. On seed 4 with the static placer and the floorplan of 5b71b4e (12e79b0, run K2), every clock meets its target in nextpnr's estimate after placement: clk_core 50.36 MHz (50), clk_sram 187.79 (150), clk_tx 133.53 (125), the slowest receive clock 126.73 (125), clk_usb 160.49 (60). Router2 reached 1,186 overused wires on K2 and 786 on the netlist of d2173f8 with the crossbar regions (runs L4x and L4xr), the lowest of any placement of the design, and then rose again; `make pnr` has not passed (known issue 2) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form at cf17b8d: every frame bit for bit, buckets, cap window (51,479 of 51,538 bytes) and the 10 us rule pass, but egress is **3.869 Gb/s, below the 3.9 Gb/s check** (known issue 3); `long_wrap` and `long_pacing` pass on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; `long_full` and `long_pacing` on the FPGA form of cf17b8d had not finished (`runs/long-*.md`) |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
@@ -103,10 +103,13 @@ come from `.ci/run` on a clean clone with an empty HOME.
    estimate after placement, clk_core by 0.36 MHz. Its longest clk_core paths in `scripts/placement_paths.py`
    are a bank's joint pop of the read FIFOs of both data parts, whose ends lie at the two edges of the die, and
    the session scheduler's update into its state. HeAP on the same netlist and floorplan estimates clk_core at
-   45.16 MHz, inside a spread range reader, which d2173f8 addresses and which was not placed yet. Router2 fell
-   to 1,186 overused wires at the 44th iteration on K2 and then rose again; the remaining overuse lay beside
-   the receive sides of ports 3 and 4, where the placer had put the selects of all five crossbar ports, and in
-   the left TX region. The paths come from `scripts/placement_paths.py`, an estimate from bel distances,
+   45.16 MHz, inside a spread range reader. The reader's sequence registers (d2173f8) moved its worst paths to the
+   record parser, and static placements of that netlist estimate clk_core at 42.8 to 44.4 MHz; the parser now
+   reads only flip-flops (111ecb5, 104.30 and 101.99 MHz out of context), which has not been placed. Router2
+   fell to 1,186 overused wires on K2 and to 786 on the netlist of d2173f8 with the crossbar's selects held in
+   their regions (cb5866b), and turned upward on every placement, with or without timing weights in the router
+   and with a history weight of 0.5 (run record Place and route 15). The remaining overuse is general routing
+   in the dense areas of the placement. The paths come from `scripts/placement_paths.py`, an estimate from bel distances,
    because nextpnr prints none before routing. Out of context, the TX side reaches 153.3 and 154.9 MHz against
    166.7 (395a239), limited by `port_tx`'s slot-state logic as a whole (command take, answers, first-frame
    order and slot choice, 4 to 8 LUT levels with about 5 ns of routing, the worst of them changing with every
