@@ -105,7 +105,8 @@ come from `.ci/run` on a clean clone with an empty HOME.
    the session scheduler's update into its state. HeAP on the same netlist and floorplan estimates clk_core at
    45.16 MHz, inside a spread range reader. The reader's sequence registers (d2173f8) moved its worst paths to the
    record parser, and static placements of that netlist estimate clk_core at 42.8 to 44.4 MHz; the parser now
-   reads only flip-flops (111ecb5, 104.30 and 101.99 MHz out of context), which has not been placed. Router2
+   reads only flip-flops (111ecb5, 104.30 and 101.99 MHz out of context), and one placement of that netlist
+   (M4) still estimates 44.13 MHz, its worst path inside a reader spread over about 70 tiles. Router2
    fell to 1,186 overused wires on K2 and to 786 on the netlist of d2173f8 with the crossbar's selects held in
    their regions (cb5866b), and turned upward on every placement, with or without timing weights in the router
    and with a history weight of 0.5 (run record Place and route 15). The remaining overuse is general routing

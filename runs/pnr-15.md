@@ -138,6 +138,11 @@ with the range readers in blue.
 
 No run routed, so there is no routed timing, hold figure or crossing check. The netlist of 111ecb5, whose reader
 parser reads only flip-flops (104.30 and 101.99 MHz out of context, run record Range reader routing demand,
-section Record parser from registers), was not placed in this record. Each row is one placement on one
+section Record parser from registers; 61,173 TRELLIS_COMB, 39,442 TRELLIS_FF), was placed once on seed 4 with the
+floorplan of cb5866b (M4, wirelength 573,523): clk_core 44.13, clk_sram 173.31, clk_tx 135.78, slowest RXC 136.80,
+clk_usb 130.70 MHz. Its worst clk_core paths still lie inside a range reader, from the registered record length
+`length_low` at x 107 through 13 to 16 cells into `result_count` at x 41 and the sequence register's enable, so
+the reader is spread over about 70 tiles and shallower logic alone has not closed it. Its routing was not
+finished. Each row is one placement on one
 seed. The HeAP rows before K2 and the static rows differ in more than the placer, and only K1 and K2 compare the
 placers on the same netlist and floorplan.
