@@ -1,8 +1,8 @@
 # Place and route 15: names, crossing sides and the static placer
 
-Every run below is one placement on seed 4 with two threads, on a machine shared with other placements and
-simulations, followed by router2 with the flow's settings until its count of overused wires had turned upward.
-Clock figures are nextpnr's estimates after placement, and no run routed.
+Every run below is one placement on seed 4 (L2 on seed 2) with two threads, on a machine shared with other
+placements and simulations, followed by router2 with the flow's settings until its count of overused wires had
+turned upward. Clock figures are nextpnr's estimates after placement, and no run routed.
 
 | netlist | commit | TRELLIS_COMB | TRELLIS_FF | change |
 |---|---|---|---|---|
