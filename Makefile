@@ -190,18 +190,18 @@ pins: $(BUILD)/pins/ports.json $(LPF)
 	python3 scripts/check_pins.py $(LPF) $< retx_fpga_top
 
 # place and route, outside CI
-# router2's bounding box margin and congestion weights are design settings (fpga/pnr_settings.py); the
-# floorplan's regions (fpga/floorplan.py) are applied before a timing-driven analytic placement (runs/pnr-11.md)
-PNR_SETTINGS := router2/bbMargin/x=8 router2/bbMargin/y=8 router2/currCongWeightMult=1.05 router2/histCongWeight=0.1
-PNR_OPTIONS := --placer static --router router2 --router2-alt-weights --threads 2
+# The floorplan's regions (fpga/floorplan.py) are applied before a timing-driven analytic placement (run record
+# Place and route 11). Router1 routes the design, which router2 left with overused wires on every placement
+# (run record Place and route 16). The routed netlist is written for the clock routing check.
+PNR_OPTIONS := --placer static --router router1 --threads 2
 
-$(BUILD)/pnr/seed%/retx.config: $(BUILD)/synth/retx_fpga.json $(LPF) fpga/pnr_settings.py fpga/floorplan.py
+$(BUILD)/pnr/seed%/retx.config: $(BUILD)/synth/retx_fpga.json $(LPF) fpga/floorplan.py
 	@mkdir -p $(@D)
-	python3 fpga/pnr_settings.py $< $(@D)/retx_pnr.json $(PNR_SETTINGS)
+	cp $< $(@D)/retx_pnr.json
 	FLOORPLAN_REPORT=$(@D)/floorplan.txt PLACEMENT_LIST=$(@D)/placement.txt nextpnr-ecp5 $(NEXTPNR_DEVICE) \
 	  --json $(@D)/retx_pnr.json --lpf $(LPF) --seed $* \
 	  $(PNR_OPTIONS) --pre-place fpga/floorplan.py --pre-route fpga/placement_list.py \
-	  --report $(@D)/report.json --detailed-timing-report --textcfg $@.tmp \
+	  --report $(@D)/report.json --detailed-timing-report --textcfg $@.tmp --write $(@D)/retx_routed.json \
 	  --log $(@D)/pnr.log --placed-svg $(@D)/placement.svg -q
 	mv $@.tmp $@
 

@@ -40,10 +40,8 @@ fi
 
 if [ "$stage" = pnr ] || [ "$stage" = all ]; then
   seed=${SEED:-$(cat fpga/seed)}
-  python3 fpga/pnr_settings.py "$build/retx.json" "$build/retx_pnr.json" router2/bbMargin/x=8 router2/bbMargin/y=8 \
-    router2/currCongWeightMult=1.05 router2/histCongWeight=0.1
-  nextpnr-ecp5 "${device[@]}" --lpf fpga/retx.lpf --json "$build/retx_pnr.json" \
-    --placer static --router router2 --router2-alt-weights --threads 2 --seed "$seed" --pre-place fpga/floorplan.py \
+  nextpnr-ecp5 "${device[@]}" --lpf fpga/retx.lpf --json "$build/retx.json" \
+    --placer static --router router1 --threads 2 --seed "$seed" --pre-place fpga/floorplan.py \
     --report "$build/report_seed$seed.json" \
     --textcfg "$build/retx.config" --log "$build/pnr_seed$seed.log"
 fi
