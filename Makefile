@@ -207,12 +207,19 @@ $(BUILD)/pnr/seed%/retx.config: $(BUILD)/synth/retx_fpga.json $(LPF) fpga/floorp
 
 pnr: $(BUILD)/pnr/seed$(SEED)/retx.config
 	python3 scripts/pnr_summary.py $(BUILD)/pnr/seed$(SEED)
+	python3 scripts/check_clock_routes.py $(BUILD)/pnr/seed$(SEED)/retx_routed.json \
+	  --table $(BUILD)/pnr/seed$(SEED)/clock_routes.md
 	python3 scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/report.json --netlist $(BUILD)/pnr/seed$(SEED)/retx_pnr.json \
 	  --table $(BUILD)/pnr/seed$(SEED)/crossings.md
 
 pnr-seeds:
 	$(MAKE) -k -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/retx.config) || true
-	python3 scripts/pnr_summary.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)) | tee $(BUILD)/pnr/summary.md
+	python3 scripts/pnr_summary.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)) | tee $(BUILD)/pnr/summary.md; \
+	  status=$${PIPESTATUS[0]}; \
+	  for seed in $(SEEDS); do \
+	    python3 scripts/check_clock_routes.py $(BUILD)/pnr/seed$$seed/retx_routed.json \
+	      --table $(BUILD)/pnr/seed$$seed/clock_routes.md | tail -1 || status=1; \
+	  done; exit $$status
 
 # nextpnr's hold analysis on a probe whose delayed clock it must report, and the summary failing on it
 hold-probe:
@@ -220,10 +227,13 @@ hold-probe:
 	yosys -q -p "read_verilog -lib +/ecp5/cells_sim.v; read_verilog tests/cases/hold_probe/hold_probe.v; \
 	  synth_ecp5 -top hold_probe -json $(BUILD)/hold-probe/probe.json"
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(BUILD)/hold-probe/probe.json --lpf tests/cases/hold_probe/hold_probe.lpf \
-	  --report $(BUILD)/hold-probe/report.json --log $(BUILD)/hold-probe/pnr.log -q || true
+	  --report $(BUILD)/hold-probe/report.json --write $(BUILD)/hold-probe/routed.json --log $(BUILD)/hold-probe/pnr.log -q || true
 	! python3 scripts/pnr_summary.py --clocks clk $(BUILD)/hold-probe > $(BUILD)/hold-probe/summary.md
 	grep -q '^| hold | | [1-9][0-9]* violations' $(BUILD)/hold-probe/summary.md
 	@echo "hold-probe: nextpnr reports the probe's hold violation and the summary fails on it"
+	python3 scripts/check_clock_routes.py $(BUILD)/hold-probe/routed.json
+	! python3 scripts/check_clock_routes.py --plant $(BUILD)/hold-probe/routed.json
+	@echo "hold-probe: the clock routing check passes the probe's clock and fails it with a planted fabric wire"
 
 crossings: pnr
 
