@@ -1101,11 +1101,15 @@ out of reset. Until then it presents not ready on its write side and empty on it
 side whether it is in service. No port therefore accepts a transfer while the logic behind it is in reset, and
 the first transfer after a reset ends is taken in the first cycle in which both sides are out of reset.
 
-On the FPGA, the core, SRAM and TX domain resets leave their synchronizers through a global buffer (DCCA),
-which reaches the set/reset input of every slice, because each of them spans the die. Synchronizers, the ports'
-copies of the microsecond count and the cap's link registers are kept apart in synthesis, which would otherwise
-merge equal registers of different units into one flip-flop whose loads span the die. The receive, USB and
-housekeeping resets and the resets of the crossing FIFOs stay in the fabric beside their logic.
+On the FPGA, every domain reset reaches its loads through general routing. Of the device's sixteen global lines
+only lines 0 to 7 reach fabric inputs, and the core clock, the TX clock and the six receive clocks, which clock
+block RAMs, take all eight. The SRAM clock, the SRAM pin clock, the TXC copy and the bridge's CLKOUT clock only
+flip-flops, distributed RAM and I/O cells and take four of lines 8 to 15 through global buffers (DCCA)
+instantiated in the FPGA top, which nextpnr routes after the buffers that it inserts itself. A check of the
+routed netlist fails when a global buffer's net uses any wire of general routing or has no routing.
+Synchronizers, the ports' copies of the microsecond count and the cap's link registers are kept apart in
+synthesis, which would otherwise merge equal registers of different units into one flip-flop whose loads span
+the die.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,7 @@ import collections
 import re
 import sys
 
-PERIODS = {"clk_core": 20.0, "clk_sram": 6.667, "clk_tx": 8.0, "rgmii_rxc": 8.0, "usb_clkout": 16.667}
+PERIODS = {"clk_core": 20.0, "clk_sram": 6.667, "clk_tx": 8.0, "rgmii_rxc": 8.0, "usb_clk": 16.667}
 CLOCK_PORTS = {"CLK", "WCK", "CLKA", "CLKB", "CLKI", "CLKO"}
 COMB_INPUTS = {"A", "B", "C", "D", "FCI", "M", "FXA", "FXB", "SEL"}
 

@@ -18,7 +18,7 @@ import os
 import re
 import sys
 
-CLOCKS = ["clk_core", "clk_sram", "clk_tx", "usb_clkout"] + [f"rgmii_rxc[{port}]" for port in range(6)]
+CLOCKS = ["clk_core", "clk_sram", "clk_tx", "usb_clk"] + [f"rgmii_rxc[{port}]" for port in range(6)]
 
 FREQUENCY = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 HOLD_COUNT = re.compile(r"^(?:Info|Warning|ERROR): (\d+) Hold/min time violations")

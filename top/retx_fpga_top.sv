@@ -45,6 +45,8 @@ module retx_fpga_top
   logic clk_core;
   logic clk_sram;
   logic clk_sram_pin;
+  logic clk_sram_pll;
+  logic clk_sram_pin_pll;
   logic pll_a_lock;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -93,8 +95,8 @@ module retx_fpga_top
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (clk_core),
-    .CLKOS        (clk_sram),
-    .CLKOS2       (clk_sram_pin),
+    .CLKOS        (clk_sram_pll),
+    .CLKOS2       (clk_sram_pin_pll),
     .CLKOS3       (),
     .LOCK         (pll_a_lock),
     .INTLOCK      (),
@@ -107,6 +109,7 @@ module retx_fpga_top
   // cycles later (CPHASE one step, FPHASE two eighths).
   logic clk_tx;
   logic clk_tx90;
+  logic clk_tx90_pll;
   logic pll_b_lock;
 
   (* FREQUENCY_PIN_CLKI = "25" *)
@@ -149,7 +152,7 @@ module retx_fpga_top
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (clk_tx),
-    .CLKOS        (clk_tx90),
+    .CLKOS        (clk_tx90_pll),
     .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (pll_b_lock),
@@ -158,6 +161,20 @@ module retx_fpga_top
     .CLKINTFB     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // global buffers
+  // The ECP5 has sixteen global lines, and only lines 0 to 7 reach fabric inputs, block RAM clocks among them.
+  // nextpnr gives each global buffer that it inserts the lowest free line, smallest load first, and a buffer
+  // that needs a fabric line finds none once lines 0 to 7 are taken; it then stays unrouted. clk_core, clk_tx
+  // and the six receive clocks clock block RAMs and need the eight fabric lines. The four clocks below clock
+  // flip-flops, distributed RAM and I/O cells only, and their buffers are instantiated here, because nextpnr
+  // routes the buffers of the netlist after the ones that it inserts (run record Place and route 16).
+  logic usb_clk;
+
+  DCCA u_global_sram     (.CLKI(clk_sram_pll),     .CE(1'b1), .CLKO(clk_sram));
+  DCCA u_global_sram_pin (.CLKI(clk_sram_pin_pll), .CE(1'b1), .CLKO(clk_sram_pin));
+  DCCA u_global_tx90     (.CLKI(clk_tx90_pll),     .CE(1'b1), .CLKO(clk_tx90));
+  DCCA u_global_usb      (.CLKI(usb_clkout),       .CE(1'b1), .CLKO(usb_clk));
 
   // bridge pins
   // The flags and read data are captured in the I/O cells on the falling CLKOUT
@@ -178,12 +195,12 @@ module retx_fpga_top
 
   // one tristate flip-flop per data pin, device cells so that synthesis keeps all eight
   for (genvar i = 0; i < 8; i++) begin : g_usb_d
-    (* keep *) OFS1P3BX u_release_register (.PD(!rst_usb_n), .D(usb_d_oe_next_n), .SP(1'b1), .SCLK(usb_clkout),
+    (* keep *) OFS1P3BX u_release_register (.PD(!rst_usb_n), .D(usb_d_oe_next_n), .SP(1'b1), .SCLK(usb_clk),
                                             .Q(usb_d_release[i]));
     BB u_pad (.I(usb_d_out[i]), .T(usb_d_release[i]), .O(usb_d_pad[i]), .B(usb_d[i]));
   end
 
-  always_ff @(negedge usb_clkout or negedge rst_usb_n)
+  always_ff @(negedge usb_clk or negedge rst_usb_n)
     if (!rst_usb_n) begin
       usb_d_in         <= '0;
       usb_rxf_sample_n <= 1'b1;
@@ -244,7 +261,7 @@ module retx_fpga_top
     .rgmii_txc      (rgmii_txc),
     .rgmii_txd      (rgmii_txd),
     .rgmii_tx_ctl   (rgmii_tx_ctl),
-    .usb_clkout     (usb_clkout),
+    .usb_clkout     (usb_clk),
     .usb_d_in       (usb_d_in),
     .usb_d_out      (usb_d_out),
     /* verilator lint_off PINCONNECTEMPTY */

@@ -1,9 +1,5 @@
 module reset_sync #(
-  parameter int STAGES = 2,
-  // a reset that the chip distributes through a buffered tree, which the behavioral model leaves out
-  /* verilator lint_off UNUSEDPARAM */
-  parameter bit TREE   = 1'b0
-  /* verilator lint_on UNUSEDPARAM */
+  parameter int STAGES = 2
 ) (
   input  logic clk,
   input  logic arst_n,

@@ -1,6 +1,5 @@
 module reset_sync #(
-  parameter int STAGES = 2,
-  parameter bit TREE   = 1'b0
+  parameter int STAGES = 2
 ) (
   input  logic clk,
   input  logic arst_n,
@@ -17,20 +16,9 @@ module reset_sync #(
     else
       stage <= {stage[STAGES-2:0], 1'b1};
 
-  // A reset with thousands of loads is put on a global network through a DCCA, which reaches the LSR input
-  // of every slice. In the fabric the core reset alone took more than 13,000 general routing arcs.
-  if (TREE) begin : g_tree
-    logic reset;
-
-    DCCA u_global (
-      .CLKI (!stage[STAGES-1]),
-      .CE   (1'b1),
-      .CLKO (reset)
-    );
-
-    assign rst_n = !reset;
-  end else begin : g_local
-    assign rst_n = stage[STAGES-1];
-  end
+  // The domain resets reach their loads through general routing. A global buffer (DCCA) would need one of the
+  // eight global lines that reach fabric inputs, and the core, TX and six receive clocks take all eight (run
+  // record Place and route 16).
+  assign rst_n = stage[STAGES-1];
 
 endmodule

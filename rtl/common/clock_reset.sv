@@ -171,7 +171,7 @@ module clock_reset #(
   assign a_domains_n = button_n && pll_a_lock && pll_a_ready;
   assign b_domains_n = button_n && pll_b_lock && pll_b_ready;
 
-  reset_sync #(.TREE(1'b1)) u_reset_core (
+  reset_sync u_reset_core (
     .clk    (clk_core),
     .arst_n (a_domains_n && !held[0]),
     .rst_n  (rst_core_n)
@@ -183,13 +183,13 @@ module clock_reset #(
     .rst_n  (rst_hk_n)
   );
 
-  reset_sync #(.TREE(1'b1)) u_reset_sram (
+  reset_sync u_reset_sram (
     .clk    (clk_sram),
     .arst_n (a_domains_n && !held[1]),
     .rst_n  (rst_sram_n)
   );
 
-  reset_sync #(.TREE(1'b1)) u_reset_tx (
+  reset_sync u_reset_tx (
     .clk    (clk_tx),
     .arst_n (b_domains_n && !held[2]),
     .rst_n  (rst_tx_n)
