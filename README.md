@@ -81,7 +81,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 111ecb5; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131); row 7, on `port_tx`'s rewritten `slot_open` line, is caught at 68784b4 |
 | CI | `.ci/run` passed at 111ecb5 in 13 min 25 s on a clean clone with an empty HOME, and at d2173f8 (later commits change documents only); it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run |
 | Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`); range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | **not closed, not routed**: placements of the closure RTL in the run records Place and route 12 to 15. On seed 4 with the static placer and the floorplan of 5b71b4e (12e79b0, run K2), every clock meets its target in nextpnr's estimate after placement: clk_core 50.36 MHz (50), clk_sram 187.79 (150), clk_tx 133.53 (125), the slowest receive clock 126.73 (125), clk_usb 160.49 (60). Router2 reached 1,186 overused wires on K2 and 786 on the netlist of d2173f8 with the crossbar regions (runs L4x and L4xr), the lowest of any placement of the design, and then rose again; `make pnr` has not passed (known issue 2) |
+| Full-size place and route | **not closed**: router1 routed the netlist of 111ecb5 on four seeds at 9300f2a with no overused wire and nextpnr's timing analysis met every clock and hold on seeds 1, 3 and 4 (clk_core 57.3, 53.0 and 56.2 MHz; seed 2 missed clk_tx at 124.6 MHz), but six global-buffer nets (clk_core, clk_tx, rgmii_rxc[1] and three reset trees) had no routing in those runs and in every earlier one (run record Place and route 16, known issue 2). The fix of d88116e, which puts every clock on a global line, has not been placed or routed; `make pnr` has not passed |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form at cf17b8d: every frame bit for bit, buckets, cap window (51,479 of 51,538 bytes) and the 10 us rule pass, but egress is **3.869 Gb/s, below the 3.9 Gb/s check** (known issue 3); `long_wrap` and `long_pacing` pass on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; `long_full` and `long_pacing` on the FPGA form of cf17b8d had not finished (`runs/long-*.md`) |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
@@ -92,7 +92,17 @@ come from `.ci/run` on a clean clone with an empty HOME.
    requirements' estimate of 51,900 LUTs, and to 39,618 flip-flops. The range reader's sequence registers
    (41b552b) added about 648 LUT4, 264 carry cells and 520 flip-flops over the eight readers. At b3897b2 the eight range readers took 13,421 LUT4
    and 1,875 carry cells and the five client ports 10,250 LUT4. Block RAMs are 159 against 144.
-2. **Timing.** No commit meets every clock, and the closure RTL has not routed. The last routed run
+2. **Timing.** No commit meets every clock with every net routed. At 9300f2a the flow routes with router1,
+   which routed the netlist of 111ecb5 on seeds 1 to 4 where router2 had stalled at 9 to 40 overused wires
+   (run record Place and route 16), and nextpnr's routed timing met every clock and hold on seeds 1, 3 and 4
+   (clk_core 57.3, 53.0 and 56.2 MHz, the worst path inside a range reader spread over about 70 columns) and
+   missed clk_tx on seed 2 (124.6 MHz). Those runs are not a closure: nextpnr's global router had left
+   clk_core, clk_tx, rgmii_rxc[1] and the core, SRAM and TX reset trees unrouted, because only global lines 0
+   to 7 reach block RAM clocks and set/reset inputs and eleven nets needed them, and its report did not show
+   it. `scripts/check_clock_routes.py` (28e1977) now fails such a run. Commit d88116e puts the four clocks
+   without block RAMs on DCCAs of the netlist, which take lines 8 to 15, and moves the three resets to general
+   routing; it has not been placed or routed, and the added reset routing may cost router1 time or timing.
+   Before router1: no commit met every clock, and the closure RTL had not routed. The last routed run
    (`runs/pnr-10.md`, b3f9da4, before the closure changes) reached clk_core 35.7 MHz (50), clk_sram 102.9
    (150) and clk_tx 50.8 (125) at best. The closure RTL was the second attempt at each clock, the crossbar's
    per-port capture with the SRAM link stages the third, the kept synchronizers with the global SRAM and TX
