@@ -70,7 +70,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 |---|---|
 | Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at 725367c, 68784b4, 7be3ed1 and 111ecb5: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
 | Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at 725367c, 68784b4, 7be3ed1 and 111ecb5 (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
-| Scenarios outside CI | `sim-host` and `sim-reset` passed on both forms on their branch before the merge (dc9711f), `sim-closure` on its branch (7196a38), `sim-lead` on its branch (834bff4, latency_count_end on the ASIC form only); none of them has run on main at the latest commit. `sim-burst` at 27c8c0f with the checker of f78c6a3: `first_burst` fails the 10 us rule on both forms (known issue 5), `first_burst_refill` fails the first-frame order on both forms (known issue 28), and `first_burst_ports` and `early_end` pass on both forms |
+| Scenarios outside CI | all five sets ran at 7058953 on both forms (`runs/sim-sets.md`). `sim-reset`, `sim-host` (`trace_wrap` included) and `sim-lead` pass; `latency_logger_phase` and `latency_logger_idle` count 5.693 and 5.597 us on the ASIC form and 6.008 and 5.920 us on the FPGA form. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep (48 of 49 and 140 of 145 steps, known issue 29). In `sim-burst`, `first_burst` fails the 10 us rule on both forms (known issue 5), `first_burst_refill` fails the first-frame order on both forms (known issue 28), and `first_burst_ports` and `early_end` pass, with the figures of 27c8c0f. None of the sets has run on the global buffer change of d88116e |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 111ecb5 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 111ecb5 |
@@ -79,7 +79,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 111ecb5); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 61,173 TRELLIS_COMB (73%), 39,442 TRELLIS_FF, 159 DP16KD, 712 TRELLIS_RAMW at 111ecb5, against 59,961 and 39,098 at 12e79b0 before the range reader's registers (run record Place and route 15); in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 111ecb5; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131); row 7, on `port_tx`'s rewritten `slot_open` line, is caught at 68784b4 |
-| CI | `.ci/run` passed at 111ecb5 in 13 min 25 s on a clean clone with an empty HOME, and at d2173f8 (later commits change documents only); it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run |
+| CI | `.ci/run` passed at d88116e in about 20 minutes on a clean clone with an empty HOME on a loaded machine (later commits change documents only), and at 111ecb5 in 13 min 25 s; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run |
 | Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`); range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
 | Full-size place and route | **not closed**: router1 routed the netlist of 111ecb5 on four seeds at 9300f2a with no overused wire and nextpnr's timing analysis met every clock and hold on seeds 1, 3 and 4 (clk_core 57.3, 53.0 and 56.2 MHz; seed 2 missed clk_tx at 124.6 MHz), but six global-buffer nets (clk_core, clk_tx, rgmii_rxc[1] and three reset trees) had no routing in those runs and in every earlier one (run record Place and route 16, known issue 2). The fix of d88116e, which puts every clock on a global line, has not been placed or routed; `make pnr` has not passed |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
@@ -264,3 +264,10 @@ come from `.ci/run` on a clean clone with an empty HOME.
     specification forbids. `first_burst_refill` shows it on port 1 at 27c8c0f (`runs/sim-burst.md`) and fails
     the checker's order rule. A fix needs a count of each port's ready first frames, so that the queue takes a
     request whenever fewer than eight wait, and it has not been made.
+29. **Phase sweep on the FPGA form.** `hold_phase` and `hold_phase_full` were placed at 7196a38, where the FPGA
+    form's first frame started 3.896 us after the request. It starts 4.000 us after it since the merge 437171b and
+    4.016 us since 7474b14, so the last trial reaches only -0.120 us, and `hold_phase` misses its first step and
+    `hold_phase_full` its first five on ports 1 and 3 (`runs/sim-sets.md`). Every other check of those runs
+    passes. Port 3's steps fall on an 8 ns grid on the FPGA form, so more trials cannot reach its first step of
+    `hold_phase_full`. The scenarios have not been changed. The specification's section The 10 us rule still
+    gives the FPGA read lead figures of before 7474b14 (5.984 and 5.888 us against 6.008 and 5.920).
