@@ -165,12 +165,26 @@ module history_banks_fpga
     assign bank_up[b]        = link_up && !draining;
   end
 
+  // SRAM reset distribution
+  // The domain reset reaches the controller and each data part through flip-flops of their own: one for the
+  // controller and one per link stage on the way to each data part, which the placer puts beside their loads.
+  // A copy is cleared together with the one before it and released one clk_sram cycle after it, so no reset
+  // net has to cross the die within one cycle (run record Place and route 17, where the direct net from the
+  // synchronizer to a data part took 7.2 ns of routing against the 6.67 ns period). The controller leaves reset
+  // one cycle after the domain's synchronizer and a data part LINK_STAGES cycles after it. The controller
+  // issues nothing until both parts' up flags have come back through the links, so the later release of a
+  // part is never seen by a command.
+  logic                  controller_rst_n;
+  logic [1:0]            part_rst_n;
+
+  (* keep *) FD1S3DX u_reset_controller (.CD(!rst_sram_n), .D(1'b1), .CK(clk_sram), .Q(controller_rst_n));
+
   // controller, address and control pins (bank 4)
   sram_nobl_ctrl #(.DEPTH_LOG2(FIFO_LOG2), .LINK_STAGES(LINK_STAGES)) u_controller (
     .clk           (clk),
     .rst_n         (rst_n),
     .clk_sram      (clk_sram),
-    .rst_sram_n    (rst_sram_n),
+    .rst_sram_n    (controller_rst_n),
     .cmd_valid     (held_valid),
     .cmd_write     (held_write),
     .cmd_addr      (held_addr),
@@ -197,18 +211,23 @@ module history_banks_fpga
     logic [LINK_STAGES:0] write_stage;
     logic [LINK_STAGES:0] bank_stage;
     logic [LINK_STAGES:0] up_stage;
+    logic [LINK_STAGES:0] reset_stage;
 
+    assign reset_stage[0] = rst_sram_n;
     assign valid_stage[0] = strobe_valid[p];
     assign write_stage[0] = strobe_write[p];
     assign bank_stage[0]  = strobe_bank[p];
     assign up_stage[0]    = part_up[p];
 
     for (genvar k = 1; k <= LINK_STAGES; k++) begin : g_stage
-      (* keep *) FD1S3DX u_valid (.CD(!rst_sram_n), .D(valid_stage[k-1]), .CK(clk_sram), .Q(valid_stage[k]));
-      (* keep *) FD1S3DX u_write (.CD(!rst_sram_n), .D(write_stage[k-1]), .CK(clk_sram), .Q(write_stage[k]));
-      (* keep *) FD1S3DX u_bank  (.CD(!rst_sram_n), .D(bank_stage[k-1]),  .CK(clk_sram), .Q(bank_stage[k]));
-      (* keep *) FD1S3DX u_up    (.CD(!rst_sram_n), .D(up_stage[k-1]),    .CK(clk_sram), .Q(up_stage[k]));
+      (* keep *) FD1S3DX u_reset (.CD(!reset_stage[k-1]), .D(1'b1), .CK(clk_sram), .Q(reset_stage[k]));
+      (* keep *) FD1S3DX u_valid (.CD(!reset_stage[k]), .D(valid_stage[k-1]), .CK(clk_sram), .Q(valid_stage[k]));
+      (* keep *) FD1S3DX u_write (.CD(!reset_stage[k]), .D(write_stage[k-1]), .CK(clk_sram), .Q(write_stage[k]));
+      (* keep *) FD1S3DX u_bank  (.CD(!reset_stage[k]), .D(bank_stage[k-1]),  .CK(clk_sram), .Q(bank_stage[k]));
+      (* keep *) FD1S3DX u_up    (.CD(!reset_stage[k]), .D(up_stage[k-1]),    .CK(clk_sram), .Q(up_stage[k]));
     end
+
+    assign part_rst_n[p] = reset_stage[LINK_STAGES];
 
     assign link_valid[p] = valid_stage[LINK_STAGES];
     assign link_write[p] = write_stage[LINK_STAGES];
@@ -222,7 +241,7 @@ module history_banks_fpga
     .rst_n        (rst_n),
     .clk_sram     (clk_sram),
     .clk_sram_pin (clk_sram_pin),
-    .rst_sram_n   (rst_sram_n),
+    .rst_sram_n   (part_rst_n[0]),
     .write_valid  ({write_valid[1][0], write_valid[0][0]}),
     .write_data   ({write_half[1][0], write_half[0][0]}),
     .write_up     ({write_up[1][0], write_up[0][0]}),
@@ -244,7 +263,7 @@ module history_banks_fpga
     .rst_n        (rst_n),
     .clk_sram     (clk_sram),
     .clk_sram_pin (clk_sram_pin),
-    .rst_sram_n   (rst_sram_n),
+    .rst_sram_n   (part_rst_n[1]),
     .write_valid  ({write_valid[1][1], write_valid[0][1]}),
     .write_data   ({write_half[1][1], write_half[0][1]}),
     .write_up     ({write_up[1][1], write_up[0][1]}),

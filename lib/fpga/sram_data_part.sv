@@ -42,7 +42,8 @@ module sram_data_part
 
   // The FIFOs take the SRAM reset through a flip-flop of this part, so that
   // synthesis cannot merge their reset synchronizers with those of the other
-  // parts across the die. It releases them one cycle after the controller's.
+  // parts across the die. It releases them one cycle after the part's own
+  // reset, which comes through the link stages' reset copies.
   logic fifo_rst_n;
 
   (* keep *) FD1S3DX u_reset (.CD(!rst_sram_n), .D(1'b1), .CK(clk_sram), .Q(fifo_rst_n));
