@@ -61,12 +61,13 @@ module egress_cap
     end
 
   // round robin from the ports above the last one granted in each class
+  // Each bit of a choice is written out as a sum of products of the candidates and the round-robin mask, with
+  // no priority chain, so that the choice is two or three LUT levels deep (run record Place and route 17,
+  // where the chained form took 11 LUT levels from the request registers into the grant registers).
   function automatic logic [CLIENT_PORTS-1:0] lowest(input logic [CLIENT_PORTS-1:0] candidates);
     logic [CLIENT_PORTS-1:0] chosen;
-    chosen = '0;
-    for (int p = CLIENT_PORTS - 1; p >= 0; p--)
-      if (candidates[p])
-        chosen = CLIENT_PORTS'(1) << p;
+    for (int p = 0; p < CLIENT_PORTS; p++)
+      chosen[p] = candidates[p] && (candidates & ((CLIENT_PORTS'(1) << p) - 1'b1)) == '0;
     return chosen;
   endfunction
 
@@ -81,7 +82,9 @@ module egress_cap
 
   function automatic logic [CLIENT_PORTS-1:0] pick(input logic [CLIENT_PORTS-1:0] candidates,
                                                    input logic [CLIENT_PORTS-1:0] above);
-    return (candidates & above) != '0 ? lowest(candidates & above) : lowest(candidates);
+    logic [CLIENT_PORTS-1:0] upper;
+    upper = candidates & above;
+    return lowest(upper) | (upper == '0 ? lowest(candidates) : '0);
   endfunction
 
   // decision
@@ -98,17 +101,14 @@ module egress_cap
 
   assign open = !level[LEVEL_W-1] && quiet == '0;
 
+  logic [CLIENT_PORTS-1:0] pick_first;
+  logic [CLIENT_PORTS-1:0] pick_cont;
+
   always_comb begin
-    choice       = '0;
-    choice_first = 1'b0;
-    if (open) begin
-      if (req_first != '0) begin
-        choice       = pick(req_first, above_first);
-        choice_first = 1'b1;
-      end else begin
-        choice = pick(req_cont, above_cont);
-      end
-    end
+    pick_first   = pick(req_first, above_first);
+    pick_cont    = pick(req_cont, above_cont);
+    choice_first = open && req_first != '0;
+    choice       = {CLIENT_PORTS{open}} & (req_first != '0 ? pick_first : pick_cont);
   end
 
   // charge
