@@ -1107,6 +1107,13 @@ block RAMs, take all eight. The SRAM clock, the SRAM pin clock, the TXC copy and
 flip-flops, distributed RAM and I/O cells and take four of lines 8 to 15 through global buffers (DCCA)
 instantiated in the FPGA top, which nextpnr routes after the buffers that it inserts itself. A check of the
 routed netlist fails when a global buffer's net uses any wire of general routing or has no routing.
+The SRAM domain's reset reaches its two data parts, which lie at the edges of the die, through one flip-flop per
+link stage, and its controller through one flip-flop of its own. Each is cleared together with the one before it
+and released one SRAM cycle after it, so no reset net crosses the die within the 6.67 ns period. The controller
+therefore leaves reset one SRAM cycle after the domain's synchronizer, each data part two cycles after it and the
+SRAM side of the data parts' FIFOs three cycles after it. The controller issues nothing until both parts' up
+flags have come back through the link stages, so no command meets a data part in reset. The ASIC form has no
+such copies; its reset tree is built in layout.
 Synchronizers, the ports' copies of the microsecond count and the cap's link registers are kept apart in
 synthesis, which would otherwise merge equal registers of different units into one flip-flop whose loads span
 the die.
