@@ -224,7 +224,12 @@ module history_banks_fpga
       (* keep *) FD1S3DX u_valid (.CD(!reset_stage[k]), .D(valid_stage[k-1]), .CK(clk_sram), .Q(valid_stage[k]));
       (* keep *) FD1S3DX u_write (.CD(!reset_stage[k]), .D(write_stage[k-1]), .CK(clk_sram), .Q(write_stage[k]));
       (* keep *) FD1S3DX u_bank  (.CD(!reset_stage[k]), .D(bank_stage[k-1]),  .CK(clk_sram), .Q(bank_stage[k]));
-      (* keep *) FD1S3DX u_up    (.CD(!reset_stage[k]), .D(up_stage[k-1]),    .CK(clk_sram), .Q(up_stage[k]));
+      // The service flag runs the other way, and its stage k shares a slice with the strobes' stage
+      // LINK_STAGES + 1 - k at the fixed sites of the floorplan, so it takes that stage's reset: the two
+      // flip-flops of a slice share one set/reset. Every link register holds 0 and is fed 0 when it is
+      // released, so the order of the releases does not matter.
+      (* keep *) FD1S3DX u_up    (.CD(!reset_stage[LINK_STAGES + 1 - k]), .D(up_stage[k-1]), .CK(clk_sram),
+                                  .Q(up_stage[k]));
     end
 
     assign part_rst_n[p] = reset_stage[LINK_STAGES];
