@@ -263,7 +263,14 @@ come from `.ci/run` on a clean clone with an empty HOME.
     during that drain is left to the round-robin scan, and a later request can overtake it, which the
     specification forbids. `first_burst_refill` shows it on port 1 at 27c8c0f (`runs/sim-burst.md`) and fails
     the checker's order rule. A fix needs a count of each port's ready first frames, so that the queue takes a
-    request whenever fewer than eight wait, and it has not been made.
+    request whenever fewer than eight wait. One such queue, which refills from the frames waiting outside it and
+    keeps the place of a replaced request until the front reaches it, passed CI and `first_burst_refill` on
+    both forms, but an independent review of its specification and new directed cases of the session engine
+    bench found that those stale places let the front leave a full queue with only seven live frames, so a later
+    request overtakes an earlier one that found seven waiting, and that a 4-bit generation can wrap while the
+    front is held, so it is not in the design. The specification's section The 10 us rule also still says that
+    first frames of one port are served in request order, which section First and continuation frames does not
+    promise beyond eight waiting.
 29. **Phase sweep on the FPGA form.** `hold_phase` and `hold_phase_full` were placed at 7196a38, where the FPGA
     form's first frame started 3.896 us after the request. It starts 4.000 us after it since the merge 437171b and
     4.016 us since 7474b14, so the last trial reaches only -0.120 us, and `hold_phase` misses its first step and
