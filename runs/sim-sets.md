@@ -117,3 +117,15 @@ The FPGA form starts the two frames at 595.391 and 596.351 us.
 The full-length runs, the netlist run, the unit testbenches, `make model`, `make mutant-unit` and the CI
 stages were not run at 7058953. The scenarios at the earlier commits of the table were run with the testbench
 and file lists of those commits and the scenario files and checker of 7058953.
+
+## 353fd73
+
+The five sets ran again at 353fd73, which adds the global buffers of d88116e, the SRAM reset copies of
+77defc3 and the cap's flat choice of 74fcd68, in the same way (`make -k -j3`, `OMP_NUM_THREADS=1`, one build
+directory), in 466, 3,791, 1,455, 395 and 252 s. Every scenario gives the result and the longest counted wait
+of the table above on both forms, to the nanosecond: the same passes, the FPGA form's phase sweeps of
+`hold_phase` and `hold_phase_full` fail with 48 of 49 and 140 of 145 steps on ports 1 and 3, `first_burst`
+fails the 10 us rule (10.784 and 15.392 us) and `first_burst_refill` the first-frame order on both forms. The
+reset copies delay the release of the FPGA form's SRAM controller and data parts by one to three SRAM cycles,
+which no figure shows. 7561723, which changes only which reset the SRAM link registers' service flag takes,
+has not run the sets.
