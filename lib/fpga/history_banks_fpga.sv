@@ -179,10 +179,16 @@ module history_banks_fpga
 
   (* keep *) FD1S3DX u_reset_controller (.CD(!rst_sram_n), .D(1'b1), .CK(clk_sram), .Q(controller_rst_n));
 
+  // The controller's command FIFOs take the core reset through a core flip-flop beside the controller for the
+  // same reason as the data parts' FIFOs (sram_data_part.sv).
+  logic controller_core_rst_n;
+
+  (* keep *) FD1S3DX u_core_reset_controller (.CD(!rst_n), .D(1'b1), .CK(clk), .Q(controller_core_rst_n));
+
   // controller, address and control pins (bank 4)
   sram_nobl_ctrl #(.DEPTH_LOG2(FIFO_LOG2), .LINK_STAGES(LINK_STAGES)) u_controller (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (controller_core_rst_n),
     .clk_sram      (clk_sram),
     .rst_sram_n    (controller_rst_n),
     .cmd_valid     (held_valid),

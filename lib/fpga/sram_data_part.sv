@@ -48,10 +48,19 @@ module sram_data_part
 
   (* keep *) FD1S3DX u_reset (.CD(!rst_sram_n), .D(1'b1), .CK(clk_sram), .Q(fifo_rst_n));
 
+  // The FIFOs' core sides take the core reset through a flip-flop of this part as well, released one core cycle
+  // after the core's. Each FIFO combines its two sides' resets into the asynchronous input of both of its reset
+  // synchronizers, and with the core reset arriving from the middle of the die that input reached the SRAM
+  // side's synchronizer 7.5 to 8.6 ns after the core reset's edge, against the 6.67 ns bound of the crossing
+  // check (run record Place and route 18). With both copies here, the combined reset stays inside the part.
+  logic core_rst_n;
+
+  (* keep *) FD1S3DX u_core_reset (.CD(!rst_n), .D(1'b1), .CK(clk), .Q(core_rst_n));
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(DEPTH_LOG2)) u_xfifo_write (
       .wclk    (clk),
-      .wrst_n  (rst_n),
+      .wrst_n  (core_rst_n),
       .w_valid (write_valid[b]),
       .w_ready (write_ready[b]),
       .w_data  (write_data[b]),
@@ -71,7 +80,7 @@ module sram_data_part
       .w_ready (capture_room[b]),
       .w_data  (capture),
       .rclk    (clk),
-      .rrst_n  (rst_n),
+      .rrst_n  (core_rst_n),
       .r_valid (read_valid[b]),
       .r_ready (read_ready[b]),
       .r_data  (read_data[b]),
