@@ -39,7 +39,7 @@ MUTANT_CASES := smoke errors gap pacing_request_phase reset_core
 # first-frame latency with the read lead and the logger, on both forms, outside CI
 LEAD_CASES := latency_count_end latency_logger_phase latency_logger_idle
 
-.PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history unit-timebase unit-header mutant-history sim sim-fpga sim-asic sim-host sim-reset sim-closure sim-burst sim-lead \
+.PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history unit-timebase unit-platform unit-header mutant-history sim sim-fpga sim-asic sim-host sim-reset sim-closure sim-burst sim-lead \
         four-state synth pack pins \
         pnr pnr-seeds hold-probe bit crossings model mutants mutant-sim mutant-pins mutant-port mutant-port-build mutant-unit \
         long long-asic long-fpga netlist-smoke \
@@ -49,7 +49,7 @@ all: test
 
 test: ci
 
-ci: lint ref-test tb-selftest unit-history unit-timebase sim four-state pack pins mutants
+ci: lint ref-test tb-selftest unit-history unit-timebase unit-platform sim four-state pack pins mutants
 	@echo "ci: all stages passed"
 
 # lint
@@ -87,6 +87,11 @@ unit-history:
 # every Gray value of the time base's TX copy, and a planted fault (about a minute)
 unit-timebase:
 	bash tb/unit/timebase/run.sh $(BUILD)/unit/timebase
+
+# the platform benches (crossing FIFO, clock and reset, host unit, counter bank, device cell models) on both
+# forms, and their planted faults (about four minutes)
+unit-platform:
+	PLATFORM_BUILD=$(BUILD)/unit/platform bash tb/unit/platform/run.sh
 
 # the header writer's unit run, outside CI (about six minutes)
 unit-header:

@@ -166,10 +166,8 @@ module clock_reset #(
 
   // domain resets
   logic a_domains_n;
-  logic b_domains_n;
 
   assign a_domains_n = button_n && pll_a_lock && pll_a_ready;
-  assign b_domains_n = button_n && pll_b_lock && pll_b_ready;
 
   reset_sync u_reset_core (
     .clk    (clk_core),
@@ -183,15 +181,51 @@ module clock_reset #(
     .rst_n  (rst_hk_n)
   );
 
+  // The SRAM and TX synchronizers take their asynchronous input from one core flip-flop each, never from a
+  // gate: pll_a_ready and held[1] change on the same edge, and a gate of the two can pulse low between them. A
+  // lost lock or the button sets both flip-flops of a domain at once. They run on the core clock, not the
+  // housekeeping clock, which stands still while the button is held; the core clock's edges include every
+  // housekeeping edge. The second flip-flop has no gate before it and holds the request high-true, so that the
+  // synchronizer's set/reset input is its output with no inverter between them. On the FPGA form the two then
+  // stand at fixed sites side by side, because a core source reached the SRAM synchronizer through a gate 6.90
+  // to 8.99 ns after its edge, against the crossing check's 6.67 ns (run record Place and route 18).
+  logic a_lock_n;
+  logic b_lock_n;
+  logic sram_down;
+  logic tx_down;
+  logic sram_reset;
+  logic tx_reset;
+
+  assign a_lock_n = button_n && pll_a_lock;
+  assign b_lock_n = button_n && pll_b_lock;
+
+  always_ff @(posedge clk_core or negedge a_lock_n)
+    if (!a_lock_n) begin
+      sram_down  <= 1'b1;
+      sram_reset <= 1'b1;
+    end else begin
+      sram_down  <= !pll_a_ready || held[1];
+      sram_reset <= sram_down;
+    end
+
+  always_ff @(posedge clk_core or negedge b_lock_n)
+    if (!b_lock_n) begin
+      tx_down  <= 1'b1;
+      tx_reset <= 1'b1;
+    end else begin
+      tx_down  <= !pll_b_ready || held[2];
+      tx_reset <= tx_down;
+    end
+
   reset_sync u_reset_sram (
     .clk    (clk_sram),
-    .arst_n (a_domains_n && !held[1]),
+    .arst_n (!sram_reset),
     .rst_n  (rst_sram_n)
   );
 
   reset_sync u_reset_tx (
     .clk    (clk_tx),
-    .arst_n (b_domains_n && !held[2]),
+    .arst_n (!tx_reset),
     .rst_n  (rst_tx_n)
   );
 
