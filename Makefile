@@ -217,13 +217,19 @@ pnr: $(BUILD)/pnr/seed$(SEED)/retx.config
 	python3 scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/report.json --netlist $(BUILD)/pnr/seed$(SEED)/retx_pnr.json \
 	  --table $(BUILD)/pnr/seed$(SEED)/crossings.md
 
+# every seed, with the clock route and crossing checks of each; any failure fails the target
 pnr-seeds:
 	$(MAKE) -k -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/retx.config) || true
 	python3 scripts/pnr_summary.py $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)) | tee $(BUILD)/pnr/summary.md; \
 	  status=$${PIPESTATUS[0]}; \
 	  for seed in $(SEEDS); do \
 	    python3 scripts/check_clock_routes.py $(BUILD)/pnr/seed$$seed/retx_routed.json \
-	      --table $(BUILD)/pnr/seed$$seed/clock_routes.md | tail -1 || status=1; \
+	      --table $(BUILD)/pnr/seed$$seed/clock_routes.md > $(BUILD)/pnr/seed$$seed/clock_routes.log || status=1; \
+	    tail -1 $(BUILD)/pnr/seed$$seed/clock_routes.log; \
+	    python3 scripts/check_crossings.py $(BUILD)/pnr/seed$$seed/report.json \
+	      --netlist $(BUILD)/pnr/seed$$seed/retx_pnr.json --table $(BUILD)/pnr/seed$$seed/crossings.md \
+	      > $(BUILD)/pnr/seed$$seed/crossings.log || status=1; \
+	    grep -E '^(ERROR|crossings:)' $(BUILD)/pnr/seed$$seed/crossings.log; \
 	  done; exit $$status
 
 # nextpnr's hold analysis on a probe whose delayed clock it must report, and the summary failing on it

@@ -1114,6 +1114,15 @@ therefore leaves reset one SRAM cycle after the domain's synchronizer, each data
 SRAM side of the data parts' FIFOs three cycles after it. The controller issues nothing until both parts' up
 flags have come back through the link stages, so no command meets a data part in reset. The ASIC form has no
 such copies; its reset tree is built in layout.
+On the FPGA, the core side of each data part's and of the controller's command FIFOs takes the core reset through
+a core flip-flop of that part or of the controller, released one core cycle after the core's own reset, so that a
+FIFO's joint reset is made beside the FIFO from two flip-flops that lie beside it.
+The SRAM and TX synchronizers take their asynchronous input from one core flip-flop each, in both forms. Two core
+flip-flops in a row carry a request (PLL not yet ready, or the domain's reset request) high-true, and a lost lock
+of the domain's PLL or the button sets both at once. The synchronizer's set/reset input is therefore never a gate
+of several signals that change on one edge, and a request reaches the domain two core cycles later than a gate
+would carry it, well inside the 1.28 us for which the sequencer holds it. On the FPGA the SRAM synchronizer and
+its flip-flop stand at fixed sites beside the controller (section Floorplan).
 Synchronizers, the ports' copies of the microsecond count and the cap's link registers are kept apart in
 synthesis, which would otherwise merge equal registers of different units into one flip-flop whose loads span
 the die.
@@ -1640,8 +1649,13 @@ and set/reset and as slices for each clock enable.
 SRAM 0's eight link registers are placed at fixed sites, because the placer left one of their three hops across
 the whole die. The tile at x 69, y 86 holds the first strobe stage and the second stage of the service flag, and
 the tile at x 40, y 86 the second strobe stage and the first flag stage, so each hop spans about a third of the
-way from the controller (x 92 and beyond) to the data part (x 20 and below). The script ends the run when a
-fixed cell is not in the design.
+way from the controller (x 92 and beyond) to the data part (x 20 and below). The SRAM domain's reset
+synchronizer stands in slice A of the tile at x 104, y 78, beside the controller's reset copy and the first link
+reset stages, its only loads, and the core flip-flop that drives its set/reset input (section Domain resets) in
+slice A of the tile at x 104, y 77, so that the core-to-SRAM crossing is one short net. The script finds these
+three cells by their connections, as the only SRAM-clocked flip-flops whose set/reset comes straight from a
+core-clocked flip-flop, and ends the run unless it finds exactly one such flip-flop driving two. The script ends
+the run when a fixed cell is not in the design.
 
 PLL settings
 ~~~~~~~~~~~~
