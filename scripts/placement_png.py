@@ -2,17 +2,38 @@
 """Draw a small occupancy map of a placement from nextpnr's --placed-svg output,
 or from a placement list (fpga/placement_list.py, one "cell type bel" per line).
 
-Usage: placement_png.py PLACED_SVG|PLACEMENT_TXT OUT_PNG [COLUMNS ROWS]
+Usage: placement_png.py PLACED_SVG|PLACEMENT_TXT OUT_PNG [COLUMNS ROWS] [--regions FLOORPLAN_PY]
 Each pixel block is one tile of the device grid, shaded by the share of its
 used bels (white empty, dark red full). From a placement list the share is
 that of the tile's eight LUT positions, and the range readers' share is drawn
-in blue. Fails when the input holds no used bel."""
+in blue. With --regions, the outline of every region of the floorplan script
+is drawn in green. Fails when the input holds no used bel, or when the
+floorplan script names no region."""
+
 import re
 import struct
 import sys
 import zlib
 
 RECT = re.compile(r'<rect x="([\d.]+)" y="([\d.]+)" width="[\d.]+" height="[\d.]+" stroke="[^"]*" fill="([^"]*)"/>')
+
+REGION = re.compile(r'^\s*\("(\w+)", \((\d+), (\d+), (\d+), (\d+)\),', re.M)
+
+
+def regions_of(path):
+    boxes = [tuple(int(value) for value in match[1:]) for match in REGION.findall(open(path).read())]
+    if not boxes:
+        sys.exit(f"placement_png.py: no region in {path}")
+    return boxes
+
+
+def outline(pixels, boxes, scale):
+    for x0, y0, x1, y1 in boxes:
+        for y in range(y0 * scale, (y1 + 1) * scale):
+            for x in range(x0 * scale, (x1 + 1) * scale):
+                edge = y in (y0 * scale, (y1 + 1) * scale - 1) or x in (x0 * scale, (x1 + 1) * scale - 1)
+                if edge:
+                    pixels[y][3 * x:3 * x + 3] = [0, 150, 0]
 
 
 def write_png(path, width, height, pixels):
@@ -29,11 +50,16 @@ def write_png(path, width, height, pixels):
 
 
 def main(argv):
+    boxes = []
+    if "--regions" in argv:
+        index = argv.index("--regions")
+        boxes = regions_of(argv[index + 1])
+        argv = argv[:index] + argv[index + 2:]
     if len(argv) < 3:
-        sys.exit("usage: placement_png.py PLACED_SVG OUT_PNG [COLUMNS ROWS]")
+        sys.exit("usage: placement_png.py PLACED_SVG OUT_PNG [COLUMNS ROWS] [--regions FLOORPLAN_PY]")
     columns, rows = (int(argv[3]), int(argv[4])) if len(argv) > 4 else (127, 96)
     if argv[1].endswith(".txt"):
-        draw_list(argv[1], argv[2], columns, rows)
+        draw_list(argv[1], argv[2], columns, rows, boxes)
         return
     text = open(argv[1]).read()
     size = re.search(r'viewBox="0 0 ([\d.]+) ([\d.]+)"', text)
@@ -64,12 +90,13 @@ def main(argv):
                 colour = (255 - int(115 * share), 255 - int(235 * share), 255 - int(235 * share))
             line.extend(colour * scale)
         for _ in range(scale):
-            pixels.append(line)
+            pixels.append(list(line))
+    outline(pixels, boxes, scale)
     write_png(argv[2], columns * scale, rows * scale, pixels)
     print(f"{argv[2]}: {columns} x {rows} tiles")
 
 
-def draw_list(path, out, columns, rows):
+def draw_list(path, out, columns, rows, boxes):
     logic = [[0] * columns for _ in range(rows)]
     reader = [[0] * columns for _ in range(rows)]
     for line in open(path):
@@ -97,7 +124,8 @@ def draw_list(path, out, columns, rows):
                       255 - int(235 * other))
             line.extend(tuple(max(0, value) for value in colour) * scale)
         for _ in range(scale):
-            pixels.append(line)
+            pixels.append(list(line))
+    outline(pixels, boxes, scale)
     write_png(out, columns * scale, rows * scale, pixels)
     print(f"{out}: {columns} x {rows} tiles")
 
