@@ -129,3 +129,15 @@ fails the 10 us rule (10.784 and 15.392 us) and `first_burst_refill` the first-f
 reset copies delay the release of the FPGA form's SRAM controller and data parts by one to three SRAM cycles,
 which no figure shows. 7561723, which changes only which reset the SRAM link registers' service flag takes,
 has not run the sets.
+
+## c385a96
+
+The five sets ran at c385a96 (the core-reset copies of b08932d and the SRAM and TX synchronizers' core
+flip-flops) on a clean clone in the same way, in 651, 3,606, 1,537, 403 and 263 s, beside four
+place-and-route runs. Every scenario again gives the result and the longest counted wait of 353fd73 on both
+forms: `sim-reset`, `sim-host` and `sim-lead` pass (`latency_logger_phase` and `latency_logger_idle` 5.693 and
+5.597 us on the ASIC form, 6.008 and 5.920 us on the FPGA form), `sim-closure` fails only the FPGA form's phase
+sweeps (48 of 49 and 140 of 145 steps on ports 1 and 3), `first_burst` fails the 10 us rule (10.784 and
+15.392 us) and `first_burst_refill` the first-frame order on both forms. The SRAM and TX domain resets now
+follow a request two core cycles later than before, which no figure shows; the five domain reset scenarios
+pass on both forms.
