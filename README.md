@@ -42,7 +42,8 @@ The tools are those of the chip machine image: yosys with `read_slang`, nextpnr-
 Icarus Verilog, g++ and Python 3. `rumur` (Debian package) is needed for `make model` only.
 
 ```
-make test                # what CI runs: lint, reference tests, scenarios, four-state run, synthesis, pack, pins, planted faults
+make test                # what CI runs: lint, reference tests, unit benches, scenarios, four-state run, synthesis, pack, pins, planted faults
+make pnr-seeds           # place and route on four seeds, with the clock route and crossing checks of each, outside CI
 make model               # the Murphi models, outside CI
 make unit-header         # the header writer's unit testbench and planted faults, outside CI
 make sim-host            # the ecc, mdio, trace_capture, counters and trace_wrap scenarios on both forms
@@ -68,20 +69,20 @@ come from `.ci/run` on a clean clone with an empty HOME.
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at 111ecb5, d88116e, 77defc3, 353fd73 and 6d3b1ed: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at 111ecb5, d88116e, 77defc3, 353fd73 and 6d3b1ed (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
-| Scenarios outside CI | all five sets ran at 353fd73 on both forms (`runs/sim-sets.md`, section 353fd73) with the same results and figures as at 7058953: `sim-reset`, `sim-host` (`trace_wrap` included) and `sim-lead` pass; `latency_logger_phase` and `latency_logger_idle` count 5.693 and 5.597 us on the ASIC form and 6.008 and 5.920 us on the FPGA form. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep (48 of 49 and 140 of 145 steps, known issue 29). In `sim-burst`, `first_burst` fails the 10 us rule on both forms (known issue 5), `first_burst_refill` fails the first-frame order on both forms (known issue 28), and `first_burst_ports` and `early_end` pass. 7561723 changed only which reset the SRAM link registers' service flag takes after 353fd73; the sets have not run on it |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
+| Scenarios outside CI | all five sets ran at c385a96 on both forms and gave exactly the results and figures that they gave at 353fd73 (`runs/sim-sets.md`, section 353fd73): `sim-reset`, `sim-host` (`trace_wrap` included) and `sim-lead` pass; `latency_logger_phase` and `latency_logger_idle` count 5.693 and 5.597 us on the ASIC form and 6.008 and 5.920 us on the FPGA form. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep (48 of 49 and 140 of 145 steps, known issue 29). In `sim-burst`, `first_burst` fails the 10 us rule on both forms (10.784 and 15.392 us counted, known issue 5), `first_burst_refill` fails the first-frame order on both forms (known issue 28), and `first_burst_ports` and `early_end` pass |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 111ecb5 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 111ecb5 |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform, DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock and reset, host unit, counter bank and device model benches pass on both forms and all 17 planted faults are caught; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 111ecb5); budgets in doc/interface.rst, section I/O timing |
-| Synthesis and packing | 61,086 TRELLIS_COMB (73%), 39,447 TRELLIS_FF, 159 DP16KD, 712 TRELLIS_RAMW at 7561723 (run record Place and route 18), against 61,173 and 39,442 at 111ecb5; in CI |
+| Synthesis and packing | 61,196 TRELLIS_COMB (73%), 39,454 TRELLIS_FF, 159 DP16KD, 712 TRELLIS_RAMW at c385a96 (run record Place and route 19), against 61,086 and 39,447 at 7561723; in CI |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 111ecb5; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131); row 7, on `port_tx`'s rewritten `slot_open` line, is caught at 68784b4 |
-| CI | `.ci/run` passed at 6d3b1ed (the RTL of 7561723) on a clean clone with an empty HOME, on a machine shared with four place-and-route runs, and at 353fd73, 77defc3 and d88116e in about 20 minutes each (later commits change documents only); it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run |
+| CI | `.ci/run` passed at c385a96 in 994 s on a clean clone with an empty HOME, on a machine shared with four place-and-route runs, and before it at 6d3b1ed, 353fd73, 77defc3 and d88116e in about 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. Later commits change documents, run records, `scripts/placement_png.py` and the `pnr-seeds` target only |
 | Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | **timing met, crossing check failing**: at 7561723 every clock and hold are met on all four seeds with every net routed and every clock on the global network (clk_core 53.5, 59.0, 57.1 and 60.8 MHz; clk_sram 183.9 to 203.3; clk_tx 130.9 to 143.5; every RXC 154.9 or more; run record Place and route 18, with a placement picture), and `make bit` packs the committed seed's configuration. `make pnr` fails at the crossing check on every seed: 14 errors, all at the asynchronous reset inputs of SRAM-domain reset synchronizers driven from the core domain (6.90 to 8.99 ns against 6.67; known issue 2). Runs 16 and 17 had six global nets unrouted and the SRAM reset and the cap's choice on their worst paths |
+| Full-size place and route | **closed at c385a96 on the committed seed 4 and on seed 2**: every clock and hold met, every net routed, every clock on the global network, and the crossing check passing with 107 synchronizer instances and no error (seed 4: clk_core 58.5 MHz, clk_sram 199.6, clk_tx 141.6, every RXC 162.3 or more; seed 2: 56.6, 210.7, 137.5, 165.6); `make pnr` passes on seed 4 and `make bit` packs it. Seeds 1 and 3 miss clk_tx (115.9 and 116.0 MHz: port 4's slot logic, and the TX reset from a synchronizer placed in a corner of the die) with everything else met, crossings included. Run record Place and route 19, with a placement picture that outlines the floorplan's regions; known issue 2 |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form at cf17b8d: every frame bit for bit, buckets, cap window (51,479 of 51,538 bytes) and the 10 us rule pass, but egress is **3.869 Gb/s, below the 3.9 Gb/s check** (known issue 3); `long_wrap` and `long_pacing` pass on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; `long_full` and `long_pacing` on the FPGA form of cf17b8d had not finished (`runs/long-*.md`) |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
@@ -92,22 +93,32 @@ come from `.ci/run` on a clean clone with an empty HOME.
    requirements' estimate of 51,900 LUTs, and to 39,618 flip-flops. The range reader's sequence registers
    (41b552b) added about 648 LUT4, 264 carry cells and 520 flip-flops over the eight readers. At b3897b2 the eight range readers took 13,421 LUT4
    and 1,875 carry cells and the five client ports 10,250 LUT4. Block RAMs are 159 against 144.
-2. **Timing.** At 7561723 every clock and hold are met on all four seeds, with every net routed and every clock
-   on the global network (run record Place and route 18): clk_core 53.5 to 60.8 MHz, clk_sram 183.9 to 203.3,
-   clk_tx 130.9 to 143.5, every RXC 154.9 or more. The design is not closed, because the crossing check fails on
-   every seed with 14 errors, all at the asynchronous reset input of an SRAM-domain reset synchronizer driven
-   from the core domain: the joint resets of the controller's command FIFOs and of SRAM 1's data part FIFOs
-   (7.47 to 8.55 ns), which take the core reset through general routing, and the SRAM domain's own
-   synchronizer, whose input comes from the reset sequencer's core register (6.90 to 8.99 ns), against the
-   SRAM clock's 6.67 ns. The planned fix is a core-domain copy of the core reset inside each data part and the
-   controller, and the SRAM synchronizer placed beside its request register; it has not been made. The margins
-   are thin: clk_core 7 to 22% (a range reader spread across the die is the worst path), clk_tx 5 to 15% (the
-   egress cap's choice or a port's TX side), short of the third asked of a unit out of context. On the way,
-   run 16's figures (9300f2a) were found to have six global nets unrouted (only global lines 0 to 7 reach block
-   RAM clocks and set/reset inputs; `scripts/check_clock_routes.py` now fails such a run), d88116e moved four
-   clocks to DCCAs of the netlist and the resets to general routing, run 17 (b133472) then missed clk_sram on
-   the SRAM reset net and clk_tx on the cap's chained choice, and 77defc3, 74fcd68 and 7561723 fixed those
-   (run records Place and route 17 and 18).
+2. **Timing.** At c385a96 the design closes on the committed seed 4 and on seed 2: every clock and hold are
+   met, every net is routed, every clock is on the global network, and the crossing check passes with every
+   crossing synchronized and within its bound (run record Place and route 19). `make pnr` passes on seed 4 and
+   `make bit` packs it. Seed 4: clk_core 58.5 MHz, clk_sram 199.6, clk_tx 141.6, every RXC 162.3 or more;
+   seed 2: 56.6, 210.7, 137.5 and 165.6. Seed 1 misses clk_tx at 115.9 MHz against 125 (port 4's slot read
+   address and first-slot choice, 8 LUT levels and 6.61 ns of routing, with cells of port 4's TX logic placed
+   outside its region), and seed 3 at 116.0 MHz (the TX domain's reset, whose synchronizer the placer put in the
+   die's top left corner beside its new source flip-flop, 7.76 ns of routing to port 3's hold crossing);
+   both meet every other clock, hold and crossing. Fixed sites for the TX synchronizer in the middle of the TX
+   side, as the SRAM one has, are the next step and have not been made. The margins are thin:
+   clk_core 13 to 17% on the seeds that close (a range reader's length into its issue limit on seed 2, the
+   session engine's result into its cancel register on seed 4, 14 ns of routing each), clk_tx 10 to 13% (the
+   cap's choice, a port's slot logic), short of the third asked of a unit out of context. The closest crossing is
+   a receive side's reset synchronizer, fed from the reset sequencer through a gate with the button (7.66 ns
+   against 8.00 on seed 4, port 0). Router1 took 6,457 to 13,052 s per seed, against 2,572 to 3,733 s at 7561723.
+   At 7561723 (run record Place and route 18) every clock and hold were met on all four seeds, and the crossing
+   check failed with 14 errors at SRAM-domain reset synchronizers: the joint resets of the controller's
+   command FIFOs and of SRAM 1's data part FIFOs took the core reset from the middle of the die, and the SRAM
+   synchronizer's input was a gate of core registers with the synchronizer placed at the die's bottom edge.
+   b08932d gave each data part and the controller a core flip-flop copy of the core reset, and c385a96 feeds
+   the SRAM and TX synchronizers from one core flip-flop each, with the SRAM synchronizer at fixed sites beside
+   the controller. On the way, run 16's figures (9300f2a) were found to have six global nets unrouted (only
+   global lines 0 to 7 reach block RAM clocks and set/reset inputs; `scripts/check_clock_routes.py` now fails
+   such a run), d88116e moved four clocks to DCCAs of the netlist and the resets to general routing, run 17
+   (b133472) then missed clk_sram on the SRAM reset net and clk_tx on the cap's chained choice, and 77defc3,
+   74fcd68 and 7561723 fixed those (run records Place and route 17 and 18).
    Before router1: no commit met every clock, and the closure RTL had not routed. The last routed run
    (`runs/pnr-10.md`, b3f9da4, before the closure changes) reached clk_core 35.7 MHz (50), clk_sram 102.9
    (150) and clk_tx 50.8 (125) at best. The closure RTL was the second attempt at each clock, the crossbar's
@@ -276,7 +287,14 @@ come from `.ci/run` on a clean clone with an empty HOME.
     request overtakes an earlier one that found seven waiting, and that a 4-bit generation can wrap while the
     front is held, so it is not in the design. The specification's section The 10 us rule also still says that
     first frames of one port are served in request order, which section First and continuation frames does not
-    promise beyond eight waiting.
+    promise beyond eight waiting. A further version removes each place as its frame stops being ready and links
+    the frames beyond the eight places into a list per port in acceptance order. On its branch (d635de1) the
+    session engine bench passes all 24 cases with 34 planted faults caught, the CI scenarios pass, and
+    `first_burst_refill` and `first_burst_ports` pass on both forms, but `first_burst` keeps the misses that it had on
+    that branch before the list, now with no order violation (1 and 15 of 120 over 10 us), which places their cause in the dispatch period (known issue
+    5), not in the order. An independent review of its specification found twelve faults, among them a bucket
+    discard that holds the port's dispatch turn, TX recovery that restores first frames behind later requests,
+    and a port drop with frames on the list, so it is not in the design.
 29. **Phase sweep on the FPGA form.** `hold_phase` and `hold_phase_full` were placed at 7196a38, where the FPGA
     form's first frame started 3.896 us after the request. It starts 4.000 us after it since the merge 437171b and
     4.016 us since 7474b14, so the last trial reaches only -0.120 us, and `hold_phase` misses its first step and
