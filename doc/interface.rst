@@ -434,8 +434,8 @@ Register map
 ------------
 
 Registers are 32 bits wide at byte addresses. Only word-aligned addresses are mapped. Unmapped and unaligned
-addresses read as 0 and ignore writes. Reset values are 0 unless given. All registers except the counters live
-in the housekeeping domain and keep their values through a reset of the core alone.
+addresses, and unused bits, read as 0 and ignore writes. Reset values are 0 unless given. All registers except the
+counters live in the housekeeping domain and keep their values through a reset of the core alone.
 
 =============== ================ ======= ===================================================================
 address         name             access  contents
@@ -445,7 +445,8 @@ address         name             access  contents
 0x0008          RESET_CTRL       W       request pulses, [0] core, [1] sram, [2] tx, [8+p] rx port p. Reads 0
 0x0010          SERVER_IP        RW      server IP address
 0x0014          UDP_PORTS        RW      [15:0] server UDP port, [31:16] feed UDP port
-0x0018          MAX_FEED_PAYLOAD RW      [10:0], reset value 1,450. A write above 1,450 stores 1,450
+0x0018          MAX_FEED_PAYLOAD RW      [10:0], reset value 1,450. A write whose bits [10:0] exceed 1,450
+                                         stores 1,450 (0x10064 stores 100)
 0x0020 + 8p     PORT_MAC_HI p    RW      [15:0] MAC bytes 0 and 1 of port p
 0x0024 + 8p     PORT_MAC_LO p    RW      MAC bytes 2 to 5 of port p
 0x0100          SESS_INDEX       RW      [9:0] session
@@ -464,6 +465,9 @@ requests a reset of its domain, which the reset sequencer holds for at least 1.2
 is given in the Retransmission server specification, section Counters. A counter read while the core is in reset
 answers 0xDEADDEAD. A counter read waits in the core for the counter bank's next visit of that counter, at most 144 core
 cycles, and returns the value written at that visit, so a read returns the counter's value of one core cycle.
+
+In the chip form, which has no SRAM domain and takes its clocks as inputs without a PLL, bit 1 of RESET_CTRL has
+no effect, STATUS[7] reads 1 while the core is out of reset, and STATUS[9:8] read 1.
 
 A commit takes SESS_INDEX, SESS_CFG, SESS_RATE and SESS_DEPTH as they are when SESS_COMMIT is written.
 SESS_COMMIT reads busy until the session engine has applied or rejected the values, and then gives the result
@@ -527,13 +531,14 @@ kind event                                        fields
 
 A request is recorded in the cycle after the request parser takes the last of its four descriptor beats, at least
 five core cycles after its port offered the descriptor. A reader's result is recorded when the session engine
-takes it, which is after its header is written.
+takes it, which is after its header is written. A feed frame is recorded as soon as port 0 passes its first word,
+also when the frame fails later.
 
-The trigger fires on the first entry after arming for which (entry AND MASK) = (VALUE AND MASK), or on a trigger
-request. Arming clears the previous capture. Before the trigger the buffer is a ring. After the trigger entry the
-unit keeps the newest min(PRE_TRIGGER, entries held) entries before it, captures 4,095 - PRE_TRIGGER more and
-sets done. A stop ends a capture at once. Index 0 is the oldest entry held. VALUE, MASK and PRE_TRIGGER must not
-change while a capture runs, and readout is for a stopped capture.
+The trigger fires on the first entry after arming for which (entry AND MASK) = (VALUE AND MASK), or on the next
+entry recorded after a trigger request. Arming clears the previous capture. Before the trigger the buffer is a
+ring. After the trigger entry the unit keeps the newest min(PRE_TRIGGER, entries held) entries before it, captures
+4,095 - PRE_TRIGGER more and sets done. A stop ends a capture at once. Index 0 is the oldest entry held. VALUE,
+MASK and PRE_TRIGGER must not change while a capture runs, and readout is for a stopped capture.
 
 Meeting points
 --------------

@@ -32,10 +32,11 @@ Formats
 Frames
 ~~~~~~
 
-Frames are Ethernet II without VLAN tags. On the wire a frame carries 7 bytes of 0x55, the SFD 0xD5, the
-frame and its FCS. In this specification the frame length counts the destination MAC address through the
-last payload byte and excludes the FCS. The wire bytes of a frame are its frame length plus 24 (FCS 4,
-preamble and SFD 8, inter-frame gap 12). Every bucket, the egress cap and the TX counters count wire bytes.
+Frames are Ethernet II without VLAN tags. On the wire a frame carries 7 bytes of 0x55, the SFD 0xD5, the frame and
+its FCS. A received frame may carry any number of 0x55 bytes before its SFD, including none. In this specification
+the frame length counts the destination MAC address through the last payload byte and excludes the FCS. The wire
+bytes of a frame are its frame length plus 24 (FCS 4, preamble and SFD 8, inter-frame gap 12). Every bucket, the
+egress cap and the TX counters count wire bytes.
 
 Feed frame
 ~~~~~~~~~~
@@ -49,8 +50,7 @@ A feed frame is accepted when all of the following hold. The destination MAC add
 * a payload of 8 to MAX_FEED_PAYLOAD bytes (MAX_FEED_PAYLOAD is at most 1,450),
 * a good FCS.
 
-The UDP checksum is not tested. Bytes after the IPv4 total length (Ethernet padding) are ignored. The payload
-is the gateway packet and begins with its 64-bit sequence number.
+The UDP checksum is not tested. The payload is the gateway packet and begins with its 64-bit sequence number.
 
 .. table:: Classification of received frames
 
@@ -66,7 +66,8 @@ is the gateway packet and begins with its 64-bit sequence number.
 
 A frame that fails several tests is counted once, under the first row that applies. The address test of a
 client port compares the destination MAC address with the port's own address (PORT_MAC of that port) and the
-destination IP address with SERVER_IP.
+destination IP address with SERVER_IP. Bytes after the IPv4 total length (Ethernet padding) are ignored on every
+port, so a request frame that carries such bytes is taken and served.
 
 Sequence rule of the feed logger. The first accepted packet after a core reset sets the newest sequence number.
 A packet whose sequence number is newest + 1 is logged. A larger sequence number is a gap, which is counted and
@@ -117,8 +118,9 @@ bytes  field
 18-19  reserved, ignored
 ====== ===========================================
 
-The range is first to first + count - 1. The reply address of the request is its source MAC address, source
-IP address and source UDP port.
+The range is first to first + count - 1 modulo 2^64, so a range that passes 2^64 - 1 continues at 0 (a NOT_YET
+for a range from 2^64 - 2 with a count of 8 runs to 5). The reply address of the request is its source MAC
+address, source IP address and source UDP port.
 
 Response frame
 ~~~~~~~~~~~~~~
@@ -240,7 +242,7 @@ Request rules
 
 A request that passes the frame tests is checked against its session.
 
-* A disabled session drops it, counted as disabled.
+* A disabled session drops it, counted as disabled. An unprovisioned session counts as disabled.
 * A request received on a port other than the session's port is dropped, counted as wrong port.
 * Otherwise it is accepted. The reply address, the request identifier and the range are stored, the session
   becomes pending with a first frame due, and any range in service is replaced.
@@ -352,7 +354,10 @@ unchanged. Its words enter the write queue of their bank (section Bank arbiter) 
 its eighth word or with the record's last word, and the bank arbiters grant none of its words before it has
 ended. A record is published (index entry written, newest sequence number advanced) in the cycle after its
 last word write is granted, which is the first cycle in which both write queues are empty. A lookup that
-answers OK is therefore always ordered after every write of the record.
+answers OK is therefore always ordered after every write of the record. The logger starts a record only once
+its feed frame has ended and passed its tests. Outside resets and the index clear, a record is published at
+most 1.2 us plus 26 ns per word that it touches after the frame's last byte at the RX pins, or after the
+publish of the record before it when that is later.
 
 ``frontier`` is the ``maddr`` just past the highest word whose write has been granted. It is word aligned,
 advances at the grant and never moves back, also not when the logger rewinds after a dropped record. A word
@@ -528,7 +533,8 @@ does not start the frame before then.
 
 As a consequence the wire bytes of a session's frames that start in any interval of length T microseconds are
 at most depth + rate x (T + 1) bytes. The extra microsecond covers the rounding of start times to the
-microsecond.
+microsecond. The rate and depth bound a session's frames from above only, and how close a session comes to its
+rate is not specified.
 
 A session has at most one frame between dispatch and its start on the wire.
 
@@ -1254,7 +1260,8 @@ update. The first pass after a reset of the core takes the stored values as zero
      - wire bytes of the frames counted in tx_frames
    * - 7
      - rxc_losses
-     - losses of RXC, counted when the monitor has seen no RXC edge for 2 us
+     - losses of RXC, counted when the monitor has seen no RXC edge for 2 us. A port whose RXC has not run since
+       the reset of the core is not counted
 
 .. list-table:: History counters, index 48 + k
    :header-rows: 1
@@ -1280,7 +1287,9 @@ update. The first pass after a reset of the core takes the stored values as zero
      - payloads that reach the logger with more than MAX_FEED_PAYLOAD bytes
    * - 5
      - logger.bad_frames
-     - feed frames that end with a bad FCS or a failed test after their payload has started
+     - feed frames that end with a bad FCS or a failed test after their payload has started. RX_ER anywhere in
+       a frame counts as a failure at its end, so a feed frame with RX_ER in its IPv4 header whose payload has
+       started is counted here
    * - 6
      - logger.sram_drops
      - records dropped at a reset of the SRAM domain
@@ -1372,8 +1381,11 @@ Counters 8, 9, 11, 12, 14 and 15 count words of both banks and can rise by two i
      - TX events and reader results that match no slot entry in the state that expects them, and continuation
        frames discarded by the continuation guard
 
-Counter 15 must stay zero. A range that a TX reset rewinds after its last datagram was handed counts in counter
-11 again when that datagram is built again.
+Counter 15 stays zero except after a reset of the core. It then counts every TX event that reaches the restarted
+core for a frame handed before the reset: the DONE of each frame that was on the wire at the reset (section TX
+side), and any event that a port had not yet passed on when the reset began, such as the START of a frame that had
+just started. A range that a TX reset rewinds after its last datagram was handed counts in counter 11 again when
+that datagram is built again.
 
 .. list-table:: Reader counters, index 80 + 8r + k for reader r
    :header-rows: 1

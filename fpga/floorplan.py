@@ -306,7 +306,7 @@ for cell_name, region in assigned.items():
     ctx.constrainCellToRegion(cell_name, region)
 
 # The SRAM domain's reset synchronizer stands beside the controller, whose reset copy and link reset stages are
-# its only loads, and the housekeeping flip-flop that drives its set/reset input stands in the next tile: the
+# its only loads, and the core flip-flop that drives its set/reset input stands in the next tile: the
 # placer does not time a path between two clocks, and it put the synchronizer at the bottom of the die, 6.90
 # to 8.99 ns after the core edge that requests the reset (run record Place and route 18). The cells are found
 # by connection, not by name: the only SRAM-clocked flip-flops whose set/reset comes straight from a core-clocked

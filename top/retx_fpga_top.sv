@@ -39,7 +39,7 @@ module retx_fpga_top
   output logic        sram1_clk
 );
 
-  // PLL A: core, SRAM and the SRAM pin clock 90 degrees later
+  // PLL A: core, SRAM and the SRAM pin clock 2.5 ns (135 degrees) later
   // Settings from ecppll for 25 MHz in, VCO 600 MHz. The feedback divider
   // counts CLKOP, so VCO = 25 x 2 x 12.
   logic clk_core;
