@@ -1664,10 +1664,12 @@ the tile at x 40, y 86 the second strobe stage and the first flag stage, so each
 way from the controller (x 92 and beyond) to the data part (x 20 and below). The SRAM domain's reset
 synchronizer stands in slice A of the tile at x 104, y 78, beside the controller's reset copy and the first link
 reset stages, its only loads, and the core flip-flop that drives its set/reset input (section Domain resets) in
-slice A of the tile at x 104, y 77, so that the core-to-SRAM crossing is one short net. The script finds these
-three cells by their connections, as the only SRAM-clocked flip-flops whose set/reset comes straight from a
-core-clocked flip-flop, and ends the run unless it finds exactly one such flip-flop driving two. The script ends
-the run when a fixed cell is not in the design.
+slice A of the tile at x 104, y 77, so that the core-to-SRAM crossing is one short net. The TX domain's reset
+synchronizer and its core flip-flop stand in the same way at x 63, y 30 and x 63, y 29, in the middle of the TX
+side between its two regions and above the egress cap, because its loads span both sides of the die. The script
+finds these cells by their connections, as the only flip-flops of the domain's clock whose set/reset comes
+straight from a core-clocked flip-flop, and ends the run unless it finds exactly one such flip-flop driving two
+in each domain. The script ends the run when a fixed cell is not in the design.
 
 PLL settings
 ~~~~~~~~~~~~

@@ -305,29 +305,32 @@ lines.append("floorplan: %d unpaired flip-flops and cells of control sets under 
 for cell_name, region in assigned.items():
     ctx.constrainCellToRegion(cell_name, region)
 
-# The SRAM domain's reset synchronizer stands beside the controller, whose reset copy and link reset stages are
-# its only loads, and the core flip-flop that drives its set/reset input stands in the next tile: the
-# placer does not time a path between two clocks, and it put the synchronizer at the bottom of the die, 6.90
-# to 8.99 ns after the core edge that requests the reset (run record Place and route 18). The cells are found
-# by connection, not by name: the only SRAM-clocked flip-flops whose set/reset comes straight from a core-clocked
-# flip-flop.
-SYNC_TILE, SYNC_SOURCE_TILE = "X104/Y78", "X104/Y77"
-sync_sources = collections.defaultdict(list)
-for cell_name, cell in ctx.cells:
-    if cell.type != "TRELLIS_FF" or "clk_sram" not in net_name(cell, "CLK"):
+# The SRAM and TX domains' reset synchronizers stand at fixed sites, each with the core flip-flop that drives its
+# set/reset input in the next tile, because the placer does not time a path between two clocks. It put the SRAM
+# synchronizer at the bottom of the die, 6.90 to 8.99 ns after the core edge that requests the reset (run record
+# Place and route 18), and the TX synchronizer in the top left corner, 7.76 ns of routing from port 3's hold
+# crossing (run record Place and route 19). The SRAM one stands beside the controller, whose reset copy and link
+# reset stages are its only loads, and the TX one in the middle of the TX side, between its two regions and above
+# the egress cap. The cells are found by connection, not by name: the only flip-flops of the domain's clock whose
+# set/reset comes straight from a core-clocked flip-flop.
+SYNC_SITES = {"clk_sram": ("X104/Y78", "X104/Y77"), "clk_tx": ("X63/Y30", "X63/Y29")}
+for clock, (sync_tile, source_tile) in SYNC_SITES.items():
+    sync_sources = collections.defaultdict(list)
+    for cell_name, cell in ctx.cells:
+        if cell.type != "TRELLIS_FF" or clock not in net_name(cell, "CLK"):
+            continue
+        source = driver_of(cell, "LSR")
+        if source is not None and source.type == "TRELLIS_FF" and "clk_core" in net_name(source, "CLK"):
+            sync_sources[source.name].append(cell_name)
+    if len(sync_sources) != 1 or len(next(iter(sync_sources.values()))) != 2:
+        failures.append("the %s reset synchronizer is not one core flip-flop driving the set/reset of two "
+                        "flip-flops: %s" % (clock, dict(sync_sources)))
         continue
-    source = driver_of(cell, "LSR")
-    if source is not None and source.type == "TRELLIS_FF" and "clk_core" in net_name(source, "CLK"):
-        sync_sources[source.name].append(cell_name)
-if len(sync_sources) != 1 or len(next(iter(sync_sources.values()))) != 2:
-    failures.append("the SRAM reset synchronizer is not one core flip-flop driving the set/reset of two SRAM "
-                    "flip-flops: %s" % dict(sync_sources))
-else:
     source, stages = next(iter(sync_sources.items()))
-    FIXED[source] = SYNC_SOURCE_TILE + "/SLICEA.FF0"
+    FIXED[source] = source_tile + "/SLICEA.FF0"
     for stage, site in zip(sorted(stages), ("SLICEA.FF0", "SLICEA.FF1")):
-        FIXED[stage] = SYNC_TILE + "/" + site
-    lines.append("floorplan: SRAM reset synchronizer %s fed by %s" % (", ".join(sorted(stages)), source))
+        FIXED[stage] = sync_tile + "/" + site
+    lines.append("floorplan: %s reset synchronizer %s fed by %s" % (clock, ", ".join(sorted(stages)), source))
 
 for cell_name, bel in FIXED.items():
     if cell_name not in ctx.cells:
