@@ -269,10 +269,8 @@ mutant-history: unit-history
 
 mutant-pins: pins
 
-# The port RX bench's hold lead check fails on this RTL (85 of the 88 ns that it requires), so a planted
-# fault in the port counts as caught only when another check reports it.
+# port benches that judge the port rows, with no check excused
 PORT_BENCHES := tb_port_rx tb_port_tx
-PORT_EXCUSED := tb_port_rx:lead
 
 PORT_SOURCES := $(sort $(wildcard rtl/*.sv rtl/port/*.sv rtl/common/*.sv lib/asic/*.sv tb/*.sv tb/unit/port/*))
 
@@ -287,7 +285,7 @@ $(BUILD)/unit/port-bench/built: $(BUILD)/unit/port-bench/sources
 mutant-port-build: $(BUILD)/unit/port-bench/built
 
 mutant-port: $(BUILD)/unit/port-bench/built
-	bash tb/unit/port/run.sh $(BUILD)/unit/port-bench --bench $(addprefix --excuse ,$(PORT_EXCUSED)) $(PORT_BENCHES)
+	bash tb/unit/port/run.sh $(BUILD)/unit/port-bench --bench $(PORT_BENCHES)
 
 # the rows that a unit testbench must catch, each with one run of that testbench without a fault, outside CI
 mutant-unit:
