@@ -269,7 +269,7 @@ mutant-history: unit-history
 
 mutant-pins: pins
 
-# port benches that judge the port rows, with no check excused
+# port benches that judge the port rows
 PORT_BENCHES := tb_port_rx tb_port_tx
 
 PORT_SOURCES := $(sort $(wildcard rtl/*.sv rtl/port/*.sv rtl/common/*.sv lib/asic/*.sv tb/*.sv tb/unit/port/*))

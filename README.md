@@ -79,7 +79,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 111ecb5); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 61,196 TRELLIS_COMB (73%), 39,454 TRELLIS_FF, 159 DP16KD, 712 TRELLIS_RAMW at c385a96 (run record Place and route 19), against 61,086 and 39,447 at 7561723; in CI |
-| Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 111ecb5; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131); row 7, on `port_tx`'s rewritten `slot_open` line, is caught at 68784b4 |
+| Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 111ecb5; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and all three are caught at 7d081c2 (`runs/port-hold-lead.md`) |
 | CI | `.ci/run` passed at c385a96 in 994 s on a clean clone with an empty HOME, on a machine shared with four place-and-route runs, and before it at 6d3b1ed, 353fd73, 77defc3 and d88116e in about 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. Later commits change documents, run records, `scripts/placement_png.py` and the `pnr-seeds` target only |
 | Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
 | Full-size place and route | **closed at c385a96 on the committed seed 4 and on seed 2**: every clock and hold met, every net routed, every clock on the global network, and the crossing check passing with 107 synchronizer instances and no error (seed 4: clk_core 58.5 MHz, clk_sram 199.6, clk_tx 141.6, every RXC 162.3 or more; seed 2: 56.6, 210.7, 137.5, 165.6); `make pnr` passes on seed 4 and `make bit` packs it. Seeds 1 and 3 miss clk_tx (115.9 and 116.0 MHz: port 4's slot logic, and the TX reset from a synchronizer placed in a corner of the die) with everything else met, crossings included. Run record Place and route 19, with a placement picture that outlines the floorplan's regions; known issue 2 |
@@ -188,8 +188,9 @@ come from `.ci/run` on a clean clone with an empty HOME.
 9. **Planted faults for the fixed departures.** Rows 6 to 8 run outside CI (`make mutant-unit`), because they
    added 3.6 minutes to CI. Rows 6 and 8 were drawn on lines of the fix merges that are not the fix itself (the
    RXC divider, the feed port's UDP test), row 7 is caught by a deadlock rather than the core reset case, and
-   the parser half of departure 3 has no unit test. The port check excuses nothing now that the lead bound is
-   corrected.
+   the parser half of departure 3 has no unit test. `make mutant-port` excuses no check of the port benches, so
+   a raise path with one more register fails it and makes every port row of `make mutant-unit` an error, but
+   none of rows 6 to 8 is itself reported by the hold lead check.
 10. **Counters.** Every counter lags its events by up to 146 core cycles (2.92 us), because the counter bank
     visits one counter per cycle. TX frame counters count frames reported done, so a frame cut by a TX reset is
     not counted, which is what the register map defines.
