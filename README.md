@@ -190,7 +190,13 @@ come from `.ci/run` on a clean clone with an empty HOME.
    RXC divider, the feed port's UDP test), row 7 is caught by a deadlock rather than the core reset case, and
    the parser half of departure 3 has no unit test. `make mutant-port` excuses no check of the port benches, so
    a raise path with one more register fails it and makes every port row of `make mutant-unit` an error, but
-   none of rows 6 to 8 is itself reported by the hold lead check.
+   none of rows 6 to 8 is itself reported by the hold lead check. The design's least lead is 83.999 ns against
+   the bound of 83.987 ns, which is the design's own worst case by arithmetic, so a bench run that met the exact
+   worst phase at 100 ppm fast could fail by rounding of its 1 ps steps. The port script's full run
+   (`tb/unit/port/run.sh` without `--bench`: lint, both simulators, broken inputs and its own planted faults
+   `raise_stage` and `late_raise`) is in no make target, and `late_raise` is caught mainly by the hold and
+   release checks rather than the lead check. `run.sh --bench` still passes a run whose every reported check is
+   excused when it is given `--excuse`, which no target does.
 10. **Counters.** Every counter lags its events by up to 146 core cycles (2.92 us), because the counter bank
     visits one counter per cycle. TX frame counters count frames reported done, so a frame cut by a TX reset is
     not counted, which is what the register map defines.
