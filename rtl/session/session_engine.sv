@@ -155,6 +155,8 @@ module session_engine
   logic [SESSION_W-1:0] slot_session_next   [SLOT_ENTRIES];
   logic [3:0]           slot_generation     [SLOT_ENTRIES];
   logic [3:0]           slot_generation_next[SLOT_ENTRIES];
+  logic [SLOTS-1:0]     slot_older          [SLOT_ENTRIES];
+  logic [SLOTS-1:0]     slot_older_next     [SLOT_ENTRIES];
   logic [LEN_W-1:0]     slot_frame_len      [SLOT_ENTRIES];
   logic [15:0]          slot_frame_low      [SLOT_ENTRIES];
   logic [2*CLIENT_PORTS-1:0]    handoff_valid_q;
@@ -222,12 +224,23 @@ module session_engine
   logic [SLOT_ENTRIES-1:0] recover_late;
   logic [SLOT_ENTRIES-1:0] recover_any;
 
-  // ready and cancelling frames go before frames under way
+  // Ready and cancelling frames go before frames under way. The first frames of one port go youngest
+  // first, because each restored one is placed at the head of the port's list.
+  logic [SLOT_ENTRIES-1:0] recover_waiting;
+  logic [SLOT_ENTRIES-1:0] recover_younger;
+
   always_comb begin
+    for (int entry = 0; entry < SLOT_ENTRIES; entry++)
+      recover_waiting[entry] = slot_state[entry] == SLOT_RECOVER && !slot_recover_issued[entry];
     for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
-      recover_early[entry] = slot_state[entry] == SLOT_RECOVER && !slot_recover_issued[entry] &&
+      recover_younger[entry] = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (slot != entry % SLOTS && recover_waiting[entry / SLOTS * SLOTS + slot] &&
+            slot_first[entry / SLOTS * SLOTS + slot] && slot_older[entry / SLOTS * SLOTS + slot][entry % SLOTS])
+          recover_younger[entry] = 1'b1;
+      recover_early[entry] = recover_waiting[entry] && !(slot_first[entry] && recover_younger[entry]) &&
                              slot_prior[entry] != SLOT_START;
-      recover_late[entry]  = slot_state[entry] == SLOT_RECOVER && !slot_recover_issued[entry] &&
+      recover_late[entry]  = recover_waiting[entry] && !(slot_first[entry] && recover_younger[entry]) &&
                              slot_prior[entry] == SLOT_START;
     end
     recover_any = recover_early != '0 ? recover_early : recover_late;
@@ -349,6 +362,11 @@ module session_engine
   logic [2:0]           schedule_port;
   logic                 schedule_first;
   logic                 schedule_cont;
+  logic                 list_remove;
+  logic                 list_tail;
+  logic                 list_front;
+  logic                 list_room;
+  logic                 first_void;
 
   session_scheduler u_scheduler (
     .clk              (clk),
@@ -360,6 +378,10 @@ module session_engine
     .update_session   (s6.session),
     .update_first     (schedule_first),
     .update_cont      (schedule_cont),
+    .list_remove      (list_remove),
+    .list_tail        (list_tail),
+    .list_front       (list_front),
+    .list_room        (list_room),
     .first_open       (first_open),
     .cont_open        (cont_open),
     .allow            (running && job_free),
@@ -367,6 +389,7 @@ module session_engine
     .proposal_session (proposal_session),
     .proposal_port    (proposal_port),
     .proposal_first   (proposal_first),
+    .first_void       (first_void),
     .proposal_taken   (dispatch_taken),
     .retire           (dispatch_retire)
   );
@@ -604,7 +627,7 @@ module session_engine
 
     for (int source = 1; source < SOURCES; source++)
       want[source] = want[source] && !provision_hold;
-    if (!running || !insert_room)
+    if (!running || !insert_room || !list_room)
       want = '0;
     grant = want & ~(want - 1'b1);
 
@@ -971,6 +994,7 @@ module session_engine
       slot_recover_issued_next[entry] = slot_recover_issued[entry];
       slot_session_next[entry]        = slot_session[entry];
       slot_generation_next[entry]     = slot_generation[entry];
+      slot_older_next[entry]          = slot_older[entry];
     end
     handoff_valid_next = handoff_valid_q;
     handoff_write      = '0;
@@ -1026,6 +1050,9 @@ module session_engine
     result_free      = 1'b0;
     tx_down          = 1'b0;
     recover_free     = 1'b0;
+    list_remove      = 1'b0;
+    list_tail        = 1'b0;
+    list_front       = 1'b0;
 
     result_stale   = result_slot_stale || result.generation != flags_s6.generation ||
                      result_slot_generation != result.generation;
@@ -1116,8 +1143,11 @@ module session_engine
             side_tag.slot      = result.slot;
             side_tag.first     = result.first;
             side_tag.frame_len = result.frame_len;
-            if (result.first)
-              flags_next.first = 1'b0;
+            if (result.first) begin
+              flags_next.first  = 1'b0;
+              flags_next.listed = 1'b0;
+              list_remove       = flags_s6.listed;
+            end
             flags_next.pending = !result.range_done;
             next_write_s6      = 1'b1;
             if (result.range_done)
@@ -1128,6 +1158,8 @@ module session_engine
             if (result.first) begin
               flags_next.first_wait = 1'b1;
               flags_next.wait_len   = result_wire;
+              flags_next.listed     = 1'b0;
+              list_remove           = flags_s6.listed;
               release_valid         = 1'b1;
               release_port          = result.port - 3'd1;
               count_pulse[COUNT_FIRST_WAIT] = 1'b1;
@@ -1154,11 +1186,15 @@ module session_engine
             flags_next.pending    = 1'b1;
             flags_next.first      = 1'b1;
             flags_next.first_wait = 1'b0;
+            flags_next.listed     = 1'b1;
+            list_remove           = flags_s6.listed;
+            list_tail             = 1'b1;
           end
         end
 
         OP_DISPATCH: begin
-          if (dispatch_ready && !dispatch_abort && cfg_enable[6] && cfg_port[6] == s6.arg.port + 3'd1 &&
+          if (dispatch_ready && !dispatch_abort && !(s6.arg.first && first_void) && cfg_enable[6] &&
+              cfg_port[6] == s6.arg.port + 3'd1 &&
               dispatch_found && (s6.arg.first ? first_open[s6.arg.port] : cont_open[s6.arg.port])) begin
             flags_next.in_flight = 1'b1;
             dispatch_commit      = 1'b1;
@@ -1173,6 +1209,8 @@ module session_engine
           flags_next.pending    = 1'b0;
           flags_next.first      = 1'b0;
           flags_next.first_wait = 1'b0;
+          flags_next.listed     = 1'b0;
+          list_remove           = flags_s6.listed;
           count_pulse[COUNT_PROVISIONED] = 1'b1;
         end
 
@@ -1187,6 +1225,8 @@ module session_engine
             flags_next.pending    = 1'b0;
             flags_next.first      = 1'b0;
             flags_next.first_wait = 1'b0;
+            list_remove           = flags_s6.listed;
+            flags_next.listed     = 1'b0;
           end
         end
 
@@ -1204,6 +1244,12 @@ module session_engine
             flags_next.pending    = 1'b1;
             flags_next.first      = recover_first;
             flags_next.first_wait = 1'b0;
+            // a restored first frame goes back to the head of its port's list
+            if (recover_first) begin
+              flags_next.listed = 1'b1;
+              list_remove       = flags_s6.listed;
+              list_front        = 1'b1;
+            end
             next_write_s6         = 1'b1;
             next_delta_s6         = -17'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry]);
             count_pulse[COUNT_RECOVERED] = 1'b1;
@@ -1266,6 +1312,13 @@ module session_engine
         slot_charged_next[entry]   = 1'b0;
         slot_queued_next[entry]    = 1'b0;
       end
+      // first frames of a port older than the one dispatched, for the order of a TX recovery
+      if (dispatch_commit && dispatch_port_hit[entry])
+        slot_older_next[entry][dispatch_slot] = 1'b0;
+      if (dispatch_hit[entry] && dispatch_commit)
+        for (int slot = 0; slot < SLOTS; slot++)
+          slot_older_next[entry][slot] = s6.arg.first && slot_first[entry / SLOTS * SLOTS + slot] &&
+                                         slot_state[entry / SLOTS * SLOTS + slot] != SLOT_FREE;
       if (dispatch_hit[entry] && dispatch_commit) begin
         slot_state_next[entry]      = SLOT_BUILD;
         slot_prior_next[entry]      = SLOT_FREE;
@@ -1304,8 +1357,13 @@ module session_engine
     if (s6.valid && s6.kind != OP_TX_DOWN) begin
       flags_next.due = dispatch_commit ? 1'b0 : due_s6;
       // only a reader result changes wait_len, and it never releases the wait in the same operation
-      if (flags_next.first_wait && s6.kind != OP_READER && level_bytes_s6 >= flags_s6.wait_len)
+      // a first frame discarded for its bucket takes a new place once its bucket holds the frame
+      if (flags_next.first_wait && s6.kind != OP_READER && level_bytes_s6 >= flags_s6.wait_len) begin
         flags_next.first_wait = 1'b0;
+        flags_next.listed     = 1'b1;
+        list_remove           = flags_s6.listed;
+        list_tail             = 1'b1;
+      end
       first_ready = cfg_enable[6] && flags_next.pending && flags_next.first && !flags_next.in_flight &&
                     !flags_next.first_wait;
       cont_ready  = cfg_enable[6] && flags_next.pending && !flags_next.first && flags_next.due &&
@@ -1397,6 +1455,7 @@ module session_engine
           slot_recover_issued[entry] <= '0;
           slot_session[entry] <= '0;
           slot_generation[entry] <= '0;
+          slot_older[entry] <= '0;
       end
       handoff_valid_q <= '0;
       cancel_request  <= '0;
@@ -1413,6 +1472,7 @@ module session_engine
         slot_recover_issued[entry] <= slot_recover_issued_next[entry];
         slot_session[entry] <= slot_session_next[entry];
         slot_generation[entry] <= slot_generation_next[entry];
+        slot_older[entry] <= slot_older_next[entry];
       end
       if (issued[OP_RECOVER])
         slot_recover_issued[issue.arg.entry] <= 1'b1;

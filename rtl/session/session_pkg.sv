@@ -24,6 +24,7 @@ package session_pkg;
     logic        first;
     logic        in_flight;
     logic        first_wait;
+    logic        listed;
     logic        due;
     logic        in_wheel;
     logic [3:0]  generation;

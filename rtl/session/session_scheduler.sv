@@ -15,6 +15,12 @@ module session_scheduler
   input  logic                    update_first,
   input  logic                    update_cont,
 
+  // place of the session in its port's first-frame list, from the same operation
+  input  logic                    list_remove,
+  input  logic                    list_tail,
+  input  logic                    list_front,
+  output logic                    list_room,
+
   input  logic [CLIENT_PORTS-1:0] first_open,
   input  logic [CLIENT_PORTS-1:0] cont_open,
   input  logic                    allow,
@@ -23,31 +29,42 @@ module session_scheduler
   output logic [SESSION_W-1:0]    proposal_session,
   output logic [2:0]              proposal_port,
   output logic                    proposal_first,
+  output logic                    first_void,
   input  logic                    proposal_taken,
   input  logic                    retire
 );
 
-  localparam int WORDS_PER_PORT = SESSIONS / 32;
-  localparam int QUEUE_DEPTH    = 8;
 
-  // bitmap word: [63:32] first frame ready, [31:0] continuation ready
+  localparam int WORDS_PER_PORT = SESSIONS / 32;
+  localparam int LIST_DEPTH     = 16;
+
+  // continuation bitmap, one ready bit per session
   logic        update_s7;
   logic [7:0]  update_address_s7;
   logic [4:0]  update_bit_s7;
   logic        update_first_s7;
   logic        update_cont_s7;
-  logic [63:0] merge_rdata;
-  logic [63:0] merged;
+  logic        list_s7;
+  logic        list_remove_s7;
+  logic        list_tail_s7;
+  logic        list_front_s7;
+  logic [31:0] merge_rdata;
+  logic [31:0] merged;
 
   logic        last_write_valid;
   logic [7:0]  last_write_address;
-  logic [63:0] last_write_data;
+  logic [31:0] last_write_data;
 
   wire [7:0] update_address = {update_port, update_session[9:5]};
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) update_s7 <= 1'b0;
-    else        update_s7 <= update_valid;
+    if (!rst_n) begin
+      update_s7 <= 1'b0;
+      list_s7   <= 1'b0;
+    end else begin
+      update_s7 <= update_valid;
+      list_s7   <= update_valid && (list_remove || list_tail || list_front);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -55,27 +72,27 @@ module session_scheduler
     update_bit_s7     <= update_session[4:0];
     update_first_s7   <= update_first;
     update_cont_s7    <= update_cont;
+    list_remove_s7    <= list_remove;
+    list_tail_s7      <= list_tail;
+    list_front_s7     <= list_front;
   end
 
-  logic [63:0] stored;
-  logic        was_first;
+  wire [SESSION_W-1:0] update_session_s7 = {update_address_s7[4:0], update_bit_s7};
+  wire [2:0]           update_port_s7    = update_address_s7[7:5];
 
   always_comb begin
     if (last_write_valid && last_write_address == update_address_s7)
-      stored = last_write_data;
+      merged = last_write_data;
     else
-      stored = merge_rdata;
-    was_first = stored[32 + int'(update_bit_s7)];
-    merged    = stored;
-    merged[32 + int'(update_bit_s7)] = update_first_s7;
-    merged[int'(update_bit_s7)]      = update_cont_s7;
+      merged = merge_rdata;
+    merged[int'(update_bit_s7)] = update_cont_s7;
   end
 
   wire        bitmap_we    = init_write || update_s7;
   wire [7:0]  bitmap_waddr = init_write ? init_index : update_address_s7;
-  wire [63:0] bitmap_wdata = init_write ? '0 : merged;
+  wire [31:0] bitmap_wdata = init_write ? '0 : merged;
 
-  sram_2p #(.WORDS(256), .BITS(64)) u_merge_ram (
+  sram_2p #(.WORDS(256), .BITS(32)) u_merge_ram (
     .wclk  (clk),
     .we    (bitmap_we),
     .waddr (bitmap_waddr),
@@ -88,9 +105,9 @@ module session_scheduler
 
   logic        search_re;
   logic [7:0]  search_raddr;
-  logic [63:0] search_rdata;
+  logic [31:0] search_rdata;
 
-  sram_2p #(.WORDS(256), .BITS(64)) u_search_ram (
+  sram_2p #(.WORDS(256), .BITS(32)) u_search_ram (
     .wclk  (clk),
     .we    (bitmap_we),
     .waddr (bitmap_waddr),
@@ -101,55 +118,250 @@ module session_scheduler
     .rdata (search_rdata)
   );
 
-  // Word summaries, one word per class and port with a bit per bitmap word, in distributed RAM.
-  // The RAM is cleared during initialization, and a register per class and port tells whether any
-  // bit of its word is set.
-  logic [WORDS_PER_PORT-1:0] summary_first [CLIENT_PORTS];
-  logic [WORDS_PER_PORT-1:0] summary_cont  [CLIENT_PORTS];
-  logic [CLIENT_PORTS-1:0]   any_first;
+  // Word summaries, one word per port with a bit per bitmap word, in distributed RAM. The RAM is cleared
+  // during initialization, and a register per port tells whether any bit of its word is set.
+  logic [WORDS_PER_PORT-1:0] summary_cont [CLIENT_PORTS];
   logic [CLIENT_PORTS-1:0]   any_cont;
-  logic [2:0]                summary_port;
   logic                      summary_write;
-  logic [WORDS_PER_PORT-1:0] first_summary_next;
   logic [WORDS_PER_PORT-1:0] cont_summary_next;
 
   always_comb begin
-    summary_port       = update_address_s7[7:5];
-    summary_write      = update_s7 && !init_write && int'(summary_port) < CLIENT_PORTS;
-    first_summary_next = summary_first[summary_port];
-    cont_summary_next  = summary_cont[summary_port];
-    first_summary_next[update_address_s7[4:0]] = |merged[63:32];
-    cont_summary_next[update_address_s7[4:0]]  = |merged[31:0];
+    summary_write     = update_s7 && !init_write && int'(update_port_s7) < CLIENT_PORTS;
+    cont_summary_next = summary_cont[update_port_s7];
+    cont_summary_next[update_address_s7[4:0]] = |merged;
   end
 
   always_ff @(posedge clk)
     if (init_write) begin
-      if (int'(init_index[2:0]) < CLIENT_PORTS) begin
-        summary_first[init_index[2:0]] <= '0;
-        summary_cont[init_index[2:0]]  <= '0;
-      end
+      if (int'(init_index[2:0]) < CLIENT_PORTS)
+        summary_cont[init_index[2:0]] <= '0;
     end else if (summary_write) begin
-      summary_first[summary_port] <= first_summary_next;
-      summary_cont[summary_port]  <= cont_summary_next;
+      summary_cont[update_port_s7] <= cont_summary_next;
     end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_write_valid <= 1'b0;
-      any_first        <= '0;
       any_cont         <= '0;
     end else begin
       last_write_valid <= update_s7 && !init_write;
-      if (summary_write) begin
-        any_first[summary_port] <= |first_summary_next;
-        any_cont[summary_port]  <= |cont_summary_next;
-      end
+      if (summary_write)
+        any_cont[update_port_s7] <= |cont_summary_next;
     end
   end
 
   always_ff @(posedge clk) begin
     last_write_address <= update_address_s7;
     last_write_data    <= merged;
+  end
+
+  // First-frame lists. Each port keeps its listed sessions in acceptance order as a doubly linked list
+  // over session numbers, with head and tail in registers. A link is valid only inside the list, so the
+  // head's previous and the tail's next links are never read. The operations leave S7 through a FIFO,
+  // because one that removes and adds a session writes each link RAM twice and takes two cycles.
+  typedef struct packed {
+    logic [SESSION_W-1:0] session;
+    logic [2:0]           port;
+    logic                 remove;
+    logic                 tail;
+    logic                 front;
+  } list_op_t;
+
+  list_op_t             list_fifo [LIST_DEPTH];
+  logic [3:0]           list_write_pointer;
+  logic [3:0]           list_read_pointer;
+  logic [4:0]           list_count;
+  logic                 list_pop;
+  list_op_t             list_next_op;
+  logic                 work_valid;
+  logic                 work_second;
+  list_op_t             work;
+  logic                 work_done;
+
+  logic [SESSION_W-1:0] list_head   [CLIENT_PORTS];
+  logic [SESSION_W-1:0] list_tail_q [CLIENT_PORTS];
+  logic [CLIENT_PORTS-1:0] list_filled;
+  logic [CLIENT_PORTS-1:0] head_ready;
+
+  always_ff @(posedge clk)
+    if (list_s7)
+      list_fifo[list_write_pointer] <= {update_session_s7, update_port_s7, list_remove_s7, list_tail_s7,
+                                        list_front_s7};
+
+  assign list_next_op = list_fifo[list_read_pointer];
+  assign work_done    = work_valid && (work_second || !(work.remove && (work.tail || work.front)));
+  assign list_pop     = list_count != 0 && (!work_valid || work_done);
+
+  // links, read when an operation enters the work stage; a read of the word written in that cycle takes
+  // the written value
+  logic                 next_we;
+  logic [SESSION_W-1:0] next_waddr;
+  logic [SESSION_W-1:0] next_wdata;
+  logic [SESSION_W-1:0] next_rdata;
+  logic                 prev_we;
+  logic [SESSION_W-1:0] prev_waddr;
+  logic [SESSION_W-1:0] prev_wdata;
+  logic [SESSION_W-1:0] prev_rdata;
+  logic                 next_collided;
+  logic [SESSION_W-1:0] next_written;
+  logic                 prev_collided;
+  logic [SESSION_W-1:0] prev_written;
+
+  sram_2p #(.WORDS(SESSIONS), .BITS(SESSION_W)) u_next_ram (
+    .wclk  (clk),
+    .we    (next_we),
+    .waddr (next_waddr),
+    .wdata (next_wdata),
+    .rclk  (clk),
+    .re    (list_pop),
+    .raddr (list_next_op.session),
+    .rdata (next_rdata)
+  );
+
+  sram_2p #(.WORDS(SESSIONS), .BITS(SESSION_W)) u_prev_ram (
+    .wclk  (clk),
+    .we    (prev_we),
+    .waddr (prev_waddr),
+    .wdata (prev_wdata),
+    .rclk  (clk),
+    .re    (list_pop),
+    .raddr (list_next_op.session),
+    .rdata (prev_rdata)
+  );
+
+  always_ff @(posedge clk)
+    if (list_pop) begin
+      next_collided <= next_we && next_waddr == list_next_op.session;
+      next_written  <= next_wdata;
+      prev_collided <= prev_we && prev_waddr == list_next_op.session;
+      prev_written  <= prev_wdata;
+    end
+
+  wire [SESSION_W-1:0] work_after  = next_collided ? next_written : next_rdata;
+  wire [SESSION_W-1:0] work_before = prev_collided ? prev_written : prev_rdata;
+
+  logic [SESSION_W-1:0]    head_next   [CLIENT_PORTS];
+  logic [SESSION_W-1:0]    tail_next   [CLIENT_PORTS];
+  logic [CLIENT_PORTS-1:0] filled_next;
+
+  always_comb begin
+    logic [2:0] port;
+    port        = work.port;
+    next_we     = 1'b0;
+    next_waddr  = work_before;
+    next_wdata  = work_after;
+    prev_we     = 1'b0;
+    prev_waddr  = work_after;
+    prev_wdata  = work_before;
+    filled_next = list_filled;
+    for (int index = 0; index < CLIENT_PORTS; index++) begin
+      head_next[index] = list_head[index];
+      tail_next[index] = list_tail_q[index];
+    end
+
+    if (work_valid && work.remove && !work_second) begin
+      // unlink
+      if (list_head[port] == work.session && list_tail_q[port] == work.session) begin
+        filled_next[port] = 1'b0;
+      end else if (list_head[port] == work.session) begin
+        head_next[port] = work_after;
+      end else if (list_tail_q[port] == work.session) begin
+        tail_next[port] = work_before;
+      end else begin
+        next_we = 1'b1;
+        prev_we = 1'b1;
+      end
+    end else if (work_valid && (work.tail || work.front)) begin
+      if (!list_filled[port]) begin
+        filled_next[port] = 1'b1;
+        head_next[port]   = work.session;
+        tail_next[port]   = work.session;
+      end else if (work.tail) begin
+        next_we         = 1'b1;
+        next_waddr      = list_tail_q[port];
+        next_wdata      = work.session;
+        prev_we         = 1'b1;
+        prev_waddr      = work.session;
+        prev_wdata      = list_tail_q[port];
+        tail_next[port] = work.session;
+      end else begin
+        next_we         = 1'b1;
+        next_waddr      = work.session;
+        next_wdata      = list_head[port];
+        prev_we         = 1'b1;
+        prev_waddr      = list_head[port];
+        prev_wdata      = work.session;
+        head_next[port] = work.session;
+      end
+    end
+  end
+
+  // A new head is taken as ready until an update of its session says otherwise, because its ready bit
+  // may have passed S7 before it became the head. A proposal that finds it not ready only fails.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_write_pointer <= '0;
+      list_read_pointer  <= '0;
+      list_count         <= '0;
+      work_valid         <= 1'b0;
+      work_second        <= 1'b0;
+      list_filled        <= '0;
+      head_ready         <= '0;
+      list_room          <= 1'b0;
+    end else begin
+      if (list_s7)
+        list_write_pointer <= list_write_pointer + 1'b1;
+      if (list_pop)
+        list_read_pointer <= list_read_pointer + 1'b1;
+      list_count <= list_count + 5'(list_s7) - 5'(list_pop);
+      if (list_pop) begin
+        work_valid  <= 1'b1;
+        work_second <= 1'b0;
+      end else if (work_done) begin
+        work_valid <= 1'b0;
+      end else if (work_valid) begin
+        work_second <= 1'b1;
+      end
+      list_filled <= filled_next;
+      for (int port = 0; port < CLIENT_PORTS; port++)
+        if (filled_next[port] && (!list_filled[port] || head_next[port] != list_head[port]))
+          head_ready[port] <= 1'b1;
+        else if (update_s7 && int'(update_port_s7) == port && update_session_s7 == list_head[port])
+          head_ready[port] <= update_first_s7;
+      // up to nine operations issued or in the pipeline join the FIFO after a count of six
+      list_room <= list_count <= 5'd6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_pop)
+      work <= list_next_op;
+    for (int port = 0; port < CLIENT_PORTS; port++) begin
+      list_head[port]   <= head_next[port];
+      list_tail_q[port] <= tail_next[port];
+    end
+  end
+
+  // Operations of each port from S6 until their work is done. A port's head is chosen only while none is
+  // outstanding, so that every operation decided before the choice has reached the list.
+  logic [4:0]              list_pending [CLIENT_PORTS];
+  logic [CLIENT_PORTS-1:0] list_quiet;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_quiet <= '1;
+      for (int port = 0; port < CLIENT_PORTS; port++)
+        list_pending[port] <= '0;
+    end else begin
+      for (int port = 0; port < CLIENT_PORTS; port++) begin
+        logic [4:0] pending;
+        pending = list_pending[port] +
+                  5'(update_valid && (list_remove || list_tail || list_front) && int'(update_port) == port) -
+                  5'(work_done && int'(work.port) == port);
+        list_pending[port] <= pending;
+        list_quiet[port]   <= pending == '0;
+      end
+    end
   end
 
   // lowest set bit, and the next set bit after a position with wrap-around
@@ -168,10 +380,10 @@ module session_scheduler
     after = above != 0 ? lowest(above) : lowest(bits);
   endfunction
 
-  // Round robin pointers per class and port, in distributed RAM addressed by {class, port}. They are
-  // set to word 0 and bit 31 during initialization.
-  logic [4:0]  last_word [16];
-  logic [4:0]  last_bit  [16];
+  // Round robin pointers of the continuation scan per port, in distributed RAM. They are set to word 0
+  // and bit 31 during initialization.
+  logic [4:0]  last_word [8];
+  logic [4:0]  last_bit  [8];
   logic        pointer_write;
 
   typedef enum logic [2:0] {
@@ -180,7 +392,6 @@ module session_scheduler
     SEARCH_CURRENT,
     SEARCH_READ_NEXT,
     SEARCH_NEXT,
-    SEARCH_QUEUE,
     SEARCH_PROPOSE,
     SEARCH_WAIT
   } search_state_e;
@@ -190,70 +401,6 @@ module session_scheduler
   logic [2:0]    chosen_port;
   logic [4:0]    chosen_word;
   logic [4:0]    chosen_bit;
-
-  // First frames of one port leave in the order in which their sessions became ready, which is the order
-  // of their requests. A session enters its port's queue when its first-frame bit rises. A full queue
-  // stops taking entries, and once it has drained the port falls back to the bitmap scan until no first
-  // frame of the port is ready, which also clears entries left by sessions that are no longer ready.
-  logic [SESSION_W-1:0] queue_memory [CLIENT_PORTS * QUEUE_DEPTH];
-  logic [2:0]           queue_head     [CLIENT_PORTS];
-  logic [3:0]           queue_count    [CLIENT_PORTS];
-  logic [CLIENT_PORTS-1:0] queue_overflow;
-  logic                 queue_push;
-  logic [2:0]           queue_push_port;
-  logic [2:0]           queue_push_index;
-  logic                 queue_pop;
-  logic [CLIENT_PORTS-1:0] queue_flush;
-  logic                 from_queue;
-  logic [SESSION_W-1:0] queue_front;
-
-  wire [SESSION_W-1:0] update_session_s7 = {update_address_s7[4:0], update_bit_s7};
-
-  always_comb begin
-    queue_push_port  = update_address_s7[7:5];
-    queue_push       = update_s7 && !init_write && int'(queue_push_port) < CLIENT_PORTS &&
-                       update_first_s7 && !was_first && !queue_overflow[queue_push_port] &&
-                       queue_count[queue_push_port] != 4'(QUEUE_DEPTH);
-    queue_push_index = queue_head[queue_push_port] + queue_count[queue_push_port][2:0];
-    for (int port = 0; port < CLIENT_PORTS; port++)
-      queue_flush[port] = !any_first[port] &&
-                          !(update_s7 && int'(update_address_s7[7:5]) == port && update_first_s7);
-  end
-
-  always_ff @(posedge clk)
-    if (queue_push)
-      queue_memory[int'(queue_push_port) * QUEUE_DEPTH + int'(queue_push_index)] <= update_session_s7;
-
-  assign queue_front = queue_memory[int'(chosen_port) * QUEUE_DEPTH + int'(queue_head[chosen_port])];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_overflow <= '0;
-      for (int port = 0; port < CLIENT_PORTS; port++) begin
-        queue_head[port]  <= '0;
-        queue_count[port] <= '0;
-      end
-    end else begin
-      for (int port = 0; port < CLIENT_PORTS; port++) begin
-        logic [3:0] count;
-        count = queue_count[port];
-        if (queue_pop && int'(chosen_port) == port) begin
-          queue_head[port] <= queue_head[port] + 1'b1;
-          count            = count - 1'b1;
-        end
-        if (queue_push && int'(queue_push_port) == port)
-          count = count + 1'b1;
-        queue_count[port] <= count;
-        if (update_s7 && !init_write && int'(queue_push_port) == port && update_first_s7 && !was_first &&
-            queue_count[port] == 4'(QUEUE_DEPTH))
-          queue_overflow[port] <= 1'b1;
-        if (queue_flush[port]) begin
-          queue_count[port]    <= '0;
-          queue_overflow[port] <= 1'b0;
-        end
-      end
-    end
-  end
 
   // class and port choice
   logic [CLIENT_PORTS-1:0] first_candidates;
@@ -281,9 +428,10 @@ module session_scheduler
     end
   end
 
+  // only the head of a port's list is a first-frame candidate
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
-      first_candidates[port] = first_open_q[port] && any_first[port];
+      first_candidates[port] = first_open_q[port] && list_filled[port] && head_ready[port] && list_quiet[port];
       cont_candidates[port]  = cont_open_q[port] && any_cont[port];
     end
     pick_first      = |first_candidates;
@@ -296,7 +444,7 @@ module session_scheduler
         pick_port = 3'(port);
   end
 
-  // word search within the chosen class and port
+  // word search within the chosen port
   logic [31:0] word_bits;
   logic [31:0] word_summary;
   logic [5:0]  bit_above;
@@ -307,7 +455,7 @@ module session_scheduler
   // The search reads its word while a pipeline update may write the same word, which the two-port RAM
   // leaves undefined, so the written word is kept with each read and taken in its place.
   logic        search_collided;
-  logic [63:0] search_written;
+  logic [31:0] search_written;
 
   always_ff @(posedge clk)
     if (search_re) begin
@@ -316,14 +464,11 @@ module session_scheduler
     end
 
   // the bitmap word is registered before the search, for timing
-  logic [63:0] search_word;
-
   always_ff @(posedge clk)
-    search_word <= search_collided ? search_written : search_rdata;
+    word_bits <= search_collided ? search_written : search_rdata;
 
   always_comb begin
-    word_bits    = chosen_first ? search_word[63:32] : search_word[31:0];
-    word_summary = chosen_first ? summary_first[chosen_port] : summary_cont[chosen_port];
+    word_summary = summary_cont[chosen_port];
     bit_lowest   = lowest(word_bits);
     bit_above    = lowest(word_bits & above_mask);
   end
@@ -331,16 +476,15 @@ module session_scheduler
   // the next word and the mask above the last bit are found while the current word is read
   always_ff @(posedge clk) begin
     next_word  <= after(word_summary, chosen_word);
-    above_mask <= last_bit[{chosen_first, chosen_port}] == 5'd31 ? '0 :
-                  ~((32'd2 << last_bit[{chosen_first, chosen_port}]) - 32'd1);
+    above_mask <= last_bit[chosen_port] == 5'd31 ? '0 : ~((32'd2 << last_bit[chosen_port]) - 32'd1);
   end
 
   always_comb begin
     search_re    = 1'b0;
     search_raddr = {chosen_port, chosen_word};
-    if (state == SEARCH_IDLE && allow && pick_found && !(pick_first && queue_count[pick_port] != 0)) begin
+    if (state == SEARCH_IDLE && allow && pick_found && !pick_first) begin
       search_re    = 1'b1;
-      search_raddr = {pick_port, last_word[{pick_first, pick_port}]};
+      search_raddr = {pick_port, last_word[pick_port]};
     end else if (state == SEARCH_CURRENT && bit_above[5] && !next_word[5] && next_word[4:0] != chosen_word) begin
       search_re    = 1'b1;
       search_raddr = {chosen_port, next_word[4:0]};
@@ -354,7 +498,6 @@ module session_scheduler
       chosen_port  <= '0;
       chosen_word  <= '0;
       chosen_bit   <= '0;
-      from_queue   <= 1'b0;
       for (int class_index = 0; class_index < 2; class_index++)
         port_above[class_index] <= '0;
     end else begin
@@ -363,20 +506,14 @@ module session_scheduler
           if (allow && pick_found) begin
             chosen_first <= pick_first;
             chosen_port  <= pick_port;
-            chosen_word  <= last_word[{pick_first, pick_port}];
-            from_queue   <= pick_first && queue_count[pick_port] != 0;
-            if (pick_first && queue_count[pick_port] != 0)
-              state <= SEARCH_QUEUE;
-            else
-              state <= SEARCH_READ_CURRENT;
-          end
-        SEARCH_QUEUE:
-          if (queue_count[chosen_port] != 0 && !queue_flush[chosen_port]) begin
-            chosen_word <= queue_front[9:5];
-            chosen_bit  <= queue_front[4:0];
-            state       <= SEARCH_PROPOSE;
-          end else begin
-            state <= SEARCH_IDLE;
+            if (pick_first) begin
+              chosen_word <= list_head[pick_port][9:5];
+              chosen_bit  <= list_head[pick_port][4:0];
+              state       <= SEARCH_PROPOSE;
+            end else begin
+              chosen_word <= last_word[pick_port];
+              state       <= SEARCH_READ_CURRENT;
+            end
           end
         SEARCH_READ_CURRENT:
           state <= SEARCH_CURRENT;
@@ -413,31 +550,40 @@ module session_scheduler
             state <= SEARCH_WAIT;
           end
         SEARCH_WAIT:
-          if (retire) begin
-            from_queue <= 1'b0;
-            state      <= SEARCH_IDLE;
-          end
+          if (retire)
+            state <= SEARCH_IDLE;
         default: state <= SEARCH_IDLE;
       endcase
     end
   end
 
-  assign pointer_write = state == SEARCH_PROPOSE && proposal_taken && !from_queue;
+  assign pointer_write = state == SEARCH_PROPOSE && proposal_taken && !chosen_first;
 
   always_ff @(posedge clk)
     if (init_write) begin
-      last_word[init_index[3:0]] <= '0;
-      last_bit[init_index[3:0]]  <= 5'd31;
+      last_word[init_index[2:0]] <= '0;
+      last_bit[init_index[2:0]]  <= 5'd31;
     end else if (pointer_write) begin
-      last_word[{chosen_first, chosen_port}] <= chosen_word;
-      last_bit[{chosen_first, chosen_port}]  <= chosen_bit;
+      last_word[chosen_port] <= chosen_word;
+      last_bit[chosen_port]  <= chosen_bit;
     end
 
-  // the dispatch leaves the queue unless its own update shows the session still ready (an aborted dispatch)
-  assign queue_pop = state == SEARCH_WAIT && retire && from_queue && queue_count[chosen_port] != 0 &&
-                     !queue_flush[chosen_port] &&
-                     !(update_s7 && update_first_s7 && update_address_s7[7:5] == chosen_port &&
-                       update_session_s7 == {chosen_word, chosen_bit});
+  // A first-frame proposal is void once a list operation on its session, or a restore at the head of its
+  // port, has been decided after the choice, because the session may then no longer be the head when its
+  // dispatch reaches S6. The flag is registered, so it covers operations two or more ahead of the dispatch.
+  // Of the operation directly ahead, an accept, reader result or recovery of the session aborts the
+  // dispatch, a drop shows in the flags, and a restore cannot come, because the port's list is still busy
+  // with the last restore when its first frames may be chosen again.
+  logic void_now;
+
+  assign void_now = list_s7 && (update_session_s7 == {chosen_word, chosen_bit} ||
+                                list_front_s7 && update_port_s7 == chosen_port);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                    first_void <= 1'b0;
+    else if (state == SEARCH_IDLE) first_void <= 1'b0;
+    else if (void_now)             first_void <= 1'b1;
+  end
 
   assign proposal_valid   = state == SEARCH_PROPOSE;
   assign proposal_session = {chosen_word, chosen_bit};

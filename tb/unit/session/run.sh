@@ -22,7 +22,8 @@ design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/sessi
         rtl/session/session_table.sv rtl/session/session_scheduler.sv rtl/session/rate_reciprocal.sv
         rtl/session/timing_wheel.sv rtl/session/pacer.sv rtl/session/session_engine.sv)
 bench=tb/unit/session/session_engine_tb.sv
-tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate)
+tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate
+       orderreplace orderflight orderoverflow orderdiscard orderdrop ordertx orderrandom ordervoid ordercollide)
 
 build_verilator() {
   local dir=$1; shift
@@ -97,7 +98,6 @@ faults=(
   "budget_zero~rtl/session/session_engine.sv~job_next.budget     = s6.arg.first ? level_bytes_s6 : '0;~job_next.budget     = '0;~single~"
   "release_missing~rtl/session/session_engine.sv~hold_release\\[release_port\\]         <= 1'b1;~hold_release[release_port]         <= 1'b0;~holds~"
   "first_unpiped~rtl/session/session_engine.sv~state == SLOT_BUILD || state == SLOT_READY \\&\\& !slot_handed\\[port \\* SLOTS + slot\\])~state == SLOT_BUILD || state == SLOT_READY || state == SLOT_CANCEL)~firstpipe~"
-  "order_scan~rtl/session/session_scheduler.sv~update_first_s7 \\&\\& !was_first \\&\\& !queue_overflow~1'b0 \\&\\& !was_first \\&\\& !queue_overflow~order~"
   "handoff_in_recovery~rtl/session/session_engine.sv~txd_valid\\[port\\] = tx_up \\&\\& tx_serving \\&\\&~txd_valid[port] = tx_up \\&\\&~txgate~"
   "replaced_restored~rtl/session/session_engine.sv~if (recover_generation == flags_s6.generation \\&\\& !recover_stale~if (!recover_stale~txreplace~"
   "replaced_uncharged~rtl/session/session_engine.sv~uncharged = slot_prior\\[index\\] != SLOT_START \\&\\& slot_handed~uncharged = slot_prior[index] == SLOT_READY \\&\\& slot_handed~txreplace~"
@@ -106,6 +106,17 @@ faults=(
   "event_early~rtl/session/request_parser.sv~event_valid              = capture;~event_valid              = last_beat;~single~"
   "later_ignored~rtl/session/request_parser.sv~          port_later\\[port\\] = 1'b1;~          port_later[port] = 1'b0;~holds~"
   "stale_build_kept~rtl/session/session_engine.sv~slot_generation\\[drop_entry\\] == flags_s6.generation) begin~1'b0) begin~txbuild~"
+  "move_unlinked~rtl/session/session_scheduler.sv~if (work_valid \\&\\& work.remove \\&\\& !work_second) begin~if (work_valid \\&\\& work.remove \\&\\& !work_second \\&\\& !work.tail) begin~orderreplace~"
+  "accept_unplaced~rtl/session/session_engine.sv~^            list_tail             = 1'b1;~            list_tail             = !flags_s6.in_flight;~orderflight~"
+  "discard_kept~rtl/session/session_engine.sv~^              list_remove           = flags_s6.listed;~              list_remove           = 1'b0;~orderdiscard~"
+  "drop_kept~rtl/session/session_engine.sv~^            flags_next.listed     = 1'b0;~            flags_next.listed     = 1'b0; list_remove = 1'b0;~orderdrop~"
+  "restore_tail~rtl/session/session_engine.sv~list_front        = 1'b1;~list_tail         = 1'b1;~ordertx~"
+  "restore_by_index~rtl/session/session_engine.sv~          recover_younger\\[entry\\] = 1'b1;~          recover_younger[entry] = 1'b0;~ordertx~"
+  "head_ready_kept~rtl/session/session_scheduler.sv~          head_ready\\[port\\] <= 1'b1;~          head_ready[port] <= head_ready[port];~orderoverflow~"
+  "unlink_successor~rtl/session/session_scheduler.sv~        head_next\\[port\\] = work_after;~        head_next[port] = work_before;~orderrandom~"
+  "void_ignored~rtl/session/session_engine.sv~!(s6.arg.first \\&\\& first_void)~1'b1~ordervoid~"
+  "collision_ignored~rtl/session/session_scheduler.sv~next_collided <= next_we \\&\\& next_waddr == list_next_op.session;~next_collided <= 1'b0;~ordercollide~"
+  "quiet_ignored~rtl/session/session_scheduler.sv~head_ready\\[port\\] \\&\\& list_quiet\\[port\\];~head_ready[port];~ordervoid~"
 )
 
 if [[ " $steps " == *" faults "* ]]; then

@@ -614,3 +614,489 @@
     if ((last_taken - first_taken) * 25 > 99 * 172)
       fail($sformatf("100 requests took %0d cycles, more than 6.88 cycles each", last_taken - first_taken));
   endtask
+
+  // first-frame places taken at acceptance
+
+  // The order model mirrors the rule at the session pipeline: an accept places its session at the tail of
+  // its port's list and removes its earlier place, a drop or a provisioning removes it, and a first-frame
+  // dispatch must be of the head of its port's list. Cases that restore or discard first frames check
+  // their order directly instead.
+  bit order_model;
+  int order_list    [5][MAX_SESSIONS];
+  int order_length  [5];
+  int order_longest;
+  int order_checked;
+  int order_dispatch [MAX_SESSIONS];
+  int order_dispatches;
+
+  function automatic int order_place(input int port, input int session);
+    for (int index = 0; index < order_length[port]; index++)
+      if (order_list[port][index] == session)
+        return index;
+    return -1;
+  endfunction
+
+  task automatic order_remove(input int session);
+    for (int port = 0; port < 5; port++) begin
+      int place;
+      place = order_place(port, session);
+      if (place >= 0) begin
+        for (int index = place; index < order_length[port] - 1; index++)
+          order_list[port][index] = order_list[port][index + 1];
+        order_length[port]--;
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    int session;
+    int port;
+    if (rst_n && dut.stage_valid[6]) begin
+      session = int'(dut.stage_session[6]);
+      port    = model_port[session] - 1;
+      if (dut.dispatch_commit && dut.stage_kind[6] == session_pkg::OP_DISPATCH && dut.job_next.first) begin
+        order_dispatches++;
+        order_dispatch[session] = order_dispatches;
+      end
+      if (order_model) begin
+        if (dut.accepted_s6 && port >= 0) begin
+          order_remove(session);
+          order_list[port][order_length[port]] = session;
+          order_length[port]++;
+          if (order_length[port] > order_longest)
+            order_longest = order_length[port];
+        end
+        if (dut.drop_frame && (dut.stage_kind[6] == session_pkg::OP_DROP ||
+                               dut.stage_kind[6] == session_pkg::OP_PROVISION))
+          order_remove(session);
+        // a first frame discarded for its bucket leaves, and comes back when the engine finds the bucket full
+        if (dut.count_pulse[4])
+          order_remove(session);
+        if (dut.flags_s6.first_wait && !dut.flags_next.first_wait && dut.flags_next.pending &&
+            dut.stage_kind[6] != session_pkg::OP_ACCEPT && dut.stage_kind[6] != session_pkg::OP_RECOVER &&
+            port >= 0) begin
+          order_list[port][order_length[port]] = session;
+          order_length[port]++;
+        end
+        if (dut.dispatch_commit && dut.stage_kind[6] == session_pkg::OP_DISPATCH && dut.job_next.first &&
+            port >= 0) begin
+          order_checked++;
+          if (order_length[port] == 0)
+            fail($sformatf("first frame of session %0d dispatched with no request waiting on port %0d",
+                           session, port + 1));
+          else if (order_list[port][0] != session)
+            fail($sformatf("first frame of session %0d dispatched ahead of session %0d, accepted %0d places before it",
+                           session, order_list[port][0], order_place(port, session)));
+          order_remove(session);
+        end
+      end
+    end
+  end
+
+  task automatic order_reset();
+    order_model      = 1'b1;
+    order_longest    = 0;
+    order_checked    = 0;
+    order_dispatches = 0;
+    for (int port = 0; port < 5; port++)
+      order_length[port] = 0;
+    for (int session = 0; session < MAX_SESSIONS; session++)
+      order_dispatch[session] = 0;
+  endtask
+
+  // the sessions' first frames must be dispatched in the order given
+  int order_expected [16];
+
+  task automatic expect_dispatch_order(input string name, input int count);
+    for (int index = 0; index < count; index++)
+      if (order_dispatch[order_expected[index]] == 0)
+        fail($sformatf("%s: first frame of session %0d never dispatched", name, order_expected[index]));
+      else if (index > 0 && order_dispatch[order_expected[index]] < order_dispatch[order_expected[index - 1]])
+        fail($sformatf("%s: first frame of session %0d dispatched ahead of session %0d", name,
+                       order_expected[index], order_expected[index - 1]));
+  endtask
+
+  task automatic stall_readers(input bit stall);
+    @(negedge clk);
+    for (int index = 0; index < 8; index++)
+      reader_stall[index] = stall;
+  endtask
+
+  // (a) a replacing request takes a new place behind every request accepted before it
+  task automatic case_order_replace();
+    order_reset();
+    for (int session = 300; session < 303; session++)
+      provision_ok(session, 1, 1472, 65535, 20000);
+    stall_readers(1'b1);
+    start_range(1, 300, 1, 100, 1);
+    start_range(1, 301, 1, 200, 1);
+    start_range(1, 302, 1, 300, 1);
+    start_range(1, 301, 2, 400, 1);
+    while (request_count[0] != 0)
+      @(negedge clk);
+    run_us(2);
+    stall_readers(1'b0);
+    run_us(60);
+    order_expected[0] = 300;
+    order_expected[1] = 302;
+    order_expected[2] = 301;
+    expect_dispatch_order("replace", 3);
+    for (int session = 300; session < 303; session++)
+      if (!covered(session))
+        fail($sformatf("range of session %0d not served", session));
+    if (late_frames[301] != 0)
+      fail("a frame of the replaced range of session 301 started");
+  endtask
+
+  // (b) a replacing request whose session has a frame handed to the port keeps its place while the
+  // cancel is answered, and a later request of the port waits behind it
+  task automatic case_order_flight();
+    order_reset();
+    provision_ok(310, 2, 1472, 65535, 20000);
+    provision_ok(311, 2, 1472, 65535, 20000);
+    port_hold[1] = 1'b1;
+    start_range(2, 310, 1, 1000, 12);
+    while (port_slot_state[1][0] != 1 && port_slot_state[1][1] != 1 && port_slot_state[1][2] != 1)
+      @(negedge clk);
+    run_us(2);
+    @(negedge clk);
+    txx_block[1] = 1'b1;
+    first_start_us[310] = -1;
+    start_range(2, 310, 2, 5000, 2);
+    start_range(2, 311, 1, 6000, 2);
+    run_us(10);
+    if (order_dispatch[311] != 0)
+      fail("first frame of session 311 dispatched while the earlier request of session 310 waits for its answer");
+    @(negedge clk);
+    txx_block[1] = 1'b0;
+    run_us(5);
+    @(negedge clk);
+    port_hold[1] = 1'b0;
+    run_us(80);
+    order_expected[0] = 310;
+    order_expected[1] = 311;
+    expect_dispatch_order("flight", 2);
+    if (late_frames[310] != 0)
+      fail("a frame of the replaced range of session 310 started");
+    for (int session = 310; session < 312; session++)
+      if (first_start_us[session] < 0 || !covered(session))
+        fail($sformatf("range of session %0d not served", session));
+  endtask
+
+  // (c) order with more first frames waiting than the eight that were once kept, and requests that come
+  // while the backlog drains
+  task automatic case_order_overflow();
+    int dispatched;
+    order_reset();
+    for (int index = 0; index < 12; index++)
+      provision_ok(411 - index, 4, 1472, 65535, 20000);
+    provision_ok(430, 4, 1472, 65535, 20000);
+    provision_ok(421, 4, 1472, 65535, 20000);
+    stall_readers(1'b1);
+    for (int index = 0; index < 12; index++) begin
+      start_range(4, 411 - index, 1, 100 * index, 1);
+      order_expected[index] = 411 - index;
+    end
+    while (request_count[3] != 0)
+      @(negedge clk);
+    run_us(2);
+    stall_readers(1'b0);
+    dispatched = 0;
+    while (dispatched < 7) begin
+      @(negedge clk);
+      dispatched = 0;
+      for (int index = 0; index < 12; index++)
+        if (order_dispatch[411 - index] != 0)
+          dispatched++;
+    end
+    start_range(4, 430, 1, 5000, 1);
+    start_range(4, 421, 1, 6000, 1);
+    order_expected[12] = 430;
+    order_expected[13] = 421;
+    run_us(150);
+    expect_dispatch_order("overflow", 14);
+    for (int index = 0; index < 14; index++)
+      if (!covered(order_expected[index]))
+        fail($sformatf("range of session %0d not served", order_expected[index]));
+    $display("overflow: up to %0d first frames waited on one port", order_longest);
+    if (order_longest < 12)
+      fail($sformatf("only %0d first frames waited, the case needs 12", order_longest));
+  endtask
+
+  // A first frame that its bucket does not hold leaves its place at once, so the port dispatches the next
+  // one, and takes a new place behind requests accepted before its bucket holds it.
+  task automatic case_order_discard();
+    longint waits_before;
+    longint discard_cycle;
+    order_reset();
+    provision_ok(440, 3, 1472, 2560, 1600);
+    for (int session = 441; session < 444; session++)
+      provision_ok(session, 3, 1472, 65535, 20000);
+    start_range(3, 440, 1, 100, 1);
+    while (started_frames[440] == 0)
+      @(negedge clk);
+    run_us(2);
+    waits_before = longint'(counters[4]);
+    first_start_us[440] = -1;
+    start_range(3, 440, 2, 500, 1);
+    start_range(3, 441, 1, 600, 1);
+    start_range(3, 442, 1, 700, 1);
+    while (longint'(counters[4]) == waits_before)
+      @(negedge clk);
+    discard_cycle = cycle;
+    run_us(20);
+    start_range(3, 443, 1, 800, 1);
+    run_us(250);
+    if (longint'(counters[4]) != waits_before + 1)
+      fail($sformatf("first frames discarded for their bucket %0d, expected 1", longint'(counters[4]) - waits_before));
+    if (first_job_cycle[441] < 0 || first_job_cycle[441] - discard_cycle > 100)
+      fail($sformatf("first frame of session 441 dispatched %0d cycles after the discard ahead of it",
+                     first_job_cycle[441] - discard_cycle));
+    order_expected[0] = 441;
+    order_expected[1] = 442;
+    order_expected[2] = 443;
+    order_expected[3] = 440;
+    expect_dispatch_order("discard", 4);
+    for (int session = 440; session < 444; session++)
+      if (first_start_us[session] < 0 || !covered(session))
+        fail($sformatf("range of session %0d not served", session));
+  endtask
+
+  // Disabled, reprovisioned and dropped sessions leave their places. A disabled session that is enabled and
+  // asked again takes a new place.
+  task automatic case_order_drop();
+    int result;
+    order_reset();
+    for (int session = 450; session < 454; session++)
+      provision_ok(session, 3, 1472, 65535, 20000);
+    for (int session = 460; session < 464; session++)
+      provision_ok(session, 4, 1472, 65535, 20000);
+    stall_readers(1'b1);
+    for (int session = 450; session < 454; session++)
+      start_range(3, session, 1, 100 * session, 1);
+    for (int session = 460; session < 463; session++)
+      start_range(4, session, 1, 100 * session, 1);
+    while (request_count[2] != 0 || request_count[3] != 0)
+      @(negedge clk);
+    run_us(2);
+    provision(451, 3, 1'b0, 1472, 65535, 20000, result);
+    provision_ok(452, 3, 1472, 65535, 20000);
+    provision_ok(451, 3, 1472, 65535, 20000);
+    start_range(3, 451, 2, 8000, 1);
+    @(negedge clk);
+    port_up[3] = 1'b0;
+    run_us(60);
+    @(negedge clk);
+    port_up[3] = 1'b1;
+    run_us(5);
+    start_range(4, 463, 1, 9000, 1);
+    start_range(4, 460, 2, 9100, 1);
+    while (request_count[3] != 0)
+      @(negedge clk);
+    run_us(2);
+    stall_readers(1'b0);
+    run_us(80);
+    order_expected[0] = 450;
+    order_expected[1] = 453;
+    order_expected[2] = 451;
+    expect_dispatch_order("drop", 3);
+    order_expected[0] = 463;
+    order_expected[1] = 460;
+    expect_dispatch_order("drop", 2);
+    if (order_dispatch[452] != 0)
+      fail("first frame of session 452 dispatched after it was provisioned again");
+    for (int session = 461; session < 463; session++)
+      if (order_dispatch[session] != 0)
+        fail($sformatf("first frame of session %0d dispatched after its port was dropped", session));
+    order_expected[2] = 450;
+    order_expected[3] = 451;
+    order_expected[4] = 453;
+    for (int index = 0; index < 5; index++)
+      if (!covered(order_expected[index]))
+        fail($sformatf("range of session %0d not served", order_expected[index]));
+  endtask
+
+  // A TX reset restores the port's handed first frames at the head of its list in their former order,
+  // ahead of requests that were accepted after them.
+  task automatic case_order_tx();
+    bit all_done;
+    order_model = 1'b0;
+    for (int session = 470; session < 475; session++)
+      provision_ok(session, 5, 1472, 65535, 20000);
+    port_hold[4] = 1'b1;
+    for (int session = 470; session < 473; session++)
+      start_range(5, session, 1, 100 * session, 1);
+    while (port_slot_state[4][0] != 1 || port_slot_state[4][1] != 1 || port_slot_state[4][2] != 1)
+      @(negedge clk);
+    start_range(5, 473, 1, 100 * 473, 1);
+    start_range(5, 474, 1, 100 * 474, 1);
+    run_us(5);
+    for (int session = 470; session < 475; session++)
+      order_dispatch[session] = 0;
+    @(negedge clk);
+    tx_up        = 1'b0;
+    budget_exact = 1'b0;
+    run_us(20);
+    @(negedge clk);
+    tx_up        = 1'b1;
+    port_hold[4] = 1'b0;
+    all_done = 1'b0;
+    for (int step = 0; step < 20 && !all_done; step++) begin
+      run_us(20);
+      all_done = 1'b1;
+      for (int session = 470; session < 475; session++)
+        if (!covered(session))
+          all_done = 1'b0;
+    end
+    for (int index = 0; index < 5; index++)
+      order_expected[index] = 470 + index;
+    expect_dispatch_order("tx", 5);
+    for (int session = 470; session < 475; session++)
+      if (!covered(session))
+        fail($sformatf("range of session %0d not served after the TX reset", session));
+    if (counters[13] < 3)
+      fail($sformatf("%0d frames restored by the TX reset, expected 3", counters[13]));
+  endtask
+
+  // random requests and replacements on two ports, with backlogs from held ports and stalled readers,
+  // checked against the order model
+  int order_seed;
+
+  function automatic int order_random(input int limit);
+    order_seed = order_seed * 1103515245 + 12345;
+    return int'((order_seed >>> 8) & 32'h7fffff) % limit;
+  endfunction
+
+  task automatic case_order_random();
+    int     span_us;
+    bit     all_done;
+    longint requests;
+    order_reset();
+    order_seed   = 7;
+    record_bytes = 200;
+    requests     = 0;
+    span_us      = $test$plusargs("short") ? 400 : 1500;
+    for (int session = 500; session < 540; session++)
+      provision_ok(session, session % 2 + 1, 1472, 65535, 20000);
+    for (int step = 0; step < span_us; step++) begin
+      int choice;
+      @(negedge clk);
+      choice = order_random(100);
+      if (choice < 3)
+        port_hold[order_random(2)] = 1'b1;
+      else if (choice < 8)
+        port_hold[order_random(2)] = 1'b0;
+      else if (choice < 10)
+        stall_readers(1'b1);
+      else if (choice < 14)
+        stall_readers(1'b0);
+      for (int count = order_random(4) / 2; count > 0; count--) begin
+        int session;
+        session = 500 + order_random(40);
+        if (request_count[session % 2] < REQUEST_DEPTH - 1) begin
+          requests++;
+          first_start_us[session] = -1;
+          start_range(session % 2 + 1, session, int'(requests), 1000 * longint'(requests),
+                      1 + order_random(30));
+        end
+      end
+      run_us(1);
+    end
+    @(negedge clk);
+    port_hold[0] = 1'b0;
+    port_hold[1] = 1'b0;
+    stall_readers(1'b0);
+    all_done = 1'b0;
+    for (int step = 0; step < 100 && !all_done; step++) begin
+      run_us(20);
+      all_done = 1'b1;
+      for (int session = 500; session < 540; session++)
+        if (current_request[session] >= 0 && !covered(session))
+          all_done = 1'b0;
+    end
+    for (int session = 500; session < 540; session++) begin
+      if (current_request[session] >= 0 && (first_start_us[session] < 0 || !covered(session)))
+        fail($sformatf("range of session %0d not served", session));
+    end
+    $display("random: %0d requests, %0d first frames checked, up to %0d waiting on one port", requests,
+             order_checked, order_longest);
+    if (order_longest < 12)
+      fail($sformatf("only %0d first frames waited on one port, the case needs 12", order_longest));
+  endtask
+
+  // A replacing request accepted while the scheduler chooses its session as the head. The readers come back
+  // at every phase of the accept, and the session's new first frame must still follow the request before it.
+  task automatic case_order_void();
+    int trials;
+    order_reset();
+    provision_ok(480, 2, 1472, 65535, 20000);
+    provision_ok(481, 2, 1472, 65535, 20000);
+    trials = $test$plusargs("short") ? 12 : 40;
+    for (int phase = 0; phase < trials; phase++) begin
+      order_dispatch[480] = 0;
+      order_dispatch[481] = 0;
+      stall_readers(1'b1);
+      start_range(2, 480, 3 * phase + 1, 1000, 1);
+      start_range(2, 481, 3 * phase + 2, 2000, 1);
+      while (request_count[1] != 0)
+        @(negedge clk);
+      run_us(1);
+      start_range(2, 480, 3 * phase + 3, 3000, 1);
+      repeat (phase) @(negedge clk);
+      stall_readers(1'b0);
+      run_us(30);
+      if (order_dispatch[481] == 0 || order_dispatch[480] <= order_dispatch[481])
+        fail($sformatf("phase %0d: the replacing request of session 480 went ahead of session 481", phase));
+      for (int session = 480; session < 482; session++)
+        if (!covered(session))
+          fail($sformatf("phase %0d: range of session %0d not served", phase, session));
+    end
+  endtask
+
+  // List operations in consecutive cycles: a provisioning holds issue while an accept that appends a
+  // session and a replacing request of the session before it wait, so the replacement reads the link that
+  // the append writes in the same cycle. The two requests come at every phase of the provisioning.
+  int order_collisions;
+
+  always @(posedge clk)
+    if (rst_n && dut.u_scheduler.list_pop &&
+        (dut.u_scheduler.next_we && dut.u_scheduler.next_waddr == dut.u_scheduler.list_next_op.session ||
+         dut.u_scheduler.prev_we && dut.u_scheduler.prev_waddr == dut.u_scheduler.list_next_op.session))
+      order_collisions++;
+
+  task automatic case_order_collide();
+    int trials;
+    order_reset();
+    order_collisions = 0;
+    provision_ok(490, 1, 1472, 65535, 20000);
+    provision_ok(491, 1, 1472, 65535, 20000);
+    trials = $test$plusargs("short") ? 10 : 30;
+    for (int phase = 0; phase < trials; phase++) begin
+      order_dispatch[490] = 0;
+      order_dispatch[491] = 0;
+      stall_readers(1'b1);
+      start_range(1, 490, 3 * phase + 1, 1000, 1);
+      while (request_count[0] != 0)
+        @(negedge clk);
+      run_us(1);
+      fork
+        provision_ok(499, 2, 1472, 65535, 20000);
+        begin
+          repeat (phase) @(negedge clk);
+          start_range(1, 491, 3 * phase + 2, 2000, 1);
+          start_range(1, 490, 3 * phase + 3, 3000, 1);
+        end
+      join
+      run_us(2);
+      stall_readers(1'b0);
+      run_us(30);
+      if (order_dispatch[491] == 0 || order_dispatch[490] <= order_dispatch[491])
+        fail($sformatf("phase %0d: the replacing request of session 490 went ahead of session 491", phase));
+      for (int session = 490; session < 492; session++)
+        if (!covered(session))
+          fail($sformatf("phase %0d: range of session %0d not served", phase, session));
+    end
+    $display("collide: %0d link reads took the word written in the same cycle", order_collisions);
+    if (order_collisions == 0)
+      fail("no link read met a write of its word");
+  endtask

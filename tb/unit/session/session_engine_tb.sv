@@ -733,6 +733,15 @@ module session_engine_tb;
     else if (test_name == "txreplace")  case_tx_replace();
     else if (test_name == "txbuild")    case_tx_build();
     else if (test_name == "rate")       case_rate();
+    else if (test_name == "orderreplace")  case_order_replace();
+    else if (test_name == "orderflight")   case_order_flight();
+    else if (test_name == "orderoverflow") case_order_overflow();
+    else if (test_name == "orderdiscard")  case_order_discard();
+    else if (test_name == "orderdrop")     case_order_drop();
+    else if (test_name == "ordertx")       case_order_tx();
+    else if (test_name == "orderrandom")   case_order_random();
+    else if (test_name == "ordervoid")     case_order_void();
+    else if (test_name == "ordercollide")  case_order_collide();
     else                                fail($sformatf("unknown test %s", test_name));
 
     if (expected_events.size() != 0)
