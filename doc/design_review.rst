@@ -459,11 +459,11 @@ The runs named in rows 36, 37 and 39 were made on the chip form at commit 27c8c0
        sessions 21 to 31. The other ports' starts held the cap negative for most of that wait, so there only
        the order check fails.
      - medium
-     - Open. Request order is to be kept for every first frame that a burst within the rule can leave waiting,
-       with a queue per port deep enough for that backlog (a status burst of 160 requests leaves about 38
-       waiting, so 64 entries, 5 x 64 x 10 bits in one block RAM). Until then the burst arithmetic holds only
-       while at most eight first frames wait, about 34 status requests.
-     - order check of ``first_burst_ports``. No committed scenario shows the waits yet.
+     - Each port keeps its sessions in a linked list in acceptance order, and only the head is a first-frame
+       candidate, so request order holds for any number of waiting first frames and the burst arithmetic
+       holds as derived (specification, section First and continuation frames).
+     - order check of ``first_burst_ports`` and ``first_burst_refill``, session engine cases
+       ``orderoverflow`` and ``orderrandom``. No committed scenario shows the waits yet.
    * - 38
      - Two requests 0.688 us apart on one port, the first answered by a first frame of 1,000 wire bytes that
        ends at its count with a record longer than 64 bytes. The budget of the 10 us rule gives that frame's

@@ -592,7 +592,8 @@ order is free. "Order free" means that either order can occur and both outcomes 
        accepts, dispatch, provisioning, timing wheel, port drop, refresh.
    * - dispatch behind a change of the session's range
      - A dispatch that has an accept, reader result or TX recovery of its session one or two places ahead is
-       aborted and proposed again.
+       aborted and proposed again. A first-frame dispatch is also dropped and proposed again when a change of
+       its session's place, or a restore on its port, was decided after the scheduler chose it.
    * - cap grants of several ports in one TX cycle
      - At most one grant per TX cycle, only at a level of 0 or more, ready first frames before continuations
        among the requests in the cap's input registers, round robin within each class. The granted port starts
@@ -600,10 +601,11 @@ order is free. "Order free" means that either order can occur and both outcomes 
        grant, whose charge stands. No grant is made in the 8 TX cycles after a grant, and the charge is in the
        level before the next one.
    * - first frames of several requests on one port
-     - Dispatched in the order in which their requests were accepted, for up to eight first frames per port
-       waiting for dispatch, and started in the order in which the port took their descriptors. Further ones
-       follow those eight in an order that is not specified. A first frame discarded for its bucket takes its
-       place again when its bucket holds it.
+     - Dispatched in the order in which their requests were accepted, however many wait, and started in the
+       order in which the port took their descriptors. A replacing request takes a new place behind every
+       request accepted before it, and a session whose older frame waits for the answer to its cancel keeps
+       its place while the port waits. A first frame discarded for its bucket takes a new place when its
+       bucket holds it. A disabled, provisioned or dropped session loses its place.
    * - dispatch lookup near the overwrite edge
      - A dispatch lookup or MISSING scan answers MISSING once ``frontier`` is more than 4,128,768 bytes past the
        record (the guard of 65,536 bytes). The post-read check tests the bytes read by their address, without
@@ -631,8 +633,9 @@ order is free. "Order free" means that either order can occur and both outcomes 
    * - TX reset against frames and events in flight
      - Events in flight are lost. Frames handed and not reported DONE are charged if not charged. A frame of
        the session's current generation that was ready or under way returns its session to pending from the
-       frame's first sequence number. A frame of a replaced range (older generation, or cancelling) is freed
-       and never restored. No hand-off or cancel is sent until the recovery has ended. The egress cap restarts
+       frame's first sequence number. A restored first frame returns to the head of its port's first-frame
+       list, in the order in which the first frames were dispatched. A frame of a replaced range (older
+       generation, or cancelling) is freed and never restored. No hand-off or cancel is sent until the recovery has ended. The egress cap restarts
        at a level of -1,538 bytes.
    * - SRAM reset against outstanding reads and writes
      - Every outstanding command returns with the error flag. Reads go to their readers as errors, and writes

@@ -250,8 +250,9 @@ hand-off or handed to the port and not started. A discarded frame is never charg
 finishes and is charged. A handed frame is withdrawn with a cancel. The port answers "discarded" (CANCELLED) if
 the frame never started and no grant of the egress cap for it can still arrive, or "already granted" (START) if
 the cap has granted it, and then the frame is sent and charged like any started frame (see TX side). The
-session's new first frame is dispatched only after the answer. A request for a session whose range is complete
-starts a new range in the same way.
+session's new first frame is dispatched only after the answer, and its request keeps the place in its port's
+first-frame list that it took when it was accepted (section First and continuation frames). A request for a
+session whose range is complete starts a new range in the same way.
 
 Datagram building
 ~~~~~~~~~~~~~~~~~
@@ -543,11 +544,31 @@ If the bucket holds them, it is handed to the port at once. If not, the frame is
 ``next_seq`` unchanged), its slot is freed and the session waits until its bucket holds that length, and then the
 frame is built again. Such a request is not subject to the 10 us limit, because its bucket did not allow it.
 
-First frames of one port are dispatched in the order in which their requests were accepted, and the port starts
-them in the order in which it took their descriptors (section TX side), so a later request never overtakes an
-earlier one on the same port. The order is kept for up to eight first frames waiting for dispatch on a port.
-Further first frames of that port are dispatched after those eight, in an order that is not specified. A first
-frame that was discarded for its bucket takes its place again when its bucket holds the frame.
+First frames of one port are dispatched in the order in which the session pipeline accepted their requests, and
+the port starts them in the order in which it took their descriptors (section TX side), so a later request never
+overtakes an earlier one on the same port, however many wait. Each port keeps a list of its sessions in
+acceptance order. An accepted request places its session at the tail, and a replacing request removes the
+session's earlier place first, so a session holds at most one place. Only the head of the list is a first-frame
+candidate. A head that cannot be dispatched yet, because an older frame of its session is handed to the port and
+waits for its answer (section Request rules), keeps its place, and the port dispatches no first frame until the
+answer has come, which takes the cancel round trip. A session leaves the list when its first frame is built and
+its bucket holds it, when that frame is discarded for its bucket, when the session is provisioned (which includes
+disabling it) and when its port drops its sessions. A first frame discarded for its bucket takes a new place at
+the tail when its bucket holds the frame, behind every request accepted meanwhile. A TX recovery returns the
+first frames that it restores to the head of their ports' lists in their former order (section Domain resets).
+
+The lists are doubly linked over session numbers, in two two-port RAMs of 1,024 x 10 bits (next and previous
+session), with each port's head and tail in registers and a listed flag among the session's flags. The session
+pipeline decides each list operation in S6 from the flags, and the operations reach the lists in that order
+through a FIFO of 16 entries. The lists take one operation per cycle, and two cycles for one that removes a
+session and places it again, because each link RAM takes one write per cycle. Issue stops while the FIFO holds
+more than six entries. Up to nine operations can be issued or in the pipeline behind a count of six, so the
+FIFO never holds more than 15. A port's head is chosen only while none of the port's list operations is in S7,
+the FIFO or the lists, and a first-frame dispatch is dropped in S6 when a list operation of its session, or a
+restore on its port, was decided after the choice. It is proposed again. A removal is in the list four cycles
+after its decision in S6, and a built first frame opens its port to the next one no earlier than seven cycles
+after its decision, when the port takes its hand-off, so the lists add no time to the dispatch period of a
+port's first frames.
 
 A continuation frame is dispatched when the session is pending, not first, has no frame in flight, is due, and
 its port has a free continuation slot. A session is due when its bucket will hold the wire bytes of a frame at
@@ -944,8 +965,11 @@ starts (first preamble nibble at the TX pins) within 10 us of that last byte, no
 * the time during which the egress cap level was negative,
 * the time in which the frame waited for its own ``earliest_us``.
 
-First frames of one port are served in request order (section First and continuation frames), so an earlier
-request's first datagram is a frame under way for a later one.
+First frames of one port are served in the order in which their requests were accepted, however many wait
+(section First and continuation frames), so an earlier request's first datagram is a frame under way for a later
+one. A request whose first frame is discarded for its bucket does not qualify, and a later request's counted
+wait includes the time for which an earlier request waits at the head of the list for the answer to its
+session's cancel.
 
 The rule does not apply to a request whose last byte arrives within 10 us before a reset of the core, the SRAM
 or the TX domain or during it, or while its own port is down, because its first datagram can be lost or built
@@ -1176,22 +1200,26 @@ so must a request that arrives while the TX domain is in reset, whose first fram
 the recovery allows. A host read whose first byte is offered in the first CLKOUT cycle after the USB domain leaves
 reset must be answered.
 
-TX recovery. When tx_up falls, the session engine stops dispatch and every hand-off and cancel to the ports
-until its recovery sequence has ended. Every frame that was handed to a port and not reported DONE is charged
-as sent if it was not charged, because the reset hides whether it started. Its slot is freed. A session whose
-frame was ready or under way and whose generation is current returns to pending from that frame's first
-sequence number, with its first flag restored. Frames that were ready or cancelling are recovered before frames
-under way, so that a session with both ends at the earlier frame. A frame being built is marked stale, and its
-reader's result is discarded. A replaced frame whose cancel was outstanding at the reset is charged by the
+TX recovery. When tx_up falls, the session engine stops dispatch and every hand-off and cancel to the ports until
+its recovery sequence has ended. Every frame that was handed to a port and not reported DONE is charged as sent if
+it was not charged, because the reset hides whether it started. Its slot is freed. A session whose frame was ready
+or under way and whose generation is current returns to pending from that frame's first sequence number, with its
+first flag restored. Frames that were ready or cancelling are recovered before frames under way, so that a session
+with both ends at the earlier frame. A restored first frame's session is placed at the head of its port's
+first-frame list. The first frames of one port are recovered youngest first, by the order of their dispatch that
+each slot keeps, so they return to the list in their former order, ahead of every request accepted after them. A
+first frame that was being built keeps its place, which is behind them. A frame being built is marked stale, and
+its reader's result is discarded. A replaced frame whose cancel was outstanding at the reset is charged by the
 recovery, which is the one case in which a replaced frame is charged without having been seen to start. Dispatch
 resumes when the sequence has ended and tx_up is high.
 
-RXC loss and return. A core-side monitor holds a port's RX domain in reset while it sees no RXC edge for 2 us,
-and port_up falls. The port's sessions are dropped (pending ranges and prepared frames discarded, buckets keep
-their state), dispatch to the port stops, and every other port keeps serving. When RXC returns, the RX domain
-leaves reset, port_up rises, and the port accepts requests again from the next frame that starts after the
-release. A descriptor that waited in the port or in the parser's assembly is not served (section Request
-descriptors), and the port's holds end. A session of the port needs a new request to be served again.
+RXC loss and return. A core-side monitor holds a port's RX domain in reset while it sees no RXC edge for 2 us, and
+port_up falls. The port's sessions are dropped (pending ranges, prepared frames and places in the port's
+first-frame list discarded, buckets keep their state), dispatch to the port stops, and every other port keeps
+serving. When RXC returns, the RX domain leaves reset, port_up rises, and the port accepts requests again from the
+next frame that starts after the release. A descriptor that waited in the port or in the parser's assembly is not
+served (section Request descriptors), and the port's holds end. A session of the port needs a new request to be
+served again.
 
 The monitor counts every port as lost from a core reset until it sees the port's RXC, because it cannot tell
 a live clock from a stopped one before an edge has crossed. The monitor samples RXC divided by two through a
@@ -1499,10 +1527,10 @@ distributed RAM takes a slice and a half of fabric for every 16 x 4 bits. The re
 readers, two 16 x 65 memories each, 32 DP16KD) are such memories. Smaller FIFOs take distributed RAM.
 
 A read of the word being written in the same cycle returns undefined data in the chip's two-port macro, and the
-FPGA memories are built the same way, without the logic that would return the old word. Both cell libraries
-return X for such a read in simulation. A unit that can read a word in the cycle it is written takes the value from a
-bypass or discards the read. The session pipeline's RAMs and the scheduler's merge RAM are such units, and the
-index parts and the ingest buffer move the read address off the written word.
+FPGA memories are built the same way, without the logic that would return the old word. Both cell libraries return
+X for such a read in simulation. A unit that can read a word in the cycle it is written takes the value from a
+bypass or discards the read. The session pipeline's RAMs, the scheduler's merge RAM and the first-frame list links
+are such units, and the index parts and the ingest buffer move the read address off the written word.
 
 An ``sram_2p`` can be built with an output register (OUTPUT_REGISTER), the pipelined read option of the chip's
 macro. A read then returns its word two cycles after the address instead of one, in both cell libraries. The
@@ -1520,10 +1548,11 @@ TX slots, per client port          768 x 64               4 (5 ports, 20), outpu
 RX crossing FIFO, per port         256 x 70               2 (6 ports, 12)
 session configuration              1,024 x 72             4
 session bucket                     1,024 x 54             3
-session flags                      1,024 x 21             2
+session flags                      1,024 x 22             2
 session request                    1,024 x 192            11
 session next_seq                   1,024 x 64             4
-scheduler bitmaps                  2 x 256 x 64           4
+scheduler bitmaps                  2 x 256 x 32           2
+first-frame list links             2 x 1,024 x 10         2
 timing wheel                       1,024 + 1,024 links    2
 trace buffer                       4,096 x 108            24 (1,024 x 18 each)
 reader reorder buffers             8 x 2 x 16 x 65        32 (2 each)
@@ -1723,7 +1752,8 @@ the TX recovery charged it as described above, that a free slot holds no frame a
 reader result arrives for a slot state that does not expect it, and that every run ends with all slots free
 (slots never lost, no deadlock).
 
-It leaves out a second session (sessions share only the slot table, which changes in S6 alone), provisioning
+It leaves out a second session (sessions share only the slot table, which changes in S6 alone, and the
+first-frame lists, which apply the decisions of S6 in their order and are not modelled), provisioning
 (issued only into an empty pipeline), the refresh sweep (whose only purpose is to keep the elapsed time below
 its saturation) and the egress cap (a delay of the port's start, which the model's free start timing covers).
 
