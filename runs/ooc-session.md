@@ -58,6 +58,23 @@ allowance register is not on it. The 1.8 and 3.6 MHz that the session engine los
 paths that the change does not touch, so they come from a different placement of a netlist that ABC built
 differently (134 more TRELLIS_COMB), not from the allowance.
 
+## First-frame lists, 0a01071
+
+The session engine was run again in the same way at 0a01071, whose scheduler keeps a linked list per port in
+place of the first-frame queue, and at its parent 676073c, whose session RTL is that of main. Yosys 0.69 and the
+installed nextpnr-ecp5, seeds 1 and 2, every run `Program finished normally`.
+
+| session engine | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD | TRELLIS_COMB placed | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 676073c, queue of eight | 6,233 | 498 | 4,488 | 205 | 27 | 8,693 | 72.79 MHz | 69.26 MHz |
+| 0a01071, lists | 6,413 | 516 | 4,583 | 184 | 27 | 8,807 | 72.58 MHz | 69.81 MHz |
+
+The lists cost 114 placed TRELLIS_COMB and 95 flip-flops, and no block RAM, because the two link RAMs take the
+two DP16KD that the first-frame half of the bitmaps gave up. Both meet 67 MHz after routing. Neither worst path
+at 0a01071 passes through the lists: seed 1 runs from the scheduler's merge RAM through the continuation merge
+into a summary flip-flop (5.72 ns logic, 8.06 ns routing), and seed 2 through the slot table's dispatch decision
+into the stale flags (2.91 ns logic, 11.41 ns routing), like seed 1 at 40dc440.
+
 ## Not run
 
 Only seeds 1 and 2 were run, and only out of context, where each unit has the device to itself and its ports
