@@ -1031,7 +1031,7 @@
     order_reset();
     provision_ok(480, 2, 1472, 65535, 20000);
     provision_ok(481, 2, 1472, 65535, 20000);
-    trials = $test$plusargs("short") ? 12 : 40;
+    trials = 40;
     for (int phase = 0; phase < trials; phase++) begin
       order_dispatch[480] = 0;
       order_dispatch[481] = 0;
@@ -1070,7 +1070,7 @@
     order_collisions = 0;
     provision_ok(490, 1, 1472, 65535, 20000);
     provision_ok(491, 1, 1472, 65535, 20000);
-    trials = $test$plusargs("short") ? 10 : 30;
+    trials = 30;
     for (int phase = 0; phase < trials; phase++) begin
       order_dispatch[490] = 0;
       order_dispatch[491] = 0;

@@ -67,3 +67,34 @@ early_end passes on both forms, its readout check included. `make lint ref-test 
 both forms, 173 reference unit tests, the 22 ASIC and 7 FPGA CI scenarios, among them counters with the
 `history.sram_reads` bound of 2cf4b62). The scenarios of `sim-host`, `sim-reset`, `sim-closure`,
 `sim-lead` and `long`, the unit testbenches and the rest of CI were not run.
+
+## First-frame lists, 0a01071
+
+At 0a01071 each port keeps its waiting first frames in a linked list in acceptance order, in place of the queue
+of eight and its overflow scan (specification, section First and continuation frames). `make sim-burst` was run
+on both forms with the checker of f78c6a3, whose order rule still leaves out a request with eight or more earlier
+first frames not started at its last byte. make stopped at the FPGA form's first_burst, after the other seven
+had finished.
+
+| scenario | form | longest counted wait | over 10 us | not judged for order | latency group | at 27c8c0f |
+|---|---|---|---|---|---|---|
+| first_burst | ASIC | 9.769 us | 0 of 120 | 47 | pass | fail, 10.784 us, 3 over |
+| first_burst | FPGA | 14.456 us | 13 of 120 | 49 | fail (10 us) | fail, 15.392 us, 15 over |
+| first_burst_ports | ASIC | 5.240 us | 0 of 400 | 240 | pass | pass, 5.874 us |
+| first_burst_ports | FPGA | 8.968 us | 0 of 400 | 248 | pass | pass, 7.418 us |
+| first_burst_refill | ASIC | 1.692 us | 0 of 202 | 110 | pass | fail (order) |
+| first_burst_refill | FPGA | 1.696 us | 0 of 202 | 111 | pass | fail (order) |
+
+early_end passes on both forms (5.133 and 5.457 us). first_burst_refill no longer fails the order rule. The
+FPGA form's first_burst still misses the 10 us rule in its burst of one-record data datagrams, sessions 27 to
+39 of the third burst, from 10.461 to 14.456 us counted, which is the dispatch period of known issue 5, not the
+order:
+
+```
+FAIL latency: 120 qualifying requests, longest counted wait 14.456 us, longest wait 30.729 us, 49 behind eight or more first frames not started
+  session 39 request id 80: first frame 30.729 us after the last byte, 14.456 us counted
+```
+
+The longest counted wait of first_burst_ports on the FPGA form grew from 7.418 to 8.968 us, because requests
+that the scan let through ahead of earlier ones now wait in order. The orders of the requests not judged were
+not checked by the checker, only by the session engine bench (case `orderrandom`, up to 19 waiting).
