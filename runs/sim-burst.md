@@ -95,6 +95,6 @@ FAIL latency: 120 qualifying requests, longest counted wait 14.456 us, longest w
   session 39 request id 80: first frame 30.729 us after the last byte, 14.456 us counted
 ```
 
-The longest counted wait of first_burst_ports on the FPGA form grew from 7.418 to 8.968 us, because requests
-that the scan let through ahead of earlier ones now wait in order. The orders of the requests not judged were
+The longest counted wait of first_burst_ports on the FPGA form grew from 7.418 to 8.968 us. Its cause was not
+analysed. The orders of the requests not judged were
 not checked by the checker, only by the session engine bench (case `orderrandom`, up to 19 waiting).
