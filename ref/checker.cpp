@@ -698,17 +698,22 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
       queued[request.request.port].push_back({request.end, entry.second.start, entry.second.end + 96});
     }
 
-    // Every accepted request, with the start of its first datagram or NEVER. A request's first frame waits for
-    // dispatch at most as long as it has not started, so the requests of its port that arrived before it and
-    // had not started at its last byte bound the first frames waiting ahead of it when it was accepted.
+    // Every accepted request, with the start of its first datagram, or without one the last byte of the request
+    // that replaced it, or NEVER. A request's first frame waits for dispatch at most as long as it has not
+    // started and its range has not been replaced, so the requests of its port that arrived before it and were
+    // still waiting at its last byte bound the first frames waiting ahead of it when it was accepted. Requests of
+    // one port are accepted in arrival order, so a replacement that arrived earlier was accepted earlier.
     std::array<std::vector<std::pair<i64, i64>>, PORTS> accepted;
-    for (int session = 0; session < SESSIONS; session++)
-      for (int j = 0; j < int(model.requests[session].size()); j++) {
-        const AcceptedRequest &request = model.requests[session][j];
+    for (int session = 0; session < SESSIONS; session++) {
+      const std::vector<AcceptedRequest> &requests = model.requests[session];
+      for (int j = 0; j < int(requests.size()); j++) {
         auto found = first_frames.find({session, j});
         i64 start = found == first_frames.end() ? NEVER : found->second.start;
-        accepted[request.request.port].push_back({request.end, start});
+        for (int k = j + 1; start == NEVER && k < int(requests.size()); k++)
+          if (!requests[k].optional) start = requests[k].end;
+        accepted[requests[j].request.port].push_back({requests[j].end, start});
       }
+    }
     auto waiting_ahead = [&](int port, i64 end) {
       int count = 0;
       for (const auto &other : accepted[port]) count += other.first < end && other.second > end;
@@ -758,9 +763,11 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
             excluded.push_back({end, ready + 1000});
           }
         }
+        // a first frame loses its place only when its bucket cannot send it
+        bool bucket_wait = charge_time >= 0 && after_charge - i64(config.rate) * 1100 < wire * LEVEL_UNIT;
         int ahead = waiting_ahead(request.request.port, end);
         unordered += ahead >= ORDERED_FIRST_FRAMES;
-        checked.push_back({session, request.request.port, request.request.id, end, first, charge_time >= 0, ahead});
+        checked.push_back({session, request.request.port, request.request.id, end, first, bucket_wait, ahead});
         std::sort(excluded.begin(), excluded.end(),
                   [](const Window &a, const Window &b) { return a.low < b.low; });
         i64 covered = 0, reach = end;

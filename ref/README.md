@@ -92,10 +92,10 @@ source and the request's addresses as the destination.
 
 A request for a disabled session or on a port other than its session's port is dropped. Any other request replaces
 the session's range. The first datagrams of one port are served in the order in which their requests arrived while
-fewer than eight of them wait for dispatch, and the emulator keeps that order always. A commit to SESS_COMMIT is
-rejected when the port is outside 1 to 5, the size limit is outside MAX_FEED_PAYLOAD + 22 to 1,472, the rate is
-zero or the depth is below the size limit plus 66 or above 1,048,575. An accepted commit fills the bucket and
-drops the range in service.
+fewer than eight of them wait for dispatch, and the emulator keeps that order always. A replacing request takes its
+place at its own arrival. A commit to SESS_COMMIT is rejected when the port is outside 1 to 5, the size limit is
+outside MAX_FEED_PAYLOAD + 22 to 1,472, the rate is zero or the depth is below the size limit plus 66 or above
+1,048,575. An accepted commit fills the bucket and drops the range in service.
 
 ## Checks
 
@@ -143,13 +143,18 @@ third TX cycle after its decision. The third is the wait for the session's own b
 session started after the last byte, up to 1 us after the replayed bucket again holds the first datagram.
 
 A qualifying request's first datagram that starts ahead of that of a qualifying request received earlier on the
-same port fails, unless the earlier session had such a wait or the earlier request may have been accepted behind
-eight first frames of its port waiting for dispatch. The specification keeps the request order for eight such
-frames and leaves the order of further ones free. The logs do not show dispatch, so the checker counts the
-accepted requests of the port that arrived before the earlier one and whose first datagrams had not started by
-its last byte, which bounds the frames waiting ahead of it from above. A request with eight or more of them is
-not judged, so an overtaking of a request that found fewer than eight waiting passes when enough first frames
-ahead of it had been dispatched but not started. The latency summary gives the number of requests not judged.
+same port fails, unless the earlier request's first datagram waited for its own bucket or the earlier request may
+have been accepted behind eight first frames of its port waiting for dispatch. A first datagram waited for its
+bucket when another frame of its session started after the request's last byte and left the replayed bucket, less
+1.1 us of refill, short of the first datagram. A charge that leaves enough for it costs the request no place. The
+specification keeps the request order for eight such frames and leaves the order of further ones free. The logs do
+not show dispatch, so the checker counts the accepted requests of the port that arrived before the earlier one and
+were still waiting at its last byte, which bounds the frames waiting ahead of it from above. A request waits until
+its first datagram starts or, if it never sends one, until the last byte of the next request of its session that is
+not optional, which replaces it. Requests of one port are accepted in the order in which they arrived, so a
+replacement that arrived earlier had been accepted earlier. A request with eight or more waiting ahead of it is not
+judged, so an overtaking of a request that found fewer than eight waiting passes when enough first frames ahead of
+it had been dispatched but not started. The latency summary gives the number of requests not judged.
 
 The hold test follows the Hold rule of the specification. The hold is in the port's table at least 84 ns
 before the request's last byte and stops every start at least 60 ns before it at the pins, so a continuation
