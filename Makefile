@@ -18,11 +18,16 @@ FPGA_FILES := $(call list,fpga/files_fpga.f)
 FPGA_SIM := $(filter-out $(FPGA_FILES),$(call list,fpga/files_fpga_sim.f))
 LPF := fpga/retx.lpf
 
+# first-frame order under replacing requests and after a queue overflow, the 10 us rule with discarded first
+# frames and with a hold that ends before its first frame is ready, and egress at the cap with one-record
+# datagrams, on both forms and in CI
+DISPATCH_CASES := first_order_replace first_order_rerequest first_order_in_flight first_order_overflow \
+  first_order_discard latency_hold_expiry egress_small
 # scenarios run in CI on each form
 CI_ASIC_CASES := smoke errors gap four_state cap_all_ports latency_full_load pacing_empty_buckets \
   pacing_mixed_rates pacing_one_port_burst pacing_request_phase reset_core reset_rx reset_sram reset_tx reset_usb \
-  ecc mdio trace_capture counters hold_phase replace_round_trip cap_slot_refill
-CI_CASES := smoke errors reset_core reset_sram reset_tx ecc mdio
+  ecc mdio trace_capture counters hold_phase replace_round_trip cap_slot_refill $(DISPATCH_CASES)
+CI_CASES := smoke errors reset_core reset_sram reset_tx ecc mdio $(DISPATCH_CASES)
 # the hold, replace and cap round-trip sweeps on both forms, outside CI
 CLOSURE_CASES := hold_phase hold_phase_full replace_round_trip cap_slot_refill
 # bursts of first frames and early-ending datagrams on both forms, outside CI
@@ -40,6 +45,7 @@ MUTANT_CASES := smoke errors gap pacing_request_phase reset_core
 LEAD_CASES := latency_count_end latency_logger_phase latency_logger_idle
 
 .PHONY: FORCE all test ci lint ref ref-test tb-selftest unit-history unit-timebase unit-platform unit-header mutant-history sim sim-fpga sim-asic sim-host sim-reset sim-closure sim-burst sim-lead \
+        sim-dispatch \
         four-state synth pack pins \
         pnr pnr-seeds hold-probe bit crossings model mutants mutant-sim mutant-pins mutant-port mutant-port-build mutant-unit \
         long long-asic long-fpga netlist-smoke \
@@ -158,6 +164,11 @@ LEAD_CHECKS := $(foreach form,asic fpga,$(foreach case,$(LEAD_CASES),$(BUILD)/si
 
 sim-lead: $(LEAD_CHECKS)
 	@for file in $(LEAD_CHECKS); do echo "$$file: $$(grep latency: $$file)"; done
+
+DISPATCH_CHECKS := $(foreach form,asic fpga,$(foreach case,$(DISPATCH_CASES),$(BUILD)/sim/$(form)/$(case)/check.txt))
+
+sim-dispatch: $(DISPATCH_CHECKS)
+	@for file in $(DISPATCH_CHECKS); do echo "$$file: $$(tail -1 $$file)"; done
 
 four-state: ref
 	@mkdir -p $(BUILD)/four-state
