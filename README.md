@@ -51,6 +51,7 @@ make sim-reset           # the five domain reset scenarios on both forms
 make sim-closure         # the hold, replace and cap round-trip sweeps on both forms
 make sim-burst           # line-rate request bursts and early-ending datagrams on both forms
 make sim-lead            # first-frame latency with the read lead and the logger on both forms
+make sim-dispatch        # first-frame order, the 10 us rule with discarded first frames and expired holds, and egress with one-record datagrams, on both forms
 make mutant-unit         # the planted faults that the port unit benches judge
 make long                # the full-length runs (long_full, long_wrap, long_pacing) on both forms, outside CI
 make netlist-smoke       # a scenario on the synthesized netlist in Verilator, outside CI
@@ -69,9 +70,10 @@ come from `.ci/run` on a clean clone with an empty HOME.
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | the 22 CI scenarios other than those of `sim-dispatch` pass at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios other than those of `sim-dispatch` pass at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
 | Scenarios outside CI | all five sets ran at c385a96 on both forms and gave exactly the results and figures that they gave at 353fd73 (`runs/sim-sets.md`, section 353fd73): `sim-reset`, `sim-host` (`trace_wrap` included) and `sim-lead` pass; `latency_logger_phase` and `latency_logger_idle` count 5.693 and 5.597 us on the ASIC form and 6.008 and 5.920 us on the FPGA form. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep (48 of 49 and 140 of 145 steps, known issue 29). In `sim-burst`, `first_burst` fails the 10 us rule on both forms (10.784 and 15.392 us counted, known issue 5), `first_burst_refill` fails the first-frame order on both forms (known issue 28), and `first_burst_ports` and `early_end` pass |
+| Dispatch scenarios (`sim-dispatch`, in CI on both forms) | all seven fail on both forms at 676073c, each in one group, so CI fails (`runs/sim-dispatch.md`): the first-frame order in `first_order_replace` (with the 10 us rule, 13.46 and 13.76 us counted), `first_order_rerequest`, `first_order_in_flight` and `first_order_overflow`, the 10 us rule in `first_order_discard` (14.41 and 15.51 us counted) and `latency_hold_expiry` (11.89 and 12.11 us), and egress in `egress_small` (2.258 and 2.068 Gb/s against 3.9) |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 111ecb5 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 111ecb5 |

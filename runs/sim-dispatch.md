@@ -1,0 +1,67 @@
+# Dispatch scenarios on the design of 676073c
+
+`make sim-dispatch` runs seven scenarios on both forms. Five test the first-frame order of the specification's
+section First and continuation frames (a replacing request takes a new place at its own acceptance, and the
+order holds while fewer than eight first frames wait) and the 10 us rule with discarded first frames. One tests
+the 10 us rule where a hold ends before its first frame is ready, and one tests egress at the cap with datagrams
+of one 8-byte record. The runs below were made at 4f63170, whose design is that of 676073c, with `make -k -j1
+sim-dispatch`, judged by the checker of a1eb2ea. The machine was shared, with a load of about 13 on 15 cores.
+
+## Results
+
+Every scenario fails exactly one group on both forms and passes every frame, bucket, cap window, TX start and
+hold group. The emulator's logs pass all seven, with fixed latencies and with two sets of random ones.
+
+| scenario | case | ASIC form | FPGA form | simulated | wall, ASIC and FPGA |
+|---|---|---|---|---|---|
+| `first_order_replace` | C (full-size), A, B and A again back to back on port 1, A's second request short in four trials and full-size in four | fail: A's second first frame starts ahead of B's in 8 of 8 trials; with it full-size B starts 28.83 us after its last byte, 13.46 us counted | fail: the same trials; 29.13 us, 13.76 us counted | 558 us | 12.1 s, 63.6 s |
+| `first_order_rerequest` | four sessions of port 2 re-requested at random every 2 us or more, a fifth every 23 us | fail: later re-requests go ahead of the fifth session's request in 4 of its 15 requests | fail: the same in 3 of 15, and two requests count 10.44 us | 516 us | 13.6 s, 58.3 s |
+| `first_order_in_flight` | A streams 1,400-byte records, A's second request arrives while its continuation waits in the port, B follows back to back, requests of disabled sessions on the four other ports end near A's | fail: B's first frame starts 1.02 us ahead of A's in 11 of 20 trials | fail: the same 11 trials, 1.02 to 1.16 us ahead | 778 us | 20.4 s, 85.0 s |
+| `first_order_overflow` | twelve requests back to back on port 4, then A and B once seven first frames have started | fail: B ahead of A in 3 of 3 trials, 18.4 us ahead in the second | fail: the same | 566 us | 13.5 s, 57.4 s |
+| `first_order_discard` | A, C and D full-size and B short back to back, A, C and D again 3.0, 7.5 and 12.0 us after A's last byte | fail: B 14.41 us counted in 3 of 3 trials, A's second request 13.82 us | fail: B 15.51 us, A's second request 15.08 us, C's second 11.07 us | 314 us | 7.7 s, 26.5 s |
+| `latency_hold_expiry` | six requests back to back on port 3 (records of 56 to 1,400 bytes) | fail: the fifth request's first frame 34.33 us after its last byte, 11.89 us counted, the sixth 11.66 us, in 3 of 3 trials | fail: 34.70 us, 12.11 us counted, the sixth 12.02 us | 458 us | 11.0 s, 45.6 s |
+| `egress_small` | ten sessions, size limit 30, each asking for every record of a feed of 8-byte payloads | fail: 2.258 Gb/s against 3.9 | fail: 2.068 Gb/s | 486 us | 12.0 s, 51.5 s |
+
+```
+FAIL latency: 60 qualifying requests, longest counted wait 5.397 us, longest wait 5.397 us, 0 behind eight or more first frames not started
+  port 1: first frame of session 21 request id 41 at 135.891 us goes ahead of session 20 request id 21 at 136.915 us, which had 0 earlier first frames not started at its last byte
+FAIL latency: 12 qualifying requests, longest counted wait 14.412 us, longest wait 14.836 us, 0 behind eight or more first frames not started
+  session 53 request id 10: first frame 14.412 us after the last byte, 14.412 us counted
+FAIL throughput: 2.068 Gb/s from 126.000 us to 426.000 us
+```
+
+## Scenario notes
+
+In `first_order_in_flight` the order fails only when the parser takes A's second request late enough that B's
+request is accepted before the answer to the cancel of A's continuation. The requests of the four other ports
+were placed by a run of 60 trials with their offset moved 1 ns per trial (ASIC and FPGA forms alike): 13 trials
+failed, 11 of them with port 2's request ending 8 ns before to 11 ns after A's last byte, and the scenario keeps
+that range in 20 trials.
+
+In `first_order_overflow` the first version gave A a lower session number than B and passed on the ASIC form,
+because after the overflow the design takes ready first frames by session number from a round-robin pointer.
+B now has the lower number.
+
+In `first_order_rerequest` two FPGA-form requests count 10.44 us because replaced first frames were built and
+discarded ahead of them while the port was idle, the cause that `first_order_discard` tests. The order failures
+alone fail the scenario on both forms.
+
+The egress figure is the rate of the throughput check from 20 us after the last request to 300 us later, while
+every session still has records to send and the feed is logged at 1 Gb/s. The emulator, which keeps one start
+per TX cycle under the cap, gives 3.999 to 4.001 Gb/s. The check asks for 3.9 Gb/s, as `long_full` and the CI cap
+scenarios do.
+
+## Checker
+
+The checker of 676073c left requests out of the order test once eight requests of their port had been replaced
+before sending, and excused an earlier request whenever another frame of its session started after its last
+byte. On the same logs it passed `first_order_rerequest` on the ASIC form with 48 of 52 qualifying requests not
+judged, and it did not judge two of the eight trials of `first_order_replace`. The checker of a1eb2ea judges
+them (its README, section Checks). On the ASIC form it prints the same lines as the old one for every other
+scenario in tests/cases/ except the `long_*` runs, which were not run, and `pacing_empty_buckets`, whose latency
+summary counts 0 instead of 1 request behind eight or more first frames, with the verdict unchanged.
+
+## Not run
+
+The full-length runs and `trace_wrap` were not run on the FPGA form with the new checker. No scenario was run on
+a design that mends these cases, so none is yet seen to pass on the design.
