@@ -57,11 +57,13 @@ The checker of 676073c left requests out of the order test once eight requests o
 before sending, and excused an earlier request whenever another frame of its session started after its last
 byte. On the same logs it passed `first_order_rerequest` on the ASIC form with 48 of 52 qualifying requests not
 judged, and it did not judge two of the eight trials of `first_order_replace`. The checker of a1eb2ea judges
-them (its README, section Checks). On the ASIC form it prints the same lines as the old one for every other
-scenario in tests/cases/ except the `long_*` runs, which were not run, and `pacing_empty_buckets`, whose latency
-summary counts 0 instead of 1 request behind eight or more first frames, with the verdict unchanged.
+them (its README, section Checks). On logs of 676073c it prints the same lines as the old one for every other
+scenario in tests/cases/ on both forms, except `pacing_empty_buckets`, whose latency summary counts 0 instead of
+1 request behind eight or more first frames on both forms, with the verdict unchanged. The verdicts on those
+logs are those of `runs/sim-sets.md`: `first_burst` and `first_burst_refill` fail on both forms, and
+`hold_phase` and `hold_phase_full` fail their phase sweep on the FPGA form.
 
 ## Not run
 
-The full-length runs and `trace_wrap` were not run on the FPGA form with the new checker. No scenario was run on
-a design that mends these cases, so none is yet seen to pass on the design.
+The `long_*` runs were not run, and `trace_wrap` was run on the ASIC form only. No scenario was run on a design
+that mends these cases, so none is yet seen to pass on the design.
