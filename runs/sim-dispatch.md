@@ -63,7 +63,25 @@ scenario in tests/cases/ on both forms, except `pacing_empty_buckets`, whose lat
 logs are those of `runs/sim-sets.md`: `first_burst` and `first_burst_refill` fail on both forms, and
 `hold_phase` and `hold_phase_full` fail their phase sweep on the FPGA form.
 
+## With the acceptance-order dispatch of 7cd3fce
+
+The scenarios and checker of this record were merged with 7cd3fce, whose scheduler dispatches the first frames
+of a port in acceptance order for any number waiting, and `make -k -j2 sim-dispatch ref-test` was run on the
+merge (not committed). The reference tests pass (185 of 185). The four order scenarios pass on both forms, and
+the other three fail as before.
+
+| scenario | ASIC form | FPGA form |
+|---|---|---|
+| `first_order_replace` | pass, 5.597 us counted | pass, 5.921 us |
+| `first_order_rerequest` | pass, 5.684 us | pass, 6.328 us |
+| `first_order_in_flight` | pass, 5.413 us | pass, 5.601 us |
+| `first_order_overflow` | pass, 4.476 us | pass, 4.800 us |
+| `first_order_discard` | fail, B 14.348 us counted | fail, B 15.496 us |
+| `latency_hold_expiry` | fail, 11.894 us | fail, 12.094 us |
+| `egress_small` | fail, 2.248 Gb/s | fail, 2.061 Gb/s |
+
 ## Not run
 
-The `long_*` runs were not run, and `trace_wrap` was run on the ASIC form only. No scenario was run on a design
-that mends these cases, so none is yet seen to pass on the design.
+The `long_*` runs were not run, and `trace_wrap` was run on the ASIC form only. `first_order_discard`,
+`latency_hold_expiry` and `egress_small` were not run on a design that mends their cases, so they are not yet
+seen to pass.
