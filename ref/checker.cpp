@@ -788,13 +788,12 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
       }
     }
 
-    // Request order of first frames on one port, unless the earlier one waited for its own bucket. The order is
-    // kept only for a request accepted behind fewer than eight waiting first frames of its port, and a request
-    // that may have found eight is not judged.
+    // Request order of first frames on one port, however many wait, unless the earlier one waited for its own
+    // bucket.
     for (const Checked &earlier : checked)
       for (const Checked &later : checked)
         if (earlier.port == later.port && earlier.session != later.session && earlier.end < later.end &&
-            later.first < earlier.first && !earlier.bucket_wait && earlier.ahead < ORDERED_FIRST_FRAMES)
+            later.first < earlier.first && !earlier.bucket_wait)
           latency.fail("port " + std::to_string(earlier.port) + ": first frame of session " +
                        std::to_string(later.session) + " request id " + std::to_string(later.id) + " at " +
                        format_time(later.first) + " goes ahead of session " + std::to_string(earlier.session) +

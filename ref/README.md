@@ -91,9 +91,8 @@ source and the request's addresses as the destination.
 ### Requests and provisioning
 
 A request for a disabled session or on a port other than its session's port is dropped. Any other request replaces
-the session's range. The first datagrams of one port are served in the order in which their requests arrived while
-fewer than eight of them wait for dispatch, and the emulator keeps that order always. A replacing request takes its
-place at its own arrival. A commit to SESS_COMMIT is rejected when the port is outside 1 to 5, the size limit is
+the session's range. The first datagrams of one port are served in the order in which their requests arrived, however
+many wait, and the emulator keeps that order. A replacing request takes its place at its own arrival. A commit to SESS_COMMIT is rejected when the port is outside 1 to 5, the size limit is
 outside MAX_FEED_PAYLOAD + 22 to 1,472, the rate is zero or the depth is below the size limit plus 66 or above
 1,048,575. An accepted commit fills the bucket and drops the range in service.
 
@@ -111,7 +110,7 @@ outside MAX_FEED_PAYLOAD + 22 to 1,472, the rate is zero or the depth is below t
 | buckets | each session's bucket, replayed from the provisioning and the observed starts, never falls below zero |
 | cap window | no 100 us window holds more than 51,538 wire bytes of frames started in it, across TX resets as well |
 | tx starts | no two ports start frames in the same 8 ns TX cycle, and frames on one port are at least 88 ns apart |
-| latency | every qualifying request's first datagram starts within 10 us of its last byte, excluded waits aside, and the first datagrams of qualifying requests on one port start in request order while fewer than eight earlier first datagrams of the port wait |
+| latency | every qualifying request's first datagram starts within 10 us of its last byte, excluded waits aside, and the first datagrams of qualifying requests on one port start in request order |
 | hold | no continuation starts on a port after a qualifying request's last byte and before the first frame of the request's session starts there, unless it ends within 10 us of that last byte and belongs to another session |
 | phase sweep | for each `phase_sweep` statement, every step of the sweep holds a qualifying request on its port whose port was busy at the request's header (below) |
 | throughput | the rate of each `throughput` statement is reached (only when the scenario has one) |
@@ -143,18 +142,15 @@ third TX cycle after its decision. The third is the wait for the session's own b
 session started after the last byte, up to 1 us after the replayed bucket again holds the first datagram.
 
 A qualifying request's first datagram that starts ahead of that of a qualifying request received earlier on the
-same port fails, unless the earlier request's first datagram waited for its own bucket or the earlier request may
-have been accepted behind eight first frames of its port waiting for dispatch. A first datagram waited for its
+same port fails, unless the earlier request's first datagram waited for its own bucket. A first datagram waited for its
 bucket when another frame of its session started after the request's last byte and left the replayed bucket, less
 1.1 us of refill, short of the first datagram. A charge that leaves enough for it costs the request no place. The
-specification keeps the request order for eight such frames and leaves the order of further ones free. The logs do
-not show dispatch, so the checker counts the accepted requests of the port that arrived before the earlier one and
-were still waiting at its last byte, which bounds the frames waiting ahead of it from above. A request waits until
-its first datagram starts or, if it never sends one, until the last byte of the next request of its session that is
+specification keeps the request order however many first frames wait. The latency summary gives the number of
+requests that had eight or more first frames of their port waiting ahead of them, counted as the accepted requests
+of the port that arrived earlier and were still waiting at the request's last byte. A request waits until its
+first datagram starts or, if it never sends one, until the last byte of the next request of its session that is
 not optional, which replaces it. Requests of one port are accepted in the order in which they arrived, so a
-replacement that arrived earlier had been accepted earlier. A request with eight or more waiting ahead of it is not
-judged, so an overtaking of a request that found fewer than eight waiting passes when enough first frames ahead of
-it had been dispatched but not started. The latency summary gives the number of requests not judged.
+replacement that arrived earlier had been accepted earlier.
 
 The hold test follows the Hold rule of the specification. The hold is in the port's table at least 84 ns
 before the request's last byte and stops every start at least 60 ns before it at the pins, so a continuation
@@ -270,7 +266,7 @@ A scenario with a `phase_sweep` must also fail the phase sweep group, and no oth
 | `late_first` | a first datagram and everything after it on its port started 12 us later |
 | `late_first_last`, `late_first_after_reset` | the same for the last first datagram, or the first one that starts more than 30 us after the RESET_CTRL write, 25 us later |
 | `first_order` | two first datagrams of different sessions that follow each other on one port change places |
-| `burst_order`, `burst_order_late` | the first datagrams of port 1 re-timed 1.2 us apart, and the last two that follow each other whose earlier request had fewer than eight earlier first datagrams not started at its last byte change places, or the first two whose earlier request had eight or more (must pass) |
+| `burst_order`, `burst_order_late` | the first datagrams of port 1 re-timed 1.2 us apart, and the last two that follow each other whose earlier request had fewer than eight earlier first datagrams not started at its last byte change places, or the first two whose earlier request had eight or more |
 | `missing_frame` | the last datagram of a range removed |
 | `extra_frame` | a copy of the last frame sent 50 us later |
 | `same_cycle` | two ports start in one TX cycle |
