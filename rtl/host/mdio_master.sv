@@ -54,53 +54,76 @@ module mdio_master #(
     .q     (mdio_sync)
   );
 
-  // command and frame shifter
+  // command and bit timing
+  logic start;
+  logic bit_end;
+
+  assign start   = !busy && reg_write && reg_addr == REG_COMMAND &&
+                   (reg_wdata[27:26] == OP_WRITE || reg_wdata[27:26] == OP_READ);
+  assign bit_end = busy && phase == PHASE_W'(MDC_DIVIDE - 1);
+
   // MDIO changes with the falling MDC edge. Read data is sampled at the
   // rising edge through the synchronizer, so the sample is the pin's value
   // one or two cycles earlier, after the PHY's 300 ns output delay.
   always_ff @(posedge clk_hk or negedge rst_hk_n)
     if (!rst_hk_n) begin
-      busy       <= 1'b0;
-      bus        <= 1'b0;
-      reading    <= 1'b0;
-      frame      <= '0;
-      bit_index  <= '0;
       phase      <= '0;
       read_data  <= '0;
       clock_high <= 1'b0;
-      drive      <= 1'b0;
       phy_hold   <= '0;
     end else if (hk_enable) begin
       if (reg_write && reg_addr == REG_PHY_RESET)
         phy_hold <= reg_wdata[5:0];
 
+      phase <= bit_end || !busy ? '0 : phase + 1'b1;
+      if (busy && phase == PHASE_W'(RISE)) begin
+        clock_high <= 1'b1;
+        if (reading && bit_index >= 6'(DATA_FIRST))
+          read_data <= {read_data[14:0], mdio_sync[bus]};
+      end
+      if (bit_end)
+        clock_high <= 1'b0;
+    end
+
+  // frame shifter, clocked at a start and at the end of each bit
+  // The gate is open while the reset is asserted, so the flip-flops behind it
+  // also take the reset at a clock edge, which a two-state simulation needs
+  // when the reset starts low and shows no falling edge.
+  logic clk_shift;
+  logic shift_enable;
+
+  assign shift_enable = start || bit_end || !rst_hk_n;
+
+  clock_gate u_shift_gate (
+    .clk         (clk_hk),
+    .enable      (shift_enable),
+    .test_enable (1'b0),
+    .gated_clk   (clk_shift)
+  );
+
+  always_ff @(posedge clk_shift or negedge rst_hk_n)
+    if (!rst_hk_n) begin
+      busy      <= 1'b0;
+      bus       <= 1'b0;
+      reading   <= 1'b0;
+      frame     <= '0;
+      bit_index <= '0;
+      drive     <= 1'b0;
+    end else if (hk_enable && shift_enable) begin
       if (!busy) begin
-        if (reg_write && reg_addr == REG_COMMAND &&
-            (reg_wdata[27:26] == OP_WRITE || reg_wdata[27:26] == OP_READ)) begin
-          busy      <= 1'b1;
-          bus       <= reg_wdata[28];
-          reading   <= reg_wdata[27:26] == OP_READ;
-          frame     <= {32'hffff_ffff, 2'b01, reg_wdata[27:16], 2'b10, reg_wdata[15:0]};
-          bit_index <= '0;
-          phase     <= '0;
-          drive     <= 1'b1;
-        end
+        busy      <= 1'b1;
+        bus       <= reg_wdata[28];
+        reading   <= reg_wdata[27:26] == OP_READ;
+        frame     <= {32'hffff_ffff, 2'b01, reg_wdata[27:16], 2'b10, reg_wdata[15:0]};
+        bit_index <= '0;
+        drive     <= 1'b1;
       end else begin
-        phase <= phase == PHASE_W'(MDC_DIVIDE - 1) ? '0 : phase + 1'b1;
-        if (phase == PHASE_W'(RISE)) begin
-          clock_high <= 1'b1;
-          if (reading && bit_index >= 6'(DATA_FIRST))
-            read_data <= {read_data[14:0], mdio_sync[bus]};
-        end
-        if (phase == PHASE_W'(MDC_DIVIDE - 1)) begin
-          clock_high <= 1'b0;
-          frame      <= {frame[FRAME_BITS-2:0], 1'b1};
-          bit_index  <= bit_index + 1'b1;
-          drive      <= !reading || bit_index + 1'b1 < 6'(DRIVE_READ);
-          if (bit_index == 6'(FRAME_BITS - 1)) begin
-            busy  <= 1'b0;
-            drive <= 1'b0;
-          end
+        frame     <= {frame[FRAME_BITS-2:0], 1'b1};
+        bit_index <= bit_index + 1'b1;
+        drive     <= !reading || bit_index + 1'b1 < 6'(DRIVE_READ);
+        if (bit_index == 6'(FRAME_BITS - 1)) begin
+          busy  <= 1'b0;
+          drive <= 1'b0;
         end
       end
     end

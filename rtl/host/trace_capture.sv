@@ -50,7 +50,24 @@ module trace_capture (
   logic [INDEX_W-1:0] read_address;
   logic [COUNT_W-1:0] trigger_position;
 
-  always_ff @(posedge clk_hk or negedge rst_hk_n)
+  // setup registers, clocked at host writes
+  // A gate is open while its reset is asserted, so the flip-flops behind it
+  // also take the reset at a clock edge, which a two-state simulation needs
+  // when the reset starts low and shows no falling edge. The read strobe
+  // stays on the ungated clock because it must fall after one cycle.
+  logic clk_setup;
+  logic setup_enable;
+
+  assign setup_enable = reg_write || !rst_hk_n;
+
+  clock_gate u_setup_gate (
+    .clk         (clk_hk),
+    .enable      (setup_enable),
+    .test_enable (1'b0),
+    .gated_clk   (clk_setup)
+  );
+
+  always_ff @(posedge clk_setup or negedge rst_hk_n)
     if (!rst_hk_n) begin
       arm_toggle     <= 1'b0;
       stop_toggle    <= 1'b0;
@@ -59,32 +76,31 @@ module trace_capture (
       value          <= '0;
       mask           <= '0;
       read_index     <= '0;
-      read_load      <= 1'b0;
-    end else if (hk_enable) begin
+    end else if (hk_enable && setup_enable)
+      case (reg_addr)
+        REG_CONTROL: begin
+          arm_toggle     <= arm_toggle ^ reg_wdata[0];
+          stop_toggle    <= stop_toggle ^ reg_wdata[1];
+          trigger_toggle <= trigger_toggle ^ reg_wdata[2];
+        end
+        REG_PRE_TRIGGER:  pre_trigger    <= reg_wdata[INDEX_W-1:0];
+        REG_VALUE:        value[31:0]    <= reg_wdata;
+        REG_VALUE + 7'h4: value[63:32]   <= reg_wdata;
+        REG_VALUE + 7'h8: value[95:64]   <= reg_wdata;
+        REG_VALUE + 7'hC: value[107:96]  <= reg_wdata[11:0];
+        REG_MASK:         mask[31:0]     <= reg_wdata;
+        REG_MASK + 7'h4:  mask[63:32]    <= reg_wdata;
+        REG_MASK + 7'h8:  mask[95:64]    <= reg_wdata;
+        REG_MASK + 7'hC:  mask[107:96]   <= reg_wdata[11:0];
+        REG_READ_INDEX:   read_index     <= reg_wdata[INDEX_W-1:0];
+        default: ;
+      endcase
+
+  always_ff @(posedge clk_hk or negedge rst_hk_n)
+    if (!rst_hk_n)
       read_load <= 1'b0;
-      if (reg_write)
-        case (reg_addr)
-          REG_CONTROL: begin
-            arm_toggle     <= arm_toggle ^ reg_wdata[0];
-            stop_toggle    <= stop_toggle ^ reg_wdata[1];
-            trigger_toggle <= trigger_toggle ^ reg_wdata[2];
-          end
-          REG_PRE_TRIGGER:  pre_trigger    <= reg_wdata[INDEX_W-1:0];
-          REG_VALUE:        value[31:0]    <= reg_wdata;
-          REG_VALUE + 7'h4: value[63:32]   <= reg_wdata;
-          REG_VALUE + 7'h8: value[95:64]   <= reg_wdata;
-          REG_VALUE + 7'hC: value[107:96]  <= reg_wdata[11:0];
-          REG_MASK:         mask[31:0]     <= reg_wdata;
-          REG_MASK + 7'h4:  mask[63:32]    <= reg_wdata;
-          REG_MASK + 7'h8:  mask[95:64]    <= reg_wdata;
-          REG_MASK + 7'hC:  mask[107:96]   <= reg_wdata[11:0];
-          REG_READ_INDEX: begin
-            read_index <= reg_wdata[INDEX_W-1:0];
-            read_load  <= 1'b1;
-          end
-          default: ;
-        endcase
-    end
+    else if (hk_enable)
+      read_load <= reg_write && reg_addr == REG_READ_INDEX;
 
   // entries are numbered from the oldest one kept
   assign read_address     = write_index - INDEX_W'(entries) + read_index;
@@ -133,20 +149,37 @@ module trace_capture (
       toggle_seen <= {trigger_toggle, stop_toggle, arm_toggle};
     end
 
+  // capture clock
+  // Nothing behind this gate is read while no capture runs, and an arm
+  // request opens it for the edge that clears the capture and loads the
+  // first entry.
+  logic clk_capture;
+  logic capture_enable;
+
+  assign capture_enable = running || arm_pulse || !rst_n;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (1'b0),
+    .gated_clk   (clk_capture)
+  );
+
   // input register and trigger match
   logic               entry_valid;
   logic [ENTRY_W-1:0] entry;
   logic               entry_match;
   logic               force_trigger;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk_capture or negedge rst_n)
     if (!rst_n)
       entry_valid <= 1'b0;
-    else
+    else if (capture_enable)
       entry_valid <= trace_valid;
 
-  always_ff @(posedge clk)
-    entry <= trace_data;
+  always_ff @(posedge clk_capture)
+    if (capture_enable)
+      entry <= trace_data;
 
   assign entry_match = ((entry ^ value) & mask) == '0;
 
@@ -154,7 +187,7 @@ module trace_capture (
   logic entry_write;
   assign entry_write = running && entry_valid;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk_capture or negedge rst_n)
     if (!rst_n) begin
       running       <= 1'b0;
       triggered     <= 1'b0;
@@ -164,7 +197,7 @@ module trace_capture (
       trigger_index <= '0;
       post_left     <= '0;
       force_trigger <= 1'b0;
-    end else begin
+    end else if (capture_enable) begin
       if (trigger_pulse)
         force_trigger <= 1'b1;
 

@@ -1,4 +1,4 @@
-// files: rtl/retx_pkg.sv lib/asic/reset_sync.sv lib/asic/cdc_sync.sv lib/asic/clock_div2.sv lib/asic/sram_2p.sv rtl/common/cdc_fifo.sv rtl/common/clock_reset.sv rtl/host/usb_bridge.sv rtl/host/reg_bank.sv rtl/host/mdio_master.sv rtl/host/counter_bank.sv rtl/host/host_unit.sv
+// files: rtl/retx_pkg.sv lib/asic/reset_sync.sv lib/asic/cdc_sync.sv lib/asic/clock_div2.sv lib/asic/clock_gate.sv lib/asic/sram_2p.sv rtl/common/cdc_fifo.sv rtl/common/clock_reset.sv rtl/host/usb_bridge.sv rtl/host/reg_bank.sv rtl/host/mdio_master.sv rtl/host/counter_bank.sv rtl/host/host_unit.sv
 // forms: asic fpga
 `timescale 1ps/1ps
 

@@ -17,7 +17,7 @@ pkg=rtl/retx_pkg.sv
 cells="lib/asic/sram_2p.sv"
 reader="$pkg $cells rtl/reader/range_reader.sv"
 crossbar="$pkg rtl/reader/tx_crossbar.sv"
-trace="$cells rtl/host/trace_capture.sv"
+trace="$cells lib/asic/clock_gate.sv rtl/host/trace_capture.sv"
 
 # lint
 # The package's unused parameters are reported against the package itself and
