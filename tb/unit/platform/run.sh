@@ -65,6 +65,47 @@ fifo_suite() {
   return $failed
 }
 
+# clock_gate_tb on both forms, in Icarus and in Verilator from four random initial states [ORIGINAL COPY]
+# Every run must pass its own checks and log exactly what the chip form logs in Icarus. With a source
+# replaced, the suite stops at the first run that fails.
+gate_suite() {
+  local original=${1:-} copy=${2:-} failed=0
+  local bench=tb/unit/platform/clock_gate_tb.sv tag=${2:+_$(basename "${2:-}" .sv)} files name run
+  local reference=$out/clock_gate_tb_asic_icarus.trace
+
+  # judge NAME: the run's own checks and its log against the reference
+  judge() {
+    if grep -q '^PASS$' "$out/$1.log" && ! grep -q '^ERROR' "$out/$1.log" &&
+       [ -s "$reference" ] && cmp -s "$reference" "$out/$1.trace"; then
+      return 0
+    fi
+    echo "$1: FAIL" >> "$out/$1.log"
+    return 1
+  }
+
+  for form in asic fpga; do
+    files=$(sed -n 's|^// files: ||p' "$bench")
+    [ "$form" = fpga ] && files="${files//lib\/asic\//lib\/fpga\/} lib/fpga/sim/DCCA.v"
+    [ -n "$original" ] && files=${files//$original/$copy}
+    name=clock_gate_tb_${form}_icarus$tag
+    rm -f "$out/$name.trace"
+    iverilog -g2012 -s clock_gate_tb -o "$out/$name.vvp" $files "$bench" > "$out/$name.log" 2>&1 &&
+      timeout 300 vvp -n "$out/$name.vvp" +form=$form +trace="$out/$name.trace" >> "$out/$name.log" 2>&1
+    judge "$name" || { failed=1; [ -n "$copy" ] && return 1; }
+    name=clock_gate_tb_${form}_verilator$tag
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module clock_gate_tb \
+      -Mdir "$out/$name" lib/fpga/sim/models.vlt $files "$bench" > "$out/$name.log" 2>&1 || failed=1
+    for seed in 1 2 3 4; do
+      run=${name}_seed$seed
+      rm -f "$out/$run.trace"
+      timeout 300 "$out/$name/Vclock_gate_tb" +verilator+rand+reset+2 +verilator+seed+$seed +form=$form \
+        +trace="$out/$run.trace" > "$out/$run.log" 2>&1
+      judge "$run" || { failed=1; [ -n "$copy" ] && return 1; }
+    done
+  done
+  return $failed
+}
+
 # design under test
 if fifo_suite good rtl/common/cdc_fifo.sv; then
   echo "cdc_fifo_tb: pass"
@@ -73,8 +114,16 @@ else
   status=1
 fi
 
+if gate_suite; then
+  echo "clock_gate_tb: pass"
+else
+  echo "clock_gate_tb: FAIL (logs in $out)"
+  status=1
+fi
+
 for file in tb/unit/platform/*_tb.sv; do
   [ "$file" = tb/unit/platform/cdc_fifo_tb.sv ] && continue
+  [ "$file" = tb/unit/platform/clock_gate_tb.sv ] && continue
   if bench_forms "$file"; then
     echo "$(basename "$file" .sv): pass"
   else
@@ -95,6 +144,8 @@ plant() {
   fi
   if [ "$target" = cdc_fifo_tb ]; then
     fifo_suite "$tag" "$copy" && { echo "fault $tag: NOT detected"; status=1; return; }
+  elif [ "$target" = clock_gate_tb ]; then
+    gate_suite "$source" "$copy" && { echo "fault $tag: NOT detected"; status=1; return; }
   else
     bench_forms "tb/unit/platform/$target.sv" "$source" "$copy" && { echo "fault $tag: NOT detected"; status=1; return; }
   fi
@@ -118,5 +169,10 @@ plant mac_index rtl/host/reg_bank.sv host_unit_tb "assign mac_port = 3'(addr\[7:
 plant fine_phase lib/fpga/sim/EHXPLLL.v pll_model_tb '(fphase - CLKOP_FPHASE) \/ 8.0' '(fphase - CLKOP_FPHASE) \/ 4.0'
 plant delay_direction lib/fpga/sim/DELAYF.v delay_model_tb 'if (!DIRECTION \&\& steps < MAX_STEPS)' 'if (DIRECTION \&\& steps < MAX_STEPS)'
 plant ddr_pairing lib/fpga/sim/IDDRX1F.v ddr_cells_tb 'Q1 <= fall_capture;' 'Q1 <= D;'
+plant shift_ungated rtl/host/mdio_master.sv clock_gate_tb 'end else if (hk_enable \&\& shift_enable) begin' 'end else if (hk_enable) begin'
+plant setup_ungated rtl/host/trace_capture.sv clock_gate_tb 'end else if (hk_enable \&\& setup_enable)' 'end else if (hk_enable)'
+plant capture_shut_in_reset rtl/host/trace_capture.sv clock_gate_tb 'running || arm_pulse || !rst_n;' 'running || arm_pulse;'
+plant latch_open_high lib/asic/clock_gate.sv clock_gate_tb 'if (!clk)' 'if (clk)'
+plant gate_late lib/asic/clock_gate.sv clock_gate_tb 'assign gated_clk = clk \&\& enable_latched;' 'always @(clk or enable_latched) gated_clk <= clk \&\& enable_latched;'
 
 exit $status
