@@ -1086,6 +1086,24 @@ two core cycles. A core signal that a housekeeping register samples is held for 
 before it is sampled, which the provisioning and counter handshakes do by loading their data a core cycle
 before they raise their acknowledge.
 
+The chip gates the clock of three groups of flip-flops that are idle for long stretches, each through a
+``clock_gate`` cell. The cell latches its enable while the clock is low and passes the clock while the latched
+enable is high.
+
+============= ======== ============================================= ==========================================
+gate          clock    flip-flops behind it                          enable
+============= ======== ============================================= ==========================================
+trace capture clk_core capture state and input register              a capture runs, or an arm request arrives
+trace setup   clk_hk   trigger value and mask, pre-trigger count,    a host write to a trace register
+                       read index, request toggles
+MDIO shifter  clk_hk   busy flag, frame, bit count, output enable    a frame starts, or a bit ends (every tenth
+                                                                     housekeeping cycle of a frame)
+============= ======== ============================================= ==========================================
+
+Every enable is also high while the gate's reset is asserted, and the test enable is tied low because the
+design has no scan mode. Every flip-flop behind a gate tests the gate's enable in its own logic as well. On the
+FPGA ``clock_gate`` passes its clock unchanged, so each gate becomes those enables and adds no clock net.
+
 Domain resets
 ~~~~~~~~~~~~~
 
