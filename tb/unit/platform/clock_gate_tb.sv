@@ -124,7 +124,7 @@ module clock_gate_tb;
       else
         addr = 16'h0400 + 16'({bus_random[12:8] % 5'd20, 2'b00});
 
-      // arm, stop and trigger rarely, so that captures run long and end by both routes
+      // arms and stops are rare, so that a capture mostly runs until it ends by itself
       if (addr == 16'h0400)
         data[2:0] = {bus_random[15:14] == 2'd0, bus_random[19:16] == 4'd0, bus_random[22:20] == 3'd0};
       // a long pre-trigger, so that captures end soon after their trigger
@@ -243,12 +243,14 @@ module clock_gate_tb;
   always @(posedge clk_core) begin
     busy_before     <= u_mdio.busy;
     finished_before <= u_trace.finished;
-    if (u_mdio.busy && !busy_before) begin
-      mdio_frames++;
-      if (u_mdio.reading) mdio_reads++;
+    if (counting) begin
+      if (u_mdio.busy && !busy_before) begin
+        mdio_frames++;
+        if (u_mdio.reading) mdio_reads++;
+      end
+      if (u_trace.arm_pulse) arms++;
+      if (u_trace.finished && !finished_before) captures_done++;
     end
-    if (u_trace.arm_pulse) arms++;
-    if (u_trace.finished && !finished_before) captures_done++;
   end
 
   initial begin
