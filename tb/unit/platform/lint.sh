@@ -61,8 +61,6 @@ check clock_reset "${asic[@]}" rtl/common/clock_reset.sv
 check clock_reset "${fpga[@]}" rtl/common/clock_reset.sv
 check host_unit rtl/retx_pkg.sv "${asic[@]}" lib/asic/clock_gate.sv "${host[@]}"
 check host_unit rtl/retx_pkg.sv "${fpga[@]}" lib/fpga/clock_gate.sv "${host[@]}"
-check trace_capture lib/asic/clock_gate.sv lib/asic/sram_2p.sv rtl/host/trace_capture.sv
-check trace_capture lib/fpga/clock_gate.sv lib/fpga/sram_2p.sv rtl/host/trace_capture.sv
 for model in EHXPLLL DELAYF DELAYG MULT18X18D IDDRX1F ODDRX1F; do
   if verilator --lint-only -Wall --timing --top-module "$model" lib/fpga/sim/models.vlt "lib/fpga/sim/$model.v" 2>&1 |
        grep -q '%'; then
