@@ -69,16 +69,16 @@ come from `.ci/run` on a clean clone with an empty HOME.
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | the seven CI scenarios pass at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio) |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | all 22 CI scenarios pass at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed, c385a96 and 4d50bc3: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip and cap_slot_refill |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the eight CI scenarios pass at 4d50bc3 (smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture); the first seven passed at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96, before trace_capture was added to the list |
 | Scenarios outside CI | all five sets ran at c385a96 on both forms and gave exactly the results and figures that they gave at 353fd73 (`runs/sim-sets.md`, section 353fd73): `sim-reset`, `sim-host` (`trace_wrap` included) and `sim-lead` pass; `latency_logger_phase` and `latency_logger_idle` count 5.693 and 5.597 us on the ASIC form and 6.008 and 5.920 us on the FPGA form. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep (48 of 49 and 140 of 145 steps, known issue 29). In `sim-burst`, `first_burst` fails the 10 us rule on both forms (10.784 and 15.392 us counted, known issue 5), `first_burst_refill` fails the first-frame order on both forms (known issue 28), and `first_burst_ports` and `early_end` pass |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 111ecb5 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 111ecb5 |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock and reset, host unit, counter bank and device model benches pass on both forms and all 17 planted faults are caught; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI), session engine, reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 111ecb5); budgets in doc/interface.rst, section I/O timing |
-| Synthesis and packing | 61,196 TRELLIS_COMB (73%), 39,454 TRELLIS_FF, 159 DP16KD, 712 TRELLIS_RAMW at c385a96 (run record Place and route 19), against 61,086 and 39,447 at 7561723; in CI |
+| Synthesis and packing | 61,035 TRELLIS_COMB (72%), 39,454 TRELLIS_FF, 159 DP16KD, 712 TRELLIS_RAMW at 1728e6b, with the clock gates as enables and the same clock nets as before, against 61,196 and 39,454 at c385a96 (run record Place and route 19); in CI. 1728e6b has not been placed and routed |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 111ecb5; rows 6 to 8, one for each fixed departure, are judged by the port benches in `make mutant-unit`, outside CI, and were caught on their branch (34c3131); row 7, on `port_tx`'s rewritten `slot_open` line, is caught at 68784b4 |
 | CI | `.ci/run` passed at c385a96 in 994 s on a clean clone with an empty HOME, on a machine shared with four place-and-route runs, and before it at 6d3b1ed, 353fd73, 77defc3 and d88116e in about 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. Later commits change documents, run records, `scripts/placement_png.py` and the `pnr-seeds` target only |
 | Units out of context (goal a third above the clock) | history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
