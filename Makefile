@@ -27,7 +27,7 @@ DISPATCH_CASES := first_order_replace first_order_rerequest first_order_in_fligh
 CI_ASIC_CASES := smoke errors gap four_state cap_all_ports latency_full_load pacing_empty_buckets \
   pacing_mixed_rates pacing_one_port_burst pacing_request_phase reset_core reset_rx reset_sram reset_tx reset_usb \
   ecc mdio trace_capture counters hold_phase replace_round_trip cap_slot_refill $(DISPATCH_CASES)
-CI_CASES := smoke errors reset_core reset_sram reset_tx ecc mdio $(DISPATCH_CASES)
+CI_CASES := smoke errors reset_core reset_sram reset_tx ecc mdio trace_capture $(DISPATCH_CASES)
 # the hold, replace and cap round-trip sweeps on both forms, outside CI
 CLOSURE_CASES := hold_phase hold_phase_full replace_round_trip cap_slot_refill
 # bursts of first frames and early-ending datagrams on both forms, outside CI
