@@ -1004,7 +1004,7 @@ module session_engine
     flags_next       = flags_s6;
     next_write_s6    = 1'b0;
     next_value_s6    = next_seq_s6;
-    next_delta_s6    = 17'(result.next_seq[15:0] - next_seq_s6[15:0]);
+    next_delta_s6    = {1'b0, 16'(result.next_seq[15:0] - next_seq_s6[15:0])};
     accepted_s6      = 1'b0;
     dispatch_commit  = 1'b0;
     job_load         = 1'b0;
@@ -1205,7 +1205,7 @@ module session_engine
             flags_next.first      = recover_first;
             flags_next.first_wait = 1'b0;
             next_write_s6         = 1'b1;
-            next_delta_s6         = -17'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry]);
+            next_delta_s6         = -{1'b0, 16'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry])};
             count_pulse[COUNT_RECOVERED] = 1'b1;
           end
         end
@@ -1213,8 +1213,10 @@ module session_engine
         default: ;
       endcase
 
-      // next_seq moves by less than 65,536 within one request, so a reader result and a slot entry carry
-      // only its low half, and the new value is next_seq, read in S5, plus the signed difference
+      // A reader result and a slot entry carry only the low half of a sequence number. A range spans at
+      // most 65,535 numbers, and next_seq and a frame's first number lie within it or one past its end, so
+      // a result moves next_seq forward and a rewind moves it back by at most 65,535. The low halves'
+      // difference modulo 2^16 is therefore the whole distance, and its sign is applied after it.
       next_value_s6 = next_seq_s6 + 64'($signed(next_delta_s6));
     end
 

@@ -22,7 +22,7 @@ design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/sessi
         rtl/session/session_table.sv rtl/session/session_scheduler.sv rtl/session/rate_reciprocal.sv
         rtl/session/timing_wheel.sv rtl/session/pacer.sv rtl/session/session_engine.sv)
 bench=tb/unit/session/session_engine_tb.sv
-tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate)
+tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate carry)
 
 build_verilator() {
   local dir=$1; shift
@@ -106,6 +106,10 @@ faults=(
   "event_early~rtl/session/request_parser.sv~event_valid              = capture;~event_valid              = last_beat;~single~"
   "later_ignored~rtl/session/request_parser.sv~          port_later\\[port\\] = 1'b1;~          port_later[port] = 1'b0;~holds~"
   "stale_build_kept~rtl/session/session_engine.sv~slot_generation\\[drop_entry\\] == flags_s6.generation) begin~1'b0) begin~txbuild~"
+  "carry_result~rtl/session/session_engine.sv~next_delta_s6    = {1'b0, 16'(result.next_seq\\[15:0\\] - next_seq_s6\\[15:0\\])};~next_delta_s6    = 17'(result.next_seq[15:0] - next_seq_s6[15:0]);~carry~"
+  "carry_result_signed~rtl/session/session_engine.sv~next_delta_s6    = {1'b0, 16'(result.next_seq\\[15:0\\] - next_seq_s6\\[15:0\\])};~next_delta_s6    = 17'(\$signed(16'(result.next_seq[15:0] - next_seq_s6[15:0])));~carry~"
+  "carry_rewind~rtl/session/session_engine.sv~next_delta_s6         = -{1'b0, 16'(next_seq_s6\\[15:0\\] - slot_frame_low\\[s6.arg.entry\\])};~next_delta_s6         = -17'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry]);~carry~"
+  "carry_rewind_signed~rtl/session/session_engine.sv~next_delta_s6         = -{1'b0, 16'(next_seq_s6\\[15:0\\] - slot_frame_low\\[s6.arg.entry\\])};~next_delta_s6         = -17'(\$signed(16'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry])));~carry~"
 )
 
 if [[ " $steps " == *" faults "* ]]; then

@@ -614,3 +614,69 @@
     if ((last_taken - first_taken) * 25 > 99 * 172)
       fail($sformatf("100 requests took %0d cycles, more than 6.88 cycles each", last_taken - first_taken));
   endtask
+
+  // next_seq steps across a multiple of 65,536 by data, MISSING and TOO_LARGE results and by rewinds
+  task automatic case_carry();
+    longint boundary;
+    longint recovered_before;
+    boundary = 64'h72_6dcc_0000;
+    provision_ok(80, 1, 1472, 65535, 20000);
+    provision_ok(81, 2, 1472, 65535, 20000);
+    provision_ok(82, 3, 1472, 65535, 20000);
+    provision_ok(83, 4, 1472, 65535, 20000);
+    provision_ok(84, 5, 1472, 65535, 20000);
+
+    // one record per datagram
+    start_range(1, 80, 1, boundary - 3, 8);
+    run_us(150);
+    if (!covered(80))
+      fail("data datagrams across the multiple did not serve the range of session 80");
+
+    // MISSING 64 ending exactly on the multiple, then MISSING 6
+    missing_from = boundary - 64;
+    missing_to   = boundary + 16;
+    start_range(2, 81, 1, boundary - 64, 70);
+    run_us(40);
+    if (!covered(81))
+      fail("MISSING runs across the multiple did not serve the range of session 81");
+    missing_from = 0;
+    missing_to   = 0;
+
+    // TOO_LARGE just below the multiple
+    too_large_seq = boundary - 1;
+    start_range(3, 82, 1, boundary - 2, 4);
+    run_us(60);
+    if (!covered(82))
+      fail("a TOO_LARGE status before the multiple did not serve the range of session 82");
+    too_large_seq = -1;
+
+    // rewinds across the multiple, of a data datagram and of a MISSING run of 40,000 below the index window
+    record_bytes  = 200;
+    missing_from  = boundary - 40000;
+    missing_to    = boundary;
+    missing_limit = 65535;
+    port_hold[3]  = 1'b1;
+    port_hold[4]  = 1'b1;
+    start_range(4, 83, 1, boundary - 3, 20);
+    start_range(5, 84, 1, boundary - 40000, 40010);
+    while (port_slot_state[3][0] != 1 && port_slot_state[3][1] != 1 && port_slot_state[3][2] != 1 ||
+           port_slot_state[4][0] != 1 && port_slot_state[4][1] != 1 && port_slot_state[4][2] != 1)
+      @(negedge clk);
+    run_us(2);
+    recovered_before = longint'(counters[13]);
+    @(negedge clk);
+    tx_up        = 1'b0;
+    budget_exact = 1'b0;
+    run_us(20);
+    @(negedge clk);
+    tx_up        = 1'b1;
+    port_hold[3] = 1'b0;
+    port_hold[4] = 1'b0;
+    run_us(100);
+    if (longint'(counters[13]) != recovered_before + 2)
+      fail($sformatf("%0d frames rewound, expected 2", longint'(counters[13]) - recovered_before));
+    if (!covered(83))
+      fail("the range of session 83 was not served after the rewind across the multiple");
+    if (answered[84] != 40010)
+      fail($sformatf("%0d sequence numbers of session 84 answered after the rewind, expected 40010", answered[84]));
+  endtask

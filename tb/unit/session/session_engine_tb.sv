@@ -45,6 +45,10 @@ module session_engine_tb;
   bit    ignore_earliest;
   bit    race_mode;
   bit    budget_exact;
+  longint missing_from;
+  longint missing_to;
+  longint missing_limit;
+  longint too_large_seq;
   bit    txd_block [5];
   bit    txx_block [5];
   int    errors;
@@ -169,6 +173,7 @@ module session_engine_tb;
   int      started_frames   [MAX_SESSIONS];
   int      late_frames      [MAX_SESSIONS];
   bit      delivered        [MAX_SESSIONS][COVER_SPAN];
+  longint  answered         [MAX_SESSIONS];
 
   // bucket replay in whole microseconds, exactly as the specification states it
   task automatic replay_start(input int session, input longint start_us, input int wire_bytes);
@@ -407,15 +412,30 @@ module session_engine_tb;
             taken     = reader_job[index];
             available = (longint'(taken.size_limit) - 20) / (record_bytes + 2);
             records   = longint'(taken.last_seq) - longint'(taken.next_seq) + 1;
-            if (records > available)
+            result    = '0;
+            // a status datagram for a missing run or a record too large, else data
+            if (longint'(taken.next_seq) >= missing_from && longint'(taken.next_seq) < missing_to) begin
+              if (records > missing_to - longint'(taken.next_seq))
+                records = missing_to - longint'(taken.next_seq);
+              if (records > missing_limit)
+                records = missing_limit;
+              result.status = 1'b1;
+              result.reason = REASON_MISSING;
+              result.count  = 16'(records);
+            end else if (longint'(taken.next_seq) == too_large_seq) begin
+              records       = 1;
+              result.status = 1'b1;
+              result.reason = REASON_TOO_LARGE;
+              result.count  = 16'd1;
+            end else if (records > available) begin
               records = available;
-            result            = '0;
+            end
             result.session    = taken.session;
             result.generation = taken.generation;
             result.port       = taken.port;
             result.slot       = taken.slot;
             result.first      = taken.first;
-            result.frame_len  = 11'(62 + records * (record_bytes + 2));
+            result.frame_len  = result.status ? 11'd62 : 11'(62 + records * (record_bytes + 2));
             result.frame_seq  = taken.next_seq;
             result.next_seq   = taken.next_seq + 64'(records);
             result.range_done = taken.next_seq + 64'(records) > taken.last_seq;
@@ -491,6 +511,8 @@ module session_engine_tb;
             push_event(port, finished);
             port_slot_state[port][slot] = 0;
             line_slot[port] = -1;
+            if (slot_request[port][slot] == current_request[slot_session[port][slot]])
+              answered[slot_session[port][slot]] += slot_records[port][slot];
             if (slot_request[port][slot] == current_request[slot_session[port][slot]])
               for (int record = 0; record < slot_records[port][slot]; record++) begin
                 longint offset;
@@ -620,6 +642,7 @@ module session_engine_tb;
     current_request[session] = request_id;
     range_first[session]     = first_seq;
     range_last[session]      = first_seq + count - 1;
+    answered[session]        = 0;
     for (int offset = 0; offset < COVER_SPAN; offset++)
       delivered[session][offset] = 1'b0;
     request(port, session, request_id, first_seq, count);
@@ -651,6 +674,10 @@ module session_engine_tb;
     ignore_earliest = 1'b0;
     race_mode       = 1'b0;
     budget_exact    = 1'b1;
+    missing_from    = 0;
+    missing_to      = 0;
+    missing_limit   = 64;
+    too_large_seq   = -1;
     window_from     = 0;
     jobs_taken      = 0;
     starts_taken    = 0;
@@ -685,6 +712,7 @@ module session_engine_tb;
       accept_cycle[session]    = -1;
       release_count[session]   = 0;
       release_port[session]    = 0;
+      answered[session]        = 0;
     end
     for (int index = 0; index < 8; index++) begin
       reader_busy[index]  = 1'b0;
@@ -733,6 +761,7 @@ module session_engine_tb;
     else if (test_name == "txreplace")  case_tx_replace();
     else if (test_name == "txbuild")    case_tx_build();
     else if (test_name == "rate")       case_rate();
+    else if (test_name == "carry")      case_carry();
     else                                fail($sformatf("unknown test %s", test_name));
 
     if (expected_events.size() != 0)
