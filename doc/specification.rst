@@ -444,6 +444,17 @@ Each 64-bit word is stored with a (72,64) SECDED code in the four spare bits of 
 corrected and counted. A double-bit error is counted and makes the record an ERROR. The chip form uses the same
 code in its 72-bit macros.
 
+Only reads of words written since the core reset are counted, because reads run ahead of the newest record
+(section Datagram building) into words that can still hold their power-up contents. A word counts as written
+once ``frontier`` has passed it, that is when it lies behind ``frontier`` in the first lap after the core reset,
+and always once ``frontier`` has gone round the history. The bank arbiter decides this at the read's grant, in
+order with the logger's writes, and the read's bank tag carries the result. The rule is exact as long as no
+write is lost. A write lost at a reset of the SRAM domain leaves its word with older contents, which are
+power-up contents in the first lap, so no error is counted from the return of a lost write until ``frontier``
+is a whole history (4,194,304 bytes) past the point it had then reached. By that time every word has been
+written again. Errors in that time, and errors in words written before the last core reset and not since, are
+not counted.
+
 Bank arbiter
 ~~~~~~~~~~~~
 
@@ -1289,10 +1300,10 @@ update. The first pass after a reset of the core takes the stored values as zero
      - feed frames cut by a loss of port 0 while they were received
    * - 8
      - history.ecc_corrected
-     - words read with a corrected single-bit error
+     - words read with a corrected single-bit error, of the words written since the core reset (section ECC)
    * - 9
      - history.ecc_uncorrectable
-     - words read with an uncorrectable error
+     - words read with an uncorrectable error, of the words written since the core reset (section ECC)
    * - 10
      - history.sram_resets
      - times the banks went out of service (resets of the SRAM domain)

@@ -2,9 +2,11 @@ package history_pkg;
 
   import retx_pkg::*;
 
-  // bank interface tag: a write carries its word maddr, a read its reader and tag
-  localparam int WORD_W     = MADDR_W - 3;
-  localparam int BANK_TAG_W = WORD_W;
+  // bank interface tag: a write carries its word maddr, a read its reader and tag and, in bit READ_WRITTEN,
+  // whether frontier had passed its word since the core reset when the read was granted
+  localparam int WORD_W       = MADDR_W - 3;
+  localparam int BANK_TAG_W   = WORD_W;
+  localparam int READ_WRITTEN = TAG_W + READER_W;
 
   // index parts, and the distance from overwriting at which a dispatch lookup gives up on a record
   localparam int INDEX_PARTS       = 16;

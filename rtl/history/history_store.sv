@@ -234,6 +234,14 @@ module history_store
     end
   end
 
+  // A read counts its ECC errors only if frontier had passed its word since the core reset when it was
+  // granted, because reads run ahead of the newest record into words that may still hold their power-up
+  // contents. The test is made at the grant, in order with the logger's writes.
+  logic lapped;
+  logic lapped_now;
+
+  assign lapped_now = lapped || frontier[MADDR_W-1:WADDR_W+3] != '0;
+
   // bank arbiters, each loading its bank's command stage
   logic [1:0][READER_W-1:0] pointer;
   logic [1:0]               stage_space;
@@ -311,11 +319,14 @@ module history_store
     assign reader_addr = addr_chain[READERS];
     assign reader_tag  = tag_chain[READERS];
 
+    logic read_written;
+    assign read_written = lapped_now || {reader_addr, 1'(b)} < frontier[WADDR_W+2:3];
+
     assign head_word = queue_word[b][queue_head[b]];
     assign load      = logger_grant[b] || |reader_grant[b];
     assign new_write = logger_request[b];
     assign new_addr  = logger_request[b] ? head_word[WADDR_W-1:1] : reader_addr;
-    assign new_tag   = logger_request[b] ? head_word : BANK_TAG_W'({winner, reader_tag});
+    assign new_tag   = logger_request[b] ? head_word : BANK_TAG_W'({read_written, winner, reader_tag});
     assign accept    = stage_valid[0] && bank_cmd_ready[b];
 
     // the new command goes to the first free entry once the head has moved on
@@ -386,6 +397,12 @@ module history_store
     else if (granted_ahead[0])
       frontier <= granted_end[0];
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      lapped <= 1'b0;
+    else
+      lapped <= lapped_now;
+
   // responses, registered then checked
   logic [1:0]                  r1_valid;
   logic [1:0]                  r1_write;
@@ -406,6 +423,27 @@ module history_store
     r1_error <= bank_rsp_error;
   end
 
+  // A write lost at a reset of the sram domain leaves older contents in its word, which are power-up
+  // contents in the first lap, so no error counts until frontier is a whole history past the point it had
+  // then reached. Every word behind it has been written again by that time.
+  logic               ecc_paused;
+  logic [MADDR_W-1:0] paused_at;
+  logic [MADDR_W-1:0] paused_distance;
+  logic [1:0]         decode_counts;
+
+  assign paused_distance = frontier - paused_at;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ecc_paused <= 1'b0;
+      paused_at  <= '0;
+    end else if (|(r1_valid & r1_write & r1_error)) begin
+      ecc_paused <= 1'b1;
+      paused_at  <= frontier;
+    end else if (paused_distance >= HISTORY_SIZE) begin
+      ecc_paused <= 1'b0;
+    end
+
   for (genvar b = 0; b < 2; b++) begin : g_response
     ecc_result_t decoded;
     assign decoded = ecc_decode(r1_data[b]);
@@ -423,8 +461,10 @@ module history_store
       rsp_error[b]  <= r1_error[b] || decoded.uncorrectable;
     end
 
-    assign count_corrected[b]     = r1_valid[b] && !r1_write[b] && !r1_error[b] && decoded.corrected;
-    assign count_uncorrectable[b] = r1_valid[b] && !r1_write[b] && !r1_error[b] && decoded.uncorrectable;
+    assign decode_counts[b]       = r1_valid[b] && !r1_write[b] && !r1_error[b] && r1_tag[b][READ_WRITTEN] &&
+                                    !ecc_paused;
+    assign count_corrected[b]     = decode_counts[b] && decoded.corrected;
+    assign count_uncorrectable[b] = decode_counts[b] && decoded.uncorrectable;
     assign count_read_lost[b]     = r1_valid[b] && !r1_write[b] && r1_error[b];
     assign count_write_lost[b]    = r1_valid[b] && r1_write[b] && r1_error[b];
     assign count_read[b]          = bank_cmd_valid[b] && bank_cmd_ready[b] && !bank_cmd_write[b];

@@ -58,7 +58,7 @@ if ! build "${1:-}"; then
   exit 1
 fi
 
-tests="align gap duplicate length fcs window saturate ecc reset clear check wrap seq-wrap lookups stream"
+tests="align gap duplicate length fcs window saturate ecc ecc-written reset clear check wrap seq-wrap lookups stream"
 simulators="vl ivl"
 [ "${1:-}" = ci ] && simulators=vl
 for simulator in $simulators; do
@@ -69,7 +69,7 @@ for simulator in $simulators; do
     fi
     run PASS $simulator asic $test
   done
-  for test in align saturate ecc reset sram-reset sram-merge; do
+  for test in align saturate ecc ecc-written reset sram-reset sram-merge; do
     run PASS $simulator fpga $test
   done
 done
@@ -113,6 +113,7 @@ run FAIL vl asic saturate +break=pointer-stuck
 run FAIL vl asic lookups +break=lookup-priority
 run FAIL vl asic lookups +break=lookup-pointer
 run FAIL vl asic ecc +break=ecc
+run FAIL vl fpga ecc-written +break=ecc-written
 run FAIL vl asic reset +break=reset
 run FAIL vl asic reset +break=first-lookup
 run FAIL vl fpga sram-reset +break=sram-reset

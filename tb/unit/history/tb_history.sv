@@ -331,6 +331,57 @@ module tb_history;
       shadow_valid[bank_rsp_tag[1][WADDR_W-1:0]] = 1'b0;
   end
 
+  // A read may count its ECC errors only if its word has had a write since the core reset that was not lost,
+  // and must while no reset of the sram domain has come since. The word's state is taken when the read
+  // enters its bank, and the store's decision when the response leaves the bank.
+  bit written_now [HIST_WORDS];
+  bit written_before [HIST_WORDS];
+  bit written_at_read [READERS][256];
+  bit sram_reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    for (int i = 0; i < HIST_WORDS; i++)
+      written_now[i] = 1'b0;
+    sram_reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (u_dut.u_store.count_down)
+      sram_reset_seen = 1'b1;
+    for (int b = 0; b < 2; b++)
+      if (bank_cmd_valid[b] && bank_cmd_ready[b]) begin
+        longint word;
+        word = {bank_cmd_addr[b * BANK_ADDR_W +: BANK_ADDR_W], 1'(b)};
+        if (bank_cmd_write[b]) begin
+          written_before[word] = written_now[word];
+          written_now[word] = 1'b1;
+        end else begin
+          written_at_read[bank_cmd_tag[b * BANK_TAG_W + TAG_W +: READER_W]][bank_cmd_tag[b * BANK_TAG_W +: TAG_W]] =
+            written_now[word];
+        end
+      end
+    if (bank_rsp_valid[0] && bank_rsp_write[0] && bank_rsp_error[0])
+      written_now[bank_rsp_tag[0][WADDR_W-1:0]] = written_before[bank_rsp_tag[0][WADDR_W-1:0]];
+    if (bank_rsp_valid[1] && bank_rsp_write[1] && bank_rsp_error[1])
+      written_now[bank_rsp_tag[1][WADDR_W-1:0]] = written_before[bank_rsp_tag[1][WADDR_W-1:0]];
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_count_check
+    always @(posedge clk)
+      if (rst_n && u_dut.u_store.r1_valid[b] && !u_dut.u_store.r1_write[b] && !u_dut.u_store.r1_error[b]) begin
+        logic [BANK_TAG_W-1:0] tag;
+        bit written;
+        tag = u_dut.u_store.r1_tag[b];
+        written = written_at_read[tag[TAG_W +: READER_W]][tag[TAG_W-1:0]];
+        if (u_dut.u_store.decode_counts[b] && !written)
+          check(1'b0, $sformatf("bank %0d: a read of reader %0d tag %0d counts its errors, its word not written",
+                                b, tag[TAG_W +: READER_W], tag[TAG_W-1:0]));
+        if (!u_dut.u_store.decode_counts[b] && written && !sram_reset_seen)
+          check(1'b0, $sformatf("bank %0d: a read of reader %0d tag %0d does not count its errors, its word written",
+                                b, tag[TAG_W +: READER_W], tag[TAG_W-1:0]));
+      end
+  end
+
   // reference model of the logger
   longint m_newest;
   bit     m_logged;

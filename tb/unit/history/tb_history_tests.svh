@@ -513,6 +513,10 @@
     // requests across the window
     for (longint s = seq - 16390; s < seq; s += 97)
       check_lookup(int'(s % READERS), s, (rec_exists(s) ? rec_len_of[seq_index(s)] : 8) + 2, "wrap-window");
+
+    // after a lap every word has been written, also the oldest ones just past the frontier
+    read_planted(longint'(u_dut.frontier) / 8, 1'b0, 1'b1);
+    read_planted(longint'(u_dut.frontier) / 8 + 9, 1'b1, 1'b1);
   endtask
 
   // index clear after a core reset, with entries left in every part
@@ -1195,6 +1199,7 @@
     wait_logged();
     $display("sram-merge: %0d bytes past the window", modular(longint'(u_dut.frontier) - window_to));
     check(u_dut.loss_active, "window expired early");
+    read_planted(longint'(u_dut.frontier) / 8 - 2, 1'b0, 1'b0);
     check_bytes(2, modular(window_to - 1), 1, "expiry");
     check_bytes(2, modular(window_to - 1), 0, "expiry");
     while (modular(m_frontier() - window_to) < HISTORY + 100) begin
@@ -1208,8 +1213,110 @@
     check_lookup(3, seq - 1, rec_len_of[seq_index(seq - 1)] + 2, "merge-last");
     check_record(3, seq - 1, "merge-last");
     expiry_monitor = 0;
+
+    // the counts resume once the frontier is a whole history past the point of the last lost write
+    while (modular(m_frontier() - longint'(u_dut.u_store.paused_at)) < HISTORY + 100) begin
+      log_record(seq, 1450);
+      seq++;
+    end
+    wait_logged();
+    check(!u_dut.u_store.ecc_paused, "ECC counts still paused a history after the last lost write");
+    read_planted(longint'(u_dut.frontier) / 8 - 2, 1'b0, 1'b1);
+    read_planted(longint'(u_dut.frontier) / 8 + 5, 1'b1, 1'b1);
   endtask
 `endif
+
+  // one read with a planted single or double error, which counts only if its word has been written since the
+  // core reset
+  task automatic read_planted(input longint word, input bit double_error, input bit counted);
+    logic [63:0] data;
+    bit error;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    bit expected;
+    string wrong;
+    expected = counted != broken("ecc-written");
+    wrong = "counted";
+    if (expected)
+      wrong = "not counted";
+    corrected = counters[8 * 32 +: 32];
+    uncorrectable = counters[9 * 32 +: 32];
+    @(negedge clk);
+    inject_mask[(word % 2) * ECC_W +: ECC_W] = '0;
+    inject_mask[(word % 2) * ECC_W + 12] = 1'b1;
+    if (double_error)
+      inject_mask[(word % 2) * ECC_W + 67] = 1'b1;
+    inject_armed[word % 2] = 1'b1;
+    read_word(2, word % (HISTORY / 8), data, error);
+    repeat (2) @(posedge clk);
+    check(error == double_error, $sformatf("word %0h: error flag %0d with a %s error", word, error,
+                                           double_error ? "double" : "single"));
+    check(counters[8 * 32 +: 32] == corrected + 32'(expected && !double_error) &&
+          counters[9 * 32 +: 32] == uncorrectable + 32'(expected && double_error),
+          $sformatf("word %0h, frontier %0h: %s error %s", word, u_dut.frontier, double_error ? "double" : "single",
+                    wrong));
+  endtask
+
+  // Errors are planted on the read path, in words written before a core reset and not since, which the counts
+  // leave out as they leave out power-up contents.
+  task automatic test_ecc_written();
+    longint seq;
+    longint frontier_word;
+    for (seq = 1; seq <= 4; seq++)
+      log_record(seq, 1000);
+    wait_logged();
+    reset_core();
+    wait_index_clear();
+
+    // the read lead past the newest record
+    seq = 100;
+    log_record(seq, 200);
+    seq++;
+    wait_logged();
+    frontier_word = longint'(u_dut.frontier) / 8;
+    read_planted(0, 1'b0, 1'b1);
+    read_planted(1, 1'b1, 1'b1);
+    read_planted(frontier_word - 1, 1'b0, 1'b1);
+    read_planted(frontier_word, 1'b0, 1'b0);
+    read_planted(frontier_word + 1, 1'b1, 1'b0);
+    read_planted(frontier_word + 16, 1'b0, 1'b0);
+    read_planted(400, 1'b1, 1'b0);
+    log_record(seq, 1000);
+    seq++;
+    wait_logged();
+    read_planted(frontier_word, 1'b0, 1'b1);
+    read_planted(frontier_word + 16, 1'b1, 1'b1);
+    read_planted(longint'(u_dut.frontier) / 8, 1'b0, 1'b0);
+
+`ifdef FPGA_BANKS
+    // a reset of the sram domain that loses writes pauses the counts, also for words written long before it
+    begin
+      longint target;
+      target = seq + 1;
+      fork
+        for (int k = 0; k < 2; k++) begin
+          log_record(seq, 1400);
+          seq++;
+        end
+        sram_reset_in_record(target, 10);
+      join
+      wait_feed_idle();
+      model_drop(seq);
+      $display("ecc-written: window %0h to %0h, dropped record %0d at %0h, frontier %0h, %0d writes lost",
+               u_dut.loss_from, u_dut.loss_to, aborted_seq, aborted_start, u_dut.frontier, counters[12 * 32 +: 32]);
+      check(aborted_seq == target && counters[12 * 32 +: 32] != 0 && u_dut.u_store.ecc_paused,
+            "no write lost at the sram reset, or the counts not paused");
+      read_planted(0, 1'b0, 1'b0);
+      read_planted(longint'(u_dut.loss_from) / 8, 1'b1, 1'b0);
+      read_planted(longint'(u_dut.frontier) / 8 - 1, 1'b0, 1'b0);
+      log_record(seq, 1400);
+      seq++;
+      wait_logged();
+      read_planted(1, 1'b1, 1'b0);
+      read_planted(aborted_start / 8 + 1, 1'b0, 1'b0);
+    end
+`endif
+  endtask
 
   task automatic run_test(input string name);
     if (name == "align")
@@ -1230,6 +1337,8 @@
       test_saturate();
     else if (name == "ecc")
       test_ecc();
+    else if (name == "ecc-written")
+      test_ecc_written();
     else if (name == "clear")
       test_clear();
     else if (name == "check")
