@@ -23,7 +23,7 @@ design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/sessi
         rtl/session/timing_wheel.sv rtl/session/pacer.sv rtl/session/session_engine.sv)
 bench=tb/unit/session/session_engine_tb.sv
 tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate
-       orderreplace orderflight orderoverflow orderdiscard orderdrop ordertx orderrandom ordervoid ordercollide)
+       orderreplace orderflight orderoverflow orderdiscard orderdrop ordertx orderrandom ordervoid ordercollide carry)
 
 build_verilator() {
   local dir=$1; shift
@@ -117,6 +117,10 @@ faults=(
   "void_ignored~rtl/session/session_engine.sv~!(s6.arg.first \\&\\& first_void)~1'b1~ordervoid~"
   "collision_ignored~rtl/session/session_scheduler.sv~next_collided <= next_we \\&\\& next_waddr == list_next_op.session;~next_collided <= 1'b0;~ordercollide~"
   "quiet_ignored~rtl/session/session_scheduler.sv~head_ready\\[port\\] \\&\\& list_quiet\\[port\\];~head_ready[port];~ordervoid~"
+  "carry_result~rtl/session/session_engine.sv~next_delta_s6    = {1'b0, 16'(result.next_seq\\[15:0\\] - next_seq_s6\\[15:0\\])};~next_delta_s6    = 17'(result.next_seq[15:0] - next_seq_s6[15:0]);~carry~"
+  "carry_result_signed~rtl/session/session_engine.sv~next_delta_s6    = {1'b0, 16'(result.next_seq\\[15:0\\] - next_seq_s6\\[15:0\\])};~next_delta_s6    = 17'(\$signed(16'(result.next_seq[15:0] - next_seq_s6[15:0])));~carry~"
+  "carry_rewind~rtl/session/session_engine.sv~next_delta_s6         = -{1'b0, 16'(next_seq_s6\\[15:0\\] - slot_frame_low\\[s6.arg.entry\\])};~next_delta_s6         = -17'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry]);~carry~"
+  "carry_rewind_signed~rtl/session/session_engine.sv~next_delta_s6         = -{1'b0, 16'(next_seq_s6\\[15:0\\] - slot_frame_low\\[s6.arg.entry\\])};~next_delta_s6         = -17'(\$signed(16'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry])));~carry~"
 )
 
 if [[ " $steps " == *" faults "* ]]; then
