@@ -21,8 +21,10 @@ LPF := fpga/retx.lpf
 # scenarios run in CI on each form
 CI_ASIC_CASES := smoke errors gap four_state cap_all_ports latency_full_load pacing_empty_buckets \
   pacing_mixed_rates pacing_one_port_burst pacing_request_phase reset_core reset_rx reset_sram reset_tx reset_usb \
-  ecc mdio trace_capture counters hold_phase replace_round_trip cap_slot_refill
-CI_CASES := smoke errors reset_core reset_sram reset_tx ecc mdio
+  ecc mdio trace_capture counters hold_phase replace_round_trip cap_slot_refill \
+  carry_missing carry_too_large carry_step carry_recover ecc_power_up ecc_power_up_errors
+CI_CASES := smoke errors reset_core reset_sram reset_tx ecc mdio \
+  carry_missing carry_too_large carry_step carry_recover ecc_power_up ecc_power_up_errors
 # the hold, replace and cap round-trip sweeps on both forms, outside CI
 CLOSURE_CASES := hold_phase hold_phase_full replace_round_trip cap_slot_refill
 # bursts of first frames and early-ending datagrams on both forms, outside CI
