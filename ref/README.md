@@ -292,7 +292,7 @@ and a scenario can change them. Where the specification does not say which count
 model decides: a wrong version and IHL byte, a fragment, and a feed payload outside its limits count as
 malformed, and a runt counts as an FCS error. These choices affect only counter reads.
 
-The model treats every record as free of ECC errors, since the testbench injects none. The checker's record
+The model treats every record as free of ECC errors except those that a scenario plants with `ecc_error`. The checker's record
 list does not model a tag alias (a slot holding a sequence number 2^24 away, which the image reports as
 ERROR), so the checker accepts an ERROR status only around an SRAM or core reset or for a record logged before
 a core reset.
