@@ -249,8 +249,10 @@ module session_engine
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_state_e state;
         state = slot_state[port * SLOTS + slot];
+        // a stale first frame gives up the turn at once and keeps only its slot until its reader is done
         if (slot_first[port * SLOTS + slot]) begin
-          if (state == SLOT_BUILD || state == SLOT_READY && !slot_handed[port * SLOTS + slot])
+          if (state == SLOT_BUILD && !slot_stale[port * SLOTS + slot] ||
+              state == SLOT_READY && !slot_handed[port * SLOTS + slot])
             first_busy = 1'b1;
         end else if (state == SLOT_BUILD || state == SLOT_READY || state == SLOT_CANCEL) begin
           cont_busy = 1'b1;

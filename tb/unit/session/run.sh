@@ -22,7 +22,7 @@ design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/sessi
         rtl/session/session_table.sv rtl/session/session_scheduler.sv rtl/session/rate_reciprocal.sv
         rtl/session/timing_wheel.sv rtl/session/pacer.sv rtl/session/session_engine.sv)
 bench=tb/unit/session/session_engine_tb.sv
-tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate)
+tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate staleturn)
 
 build_verilator() {
   local dir=$1; shift
@@ -96,7 +96,7 @@ faults=(
   "size_bound~rtl/session/session_engine.sv~cfg.max_feed_payload + 11'd22~cfg.max_feed_payload + 11'd21~provision~"
   "budget_zero~rtl/session/session_engine.sv~job_next.budget     = s6.arg.first ? level_bytes_s6 : '0;~job_next.budget     = '0;~single~"
   "release_missing~rtl/session/session_engine.sv~hold_release\\[release_port\\]         <= 1'b1;~hold_release[release_port]         <= 1'b0;~holds~"
-  "first_unpiped~rtl/session/session_engine.sv~state == SLOT_BUILD || state == SLOT_READY \\&\\& !slot_handed\\[port \\* SLOTS + slot\\])~state == SLOT_BUILD || state == SLOT_READY || state == SLOT_CANCEL)~firstpipe~"
+  "first_unpiped~rtl/session/session_engine.sv~state == SLOT_READY \\&\\& !slot_handed\\[port \\* SLOTS + slot\\])~state == SLOT_READY || state == SLOT_CANCEL)~firstpipe~"
   "order_scan~rtl/session/session_scheduler.sv~update_first_s7 \\&\\& !was_first \\&\\& !queue_overflow~1'b0 \\&\\& !was_first \\&\\& !queue_overflow~order~"
   "handoff_in_recovery~rtl/session/session_engine.sv~txd_valid\\[port\\] = tx_up \\&\\& tx_serving \\&\\&~txd_valid[port] = tx_up \\&\\&~txgate~"
   "replaced_restored~rtl/session/session_engine.sv~if (recover_generation == flags_s6.generation \\&\\& !recover_stale~if (!recover_stale~txreplace~"
@@ -105,6 +105,7 @@ faults=(
   "event_port~rtl/session/request_parser.sv~event_request.port       = grant_port + 3'd1;~event_request.port       = grant_port;~first~"
   "event_early~rtl/session/request_parser.sv~event_valid              = capture;~event_valid              = last_beat;~single~"
   "later_ignored~rtl/session/request_parser.sv~          port_later\\[port\\] = 1'b1;~          port_later[port] = 1'b0;~holds~"
+  "stale_turn_kept~rtl/session/session_engine.sv~state == SLOT_BUILD \\&\\& !slot_stale\\[port \\* SLOTS + slot\\] ||~state == SLOT_BUILD ||~staleturn~"
   "stale_build_kept~rtl/session/session_engine.sv~slot_generation\\[drop_entry\\] == flags_s6.generation) begin~1'b0) begin~txbuild~"
 )
 

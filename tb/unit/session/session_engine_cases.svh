@@ -614,3 +614,38 @@
     if ((last_taken - first_taken) * 25 > 99 * 172)
       fail($sformatf("100 requests took %0d cycles, more than 6.88 cycles each", last_taken - first_taken));
   endtask
+
+  // a first frame whose session is replaced while it is built gives up the port's first-frame turn at once
+  task automatic case_stale_turn();
+    int sessions [3];
+    sessions = '{300, 301, 302};
+    for (int index = 0; index < 3; index++)
+      provision_ok(sessions[index], 4, 1472, 65535, 20000);
+    build_cycles = 600;
+    for (int index = 0; index < 3; index++)
+      start_range(4, sessions[index], 1, 1000 * (index + 1), 1);
+    while (first_job_cycle[sessions[0]] < 0)
+      @(negedge clk);
+    run_us(2);
+    first_job_cycle[sessions[0]] = -1;
+    first_start_us[sessions[0]]  = -1;
+    start_range(4, sessions[0], 2, 5000, 1);
+    while (request_count[3] != 0)
+      @(negedge clk);
+    run_us(2);
+    if (first_job_cycle[sessions[1]] < 0)
+      fail($sformatf("first frame of session %0d not dispatched within 2 us of the replacing request",
+                     sessions[1]));
+    else if (first_job_cycle[sessions[1]] - accept_cycle[sessions[0]] > 40)
+      fail($sformatf("first frame of session %0d dispatched %0d cycles after the replacing request",
+                     sessions[1], first_job_cycle[sessions[1]] - accept_cycle[sessions[0]]));
+    run_us(100);
+    for (int index = 0; index < 3; index++)
+      if (first_start_us[sessions[index]] < 0 || !covered(sessions[index]))
+        fail($sformatf("range of session %0d not served", sessions[index]));
+    if (first_start_rank[sessions[2]] <= first_start_rank[sessions[1]] ||
+        first_start_rank[sessions[0]] <= first_start_rank[sessions[2]])
+      fail("first frames did not start in the order of their requests");
+    if (late_frames[sessions[0]] != 0)
+      fail("the replaced first frame started");
+  endtask

@@ -374,6 +374,11 @@ module session_engine_tb;
             fail($sformatf("job names port %0d slot %0d", taken.port, taken.slot));
           else if (port_slot_state[port][slot] != 0)
             fail($sformatf("job for session %0d names busy slot %0d of port %0d", taken.session, slot, port + 1));
+          for (int other = 0; other < 8; other++)
+            if (other != index && reader_busy[other] && reader_job[other].port == taken.port &&
+                reader_job[other].slot == taken.slot)
+              fail($sformatf("job for session %0d names slot %0d of port %0d, which reader %0d still builds",
+                             taken.session, slot, port + 1, other));
           if (int'(taken.port) != model_port[taken.session])
             fail($sformatf("job for session %0d on port %0d", taken.session, taken.port));
           if (int'(taken.request_id) == current_request[taken.session] &&
@@ -733,6 +738,7 @@ module session_engine_tb;
     else if (test_name == "txreplace")  case_tx_replace();
     else if (test_name == "txbuild")    case_tx_build();
     else if (test_name == "rate")       case_rate();
+    else if (test_name == "staleturn")  case_stale_turn();
     else                                fail($sformatf("unknown test %s", test_name));
 
     if (expected_events.size() != 0)
