@@ -538,7 +538,9 @@ First and continuation frames
 A first frame (the first datagram of an accepted request) is dispatched without a due test, ahead of every
 continuation, round robin over ports, with at most one first frame per port being built or waiting for its
 hand-off. The next first frame of a port is dispatched once the one before has been handed to the port, so it is
-built while the earlier one waits in the port or is on the wire. When it is built, its exact wire bytes are known.
+built while the earlier one waits in the port or is on the wire. A first frame whose request is replaced while it
+is built is stale and gives up that turn at once, in the operation that accepts the replacing request. Its reader
+still finishes the frame into its slot, which stays reserved until the reader's result is taken. When it is built, its exact wire bytes are known.
 If the bucket holds them, it is handed to the port at once. If not, the frame is discarded (never charged,
 ``next_seq`` unchanged), its slot is freed and the session waits until its bucket holds that length, and then the
 frame is built again. Such a request is not subject to the 10 us limit, because its bucket did not allow it.
@@ -550,7 +552,11 @@ Further first frames of that port are dispatched after those eight, in an order 
 frame that was discarded for its bucket takes its place again when its bucket holds the frame.
 
 A continuation frame is dispatched when the session is pending, not first, has no frame in flight, is due, and
-its port has a free continuation slot. A session is due when its bucket will hold the wire bytes of a frame at
+its port has a free continuation slot. No continuation is dispatched on a port while a first frame of that port
+waits for dispatch (a session of the port is pending and first, with no frame in flight and no bucket wait), so a
+continuation never takes a slot that the port's first frames need. The test uses the scheduler's first-frame
+summary of the port, which shows a session two cycles after its S6 operation, and a register that covers the
+cycle between. A session is due when its bucket will hold the wire bytes of a frame at
 its size limit within the build allowance of 7 us. A 1,024-bit due vector holds the due bits, and a timing wheel
 of 1 us slots sets a session's bit when that time comes. Continuations are chosen round robin by a two-level
 find-first-set over pending, due and port room.
@@ -666,7 +672,9 @@ The cap is one unit (``u_egress_cap`` in the data path) with registered requests
 keeps a request register with one first frame and one continuation that it offers, each with its slot and wire
 bytes. The request crosses CAP_LINK_STAGES = 2 link registers (``g_cap_link[p].u_link``) and enters the cap's
 input register. The cap decides from its input registers and loads the grant register of the chosen port with
-the class, slot and wire bytes of the request that it answers. The grant crosses two link registers back and
+the class, slot and wire bytes of the request that it answers. Every port's grant register also carries, in
+every cycle, whether the level is negative, counting the charge of a decision from the cycle after it, for the
+ports' hold clocks (section Hold rule). The grant crosses two link registers back and
 enters the port's grant register, from which the port starts the frame. Every client port has the same link
 stages whatever its distance from the cap, so a port beside the cap carries stages that it does not need for
 timing, and the latency from decision to start is the same on every port.
@@ -792,8 +800,9 @@ a frame is on the wire exactly when its START was reported.
 Hold rule
 ~~~~~~~~~
 
-When a client port's receive side recognizes a request for this server, it raises a 10 us hold in the port's
-TX domain before the request has passed its FCS. A request is recognized when the destination MAC address is
+When a client port's receive side recognizes a request for this server, it raises a hold in the port's
+TX domain before the request has passed its FCS. The hold lasts 10 us of the time that the 10 us rule counts
+(see the hold clock below). A request is recognized when the destination MAC address is
 the port's PORT_MAC, the destination IP address is SERVER_IP, the UDP destination port is the server port of
 UDP_PORTS, the Ethertype is IPv4 and the protocol UDP, version and type match, and the session number is below
 1,024. The hold carries the request's session.
@@ -843,6 +852,20 @@ While holds are outstanding, the port starts a continuation frame only if the fr
 8 ns each) before the oldest hold's deadline, and never a continuation of a session that has a hold outstanding.
 That session's replacing request is on its way, and its cancel will follow. First frames are never held.
 
+Hold clock. Each hold counts down 1,250 TX cycles. The count stops while a first frame of the port is on the
+wire with its inter-frame gap, and while the egress cap level is negative, because the 10 us rule counts neither.
+A hold raised while a frame or its gap is on the wire starts to count when that frame's gap has ended, because
+the rule does not count the frame under way either. The cap sends the sign of its level with every grant
+register, taking a decision's charge from the cycle after the decision (section Egress cap), and it reaches the
+port through the grant links, so the port's count stops for exactly the cycles of a negative level, five TX cycles
+late. A hold therefore lasts at least 10 us of its request's counted time. It can last longer, by the time that
+an earlier request's first datagram waits for its own ``earliest_us``, which keeps continuations back and costs
+egress only. The count falls by at most one a cycle, so a continuation whose wire time is shorter than the count
+left at its test ends while the hold stands, and the test keeps its meaning. The overflow hold counts the same way.
+The port unit testbench requires a long continuation beside a first frame of another session to wait for 10 us
+plus that frame's wire time, and one beside four ports that keep the cap level negative to wait for 10 us plus
+the time of the negative level.
+
 The port's TX logic registers the hold events on entry. It tests a continuation against the holds twice, when
 it asks the egress cap and again in the cycle before the start, against the hold table of three cycles before
 the start and with every hold raised in the last three cycles counted as standing. A continuation's grant that
@@ -865,8 +888,8 @@ the TX side in frame order, and a fail always belongs to the newest hold. A requ
 needs no fail, because the reset ends the port's holds and drops the port's sessions. A descriptor that the
 parser drops (section Request descriptors) belongs to a port whose RX domain was reset in the same way.
 
-Each port keeps four holds with their sessions and deadlines, and one overflow hold. A raise that finds all four
-live sets the overflow hold, or restarts its deadline if it is already live. While the overflow hold is live, the
+Each port keeps four holds with their sessions and counts, and one overflow hold. A raise that finds all four
+live sets the overflow hold, or restarts its count if it is already live. While the overflow hold is live, the
 port starts no continuation at all. The overflow hold has no session, so it ends only at its deadline or with a
 reset, and a fail, a release or a first frame leaves it standing. A fail whose raise went to the overflow hold
 ends no hold. The four holds are never overwritten, so every request keeps its own protection for its full
@@ -876,7 +899,8 @@ Up to 15 raises fit in 10 us on one port (86 wire bytes each), so the other choi
 test compares every hold with every slot (a 12-bit deadline compare and a 10-bit session compare, registered),
 which is 45 of each per port against 12 for four holds, and the table's counters and sessions grow in the same
 ratio. The overflow hold costs one 11-bit counter per port. Its price is egress on that port alone, because
-continuations wait up to 10 us after the fifth raise, even those that would end before every deadline. The port
+continuations wait up to 10 us of counted time after the fifth raise, even those that would end before every
+deadline. The port
 unit testbench sends five requests back to back whose fifth fails, and again with the fifth's session released,
 releases the first three sessions and requires a long continuation of another session to wait for the fourth
 deadline.
@@ -888,13 +912,15 @@ frame's own hold is among those noted. A hold raised after the descriptor was ta
 and is never ended by this frame. A later request of the same session whose hold was raised before that, which
 can happen when it races the hand-off of the frame that it replaces, raised the newer hold, so the frame ends
 its own older one and the later request keeps its protection. The frame ends the later request's hold only when
-its own hold has already ended, which takes a frame that starts 10 us or more after its request's raise, or a
+its own hold has already ended, which takes a frame that starts 10 us or more of counted time after its
+request's raise, or a
 raise that went to the overflow hold. The order of the entries' raises is kept as a matrix of older-than bits, which
 a raise updates for the entry that it takes.
 
 A request whose first frame is discarded before it starts (replaced, or withdrawn with a cancel) leaves its hold
 in the table. The first frame of the replacing request then ends that older hold and leaves its own standing
-until its deadline. That keeps continuations of the port back for up to 10 us longer and costs egress only.
+until its deadline. That keeps continuations of the port back for up to 10 us of counted time longer and costs
+egress only.
 The port unit testbench requires a first frame to end the single hold of its session, the older of two holds
 raised before its hand-off, and not a hold of its session raised after its hand-off.
 

@@ -7,7 +7,7 @@ module cap_check #(
   input logic                clk_tx,
   input logic                rst_tx_n,
   input logic [5*28-1:0]     offered,
-  input logic [5*15-1:0]     grant,
+  input logic [5*16-1:0]     grant,
   input logic [4:0]          tx_enable
 );
   import tb_pkg::error;
@@ -30,6 +30,7 @@ module cap_check #(
     logic        first;
     logic [1:0]  slot;
     logic [10:0] bytes;
+    logic        negative;
   } cap_grant_t;
 
   localparam int WINDOW_CYCLES = 12_500;
@@ -117,7 +118,7 @@ module cap_check #(
         first_asked |= asked.first_valid;
       end
       for (int p = 0; p < CLIENT_PORTS; p++) begin
-        one   = grant[15*p +: 15];
+        one   = grant[16*p +: 16];
         asked = offered_before[p];
         if (one.valid) begin
           granted_ports++;
@@ -174,7 +175,7 @@ module cap_check #(
           bytes_before[k][p] = bytes_before[k - 1][p];
       end
       for (int p = 0; p < CLIENT_PORTS; p++) begin
-        one = grant[15*p +: 15];
+        one = grant[16*p +: 16];
         granted_before[0][p] = one.valid;
         bytes_before[0][p] = int'(one.bytes);
         offered_before[p] = offered[28*p +: 28];

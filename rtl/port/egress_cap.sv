@@ -131,7 +131,12 @@ module egress_cap
   end
 
   // the grant echoes the slot and byte count of the request it answers
+  // Every grant register also carries whether the level is negative, counting the charge of a decision
+  // from the cycle after it, for the ports' hold clocks.
   cap_grant_t [CLIENT_PORTS-1:0] grant_next;
+  logic                          negative;
+
+  assign negative = level[LEVEL_W-1] || granted_any || charging;
 
   always_comb
     for (int p = 0; p < CLIENT_PORTS; p++) begin
@@ -140,6 +145,7 @@ module egress_cap
       one.first = choice_first;
       one.slot  = choice_first ? slot_first[p] : slot_cont[p];
       one.bytes = !choice[p] ? '0 : choice_first ? bytes_first[p] : bytes_cont[p];
+      one.negative = negative;
       grant_next[p] = one;
     end
 

@@ -77,6 +77,7 @@ package port_pkg;
     logic                        first;
     logic [retx_pkg::SLOT_W-1:0] slot;
     logic [retx_pkg::LEN_W-1:0]  bytes;
+    logic                        negative;
   } cap_grant_t;
 
   // hold events from a client port's receive side

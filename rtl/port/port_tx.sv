@@ -465,6 +465,34 @@ module port_tx
       end
   end
 
+  // hold clock
+  // A hold lasts 10 us of the time that the 10 us rule counts. Its clock
+  // stops while a first frame of this port is on the wire with its gap, while
+  // the cap level is negative, and for each hold while the frame under way at
+  // its raise ends. The clock moves at most one cycle per cycle, so a
+  // continuation that fits before a deadline still ends before it.
+  logic             mac_busy;
+  logic             mac_first;
+  logic             cap_negative;
+  logic             hold_counting;
+  logic [HOLDS-1:0] hold_behind;
+
+  assign mac_busy = mac_state != MAC_IDLE;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      mac_first     <= 1'b0;
+      cap_negative  <= 1'b0;
+      hold_counting <= 1'b1;
+    end else begin
+      if (start)
+        mac_first <= granted_first;
+      else if (!mac_busy)
+        mac_first <= 1'b0;
+      cap_negative  <= cap_grant.negative;
+      hold_counting <= !(mac_first && mac_busy) && !cap_negative;
+    end
+
   // overflow hold
   // A raise that finds all four entries live goes to one more entry, which
   // keeps back every continuation until the deadline of the latest such raise.
@@ -472,20 +500,27 @@ module port_tx
   // and the four entries keep their own sessions and deadlines.
   logic             overflow_live;
   logic [LEN_W-1:0] overflow_left;
+  logic             overflow_behind;
   logic             newest_overflow;
 
   always_ff @(posedge clk or negedge hold_up)
     if (!hold_up) begin
       overflow_live   <= 1'b0;
       overflow_left   <= '0;
+      overflow_behind <= 1'b0;
       newest_overflow <= 1'b0;
     end else begin
-      overflow_left <= overflow_left - LEN_W'(1);
-      if (overflow_left == '0)
-        overflow_live <= 1'b0;
+      if (hold_counting && !overflow_behind) begin
+        overflow_left <= overflow_left - LEN_W'(1);
+        if (overflow_left == '0)
+          overflow_live <= 1'b0;
+      end
+      if (!mac_busy)
+        overflow_behind <= 1'b0;
       if (raise_now && hold_full) begin
-        overflow_live <= 1'b1;
-        overflow_left <= LEN_W'(HOLD_CYCLES - 1);
+        overflow_live   <= 1'b1;
+        overflow_left   <= LEN_W'(HOLD_CYCLES - 1);
+        overflow_behind <= mac_busy;
       end
       if (raise_now)
         newest_overflow <= hold_full;
@@ -522,18 +557,24 @@ module port_tx
       hold_live    <= '0;
       hold_left    <= '0;
       hold_expired <= '1;
+      hold_behind  <= '0;
       hold_newest  <= '0;
       raise_recent <= '0;
     end else begin
       for (int e = 0; e < HOLDS; e++) begin
-        hold_left[e]    <= hold_left[e] - LEN_W'(1);
-        hold_expired[e] <= hold_left[e] == LEN_W'(1);
+        if (hold_counting && !hold_behind[e]) begin
+          hold_left[e]    <= hold_left[e] - LEN_W'(1);
+          hold_expired[e] <= hold_left[e] == LEN_W'(1);
+        end
+        if (!mac_busy)
+          hold_behind[e] <= 1'b0;
         if (hold_end[e])
           hold_live[e] <= 1'b0;
         if (hold_taken[e]) begin
           hold_live[e]    <= 1'b1;
           hold_left[e]    <= LEN_W'(HOLD_CYCLES - 1);
           hold_expired[e] <= 1'b0;
+          hold_behind[e]  <= mac_busy;
         end
       end
       if (raise_now && !hold_full)

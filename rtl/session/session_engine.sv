@@ -234,9 +234,14 @@ module session_engine
   end
 
   // port room
+  // No continuation is dispatched on a port while a first frame of the port waits for dispatch, so that a
+  // continuation never takes a slot that the first frame needs. The scheduler's first-frame bits show a
+  // raise two cycles after S6, and first_raised covers the cycle between.
   logic [CLIENT_PORTS-1:0] usable;
   logic [CLIENT_PORTS-1:0] first_open;
   logic [CLIENT_PORTS-1:0] cont_open;
+  logic [CLIENT_PORTS-1:0] first_raised;
+  logic [CLIENT_PORTS-1:0] first_waiting;
 
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
@@ -262,7 +267,7 @@ module session_engine
       end
       usable[port]     = running && port_up_now[port] && port_up_q[port] && !drop_mask[port] && tx_ok;
       first_open[port] = usable[port] && !first_busy && any_free;
-      cont_open[port]  = usable[port] && !cont_busy && any_free;
+      cont_open[port]  = usable[port] && !cont_busy && any_free && !first_waiting[port] && !first_raised[port];
     end
   end
 
@@ -365,6 +370,7 @@ module session_engine
     .first_open       (first_open),
     .cont_open        (cont_open),
     .allow            (running && job_free),
+    .first_waiting    (first_waiting),
     .proposal_valid   (proposal_valid),
     .proposal_session (proposal_session),
     .proposal_port    (proposal_port),
@@ -1342,6 +1348,13 @@ module session_engine
     schedule_first  = first_ready;
     schedule_cont   = cont_ready;
   end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      first_raised <= '0;
+    else
+      for (int port = 0; port < CLIENT_PORTS; port++)
+        first_raised[port] <= schedule_update && schedule_first && int'(schedule_port) == port;
 
   // Every slot entry is compared once with the session of the operation entering S6, and S6 selects the
   // result by entry. Only a dispatch writes an entry's session, so its write is folded in here.

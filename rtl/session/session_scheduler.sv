@@ -18,6 +18,7 @@ module session_scheduler
   input  logic [CLIENT_PORTS-1:0] first_open,
   input  logic [CLIENT_PORTS-1:0] cont_open,
   input  logic                    allow,
+  output logic [CLIENT_PORTS-1:0] first_waiting,
 
   output logic                    proposal_valid,
   output logic [SESSION_W-1:0]    proposal_session,
@@ -439,6 +440,7 @@ module session_scheduler
                      !(update_s7 && update_first_s7 && update_address_s7[7:5] == chosen_port &&
                        update_session_s7 == {chosen_word, chosen_bit});
 
+  assign first_waiting    = any_first;
   assign proposal_valid   = state == SEARCH_PROPOSE;
   assign proposal_session = {chosen_word, chosen_bit};
   assign proposal_port    = chosen_port;

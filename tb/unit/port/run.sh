@@ -261,6 +261,10 @@ plant failed_request rtl/port/port_tx.sv tb_port_tx hold \
   '(fail_now && !newest_overflow && hold_newest == 2'"'"'(e) && fail_match[e])' "1'b0"
 plant overflow_fail rtl/port/port_tx.sv tb_port_tx hold \
   'fail_now && !newest_overflow && hold_newest' 'fail_now && hold_newest'
+plant hold_wall rtl/port/port_tx.sv tb_port_tx hold \
+  'hold_counting <= !(mac_first && mac_busy) && !cap_negative;' "hold_counting <= 1'b1;"
+plant hold_cap_ignored rtl/port/port_tx.sv tb_port_tx hold \
+  'hold_counting <= !(mac_first && mac_busy) && !cap_negative;' 'hold_counting <= !(mac_first && mac_busy);'
 plant hold_need rtl/port/port_tx.sv tb_port_tx hold \
   '{1'"'"'b0, hold_left[e]} > slot_hold_need[s]' "{1'b0, hold_left[e]} + 12'd200 > slot_hold_need[s]"
 

@@ -843,6 +843,29 @@ module tb_port_tx;
   real saturation_start;
   real short_handed;
   real released;
+  real first_wire_ns;
+  localparam real SHORT_FIRST_NS = (300.0 + 24.0) * 8.0;
+  bit  arm_negative;
+  bit  counting_negative;
+  int  negative_cycles;
+
+  // cycles with the cap level negative from the next raise of port 1 on, for the hold clock
+  initial begin
+    arm_negative = 1'b0;
+    counting_negative = 1'b0;
+    negative_cycles = 0;
+  end
+
+  always @(posedge clk_tx) begin
+    if (arm_negative && g_port[0].u_port.g_tx.u_tx.raise_now) begin
+      arm_negative = 1'b0;
+      counting_negative = 1'b1;
+    end
+    if (counting_negative && g_port[0].u_port.g_tx.u_tx.start)
+      counting_negative = 1'b0;
+    if (counting_negative && u_cap.negative)
+      negative_cycles++;
+  end
   int  bad_lengths[5] = '{0, 40, 61, 1515, 2047};
 
   initial begin
@@ -1005,6 +1028,8 @@ module tb_port_tx;
     if (g_port[0].serial_start_time[serial] > short_handed + 500.0)
       fail("hold", "short continuation was held");
 
+    // A first frame of 300 bytes stops the clock of every hold of the port for its wire time and gap, so the
+    // deadlines below lie that much later.
     // a first frame ends the hold of its own session
     send_request(SERVER_UDP, 300);
     g_port[0].hand(2, 300, 1'b1, now_us, 300);
@@ -1018,7 +1043,7 @@ module tb_port_tx;
     g_port[0].hand(2, 300, 1'b1, now_us, 301);
     g_port[0].hand(0, 1514, 1'b0, now_us);
     settle(0, 30_000.0);
-    expect_start(0, request_header_time + 10_000.0, request_header_time + 10_500.0,
+    expect_start(0, request_header_time + 10_000.0 + SHORT_FIRST_NS, request_header_time + 10_500.0 + SHORT_FIRST_NS,
                  "long continuation behind the newer of two holds of the first frame's session");
 
     // a hold raised after the first frame was taken belongs to a later request and stays
@@ -1029,7 +1054,7 @@ module tb_port_tx;
     settle(0, 30_000.0);
     if (started_at(2) < request_end_time)
       fail("hold", "first frame of session 303 started before the later request ended");
-    expect_start(0, request_header_time + 10_000.0, request_header_time + 10_500.0,
+    expect_start(0, request_header_time + 10_000.0 + SHORT_FIRST_NS, request_header_time + 10_500.0 + SHORT_FIRST_NS,
                  "long continuation behind a later request of the first frame's session");
 
     // two first frames start in the order in which they were taken
@@ -1045,7 +1070,7 @@ module tb_port_tx;
     g_port[0].hand(2, 300, 1'b1, now_us, 302);
     g_port[0].hand(0, 1514, 1'b0, now_us);
     settle(0, 30_000.0);
-    expect_start(0, request_header_time + 10_000.0, request_header_time + 10_500.0,
+    expect_start(0, request_header_time + 10_000.0 + SHORT_FIRST_NS, request_header_time + 10_500.0 + SHORT_FIRST_NS,
                  "long continuation behind the hold of another session");
 
     // a continuation that would end after the deadline waits for it
@@ -1054,6 +1079,38 @@ module tb_port_tx;
     settle(0, 30_000.0);
     expect_start(0, request_header_time + 10_000.0, request_header_time + 10_500.0,
                  "continuation that ends after the deadline");
+
+    // The hold's clock stops while a first frame of the port is on the wire with its gap, so a long
+    // continuation waits beside a first frame of another session for 10 us of the hold's own time.
+    send_request(SERVER_UDP, 306);
+    g_port[0].hand(2, 1514, 1'b1, now_us, 307);
+    g_port[0].hand(0, 1514, 1'b0, now_us);
+    settle(0, 40_000.0);
+    first_wire_ns = (1514.0 + 24.0) * 8.0;
+    $display("hold: long continuation at %0.0f ns after the request header, behind a first frame of %0.0f ns",
+             started_at(0) - request_header_time, first_wire_ns);
+    expect_start(0, request_header_time + 10_000.0 + first_wire_ns, request_header_time + 10_500.0 + first_wire_ns,
+                 "long continuation beside a first frame of another session");
+
+    // The hold's clock stops while the cap level is negative, here while the four other ports send.
+    for (int s = 0; s < 2; s++)
+      fork
+        g_port[1].hand(s, 1514, 1'b0, now_us);
+        g_port[2].hand(s, 1514, 1'b0, now_us);
+        g_port[3].hand(s, 1514, 1'b0, now_us);
+        g_port[4].hand(s, 1514, 1'b0, now_us);
+      join
+    negative_cycles = 0;
+    arm_negative = 1'b1;
+    send_request(SERVER_UDP, 308);
+    g_port[0].hand(0, 1514, 1'b0, now_us);
+    settle(0, 60_000.0);
+    for (int p = 1; p < CLIENT_PORTS; p++)
+      settle(p, 60_000.0);
+    $display("hold: long continuation at %0.0f ns after the request header, with the cap negative for %0d ns",
+             started_at(0) - request_header_time, negative_cycles * 8);
+    expect_start(0, request_header_time + 10_000.0 + 8.0 * negative_cycles - 100.0, request_header_time + 60_000.0,
+                 "long continuation while the cap level is negative");
 
     // a continuation waits while its own session has a hold, here until the release
     send_request(SERVER_UDP, 310);

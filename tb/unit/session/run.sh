@@ -22,7 +22,7 @@ design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/sessi
         rtl/session/session_table.sv rtl/session/session_scheduler.sv rtl/session/rate_reciprocal.sv
         rtl/session/timing_wheel.sv rtl/session/pacer.sv rtl/session/session_engine.sv)
 bench=tb/unit/session/session_engine_tb.sv
-tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate staleturn)
+tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate staleturn firstslot)
 
 build_verilator() {
   local dir=$1; shift
@@ -106,6 +106,7 @@ faults=(
   "event_early~rtl/session/request_parser.sv~event_valid              = capture;~event_valid              = last_beat;~single~"
   "later_ignored~rtl/session/request_parser.sv~          port_later\\[port\\] = 1'b1;~          port_later[port] = 1'b0;~holds~"
   "stale_turn_kept~rtl/session/session_engine.sv~state == SLOT_BUILD \\&\\& !slot_stale\\[port \\* SLOTS + slot\\] ||~state == SLOT_BUILD ||~staleturn~"
+  "cont_beside_first~rtl/session/session_engine.sv~any_free \\&\\& !first_waiting\\[port\\] \\&\\& !first_raised\\[port\\];~any_free;~firstslot~"
   "stale_build_kept~rtl/session/session_engine.sv~slot_generation\\[drop_entry\\] == flags_s6.generation) begin~1'b0) begin~txbuild~"
 )
 

@@ -649,3 +649,37 @@
     if (late_frames[sessions[0]] != 0)
       fail("the replaced first frame started");
   endtask
+
+  // no continuation is dispatched on a port while a first frame of the port waits for dispatch
+  task automatic case_first_slot();
+    int sessions [3];
+    sessions = '{311, 312, 313};
+    cfg.max_feed_payload = 11'd100;
+    provision_ok(310, 3, 150, 65535, 20000);
+    for (int index = 0; index < 3; index++)
+      provision_ok(sessions[index], 3, 1472, 65535, 20000);
+    record_bytes = 100;
+    build_cycles = 200;
+    start_range(3, 310, 1, 100, 30);
+    while (started_frames[310] < 2)
+      @(negedge clk);
+    for (int index = 0; index < 3; index++)
+      start_range(3, sessions[index], 1, 1000 * (index + 1), 1);
+    run_us(200);
+    for (int index = 1; index < 3; index++) begin
+      if (first_job_cycle[sessions[index]] < 0) begin
+        fail($sformatf("first frame of session %0d never dispatched", sessions[index]));
+        continue;
+      end
+      for (int job = 0; job < cont_job_cycle.size(); job++)
+        if (cont_job_port[job] == 3 && cont_job_cycle[job] > accept_cycle[sessions[index]] + 12 &&
+            cont_job_cycle[job] < first_job_cycle[sessions[index]])
+          fail($sformatf("continuation dispatched %0d cycles after the request of session %0d, whose first frame waited",
+                         cont_job_cycle[job] - accept_cycle[sessions[index]], sessions[index]));
+    end
+    for (int index = 0; index < 3; index++)
+      if (first_start_us[sessions[index]] < 0 || !covered(sessions[index]))
+        fail($sformatf("range of session %0d not served", sessions[index]));
+    if (!covered(310))
+      fail("the continuations of session 310 were not all sent");
+  endtask

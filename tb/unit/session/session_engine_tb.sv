@@ -273,6 +273,8 @@ module session_engine_tb;
   longint    first_job_cycle [MAX_SESSIONS];
   int        first_job_rank  [MAX_SESSIONS];
   int        jobs_taken;
+  longint    cont_job_cycle [$];
+  int        cont_job_port  [$];
   longint    first_start_us  [MAX_SESSIONS];
   int        first_start_rank [MAX_SESSIONS];
   int        starts_taken;
@@ -395,6 +397,10 @@ module session_engine_tb;
           if (!taken.first && taken.budget != 0)
             fail($sformatf("continuation job of session %0d carries budget %0d", taken.session, taken.budget));
           jobs_taken++;
+          if (!taken.first) begin
+            cont_job_cycle.push_back(at_cycle);
+            cont_job_port.push_back(port + 1);
+          end
           if (taken.first && first_job_cycle[taken.session] < 0) begin
             first_job_cycle[taken.session] = at_cycle;
             first_job_rank[taken.session]  = jobs_taken;
@@ -739,6 +745,7 @@ module session_engine_tb;
     else if (test_name == "txbuild")    case_tx_build();
     else if (test_name == "rate")       case_rate();
     else if (test_name == "staleturn")  case_stale_turn();
+    else if (test_name == "firstslot")  case_first_slot();
     else                                fail($sformatf("unknown test %s", test_name));
 
     if (expected_events.size() != 0)
