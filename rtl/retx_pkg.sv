@@ -8,7 +8,7 @@ package retx_pkg;
   localparam int CLIENT_PORTS  = 5;
   localparam int READERS       = 8;
   localparam int READER_W      = 3;
-  localparam int SLOTS         = 3;
+  localparam int SLOTS         = 4;
   localparam int SLOT_W        = 2;
   localparam int SLOT_WORDS    = 256;
   localparam int SLOT_ADDR_W   = 8;

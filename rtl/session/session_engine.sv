@@ -151,15 +151,15 @@ module session_engine
   logic                 slot_recover_issued [SLOT_ENTRIES];
   logic                 slot_recover_issued_next[SLOT_ENTRIES];
   logic [SESSION_W-1:0] slot_session        [SLOT_ENTRIES];
-  logic [SESSION_W-1:0] entry_sessions      [16];
+  logic [SESSION_W-1:0] entry_sessions      [SLOT_ENTRIES];
   logic [SESSION_W-1:0] slot_session_next   [SLOT_ENTRIES];
   logic [3:0]           slot_generation     [SLOT_ENTRIES];
   logic [3:0]           slot_generation_next[SLOT_ENTRIES];
   logic [LEN_W-1:0]     slot_frame_len      [SLOT_ENTRIES];
   logic [15:0]          slot_frame_low      [SLOT_ENTRIES];
-  logic [2*CLIENT_PORTS-1:0]    handoff_valid_q;
-  tx_desc_t                    handoff_queue [2*CLIENT_PORTS];
-  logic [SLOT_W-1:0]           queue_slot    [2*CLIENT_PORTS];
+  logic [3*CLIENT_PORTS-1:0]    handoff_valid_q;
+  tx_desc_t                    handoff_queue [3*CLIENT_PORTS];
+  logic [SLOT_W-1:0]           queue_slot    [3*CLIENT_PORTS];
   logic [SLOT_ENTRIES-1:0]      cancel_request;
 
   function automatic logic [2:0] entry_port(input logic [ENTRY_W-1:0] entry);
@@ -245,11 +245,11 @@ module session_engine
 
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
-      logic first_busy;
-      logic cont_busy;
-      logic any_free;
+      logic       first_busy;
+      logic [2:0] cont_count;
+      logic       any_free;
       first_busy = 1'b0;
-      cont_busy  = 1'b0;
+      cont_count = '0;
       any_free   = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_state_e state;
@@ -260,14 +260,15 @@ module session_engine
               state == SLOT_READY && !slot_handed[port * SLOTS + slot])
             first_busy = 1'b1;
         end else if (state == SLOT_BUILD || state == SLOT_READY || state == SLOT_CANCEL) begin
-          cont_busy = 1'b1;
+          cont_count = cont_count + 3'd1;
         end
         if (state == SLOT_FREE)
           any_free = 1'b1;
       end
       usable[port]     = running && port_up_now[port] && port_up_q[port] && !drop_mask[port] && tx_ok;
       first_open[port] = usable[port] && !first_busy && any_free;
-      cont_open[port]  = usable[port] && !cont_busy && any_free && !first_waiting[port] && !first_raised[port];
+      cont_open[port]  = usable[port] && cont_count < 3'(CONT_FRAMES) && any_free && !first_waiting[port] &&
+                         !first_raised[port];
     end
   end
 
@@ -396,9 +397,9 @@ module session_engine
 
   wire drop_entry_candidate =
     drop_phase == DROP_ENTRIES && int'(drop_index) < SLOT_ENTRIES &&
-    drop_mask[entry_port(drop_index[3:0])] &&
-    (slot_state[drop_index[3:0]] == SLOT_BUILD || slot_state[drop_index[3:0]] == SLOT_READY) &&
-    !slot_stale[drop_index[3:0]];
+    drop_mask[entry_port(drop_index[ENTRY_W-1:0])] &&
+    (slot_state[drop_index[ENTRY_W-1:0]] == SLOT_BUILD || slot_state[drop_index[ENTRY_W-1:0]] == SLOT_READY) &&
+    !slot_stale[drop_index[ENTRY_W-1:0]];
 
   // provisioning
   typedef enum logic [1:0] {
@@ -506,7 +507,7 @@ module session_engine
     recover_offer_entry   <= entry;
     recover_offer_session <= entry_sessions[entry];
     recover_offer_charge  <= uncharged ? 12'(wire_bytes_of(slot_frame_len[entry])) : '0;
-    drop_offer_session    <= entry_sessions[drop_index[3:0]];
+    drop_offer_session    <= entry_sessions[drop_index[ENTRY_W-1:0]];
   end
 
   localparam int SOURCES = 11;
@@ -816,7 +817,7 @@ module session_engine
   assign s6 = stage[6];
 
   function automatic logic [ENTRY_W-1:0] entry_of(input logic [2:0] port, input logic [SLOT_W-1:0] slot);
-    return ENTRY_W'({port, 1'b0}) + ENTRY_W'(port) + ENTRY_W'(slot);
+    return ENTRY_W'({port, slot});
   endfunction
 
   // reader result and slot entries, registered in S5 (a reader holds its result until done_ready)
@@ -862,14 +863,29 @@ module session_engine
   logic         job_load;
   job_t         job_next;
   logic [2:0]   job_target;
+  logic         job_open;
+  logic [2:0]   job_open_reader;
+
+  // Up to two continuation dispatches are in the pipeline at once, so a dispatch takes its reader in S6,
+  // the one found free in the cycle before, and only while no job waits for its reader.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) job_open <= 1'b0;
+    else        job_open <= job_free && !job_load;
+
+  always_ff @(posedge clk)
+    job_open_reader <= job_reader;
   logic         dispatch_commit;
-  logic [2*CLIENT_PORTS-1:0] handoff_valid_next;
-  logic [2*CLIENT_PORTS-1:0] handoff_write;
+  logic [3*CLIENT_PORTS-1:0] handoff_valid_next;
+  logic [3*CLIENT_PORTS-1:0] handoff_write;
   logic [SLOT_ENTRIES-1:0] cancel_next;
   logic [SLOT_ENTRIES-1:0] handed_now;
 
+  // Each port's hand-off queue has a first-frame entry (2) and two continuation entries (0 and 1), and
+  // presents the first frame ahead of the continuations.
   tx_desc_t           handoff_desc;
+  logic [1:0]         presented [CLIENT_PORTS];
   logic [SLOT_W-1:0]  presented_slot [CLIENT_PORTS];
+  logic [3:0]         handoff_index;
 
   always_comb begin
     handoff_desc.slot        = handoff_tag.slot;
@@ -877,8 +893,12 @@ module session_engine
     handoff_desc.session     = handoff_tag.session;
     handoff_desc.frame_len   = handoff_tag.frame_len;
     handoff_desc.earliest_us = handoff_earliest;
-    for (int port = 0; port < CLIENT_PORTS; port++)
-      presented_slot[port] = handoff_valid_q[port * 2 + 1] ? queue_slot[port * 2 + 1] : queue_slot[port * 2];
+    for (int port = 0; port < CLIENT_PORTS; port++) begin
+      presented[port]      = handoff_valid_q[port * 3 + 2] ? 2'd2 : handoff_valid_q[port * 3] ? 2'd0 : 2'd1;
+      presented_slot[port] = queue_slot[port * 3 + int'(presented[port])];
+    end
+    handoff_index = 4'(int'(handoff_tag.port) * 3 + (handoff_tag.first ? 2 :
+                                                      int'(handoff_valid_q[int'(handoff_tag.port) * 3])));
     handed_now = '0;
     for (int entry = 0; entry < SLOT_ENTRIES; entry++)
       handed_now[entry] = slot_handed[entry];
@@ -990,10 +1010,7 @@ module session_engine
     // port handshakes
     for (int port = 0; port < CLIENT_PORTS; port++) begin
       if (txd_valid[port] && txd_ready[port]) begin
-        if (handoff_valid_q[port * 2 + 1])
-          handoff_valid_next[port * 2 + 1] = 1'b0;
-        else
-          handoff_valid_next[port * 2] = 1'b0;
+        handoff_valid_next[port * 3 + int'(presented[port])] = 1'b0;
         handed_count = handed_count + 3'd1;
       end
       if (txx_valid[port] && txx_ready[port]) begin
@@ -1004,8 +1021,8 @@ module session_engine
 
     // hand-off into the port's queue
     if (handoff_open) begin
-      handoff_write[int'(handoff_tag.port) * 2 + int'(handoff_tag.first)]      = 1'b1;
-      handoff_valid_next[int'(handoff_tag.port) * 2 + int'(handoff_tag.first)] = 1'b1;
+      handoff_write[handoff_index]      = 1'b1;
+      handoff_valid_next[handoff_index] = 1'b1;
     end
 
     // decision
@@ -1016,7 +1033,7 @@ module session_engine
     accepted_s6      = 1'b0;
     dispatch_commit  = 1'b0;
     job_load         = 1'b0;
-    job_target       = s6.arg.reader;
+    job_target       = job_open_reader;
     side_valid       = 1'b0;
     side_due         = 1'b0;
     side_bytes       = flags_s6.wait_len;
@@ -1166,7 +1183,7 @@ module session_engine
         end
 
         OP_DISPATCH: begin
-          if (dispatch_ready && !dispatch_abort && cfg_enable[6] && cfg_port[6] == s6.arg.port + 3'd1 &&
+          if (dispatch_ready && !dispatch_abort && job_open && cfg_enable[6] && cfg_port[6] == s6.arg.port + 3'd1 &&
               dispatch_found && (s6.arg.first ? first_open[s6.arg.port] : cont_open[s6.arg.port])) begin
             flags_next.in_flight = 1'b1;
             dispatch_commit      = 1'b1;
@@ -1250,10 +1267,18 @@ module session_engine
           end
         end
 
-    // withdrawn hand-offs
+    // withdrawn hand-offs, from the queue entry that holds the slot
     for (int entry = 0; entry < SLOT_ENTRIES; entry++)
-      if (drop_withdraw[entry])
-        handoff_valid_next[entry / SLOTS * 2 + int'(slot_first[entry])] = 1'b0;
+      if (drop_withdraw[entry]) begin
+        if (handoff_hit[entry])
+          handoff_valid_next[handoff_index] = 1'b0;
+        if (slot_first[entry])
+          handoff_valid_next[entry / SLOTS * 3 + 2] = 1'b0;
+        for (int index = 0; index < 2; index++)
+          if (!slot_first[entry] && handoff_valid_q[entry / SLOTS * 3 + index] &&
+              queue_slot[entry / SLOTS * 3 + index] == SLOT_W'(entry % SLOTS))
+            handoff_valid_next[entry / SLOTS * 3 + index] = 1'b0;
+      end
 
     // slot table, one entry at a time, from the decision above
     for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
@@ -1442,11 +1467,11 @@ module session_engine
   end
 
   // The hand-off queue is distributed RAM with one read port per port, addressed by the port and by
-  // whether its first-frame entry is waiting.
+  // the entry that it presents.
   always_ff @(posedge clk) begin
     if (handoff_open)
-      handoff_queue[int'(handoff_tag.port) * 2 + int'(handoff_tag.first)] <= handoff_desc;
-    for (int index = 0; index < 2 * CLIENT_PORTS; index++)
+      handoff_queue[handoff_index] <= handoff_desc;
+    for (int index = 0; index < 3 * CLIENT_PORTS; index++)
       if (handoff_write[index])
         queue_slot[index] <= handoff_tag.slot;
     if (job_load)
@@ -1460,10 +1485,13 @@ module session_engine
   // port outputs
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
-      txd_valid[port] = tx_up && tx_serving && |handoff_valid_q[port * 2 +: 2];
-      txd[port]       = handoff_queue[port * 2 + int'(handoff_valid_q[port * 2 + 1])];
+      txd_valid[port] = tx_up && tx_serving && |handoff_valid_q[port * 3 +: 3];
+      txd[port]       = handoff_queue[port * 3 + int'(presented[port])];
       txx_valid[port] = tx_up && tx_serving && |cancel_request[port * SLOTS +: SLOTS];
-      txx_slot[port]  = cancel_request[port * SLOTS] ? 2'd0 : cancel_request[port * SLOTS + 1] ? 2'd1 : 2'd2;
+      txx_slot[port]  = '0;
+      for (int slot = SLOTS - 1; slot >= 0; slot--)
+        if (cancel_request[port * SLOTS + slot])
+          txx_slot[port] = SLOT_W'(slot);
     end
   end
 

@@ -6,7 +6,8 @@ package session_pkg;
   localparam int WHEEL_REACH   = 1000;
   localparam int LEVEL_W       = 30;
   localparam int SLOT_ENTRIES  = CLIENT_PORTS * SLOTS;
-  localparam int ENTRY_W       = 4;
+  localparam int ENTRY_W       = 5;
+  localparam int CONT_FRAMES   = 2;
   localparam int WIRE_AT_LIMIT = FRAME_HDR_BYTES + WIRE_EXTRA;
 
   typedef struct packed {
@@ -59,7 +60,7 @@ package session_pkg;
     logic [2:0] reader;
     logic [1:0] index;
     logic       first;
-    logic [3:0] entry;
+    logic [ENTRY_W-1:0] entry;
   } op_arg_t;
 
   typedef struct packed {

@@ -322,8 +322,63 @@ module session_scheduler
   always_ff @(posedge clk)
     search_word <= search_collided ? search_written : search_rdata;
 
+  // continuation dispatches still in the pipeline
+  // The search for the next frame starts as soon as a continuation's dispatch is taken. The sessions of up to
+  // two such dispatches are masked out of the word searched until two cycles after the dispatch retires in
+  // S7, when a word read after its bitmap update reaches the search. A first-frame dispatch still waits for
+  // its own retire, behind the continuation dispatches taken before it.
+  localparam int OUTSTANDING = 2;
+
+  logic [OUTSTANDING-1:0]                out_valid;
+  logic [2:0]                            out_port    [OUTSTANDING];
+  logic [SESSION_W-1:0]                  out_session [OUTSTANDING];
+  logic [1:0]                            unretired;
+  logic [1:0]                            ahead;
+  logic [1:0]                            retire_late;
+  logic                                  cont_taken;
+  logic                                  cont_retire;
+  logic [31:0]                           exclude;
+
+  assign cont_taken  = state == SEARCH_PROPOSE && proposal_taken && !chosen_first;
+  assign cont_retire = retire && !(state == SEARCH_WAIT && ahead == '0);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      out_valid   <= '0;
+      unretired   <= '0;
+      retire_late <= '0;
+    end else begin
+      logic [OUTSTANDING-1:0] valid;
+      valid = out_valid;
+      if (retire_late[1]) begin
+        valid = valid >> 1;
+        out_port[0]    <= out_port[1];
+        out_session[0] <= out_session[1];
+      end
+      if (cont_taken) begin
+        out_port[valid[0] ? 1 : 0]    <= chosen_port;
+        out_session[valid[0] ? 1 : 0] <= {chosen_word, chosen_bit};
+        valid[valid[0] ? 1 : 0] = 1'b1;
+      end
+      out_valid   <= valid;
+      unretired   <= unretired + 2'(cont_taken) - 2'(cont_retire);
+      retire_late <= {retire_late[0], cont_retire};
+    end
+
+  always_ff @(posedge clk) begin
+    logic [31:0] mask;
+    mask = '0;
+    for (int index = 0; index < OUTSTANDING; index++) begin
+      logic [SESSION_W-1:0] session;
+      session = out_session[index];
+      if (out_valid[index] && !chosen_first && out_port[index] == chosen_port && session[9:5] == chosen_word)
+        mask[session[4:0]] = 1'b1;
+    end
+    exclude <= mask;
+  end
+
   always_comb begin
-    word_bits    = chosen_first ? search_word[63:32] : search_word[31:0];
+    word_bits    = (chosen_first ? search_word[63:32] : search_word[31:0]) & ~exclude;
     word_summary = chosen_first ? summary_first[chosen_port] : summary_cont[chosen_port];
     bit_lowest   = lowest(word_bits);
     bit_above    = lowest(word_bits & above_mask);
@@ -339,7 +394,8 @@ module session_scheduler
   always_comb begin
     search_re    = 1'b0;
     search_raddr = {chosen_port, chosen_word};
-    if (state == SEARCH_IDLE && allow && pick_found && !(pick_first && queue_count[pick_port] != 0)) begin
+    if (state == SEARCH_IDLE && allow && pick_found && (pick_first || !out_valid[1]) &&
+        !(pick_first && queue_count[pick_port] != 0)) begin
       search_re    = 1'b1;
       search_raddr = {pick_port, last_word[{pick_first, pick_port}]};
     end else if (state == SEARCH_CURRENT && bit_above[5] && !next_word[5] && next_word[4:0] != chosen_word) begin
@@ -352,6 +408,7 @@ module session_scheduler
     if (!rst_n) begin
       state        <= SEARCH_IDLE;
       chosen_first <= 1'b0;
+      ahead        <= '0;
       chosen_port  <= '0;
       chosen_word  <= '0;
       chosen_bit   <= '0;
@@ -361,7 +418,7 @@ module session_scheduler
     end else begin
       case (state)
         SEARCH_IDLE:
-          if (allow && pick_found) begin
+          if (allow && pick_found && (pick_first || !out_valid[1])) begin
             chosen_first <= pick_first;
             chosen_port  <= pick_port;
             chosen_word  <= last_word[{pick_first, pick_port}];
@@ -411,10 +468,16 @@ module session_scheduler
           if (proposal_taken) begin
             for (int port = 0; port < CLIENT_PORTS; port++)
               port_above[chosen_first][port] <= port > int'(chosen_port);
-            state <= SEARCH_WAIT;
+            ahead <= unretired - 2'(cont_retire);
+            if (chosen_first)
+              state <= SEARCH_WAIT;
+            else
+              state <= SEARCH_IDLE;
           end
         SEARCH_WAIT:
-          if (retire) begin
+          if (retire && ahead != '0) begin
+            ahead <= ahead - 2'd1;
+          end else if (retire) begin
             from_queue <= 1'b0;
             state      <= SEARCH_IDLE;
           end
@@ -435,7 +498,7 @@ module session_scheduler
     end
 
   // the dispatch leaves the queue unless its own update shows the session still ready (an aborted dispatch)
-  assign queue_pop = state == SEARCH_WAIT && retire && from_queue && queue_count[chosen_port] != 0 &&
+  assign queue_pop = state == SEARCH_WAIT && retire && ahead == '0 && from_queue && queue_count[chosen_port] != 0 &&
                      !queue_flush[chosen_port] &&
                      !(update_s7 && update_first_s7 && update_address_s7[7:5] == chosen_port &&
                        update_session_s7 == {chosen_word, chosen_bit});

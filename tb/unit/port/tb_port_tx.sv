@@ -685,11 +685,16 @@ module tb_port_tx;
       bit busy;
       busy = 1'b0;
       case (port_index)
-        0: busy = g_port[0].slot_busy[0] || g_port[0].slot_busy[1] || g_port[0].slot_busy[2];
-        1: busy = g_port[1].slot_busy[0] || g_port[1].slot_busy[1] || g_port[1].slot_busy[2];
-        2: busy = g_port[2].slot_busy[0] || g_port[2].slot_busy[1] || g_port[2].slot_busy[2];
-        3: busy = g_port[3].slot_busy[0] || g_port[3].slot_busy[1] || g_port[3].slot_busy[2];
-        4: busy = g_port[4].slot_busy[0] || g_port[4].slot_busy[1] || g_port[4].slot_busy[2];
+        0: busy = g_port[0].slot_busy[0] || g_port[0].slot_busy[1] || g_port[0].slot_busy[2] ||
+                   g_port[0].slot_busy[3];
+        1: busy = g_port[1].slot_busy[0] || g_port[1].slot_busy[1] || g_port[1].slot_busy[2] ||
+                   g_port[1].slot_busy[3];
+        2: busy = g_port[2].slot_busy[0] || g_port[2].slot_busy[1] || g_port[2].slot_busy[2] ||
+                   g_port[2].slot_busy[3];
+        3: busy = g_port[3].slot_busy[0] || g_port[3].slot_busy[1] || g_port[3].slot_busy[2] ||
+                   g_port[3].slot_busy[3];
+        4: busy = g_port[4].slot_busy[0] || g_port[4].slot_busy[1] || g_port[4].slot_busy[2] ||
+                   g_port[4].slot_busy[3];
         default: busy = 1'b0;
       endcase
       if (!busy)

@@ -212,11 +212,11 @@ module session_engine_tb;
   logic   reader_stall [8];
 
   // contents of each port slot as the reader left it
-  int     slot_session  [5][3];
-  int     slot_request  [5][3];
-  longint slot_seq      [5][3];
-  int     slot_records  [5][3];
-  bit     slot_first    [5][3];
+  int     slot_session  [5][SLOTS];
+  int     slot_request  [5][SLOTS];
+  longint slot_seq      [5][SLOTS];
+  int     slot_records  [5][SLOTS];
+  bit     slot_first    [5][SLOTS];
 
   always_comb
     for (int index = 0; index < 8; index++) begin
@@ -226,13 +226,13 @@ module session_engine_tb;
     end
 
   // port stand-ins
-  int       port_slot_state [5][3];
-  int       port_slot_owner [5][3];
-  bit       port_slot_first [5][3];
-  int       port_slot_len   [5][3];
-  logic [23:0] port_slot_earliest [5][3];
-  longint   port_slot_time  [5][3];
-  bit       port_slot_force [5][3];
+  int       port_slot_state [5][SLOTS];
+  int       port_slot_owner [5][SLOTS];
+  bit       port_slot_first [5][SLOTS];
+  int       port_slot_len   [5][SLOTS];
+  logic [23:0] port_slot_earliest [5][SLOTS];
+  longint   port_slot_time  [5][SLOTS];
+  bit       port_slot_force [5][SLOTS];
   longint   line_until      [5];
   int       line_slot       [5];
   bit       port_hold       [5];
@@ -372,7 +372,7 @@ module session_engine_tb;
           taken = at_job[index];
           port  = int'(taken.port) - 1;
           slot  = int'(taken.slot);
-          if (port < 0 || port > 4 || slot > 2)
+          if (port < 0 || port > 4 || slot >= SLOTS)
             fail($sformatf("job names port %0d slot %0d", taken.port, taken.slot));
           else if (port_slot_state[port][slot] != 0)
             fail($sformatf("job for session %0d names busy slot %0d of port %0d", taken.session, slot, port + 1));
@@ -445,7 +445,7 @@ module session_engine_tb;
       // ports
       for (int port = 0; port < 5; port++) begin
         if (!at_tx_up) begin
-          for (int slot = 0; slot < 3; slot++) begin
+          for (int slot = 0; slot < SLOTS; slot++) begin
             port_slot_state[port][slot] = 0;
             port_slot_force[port][slot] = 1'b0;
           end
@@ -515,7 +515,7 @@ module session_engine_tb;
           if (line_slot[port] < 0 && !port_hold[port]) begin
             int pick;
             pick = -1;
-            for (int slot = 0; slot < 3; slot++)
+            for (int slot = 0; slot < SLOTS; slot++)
               if (port_slot_state[port][slot] == 1 &&
                   (ignore_earliest || $signed(at_now - port_slot_earliest[port][slot]) >= 0) &&
                   (pick < 0 || port_slot_first[port][slot] && !port_slot_first[port][pick] ||
@@ -704,7 +704,7 @@ module session_engine_tb;
       reader_done[index]  = '0;
     end
     for (int port = 0; port < 5; port++) begin
-      for (int slot = 0; slot < 3; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         port_slot_state[port][slot] = 0;
         port_slot_force[port][slot] = 1'b0;
         slot_session[port][slot]    = -1;
