@@ -559,7 +559,14 @@ summary of the port, which shows a session two cycles after its S6 operation, an
 cycle between. A session is due when its bucket will hold the wire bytes of a frame at
 its size limit within the build allowance of 7 us. A 1,024-bit due vector holds the due bits, and a timing wheel
 of 1 us slots sets a session's bit when that time comes. Continuations are chosen round robin by a two-level
-find-first-set over pending, due and port room.
+find-first-set over pending, due and port room. The scheduler starts its next search as soon as a
+continuation's dispatch is taken, and masks the sessions of up to two continuation dispatches still in the
+pipeline out of the word that it searches, until two cycles after each retires in S7, when a word read after the
+dispatch's bitmap update reaches the search. It can thus propose a continuation every 4 or 5 core cycles. A
+first-frame dispatch still waits for its own retire before the next search, as the port's queue of first frames
+needs. Because two dispatches can be in the pipeline at once, a dispatch takes its reader in S6, the one found
+free in the cycle before, and only while no job waits for its reader. Otherwise the dispatch does nothing, and the
+session stays ready for the next proposal.
 
 The build allowance is the time from a due bit to the start of its frame on a port that has nothing else to
 send, so that the frame is ready when its bucket first holds it. It is set for a frame at the largest size
@@ -603,11 +610,24 @@ wake that comes early costs one more pass through the session pipeline.
 TX slots
 ~~~~~~~~
 
-Each client port has three TX slots of 2,048 bytes (256 words). A slot is reserved at dispatch and is free again
+Each client port has four TX slots of 2,048 bytes (256 words). A slot is reserved at dispatch and is free again
 when its frame has left the wire or has been withdrawn, so a reader writes its frame straight into the port's slot
-RAM. A port has at most one first frame being built or waiting for its hand-off and at most one continuation frame
-being built, ready or withdrawn, so the slots can hold the frame under way, a first frame that waits for its start
-and the next first frame being built. A continuation then waits for a free slot. Word k of a slot holds frame bytes
+RAM. A port has at most one first frame being built or waiting for its hand-off, besides stale first frames whose
+readers have not finished, and at most two continuation frames being built, ready or withdrawn, which belong to
+different sessions because a session has one frame between dispatch and start. The slots can thus hold the frame
+under way, a first frame that waits for its start, the next first frame being built and a continuation, or the
+frame under way and two continuations with a first frame being built. A frame that finds no free slot waits for
+one, and no continuation is dispatched while a first frame of the port waits (section First and continuation
+frames).
+
+Two continuations per port are needed for short datagrams. A continuation takes about 85 core cycles (1.7 us)
+from its dispatch to its start (scheduler proposal, dispatch operation and job 8 cycles, reader and header 46,
+hand-off 6, crossing and cap grant 11, and 14 from the START event until the next dispatch sees the port's room).
+With one continuation at a time a port sends one frame per 1.7 us, which for datagrams of one 8-byte record (96
+wire bytes) is 0.45 Gb/s a port and 2.26 Gb/s on five ports. Two give up to 0.90 Gb/s a port, against the 0.80
+Gb/s that each of five ports needs at the cap. The fourth slot keeps the first frames' three slots while two
+continuations wait, for example for a hold. The slot RAM of 1,024 x 64 bits takes the same four DP16KD lanes of
+1,024 x 18 as three slots did. Word k of a slot holds frame bytes
 8k to 8k + 7. A descriptor whose frame length is outside 62 to 1,514 bytes is never sent. The port answers it with
 CANCELLED, as if it had been cancelled, and the slot is free again.
 
@@ -1077,9 +1097,38 @@ request, which is 0.050 us for status datagrams of 86 wire bytes (w = a = 0.688 
 us for the first request, it passes 10 us at about the 160th request of a burst without a break (110 us of
 back-to-back requests on one port), and shorter bursts meet the rule. A bound for bursts of every length needs P to
 be at most 0.688 us (34 core cycles), which needs two first frames of one port in build at once. The dispatch order
-would then no longer fix the order of the hand-offs, and the three slots would have to cycle within 103 core cycles
-(3 x 34.4) from dispatch to the next dispatch, against an estimated 98 (build and hand-off 30, hand-off to start 8,
-wire and gap 34, DONE to free slot 13, proposal and dispatch 13), which leaves no margin. This limit is not fixed.
+would then no longer fix the order of the hand-offs, and the three slots that first frames can use would have to
+cycle within 103 core cycles (3 x 34.4) from dispatch to the next dispatch, against an estimated 98 (build and
+hand-off 30, hand-off to start 8, wire and gap 34, DONE to free slot 13, proposal and dispatch 13), which leaves no
+margin. This limit is not fixed.
+
+Continuations ahead of a waiting first frame. A continuation starts ahead of a qualifying request's first frame
+only while that frame is not ready, and only if it ends before the request's hold has counted 10 us (section Hold
+rule). The hold counts the time that this rule counts, so the continuation ends within the request's 10 us, and no
+continuation is dispatched on a port while a first frame of the port waits for dispatch, so a continuation never
+takes a slot that a waiting first frame needs. Six requests back to back on one port with full buckets, whose
+first frames hold records of 56, 1,151, 447, 519, twice 695 and 40 bytes, the second range going on with a
+continuation of two 695-byte records, had a longest counted wait of 11.89 us while the hold counted wall time and
+the continuation took a slot. Their longest counted wait is now 4.34 us in the chip form and 4.72 us on the FPGA form.
+
+First frames discarded by replacing requests. A first frame whose request is replaced while the frame is built
+never starts, and it holds the later first frames of its port back from its dispatch until the replacing request
+is accepted, when it gives up its turn (section First and continuation frames). Nothing of it is on the wire, so
+that time is counted for every later request of the port, and the design does not bound it, because a replacing
+request can come at any time up to the hand-off, which for a full-size first frame is about 4.9 us after the
+dispatch. The discarded frames ahead of a request add up. Take requests of sessions A, C and D for 1,450-byte
+records and then B for a short record, back to back on one port, so that B's last byte comes 2.064 us after A's,
+and replacing requests A2, C2 and D2 whose last bytes come 3.0, 7.5 and 12.0 us after A's. With one first frame
+in build per port, C's frame is dispatched about 0.5 us after A2's last byte and D's about 0.5 us after C2's, so
+each replacing request finds its session's frame still being built. D2's last byte comes 9.94 us after B's, its
+acceptance and the dispatch of B's first frame take 0.50 us, and B's first datagram of 112 wire bytes takes
+1.46 us from its dispatch to its start. B's first datagram therefore starts 11.89 us after its last byte in the
+chip form (12.06 us on the FPGA form), with nothing on the wire in that time, and misses the 10 us rule. A design
+that dispatches a port's first frames one at a time and in request order cannot start B before D2 is accepted,
+because D's frame is still being built until then and B must not overtake it, so no such design meets the rule
+here. What holds is the 10 us rule with one more wait left out: the time from the dispatch of an earlier
+request's first frame on the same port to the acceptance of the request that replaces it, for every such frame
+that the replacing request discards.
 
 Resets and clocks
 -----------------
@@ -1542,7 +1591,7 @@ memory                             size                   DP16KD
 ================================== ====================== ===========================================
 index, 16 parts                    16 x 1,024 x 36        32 (1,024 x 18 each)
 ingest buffer of the logger        512 x 64               2
-TX slots, per client port          768 x 64               4 (5 ports, 20), output register on
+TX slots, per client port          1,024 x 64             4 (5 ports, 20), output register on
 RX crossing FIFO, per port         256 x 70               2 (6 ports, 12)
 session configuration              1,024 x 72             4
 session bucket                     1,024 x 54             3

@@ -157,9 +157,9 @@ module session_engine
   logic [3:0]           slot_generation_next[SLOT_ENTRIES];
   logic [LEN_W-1:0]     slot_frame_len      [SLOT_ENTRIES];
   logic [15:0]          slot_frame_low      [SLOT_ENTRIES];
-  logic [3*CLIENT_PORTS-1:0]    handoff_valid_q;
-  tx_desc_t                    handoff_queue [3*CLIENT_PORTS];
-  logic [SLOT_W-1:0]           queue_slot    [3*CLIENT_PORTS];
+  logic [4*CLIENT_PORTS-1:0]    handoff_valid_q;
+  tx_desc_t                    handoff_presented [CLIENT_PORTS];
+  logic [SLOT_W-1:0]           queue_slot    [4*CLIENT_PORTS];
   logic [SLOT_ENTRIES-1:0]      cancel_request;
 
   function automatic logic [2:0] entry_port(input logic [ENTRY_W-1:0] entry);
@@ -875,17 +875,17 @@ module session_engine
   always_ff @(posedge clk)
     job_open_reader <= job_reader;
   logic         dispatch_commit;
-  logic [3*CLIENT_PORTS-1:0] handoff_valid_next;
-  logic [3*CLIENT_PORTS-1:0] handoff_write;
+  logic [4*CLIENT_PORTS-1:0] handoff_valid_next;
+  logic [4*CLIENT_PORTS-1:0] handoff_write;
   logic [SLOT_ENTRIES-1:0] cancel_next;
   logic [SLOT_ENTRIES-1:0] handed_now;
 
   // Each port's hand-off queue has a first-frame entry (2) and two continuation entries (0 and 1), and
-  // presents the first frame ahead of the continuations.
+  // presents the first frame ahead of the continuations. Entry 3 is never used.
   tx_desc_t           handoff_desc;
   logic [1:0]         presented [CLIENT_PORTS];
   logic [SLOT_W-1:0]  presented_slot [CLIENT_PORTS];
-  logic [3:0]         handoff_index;
+  logic [4:0]         handoff_index;
 
   always_comb begin
     handoff_desc.slot        = handoff_tag.slot;
@@ -894,11 +894,10 @@ module session_engine
     handoff_desc.frame_len   = handoff_tag.frame_len;
     handoff_desc.earliest_us = handoff_earliest;
     for (int port = 0; port < CLIENT_PORTS; port++) begin
-      presented[port]      = handoff_valid_q[port * 3 + 2] ? 2'd2 : handoff_valid_q[port * 3] ? 2'd0 : 2'd1;
-      presented_slot[port] = queue_slot[port * 3 + int'(presented[port])];
+      presented[port]      = handoff_valid_q[port * 4 + 2] ? 2'd2 : handoff_valid_q[port * 4] ? 2'd0 : 2'd1;
+      presented_slot[port] = queue_slot[port * 4 + int'(presented[port])];
     end
-    handoff_index = 4'(int'(handoff_tag.port) * 3 + (handoff_tag.first ? 2 :
-                                                      int'(handoff_valid_q[int'(handoff_tag.port) * 3])));
+    handoff_index = {handoff_tag.port, handoff_tag.first ? 2'd2 : {1'b0, handoff_valid_q[{handoff_tag.port, 2'd0}]}};
     handed_now = '0;
     for (int entry = 0; entry < SLOT_ENTRIES; entry++)
       handed_now[entry] = slot_handed[entry];
@@ -1010,7 +1009,7 @@ module session_engine
     // port handshakes
     for (int port = 0; port < CLIENT_PORTS; port++) begin
       if (txd_valid[port] && txd_ready[port]) begin
-        handoff_valid_next[port * 3 + int'(presented[port])] = 1'b0;
+        handoff_valid_next[port * 4 + int'(presented[port])] = 1'b0;
         handed_count = handed_count + 3'd1;
       end
       if (txx_valid[port] && txx_ready[port]) begin
@@ -1273,11 +1272,11 @@ module session_engine
         if (handoff_hit[entry])
           handoff_valid_next[handoff_index] = 1'b0;
         if (slot_first[entry])
-          handoff_valid_next[entry / SLOTS * 3 + 2] = 1'b0;
+          handoff_valid_next[entry / SLOTS * 4 + 2] = 1'b0;
         for (int index = 0; index < 2; index++)
-          if (!slot_first[entry] && handoff_valid_q[entry / SLOTS * 3 + index] &&
-              queue_slot[entry / SLOTS * 3 + index] == SLOT_W'(entry % SLOTS))
-            handoff_valid_next[entry / SLOTS * 3 + index] = 1'b0;
+          if (!slot_first[entry] && handoff_valid_q[entry / SLOTS * 4 + index] &&
+              queue_slot[entry / SLOTS * 4 + index] == SLOT_W'(entry % SLOTS))
+            handoff_valid_next[entry / SLOTS * 4 + index] = 1'b0;
       end
 
     // slot table, one entry at a time, from the decision above
@@ -1466,12 +1465,19 @@ module session_engine
     end
   end
 
-  // The hand-off queue is distributed RAM with one read port per port, addressed by the port and by
-  // the entry that it presents.
+  // Each port's hand-off queue is a distributed RAM of its own, addressed by the entry that it presents.
+  for (genvar port = 0; port < CLIENT_PORTS; port++) begin : g_handoff_queue
+    tx_desc_t queue [4];
+
+    always_ff @(posedge clk)
+      if (handoff_open && handoff_tag.port == 3'(port))
+        queue[handoff_index[1:0]] <= handoff_desc;
+
+    assign handoff_presented[port] = queue[presented[port]];
+  end
+
   always_ff @(posedge clk) begin
-    if (handoff_open)
-      handoff_queue[handoff_index] <= handoff_desc;
-    for (int index = 0; index < 3 * CLIENT_PORTS; index++)
+    for (int index = 0; index < 4 * CLIENT_PORTS; index++)
       if (handoff_write[index])
         queue_slot[index] <= handoff_tag.slot;
     if (job_load)
@@ -1485,8 +1491,8 @@ module session_engine
   // port outputs
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
-      txd_valid[port] = tx_up && tx_serving && |handoff_valid_q[port * 3 +: 3];
-      txd[port]       = handoff_queue[port * 3 + int'(presented[port])];
+      txd_valid[port] = tx_up && tx_serving && |handoff_valid_q[port * 4 +: 3];
+      txd[port]       = handoff_presented[port];
       txx_valid[port] = tx_up && tx_serving && |cancel_request[port * SLOTS +: SLOTS];
       txx_slot[port]  = '0;
       for (int slot = SLOTS - 1; slot >= 0; slot--)
