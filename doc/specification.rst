@@ -618,18 +618,19 @@ different sessions because a session has one frame between dispatch and start. T
 under way, a first frame that waits for its start, the next first frame being built and a continuation, or the
 frame under way and two continuations with a first frame being built. A frame that finds no free slot waits for
 one, and no continuation is dispatched while a first frame of the port waits (section First and continuation
-frames).
+frames). Word k of a slot holds frame bytes 8k to 8k + 7. A descriptor whose frame length is outside 62 to 1,514
+bytes is never sent. The port answers it with CANCELLED, as if it had been cancelled, and the slot is free again.
 
 Two continuations per port are needed for short datagrams. A continuation takes about 85 core cycles (1.7 us)
 from its dispatch to its start (scheduler proposal, dispatch operation and job 8 cycles, reader and header 46,
 hand-off 6, crossing and cap grant 11, and 14 from the START event until the next dispatch sees the port's room).
 With one continuation at a time a port sends one frame per 1.7 us, which for datagrams of one 8-byte record (96
-wire bytes) is 0.45 Gb/s a port and 2.26 Gb/s on five ports. Two give up to 0.90 Gb/s a port, against the 0.80
-Gb/s that each of five ports needs at the cap. The fourth slot keeps the first frames' three slots while two
-continuations wait, for example for a hold. The slot RAM of 1,024 x 64 bits takes the same four DP16KD lanes of
-1,024 x 18 as three slots did. Word k of a slot holds frame bytes
-8k to 8k + 7. A descriptor whose frame length is outside 62 to 1,514 bytes is never sent. The port answers it with
-CANCELLED, as if it had been cancelled, and the slot is free again.
+wire bytes) is 0.45 Gb/s a port, and ten sessions on five ports reached 2.25 Gb/s in the chip form and 2.05 Gb/s
+on the FPGA form. Two give up to 0.90 Gb/s a port, against the 0.80 Gb/s that each of five ports needs at the cap,
+and the same ten sessions reach 4.00 Gb/s in both forms. The fourth slot keeps three slots for the first frames
+while two continuations wait, for example for a hold, so that first frames have the slots that they had beside
+one continuation in three slots. The slot RAM of 1,024 x 64 bits takes the same four DP16KD lanes of 1,024 x 18 as
+three slots did.
 
 The reader writes words 8 and up, and the header writer words 0 to 7 (see Header writer). The header writer
 leaves the source MAC address (bytes 6 to 11, in words 0 and 1) zero, and the TX crossbar that carries the
@@ -770,7 +771,7 @@ first frame after the reset therefore starts no earlier than 385 TX cycles (3.1 
 TX side
 ~~~~~~~
 
-Each client port's TX logic (``g_port[p].u_port.g_tx.u_tx`` in the data path) holds the three slots, its cap
+Each client port's TX logic (``g_port[p].u_port.g_tx.u_tx`` in the data path) holds the four slots, its cap
 request and grant registers and the MAC. It takes commands from the core through one crossing, descriptors and
 cancels in their order.
 
@@ -781,7 +782,7 @@ longer knows that a frame started before the reset is still on the wire. That fr
 reported to the restarted core, and the new frame then loads into the slot and is sent in turn. A command that
 the port holds when the command crossing goes out of service is dropped with the core's other frames.
 
-A port can hold two or three first frames at once. It offers the first frames to the cap in the order in which
+A port can hold up to four first frames at once. It offers the first frames to the cap in the order in which
 it took their descriptors, and a first frame is not offered while one taken before it is still ready, even when
 its own earliest start has come. Each slot keeps the set of ready first frames that were taken before it, and a
 slot taken later is removed from every set.
@@ -1535,7 +1536,11 @@ Readout at the cap reads at most R = 62.2 M words per second whatever the record
 end at their size limit, their range end or the sampled newest (the first row of the table of words read in
 section Datagram building). The cap allows 500 M / D datagrams of D = B + 86 wire bytes per second, and each
 reads at most (B + 78) / 8 words, which gives 62.5 M x (D - 8) / D. The words of the largest size limit, 183,
-cut this off for long datagrams, so the most is 62.2 M at D = 1,472, and 59.5 M at D = 1,538. The largest write
+cut this off for long datagrams, so the most is 62.2 M at D = 1,472, and 59.5 M at D = 1,538. The shortest data
+datagrams, of one 8-byte record (D = 96), read 57.3 M words per second at the cap, one datagram every 9.6 core
+cycles, which the rest of the readout path sustains: the header writer takes a header every 8 cycles, the
+scheduler proposes a continuation every 4 or 5 cycles, and each port carries two continuations between dispatch
+and start (section TX slots). The largest write
 fraction W / (R + W) is therefore 0.20, with the largest payloads, against 0.07 with the smallest. If every
 write were isolated between reads, the bus would need R + 3 W SRAM cycles per second, which is 107.5 M of the
 150 M available (72%) in the worst case and 75.7 M with the smallest payloads. The logger's bursts (section
@@ -1784,7 +1789,8 @@ Session pipeline model
 
 ``model/session_pipeline.m`` models the session update pipeline cycle by cycle: stages S0 to S7, the RAM reads
 at the end of S0 and the writes at the end of S7, the last_us, level and flag bypasses with their exact source
-windows, the dispatch abort on the request and next_seq RAMs, the scheduler's one proposal at a time, the slot
+windows, the dispatch abort on the request and next_seq RAMs, the scheduler's one proposal at a time (exact for one
+session, because the scheduler never proposes a session whose dispatch is still in the pipeline), the slot
 table, the hand-off side pipe of five stages, the hand-off and cancel queues, and the TX recovery sequence. One
 session on one client port is served by one reader. The port (command FIFO, start, done, cancel), the reader,
 requests, the timing wheel's wake-ups and the microsecond tick (at most one per four cycles) act between any two

@@ -265,6 +265,8 @@ plant hold_wall rtl/port/port_tx.sv tb_port_tx hold \
   'hold_counting <= !(mac_first && mac_busy) && !cap_negative;' "hold_counting <= 1'b1;"
 plant hold_cap_ignored rtl/port/port_tx.sv tb_port_tx hold \
   'hold_counting <= !(mac_first && mac_busy) && !cap_negative;' 'hold_counting <= !(mac_first && mac_busy);'
+plant hold_not_behind rtl/port/port_tx.sv tb_port_tx hold \
+  'hold_behind[e]  <= mac_busy;' "hold_behind[e]  <= 1'b0;"
 plant hold_need rtl/port/port_tx.sv tb_port_tx hold \
   '{1'"'"'b0, hold_left[e]} > slot_hold_need[s]' "{1'b0, hold_left[e]} + 12'd200 > slot_hold_need[s]"
 

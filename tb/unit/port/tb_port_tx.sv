@@ -1097,25 +1097,37 @@ module tb_port_tx;
     expect_start(0, request_header_time + 10_000.0 + first_wire_ns, request_header_time + 10_500.0 + first_wire_ns,
                  "long continuation beside a first frame of another session");
 
-    // The hold's clock stops while the cap level is negative, here while the four other ports send.
-    for (int s = 0; s < 2; s++)
-      fork
-        g_port[1].hand(s, 1514, 1'b0, now_us);
-        g_port[2].hand(s, 1514, 1'b0, now_us);
-        g_port[3].hand(s, 1514, 1'b0, now_us);
-        g_port[4].hand(s, 1514, 1'b0, now_us);
-      join
+    // The hold's clock stops while the cap level is negative, here while the four other ports saturate it.
+    idle_ports = 1'b1;
+    saturating = 1'b1;
+    #5000;
     negative_cycles = 0;
     arm_negative = 1'b1;
     send_request(SERVER_UDP, 308);
     g_port[0].hand(0, 1514, 1'b0, now_us);
+    #15_000;
+    saturating = 1'b0;
     settle(0, 60_000.0);
     for (int p = 1; p < CLIENT_PORTS; p++)
       settle(p, 60_000.0);
+    idle_ports = 1'b0;
     $display("hold: long continuation at %0.0f ns after the request header, with the cap negative for %0d ns",
              started_at(0) - request_header_time, negative_cycles * 8);
     expect_start(0, request_header_time + 10_000.0 + 8.0 * negative_cycles - 100.0, request_header_time + 60_000.0,
                  "long continuation while the cap level is negative");
+
+    // A hold raised while a frame is on the wire counts from the end of that frame's gap.
+    g_port[0].hand(0, 1514, 1'b0, now_us);
+    wait (g_port[0].in_frame);
+    #2000;
+    send_request(SERVER_UDP, 309);
+    g_port[0].hand(1, 1514, 1'b0, now_us);
+    settle(0, 60_000.0);
+    first_wire_ns = started_at(0) + (1514.0 + 24.0) * 8.0;
+    $display("hold: long continuation at %0.0f ns after the end of the frame under way at the request",
+             started_at(1) - first_wire_ns);
+    expect_start(1, first_wire_ns + 9_900.0, first_wire_ns + 10_600.0,
+                 "long continuation behind a hold raised during a frame on the wire");
 
     // a continuation waits while its own session has a hold, here until the release
     send_request(SERVER_UDP, 310);
