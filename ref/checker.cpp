@@ -816,26 +816,58 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
         continue;
       }
       held++;
-      i64 release = request.end + LATENCY_LIMIT_NS;
+      i64 release = NEVER;
       for (const TxFrame *frame : by_port[request.port]) {
         const Observed &entry = observed_of(frame);
         if (frame->start > request.end && entry.parsed && entry.datagram.first_flag &&
             entry.reply.session == request.session)
           release = std::min(release, frame->start);
       }
+
+      // The hold counts the time that the latency test counts: the frame under way at the last byte, the port's
+      // first datagrams on the wire and a negative cap level are left out, each with its gap.
+      std::vector<Window> paused;
+      for (const TxFrame *frame : by_port[request.port]) {
+        const Observed &entry = observed_of(frame);
+        if (frame->start <= request.end && frame->end + 96 > request.end)
+          paused.push_back({request.end, frame->end + 96});
+        else if (frame->start > request.end && entry.parsed && entry.datagram.first_flag)
+          paused.push_back({frame->start, frame->end + 96});
+      }
+      auto negative = std::lower_bound(cap_negative.begin(), cap_negative.end(), request.end - longest_negative,
+                                       [](const Window &window, i64 time) { return window.low < time; });
+      for (; negative != cap_negative.end() && negative->low < std::min(release, request.end + 10 * LATENCY_LIMIT_NS);
+           ++negative)
+        if (negative->high > request.end) paused.push_back(*negative);
+      std::sort(paused.begin(), paused.end(), [](const Window &a, const Window &b) { return a.low < b.low; });
+      auto counted = [&](i64 time) {
+        i64 covered = 0, reach = request.end;
+        for (const Window &window : paused) {
+          i64 low = std::max(window.low, reach), high = std::min(window.high, time);
+          if (high > low) {
+            covered += high - low;
+            reach = high;
+          }
+        }
+        return time - request.end - covered;
+      };
+
+      // A continuation may start under the hold only if its whole wire time fits in what is left of the hold.
       for (const TxFrame *frame : by_port[request.port]) {
         if (frame->start <= request.end || frame->start >= release) continue;
         const Observed &entry = observed_of(frame);
         if (!entry.parsed || entry.datagram.first_flag) continue;
+        i64 elapsed = counted(frame->start);
+        if (elapsed >= LATENCY_LIMIT_NS) continue;
         tested++;
         std::string where = "port " + std::to_string(request.port) + ": continuation of session " +
                             std::to_string(entry.reply.session) + " starts " + format_time(frame->start - request.end) +
                             " after the last byte of session " + std::to_string(request.session) + " request id " +
-                            std::to_string(request.id);
+                            std::to_string(request.id) + " (" + format_time(elapsed) + " counted)";
         if (entry.reply.session == request.session)
           hold.fail(where + ", its own session");
-        else if (frame->start + entry.wire * 8 > request.end + LATENCY_LIMIT_NS)
-          hold.fail(where + " and ends " + format_time(frame->start + entry.wire * 8 - request.end) + " after it");
+        else if (elapsed + entry.wire * 8 > LATENCY_LIMIT_NS)
+          hold.fail(where + " and takes " + format_time(entry.wire * 8) + " on the wire");
       }
     }
     hold.summary = std::to_string(held) + " holds, " + std::to_string(tested) + " continuations started under them";

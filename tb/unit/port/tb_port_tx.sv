@@ -1097,25 +1097,6 @@ module tb_port_tx;
     expect_start(0, request_header_time + 10_000.0 + first_wire_ns, request_header_time + 10_500.0 + first_wire_ns,
                  "long continuation beside a first frame of another session");
 
-    // The hold's clock stops while the cap level is negative, here while the four other ports saturate it.
-    idle_ports = 1'b1;
-    saturating = 1'b1;
-    #5000;
-    negative_cycles = 0;
-    arm_negative = 1'b1;
-    send_request(SERVER_UDP, 308);
-    g_port[0].hand(0, 1514, 1'b0, now_us);
-    #15_000;
-    saturating = 1'b0;
-    settle(0, 60_000.0);
-    for (int p = 1; p < CLIENT_PORTS; p++)
-      settle(p, 60_000.0);
-    idle_ports = 1'b0;
-    $display("hold: long continuation at %0.0f ns after the request header, with the cap negative for %0d ns",
-             started_at(0) - request_header_time, negative_cycles * 8);
-    expect_start(0, request_header_time + 10_000.0 + 8.0 * negative_cycles - 100.0, request_header_time + 60_000.0,
-                 "long continuation while the cap level is negative");
-
     // A hold raised while a frame is on the wire counts from the end of that frame's gap.
     g_port[0].hand(0, 1514, 1'b0, now_us);
     wait (g_port[0].in_frame);
@@ -1213,6 +1194,25 @@ module tb_port_tx;
     g_port[0].hand(0, 1514, 1'b0, now_us);
     settle(0, 30_000.0);
     expect_start(0, 0.0, short_handed + 5_000.0, "long continuation after a core reset");
+
+    // The hold's clock stops while the cap level is negative, here while the four other ports saturate it.
+    idle_ports = 1'b1;
+    saturating = 1'b1;
+    #5000;
+    negative_cycles = 0;
+    arm_negative = 1'b1;
+    send_request(SERVER_UDP, 308);
+    g_port[0].hand(0, 1514, 1'b0, now_us);
+    #15_000;
+    saturating = 1'b0;
+    settle(0, 60_000.0);
+    for (int p = 1; p < CLIENT_PORTS; p++)
+      settle(p, 60_000.0);
+    idle_ports = 1'b0;
+    $display("hold: long continuation at %0.0f ns after the request header, with the cap negative for %0d ns",
+             started_at(0) - request_header_time, negative_cycles * 8);
+    expect_start(0, request_header_time + 10_000.0 + 8.0 * negative_cycles - 100.0, request_header_time + 60_000.0,
+                 "long continuation while the cap level is negative");
 
     // descriptors outside 62 to 1,514 bytes are answered as cancelled
     foreach (bad_lengths[i]) begin

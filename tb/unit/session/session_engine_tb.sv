@@ -367,6 +367,7 @@ module session_engine_tb;
       for (int index = 0; index < 8; index++) begin
         if (at_job_valid[index] && at_job_ready[index]) begin
           job_t   taken;
+          job_t   building;
           int     port;
           int     slot;
           taken = at_job[index];
@@ -376,11 +377,12 @@ module session_engine_tb;
             fail($sformatf("job names port %0d slot %0d", taken.port, taken.slot));
           else if (port_slot_state[port][slot] != 0)
             fail($sformatf("job for session %0d names busy slot %0d of port %0d", taken.session, slot, port + 1));
-          for (int other = 0; other < 8; other++)
-            if (other != index && reader_busy[other] && reader_job[other].port == taken.port &&
-                reader_job[other].slot == taken.slot)
+          for (int other = 0; other < 8; other++) begin
+            building = reader_job[other];
+            if (other != index && reader_busy[other] && building.port == taken.port && building.slot == taken.slot)
               fail($sformatf("job for session %0d names slot %0d of port %0d, which reader %0d still builds",
                              taken.session, slot, port + 1, other));
+          end
           if (int'(taken.port) != model_port[taken.session])
             fail($sformatf("job for session %0d on port %0d", taken.session, taken.port));
           if (int'(taken.request_id) == current_request[taken.session] &&

@@ -112,7 +112,7 @@ drops the range in service.
 | cap window | no 100 us window holds more than 51,538 wire bytes of frames started in it, across TX resets as well |
 | tx starts | no two ports start frames in the same 8 ns TX cycle, and frames on one port are at least 88 ns apart |
 | latency | every qualifying request's first datagram starts within 10 us of its last byte, excluded waits aside, and the first datagrams of qualifying requests on one port start in request order while fewer than eight earlier first datagrams of the port wait |
-| hold | no continuation starts on a port after a qualifying request's last byte and before the first frame of the request's session starts there, unless it ends within 10 us of that last byte and belongs to another session |
+| hold | no continuation starts on a port after a qualifying request's last byte and before the first frame of the request's session starts there, unless it belongs to another session and its wire time fits in what is left of 10 us of counted time from that last byte |
 | phase sweep | for each `phase_sweep` statement, every step of the sweep holds a qualifying request on its port whose port was busy at the request's header (below) |
 | throughput | the rate of each `throughput` statement is reached (only when the scenario has one) |
 | readout | only when the scenario has a `readout_bound`: the word reads between two points are within the readout bound of the datagrams started in between, and no datagram was built again or thrown away (below) |
@@ -153,7 +153,11 @@ ahead of it had been dispatched but not started. The latency summary gives the n
 
 The hold test follows the Hold rule of the specification. The hold is in the port's table at least 84 ns
 before the request's last byte and stops every start at least 60 ns before it at the pins, so a continuation
-that starts after the last byte was started in spite of the hold. The test applies to the requests of the
+that starts after the last byte was started in spite of the hold. The hold counts the time that the latency
+test counts, which leaves out the frame under way at the last byte, the port's first datagrams that start after
+it, each with its gap, and every interval in which the replayed cap level is negative. A continuation that starts
+once 10 us have been counted is not tested. One that starts earlier passes when its whole wire time fits in the
+rest of the 10 us, as the port's test at its start requires, so its own negative cap level does not count for it. The test applies to the requests of the
 latency test and is skipped for a request with four or more other request frames on its port within 10 us of
 its last byte, because a fifth hold takes the place of the newest. The latency test alone cannot show a late
 hold on a lightly loaded port, because a full-size continuation holds the cap level negative for 3.1 us of its
