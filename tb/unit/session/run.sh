@@ -106,7 +106,7 @@ faults=(
   "event_early~rtl/session/request_parser.sv~event_valid              = capture;~event_valid              = last_beat;~single~"
   "later_ignored~rtl/session/request_parser.sv~          port_later\\[port\\] = 1'b1;~          port_later[port] = 1'b0;~holds~"
   "stale_turn_kept~rtl/session/session_engine.sv~state == SLOT_BUILD \\&\\& !slot_stale\\[port \\* SLOTS + slot\\] ||~state == SLOT_BUILD ||~staleturn~"
-  "cont_beside_first~rtl/session/session_engine.sv~any_free \\&\\& !first_waiting\\[port\\] \\&\\& !first_raised\\[port\\];~any_free;~firstslot~"
+  "cont_beside_first~rtl/session/session_engine.sv~any_free \\&\\& !first_waiting\\[port\\] \\&\\&@@                         !first_raised\\[port\\];~any_free \\&\\&@@                         1'b1;~firstslot~"
   "stale_build_kept~rtl/session/session_engine.sv~slot_generation\\[drop_entry\\] == flags_s6.generation) begin~1'b0) begin~txbuild~"
 )
 
