@@ -562,9 +562,11 @@ of 1 us slots sets a session's bit when that time comes. Continuations are chose
 find-first-set over pending, due and port room. The scheduler starts its next search as soon as a
 continuation's dispatch is taken, and masks the sessions of up to two continuation dispatches still in the
 pipeline out of the word that it searches, until two cycles after each retires in S7, when a word read after the
-dispatch's bitmap update reaches the search. It can thus propose a continuation every 4 or 5 core cycles. A
-first-frame dispatch still waits for its own retire before the next search, as the port's queue of first frames
-needs. Because two dispatches can be in the pipeline at once, a dispatch takes its reader in S6, the one found
+dispatch's bitmap update reaches the search. It makes no choice in the cycle after a continuation's dispatch is
+taken, and the port room that it reads counts the dispatches from S0 to S6 of each port against the port's
+continuations and free slots, so a proposal does not lose to a dispatch of its port that is still in the
+pipeline. It can thus propose a continuation every 4 or 5 core cycles. A first-frame dispatch still waits for
+its own retire before the next search, as the port's queue of first frames needs. Because two dispatches can be in the pipeline at once, a dispatch takes its reader in S6, the one found
 free in the cycle before, and only while no job waits for its reader. Otherwise the dispatch does nothing, and the
 session stays ready for the next proposal.
 
@@ -784,8 +786,10 @@ the port holds when the command crossing goes out of service is dropped with the
 
 A port can hold up to four first frames at once. It offers the first frames to the cap in the order in which
 it took their descriptors, and a first frame is not offered while one taken before it is still ready, even when
-its own earliest start has come. Each slot keeps the set of ready first frames that were taken before it, and a
-slot taken later is removed from every set.
+its own earliest start has come. Of its two continuations it offers the one taken first whenever that one may
+start, and the other only while it may not, so that a continuation never waits behind the frames that follow
+the other in its slot. Each slot keeps the set of ready first frames, and the set of ready continuations,
+that were taken before it, and a slot taken later is removed from every set.
 
 Each port compares a frame's ``earliest_us`` with its own registered copy of the TX time base. The time base
 crosses from the core as a Gray code through a two-stage synchronizer, is decoded in two registered steps in the
@@ -822,8 +826,8 @@ Hold rule
 ~~~~~~~~~
 
 When a client port's receive side recognizes a request for this server, it raises a hold in the port's
-TX domain before the request has passed its FCS. The hold lasts 10 us of the time that the 10 us rule counts
-(see the hold clock below). A request is recognized when the destination MAC address is
+TX domain before the request has passed its FCS. The hold lasts 10 us of its own clock (see the hold clock
+below), which leaves out most of the waits that the 10 us rule leaves out. A request is recognized when the destination MAC address is
 the port's PORT_MAC, the destination IP address is SERVER_IP, the UDP destination port is the server port of
 UDP_PORTS, the Ethertype is IPv4 and the protocol UDP, version and type match, and the session number is below
 1,024. The hold carries the request's session.
@@ -874,18 +878,26 @@ While holds are outstanding, the port starts a continuation frame only if the fr
 That session's replacing request is on its way, and its cancel will follow. First frames are never held.
 
 Hold clock. Each hold counts down 1,250 TX cycles. The count stops while a first frame of the port is on the
-wire with its inter-frame gap, and while the egress cap level is negative, because the 10 us rule counts neither.
-A hold raised while a frame or its gap is on the wire starts to count when that frame's gap has ended, because
-the rule does not count the frame under way either. The cap sends the sign of its level with every grant
-register, taking a decision's charge from the cycle after the decision (section Egress cap), and it reaches the
-port through the grant links, so the port's count stops for exactly the cycles of a negative level, five TX cycles
-late. A hold therefore lasts at least 10 us of its request's counted time. It can last longer, by the time that
-an earlier request's first datagram waits for its own ``earliest_us``, which keeps continuations back and costs
-egress only. The count falls by at most one a cycle, so a continuation whose wire time is shorter than the count
-left at its test ends while the hold stands, and the test keeps its meaning. The overflow hold counts the same way.
+wire with its inter-frame gap, and while a first frame of the port that may start waits for the cap with the
+cap level negative, because the 10 us rule counts neither. A hold raised while a frame or its gap is on the wire
+starts to count when that frame's gap has ended, because the rule does not count the frame under way either.
+The cap sends the sign of its level with every grant register, taking a decision's charge from the cycle after
+the decision (section Egress cap), and it reaches the port through the grant links, five TX cycles late, so the
+port's count stops for as many cycles as the level is negative. The count falls by at most one a cycle, so a
+continuation whose wire time is shorter than the count left at its test ends while the hold stands, and the test
+keeps its meaning. The overflow hold counts the same way.
+
+A negative level while no first frame of the port waits for the cap does not stop the count. The 10 us rule
+leaves that time out as well, so a hold can end before 10 us of its request's counted time when the cap is busy
+while the port's first frames are still being built, and a continuation can then start ahead of a first frame
+that is not ready. The count does not stop there, because the hold of a replaced request, which no first frame
+ends, would then keep every long continuation of its port back for as long as the cap stays busy, which at the
+cap can be for many milliseconds.
+
 The port unit testbench requires a long continuation beside a first frame of another session to wait for 10 us
-plus that frame's wire time, and one beside four ports that keep the cap level negative to wait for 10 us plus
-the time of the negative level.
+plus that frame's wire time, one behind a frame under way at the raise to wait for 10 us after that frame's gap,
+and one beside a first frame that waits for the cap while four other ports keep the level negative to wait for
+10 us plus that wait and the first frame's wire time.
 
 The port's TX logic registers the hold events on entry. It tests a continuation against the holds twice, when
 it asks the egress cap and again in the cycle before the start, against the hold table of three cycles before
@@ -1105,9 +1117,9 @@ margin. This limit is not fixed.
 
 Continuations ahead of a waiting first frame. A continuation starts ahead of a qualifying request's first frame
 only while that frame is not ready, and only if it ends before the request's hold has counted 10 us (section Hold
-rule). The hold counts the time that this rule counts, so the continuation ends within the request's 10 us, and no
-continuation is dispatched on a port while a first frame of the port waits for dispatch, so a continuation never
-takes a slot that a waiting first frame needs. Six requests back to back on one port with full buckets, whose
+rule). The hold's clock stops for the port's first frames on the wire and for a negative cap level while one of
+them waits for the cap, and no continuation is dispatched on a port while a first frame of the port waits for
+dispatch, so a continuation never takes a slot that a waiting first frame needs. Six requests back to back on one port with full buckets, whose
 first frames hold records of 56, 1,151, 447, 519, twice 695 and 40 bytes, the second range going on with a
 continuation of two 695-byte records, had a longest counted wait of 11.89 us while the hold counted wall time and
 the continuation took a slot. Their longest counted wait is now 4.34 us in the chip form and 4.72 us on the FPGA form.

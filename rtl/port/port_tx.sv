@@ -205,10 +205,16 @@ module port_tx
 
   // start selection
   // A port can hold several first frames, and they start in the order in
-  // which their descriptors were taken, which is their requests' order.
+  // which their descriptors were taken, which is their requests' order. Of
+  // the two continuations that a port can hold, the one taken first goes
+  // first whenever it may start, so that neither waits for good behind the
+  // other's successors.
   logic [SLOTS-1:0]  first_waiting;
   logic [SLOTS-1:0][SLOTS-1:0] first_behind;
   logic [SLOTS-1:0]  first_ready;
+  logic [SLOTS-1:0]  cont_waiting;
+  logic [SLOTS-1:0][SLOTS-1:0] cont_behind;
+  logic [SLOTS-1:0]  cont_eligible;
   logic [SLOTS-1:0]  cont_ready;
   logic [SLOT_W-1:0] first_slot;
   logic [SLOT_W-1:0] cont_slot;
@@ -217,15 +223,20 @@ module port_tx
   logic [SLOT_W-1:0] start_slot;
 
   always_comb
-    for (int s = 0; s < SLOTS; s++)
+    for (int s = 0; s < SLOTS; s++) begin
       first_waiting[s] = slot_ready[s] && slot_desc[s].first;
+      cont_waiting[s]  = slot_ready[s] && !slot_desc[s].first;
+    end
 
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
-      first_ready[s] = first_waiting[s] && (first_behind[s] & first_waiting) == '0 && time_ok[s];
-      cont_ready[s]  = slot_ready[s] && !slot_desc[s].first && time_ok[s] &&
-                       hold_ok[s] && !hold_fresh;
+      first_ready[s]   = first_waiting[s] && (first_behind[s] & first_waiting) == '0 && time_ok[s];
+      cont_eligible[s] = cont_waiting[s] && time_ok[s] && hold_ok[s] && !hold_fresh;
     end
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      cont_ready[s] = cont_eligible[s] && (cont_behind[s] & cont_eligible) == '0;
 
   always_comb begin
     first_slot = '0;
@@ -319,7 +330,7 @@ module port_tx
         logic staying;
         staying = mac_free_next && command_up && !(cancel_answered && cancel_target[s]);
         first_startable[s] <= staying && first_ready[s];
-        cont_startable[s]  <= staying && cont_ready[s] && !raise_now;
+        cont_startable[s]  <= staying && cont_eligible[s] && !raise_now;
       end
     end
 
@@ -368,11 +379,15 @@ module port_tx
     end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       first_behind <= '0;
-    else if (load)
-      for (int s = 0; s < SLOTS; s++)
+      cont_behind  <= '0;
+    end else if (load) begin
+      for (int s = 0; s < SLOTS; s++) begin
         first_behind[s] <= load_slot[s] ? first_waiting & ~(SLOTS'(1) << s) : first_behind[s] & ~load_slot;
+        cont_behind[s]  <= load_slot[s] ? cont_waiting & ~(SLOTS'(1) << s) : cont_behind[s] & ~load_slot;
+      end
+    end
 
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++)
@@ -468,12 +483,16 @@ module port_tx
   // hold clock
   // A hold lasts 10 us of the time that the 10 us rule counts. Its clock
   // stops while a first frame of this port is on the wire with its gap, while
-  // the cap level is negative, and for each hold while the frame under way at
-  // its raise ends. The clock moves at most one cycle per cycle, so a
-  // continuation that fits before a deadline still ends before it.
+  // one waits for the cap with the cap level negative, and for each hold while
+  // the frame under way at its raise ends. A negative level alone does not stop
+  // it, because the hold of a replaced request, which no first frame ends,
+  // would then keep long continuations back for as long as the cap is busy.
+  // The clock moves at most one cycle per cycle, so a continuation that fits
+  // before a deadline still ends before it.
   logic             mac_busy;
   logic             mac_first;
   logic             cap_negative;
+  logic             first_asking;
   logic             hold_counting;
   logic [HOLDS-1:0] hold_behind;
 
@@ -483,6 +502,7 @@ module port_tx
     if (!rst_n) begin
       mac_first     <= 1'b0;
       cap_negative  <= 1'b0;
+      first_asking  <= 1'b0;
       hold_counting <= 1'b1;
     end else begin
       if (start)
@@ -490,7 +510,8 @@ module port_tx
       else if (!mac_busy)
         mac_first <= 1'b0;
       cap_negative  <= cap_grant.negative;
-      hold_counting <= !(mac_first && mac_busy) && !cap_negative;
+      first_asking  <= |first_ready;
+      hold_counting <= !(mac_first && mac_busy) && !(cap_negative && first_asking);
     end
 
   // overflow hold

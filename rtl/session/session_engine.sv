@@ -242,14 +242,41 @@ module session_engine
   logic [CLIENT_PORTS-1:0] cont_open;
   logic [CLIENT_PORTS-1:0] first_raised;
   logic [CLIENT_PORTS-1:0] first_waiting;
+  logic [CLIENT_PORTS-1:0] cont_room;
+
+  // The scheduler proposes the next continuation before the last dispatch has reached S6, so the room that
+  // it sees also counts the dispatches from S0 to S6. S6 itself tests the slots alone.
+  logic [2:0] pipe_dispatches [CLIENT_PORTS];
+  logic [2:0] pipe_conts      [CLIENT_PORTS];
+
+  always_comb begin
+    for (int port = 0; port < CLIENT_PORTS; port++) begin
+      pipe_dispatches[port] = '0;
+      pipe_conts[port]      = '0;
+    end
+    for (int index = 0; index <= 6; index++) begin
+      // verilator lint_off UNUSEDSIGNAL
+      op_t one;
+      // verilator lint_on UNUSEDSIGNAL
+      one = index == 0 ? issue_q : stage[index];
+      for (int port = 0; port < CLIENT_PORTS; port++)
+        if (one.valid && one.kind == OP_DISPATCH && int'(one.arg.port) == port) begin
+          pipe_dispatches[port] = pipe_dispatches[port] + 3'd1;
+          if (!one.arg.first)
+            pipe_conts[port] = pipe_conts[port] + 3'd1;
+        end
+    end
+  end
 
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
       logic       first_busy;
       logic [2:0] cont_count;
+      logic [2:0] free_count;
       logic       any_free;
       first_busy = 1'b0;
       cont_count = '0;
+      free_count = '0;
       any_free   = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_state_e state;
@@ -262,13 +289,17 @@ module session_engine
         end else if (state == SLOT_BUILD || state == SLOT_READY || state == SLOT_CANCEL) begin
           cont_count = cont_count + 3'd1;
         end
-        if (state == SLOT_FREE)
-          any_free = 1'b1;
+        if (state == SLOT_FREE) begin
+          any_free   = 1'b1;
+          free_count = free_count + 3'd1;
+        end
       end
       usable[port]     = running && port_up_now[port] && port_up_q[port] && !drop_mask[port] && tx_ok;
       first_open[port] = usable[port] && !first_busy && any_free;
       cont_open[port]  = usable[port] && cont_count < 3'(CONT_FRAMES) && any_free && !first_waiting[port] &&
                          !first_raised[port];
+      cont_room[port]  = cont_open[port] && cont_count + pipe_conts[port] < 3'(CONT_FRAMES) &&
+                         free_count > pipe_dispatches[port];
     end
   end
 
@@ -369,7 +400,7 @@ module session_engine
     .update_first     (schedule_first),
     .update_cont      (schedule_cont),
     .first_open       (first_open),
-    .cont_open        (cont_open),
+    .cont_open        (cont_room),
     .allow            (running && job_free),
     .first_waiting    (first_waiting),
     .proposal_valid   (proposal_valid),

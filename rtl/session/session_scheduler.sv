@@ -342,6 +342,14 @@ module session_scheduler
   assign cont_taken  = state == SEARCH_PROPOSE && proposal_taken && !chosen_first;
   assign cont_retire = retire && !(state == SEARCH_WAIT && ahead == '0);
 
+  // The port room that a choice reads shows a taken dispatch two cycles after the take, so no choice is made
+  // in the cycle after one.
+  logic just_taken;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) just_taken <= 1'b0;
+    else        just_taken <= cont_taken;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       out_valid   <= '0;
@@ -394,7 +402,7 @@ module session_scheduler
   always_comb begin
     search_re    = 1'b0;
     search_raddr = {chosen_port, chosen_word};
-    if (state == SEARCH_IDLE && allow && pick_found && (pick_first || !out_valid[1]) &&
+    if (state == SEARCH_IDLE && allow && pick_found && !just_taken && (pick_first || !out_valid[1]) &&
         !(pick_first && queue_count[pick_port] != 0)) begin
       search_re    = 1'b1;
       search_raddr = {pick_port, last_word[{pick_first, pick_port}]};
@@ -418,7 +426,7 @@ module session_scheduler
     end else begin
       case (state)
         SEARCH_IDLE:
-          if (allow && pick_found && (pick_first || !out_valid[1])) begin
+          if (allow && pick_found && !just_taken && (pick_first || !out_valid[1])) begin
             chosen_first <= pick_first;
             chosen_port  <= pick_port;
             chosen_word  <= last_word[{pick_first, pick_port}];

@@ -255,6 +255,8 @@ plant first_oldest rtl/port/port_tx.sv tb_port_tx hold \
   "start_oldest[e] = start_holds[e] && (hold_before[e] & start_holds) == '0;" 'start_oldest[e] = start_holds[e];'
 plant first_order rtl/port/port_tx.sv tb_port_tx order \
   "first_waiting[s] && (first_behind[s] & first_waiting) == '0 && time_ok[s];" 'first_waiting[s] && time_ok[s];'
+plant cont_order rtl/port/port_tx.sv tb_port_tx order \
+  "cont_ready[s] = cont_eligible[s] && (cont_behind[s] & cont_eligible) == '0;" 'cont_ready[s] = cont_eligible[s];'
 plant own_session rtl/port/port_tx.sv tb_port_tx hold \
   '!hold_fits[s * HOLDS + e] || hold_same[s * HOLDS + e]' '!hold_fits[s * HOLDS + e]'
 plant failed_request rtl/port/port_tx.sv tb_port_tx hold \
@@ -262,9 +264,9 @@ plant failed_request rtl/port/port_tx.sv tb_port_tx hold \
 plant overflow_fail rtl/port/port_tx.sv tb_port_tx hold \
   'fail_now && !newest_overflow && hold_newest' 'fail_now && hold_newest'
 plant hold_wall rtl/port/port_tx.sv tb_port_tx hold \
-  'hold_counting <= !(mac_first && mac_busy) && !cap_negative;' "hold_counting <= 1'b1;"
+  'hold_counting <= !(mac_first && mac_busy) && !(cap_negative && first_asking);' "hold_counting <= 1'b1;"
 plant hold_cap_ignored rtl/port/port_tx.sv tb_port_tx hold \
-  'hold_counting <= !(mac_first && mac_busy) && !cap_negative;' 'hold_counting <= !(mac_first && mac_busy);'
+  'hold_counting <= !(mac_first && mac_busy) && !(cap_negative && first_asking);' 'hold_counting <= !(mac_first && mac_busy);'
 plant hold_not_behind rtl/port/port_tx.sv tb_port_tx hold \
   'hold_behind[e]  <= mac_busy;' "hold_behind[e]  <= 1'b0;"
 plant hold_need rtl/port/port_tx.sv tb_port_tx hold \

@@ -854,7 +854,7 @@ module tb_port_tx;
   bit  counting_negative;
   int  negative_cycles;
 
-  // cycles with the cap level negative from the next raise of port 1 on, for the hold clock
+  // cycles with the cap level negative while port 1 has a first frame ready, from its next raise on
   initial begin
     arm_negative = 1'b0;
     counting_negative = 1'b0;
@@ -868,7 +868,7 @@ module tb_port_tx;
     end
     if (counting_negative && g_port[0].u_port.g_tx.u_tx.start)
       counting_negative = 1'b0;
-    if (counting_negative && u_cap.negative)
+    if (counting_negative && u_cap.negative && g_port[0].u_port.g_tx.u_tx.first_ready != '0)
       negative_cycles++;
   end
   int  bad_lengths[5] = '{0, 40, 61, 1515, 2047};
@@ -1110,6 +1110,16 @@ module tb_port_tx;
     expect_start(1, first_wire_ns + 9_900.0, first_wire_ns + 10_600.0,
                  "long continuation behind a hold raised during a frame on the wire");
 
+    // of two continuations, the one taken first starts first, whatever their slots
+    g_port[0].hand(1, 1514, 1'b0, now_us);
+    wait (g_port[0].in_frame);
+    g_port[0].hand(3, 200, 1'b0, now_us);
+    g_port[0].hand(0, 200, 1'b0, now_us);
+    settle(0, 30_000.0);
+    if (!(started_at(3) < started_at(0)))
+      fail("order", $sformatf("continuation taken second started at %0.0f ns, the one taken first at %0.0f ns",
+                              started_at(0), started_at(3)));
+
     // a continuation waits while its own session has a hold, here until the release
     send_request(SERVER_UDP, 310);
     g_port[0].hand(1, 100, 1'b0, now_us, 310);
@@ -1195,7 +1205,8 @@ module tb_port_tx;
     settle(0, 30_000.0);
     expect_start(0, 0.0, short_handed + 5_000.0, "long continuation after a core reset");
 
-    // The hold's clock stops while the cap level is negative, here while the four other ports saturate it.
+    // The hold's clock stops while a first frame of the port waits for the cap with the level negative, here
+    // kept negative by the four other ports, and while that frame is on the wire.
     idle_ports = 1'b1;
     saturating = 1'b1;
     #5000;
@@ -1203,16 +1214,19 @@ module tb_port_tx;
     arm_negative = 1'b1;
     send_request(SERVER_UDP, 308);
     g_port[0].hand(0, 1514, 1'b0, now_us);
+    g_port[0].hand(2, 300, 1'b1, now_us, 307);
     #15_000;
     saturating = 1'b0;
     settle(0, 60_000.0);
     for (int p = 1; p < CLIENT_PORTS; p++)
       settle(p, 60_000.0);
     idle_ports = 1'b0;
-    $display("hold: long continuation at %0.0f ns after the request header, with the cap negative for %0d ns",
+    $display("hold: long continuation at %0.0f ns after the request header, %0d ns of negative level behind a first frame",
              started_at(0) - request_header_time, negative_cycles * 8);
-    expect_start(0, request_header_time + 10_000.0 + 8.0 * negative_cycles - 100.0, request_header_time + 60_000.0,
-                 "long continuation while the cap level is negative");
+    expect_start(0, request_header_time + 10_000.0 + SHORT_FIRST_NS + 8.0 * negative_cycles - 100.0,
+                 request_header_time + 60_000.0, "long continuation behind a first frame that waits for the cap");
+    if (negative_cycles < 50)
+      fail("hold", "the first frame did not wait for the cap");
 
     // descriptors outside 62 to 1,514 bytes are answered as cancelled
     foreach (bad_lengths[i]) begin

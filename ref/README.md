@@ -155,7 +155,8 @@ The hold test follows the Hold rule of the specification. The hold is in the por
 before the request's last byte and stops every start at least 60 ns before it at the pins, so a continuation
 that starts after the last byte was started in spite of the hold. The hold counts the time that the latency
 test counts, which leaves out the frame under way at the last byte, the port's first datagrams that start after
-it, each with its gap, and every interval in which the replayed cap level is negative. A continuation that starts
+it, each with its gap, and every interval in which the replayed cap level is negative. The port's own hold clock
+leaves out a negative level only while a first frame of the port waits for the cap, so it is at least as strict. A continuation that starts
 once 10 us have been counted is not tested. One that starts earlier passes when its whole wire time fits in the
 rest of the 10 us, as the port's test at its start requires, so its own negative cap level does not count for it. The test applies to the requests of the
 latency test and is skipped for a request with four or more other request frames on its port within 10 us of
