@@ -538,12 +538,13 @@ First and continuation frames
 A first frame (the first datagram of an accepted request) is dispatched without a due test, ahead of every
 continuation, round robin over ports, with at most one first frame per port being built or waiting for its
 hand-off. The next first frame of a port is dispatched once the one before has been handed to the port, so it is
-built while the earlier one waits in the port or is on the wire. A first frame whose request is replaced while it
-is built is stale and gives up that turn at once, in the operation that accepts the replacing request. Its reader
-still finishes the frame into its slot, which stays reserved until the reader's result is taken. When it is built, its exact wire bytes are known.
+built while the earlier one waits in the port or is on the wire. When it is built, its exact wire bytes are known.
 If the bucket holds them, it is handed to the port at once. If not, the frame is discarded (never charged,
 ``next_seq`` unchanged), its slot is freed and the session waits until its bucket holds that length, and then the
-frame is built again. Such a request is not subject to the 10 us limit, because its bucket did not allow it.
+frame is built again. Such a request is not subject to the 10 us limit, because its bucket did not allow it. A
+first frame whose request is replaced while it is built is stale and gives up the port's turn at once, in the
+operation that accepts the replacing request. Its reader still finishes the frame into its slot, which stays
+reserved until the reader's result is taken.
 
 First frames of one port are dispatched in the order in which their requests were accepted, and the port starts
 them in the order in which it took their descriptors (section TX side), so a later request never overtakes an
@@ -566,8 +567,9 @@ dispatch's bitmap update reaches the search. It makes no choice in the cycle aft
 taken, and the port room that it reads counts the dispatches from S0 to S6 of each port against the port's
 continuations and free slots, so a proposal does not lose to a dispatch of its port that is still in the
 pipeline. It can thus propose a continuation every 4 or 5 core cycles. A first-frame dispatch still waits for
-its own retire before the next search, as the port's queue of first frames needs. Because two dispatches can be in the pipeline at once, a dispatch takes its reader in S6, the one found
-free in the cycle before, and only while no job waits for its reader. Otherwise the dispatch does nothing, and the
+its own retire before the next search, as the port's queue of first frames needs. Because two dispatches can
+be in the pipeline at once, a dispatch takes its reader in S6, the one found free in the cycle before, and only
+while no job waits for its reader. Otherwise the dispatch does nothing, and the
 session stays ready for the next proposal.
 
 The build allowance is the time from a due bit to the start of its frame on a port that has nothing else to
