@@ -434,8 +434,8 @@ Register map
 ------------
 
 Registers are 32 bits wide at byte addresses. Only word-aligned addresses are mapped. Unmapped and unaligned
-addresses read as 0 and ignore writes. Reset values are 0 unless given. All registers except the counters live
-in the housekeeping domain and keep their values through a reset of the core alone.
+addresses, and unused bits, read as 0 and ignore writes. Reset values are 0 unless given. All registers except the
+counters live in the housekeeping domain and keep their values through a reset of the core alone.
 
 =============== ================ ======= ===================================================================
 address         name             access  contents
@@ -445,7 +445,8 @@ address         name             access  contents
 0x0008          RESET_CTRL       W       request pulses, [0] core, [1] sram, [2] tx, [8+p] rx port p. Reads 0
 0x0010          SERVER_IP        RW      server IP address
 0x0014          UDP_PORTS        RW      [15:0] server UDP port, [31:16] feed UDP port
-0x0018          MAX_FEED_PAYLOAD RW      [10:0], reset value 1,450. A write above 1,450 stores 1,450
+0x0018          MAX_FEED_PAYLOAD RW      [10:0], reset value 1,450. A write whose bits [10:0] exceed 1,450
+                                         stores 1,450 (0x10064 stores 100)
 0x0020 + 8p     PORT_MAC_HI p    RW      [15:0] MAC bytes 0 and 1 of port p
 0x0024 + 8p     PORT_MAC_LO p    RW      MAC bytes 2 to 5 of port p
 0x0100          SESS_INDEX       RW      [9:0] session
@@ -464,6 +465,9 @@ requests a reset of its domain, which the reset sequencer holds for at least 1.2
 is given in the Retransmission server specification, section Counters. A counter read while the core is in reset
 answers 0xDEADDEAD. A counter read waits in the core for the counter bank's next visit of that counter, at most 144 core
 cycles, and returns the value written at that visit, so a read returns the counter's value of one core cycle.
+
+In the chip form, which has no SRAM domain and takes its clocks as inputs without a PLL, bit 1 of RESET_CTRL has
+no effect, STATUS[7] reads 1 while the core is out of reset, and STATUS[9:8] read 1.
 
 A commit takes SESS_INDEX, SESS_CFG, SESS_RATE and SESS_DEPTH as they are when SESS_COMMIT is written.
 SESS_COMMIT reads busy until the session engine has applied or rejected the values, and then gives the result
@@ -527,13 +531,14 @@ kind event                                        fields
 
 A request is recorded in the cycle after the request parser takes the last of its four descriptor beats, at least
 five core cycles after its port offered the descriptor. A reader's result is recorded when the session engine
-takes it, which is after its header is written.
+takes it, which is after its header is written. A feed frame is recorded as soon as port 0 passes its first word,
+also when the frame fails later.
 
-The trigger fires on the first entry after arming for which (entry AND MASK) = (VALUE AND MASK), or on a trigger
-request. Arming clears the previous capture. Before the trigger the buffer is a ring. After the trigger entry the
-unit keeps the newest min(PRE_TRIGGER, entries held) entries before it, captures 4,095 - PRE_TRIGGER more and
-sets done. A stop ends a capture at once. Index 0 is the oldest entry held. VALUE, MASK and PRE_TRIGGER must not
-change while a capture runs, and readout is for a stopped capture.
+The trigger fires on the first entry after arming for which (entry AND MASK) = (VALUE AND MASK), or on the next
+entry recorded after a trigger request. Arming clears the previous capture. Before the trigger the buffer is a
+ring. After the trigger entry the unit keeps the newest min(PRE_TRIGGER, entries held) entries before it, captures
+4,095 - PRE_TRIGGER more and sets done. A stop ends a capture at once. Index 0 is the oldest entry held. VALUE,
+MASK and PRE_TRIGGER must not change while a capture runs, and readout is for a stopped capture.
 
 Meeting points
 --------------
@@ -592,7 +597,8 @@ order is free. "Order free" means that either order can occur and both outcomes 
        accepts, dispatch, provisioning, timing wheel, port drop, refresh.
    * - dispatch behind a change of the session's range
      - A dispatch that has an accept, reader result or TX recovery of its session one or two places ahead is
-       aborted and proposed again.
+       aborted and proposed again. A first-frame dispatch is also dropped and proposed again when a change of
+       its session's place, or a restore on its port, was decided after the scheduler chose it.
    * - cap grants of several ports in one TX cycle
      - At most one grant per TX cycle, only at a level of 0 or more, ready first frames before continuations
        among the requests in the cap's input registers, round robin within each class. The granted port starts
@@ -600,10 +606,11 @@ order is free. "Order free" means that either order can occur and both outcomes 
        grant, whose charge stands. No grant is made in the 8 TX cycles after a grant, and the charge is in the
        level before the next one.
    * - first frames of several requests on one port
-     - Dispatched in the order in which their requests were accepted, for up to eight first frames per port
-       waiting for dispatch, and started in the order in which the port took their descriptors. Further ones
-       follow those eight in an order that is not specified. A first frame discarded for its bucket takes its
-       place again when its bucket holds it.
+     - Dispatched in the order in which their requests were accepted, however many wait, and started in the
+       order in which the port took their descriptors. A replacing request takes a new place behind every
+       request accepted before it, and a session whose older frame waits for the answer to its cancel keeps
+       its place while the port waits. A first frame discarded for its bucket takes a new place when its
+       bucket holds it. A disabled, provisioned or dropped session loses its place.
    * - dispatch lookup near the overwrite edge
      - A dispatch lookup or MISSING scan answers MISSING once ``frontier`` is more than 4,128,768 bytes past the
        record (the guard of 65,536 bytes). The post-read check tests the bytes read by their address, without
@@ -635,8 +642,9 @@ order is free. "Order free" means that either order can occur and both outcomes 
    * - TX reset against frames and events in flight
      - Events in flight are lost. Frames handed and not reported DONE are charged if not charged. A frame of
        the session's current generation that was ready or under way returns its session to pending from the
-       frame's first sequence number. A frame of a replaced range (older generation, or cancelling) is freed
-       and never restored. No hand-off or cancel is sent until the recovery has ended. The egress cap restarts
+       frame's first sequence number. A restored first frame returns to the head of its port's first-frame
+       list, in the order in which the first frames were dispatched. A frame of a replaced range (older
+       generation, or cancelling) is freed and never restored. No hand-off or cancel is sent until the recovery has ended. The egress cap restarts
        at a level of -1,538 bytes.
    * - SRAM reset against outstanding reads and writes
      - Every outstanding command returns with the error flag. Reads go to their readers as errors, and writes

@@ -32,10 +32,11 @@ Formats
 Frames
 ~~~~~~
 
-Frames are Ethernet II without VLAN tags. On the wire a frame carries 7 bytes of 0x55, the SFD 0xD5, the
-frame and its FCS. In this specification the frame length counts the destination MAC address through the
-last payload byte and excludes the FCS. The wire bytes of a frame are its frame length plus 24 (FCS 4,
-preamble and SFD 8, inter-frame gap 12). Every bucket, the egress cap and the TX counters count wire bytes.
+Frames are Ethernet II without VLAN tags. On the wire a frame carries 7 bytes of 0x55, the SFD 0xD5, the frame and
+its FCS. A received frame may carry any number of 0x55 bytes before its SFD, including none. In this specification
+the frame length counts the destination MAC address through the last payload byte and excludes the FCS. The wire
+bytes of a frame are its frame length plus 24 (FCS 4, preamble and SFD 8, inter-frame gap 12). Every bucket, the
+egress cap and the TX counters count wire bytes.
 
 Feed frame
 ~~~~~~~~~~
@@ -49,8 +50,7 @@ A feed frame is accepted when all of the following hold. The destination MAC add
 * a payload of 8 to MAX_FEED_PAYLOAD bytes (MAX_FEED_PAYLOAD is at most 1,450),
 * a good FCS.
 
-The UDP checksum is not tested. Bytes after the IPv4 total length (Ethernet padding) are ignored. The payload
-is the gateway packet and begins with its 64-bit sequence number.
+The UDP checksum is not tested. The payload is the gateway packet and begins with its 64-bit sequence number.
 
 .. table:: Classification of received frames
 
@@ -66,7 +66,8 @@ is the gateway packet and begins with its 64-bit sequence number.
 
 A frame that fails several tests is counted once, under the first row that applies. The address test of a
 client port compares the destination MAC address with the port's own address (PORT_MAC of that port) and the
-destination IP address with SERVER_IP.
+destination IP address with SERVER_IP. Bytes after the IPv4 total length (Ethernet padding) are ignored on every
+port, so a request frame that carries such bytes is taken and served.
 
 Sequence rule of the feed logger. The first accepted packet after a core reset sets the newest sequence number.
 A packet whose sequence number is newest + 1 is logged. A larger sequence number is a gap, which is counted and
@@ -117,8 +118,9 @@ bytes  field
 18-19  reserved, ignored
 ====== ===========================================
 
-The range is first to first + count - 1. The reply address of the request is its source MAC address, source
-IP address and source UDP port.
+The range is first to first + count - 1 modulo 2^64, so a range that passes 2^64 - 1 continues at 0 (a NOT_YET
+for a range from 2^64 - 2 with a count of 8 runs to 5). The reply address of the request is its source MAC
+address, source IP address and source UDP port.
 
 Response frame
 ~~~~~~~~~~~~~~
@@ -240,7 +242,7 @@ Request rules
 
 A request that passes the frame tests is checked against its session.
 
-* A disabled session drops it, counted as disabled.
+* A disabled session drops it, counted as disabled. An unprovisioned session counts as disabled.
 * A request received on a port other than the session's port is dropped, counted as wrong port.
 * Otherwise it is accepted. The reply address, the request identifier and the range are stored, the session
   becomes pending with a first frame due, and any range in service is replaced.
@@ -250,8 +252,9 @@ hand-off or handed to the port and not started. A discarded frame is never charg
 finishes and is charged. A handed frame is withdrawn with a cancel. The port answers "discarded" (CANCELLED) if
 the frame never started and no grant of the egress cap for it can still arrive, or "already granted" (START) if
 the cap has granted it, and then the frame is sent and charged like any started frame (see TX side). The
-session's new first frame is dispatched only after the answer. A request for a session whose range is complete
-starts a new range in the same way.
+session's new first frame is dispatched only after the answer, and its request keeps the place in its port's
+first-frame list that it took when it was accepted (section First and continuation frames). A request for a
+session whose range is complete starts a new range in the same way.
 
 Datagram building
 ~~~~~~~~~~~~~~~~~
@@ -352,7 +355,10 @@ unchanged. Its words enter the write queue of their bank (section Bank arbiter) 
 its eighth word or with the record's last word, and the bank arbiters grant none of its words before it has
 ended. A record is published (index entry written, newest sequence number advanced) in the cycle after its
 last word write is granted, which is the first cycle in which both write queues are empty. A lookup that
-answers OK is therefore always ordered after every write of the record.
+answers OK is therefore always ordered after every write of the record. The logger starts a record only once
+its feed frame has ended and passed its tests. Outside resets and the index clear, a record is published at
+most 1.2 us plus 26 ns per word that it touches after the frame's last byte at the RX pins, or after the
+publish of the record before it when that is later.
 
 ``frontier`` is the ``maddr`` just past the highest word whose write has been granted. It is word aligned,
 advances at the grant and never moves back, also not when the logger rewinds after a dropped record. A word
@@ -528,7 +534,8 @@ does not start the frame before then.
 
 As a consequence the wire bytes of a session's frames that start in any interval of length T microseconds are
 at most depth + rate x (T + 1) bytes. The extra microsecond covers the rounding of start times to the
-microsecond.
+microsecond. The rate and depth bound a session's frames from above only, and how close a session comes to its
+rate is not specified.
 
 A session has at most one frame between dispatch and its start on the wire.
 
@@ -546,18 +553,37 @@ first frame whose request is replaced while it is built is stale and gives up th
 operation that accepts the replacing request. Its reader still finishes the frame into its slot, which stays
 reserved until the reader's result is taken.
 
-First frames of one port are dispatched in the order in which their requests were accepted, and the port starts
-them in the order in which it took their descriptors (section TX side), so a later request never overtakes an
-earlier one on the same port. The order is kept for up to eight first frames waiting for dispatch on a port.
-Further first frames of that port are dispatched after those eight, in an order that is not specified. A first
-frame that was discarded for its bucket takes its place again when its bucket holds the frame.
+First frames of one port are dispatched in the order in which the session pipeline accepted their requests, and
+the port starts them in the order in which it took their descriptors (section TX side), so a later request never
+overtakes an earlier one on the same port, however many wait. Each port keeps a list of its sessions in
+acceptance order. An accepted request places its session at the tail, and a replacing request removes the
+session's earlier place first, so a session holds at most one place. Only the head of the list is a first-frame
+candidate. A head that cannot be dispatched yet, because an older frame of its session is handed to the port and
+waits for its answer (section Request rules), keeps its place, and the port dispatches no first frame until the
+answer has come, which takes the cancel round trip. A session leaves the list when its first frame is built and
+its bucket holds it, when that frame is discarded for its bucket, when the session is provisioned (which includes
+disabling it) and when its port drops its sessions. A first frame discarded for its bucket takes a new place at
+the tail when its bucket holds the frame, behind every request accepted meanwhile. A TX recovery returns the
+first frames that it restores to the head of their ports' lists in their former order (section Domain resets).
+
+The lists are doubly linked over session numbers, in two two-port RAMs of 1,024 x 10 bits (next and previous
+session), with each port's head and tail in registers and a listed flag among the session's flags. The session
+pipeline decides each list operation in S6 from the flags, and the operations reach the lists in that order
+through a FIFO of 16 entries. The lists take one operation per cycle, and two cycles for one that removes a
+session and places it again, because each link RAM takes one write per cycle. Issue stops while the FIFO holds
+more than six entries. Up to nine operations can be issued or in the pipeline behind a count of six, so the
+FIFO never holds more than 15. A port's head is chosen only while none of the port's list operations is in S7,
+the FIFO or the lists, and a first-frame dispatch is dropped in S6 when a list operation of its session, or a
+restore on its port, was decided after the choice. It is proposed again. A removal is in the list four cycles
+after its decision in S6, and a built first frame opens its port to the next one no earlier than seven cycles
+after its decision, when the port takes its hand-off, so the lists add no time to the dispatch period of a
+port's first frames.
 
 A continuation frame is dispatched when the session is pending, not first, has no frame in flight, is due, and
 its port has a free continuation slot. No continuation is dispatched on a port while a first frame of that port
-waits for dispatch (a session of the port is pending and first, with no frame in flight and no bucket wait), so a
-continuation never takes a slot that the port's first frames need. The test uses the scheduler's first-frame
-summary of the port, which shows a session two cycles after its S6 operation, and a register that covers the
-cycle between. A session is due when its bucket will hold the wire bytes of a frame at
+waits for dispatch (the port's list holds a session), so a continuation never takes a slot that the port's first
+frames need. The test also counts a list operation of the port from the cycle after the S6 operation that decides
+it until it has reached the list. A session is due when its bucket will hold the wire bytes of a frame at
 its size limit within the build allowance of 7 us. A 1,024-bit due vector holds the due bits, and a timing wheel
 of 1 us slots sets a session's bit when that time comes. Continuations are chosen round robin by a two-level
 find-first-set over pending, due and port room. The scheduler starts its next search as soon as a
@@ -567,9 +593,9 @@ dispatch's bitmap update reaches the search. It makes no choice in the cycle aft
 taken, and the port room that it reads counts the dispatches from S0 to S6 of each port against the port's
 continuations and free slots, so a proposal does not lose to a dispatch of its port that is still in the
 pipeline. It can thus propose a continuation every 4 or 5 core cycles. A first-frame dispatch still waits for
-its own retire before the next search, as the port's queue of first frames needs. Because two dispatches can
-be in the pipeline at once, a dispatch takes its reader in S6, the one found free in the cycle before, and only
-while no job waits for its reader. Otherwise the dispatch does nothing, and the
+its own retire before the next choice. Because two dispatches can be in the pipeline at once, a dispatch takes its
+reader in S6, the one found free in the cycle before, and only while no job waits for its reader. Otherwise the
+dispatch does nothing, and the
 session stays ready for the next proposal.
 
 The build allowance is the time from a due bit to the start of its frame on a port that has nothing else to
@@ -1005,8 +1031,11 @@ starts (first preamble nibble at the TX pins) within 10 us of that last byte, no
 * the time during which the egress cap level was negative,
 * the time in which the frame waited for its own ``earliest_us``.
 
-First frames of one port are served in request order (section First and continuation frames), so an earlier
-request's first datagram is a frame under way for a later one.
+First frames of one port are served in the order in which their requests were accepted, however many wait
+(section First and continuation frames), so an earlier request's first datagram is a frame under way for a later
+one. A request whose first frame is discarded for its bucket does not qualify, and a later request's counted
+wait includes the time for which an earlier request waits at the head of the list for the answer to its
+session's cancel.
 
 The rule does not apply to a request whose last byte arrives within 10 us before a reset of the core, the SRAM
 or the TX domain or during it, or while its own port is down, because its first datagram can be lost or built
@@ -1266,22 +1295,26 @@ so must a request that arrives while the TX domain is in reset, whose first fram
 the recovery allows. A host read whose first byte is offered in the first CLKOUT cycle after the USB domain leaves
 reset must be answered.
 
-TX recovery. When tx_up falls, the session engine stops dispatch and every hand-off and cancel to the ports
-until its recovery sequence has ended. Every frame that was handed to a port and not reported DONE is charged
-as sent if it was not charged, because the reset hides whether it started. Its slot is freed. A session whose
-frame was ready or under way and whose generation is current returns to pending from that frame's first
-sequence number, with its first flag restored. Frames that were ready or cancelling are recovered before frames
-under way, so that a session with both ends at the earlier frame. A frame being built is marked stale, and its
-reader's result is discarded. A replaced frame whose cancel was outstanding at the reset is charged by the
+TX recovery. When tx_up falls, the session engine stops dispatch and every hand-off and cancel to the ports until
+its recovery sequence has ended. Every frame that was handed to a port and not reported DONE is charged as sent if
+it was not charged, because the reset hides whether it started. Its slot is freed. A session whose frame was ready
+or under way and whose generation is current returns to pending from that frame's first sequence number, with its
+first flag restored. Frames that were ready or cancelling are recovered before frames under way, so that a session
+with both ends at the earlier frame. A restored first frame's session is placed at the head of its port's
+first-frame list. The first frames of one port are recovered youngest first, by the order of their dispatch that
+each slot keeps, so they return to the list in their former order, ahead of every request accepted after them. A
+first frame that was being built keeps its place, which is behind them. A frame being built is marked stale, and
+its reader's result is discarded. A replaced frame whose cancel was outstanding at the reset is charged by the
 recovery, which is the one case in which a replaced frame is charged without having been seen to start. Dispatch
 resumes when the sequence has ended and tx_up is high.
 
-RXC loss and return. A core-side monitor holds a port's RX domain in reset while it sees no RXC edge for 2 us,
-and port_up falls. The port's sessions are dropped (pending ranges and prepared frames discarded, buckets keep
-their state), dispatch to the port stops, and every other port keeps serving. When RXC returns, the RX domain
-leaves reset, port_up rises, and the port accepts requests again from the next frame that starts after the
-release. A descriptor that waited in the port or in the parser's assembly is not served (section Request
-descriptors), and the port's holds end. A session of the port needs a new request to be served again.
+RXC loss and return. A core-side monitor holds a port's RX domain in reset while it sees no RXC edge for 2 us, and
+port_up falls. The port's sessions are dropped (pending ranges, prepared frames and places in the port's
+first-frame list discarded, buckets keep their state), dispatch to the port stops, and every other port keeps
+serving. When RXC returns, the RX domain leaves reset, port_up rises, and the port accepts requests again from the
+next frame that starts after the release. A descriptor that waited in the port or in the parser's assembly is not
+served (section Request descriptors), and the port's holds end. A session of the port needs a new request to be
+served again.
 
 The monitor counts every port as lost from a core reset until it sees the port's RXC, because it cannot tell
 a live clock from a stopped one before an edge has crossed. The monitor samples RXC divided by two through a
@@ -1344,7 +1377,8 @@ update. The first pass after a reset of the core takes the stored values as zero
      - wire bytes of the frames counted in tx_frames
    * - 7
      - rxc_losses
-     - losses of RXC, counted when the monitor has seen no RXC edge for 2 us
+     - losses of RXC, counted when the monitor has seen no RXC edge for 2 us. A port whose RXC has not run since
+       the reset of the core is not counted
 
 .. list-table:: History counters, index 48 + k
    :header-rows: 1
@@ -1370,7 +1404,9 @@ update. The first pass after a reset of the core takes the stored values as zero
      - payloads that reach the logger with more than MAX_FEED_PAYLOAD bytes
    * - 5
      - logger.bad_frames
-     - feed frames that end with a bad FCS or a failed test after their payload has started
+     - feed frames that end with a bad FCS or a failed test after their payload has started. RX_ER anywhere in
+       a frame counts as a failure at its end, so a feed frame with RX_ER in its IPv4 header whose payload has
+       started is counted here
    * - 6
      - logger.sram_drops
      - records dropped at a reset of the SRAM domain
@@ -1462,8 +1498,11 @@ Counters 8, 9, 11, 12, 14 and 15 count words of both banks and can rise by two i
      - TX events and reader results that match no slot entry in the state that expects them, and continuation
        frames discarded by the continuation guard
 
-Counter 15 must stay zero. A range that a TX reset rewinds after its last datagram was handed counts in counter
-11 again when that datagram is built again.
+Counter 15 stays zero except after a reset of the core. It then counts every TX event that reaches the restarted
+core for a frame handed before the reset: the DONE of each frame that was on the wire at the reset (section TX
+side), and any event that a port had not yet passed on when the reset began, such as the START of a frame that had
+just started. A range that a TX reset rewinds after its last datagram was handed counts in counter 11 again when
+that datagram is built again.
 
 .. list-table:: Reader counters, index 80 + 8r + k for reader r
    :header-rows: 1
@@ -1593,10 +1632,10 @@ distributed RAM takes a slice and a half of fabric for every 16 x 4 bits. The re
 readers, two 16 x 65 memories each, 32 DP16KD) are such memories. Smaller FIFOs take distributed RAM.
 
 A read of the word being written in the same cycle returns undefined data in the chip's two-port macro, and the
-FPGA memories are built the same way, without the logic that would return the old word. Both cell libraries
-return X for such a read in simulation. A unit that can read a word in the cycle it is written takes the value from a
-bypass or discards the read. The session pipeline's RAMs and the scheduler's merge RAM are such units, and the
-index parts and the ingest buffer move the read address off the written word.
+FPGA memories are built the same way, without the logic that would return the old word. Both cell libraries return
+X for such a read in simulation. A unit that can read a word in the cycle it is written takes the value from a
+bypass or discards the read. The session pipeline's RAMs, the scheduler's merge RAM and the first-frame list links
+are such units, and the index parts and the ingest buffer move the read address off the written word.
 
 An ``sram_2p`` can be built with an output register (OUTPUT_REGISTER), the pipelined read option of the chip's
 macro. A read then returns its word two cycles after the address instead of one, in both cell libraries. The
@@ -1614,10 +1653,11 @@ TX slots, per client port          1,024 x 64             4 (5 ports, 20), outpu
 RX crossing FIFO, per port         256 x 70               2 (6 ports, 12)
 session configuration              1,024 x 72             4
 session bucket                     1,024 x 54             3
-session flags                      1,024 x 21             2
+session flags                      1,024 x 22             2
 session request                    1,024 x 192            11
 session next_seq                   1,024 x 64             4
-scheduler bitmaps                  2 x 256 x 64           4
+scheduler bitmaps                  2 x 256 x 32           2
+first-frame list links             2 x 1,024 x 10         2
 timing wheel                       1,024 + 1,024 links    2
 trace buffer                       4,096 x 108            24 (1,024 x 18 each)
 reader reorder buffers             8 x 2 x 16 x 65        32 (2 each)
@@ -1746,10 +1786,12 @@ the tile at x 40, y 86 the second strobe stage and the first flag stage, so each
 way from the controller (x 92 and beyond) to the data part (x 20 and below). The SRAM domain's reset
 synchronizer stands in slice A of the tile at x 104, y 78, beside the controller's reset copy and the first link
 reset stages, its only loads, and the core flip-flop that drives its set/reset input (section Domain resets) in
-slice A of the tile at x 104, y 77, so that the core-to-SRAM crossing is one short net. The script finds these
-three cells by their connections, as the only SRAM-clocked flip-flops whose set/reset comes straight from a
-core-clocked flip-flop, and ends the run unless it finds exactly one such flip-flop driving two. The script ends
-the run when a fixed cell is not in the design.
+slice A of the tile at x 104, y 77, so that the core-to-SRAM crossing is one short net. The TX domain's reset
+synchronizer and its core flip-flop stand in the same way at x 63, y 30 and x 63, y 29, in the middle of the TX
+side between its two regions and above the egress cap, because its loads span both sides of the die. The script
+finds these cells by their connections, as the only flip-flops of the domain's clock whose set/reset comes
+straight from a core-clocked flip-flop, and ends the run unless it finds exactly one such flip-flop driving two
+in each domain. The script ends the run when a fixed cell is not in the design.
 
 PLL settings
 ~~~~~~~~~~~~
@@ -1818,7 +1860,8 @@ the TX recovery charged it as described above, that a free slot holds no frame a
 reader result arrives for a slot state that does not expect it, and that every run ends with all slots free
 (slots never lost, no deadlock).
 
-It leaves out a second session (sessions share only the slot table, which changes in S6 alone), provisioning
+It leaves out a second session (sessions share only the slot table, which changes in S6 alone, and the
+first-frame lists, which apply the decisions of S6 in their order and are not modelled), provisioning
 (issued only into an empty pipeline), the refresh sweep (whose only purpose is to keep the elapsed time below
 its saturation) and the egress cap (a delay of the port's start, which the model's free start timing covers).
 
