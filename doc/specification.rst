@@ -958,7 +958,7 @@ ends no hold. The four holds are never overwritten, so every request keeps its o
 
 Up to 15 raises fit in 10 us on one port (86 wire bytes each), so the other choice is 15 holds. The continuation
 test compares every hold with every slot (a 12-bit deadline compare and a 10-bit session compare, registered),
-which is 45 of each per port against 12 for four holds, and the table's counters and sessions grow in the same
+which is 60 of each per port against 16 for four holds, and the table's counters and sessions grow in the same
 ratio. The overflow hold costs one 11-bit counter per port. Its price is egress on that port alone, because
 continuations wait up to 10 us of counted time after the fifth raise, even those that would end before every
 deadline. The port
