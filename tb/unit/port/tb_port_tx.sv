@@ -861,6 +861,22 @@ module tb_port_tx;
     negative_cycles = 0;
   end
 
+  // the end of port 1's hold of a watched session
+  int  watched_session = -1;
+  bit  watched_live = 1'b0;
+  real watched_end;
+
+  always @(posedge clk_tx) begin
+    bit live;
+    live = 1'b0;
+    for (int e = 0; e < 4; e++)
+      if (g_port[0].u_port.g_tx.u_tx.hold_live[e] && int'(g_port[0].u_port.g_tx.u_tx.hold_session[e]) == watched_session)
+        live = 1'b1;
+    if (watched_live && !live)
+      watched_end = $realtime;
+    watched_live = live;
+  end
+
   always @(posedge clk_tx) begin
     if (arm_negative && g_port[0].u_port.g_tx.u_tx.raise_now) begin
       arm_negative = 1'b0;
@@ -1212,6 +1228,8 @@ module tb_port_tx;
     #5000;
     negative_cycles = 0;
     arm_negative = 1'b1;
+    watched_session = 308;
+    watched_end = 0.0;
     send_request(SERVER_UDP, 308);
     g_port[0].hand(0, 1514, 1'b0, now_us);
     g_port[0].hand(2, 300, 1'b1, now_us, 307);
@@ -1221,10 +1239,14 @@ module tb_port_tx;
     for (int p = 1; p < CLIENT_PORTS; p++)
       settle(p, 60_000.0);
     idle_ports = 1'b0;
-    $display("hold: long continuation at %0.0f ns after the request header, %0d ns of negative level behind a first frame",
-             started_at(0) - request_header_time, negative_cycles * 8);
-    expect_start(0, request_header_time + 10_000.0 + SHORT_FIRST_NS + 8.0 * negative_cycles - 100.0,
-                 request_header_time + 60_000.0, "long continuation behind a first frame that waits for the cap");
+    $display("hold: ended %0.0f ns after its raise, with %0d ns of negative level behind a first frame",
+             watched_end - g_port[0].raise_time, negative_cycles * 8);
+    if (watched_end < g_port[0].raise_time + 10_000.0 + SHORT_FIRST_NS + 8.0 * negative_cycles - 50.0 ||
+        watched_end > g_port[0].raise_time + 10_000.0 + SHORT_FIRST_NS + 8.0 * negative_cycles + 100.0)
+      fail("hold", $sformatf("hold ended %0.0f ns after its raise, expected 10 us plus %0.0f ns", watched_end -
+                             g_port[0].raise_time, SHORT_FIRST_NS + 8.0 * negative_cycles));
+    expect_start(0, watched_end, request_header_time + 60_000.0,
+                 "long continuation behind a first frame that waits for the cap");
     if (negative_cycles < 50)
       fail("hold", "the first frame did not wait for the cap");
 
