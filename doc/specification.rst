@@ -923,9 +923,9 @@ ends, would then keep every long continuation of its port back for as long as th
 cap can be for many milliseconds.
 
 The port unit testbench requires a long continuation beside a first frame of another session to wait for 10 us
-plus that frame's wire time, one behind a frame under way at the raise to wait for 10 us after that frame's gap,
-and one beside a first frame that waits for the cap while four other ports keep the level negative to wait for
-10 us plus that wait and the first frame's wire time.
+plus that frame's wire time, and one behind a frame under way at the raise to wait for 10 us after that frame's
+gap. It requires a hold beside a first frame that waits for the cap while four other ports keep the level
+negative to end 10 us after its raise plus the first frame's wire time and the negative level while it waited.
 
 The port's TX logic registers the hold events on entry. It tests a continuation against the holds twice, when
 it asks the egress cap and again in the cycle before the start, against the hold table of three cycles before

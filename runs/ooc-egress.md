@@ -46,6 +46,8 @@ port allows. These scenarios were written for the measurement and are not in `te
 
 ## Not run
 
-Only the runs in the table were made. Nothing was placed and routed in full, so the whole design's area,
+Only the runs in the table were made. The RTL of d91dd42, which adds the order of a port's two continuations to
+`port_tx` and the count of dispatches in the pipeline to the session engine's port room, and main's first-frame
+lists merged at 2f469ac were not timed out of context. Nothing was placed and routed in full, so the whole design's area,
 clk_core and clk_tx with the floorplan are not known, and the place-and-route sign-off of run record Place and
 route 19 no longer applies to this RTL. `long_full` was not run.
