@@ -559,7 +559,10 @@ hand-off. The next first frame of a port is dispatched once the one before has b
 built while the earlier one waits in the port or is on the wire. When it is built, its exact wire bytes are known.
 If the bucket holds them, it is handed to the port at once. If not, the frame is discarded (never charged,
 ``next_seq`` unchanged), its slot is freed and the session waits until its bucket holds that length, and then the
-frame is built again. Such a request is not subject to the 10 us limit, because its bucket did not allow it.
+frame is built again. Such a request is not subject to the 10 us limit, because its bucket did not allow it. A
+first frame whose request is replaced while it is built is stale and gives up the port's turn at once, in the
+operation that accepts the replacing request. Its reader still finishes the frame into its slot, which stays
+reserved until the reader's result is taken.
 
 First frames of one port are dispatched in the order in which the session pipeline accepted their requests, and
 the port starts them in the order in which it took their descriptors (section TX side), so a later request never
@@ -588,10 +591,23 @@ after its decision, when the port takes its hand-off, so the lists add no time t
 port's first frames.
 
 A continuation frame is dispatched when the session is pending, not first, has no frame in flight, is due, and
-its port has a free continuation slot. A session is due when its bucket will hold the wire bytes of a frame at
+its port has a free continuation slot. No continuation is dispatched on a port while a first frame of that port
+waits for dispatch (the port's list holds a session), so a continuation never takes a slot that the port's first
+frames need. The test also counts a list operation of the port from the cycle after the S6 operation that decides
+it until it has reached the list. A session is due when its bucket will hold the wire bytes of a frame at
 its size limit within the build allowance of 7 us. A 1,024-bit due vector holds the due bits, and a timing wheel
 of 1 us slots sets a session's bit when that time comes. Continuations are chosen round robin by a two-level
-find-first-set over pending, due and port room.
+find-first-set over pending, due and port room. The scheduler starts its next search as soon as a
+continuation's dispatch is taken, and masks the sessions of up to two continuation dispatches still in the
+pipeline out of the word that it searches, until two cycles after each retires in S7, when a word read after the
+dispatch's bitmap update reaches the search. It makes no choice in the cycle after a continuation's dispatch is
+taken, and the port room that it reads counts the dispatches from S0 to S6 of each port against the port's
+continuations and free slots, so a proposal does not lose to a dispatch of its port that is still in the
+pipeline. It can thus propose a continuation every 4 or 5 core cycles. A first-frame dispatch still waits for
+its own retire before the next choice. Because two dispatches can be in the pipeline at once, a dispatch takes its
+reader in S6, the one found free in the cycle before, and only while no job waits for its reader. Otherwise the
+dispatch does nothing, and the
+session stays ready for the next proposal.
 
 The build allowance is the time from a due bit to the start of its frame on a port that has nothing else to
 send, so that the frame is ready when its bucket first holds it. It is set for a frame at the largest size
@@ -635,13 +651,27 @@ wake that comes early costs one more pass through the session pipeline.
 TX slots
 ~~~~~~~~
 
-Each client port has three TX slots of 2,048 bytes (256 words). A slot is reserved at dispatch and is free again
+Each client port has four TX slots of 2,048 bytes (256 words). A slot is reserved at dispatch and is free again
 when its frame has left the wire or has been withdrawn, so a reader writes its frame straight into the port's slot
-RAM. A port has at most one first frame being built or waiting for its hand-off and at most one continuation frame
-being built, ready or withdrawn, so the slots can hold the frame under way, a first frame that waits for its start
-and the next first frame being built. A continuation then waits for a free slot. Word k of a slot holds frame bytes
-8k to 8k + 7. A descriptor whose frame length is outside 62 to 1,514 bytes is never sent. The port answers it with
-CANCELLED, as if it had been cancelled, and the slot is free again.
+RAM. A port has at most one first frame being built or waiting for its hand-off, besides stale first frames whose
+readers have not finished, and at most two continuation frames being built, ready or withdrawn, which belong to
+different sessions because a session has one frame between dispatch and start. The slots can thus hold the frame
+under way, a first frame that waits for its start, the next first frame being built and a continuation, or the
+frame under way and two continuations with a first frame being built. A frame that finds no free slot waits for
+one, and no continuation is dispatched while a first frame of the port waits (section First and continuation
+frames). Word k of a slot holds frame bytes 8k to 8k + 7. A descriptor whose frame length is outside 62 to 1,514
+bytes is never sent. The port answers it with CANCELLED, as if it had been cancelled, and the slot is free again.
+
+Two continuations per port are needed for short datagrams. A continuation takes about 85 core cycles (1.7 us)
+from its dispatch to its start (scheduler proposal, dispatch operation and job 8 cycles, reader and header 46,
+hand-off 6, crossing and cap grant 11, and 14 from the START event until the next dispatch sees the port's room).
+With one continuation at a time a port sends one frame per 1.7 us, which for datagrams of one 8-byte record (96
+wire bytes) is 0.45 Gb/s a port, and ten sessions on five ports reached 2.25 Gb/s in the chip form and 2.05 Gb/s
+on the FPGA form. Two give up to 0.90 Gb/s a port, against the 0.80 Gb/s that each of five ports needs at the cap,
+and the same ten sessions reach 4.00 Gb/s in both forms. The fourth slot keeps three slots for the first frames
+while two continuations wait, for example for a hold, so that first frames have the slots that they had beside
+one continuation in three slots. The slot RAM of 1,024 x 64 bits takes the same four DP16KD lanes of 1,024 x 18 as
+three slots did.
 
 The reader writes words 8 and up, and the header writer words 0 to 7 (see Header writer). The header writer
 leaves the source MAC address (bytes 6 to 11, in words 0 and 1) zero, and the TX crossbar that carries the
@@ -704,7 +734,9 @@ The cap is one unit (``u_egress_cap`` in the data path) with registered requests
 keeps a request register with one first frame and one continuation that it offers, each with its slot and wire
 bytes. The request crosses CAP_LINK_STAGES = 2 link registers (``g_cap_link[p].u_link``) and enters the cap's
 input register. The cap decides from its input registers and loads the grant register of the chosen port with
-the class, slot and wire bytes of the request that it answers. The grant crosses two link registers back and
+the class, slot and wire bytes of the request that it answers. Every port's grant register also carries, in
+every cycle, whether the level is negative, counting the charge of a decision from the cycle after it, for the
+ports' hold clocks (section Hold rule). The grant crosses two link registers back and
 enters the port's grant register, from which the port starts the frame. Every client port has the same link
 stages whatever its distance from the cap, so a port beside the cap carries stages that it does not need for
 timing, and the latency from decision to start is the same on every port.
@@ -780,7 +812,7 @@ first frame after the reset therefore starts no earlier than 385 TX cycles (3.1 
 TX side
 ~~~~~~~
 
-Each client port's TX logic (``g_port[p].u_port.g_tx.u_tx`` in the data path) holds the three slots, its cap
+Each client port's TX logic (``g_port[p].u_port.g_tx.u_tx`` in the data path) holds the four slots, its cap
 request and grant registers and the MAC. It takes commands from the core through one crossing, descriptors and
 cancels in their order.
 
@@ -791,10 +823,12 @@ longer knows that a frame started before the reset is still on the wire. That fr
 reported to the restarted core, and the new frame then loads into the slot and is sent in turn. A command that
 the port holds when the command crossing goes out of service is dropped with the core's other frames.
 
-A port can hold two or three first frames at once. It offers the first frames to the cap in the order in which
+A port can hold up to four first frames at once. It offers the first frames to the cap in the order in which
 it took their descriptors, and a first frame is not offered while one taken before it is still ready, even when
-its own earliest start has come. Each slot keeps the set of ready first frames that were taken before it, and a
-slot taken later is removed from every set.
+its own earliest start has come. Of its two continuations it offers the one taken first whenever that one may
+start, and the other only while it may not, so that a continuation never waits behind the frames that follow
+the other in its slot. Each slot keeps the set of ready first frames, and the set of ready continuations,
+that were taken before it, and a slot taken later is removed from every set.
 
 Each port compares a frame's ``earliest_us`` with its own registered copy of the TX time base. The time base
 crosses from the core as a Gray code through a two-stage synchronizer, is decoded in two registered steps in the
@@ -830,8 +864,9 @@ a frame is on the wire exactly when its START was reported.
 Hold rule
 ~~~~~~~~~
 
-When a client port's receive side recognizes a request for this server, it raises a 10 us hold in the port's
-TX domain before the request has passed its FCS. A request is recognized when the destination MAC address is
+When a client port's receive side recognizes a request for this server, it raises a hold in the port's
+TX domain before the request has passed its FCS. The hold lasts 10 us of its own clock (see the hold clock
+below), which leaves out most of the waits that the 10 us rule leaves out. A request is recognized when the destination MAC address is
 the port's PORT_MAC, the destination IP address is SERVER_IP, the UDP destination port is the server port of
 UDP_PORTS, the Ethertype is IPv4 and the protocol UDP, version and type match, and the session number is below
 1,024. The hold carries the request's session.
@@ -881,6 +916,28 @@ While holds are outstanding, the port starts a continuation frame only if the fr
 8 ns each) before the oldest hold's deadline, and never a continuation of a session that has a hold outstanding.
 That session's replacing request is on its way, and its cancel will follow. First frames are never held.
 
+Hold clock. Each hold counts down 1,250 TX cycles. The count stops while a first frame of the port is on the
+wire with its inter-frame gap, and while a first frame of the port that may start waits for the cap with the
+cap level negative, because the 10 us rule counts neither. A hold raised while a frame or its gap is on the wire
+starts to count when that frame's gap has ended, because the rule does not count the frame under way either.
+The cap sends the sign of its level with every grant register, taking a decision's charge from the cycle after
+the decision (section Egress cap), and it reaches the port through the grant links, five TX cycles late, so the
+port's count stops for as many cycles as the level is negative. The count falls by at most one a cycle, so a
+continuation whose wire time is shorter than the count left at its test ends while the hold stands, and the test
+keeps its meaning. The overflow hold counts the same way.
+
+A negative level while no first frame of the port waits for the cap does not stop the count. The 10 us rule
+leaves that time out as well, so a hold can end before 10 us of its request's counted time when the cap is busy
+while the port's first frames are still being built, and a continuation can then start ahead of a first frame
+that is not ready. The count does not stop there, because the hold of a replaced request, which no first frame
+ends, would then keep every long continuation of its port back for as long as the cap stays busy, which at the
+cap can be for many milliseconds.
+
+The port unit testbench requires a long continuation beside a first frame of another session to wait for 10 us
+plus that frame's wire time, and one behind a frame under way at the raise to wait for 10 us after that frame's
+gap. It requires a hold beside a first frame that waits for the cap while four other ports keep the level
+negative to end 10 us after its raise plus the first frame's wire time and the negative level while it waited.
+
 The port's TX logic registers the hold events on entry. It tests a continuation against the holds twice, when
 it asks the egress cap and again in the cycle before the start, against the hold table of three cycles before
 the start and with every hold raised in the last three cycles counted as standing. A continuation's grant that
@@ -903,8 +960,8 @@ the TX side in frame order, and a fail always belongs to the newest hold. A requ
 needs no fail, because the reset ends the port's holds and drops the port's sessions. A descriptor that the
 parser drops (section Request descriptors) belongs to a port whose RX domain was reset in the same way.
 
-Each port keeps four holds with their sessions and deadlines, and one overflow hold. A raise that finds all four
-live sets the overflow hold, or restarts its deadline if it is already live. While the overflow hold is live, the
+Each port keeps four holds with their sessions and counts, and one overflow hold. A raise that finds all four
+live sets the overflow hold, or restarts its count if it is already live. While the overflow hold is live, the
 port starts no continuation at all. The overflow hold has no session, so it ends only at its deadline or with a
 reset, and a fail, a release or a first frame leaves it standing. A fail whose raise went to the overflow hold
 ends no hold. The four holds are never overwritten, so every request keeps its own protection for its full
@@ -912,9 +969,10 @@ ends no hold. The four holds are never overwritten, so every request keeps its o
 
 Up to 15 raises fit in 10 us on one port (86 wire bytes each), so the other choice is 15 holds. The continuation
 test compares every hold with every slot (a 12-bit deadline compare and a 10-bit session compare, registered),
-which is 45 of each per port against 12 for four holds, and the table's counters and sessions grow in the same
+which is 60 of each per port against 16 for four holds, and the table's counters and sessions grow in the same
 ratio. The overflow hold costs one 11-bit counter per port. Its price is egress on that port alone, because
-continuations wait up to 10 us after the fifth raise, even those that would end before every deadline. The port
+continuations wait up to 10 us of counted time after the fifth raise, even those that would end before every
+deadline. The port
 unit testbench sends five requests back to back whose fifth fails, and again with the fifth's session released,
 releases the first three sessions and requires a long continuation of another session to wait for the fourth
 deadline.
@@ -926,13 +984,15 @@ frame's own hold is among those noted. A hold raised after the descriptor was ta
 and is never ended by this frame. A later request of the same session whose hold was raised before that, which
 can happen when it races the hand-off of the frame that it replaces, raised the newer hold, so the frame ends
 its own older one and the later request keeps its protection. The frame ends the later request's hold only when
-its own hold has already ended, which takes a frame that starts 10 us or more after its request's raise, or a
+its own hold has already ended, which takes a frame that starts 10 us or more of counted time after its
+request's raise, or a
 raise that went to the overflow hold. The order of the entries' raises is kept as a matrix of older-than bits, which
 a raise updates for the entry that it takes.
 
 A request whose first frame is discarded before it starts (replaced, or withdrawn with a cancel) leaves its hold
 in the table. The first frame of the replacing request then ends that older hold and leaves its own standing
-until its deadline. That keeps continuations of the port back for up to 10 us longer and costs egress only.
+until its deadline. That keeps continuations of the port back for up to 10 us of counted time longer and costs
+egress only.
 The port unit testbench requires a first frame to end the single hold of its session, the older of two holds
 raised before its hand-off, and not a hold of its session raised after its hand-off.
 
@@ -1092,9 +1152,38 @@ request, which is 0.050 us for status datagrams of 86 wire bytes (w = a = 0.688 
 us for the first request, it passes 10 us at about the 160th request of a burst without a break (110 us of
 back-to-back requests on one port), and shorter bursts meet the rule. A bound for bursts of every length needs P to
 be at most 0.688 us (34 core cycles), which needs two first frames of one port in build at once. The dispatch order
-would then no longer fix the order of the hand-offs, and the three slots would have to cycle within 103 core cycles
-(3 x 34.4) from dispatch to the next dispatch, against an estimated 98 (build and hand-off 30, hand-off to start 8,
-wire and gap 34, DONE to free slot 13, proposal and dispatch 13), which leaves no margin. This limit is not fixed.
+would then no longer fix the order of the hand-offs, and the three slots that first frames can use would have to
+cycle within 103 core cycles (3 x 34.4) from dispatch to the next dispatch, against an estimated 98 (build and
+hand-off 30, hand-off to start 8, wire and gap 34, DONE to free slot 13, proposal and dispatch 13), which leaves no
+margin. This limit is not fixed.
+
+Continuations ahead of a waiting first frame. A continuation starts ahead of a qualifying request's first frame
+only while that frame is not ready, and only if it ends before the request's hold has counted 10 us (section Hold
+rule). The hold's clock stops for the port's first frames on the wire and for a negative cap level while one of
+them waits for the cap, and no continuation is dispatched on a port while a first frame of the port waits for
+dispatch, so a continuation never takes a slot that a waiting first frame needs. Six requests back to back on one port with full buckets, whose
+first frames hold records of 56, 1,151, 447, 519, twice 695 and 40 bytes, the second range going on with a
+continuation of two 695-byte records, had a longest counted wait of 11.89 us while the hold counted wall time and
+the continuation took a slot. Their longest counted wait is now 4.34 us in the chip form and 4.72 us on the FPGA form.
+
+First frames discarded by replacing requests. A first frame whose request is replaced while the frame is built
+never starts, and it holds the later first frames of its port back from its dispatch until the replacing request
+is accepted, when it gives up its turn (section First and continuation frames). Nothing of it is on the wire, so
+that time is counted for every later request of the port, and the design does not bound it, because a replacing
+request can come at any time up to the hand-off, which for a full-size first frame is about 4.9 us after the
+dispatch. The discarded frames ahead of a request add up. Take requests of sessions A, C and D for 1,450-byte
+records and then B for a short record, back to back on one port, so that B's last byte comes 2.064 us after A's,
+and replacing requests A2, C2 and D2 whose last bytes come 3.0, 7.5 and 12.0 us after A's. With one first frame
+in build per port, C's frame is dispatched about 0.5 us after A2's last byte and D's about 0.5 us after C2's, so
+each replacing request finds its session's frame still being built. D2's last byte comes 9.94 us after B's, its
+acceptance and the dispatch of B's first frame take 0.50 us, and B's first datagram of 112 wire bytes takes
+1.46 us from its dispatch to its start. B's first datagram therefore starts 11.89 us after its last byte in the
+chip form (12.06 us on the FPGA form), with nothing on the wire in that time, and misses the 10 us rule. A design
+that dispatches a port's first frames one at a time and in request order cannot start B before D2 is accepted,
+because D's frame is still being built until then and B must not overtake it, so no such design meets the rule
+here. What holds is the 10 us rule with one more wait left out: the time from the dispatch of an earlier
+request's first frame on the same port to the acceptance of the request that replaces it, for every such frame
+that the replacing request discards.
 
 Resets and clocks
 -----------------
@@ -1529,7 +1618,11 @@ Readout at the cap reads at most R = 62.2 M words per second whatever the record
 end at their size limit, their range end or the sampled newest (the first row of the table of words read in
 section Datagram building). The cap allows 500 M / D datagrams of D = B + 86 wire bytes per second, and each
 reads at most (B + 78) / 8 words, which gives 62.5 M x (D - 8) / D. The words of the largest size limit, 183,
-cut this off for long datagrams, so the most is 62.2 M at D = 1,472, and 59.5 M at D = 1,538. The largest write
+cut this off for long datagrams, so the most is 62.2 M at D = 1,472, and 59.5 M at D = 1,538. The shortest data
+datagrams, of one 8-byte record (D = 96), read 57.3 M words per second at the cap, one datagram every 9.6 core
+cycles, which the rest of the readout path sustains: the header writer takes a header every 8 cycles, the
+scheduler proposes a continuation every 4 or 5 cycles, and each port carries two continuations between dispatch
+and start (section TX slots). The largest write
 fraction W / (R + W) is therefore 0.20, with the largest payloads, against 0.07 with the smallest. If every
 write were isolated between reads, the bus would need R + 3 W SRAM cycles per second, which is 107.5 M of the
 150 M available (72%) in the worst case and 75.7 M with the smallest payloads. The logger's bursts (section
@@ -1585,7 +1678,7 @@ memory                             size                   DP16KD
 ================================== ====================== ===========================================
 index, 16 parts                    16 x 1,024 x 36        32 (1,024 x 18 each)
 ingest buffer of the logger        512 x 64               2
-TX slots, per client port          768 x 64               4 (5 ports, 20), output register on
+TX slots, per client port          1,024 x 64             4 (5 ports, 20), output register on
 RX crossing FIFO, per port         256 x 70               2 (6 ports, 12)
 session configuration              1,024 x 72             4
 session bucket                     1,024 x 54             3
@@ -1781,7 +1874,8 @@ Session pipeline model
 
 ``model/session_pipeline.m`` models the session update pipeline cycle by cycle: stages S0 to S7, the RAM reads
 at the end of S0 and the writes at the end of S7, the last_us, level and flag bypasses with their exact source
-windows, the dispatch abort on the request and next_seq RAMs, the scheduler's one proposal at a time, the slot
+windows, the dispatch abort on the request and next_seq RAMs, the scheduler's one proposal at a time (exact for one
+session, because the scheduler never proposes a session whose dispatch is still in the pipeline), the slot
 table, the hand-off side pipe of five stages, the hand-off and cancel queues, and the TX recovery sequence. One
 session on one client port is served by one reader. The port (command FIFO, start, done, cancel), the reader,
 requests, the timing wheel's wake-ups and the microsecond tick (at most one per four cycles) act between any two

@@ -205,10 +205,16 @@ module port_tx
 
   // start selection
   // A port can hold several first frames, and they start in the order in
-  // which their descriptors were taken, which is their requests' order.
+  // which their descriptors were taken, which is their requests' order. Of
+  // the two continuations that a port can hold, the one taken first goes
+  // first whenever it may start, so that neither waits for good behind the
+  // other's successors.
   logic [SLOTS-1:0]  first_waiting;
   logic [SLOTS-1:0][SLOTS-1:0] first_behind;
   logic [SLOTS-1:0]  first_ready;
+  logic [SLOTS-1:0]  cont_waiting;
+  logic [SLOTS-1:0][SLOTS-1:0] cont_behind;
+  logic [SLOTS-1:0]  cont_eligible;
   logic [SLOTS-1:0]  cont_ready;
   logic [SLOT_W-1:0] first_slot;
   logic [SLOT_W-1:0] cont_slot;
@@ -217,15 +223,20 @@ module port_tx
   logic [SLOT_W-1:0] start_slot;
 
   always_comb
-    for (int s = 0; s < SLOTS; s++)
+    for (int s = 0; s < SLOTS; s++) begin
       first_waiting[s] = slot_ready[s] && slot_desc[s].first;
+      cont_waiting[s]  = slot_ready[s] && !slot_desc[s].first;
+    end
 
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
-      first_ready[s] = first_waiting[s] && (first_behind[s] & first_waiting) == '0 && time_ok[s];
-      cont_ready[s]  = slot_ready[s] && !slot_desc[s].first && time_ok[s] &&
-                       hold_ok[s] && !hold_fresh;
+      first_ready[s]   = first_waiting[s] && (first_behind[s] & first_waiting) == '0 && time_ok[s];
+      cont_eligible[s] = cont_waiting[s] && time_ok[s] && hold_ok[s] && !hold_fresh;
     end
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      cont_ready[s] = cont_eligible[s] && (cont_behind[s] & cont_eligible) == '0;
 
   always_comb begin
     first_slot = '0;
@@ -319,7 +330,7 @@ module port_tx
         logic staying;
         staying = mac_free_next && command_up && !(cancel_answered && cancel_target[s]);
         first_startable[s] <= staying && first_ready[s];
-        cont_startable[s]  <= staying && cont_ready[s] && !raise_now;
+        cont_startable[s]  <= staying && cont_eligible[s] && !raise_now;
       end
     end
 
@@ -368,11 +379,15 @@ module port_tx
     end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       first_behind <= '0;
-    else if (load)
-      for (int s = 0; s < SLOTS; s++)
+      cont_behind  <= '0;
+    end else if (load) begin
+      for (int s = 0; s < SLOTS; s++) begin
         first_behind[s] <= load_slot[s] ? first_waiting & ~(SLOTS'(1) << s) : first_behind[s] & ~load_slot;
+        cont_behind[s]  <= load_slot[s] ? cont_waiting & ~(SLOTS'(1) << s) : cont_behind[s] & ~load_slot;
+      end
+    end
 
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++)
@@ -465,6 +480,40 @@ module port_tx
       end
   end
 
+  // hold clock
+  // A hold lasts 10 us of the time that the 10 us rule counts. Its clock
+  // stops while a first frame of this port is on the wire with its gap, while
+  // one waits for the cap with the cap level negative, and for each hold while
+  // the frame under way at its raise ends. A negative level alone does not stop
+  // it, because the hold of a replaced request, which no first frame ends,
+  // would then keep long continuations back for as long as the cap is busy.
+  // The clock moves at most one cycle per cycle, so a continuation that fits
+  // before a deadline still ends before it.
+  logic             mac_busy;
+  logic             mac_first;
+  logic             cap_negative;
+  logic             first_asking;
+  logic             hold_counting;
+  logic [HOLDS-1:0] hold_behind;
+
+  assign mac_busy = mac_state != MAC_IDLE;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      mac_first     <= 1'b0;
+      cap_negative  <= 1'b0;
+      first_asking  <= 1'b0;
+      hold_counting <= 1'b1;
+    end else begin
+      if (start)
+        mac_first <= granted_first;
+      else if (!mac_busy)
+        mac_first <= 1'b0;
+      cap_negative  <= cap_grant.negative;
+      first_asking  <= |first_ready;
+      hold_counting <= !(mac_first && mac_busy) && !(cap_negative && first_asking);
+    end
+
   // overflow hold
   // A raise that finds all four entries live goes to one more entry, which
   // keeps back every continuation until the deadline of the latest such raise.
@@ -472,20 +521,27 @@ module port_tx
   // and the four entries keep their own sessions and deadlines.
   logic             overflow_live;
   logic [LEN_W-1:0] overflow_left;
+  logic             overflow_behind;
   logic             newest_overflow;
 
   always_ff @(posedge clk or negedge hold_up)
     if (!hold_up) begin
       overflow_live   <= 1'b0;
       overflow_left   <= '0;
+      overflow_behind <= 1'b0;
       newest_overflow <= 1'b0;
     end else begin
-      overflow_left <= overflow_left - LEN_W'(1);
-      if (overflow_left == '0)
-        overflow_live <= 1'b0;
+      if (hold_counting && !overflow_behind) begin
+        overflow_left <= overflow_left - LEN_W'(1);
+        if (overflow_left == '0)
+          overflow_live <= 1'b0;
+      end
+      if (!mac_busy)
+        overflow_behind <= 1'b0;
       if (raise_now && hold_full) begin
-        overflow_live <= 1'b1;
-        overflow_left <= LEN_W'(HOLD_CYCLES - 1);
+        overflow_live   <= 1'b1;
+        overflow_left   <= LEN_W'(HOLD_CYCLES - 1);
+        overflow_behind <= mac_busy;
       end
       if (raise_now)
         newest_overflow <= hold_full;
@@ -522,18 +578,24 @@ module port_tx
       hold_live    <= '0;
       hold_left    <= '0;
       hold_expired <= '1;
+      hold_behind  <= '0;
       hold_newest  <= '0;
       raise_recent <= '0;
     end else begin
       for (int e = 0; e < HOLDS; e++) begin
-        hold_left[e]    <= hold_left[e] - LEN_W'(1);
-        hold_expired[e] <= hold_left[e] == LEN_W'(1);
+        if (hold_counting && !hold_behind[e]) begin
+          hold_left[e]    <= hold_left[e] - LEN_W'(1);
+          hold_expired[e] <= hold_left[e] == LEN_W'(1);
+        end
+        if (!mac_busy)
+          hold_behind[e] <= 1'b0;
         if (hold_end[e])
           hold_live[e] <= 1'b0;
         if (hold_taken[e]) begin
           hold_live[e]    <= 1'b1;
           hold_left[e]    <= LEN_W'(HOLD_CYCLES - 1);
           hold_expired[e] <= 1'b0;
+          hold_behind[e]  <= mac_busy;
         end
       end
       if (raise_now && !hold_full)

@@ -151,7 +151,7 @@ module session_engine
   logic                 slot_recover_issued [SLOT_ENTRIES];
   logic                 slot_recover_issued_next[SLOT_ENTRIES];
   logic [SESSION_W-1:0] slot_session        [SLOT_ENTRIES];
-  logic [SESSION_W-1:0] entry_sessions      [16];
+  logic [SESSION_W-1:0] entry_sessions      [SLOT_ENTRIES];
   logic [SESSION_W-1:0] slot_session_next   [SLOT_ENTRIES];
   logic [3:0]           slot_generation     [SLOT_ENTRIES];
   logic [3:0]           slot_generation_next[SLOT_ENTRIES];
@@ -159,9 +159,9 @@ module session_engine
   logic [SLOTS-1:0]     slot_older_next     [SLOT_ENTRIES];
   logic [LEN_W-1:0]     slot_frame_len      [SLOT_ENTRIES];
   logic [15:0]          slot_frame_low      [SLOT_ENTRIES];
-  logic [2*CLIENT_PORTS-1:0]    handoff_valid_q;
-  tx_desc_t                    handoff_queue [2*CLIENT_PORTS];
-  logic [SLOT_W-1:0]           queue_slot    [2*CLIENT_PORTS];
+  logic [4*CLIENT_PORTS-1:0]    handoff_valid_q;
+  tx_desc_t                    handoff_presented [CLIENT_PORTS];
+  logic [SLOT_W-1:0]           queue_slot    [4*CLIENT_PORTS];
   logic [SLOT_ENTRIES-1:0]      cancel_request;
 
   function automatic logic [2:0] entry_port(input logic [ENTRY_W-1:0] entry);
@@ -247,33 +247,70 @@ module session_engine
   end
 
   // port room
+  // No continuation is dispatched on a port while a first frame of the port waits for dispatch, so that a
+  // continuation never takes a slot that the first frame needs. The scheduler shows a port's list busy from
+  // the cycle after the S6 operation that adds to it.
   logic [CLIENT_PORTS-1:0] usable;
   logic [CLIENT_PORTS-1:0] first_open;
   logic [CLIENT_PORTS-1:0] cont_open;
+  logic [CLIENT_PORTS-1:0] first_waiting;
+  logic [CLIENT_PORTS-1:0] cont_room;
+
+  // The scheduler proposes the next continuation before the last dispatch has reached S6, so the room that
+  // it sees also counts the dispatches from S0 to S6. S6 itself tests the slots alone.
+  logic [2:0] pipe_dispatches [CLIENT_PORTS];
+  logic [2:0] pipe_conts      [CLIENT_PORTS];
 
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
-      logic first_busy;
-      logic cont_busy;
-      logic any_free;
+      pipe_dispatches[port] = '0;
+      pipe_conts[port]      = '0;
+    end
+    for (int index = 0; index <= 6; index++) begin
+      // verilator lint_off UNUSEDSIGNAL
+      op_t one;
+      // verilator lint_on UNUSEDSIGNAL
+      one = index == 0 ? issue_q : stage[index];
+      for (int port = 0; port < CLIENT_PORTS; port++)
+        if (one.valid && one.kind == OP_DISPATCH && int'(one.arg.port) == port) begin
+          pipe_dispatches[port] = pipe_dispatches[port] + 3'd1;
+          if (!one.arg.first)
+            pipe_conts[port] = pipe_conts[port] + 3'd1;
+        end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < CLIENT_PORTS; port++) begin
+      logic       first_busy;
+      logic [2:0] cont_count;
+      logic [2:0] free_count;
+      logic       any_free;
       first_busy = 1'b0;
-      cont_busy  = 1'b0;
+      cont_count = '0;
+      free_count = '0;
       any_free   = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_state_e state;
         state = slot_state[port * SLOTS + slot];
+        // a stale first frame gives up the turn at once and keeps only its slot until its reader is done
         if (slot_first[port * SLOTS + slot]) begin
-          if (state == SLOT_BUILD || state == SLOT_READY && !slot_handed[port * SLOTS + slot])
+          if (state == SLOT_BUILD && !slot_stale[port * SLOTS + slot] ||
+              state == SLOT_READY && !slot_handed[port * SLOTS + slot])
             first_busy = 1'b1;
         end else if (state == SLOT_BUILD || state == SLOT_READY || state == SLOT_CANCEL) begin
-          cont_busy = 1'b1;
+          cont_count = cont_count + 3'd1;
         end
-        if (state == SLOT_FREE)
-          any_free = 1'b1;
+        if (state == SLOT_FREE) begin
+          any_free   = 1'b1;
+          free_count = free_count + 3'd1;
+        end
       end
       usable[port]     = running && port_up_now[port] && port_up_q[port] && !drop_mask[port] && tx_ok;
       first_open[port] = usable[port] && !first_busy && any_free;
-      cont_open[port]  = usable[port] && !cont_busy && any_free;
+      cont_open[port]  = usable[port] && cont_count < 3'(CONT_FRAMES) && any_free && !first_waiting[port];
+      cont_room[port]  = cont_open[port] && cont_count + pipe_conts[port] < 3'(CONT_FRAMES) &&
+                         free_count > pipe_dispatches[port];
     end
   end
 
@@ -383,8 +420,9 @@ module session_engine
     .list_front       (list_front),
     .list_room        (list_room),
     .first_open       (first_open),
-    .cont_open        (cont_open),
+    .cont_open        (cont_room),
     .allow            (running && job_free),
+    .first_waiting    (first_waiting),
     .proposal_valid   (proposal_valid),
     .proposal_session (proposal_session),
     .proposal_port    (proposal_port),
@@ -411,9 +449,9 @@ module session_engine
 
   wire drop_entry_candidate =
     drop_phase == DROP_ENTRIES && int'(drop_index) < SLOT_ENTRIES &&
-    drop_mask[entry_port(drop_index[3:0])] &&
-    (slot_state[drop_index[3:0]] == SLOT_BUILD || slot_state[drop_index[3:0]] == SLOT_READY) &&
-    !slot_stale[drop_index[3:0]];
+    drop_mask[entry_port(drop_index[ENTRY_W-1:0])] &&
+    (slot_state[drop_index[ENTRY_W-1:0]] == SLOT_BUILD || slot_state[drop_index[ENTRY_W-1:0]] == SLOT_READY) &&
+    !slot_stale[drop_index[ENTRY_W-1:0]];
 
   // provisioning
   typedef enum logic [1:0] {
@@ -521,7 +559,7 @@ module session_engine
     recover_offer_entry   <= entry;
     recover_offer_session <= entry_sessions[entry];
     recover_offer_charge  <= uncharged ? 12'(wire_bytes_of(slot_frame_len[entry])) : '0;
-    drop_offer_session    <= entry_sessions[drop_index[3:0]];
+    drop_offer_session    <= entry_sessions[drop_index[ENTRY_W-1:0]];
   end
 
   localparam int SOURCES = 11;
@@ -831,7 +869,7 @@ module session_engine
   assign s6 = stage[6];
 
   function automatic logic [ENTRY_W-1:0] entry_of(input logic [2:0] port, input logic [SLOT_W-1:0] slot);
-    return ENTRY_W'({port, 1'b0}) + ENTRY_W'(port) + ENTRY_W'(slot);
+    return ENTRY_W'({port, slot});
   endfunction
 
   // reader result and slot entries, registered in S5 (a reader holds its result until done_ready)
@@ -877,14 +915,29 @@ module session_engine
   logic         job_load;
   job_t         job_next;
   logic [2:0]   job_target;
+  logic         job_open;
+  logic [2:0]   job_open_reader;
+
+  // Up to two continuation dispatches are in the pipeline at once, so a dispatch takes its reader in S6,
+  // the one found free in the cycle before, and only while no job waits for its reader.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) job_open <= 1'b0;
+    else        job_open <= job_free && !job_load;
+
+  always_ff @(posedge clk)
+    job_open_reader <= job_reader;
   logic         dispatch_commit;
-  logic [2*CLIENT_PORTS-1:0] handoff_valid_next;
-  logic [2*CLIENT_PORTS-1:0] handoff_write;
+  logic [4*CLIENT_PORTS-1:0] handoff_valid_next;
+  logic [4*CLIENT_PORTS-1:0] handoff_write;
   logic [SLOT_ENTRIES-1:0] cancel_next;
   logic [SLOT_ENTRIES-1:0] handed_now;
 
+  // Each port's hand-off queue has a first-frame entry (2) and two continuation entries (0 and 1), and
+  // presents the first frame ahead of the continuations. Entry 3 is never used.
   tx_desc_t           handoff_desc;
+  logic [1:0]         presented [CLIENT_PORTS];
   logic [SLOT_W-1:0]  presented_slot [CLIENT_PORTS];
+  logic [4:0]         handoff_index;
 
   always_comb begin
     handoff_desc.slot        = handoff_tag.slot;
@@ -892,8 +945,11 @@ module session_engine
     handoff_desc.session     = handoff_tag.session;
     handoff_desc.frame_len   = handoff_tag.frame_len;
     handoff_desc.earliest_us = handoff_earliest;
-    for (int port = 0; port < CLIENT_PORTS; port++)
-      presented_slot[port] = handoff_valid_q[port * 2 + 1] ? queue_slot[port * 2 + 1] : queue_slot[port * 2];
+    for (int port = 0; port < CLIENT_PORTS; port++) begin
+      presented[port]      = handoff_valid_q[port * 4 + 2] ? 2'd2 : handoff_valid_q[port * 4] ? 2'd0 : 2'd1;
+      presented_slot[port] = queue_slot[port * 4 + int'(presented[port])];
+    end
+    handoff_index = {handoff_tag.port, handoff_tag.first ? 2'd2 : {1'b0, handoff_valid_q[{handoff_tag.port, 2'd0}]}};
     handed_now = '0;
     for (int entry = 0; entry < SLOT_ENTRIES; entry++)
       handed_now[entry] = slot_handed[entry];
@@ -1006,10 +1062,7 @@ module session_engine
     // port handshakes
     for (int port = 0; port < CLIENT_PORTS; port++) begin
       if (txd_valid[port] && txd_ready[port]) begin
-        if (handoff_valid_q[port * 2 + 1])
-          handoff_valid_next[port * 2 + 1] = 1'b0;
-        else
-          handoff_valid_next[port * 2] = 1'b0;
+        handoff_valid_next[port * 4 + int'(presented[port])] = 1'b0;
         handed_count = handed_count + 3'd1;
       end
       if (txx_valid[port] && txx_ready[port]) begin
@@ -1020,8 +1073,8 @@ module session_engine
 
     // hand-off into the port's queue
     if (handoff_open) begin
-      handoff_write[int'(handoff_tag.port) * 2 + int'(handoff_tag.first)]      = 1'b1;
-      handoff_valid_next[int'(handoff_tag.port) * 2 + int'(handoff_tag.first)] = 1'b1;
+      handoff_write[handoff_index]      = 1'b1;
+      handoff_valid_next[handoff_index] = 1'b1;
     end
 
     // decision
@@ -1032,7 +1085,7 @@ module session_engine
     accepted_s6      = 1'b0;
     dispatch_commit  = 1'b0;
     job_load         = 1'b0;
-    job_target       = s6.arg.reader;
+    job_target       = job_open_reader;
     side_valid       = 1'b0;
     side_due         = 1'b0;
     side_bytes       = flags_s6.wait_len;
@@ -1193,7 +1246,7 @@ module session_engine
         end
 
         OP_DISPATCH: begin
-          if (dispatch_ready && !dispatch_abort && !(s6.arg.first && first_void) && cfg_enable[6] &&
+          if (dispatch_ready && !dispatch_abort && job_open && !(s6.arg.first && first_void) && cfg_enable[6] &&
               cfg_port[6] == s6.arg.port + 3'd1 &&
               dispatch_found && (s6.arg.first ? first_open[s6.arg.port] : cont_open[s6.arg.port])) begin
             flags_next.in_flight = 1'b1;
@@ -1290,10 +1343,18 @@ module session_engine
           end
         end
 
-    // withdrawn hand-offs
+    // withdrawn hand-offs, from the queue entry that holds the slot
     for (int entry = 0; entry < SLOT_ENTRIES; entry++)
-      if (drop_withdraw[entry])
-        handoff_valid_next[entry / SLOTS * 2 + int'(slot_first[entry])] = 1'b0;
+      if (drop_withdraw[entry]) begin
+        if (handoff_hit[entry])
+          handoff_valid_next[handoff_index] = 1'b0;
+        if (slot_first[entry])
+          handoff_valid_next[entry / SLOTS * 4 + 2] = 1'b0;
+        for (int index = 0; index < 2; index++)
+          if (!slot_first[entry] && handoff_valid_q[entry / SLOTS * 4 + index] &&
+              queue_slot[entry / SLOTS * 4 + index] == SLOT_W'(entry % SLOTS))
+            handoff_valid_next[entry / SLOTS * 4 + index] = 1'b0;
+      end
 
     // slot table, one entry at a time, from the decision above
     for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
@@ -1488,12 +1549,19 @@ module session_engine
     end
   end
 
-  // The hand-off queue is distributed RAM with one read port per port, addressed by the port and by
-  // whether its first-frame entry is waiting.
+  // Each port's hand-off queue is a distributed RAM of its own, addressed by the entry that it presents.
+  for (genvar port = 0; port < CLIENT_PORTS; port++) begin : g_handoff_queue
+    tx_desc_t queue [4];
+
+    always_ff @(posedge clk)
+      if (handoff_open && handoff_tag.port == 3'(port))
+        queue[handoff_index[1:0]] <= handoff_desc;
+
+    assign handoff_presented[port] = queue[presented[port]];
+  end
+
   always_ff @(posedge clk) begin
-    if (handoff_open)
-      handoff_queue[int'(handoff_tag.port) * 2 + int'(handoff_tag.first)] <= handoff_desc;
-    for (int index = 0; index < 2 * CLIENT_PORTS; index++)
+    for (int index = 0; index < 4 * CLIENT_PORTS; index++)
       if (handoff_write[index])
         queue_slot[index] <= handoff_tag.slot;
     if (job_load)
@@ -1507,10 +1575,13 @@ module session_engine
   // port outputs
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
-      txd_valid[port] = tx_up && tx_serving && |handoff_valid_q[port * 2 +: 2];
-      txd[port]       = handoff_queue[port * 2 + int'(handoff_valid_q[port * 2 + 1])];
+      txd_valid[port] = tx_up && tx_serving && |handoff_valid_q[port * 4 +: 3];
+      txd[port]       = handoff_presented[port];
       txx_valid[port] = tx_up && tx_serving && |cancel_request[port * SLOTS +: SLOTS];
-      txx_slot[port]  = cancel_request[port * SLOTS] ? 2'd0 : cancel_request[port * SLOTS + 1] ? 2'd1 : 2'd2;
+      txx_slot[port]  = '0;
+      for (int slot = SLOTS - 1; slot >= 0; slot--)
+        if (cancel_request[port * SLOTS + slot])
+          txx_slot[port] = SLOT_W'(slot);
     end
   end
 

@@ -24,6 +24,7 @@ module session_scheduler
   input  logic [CLIENT_PORTS-1:0] first_open,
   input  logic [CLIENT_PORTS-1:0] cont_open,
   input  logic                    allow,
+  output logic [CLIENT_PORTS-1:0] first_waiting,
 
   output logic                    proposal_valid,
   output logic [SESSION_W-1:0]    proposal_session,
@@ -467,10 +468,73 @@ module session_scheduler
   always_ff @(posedge clk)
     word_bits <= search_collided ? search_written : search_rdata;
 
+  // continuation dispatches still in the pipeline
+  // The search for the next frame starts as soon as a continuation's dispatch is taken. The sessions of up to
+  // two such dispatches are masked out of the word searched until two cycles after the dispatch retires in
+  // S7, when a word read after its bitmap update reaches the search. A first-frame dispatch still waits for
+  // its own retire, behind the continuation dispatches taken before it.
+  localparam int OUTSTANDING = 2;
+
+  logic [OUTSTANDING-1:0]                out_valid;
+  logic [2:0]                            out_port    [OUTSTANDING];
+  logic [SESSION_W-1:0]                  out_session [OUTSTANDING];
+  logic [1:0]                            unretired;
+  logic [1:0]                            ahead;
+  logic [1:0]                            retire_late;
+  logic                                  cont_taken;
+  logic                                  cont_retire;
+  logic [31:0]                           exclude;
+
+  assign cont_taken  = state == SEARCH_PROPOSE && proposal_taken && !chosen_first;
+  assign cont_retire = retire && !(state == SEARCH_WAIT && ahead == '0);
+
+  // The port room that a choice reads shows a taken dispatch two cycles after the take, so no choice is made
+  // in the cycle after one.
+  logic just_taken;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) just_taken <= 1'b0;
+    else        just_taken <= cont_taken;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      out_valid   <= '0;
+      unretired   <= '0;
+      retire_late <= '0;
+    end else begin
+      logic [OUTSTANDING-1:0] valid;
+      valid = out_valid;
+      if (retire_late[1]) begin
+        valid = valid >> 1;
+        out_port[0]    <= out_port[1];
+        out_session[0] <= out_session[1];
+      end
+      if (cont_taken) begin
+        out_port[valid[0] ? 1 : 0]    <= chosen_port;
+        out_session[valid[0] ? 1 : 0] <= {chosen_word, chosen_bit};
+        valid[valid[0] ? 1 : 0] = 1'b1;
+      end
+      out_valid   <= valid;
+      unretired   <= unretired + 2'(cont_taken) - 2'(cont_retire);
+      retire_late <= {retire_late[0], cont_retire};
+    end
+
+  always_ff @(posedge clk) begin
+    logic [31:0] mask;
+    mask = '0;
+    for (int index = 0; index < OUTSTANDING; index++) begin
+      logic [SESSION_W-1:0] session;
+      session = out_session[index];
+      if (out_valid[index] && out_port[index] == chosen_port && session[9:5] == chosen_word)
+        mask[session[4:0]] = 1'b1;
+    end
+    exclude <= mask;
+  end
+
   always_comb begin
     word_summary = summary_cont[chosen_port];
-    bit_lowest   = lowest(word_bits);
-    bit_above    = lowest(word_bits & above_mask);
+    bit_lowest   = lowest(word_bits & ~exclude);
+    bit_above    = lowest(word_bits & ~exclude & above_mask);
   end
 
   // the next word and the mask above the last bit are found while the current word is read
@@ -482,7 +546,7 @@ module session_scheduler
   always_comb begin
     search_re    = 1'b0;
     search_raddr = {chosen_port, chosen_word};
-    if (state == SEARCH_IDLE && allow && pick_found && !pick_first) begin
+    if (state == SEARCH_IDLE && allow && pick_found && !pick_first && !just_taken && !out_valid[1]) begin
       search_re    = 1'b1;
       search_raddr = {pick_port, last_word[pick_port]};
     end else if (state == SEARCH_CURRENT && bit_above[5] && !next_word[5] && next_word[4:0] != chosen_word) begin
@@ -498,12 +562,13 @@ module session_scheduler
       chosen_port  <= '0;
       chosen_word  <= '0;
       chosen_bit   <= '0;
+      ahead        <= '0;
       for (int class_index = 0; class_index < 2; class_index++)
         port_above[class_index] <= '0;
     end else begin
       case (state)
         SEARCH_IDLE:
-          if (allow && pick_found) begin
+          if (allow && pick_found && !just_taken && (pick_first || !out_valid[1])) begin
             chosen_first <= pick_first;
             chosen_port  <= pick_port;
             if (pick_first) begin
@@ -547,10 +612,16 @@ module session_scheduler
           if (proposal_taken) begin
             for (int port = 0; port < CLIENT_PORTS; port++)
               port_above[chosen_first][port] <= port > int'(chosen_port);
-            state <= SEARCH_WAIT;
+            ahead <= unretired - 2'(cont_retire);
+            if (chosen_first)
+              state <= SEARCH_WAIT;
+            else
+              state <= SEARCH_IDLE;
           end
         SEARCH_WAIT:
-          if (retire)
+          if (retire && ahead != '0)
+            ahead <= ahead - 2'd1;
+          else if (retire)
             state <= SEARCH_IDLE;
         default: state <= SEARCH_IDLE;
       endcase
@@ -585,6 +656,8 @@ module session_scheduler
     else if (void_now)             first_void <= 1'b1;
   end
 
+  // a first frame waits for dispatch while its port's list holds a session or an operation is on its way to it
+  assign first_waiting    = list_filled | ~list_quiet;
   assign proposal_valid   = state == SEARCH_PROPOSE;
   assign proposal_session = {chosen_word, chosen_bit};
   assign proposal_port    = chosen_port;

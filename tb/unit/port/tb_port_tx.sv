@@ -685,11 +685,16 @@ module tb_port_tx;
       bit busy;
       busy = 1'b0;
       case (port_index)
-        0: busy = g_port[0].slot_busy[0] || g_port[0].slot_busy[1] || g_port[0].slot_busy[2];
-        1: busy = g_port[1].slot_busy[0] || g_port[1].slot_busy[1] || g_port[1].slot_busy[2];
-        2: busy = g_port[2].slot_busy[0] || g_port[2].slot_busy[1] || g_port[2].slot_busy[2];
-        3: busy = g_port[3].slot_busy[0] || g_port[3].slot_busy[1] || g_port[3].slot_busy[2];
-        4: busy = g_port[4].slot_busy[0] || g_port[4].slot_busy[1] || g_port[4].slot_busy[2];
+        0: busy = g_port[0].slot_busy[0] || g_port[0].slot_busy[1] || g_port[0].slot_busy[2] ||
+                   g_port[0].slot_busy[3];
+        1: busy = g_port[1].slot_busy[0] || g_port[1].slot_busy[1] || g_port[1].slot_busy[2] ||
+                   g_port[1].slot_busy[3];
+        2: busy = g_port[2].slot_busy[0] || g_port[2].slot_busy[1] || g_port[2].slot_busy[2] ||
+                   g_port[2].slot_busy[3];
+        3: busy = g_port[3].slot_busy[0] || g_port[3].slot_busy[1] || g_port[3].slot_busy[2] ||
+                   g_port[3].slot_busy[3];
+        4: busy = g_port[4].slot_busy[0] || g_port[4].slot_busy[1] || g_port[4].slot_busy[2] ||
+                   g_port[4].slot_busy[3];
         default: busy = 1'b0;
       endcase
       if (!busy)
@@ -843,6 +848,45 @@ module tb_port_tx;
   real saturation_start;
   real short_handed;
   real released;
+  real first_wire_ns;
+  localparam real SHORT_FIRST_NS = (300.0 + 24.0) * 8.0;
+  bit  arm_negative;
+  bit  counting_negative;
+  int  negative_cycles;
+
+  // cycles with the cap level negative while port 1 has a first frame ready, from its next raise on
+  initial begin
+    arm_negative = 1'b0;
+    counting_negative = 1'b0;
+    negative_cycles = 0;
+  end
+
+  // the end of port 1's hold of a watched session
+  int  watched_session = -1;
+  bit  watched_live = 1'b0;
+  real watched_end;
+
+  always @(posedge clk_tx) begin
+    bit live;
+    live = 1'b0;
+    for (int e = 0; e < 4; e++)
+      if (g_port[0].u_port.g_tx.u_tx.hold_live[e] && int'(g_port[0].u_port.g_tx.u_tx.hold_session[e]) == watched_session)
+        live = 1'b1;
+    if (watched_live && !live)
+      watched_end = $realtime;
+    watched_live = live;
+  end
+
+  always @(posedge clk_tx) begin
+    if (arm_negative && g_port[0].u_port.g_tx.u_tx.raise_now) begin
+      arm_negative = 1'b0;
+      counting_negative = 1'b1;
+    end
+    if (counting_negative && g_port[0].u_port.g_tx.u_tx.start)
+      counting_negative = 1'b0;
+    if (counting_negative && u_cap.negative && g_port[0].u_port.g_tx.u_tx.first_ready != '0)
+      negative_cycles++;
+  end
   int  bad_lengths[5] = '{0, 40, 61, 1515, 2047};
 
   initial begin
@@ -1005,6 +1049,8 @@ module tb_port_tx;
     if (g_port[0].serial_start_time[serial] > short_handed + 500.0)
       fail("hold", "short continuation was held");
 
+    // A first frame of 300 bytes stops the clock of every hold of the port for its wire time and gap, so the
+    // deadlines below lie that much later.
     // a first frame ends the hold of its own session
     send_request(SERVER_UDP, 300);
     g_port[0].hand(2, 300, 1'b1, now_us, 300);
@@ -1018,7 +1064,7 @@ module tb_port_tx;
     g_port[0].hand(2, 300, 1'b1, now_us, 301);
     g_port[0].hand(0, 1514, 1'b0, now_us);
     settle(0, 30_000.0);
-    expect_start(0, request_header_time + 10_000.0, request_header_time + 10_500.0,
+    expect_start(0, request_header_time + 10_000.0 + SHORT_FIRST_NS, request_header_time + 10_500.0 + SHORT_FIRST_NS,
                  "long continuation behind the newer of two holds of the first frame's session");
 
     // a hold raised after the first frame was taken belongs to a later request and stays
@@ -1029,7 +1075,7 @@ module tb_port_tx;
     settle(0, 30_000.0);
     if (started_at(2) < request_end_time)
       fail("hold", "first frame of session 303 started before the later request ended");
-    expect_start(0, request_header_time + 10_000.0, request_header_time + 10_500.0,
+    expect_start(0, request_header_time + 10_000.0 + SHORT_FIRST_NS, request_header_time + 10_500.0 + SHORT_FIRST_NS,
                  "long continuation behind a later request of the first frame's session");
 
     // two first frames start in the order in which they were taken
@@ -1045,7 +1091,7 @@ module tb_port_tx;
     g_port[0].hand(2, 300, 1'b1, now_us, 302);
     g_port[0].hand(0, 1514, 1'b0, now_us);
     settle(0, 30_000.0);
-    expect_start(0, request_header_time + 10_000.0, request_header_time + 10_500.0,
+    expect_start(0, request_header_time + 10_000.0 + SHORT_FIRST_NS, request_header_time + 10_500.0 + SHORT_FIRST_NS,
                  "long continuation behind the hold of another session");
 
     // a continuation that would end after the deadline waits for it
@@ -1054,6 +1100,41 @@ module tb_port_tx;
     settle(0, 30_000.0);
     expect_start(0, request_header_time + 10_000.0, request_header_time + 10_500.0,
                  "continuation that ends after the deadline");
+
+    // The hold's clock stops while a first frame of the port is on the wire with its gap, so a long
+    // continuation waits beside a first frame of another session for 10 us of the hold's own time.
+    send_request(SERVER_UDP, 306);
+    g_port[0].hand(2, 1514, 1'b1, now_us, 307);
+    g_port[0].hand(0, 1514, 1'b0, now_us);
+    settle(0, 40_000.0);
+    first_wire_ns = (1514.0 + 24.0) * 8.0;
+    $display("hold: long continuation at %0.0f ns after the request header, behind a first frame of %0.0f ns",
+             started_at(0) - request_header_time, first_wire_ns);
+    expect_start(0, request_header_time + 10_000.0 + first_wire_ns, request_header_time + 10_500.0 + first_wire_ns,
+                 "long continuation beside a first frame of another session");
+
+    // A hold raised while a frame is on the wire counts from the end of that frame's gap.
+    g_port[0].hand(0, 1514, 1'b0, now_us);
+    wait (g_port[0].in_frame);
+    #2000;
+    send_request(SERVER_UDP, 309);
+    g_port[0].hand(1, 1514, 1'b0, now_us);
+    settle(0, 60_000.0);
+    first_wire_ns = started_at(0) + (1514.0 + 24.0) * 8.0;
+    $display("hold: long continuation at %0.0f ns after the end of the frame under way at the request",
+             started_at(1) - first_wire_ns);
+    expect_start(1, first_wire_ns + 9_900.0, first_wire_ns + 10_600.0,
+                 "long continuation behind a hold raised during a frame on the wire");
+
+    // of two continuations, the one taken first starts first, whatever their slots
+    g_port[0].hand(1, 1514, 1'b0, now_us);
+    wait (g_port[0].in_frame);
+    g_port[0].hand(3, 200, 1'b0, now_us);
+    g_port[0].hand(0, 200, 1'b0, now_us);
+    settle(0, 30_000.0);
+    if (!(started_at(3) < started_at(0)))
+      fail("order", $sformatf("continuation taken second started at %0.0f ns, the one taken first at %0.0f ns",
+                              started_at(0), started_at(3)));
 
     // a continuation waits while its own session has a hold, here until the release
     send_request(SERVER_UDP, 310);
@@ -1139,6 +1220,35 @@ module tb_port_tx;
     g_port[0].hand(0, 1514, 1'b0, now_us);
     settle(0, 30_000.0);
     expect_start(0, 0.0, short_handed + 5_000.0, "long continuation after a core reset");
+
+    // The hold's clock stops while a first frame of the port waits for the cap with the level negative, here
+    // kept negative by the four other ports, and while that frame is on the wire.
+    idle_ports = 1'b1;
+    saturating = 1'b1;
+    #5000;
+    negative_cycles = 0;
+    arm_negative = 1'b1;
+    watched_session = 308;
+    watched_end = 0.0;
+    send_request(SERVER_UDP, 308);
+    g_port[0].hand(0, 1514, 1'b0, now_us);
+    g_port[0].hand(2, 300, 1'b1, now_us, 307);
+    #15_000;
+    saturating = 1'b0;
+    settle(0, 60_000.0);
+    for (int p = 1; p < CLIENT_PORTS; p++)
+      settle(p, 60_000.0);
+    idle_ports = 1'b0;
+    $display("hold: ended %0.0f ns after its raise, with %0d ns of negative level behind a first frame",
+             watched_end - g_port[0].raise_time, negative_cycles * 8);
+    if (watched_end < g_port[0].raise_time + 10_000.0 + SHORT_FIRST_NS + 8.0 * negative_cycles - 50.0 ||
+        watched_end > g_port[0].raise_time + 10_000.0 + SHORT_FIRST_NS + 8.0 * negative_cycles + 100.0)
+      fail("hold", $sformatf("hold ended %0.0f ns after its raise, expected 10 us plus %0.0f ns", watched_end -
+                             g_port[0].raise_time, SHORT_FIRST_NS + 8.0 * negative_cycles));
+    expect_start(0, watched_end, request_header_time + 60_000.0,
+                 "long continuation behind a first frame that waits for the cap");
+    if (negative_cycles < 50)
+      fail("hold", "the first frame did not wait for the cap");
 
     // descriptors outside 62 to 1,514 bytes are answered as cancelled
     foreach (bad_lengths[i]) begin

@@ -1166,3 +1166,72 @@
     if (answered[84] != 40010)
       fail($sformatf("%0d sequence numbers of session 84 answered after the rewind, expected 40010", answered[84]));
   endtask
+
+  // a first frame whose session is replaced while it is built gives up the port's first-frame turn at once
+  task automatic case_stale_turn();
+    int sessions [3];
+    sessions = '{300, 301, 302};
+    for (int index = 0; index < 3; index++)
+      provision_ok(sessions[index], 4, 1472, 65535, 20000);
+    build_cycles = 600;
+    for (int index = 0; index < 3; index++)
+      start_range(4, sessions[index], 1, 1000 * (index + 1), 1);
+    while (first_job_cycle[sessions[0]] < 0)
+      @(negedge clk);
+    run_us(2);
+    first_job_cycle[sessions[0]] = -1;
+    first_start_us[sessions[0]]  = -1;
+    start_range(4, sessions[0], 2, 5000, 1);
+    while (request_count[3] != 0)
+      @(negedge clk);
+    run_us(2);
+    if (first_job_cycle[sessions[1]] < 0)
+      fail($sformatf("first frame of session %0d not dispatched within 2 us of the replacing request",
+                     sessions[1]));
+    else if (first_job_cycle[sessions[1]] - accept_cycle[sessions[0]] > 40)
+      fail($sformatf("first frame of session %0d dispatched %0d cycles after the replacing request",
+                     sessions[1], first_job_cycle[sessions[1]] - accept_cycle[sessions[0]]));
+    run_us(100);
+    for (int index = 0; index < 3; index++)
+      if (first_start_us[sessions[index]] < 0 || !covered(sessions[index]))
+        fail($sformatf("range of session %0d not served", sessions[index]));
+    if (first_start_rank[sessions[2]] <= first_start_rank[sessions[1]] ||
+        first_start_rank[sessions[0]] <= first_start_rank[sessions[2]])
+      fail("first frames did not start in the order of their requests");
+    if (late_frames[sessions[0]] != 0)
+      fail("the replaced first frame started");
+  endtask
+
+  // no continuation is dispatched on a port while a first frame of the port waits for dispatch
+  task automatic case_first_slot();
+    int sessions [3];
+    sessions = '{311, 312, 313};
+    cfg.max_feed_payload = 11'd100;
+    provision_ok(310, 3, 150, 65535, 20000);
+    for (int index = 0; index < 3; index++)
+      provision_ok(sessions[index], 3, 1472, 65535, 20000);
+    record_bytes = 100;
+    build_cycles = 200;
+    start_range(3, 310, 1, 100, 30);
+    while (started_frames[310] < 2)
+      @(negedge clk);
+    for (int index = 0; index < 3; index++)
+      start_range(3, sessions[index], 1, 1000 * (index + 1), 1);
+    run_us(200);
+    for (int index = 1; index < 3; index++) begin
+      if (first_job_cycle[sessions[index]] < 0) begin
+        fail($sformatf("first frame of session %0d never dispatched", sessions[index]));
+        continue;
+      end
+      for (int job = 0; job < cont_job_cycle.size(); job++)
+        if (cont_job_port[job] == 3 && cont_job_cycle[job] > accept_cycle[sessions[index]] + 12 &&
+            cont_job_cycle[job] < first_job_cycle[sessions[index]])
+          fail($sformatf("continuation dispatched %0d cycles after the request of session %0d, whose first frame waited",
+                         cont_job_cycle[job] - accept_cycle[sessions[index]], sessions[index]));
+    end
+    for (int index = 0; index < 3; index++)
+      if (first_start_us[sessions[index]] < 0 || !covered(sessions[index]))
+        fail($sformatf("range of session %0d not served", sessions[index]));
+    if (!covered(310))
+      fail("the continuations of session 310 were not all sent");
+  endtask

@@ -217,11 +217,11 @@ module session_engine_tb;
   logic   reader_stall [8];
 
   // contents of each port slot as the reader left it
-  int     slot_session  [5][3];
-  int     slot_request  [5][3];
-  longint slot_seq      [5][3];
-  int     slot_records  [5][3];
-  bit     slot_first    [5][3];
+  int     slot_session  [5][SLOTS];
+  int     slot_request  [5][SLOTS];
+  longint slot_seq      [5][SLOTS];
+  int     slot_records  [5][SLOTS];
+  bit     slot_first    [5][SLOTS];
 
   always_comb
     for (int index = 0; index < 8; index++) begin
@@ -231,13 +231,13 @@ module session_engine_tb;
     end
 
   // port stand-ins
-  int       port_slot_state [5][3];
-  int       port_slot_owner [5][3];
-  bit       port_slot_first [5][3];
-  int       port_slot_len   [5][3];
-  logic [23:0] port_slot_earliest [5][3];
-  longint   port_slot_time  [5][3];
-  bit       port_slot_force [5][3];
+  int       port_slot_state [5][SLOTS];
+  int       port_slot_owner [5][SLOTS];
+  bit       port_slot_first [5][SLOTS];
+  int       port_slot_len   [5][SLOTS];
+  logic [23:0] port_slot_earliest [5][SLOTS];
+  longint   port_slot_time  [5][SLOTS];
+  bit       port_slot_force [5][SLOTS];
   longint   line_until      [5];
   int       line_slot       [5];
   bit       port_hold       [5];
@@ -278,6 +278,8 @@ module session_engine_tb;
   longint    first_job_cycle [MAX_SESSIONS];
   int        first_job_rank  [MAX_SESSIONS];
   int        jobs_taken;
+  longint    cont_job_cycle [$];
+  int        cont_job_port  [$];
   longint    first_start_us  [MAX_SESSIONS];
   int        first_start_rank [MAX_SESSIONS];
   int        starts_taken;
@@ -370,15 +372,22 @@ module session_engine_tb;
       for (int index = 0; index < 8; index++) begin
         if (at_job_valid[index] && at_job_ready[index]) begin
           job_t   taken;
+          job_t   building;
           int     port;
           int     slot;
           taken = at_job[index];
           port  = int'(taken.port) - 1;
           slot  = int'(taken.slot);
-          if (port < 0 || port > 4 || slot > 2)
+          if (port < 0 || port > 4 || slot >= SLOTS)
             fail($sformatf("job names port %0d slot %0d", taken.port, taken.slot));
           else if (port_slot_state[port][slot] != 0)
             fail($sformatf("job for session %0d names busy slot %0d of port %0d", taken.session, slot, port + 1));
+          for (int other = 0; other < 8; other++) begin
+            building = reader_job[other];
+            if (other != index && reader_busy[other] && building.port == taken.port && building.slot == taken.slot)
+              fail($sformatf("job for session %0d names slot %0d of port %0d, which reader %0d still builds",
+                             taken.session, slot, port + 1, other));
+          end
           if (int'(taken.port) != model_port[taken.session])
             fail($sformatf("job for session %0d on port %0d", taken.session, taken.port));
           if (int'(taken.request_id) == current_request[taken.session] &&
@@ -395,6 +404,10 @@ module session_engine_tb;
           if (!taken.first && taken.budget != 0)
             fail($sformatf("continuation job of session %0d carries budget %0d", taken.session, taken.budget));
           jobs_taken++;
+          if (!taken.first) begin
+            cont_job_cycle.push_back(at_cycle);
+            cont_job_port.push_back(port + 1);
+          end
           if (taken.first && first_job_cycle[taken.session] < 0) begin
             first_job_cycle[taken.session] = at_cycle;
             first_job_rank[taken.session]  = jobs_taken;
@@ -454,7 +467,7 @@ module session_engine_tb;
       // ports
       for (int port = 0; port < 5; port++) begin
         if (!at_tx_up) begin
-          for (int slot = 0; slot < 3; slot++) begin
+          for (int slot = 0; slot < SLOTS; slot++) begin
             port_slot_state[port][slot] = 0;
             port_slot_force[port][slot] = 1'b0;
           end
@@ -526,7 +539,7 @@ module session_engine_tb;
           if (line_slot[port] < 0 && !port_hold[port]) begin
             int pick;
             pick = -1;
-            for (int slot = 0; slot < 3; slot++)
+            for (int slot = 0; slot < SLOTS; slot++)
               if (port_slot_state[port][slot] == 1 &&
                   (ignore_earliest || $signed(at_now - port_slot_earliest[port][slot]) >= 0) &&
                   (pick < 0 || port_slot_first[port][slot] && !port_slot_first[port][pick] ||
@@ -721,7 +734,7 @@ module session_engine_tb;
       reader_done[index]  = '0;
     end
     for (int port = 0; port < 5; port++) begin
-      for (int slot = 0; slot < 3; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         port_slot_state[port][slot] = 0;
         port_slot_force[port][slot] = 1'b0;
         slot_session[port][slot]    = -1;
@@ -771,6 +784,8 @@ module session_engine_tb;
     else if (test_name == "ordervoid")     case_order_void();
     else if (test_name == "ordercollide")  case_order_collide();
     else if (test_name == "carry")      case_carry();
+    else if (test_name == "staleturn")  case_stale_turn();
+    else if (test_name == "firstslot")  case_first_slot();
     else                                fail($sformatf("unknown test %s", test_name));
 
     if (expected_events.size() != 0)
