@@ -79,6 +79,33 @@ On 40dc440 the same run with the 4 us allowance of 1d5c9e4 (ASIC form, 1,597 s) 
 byte for byte to that of the 7 us allowance. Every bucket holds far more than a frame at the cap, so the due
 test never decides here. `long_pacing` shows the allowance at work.
 
+## Two continuations per port
+
+At 2d21ee6 each port has four TX slots and two continuations between dispatch and start (specification, section
+TX slots), and the run passes every checker group on the ASIC form, the throughput check included. It was run
+with `make long-asic`'s rule for this scenario in the main checkout (`build/long/asic/long_full/report.md`).
+
+| figure | cf17b8d | 2d21ee6 |
+|---|---|---|
+| egress, 10.175 to 87.175 ms | 3.869 Gb/s | 3.921 Gb/s (98.0% of the cap) |
+| cap at its ceiling | 3.30% | 1.98% |
+| all five ports on the wire | 0.87% | 1.00% |
+| every idle port held for a first frame | 1.22% | 0.80% |
+| a port idle and not held | 1.21% | 0.18% |
+| largest cap window | 51,479 bytes | 51,511 bytes (bound 51,538) |
+| worst first-frame latency | 3.782 us counted | 3.000 us counted over 7,999 qualifying requests |
+| continuations, dispatch to hand-off | mean 4.75 us | mean 4.76 us, longest 16.82 us |
+| wall time | 1,568 s | 1,797 s |
+
+```
+| egress | 3.921 Gb/s from 10175.000 to 87175.000 us, 98.0% of the cap |
+PASS: long_full on the asic form
+15 passed, 0 failed
+```
+
+The time with a port idle and not held fell from 1.21% to 0.18%, of which 0.15% is a port whose continuation is
+ready and waits for its earliest start. The FPGA form was not run at 2d21ee6.
+
 ## Not run
 
 The FPGA form of cf17b8d had not finished, and the netlist was not run with this scenario. Only seed 1 of the

@@ -51,3 +51,19 @@ Only the runs in the table were made. The RTL of d91dd42, which adds the order o
 lists merged at 2f469ac were not timed out of context. Nothing was placed and routed in full, so the whole design's area,
 clk_core and clk_tx with the floorplan are not known, and the place-and-route sign-off of run record Place and
 route 19 no longer applies to this RTL. `long_full` was not run.
+
+## At 2d21ee6
+
+The merged RTL of 2d21ee6 (the first-frame lists, the count of dispatches in the pipeline, the order of a port's
+two continuations, the sequence carry and the clock gates on top of the runs above) was timed again in the same
+way, the session engine on seeds 1 and 2 and the TX side on seed 1.
+
+| unit | TRELLIS_COMB placed | TRELLIS_FF | Fmax seed 1 | Fmax seed 2 | goal |
+|---|---|---|---|---|---|
+| session engine | 10,306 | 4,865 | 69.49 MHz | 66.17 MHz | 66.7 MHz |
+| TX side (`port_block`) | 18,386 | not read | 134.52 MHz | not run | 166.7 MHz |
+
+The session engine misses its goal on seed 2, on a path through the slot table's recovery and hand-off flags
+(`recover_hit` into `slot_handed_next`), and meets it on seed 1. The TX side's worst path starts in port 2's
+first-slot choice, the part of `port_tx` that limited it before. Neither unit has a third of margin, and the
+whole design has not been placed and routed.

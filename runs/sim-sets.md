@@ -141,3 +141,24 @@ sweeps (48 of 49 and 140 of 145 steps on ports 1 and 3), `first_burst` fails the
 15.392 us) and `first_burst_refill` the first-frame order on both forms. The SRAM and TX domain resets now
 follow a request two core cycles later than before, which no figure shows; the five domain reset scenarios
 pass on both forms.
+
+## 2d21ee6
+
+The five sets and `make sim-dispatch`'s `first_order_discard` ran at 2d21ee6 (the first-frame lists, four TX
+slots with two continuations per port, the hold clock, the stale first frame's turn, the sequence carry, the ECC
+count rule and the clock gates) in one build folder of the main checkout, with `make -k -j4` for `sim-reset`,
+`sim-closure`, `sim-burst` and `sim-lead` and `make -k -j2` for `sim-host`, beside CI and unit runs.
+
+| set | ASIC form | FPGA form |
+|---|---|---|
+| `sim-reset` | all five pass | all five pass |
+| `sim-host` | all five pass, `trace_wrap` included | all five pass, `trace_wrap` included |
+| `sim-lead` | pass: 5.557, 5.708 and 5.612 us (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`) | pass: 6.017, 6.016 and 5.936 us |
+| `sim-closure` | all four pass | `replace_round_trip` and `cap_slot_refill` pass; `hold_phase` 47 of 49 and `hold_phase_full` 137 of 145 phase sweep steps on ports 1 and 3 |
+| `sim-burst` | all four pass; `first_burst` 9.769 us, `first_burst_ports` 5.240 us, `first_burst_refill` 1.692 us counted | `first_burst` fails, 13 of 120 requests over 10 us, the longest 14.456 us; `first_burst_ports` (8.968 us), `first_burst_refill` (1.696 us) and `early_end` pass |
+| `first_order_discard` | fails, B 11.972 us counted | fails, B 12.136 us counted |
+
+Against c385a96, `first_burst` now passes on the ASIC form (10.784 us before) and has 13 rather than 15 late
+requests on the FPGA form, and `first_burst_refill` passes on both forms, now that the first-frame order is kept
+for every number of waiting first frames and judged for every request. The read lead waits grew by 8 to 24 ns
+and the FPGA form's phase sweeps lost one and three steps (known issue 29). Neither change was analysed.
