@@ -20,7 +20,7 @@ LPF := fpga/retx.lpf
 
 # first-frame order under replacing requests and after a queue overflow, the 10 us rule with discarded first
 # frames and with a hold that ends before its first frame is ready, and egress at the cap with one-record
-# datagrams, on both forms; first_order_discard misses the 10 us rule (known issue 7), so CI leaves it out
+# datagrams, on both forms; first_order_discard misses the 10 us rule (README known issue 28), so CI leaves it out
 DISPATCH_CASES := first_order_replace first_order_rerequest first_order_in_flight first_order_overflow \
   first_order_discard latency_hold_expiry egress_small
 DISPATCH_CI_CASES := $(filter-out first_order_discard,$(DISPATCH_CASES))
