@@ -48,6 +48,8 @@
     for (int port = 0; port < 5; port++)
       if (started_frames[35 + port] == 0)
         fail($sformatf("slow session %0d never sent", 35 + port));
+    if (due_judged == 0)
+      fail("no continuation was judged by the due rule");
   endtask
 
   // first frames ahead of continuations
@@ -300,7 +302,7 @@
     run_us(300);
     @(negedge clk);
     tx_up        = 1'b0;
-    budget_exact = 1'b0;
+    bucket_exact = 1'b0;
     run_us(20);
     @(negedge clk);
     tx_up = 1'b1;
@@ -467,7 +469,7 @@
     run_us(5);
     @(negedge clk);
     tx_up        = 1'b0;
-    budget_exact = 1'b0;
+    bucket_exact = 1'b0;
     repeat (3) @(negedge clk);
     tx_up = 1'b1;
     for (int port = 0; port < 5; port++)
@@ -512,7 +514,7 @@
     run_us(5);
     @(negedge clk);
     tx_up        = 1'b0;
-    budget_exact = 1'b0;
+    bucket_exact = 1'b0;
     run_us(20);
     @(negedge clk);
     tx_up        = 1'b1;
@@ -935,7 +937,7 @@
       order_dispatch[session] = 0;
     @(negedge clk);
     tx_up        = 1'b0;
-    budget_exact = 1'b0;
+    bucket_exact = 1'b0;
     run_us(20);
     @(negedge clk);
     tx_up        = 1'b1;
@@ -1152,7 +1154,7 @@
     recovered_before = longint'(counters[13]);
     @(negedge clk);
     tx_up        = 1'b0;
-    budget_exact = 1'b0;
+    bucket_exact = 1'b0;
     run_us(20);
     @(negedge clk);
     tx_up        = 1'b1;

@@ -44,7 +44,7 @@ module session_engine_tb;
   int    build_cycles;
   bit    ignore_earliest;
   bit    race_mode;
-  bit    budget_exact;
+  bit    bucket_exact;
   longint missing_from;
   longint missing_to;
   longint missing_limit;
@@ -205,6 +205,19 @@ module session_engine_tb;
     return level / 256 > 2047 ? 2047 : int'(level / 256);
   endfunction
 
+  // due rule at a continuation's dispatch, with the refill over the build allowance of 7 us and the
+  // wire bytes of a frame at the size limit (headers 42, FCS 4, preamble and gap 20)
+  function automatic bit due_at(input int session, input longint at_us);
+    longint level;
+    level = model_level[session];
+    if (at_us > model_last[session]) begin
+      level = level + model_rate[session] * (at_us - model_last[session]);
+      if (level > model_depth[session] * 256)
+        level = model_depth[session] * 256;
+    end
+    return level + model_rate[session] * 7 >= longint'(model_size_limit[session] + 66) * 256;
+  endfunction
+
   // hold releases seen per session
   int release_count [MAX_SESSIONS];
   int release_port  [MAX_SESSIONS];
@@ -215,6 +228,8 @@ module session_engine_tb;
   job_t   reader_job   [8];
   done_t  reader_done  [8];
   logic   reader_stall [8];
+  bit     job_offered  [8];
+  longint job_offer_us [8];
 
   // contents of each port slot as the reader left it
   int     slot_session  [5][SLOTS];
@@ -278,6 +293,7 @@ module session_engine_tb;
   longint    first_job_cycle [MAX_SESSIONS];
   int        first_job_rank  [MAX_SESSIONS];
   int        jobs_taken;
+  int        due_judged;
   longint    cont_job_cycle [$];
   int        cont_job_port  [$];
   longint    first_start_us  [MAX_SESSIONS];
@@ -370,6 +386,15 @@ module session_engine_tb;
 
       // readers
       for (int index = 0; index < 8; index++) begin
+        // The microsecond at which a job is first offered is the earliest that the bench sees after its
+        // dispatch decision. The level only rises until the session's next start, so a session that was
+        // due at the decision is still due then.
+        if (at_job_valid[index] && !job_offered[index]) begin
+          job_offered[index]  = 1'b1;
+          job_offer_us[index] = longint'(at_now);
+        end
+        if (!at_job_valid[index] || at_job_ready[index])
+          job_offered[index] = 1'b0;
         if (at_job_valid[index] && at_job_ready[index]) begin
           job_t   taken;
           job_t   building;
@@ -396,11 +421,18 @@ module session_engine_tb;
                longint'(taken.last_seq) != range_last[taken.session]))
             fail($sformatf("job for session %0d from seq %0d to %0d outside its range %0d to %0d", taken.session,
                            taken.next_seq, taken.last_seq, range_first[taken.session], range_last[taken.session]));
-          if (taken.first && budget_exact &&
+          // the bucket model stops matching once a TX reset has lost start events (bucket_exact)
+          if (taken.first && bucket_exact &&
               int'(taken.budget) != budget_at(taken.session, longint'(at_now)) &&
               int'(taken.budget) != budget_at(taken.session, longint'(at_now) - 1))
             fail($sformatf("first job of session %0d carries budget %0d, bucket holds %0d bytes",
                            taken.session, taken.budget, budget_at(taken.session, longint'(at_now))));
+          if (!taken.first && bucket_exact)
+            due_judged++;
+          if (!taken.first && bucket_exact && !due_at(taken.session, job_offer_us[index]))
+            fail($sformatf("continuation of session %0d dispatched at %0d us before it is due: %0d bytes, limit %0d",
+                           taken.session, job_offer_us[index], budget_at(taken.session, job_offer_us[index]),
+                           model_size_limit[taken.session]));
           if (!taken.first && taken.budget != 0)
             fail($sformatf("continuation job of session %0d carries budget %0d", taken.session, taken.budget));
           jobs_taken++;
@@ -686,13 +718,14 @@ module session_engine_tb;
     build_cycles    = 60;
     ignore_earliest = 1'b0;
     race_mode       = 1'b0;
-    budget_exact    = 1'b1;
+    bucket_exact    = 1'b1;
     missing_from    = 0;
     missing_to      = 0;
     missing_limit   = 64;
     too_large_seq   = -1;
     window_from     = 0;
     jobs_taken      = 0;
+    due_judged      = 0;
     starts_taken    = 0;
     window_to       = 0;
     if (!$value$plusargs("timeout_us=%d", timeout_us))
@@ -732,6 +765,7 @@ module session_engine_tb;
       reader_count[index] = 0;
       reader_stall[index] = 1'b0;
       reader_done[index]  = '0;
+      job_offered[index]  = 1'b0;
     end
     for (int port = 0; port < 5; port++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
