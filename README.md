@@ -77,7 +77,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 2d21ee6 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 2d21ee6 |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (all 27 cases pass in Verilator at 2d21ee6, and 41 of its 42 planted faults are caught, known issue 32), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (all 27 cases pass in Verilator and all 42 planted faults are caught at 2da9d10, which adds a check of the due rule at every continuation job; at 2d21ee6 the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 2d21ee6); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 64,067 TRELLIS_COMB (76%), 40,426 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 2d21ee6 (`make pack` in CI), against 61,196 and 39,454 at c385a96 (run record Place and route 19); the clock gates are enables with the same clock nets as before (1728e6b) |
@@ -326,10 +326,10 @@ come from `.ci/run` on a clean clone with an empty HOME.
     synchronizer samples on housekeeping edges in the chip form and on core edges on the FPGA form, a difference
     that the bench keeps out by changing MDIO data at falling MDC edges only. `tb/unit/platform/lint.sh`, which
     no target runs, fails on `reset_sync`'s `TREE` parameter.
-32. **Checks of the dispatch changes.** At 2d21ee6 the session engine bench's planted fault `due_ignored` (the
-    pacer's due test forced true) is not detected by its case `mixed`: with two continuations per port, a
-    continuation dispatched before it is due waits in its slot for its earliest start, which no check of the
-    bench judged. The bench's Icarus run was not repeated at 2d21ee6. The Murphi session model was not updated for the lists or
+32. **Checks of the dispatch changes.** The session bench's due check judges a continuation at the microsecond
+    in which its job is first offered, so a dispatch decided in the last cycle of a microsecond that was one
+    microsecond early would pass, and only the case `single` dispatches continuations at the boundary of the
+    rule. The bench's Icarus run was not repeated after 2d21ee6. The Murphi session model was not updated for the lists or
     the overlapped continuation search. The port script's full run reports the planted faults `cap_rogue` and
     `cap_priority` as "pattern not found", and `tb/unit/port/equal.sh` no longer applies, because `port_tx`'s
     behaviour changed.
