@@ -174,8 +174,11 @@ module session_engine
   // port and tx state
   // The ports' flags enter a register first, because the ports lie at the
   // edges of the die and the flags feed the parser and the dispatch tests.
+  // The dispatch tests see tx_up through the same register; only the
+  // hand-off and cancel outputs to the ports take it directly.
   logic [4:0] port_up_now;
   logic [4:0] port_up_q;
+  logic       tx_up_now;
   logic       tx_up_q;
   logic [4:0] drop_mask;
 
@@ -183,11 +186,13 @@ module session_engine
     if (!rst_n) begin
       port_up_now <= '0;
       port_up_q   <= '0;
+      tx_up_now   <= 1'b0;
       tx_up_q     <= 1'b0;
     end else begin
       port_up_now <= port_up;
       port_up_q   <= port_up_now;
-      tx_up_q     <= tx_up;
+      tx_up_now   <= tx_up;
+      tx_up_q     <= tx_up_now;
     end
   end
 
@@ -209,7 +214,7 @@ module session_engine
         recover_pending = 1'b1;
   end
 
-  wire tx_ok = tx_up && tx_up_q && !txdown_request && !txdown_in_pipe && !recover_pending;
+  wire tx_ok = tx_up_now && tx_up_q && !txdown_request && !txdown_in_pipe && !recover_pending;
 
   // Hand-offs and cancels wait for the end of the recovery as well as for tx_up, because a port that is
   // out of reset early could otherwise take a frame for a slot that the recovery then frees.
@@ -1564,7 +1569,10 @@ module session_engine
     for (int index = 0; index < 4 * CLIENT_PORTS; index++)
       if (handoff_write[index])
         queue_slot[index] <= handoff_tag.slot;
-    if (job_load)
+    // The job register takes every dispatch that reaches S6 while no job waits, committed or not, so that its
+    // enable does not wait for the dispatch decision. While job_open is high no job_valid bit is set, and a
+    // reader reads the register only with its job_valid.
+    if (job_open && s6.valid && s6.kind == OP_DISPATCH)
       job_register <= job_next;
   end
 
@@ -1664,7 +1672,7 @@ module session_engine
       end
 
       // tx down
-      if (tx_up_q && !tx_up)
+      if (tx_up_q && !tx_up_now)
         txdown_request <= 1'b1;
       else if (issued[OP_TX_DOWN])
         txdown_request <= 1'b0;
