@@ -22,7 +22,7 @@ LPF := fpga/retx.lpf
 # frames and with a hold that ends before its first frame is ready, and egress at the cap with one-record
 # datagrams, on both forms; first_order_discard misses the 10 us rule (README known issue 28), so CI leaves it out
 DISPATCH_CASES := first_order_replace first_order_rerequest first_order_in_flight first_order_overflow \
-  first_order_discard latency_hold_expiry egress_small
+  first_order_discard first_order_replace_chain latency_hold_expiry egress_small
 DISPATCH_CI_CASES := $(filter-out first_order_discard,$(DISPATCH_CASES))
 # next_seq across a multiple of 65,536, and ECC counts after power-up, on both forms and in CI
 CARRY_CASES := carry_missing carry_too_large carry_step carry_recover ecc_power_up ecc_power_up_errors

@@ -562,7 +562,10 @@ If the bucket holds them, it is handed to the port at once. If not, the frame is
 frame is built again. Such a request is not subject to the 10 us limit, because its bucket did not allow it. A
 first frame whose request is replaced while it is built is stale and gives up the port's turn at once, in the
 operation that accepts the replacing request. Its reader still finishes the frame into its slot, which stays
-reserved until the reader's result is taken.
+reserved until the reader's result is taken, but from the second core cycle after the frame is marked stale the
+reader asks the index, the banks and the port's TX write path without a first frame's priority, so the port's
+next first frame goes ahead of it. A frame that a TX reset or a port drop makes stale loses the priority in the
+same way.
 
 First frames of one port are dispatched in the order in which the session pipeline accepted their requests, and
 the port starts them in the order in which it took their descriptors (section TX side), so a later request never
@@ -1184,6 +1187,13 @@ because D's frame is still being built until then and B must not overtake it, so
 here. What holds is the 10 us rule with one more wait left out: the time from the dispatch of an earlier
 request's first frame on the same port to the acceptance of the request that replaces it, for every such frame
 that the replacing request discards.
+
+A session's own replacing requests, back to back, leave the frames they discard being read, one per request. The
+last request's first frame is dispatched once its request is accepted, and because the discarded frames have lost
+their priority, it takes the port's TX write path and the banks ahead of them, so its wait is that of a single
+first frame. The scenario ``first_order_replace_chain`` sends three and four full-size requests of one session
+back to back, and two, four times each; the longest counted wait of a last request is 5.613 us in the chip form
+and 5.937 us on the FPGA form (run record Dispatch scenarios).
 
 Resets and clocks
 -----------------

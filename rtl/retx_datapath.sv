@@ -221,6 +221,32 @@ module retx_datapath
   logic [1:0]                            rsp_error;
   logic [15:0][COUNTER_STEP_W-1:0]       history_steps;
 
+  // A reader whose build the session engine has found stale, replaced or cut off by a reset, loses the
+  // first-frame priority at the index, at the banks and on the TX write path, so that a live first frame
+  // of its port goes first. The flag is read through the slot of the reader's job, a cycle late, and is
+  // clear for the first cycles of every job.
+  logic [READERS-1:0]                                   job_valid;
+  logic [READERS-1:0]                                   job_ready;
+  job_t [READERS-1:0]                                   job;
+  logic [CLIENT_PORTS*SLOTS-1:0]                        build_stale;
+  logic [READERS-1:0][$clog2(CLIENT_PORTS*SLOTS)-1:0]  reader_entry;
+  logic [READERS-1:0]                                   reader_stale;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      reader_entry <= '0;
+      reader_stale <= '0;
+    end else begin
+      for (int reader = 0; reader < READERS; reader++)
+        if (job_valid[reader] && job_ready[reader]) begin
+          reader_entry[reader] <= $clog2(CLIENT_PORTS*SLOTS)'((int'(job[reader].port) - 1) * SLOTS +
+                                                               int'(job[reader].slot));
+          reader_stale[reader] <= 1'b0;
+        end else begin
+          reader_stale[reader] <= build_stale[reader_entry[reader]];
+        end
+    end
+
   history_unit u_history (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
@@ -237,7 +263,7 @@ module retx_datapath
     .ix_req_ready    (ix_req_ready),
     .ix_req_seq      (ix_req_seq),
     .ix_req_span     (ix_req_span),
-    .ix_req_priority (ix_req_priority),
+    .ix_req_priority (ix_req_priority & ~reader_stale),
     .ix_req_check    (ix_req_check),
     .ix_resp_valid   (ix_resp_valid),
     .ix_resp_status  (ix_resp_status),
@@ -249,7 +275,7 @@ module retx_datapath
     .rd_ready        (rd_ready),
     .rd_addr         (rd_addr),
     .rd_tag          (rd_tag),
-    .rd_first        (rd_first),
+    .rd_first        (rd_first & ~reader_stale),
     .rsp_valid       (rsp_valid),
     .rsp_reader      (rsp_reader),
     .rsp_tag         (rsp_tag),
@@ -271,9 +297,6 @@ module retx_datapath
   );
 
   // session engine
-  logic [READERS-1:0]  job_valid;
-  logic [READERS-1:0]  job_ready;
-  job_t [READERS-1:0]  job;
   logic [READERS-1:0]  done_valid;
   logic [READERS-1:0]  done_ready;
   done_t [READERS-1:0] done;
@@ -328,6 +351,7 @@ module retx_datapath
     .txe             (txe_port[PORTS-1:1]),
     .hold_release    (hold_release),
     .hold_release_session (hold_release_session),
+    .build_stale     (build_stale),
     .counter_steps   (session_steps)
   );
 
@@ -411,7 +435,7 @@ module retx_datapath
   );
 
   assign done_complete = done_valid & header_done;
-  assign txw_first[READERS-1:0] = rd_first;
+  assign txw_first[READERS-1:0] = rd_first & ~reader_stale;
 
   // every word of a reader goes to its job's port
   assign txw_more_select[READERS-1:0] = txw_port_select[READERS-1:0];

@@ -52,6 +52,7 @@ module session_engine
 
   output logic [4:0]                          hold_release,
   output logic [4:0][SESSION_W-1:0]           hold_release_session,
+  output logic [CLIENT_PORTS*SLOTS-1:0]      build_stale,
   output logic [15:0][COUNTER_STEP_W-1:0]     counter_steps
 );
 
@@ -1579,6 +1580,11 @@ module session_engine
   always_comb
     for (int index = 0; index < READERS; index++)
       job[index] = job_register;
+
+  // A slot whose build is stale, by slot entry, so that its reader loses the first-frame priority
+  always_comb
+    for (int entry = 0; entry < SLOT_ENTRIES; entry++)
+      build_stale[entry] = slot_state[entry] == SLOT_BUILD && slot_stale[entry];
 
   // port outputs
   always_comb begin

@@ -107,6 +107,9 @@ module session_engine_tb;
   logic [4:0][9:0]      hold_release_session;
   logic [15:0][31:0]    counters;
   logic [15:0][COUNTER_STEP_W-1:0] counter_steps;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [19:0]          build_stale;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // counter totals from the engine's steps
   always_ff @(posedge clk or negedge rst_n)
@@ -155,6 +158,7 @@ module session_engine_tb;
     .txe             (txe),
     .hold_release    (hold_release),
     .hold_release_session (hold_release_session),
+    .build_stale     (build_stale),
     .counter_steps   (counter_steps)
   );
 
