@@ -617,11 +617,12 @@ order is free. "Order free" means that either order can occur and both outcomes 
        the guard and without the index window.
    * - start of a continuation during a hold
      - The continuation starts only if it ends before the oldest hold's deadline and no hold outstanding is of
-       its own session. A hold's deadline comes after 10 us of the time that the 10 us rule counts: its count
-       stops while a first frame of the port is on the wire with its gap, while the egress cap level is
-       negative, and, for a hold raised during a frame on the wire, until that frame's gap ends (Retransmission
-       server specification, section Hold rule). No continuation is dispatched on a port while a first frame of
-       the port waits for dispatch. A first frame is not held. A hold event that enters the port's TX logic after the
+       its own session. A hold's deadline comes after 1,250 TX cycles of its own count: the count
+       stops while a first frame of the port is on the wire with its gap, while a first frame of the port that
+       may start waits for the cap with the egress cap level negative, and, for a hold raised during a frame on
+       the wire, until that frame's gap ends. A negative level while no first frame of the port waits for the
+       cap does not stop it (Retransmission server specification, section Hold rule). No continuation is
+       dispatched on a port while a first frame of the port waits for dispatch. A first frame is not held. A hold event that enters the port's TX logic after the
        continuation's request and at least two TX cycles before its start cycle stops the start, the port drops
        the grant, and the cap keeps the grant's charge. A hold event that enters in the cycle before the start
        cycle, or later, does not stop it.
