@@ -46,14 +46,19 @@ SMALL_SET = 8
 # SRAM 0's link registers at fixed sites, one tile a third of the way from each end, because the placer left
 # a whole die crossing in one of the three hops (run record Place and route 14). Strobes run from the
 # controller to the data part and the service flag back, so each tile holds the first stage of one direction
-# and the second of the other.
+# and the second of the other. Each tile's reset flip-flop, the stage's own copy of the SRAM domain reset that
+# drives the tile's set/reset, stands in the tile below it: left free, the second stage's copy was placed beside
+# the first stage, 29 tiles from the tile that it resets (clk_sram estimated at 105 to 127 MHz after placement,
+# run record Place and route 21).
 LINK = "u_banks.g_link[0].g_stage[%d].u_%s"
 FIXED = {}
-for tile, (strobe_stage, flag_stage) in {"X69/Y86": (1, 2), "X40/Y86": (2, 1)}.items():
+for (x, y), (strobe_stage, flag_stage) in {(69, 86): (1, 2), (40, 86): (2, 1)}.items():
+    tile = "X%d/Y%d" % (x, y)
     FIXED[LINK % (strobe_stage, "valid")] = tile + "/SLICEA.FF0"
     FIXED[LINK % (strobe_stage, "write")] = tile + "/SLICEA.FF1"
     FIXED[LINK % (strobe_stage, "bank")] = tile + "/SLICEB.FF0"
     FIXED[LINK % (flag_stage, "up")] = tile + "/SLICEB.FF1"
+    FIXED[LINK % (strobe_stage, "reset")] = "X%d/Y%d/SLICEA.FF0" % (x, y + 1)
 
 report = os.environ.get("FLOORPLAN_REPORT")
 
