@@ -560,12 +560,11 @@ built while the earlier one waits in the port or is on the wire. When it is buil
 If the bucket holds them, it is handed to the port at once. If not, the frame is discarded (never charged,
 ``next_seq`` unchanged), its slot is freed and the session waits until its bucket holds that length, and then the
 frame is built again. Such a request is not subject to the 10 us limit, because its bucket did not allow it. A
-first frame whose request is replaced while it is built is stale and gives up the port's turn at once, in the
-operation that accepts the replacing request. Its reader still finishes the frame into its slot, which stays
-reserved until the reader's result is taken, but from the second core cycle after the frame is marked stale the
-reader asks the index, the banks and the port's TX write path without a first frame's priority, so the port's
-next first frame goes ahead of it. A frame that a TX reset or a port drop makes stale loses the priority in the
-same way.
+first frame that is made stale while it is built, by a replacing request, a provisioning of its session, a port
+drop or a TX reset, gives up the port's turn at once, in the operation that makes it stale. Its reader still
+finishes the frame into its slot, which stays reserved until the reader's result is taken, but from the second
+core cycle after the frame is marked stale the reader asks the index, the banks and the port's TX write path
+without a first frame's priority, so the port's next first frame goes ahead of it.
 
 First frames of one port are dispatched in the order in which the session pipeline accepted their requests, and
 the port starts them in the order in which it took their descriptors (section TX side), so a later request never

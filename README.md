@@ -290,9 +290,13 @@ come from `.ci/run` on a clean clone with an empty HOME.
     not 1,015), size-limit datagrams read above the readout bound's first row (76.8 M words per second measured
     at the cap against 62.2 M), and a continuation that ends at its count takes 257 cycles against the 208 of the
     build allowance. The reset and synthesis changes of 8bbc058, the session engine's entry register on
-    `port_up` and the registered full flag of the history banks (322be68) had no such review, nor have the
-    first-frame lists, the four TX slots with two continuations and the overlapped continuation search, the hold
-    clock and the stale first frame's turn of 2d21ee6. Row 37 (first frames beyond a queue of eight overtaken)
+    `port_up` and the registered full flag of the history banks (322be68) had no such review. The first-frame
+    lists, the four TX slots with two continuations and the overlapped continuation search, the hold clock, the
+    stale first frame's turn, the sequence carry and the ECC count rule were read against the specification at
+    a420564, with two scenarios simulated; that reading did not cover the pacer, the timing wheel, the header
+    writer or the whole reader. It found the stale builds' priority (mended in e8bc9e0, scenario
+    `first_order_replace_chain`) and the interface document's hold count (mended in b48f1f5), and left the
+    points of known issue 34. Row 37 (first frames beyond a queue of eight overtaken)
     describes the lists that replaced that queue.
 28. **First frames discarded by replacing requests.** A first frame whose request is replaced while it is built
     never starts, and it holds the later first frames of its port back from its dispatch until the replacing
@@ -302,7 +306,9 @@ come from `.ci/run` on a clean clone with an empty HOME.
     misses the 10 us rule. The specification (section The 10 us rule) gives the arithmetic: with one first frame
     in build per port and request order kept, B cannot start before D's replacement is accepted 9.94 us after
     B's last byte. Two first frames of a port in build at once, as known issue 5 also needs, might meet the rule
-    here, and is not done. The scenario runs in `make sim-dispatch` and not in CI.
+    here, and is not done. The scenario runs in `make sim-dispatch` and not in CI. Since e8bc9e0 the discarded
+    frames' readers lose their first-frame priority, which mends a session's own back-to-back replacing requests
+    (`first_order_replace_chain`) but leaves this scenario's figures as they were.
 29. **Phase sweep on the FPGA form.** `hold_phase` and `hold_phase_full` were placed at 7196a38, where the FPGA
     form's first frame started 3.896 us after the request. It starts 4.000 us after it since the merge 437171b and
     4.016 us since 7474b14, so the last trial reaches only -0.120 us, and `hold_phase` misses its first step and
@@ -332,7 +338,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 32. **Checks of the dispatch changes.** The session bench's due check judges a continuation at the microsecond
     in which its job is first offered, so a dispatch decided in the last cycle of a microsecond that was one
     microsecond early would pass, and only the case `single` dispatches continuations at the boundary of the
-    rule. The bench's Icarus run was not repeated after 2d21ee6. The Murphi session model was not updated for the lists or
+    rule. The bench's 27 cases pass in Verilator and Icarus at e8bc9e0. The Murphi session model was not updated for the lists or
     the overlapped continuation search. The port script's full run reports the planted faults `cap_rogue` and
     `cap_priority` as "pattern not found", and `tb/unit/port/equal.sh` no longer applies, because `port_tx`'s
     behaviour changed.
@@ -342,3 +348,12 @@ come from `.ci/run` on a clean clone with an empty HOME.
     183-word record it exceeds the checker's 5 us log tolerance. A feed frame cut by a crossing reset before its
     first data word records a trace entry of kind 4 whose word is 0. The receive side drops a frame with a byte
     other than 0x55 before its SFD without counting it.
+34. **Points left by the reading of the dispatch changes.** No continuation is dispatched on a port while its
+    list is not empty, and the head of the list stays on it while its own first frame is built, so a port whose
+    head is in build sends no new continuation meanwhile: `egress_small` with one short request per port every
+    5 us gave 3.843 Gb/s on the chip form at a420564, and 3.901 Gb/s with that term taken out of the test (a
+    measurement, not a change in the design). A port samples whether a frame is on the wire (`hold_behind`) only
+    when a hold is raised, so a continuation that starts between the raise and the request's last byte (84 to
+    92 ns) counts on that hold's clock although the 10 us rule leaves it out; no scenario shows a miss from it.
+    The hand-off queue can present a younger continuation of a port before an older one, which was not shown to
+    occur. These were found by reading, apart from the throughput figures.

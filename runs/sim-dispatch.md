@@ -98,6 +98,26 @@ derives its wait as the limit of one first frame in build per port (section The 
 | `latency_hold_expiry` | pass, 4.400 us | pass, 4.764 us |
 | `egress_small` | pass, 4.001 Gb/s | pass, 4.001 Gb/s |
 
+## Replacing requests of one session, e8bc9e0
+
+`first_order_replace_chain` sends, on port 1, three, four and two back-to-back requests of one session for
+full-size records, four trials each, so that each request replaces the one before it while its first frame is
+built and only the last first frame starts. On a420564 the stale builds kept their first-frame priority, the
+live first frame shared the port's TX write path with them, and the chip form failed the scenario (`FAIL
+latency: 12 qualifying requests, longest counted wait 14.949 us`, 11.85 to 11.92 us for the last of three
+requests and 14.93 to 14.95 us for the last of four; 12.12 to 12.18 and 15.27 to 15.30 us on the FPGA form).
+From e8bc9e0 a stale build's reader has no first-frame priority, and the scenario passes on both forms with
+the checker's 14 groups, `make sim` (the CI set), `sim-reset` and the rest of `sim-dispatch` passing beside it
+on that commit's RTL:
+
+| scenario | ASIC form | FPGA form |
+|---|---|---|
+| `first_order_replace_chain` | pass, 5.613 us counted | pass, 5.937 us |
+| `first_order_discard` | fail, B 11.972 us counted | fail, B 12.136 us |
+
+`first_order_discard` is unchanged: its waits are the dispatch turns of the frames that replacements discard,
+not their priority. The scenario joins CI on both forms.
+
 ## Not run
 
 The `long_*` runs were not run, and `trace_wrap` was run on the ASIC form only. Before 2d21ee6, `first_order_discard`,
