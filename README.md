@@ -70,23 +70,23 @@ come from `.ci/run` on a clean clone with an empty HOME.
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 35 CI scenarios pass at 2d21ee6: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and six of the seven dispatch scenarios; the first 22 passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | all 21 CI scenarios pass at 2d21ee6: smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and six of the seven dispatch scenarios; the first seven passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | all 35 CI scenarios pass at ee66fef: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and seven of the eight dispatch scenarios (34 at 2d21ee6, before `first_order_replace_chain`); the first 22 passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | all 21 CI scenarios pass at ee66fef: smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and seven of the eight dispatch scenarios (20 at 2d21ee6); the first seven passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
 | Scenarios outside CI | at 2d21ee6 (`runs/sim-sets.md`, section 2d21ee6): `sim-reset` and `sim-lead` pass on both forms, with longest counted waits of 5.557, 5.708 and 5.612 us on the ASIC form and 6.017, 6.016 and 5.936 us on the FPGA form (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`), 8 to 24 ns more than at c385a96. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep, now 47 of 49 and 137 of 145 steps against 48 and 140 at c385a96 (known issue 29). In `sim-burst`, `first_burst_refill`, `first_burst_ports` and `early_end` pass on both forms and `first_burst` on the ASIC form (9.769 us counted); on the FPGA form `first_burst` has 13 of 120 requests over 10 us, the longest 14.456 us (known issue 5). `sim-host` passes on both forms, `trace_wrap` included |
-| Dispatch scenarios (`sim-dispatch`; in CI on both forms except `first_order_discard`) | at 676073c all seven failed on both forms (`runs/sim-dispatch.md`). At 2d21ee6 `first_order_replace`, `first_order_rerequest`, `first_order_in_flight`, `first_order_overflow`, `latency_hold_expiry` and `egress_small` pass on both forms, the last at 4.001 Gb/s on both forms. `first_order_discard` fails the 10 us rule on both forms (11.972 us (ASIC form) and 12.136 us (FPGA form) counted), a limit of one first frame in build per port that the specification derives (known issue 28), so it stays in `make sim-dispatch` and out of CI |
+| Dispatch scenarios (`sim-dispatch`; in CI on both forms except `first_order_discard`) | at 676073c all seven then written failed on both forms (`runs/sim-dispatch.md`). `first_order_replace_chain` failed on the ASIC form at a420564 (14.949 us counted) and passes on both forms since e8bc9e0 (5.613 and 5.937 us), where `make sim`, `sim-reset` and `sim-dispatch` were run again with the same outcomes as below. At 2d21ee6 `first_order_replace`, `first_order_rerequest`, `first_order_in_flight`, `first_order_overflow`, `latency_hold_expiry` and `egress_small` pass on both forms, the last at 4.001 Gb/s on both forms. `first_order_discard` fails the 10 us rule on both forms (11.972 us (ASIC form) and 12.136 us (FPGA form) counted), a limit of one first frame in build per port that the specification derives (known issue 28), so it stays in `make sim-dispatch` and out of CI |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 2d21ee6 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 2d21ee6 |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (all 27 cases pass in Verilator and all 42 planted faults are caught at 2da9d10, which adds a check of the due rule at every continuation job; at 2d21ee6 the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (all 27 cases pass in Verilator and Icarus and all 42 planted faults are caught at ee66fef; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 2d21ee6); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 64,067 TRELLIS_COMB (76%), 40,426 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 2d21ee6 (`make pack` in CI), against 61,196 and 39,454 at c385a96 (run record Place and route 19); the clock gates are enables with the same clock nets as before (1728e6b) |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 2d21ee6; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at 2d21ee6, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
-| CI | `.ci/run` passed at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. Later commits change the session unit bench, which CI does not run, and documents only |
+| CI | `.ci/run` passed at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. Later commits change records and documents only |
 | Units out of context (goal a third above the clock) | at 2d21ee6 the session engine 69.49 and 66.17 MHz on seeds 1 and 2 against 66.7, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
 | Full-size place and route | **not run on the RTL of 2d21ee6** (known issue 2); one placement on seed 4 estimates clk_core at 29.14 MHz (run record Place and route 20). At c385a96 it closed on the committed seed 4 and on seed 2: every clock and hold met, every net routed, every clock on the global network, and the crossing check passing with 107 synchronizer instances and no error (seed 4: clk_core 58.5 MHz, clk_sram 199.6, clk_tx 141.6, every RXC 162.3 or more; seed 2: 56.6, 210.7, 137.5, 165.6); `make pnr` passed on seed 4 and `make bit` packed it. Seeds 1 and 3 missed clk_tx (115.9 and 116.0 MHz: port 4's slot logic, and the TX reset from a synchronizer placed in a corner of the die, which the floorplan script fixes in the middle of the TX side since 2ead498). Run record Place and route 19, with a placement picture that outlines the floorplan's regions |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
-| Full-length runs | `long_full` on the ASIC form passes at 2d21ee6: every frame bit for bit, buckets, cap window (51,511 of 51,538 bytes), the 10 us rule (3.000 us counted) and egress at **3.921 Gb/s** against the 3.9 Gb/s check (`runs/long-full.md`); it gave 3.869 Gb/s at cf17b8d. `long_wrap` and `long_pacing` passed on the ASIC form at cf17b8d and `long_wrap` on the FPGA form at 40dc440; none of the three was run on the FPGA form at 2d21ee6, and `long_wrap` and `long_pacing` not at all at 2d21ee6 |
+| Full-length runs | `long_full` on the ASIC form passes at 2d21ee6: every frame bit for bit, buckets, cap window (51,511 of 51,538 bytes), the 10 us rule (3.000 us counted) and egress at **3.921 Gb/s** against the 3.9 Gb/s check (`runs/long-full.md`); it gave 3.869 Gb/s at cf17b8d. `long_wrap` and `long_pacing` pass on both forms at a420564, whose RTL is that of 2d21ee6 (`long_wrap` with longest counted waits of 5.224 us (ASIC form) and 5.382 us (FPGA form); `runs/long-wrap.md`, `runs/long-pacing.md`); `long_full` on the FPGA form had not finished when this was written. None of the three was run on the RTL of e8bc9e0 and later |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
 
 ## Known issues

@@ -59,3 +59,10 @@ alter.
 The FPGA form of cf17b8d was started and had not finished when this record was written. Its report will be in
 `$(BUILD)/long/fpga/long_pacing/report.md`. Sessions with size limits below the largest, whose frames wait in
 their slot for longer, were not measured.
+
+## a420564
+
+`make long` in the main checkout at a420564 (the RTL of 2d21ee6): `long_pacing` passes all 14 checker groups on
+both forms, 33.066 ms simulated in 518 s (ASIC form) and 2,655 s (FPGA form). The RTL of e8bc9e0 and later was
+not run with this scenario.
+

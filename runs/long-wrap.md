@@ -34,3 +34,20 @@ PASS hold: 50 holds, 0 continuations started under them
 
 The FPGA form of cf17b8d had not started when this record was written. It follows `long_full` on that form
 under `make long-fpga`.
+
+## a420564
+
+`make long` in the main checkout at a420564, whose RTL is that of 2d21ee6 (the first-frame lists, four TX slots
+with two continuations per port, the hold clock, the sequence carry and the ECC count rule). Both forms pass
+every checker group:
+
+| figure | ASIC form | FPGA form |
+|---|---|---|
+| wall time | 930 s for 58.066 ms | 4,767 s |
+| feed logged | 23,200 frames at 0.981 Gb/s | the same |
+| largest cap window | | 39,826 of 51,538 bytes |
+| first frames, 10 us rule | 50 qualifying, longest counted 5.224 us | 50, 5.382 us |
+
+The RTL of e8bc9e0 and later (stale builds without first-frame priority, `tx_up` through a register, the job
+register's enable) was not run with this scenario.
+
