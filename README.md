@@ -84,7 +84,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 2d21ee6; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at 2d21ee6, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
 | CI | `.ci/run` passed at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. Later commits change records and documents only |
 | Units out of context (goal a third above the clock) | at 2d21ee6 the session engine 69.49 and 66.17 MHz on seeds 1 and 2 against 66.7, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | **not run on the RTL of 2d21ee6** (known issue 2); one placement on seed 4 estimates clk_core at 29.14 MHz (run record Place and route 20). At c385a96 it closed on the committed seed 4 and on seed 2: every clock and hold met, every net routed, every clock on the global network, and the crossing check passing with 107 synchronizer instances and no error (seed 4: clk_core 58.5 MHz, clk_sram 199.6, clk_tx 141.6, every RXC 162.3 or more; seed 2: 56.6, 210.7, 137.5, 165.6); `make pnr` passed on seed 4 and `make bit` packed it. Seeds 1 and 3 missed clk_tx (115.9 and 116.0 MHz: port 4's slot logic, and the TX reset from a synchronizer placed in a corner of the die, which the floorplan script fixes in the middle of the TX side since 2ead498). Run record Place and route 19, with a placement picture that outlines the floorplan's regions |
+| Full-size place and route | **not finished on the RTL of ee66fef** (known issue 2): `make pnr-seeds` runs on 7a83917 and 81e55db; after placement nextpnr estimates clk_core at 41.50 to 44.04 MHz on 81e55db's four seeds (run record Place and route 21), after 29.14 MHz for 2d21ee6 (Place and route 20). At c385a96 it closed on the committed seed 4 and on seed 2: every clock and hold met, every net routed, every clock on the global network, and the crossing check passing with 107 synchronizer instances and no error (seed 4: clk_core 58.5 MHz, clk_sram 199.6, clk_tx 141.6, every RXC 162.3 or more; seed 2: 56.6, 210.7, 137.5, 165.6); `make pnr` passed on seed 4 and `make bit` packed it. Seeds 1 and 3 missed clk_tx (115.9 and 116.0 MHz: port 4's slot logic, and the TX reset from a synchronizer placed in a corner of the die, which the floorplan script fixes in the middle of the TX side since 2ead498). Run record Place and route 19, with a placement picture that outlines the floorplan's regions |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form passes at 2d21ee6: every frame bit for bit, buckets, cap window (51,511 of 51,538 bytes), the 10 us rule (3.000 us counted) and egress at **3.921 Gb/s** against the 3.9 Gb/s check (`runs/long-full.md`); it gave 3.869 Gb/s at cf17b8d. `long_wrap` and `long_pacing` pass on both forms at a420564, whose RTL is that of 2d21ee6 (`long_wrap` with longest counted waits of 5.224 us (ASIC form) and 5.382 us (FPGA form); `runs/long-wrap.md`, `runs/long-pacing.md`); `long_full` on the FPGA form had not finished when this was written. None of the three was run on the RTL of e8bc9e0 and later |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
@@ -98,14 +98,19 @@ come from `.ci/run` on a clean clone with an empty HOME.
    eight range readers took 13,421 LUT4 and 1,875 carry cells and the five client ports 10,250 LUT4. Block RAMs
    are 159 against 144.
 2. **Timing.** The RTL has changed since c385a96 (the first-frame lists, four TX slots with two continuations per
-   port, the hold clock, the stale first frame's turn, the sequence carry, the ECC count rule and the clock gates)
-   and has not been placed and routed, so no full-size timing, hold or crossing figure exists for 2d21ee6, and the
-   sign-off below is of c385a96's RTL alone. Out of context at 2d21ee6 the session engine reaches 69.49 and 66.17
+   port, the hold clock, the stale first frame's turn and priority, the sequence carry, the ECC count rule and the
+   clock gates), and its place and route is not finished: `make pnr-seeds` runs on clean clones of 7a83917
+   (the RTL of ee66fef with the floorplan of 2ead498 and fixed sites for the SRAM link's reset flip-flops) and
+   81e55db (the same with a box per range reader), so no full-size timing, hold or crossing figure exists yet for
+   this RTL, and the sign-off below is of c385a96's RTL alone. Placements found the cause of the estimate of
+   29.14 MHz for 2d21ee6 (run record Place and route 20): range readers spread over the die, and 14-cell chains
+   from `tx_up` and the job register's enable through the dispatch decision; 425aa3d mends the chains and
+   81e55db boxes the readers. nextpnr's estimates after placement on 81e55db are clk_core 41.50 to 44.04 MHz,
+   clk_sram 133.40 to 158.28 and clk_tx 117.74 to 131.35 on seeds 1 to 4, and on 7a83917 36.46 to 45.99, 125.13
+   to 146.76 and 111.47 to 118.78 (run record Place and route 21); earlier netlists estimated at 42.8 to 45.2 MHz
+   routed at 55.4 to 58.5. Out of context at 2d21ee6 the session engine reaches 69.49 and 66.17
    MHz on seeds 1 and 2 against its goal of 66.7 (seed 2 misses it, on the slot table's recovery and hand-off
-   flags, 10,306 TRELLIS_COMB placed), and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh block`, 131.72 MHz at 676073c). One placement of the whole design at 2d21ee6 on seed 4, stopped before routing,
-   estimates clk_core at **29.14 MHz**, against 42.8 to 45.2 MHz for earlier netlists, with clk_tx 118.78 and
-   clk_sram 149.48 (run record Place and route 20), so the new RTL carries a long clk_core path, most likely
-   between units, that has not been found. At c385a96 the design closes on the committed seed 4 and on seed 2: every clock and hold are
+   flags, 10,306 TRELLIS_COMB placed), and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh block`, 131.72 MHz at 676073c). At c385a96 the design closes on the committed seed 4 and on seed 2: every clock and hold are
    met, every net is routed, every clock is on the global network, and the crossing check passes with every
    crossing synchronized and within its bound (run record Place and route 19). `make pnr` passes on seed 4 and
    `make bit` packs it. Seed 4: clk_core 58.5 MHz, clk_sram 199.6, clk_tx 141.6, every RXC 162.3 or more;
@@ -114,8 +119,8 @@ come from `.ci/run` on a clean clone with an empty HOME.
    outside its region), and seed 3 at 116.0 MHz (the TX domain's reset, whose synchronizer the placer put in the
    die's top left corner beside its new source flip-flop, 7.76 ns of routing to port 3's hold crossing);
    both meet every other clock, hold and crossing. Since 2ead498 the floorplan script fixes the TX synchronizer
-   and its core source flip-flop in the middle of the TX side, as it fixes the SRAM one; no run has placed them
-   yet. The margins are thin:
+   and its core source flip-flop in the middle of the TX side, as it fixes the SRAM one, and the placements of run
+   records Place and route 20 and 21 take those sites. At c385a96 the margins are thin:
    clk_core 13 to 17% on the seeds that close (a range reader's length into its issue limit on seed 2, the
    session engine's result into its cancel register on seed 4, 14 ns of routing each), clk_tx 10 to 13% (the
    cap's choice, a port's slot logic), short of the third asked of a unit out of context. The closest crossing is
