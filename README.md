@@ -83,7 +83,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Synthesis and packing | 64,067 TRELLIS_COMB (76%), 40,426 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 2d21ee6 (`make pack` in CI), against 61,196 and 39,454 at c385a96 (run record Place and route 19); the clock gates are enables with the same clock nets as before (1728e6b) |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 2d21ee6; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at 2d21ee6, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
 | CI | `.ci/run` passed at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. Later commits change records and documents only |
-| Units out of context (goal a third above the clock) | at 2d21ee6 the session engine 69.49 and 66.17 MHz on seeds 1 and 2 against 66.7, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
+| Units out of context (goal a third above the clock) | at ee66fef the session engine 69.26 and 69.05 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
 | Full-size place and route | **not finished on the RTL of ee66fef** (known issue 2): `make pnr-seeds` runs on 7a83917 and 81e55db; after placement nextpnr estimates clk_core at 41.50 to 44.04 MHz on 81e55db's four seeds (run record Place and route 21), after 29.14 MHz for 2d21ee6 (Place and route 20). At c385a96 it closed on the committed seed 4 and on seed 2: every clock and hold met, every net routed, every clock on the global network, and the crossing check passing with 107 synchronizer instances and no error (seed 4: clk_core 58.5 MHz, clk_sram 199.6, clk_tx 141.6, every RXC 162.3 or more; seed 2: 56.6, 210.7, 137.5, 165.6); `make pnr` passed on seed 4 and `make bit` packed it. Seeds 1 and 3 missed clk_tx (115.9 and 116.0 MHz: port 4's slot logic, and the TX reset from a synchronizer placed in a corner of the die, which the floorplan script fixes in the middle of the TX side since 2ead498). Run record Place and route 19, with a placement picture that outlines the floorplan's regions |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form passes at 2d21ee6: every frame bit for bit, buckets, cap window (51,511 of 51,538 bytes), the 10 us rule (3.000 us counted) and egress at **3.921 Gb/s** against the 3.9 Gb/s check (`runs/long-full.md`); it gave 3.869 Gb/s at cf17b8d. `long_wrap` and `long_pacing` pass on both forms at a420564, whose RTL is that of 2d21ee6 (`long_wrap` with longest counted waits of 5.224 us (ASIC form) and 5.382 us (FPGA form); `runs/long-wrap.md`, `runs/long-pacing.md`); `long_full` on the FPGA form had not finished when this was written. None of the three was run on the RTL of e8bc9e0 and later |
@@ -108,9 +108,8 @@ come from `.ci/run` on a clean clone with an empty HOME.
    81e55db boxes the readers. nextpnr's estimates after placement on 81e55db are clk_core 41.50 to 44.04 MHz,
    clk_sram 133.40 to 158.28 and clk_tx 117.74 to 131.35 on seeds 1 to 4, and on 7a83917 36.46 to 45.99, 125.13
    to 146.76 and 111.47 to 118.78 (run record Place and route 21); earlier netlists estimated at 42.8 to 45.2 MHz
-   routed at 55.4 to 58.5. Out of context at 2d21ee6 the session engine reaches 69.49 and 66.17
-   MHz on seeds 1 and 2 against its goal of 66.7 (seed 2 misses it, on the slot table's recovery and hand-off
-   flags, 10,306 TRELLIS_COMB placed), and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh block`, 131.72 MHz at 676073c). At c385a96 the design closes on the committed seed 4 and on seed 2: every clock and hold are
+   routed at 55.4 to 58.5. Out of context at ee66fef the session engine reaches 69.26 and 69.05
+   MHz on seeds 1 and 2 against its goal of 66.7 (at 2d21ee6 seed 2 missed it at 66.17 MHz), and at 2d21ee6 the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh block`, 131.72 MHz at 676073c). At c385a96 the design closes on the committed seed 4 and on seed 2: every clock and hold are
    met, every net is routed, every clock is on the global network, and the crossing check passes with every
    crossing synchronized and within its bound (run record Place and route 19). `make pnr` passes on seed 4 and
    `make bit` packs it. Seed 4: clk_core 58.5 MHz, clk_sram 199.6, clk_tx 141.6, every RXC 162.3 or more;

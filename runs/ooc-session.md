@@ -75,6 +75,15 @@ at 0a01071 passes through the lists: seed 1 runs from the scheduler's merge RAM 
 into a summary flip-flop (5.72 ns logic, 8.06 ns routing), and seed 2 through the slot table's dispatch decision
 into the stale flags (2.91 ns logic, 11.41 ns routing), like seed 1 at 40dc440.
 
+## ee66fef
+
+The session engine of ee66fef (the RTL of e8bc9e0: `tx_up` through a register, the job register's enable, the
+`build_stale` output) was synthesized and placed and routed in the same way on seeds 1 and 2 at 67 MHz. Both
+runs meet it after routing: 69.26 and 69.05 MHz, with 10,163 TRELLIS_COMB placed (2d21ee6: 69.49 and 66.17 MHz,
+10,306). nextpnr's estimates after placement were 58.53 and 63.61 MHz. The worst paths run from the session
+table's S6 flags into the scheduler's word summaries (seed 1, 35 steps) and from the slot state into the pacer's
+due flag (seed 2, 33 steps).
+
 ## Not run
 
 Only seeds 1 and 2 were run, and only out of context, where each unit has the device to itself and its ports
