@@ -28,20 +28,8 @@ REGIONS = [
     ("sram_data1", (106, 58, 124, 88), ["u_banks.u_data1."], "clk_sram"),
 ]
 
-# Each range reader has a box of its own in the lower half of the die, four in the row of block RAMs at y 70 and
-# four in the row at y 82, with its reorder buffers' block RAMs. Unconstrained, the placer spread every reader
-# over the die, some registers of one reader beside the receive regions at the right edge and the rest at the
-# bottom, and a reader's 13-cell parse path crossed the die three times (run record Place and route 21).
-READER = "u_core.u_datapath.g_reader[%d].u_reader."
-READER_BOXES = [(2, 59, 32, 76), (33, 59, 63, 76), (64, 59, 94, 76), (95, 59, 124, 76),
-                (2, 77, 32, 93), (33, 77, 63, 93), (64, 77, 94, 93), (95, 77, 124, 93)]
-for index, box in enumerate(READER_BOXES):
-    REGIONS.append(("reader%d" % index, box, [READER % index], "clk_core"))
-
-# block RAMs and multipliers sit in fixed rows, so they follow their logic unconstrained, except in the
-# readers' boxes, which each hold a row of block RAMs
+# block RAMs and multipliers sit in fixed rows, so they follow their logic unconstrained
 FREE_KINDS = {"DP16KD", "MULT18X18D"}
-RAM_REGIONS = {"reader%d" % index for index in range(len(READER_BOXES))}
 
 # share of a region's sites that its own cells may fill; flip-flops are counted in PLC tiles, because the
 # eight flip-flops of a tile share one clock and one set/reset, and the two of a slice one clock enable
@@ -153,7 +141,7 @@ assigned = {}
 unconfirmed = 0
 for cell_name, cell in ctx.cells:
     region = region_of(cell_name)
-    if region is not None and (cell.type not in FREE_KINDS or region in RAM_REGIONS):
+    if region is not None and cell.type not in FREE_KINDS:
         if plain(cell_name):
             assigned[cell_name] = region
         else:
