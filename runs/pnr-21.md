@@ -41,7 +41,8 @@ has neither path: its input `tx_up` is untimed there, and the job register has n
 - 7a83917: the SRAM link's reset flip-flops take fixed sites below their link tiles. Placements of 425aa3d put
   the second stage's copy beside the first stage's tile, 29 tiles from the tile that it resets, and
   nextpnr estimated clk_sram at 105.49 to 127.10 MHz on them.
-- 81e55db: each range reader, with its four block RAMs, in a box of its own in the lower half of the die.
+- 81e55db: each range reader, with its four block RAMs, in a box of its own in the lower half of the die;
+  taken out again in f3f74a7 (below).
 
 ## Placements of the changes
 
@@ -76,4 +77,79 @@ at 42.8 to 45.2 MHz in earlier placements of this flow.
 - 7a83917: the RTL changes and the link reset sites, with the floorplan of 2ead498 otherwise;
 - 81e55db: the same with the reader boxes of 31 columns.
 
-Results follow below when the runs end.
+## Results on 7a83917
+
+`make pnr-seeds` on the clean clone of 7a83917 took 129.6 minutes of wall time (synthesis, then the four seeds
+four at a time beside the run on 81e55db). `scripts/pnr_summary.py` over the seeds (64,167 TRELLIS_COMB,
+40,475 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW), with `scripts/check_clock_routes.py` (`12 DCCA nets on the
+global network only` on every seed) and `scripts/check_crossings.py` on each:
+
+| clock | target (MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 50.0 | 59.5 | 50.1 | 57.8 | 57.5 |
+| clk_sram | 150.0 | 192.1 | 214.4 | 190.9 | 197.7 |
+| clk_tx | 125.0 | 136.1 | 132.3 | 137.7 | **122.5** |
+| usb_clk | 60.0 | 123.9 | 133.9 | 129.5 | 133.2 |
+| lowest RXC | 125.0 | 182.5 | 164.6 | 171.4 | 180.6 |
+| hold | | none | none | none | none |
+| crossing errors | | 0 | 0 | **4** | 0 |
+| router1 | | 6,755 s | 5,511 s | 6,427 s | 2,258 s |
+
+Seeds 1 and 2 meet every clock and hold, every clock is on the global network, and the crossing check passes
+with 107 synchronizer instances; the target fails on the other two:
+
+```
+ERROR u_core.u_datapath.g_port[0].u_port.u_receive.u_rsync_rx: routed delay 8.17 ns exceeds 8.00 ns
+ERROR u_core.u_datapath.g_port[0].u_port.u_receive.u_xfifo_rx: routed delay 8.12 ns exceeds 8.00 ns
+crossings: 107 synchronizer instances, 4 errors                                        (seed 3)
+ERROR: Max frequency for clock                     '$glbnet$clk_tx': 122.53 MHz (FAIL at 125.00 MHz)   (seed 4)
+```
+
+Worst paths from each seed's report:
+
+| seed | clock | path | logic | routing |
+|---|---|---|---|---|
+| 1 | clk_core | range reader 7's `fetch_index` into its reorder buffer's block RAM, 9 cells, 16.81 ns | 1.62 ns | 14.54 ns |
+| 1 | clk_tx | port 1's `raise_recent` into its `cap_request`, 7 cells, 7.35 ns | 1.26 ns | 5.69 ns |
+| 2 | clk_core | range reader 0's `length_low` into `expected_low`, 13 cells, 19.98 ns | 2.48 ns | 17.10 ns |
+| 2 | clk_tx | a port's TX slot logic, 8 cells, 7.56 ns | 1.44 ns | 5.72 ns |
+| 3 | clk_core | the history store's `entry_first` into a bank arbiter's stage data, 14 cells, 17.30 ns | 2.52 ns | 14.38 ns |
+| 4 | clk_tx | the egress cap's choice into `granted_any`'s enable, 11 cells, 8.16 ns | 1.98 ns | 5.79 ns |
+
+The closest crossing on seed 1 is port 0's receive reset into its RX synchronizer, 7.87 ns against 8.00 (port
+3's 7.58 ns next); it is the one that fails on seed 3. Its set/reset still comes from the reset sequencer
+through a gate with the button, which the SRAM and TX synchronizers no longer have.
+
+Seed 1 becomes the committed seed (1879594), with seed 2 as the other seed that closes. `make pnr` with seed 1
+passes on the clone (summary, clock routes, `crossings: 107 synchronizer instances, 0 errors`), and `make bit`
+packs its configuration into a 1,737,568-byte bitstream. The placement picture `placement-pnr21.png` is seed
+1's, with the floorplan's regions outlined.
+
+The margins are thin: clk_core has 19% on seed 1 and 0.1% on seed 2 (a range reader's record length into its
+parse decision, 17.10 ns of routing for 13 cells), clk_tx 9% and 6%, and port 0's receive reset crossing 1.6%
+on seed 1. Only the RXCs and usb_clk have the third asked of a unit out of context; clk_sram has 28% on seed 1.
+
+## The run on 81e55db
+
+The same run on the clone of 81e55db (the reader boxes) placed all four seeds with nextpnr estimates of 41.50 to
+44.04 MHz for clk_core, above those of 7a83917 (36.46 to 45.99), but router1 was slower on every seed: after
+7,300 s it had 21,516, 66,593, 118,133 and 46,924 arcs left on seeds 1 to 4, where every seed of 7a83917 had
+finished. The boxes were taken out again (f3f74a7), so the committed flow is that of 7a83917.
+
+## Paths after placement on 81e55db, seed 4
+
+A second placement of 81e55db on seed 4 with `NET_LIST` set gave exactly the placement of the run (the two
+placement lists are equal), so `placement_paths.py` ranks the run's own placement. nextpnr's estimate is 43.17 MHz.
+The longest clk_core families:
+
+| estimate | cells | family |
+|---|---|---|
+| 28.01 ns | 13 | port 1's TX command crossing reset stage (X42/Y20) through `tx_up`, port 3's and port 1's command crossing write (`txd_valid` takes `tx_up` unregistered) and the session engine's hand-off flags into the pacer's due test |
+| 27.63 ns | 13 | range reader 0's `check_needed` (X32/Y71) through the readers' `result_urgent` and the header writer's choice into `pick_index` |
+| 26.72 ns | | the history index into range reader 7 |
+| 26.27 ns | | the session engine's `result_named` (X37/Y38) through its result decision at x 84 to 113 into `hold_release_session` |
+| 26.19 ns | | the session engine's slot state into its stale flags |
+
+The session engine has no region and spreads from x 37 to x 113. The write side of a port's command crossing
+ignores a write while it is in reset (`w_ready` is low then), so `txd_valid` would not need the unregistered
+`tx_up`; that change is not made.
