@@ -80,87 +80,43 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (all 27 cases pass in Verilator and Icarus and all 42 planted faults are caught at ee66fef; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 2d21ee6); budgets in doc/interface.rst, section I/O timing |
-| Synthesis and packing | 64,067 TRELLIS_COMB (76%), 40,426 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 2d21ee6 (`make pack` in CI), against 61,196 and 39,454 at c385a96 (run record Place and route 19); the clock gates are enables with the same clock nets as before (1728e6b) |
+| Synthesis and packing | 64,167 TRELLIS_COMB (77%), 40,475 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 7a83917, whose RTL is unchanged since (`make pack` in CI), against 64,067 and 40,426 at 2d21ee6 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 2d21ee6; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at 2d21ee6, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
 | CI | `.ci/run` passed at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. Later commits change records and documents only |
 | Units out of context (goal a third above the clock) | at ee66fef the session engine 69.26 and 69.05 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | **not finished on the RTL of ee66fef** (known issue 2): `make pnr-seeds` runs on 7a83917 and 81e55db; after placement nextpnr estimates clk_core at 41.50 to 44.04 MHz on 81e55db's four seeds (run record Place and route 21), after 29.14 MHz for 2d21ee6 (Place and route 20). At c385a96 it closed on the committed seed 4 and on seed 2: every clock and hold met, every net routed, every clock on the global network, and the crossing check passing with 107 synchronizer instances and no error (seed 4: clk_core 58.5 MHz, clk_sram 199.6, clk_tx 141.6, every RXC 162.3 or more; seed 2: 56.6, 210.7, 137.5, 165.6); `make pnr` passed on seed 4 and `make bit` packed it. Seeds 1 and 3 missed clk_tx (115.9 and 116.0 MHz: port 4's slot logic, and the TX reset from a synchronizer placed in a corner of the die, which the floorplan script fixes in the middle of the TX side since 2ead498). Run record Place and route 19, with a placement picture that outlines the floorplan's regions |
+| Full-size place and route | closes on the committed seed 1 and on seed 2 of 7a83917, whose RTL, floorplan and flow are those of this commit (run record Place and route 21, with a placement picture that outlines the floorplan's regions): every clock and hold met, every net routed, every clock on the global network (`check_clock_routes.py`), and the crossing check passing with 107 synchronizer instances and no error. Seed 1: clk_core 59.5 MHz, clk_sram 192.1, clk_tx 136.1, usb_clk 123.9, every RXC 182.5 or more; seed 2: 50.1, 214.4, 132.3, 133.9, 164.6. `make pnr` passes on seed 1 and `make bit` packs it. Seed 3 fails the crossing check (port 0's receive reset, 8.17 ns against 8.00) and seed 4 misses clk_tx (122.5 MHz, the egress cap's choice); margins in known issue 2 |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form passes at 2d21ee6: every frame bit for bit, buckets, cap window (51,511 of 51,538 bytes), the 10 us rule (3.000 us counted) and egress at **3.921 Gb/s** against the 3.9 Gb/s check (`runs/long-full.md`); it gave 3.869 Gb/s at cf17b8d. `long_wrap` and `long_pacing` pass on both forms at a420564, whose RTL is that of 2d21ee6 (`long_wrap` with longest counted waits of 5.224 us (ASIC form) and 5.382 us (FPGA form); `runs/long-wrap.md`, `runs/long-pacing.md`); `long_full` on the FPGA form had not finished when this was written. None of the three was run on the RTL of e8bc9e0 and later |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
 
 ## Known issues
 
-1. **Area.** The design packs to 64,067 TRELLIS_COMB at 2d21ee6, 76% of the device and 23% above the
-   requirements' estimate of 51,900 LUTs, with 40,426 flip-flops, 159 DP16KD and 704 TRELLIS_RAMW (`make pack`
-   in CI). It was 61,196 TRELLIS_COMB at c385a96. The fourth TX slot of each port, the second continuation and
+1. **Area.** The design places 64,167 TRELLIS_COMB at 7a83917, 77% of the device and 24% above the
+   requirements' estimate of 51,900 LUTs, with 40,475 flip-flops, 159 DP16KD and 704 TRELLIS_RAMW (run record
+   Place and route 21). It was 64,067 at 2d21ee6 and 61,196 at c385a96. The fourth TX slot of each port, the second continuation and
    the hold clock added about 2,300 (`runs/ooc-egress.md`), and the first-frame lists about 400. At b3897b2 the
    eight range readers took 13,421 LUT4 and 1,875 carry cells and the five client ports 10,250 LUT4. Block RAMs
    are 159 against 144.
-2. **Timing.** The RTL has changed since c385a96 (the first-frame lists, four TX slots with two continuations per
-   port, the hold clock, the stale first frame's turn and priority, the sequence carry, the ECC count rule and the
-   clock gates), and its place and route is not finished: `make pnr-seeds` runs on clean clones of 7a83917
-   (the RTL of ee66fef with the floorplan of 2ead498 and fixed sites for the SRAM link's reset flip-flops) and
-   81e55db (the same with a box per range reader), so no full-size timing, hold or crossing figure exists yet for
-   this RTL, and the sign-off below is of c385a96's RTL alone. Placements found the cause of the estimate of
-   29.14 MHz for 2d21ee6 (run record Place and route 20): range readers spread over the die, and 14-cell chains
-   from `tx_up` and the job register's enable through the dispatch decision; 425aa3d mends the chains and
-   81e55db boxes the readers. nextpnr's estimates after placement on 81e55db are clk_core 41.50 to 44.04 MHz,
-   clk_sram 133.40 to 158.28 and clk_tx 117.74 to 131.35 on seeds 1 to 4, and on 7a83917 36.46 to 45.99, 125.13
-   to 146.76 and 111.47 to 118.78 (run record Place and route 21); earlier netlists estimated at 42.8 to 45.2 MHz
-   routed at 55.4 to 58.5. Out of context at ee66fef the session engine reaches 69.26 and 69.05
-   MHz on seeds 1 and 2 against its goal of 66.7 (at 2d21ee6 seed 2 missed it at 66.17 MHz), and at 2d21ee6 the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh block`, 131.72 MHz at 676073c). At c385a96 the design closes on the committed seed 4 and on seed 2: every clock and hold are
-   met, every net is routed, every clock is on the global network, and the crossing check passes with every
-   crossing synchronized and within its bound (run record Place and route 19). `make pnr` passes on seed 4 and
-   `make bit` packs it. Seed 4: clk_core 58.5 MHz, clk_sram 199.6, clk_tx 141.6, every RXC 162.3 or more;
-   seed 2: 56.6, 210.7, 137.5 and 165.6. Seed 1 misses clk_tx at 115.9 MHz against 125 (port 4's slot read
-   address and first-slot choice, 8 LUT levels and 6.61 ns of routing, with cells of port 4's TX logic placed
-   outside its region), and seed 3 at 116.0 MHz (the TX domain's reset, whose synchronizer the placer put in the
-   die's top left corner beside its new source flip-flop, 7.76 ns of routing to port 3's hold crossing);
-   both meet every other clock, hold and crossing. Since 2ead498 the floorplan script fixes the TX synchronizer
-   and its core source flip-flop in the middle of the TX side, as it fixes the SRAM one, and the placements of run
-   records Place and route 20 and 21 take those sites. At c385a96 the margins are thin:
-   clk_core 13 to 17% on the seeds that close (a range reader's length into its issue limit on seed 2, the
-   session engine's result into its cancel register on seed 4, 14 ns of routing each), clk_tx 10 to 13% (the
-   cap's choice, a port's slot logic), short of the third asked of a unit out of context. The closest crossing is
-   a receive side's reset synchronizer, fed from the reset sequencer through a gate with the button (7.66 ns
-   against 8.00 on seed 4, port 0). Router1 took 6,457 to 13,052 s per seed, against 2,572 to 3,733 s at 7561723.
-   At 7561723 (run record Place and route 18) every clock and hold were met on all four seeds, and the crossing
-   check failed with 14 errors at SRAM-domain reset synchronizers: the joint resets of the controller's
-   command FIFOs and of SRAM 1's data part FIFOs took the core reset from the middle of the die, and the SRAM
-   synchronizer's input was a gate of core registers with the synchronizer placed at the die's bottom edge.
-   b08932d gave each data part and the controller a core flip-flop copy of the core reset, and c385a96 feeds
-   the SRAM and TX synchronizers from one core flip-flop each, with the SRAM synchronizer at fixed sites beside
-   the controller. On the way, run 16's figures (9300f2a) were found to have six global nets unrouted (only
-   global lines 0 to 7 reach block RAM clocks and set/reset inputs; `scripts/check_clock_routes.py` now fails
-   such a run), d88116e moved four clocks to DCCAs of the netlist and the resets to general routing, run 17
-   (b133472) then missed clk_sram on the SRAM reset net and clk_tx on the cap's chained choice, and 77defc3,
-   74fcd68 and 7561723 fixed those (run records Place and route 17 and 18).
-   Before router1: no commit met every clock, and the closure RTL had not routed. The last routed run
-   (`runs/pnr-10.md`, b3f9da4, before the closure changes) reached clk_core 35.7 MHz (50), clk_sram 102.9
-   (150) and clk_tx 50.8 (125) at best. The closure RTL was the second attempt at each clock, the crossbar's
-   per-port capture with the SRAM link stages the third, the kept synchronizers with the global SRAM and TX
-   resets, the entry registers of 322be68 and the full floorplan the fourth (run records Place and route 12 to
-   14), and the crossbar's select ahead of its register, the floorplan's name and crossing-side rules, the
-   two-step time base decode and the static placer the fifth (run record Place and route 15). On the netlist
-   of 12e79b0 with the floorplan of 5b71b4e, one static placement on seed 4 (K2) meets every clock in nextpnr's
-   estimate after placement, clk_core by 0.36 MHz. Its longest clk_core paths in `scripts/placement_paths.py`
-   are a bank's joint pop of the read FIFOs of both data parts, whose ends lie at the two edges of the die, and
-   the session scheduler's update into its state. HeAP on the same netlist and floorplan estimates clk_core at
-   45.16 MHz, inside a spread range reader. The reader's sequence registers (d2173f8) moved its worst paths to the
-   record parser, and static placements of that netlist estimate clk_core at 42.8 to 44.4 MHz; the parser now
-   reads only flip-flops (111ecb5, 104.30 and 101.99 MHz out of context), and one placement of that netlist
-   (M4) still estimates 44.13 MHz, its worst path inside a reader spread over about 70 tiles. Router2
-   fell to 1,186 overused wires on K2 and to 786 on the netlist of d2173f8 with the crossbar's selects held in
-   their regions (cb5866b), and turned upward on every placement, with or without timing weights in the router
-   and with a history weight of 0.5 (run record Place and route 15). The remaining overuse is general routing
-   in the dense areas of the placement. The paths come from `scripts/placement_paths.py`, an estimate from bel distances,
-   because nextpnr prints none before routing. Out of context, the TX side reaches 153.3 and 154.9 MHz against
-   166.7 (395a239), limited by `port_tx`'s slot-state logic as a whole (command take, answers, first-frame
-   order and slot choice, 4 to 8 LUT levels with about 5 ns of routing, the worst of them changing with every
-   netlist), and the session engine 69.9 MHz against 67. With the static placer, flip-flops that the floorplan
-   leaves out of a receive region can be placed far from their port (up to 40 tiles in run J3), so the receive
-   clocks' margin depends on the placement.
+2. **Timing.** The RTL of ee66fef (the same as 7a83917's, with the committed flow of 1879594) closes on the
+   committed seed 1 and on seed 2 of four: every clock and hold are met, every net is routed, every clock is on
+   the global network, and the crossing check passes with 107 synchronizer instances (run record Place and
+   route 21). `make pnr` passes on seed 1 and `make bit` packs it. Seed 1: clk_core 59.5 MHz, clk_sram 192.1,
+   clk_tx 136.1, every RXC 182.5 or more; seed 2: 50.1, 214.4, 132.3 and 164.6. Seed 3 meets every clock and
+   hold and fails the crossing check at port 0's receive reset (8.17 ns against 8.00), and seed 4 misses clk_tx
+   at 122.5 MHz against 125 on the egress cap's choice (11 LUT levels, 5.79 ns of routing). The margins are
+   thin: clk_core 19% on seed 1 and 0.1% on seed 2 (a range reader's record length into its parse decision,
+   17.10 ns of routing for 13 cells), clk_tx 9% and 6%, clk_sram 28% and 43%, and port 0's receive reset
+   crossing 7.87 ns against 8.00 on seed 1; only the RXCs and usb_clk have the third asked of a unit out of
+   context. The receive resets still come from the reset sequencer through a gate with the button, which the SRAM
+   and TX synchronizers no longer have. Placements put range readers and the session engine over wide spans of
+   the die (a reader's registers up to 80 tiles from its block RAMs on some placements; the engine from x 37 to
+   x 113), because the floorplan has regions only for the ports, the crossbar, the cap and the SRAM side; boxes
+   for the readers (81e55db) raised nextpnr's estimates but slowed router1 past 7,300 s on every seed and were
+   taken out. Among the longest paths after placement, the TX hand-off valid still takes `tx_up` without a
+   register, although the command crossing ignores a write while its write side is in reset. Router1 took 2,258
+   to 6,755 s per seed. Out of context at ee66fef the session engine reaches 69.26 and 69.05
+   MHz on seeds 1 and 2 against its goal of 66.7 (at 2d21ee6 seed 2 missed it at 66.17 MHz), and at 2d21ee6 the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh block`, 131.72 MHz at 676073c), limited by
+   `port_tx`'s slot-state logic (run records Place and route 15 to 21 give the history of these figures).
 3. **Egress at the cap.** At 2d21ee6 `long_full` passes on the ASIC form at 3.921 Gb/s, 98.0% of the cap, with
    the cap at its ceiling for 1.98% of its window, and datagrams of one 8-byte record reach 4.001 Gb/s on both
    forms (`egress_small`). Both rest on two continuations per port in four TX slots; with one, `long_full` gave
