@@ -162,3 +162,16 @@ Against c385a96, `first_burst` now passes on the ASIC form (10.784 us before) an
 requests on the FPGA form, and `first_burst_refill` passes on both forms, now that the first-frame order is kept
 for every number of waiting first frames and judged for every request. The read lead waits grew by 8 to 24 ns
 and the FPGA form's phase sweeps lost one and three steps (known issue 29). Neither change was analysed.
+
+## ee66fef
+
+`sim-lead`, `sim-burst`, `sim-host` and `sim-closure` ran on the RTL of ee66fef (the RTL of e8bc9e0: `tx_up`
+through a register, the job register's enable, stale builds without first-frame priority) in one build folder
+with `make -k -j4`; `sim-reset` and `sim-dispatch` ran on the same RTL before (run record Dispatch scenarios).
+Every figure of the table of 2d21ee6 above came out the same: the read lead waits (5.557, 5.708 and 5.612 us on
+the ASIC form, 6.017, 6.016 and 5.936 us on the FPGA form), `first_burst` (9.769 us on the ASIC form; 14.456 us
+and `FAIL latency` on the FPGA form), `first_burst_ports` (5.240 and 8.968 us), `first_burst_refill` (1.692 and
+1.696 us), and on the FPGA form the phase sweeps of `hold_phase` (47 of 49 steps) and `hold_phase_full` (137 of
+145) on ports 1 and 3. `early_end`, `replace_round_trip`, `cap_slot_refill` and the host scenarios pass on both
+forms; `trace_wrap` passes on the ASIC form, and its FPGA run had not finished when this was written.
+
