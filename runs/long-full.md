@@ -104,7 +104,21 @@ PASS: long_full on the asic form
 ```
 
 The time with a port idle and not held fell from 1.21% to 0.18%, of which 0.15% is a port whose continuation is
-ready and waits for its earliest start. The FPGA form was not run at 2d21ee6.
+ready and waits for its earliest start.
+
+The FPGA form ran with `make long` in the main checkout at a420564, whose RTL is that of 2d21ee6, and passes
+every checker group, the throughput check included:
+
+| figure | FPGA form, a420564 |
+|---|---|
+| egress, 10.175 to 87.175 ms | 3.922 Gb/s (98.0% of the cap) |
+| cap at its ceiling | 1.95%: all on the wire 0.98%, every idle port held 0.86%, a port idle and not held 0.11% |
+| largest cap window | 51,529 bytes (bound 51,538) |
+| worst first-frame latency | 3.198 us counted over 7,998 qualifying requests |
+| continuations, dispatch to hand-off | mean 5.05 us, longest 15.70 us |
+| wall time | 8,213 s |
+
+Neither form was run with the RTL of e8bc9e0 and later.
 
 ## Not run
 
