@@ -1790,8 +1790,11 @@ freely, all five gathered beside one port's logic. The cap's requests and grants
 the same two link registers in each direction (section Egress cap). The SRAM controller drives the shared
 address and control pins of bank 4, and each data part drives and captures its own SRAM's 36 data bits, so only
 the strobes and the service flags cross the die at 150 MHz, each through two link registers (Retransmission
-server interface, section SRAM interface). Every other unit is placed without a region, and every path between
-units leaves and enters a register.
+server interface, section SRAM interface). Every other unit is placed without a region. Most paths between
+units leave and enter a register, but not all: the TX crossbar's grant returns to the range readers in the cycle
+of their requests, the readers' results reach the header writer's choice in the same way, and the session
+engine's hand-off valid to the ports takes ``tx_up`` without a register. With the readers and the session engine
+free, such paths can span the die (run record Place and route 21).
 
 A region names the clock of its flip-flops (the receive clock of its port, clk_tx for the TX regions and the
 cap, clk_sram for the SRAM parts). A flip-flop of another clock in a region is the far side of a crossing, such
@@ -1821,7 +1824,9 @@ and set/reset and as slices for each clock enable.
 SRAM 0's eight link registers are placed at fixed sites, because the placer left one of their three hops across
 the whole die. The tile at x 69, y 86 holds the first strobe stage and the second stage of the service flag, and
 the tile at x 40, y 86 the second strobe stage and the first flag stage, so each hop spans about a third of the
-way from the controller (x 92 and beyond) to the data part (x 20 and below). The SRAM domain's reset
+way from the controller (x 92 and beyond) to the data part (x 20 and below). Each stage's copy of the SRAM
+domain reset, which drives its tile's set/reset, stands in slice A of the tile below it (x 69, y 87 and x 40,
+y 87). The SRAM domain's reset
 synchronizer stands in slice A of the tile at x 104, y 78, beside the controller's reset copy and the first link
 reset stages, its only loads, and the core flip-flop that drives its set/reset input (section Domain resets) in
 slice A of the tile at x 104, y 77, so that the core-to-SRAM crossing is one short net. The TX domain's reset

@@ -84,7 +84,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 2d21ee6; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at 2d21ee6, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
 | CI | `.ci/run` passed at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. At 9a33249 it passed in 584 s; later commits change records and documents only |
 | Units out of context (goal a third above the clock) | at ee66fef the session engine 69.26 and 69.05 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | closes on the committed seed 1 and on seed 2 of 7a83917, whose RTL, floorplan and flow are those of this commit (run record Place and route 21, with a placement picture that outlines the floorplan's regions): every clock and hold met, every net routed, every clock on the global network (`check_clock_routes.py`), and the crossing check passing with 107 synchronizer instances and no error. Seed 1: clk_core 59.5 MHz, clk_sram 192.1, clk_tx 136.1, usb_clk 123.9, every RXC 182.5 or more; seed 2: 50.1, 214.4, 132.3, 133.9, 164.6. `make pnr` passes on seed 1 and `make bit` packs it. Seed 3 fails the crossing check (port 0's receive reset, 8.17 ns against 8.00) and seed 4 misses clk_tx (122.5 MHz, the egress cap's choice); margins in known issue 2 |
+| Full-size place and route | closes on the committed seed 1 and on seed 2 of 7a83917, whose RTL, floorplan and flow are unchanged since, with seed 1 committed in 1879594 (run record Place and route 21, with a placement picture that outlines the floorplan's regions): every clock and hold met, every net routed, every clock on the global network (`check_clock_routes.py`), and the crossing check passing with 107 synchronizer instances and no error. Seed 1: clk_core 59.5 MHz, clk_sram 192.1, clk_tx 136.1, usb_clk 123.9, every RXC 182.5 or more; seed 2: 50.1, 214.4, 132.3, 133.9, 164.6. `make pnr` passes on seed 1 and `make bit` packs it. Seed 3 fails the crossing check (port 0's receive reset, 8.17 ns against 8.00) and seed 4 misses clk_tx (122.5 MHz, the egress cap's choice); margins in known issue 2 |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form passes at 2d21ee6: every frame bit for bit, buckets, cap window (51,511 of 51,538 bytes), the 10 us rule (3.000 us counted) and egress at **3.921 Gb/s** against the 3.9 Gb/s check (`runs/long-full.md`); it gave 3.869 Gb/s at cf17b8d. `long_wrap` and `long_pacing` pass on both forms at a420564, whose RTL is that of 2d21ee6 (`long_wrap` with longest counted waits of 5.224 us (ASIC form) and 5.382 us (FPGA form); `runs/long-wrap.md`, `runs/long-pacing.md`); `long_full` passes on the FPGA form at a420564 too, at 3.922 Gb/s with 3.198 us counted (`runs/long-full.md`). None of the three was run on the RTL of e8bc9e0 and later |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
