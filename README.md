@@ -72,7 +72,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 |---|---|
 | Top-level scenarios, ASIC form (Verilator, reference checker) | all 35 CI scenarios pass at ee66fef: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and seven of the eight dispatch scenarios (34 at 2d21ee6, before `first_order_replace_chain`); the first 22 passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
 | Top-level scenarios, FPGA form with the SRAM and PLL models | all 21 CI scenarios pass at ee66fef: smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and seven of the eight dispatch scenarios (20 at 2d21ee6); the first seven passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Scenarios outside CI | at ee66fef every figure below came out the same (`runs/sim-sets.md`, section ee66fef; `trace_wrap`'s FPGA run had not finished); at 2d21ee6 (section 2d21ee6): `sim-reset` and `sim-lead` pass on both forms, with longest counted waits of 5.557, 5.708 and 5.612 us on the ASIC form and 6.017, 6.016 and 5.936 us on the FPGA form (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`), 8 to 24 ns more than at c385a96. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep, now 47 of 49 and 137 of 145 steps against 48 and 140 at c385a96 (known issue 29). In `sim-burst`, `first_burst_refill`, `first_burst_ports` and `early_end` pass on both forms and `first_burst` on the ASIC form (9.769 us counted); on the FPGA form `first_burst` has 13 of 120 requests over 10 us, the longest 14.456 us (known issue 5). `sim-host` passes on both forms, `trace_wrap` included |
+| Scenarios outside CI | at ee66fef every figure below came out the same (`runs/sim-sets.md`, section ee66fef); at 2d21ee6 (section 2d21ee6): `sim-reset` and `sim-lead` pass on both forms, with longest counted waits of 5.557, 5.708 and 5.612 us on the ASIC form and 6.017, 6.016 and 5.936 us on the FPGA form (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`), 8 to 24 ns more than at c385a96. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep, now 47 of 49 and 137 of 145 steps against 48 and 140 at c385a96 (known issue 29). In `sim-burst`, `first_burst_refill`, `first_burst_ports` and `early_end` pass on both forms and `first_burst` on the ASIC form (9.769 us counted); on the FPGA form `first_burst` has 13 of 120 requests over 10 us, the longest 14.456 us (known issue 5). `sim-host` passes on both forms, `trace_wrap` included |
 | Dispatch scenarios (`sim-dispatch`; in CI on both forms except `first_order_discard`) | at 676073c all seven then written failed on both forms (`runs/sim-dispatch.md`). `first_order_replace_chain` failed on the ASIC form at a420564 (14.949 us counted) and passes on both forms since e8bc9e0 (5.613 and 5.937 us), where `make sim`, `sim-reset` and `sim-dispatch` were run again with the same outcomes as below. At 2d21ee6 `first_order_replace`, `first_order_rerequest`, `first_order_in_flight`, `first_order_overflow`, `latency_hold_expiry` and `egress_small` pass on both forms, the last at 4.001 Gb/s on both forms. `first_order_discard` fails the 10 us rule on both forms (11.972 us (ASIC form) and 12.136 us (FPGA form) counted), a limit of one first frame in build per port that the specification derives (known issue 28), so it stays in `make sim-dispatch` and out of CI |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 2d21ee6 |
@@ -86,7 +86,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 | Units out of context (goal a third above the clock) | at ee66fef the session engine 69.26 and 69.05 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
 | Full-size place and route | closes on the committed seed 1 and on seed 2 of 7a83917, whose RTL, floorplan and flow are unchanged since, with seed 1 committed in 1879594 (run record Place and route 21, with a placement picture that outlines the floorplan's regions): every clock and hold met, every net routed, every clock on the global network (`check_clock_routes.py`), and the crossing check passing with 107 synchronizer instances and no error. Seed 1: clk_core 59.5 MHz, clk_sram 192.1, clk_tx 136.1, usb_clk 123.9, every RXC 182.5 or more; seed 2: 50.1, 214.4, 132.3, 133.9, 164.6. `make pnr` passes on seed 1 and `make bit` packs it. Seed 3 fails the crossing check (port 0's receive reset, 8.17 ns against 8.00) and seed 4 misses clk_tx (122.5 MHz, the egress cap's choice); margins in known issue 2 |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
-| Full-length runs | `long_full` on the ASIC form passes at 2d21ee6: every frame bit for bit, buckets, cap window (51,511 of 51,538 bytes), the 10 us rule (3.000 us counted) and egress at **3.921 Gb/s** against the 3.9 Gb/s check (`runs/long-full.md`); it gave 3.869 Gb/s at cf17b8d. `long_wrap` and `long_pacing` pass on both forms at a420564, whose RTL is that of 2d21ee6 (`long_wrap` with longest counted waits of 5.224 us (ASIC form) and 5.382 us (FPGA form); `runs/long-wrap.md`, `runs/long-pacing.md`); `long_full` passes on the FPGA form at a420564 too, at 3.922 Gb/s with 3.198 us counted (`runs/long-full.md`). None of the three was run on the RTL of e8bc9e0 and later |
+| Full-length runs | `long_full` on the ASIC form passes at 2d21ee6: every frame bit for bit, buckets, cap window (51,511 of 51,538 bytes), the 10 us rule (3.000 us counted) and egress at **3.921 Gb/s** against the 3.9 Gb/s check (`runs/long-full.md`); it gave 3.869 Gb/s at cf17b8d. `long_wrap` and `long_pacing` pass on both forms at a420564, whose RTL is that of 2d21ee6 (`long_wrap` with longest counted waits of 5.224 us (ASIC form) and 5.382 us (FPGA form); `runs/long-wrap.md`, `runs/long-pacing.md`); `long_full` passes on the FPGA form at a420564 too, at 3.922 Gb/s with 3.198 us counted (`runs/long-full.md`). On the RTL of ee66fef all three pass on the ASIC form with the same figures (3.921 Gb/s and 3.000 us for `long_full`, 5.224 us for `long_wrap`), and none was run on the FPGA form |
 | Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
 
 ## Known issues
@@ -121,8 +121,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
    the cap at its ceiling for 1.98% of its window, and datagrams of one 8-byte record reach 4.001 Gb/s on both
    forms (`egress_small`). Both rest on two continuations per port in four TX slots; with one, `long_full` gave
    3.869 Gb/s at cf17b8d (`runs/long-full.md`). On the FPGA form `long_full` gives 3.922 Gb/s with the RTL of
-   2d21ee6 (run at a420564). The egress figures were not measured again on the RTL of e8bc9e0 and later, apart
-   from `egress_small` in CI, and a mixed load of short requests lowers them (known issue 34).
+   2d21ee6 (run at a420564). On the RTL of ee66fef the ASIC form's `long_full` gives 3.921 Gb/s again, and a mixed load of short requests lowers them (known issue 34).
 4. **I/O budgets.** RGMII receive has -0.005 ns of setup at the low end of the assumed clock insertion delay
    (1.0 ns), and a DELAYG cannot add it: the board or the PHY must add 0.005 to 0.3 ns of clock delay
    (doc/interface.rst, section RGMII receive). The testbench's PHY model drives data 2 ns ahead of RXC, as a

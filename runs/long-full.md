@@ -118,7 +118,10 @@ every checker group, the throughput check included:
 | continuations, dispatch to hand-off | mean 5.05 us, longest 15.70 us |
 | wall time | 8,213 s |
 
-Neither form was run with the RTL of e8bc9e0 and later.
+With the RTL of ee66fef (stale builds without first-frame priority, `tx_up` through a register, the job
+register's enable) the ASIC form passes every group with the same figures as at 2d21ee6: 3.921 Gb/s, cap window
+51,511 bytes, 3.000 us counted over 7,999 qualifying requests, in 1,411 s (`make long-asic` in a build folder of
+that RTL). The FPGA form was not run with it.
 
 ## Not run
 

@@ -63,6 +63,6 @@ their slot for longer, were not measured.
 ## a420564
 
 `make long` in the main checkout at a420564 (the RTL of 2d21ee6): `long_pacing` passes all 14 checker groups on
-both forms, 33.066 ms simulated in 518 s (ASIC form) and 2,655 s (FPGA form). The RTL of e8bc9e0 and later was
-not run with this scenario.
+both forms, 33.066 ms simulated in 518 s (ASIC form) and 2,655 s (FPGA form). With the RTL of ee66fef the ASIC
+form passes all 14 groups in 471 s; the FPGA form was not run with it.
 

@@ -48,6 +48,7 @@ every checker group:
 | largest cap window | | 39,826 of 51,538 bytes |
 | first frames, 10 us rule | 50 qualifying, longest counted 5.224 us | 50, 5.382 us |
 
-The RTL of e8bc9e0 and later (stale builds without first-frame priority, `tx_up` through a register, the job
-register's enable) was not run with this scenario.
+With the RTL of ee66fef (stale builds without first-frame priority, `tx_up` through a register, the job
+register's enable) the ASIC form passes every group with the same figures, 5.224 us counted, in 843 s. The FPGA
+form was not run with it.
 

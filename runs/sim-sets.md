@@ -173,5 +173,5 @@ the ASIC form, 6.017, 6.016 and 5.936 us on the FPGA form), `first_burst` (9.769
 and `FAIL latency` on the FPGA form), `first_burst_ports` (5.240 and 8.968 us), `first_burst_refill` (1.692 and
 1.696 us), and on the FPGA form the phase sweeps of `hold_phase` (47 of 49 steps) and `hold_phase_full` (137 of
 145) on ports 1 and 3. `early_end`, `replace_round_trip`, `cap_slot_refill` and the host scenarios pass on both
-forms; `trace_wrap` passes on the ASIC form, and its FPGA run had not finished when this was written.
+forms; `trace_wrap` passes on both forms (3.001 us counted on the FPGA form).
 
