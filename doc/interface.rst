@@ -42,11 +42,11 @@ sram_ce_n           out   4    LVCMOS18 sram       AK30
 sram_we_n           out   4    LVCMOS18 sram       AH32
 sram_adv_ld_n       out   4    LVCMOS18 sram       AG32
 sram_oe_n           out   4    LVCMOS18 sram       AJ29
-sram0_clk           out   6    LVCMOS18 sram90     P4
+sram0_clk           out   6    LVCMOS18 sram135    P4
 sram0_dq[35:0]      inout 6    LVCMOS18 sram       AB6 AB5 AC6 AB7 W4 Y4 W5 Y5 Y6 Y7 W1 V1 U1 T1 Y3 W3 T2 R1
                                                    U3 U2 P1 N1 T3 R3 P3 P2 V7 V6 U4 U5 T4 T5 R4 U7 T6 T7
 sram0_bw_n[3:0]     out   6    LVCMOS18 sram       AE6 AD6 AD7 AC7
-sram1_clk           out   3    LVCMOS18 sram90     P29
+sram1_clk           out   3    LVCMOS18 sram135    P29
 sram1_dq[35:0]      inout 3    LVCMOS18 sram       AB27 AB28 AC27 AB26 W29 Y29 W28 Y28 Y27 Y26 W32 V32 U32 T32
                                                    Y30 W30 T31 R32 U30 U31 P32 N32 T30 R30 P30 P31 V26 V27
                                                    U29 U28 T29 T28 R29 U26 T27 T26

@@ -302,12 +302,10 @@ come from `.ci/run` on a clean clone with an empty HOME.
     the overlapped continuation search. The port script's full run reports the planted faults `cap_rogue` and
     `cap_priority` as "pattern not found", and `tb/unit/port/equal.sh` no longer applies, because `port_tx`'s
     behaviour changed.
-33. **Points found in the documents.** The ports table of doc/interface.rst gives the SRAM pin clocks as
-    `sram90`, although they run 2.5 ns (135 degrees) behind the SRAM clock. The logging latency bound in the
-    specification (1.2 us plus 26 ns per word) is derived from the RTL and checked by no test, and for a full
-    183-word record it exceeds the checker's 5 us log tolerance. A feed frame cut by a crossing reset before its
-    first data word records a trace entry of kind 4 whose word is 0. The receive side drops a frame with a byte
-    other than 0x55 before its SFD without counting it.
+33. **Points found in the documents.** The logging latency bound in the specification (1.2 us plus 26 ns per word)
+    is derived from the RTL and checked by no test, and for a full 183-word record it exceeds the checker's 5 us
+    log tolerance. A feed frame cut by a crossing reset before its first data word records a trace entry of kind 4
+    whose word is 0. The receive side drops a frame with a byte other than 0x55 before its SFD without counting it.
 34. **Points left by the reading of the dispatch changes.** No continuation is dispatched on a port while its
     list is not empty, and the head of the list stays on it while its own first frame is built, so a port whose
     head is in build sends no new continuation meanwhile: `egress_small` with one short request per port every
