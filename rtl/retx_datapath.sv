@@ -221,10 +221,10 @@ module retx_datapath
   logic [1:0]                            rsp_error;
   logic [15:0][COUNTER_STEP_W-1:0]       history_steps;
 
-  // A reader whose build the session engine has found stale, replaced or cut off by a reset, loses the
-  // first-frame priority at the index, at the banks and on the TX write path, so that a live first frame
-  // of its port goes first. The flag is read through the slot of the reader's job, a cycle late, and is
-  // clear for the first cycles of every job.
+  // A reader whose build the session engine has found stale, replaced or cut off by a reset, or whose first
+  // frame waits behind an older first frame of its port, loses the first-frame priority at the index, at the
+  // banks and on the TX write path, so that the oldest live first frame of its port goes first. The flag is
+  // read through the slot of the reader's job, a cycle late, and is clear for the first cycles of every job.
   logic [READERS-1:0]                                   job_valid;
   logic [READERS-1:0]                                   job_ready;
   job_t [READERS-1:0]                                   job;

@@ -151,6 +151,8 @@ module session_engine
   logic                 slot_queued_next    [SLOT_ENTRIES];
   logic                 slot_recover_issued [SLOT_ENTRIES];
   logic                 slot_recover_issued_next[SLOT_ENTRIES];
+  logic                 slot_relist         [SLOT_ENTRIES];
+  logic                 slot_relist_next    [SLOT_ENTRIES];
   logic [SESSION_W-1:0] slot_session        [SLOT_ENTRIES];
   logic [SESSION_W-1:0] entry_sessions      [SLOT_ENTRIES];
   logic [SESSION_W-1:0] slot_session_next   [SLOT_ENTRIES];
@@ -211,7 +213,7 @@ module session_engine
         txdown_in_pipe = 1'b1;
     recover_pending = 1'b0;
     for (int entry = 0; entry < SLOT_ENTRIES; entry++)
-      if (slot_state[entry] == SLOT_RECOVER)
+      if (slot_state[entry] == SLOT_RECOVER || slot_relist[entry])
         recover_pending = 1'b1;
   end
 
@@ -237,7 +239,7 @@ module session_engine
 
   always_comb begin
     for (int entry = 0; entry < SLOT_ENTRIES; entry++)
-      recover_waiting[entry] = slot_state[entry] == SLOT_RECOVER && !slot_recover_issued[entry];
+      recover_waiting[entry] = (slot_state[entry] == SLOT_RECOVER || slot_relist[entry]) && !slot_recover_issued[entry];
     for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
       recover_younger[entry] = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++)
@@ -252,14 +254,24 @@ module session_engine
     recover_any = recover_early != '0 ? recover_early : recover_late;
   end
 
+  // first frames that hold a turn of their port, built and not stale or ready and not yet taken by the port
+  logic [SLOT_ENTRIES-1:0] first_live;
+
+  always_comb
+    for (int entry = 0; entry < SLOT_ENTRIES; entry++)
+      first_live[entry] = slot_first[entry] &&
+                          (slot_state[entry] == SLOT_BUILD && !slot_stale[entry] ||
+                           slot_state[entry] == SLOT_READY && !slot_handed[entry]);
+
   // port room
-  // No continuation is dispatched on a port while a first frame of the port waits for dispatch, so that a
-  // continuation never takes a slot that the first frame needs. The scheduler shows a port's list busy from
-  // the cycle after the S6 operation that adds to it.
+  // A continuation leaves a free slot for each first frame that waits for dispatch, up to two, so that it never
+  // takes a slot that a first frame needs. The scheduler counts a port's list operation as two waiting first
+  // frames from the cycle after the S6 operation that decides it.
   logic [CLIENT_PORTS-1:0] usable;
   logic [CLIENT_PORTS-1:0] first_open;
   logic [CLIENT_PORTS-1:0] cont_open;
   logic [CLIENT_PORTS-1:0] first_waiting;
+  logic [CLIENT_PORTS-1:0] first_many;
   logic [CLIENT_PORTS-1:0] cont_room;
 
   // The scheduler proposes the next continuation before the last dispatch has reached S6, so the room that
@@ -288,22 +300,25 @@ module session_engine
 
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
-      logic       first_busy;
+      logic [2:0] first_count;
       logic [2:0] cont_count;
       logic [2:0] free_count;
+      logic [2:0] reserve;
       logic       any_free;
-      first_busy = 1'b0;
-      cont_count = '0;
-      free_count = '0;
-      any_free   = 1'b0;
+      logic       free_two;
+      logic       free_three;
+      logic [SLOTS-1:0] empty;
+      first_count = '0;
+      cont_count  = '0;
+      free_count  = '0;
+      any_free    = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_state_e state;
         state = slot_state[port * SLOTS + slot];
-        // a stale first frame gives up the turn at once and keeps only its slot until its reader is done
+        // a stale first frame gives up its turn at once and keeps only its slot until its reader is done
         if (slot_first[port * SLOTS + slot]) begin
-          if (state == SLOT_BUILD && !slot_stale[port * SLOTS + slot] ||
-              state == SLOT_READY && !slot_handed[port * SLOTS + slot])
-            first_busy = 1'b1;
+          if (first_live[port * SLOTS + slot])
+            first_count = first_count + 3'd1;
         end else if (state == SLOT_BUILD || state == SLOT_READY || state == SLOT_CANCEL) begin
           cont_count = cont_count + 3'd1;
         end
@@ -312,11 +327,25 @@ module session_engine
           free_count = free_count + 3'd1;
         end
       end
+      for (int slot = 0; slot < SLOTS; slot++)
+        empty[slot] = slot_state[port * SLOTS + slot] == SLOT_FREE;
+      free_two   = 1'b0;
+      free_three = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++)
+        for (int other = slot + 1; other < SLOTS; other++) begin
+          if (empty[slot] && empty[other])
+            free_two = 1'b1;
+          for (int third = other + 1; third < SLOTS; third++)
+            if (empty[slot] && empty[other] && empty[third])
+              free_three = 1'b1;
+        end
       usable[port]     = running && port_up_now[port] && port_up_q[port] && !drop_mask[port] && tx_ok;
-      first_open[port] = usable[port] && !first_busy && any_free;
-      cont_open[port]  = usable[port] && cont_count < 3'(CONT_FRAMES) && any_free && !first_waiting[port];
+      first_open[port] = usable[port] && first_count < 3'(FIRST_BUILDS) && any_free;
+      reserve          = first_waiting[port] ? (first_many[port] ? 3'd2 : 3'd1) : 3'd0;
+      cont_open[port]  = usable[port] && cont_count < 3'(CONT_FRAMES) &&
+                         (first_many[port] ? free_three : first_waiting[port] ? free_two : any_free);
       cont_room[port]  = cont_open[port] && cont_count + pipe_conts[port] < 3'(CONT_FRAMES) &&
-                         free_count > pipe_dispatches[port];
+                         free_count > pipe_dispatches[port] + reserve;
     end
   end
 
@@ -429,6 +458,7 @@ module session_engine
     .cont_open        (cont_room),
     .allow            (running && job_free),
     .first_waiting    (first_waiting),
+    .first_many       (first_many),
     .proposal_valid   (proposal_valid),
     .proposal_session (proposal_session),
     .proposal_port    (proposal_port),
@@ -938,12 +968,37 @@ module session_engine
   logic [SLOT_ENTRIES-1:0] cancel_next;
   logic [SLOT_ENTRIES-1:0] handed_now;
 
-  // Each port's hand-off queue has a first-frame entry (2) and two continuation entries (0 and 1), and
-  // presents the first frame ahead of the continuations. Entry 3 is never used.
+  // Each port's hand-off queue has two first-frame entries (2 and 3) and two continuation entries (0 and 1),
+  // and presents a first frame ahead of the continuations. A first frame is presented only once no older
+  // first frame of its port holds a turn, so the port takes first frames in the order of their dispatch.
   tx_desc_t           handoff_desc;
   logic [1:0]         presented [CLIENT_PORTS];
   logic [SLOT_W-1:0]  presented_slot [CLIENT_PORTS];
+  logic [CLIENT_PORTS-1:0] present_valid;
   logic [4:0]         handoff_index;
+  logic [SLOT_ENTRIES-1:0] first_behind;
+
+  // registered, because an entry can only lose older first frames once it is queued
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
+      logic behind;
+      behind = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (slot != entry % SLOTS && slot_older[entry][slot] && first_live[entry / SLOTS * SLOTS + slot])
+          behind = 1'b1;
+      first_behind[entry] <= behind;
+    end
+
+  always_comb
+    for (int port = 0; port < CLIENT_PORTS; port++) begin
+      logic first_a;
+      logic first_b;
+      first_a = handoff_valid_q[port * 4 + 2] && !first_behind[port * SLOTS + int'(queue_slot[port * 4 + 2])];
+      first_b = handoff_valid_q[port * 4 + 3] && !first_behind[port * SLOTS + int'(queue_slot[port * 4 + 3])];
+      presented[port]      = first_a ? 2'd2 : first_b ? 2'd3 : handoff_valid_q[port * 4] ? 2'd0 : 2'd1;
+      presented_slot[port] = queue_slot[port * 4 + int'(presented[port])];
+      present_valid[port]  = first_a || first_b || handoff_valid_q[port * 4] || handoff_valid_q[port * 4 + 1];
+    end
 
   always_comb begin
     handoff_desc.slot        = handoff_tag.slot;
@@ -951,11 +1006,9 @@ module session_engine
     handoff_desc.session     = handoff_tag.session;
     handoff_desc.frame_len   = handoff_tag.frame_len;
     handoff_desc.earliest_us = handoff_earliest;
-    for (int port = 0; port < CLIENT_PORTS; port++) begin
-      presented[port]      = handoff_valid_q[port * 4 + 2] ? 2'd2 : handoff_valid_q[port * 4] ? 2'd0 : 2'd1;
-      presented_slot[port] = queue_slot[port * 4 + int'(presented[port])];
-    end
-    handoff_index = {handoff_tag.port, handoff_tag.first ? 2'd2 : {1'b0, handoff_valid_q[{handoff_tag.port, 2'd0}]}};
+    handoff_index = {handoff_tag.port,
+                     handoff_tag.first ? {1'b1, handoff_valid_q[{handoff_tag.port, 2'd2}]} :
+                                         {1'b0, handoff_valid_q[{handoff_tag.port, 2'd0}]}};
     handed_now = '0;
     for (int entry = 0; entry < SLOT_ENTRIES; entry++)
       handed_now[entry] = slot_handed[entry];
@@ -975,6 +1028,8 @@ module session_engine
   logic [2:0]              recover_prior;
   logic                    recover_stale;
   logic                    recover_first;
+  logic                    recover_relist;
+  logic                    recover_waits;
   logic [3:0]              recover_generation;
   logic [SLOT_ENTRIES-1:0] handoff_hit;
   logic                    handoff_open;
@@ -992,6 +1047,8 @@ module session_engine
     recover_prior          = '0;
     recover_stale          = 1'b0;
     recover_first          = 1'b0;
+    recover_relist         = 1'b0;
+    recover_waits          = 1'b0;
     recover_generation     = '0;
     handoff_open           = 1'b0;
     for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
@@ -1010,6 +1067,8 @@ module session_engine
         recover_prior      = recover_prior | slot_prior[entry];
         recover_stale      = recover_stale | slot_stale[entry];
         recover_first      = recover_first | slot_first[entry];
+        recover_relist     = recover_relist | slot_relist[entry];
+        recover_waits      = recover_waits | slot_state[entry] == SLOT_RECOVER;
         recover_generation = recover_generation | slot_generation[entry];
       end
 
@@ -1054,6 +1113,7 @@ module session_engine
       slot_charged_next[entry]        = slot_charged[entry];
       slot_queued_next[entry]         = slot_queued[entry];
       slot_recover_issued_next[entry] = slot_recover_issued[entry];
+      slot_relist_next[entry]         = slot_relist[entry];
       slot_session_next[entry]        = slot_session[entry];
       slot_generation_next[entry]     = slot_generation[entry];
       slot_older_next[entry]          = slot_older[entry];
@@ -1202,11 +1262,8 @@ module session_engine
             side_tag.slot      = result.slot;
             side_tag.first     = result.first;
             side_tag.frame_len = result.frame_len;
-            if (result.first) begin
-              flags_next.first  = 1'b0;
-              flags_next.listed = 1'b0;
-              list_remove       = flags_s6.listed;
-            end
+            if (result.first)
+              flags_next.first = 1'b0;
             flags_next.pending = !result.range_done;
             next_write_s6      = 1'b1;
             if (result.range_done)
@@ -1217,8 +1274,6 @@ module session_engine
             if (result.first) begin
               flags_next.first_wait = 1'b1;
               flags_next.wait_len   = result_wire;
-              flags_next.listed     = 1'b0;
-              list_remove           = flags_s6.listed;
               release_valid         = 1'b1;
               release_port          = result.port - 3'd1;
               count_pulse[COUNT_FIRST_WAIT] = 1'b1;
@@ -1259,6 +1314,12 @@ module session_engine
             dispatch_commit      = 1'b1;
             job_load             = 1'b1;
             count_pulse[COUNT_DISPATCHED] = 1'b1;
+            // a first frame leaves its port's list when it is dispatched, so the list holds only the sessions
+            // that wait for dispatch
+            if (s6.arg.first) begin
+              flags_next.listed = 1'b0;
+              list_remove       = flags_s6.listed;
+            end
           end
         end
 
@@ -1295,23 +1356,34 @@ module session_engine
         end
 
         OP_RECOVER: begin
-          recover_free = 1'b1;
-          if (recover_prior != SLOT_START)
-            flags_next.in_flight = 1'b0;
-          if (recover_generation == flags_s6.generation && !recover_stale &&
-              recover_prior != SLOT_CANCEL) begin
-            flags_next.pending    = 1'b1;
-            flags_next.first      = recover_first;
-            flags_next.first_wait = 1'b0;
-            // a restored first frame goes back to the head of its port's list
-            if (recover_first) begin
+          // A first frame that was being built keeps its slot until its reader is done, and its session goes back
+          // to the list in the order of the restored first frames. It is dispatched again once that reader's
+          // stale result has cleared in_flight.
+          if (recover_relist) begin
+            if (recover_generation == flags_s6.generation && flags_s6.pending && flags_s6.first &&
+                !flags_s6.listed) begin
               flags_next.listed = 1'b1;
-              list_remove       = flags_s6.listed;
               list_front        = 1'b1;
             end
-            next_write_s6         = 1'b1;
-            next_delta_s6         = -{1'b0, 16'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry])};
-            count_pulse[COUNT_RECOVERED] = 1'b1;
+          end else if (recover_waits) begin
+            recover_free = 1'b1;
+            if (recover_prior != SLOT_START)
+              flags_next.in_flight = 1'b0;
+            if (recover_generation == flags_s6.generation && !recover_stale &&
+                recover_prior != SLOT_CANCEL) begin
+              flags_next.pending    = 1'b1;
+              flags_next.first      = recover_first;
+              flags_next.first_wait = 1'b0;
+              // a restored first frame goes back to the head of its port's list
+              if (recover_first) begin
+                flags_next.listed = 1'b1;
+                list_remove       = flags_s6.listed;
+                list_front        = 1'b1;
+              end
+              next_write_s6         = 1'b1;
+              next_delta_s6         = -{1'b0, 16'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry])};
+              count_pulse[COUNT_RECOVERED] = 1'b1;
+            end
           end
         end
 
@@ -1354,10 +1426,8 @@ module session_engine
       if (drop_withdraw[entry]) begin
         if (handoff_hit[entry])
           handoff_valid_next[handoff_index] = 1'b0;
-        if (slot_first[entry])
-          handoff_valid_next[entry / SLOTS * 4 + 2] = 1'b0;
-        for (int index = 0; index < 2; index++)
-          if (!slot_first[entry] && handoff_valid_q[entry / SLOTS * 4 + index] &&
+        for (int index = 0; index < 4; index++)
+          if (slot_first[entry] == (index >= 2) && handoff_valid_q[entry / SLOTS * 4 + index] &&
               queue_slot[entry / SLOTS * 4 + index] == SLOT_W'(entry % SLOTS))
             handoff_valid_next[entry / SLOTS * 4 + index] = 1'b0;
       end
@@ -1396,12 +1466,18 @@ module session_engine
         slot_handed_next[entry]     = 1'b0;
         slot_charged_next[entry]    = 1'b0;
         slot_queued_next[entry]     = 1'b0;
+        slot_relist_next[entry]     = 1'b0;
         slot_session_next[entry]    = s6.session;
         slot_generation_next[entry] = flags_s6.generation;
       end
       if (tx_down) begin
         if (slot_state[entry] == SLOT_BUILD)
           slot_stale_next[entry] = 1'b1;
+        if (slot_state[entry] == SLOT_BUILD && slot_first[entry] && !slot_stale[entry]) begin
+          slot_prior_next[entry]          = SLOT_BUILD;
+          slot_relist_next[entry]         = 1'b1;
+          slot_recover_issued_next[entry] = 1'b0;
+        end
         if (slot_state[entry] == SLOT_READY || slot_state[entry] == SLOT_START ||
             slot_state[entry] == SLOT_CANCEL) begin
           slot_prior_next[entry]          = slot_state[entry];
@@ -1412,6 +1488,8 @@ module session_engine
       end
       if (recover_hit[entry] && recover_free)
         slot_state_next[entry] = SLOT_FREE;
+      if (recover_hit[entry] && s6.valid && s6.kind == OP_RECOVER)
+        slot_relist_next[entry] = 1'b0;
       if (drop_hit[entry]) begin
         if (slot_state[entry] == SLOT_BUILD)
           slot_stale_next[entry] = 1'b1;
@@ -1522,6 +1600,7 @@ module session_engine
           slot_charged[entry] <= '0;
           slot_queued[entry] <= '0;
           slot_recover_issued[entry] <= '0;
+          slot_relist[entry] <= '0;
           slot_session[entry] <= '0;
           slot_generation[entry] <= '0;
           slot_older[entry] <= '0;
@@ -1539,6 +1618,7 @@ module session_engine
         slot_charged[entry] <= slot_charged_next[entry];
         slot_queued[entry] <= slot_queued_next[entry];
         slot_recover_issued[entry] <= slot_recover_issued_next[entry];
+        slot_relist[entry] <= slot_relist_next[entry];
         slot_session[entry] <= slot_session_next[entry];
         slot_generation[entry] <= slot_generation_next[entry];
         slot_older[entry] <= slot_older_next[entry];
@@ -1581,15 +1661,16 @@ module session_engine
     for (int index = 0; index < READERS; index++)
       job[index] = job_register;
 
-  // A slot whose build is stale, by slot entry, so that its reader loses the first-frame priority
+  // A slot whose build is stale, or a first frame with an older one of its port still holding a turn, loses the
+  // first-frame priority at its reader
   always_comb
     for (int entry = 0; entry < SLOT_ENTRIES; entry++)
-      build_stale[entry] = slot_state[entry] == SLOT_BUILD && slot_stale[entry];
+      build_stale[entry] = slot_state[entry] == SLOT_BUILD && (slot_stale[entry] || first_behind[entry]);
 
   // port outputs
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
-      txd_valid[port] = tx_up && tx_serving && |handoff_valid_q[port * 4 +: 3];
+      txd_valid[port] = tx_up && tx_serving && present_valid[port];
       txd[port]       = handoff_presented[port];
       txx_valid[port] = tx_up && tx_serving && |cancel_request[port * SLOTS +: SLOTS];
       txx_slot[port]  = '0;

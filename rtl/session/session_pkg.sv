@@ -8,6 +8,7 @@ package session_pkg;
   localparam int SLOT_ENTRIES  = CLIENT_PORTS * SLOTS;
   localparam int ENTRY_W       = 5;
   localparam int CONT_FRAMES   = 2;
+  localparam int FIRST_BUILDS  = 2;
   localparam int WIRE_AT_LIMIT = FRAME_HDR_BYTES + WIRE_EXTRA;
 
   typedef struct packed {

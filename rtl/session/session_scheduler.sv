@@ -25,6 +25,7 @@ module session_scheduler
   input  logic [CLIENT_PORTS-1:0] cont_open,
   input  logic                    allow,
   output logic [CLIENT_PORTS-1:0] first_waiting,
+  output logic [CLIENT_PORTS-1:0] first_many,
 
   output logic                    proposal_valid,
   output logic [SESSION_W-1:0]    proposal_session,
@@ -183,6 +184,7 @@ module session_scheduler
   logic [SESSION_W-1:0] list_tail_q [CLIENT_PORTS];
   logic [CLIENT_PORTS-1:0] list_filled;
   logic [CLIENT_PORTS-1:0] head_ready;
+  logic [CLIENT_PORTS-1:0] list_single;
 
   always_ff @(posedge clk)
     if (list_s7)
@@ -307,6 +309,7 @@ module session_scheduler
       work_valid         <= 1'b0;
       work_second        <= 1'b0;
       list_filled        <= '0;
+      list_single        <= '0;
       head_ready         <= '0;
       list_room          <= 1'b0;
     end else begin
@@ -324,6 +327,8 @@ module session_scheduler
         work_second <= 1'b1;
       end
       list_filled <= filled_next;
+      for (int port = 0; port < CLIENT_PORTS; port++)
+        list_single[port] <= head_next[port] == tail_next[port];
       for (int port = 0; port < CLIENT_PORTS; port++)
         if (filled_next[port] && (!list_filled[port] || head_next[port] != list_head[port]))
           head_ready[port] <= 1'b1;
@@ -658,6 +663,11 @@ module session_scheduler
 
   // a first frame waits for dispatch while its port's list holds a session or an operation is on its way to it
   assign first_waiting    = list_filled | ~list_quiet;
+
+  always_comb
+    for (int port = 0; port < CLIENT_PORTS; port++)
+      first_many[port] = !list_quiet[port] || list_filled[port] && !list_single[port];
+
   assign proposal_valid   = state == SEARCH_PROPOSE;
   assign proposal_session = {chosen_word, chosen_bit};
   assign proposal_port    = chosen_port;

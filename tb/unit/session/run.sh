@@ -24,7 +24,7 @@ design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/sessi
 bench=tb/unit/session/session_engine_tb.sv
 tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate
        orderreplace orderflight orderoverflow orderdiscard orderdrop ordertx orderrandom ordervoid ordercollide carry
-       staleturn firstslot)
+       staleturn firstslot twoturns)
 
 build_verilator() {
   local dir=$1; shift
@@ -98,7 +98,7 @@ faults=(
   "size_bound~rtl/session/session_engine.sv~cfg.max_feed_payload + 11'd22~cfg.max_feed_payload + 11'd21~provision~"
   "budget_zero~rtl/session/session_engine.sv~job_next.budget     = s6.arg.first ? level_bytes_s6 : '0;~job_next.budget     = '0;~single~"
   "release_missing~rtl/session/session_engine.sv~hold_release\\[release_port\\]         <= 1'b1;~hold_release[release_port]         <= 1'b0;~holds~"
-  "first_unpiped~rtl/session/session_engine.sv~state == SLOT_READY \\&\\& !slot_handed\\[port \\* SLOTS + slot\\])~state == SLOT_READY || state == SLOT_CANCEL)~firstpipe~"
+  "first_unpiped~rtl/session/session_engine.sv~slot_state\\[entry\\] == SLOT_READY \\&\\& !slot_handed\\[entry\\]);~slot_state[entry] == SLOT_READY || slot_state[entry] == SLOT_CANCEL);~firstpipe~"
   "handoff_in_recovery~rtl/session/session_engine.sv~txd_valid\\[port\\] = tx_up \\&\\& tx_serving \\&\\&~txd_valid[port] = tx_up \\&\\&~txgate~"
   "replaced_restored~rtl/session/session_engine.sv~if (recover_generation == flags_s6.generation \\&\\& !recover_stale~if (!recover_stale~txreplace~"
   "replaced_uncharged~rtl/session/session_engine.sv~uncharged = slot_prior\\[index\\] != SLOT_START \\&\\& slot_handed~uncharged = slot_prior[index] == SLOT_READY \\&\\& slot_handed~txreplace~"
@@ -106,12 +106,14 @@ faults=(
   "event_port~rtl/session/request_parser.sv~event_request.port       = grant_port + 3'd1;~event_request.port       = grant_port;~first~"
   "event_early~rtl/session/request_parser.sv~event_valid              = capture;~event_valid              = last_beat;~single~"
   "later_ignored~rtl/session/request_parser.sv~          port_later\\[port\\] = 1'b1;~          port_later[port] = 1'b0;~holds~"
-  "stale_turn_kept~rtl/session/session_engine.sv~state == SLOT_BUILD \\&\\& !slot_stale\\[port \\* SLOTS + slot\\] ||~state == SLOT_BUILD ||~staleturn~"
-  "cont_beside_first~rtl/session/session_engine.sv~any_free \\&\\& !first_waiting\\[port\\];~any_free;~firstslot~"
+  "stale_turn_kept~rtl/session/session_engine.sv~(slot_state\\[entry\\] == SLOT_BUILD \\&\\& !slot_stale\\[entry\\] ||~(slot_state[entry] == SLOT_BUILD ||~staleturn~"
+  "cont_beside_first~rtl/session/session_engine.sv~(first_many\\[port\\] ? free_three : first_waiting\\[port\\] ? free_two : any_free);@@free_count > pipe_dispatches\\[port\\] + reserve;~any_free;@@free_count > pipe_dispatches[port];~firstslot~"
   "stale_build_kept~rtl/session/session_engine.sv~slot_generation\\[drop_entry\\] == flags_s6.generation) begin~1'b0) begin~txbuild~"
   "move_unlinked~rtl/session/session_scheduler.sv~if (work_valid \\&\\& work.remove \\&\\& !work_second) begin~if (work_valid \\&\\& work.remove \\&\\& !work_second \\&\\& !work.tail) begin~orderreplace~"
   "accept_unplaced~rtl/session/session_engine.sv~^            list_tail             = 1'b1;~            list_tail             = !flags_s6.in_flight;~orderflight~"
-  "discard_kept~rtl/session/session_engine.sv~^              list_remove           = flags_s6.listed;~              list_remove           = 1'b0;~orderdiscard~"
+  "dispatch_kept~rtl/session/session_engine.sv~^              list_remove       = flags_s6.listed;~              list_remove       = 1'b0;~twoturns~"
+  "one_turn~rtl/session/session_pkg.sv~FIRST_BUILDS  = 2;~FIRST_BUILDS  = 1;~twoturns~"
+  "handoff_unordered~rtl/session/session_engine.sv~ \\&\\& !first_behind\\[port \\* SLOTS + int'(queue_slot\\[port \\* 4 + 2\\])\\];@@ \\&\\& !first_behind\\[port \\* SLOTS + int'(queue_slot\\[port \\* 4 + 3\\])\\];~;@@;~twoturns~"
   "drop_kept~rtl/session/session_engine.sv~^            flags_next.listed     = 1'b0;~            flags_next.listed     = 1'b0; list_remove = 1'b0;~orderdrop~"
   "restore_tail~rtl/session/session_engine.sv~list_front        = 1'b1;~list_tail         = 1'b1;~ordertx~"
   "restore_by_index~rtl/session/session_engine.sv~          recover_younger\\[entry\\] = 1'b1;~          recover_younger[entry] = 1'b0;~ordertx~"

@@ -1204,9 +1204,11 @@
       fail("the replaced first frame started");
   endtask
 
-  // no continuation is dispatched on a port while a first frame of the port waits for dispatch
+  // a continuation dispatched while first frames of its port wait for dispatch leaves a free slot for each of
+  // them, up to two
   task automatic case_first_slot();
     int sessions [3];
+    int conts_beside;
     sessions = '{311, 312, 313};
     cfg.max_feed_payload = 11'd100;
     provision_ok(310, 3, 150, 65535, 20000);
@@ -1214,26 +1216,62 @@
       provision_ok(sessions[index], 3, 1472, 65535, 20000);
     record_bytes = 100;
     build_cycles = 200;
+    conts_beside = 0;
     start_range(3, 310, 1, 100, 30);
     while (started_frames[310] < 2)
       @(negedge clk);
     for (int index = 0; index < 3; index++)
       start_range(3, sessions[index], 1, 1000 * (index + 1), 1);
     run_us(200);
-    for (int index = 1; index < 3; index++) begin
-      if (first_job_cycle[sessions[index]] < 0) begin
+    for (int index = 0; index < 3; index++)
+      if (first_job_cycle[sessions[index]] < 0)
         fail($sformatf("first frame of session %0d never dispatched", sessions[index]));
-        continue;
-      end
-      for (int job = 0; job < cont_job_cycle.size(); job++)
-        if (cont_job_port[job] == 3 && cont_job_cycle[job] > accept_cycle[sessions[index]] + 12 &&
-            cont_job_cycle[job] < first_job_cycle[sessions[index]])
-          fail($sformatf("continuation dispatched %0d cycles after the request of session %0d, whose first frame waited",
-                         cont_job_cycle[job] - accept_cycle[sessions[index]], sessions[index]));
+    for (int job = 0; job < cont_job_cycle.size(); job++) begin
+      int waiting;
+      waiting = 0;
+      for (int index = 0; index < 3; index++)
+        if (cont_job_cycle[job] > accept_cycle[sessions[index]] + 12 &&
+            (first_job_cycle[sessions[index]] < 0 || cont_job_cycle[job] < first_job_cycle[sessions[index]]))
+          waiting++;
+      if (cont_job_port[job] == 3 && cont_job_free[job] < (waiting < 2 ? waiting : 2))
+        fail($sformatf("continuation dispatched with %0d free slots while %0d first frames waited",
+                       cont_job_free[job], waiting));
+      if (cont_job_port[job] == 3 && waiting != 0)
+        conts_beside++;
     end
+    if (conts_beside == 0)
+      fail("no continuation was dispatched while a first frame waited, so the rule was not exercised");
     for (int index = 0; index < 3; index++)
       if (first_start_us[sessions[index]] < 0 || !covered(sessions[index]))
         fail($sformatf("range of session %0d not served", sessions[index]));
     if (!covered(310))
       fail("the continuations of session 310 were not all sent");
+  endtask
+
+  // two first frames of a port are built at once and handed to the port in the order of their requests, the
+  // older one last out of its reader here
+  task automatic case_two_turns();
+    int sessions [3];
+    sessions = '{320, 321, 322};
+    for (int index = 0; index < 3; index++)
+      provision_ok(sessions[index], 2, 1472, 65535, 20000);
+    build_cycles = 300;
+    extra_build[sessions[0]] = 200;
+    for (int index = 0; index < 3; index++)
+      start_range(2, sessions[index], 1, 1000 * (index + 1), 1);
+    run_us(100);
+    for (int index = 0; index < 3; index++)
+      if (first_job_cycle[sessions[index]] < 0 || first_handoff_cycle[sessions[index]] < 0 ||
+          first_start_us[sessions[index]] < 0 || !covered(sessions[index]))
+        fail($sformatf("range of session %0d not served", sessions[index]));
+    if (first_job_cycle[sessions[1]] >= first_handoff_cycle[sessions[0]])
+      fail("the second first frame was not dispatched before the first was handed to the port");
+    if (first_job_cycle[sessions[2]] < first_handoff_cycle[sessions[0]])
+      fail("a third first frame of the port was dispatched while two held their turns");
+    if (first_handoff_rank[sessions[1]] <= first_handoff_rank[sessions[0]] ||
+        first_handoff_rank[sessions[2]] <= first_handoff_rank[sessions[1]])
+      fail("first frames were not handed to the port in the order of their requests");
+    if (first_start_rank[sessions[1]] <= first_start_rank[sessions[0]] ||
+        first_start_rank[sessions[2]] <= first_start_rank[sessions[1]])
+      fail("first frames did not start in the order of their requests");
   endtask

@@ -300,7 +300,14 @@ module session_engine_tb;
   int        due_judged;
   longint    cont_job_cycle [$];
   int        cont_job_port  [$];
+  int        cont_job_free  [$];
+  // slots taken by jobs and not yet answered by DONE or CANCELLED; exact only without discarded results
+  bit        slot_held [5][SLOTS];
   longint    first_start_us  [MAX_SESSIONS];
+  longint    first_handoff_cycle [MAX_SESSIONS];
+  int        first_handoff_rank  [MAX_SESSIONS];
+  int        handoffs_taken;
+  int        extra_build [MAX_SESSIONS];
   int        first_start_rank [MAX_SESSIONS];
   int        starts_taken;
   longint    accept_us       [MAX_SESSIONS];
@@ -440,6 +447,17 @@ module session_engine_tb;
           if (!taken.first && taken.budget != 0)
             fail($sformatf("continuation job of session %0d carries budget %0d", taken.session, taken.budget));
           jobs_taken++;
+          if (port >= 0 && port <= 4 && slot < SLOTS) begin
+            int free;
+            slot_held[port][slot] = 1'b1;
+            free = 0;
+            for (int other = 0; other < SLOTS; other++)
+              free += !slot_held[port][other];
+            if (!taken.first)
+              cont_job_free.push_back(free);
+          end else if (!taken.first) begin
+            cont_job_free.push_back(0);
+          end
           if (!taken.first) begin
             cont_job_cycle.push_back(at_cycle);
             cont_job_port.push_back(port + 1);
@@ -450,7 +468,7 @@ module session_engine_tb;
           end
           reader_job[index]   <= taken;
           reader_busy[index]  <= 1'b1;
-          reader_count[index] <= build_cycles + (index * 7) % 23;
+          reader_count[index] <= build_cycles + (index * 7) % 23 + extra_build[taken.session];
         end else if (reader_busy[index] && reader_count[index] > 0) begin
           reader_count[index] <= reader_count[index] - 1;
           if (reader_count[index] == 1) begin
@@ -506,6 +524,7 @@ module session_engine_tb;
           for (int slot = 0; slot < SLOTS; slot++) begin
             port_slot_state[port][slot] = 0;
             port_slot_force[port][slot] = 1'b0;
+            slot_held[port][slot]       = 1'b0;
           end
           line_slot[port]   = -1;
           event_count[port] = 0;
@@ -524,6 +543,11 @@ module session_engine_tb;
               fail($sformatf("hand-off of session %0d into slot %0d of port %0d holding session %0d",
                              given.session, given.slot, port + 1, slot_session[port][given.slot]));
             port_slot_state[port][given.slot] = 1;
+            if (given.first && first_handoff_cycle[given.session] < 0) begin
+              handoffs_taken++;
+              first_handoff_cycle[given.session] = at_cycle;
+              first_handoff_rank[given.session]  = handoffs_taken;
+            end
             port_slot_owner[port][given.slot]    = int'(given.session);
             port_slot_first[port][given.slot]    = given.first;
             port_slot_len[port][given.slot]      = int'(given.frame_len);
@@ -542,6 +566,7 @@ module session_engine_tb;
               answer.slot = 2'(slot);
               answer.session = 10'(port_slot_owner[port][slot]);
               port_slot_state[port][slot] = 0;
+              slot_held[port][slot]       = 1'b0;
               push_event(port, answer);
             end else if (port_slot_state[port][slot] == 1) begin
               port_slot_force[port][slot] = 1'b1;
@@ -559,6 +584,7 @@ module session_engine_tb;
             finished.session  = 10'(port_slot_owner[port][slot]);
             push_event(port, finished);
             port_slot_state[port][slot] = 0;
+            slot_held[port][slot]       = 1'b0;
             line_slot[port] = -1;
             if (slot_request[port][slot] == current_request[slot_session[port][slot]])
               answered[slot_session[port][slot]] += slot_records[port][slot];
@@ -731,6 +757,7 @@ module session_engine_tb;
     jobs_taken      = 0;
     due_judged      = 0;
     starts_taken    = 0;
+    handoffs_taken  = 0;
     window_to       = 0;
     if (!$value$plusargs("timeout_us=%d", timeout_us))
       timeout_us = 20000;
@@ -759,6 +786,8 @@ module session_engine_tb;
       late_frames[session]     = 0;
       first_job_cycle[session] = -1;
       first_start_us[session]  = -1;
+      first_handoff_cycle[session] = -1;
+      extra_build[session]     = 0;
       accept_cycle[session]    = -1;
       release_count[session]   = 0;
       release_port[session]    = 0;
@@ -824,6 +853,7 @@ module session_engine_tb;
     else if (test_name == "carry")      case_carry();
     else if (test_name == "staleturn")  case_stale_turn();
     else if (test_name == "firstslot")  case_first_slot();
+    else if (test_name == "twoturns")   case_two_turns();
     else                                fail($sformatf("unknown test %s", test_name));
 
     if (expected_events.size() != 0)
