@@ -1187,12 +1187,13 @@
     while (request_count[3] != 0)
       @(negedge clk);
     run_us(2);
-    if (first_job_cycle[sessions[1]] < 0)
+    // the second session's first frame holds the port's other turn, so the third's waits for the stale one's
+    if (first_job_cycle[sessions[2]] < 0)
       fail($sformatf("first frame of session %0d not dispatched within 2 us of the replacing request",
-                     sessions[1]));
-    else if (first_job_cycle[sessions[1]] - accept_cycle[sessions[0]] > 40)
+                     sessions[2]));
+    else if (first_job_cycle[sessions[2]] - accept_cycle[sessions[0]] > 40)
       fail($sformatf("first frame of session %0d dispatched %0d cycles after the replacing request",
-                     sessions[1], first_job_cycle[sessions[1]] - accept_cycle[sessions[0]]));
+                     sessions[2], first_job_cycle[sessions[2]] - accept_cycle[sessions[0]]));
     run_us(100);
     for (int index = 0; index < 3; index++)
       if (first_start_us[sessions[index]] < 0 || !covered(sessions[index]))
