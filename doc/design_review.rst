@@ -441,11 +441,10 @@ The runs named in rows 36, 37 and 39 were made on the chip form at commit 27c8c0
        1.294 us from start to start. The counted wait then grows by (1.294 - 0.688) (1.294 - 0.768) / 1.294 =
        0.246 us per request and passes 10 us at the 38th request (10.784 us counted at the 40th).
      - medium
-     - Open. The specification is to give the period of a data datagram (about 65 core cycles for one short
-       record, 20 more than a status datagram, and one more for every further word), so that data datagrams
-       below about 190 wire bytes fall behind, and the burst length at which each kind passes 10 us. A bound
-       for bursts of every length still needs two first frames of one port in build at once.
-     - ``first_burst`` (its data burst fails the 10 us rule on both forms)
+     - A port builds two first frames at once, the younger without first-frame priority, so the next first
+       frame is dispatched and looked up while the one before is built, and the hand-off period is shorter
+       than 0.688 us for status and data datagrams alike (specification, section The 10 us rule).
+     - ``first_burst`` (status datagrams 688 to 704 ns apart, data datagrams back to back)
    * - 37
      - Eighty requests for NOT_YET status arrive back to back on port 1 from sessions 99 down to 20. The
        backlog grows by about 0.24 first frames per request, the port's queue of eight is full at the 34th

@@ -606,26 +606,27 @@ order is free. "Order free" means that either order can occur and both outcomes 
        grant, whose charge stands. No grant is made in the 8 TX cycles after a grant, and the charge is in the
        level before the next one.
    * - first frames of several requests on one port
-     - Dispatched in the order in which their requests were accepted, however many wait, and started in the
-       order in which the port took their descriptors. A replacing request takes a new place behind every
-       request accepted before it, and a session whose older frame waits for the answer to its cancel keeps
-       its place while the port waits. A first frame discarded for its bucket takes a new place when its
-       bucket holds it. A disabled, provisioned or dropped session loses its place.
+     - Dispatched in the order in which their requests were accepted, however many wait, two of them built at once,
+       handed to the port in the order of their dispatch and started in the order in which the port took their
+       descriptors. A replacing request takes a new place behind every request accepted before it, and a session
+       whose older frame waits for the answer to its cancel keeps its place while the port waits. A first frame
+       discarded for its bucket takes a new place when its bucket holds it. A disabled, provisioned or dropped
+       session loses its place.
    * - dispatch lookup near the overwrite edge
      - A dispatch lookup or MISSING scan answers MISSING once ``frontier`` is more than 4,128,768 bytes past the
        record (the guard of 65,536 bytes). The post-read check tests the bytes read by their address, without
        the guard and without the index window.
    * - start of a continuation during a hold
-     - The continuation starts only if it ends before the oldest hold's deadline and no hold outstanding is of
-       its own session. A hold's deadline comes after 1,250 TX cycles of its own count: the count
-       stops while a first frame of the port is on the wire with its gap, while a first frame of the port that
-       may start waits for the cap with the egress cap level negative, and, for a hold raised during a frame on
-       the wire, until that frame's gap ends. A negative level while no first frame of the port waits for the
-       cap does not stop it (Retransmission server specification, section Hold rule). No continuation is
-       dispatched on a port while a first frame of the port waits for dispatch. A first frame is not held. A hold event that enters the port's TX logic after the
-       continuation's request and at least two TX cycles before its start cycle stops the start, the port drops
-       the grant, and the cap keeps the grant's charge. A hold event that enters in the cycle before the start
-       cycle, or later, does not stop it.
+     - The continuation starts only if it ends before the oldest hold's deadline and no hold outstanding is of its
+       own session. A hold's deadline comes after 1,250 TX cycles of its own count: the count stops while a first
+       frame of the port is on the wire with its gap, while a first frame of the port that may start waits for the
+       cap with the egress cap level negative, and, for a hold raised during a frame on the wire, until that
+       frame's gap ends. A negative level while no first frame of the port waits for the cap does not stop it
+       (Retransmission server specification, section Hold rule). A continuation is dispatched on a port only if it
+       leaves a free slot for each first frame of the port that waits for dispatch, up to two. A first frame is not
+       held. A hold event that enters the port's TX logic after the continuation's request and at least two TX
+       cycles before its start cycle stops the start, the port drops the grant, and the cap keeps the grant's
+       charge. A hold event that enters in the cycle before the start cycle, or later, does not stop it.
    * - hold ends against holds of the same session
      - A first frame ends the oldest hold of its session among those live when the port took its descriptor,
        and never a hold raised after that. A release ends every hold of its session and is dropped wherever it
@@ -641,12 +642,12 @@ order is free. "Order free" means that either order can occur and both outcomes 
        first is under way, finishes and is charged. A handed frame is cancelled, and the port then either
        answers CANCELLED or has started it (sent and charged). Both orders are correct.
    * - TX reset against frames and events in flight
-     - Events in flight are lost. Frames handed and not reported DONE are charged if not charged. A frame of
-       the session's current generation that was ready or under way returns its session to pending from the
-       frame's first sequence number. A restored first frame returns to the head of its port's first-frame
-       list, in the order in which the first frames were dispatched. A frame of a replaced range (older
-       generation, or cancelling) is freed and never restored. No hand-off or cancel is sent until the recovery has ended. The egress cap restarts
-       at a level of -1,538 bytes.
+     - Events in flight are lost. Frames handed and not reported DONE are charged if not charged. A frame of the
+       session's current generation that was ready or under way returns its session to pending from the frame's
+       first sequence number. A restored first frame, and one that was being built, returns to the head of its
+       port's first-frame list, in the order in which the first frames were dispatched. A frame of a replaced range
+       (older generation, or cancelling) is freed and never restored. No hand-off or cancel is sent until the
+       recovery has ended. The egress cap restarts at a level of -1,538 bytes.
    * - SRAM reset against outstanding reads and writes
      - Every outstanding command returns with the error flag. Reads go to their readers as errors, and writes
        form the loss window, which ends at the first byte of the record dropped at the reset. The logger

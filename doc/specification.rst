@@ -509,14 +509,14 @@ W / 2 + 5. Together W <= S + F + 12 + W / 2, so
 
    W <= 24 + 2 (S + F).
 
-The chip form has S = 0. F is bounded only by first-frame traffic. A reader keeps first-frame priority for at
-most the wire bytes of its budget, and at most one first frame per port is being built, so F is at most the
-reads of five first frames while a new first frame cannot start on a port. The unit testbench and a check that
-the top-level testbench can bind into the history store assert the bound, together with at most seven
-round-robin grants to others. In the unit run ``saturate`` (eight readers, two of them with first-frame
-priority in 30% of their cycles, feed at line rate) the longest wait was 64 cycles, and 15 cycles among waits
-without stalls and first-frame grants. First-frame readers take more grants since they present a read in
-every cycle, which lengthens the waits that F counts.
+The chip form has S = 0. F is bounded only by first-frame traffic. A reader keeps first-frame priority for at most
+the wire bytes of its budget, and at most one first frame per port has the priority at a time, so F is at most the
+reads of five first frames while a new first frame cannot start on a port. The unit testbench and a check that the
+top-level testbench can bind into the history store assert the bound, together with at most seven round-robin
+grants to others. In the unit run ``saturate`` (eight readers, two of them with first-frame priority in 30% of
+their cycles, feed at line rate) the longest wait was 64 cycles, and 15 cycles among waits without stalls and
+first-frame grants. First-frame readers take more grants since they present a read in every cycle, which lengthens
+the waits that F counts.
 
 SRAM controller
 ~~~~~~~~~~~~~~~
@@ -554,62 +554,65 @@ First and continuation frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A first frame (the first datagram of an accepted request) is dispatched without a due test, ahead of every
-continuation, round robin over ports, with at most one first frame per port being built or waiting for its
-hand-off. The next first frame of a port is dispatched once the one before has been handed to the port, so it is
-built while the earlier one waits in the port or is on the wire. When it is built, its exact wire bytes are known.
-If the bucket holds them, it is handed to the port at once. If not, the frame is discarded (never charged,
+continuation, round robin over ports. A port has two turns for first frames. A first frame holds one from its
+dispatch until the port takes its hand-off, so two first frames of a port can be built at once, and the next one is
+built while the earlier ones wait in the port or are on the wire. The younger of two first frames being built asks
+the index, the banks and the port's TX write path without a first frame's priority until the older one has been
+handed to the port or made stale, so the older one is built as fast as if it were alone. The younger one takes what
+the older leaves, and is partly built when it gains the priority. When a frame is built, its exact wire bytes are
+known. If the bucket holds them, it is handed to the port. If not, the frame is discarded (never charged,
 ``next_seq`` unchanged), its slot is freed and the session waits until its bucket holds that length, and then the
 frame is built again. Such a request is not subject to the 10 us limit, because its bucket did not allow it. A
 first frame that is made stale while it is built, by a replacing request, a provisioning of its session, a port
-drop or a TX reset, gives up the port's turn at once, in the operation that makes it stale. Its reader still
-finishes the frame into its slot, which stays reserved until the reader's result is taken, but from the second
-core cycle after the frame is marked stale the reader asks the index, the banks and the port's TX write path
-without a first frame's priority, so the port's next first frame goes ahead of it.
+drop or a TX reset, gives up its turn at once, in the operation that makes it stale. Its reader still finishes the
+frame into its slot, which stays reserved until the reader's result is taken, but from the second core cycle after
+the frame is marked stale the reader asks the index, the banks and the port's TX write path without a first frame's
+priority, so the port's other first frames go ahead of it.
 
-First frames of one port are dispatched in the order in which the session pipeline accepted their requests, and
-the port starts them in the order in which it took their descriptors (section TX side), so a later request never
-overtakes an earlier one on the same port, however many wait. Each port keeps a list of its sessions in
-acceptance order. An accepted request places its session at the tail, and a replacing request removes the
-session's earlier place first, so a session holds at most one place. Only the head of the list is a first-frame
-candidate. A head that cannot be dispatched yet, because an older frame of its session is handed to the port and
-waits for its answer (section Request rules), keeps its place, and the port dispatches no first frame until the
-answer has come, which takes the cancel round trip. A session leaves the list when its first frame is built and
-its bucket holds it, when that frame is discarded for its bucket, when the session is provisioned (which includes
-disabling it) and when its port drops its sessions. A first frame discarded for its bucket takes a new place at
-the tail when its bucket holds the frame, behind every request accepted meanwhile. A TX recovery returns the
-first frames that it restores to the head of their ports' lists in their former order (section Domain resets).
+First frames of one port are dispatched in the order in which the session pipeline accepted their requests. A built
+first frame enters the port's hand-off queue, which presents it only while no first frame of the port dispatched
+before it is still being built or waits for its hand-off, so the port takes first frames in the order of their
+dispatch. The port starts them in the order in which it took their descriptors (section TX side), so a later
+request never overtakes an earlier one on the same port, however many wait. Each port keeps a list of the sessions
+whose first frames wait for dispatch, in acceptance order. An accepted request places its session at the tail, and
+a replacing request removes the session's earlier place first, so a session holds at most one place. Only the head
+of the list is a first-frame candidate. A head that cannot be dispatched yet, because an older frame of its session
+is handed to the port and waits for its answer (section Request rules), keeps its place, and the port dispatches no
+first frame until the answer has come, which takes the cancel round trip. A session leaves the list when its first
+frame is dispatched, when the session is provisioned (which includes disabling it) and when its port drops its
+sessions. A first frame discarded for its bucket takes a new place at the tail when its bucket holds the frame,
+behind every request accepted meanwhile. A TX recovery returns the first frames that it restores and those that
+were being built to the head of their ports' lists in their former order (section Domain resets).
 
 The lists are doubly linked over session numbers, in two two-port RAMs of 1,024 x 10 bits (next and previous
 session), with each port's head and tail in registers and a listed flag among the session's flags. The session
-pipeline decides each list operation in S6 from the flags, and the operations reach the lists in that order
-through a FIFO of 16 entries. The lists take one operation per cycle, and two cycles for one that removes a
-session and places it again, because each link RAM takes one write per cycle. Issue stops while the FIFO holds
-more than six entries. Up to nine operations can be issued or in the pipeline behind a count of six, so the
-FIFO never holds more than 15. A port's head is chosen only while none of the port's list operations is in S7,
-the FIFO or the lists, and a first-frame dispatch is dropped in S6 when a list operation of its session, or a
-restore on its port, was decided after the choice. It is proposed again. A removal is in the list four cycles
-after its decision in S6, and a built first frame opens its port to the next one no earlier than seven cycles
-after its decision, when the port takes its hand-off, so the lists add no time to the dispatch period of a
-port's first frames.
+pipeline decides each list operation in S6 from the flags, and the operations reach the lists in that order through
+a FIFO of 16 entries. The lists take one operation per cycle, and two cycles for one that removes a session and
+places it again, because each link RAM takes one write per cycle. Issue stops while the FIFO holds more than six
+entries. Up to nine operations can be issued or in the pipeline behind a count of six, so the FIFO never holds more
+than 15. A port's head is chosen only while none of the port's list operations is in S7, the FIFO or the lists, and
+a first-frame dispatch is dropped in S6 when a list operation of its session, or a restore on its port, was decided
+after the choice. It is proposed again. The removal that a dispatch decides is in the list four cycles after the
+dispatch's S6, and the port's next head can be chosen from then.
 
-A continuation frame is dispatched when the session is pending, not first, has no frame in flight, is due, and
-its port has a free continuation slot. No continuation is dispatched on a port while a first frame of that port
-waits for dispatch (the port's list holds a session), so a continuation never takes a slot that the port's first
-frames need. The test also counts a list operation of the port from the cycle after the S6 operation that decides
-it until it has reached the list. A session is due when its bucket will hold the wire bytes of a frame at
-its size limit within the build allowance of 7 us. A 1,024-bit due vector holds the due bits, and a timing wheel
-of 1 us slots sets a session's bit when that time comes. Continuations are chosen round robin by a two-level
-find-first-set over pending, due and port room. The scheduler starts its next search as soon as a
-continuation's dispatch is taken, and masks the sessions of up to two continuation dispatches still in the
-pipeline out of the word that it searches, until two cycles after each retires in S7, when a word read after the
-dispatch's bitmap update reaches the search. It makes no choice in the cycle after a continuation's dispatch is
+A continuation frame is dispatched when the session is pending, not first, has no frame in flight, is due, and its
+port has a free continuation slot. While first frames of a port wait for dispatch (the port's list holds a
+session), a continuation of the port is dispatched only if it leaves a free slot for each of them, counting at most
+two, so a continuation never takes a slot that the port's first frames need. A list operation of the port counts as
+two waiting first frames from the cycle after the S6 operation that decides it until it has reached the list. A
+first frame that is being built does not hold the port's continuations back. A session is due when its bucket will
+hold the wire bytes of a frame at its size limit within the build allowance of 7 us. A 1,024-bit due vector holds
+the due bits, and a timing wheel of 1 us slots sets a session's bit when that time comes. Continuations are chosen
+round robin by a two-level find-first-set over pending, due and port room. The scheduler starts its next search as
+soon as a continuation's dispatch is taken, and masks the sessions of up to two continuation dispatches still in
+the pipeline out of the word that it searches, until two cycles after each retires in S7, when a word read after
+the dispatch's bitmap update reaches the search. It makes no choice in the cycle after a continuation's dispatch is
 taken, and the port room that it reads counts the dispatches from S0 to S6 of each port against the port's
-continuations and free slots, so a proposal does not lose to a dispatch of its port that is still in the
-pipeline. It can thus propose a continuation every 4 or 5 core cycles. A first-frame dispatch still waits for
-its own retire before the next choice. Because two dispatches can be in the pipeline at once, a dispatch takes its
-reader in S6, the one found free in the cycle before, and only while no job waits for its reader. Otherwise the
-dispatch does nothing, and the
-session stays ready for the next proposal.
+continuations and free slots, so a proposal does not lose to a dispatch of its port that is still in the pipeline.
+It can thus propose a continuation every 4 or 5 core cycles. A first-frame dispatch still waits for its own retire
+before the next choice. Because two dispatches can be in the pipeline at once, a dispatch takes its reader in S6,
+the one found free in the cycle before, and only while no job waits for its reader. Otherwise the dispatch does
+nothing, and the session stays ready for the next proposal.
 
 The build allowance is the time from a due bit to the start of its frame on a port that has nothing else to
 send, so that the frame is ready when its bucket first holds it. It is set for a frame at the largest size
@@ -655,14 +658,14 @@ TX slots
 
 Each client port has four TX slots of 2,048 bytes (256 words). A slot is reserved at dispatch and is free again
 when its frame has left the wire or has been withdrawn, so a reader writes its frame straight into the port's slot
-RAM. A port has at most one first frame being built or waiting for its hand-off, besides stale first frames whose
-readers have not finished, and at most two continuation frames being built, ready or withdrawn, which belong to
-different sessions because a session has one frame between dispatch and start. The slots can thus hold the frame
-under way, a first frame that waits for its start, the next first frame being built and a continuation, or the
-frame under way and two continuations with a first frame being built. A frame that finds no free slot waits for
-one, and no continuation is dispatched while a first frame of the port waits (section First and continuation
-frames). Word k of a slot holds frame bytes 8k to 8k + 7. A descriptor whose frame length is outside 62 to 1,514
-bytes is never sent. The port answers it with CANCELLED, as if it had been cancelled, and the slot is free again.
+RAM. A port has at most two first frames being built or waiting for their hand-off, besides stale first frames
+whose readers have not finished, and at most two continuation frames being built, ready or withdrawn, which belong
+to different sessions because a session has one frame between dispatch and start. The slots can thus hold the frame
+under way, a first frame that waits for its start and the next two first frames being built, or the frame under way
+and two continuations with a first frame being built. A frame that finds no free slot waits for one, and a
+continuation leaves free slots for the first frames that wait for dispatch (section First and continuation frames).
+Word k of a slot holds frame bytes 8k to 8k + 7. A descriptor whose frame length is outside 62 to 1,514 bytes is
+never sent. The port answers it with CANCELLED, as if it had been cancelled, and the slot is free again.
 
 Two continuations per port are needed for short datagrams. A continuation takes about 85 core cycles (1.7 us)
 from its dispatch to its start (scheduler proposal, dispatch operation and job 8 cycles, reader and header 46,
@@ -1126,73 +1129,80 @@ against the 165 that the average allows, so the last frame can be read 9 cycles 
 together on the five ports therefore each start within about 364 cycles (7.3 us) of counted time, which includes
 the 20 cycles that the last request waits in the parser and the 10 cycles of the last frame's count.
 
-Two first frames on one port. A port builds one first frame at a time, so a second request that arrives 0.688 us
-after the first (one request frame of 86 wire bytes at 8 ns per byte) has its first frame built while the first
-one waits in the port or is on the wire, and started after the first one ends. With W the wire bytes of the first
-request's first frame, that frame starts at most 2.06 us + 2.5 ns x W after its request, takes 8 ns x W on the
-wire and holds the cap negative for 2 ns x W. Counted without the exclusion for an earlier first datagram, the
-second frame starts 1.37 us + 8.5 ns x W after its request, which is within 10 us only while W is at most about
-1,015 wire bytes. Two full-size first frames on one port cannot both start within 10 us, because the second waits
-12.3 us of wire time (1,538 wire bytes at 8 ns) for the first and starts about 14.4 us of counted time after its
-request. The requirement's 10 us and the 1 Gb/s line rate contradict each other in this case. The requirement's
-10 us is kept, and an earlier request's first datagram on the same port counts as a frame under way.
+Two first frames on one port. A second request that arrives 0.688 us after the first (one request frame of 86 wire
+bytes at 8 ns per byte) has its first frame built beside the first one, without first-frame priority until the
+first one has been handed to the port, and started after the first one ends. With W the wire bytes of the first
+request's first frame, that frame starts at most 2.06 us + 2.5 ns x W after its request, takes 8 ns x W on the wire
+and holds the cap negative for 2 ns x W. Counted without the exclusion for an earlier first datagram, the second
+frame starts 1.37 us + 8.5 ns x W after its request, which is within 10 us only while W is at most about 1,015 wire
+bytes. Two full-size first frames on one port cannot both start within 10 us, because the second waits 12.3 us of
+wire time (1,538 wire bytes at 8 ns) for the first and starts about 14.4 us of counted time after its request. The
+requirement's 10 us and the 1 Gb/s line rate contradict each other in this case. The requirement's 10 us is kept,
+and an earlier request's first datagram on the same port counts as a frame under way. Because the younger frame
+gives way, the older one is built as fast as alone: in the scenario ``latency_full_pair`` (two full-size requests
+0.688 us apart on an idle port, eight trials) the first request's first frame starts 5.596 us after its last byte
+in the chip form and 5.920 us on the FPGA form, as a single request's does, and in ``latency_full_ports`` (three
+such requests on each of the five ports at once, with the feed logged at 1 Gb/s) the longest counted wait is 5.774
+and 5.961 us.
 
-A burst of requests on one port. Request frames of 86 wire bytes arrive back to back on one port, one every
-a = 0.688 us, and each is answered by a first datagram that takes w on the wire. The port's first frames follow
-one another at the longer of w and the dispatch period P, the time from one first frame's dispatch to the next
-one's. P is the reader's build from its dispatch lookup, the header writer, the reader done operation and the
-hand-off side pipe, the hand-off into the port, and the scheduler's proposal and the dispatch operation of the
-next first frame. For a status datagram it is about 45 core cycles (0.90 us), seen as 112 to 115 TX cycles from
-one start to the next at the TX pins.
+A burst of requests on one port. Request frames of 86 wire bytes arrive back to back on one port, one every a =
+0.688 us, and each is answered by a first datagram that takes w on the wire. The port's first frames follow one
+another at the longer of w and the hand-off period P, the time from one first frame's hand-off to the next one's. A
+first frame alone takes about 45 core cycles (0.90 us) from its dispatch to its hand-off for a status datagram, and
+more for a data datagram, but the next first frame is dispatched and looked up while the one before is still built,
+so P is shorter than a for both. In ``first_burst`` (bursts of 40 requests on one port) status datagrams of 86 wire
+bytes start 688 to 704 ns apart and data datagrams of 96 wire bytes back to back, 768 ns apart, on both forms.
 
-When w is at least P (datagrams of 113 wire bytes or more), the port sends first frames back to back, every wait
-beyond a frame's own build is the wire time of earlier first datagrams, and the counted wait stays at that of a
-single request. When w is shorter, the port falls behind by P - a per request and is idle for P - w of every P. The
-k-th request of the burst then waits W(k) = W(0) + k (P - a), of which about W(k) / P earlier first datagrams that
-start after its last byte are excluded, w each. The counted wait therefore grows by (P - a) (P - w) / P per
-request, which is 0.050 us for status datagrams of 86 wire bytes (w = a = 0.688 us, such as NOT_YET). From about 2
-us for the first request, it passes 10 us at about the 160th request of a burst without a break (110 us of
-back-to-back requests on one port), and shorter bursts meet the rule. A bound for bursts of every length needs P to
-be at most 0.688 us (34 core cycles), which needs two first frames of one port in build at once. The dispatch order
-would then no longer fix the order of the hand-offs, and the three slots that first frames can use would have to
-cycle within 103 core cycles (3 x 34.4) from dispatch to the next dispatch, against an estimated 98 (build and
-hand-off 30, hand-off to start 8, wire and gap 34, DONE to free slot 13, proposal and dispatch 13), which leaves no
-margin. This limit is not fixed.
+When w is at least P, the port sends first frames back to back, every wait beyond a frame's own build is the wire
+time of earlier first datagrams, and the counted wait stays at that of a single request. When w is shorter, the
+port falls behind by P - a per request and is idle for P - w of every P. The k-th request of the burst then waits
+W(k) = W(0) + k (P - a), of which about W(k) / P earlier first datagrams that start after its last byte are
+excluded, w each. The counted wait therefore grows by (P - a) (P - w) / P per request while P is longer than a, and
+not at all while P is at most a. The longest counted wait in ``first_burst`` is 1.933 us in the chip form and 2.097
+us on the FPGA form.
 
 Continuations ahead of a waiting first frame. A continuation starts ahead of a qualifying request's first frame
 only while that frame is not ready, and only if it ends before the request's hold has counted 10 us (section Hold
 rule). The hold's clock stops for the port's first frames on the wire and for a negative cap level while one of
-them waits for the cap, and no continuation is dispatched on a port while a first frame of the port waits for
-dispatch, so a continuation never takes a slot that a waiting first frame needs. Six requests back to back on one port with full buckets, whose
-first frames hold records of 56, 1,151, 447, 519, twice 695 and 40 bytes, the second range going on with a
-continuation of two 695-byte records, had a longest counted wait of 11.89 us while the hold counted wall time and
-the continuation took a slot. Their longest counted wait is now 4.34 us in the chip form and 4.72 us on the FPGA form.
+them waits for the cap, and a continuation dispatched while first frames of the port wait for dispatch leaves a
+free slot for each of them, up to two, so a continuation never takes a slot that a waiting first frame needs. In
+the scenario ``latency_hold_expiry`` six requests back to back on one port with full buckets, whose first frames
+hold records of 56, 1,151, 447, 519, twice 695 and 40 bytes, the second range going on with a continuation of two
+695-byte records, have a longest counted wait of 3.640 us in the chip form and 3.860 us on the FPGA form.
 
 First frames discarded by replacing requests. A first frame whose request is replaced while the frame is built
-never starts, and it holds the later first frames of its port back from its dispatch until the replacing request
-is accepted, when it gives up its turn (section First and continuation frames). Nothing of it is on the wire, so
-that time is counted for every later request of the port, and the design does not bound it, because a replacing
-request can come at any time up to the hand-off, which for a full-size first frame is about 4.9 us after the
-dispatch. The discarded frames ahead of a request add up. Take requests of sessions A, C and D for 1,450-byte
-records and then B for a short record, back to back on one port, so that B's last byte comes 2.064 us after A's,
-and replacing requests A2, C2 and D2 whose last bytes come 3.0, 7.5 and 12.0 us after A's. With one first frame
-in build per port, C's frame is dispatched about 0.5 us after A2's last byte and D's about 0.5 us after C2's, so
-each replacing request finds its session's frame still being built. D2's last byte comes 9.94 us after B's, its
-acceptance and the dispatch of B's first frame take 0.50 us, and B's first datagram of 112 wire bytes takes
-1.46 us from its dispatch to its start. B's first datagram therefore starts 11.89 us after its last byte in the
-chip form (12.06 us on the FPGA form), with nothing on the wire in that time, and misses the 10 us rule. A design
-that dispatches a port's first frames one at a time and in request order cannot start B before D2 is accepted,
-because D's frame is still being built until then and B must not overtake it, so no such design meets the rule
-here. What holds is the 10 us rule with one more wait left out: the time from the dispatch of an earlier
-request's first frame on the same port to the acceptance of the request that replaces it, for every such frame
-that the replacing request discards.
+never starts. It gives up its turn when the replacing request is accepted (section First and continuation frames),
+and nothing of it is on the wire, so the time from its dispatch to that acceptance is counted for every later
+request of the port. The port's next first frame is then already being built, and it gains the priority two cycles
+later. The scenario ``first_order_discard`` sends requests of sessions A, C and D for 1,450-byte records and then B
+for a short record, back to back on one port, so that B's last byte comes 2.064 us after A's, and replacing
+requests A2, C2 and D2 whose last bytes come 3.0, 7.5 and 12.0 us after A's. C's frame, partly built beside A's, is
+handed to the port before C2 is accepted and starts, D's frame waits in the port behind it and is cancelled by D2,
+and B's first datagram follows C's. Its longest counted wait is 7.268 us in the chip form and 7.272 us on the FPGA
+form.
+
+The rule is not met for every mix of such discards, and no design that keeps the order of a port's first frames and
+builds each of them whole in its TX slot at one 64-bit word per core cycle can meet it. A replacing request can be
+accepted at any time before its session's first frame is handed to the port, and a later request's first frame
+cannot start before every earlier one of its port has started or been discarded. Let k requests for full-size
+records (190 words each) arrive back to back on one port, and then a request for a short record, whose last byte
+comes 0.688k us after the first one's. The port's TX write path begins the first of those frames no earlier than
+about 1.3 us after the first request's last byte (reception, parse, acceptance, dispatch and lookup, 67 core cycles
+in the budget above) and needs 3.8 us for each. If every one is replaced once its words are written and before its
+hand-off, the last is decided no earlier than 1.3 + 3.8k us after the first request's last byte, with nothing on
+the wire, so the short request waits at least 1.3 + 3.11k us, which is more than 10 us from k = 3. The scenario
+``first_order_discard_late`` sends that mix for k = 3, with the replacing requests at eight spacings, and misses
+the rule: its longest counted wait is 11.332 us in the chip form and 11.456 us on the FPGA form (README known
+issues). Meeting the rule there would take a faster write path into the slots, a frame that starts before it is
+complete, which the bucket test at the end of a first frame's build does not allow, or a later request's first
+frame that overtakes an earlier one still being built.
 
 A session's own replacing requests, back to back, leave the frames they discard being read, one per request. The
 last request's first frame is dispatched once its request is accepted, and because the discarded frames have lost
 their priority, it takes the port's TX write path and the banks ahead of them, so its wait is that of a single
-first frame. The scenario ``first_order_replace_chain`` sends three and four full-size requests of one session
-back to back, and two, four times each; the longest counted wait of a last request is 5.613 us in the chip form
-and 5.937 us on the FPGA form (run record Dispatch scenarios).
+first frame. The scenario ``first_order_replace_chain`` sends three and four full-size requests of one session back
+to back, and two, four times each; the longest counted wait of a last request is 5.597 us in the chip form and
+5.921 us on the FPGA form (run record Dispatch scenarios).
 
 Resets and clocks
 -----------------
@@ -1339,12 +1349,13 @@ it was not charged, because the reset hides whether it started. Its slot is free
 or under way and whose generation is current returns to pending from that frame's first sequence number, with its
 first flag restored. Frames that were ready or cancelling are recovered before frames under way, so that a session
 with both ends at the earlier frame. A restored first frame's session is placed at the head of its port's
-first-frame list. The first frames of one port are recovered youngest first, by the order of their dispatch that
-each slot keeps, so they return to the list in their former order, ahead of every request accepted after them. A
-first frame that was being built keeps its place, which is behind them. A frame being built is marked stale, and
-its reader's result is discarded. A replaced frame whose cancel was outstanding at the reset is charged by the
-recovery, which is the one case in which a replaced frame is charged without having been seen to start. Dispatch
-resumes when the sequence has ended and tx_up is high.
+first-frame list. A frame being built is marked stale, and its reader's result is discarded. The session of a first
+frame that was being built is placed at the head of the list by the recovery as well, and its slot stays reserved
+until that result has been taken, after which the session's first frame is built again. The first frames of one
+port are recovered youngest first, by the order of their dispatch that each slot keeps, so they return to the list
+in their former order, ahead of every request accepted after them. A replaced frame whose cancel was outstanding at
+the reset is charged by the recovery, which is the one case in which a replaced frame is charged without having
+been seen to start. Dispatch resumes when the sequence has ended and tx_up is high.
 
 RXC loss and return. A core-side monitor holds a port's RX domain in reset while it sees no RXC edge for 2 us, and
 port_up falls. The port's sessions are dropped (pending ranges, prepared frames and places in the port's

@@ -70,20 +70,20 @@ come from `.ci/run` on a clean clone with an empty HOME.
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 35 CI scenarios pass at ee66fef: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and seven of the eight dispatch scenarios (34 at 2d21ee6, before `first_order_replace_chain`); the first 22 passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | all 21 CI scenarios pass at ee66fef: smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and seven of the eight dispatch scenarios (20 at 2d21ee6); the first seven passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Scenarios outside CI | at ee66fef every figure below came out the same (`runs/sim-sets.md`, section ee66fef); at 2d21ee6 (section 2d21ee6): `sim-reset` and `sim-lead` pass on both forms, with longest counted waits of 5.557, 5.708 and 5.612 us on the ASIC form and 6.017, 6.016 and 5.936 us on the FPGA form (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`), 8 to 24 ns more than at c385a96. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep, now 47 of 49 and 137 of 145 steps against 48 and 140 at c385a96 (known issue 29). In `sim-burst`, `first_burst_refill`, `first_burst_ports` and `early_end` pass on both forms and `first_burst` on the ASIC form (9.769 us counted); on the FPGA form `first_burst` has 13 of 120 requests over 10 us, the longest 14.456 us (known issue 5). `sim-host` passes on both forms, `trace_wrap` included |
-| Dispatch scenarios (`sim-dispatch`; in CI on both forms except `first_order_discard`) | at 676073c all seven then written failed on both forms (`runs/sim-dispatch.md`). `first_order_replace_chain` failed on the ASIC form at a420564 (14.949 us counted) and passes on both forms since e8bc9e0 (5.613 and 5.937 us), where `make sim`, `sim-reset` and `sim-dispatch` were run again with the same outcomes as below. At 2d21ee6 `first_order_replace`, `first_order_rerequest`, `first_order_in_flight`, `first_order_overflow`, `latency_hold_expiry` and `egress_small` pass on both forms, the last at 4.001 Gb/s on both forms. `first_order_discard` fails the 10 us rule on both forms (11.972 us (ASIC form) and 12.136 us (FPGA form) counted), a limit of one first frame in build per port that the specification derives (known issue 28), so it stays in `make sim-dispatch` and out of CI |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | all 39 CI scenarios pass at 30f6229: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and eleven of the twelve dispatch scenarios (35 at ee66fef); the first 22 passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | all 25 CI scenarios pass at 30f6229: smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and eleven of the twelve dispatch scenarios (21 at ee66fef); the first seven passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
+| Scenarios outside CI | at 30f6229 (`runs/sim-sets.md`, section 30f6229): `sim-reset` passes on both forms; `sim-lead` passes with longest counted waits of 5.557, 5.708 and 5.612 us on the ASIC form and 6.017, 6.016 and 5.936 us on the FPGA form (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`), as at ee66fef. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep, 47 of 49 and 137 of 145 steps as at ee66fef (known issue 29). `sim-burst` passes on both forms: `first_burst` 1.933 and 2.097 us counted (at ee66fef 9.769 us, and 13 of 120 requests over 10 us on the FPGA form), `first_burst_ports` 1.988 and 2.152 us, `first_burst_refill` 1.692 and 1.696 us, and `early_end`. `sim-host` passes on both forms, `trace_wrap` included (3.001 us counted on the FPGA form) |
+| Dispatch scenarios (`sim-dispatch`; in CI on both forms except `first_order_discard_late`) | at 30f6229 eleven of twelve pass on both forms (`runs/sim-dispatch.md`, section Two first-frame turns): `first_order_discard` 7.268 and 7.272 us counted (at e22fb0e 11.972 and 12.136 us, a miss), `egress_small_requests` (ten one-record ranges with one short request per port every 5 us) 3.963 and 3.965 Gb/s (at e22fb0e 3.840 and 3.661 Gb/s, a miss), `egress_small` 3.999 Gb/s on both forms, `latency_hold_expiry` 3.640 and 3.860 us, `latency_full_pair` 5.596 and 5.920 us, `latency_full_ports` 5.774 and 5.961 us, `first_order_replace_chain` 5.597 and 5.921 us, and the four order scenarios. `first_order_discard_late`, whose replacing requests come just before each full-size first frame's hand-off, misses the 10 us rule on both forms (11.332 and 11.456 us counted) and stays out of CI (known issue 28). At 676073c all seven dispatch scenarios then written failed on both forms |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 2d21ee6 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 2d21ee6 |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (all 27 cases pass in Verilator and Icarus and all 42 planted faults are caught at ee66fef; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (all 28 cases pass in Verilator and Icarus with the RTL of 30f6229, and all 44 planted faults are caught, 43 of them at 30f6229 and `stale_turn_kept` once the case `staleturn` looked at the third first frame, which with two turns is the one that waits for a stale frame's turn; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 2d21ee6); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 64,167 TRELLIS_COMB (77%), 40,475 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 7a83917, whose RTL is unchanged since (`make pack` in CI), against 64,067 and 40,426 at 2d21ee6 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 2d21ee6; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at 2d21ee6, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
-| CI | `.ci/run` passed at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. At 9a33249 it passed in 584 s; later commits change records and documents only |
-| Units out of context (goal a third above the clock) | at ee66fef the session engine 69.26 and 69.05 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
+| CI | `.ci/run` passed at 30f6229 in 986 s on a clean clone with an empty HOME, on a machine that also ran place and route and the full-length runs, at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. At 9a33249 it passed in 584 s; later commits change records and documents only |
+| Units out of context (goal a third above the clock) | at 30f6229 the session engine 67.97 and 69.46 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at ee66fef 69.26 and 69.05 MHz; at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
 | Full-size place and route | closes on the committed seed 1 and on seed 2 of 7a83917, whose RTL, floorplan and flow are unchanged since, with seed 1 committed in 1879594 (run record Place and route 21, with a placement picture that outlines the floorplan's regions): every clock and hold met, every net routed, every clock on the global network (`check_clock_routes.py`), and the crossing check passing with 107 synchronizer instances and no error. Seed 1: clk_core 59.5 MHz, clk_sram 192.1, clk_tx 136.1, usb_clk 123.9, every RXC 182.5 or more; seed 2: 50.1, 214.4, 132.3, 133.9, 164.6. `make pnr` passes on seed 1 and `make bit` packs it. Seed 3 fails the crossing check (port 0's receive reset, 8.17 ns against 8.00) and seed 4 misses clk_tx (122.5 MHz, the egress cap's choice); margins in known issue 2 |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | `long_full` on the ASIC form passes at 2d21ee6: every frame bit for bit, buckets, cap window (51,511 of 51,538 bytes), the 10 us rule (3.000 us counted) and egress at **3.921 Gb/s** against the 3.9 Gb/s check (`runs/long-full.md`); it gave 3.869 Gb/s at cf17b8d. `long_wrap` and `long_pacing` pass on both forms at a420564, whose RTL is that of 2d21ee6 (`long_wrap` with longest counted waits of 5.224 us (ASIC form) and 5.382 us (FPGA form); `runs/long-wrap.md`, `runs/long-pacing.md`); `long_full` passes on the FPGA form at a420564 too, at 3.922 Gb/s with 3.198 us counted (`runs/long-full.md`). On the RTL of ee66fef all three pass on the ASIC form with the same figures (3.921 Gb/s and 3.000 us for `long_full`, 5.224 us for `long_wrap`), and none was run on the FPGA form |
@@ -117,24 +117,24 @@ come from `.ci/run` on a clean clone with an empty HOME.
    to 6,755 s per seed. Out of context at ee66fef the session engine reaches 69.26 and 69.05
    MHz on seeds 1 and 2 against its goal of 66.7 (at 2d21ee6 seed 2 missed it at 66.17 MHz), and at 2d21ee6 the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh block`, 131.72 MHz at 676073c), limited by
    `port_tx`'s slot-state logic (run records Place and route 15 to 21 give the history of these figures).
-3. **Egress at the cap.** At 2d21ee6 `long_full` passes on the ASIC form at 3.921 Gb/s, 98.0% of the cap, with
-   the cap at its ceiling for 1.98% of its window, and datagrams of one 8-byte record reach 4.001 Gb/s on both
-   forms (`egress_small`). Both rest on two continuations per port in four TX slots; with one, `long_full` gave
-   3.869 Gb/s at cf17b8d (`runs/long-full.md`). On the FPGA form `long_full` gives 3.922 Gb/s with the RTL of
-   2d21ee6 (run at a420564). On the RTL of ee66fef the ASIC form's `long_full` gives 3.921 Gb/s again, and a mixed load of short requests lowers them (known issue 34).
+3. **Egress at the cap.** At 2d21ee6 `long_full` passes on the ASIC form at 3.921 Gb/s, 98.0% of the cap, with the
+   cap at its ceiling for 1.98% of its window, and datagrams of one 8-byte record reach 4.001 Gb/s on both forms
+   (`egress_small`). Both rest on two continuations per port in four TX slots; with one, `long_full` gave 3.869
+   Gb/s at cf17b8d (`runs/long-full.md`). On the FPGA form `long_full` gives 3.922 Gb/s with the RTL of 2d21ee6
+   (run at a420564). On the RTL of ee66fef the ASIC form's `long_full` gives 3.921 Gb/s again. With one short
+   request per port every 5 us beside the one-record ranges (`egress_small_requests`) egress is 3.963 Gb/s (ASIC
+   form) and 3.965 Gb/s (FPGA form) at 30f6229.
 4. **I/O budgets.** RGMII receive has -0.005 ns of setup at the low end of the assumed clock insertion delay
    (1.0 ns), and a DELAYG cannot add it: the board or the PHY must add 0.005 to 0.3 ns of clock delay
    (doc/interface.rst, section RGMII receive). The testbench's PHY model drives data 2 ns ahead of RXC, as a
    PHY with its delay on would. Every budget rests on assumed figures that doc/interface.rst marks; nextpnr's
    own I/O timing model gives placeholders.
-5. **First frames under a line-rate burst on one port.** A port's next first frame is dispatched once the one
-   before is handed over, so first frames follow every 0.90 us, but requests arrive every 0.688 us. The counted
-   wait grows by (P - a)(P - w)/P per request, and the specification derives the limit. At 2d21ee6 `first_burst`
-   (three bursts of 40 requests on one port) has every request within 10 us on the ASIC form (9.769 us counted)
-   and 13 of 120 over 10 us on the FPGA form, the longest 14.456 us. A bound for every burst needs two first
-   frames of one port in build at once, which is not done. `first_burst_ports` (the bursts on all five ports at
-   once) stays within 10 us, 5.240 us on the ASIC form and 8.968 us on the FPGA form against 5.874 and 7.418 us
-   at 27c8c0f; the FPGA figure's growth was not analysed (`runs/sim-burst.md`).
+5. **First frames under a line-rate burst on one port.** Requests arrive every 0.688 us, and a port builds two
+   first frames at once, so its first frames follow at most that far apart: at 30f6229 `first_burst` (three bursts
+   of 40 requests on one port) starts status datagrams 688 to 704 ns apart and data datagrams of 96 wire bytes back
+   to back, with 1.933 us (ASIC form) and 2.097 us (FPGA form) counted, and `first_burst_ports` (the bursts on all
+   five ports at once) 1.988 and 2.152 us. The hand-off period was measured at the request rate only, so a burst of
+   first frames whose build alone exceeds 0.688 us of write path and is shorter than its wire time was not run.
 6. **Readout bound.** The range reader reads at most 16 words past what the parser needs (0e0c9ae), so
    datagrams that end at their size limit, range end or sampled newest fit a bound of 62.2 M words per second.
    First frames of two or more records and datagrams that end before a gap, a failed check or a record that
@@ -241,34 +241,38 @@ come from `.ci/run` on a clean clone with an empty HOME.
     option handles at most 1,024 words.
 27. **Review findings still open.** The five changes made after the closure review were worked through against
     their sections (doc/design_review.rst, section Changes after the closure review). The crossbar's per-port
-    capture (since replaced by the select ahead of its register), the SRAM link stages and the TX slot RAM
-    register with the cap level logic showed no fault, and so did the three later changes worked through in the
-    same way: the crossbar's select ahead of its register, the two-step time base decode and the range reader's
-    sequence registers. Rows 36
-    and 38 to 40 are open: the burst arithmetic uses the status datagram's dispatch period for data datagrams, the start of a
-    second first frame on one port is 0.30 us later than the specification states (limit about 980 wire bytes,
-    not 1,015), size-limit datagrams read above the readout bound's first row (76.8 M words per second measured
-    at the cap against 62.2 M), and a continuation that ends at its count takes 257 cycles against the 208 of the
-    build allowance. The reset and synthesis changes of 8bbc058, the session engine's entry register on
-    `port_up` and the registered full flag of the history banks (322be68) had no such review. The first-frame
-    lists, the four TX slots with two continuations and the overlapped continuation search, the hold clock, the
-    stale first frame's turn, the sequence carry and the ECC count rule were read against the specification at
-    a420564, with two scenarios simulated; that reading did not cover the pacer, the timing wheel, the header
-    writer or the whole reader. It found the stale builds' priority (mended in e8bc9e0, scenario
-    `first_order_replace_chain`) and the interface document's hold count (mended in b48f1f5), and left the
-    points of known issue 34. Row 37 (first frames beyond a queue of eight overtaken)
-    describes the lists that replaced that queue.
-28. **First frames discarded by replacing requests.** A first frame whose request is replaced while it is built
-    never starts, and it holds the later first frames of its port back from its dispatch until the replacing
-    request is accepted. In `first_order_discard` (A, C and D for 1,450-byte records and B for a short one, back
-    to back on one port, with replacing requests of A, C and D 3.0, 7.5 and 12.0 us after A's last byte) B's
-    first datagram starts 11.972 us (ASIC form) and 12.136 us (FPGA form) counted after its last byte, with nothing on the wire meanwhile, and
-    misses the 10 us rule. The specification (section The 10 us rule) gives the arithmetic: with one first frame
-    in build per port and request order kept, B cannot start before D's replacement is accepted 9.94 us after
-    B's last byte. Two first frames of a port in build at once, as known issue 5 also needs, might meet the rule
-    here, and is not done. The scenario runs in `make sim-dispatch` and not in CI. Since e8bc9e0 the discarded
-    frames' readers lose their first-frame priority, which mends a session's own back-to-back replacing requests
-    (`first_order_replace_chain`) but leaves this scenario's figures as they were.
+    capture (since replaced by the select ahead of its register), the SRAM link stages and the TX slot RAM register
+    with the cap level logic showed no fault, and so did the three later changes worked through in the same way:
+    the crossbar's select ahead of its register, the two-step time base decode and the range reader's sequence
+    registers. Rows 38 to 40 are open: the start of a second first frame on one port is 0.30 us later than the
+    specification states (limit about 980 wire bytes, not 1,015), size-limit datagrams read above the readout
+    bound's first row (76.8 M words per second measured at the cap against 62.2 M), and a continuation that ends at
+    its count takes 257 cycles against the 208 of the build allowance. The reset and synthesis changes of 8bbc058,
+    the session engine's entry register on `port_up` and the registered full flag of the history banks (322be68)
+    had no such review. The first-frame lists, the four TX slots with two continuations and the overlapped
+    continuation search, the hold clock, the stale first frame's turn, the sequence carry and the ECC count rule
+    were read against the specification at a420564, with two scenarios simulated; that reading did not cover the
+    pacer, the timing wheel, the header writer or the whole reader. It found the stale builds' priority (mended in
+    e8bc9e0, scenario `first_order_replace_chain`) and the interface document's hold count (mended in b48f1f5), and
+    left the points of known issue 34. Row 37 (first frames beyond a queue of eight overtaken) describes the lists
+    that replaced that queue, and row 36 (bursts of short first frames) the two first-frame turns. The two turns,
+    the hand-off queue's age gate, the relisting after a TX reset and the free-slot rule for continuations
+    (30f6229) had no independent review; the session bench and the scenarios check them.
+28. **First frames discarded by replacing requests (10 us rule not met).** A first frame whose request is replaced
+    while it is built never starts, and a later request of its port cannot start before it is decided. In
+    `first_order_discard` (A, C and D for 1,450-byte records and B for a short one, back to back on one port, with
+    replacing requests of A, C and D 3.0, 7.5 and 12.0 us after A's last byte) B now starts 7.268 us (ASIC form)
+    and 7.272 us (FPGA form) counted after its last byte, because C's frame, built beside A's, is handed to the
+    port before C2 arrives. The requirement is not met for every mix of such discards. `first_order_discard_late`
+    replaces each of the three full-size frames just before its hand-off, and B then starts up to 11.332 us (ASIC
+    form) and 11.456 us (FPGA form) after its last byte with nothing on the wire (12.332 and 12.456 us at e22fb0e).
+    The specification (section The 10 us rule) shows that no design that keeps a port's first frames in order and
+    writes each one whole into its TX slot at one word per core cycle can meet the rule there: three full-size
+    frames take 11.4 us of the port's write path, which begins about 1.3 us after the first request, against B's
+    last byte 2.064 us after it. Meeting it would take a faster write path into the slots, frames that start before
+    they are complete, or giving up the first-frame order. Two forms were run, both first frames of a port with the
+    priority (9.420 and 9.544 us in `first_order_discard`, but 8.636 and 9.040 us for the first of two full-size
+    first frames in `latency_full_pair`) and the younger one without it (the design), and the arithmetic covers every other design that keeps the order. The scenario runs in `make sim-dispatch` and not in CI.
 29. **Phase sweep on the FPGA form.** `hold_phase` and `hold_phase_full` were placed at 7196a38, where the FPGA
     form's first frame started 3.896 us after the request. It starts 4.000 us after it since the merge 437171b and
     4.016 us since 7474b14, so the last trial reaches only -0.120 us, and `hold_phase` misses its first step and
@@ -295,23 +299,26 @@ come from `.ci/run` on a clean clone with an empty HOME.
     synchronizer samples on housekeeping edges in the chip form and on core edges on the FPGA form, a difference
     that the bench keeps out by changing MDIO data at falling MDC edges only. `tb/unit/platform/lint.sh`, which
     no target runs, fails on `reset_sync`'s `TREE` parameter.
-32. **Checks of the dispatch changes.** The session bench's due check judges a continuation at the microsecond
-    in which its job is first offered, so a dispatch decided in the last cycle of a microsecond that was one
-    microsecond early would pass, and only the case `single` dispatches continuations at the boundary of the
-    rule. The bench's 27 cases pass in Verilator and Icarus at e8bc9e0. The Murphi session model was not updated for the lists or
-    the overlapped continuation search. The port script's full run reports the planted faults `cap_rogue` and
-    `cap_priority` as "pattern not found", and `tb/unit/port/equal.sh` no longer applies, because `port_tx`'s
-    behaviour changed.
+32. **Checks of the dispatch changes.** The session bench's due check judges a continuation at the microsecond in
+    which its job is first offered, so a dispatch decided in the last cycle of a microsecond that was one
+    microsecond early would pass, and only the case `single` dispatches continuations at the boundary of the rule.
+    Its case `firstslot` counts held slots from jobs and the port's DONE and CANCELLED answers, which is exact only
+    without discarded results, and its reader model builds every frame in a fixed time, so the younger first
+    frame's lack of priority is judged by the top-level scenarios alone. The bench's 28 cases pass in Verilator and
+    Icarus at 30f6229 and its planted faults are listed in the status table. The Murphi session model was not
+    updated for the lists, the overlapped continuation search or the two first-frame turns. The port script's full
+    run reports the planted faults `cap_rogue` and `cap_priority` as "pattern not found", and
+    `tb/unit/port/equal.sh` no longer applies, because `port_tx`'s behaviour changed.
 33. **Points found in the documents.** The logging latency bound in the specification (1.2 us plus 26 ns per word)
     is derived from the RTL and checked by no test, and for a full 183-word record it exceeds the checker's 5 us
     log tolerance. A feed frame cut by a crossing reset before its first data word records a trace entry of kind 4
     whose word is 0. The receive side drops a frame with a byte other than 0x55 before its SFD without counting it.
-34. **Points left by the reading of the dispatch changes.** No continuation is dispatched on a port while its
-    list is not empty, and the head of the list stays on it while its own first frame is built, so a port whose
-    head is in build sends no new continuation meanwhile: `egress_small` with one short request per port every
-    5 us gave 3.843 Gb/s on the chip form at a420564, and 3.901 Gb/s with that term taken out of the test (a
-    measurement, not a change in the design). A port samples whether a frame is on the wire (`hold_behind`) only
-    when a hold is raised, so a continuation that starts between the raise and the request's last byte (84 to
-    92 ns) counts on that hold's clock although the 10 us rule leaves it out; no scenario shows a miss from it.
-    The hand-off queue can present a younger continuation of a port before an older one, which was not shown to
-    occur. These were found by reading, apart from the throughput figures.
+34. **Points left by the reading of the dispatch changes.** A port samples whether a frame is on the wire
+    (`hold_behind`) only when a hold is raised, so a continuation that starts between the raise and the request's
+    last byte (84 to 92 ns) counts on that hold's clock although the 10 us rule leaves it out; no scenario shows a
+    miss from it. The hand-off queue can present a younger continuation of a port before an older one, which was
+    not shown to occur. A continuation beside waiting first frames leaves free slots for at most two of them, so a
+    third waiting first frame can wait for a slot behind a continuation; no scenario shows it. After a TX reset,
+    the session of a first frame that was being built is back at its list's head but is dispatched only when that
+    frame's stale result has been taken, so the port's first frames wait up to one build, within the time in which
+    the 10 us rule does not apply. These were found by reading.

@@ -84,6 +84,25 @@ runs meet it after routing: 69.26 and 69.05 MHz, with 10,163 TRELLIS_COMB placed
 table's S6 flags into the scheduler's word summaries (seed 1, 35 steps) and from the slot state into the pacer's
 due flag (seed 2, 33 steps).
 
+## Two first-frame turns, 30f6229
+
+The session engine of 30f6229 (two first-frame turns per port with an age gate on the hand-off queue and on the
+younger frame's priority, the recovery's relisting of first frames that were being built, and the free-slot
+rule for continuations beside waiting first frames) was synthesized and placed and routed in the same way on
+seeds 1 and 2 at 67 MHz. Both runs meet it after routing: 67.97 and 69.46 MHz, with 10,831 TRELLIS_COMB placed
+(8,283 LUT4 and 4,926 flip-flops, against 7,615 and 4,866 at ee66fef). nextpnr's estimates after placement were
+60.06 and 63.75 MHz. Both worst paths run from the session table's S6 flags into the scheduler's list registers
+(16 and 17 cells, 11.33 and 10.83 ns of routing).
+
+Two earlier forms of the change missed the goal, and the design was changed for the reasons they showed:
+
+| session engine | Fmax seed 1 | Fmax seed 2 | worst path |
+|---|---|---|---|
+| both first frames with priority, relisting from the slot's next state | 62.39 MHz | 65.06 MHz | slot table's recovery flags through the S6 decision into the pacer's due flag |
+| younger frame without priority, relisting by flag alone | 69.10 MHz | 71.80 MHz | (no free-slot rule yet) |
+| with the free-slot rule as a count compare and a 10-bit head and tail compare | 64.94 MHz | 65.92 MHz | `tx_ok` and the port room into the dispatch decision |
+| 30f6229: free slots as pair and triple terms, head equal to tail registered | 67.97 MHz | 69.46 MHz | S6 flags into the scheduler's list registers |
+
 ## Not run
 
 Only seeds 1 and 2 were run, and only out of context, where each unit has the device to itself and its ports

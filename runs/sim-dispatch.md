@@ -122,3 +122,51 @@ not their priority. The scenario joins CI on both forms.
 
 The `long_*` runs were not run, and `trace_wrap` was run on the ASIC form only. Before 2d21ee6, `first_order_discard`,
 `latency_hold_expiry` and `egress_small` had not been run on a design that mends their cases.
+
+## Two first-frame turns, 30f6229
+
+Before 30f6229 a port built one first frame at a time, and its list kept the head while that frame was built.
+A frame that a replacing request discarded held the port's turn from its dispatch to that request's acceptance,
+and the list's head in build kept every new continuation of its port back. The RTL of e22fb0e (that of ee66fef)
+and 30f6229 were run with the same scenarios, the new ones written from the specification's rules:
+
+| scenario | e22fb0e, ASIC form | e22fb0e, FPGA form | 30f6229, ASIC form | 30f6229, FPGA form |
+|---|---|---|---|---|
+| `first_order_discard` | fail, 11.972 us counted | fail, 12.136 us | pass, 7.268 us | pass, 7.272 us |
+| `egress_small_requests` | fail, 3.840 Gb/s | fail, 3.661 Gb/s | pass, 3.963 Gb/s | pass, 3.965 Gb/s |
+| `first_order_discard_late` | fail, 12.332 us | fail, 12.456 us | fail, 11.332 us | fail, 11.456 us |
+| `latency_full_pair` | pass, 5.596 us | pass, 5.920 us | pass, 5.596 us | pass, 5.920 us |
+| `latency_full_ports` | pass, 5.774 us | pass, 5.961 us | pass, 5.774 us | pass, 5.961 us |
+| `latency_hold_expiry` | pass, 4.400 us | pass, 4.764 us | pass, 3.640 us | pass, 3.860 us |
+| `first_order_replace_chain` | pass, 5.613 us | pass, 5.937 us | pass, 5.597 us | pass, 5.921 us |
+| `egress_small` | pass, 4.001 Gb/s | pass, 4.001 Gb/s | pass, 3.999 Gb/s | pass, 3.999 Gb/s |
+
+`first_order_replace`, `first_order_rerequest`, `first_order_in_flight` and `first_order_overflow` pass on both
+forms at 30f6229 (5.597, 4.428, 5.413 and 4.476 us on the ASIC form, 5.921, 4.752, 5.601 and 4.800 us on the FPGA
+form). Every figure of e22fb0e was run at e22fb0e, with the new scenarios copied in.
+
+`egress_small_requests` keeps the ten one-record ranges of `egress_small` and adds one request for one record per
+port every 5 us, from four other sessions of each port in turn and 1 us apart between ports. At e22fb0e the short
+requests took all that they asked for and the loss was in the long ranges, evenly over ports and time. Taking the
+head off the list at dispatch alone gave 3.912 Gb/s (ASIC form) and 3.881 Gb/s (FPGA form), because a port still
+dispatched no continuation from a request's acceptance to its first frame's dispatch. Letting a continuation
+through while it leaves a free slot for each waiting first frame gave the figures of the table.
+
+In `first_order_discard` C's frame, partly built beside A's and given the priority when A2 discards A, is handed
+to the port before C2 is accepted, and B follows it on the wire. A form of the design in which both first frames
+of a port kept the priority and took turns at the TX write path passed it with 9.420 and 9.544 us, and raised
+`latency_full_pair` to 8.636 and 9.040 us, because the older frame was written at half rate; the younger frame
+now gives way. `first_order_discard_late` places the replacing requests of A, C and D just before each frame's
+hand-off (4.3 us after A's last byte for A, then d and 2d later, with d from 2.6 to 4.0 us over eight trials).
+Its trials with d of 3.2 us or more miss the 10 us rule, B's first datagram starting 10.068 to 11.332 us (ASIC
+form) and 10.096 to 11.456 us (FPGA form) after its last byte with nothing on the wire; the specification (section
+The 10 us rule) shows that no design that keeps the order and writes whole frames at one word per cycle can meet
+it, and the scenario stays out of CI.
+
+```
+FAIL latency: 32 qualifying requests, longest counted wait 11.332 us, longest wait 11.332 us, 0 behind eight or more first frames not started
+  session 63 request id 32: first frame 11.332 us after the last byte, 11.332 us counted
+```
+
+`make sim` (the CI set, 39 scenarios on the ASIC form and 25 on the FPGA form) passes at 30f6229, and the session
+bench's results are in the README.

@@ -175,3 +175,22 @@ and `FAIL latency` on the FPGA form), `first_burst_ports` (5.240 and 8.968 us), 
 145) on ports 1 and 3. `early_end`, `replace_round_trip`, `cap_slot_refill` and the host scenarios pass on both
 forms; `trace_wrap` passes on both forms (3.001 us counted on the FPGA form).
 
+
+## 30f6229
+
+The five sets, `make sim` and `make sim-dispatch` ran at 30f6229 (two first-frame turns per port, continuations
+beside waiting first frames by free slots) on a clean clone with `make -k -j8`, beside place and route and the
+full-length runs.
+
+| set | ASIC form | FPGA form |
+|---|---|---|
+| `sim-reset` | all five pass | all five pass |
+| `sim-host` | all five pass, `trace_wrap` included | all five pass, `trace_wrap` included |
+| `sim-lead` | pass: 5.557, 5.708 and 5.612 us | pass: 6.017, 6.016 and 5.936 us |
+| `sim-closure` | all four pass | `replace_round_trip` and `cap_slot_refill` pass; `hold_phase` 47 of 49 and `hold_phase_full` 137 of 145 phase sweep steps on ports 1 and 3 |
+| `sim-burst` | all four pass; `first_burst` 1.933 us, `first_burst_ports` 1.988 us, `first_burst_refill` 1.692 us counted | all four pass; `first_burst` 2.097 us, `first_burst_ports` 2.152 us, `first_burst_refill` 1.696 us |
+
+`first_burst` now passes on the FPGA form (13 of 120 requests over 10 us and 14.456 us before), and its longest
+counted waits fell from 9.769 to 1.933 us (ASIC form) and `first_burst_ports`' from 5.240 and 8.968 us to 1.988
+and 2.152 us, because the next first frame of a port is built while the one before it is (specification, section
+The 10 us rule, A burst of requests on one port). The read lead waits and the phase sweeps are those of ee66fef.
