@@ -337,6 +337,39 @@ for clock, (sync_tile, source_tile) in SYNC_SITES.items():
         FIXED[stage] = sync_tile + "/" + site
     lines.append("floorplan: %s reset synchronizer %s fed by %s" % (clock, ", ".join(sorted(stages)), source))
 
+# Each receive domain's two reset synchronizers (the RXC divider's and the port's) stand at fixed sites in their
+# port's receive region, with the two core flip-flops that drive their set/reset inputs in the tile between
+# them. Left free, the synchronizers were placed up to 38 tiles from the region and from their source, 8.11 to
+# 8.72 ns after the core edge on two of four seeds against the crossing check's 8.00 ns (run record Place and
+# route 22). Rows 10, 22, 34 and 46 hold block RAMs, so the three tiles are rows c - 1 to c + 1 of one column.
+RX_SYNC_SITES = {0: (13, 50), 1: (13, 32), 2: (13, 16), 3: (113, 50), 4: (113, 32), 5: (113, 16)}
+for port, (column, row) in RX_SYNC_SITES.items():
+    clock = RXC % port
+    rx_sources = collections.defaultdict(list)
+    for cell_name, cell in ctx.cells:
+        if cell.type != "TRELLIS_FF" or clock not in net_name(cell, "CLK"):
+            continue
+        source = driver_of(cell, "LSR")
+        if source is not None and source.type == "TRELLIS_FF" and "clk_core" in net_name(source, "CLK"):
+            rx_sources[source.name].append(cell_name)
+    kinds = {}
+    for source, stages in rx_sources.items():
+        kind = "divider" if all("u_rsync_rxc_divider." in stage for stage in stages) else \
+               "port" if all("u_rsync_rx." in stage for stage in stages) else None
+        if kind is not None and len(stages) == 2:
+            kinds[kind] = (source, stages)
+    if len(rx_sources) != 2 or len(kinds) != 2:
+        failures.append("port %d's receive reset synchronizers are not two core flip-flops driving the set/reset of "
+                        "two flip-flops each: %s" % (port, dict(rx_sources)))
+        continue
+    for kind, source_site, sync_row in (("divider", "SLICEA.FF0", row - 1), ("port", "SLICEA.FF1", row + 1)):
+        source, stages = kinds[kind]
+        FIXED[source] = "X%d/Y%d/%s" % (column, row, source_site)
+        for stage, site in zip(sorted(stages), ("SLICEA.FF0", "SLICEA.FF1")):
+            FIXED[stage] = "X%d/Y%d/%s" % (column, sync_row, site)
+    lines.append("floorplan: port %d's receive reset synchronizers at X%d/Y%d to X%d/Y%d" %
+                 (port, column, row - 1, column, row + 1))
+
 for cell_name, bel in FIXED.items():
     if cell_name not in ctx.cells:
         failures.append("fixed cell %s is not in the design" % cell_name)

@@ -38,9 +38,26 @@ module port_rx
   logic       rxc_divider_rst_n;
   logic       rx_rst_n;
 
+  // reset requests
+  // Each synchronizer takes its set/reset from one core flip-flop, never from a gate, and on the FPGA form the
+  // flip-flop and the synchronizer stand at fixed sites side by side: the gate of the sequencer's hold, the
+  // button and the loss monitor reached a synchronizer up to 8.72 ns after its core edge, against the crossing
+  // check's 8.00 ns (run record Place and route 22). The hold and the button still set both at once.
+  logic divider_reset;
+  logic rx_reset;
+
+  always_ff @(posedge clk_core or negedge rx_arst_n)
+    if (!rx_arst_n) begin
+      divider_reset <= 1'b1;
+      rx_reset      <= 1'b1;
+    end else begin
+      divider_reset <= 1'b0;
+      rx_reset      <= rxc_lost;
+    end
+
   reset_sync u_rsync_rxc_divider (
     .clk    (rgmii_rxc),
-    .arst_n (rx_arst_n),
+    .arst_n (!divider_reset),
     .rst_n  (rxc_divider_rst_n)
   );
 
@@ -54,7 +71,7 @@ module port_rx
 
   reset_sync u_rsync_rx (
     .clk    (rgmii_rxc),
-    .arst_n (rx_arst_n && !rxc_lost),
+    .arst_n (!rx_reset),
     .rst_n  (rx_rst_n)
   );
 
