@@ -1271,28 +1271,30 @@ the first transfer after a reset ends is taken in the first cycle in which both 
 On the FPGA, every domain reset reaches its loads through general routing. Of the device's sixteen global lines
 only lines 0 to 7 reach fabric inputs, and the core clock, the TX clock and the six receive clocks, which clock
 block RAMs, take all eight. The SRAM clock, the SRAM pin clock, the TXC copy and the bridge's CLKOUT clock only
-flip-flops, distributed RAM and I/O cells and take four of lines 8 to 15 through global buffers (DCCA)
-instantiated in the FPGA top, which nextpnr routes after the buffers that it inserts itself. A check of the
-routed netlist fails when a global buffer's net uses any wire of general routing or has no routing.
-The SRAM domain's reset reaches its two data parts, which lie at the edges of the die, through one flip-flop per
-link stage, and its controller through one flip-flop of its own. Each is cleared together with the one before it
-and released one SRAM cycle after it, so no reset net crosses the die within the 6.67 ns period. The controller
-therefore leaves reset one SRAM cycle after the domain's synchronizer, each data part two cycles after it and the
-SRAM side of the data parts' FIFOs three cycles after it. The controller issues nothing until both parts' up
-flags have come back through the link stages, so no command meets a data part in reset. The ASIC form has no
-such copies; its reset tree is built in layout.
-On the FPGA, the core side of each data part's and of the controller's command FIFOs takes the core reset through
-a core flip-flop of that part or of the controller, released one core cycle after the core's own reset, so that a
-FIFO's joint reset is made beside the FIFO from two flip-flops that lie beside it.
-The SRAM and TX synchronizers take their asynchronous input from one core flip-flop each, in both forms. Two core
-flip-flops in a row carry a request (PLL not yet ready, or the domain's reset request) high-true, and a lost lock
-of the domain's PLL or the button sets both at once. The synchronizer's set/reset input is therefore never a gate
-of several signals that change on one edge, and a request reaches the domain two core cycles later than a gate
-would carry it, well inside the 1.28 us for which the sequencer holds it. On the FPGA the SRAM synchronizer and
-its flip-flop stand at fixed sites beside the controller (section Floorplan).
-Synchronizers, the ports' copies of the microsecond count and the cap's link registers are kept apart in
-synthesis, which would otherwise merge equal registers of different units into one flip-flop whose loads span
-the die.
+flip-flops, distributed RAM and I/O cells and take four of lines 8 to 15 through global buffers (DCCA) instantiated
+in the FPGA top, which nextpnr routes after the buffers that it inserts itself. A check of the routed netlist fails
+when a global buffer's net uses any wire of general routing or has no routing. The SRAM domain's reset reaches its
+two data parts, which lie at the edges of the die, through one flip-flop per link stage, and its controller through
+one flip-flop of its own. Each is cleared together with the one before it and released one SRAM cycle after it, so
+no reset net crosses the die within the 6.67 ns period. The controller therefore leaves reset one SRAM cycle after
+the domain's synchronizer, each data part two cycles after it and the SRAM side of the data parts' FIFOs three
+cycles after it. The controller issues nothing until both parts' up flags have come back through the link stages,
+so no command meets a data part in reset. The ASIC form has no such copies; its reset tree is built in layout. On
+the FPGA, the core side of each data part's and of the controller's command FIFOs takes the core reset through a
+core flip-flop of that part or of the controller, released one core cycle after the core's own reset, so that a
+FIFO's joint reset is made beside the FIFO from two flip-flops that lie beside it. The SRAM and TX synchronizers
+take their asynchronous input from one core flip-flop each, in both forms. Two core flip-flops in a row carry a
+request (PLL not yet ready, or the domain's reset request) high-true, and a lost lock of the domain's PLL or the
+button sets both at once. The synchronizer's set/reset input is therefore never a gate of several signals that
+change on one edge, and a request reaches the domain two core cycles later than a gate would carry it, well inside
+the 1.28 us for which the sequencer holds it. On the FPGA the SRAM synchronizer and its flip-flop stand at fixed
+sites beside the controller (section Floorplan). Each port's two receive reset synchronizers, the RXC divider's and
+the port's own, take their asynchronous input from one core flip-flop each in the same way. The sequencer's hold of
+the RX domain and the button set both flip-flops at once, and the port's own flip-flop takes the loss monitor's
+state on every core edge, so a loss of RXC or its return reaches the RX domain one core cycle after the monitor has
+seen it. Synchronizers, the ports' copies of the microsecond count and the cap's link registers are kept apart in
+synthesis, which would otherwise merge equal registers of different units into one flip-flop whose loads span the
+die.
 
 .. list-table::
    :header-rows: 1
@@ -1365,11 +1367,11 @@ next frame that starts after the release. A descriptor that waited in the port o
 served (section Request descriptors), and the port's holds end. A session of the port needs a new request to be
 served again.
 
-The monitor counts every port as lost from a core reset until it sees the port's RXC, because it cannot tell
-a live clock from a stopped one before an edge has crossed. The monitor samples RXC divided by two through a
-two-stage synchronizer in clk_core, and the RX domain's own reset synchronizer follows, so each RX domain
-leaves reset about 14 RXC cycles (112 ns) after the core does. A frame that starts on the pins before that
-release is dropped whole, as during any reset of the RX domain. The ``reset_core`` test times its feed frame
+The monitor counts every port as lost from a core reset until it sees the port's RXC, because it cannot tell a live
+clock from a stopped one before an edge has crossed. The monitor samples RXC divided by two through a two-stage
+synchronizer in clk_core, and the port's reset flip-flop and the RX domain's own reset synchronizer follow, so each
+RX domain leaves reset about 16 RXC cycles (132 ns) after the core does. A frame that starts on the pins before
+that release is dropped whole, as during any reset of the RX domain. The ``reset_core`` test times its feed frame
 and request to the release of the RX domain, not of the core.
 
 USB clock loss. The same monitor holds the USB domain in reset while CLKOUT is absent. A command that was being
@@ -1832,20 +1834,24 @@ The script ends the run when a region holds no cell, when it keeps no flip-flop 
 their sites, or when its flip-flops need more than 60% of its PLC tiles, counted as whole tiles for each clock
 and set/reset and as slices for each clock enable.
 
-SRAM 0's eight link registers are placed at fixed sites, because the placer left one of their three hops across
-the whole die. The tile at x 69, y 86 holds the first strobe stage and the second stage of the service flag, and
-the tile at x 40, y 86 the second strobe stage and the first flag stage, so each hop spans about a third of the
-way from the controller (x 92 and beyond) to the data part (x 20 and below). Each stage's copy of the SRAM
-domain reset, which drives its tile's set/reset, stands in slice A of the tile below it (x 69, y 87 and x 40,
-y 87). The SRAM domain's reset
-synchronizer stands in slice A of the tile at x 104, y 78, beside the controller's reset copy and the first link
-reset stages, its only loads, and the core flip-flop that drives its set/reset input (section Domain resets) in
-slice A of the tile at x 104, y 77, so that the core-to-SRAM crossing is one short net. The TX domain's reset
-synchronizer and its core flip-flop stand in the same way at x 63, y 30 and x 63, y 29, in the middle of the TX
-side between its two regions and above the egress cap, because its loads span both sides of the die. The script
-finds these cells by their connections, as the only flip-flops of the domain's clock whose set/reset comes
-straight from a core-clocked flip-flop, and ends the run unless it finds exactly one such flip-flop driving two
-in each domain. The script ends the run when a fixed cell is not in the design.
+SRAM 0's eight link registers are placed at fixed sites, because the placer left one of their three hops across the
+whole die. The tile at x 69, y 86 holds the first strobe stage and the second stage of the service flag, and the
+tile at x 40, y 86 the second strobe stage and the first flag stage, so each hop spans about a third of the way
+from the controller (x 92 and beyond) to the data part (x 20 and below). Each stage's copy of the SRAM domain
+reset, which drives its tile's set/reset, stands in slice A of the tile below it (x 69, y 87 and x 40, y 87). The
+SRAM domain's reset synchronizer stands in slice A of the tile at x 104, y 78, beside the controller's reset copy
+and the first link reset stages, its only loads, and the core flip-flop that drives its set/reset input (section
+Domain resets) in slice A of the tile at x 104, y 77, so that the core-to-SRAM crossing is one short net. The TX
+domain's reset synchronizer and its core flip-flop stand in the same way at x 63, y 30 and x 63, y 29, in the
+middle of the TX side between its two regions and above the egress cap, because its loads span both sides of the
+die. The script finds these cells by their connections, as the only flip-flops of the domain's clock whose
+set/reset comes straight from a core-clocked flip-flop, and ends the run unless it finds exactly one such flip-flop
+driving two in each domain. Each port's two receive reset synchronizers stand in the same way in three tiles of one
+column of its receive region, the RXC divider's in the row below and the port's in the row above the tile whose
+slice A holds the two core flip-flops: column 13 for ports 0 to 2 and column 113 for ports 3 to 5, around rows 50,
+32 and 16 for ports 0 and 3, 1 and 4, and 2 and 5. The script finds them by their connections as well and ends the
+run unless each RXC has exactly two such core flip-flops, each driving the two stages of one synchronizer. The
+script ends the run when a fixed cell is not in the design.
 
 PLL settings
 ~~~~~~~~~~~~

@@ -66,64 +66,67 @@ inputs changes.
 ## Status
 
 Figures below name the commit and run that made them. Runs are recorded in `runs/`. The CI-length figures
-come from `.ci/run` on a clean clone with an empty HOME.
+come from `.ci/run` on a clean clone with an empty HOME. The RTL is that of c5b0b22, whose only change after
+30f6229 is the receive reset path. Two targets of the requirements are open: place and route is met on the
+committed seed only, not yet on a second one (known issue 2), and the 10 us rule is missed where full-size first
+frames are discarded by replacing requests just before their hand-offs (known issue 28).
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 39 CI scenarios pass at 30f6229: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and eleven of the twelve dispatch scenarios (35 at ee66fef); the first 22 passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | all 25 CI scenarios pass at 30f6229: smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and eleven of the twelve dispatch scenarios (21 at ee66fef); the first seven passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Scenarios outside CI | at 30f6229 (`runs/sim-sets.md`, section 30f6229): `sim-reset` passes on both forms; `sim-lead` passes with longest counted waits of 5.557, 5.708 and 5.612 us on the ASIC form and 6.017, 6.016 and 5.936 us on the FPGA form (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`), as at ee66fef. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep, 47 of 49 and 137 of 145 steps as at ee66fef (known issue 29). `sim-burst` passes on both forms: `first_burst` 1.933 and 2.097 us counted (at ee66fef 9.769 us, and 13 of 120 requests over 10 us on the FPGA form), `first_burst_ports` 1.988 and 2.152 us, `first_burst_refill` 1.692 and 1.696 us, and `early_end`. `sim-host` passes on both forms, `trace_wrap` included (3.001 us counted on the FPGA form) |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | all 39 CI scenarios pass at 30f6229 and again at c5b0b22: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and eleven of the twelve dispatch scenarios (35 at ee66fef); the first 22 passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | all 25 CI scenarios pass at 30f6229 and again at c5b0b22: smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and eleven of the twelve dispatch scenarios (21 at ee66fef); the first seven passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
+| Scenarios outside CI | at 30f6229 (`runs/sim-sets.md`, section 30f6229): `sim-reset` passes on both forms, and again at c5b0b22; `sim-lead` passes with longest counted waits of 5.557, 5.708 and 5.612 us on the ASIC form and 6.017, 6.016 and 5.936 us on the FPGA form (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`), as at ee66fef. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep, 47 of 49 and 137 of 145 steps as at ee66fef (known issue 29). `sim-burst` passes on both forms: `first_burst` 1.933 and 2.097 us counted (at ee66fef 9.769 us, and 13 of 120 requests over 10 us on the FPGA form), `first_burst_ports` 1.988 and 2.152 us, `first_burst_refill` 1.692 and 1.696 us, and `early_end`. `sim-host` passes on both forms, `trace_wrap` included (3.001 us counted on the FPGA form) |
 | Dispatch scenarios (`sim-dispatch`; in CI on both forms except `first_order_discard_late`) | at 30f6229 eleven of twelve pass on both forms (`runs/sim-dispatch.md`, section Two first-frame turns): `first_order_discard` 7.268 and 7.272 us counted (at e22fb0e 11.972 and 12.136 us, a miss), `egress_small_requests` (ten one-record ranges with one short request per port every 5 us) 3.963 and 3.965 Gb/s (at e22fb0e 3.840 and 3.661 Gb/s, a miss), `egress_small` 3.999 Gb/s on both forms, `latency_hold_expiry` 3.640 and 3.860 us, `latency_full_pair` 5.596 and 5.920 us, `latency_full_ports` 5.774 and 5.961 us, `first_order_replace_chain` 5.597 and 5.921 us, and the four order scenarios. `first_order_discard_late`, whose replacing requests come just before each full-size first frame's hand-off, misses the 10 us rule on both forms (11.332 and 11.456 us counted) and stays out of CI (known issue 28). At 676073c all seven dispatch scenarios then written failed on both forms |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
-| Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at 2d21ee6 |
-| Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at 2d21ee6 |
+| Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at c5b0b22 |
+| Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at c5b0b22 |
 | Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (all 28 cases pass in Verilator and Icarus with the RTL of 30f6229, and all 44 planted faults are caught, 43 of them at 30f6229 and `stale_turn_kept` once the case `staleturn` looked at the third first frame, which with two turns is the one that waits for a stale frame's turn; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
-| Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at 2d21ee6); budgets in doc/interface.rst, section I/O timing |
-| Synthesis and packing | 64,167 TRELLIS_COMB (77%), 40,475 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 7a83917, whose RTL is unchanged since (`make pack` in CI), against 64,067 and 40,426 at 2d21ee6 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
-| Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at 2d21ee6; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at 2d21ee6, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
-| CI | `.ci/run` passed at 30f6229 in 986 s on a clean clone with an empty HOME, on a machine that also ran place and route and the full-length runs, at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. At 9a33249 it passed in 584 s; later commits change records and documents only |
+| Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at c5b0b22); budgets in doc/interface.rst, section I/O timing |
+| Synthesis and packing | 64,800 TRELLIS_COMB (77%), 40,535 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 30f6229, and 64,720 and 40,547 at c5b0b22 (`make pack` in CI), against 64,167 and 40,475 at 7a83917 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
+| Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at c5b0b22; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at c5b0b22, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
+| CI | `.ci/run` passed at c5b0b22 in 769 s and at 30f6229 in 986 s on a clean clone with an empty HOME, on a machine that also ran place and route and the full-length runs, at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. At 9a33249 it passed in 584 s; later commits change records and documents only |
 | Units out of context (goal a third above the clock) | at 30f6229 the session engine 67.97 and 69.46 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at ee66fef 69.26 and 69.05 MHz; at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | closes on the committed seed 1 and on seed 2 of 7a83917, whose RTL, floorplan and flow are unchanged since, with seed 1 committed in 1879594 (run record Place and route 21, with a placement picture that outlines the floorplan's regions): every clock and hold met, every net routed, every clock on the global network (`check_clock_routes.py`), and the crossing check passing with 107 synchronizer instances and no error. Seed 1: clk_core 59.5 MHz, clk_sram 192.1, clk_tx 136.1, usb_clk 123.9, every RXC 182.5 or more; seed 2: 50.1, 214.4, 132.3, 133.9, 164.6. `make pnr` passes on seed 1 and `make bit` packs it. Seed 3 fails the crossing check (port 0's receive reset, 8.17 ns against 8.00) and seed 4 misses clk_tx (122.5 MHz, the egress cap's choice); margins in known issue 2 |
+| Full-size place and route | **not signed off on a second seed** (known issue 2). At 30f6229 (run record Place and route 22, with a placement picture that outlines the floorplan's regions) the committed seed 1 meets every clock and hold, routes every net, keeps every clock on the global network (`check_clock_routes.py`) and passes the crossing check with 107 synchronizer instances and no error: clk_core 56.5 MHz, clk_sram 186.3, clk_tx 134.0, usb_clk 132.0, every RXC 162.7 or more; `make pnr` passes on seed 1 and `make bit` packs it. Seeds 3 and 4 meet every clock and hold and fail the crossing check on a port's receive reset synchronizers (8.72 and 8.12 ns against 8.00), and seed 2 did not finish placement. c5b0b22, which drives those synchronizers from core flip-flops at fixed sites, had not finished routing when this README was written. Before, 7a83917 closed on seeds 1 and 2 (run record Place and route 21) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
-| Full-length runs | `long_full` on the ASIC form passes at 2d21ee6: every frame bit for bit, buckets, cap window (51,511 of 51,538 bytes), the 10 us rule (3.000 us counted) and egress at **3.921 Gb/s** against the 3.9 Gb/s check (`runs/long-full.md`); it gave 3.869 Gb/s at cf17b8d. `long_wrap` and `long_pacing` pass on both forms at a420564, whose RTL is that of 2d21ee6 (`long_wrap` with longest counted waits of 5.224 us (ASIC form) and 5.382 us (FPGA form); `runs/long-wrap.md`, `runs/long-pacing.md`); `long_full` passes on the FPGA form at a420564 too, at 3.922 Gb/s with 3.198 us counted (`runs/long-full.md`). On the RTL of ee66fef all three pass on the ASIC form with the same figures (3.921 Gb/s and 3.000 us for `long_full`, 5.224 us for `long_wrap`), and none was run on the FPGA form |
-| Netlist smoke test | passes under Verilator on the netlist of cf17b8d (smoke, 14 of 14 groups), with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
+| Full-length runs | at 30f6229 all three pass on both forms (`make long` on a clean clone; c5b0b22 changed only the receive reset path after it): `long_full` at **3.921 Gb/s** (ASIC form) and **3.919 Gb/s** (FPGA form) against the 3.9 Gb/s check, every frame bit for bit, buckets, cap window (51,517 and 51,514 of 51,538 bytes) and the 10 us rule (3.666 and 3.320 us counted) (`runs/long-full.md`); `long_wrap` with 5.224 and 5.382 us counted (`runs/long-wrap.md`); `long_pacing` (`runs/long-pacing.md`). Before: 3.921 Gb/s (ASIC form, 2d21ee6 and ee66fef) and 3.922 Gb/s (FPGA form, a420564), and 3.869 Gb/s at cf17b8d with one continuation per port |
+| Netlist smoke test | passes under Verilator on the netlist of 30f6229 (smoke, 14 of 14 groups) and before on that of cf17b8d, with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
 
 ## Known issues
 
-1. **Area.** The design places 64,167 TRELLIS_COMB at 7a83917, 77% of the device and 24% above the
-   requirements' estimate of 51,900 LUTs, with 40,475 flip-flops, 159 DP16KD and 704 TRELLIS_RAMW (run record
-   Place and route 21). It was 64,067 at 2d21ee6 and 61,196 at c385a96. The fourth TX slot of each port, the second continuation and
-   the hold clock added about 2,300 (`runs/ooc-egress.md`), and the first-frame lists about 400. At b3897b2 the
-   eight range readers took 13,421 LUT4 and 1,875 carry cells and the five client ports 10,250 LUT4. Block RAMs
-   are 159 against 144.
-2. **Timing.** The RTL of ee66fef (the same as 7a83917's, with the committed flow of 1879594) closes on the
-   committed seed 1 and on seed 2 of four: every clock and hold are met, every net is routed, every clock is on
-   the global network, and the crossing check passes with 107 synchronizer instances (run record Place and
-   route 21). `make pnr` passes on seed 1 and `make bit` packs it. Seed 1: clk_core 59.5 MHz, clk_sram 192.1,
-   clk_tx 136.1, every RXC 182.5 or more; seed 2: 50.1, 214.4, 132.3 and 164.6. Seed 3 meets every clock and
-   hold and fails the crossing check at port 0's receive reset (8.17 ns against 8.00), and seed 4 misses clk_tx
-   at 122.5 MHz against 125 on the egress cap's choice (11 LUT levels, 5.79 ns of routing). The margins are
-   thin: clk_core 19% on seed 1 and 0.1% on seed 2 (a range reader's record length into its parse decision,
-   17.10 ns of routing for 13 cells), clk_tx 9% and 6%, clk_sram 28% and 43%, and port 0's receive reset
-   crossing 7.87 ns against 8.00 on seed 1; only the RXCs and usb_clk have the third asked of a unit out of
-   context. The receive resets still come from the reset sequencer through a gate with the button, which the SRAM
-   and TX synchronizers no longer have. Placements put range readers and the session engine over wide spans of
-   the die (a reader's registers up to 80 tiles from its block RAMs on some placements; the engine from x 37 to
-   x 113), because the floorplan has regions only for the ports, the crossbar, the cap and the SRAM side; boxes
-   for the readers (81e55db) raised nextpnr's estimates but slowed router1 past 7,300 s on every seed and were
-   taken out. Among the longest paths after placement, the TX hand-off valid still takes `tx_up` without a
-   register, although the command crossing ignores a write while its write side is in reset. Router1 took 2,258
-   to 6,755 s per seed. Out of context at ee66fef the session engine reaches 69.26 and 69.05
-   MHz on seeds 1 and 2 against its goal of 66.7 (at 2d21ee6 seed 2 missed it at 66.17 MHz), and at 2d21ee6 the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh block`, 131.72 MHz at 676073c), limited by
-   `port_tx`'s slot-state logic (run records Place and route 15 to 21 give the history of these figures).
-3. **Egress at the cap.** At 2d21ee6 `long_full` passes on the ASIC form at 3.921 Gb/s, 98.0% of the cap, with the
-   cap at its ceiling for 1.98% of its window, and datagrams of one 8-byte record reach 4.001 Gb/s on both forms
-   (`egress_small`). Both rest on two continuations per port in four TX slots; with one, `long_full` gave 3.869
-   Gb/s at cf17b8d (`runs/long-full.md`). On the FPGA form `long_full` gives 3.922 Gb/s with the RTL of 2d21ee6
-   (run at a420564). On the RTL of ee66fef the ASIC form's `long_full` gives 3.921 Gb/s again. With one short
-   request per port every 5 us beside the one-record ranges (`egress_small_requests`) egress is 3.963 Gb/s (ASIC
-   form) and 3.965 Gb/s (FPGA form) at 30f6229.
+1. **Area.** The design places 64,800 TRELLIS_COMB at 30f6229 (64,720 at c5b0b22), 77% of the device and 25% above
+   the requirements' estimate of 51,900 LUTs, with 40,535 flip-flops, 159 DP16KD and 704 TRELLIS_RAMW (run record
+   Place and route 22). It was 64,167 at 7a83917, 64,067 at 2d21ee6 and 61,196 at c385a96. The two first-frame
+   turns and the free-slot rule added about 670 to the session engine (`runs/ooc-session.md`), the fourth TX slot
+   of each port, the second continuation and the hold clock about 2,300 (`runs/ooc-egress.md`), and the first-frame
+   lists about 400. At b3897b2 the eight range readers took 13,421 LUT4 and 1,875 carry cells and the five client
+   ports 10,250 LUT4. Block RAMs are 159 against 144.
+2. **Timing (sign-off not met on a second seed).** The RTL of the committed design has not been closed on a second
+   seed. At 30f6229 (run record Place and route 22) the committed seed 1 meets every clock and hold, every clock is
+   on the global network and the crossing check passes with 107 synchronizer instances, `make pnr` passes and `make
+   bit` packs it: clk_core 56.5 MHz, clk_sram 186.3, clk_tx 134.0, usb_clk 132.0, every RXC 162.7 or more. Seeds 3
+   and 4 meet every clock and hold (clk_core 57.0 and 51.1 MHz, clk_tx 133.5 and 135.6) but fail the crossing check
+   at a port's receive reset synchronizers (port 1's, 8.72 and 8.11 ns, and port 2's, 8.12 ns, against 8.00), whose
+   set/reset came from a gate of the sequencer's hold, the button and the loss monitor, and seed 2 never left the
+   placer's strict legalisation. c5b0b22 drives each of those synchronizers from one core flip-flop, as the SRAM
+   and TX synchronizers are, and fixes their sites in the receive regions; it passes CI and the scenarios, but its
+   place-and-route run had not finished routing on any seed after 5,190 s and seed 2 again stopped in legalisation,
+   so no figure of c5b0b22 is known. The margins of 30f6229 are thin: clk_core 13% on seed 1 and 2% on seed 4 (a
+   range reader's record length into its parse decision, 14.43 and 16.52 ns of routing), clk_tx 7% to 8%; only the
+   RXCs and usb_clk have the third asked of a unit out of context. Placements put range readers and the session
+   engine over wide spans of the die, because the floorplan has regions only for the ports, the crossbar, the cap
+   and the SRAM side; boxes for the readers (81e55db) raised nextpnr's estimates but slowed router1 past 7,300 s on
+   every seed and were taken out. The TX hand-off valid still takes `tx_up` without a register, although the
+   command crossing ignores a write while its write side is in reset. Router1 took 3,627 to 3,922 s per seed at
+   30f6229. Out of context at 30f6229 the session engine reaches 67.97 and 69.46 MHz on seeds 1 and 2 against its
+   goal of 66.7, and at 2d21ee6 the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7
+   (`tb/unit/port/timing.sh block`), limited by `port_tx`'s slot-state logic (run records Place and route 15 to 22
+   give the history of these figures).
+3. **Egress at the cap.** At 30f6229 `long_full` passes at 3.921 Gb/s (ASIC form) and 3.919 Gb/s (FPGA form), 98.0%
+   of the cap, with the cap at its ceiling for 1.97% and 2.05% of its window, and datagrams of one 8-byte record
+   reach 3.999 Gb/s on both forms (`egress_small`), and 3.963 and 3.965 Gb/s with one short request per port every
+   5 us beside them (`egress_small_requests`). These rest on two continuations per port in four TX slots; with one,
+   `long_full` gave 3.869 Gb/s at cf17b8d (`runs/long-full.md`).
 4. **I/O budgets.** RGMII receive has -0.005 ns of setup at the low end of the assumed clock insertion delay
    (1.0 ns), and a DELAYG cannot add it: the board or the PHY must add 0.005 to 0.3 ns of clock delay
    (doc/interface.rst, section RGMII receive). The testbench's PHY model drives data 2 ns ahead of RXC, as a
@@ -172,7 +175,7 @@ come from `.ci/run` on a clean clone with an empty HOME.
 10. **Counters.** Every counter lags its events by up to 146 core cycles (2.92 us), because the counter bank
     visits one counter per cycle. TX frame counters count frames reported done, so a frame cut by a TX reset is
     not counted, which is what the register map defines.
-11. **Receive domains after a core reset.** Each RX domain leaves reset about 14 RXC cycles after the core,
+11. **Receive domains after a core reset.** Each RX domain leaves reset about 16 RXC cycles after the core,
     because the RXC monitor counts every port as lost until it sees its clock; a frame that starts before then
     is dropped. The specification states this, and `reset_core` times its accesses to the RX domain's release.
 12. **Protocol models.** The history model covers five records, two banks and one reader; the session model

@@ -123,6 +123,24 @@ register's enable) the ASIC form passes every group with the same figures as at 
 51,511 bytes, 3.000 us counted over 7,999 qualifying requests, in 1,411 s (`make long-asic` in a build folder of
 that RTL). The FPGA form was not run with it.
 
+## 30f6229
+
+`make long` on a clean clone of 30f6229 (two first-frame turns per port, continuations beside waiting first
+frames by free slots), beside place and route. `long_full` passes every group on both forms:
+
+| item | ASIC form | FPGA form |
+|---|---|---|
+| egress, 10.175 to 87.175 ms | 3.921 Gb/s | 3.919 Gb/s |
+| cap at its ceiling | 1.97% of the window | 2.05% |
+| largest cap window | 51,517 bytes (bound 51,538) | 51,514 bytes |
+| worst first-frame latency | 3.666 us counted over 7,997 qualifying requests | 3.320 us over 7,998 |
+| first frames, dispatch to hand-off | mean 3.44 us, longest 4.80 us | mean 3.65 us, longest 5.10 us |
+| wall time | 2,199 s | 10,022 s |
+
+Against ee66fef and a420564 the egress is the same within 0.003 Gb/s, and the longest counted wait grew by
+0.666 us (ASIC form) and 0.122 us (FPGA form); which request set it was not analysed. c5b0b22 changed only the
+receive reset path after this run.
+
 ## Not run
 
 The FPGA form of cf17b8d had not finished, and the netlist was not run with this scenario. Only seed 1 of the

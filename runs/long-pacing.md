@@ -66,3 +66,9 @@ their slot for longer, were not measured.
 both forms, 33.066 ms simulated in 518 s (ASIC form) and 2,655 s (FPGA form). With the RTL of ee66fef the ASIC
 form passes all 14 groups in 471 s; the FPGA form was not run with it.
 
+
+## 30f6229
+
+`make long` on a clean clone of 30f6229, beside place and route: `long_pacing` passes all 14 checker groups on
+both forms, 33.066 ms simulated in 665 s (ASIC form) and 3,479 s (FPGA form), largest cap window 33,836 bytes.
+c5b0b22 changed only the receive reset path after this run.

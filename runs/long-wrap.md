@@ -52,3 +52,11 @@ With the RTL of ee66fef (stale builds without first-frame priority, `tx_up` thro
 register's enable) the ASIC form passes every group with the same figures, 5.224 us counted, in 843 s. The FPGA
 form was not run with it.
 
+
+## 30f6229
+
+`make long` on a clean clone of 30f6229 (two first-frame turns per port, continuations beside waiting first
+frames by free slots), beside place and route: `long_wrap` passes every group on both forms with the same
+figures as at a420564, 5.224 us (ASIC form) and 5.382 us (FPGA form) counted over 50 qualifying requests and a
+largest cap window of 39,826 bytes, in 1,214 s and 5,965 s. c5b0b22 changed only the receive reset path after
+this run.

@@ -59,6 +59,13 @@ SRAM domain was split into a controller and two data parts and was not run again
 error, while zero-delay output registers give hold errors and no bit error on the present design. The cause of
 those errors therefore remains unknown, and nothing in the RTL of cf17b8d is implicated by this run.
 
+## 30f6229
+
+`make netlist-smoke` on a clean clone of 30f6229 synthesized the design and ran `smoke` on its netlist under
+Verilator: 1,254 us simulated in 215.4 s, 0 testbench errors, 14 of 14 checker groups passing
+(`sim_netlist: PASS smoke on retx_netlist.v under verilator`). c5b0b22 changed only the receive reset path after
+this run.
+
 ## Not run
 
 Only `smoke` ran on the netlist. The four-state scenario, the reset scenarios and the full-length runs were not

@@ -194,3 +194,7 @@ full-length runs.
 counted waits fell from 9.769 to 1.933 us (ASIC form) and `first_burst_ports`' from 5.240 and 8.968 us to 1.988
 and 2.152 us, because the next first frame of a port is built while the one before it is (specification, section
 The 10 us rule, A burst of requests on one port). The read lead waits and the phase sweeps are those of ee66fef.
+
+`make sim` and `sim-reset` ran again on a clean clone of c5b0b22, whose receive reset synchronizers take their
+set/reset from core flip-flops: every scenario passes on both forms, the reset scenarios with longest counted
+waits of 4.516 to 5.494 us (ASIC form) and 4.776 to 5.762 us (FPGA form) as at 30f6229.
