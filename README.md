@@ -110,18 +110,18 @@ frames are discarded by replacing requests just before their hand-offs (known is
    set/reset came from a gate of the sequencer's hold, the button and the loss monitor, and seed 2 never left the
    placer's strict legalisation. c5b0b22 drives each of those synchronizers from one core flip-flop, as the SRAM
    and TX synchronizers are, and fixes their sites in the receive regions; it passes CI and the scenarios, but its
-   place-and-route run had not finished routing on any seed after 5,190 s and seed 2 again stopped in legalisation,
-   so no figure of c5b0b22 is known. The margins of 30f6229 are thin: clk_core 13% on seed 1 and 2% on seed 4 (a
-   range reader's record length into its parse decision, 14.43 and 16.52 ns of routing), clk_tx 7% to 8%; only the
-   RXCs and usb_clk have the third asked of a unit out of context. Placements put range readers and the session
-   engine over wide spans of the die, because the floorplan has regions only for the ports, the crossbar, the cap
-   and the SRAM side; boxes for the readers (81e55db) raised nextpnr's estimates but slowed router1 past 7,300 s on
-   every seed and were taken out. The TX hand-off valid still takes `tx_up` without a register, although the
-   command crossing ignores a write while its write side is in reset. Router1 took 3,627 to 3,922 s per seed at
-   30f6229. Out of context at 30f6229 the session engine reaches 67.97 and 69.46 MHz on seeds 1 and 2 against its
-   goal of 66.7, and at 2d21ee6 the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7
-   (`tb/unit/port/timing.sh block`), limited by `port_tx`'s slot-state logic (run records Place and route 15 to 22
-   give the history of these figures).
+   place-and-route run had not finished routing on any seed after about 7,450 s and seed 2 again stopped in
+   legalisation, so no figure of c5b0b22 is known. The margins of 30f6229 are thin: clk_core 13% on seed 1 and 2%
+   on seed 4 (a range reader's record length into its parse decision, 14.43 and 16.52 ns of routing), clk_tx 7% to
+   8%; only the RXCs and usb_clk have the third asked of a unit out of context. Placements put range readers and
+   the session engine over wide spans of the die, because the floorplan has regions only for the ports, the
+   crossbar, the cap and the SRAM side; boxes for the readers (81e55db) raised nextpnr's estimates but slowed
+   router1 past 7,300 s on every seed and were taken out. The TX hand-off valid still takes `tx_up` without a
+   register, although the command crossing ignores a write while its write side is in reset. Router1 took 3,627 to
+   3,922 s per seed at 30f6229. Out of context at 30f6229 the session engine reaches 67.97 and 69.46 MHz on seeds 1
+   and 2 against its goal of 66.7, and at 2d21ee6 the five ports' TX side with the cap 134.52 MHz on seed 1 against
+   166.7 (`tb/unit/port/timing.sh block`), limited by `port_tx`'s slot-state logic (run records Place and route 15
+   to 22 give the history of these figures).
 3. **Egress at the cap.** At 30f6229 `long_full` passes at 3.921 Gb/s (ASIC form) and 3.919 Gb/s (FPGA form), 98.0%
    of the cap, with the cap at its ceiling for 1.97% and 2.05% of its window, and datagrams of one 8-byte record
    reach 3.999 Gb/s on both forms (`egress_small`), and 3.963 and 3.965 Gb/s with one short request per port every

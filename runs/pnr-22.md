@@ -60,8 +60,9 @@ The floorplan found each port's two synchronizers and their core flip-flops (`fl
 synchronizers at X13/Y49 to X13/Y51` and so on, `52 link and reset registers at fixed sites`), and the netlist
 places 64,720 TRELLIS_COMB and 40,547 TRELLIS_FF. nextpnr estimated clk_core at 41.49, 38.43 and 44.34 MHz on
 seeds 1, 3 and 4 after placement, as it had 37.88 to 40.49 MHz for 30f6229. Router1 was slower than on 30f6229:
-after 5,190 s it still had 56,200, 85,748 and 40,926 overused wires on seeds 1, 3 and 4, where every seed of
-30f6229 had finished by 3,922 s, and the run had not finished when this record was written. Seed 2 stopped again
+after 5,190 s it still had 56,200, 85,748 and 40,926 overused wires on seeds 1, 3 and 4, and after about 7,450 s
+36,541, 64,300 and 25,629, where every seed of 30f6229 had finished by 3,922 s. The run had not finished when this
+record was written. Seed 2 stopped again
 at `Strict legalising 69473 cells...`, six minutes after its start. No routed result of c5b0b22 exists, so its
 crossing delays are not known.
 
