@@ -2,7 +2,7 @@
 # Runs the session engine testbench in Verilator and Icarus, then plants each fault of the table
 # below in a copy of the design and checks that its test fails.
 # usage: run.sh [verilator] [icarus] [faults]   (default: all three)
-# FAULTS="name ..." limits the fault step to the named rows.
+# FAULTS="name ..." limits the fault step to the named rows, TESTS="name ..." the two runs to the named cases.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/session/unit}
@@ -24,7 +24,10 @@ design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/sessi
 bench=tb/unit/session/session_engine_tb.sv
 tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate
        orderreplace orderflight orderoverflow orderdiscard orderdrop ordertx orderrandom ordervoid ordercollide carry
-       staleturn firstslot twoturns)
+       staleturn firstslot twoturns turnstress)
+if [ -n "${TESTS:-}" ]; then
+  read -ra tests <<< "$TESTS"
+fi
 
 build_verilator() {
   local dir=$1; shift
@@ -114,6 +117,7 @@ faults=(
   "dispatch_kept~rtl/session/session_engine.sv~^              list_remove       = flags_s6.listed;~              list_remove       = 1'b0;~twoturns~"
   "one_turn~rtl/session/session_pkg.sv~FIRST_BUILDS  = 2;~FIRST_BUILDS  = 1;~twoturns~"
   "handoff_unordered~rtl/session/session_engine.sv~ \\&\\& !first_behind\\[port \\* SLOTS + int'(queue_slot\\[port \\* 4 + 2\\])\\];@@ \\&\\& !first_behind\\[port \\* SLOTS + int'(queue_slot\\[port \\* 4 + 3\\])\\];~;@@;~twoturns~"
+  "relist_dropped~rtl/session/session_engine.sv~^          slot_relist_next\\[entry\\]         = 1'b1;~          slot_relist_next[entry]         = 1'b0;~turnstress~"
   "drop_kept~rtl/session/session_engine.sv~^            flags_next.listed     = 1'b0;~            flags_next.listed     = 1'b0; list_remove = 1'b0;~orderdrop~"
   "restore_tail~rtl/session/session_engine.sv~list_front        = 1'b1;~list_tail         = 1'b1;~ordertx~"
   "restore_by_index~rtl/session/session_engine.sv~          recover_younger\\[entry\\] = 1'b1;~          recover_younger[entry] = 1'b0;~ordertx~"

@@ -1276,3 +1276,359 @@
         first_start_rank[sessions[2]] <= first_start_rank[sessions[1]])
       fail("first frames did not start in the order of their requests");
   endtask
+
+  // Random requests, replacements, provisioning, port drops and TX resets on three ports, with hand-offs and
+  // starts held back at random and readers of random length, so that the younger of two first frames is often
+  // built first. A model kept from the jobs and hand-offs checks the two turns, the order of first-frame
+  // hand-offs among frames still valid, and the order of the first frames restored or rebuilt after a TX reset.
+  localparam int STRESS_JOBS = 8192;
+
+  bit     stress_on;
+  int     stress_jobs;
+  int     stress_session  [STRESS_JOBS];
+  int     stress_request  [STRESS_JOBS];
+  int     stress_port     [STRESS_JOBS];
+  bit     stress_handed   [STRESS_JOBS];
+  bit     stress_resolved [STRESS_JOBS];
+  int     stress_epoch    [STRESS_JOBS];
+  int     stress_reset_epoch;
+  int     snap_length  [5];
+  int     snap_session [5][16];
+  int     snap_request [5][16];
+  bit     snap_done    [5][16];
+  int     stress_turn_errors;
+  int     stress_order_errors;
+  int     stress_restore_errors;
+  int     stress_checked_handoffs;
+  int     stress_checked_restores;
+  int     stress_most_live;
+  bit     stress_tx_was_up;
+  bit     stress_port_was_up [5];
+
+  function automatic bit stress_current(input int job);
+    return !stress_resolved[job] && current_request[stress_session[job]] == stress_request[job] &&
+           stress_epoch[job] == stress_reset_epoch;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && stress_on) begin
+      // A TX reset ends the validity of every frame in flight; keep the order of those not yet handed. The
+      // reset is taken where the engine decides it, because dispatches decided before that belong to the frames
+      // that it recovers.
+      if (dut.stage_valid[6] && dut.stage_kind[6] == session_pkg::OP_TX_DOWN) begin
+        for (int port = 0; port < 5; port++)
+          snap_length[port] = 0;
+        for (int job = 0; job < stress_jobs; job++)
+          if (stress_current(job) && !stress_handed[job] && snap_length[stress_port[job]] < 16) begin
+            int port;
+            port = stress_port[job];
+            snap_session[port][snap_length[port]] = stress_session[job];
+            snap_request[port][snap_length[port]] = stress_request[job];
+            snap_done[port][snap_length[port]]    = 1'b0;
+            snap_length[port]++;
+          end
+        stress_reset_epoch++;
+      end
+
+      for (int port = 0; port < 5; port++) begin
+        if (stress_port_was_up[port] && !port_up[port])
+          for (int job = 0; job < stress_jobs; job++)
+            if (stress_port[job] == port)
+              stress_resolved[job] = 1'b1;
+        stress_port_was_up[port] = port_up[port];
+      end
+
+      // a first frame discarded for its bucket is no longer a frame
+      if (dut.stage_valid[6] && dut.count_pulse[4])
+        for (int job = 0; job < stress_jobs; job++)
+          if (stress_session[job] == int'(dut.stage_session[6]))
+            stress_resolved[job] = 1'b1;
+
+      // first-frame jobs: at most two valid unhanded first frames per port, and the order after a TX reset
+      if (dut.stage_valid[6] && dut.stage_kind[6] == session_pkg::OP_DISPATCH && dut.dispatch_commit &&
+          dut.job_next.first && stress_jobs < STRESS_JOBS) begin
+          int port;
+          int session;
+          int live;
+          int place;
+          job_t decided;
+          decided = dut.job_next;
+          port    = int'(decided.port) - 1;
+          session = int'(decided.session);
+          live    = 0;
+          for (int job_index = 0; job_index < stress_jobs; job_index++)
+            if (stress_port[job_index] == port && !stress_handed[job_index] && stress_current(job_index))
+              live++;
+          if (live >= 2) begin
+            stress_turn_errors++;
+            fail($sformatf("stress: first frame of session %0d dispatched on port %0d while %0d valid first frames wait for their hand-off",
+                           session, port + 1, live));
+          end
+          if (live + 1 > stress_most_live)
+            stress_most_live = live + 1;
+          place = -1;
+          for (int entry = 0; entry < snap_length[port]; entry++)
+            if (snap_session[port][entry] == session && snap_request[port][entry] == int'(decided.request_id) &&
+                !snap_done[port][entry])
+              place = entry;
+          if (place >= 0) begin
+            stress_checked_restores++;
+            for (int entry = 0; entry < place; entry++)
+              if (!snap_done[port][entry] && current_request[snap_session[port][entry]] == snap_request[port][entry]) begin
+                stress_restore_errors++;
+                fail($sformatf("stress: after the TX reset, session %0d rebuilt ahead of session %0d dispatched before it",
+                               session, snap_session[port][entry]));
+              end
+            snap_done[port][place] = 1'b1;
+          end else begin
+            bit had_first;
+            had_first = 1'b0;
+            for (int job_index = 0; job_index < stress_jobs; job_index++)
+              if (stress_session[job_index] == session && stress_request[job_index] == int'(decided.request_id) &&
+                  stress_epoch[job_index] != stress_reset_epoch)
+                had_first = 1'b1;
+            if (!had_first)
+              for (int entry = 0; entry < snap_length[port]; entry++)
+                if (!snap_done[port][entry] && current_request[snap_session[port][entry]] == snap_request[port][entry]) begin
+                  stress_restore_errors++;
+                  fail($sformatf("stress: after the TX reset, session %0d dispatched ahead of session %0d whose first frame was being built",
+                                 session, snap_session[port][entry]));
+                end
+          end
+          stress_session[stress_jobs]  = session;
+          stress_request[stress_jobs]  = int'(decided.request_id);
+          stress_port[stress_jobs]     = port;
+          stress_handed[stress_jobs]   = 1'b0;
+          stress_resolved[stress_jobs] = 1'b0;
+          stress_epoch[stress_jobs]    = stress_reset_epoch;
+          stress_jobs++;
+        end
+
+      // first-frame hand-offs in the order of dispatch among frames still valid
+      for (int port = 0; port < 5; port++)
+        if (txd_valid[port] && txd_ready[port] && txd[port].first) begin
+          int found;
+          found = -1;
+          for (int job_index = 0; job_index < stress_jobs; job_index++)
+            if (stress_port[job_index] == port && stress_session[job_index] == int'(txd[port].session) &&
+                !stress_handed[job_index] && stress_epoch[job_index] == stress_reset_epoch)
+              found = job_index;
+          if (found >= 0) begin
+            stress_handed[found] = 1'b1;
+            stress_checked_handoffs++;
+            if (stress_current(found))
+              for (int job_index = 0; job_index < found; job_index++)
+                if (stress_port[job_index] == port && !stress_handed[job_index] && stress_current(job_index)) begin
+                  stress_order_errors++;
+                  fail($sformatf("stress: first frame of session %0d handed to port %0d ahead of session %0d dispatched before it",
+                                 txd[port].session, port + 1, stress_session[job_index]));
+                end
+          end
+        end
+
+      // the engine's own view: at most two first frames of a port hold a turn, and no hand-off overwrites a queued one
+      for (int port = 0; port < 5; port++) begin
+        int live;
+        live = 0;
+        for (int slot = 0; slot < SLOTS; slot++)
+          live += dut.first_live[port * SLOTS + slot];
+        if (live > 2)
+          fail($sformatf("stress: %0d first frames of port %0d hold a turn", live, port + 1));
+      end
+      if (dut.handoff_open && dut.handoff_valid_q[dut.handoff_index] &&
+          !(txd_valid[dut.handoff_index / 4] && txd_ready[dut.handoff_index / 4] &&
+            dut.presented[dut.handoff_index / 4] == dut.handoff_index[1:0]))
+        fail($sformatf("stress: hand-off into queue entry %0d, which holds a frame", dut.handoff_index));
+    end
+  end
+
+  task automatic case_turn_stress();
+    int     span_us;
+    int     seed_value;
+    bit     all_done;
+    longint requests;
+    int     tx_down_left;
+    int     port_down_left [3];
+    int     port_drop_clear [3];
+    stress_on          = 1'b1;
+    stress_jobs        = 0;
+    stress_reset_epoch = 0;
+    stress_most_live   = 0;
+    stress_tx_was_up   = 1'b1;
+    for (int port = 0; port < 5; port++) begin
+      stress_port_was_up[port] = 1'b1;
+      snap_length[port]        = 0;
+    end
+    if (!$value$plusargs("seed=%d", seed_value))
+      seed_value = 11;
+    order_seed   = seed_value;
+    record_bytes = 300;
+    build_cycles = 40;
+    bucket_exact = 1'b0;
+    requests     = 0;
+    tx_down_left = 0;
+    for (int port = 0; port < 3; port++) begin
+      port_down_left[port]  = 0;
+      port_drop_clear[port] = 0;
+    end
+    if (!$value$plusargs("span_us=%d", span_us))
+      span_us = $test$plusargs("short") ? 500 : 3000;
+    // +slow_buckets gives every other session a bucket of one frame that refills in about 130 us, so that
+    // first frames are discarded for their buckets and built again
+    for (int session = 700; session < 748; session++)
+      if ($test$plusargs("slow_buckets") && session % 2 == 0)
+        provision_ok(session, session % 3 + 1, 1472, 3000, 1600);
+      else
+        provision_ok(session, session % 3 + 1, 1472, 65535, 20000);
+    for (int step = 0; step < span_us; step++) begin
+      int choice;
+      @(negedge clk);
+      choice = order_random(1000);
+      if (choice < 30)
+        port_hold[order_random(3)] = 1'b1;
+      else if (choice < 90)
+        port_hold[order_random(3)] = 1'b0;
+      else if (choice < 120)
+        txd_block[order_random(3)] = 1'b1;
+      else if (choice < 200)
+        txd_block[order_random(3)] = 1'b0;
+      else if (choice < 220)
+        stall_readers(1'b1);
+      else if (choice < 260)
+        stall_readers(1'b0);
+      else if (choice < 266 && tx_down_left == 0) begin
+        tx_up        = 1'b0;
+        tx_down_left = 1 + order_random(12);
+      end else if (choice < 270) begin
+        int port;
+        port = order_random(3);
+        if (port_down_left[port] == 0 && port_drop_clear[port] == 0) begin
+          port_up[port]         = 1'b0;
+          port_down_left[port]  = 3 + order_random(6);
+          port_drop_clear[port] = 2;
+        end
+      end else if (choice < 276) begin
+        int session;
+        int result;
+        session = 700 + order_random(48);
+        current_request[session] = -1;
+        if ($test$plusargs("slow_buckets") && session % 2 == 0)
+          provision(session, session % 3 + 1, 1'b1, 1472, 3000, 1600, result);
+        else
+          provision(session, session % 3 + 1, 1'b1, 1472, 65535, 20000, result);
+      end
+      for (int count = order_random(5) / 2; count > 0; count--) begin
+        int session;
+        int port;
+        session = 700 + order_random(48);
+        port    = session % 3;
+        if (request_count[port] < REQUEST_DEPTH - 1 && port_down_left[port] == 0 && port_drop_clear[port] == 0) begin
+          requests++;
+          first_start_us[session] = -1;
+          extra_build[session]    = order_random(300);
+          start_range(port + 1, session, int'(requests), 1000 * longint'(requests), 1 + order_random(12));
+        end
+      end
+      run_us(1);
+      if (tx_down_left > 0) begin
+        tx_down_left--;
+        if (tx_down_left == 0) begin
+          @(negedge clk);
+          tx_up = 1'b1;
+        end
+      end
+      for (int port = 0; port < 3; port++) begin
+        if (port_down_left[port] > 0) begin
+          port_down_left[port]--;
+          if (port_down_left[port] == 0) begin
+            @(negedge clk);
+            port_up[port] = 1'b1;
+          end
+        end else if (port_drop_clear[port] > 0) begin
+          // the drop sweep covers every session; requests of the port are sent again only after it
+          port_drop_clear[port]--;
+          if (port_drop_clear[port] == 0) begin
+            for (int session = 700; session < 748; session++)
+              if (session % 3 == port)
+                current_request[session] = -1;
+            run_us(40);
+          end
+        end
+      end
+    end
+    @(negedge clk);
+    tx_up = 1'b1;
+    // a port still down or in its drop sweep has dropped its sessions
+    for (int port = 0; port < 3; port++)
+      if (port_down_left[port] > 0 || port_drop_clear[port] > 0)
+        for (int session = 700; session < 748; session++)
+          if (session % 3 == port)
+            current_request[session] = -1;
+    for (int port = 0; port < 5; port++) begin
+      port_hold[port] = 1'b0;
+      txd_block[port] = 1'b0;
+      port_up[port]   = 1'b1;
+    end
+    stall_readers(1'b0);
+    all_done = 1'b0;
+    for (int step = 0; step < 2000 && !all_done; step++) begin
+      run_us(20);
+      all_done = 1'b1;
+      for (int session = 700; session < 748; session++)
+        if (current_request[session] >= 0 && !covered(session))
+          all_done = 1'b0;
+    end
+    run_us(50);
+    for (int session = 700; session < 748; session++)
+      if (current_request[session] >= 0 && (first_start_us[session] < 0 || !covered(session)))
+        fail($sformatf("stress: range of session %0d not served", session));
+    for (int entry = 0; entry < 5 * SLOTS; entry++)
+      if (dut.slot_state[entry] != session_pkg::SLOT_FREE || dut.slot_relist[entry])
+        fail($sformatf("stress: slot entry %0d left in state %0d (relist %0d) after the traffic ended", entry,
+                       dut.slot_state[entry], dut.slot_relist[entry]));
+    if (dut.handoff_valid_q != '0 || dut.u_scheduler.list_filled != '0)
+      fail("stress: a hand-off or a first-frame list entry left after the traffic ended");
+    $display("stress: %0d requests, %0d first jobs, %0d hand-offs and %0d rebuilt first frames checked, %0d TX resets, up to %0d first frames per port at once, %0d first frames discarded for their buckets",
+             requests, stress_jobs, stress_checked_handoffs, stress_checked_restores, stress_reset_epoch, stress_most_live,
+             counters[4]);
+    $display("stress: at the end drop mask %b, drop phase %0d, port up %b, requests waiting %0d %0d %0d, tx_up %0d, running %0d",
+             dut.drop_mask, dut.drop_phase, dut.port_up_q, request_count[0], request_count[1], request_count[2],
+             dut.tx_up_q, dut.running);
+    if (stress_most_live < 2 || stress_checked_restores == 0)
+      fail("stress: the case did not reach two first frames of a port or a rebuilt first frame");
+  endtask
+
+  // event trace of the stress case between +trace_from and +trace_to (ns)
+  longint trace_from = -1;
+  longint trace_to   = -1;
+
+  initial begin
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to))     trace_to   = -1;
+  end
+
+  always @(posedge clk)
+    if (rst_n && stress_on && trace_from >= 0 && $time / 1000 >= trace_from && $time / 1000 <= trace_to) begin
+      if (dut.stage_valid[6])
+        $display("T %0d S6 kind %0d session %0d port %0d first %0d entry %0d commit %0d accepted %0d listed %0d->%0d pending %0d first %0d in_flight %0d gen %0d relist %0d waits %0d front %0d remove %0d tail %0d",
+                 $time / 1000, dut.stage_kind[6], dut.stage_session[6], dut.s6.arg.port,
+                 dut.s6.arg.first, dut.s6.arg.entry, dut.dispatch_commit, dut.accepted_s6,
+                 dut.flags_s6.listed, dut.flags_next.listed, dut.flags_s6.pending, dut.flags_s6.first,
+                 dut.flags_s6.in_flight, dut.flags_s6.generation, dut.recover_relist, dut.recover_waits,
+                 dut.list_front, dut.list_remove, dut.list_tail);
+      for (int index = 0; index < 8; index++)
+        if (job_valid[index] && job_ready[index])
+          $display("T %0d JOB reader %0d session %0d port %0d slot %0d first %0d request %0d", $time / 1000, index,
+                   job[index].session, job[index].port, job[index].slot, job[index].first, job[index].request_id);
+      for (int port = 0; port < 5; port++)
+        if (txd_valid[port] && txd_ready[port])
+          $display("T %0d HANDOFF port %0d slot %0d session %0d first %0d", $time / 1000, port + 1, txd[port].slot,
+                   txd[port].session, txd[port].first);
+      for (int index = 0; index < 8; index++)
+        if (done_valid[index] && done_ready[index])
+          $display("T %0d RESULT reader %0d session %0d port %0d slot %0d first %0d", $time / 1000, index,
+                   done[index].session, done[index].port, done[index].slot, done[index].first);
+      if (request_event_valid)
+        $display("T %0d REQUEST port %0d session %0d id %0d", $time / 1000, request_event.port, request_event.session,
+                 request_event.request_id);
+    end

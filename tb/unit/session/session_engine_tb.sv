@@ -854,6 +854,7 @@ module session_engine_tb;
     else if (test_name == "staleturn")  case_stale_turn();
     else if (test_name == "firstslot")  case_first_slot();
     else if (test_name == "twoturns")   case_two_turns();
+    else if (test_name == "turnstress") case_turn_stress();
     else                                fail($sformatf("unknown test %s", test_name));
 
     if (expected_events.size() != 0)

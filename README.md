@@ -76,11 +76,11 @@ frames are discarded by replacing requests just before their hand-offs (known is
 | Top-level scenarios, ASIC form (Verilator, reference checker) | all 39 CI scenarios pass at 30f6229 and again at c5b0b22: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and eleven of the twelve dispatch scenarios (35 at ee66fef); the first 22 passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
 | Top-level scenarios, FPGA form with the SRAM and PLL models | all 25 CI scenarios pass at 30f6229 and again at c5b0b22: smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and eleven of the twelve dispatch scenarios (21 at ee66fef); the first seven passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
 | Scenarios outside CI | at 30f6229 (`runs/sim-sets.md`, section 30f6229): `sim-reset` passes on both forms, and again at c5b0b22; `sim-lead` passes with longest counted waits of 5.557, 5.708 and 5.612 us on the ASIC form and 6.017, 6.016 and 5.936 us on the FPGA form (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`), as at ee66fef. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep, 47 of 49 and 137 of 145 steps as at ee66fef (known issue 29). `sim-burst` passes on both forms: `first_burst` 1.933 and 2.097 us counted (at ee66fef 9.769 us, and 13 of 120 requests over 10 us on the FPGA form), `first_burst_ports` 1.988 and 2.152 us, `first_burst_refill` 1.692 and 1.696 us, and `early_end`. `sim-host` passes on both forms, `trace_wrap` included (3.001 us counted on the FPGA form) |
-| Dispatch scenarios (`sim-dispatch`; in CI on both forms except `first_order_discard_late`) | at 30f6229 eleven of twelve pass on both forms (`runs/sim-dispatch.md`, section Two first-frame turns): `first_order_discard` 7.268 and 7.272 us counted (at e22fb0e 11.972 and 12.136 us, a miss), `egress_small_requests` (ten one-record ranges with one short request per port every 5 us) 3.963 and 3.965 Gb/s (at e22fb0e 3.840 and 3.661 Gb/s, a miss), `egress_small` 3.999 Gb/s on both forms, `latency_hold_expiry` 3.640 and 3.860 us, `latency_full_pair` 5.596 and 5.920 us, `latency_full_ports` 5.774 and 5.961 us, `first_order_replace_chain` 5.597 and 5.921 us, and the four order scenarios. `first_order_discard_late`, whose replacing requests come just before each full-size first frame's hand-off, misses the 10 us rule on both forms (11.332 and 11.456 us counted) and stays out of CI (known issue 28). At 676073c all seven dispatch scenarios then written failed on both forms |
+| Dispatch scenarios (`sim-dispatch`; in CI on both forms except `first_order_discard_late`) | at 30f6229 eleven of the twelve then written pass on both forms (`runs/sim-dispatch.md`, section Two first-frame turns): `first_order_discard` 7.268 and 7.272 us counted (at e22fb0e 11.972 and 12.136 us, a miss), `egress_small_requests` (ten one-record ranges with one short request per port every 5 us) 3.963 and 3.965 Gb/s (at e22fb0e 3.840 and 3.661 Gb/s, a miss), `egress_small` 3.999 Gb/s on both forms, `latency_hold_expiry` 3.640 and 3.860 us, `latency_full_pair` 5.596 and 5.920 us, `latency_full_ports` 5.774 and 5.961 us, `first_order_replace_chain` 5.597 and 5.921 us, and the four order scenarios; `first_slot_third_phase` (a port's third first frame behind continuations that hold its TX slots) passes at eb2c258 with 8.540 and 9.152 us counted. `first_order_discard_late`, whose replacing requests come just before each full-size first frame's hand-off, misses the 10 us rule on both forms (11.332 and 11.456 us counted) and stays out of CI (known issue 28). At 676073c all seven dispatch scenarios then written failed on both forms |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at c5b0b22 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at c5b0b22 |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (all 28 cases pass in Verilator and Icarus with the RTL of 30f6229, and all 44 planted faults are caught, 43 of them at 30f6229 and `stale_turn_kept` once the case `staleturn` looked at the third first frame, which with two turns is the one that waits for a stale frame's turn; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (28 cases pass in Verilator and Icarus with the RTL of 30f6229, and all 44 planted faults then in the table are caught, 43 of them at 30f6229 and `stale_turn_kept` once the case `staleturn` looked at the third first frame, which with two turns is the one that waits for a stale frame's turn; the random case `turnstress`, which checks the two turns, the order of first-frame hand-offs and the order after TX resets against a model kept from the jobs, passes with the 28 in Verilator and alone in Icarus with the RTL of c5b0b22, and catches the fault `relist_dropped`, the 45th; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at c5b0b22); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 64,800 TRELLIS_COMB (77%), 40,535 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 30f6229, and 64,720 and 40,547 at c5b0b22 (`make pack` in CI), against 64,167 and 40,475 at 7a83917 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
@@ -260,7 +260,12 @@ frames are discarded by replacing requests just before their hand-offs (known is
     left the points of known issue 34. Row 37 (first frames beyond a queue of eight overtaken) describes the lists
     that replaced that queue, and row 36 (bursts of short first frames) the two first-frame turns. The two turns,
     the hand-off queue's age gate, the relisting after a TX reset and the free-slot rule for continuations
-    (30f6229) had no independent review; the session bench and the scenarios check them.
+    (30f6229) were read against the specification at eb2c258, whose RTL is that of c5b0b22, apart from their
+    writing, with the session bench's random case `turnstress` and probe scenarios: no fault was found in the
+    turns, the age gate or the relisting, and the reading left the third first frame's slot wait and the checker's
+    TX reset window of known issue 34. It read the session engine, scheduler and package in full and the parts of
+    the datapath, `port_tx`, the range reader and the checker that these touch; it did not cover the pacer, the
+    timing wheel or the interface document in full.
 28. **First frames discarded by replacing requests (10 us rule not met).** A first frame whose request is replaced
     while it is built never starts, and a later request of its port cannot start before it is decided. In
     `first_order_discard` (A, C and D for 1,450-byte records and B for a short one, back to back on one port, with
@@ -307,8 +312,9 @@ frames are discarded by replacing requests just before their hand-offs (known is
     microsecond early would pass, and only the case `single` dispatches continuations at the boundary of the rule.
     Its case `firstslot` counts held slots from jobs and the port's DONE and CANCELLED answers, which is exact only
     without discarded results, and its reader model builds every frame in a fixed time, so the younger first
-    frame's lack of priority is judged by the top-level scenarios alone. The bench's 28 cases pass in Verilator and
-    Icarus at 30f6229 and its planted faults are listed in the status table. The Murphi session model was not
+    frame's lack of priority is judged by the top-level scenarios alone. The bench's cases pass in Verilator and
+    Icarus (status table); `turnstress` runs 500 us in Icarus against 3,000 us in Verilator, one seed each, and
+    does not judge how soon a freed turn is used. The Murphi session model was not
     updated for the lists, the overlapped continuation search or the two first-frame turns. The port script's full
     run reports the planted faults `cap_rogue` and `cap_priority` as "pattern not found", and
     `tb/unit/port/equal.sh` no longer applies, because `port_tx`'s behaviour changed.
@@ -320,8 +326,18 @@ frames are discarded by replacing requests just before their hand-offs (known is
     (`hold_behind`) only when a hold is raised, so a continuation that starts between the raise and the request's
     last byte (84 to 92 ns) counts on that hold's clock although the 10 us rule leaves it out; no scenario shows a
     miss from it. The hand-off queue can present a younger continuation of a port before an older one, which was
-    not shown to occur. A continuation beside waiting first frames leaves free slots for at most two of them, so a
-    third waiting first frame can wait for a slot behind a continuation; no scenario shows it. After a TX reset,
-    the session of a first frame that was being built is back at its list's head but is dispatched only when that
-    frame's stale result has been taken, so the port's first frames wait up to one build, within the time in which
-    the 10 us rule does not apply. These were found by reading.
+    not shown to occur. A continuation beside waiting first frames leaves free slots for at most two of them, and
+    nothing keeps a slot for a first frame that arrives after continuations hold them: when the frame under way
+    and two continuations hold three of a port's four TX slots and A (full-size) and B (short) take the two turns
+    and the last slot, C gets its turn at A's hand-off but its slot only when A's frame has left the wire, so C's
+    build no longer overlaps A's wire time and counts. `first_slot_third_phase` (in CI) meets this at many
+    phases and passes with longest counted waits of 8.540 us (ASIC form) and 9.152 us (FPGA form) at eb2c258,
+    1.460 and 0.848 us inside the rule; the arithmetic of the 10 us rule's section does not cover it. After
+    a TX reset, the session of a first frame that was being built is back at its list's head but is dispatched
+    only when that frame's stale result has been taken, so the port's first frames wait up to one build. The rule
+    is waived after a TX reset only until the session's rate has refilled two frames (about 2 us for a 200-byte
+    size limit at the top rate), so by arithmetic such a wait can reach about 6 to 8 us counted; this was not
+    run. The checker cannot show a miss of that kind: its TX reset window runs from the reset's register write to
+    its settle and reset tolerances after it, plus the two-frame refill (`ref/model.cpp`, `ref/checker.cpp`),
+    which is wider than the specification's. These were found by reading, except the slot wait, which the
+    scenario shows.

@@ -170,3 +170,20 @@ FAIL latency: 32 qualifying requests, longest counted wait 11.332 us, longest wa
 
 `make sim` (the CI set, 39 scenarios on the ASIC form and 25 on the FPGA form) passes at 30f6229, and the session
 bench's results are in the README.
+
+## A port's third first frame behind continuations, eb2c258
+
+A reading of the two first-frame turns against the specification found that nothing keeps a TX slot for a first
+frame that arrives after continuations hold the slots. `first_slot_third_phase` builds the case on port 2: six
+sessions keep it busy with full-size continuations, so the frame under way and two ready continuations hold three
+of its four slots, and trials of A (full-size), B (short) and C (full-size), back to back, meet the continuations
+at many phases. A and B take the two turns and the last slot; C gets its turn at A's hand-off and its slot only
+when A's frame has left the wire. The scenario was run on a tree whose RTL is that of eb2c258 (and c5b0b22):
+
+| form | result | qualifying requests | longest counted wait |
+|---|---|---|---|
+| ASIC | 14 of 14 checks pass | 64 | 8.540 us |
+| FPGA | 14 of 14 checks pass | 64 | 9.152 us |
+
+A probe run of the same trials without the six continuation sessions, not kept, gave C 4.24 to 4.34 us (ASIC
+form) and 4.56 to 4.66 us (FPGA form), estimated from the TX log. The FPGA form keeps 0.848 us of the 10 us rule. The scenario runs in CI on both forms as a guard of that margin.
