@@ -67,9 +67,11 @@ inputs changes.
 
 Figures below name the commit and run that made them. Runs are recorded in `runs/`. The CI-length figures
 come from `.ci/run` on a clean clone with an empty HOME. The RTL is that of c5b0b22, whose only change after
-30f6229 is the receive reset path. Two targets of the requirements are open: place and route is met on the
-committed seed only, not yet on a second one (known issue 2), and the 10 us rule is missed where full-size first
-frames are discarded by replacing requests just before their hand-offs (known issue 28).
+30f6229 is the receive reset path; later commits change tests and documents only. Place and route of that RTL
+(at eb2c258, run record Place and route 23) meets every clock and hold on the committed seed 1 and on seed 4,
+with the clock route and crossing checks, and the bitstream packs; seed 2 does not finish placement (known
+issue 2). One target of the requirements is open: the 10 us rule is missed where full-size first frames are
+discarded by replacing requests just before their hand-offs (known issue 28).
 
 | item | state |
 |---|---|
@@ -87,41 +89,39 @@ frames are discarded by replacing requests just before their hand-offs (known is
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at c5b0b22; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at c5b0b22, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
 | CI | `.ci/run` passed at 488a1f7 in 602 s (with `first_slot_third_phase`), at 15203db in 799 s, at c5b0b22 in 769 s and at 30f6229 in 986 s on a clean clone with an empty HOME, on a machine that also ran place and route and the full-length runs, at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. At 9a33249 it passed in 584 s; later commits change records and documents only |
 | Units out of context (goal a third above the clock) | at 30f6229 the session engine 67.97 and 69.46 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at ee66fef 69.26 and 69.05 MHz; at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | **not signed off on a second seed** (known issue 2). At 30f6229 (run record Place and route 22, with a placement picture that outlines the floorplan's regions) the committed seed 1 meets every clock and hold, routes every net, keeps every clock on the global network (`check_clock_routes.py`) and passes the crossing check with 107 synchronizer instances and no error: clk_core 56.5 MHz, clk_sram 186.3, clk_tx 134.0, usb_clk 132.0, every RXC 162.7 or more; `make pnr` passes on seed 1 and `make bit` packs it. Seeds 3 and 4 meet every clock and hold and fail the crossing check on a port's receive reset synchronizers (8.72 and 8.12 ns against 8.00), and seed 2 did not finish placement. c5b0b22, which drives those synchronizers from core flip-flops at fixed sites, had not finished routing when this README was written. Before, 7a83917 closed on seeds 1 and 2 (run record Place and route 21) |
+| Full-size place and route | **met on seeds 1 and 4** at eb2c258, whose RTL is that of c5b0b22 (run record Place and route 23, with a placement picture that outlines the floorplan's regions): the committed seed 1 and seed 4 meet every clock and hold, route every net, keep every clock on the global network (`check_clock_routes.py`) and pass the crossing check with 107 synchronizer instances and no error; seed 1 clk_core 57.2 MHz, clk_sram 207.0, clk_tx 137.6, usb_clk 120.8, every RXC 168.0 or more, and seed 4 60.7, 200.8, 133.8, 132.5 and 152.5; `make pnr` passes on seed 1 and `make bit` packs it (1,747,188 bytes). Seed 2 stops in the placer's strict legalisation, so `make pnr-seeds` fails (known issue 2); seed 3 was still routing when this README was written (36,537 overused wires after 10,889 s). At 30f6229 seed 1 met every check, and seeds 3 and 4 failed the crossing check at a port's receive reset synchronizers (8.72 and 8.12 ns against 8.00), which take 0.84 to 1.08 ns since c5b0b22 (run records Place and route 22 and 23). Before, 7a83917 closed on seeds 1 and 2 (run record Place and route 21) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | at 30f6229 all three pass on both forms (`make long` on a clean clone; c5b0b22 changed only the receive reset path after it): `long_full` at **3.921 Gb/s** (ASIC form) and **3.919 Gb/s** (FPGA form) against the 3.9 Gb/s check, every frame bit for bit, buckets, cap window (51,517 and 51,514 of 51,538 bytes) and the 10 us rule (3.666 and 3.320 us counted) (`runs/long-full.md`); `long_wrap` with 5.224 and 5.382 us counted (`runs/long-wrap.md`); `long_pacing` (`runs/long-pacing.md`). Before: 3.921 Gb/s (ASIC form, 2d21ee6 and ee66fef) and 3.922 Gb/s (FPGA form, a420564), and 3.869 Gb/s at cf17b8d with one continuation per port |
 | Netlist smoke test | passes under Verilator on the netlist of 30f6229 (smoke, 14 of 14 groups) and before on that of cf17b8d, with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
 
 ## Known issues
 
-1. **Area.** The design places 64,800 TRELLIS_COMB at 30f6229 (64,720 at c5b0b22), 77% of the device and 25% above
-   the requirements' estimate of 51,900 LUTs, with 40,535 flip-flops, 159 DP16KD and 704 TRELLIS_RAMW (run record
-   Place and route 22). It was 64,167 at 7a83917, 64,067 at 2d21ee6 and 61,196 at c385a96. The two first-frame
+1. **Area.** The design places 64,720 TRELLIS_COMB at c5b0b22 (64,800 at 30f6229), 77% of the device and 25% above
+   the requirements' estimate of 51,900 LUTs, with 40,547 flip-flops, 159 DP16KD and 704 TRELLIS_RAMW (run record
+   Place and route 23). It was 64,167 at 7a83917, 64,067 at 2d21ee6 and 61,196 at c385a96. The two first-frame
    turns and the free-slot rule added about 670 to the session engine (`runs/ooc-session.md`), the fourth TX slot
    of each port, the second continuation and the hold clock about 2,300 (`runs/ooc-egress.md`), and the first-frame
    lists about 400. At b3897b2 the eight range readers took 13,421 LUT4 and 1,875 carry cells and the five client
    ports 10,250 LUT4. Block RAMs are 159 against 144.
-2. **Timing (sign-off not met on a second seed).** The RTL of the committed design has not been closed on a second
-   seed. At 30f6229 (run record Place and route 22) the committed seed 1 meets every clock and hold, every clock is
-   on the global network and the crossing check passes with 107 synchronizer instances, `make pnr` passes and `make
-   bit` packs it: clk_core 56.5 MHz, clk_sram 186.3, clk_tx 134.0, usb_clk 132.0, every RXC 162.7 or more. Seeds 3
-   and 4 meet every clock and hold (clk_core 57.0 and 51.1 MHz, clk_tx 133.5 and 135.6) but fail the crossing check
-   at a port's receive reset synchronizers (port 1's, 8.72 and 8.11 ns, and port 2's, 8.12 ns, against 8.00), whose
-   set/reset came from a gate of the sequencer's hold, the button and the loss monitor, and seed 2 never left the
-   placer's strict legalisation. c5b0b22 drives each of those synchronizers from one core flip-flop, as the SRAM
-   and TX synchronizers are, and fixes their sites in the receive regions; it passes CI and the scenarios, but its
-   place-and-route run had not finished routing on any seed after about 7,450 s and seed 2 again stopped in
-   legalisation, so no figure of c5b0b22 is known. The margins of 30f6229 are thin: clk_core 13% on seed 1 and 2%
-   on seed 4 (a range reader's record length into its parse decision, 14.43 and 16.52 ns of routing), clk_tx 7% to
-   8%; only the RXCs and usb_clk have the third asked of a unit out of context. Placements put range readers and
-   the session engine over wide spans of the die, because the floorplan has regions only for the ports, the
+2. **Timing margins, and seed 2.** At eb2c258, whose RTL is that of c5b0b22 (run record Place and route 23), the
+   committed seed 1 and seed 4 meet every clock and hold, every clock is on the global network and the crossing
+   check passes with 107 synchronizer instances, `make pnr` passes and `make bit` packs seed 1. Seed 2 stops in
+   the static placer's strict legalisation about six minutes after its start, on this netlist as on that of
+   30f6229, and was stopped after 36 minutes, so its report is missing and `make pnr-seeds` fails; the cells that
+   the legaliser moves were not named. Seed 3 was still routing when this was written. The margins are thin: clk_core 14% on seed 1 and 21% on seed 4
+   (range reader 0's record length into its result byte count, 14.23 ns of routing, and the session scheduler's
+   list-filled register into its chosen word, 13.57 ns), clk_tx 10% and 7%; the RXCs, clk_sram and usb_clk have
+   the third asked of a unit out of context. The largest crossing delay is port 0's receive crossing FIFO, 7.56 ns
+   on seed 1 against 8.00. Router1 took 10,824 and 7,339 s on seeds 1 and 4, two to three times its time at
+   30f6229 (3,627 to 3,922 s), on placements with 4% to 10% more wirelength. Placements put range readers and the
+   session engine over wide spans of the die, because the floorplan has regions only for the ports, the
    crossbar, the cap and the SRAM side; boxes for the readers (81e55db) raised nextpnr's estimates but slowed
    router1 past 7,300 s on every seed and were taken out. The TX hand-off valid still takes `tx_up` without a
-   register, although the command crossing ignores a write while its write side is in reset. Router1 took 3,627 to
-   3,922 s per seed at 30f6229. Out of context at 30f6229 the session engine reaches 67.97 and 69.46 MHz on seeds 1
-   and 2 against its goal of 66.7, and at 2d21ee6 the five ports' TX side with the cap 134.52 MHz on seed 1 against
-   166.7 (`tb/unit/port/timing.sh block`), limited by `port_tx`'s slot-state logic (run records Place and route 15
-   to 22 give the history of these figures).
+   register, although the command crossing ignores a write while its write side is in reset. Out of context at
+   30f6229 the session engine reaches 67.97 and 69.46 MHz on seeds 1 and 2 against its goal of 66.7, and at
+   2d21ee6 the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh
+   block`), limited by `port_tx`'s slot-state logic (run records Place and route 15 to 23 give the history of
+   these figures).
 3. **Egress at the cap.** At 30f6229 `long_full` passes at 3.921 Gb/s (ASIC form) and 3.919 Gb/s (FPGA form), 98.0%
    of the cap, with the cap at its ceiling for 1.97% and 2.05% of its window, and datagrams of one 8-byte record
    reach 3.999 Gb/s on both forms (`egress_small`), and 3.963 and 3.965 Gb/s with one short request per port every
