@@ -1195,7 +1195,9 @@ the wire, so the short request waits at least 1.3 + 3.11k us, which is more than
 the rule: its longest counted wait is 11.332 us in the chip form and 11.456 us on the FPGA form (README known
 issues). Meeting the rule there would take a faster write path into the slots, a frame that starts before it is
 complete, which the bucket test at the end of a first frame's build does not allow, or a later request's first
-frame that overtakes an earlier one still being built.
+frame that overtakes an earlier one still being built. A write path of w words per core cycle moves the bound to
+1.3 + (3.8/w - 0.688)k us, which still passes 10 us for a large enough k unless w is 6 or more (for w = 2 from
+k = 8, for w = 5 from k = 121), so for mixes of any length only the last two ways would meet the rule.
 
 A session's own replacing requests, back to back, leave the frames they discard being read, one per request. The
 last request's first frame is dispatched once its request is accepted, and because the discarded frames have lost

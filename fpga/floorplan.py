@@ -339,9 +339,9 @@ for clock, (sync_tile, source_tile) in SYNC_SITES.items():
 
 # Each receive domain's two reset synchronizers (the RXC divider's and the port's) stand at fixed sites in their
 # port's receive region, with the two core flip-flops that drive their set/reset inputs in the tile between
-# them. Left free, the synchronizers were placed up to 38 tiles from the region and from their source, 8.11 to
-# 8.72 ns after the core edge on two of four seeds against the crossing check's 8.00 ns (run record Place and
-# route 22). Rows 10, 22, 34 and 46 hold block RAMs, so the three tiles are rows c - 1 to c + 1 of one column.
+# them, so that the routed delay from the core edge stays well inside the crossing check's bound (specification,
+# section Floorplan). Rows 10, 22, 34 and 46 hold block RAMs, so the three tiles are rows c - 1 to c + 1 of one
+# column.
 RX_SYNC_SITES = {0: (13, 50), 1: (13, 32), 2: (13, 16), 3: (113, 50), 4: (113, 32), 5: (113, 16)}
 for port, (column, row) in RX_SYNC_SITES.items():
     clock = RXC % port

@@ -40,9 +40,9 @@ module port_rx
 
   // reset requests
   // Each synchronizer takes its set/reset from one core flip-flop, never from a gate, and on the FPGA form the
-  // flip-flop and the synchronizer stand at fixed sites side by side: the gate of the sequencer's hold, the
-  // button and the loss monitor reached a synchronizer up to 8.72 ns after its core edge, against the crossing
-  // check's 8.00 ns (run record Place and route 22). The hold and the button still set both at once.
+  // flip-flop and the synchronizer stand at fixed sites side by side, so that the crossing's routed delay stays
+  // inside the crossing check's bound (specification, section Domain resets). The hold and the button set both
+  // at once.
   logic divider_reset;
   logic rx_reset;
 

@@ -278,7 +278,8 @@ discarded by replacing requests just before their hand-offs (known issue 28).
     writes each one whole into its TX slot at one word per core cycle can meet the rule there: three full-size
     frames take 11.4 us of the port's write path, which begins about 1.3 us after the first request, against B's
     last byte 2.064 us after it. Meeting it would take a faster write path into the slots, frames that start before
-    they are complete, or giving up the first-frame order. Two forms were run, both first frames of a port with the
+    they are complete, or giving up the first-frame order; a faster write path only raises the number of discards
+    that a miss needs, unless it writes six words or more per core cycle (same section). Two forms were run, both first frames of a port with the
     priority (9.420 and 9.544 us in `first_order_discard`, but 8.636 and 9.040 us for the first of two full-size
     first frames in `latency_full_pair`) and the younger one without it (the design), and the arithmetic covers every other design that keeps the order. The scenario runs in `make sim-dispatch` and not in CI.
 29. **Phase sweep on the FPGA form.** `hold_phase` and `hold_phase_full` were placed at 7196a38, where the FPGA
