@@ -67,7 +67,7 @@ inputs changes.
 
 Figures below name the commit and run that made them. Runs are recorded in `runs/`. The CI-length figures
 come from `.ci/run` on a clean clone with an empty HOME. The RTL is that of c5b0b22, whose only change after
-30f6229 is the receive reset path; later commits change tests and documents only. Place and route of that RTL
+30f6229 is the receive reset path; later commits change tests, documents and comments only (synthesis at 6e9eba5 gives the netlist of eb2c258 byte for byte). Place and route of that RTL
 (at eb2c258, run record Place and route 23) meets every clock and hold on the committed seed 1 and on seed 4,
 with the clock route and crossing checks, and the bitstream packs; seed 2 does not finish placement (known
 issue 2). One target of the requirements is open: the 10 us rule is missed where full-size first frames are

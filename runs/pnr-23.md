@@ -68,3 +68,6 @@ that spread.
 
 Seed 2 was not placed. Seed 3 was still in router1 when this record was written, with 36,537 overused wires
 after 10,889 s, so none of its figures is known.
+
+6e9eba5 changed only comments in `rtl/port/port_rx.sv` and `fpga/floorplan.py`; `fpga/flow.sh synth` on it wrote
+a netlist byte for byte equal to the one placed here.
