@@ -75,8 +75,8 @@ discarded by replacing requests just before their hand-offs (known issue 28).
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 39 CI scenarios pass at 30f6229 and again at c5b0b22: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and eleven of the twelve dispatch scenarios (35 at ee66fef); the first 22 passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | all 25 CI scenarios pass at 30f6229 and again at c5b0b22: smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and eleven of the twelve dispatch scenarios (21 at ee66fef); the first seven passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | all 40 CI scenarios pass at 488a1f7 and c11eb4f (`.ci/run`), and the 39 then in CI at 30f6229 and c5b0b22: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and twelve of the thirteen dispatch scenarios (eleven before 488a1f7; 35 at ee66fef); the first 22 passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | all 26 CI scenarios pass at 488a1f7 and c11eb4f (`.ci/run`), and the 25 then in CI at 30f6229 and c5b0b22: smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and twelve of the thirteen dispatch scenarios (eleven before 488a1f7; 21 at ee66fef); the first seven passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
 | Scenarios outside CI | at 30f6229 (`runs/sim-sets.md`, section 30f6229): `sim-reset` passes on both forms, and again at c5b0b22; `sim-lead` passes with longest counted waits of 5.557, 5.708 and 5.612 us on the ASIC form and 6.017, 6.016 and 5.936 us on the FPGA form (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`), as at ee66fef. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep, 47 of 49 and 137 of 145 steps as at ee66fef (known issue 29). `sim-burst` passes on both forms: `first_burst` 1.933 and 2.097 us counted (at ee66fef 9.769 us, and 13 of 120 requests over 10 us on the FPGA form), `first_burst_ports` 1.988 and 2.152 us, `first_burst_refill` 1.692 and 1.696 us, and `early_end`. `sim-host` passes on both forms, `trace_wrap` included (3.001 us counted on the FPGA form) |
 | Dispatch scenarios (`sim-dispatch`; in CI on both forms except `first_order_discard_late`) | at 30f6229 eleven of the twelve then written pass on both forms (`runs/sim-dispatch.md`, section Two first-frame turns): `first_order_discard` 7.268 and 7.272 us counted (at e22fb0e 11.972 and 12.136 us, a miss), `egress_small_requests` (ten one-record ranges with one short request per port every 5 us) 3.963 and 3.965 Gb/s (at e22fb0e 3.840 and 3.661 Gb/s, a miss), `egress_small` 3.999 Gb/s on both forms, `latency_hold_expiry` 3.640 and 3.860 us, `latency_full_pair` 5.596 and 5.920 us, `latency_full_ports` 5.774 and 5.961 us, `first_order_replace_chain` 5.597 and 5.921 us, and the four order scenarios; `first_slot_third_phase` (a port's third first frame behind continuations that hold its TX slots) passes at eb2c258 with 8.540 and 9.152 us counted. `first_order_discard_late`, whose replacing requests come just before each full-size first frame's hand-off, misses the 10 us rule on both forms (11.332 and 11.456 us counted) and stays out of CI (known issue 28). At 676073c all seven dispatch scenarios then written failed on both forms |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
