@@ -23,7 +23,7 @@ The netlist places 64,720 TRELLIS_COMB (77%), 40,547 TRELLIS_FF, 159 DP16KD and 
 | clock routes | | global only | | routing | global only |
 | crossing errors | | 0 | | routing | 0 |
 | wirelength after placement | | 648,813 | | 671,605 | 631,940 |
-| router1 | | 10,824 s | | 36,537 overused wires at 10,889 s | 7,339 s |
+| router1 | | 10,824 s | | 25,441 overused wires at 15,001 s | 7,339 s |
 
 Seed 1, the committed seed, and seed 4 meet every clock and hold, keep all 12 clock nets on the global network
 and pass the crossing check (107 synchronizer instances, 0 errors). `make pnr` passes on seed 1 and `make bit`
@@ -66,8 +66,8 @@ that spread.
 
 ## Not run
 
-Seed 2 was not placed. Seed 3 was still in router1 when this record was written, with 36,537 overused wires
-after 10,889 s, so none of its figures is known.
+Seed 2 was not placed. Seed 3 was still in router1 when this record was written, with 25,441 overused wires
+after 15,001 s (36,537 at 10,889 s), so none of its figures is known, and the run was ended there.
 
 6e9eba5 changed only comments in `rtl/port/port_rx.sv` and `fpga/floorplan.py`; `fpga/flow.sh synth` on it wrote
 a netlist byte for byte equal to the one placed here.
