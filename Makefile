@@ -18,15 +18,15 @@ FPGA_FILES := $(call list,fpga/files_fpga.f)
 FPGA_SIM := $(filter-out $(FPGA_FILES),$(call list,fpga/files_fpga_sim.f))
 LPF := fpga/retx.lpf
 
-# first-frame order under replacing requests and after a queue overflow, the 10 us rule with discarded first
-# frames, with a hold that ends before its first frame is ready and with two first frames of a port built
-# together, a port's third first frame behind continuations that hold its TX slots, and egress at the cap with
-# one-record datagrams, on both forms; first_order_discard_late misses the 10 us rule (README known issue 28), so
-# CI leaves it out
+# first-frame order under replacing requests and after a queue overflow, the 10 us rule with first frames
+# replaced just before their hand-offs, with a hold that ends before its first frame is ready and with two first
+# frames of a port built together, a port's third first frame behind continuations that hold its TX slots, and
+# egress at the cap with one-record datagrams and short requests, on both forms and in CI
 DISPATCH_CASES := first_order_replace first_order_rerequest first_order_in_flight first_order_overflow \
-  first_order_discard first_order_discard_late first_order_replace_chain latency_hold_expiry latency_full_pair \
-  latency_full_ports first_slot_third_phase egress_small egress_small_requests
-DISPATCH_CI_CASES := $(filter-out first_order_discard_late,$(DISPATCH_CASES))
+  first_order_discard first_order_discard_late first_order_discard_late_two first_order_replace_chain \
+  latency_hold_expiry latency_full_pair latency_full_ports first_slot_third_phase egress_small \
+  egress_small_requests egress_small_requests_together
+DISPATCH_CI_CASES := $(DISPATCH_CASES)
 # next_seq across a multiple of 65,536, and ECC counts after power-up, on both forms and in CI
 CARRY_CASES := carry_missing carry_too_large carry_step carry_recover ecc_power_up ecc_power_up_errors
 # scenarios run in CI on each form

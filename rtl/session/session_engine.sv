@@ -153,6 +153,8 @@ module session_engine
   logic                 slot_recover_issued_next[SLOT_ENTRIES];
   logic                 slot_relist         [SLOT_ENTRIES];
   logic                 slot_relist_next    [SLOT_ENTRIES];
+  logic                 slot_kept           [SLOT_ENTRIES];
+  logic                 slot_kept_next      [SLOT_ENTRIES];
   logic [SESSION_W-1:0] slot_session        [SLOT_ENTRIES];
   logic [SESSION_W-1:0] entry_sessions      [SLOT_ENTRIES];
   logic [SESSION_W-1:0] slot_session_next   [SLOT_ENTRIES];
@@ -1024,6 +1026,7 @@ module session_engine
   logic [2:0]              result_state;
   logic                    result_match;
   logic                    result_slot_stale;
+  logic                    result_slot_kept;
   logic [3:0]              result_slot_generation;
   logic [2:0]              recover_prior;
   logic                    recover_stale;
@@ -1043,6 +1046,7 @@ module session_engine
     result_state           = '0;
     result_match           = 1'b0;
     result_slot_stale      = 1'b0;
+    result_slot_kept       = 1'b0;
     result_slot_generation = '0;
     recover_prior          = '0;
     recover_stale          = 1'b0;
@@ -1061,6 +1065,7 @@ module session_engine
         result_state           = result_state | slot_state[entry];
         result_match           = result_match | session_match[entry];
         result_slot_stale      = result_slot_stale | slot_stale[entry];
+        result_slot_kept       = result_slot_kept | slot_kept[entry];
         result_slot_generation = result_slot_generation | slot_generation[entry];
       end
       if (recover_hit[entry]) begin
@@ -1092,6 +1097,8 @@ module session_engine
   logic               cont_ready;
   logic               needs_wake;
   logic               result_stale;
+  logic               result_kept;
+  logic               keep_first;
   logic               release_valid;
   logic [2:0]         release_port;
   logic               start_taken;
@@ -1102,6 +1109,7 @@ module session_engine
   logic               recover_free;
   logic [SLOT_ENTRIES-1:0] drop_hit;
   logic [SLOT_ENTRIES-1:0] drop_withdraw;
+  logic [SLOT_ENTRIES-1:0] keep_hit;
 
   always_comb begin
     for (int entry = 0; entry < SLOT_ENTRIES; entry++) begin
@@ -1114,6 +1122,7 @@ module session_engine
       slot_queued_next[entry]         = slot_queued[entry];
       slot_recover_issued_next[entry] = slot_recover_issued[entry];
       slot_relist_next[entry]         = slot_relist[entry];
+      slot_kept_next[entry]           = slot_kept[entry];
       slot_session_next[entry]        = slot_session[entry];
       slot_generation_next[entry]     = slot_generation[entry];
       slot_older_next[entry]          = slot_older[entry];
@@ -1173,8 +1182,12 @@ module session_engine
     list_tail        = 1'b0;
     list_front       = 1'b0;
 
-    result_stale   = result_slot_stale || result.generation != flags_s6.generation ||
-                     result_slot_generation != result.generation;
+    // A first frame whose range was replaced or provisioned while it was built is still sent, so the port's
+    // later first frames wait for its wire time rather than for a build that never reaches the wire.
+    result_kept    = result_slot_kept && !result_slot_stale && result_slot_generation == result.generation;
+    result_stale   = result_slot_stale || result_slot_generation != result.generation ||
+                     result.generation != flags_s6.generation && !result_kept;
+    keep_first     = s6.kind == OP_ACCEPT || s6.kind == OP_PROVISION;
     dispatch_ready = s6.arg.first ?
                      flags_s6.pending && flags_s6.first && !flags_s6.in_flight && !flags_s6.first_wait :
                      flags_s6.pending && !flags_s6.first && flags_s6.due && !flags_s6.in_flight;
@@ -1250,7 +1263,7 @@ module session_engine
             count_pulse[COUNT_UNEXPECTED] = 1'b1;
           end else if (result_stale) begin
             result_free = 1'b1;
-            if (result.generation == flags_s6.generation)
+            if (result.generation == flags_s6.generation || result_slot_kept)
               flags_next.in_flight = 1'b0;
             count_pulse[COUNT_STALE] = 1'b1;
           end else if (result.first ? holds_s6 : guard_s6) begin
@@ -1262,12 +1275,19 @@ module session_engine
             side_tag.slot      = result.slot;
             side_tag.first     = result.first;
             side_tag.frame_len = result.frame_len;
-            if (result.first)
-              flags_next.first = 1'b0;
-            flags_next.pending = !result.range_done;
-            next_write_s6      = 1'b1;
-            if (result.range_done)
-              count_pulse[COUNT_COMPLETED] = 1'b1;
+            // a kept frame leaves the new range as it is and holds in_flight until its start
+            if (!result_kept) begin
+              if (result.first)
+                flags_next.first = 1'b0;
+              flags_next.pending = !result.range_done;
+              next_write_s6      = 1'b1;
+              if (result.range_done)
+                count_pulse[COUNT_COMPLETED] = 1'b1;
+            end
+          end else if (result_kept) begin
+            result_free          = 1'b1;
+            flags_next.in_flight = 1'b0;
+            count_pulse[COUNT_STALE] = 1'b1;
           end else begin
             result_free          = 1'b1;
             flags_next.in_flight = 1'b0;
@@ -1400,10 +1420,15 @@ module session_engine
     // drop of the prepared frame on the session's current port
     drop_hit      = '0;
     drop_withdraw = '0;
+    keep_hit      = '0;
     if (s6.valid && drop_frame && port_named)
       for (int drop_entry = 0; drop_entry < SLOT_ENTRIES; drop_entry++)
         if (port_hit[drop_entry]) begin
-          if (session_match[drop_entry] && !slot_stale[drop_entry]) begin
+          if (session_match[drop_entry] && !slot_stale[drop_entry] && slot_state[drop_entry] == SLOT_BUILD &&
+              slot_first[drop_entry] && keep_first) begin
+            // a first frame being built is kept, and its in_flight holds the new range's dispatch
+            keep_hit[drop_entry] = 1'b1;
+          end else if (session_match[drop_entry] && !slot_stale[drop_entry]) begin
             drop_hit[drop_entry] = 1'b1;
             if (slot_state[drop_entry] == SLOT_BUILD) begin
               flags_next.in_flight = 1'b0;
@@ -1467,6 +1492,7 @@ module session_engine
         slot_charged_next[entry]    = 1'b0;
         slot_queued_next[entry]     = 1'b0;
         slot_relist_next[entry]     = 1'b0;
+        slot_kept_next[entry]       = 1'b0;
         slot_session_next[entry]    = s6.session;
         slot_generation_next[entry] = flags_s6.generation;
       end
@@ -1490,7 +1516,10 @@ module session_engine
         slot_state_next[entry] = SLOT_FREE;
       if (recover_hit[entry] && s6.valid && s6.kind == OP_RECOVER)
         slot_relist_next[entry] = 1'b0;
+      if (keep_hit[entry])
+        slot_kept_next[entry] = 1'b1;
       if (drop_hit[entry]) begin
+        slot_kept_next[entry] = 1'b0;
         if (slot_state[entry] == SLOT_BUILD)
           slot_stale_next[entry] = 1'b1;
         else if (slot_state[entry] == SLOT_READY && !handed_now[entry])
@@ -1601,6 +1630,7 @@ module session_engine
           slot_queued[entry] <= '0;
           slot_recover_issued[entry] <= '0;
           slot_relist[entry] <= '0;
+          slot_kept[entry] <= '0;
           slot_session[entry] <= '0;
           slot_generation[entry] <= '0;
           slot_older[entry] <= '0;
@@ -1619,6 +1649,7 @@ module session_engine
         slot_queued[entry] <= slot_queued_next[entry];
         slot_recover_issued[entry] <= slot_recover_issued_next[entry];
         slot_relist[entry] <= slot_relist_next[entry];
+        slot_kept[entry] <= slot_kept_next[entry];
         slot_session[entry] <= slot_session_next[entry];
         slot_generation[entry] <= slot_generation_next[entry];
         slot_older[entry] <= slot_older_next[entry];

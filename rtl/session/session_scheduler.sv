@@ -398,8 +398,7 @@ module session_scheduler
     SEARCH_CURRENT,
     SEARCH_READ_NEXT,
     SEARCH_NEXT,
-    SEARCH_PROPOSE,
-    SEARCH_WAIT
+    SEARCH_PROPOSE
   } search_state_e;
 
   search_state_e state;
@@ -407,6 +406,8 @@ module session_scheduler
   logic [2:0]    chosen_port;
   logic [4:0]    chosen_word;
   logic [4:0]    chosen_bit;
+  logic [2:0]    first_port;
+  logic [SESSION_W-1:0] first_session;
 
   // class and port choice
   logic [CLIENT_PORTS-1:0] first_candidates;
@@ -435,9 +436,12 @@ module session_scheduler
   end
 
   // only the head of a port's list is a first-frame candidate
+  logic first_flight;
+
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
-      first_candidates[port] = first_open_q[port] && list_filled[port] && head_ready[port] && list_quiet[port];
+      first_candidates[port] = first_open_q[port] && list_filled[port] && head_ready[port] && list_quiet[port] &&
+                               !first_flight;
       cont_candidates[port]  = cont_open_q[port] && any_cont[port];
     end
     pick_first      = |first_candidates;
@@ -474,10 +478,11 @@ module session_scheduler
     word_bits <= search_collided ? search_written : search_rdata;
 
   // continuation dispatches still in the pipeline
-  // The search for the next frame starts as soon as a continuation's dispatch is taken. The sessions of up to
-  // two such dispatches are masked out of the word searched until two cycles after the dispatch retires in
-  // S7, when a word read after its bitmap update reaches the search. A first-frame dispatch still waits for
-  // its own retire, behind the continuation dispatches taken before it.
+  // The search for the next frame starts as soon as a dispatch is taken. The sessions of up to two
+  // continuation dispatches are masked out of the word searched until two cycles after the dispatch retires
+  // in S7, when a word read after its bitmap update reaches the search. The next first frame is chosen only
+  // after a first-frame dispatch has retired, behind the continuation dispatches taken before it, because its
+  // list removal must reach list_quiet first.
   localparam int OUTSTANDING = 2;
 
   logic [OUTSTANDING-1:0]                out_valid;
@@ -485,13 +490,15 @@ module session_scheduler
   logic [SESSION_W-1:0]                  out_session [OUTSTANDING];
   logic [1:0]                            unretired;
   logic [1:0]                            ahead;
+  logic                                  first_taken;
   logic [1:0]                            retire_late;
   logic                                  cont_taken;
   logic                                  cont_retire;
   logic [31:0]                           exclude;
 
   assign cont_taken  = state == SEARCH_PROPOSE && proposal_taken && !chosen_first;
-  assign cont_retire = retire && !(state == SEARCH_WAIT && ahead == '0);
+  assign first_taken = state == SEARCH_PROPOSE && proposal_taken && chosen_first;
+  assign cont_retire = retire && !(first_flight && ahead == '0);
 
   // The port room that a choice reads shows a taken dispatch two cycles after the take, so no choice is made
   // in the cycle after one.
@@ -499,7 +506,7 @@ module session_scheduler
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) just_taken <= 1'b0;
-    else        just_taken <= cont_taken;
+    else        just_taken <= cont_taken || first_taken;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -568,6 +575,9 @@ module session_scheduler
       chosen_word  <= '0;
       chosen_bit   <= '0;
       ahead        <= '0;
+      first_flight <= 1'b0;
+      first_port   <= '0;
+      first_session <= '0;
       for (int class_index = 0; class_index < 2; class_index++)
         port_above[class_index] <= '0;
     end else begin
@@ -577,9 +587,11 @@ module session_scheduler
             chosen_first <= pick_first;
             chosen_port  <= pick_port;
             if (pick_first) begin
-              chosen_word <= list_head[pick_port][9:5];
-              chosen_bit  <= list_head[pick_port][4:0];
-              state       <= SEARCH_PROPOSE;
+              chosen_word   <= list_head[pick_port][9:5];
+              chosen_bit    <= list_head[pick_port][4:0];
+              first_port    <= pick_port;
+              first_session <= list_head[pick_port];
+              state         <= SEARCH_PROPOSE;
             end else begin
               chosen_word <= last_word[pick_port];
               state       <= SEARCH_READ_CURRENT;
@@ -617,19 +629,21 @@ module session_scheduler
           if (proposal_taken) begin
             for (int port = 0; port < CLIENT_PORTS; port++)
               port_above[chosen_first][port] <= port > int'(chosen_port);
-            ahead <= unretired - 2'(cont_retire);
-            if (chosen_first)
-              state <= SEARCH_WAIT;
-            else
-              state <= SEARCH_IDLE;
-          end
-        SEARCH_WAIT:
-          if (retire && ahead != '0)
-            ahead <= ahead - 2'd1;
-          else if (retire)
             state <= SEARCH_IDLE;
+          end
         default: state <= SEARCH_IDLE;
       endcase
+
+      // the first-frame dispatch in the pipeline, and the continuation dispatches ahead of it
+      if (first_taken) begin
+        first_flight <= 1'b1;
+        ahead        <= unretired - 2'(cont_retire);
+      end else if (first_flight && retire) begin
+        if (ahead != '0)
+          ahead <= ahead - 2'd1;
+        else
+          first_flight <= 1'b0;
+      end
     end
   end
 
@@ -652,13 +666,16 @@ module session_scheduler
   // with the last restore when its first frames may be chosen again.
   logic void_now;
 
-  assign void_now = list_s7 && (update_session_s7 == {chosen_word, chosen_bit} ||
-                                list_front_s7 && update_port_s7 == chosen_port);
+  logic first_choice;
+
+  assign void_now     = list_s7 && (update_session_s7 == first_session ||
+                                    list_front_s7 && update_port_s7 == first_port);
+  assign first_choice = state == SEARCH_IDLE && allow && pick_found && !just_taken && pick_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)                    first_void <= 1'b0;
-    else if (state == SEARCH_IDLE) first_void <= 1'b0;
-    else if (void_now)             first_void <= 1'b1;
+    if (!rst_n)            first_void <= 1'b0;
+    else if (first_choice) first_void <= 1'b0;
+    else if (void_now)     first_void <= 1'b1;
   end
 
   // a first frame waits for dispatch while its port's list holds a session or an operation is on its way to it
