@@ -74,6 +74,7 @@ struct FirstFrame {
   i64 start = 0;
   i64 end = 0;
   i64 wire = 0;
+  bool late = false;
 };
 
 // time in which a session's rate refills the given number of frames at its size limit
@@ -408,10 +409,12 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
                      [&](int a, int b) { return logs.tx[a].start < logs.tx[b].start; });
     std::vector<i64> commits = model.commits(session);
 
-    auto deadline = [&](int j, bool &terminated) {
+    // A first frame that is being built when its range is replaced or provisioned is still sent, ahead of every
+    // datagram of the replacing request, so a first datagram alone ignores those two limits.
+    auto deadline = [&](int j, bool &terminated, bool first_only = false) {
       i64 end = requests[j].end, limit = NEVER;
       terminated = false;
-      for (size_t k = size_t(j) + 1; k < requests.size(); k++)
+      for (size_t k = size_t(j) + 1; !first_only && k < requests.size(); k++)
         if (!requests[k].optional) {
           limit = requests[k].end + tolerance.accept;
           break;
@@ -423,7 +426,7 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
         }
       };
       for (i64 commit : commits)
-        if (commit > end + tolerance.accept) stop(commit + tolerance.settle);
+        if (!first_only && commit > end + tolerance.accept) stop(commit + tolerance.settle);
       // requests that arrive during the window are optional and may survive it
       for (const Window &window : model.history.core_windows)
         if (window.low >= end + tolerance.accept) stop(window.high);
@@ -501,22 +504,24 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
           first_reason = why;
       }
 
-      // first datagram of a later request
-      for (int j = state.current + 1; !accepted && j < int(requests.size()); j++) {
-        if (requests[j].end >= start || start >= deadline(j, terminated)) continue;
-        candidate = true;
-        u64 first = requests[j].request.first;
-        if (attempt(j, first, 1, requests[j].end, entry, why)) {
-          accepted = true;
-          state.current = j;
-          state.next = first;
-          state.last = first + requests[j].request.count - 1;
-          state.first_sent = false;
-          first_frames[{session, j}] = {start, entry.frame->end, entry.wire};
-        } else if (first_reason.empty()) {
-          first_reason = why;
+      // first datagram of a later request, then the late first datagram of a replaced one
+      for (int pass = 0; pass < 2 && !accepted; pass++)
+        for (int j = state.current + 1; !accepted && j < int(requests.size()); j++) {
+          bool late = start >= deadline(j, terminated);
+          if (requests[j].end >= start || late != (pass == 1) || start >= deadline(j, terminated, true)) continue;
+          candidate = true;
+          u64 first = requests[j].request.first;
+          if (attempt(j, first, 1, requests[j].end, entry, why)) {
+            accepted = true;
+            state.current = j;
+            state.next = first;
+            state.last = first + requests[j].request.count - 1;
+            state.first_sent = false;
+            first_frames[{session, j}] = {start, entry.frame->end, entry.wire, late};
+          } else if (first_reason.empty()) {
+            first_reason = why;
+          }
         }
-      }
 
       // resend after a reset of the tx domain, which may wait for the bucket to refill what the reset charged
       for (const Window &window : model.tx_windows) {
@@ -726,7 +731,8 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
       for (int j = 0; j < int(requests.size()); j++) {
         const AcceptedRequest &request = requests[j];
         auto found = first_frames.find({session, j});
-        if (request.optional || found == first_frames.end()) continue;
+        // a late first frame belongs to a replaced range
+        if (request.optional || found == first_frames.end() || found->second.late) continue;
         i64 end = request.end, first = found->second.start, wire = found->second.wire;
         SessionConfig config = model.session_at(session, end);
         bool near_reset = false;

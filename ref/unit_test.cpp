@@ -549,6 +549,61 @@ bool mutate(const std::string &kind, Logs &logs, i64 reset_time, const Scenario 
     std::stable_sort(tx.begin(), tx.end(), [](const TxFrame &a, const TxFrame &b) { return a.start < b.start; });
     return true;
   }
+  if (kind == "late_old_first" || kind == "late_old_first_wait" || kind == "late_old_continuation" ||
+      kind == "old_first_after_new") {
+    // The first session with two requests: the replaced range keeps only its first datagram (and its second for
+    // late_old_continuation), which starts 500 ns after the replacement's deadline, or after the replacing
+    // request's first datagram for old_first_after_new. The port's frames ahead of that first datagram move up
+    // into its place, and late_old_first_wait delays the replacing request's first datagram by 10.5 us more.
+    Model model;
+    std::string error;
+    if (!model.run(scenario, logs.rx, 0, scenario.tolerance.log, error)) return false;
+    int session = 0;
+    while (session < SESSIONS && model.requests[session].size() < 2) session++;
+    if (session == SESSIONS) return false;
+    const Request &old = model.requests[session][0].request, &replacing = model.requests[session][1].request;
+    i64 late = model.requests[session][1].end + scenario.tolerance.accept + 500;
+    auto of = [&](const TxFrame &frame, const Request &request) {
+      return frame.port == request.port && get_be(frame.bytes, 46, 2) == u64(session) &&
+             get_be(frame.bytes, 50, 4) == request.id;
+    };
+    std::vector<TxFrame> olds, ahead, behind, kept;
+    for (const TxFrame &frame : tx) {
+      if (frame.port != old.port)
+        kept.push_back(frame);
+      else if (of(frame, old))
+        olds.push_back(frame);
+      else if (behind.empty() && !of(frame, replacing))
+        ahead.push_back(frame);
+      else
+        behind.push_back(frame);
+    }
+    if (olds.size() < 2 || behind.empty()) return false;
+    olds.resize(kind == "late_old_continuation" ? 2 : 1);
+
+    struct Placed {
+      TxFrame frame;
+      i64 earliest, delay;
+    };
+    bool after_new = kind == "old_first_after_new";
+    std::vector<Placed> order;
+    for (const TxFrame &frame : ahead) order.push_back({frame, std::min(frame.start, olds[0].start), 0});
+    if (after_new) order.push_back({behind[0], behind[0].start, 0});
+    for (const TxFrame &frame : olds) order.push_back({frame, after_new ? 0 : late, 0});
+    for (size_t k = after_new ? 1 : 0; k < behind.size(); k++)
+      order.push_back({behind[k], behind[k].start, k == 0 && kind == "late_old_first_wait" ? 10500 : 0});
+    i64 free = -NEVER;
+    for (Placed &placed : order) {
+      i64 length = placed.frame.end - placed.frame.start;
+      placed.frame.start = std::max(placed.earliest, free + 100) + placed.delay;
+      placed.frame.end = placed.frame.start + length;
+      free = placed.frame.end;
+      kept.push_back(placed.frame);
+    }
+    tx = kept;
+    std::stable_sort(tx.begin(), tx.end(), [](const TxFrame &a, const TxFrame &b) { return a.start < b.start; });
+    return true;
+  }
   if (kind == "clear_first" || kind == "drop_first") {
     // the first datagram of the second request seen for some session
     std::map<int, int> firsts;

@@ -94,7 +94,10 @@ A request for a disabled session or on a port other than its session's port is d
 the session's range. The first datagrams of one port are served in the order in which their requests arrived, however
 many wait, and the emulator keeps that order. A replacing request takes its place at its own arrival. A commit to SESS_COMMIT is rejected when the port is outside 1 to 5, the size limit is
 outside MAX_FEED_PAYLOAD + 22 to 1,472, the rate is zero or the depth is below the size limit plus 66 or above
-1,048,575. An accepted commit fills the bucket and drops the range in service.
+1,048,575. An accepted commit fills the bucket and drops the range in service. A first frame that is being built
+when its range is replaced or its session provisioned is still finished and, if its bucket holds it, sent with the
+old request's fields, and the replacing request's first frame follows it. The emulator builds every frame at its
+start, so it never sends such a frame, and the unit tests place one in its logs.
 
 ## Checks
 
@@ -135,14 +138,17 @@ not checked.
 
 Three waits are excluded from a qualifying request's delay. The first is the rest of the frame under way on its
 port at the last byte plus the inter-frame gap. The first datagram of an earlier request on the same port that
-starts after the last byte counts as a frame under way as well, for its whole length plus the gap. The second is
+starts after the last byte counts as a frame under way as well, for its whole length plus the gap. This includes
+the first datagram of a replaced range that starts after its replacement, also for the replacing request of its
+own session, whose first frame is dispatched only after that start. The second is
 every interval in which the egress cap level replayed from the observed starts is negative. The replay refills 4
 bytes per 8 ns up to a ceiling of 3 bytes and charges each start at once, which gives the cap's own level from the
 third TX cycle after its decision. The third is the wait for the session's own bucket when another frame of the
 session started after the last byte, up to 1 us after the replayed bucket again holds the first datagram.
 
 A qualifying request's first datagram that starts ahead of that of a qualifying request received earlier on the
-same port fails, unless the earlier request's first datagram waited for its own bucket. A first datagram waited for its
+same port fails, unless the earlier request's first datagram waited for its own bucket. A replaced request is not
+checked for latency, so its late first datagram is never out of order. A first datagram waited for its
 bucket when another frame of its session started after the request's last byte and left the replayed bucket, less
 1.1 us of refill, short of the first datagram. A charge that leaves enough for it costs the request no place. The
 specification keeps the request order however many first frames wait. The latency summary gives the number of
@@ -191,8 +197,8 @@ limit until then.
 |---|---|
 | records logged in the same microsecond as a lookup | A datagram is built between the request's last byte (first datagram) or the session's previous start (later datagrams) and its own start. It may include any record published possibly before its start, and may stop before any record not certainly published by the earlier bound. NOT_YET, MISSING below the window and the window edge are judged against every newest sequence number possible in that interval. |
 | overwrite races | A record may read as written over from the start of the frame whose words could pass its address plus 4 MB (with 1,456 bytes of margin for words of frames that are later dropped), and does read so once that record is certainly published. Between the two, both outcomes are accepted. |
-| replaced range | Frames of the replaced range may start until the new request's last byte plus the accept tolerance, so any prefix of its datagrams may have been sent, including none. The new range begins with a FIRST datagram. A request replaced before it sent anything is not checked for latency. |
-| provisioning | A commit takes effect within the settle tolerance of its write. The range in service ends with any prefix, with frames allowed until then. A request within that interval of a change to its session or to the addressing is optional. |
+| replaced range | Frames of the replaced range may start until the new request's last byte plus the accept tolerance, so any prefix of its datagrams may have been sent, including none. A first frame that is being built at the replacement is still sent, so the first datagram alone may start later, with the old request's fields, as long as no datagram of a later request of the session has started before it. Core reset and port down windows end it as before. The new range begins with a FIRST datagram. A request that sent nothing by that time is not checked for latency. |
+| provisioning | A commit takes effect within the settle tolerance of its write. The range in service ends with any prefix, with frames allowed until then, and its first datagram may start later as in a replaced range. A request within that interval of a change to its session or to the addressing is optional. |
 | optional request | An optional request may be served or not. If served, its datagrams are checked as usual, and it need not be complete. |
 | core reset | The window runs from the RESET_CTRL write for the settle and reset tolerances, extended past any host write inside it by the settle tolerance. Ranges accepted before it end with any prefix. Requests and feed frames in it may or may not take effect. A datagram built across it may carry any status and any logged records. Records logged before it may afterwards read as MISSING or ERROR. Requests for sessions not provisioned again after it are optional. Reads in it may return 0xDEADDEAD, and counter lower bounds fall to zero after it. |
 | SRAM reset | Feed records whose frames ended from 20 us before the window to its end may be dropped (MISSING) or read as ERROR. A datagram built across the window may end early or report ERROR for any record. |
@@ -279,6 +285,8 @@ A scenario with a `phase_sweep` must also fail the phase sweep group, and no oth
 | `bucket_overdraw` | a session's third frame moved up to right after its second |
 | `cap_overdraw` | every port sends back to back |
 | `clear_first`, `drop_first` | FIRST cleared on, or removal of, the first datagram of a session's second request |
+| `late_old_first`, `late_old_first_wait` | the first datagram of a replaced range moved to 500 ns after the replacement's deadline, with its later datagrams removed and the frames ahead of it moved up into its place (must pass), and then the replacing request's first datagram delayed 10.5 us more |
+| `late_old_continuation`, `old_first_after_new` | the same with the replaced range's second datagram kept behind its first, or with its first datagram after that of the replacing request |
 | `status_count`, `status_reason` | a status datagram's count decremented, or its reason changed |
 | `resend`, `late_resend`, `cut_frame`, `cut_before` | after a TX reset, a frame sent again 1 us or 60 us after the write, a cut copy of it, or a frame under way at the write cut there and sent again (all must pass) |
 | `drop_rx`, `tb_error`, `host_value`, `host_value_last`, `host_missing`, `late_read` | an rx line removed, an `ERROR` line added, the first or the last read value changed, a read removed, a read answered 30 us late |
@@ -306,8 +314,12 @@ The bucket replay starts full at the write time of a commit, so a frame of the s
 tolerance of its own commit can be misjudged. The cap window is judged in testbench time, so a positive
 oscillator offset in a scenario at the cap makes a compliant design exceed it by the offset.
 
-A request replaced before its first datagram started is not checked for latency. Two requests of one session
-with the same identifier and range within the accept tolerance of each other may be matched to the wrong one.
+A request replaced or provisioned before its first datagram started is not checked for latency. Its first datagram
+counts as late when it starts after the replacing request's last byte plus the accept tolerance or after the commit
+plus the settle tolerance, the times that end the rest of its range. One that starts earlier is checked, although the
+replacement may already have taken its priority. Two requests of one session with the same identifier and range
+within the accept tolerance of each other may be matched to the wrong one, and so may a late first datagram of a
+replaced range that is followed by the first datagram of a replacing request with the same fields.
 A range that stalls is reported only when the stall began more than the tail tolerance before the end, so
 scenarios leave the traffic room to finish.
 
