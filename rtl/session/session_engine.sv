@@ -108,6 +108,7 @@ module session_engine
   logic         provision_taken;
   logic         evaluate_taken;
   logic         dispatch_retire;
+  logic         retire_first;
   logic         session_write;
   logic         cfg_write;
   logic         job_read;
@@ -440,7 +441,7 @@ module session_engine
   logic                 list_tail;
   logic                 list_front;
   logic                 list_room;
-  logic                 first_void;
+  logic [CLIENT_PORTS-1:0] first_void;
 
   session_scheduler u_scheduler (
     .clk              (clk),
@@ -467,7 +468,9 @@ module session_engine
     .proposal_first   (proposal_first),
     .first_void       (first_void),
     .proposal_taken   (dispatch_taken),
-    .retire           (dispatch_retire)
+    .retire           (dispatch_retire),
+    .retire_first     (retire_first),
+    .retire_port      (stage_port[7])
   );
 
   // refresh sweep, one session per microsecond
@@ -731,6 +734,14 @@ module session_engine
   assign provision_taken = issued[OP_PROVISION];
   assign evaluate_taken  = issued[OP_EVALUATE];
   assign dispatch_retire = stage_valid[7] && stage_kind[7] == OP_DISPATCH;
+
+  always_comb begin
+    // verilator lint_off UNUSEDSIGNAL
+    op_t last;
+    // verilator lint_on UNUSEDSIGNAL
+    last         = stage[PIPE_STAGES];
+    retire_first = last.arg.first;
+  end
   assign session_write   = stage_valid[7] && stage_kind[7] != OP_TX_DOWN;
   assign cfg_write       = stage_valid[7] && stage_kind[7] == OP_PROVISION;
   assign job_read        = stage_valid[5] && (stage_kind[5] == OP_DISPATCH || stage_kind[5] == OP_RECOVER ||
@@ -1182,7 +1193,7 @@ module session_engine
     list_tail        = 1'b0;
     list_front       = 1'b0;
 
-    // A first frame whose range was replaced or provisioned while it was built is still sent, so the port's
+    // A first frame whose range is replaced or provisioned before its hand-off is still sent, so the port's
     // later first frames wait for its wire time rather than for a build that never reaches the wire.
     result_kept    = result_slot_kept && !result_slot_stale && result_slot_generation == result.generation;
     result_stale   = result_slot_stale || result_slot_generation != result.generation ||
@@ -1327,7 +1338,7 @@ module session_engine
         end
 
         OP_DISPATCH: begin
-          if (dispatch_ready && !dispatch_abort && job_open && !(s6.arg.first && first_void) && cfg_enable[6] &&
+          if (dispatch_ready && !dispatch_abort && job_open && !(s6.arg.first && first_void[s6.arg.port]) && cfg_enable[6] &&
               cfg_port[6] == s6.arg.port + 3'd1 &&
               dispatch_found && (s6.arg.first ? first_open[s6.arg.port] : cont_open[s6.arg.port])) begin
             flags_next.in_flight = 1'b1;
@@ -1424,9 +1435,10 @@ module session_engine
     if (s6.valid && drop_frame && port_named)
       for (int drop_entry = 0; drop_entry < SLOT_ENTRIES; drop_entry++)
         if (port_hit[drop_entry]) begin
-          if (session_match[drop_entry] && !slot_stale[drop_entry] && slot_state[drop_entry] == SLOT_BUILD &&
-              slot_first[drop_entry] && keep_first) begin
-            // a first frame being built is kept, and its in_flight holds the new range's dispatch
+          if (session_match[drop_entry] && !slot_stale[drop_entry] && slot_first[drop_entry] && keep_first &&
+              (slot_state[drop_entry] == SLOT_BUILD ||
+               slot_state[drop_entry] == SLOT_READY && !handed_now[drop_entry])) begin
+            // a first frame not yet handed is kept, and its in_flight holds the new range's dispatch
             keep_hit[drop_entry] = 1'b1;
           end else if (session_match[drop_entry] && !slot_stale[drop_entry]) begin
             drop_hit[drop_entry] = 1'b1;

@@ -31,9 +31,11 @@ module session_scheduler
   output logic [SESSION_W-1:0]    proposal_session,
   output logic [2:0]              proposal_port,
   output logic                    proposal_first,
-  output logic                    first_void,
+  output logic [CLIENT_PORTS-1:0] first_void,
   input  logic                    proposal_taken,
-  input  logic                    retire
+  input  logic                    retire,
+  input  logic                    retire_first,
+  input  logic [2:0]              retire_port
 );
 
 
@@ -406,8 +408,7 @@ module session_scheduler
   logic [2:0]    chosen_port;
   logic [4:0]    chosen_word;
   logic [4:0]    chosen_bit;
-  logic [2:0]    first_port;
-  logic [SESSION_W-1:0] first_session;
+  logic [SESSION_W-1:0] first_session [CLIENT_PORTS];
 
   // class and port choice
   logic [CLIENT_PORTS-1:0] first_candidates;
@@ -436,12 +437,12 @@ module session_scheduler
   end
 
   // only the head of a port's list is a first-frame candidate
-  logic first_flight;
+  logic [CLIENT_PORTS-1:0] first_flight;
 
   always_comb begin
     for (int port = 0; port < CLIENT_PORTS; port++) begin
       first_candidates[port] = first_open_q[port] && list_filled[port] && head_ready[port] && list_quiet[port] &&
-                               !first_flight;
+                               !first_flight[port];
       cont_candidates[port]  = cont_open_q[port] && any_cont[port];
     end
     pick_first      = |first_candidates;
@@ -480,16 +481,15 @@ module session_scheduler
   // continuation dispatches still in the pipeline
   // The search for the next frame starts as soon as a dispatch is taken. The sessions of up to two
   // continuation dispatches are masked out of the word searched until two cycles after the dispatch retires
-  // in S7, when a word read after its bitmap update reaches the search. The next first frame is chosen only
-  // after a first-frame dispatch has retired, behind the continuation dispatches taken before it, because its
-  // list removal must reach list_quiet first.
+  // in S7, when a word read after its bitmap update reaches the search. A port's next first frame is chosen
+  // only after its first-frame dispatch has retired, because the list removal must reach list_quiet first, but
+  // the other ports' first frames are chosen meanwhile.
   localparam int OUTSTANDING = 2;
 
   logic [OUTSTANDING-1:0]                out_valid;
   logic [2:0]                            out_port    [OUTSTANDING];
   logic [SESSION_W-1:0]                  out_session [OUTSTANDING];
   logic [1:0]                            unretired;
-  logic [1:0]                            ahead;
   logic                                  first_taken;
   logic [1:0]                            retire_late;
   logic                                  cont_taken;
@@ -498,7 +498,7 @@ module session_scheduler
 
   assign cont_taken  = state == SEARCH_PROPOSE && proposal_taken && !chosen_first;
   assign first_taken = state == SEARCH_PROPOSE && proposal_taken && chosen_first;
-  assign cont_retire = retire && !(first_flight && ahead == '0);
+  assign cont_retire = retire && !retire_first;
 
   // The port room that a choice reads shows a taken dispatch two cycles after the take, so no choice is made
   // in the cycle after one.
@@ -574,10 +574,9 @@ module session_scheduler
       chosen_port  <= '0;
       chosen_word  <= '0;
       chosen_bit   <= '0;
-      ahead        <= '0;
-      first_flight <= 1'b0;
-      first_port   <= '0;
-      first_session <= '0;
+      first_flight <= '0;
+      for (int port = 0; port < CLIENT_PORTS; port++)
+        first_session[port] <= '0;
       for (int class_index = 0; class_index < 2; class_index++)
         port_above[class_index] <= '0;
     end else begin
@@ -587,11 +586,10 @@ module session_scheduler
             chosen_first <= pick_first;
             chosen_port  <= pick_port;
             if (pick_first) begin
-              chosen_word   <= list_head[pick_port][9:5];
-              chosen_bit    <= list_head[pick_port][4:0];
-              first_port    <= pick_port;
-              first_session <= list_head[pick_port];
-              state         <= SEARCH_PROPOSE;
+              chosen_word              <= list_head[pick_port][9:5];
+              chosen_bit               <= list_head[pick_port][4:0];
+              first_session[pick_port] <= list_head[pick_port];
+              state                    <= SEARCH_PROPOSE;
             end else begin
               chosen_word <= last_word[pick_port];
               state       <= SEARCH_READ_CURRENT;
@@ -634,16 +632,12 @@ module session_scheduler
         default: state <= SEARCH_IDLE;
       endcase
 
-      // the first-frame dispatch in the pipeline, and the continuation dispatches ahead of it
-      if (first_taken) begin
-        first_flight <= 1'b1;
-        ahead        <= unretired - 2'(cont_retire);
-      end else if (first_flight && retire) begin
-        if (ahead != '0)
-          ahead <= ahead - 2'd1;
-        else
-          first_flight <= 1'b0;
-      end
+      // first-frame dispatches in the pipeline, one a port
+      for (int port = 0; port < CLIENT_PORTS; port++)
+        if (first_taken && int'(chosen_port) == port)
+          first_flight[port] <= 1'b1;
+        else if (retire && retire_first && int'(retire_port) == port)
+          first_flight[port] <= 1'b0;
     end
   end
 
@@ -664,19 +658,24 @@ module session_scheduler
   // Of the operation directly ahead, an accept, reader result or recovery of the session aborts the
   // dispatch, a drop shows in the flags, and a restore cannot come, because the port's list is still busy
   // with the last restore when its first frames may be chosen again.
-  logic void_now;
 
-  logic first_choice;
+  logic [CLIENT_PORTS-1:0] void_now;
+  logic                    first_choice;
 
-  assign void_now     = list_s7 && (update_session_s7 == first_session ||
-                                    list_front_s7 && update_port_s7 == first_port);
   assign first_choice = state == SEARCH_IDLE && allow && pick_found && !just_taken && pick_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)            first_void <= 1'b0;
-    else if (first_choice) first_void <= 1'b0;
-    else if (void_now)     first_void <= 1'b1;
-  end
+  always_comb
+    for (int port = 0; port < CLIENT_PORTS; port++)
+      void_now[port] = list_s7 && (update_session_s7 == first_session[port] ||
+                                   list_front_s7 && int'(update_port_s7) == port);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      first_void <= '0;
+    else
+      for (int port = 0; port < CLIENT_PORTS; port++)
+        if (first_choice && int'(pick_port) == port) first_void[port] <= 1'b0;
+        else if (void_now[port])                     first_void[port] <= 1'b1;
 
   // a first frame waits for dispatch while its port's list holds a session or an operation is on its way to it
   assign first_waiting    = list_filled | ~list_quiet;
