@@ -268,8 +268,8 @@ module session_engine
 
   // port room
   // A continuation leaves a free slot for each first frame that waits for dispatch, up to two, so that it never
-  // takes a slot that a first frame needs. The scheduler counts a port's list operation as two waiting first
-  // frames from the cycle after the S6 operation that decides it.
+  // takes a slot that a first frame needs. The scheduler counts each list's sessions from the cycle after the
+  // S6 operation that adds or removes one.
   logic [CLIENT_PORTS-1:0] usable;
   logic [CLIENT_PORTS-1:0] first_open;
   logic [CLIENT_PORTS-1:0] cont_open;

@@ -186,7 +186,6 @@ module session_scheduler
   logic [SESSION_W-1:0] list_tail_q [CLIENT_PORTS];
   logic [CLIENT_PORTS-1:0] list_filled;
   logic [CLIENT_PORTS-1:0] head_ready;
-  logic [CLIENT_PORTS-1:0] list_single;
 
   always_ff @(posedge clk)
     if (list_s7)
@@ -311,7 +310,6 @@ module session_scheduler
       work_valid         <= 1'b0;
       work_second        <= 1'b0;
       list_filled        <= '0;
-      list_single        <= '0;
       head_ready         <= '0;
       list_room          <= 1'b0;
     end else begin
@@ -329,8 +327,6 @@ module session_scheduler
         work_second <= 1'b1;
       end
       list_filled <= filled_next;
-      for (int port = 0; port < CLIENT_PORTS; port++)
-        list_single[port] <= head_next[port] == tail_next[port];
       for (int port = 0; port < CLIENT_PORTS; port++)
         if (filled_next[port] && (!list_filled[port] || head_next[port] != list_head[port]))
           head_ready[port] <= 1'b1;
@@ -355,14 +351,23 @@ module session_scheduler
   logic [4:0]              list_pending [CLIENT_PORTS];
   logic [CLIENT_PORTS-1:0] list_quiet;
 
+  // sessions of each port's list as the operations decided in S6 leave it, for the continuations' free slots
+  logic [SESSION_W:0]      list_length [CLIENT_PORTS];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_quiet <= '1;
-      for (int port = 0; port < CLIENT_PORTS; port++)
+      for (int port = 0; port < CLIENT_PORTS; port++) begin
         list_pending[port] <= '0;
+        list_length[port]  <= '0;
+      end
     end else begin
       for (int port = 0; port < CLIENT_PORTS; port++) begin
         logic [4:0] pending;
+        logic       named;
+        named = update_valid && int'(update_port) == port;
+        list_length[port] <= list_length[port] + (SESSION_W + 1)'(named && (list_tail || list_front)) -
+                             (SESSION_W + 1)'(named && list_remove);
         pending = list_pending[port] +
                   5'(update_valid && (list_remove || list_tail || list_front) && int'(update_port) == port) -
                   5'(work_done && int'(work.port) == port);
@@ -677,12 +682,11 @@ module session_scheduler
         if (first_choice && int'(pick_port) == port) first_void[port] <= 1'b0;
         else if (void_now[port])                     first_void[port] <= 1'b1;
 
-  // a first frame waits for dispatch while its port's list holds a session or an operation is on its way to it
-  assign first_waiting    = list_filled | ~list_quiet;
-
   always_comb
-    for (int port = 0; port < CLIENT_PORTS; port++)
-      first_many[port] = !list_quiet[port] || list_filled[port] && !list_single[port];
+    for (int port = 0; port < CLIENT_PORTS; port++) begin
+      first_waiting[port] = list_length[port] != '0;
+      first_many[port]    = list_length[port] > (SESSION_W + 1)'(1);
+    end
 
   assign proposal_valid   = state == SEARCH_PROPOSE;
   assign proposal_session = {chosen_word, chosen_bit};
