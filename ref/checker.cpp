@@ -77,6 +77,47 @@ struct FirstFrame {
   bool late = false;
 };
 
+// the start of a datagram whose frame a tx reset cut after its response header
+struct CutStart {
+  const TxFrame *frame = nullptr;
+  Datagram datagram;
+  Reply reply;
+  i64 wire = 0;
+};
+
+bool parse_cut_header(const TxFrame &frame, CutStart &cut) {
+  const Bytes &bytes = frame.bytes;
+  if (bytes.size() < 62) return false;
+  if (get_be(bytes, 12, 2) != 0x0800 || bytes[14] != 0x45 || (get_be(bytes, 20, 2) & 0x3FFF) || bytes[23] != 17)
+    return false;
+  if (ip_checksum(bytes.data() + 14, 20) != 0) return false;
+  u64 total = get_be(bytes, 16, 2);
+  if (total < 48 || get_be(bytes, 38, 2) != total - 20) return false;
+  if (bytes[42] != 0x01 || (bytes[43] != 0x02 && bytes[43] != 0x03)) return false;
+  cut.frame = &frame;
+  cut.reply.port = frame.port;
+  cut.reply.reply_mac = get_be(bytes, 0, 6);
+  cut.reply.reply_ip = u32(get_be(bytes, 30, 4));
+  cut.reply.reply_udp = u16(get_be(bytes, 36, 2));
+  cut.reply.session = int(get_be(bytes, 46, 2));
+  cut.reply.id = u32(get_be(bytes, 50, 4));
+  cut.datagram.status = bytes[43] == 0x03;
+  cut.datagram.first_flag = get_be(bytes, 44, 2) & 1;
+  cut.datagram.first = get_be(bytes, 54, 8);
+  cut.wire = i64(total) + 14 + 4 + 20;
+  return cut.reply.session < SESSIONS;
+}
+
+// the cut header is addressed from the port to the request's client
+bool cut_matches(const CutStart &cut, const Request &request, const GlobalConfig &config) {
+  const Bytes &bytes = cut.frame->bytes;
+  return cut.reply.port == request.port && cut.reply.reply_mac == request.reply_mac &&
+         cut.reply.reply_ip == request.reply_ip && cut.reply.reply_udp == request.reply_udp &&
+         cut.reply.id == request.id && cut.datagram.first == request.first && cut.datagram.first_flag &&
+         get_be(bytes, 6, 6) == config.mac[request.port] && get_be(bytes, 26, 4) == config.server_ip &&
+         get_be(bytes, 34, 2) == config.server_udp;
+}
+
 // time in which a session's rate refills the given number of frames at its size limit
 i64 refill_time(const SessionConfig &config, int frames) {
   if (config.rate == 0) return NEVER;
@@ -370,6 +411,7 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
   Group &unexpected = group("unexpected frames");
   Group &missing = group("missing frames");
   int excused = 0;
+  std::vector<CutStart> cut_starts;
   for (size_t i = 0; i < logs.tx.size(); i++) {
     Observed &entry = observed[i];
     entry.frame = &logs.tx[i];
@@ -386,6 +428,8 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
     if (!entry.parsed) {
       if (in_tx_reset) {
         excused++;
+        CutStart cut;
+        if (parse_cut_header(*entry.frame, cut)) cut_starts.push_back(cut);
         continue;
       }
       unexpected.fail("tx.log line " + std::to_string(entry.frame->line) + " port " +
@@ -671,6 +715,21 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
     tx.summary = std::to_string(starts.size()) + " starts";
   }
 
+  // A first datagram cut by a tx reset and sent again started at the cut frame's start, so the latency and
+  // order tests take the earliest start of each first datagram, cut or whole.
+  std::map<std::pair<int, int>, const CutStart *> cut_firsts;
+  for (const CutStart &cut : cut_starts) {
+    const std::vector<AcceptedRequest> &requests = model.requests[cut.reply.session];
+    i64 start = cut.frame->start;
+    int j = int(requests.size()) - 1;
+    while (j >= 0 && (requests[j].end >= start || !cut_matches(cut, requests[j].request, model.global_at(start)))) j--;
+    if (j < 0) continue;
+    auto found = first_frames.find({cut.reply.session, j});
+    if (found == first_frames.end() || found->second.late || found->second.start <= start) continue;
+    const CutStart *&earliest = cut_firsts[{cut.reply.session, j}];
+    if (!earliest || start < earliest->frame->start) earliest = &cut;
+  }
+
   struct Checked {
     int session, port;
     u32 id;
@@ -683,7 +742,7 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
   for (const TxFrame *frame : starts) by_port[frame->port].push_back(frame);
   {
     Group &latency = group("latency");
-    int qualifying = 0;
+    int qualifying = 0, started_cut = 0;
     i64 worst = 0, longest_raw = 0;
     auto excluded_windows = [&](const AcceptedRequest &request) {
       std::vector<Window> all = model.tx_windows;
@@ -734,6 +793,11 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
         // a late first frame belongs to a replaced range
         if (request.optional || found == first_frames.end() || found->second.late) continue;
         i64 end = request.end, first = found->second.start, wire = found->second.wire;
+        auto cut = cut_firsts.find({session, j});
+        if (cut != cut_firsts.end()) {
+          first = cut->second->frame->start;
+          wire = cut->second->wire;
+        }
         SessionConfig config = model.session_at(session, end);
         bool near_reset = false;
         for (const Window &window : excluded_windows(request))
@@ -744,6 +808,7 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
         i64 level = buckets.level_before(session, end, NEVER, true);
         if (level - i64(config.rate) * 1100 < wire * LEVEL_UNIT) continue;
         qualifying++;
+        started_cut += cut != cut_firsts.end();
 
         // excluded waits
         std::vector<Window> excluded;
@@ -809,6 +874,9 @@ int run_checker(const std::string &scenario_path, const std::string &event_direc
     latency.summary = std::to_string(qualifying) + " qualifying requests, longest counted wait " + format_time(worst) +
                       ", longest wait " + format_time(longest_raw) + ", " + std::to_string(unordered) +
                       " behind eight or more first frames not started";
+    if (started_cut)
+      latency.summary += ", " + std::to_string(started_cut) + (started_cut == 1 ? " first frame" : " first frames") +
+                         " started in a frame cut by a tx reset";
   }
 
   // A qualifying request's hold stands from its last byte until the first frame of its session starts on the

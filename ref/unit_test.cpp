@@ -743,6 +743,40 @@ bool mutate(const std::string &kind, Logs &logs, i64 reset_time, const Scenario 
     }
     return false;
   }
+  if (kind == "cut_first" || kind == "cut_first_other" || kind == "cut_first_checksum" || kind == "cut_first_short") {
+    // A first datagram under way at the write to RESET_CTRL is cut 500 ns after it and sent again in full 6 us
+    // later, with the frames behind it. The cut copy names another request, carries a wrong IPv4 header checksum
+    // or ends inside the response header.
+    for (size_t i = 0; i < tx.size(); i++) {
+      if (!(flags_of(tx[i]) & 1) || tx[i].start > reset_time || tx[i].end <= reset_time + 500) continue;
+      TxFrame cut = tx[i];
+      cut.end = reset_time + 500;
+      cut.bytes.resize(kind == "cut_first_short" ? 61 : size_t(cut.end - cut.start) / 8 - 8);
+      if (kind == "cut_first_other") cut.bytes[53] ^= 1;
+      if (kind == "cut_first_checksum") cut.bytes[25] ^= 1;
+      int port = tx[i].port;
+      i64 from = tx[i].start, shift = reset_time + 6500 - from;
+      auto clash = [&](i64 start) {
+        for (const TxFrame &other : tx)
+          if (other.port != port && std::abs(other.start - start) < 8) return true;
+        return false;
+      };
+      for (TxFrame &other : tx)
+        if (other.port == port && other.start >= from) {
+          other.start += shift;
+          other.end += shift;
+          while (clash(other.start)) {
+            other.start += 8;
+            other.end += 8;
+            shift += 8;
+          }
+        }
+      tx.push_back(cut);
+      std::stable_sort(tx.begin(), tx.end(), [](const TxFrame &a, const TxFrame &b) { return a.start < b.start; });
+      return true;
+    }
+    return false;
+  }
   if (kind == "drop_rx") {
     for (auto &list : logs.rx)
       if (!list.empty()) {

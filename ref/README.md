@@ -131,10 +131,15 @@ A request qualifies for the 10 us rule when the replayed bucket, less 1.1 us of 
 its first datagram at the request's last byte. For this test only, every reset of the TX domain charges each
 session enabled at the end of its window two frames at the size limit at that time. The server charges a frame
 that was handed to a port and not reported done, or one whose cancel was unanswered at the reset, and the
-start of a cut frame is not seen. A later and larger charge can only lower the replayed level, so the replay
+replay charges no cut frame. A later and larger charge can only lower the replayed level, so the replay
 never credits the session with tokens that the server did not have. A request whose last byte lies in a TX
 reset window or within the time in which its session's rate refills two frames at the size limit after it is
 not checked.
+
+A request's first datagram starts with the earliest frame that carries it. A TX reset can cut that frame on the
+wire, and the session then sends the datagram again, so a cut frame that starts after the last byte and names the
+request in a whole response header (TX reset row of the timing-dependent outcomes) also counts. The latency and
+order tests then take the cut frame's start, and the wire bytes that its IPv4 total length gives.
 
 Three waits are excluded from a qualifying request's delay. The first is the rest of the frame under way on its
 port at the last byte plus the inter-frame gap. The first datagram of an earlier request on the same port that
@@ -202,7 +207,7 @@ limit until then.
 | optional request | An optional request may be served or not. If served, its datagrams are checked as usual, and it need not be complete. |
 | core reset | The window runs from the RESET_CTRL write for the settle and reset tolerances, extended past any host write inside it by the settle tolerance. Ranges accepted before it end with any prefix. Requests and feed frames in it may or may not take effect. A datagram built across it may carry any status and any logged records. Records logged before it may afterwards read as MISSING or ERROR. Requests for sessions not provisioned again after it are optional. Reads in it may return 0xDEADDEAD, and counter lower bounds fall to zero after it. |
 | SRAM reset | Feed records whose frames ended from 20 us before the window to its end may be dropped (MISSING) or read as ERROR. A datagram built across the window may end early or report ERROR for any record. |
-| TX reset | Frames that are under way at some time in the window and fail to parse are cut frames and are ignored, also when they started before the write. A session may resend from the first datagram of any frame that started from 13 us before the window to its end, with FIRST either way on a resent first datagram. The resend may come as late as 20 us after the window plus the time in which the session's rate refills three frames at its size limit, because the reset charges the frames that it may have hidden. |
+| TX reset | Frames that are under way at some time in the window and fail to parse are cut frames and are ignored, also when they started before the write. A session may resend from the first datagram of any frame that started from 13 us before the window to its end, with FIRST either way on a resent first datagram. The resend may come as late as 20 us after the window plus the time in which the session's rate refills three frames at its size limit, because the reset charges the frames that it may have hidden. A cut frame of at least 62 bytes that holds the Ethernet, IPv4 and UDP headers from the port to a request's client, with a valid IPv4 header checksum, and a response header with FIRST set and the request's session, identifier and first sequence number, started that request's first datagram. When it starts after the request's last byte and ahead of the whole first datagram, the latency and order tests take its start, and it stays out of the frames test. A cut frame whose headers do not parse or do not match is ignored. |
 | RXC stop, rx reset | The port is down from the stop (or the write) to its end plus the link tolerance. Frames received on it in that time may be lost. Ranges of its sessions accepted before it end with any prefix. |
 | timed frames | A frame that the scenario times to a domain's reset or release (`timed`) must take effect, in or out of any window, and a timed feed frame is never a possible loss of an SRAM reset. A timed request after a core reset finds its session unprovisioned until the session's next commit. |
 | latency near a reset | The 10 us rule is not applied to a request whose last byte lies within 10 us before or inside a core, SRAM, TX window, or a down window of its own port or the feed port. |
@@ -289,6 +294,7 @@ A scenario with a `phase_sweep` must also fail the phase sweep group, and no oth
 | `late_old_continuation`, `old_first_after_new` | the same with the replaced range's second datagram kept behind its first, or with its first datagram after that of the replacing request |
 | `status_count`, `status_reason` | a status datagram's count decremented, or its reason changed |
 | `resend`, `late_resend`, `cut_frame`, `cut_before` | after a TX reset, a frame sent again 1 us or 60 us after the write, a cut copy of it, or a frame under way at the write cut there and sent again (all must pass) |
+| `cut_first`, `cut_first_other`, `cut_first_checksum`, `cut_first_short` | a first datagram under way at the write to RESET_CTRL cut 500 ns after it and sent again in full 6 us later, with the frames behind it (must pass), and the same with the cut frame naming another request identifier, with a wrong IPv4 header checksum, or cut after 61 bytes |
 | `drop_rx`, `tb_error`, `host_value`, `host_value_last`, `host_missing`, `late_read` | an rx line removed, an `ERROR` line added, the first or the last read value changed, a read removed, a read answered 30 us late |
 | `extra_reads`, `model_reads`, `rebuilt`, `readout_busy` | the last readout point's `history.sram_reads`, or the last one compared with the model, raised by 21 words a datagram, its `reader3.rebuilds` raised by one, or the last frame moved to the time of its reads |
 
@@ -326,4 +332,6 @@ scenarios leave the traffic room to finish.
 Two full-size first frames on one port cannot both start within 10 us of requests that arrive together, because
 the second waits 12.3 us of wire time. The checker counts that wait as a frame under way. A first datagram that
 waits behind an earlier request's first datagram which has not been identified (a resend after a TX reset, or a
-request replaced before it sent anything) gets no such allowance.
+request replaced before it sent anything) gets no such allowance. Where an earlier request's first datagram was cut
+by a TX reset and sent again, only the frame sent in full counts as under way, and the cut frame only while it is
+under way at the last byte.
