@@ -967,14 +967,19 @@ module session_engine
   logic         job_open;
   logic [2:0]   job_open_reader;
 
-  // Up to two continuation dispatches are in the pipeline at once, so a dispatch takes its reader in S6,
-  // the one found free in the cycle before, and only while no job waits for its reader.
+  // Several dispatches can be in the pipeline at once, so a dispatch takes its reader in S6, the one found
+  // free in the cycle before, and only while no job waits for its reader. A reader whose result S6 takes is
+  // ready in the next cycle, so it counts as free then.
+  logic reader_release;
+
+  assign reader_release = s6.valid && s6.kind == OP_READER;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) job_open <= 1'b0;
-    else        job_open <= job_free && !job_load;
+    else        job_open <= job_valid == '0 && (job_reader_found || reader_release) && !job_load;
 
   always_ff @(posedge clk)
-    job_open_reader <= job_reader;
+    job_open_reader <= job_reader_found ? job_reader : s6.arg.reader;
   logic         dispatch_commit;
   logic [4*CLIENT_PORTS-1:0] handoff_valid_next;
   logic [4*CLIENT_PORTS-1:0] handoff_write;
