@@ -574,9 +574,15 @@ order is free. "Order free" means that either order can occur and both outcomes 
    * - results of several readers waiting for their headers
      - One header at a time. Results with first-frame priority first, round robin within each class. The
        session engine sees a result only after its header is written.
-   * - request against a frame being built
+   * - request against a continuation being built
      - The slot is marked stale and the session may dispatch again. The reader's result is discarded and its
        slot freed.
+   * - request against a first frame being built
+     - The frame is finished with the old request's fields and tested against the bucket. If the bucket holds
+       it, it is handed to the port and sent and charged like any frame, and the new range's first frame is
+       dispatched after its START. If not, it is discarded without a charge, and the new range's first frame can
+       be dispatched at once. A replacing request against that frame once it waits for its hand-off or has been
+       handed is decided as below.
    * - request against a frame waiting for its hand-off
      - The frame is withdrawn and never handed. A hand-off handshake in the same cycle as the request's
        decision counts as done, and the frame is then treated as handed.
@@ -638,8 +644,9 @@ order is free. "Order free" means that either order can occur and both outcomes 
      - The descriptor waits in the port until the slot is empty, and the commands behind it wait too. After a
        core reset this delays a new frame behind the frame that was on the wire at the reset.
    * - port-down flush against a frame start
-     - The flush treats the port's prepared frames like a replacing request. A frame whose START is processed
-       first is under way, finishes and is charged. A handed frame is cancelled, and the port then either
+     - The flush discards the port's prepared frames. A frame in a reader, a first frame too, is marked stale,
+       and one waiting for its hand-off is withdrawn. A frame whose START is processed first is under way,
+       finishes and is charged. A handed frame is cancelled, and the port then either
        answers CANCELLED or has started it (sent and charged). Both orders are correct.
    * - TX reset against frames and events in flight
      - Events in flight are lost. Frames handed and not reported DONE are charged if not charged. A frame of the
@@ -660,7 +667,8 @@ order is free. "Order free" means that either order can occur and both outcomes 
        check read as MISSING.
    * - provisioning against traffic of the same session
      - Provisioning is applied only in an empty session pipeline and nothing is issued behind it until it has
-       been written. It drops the session's range and prepared frame like a replacing request.
+       been written. It drops the session's range and prepared frame like a replacing request, so a first frame
+       being built is still sent and charged to the new bucket.
    * - register write against a hardware update of the same field
      - The only fields that hardware updates are STATUS, the busy and result bits of SESS_COMMIT, the counters
        and the RESET_CTRL pulses, none of which a write changes. A write to SESS_COMMIT while busy waits. A

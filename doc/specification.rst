@@ -247,13 +247,18 @@ A request that passes the frame tests is checked against its session.
 * Otherwise it is accepted. The reply address, the request identifier and the range are stored, the session
   becomes pending with a first frame due, and any range in service is replaced.
 
-Replacing a range discards the session's prepared frame, whether it is still being built, waiting for its
-hand-off or handed to the port and not started. A discarded frame is never charged. A frame already under way
-finishes and is charged. A handed frame is withdrawn with a cancel. The port answers "discarded" (CANCELLED) if
+Replacing a range discards the session's prepared continuation, whether it is still being built or waiting for its
+hand-off, and withdraws a prepared frame that has been handed to the port and not started. A discarded frame is
+never charged. A first frame that has not been handed to the port is kept. It is finished with the fields of the
+request that it answers, tested against the bucket and, if the bucket holds it, handed to the port and sent and
+charged like any frame, so that its build is never lost to the port's later first frames (section The 10 us
+rule). If the bucket does not hold it, it is discarded. A frame already under way finishes and is charged. A
+handed frame is withdrawn with a cancel. The port answers "discarded" (CANCELLED) if
 the frame never started and no grant of the egress cap for it can still arrive, or "already granted" (START) if
 the cap has granted it, and then the frame is sent and charged like any started frame (see TX side). The
-session's new first frame is dispatched only after the answer, and its request keeps the place in its port's
-first-frame list that it took when it was accepted (section First and continuation frames). A request for a
+session's new first frame is dispatched only after the answer, or after the kept frame's START or discard, and its
+request keeps the place in its port's first-frame list that it took when it was accepted (section First and
+continuation frames). A request for a
 session whose range is complete starts a new range in the same way.
 
 Datagram building
@@ -563,8 +568,9 @@ the older leaves, and is partly built when it gains the priority. When a frame i
 known. If the bucket holds them, it is handed to the port. If not, the frame is discarded (never charged,
 ``next_seq`` unchanged), its slot is freed and the session waits until its bucket holds that length, and then the
 frame is built again. Such a request is not subject to the 10 us limit, because its bucket did not allow it. A
-first frame that is made stale while it is built, by a replacing request, a provisioning of its session, a port
-drop or a TX reset, gives up its turn at once, in the operation that makes it stale. Its reader still finishes the
+replacing request or a provisioning of its session leaves a first frame in a reader as it is (section Request
+rules). A first frame that is made stale while it is built, by a port drop or a TX reset, gives up its turn at
+once, in the operation that makes it stale. Its reader still finishes the
 frame into its slot, which stays reserved until the reader's result is taken, but from the second core cycle after
 the frame is marked stale the reader asks the index, the banks and the port's TX write path without a first frame's
 priority, so the port's other first frames go ahead of it.
@@ -598,9 +604,9 @@ dispatch's S6, and the port's next head can be chosen from then.
 A continuation frame is dispatched when the session is pending, not first, has no frame in flight, is due, and its
 port has a free continuation slot. While first frames of a port wait for dispatch (the port's list holds a
 session), a continuation of the port is dispatched only if it leaves a free slot for each of them, counting at most
-two, so a continuation never takes a slot that the port's first frames need. A list operation of the port counts as
-two waiting first frames from the cycle after the S6 operation that decides it until it has reached the list. A
-first frame that is being built does not hold the port's continuations back. A session is due when its bucket will
+two, so a continuation never takes a slot that the port's first frames need. The scheduler counts the sessions of
+each port's list as the S6 operations that add or remove them are decided, so the count that a dispatch in S6 sees
+includes every list operation ahead of it, although the list itself takes a few cycles more. A first frame that is being built does not hold the port's continuations back. A session is due when its bucket will
 hold the wire bytes of a frame at its size limit within the build allowance of 7 us. A 1,024-bit due vector holds
 the due bits, and a timing wheel of 1 us slots sets a session's bit when that time comes. Continuations are chosen
 round robin by a two-level find-first-set over pending, due and port room. The scheduler starts its next search as
@@ -609,9 +615,13 @@ the pipeline out of the word that it searches, until two cycles after each retir
 the dispatch's bitmap update reaches the search. It makes no choice in the cycle after a continuation's dispatch is
 taken, and the port room that it reads counts the dispatches from S0 to S6 of each port against the port's
 continuations and free slots, so a proposal does not lose to a dispatch of its port that is still in the pipeline.
-It can thus propose a continuation every 4 or 5 core cycles. A first-frame dispatch still waits for its own retire
-before the next choice. Because two dispatches can be in the pipeline at once, a dispatch takes its reader in S6,
-the one found free in the cycle before, and only while no job waits for its reader. Otherwise the dispatch does
+It can thus propose a continuation every 4 or 5 core cycles. A port's next first frame is chosen only after the
+port's last first-frame dispatch has retired in S7, because the list removal that the dispatch decides must reach
+the list first. The other ports' first frames and continuations are chosen meanwhile, so first frames that arrive
+together on the five ports are dispatched 3 to 6 cycles apart, at the rate at which the parser takes their
+requests. Because several dispatches can be in the pipeline at once, a dispatch takes its reader in S6, the one
+found free in the cycle before or the one whose result S6 took in the cycle before, and only while no job waits
+for its reader. Otherwise the dispatch does
 nothing, and the session stays ready for the next proposal.
 
 The build allowance is the time from a due bit to the start of its frame on a port that has nothing else to
@@ -1058,7 +1068,9 @@ or the TX domain or during it, or while its own port is down, because its first 
 again. After a reset of the TX domain it also does not apply until the session's rate has refilled two frames at
 its size limit. The TX recovery charges a handed frame that may never have started, and a frame cut on the wire
 by the reset was charged in full, so for that time the bucket can hold up to two such frames less than the
-frames seen on the wire leave. A TX reset ends when the recovery sequence has ended and tx_up is high.
+frames seen on the wire leave. A TX reset ends when the recovery sequence has ended and tx_up is high. A
+first datagram that a TX reset cuts on the wire and that the recovery sends again has started at its first
+start, which is what the rule judges.
 
 Budget of one first frame, in core cycles of 20 ns:
 
@@ -1170,41 +1182,34 @@ the scenario ``latency_hold_expiry`` six requests back to back on one port with 
 hold records of 56, 1,151, 447, 519, twice 695 and 40 bytes, the second range going on with a continuation of two
 695-byte records, have a longest counted wait of 3.640 us in the chip form and 3.860 us on the FPGA form.
 
-First frames discarded by replacing requests. A first frame whose request is replaced while the frame is built
-never starts. It gives up its turn when the replacing request is accepted (section First and continuation frames),
-and nothing of it is on the wire, so the time from its dispatch to that acceptance is counted for every later
-request of the port. The port's next first frame is then already being built, and it gains the priority two cycles
-later. The scenario ``first_order_discard`` sends requests of sessions A, C and D for 1,450-byte records and then B
-for a short record, back to back on one port, so that B's last byte comes 2.064 us after A's, and replacing
-requests A2, C2 and D2 whose last bytes come 3.0, 7.5 and 12.0 us after A's. C's frame, partly built beside A's, is
-handed to the port before C2 is accepted and starts, D's frame waits in the port behind it and is cancelled by D2,
-and B's first datagram follows C's. Its longest counted wait is 7.268 us in the chip form and 7.272 us on the FPGA
-form.
+First frames replaced before their hand-offs. A first frame whose request is replaced, or whose session is
+provisioned, before the frame has been handed to the port is still sent (section Request rules). It keeps its turn
+and its priority, so the port's later first frames wait for it as for the first datagram of any earlier request,
+whose wire time is not counted, and its build overlaps their builds as if it had not been replaced. Discarding such
+a frame would leave its build on the port's TX write path with nothing on the wire. Let k requests for full-size
+records arrive back to back on one port, each replaced just before its hand-off, and then a request for a short
+record. The write path begins the first of those frames about 1.3 us after the first request's last byte
+(reception, parse, acceptance, dispatch and lookup, 67 core cycles in the budget above) and needs 3.8 us for each,
+so the short request would wait at least 1.3 + 3.11k us, more than 10 us from k = 3, and a faster write path of w
+words per cycle would only move that to 1.3 + (3.8/w - 0.688)k us.
 
-The rule is not met for every mix of such discards, and no design that keeps the order of a port's first frames and
-builds each of them whole in its TX slot at one 64-bit word per core cycle can meet it. A replacing request can be
-accepted at any time before its session's first frame is handed to the port, and a later request's first frame
-cannot start before every earlier one of its port has started or been discarded. Let k requests for full-size
-records (190 words each) arrive back to back on one port, and then a request for a short record, whose last byte
-comes 0.688k us after the first one's. The port's TX write path begins the first of those frames no earlier than
-about 1.3 us after the first request's last byte (reception, parse, acceptance, dispatch and lookup, 67 core cycles
-in the budget above) and needs 3.8 us for each. If every one is replaced once its words are written and before its
-hand-off, the last is decided no earlier than 1.3 + 3.8k us after the first request's last byte, with nothing on
-the wire, so the short request waits at least 1.3 + 3.11k us, which is more than 10 us from k = 3. The scenario
-``first_order_discard_late`` sends that mix for k = 3, with the replacing requests at eight spacings, and misses
-the rule: its longest counted wait is 11.332 us in the chip form and 11.456 us on the FPGA form (README known
-issues). Meeting the rule there would take a faster write path into the slots, a frame that starts before it is
-complete, which the bucket test at the end of a first frame's build does not allow, or a later request's first
-frame that overtakes an earlier one still being built. A write path of w words per core cycle moves the bound to
-1.3 + (3.8/w - 0.688)k us, which still passes 10 us for a large enough k unless w is 6 or more (for w = 2 from
-k = 8, for w = 5 from k = 121), so for mixes of any length only the last two ways would meet the rule.
+The scenario ``first_order_discard`` sends requests of sessions A, C and D for 1,450-byte records and then B for a
+short record, back to back on one port, so that B's last byte comes 2.064 us after A's, and replacing requests A2,
+C2 and D2 whose last bytes come 3.0, 7.5 and 12.0 us after A's. ``first_order_discard_late`` sends the same mix
+with A2, C2 and D2 just before each hand-off, in 24 trials: eight spacings from 4.3 us, and the latest times at
+which a design that discards the frames still discarded each of them in either form (A2 4.850 to 5.218 us, C2
+8.690 to 9.059 us and D2 12.530 to 12.909 us after A's last byte). ``first_order_discard_late_two`` leaves D
+unreplaced, so D's own full-size first datagram follows those of A and C. In all three the frames of A, C and D
+start back to back, followed by B's and those of the replacing requests, and the longest counted wait is that of
+a single full-size first frame, 5.596 us in the chip form and 5.920 us on the FPGA form (run record Dispatch
+scenarios). A design that discarded the frames counted up to 11.332 and 11.656 us for B and 11.860 and 12.184 us
+for D in the same scenarios.
 
-A session's own replacing requests, back to back, leave the frames they discard being read, one per request. The
-last request's first frame is dispatched once its request is accepted, and because the discarded frames have lost
-their priority, it takes the port's TX write path and the banks ahead of them, so its wait is that of a single
-first frame. The scenario ``first_order_replace_chain`` sends three and four full-size requests of one session back
-to back, and two, four times each; the longest counted wait of a last request is 5.597 us in the chip form and
-5.921 us on the FPGA form (run record Dispatch scenarios).
+A session's own replacing requests, back to back, keep the first frame that was dispatched before the next of
+them was accepted. Each later request replaces the one before it in the port's list, and the last one's first frame
+is dispatched after the kept frame's START and built during its wire time. The scenario
+``first_order_replace_chain`` sends three and four full-size requests of one session back to back, and two, four
+times each; the longest counted wait is 4.913 us in the chip form and 5.237 us on the FPGA form.
 
 Resets and clocks
 -----------------
@@ -1646,7 +1651,13 @@ cut this off for long datagrams, so the most is 62.2 M at D = 1,472, and 59.5 M 
 datagrams, of one 8-byte record (D = 96), read 57.3 M words per second at the cap, one datagram every 9.6 core
 cycles, which the rest of the readout path sustains: the header writer takes a header every 8 cycles, the
 scheduler proposes a continuation every 4 or 5 cycles, and each port carries two continuations between dispatch
-and start (section TX slots). The largest write
+and start (section TX slots). That margin is thin. A one-record datagram holds its reader for about 54 core
+cycles on the FPGA form, from the job to the result that the session pipeline takes, so at the cap the eight
+readers are about 70% busy, and a port's two continuations cover about 1.9 us of its share of the wire against
+1.4 to 1.8 us from a continuation's dispatch to its start. When short requests reach all five ports at once,
+their five first frames take five readers and five headers at first-frame priority, the continuations behind
+them start later, and the ports' wires fall idle together for a few tenths of a microsecond (README known
+issue 3). The largest write
 fraction W / (R + W) is therefore 0.20, with the largest payloads, against 0.07 with the smallest. If every
 write were isolated between reads, the bus would need R + 3 W SRAM cycles per second, which is 107.5 M of the
 150 M available (72%) in the worst case and 75.7 M with the smallest payloads. The logger's bursts (section

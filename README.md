@@ -66,19 +66,21 @@ inputs changes.
 ## Status
 
 Figures below name the commit and run that made them. Runs are recorded in `runs/`. The CI-length figures
-come from `.ci/run` on a clean clone with an empty HOME. The RTL is that of c5b0b22, whose only change after
-30f6229 is the receive reset path; later commits change tests, documents and comments only (synthesis at 6e9eba5 gives the netlist of eb2c258 byte for byte). Place and route of that RTL
-(at eb2c258, run record Place and route 23) meets every clock and hold on the committed seed 1 and on seed 4,
-with the clock route and crossing checks, and the bitstream packs; seed 2 does not finish placement (known
-issue 2). One target of the requirements is open: the 10 us rule is missed where full-size first frames are
-discarded by replacing requests just before their hand-offs (known issue 28).
+come from `.ci/run` on a clean clone with an empty HOME. The RTL is that of 0c9c7f7, which keeps a first frame
+that is replaced or provisioned before its hand-off and sends it, dispatches first frames of different ports
+together and counts a port's waiting first frames exactly for the continuations' free slots (run record Dispatch
+scenarios, section Replaced first frames kept); later commits change tests, documents and run records only. Place
+and route of that RTL is reported in the row below (run record Place and route 24). Figures of older rows that
+name an earlier commit were not taken again at 0c9c7f7 unless the row says so. One target is open: egress with
+one-record datagrams falls to 3.894 Gb/s on the FPGA form when short requests reach all five ports at once, against
+the 3.9 Gb/s check (known issue 3).
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | all 40 CI scenarios pass at 488a1f7 and c11eb4f (`.ci/run`), and the 39 then in CI at 30f6229 and c5b0b22: smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and twelve of the thirteen dispatch scenarios (eleven before 488a1f7; 35 at ee66fef); the first 22 passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | all 26 CI scenarios pass at 488a1f7 and c11eb4f (`.ci/run`), and the 25 then in CI at 30f6229 and c5b0b22: smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and twelve of the thirteen dispatch scenarios (eleven before 488a1f7; 21 at ee66fef); the first seven passed before at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Scenarios outside CI | at 30f6229 (`runs/sim-sets.md`, section 30f6229): `sim-reset` passes on both forms, and again at c5b0b22; `sim-lead` passes with longest counted waits of 5.557, 5.708 and 5.612 us on the ASIC form and 6.017, 6.016 and 5.936 us on the FPGA form (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`), as at ee66fef. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep, 47 of 49 and 137 of 145 steps as at ee66fef (known issue 29). `sim-burst` passes on both forms: `first_burst` 1.933 and 2.097 us counted (at ee66fef 9.769 us, and 13 of 120 requests over 10 us on the FPGA form), `first_burst_ports` 1.988 and 2.152 us, `first_burst_refill` 1.692 and 1.696 us, and `early_end`. `sim-host` passes on both forms, `trace_wrap` included (3.001 us counted on the FPGA form) |
-| Dispatch scenarios (`sim-dispatch`; in CI on both forms except `first_order_discard_late`) | at 30f6229 eleven of the twelve then written pass on both forms (`runs/sim-dispatch.md`, section Two first-frame turns): `first_order_discard` 7.268 and 7.272 us counted (at e22fb0e 11.972 and 12.136 us, a miss), `egress_small_requests` (ten one-record ranges with one short request per port every 5 us) 3.963 and 3.965 Gb/s (at e22fb0e 3.840 and 3.661 Gb/s, a miss), `egress_small` 3.999 Gb/s on both forms, `latency_hold_expiry` 3.640 and 3.860 us, `latency_full_pair` 5.596 and 5.920 us, `latency_full_ports` 5.774 and 5.961 us, `first_order_replace_chain` 5.597 and 5.921 us, and the four order scenarios; `first_slot_third_phase` (a port's third first frame behind continuations that hold its TX slots) passes at eb2c258 with 8.540 and 9.152 us counted. `first_order_discard_late`, whose replacing requests come just before each full-size first frame's hand-off, misses the 10 us rule on both forms (11.332 and 11.456 us counted) and stays out of CI (known issue 28). At 676073c all seven dispatch scenarios then written failed on both forms |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | the 43 CI scenarios pass at 0c9c7f7 (`make sim` on a copy of the tree, run record Dispatch scenarios): smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and the fifteen dispatch scenarios; before, all 40 then in CI passed at 488a1f7 and c11eb4f (`.ci/run`), and the first 22 at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the 28 CI scenarios pass at 0c9c7f7 (`make sim` on a copy of the tree): smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and fourteen of the fifteen dispatch scenarios; `egress_small_requests_together` misses its throughput check on this form (3.894 Gb/s, known issue 3) and runs outside CI; before, all 26 then in CI passed at 488a1f7 and c11eb4f, and the first seven at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
+| Scenarios outside CI | at 30f6229 (`runs/sim-sets.md`, section 30f6229): `sim-reset` passes on both forms, and again at c5b0b22; `sim-lead` passes with longest counted waits of 5.557, 5.708 and 5.612 us on the ASIC form and 6.017, 6.016 and 5.936 us on the FPGA form (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`), as at ee66fef. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep, 47 of 49 and 137 of 145 steps as at ee66fef (known issue 28). `sim-burst` passes on both forms: `first_burst` 1.933 and 2.097 us counted (at ee66fef 9.769 us, and 13 of 120 requests over 10 us on the FPGA form), `first_burst_ports` 1.988 and 2.152 us, `first_burst_refill` 1.692 and 1.696 us, and `early_end`. `sim-host` passes on both forms, `trace_wrap` included (3.001 us counted on the FPGA form) |
+| Dispatch scenarios (`sim-dispatch`; in CI on both forms except `egress_small_requests_together` on the FPGA form) | at 0c9c7f7 (run record Dispatch scenarios, section Replaced first frames kept), ASIC and FPGA form: `first_order_discard_late` (24 trials of A, C and D replaced just before their hand-offs, B short) and `first_order_discard_late_two` (D not replaced) 5.596 and 5.920 us counted (at 0b572c9 11.332 and 11.656 us, and 11.860 and 12.184 us, misses), `first_order_discard` 5.596 and 5.920 us, `first_order_replace_chain` 4.913 and 5.237 us, `first_slot_third_phase` 8.516 and 9.152 us, `latency_full_pair` 5.596 and 5.920 us, `latency_full_ports` 5.653 and 5.961 us, `latency_hold_expiry` 3.640 and 3.860 us, the four order scenarios, `egress_small` 3.999 Gb/s on both forms, `egress_small_requests` (short requests 1 us apart from port to port) 3.940 and 3.965 Gb/s, and `egress_small_requests_together` (five short requests at the same instant every 5 us) 3.953 Gb/s in the chip form and 3.894 Gb/s on the FPGA form, a miss of its 3.9 Gb/s check (at 0b572c9 3.899 and 3.809 Gb/s); `first_burst`, `first_burst_ports` and `first_burst_refill` pass on both forms and `latency_full_load` on the ASIC form (3.970 Gb/s) |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at c5b0b22 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at c5b0b22 |
@@ -87,7 +89,7 @@ discarded by replacing requests just before their hand-offs (known issue 28).
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at c5b0b22); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 64,800 TRELLIS_COMB (77%), 40,535 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 30f6229, and 64,720 and 40,547 at c5b0b22 (`make pack` in CI), against 64,167 and 40,475 at 7a83917 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at c5b0b22; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at c5b0b22, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
-| CI | `.ci/run` passed at c11eb4f in 636 s and at 488a1f7 in 602 s (with `first_slot_third_phase`), at 15203db in 799 s, at c5b0b22 in 769 s and at 30f6229 in 986 s on a clean clone with an empty HOME, on a machine that also ran place and route and the full-length runs, at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. At 9a33249 it passed in 584 s; later commits change records and documents only |
+| CI | `.ci/run` passed at 0c9c7f7 in 697 s on a clean clone with an empty HOME, on a machine that also ran place and route; before, at c11eb4f in 636 s and at 488a1f7 in 602 s (with `first_slot_third_phase`), at 15203db in 799 s, at c5b0b22 in 769 s and at 30f6229 in 986 s on a clean clone with an empty HOME, on a machine that also ran place and route and the full-length runs, at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. At 9a33249 it passed in 584 s; later commits change records and documents only |
 | Units out of context (goal a third above the clock) | at 30f6229 the session engine 67.97 and 69.46 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at ee66fef 69.26 and 69.05 MHz; at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
 | Full-size place and route | **met on seeds 1 and 4** at eb2c258, whose RTL is that of c5b0b22 (run record Place and route 23, with a placement picture that outlines the floorplan's regions): the committed seed 1 and seed 4 meet every clock and hold, route every net, keep every clock on the global network (`check_clock_routes.py`) and pass the crossing check with 107 synchronizer instances and no error; seed 1 clk_core 57.2 MHz, clk_sram 207.0, clk_tx 137.6, usb_clk 120.8, every RXC 168.0 or more, and seed 4 60.7, 200.8, 133.8, 132.5 and 152.5; `make pnr` passes on seed 1 and `make bit` packs it (1,747,188 bytes). Seed 2 stops in the placer's strict legalisation, so `make pnr-seeds` fails (known issue 2); seed 3 was still routing when this README was written (25,441 overused wires after 15,001 s, falling by about 2,000 in its last 1,500 s). At 30f6229 seed 1 met every check, and seeds 3 and 4 failed the crossing check at a port's receive reset synchronizers (8.72 and 8.12 ns against 8.00), which take 0.84 to 1.08 ns since c5b0b22 (run records Place and route 22 and 23). Before, 7a83917 closed on seeds 1 and 2 (run record Place and route 21) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
@@ -122,11 +124,24 @@ discarded by replacing requests just before their hand-offs (known issue 28).
    2d21ee6 the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh
    block`), limited by `port_tx`'s slot-state logic (run records Place and route 15 to 23 give the history of
    these figures).
-3. **Egress at the cap.** At 30f6229 `long_full` passes at 3.921 Gb/s (ASIC form) and 3.919 Gb/s (FPGA form), 98.0%
-   of the cap, with the cap at its ceiling for 1.97% and 2.05% of its window, and datagrams of one 8-byte record
-   reach 3.999 Gb/s on both forms (`egress_small`), and 3.963 and 3.965 Gb/s with one short request per port every
-   5 us beside them (`egress_small_requests`). These rest on two continuations per port in four TX slots; with one,
-   `long_full` gave 3.869 Gb/s at cf17b8d (`runs/long-full.md`).
+3. **Egress at the cap (target not met on the FPGA form when short requests reach every port at once).** At
+   0c9c7f7 datagrams of one 8-byte record reach 3.999 Gb/s on both forms (`egress_small`), 3.940 and 3.965 Gb/s
+   with one short request per port every 5 us, the ports 1 us apart (`egress_small_requests`), and 3.953 Gb/s in
+   the chip form but **3.894 Gb/s on the FPGA form** against the 3.9 Gb/s check when the five ports' short requests
+   come at the same instant (`egress_small_requests_together`, run record Dispatch scenarios, section Replaced
+   first frames kept). That scenario runs in CI on the ASIC form only and in `make sim-dispatch` on both. Three
+   changes, each from probes of the run, raised the FPGA form from 3.809 Gb/s (0b572c9): first-frame dispatches of
+   different ports in the pipeline together (3.830), the free-slot rule counting waiting first frames exactly from
+   S6, so a continuation already in the pipeline is no longer dropped when a short request arrives on its port
+   (3.891), and a reader released by S6 counted free for the next cycle's dispatch (3.894). Two more forms were run
+   and not kept: a continuation search after every first-frame dispatch (3.845 FPGA, 3.901 chip) and proposals
+   held while every free reader is promised to a dispatch in the pipeline (3.894 FPGA, 3.907 chip). What limits
+   it is the readout path's margin for one-record datagrams (specification, section SRAM bandwidth): each build
+   holds a reader for about 54 core cycles on the FPGA form, the five first frames take five of the eight readers
+   and five headers at first-frame priority, and each port's two continuations cover only about 0.1 to 0.5 us
+   more than a continuation's own dispatch-to-start time. `long_full` passed at 3.921 Gb/s (ASIC form) and
+   3.919 Gb/s (FPGA form) at 30f6229 and was not run at 0c9c7f7. These rest on two continuations per port in four
+   TX slots; with one, `long_full` gave 3.869 Gb/s at cf17b8d (`runs/long-full.md`).
 4. **I/O budgets.** RGMII receive has -0.005 ns of setup at the low end of the assumed clock insertion delay
    (1.0 ns), and a DELAYG cannot add it: the board or the PHY must add 0.005 to 0.3 ns of clock delay
    (doc/interface.rst, section RGMII receive). The testbench's PHY model drives data 2 ns ahead of RXC, as a
@@ -257,39 +272,25 @@ discarded by replacing requests just before their hand-offs (known issue 28).
     were read against the specification at a420564, with two scenarios simulated; that reading did not cover the
     pacer, the timing wheel, the header writer or the whole reader. It found the stale builds' priority (mended in
     e8bc9e0, scenario `first_order_replace_chain`) and the interface document's hold count (mended in b48f1f5), and
-    left the points of known issue 34. Row 37 (first frames beyond a queue of eight overtaken) describes the lists
+    left the points of known issue 33. Row 37 (first frames beyond a queue of eight overtaken) describes the lists
     that replaced that queue, and row 36 (bursts of short first frames) the two first-frame turns. The two turns,
     the hand-off queue's age gate, the relisting after a TX reset and the free-slot rule for continuations
     (30f6229) were read against the specification at eb2c258, whose RTL is that of c5b0b22, apart from their
     writing, with the session bench's random case `turnstress` and probe scenarios: no fault was found in the
     turns, the age gate or the relisting, and the reading left the third first frame's slot wait and the checker's
-    TX reset window of known issue 34. It read the session engine, scheduler and package in full and the parts of
+    TX reset window of known issue 33. It read the session engine, scheduler and package in full and the parts of
     the datapath, `port_tx`, the range reader and the checker that these touch; it did not cover the pacer, the
-    timing wheel or the interface document in full.
-28. **First frames discarded by replacing requests (10 us rule not met).** A first frame whose request is replaced
-    while it is built never starts, and a later request of its port cannot start before it is decided. In
-    `first_order_discard` (A, C and D for 1,450-byte records and B for a short one, back to back on one port, with
-    replacing requests of A, C and D 3.0, 7.5 and 12.0 us after A's last byte) B now starts 7.268 us (ASIC form)
-    and 7.272 us (FPGA form) counted after its last byte, because C's frame, built beside A's, is handed to the
-    port before C2 arrives. The requirement is not met for every mix of such discards. `first_order_discard_late`
-    replaces each of the three full-size frames just before its hand-off, and B then starts up to 11.332 us (ASIC
-    form) and 11.456 us (FPGA form) after its last byte with nothing on the wire (12.332 and 12.456 us at e22fb0e).
-    The specification (section The 10 us rule) shows that no design that keeps a port's first frames in order and
-    writes each one whole into its TX slot at one word per core cycle can meet the rule there: three full-size
-    frames take 11.4 us of the port's write path, which begins about 1.3 us after the first request, against B's
-    last byte 2.064 us after it. Meeting it would take a faster write path into the slots, frames that start before
-    they are complete, or giving up the first-frame order; a faster write path only raises the number of discards
-    that a miss needs, unless it writes six words or more per core cycle (same section). Two forms were run, both first frames of a port with the
-    priority (9.420 and 9.544 us in `first_order_discard`, but 8.636 and 9.040 us for the first of two full-size
-    first frames in `latency_full_pair`) and the younger one without it (the design), and the arithmetic covers every other design that keeps the order. The scenario runs in `make sim-dispatch` and not in CI.
-29. **Phase sweep on the FPGA form.** `hold_phase` and `hold_phase_full` were placed at 7196a38, where the FPGA
+    timing wheel or the interface document in full. The changes of 0c9c7f7 (kept first frames, first-frame dispatches of several ports in the pipeline, the exact
+    count of waiting first frames and the reader released by S6) had no reading apart from their writing; the session
+    bench's cases for them were written from their rules by a separate pass and are listed in known issue 31.
+28. **Phase sweep on the FPGA form.** `hold_phase` and `hold_phase_full` were placed at 7196a38, where the FPGA
     form's first frame started 3.896 us after the request. It starts 4.000 us after it since the merge 437171b and
     4.016 us since 7474b14, so the last trial reaches only -0.120 us, and `hold_phase` misses its first step and
     `hold_phase_full` its first five on ports 1 and 3 (`runs/sim-sets.md`). Every other check of those runs
     passes. Port 3's steps fall on an 8 ns grid on the FPGA form, so more trials cannot reach its first step of
     `hold_phase_full`. The scenarios have not been changed. The specification's section The 10 us rule still
     gives the FPGA read lead figures of before 7474b14 (5.984 and 5.888 us against 6.008 and 5.920).
-30. **ECC counts.** Counters 8 and 9 count a read's errors only when `frontier` had passed its word since the
+29. **ECC counts.** Counters 8 and 9 count a read's errors only when `frontier` had passed its word since the
     core reset when the read was granted (specification, section ECC). Errors in words written before the last
     core reset and not since are not counted. A write lost at a reset of the SRAM domain pauses all counting
     until `frontier` is a whole history past where it stood at the reset, which with the feed idle lasts until
@@ -300,7 +301,7 @@ discarded by replacing requests just before their hand-offs (known issue 28).
     because no datagram's read lead reaches a planted word that it does not carry (28 words apart against a
     bound of 25), and `carry_recover` needs its TX reset to meet the datagram that crosses a multiple of 65,536,
     which it did in two to four of its four sessions.
-31. **Clock gates.** The trace capture's state and input register, its setup registers and the MDIO master's
+30. **Clock gates.** The trace capture's state and input register, its setup registers and the MDIO master's
     shifter stand behind three gates (specification, section Clocks). The platform bench `clock_gate_tb`
     compares both cell libraries cycle by cycle, but nothing behind the capture gate is read while it is closed,
     so a flip-flop there that ignored its enable would change no output, and of that gate's planted faults only
@@ -308,7 +309,7 @@ discarded by replacing requests just before their hand-offs (known issue 28).
     synchronizer samples on housekeeping edges in the chip form and on core edges on the FPGA form, a difference
     that the bench keeps out by changing MDIO data at falling MDC edges only. `tb/unit/platform/lint.sh`, which
     no target runs, fails on `reset_sync`'s `TREE` parameter.
-32. **Checks of the dispatch changes.** The session bench's due check judges a continuation at the microsecond in
+31. **Checks of the dispatch changes.** The session bench's due check judges a continuation at the microsecond in
     which its job is first offered, so a dispatch decided in the last cycle of a microsecond that was one
     microsecond early would pass, and only the case `single` dispatches continuations at the boundary of the rule.
     Its case `firstslot` counts held slots from jobs and the port's DONE and CANCELLED answers, which is exact only
@@ -319,11 +320,11 @@ discarded by replacing requests just before their hand-offs (known issue 28).
     updated for the lists, the overlapped continuation search or the two first-frame turns. The port script's full
     run reports the planted faults `cap_rogue` and `cap_priority` as "pattern not found", and
     `tb/unit/port/equal.sh` no longer applies, because `port_tx`'s behaviour changed.
-33. **Points found in the documents.** The logging latency bound in the specification (1.2 us plus 26 ns per word)
+32. **Points found in the documents.** The logging latency bound in the specification (1.2 us plus 26 ns per word)
     is derived from the RTL and checked by no test, and for a full 183-word record it exceeds the checker's 5 us
     log tolerance. A feed frame cut by a crossing reset before its first data word records a trace entry of kind 4
     whose word is 0. The receive side drops a frame with a byte other than 0x55 before its SFD without counting it.
-34. **Points left by the reading of the dispatch changes.** A port samples whether a frame is on the wire
+33. **Points left by the reading of the dispatch changes.** A port samples whether a frame is on the wire
     (`hold_behind`) only when a hold is raised, so a continuation that starts between the raise and the request's
     last byte (84 to 92 ns) counts on that hold's clock although the 10 us rule leaves it out; no scenario shows a
     miss from it. The hand-off queue can present a younger continuation of a port before an older one, which was

@@ -187,3 +187,66 @@ when A's frame has left the wire. The scenario was run on a tree whose RTL is th
 
 A probe run of the same trials without the six continuation sessions, not kept, gave C 4.24 to 4.34 us (ASIC
 form) and 4.56 to 4.66 us (FPGA form), estimated from the TX log. The FPGA form keeps 0.848 us of the 10 us rule. The scenario runs in CI on both forms as a guard of that margin.
+
+## Replaced first frames kept, and first frames of several ports at once, 0c9c7f7
+
+Two cases were run at the pins of both forms against the design of 0b572c9. In `first_order_discard_late` A, C and
+D ask for 1,450-byte records and B for a short one, back to back on port 4, and A, C and D are replaced just before
+each frame's hand-off. The scenario gained 16 trials at the latest replacement times at which that design still
+discarded each frame (A2 4.850 to 5.218 us, C2 8.690 to 9.059 us, D2 12.530 to 12.909 us after A's last byte), and
+`first_order_discard_late_two` leaves D unreplaced. `egress_small_requests_together` is `egress_small_requests`
+with the five ports' short requests at the same instant every 5 us, sessions 80 to 99 in blocks of four a port.
+
+| scenario, form | 0b572c9 | 0c9c7f7 |
+|---|---|---|
+| `first_order_discard_late`, ASIC | FAIL, 11.332 us counted (B) | 5.596 us |
+| `first_order_discard_late`, FPGA | FAIL, 11.656 us | 5.920 us |
+| `first_order_discard_late_two`, ASIC | FAIL, 11.860 us (D) | 5.596 us |
+| `first_order_discard_late_two`, FPGA | FAIL, 12.184 us | 5.920 us |
+| `egress_small_requests_together`, ASIC | FAIL, 3.899 Gb/s | 3.953 Gb/s |
+| `egress_small_requests_together`, FPGA | FAIL, 3.809 Gb/s | **FAIL, 3.894 Gb/s** |
+| `egress_small_requests`, ASIC / FPGA | 3.963 / 3.965 Gb/s | 3.940 / 3.965 Gb/s |
+
+Replaced first frames. The late trials replace a frame after its build, while it waits in the hand-off side pipe,
+so keeping only frames in readers (aa59bf4) still left 11.332 us; keeping every first frame not yet handed
+(ce9d6ae) gives the wait of a single full-size first frame in all 24 trials. The frames of A, C and D now start
+back to back, then B's and those of A2, C2 and D2:
+
+```
+F 4 110187 122391 1518 ... (A, request 1)      F 4 147099 148023 108 ... (B)
+F 4 122491 134695 1518 ... (C)                 F 4 148123 149047 108 ... (A2)
+F 4 134795 146999 1518 ... (D)
+```
+
+The checker had to accept a replaced request's first datagram after the replacing request's accept tolerance
+(815eb1e), and `reset_tx` then failed in the chip form, 10.696 us counted for session 5's
+request 42: its first datagram started 7.9 us after the last byte, a TX reset cut it, and the recovery sent it
+again, which a later request had discarded before. The checker now takes a first datagram's start from a cut frame
+whose header names it (af8aced), and `reset_tx` passes with 5.436 us.
+
+Egress with short requests on every port at once. Probes of dispatches, reader results, hand-offs and S6 drops on
+the FPGA form (not kept) showed, in each 5 us period, the five first frames dispatched 60 to 120 ns apart once the
+scheduler no longer waited for each one's retire, but continuation dispatches still stopping for 0.84 us: a
+continuation already in the pipeline was dropped in S6 because its port's new list operation counted as two
+waiting first frames, and was proposed again only after every port's first frame. The five first frames then take
+five of the eight readers (a one-record build holds a reader for about 54 cycles on this form) and five headers
+at first-frame priority, 8 cycles each, and the wires idle together for about 0.45 us before the first frames
+start. Each change was run on both forms:
+
+| change | ASIC | FPGA |
+|---|---|---|
+| 0b572c9 | 3.899 Gb/s | 3.809 Gb/s |
+| first-frame dispatches of different ports together (ce9d6ae) | 3.930 | 3.830 |
+| waiting first frames counted exactly from S6 (6dd8bfb) | 3.937 | 3.891 |
+| a reader released by S6 counted free in the next cycle (0c9c7f7) | 3.953 | 3.894 |
+| and a continuation search after every first-frame dispatch (not kept) | 3.901 | 3.845 |
+| and proposals held while every free reader is promised (not kept) | 3.907 | 3.894 |
+
+Alternating first frames and continuations gave readers to continuations that the first frames, which take the
+wires next, needed sooner. Holding proposals removed the drops without freeing a reader sooner. The FPGA form's
+miss stays in README known issue 3.
+
+`make sim` on a copy of 0c9c7f7's tree passes every CI scenario except `egress_small_requests_together` on the
+FPGA form and `reset_tx` in the chip form, which passes with the checker of af8aced. `first_burst`,
+`first_burst_ports` and `first_burst_refill` pass on both forms (1.933 to 2.120 us counted) and `latency_full_load`
+on the ASIC form (3.970 Gb/s).
