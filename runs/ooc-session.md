@@ -103,6 +103,18 @@ Two earlier forms of the change missed the goal, and the design was changed for 
 | with the free-slot rule as a count compare and a 10-bit head and tail compare | 64.94 MHz | 65.92 MHz | `tx_ok` and the port room into the dispatch decision |
 | 30f6229: free slots as pair and triple terms, head equal to tail registered | 67.97 MHz | 69.46 MHz | S6 flags into the scheduler's list registers |
 
+## Kept first frames and first frames of several ports, 0c9c7f7
+
+The session engine of 0c9c7f7 (first frames kept through a replacement, a first-frame dispatch in the pipeline per
+port with its own void flag, the list length kept per port for the free-slot rule, and `job_open` for the reader
+that S6 releases) was synthesized and placed and routed in the same way on seeds 1 and 2 at 67 MHz, on a clean
+clone. Both runs meet it after routing: 71.87 and 71.52 MHz, with 11,026 TRELLIS_COMB placed (8,328 LUT4, 607
+CCU2C, 197 TRELLIS_DPR16X4 and 5,057 flip-flops, against 8,283 LUT4 and 4,926 flip-flops at 30f6229). nextpnr's
+estimates after placement were 64.37 and 66.97 MHz. Both worst paths run from the scheduler's merge RAM into the
+session table's flag history (25 and 23 cells, 6.24 and 6.06 ns of logic, 7.67 and 7.92 ns of routing); none
+passes through the new registers. The 16 extra CCU2C and about 130 flip-flops are the five list lengths and their
+adders, the per-port first-frame flags and sessions, and the kept flags of the slot entries.
+
 ## Not run
 
 Only seeds 1 and 2 were run, and only out of context, where each unit has the device to itself and its ports
