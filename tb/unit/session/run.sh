@@ -3,6 +3,7 @@
 # below in a copy of the design and checks that its test fails.
 # usage: run.sh [verilator] [icarus] [faults]   (default: all three)
 # FAULTS="name ..." limits the fault step to the named rows, TESTS="name ..." the two runs to the named cases.
+# JOBS sets the parallel Verilator build jobs and Icarus runs (default 4).
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/session/unit}
@@ -24,7 +25,7 @@ design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/sessi
 bench=tb/unit/session/session_engine_tb.sv
 tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate
        orderreplace orderflight orderoverflow orderdiscard orderdrop ordertx orderrandom ordervoid ordercollide carry
-       staleturn firstslot twoturns turnstress)
+       staleturn firstslot twoturns turnstress keptfirst firstcont keptdrop listcount)
 if [ -n "${TESTS:-}" ]; then
   read -ra tests <<< "$TESTS"
 fi
@@ -32,7 +33,7 @@ fi
 build_verilator() {
   local dir=$1; shift
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb/unit/session \
-    --top-module session_engine_tb -Mdir "$dir" -o tb "$@" "$bench" -j 8 > "$dir.build.log" 2>&1
+    --top-module session_engine_tb -Mdir "$dir" -o tb "$@" "$bench" -j ${JOBS:-4} > "$dir.build.log" 2>&1
 }
 
 # a run passes only with its PASS line and no ERROR line
@@ -58,7 +59,7 @@ if [[ " $steps " == *" verilator "* ]]; then
 fi
 
 # Icarus runs about a thousand cycles a second on this design, so the two longest cases run a
-# shorter measurement window there (+short) and every case runs in parallel.
+# shorter measurement window there (+short) and JOBS cases (default 4) run in parallel.
 if [[ " $steps " == *" icarus "* ]]; then
   if ! iverilog -g2012 -Itb/unit/session -o "$out/icarus.vvp" -s session_engine_tb "${design[@]}" "$bench" \
        > "$out/icarus.build.log" 2>&1; then
@@ -67,6 +68,7 @@ if [[ " $steps " == *" icarus "* ]]; then
   else
     pids=()
     for name in "${tests[@]}"; do
+      while [ "$(jobs -rp | wc -l)" -ge "${JOBS:-4}" ]; do wait -n; done
       timeout 3600 vvp -n "$out/icarus.vvp" +test=$name +short > "$out/icarus_$name.log" 2>&1 &
       pids+=($!)
     done
@@ -90,7 +92,7 @@ faults=(
   "slow_refill~rtl/session/pacer.sv~refill_product  = rate_s3 \\* elapsed_s3;~refill_product  = (rate_s3 >> 1) * elapsed_s3;~single~"
   "due_ignored~rtl/session/pacer.sv~due_next             = covers(level_plus_allowance\\[31:8\\], due_bytes);@@guard_next           = covers(level_plus_allowance\\[31:8\\], need_s\\[5\\]);~due_next             = 1'b1;@@guard_next           = 1'b1;~mixed~"
   "first_behind~rtl/session/session_scheduler.sv~pick_first      = |first_candidates;~pick_first      = |first_candidates \\&\\& !(|cont_candidates);~first~"
-  "stale_kept~rtl/session/session_engine.sv~result_stale   = result_slot_stale ||@@result_slot_generation != result.generation;~result_stale   = 1'b0 \\&\\& (result_slot_stale ||@@result_slot_generation != result.generation);~replace~"
+  "stale_kept~rtl/session/session_engine.sv~result_stale   = result_slot_stale ||@@result.generation != flags_s6.generation \\&\\& !result_kept;~result_stale   = 1'b0 \\&\\& (result_slot_stale ||@@result.generation != flags_s6.generation \\&\\& !result_kept);~txbuild~"
   "no_cancel~rtl/session/session_engine.sv~cancel_next\\[drop_entry\\]     = 1'b1;~cancel_next[drop_entry]     = 1'b0;~replace~"
   "race_lost~rtl/session/session_engine.sv~event_state == SLOT_CANCEL)) begin~1'b0)) begin~replace~"
   "flag_bypass~rtl/session/session_table.sv~match_s5\\[0\\] = stage_valid\\[6\\] .*;~match_s5[0] = 1'b0;~backtoback~"
@@ -123,13 +125,19 @@ faults=(
   "restore_by_index~rtl/session/session_engine.sv~          recover_younger\\[entry\\] = 1'b1;~          recover_younger[entry] = 1'b0;~ordertx~"
   "head_ready_kept~rtl/session/session_scheduler.sv~          head_ready\\[port\\] <= 1'b1;~          head_ready[port] <= head_ready[port];~orderoverflow~"
   "unlink_successor~rtl/session/session_scheduler.sv~        head_next\\[port\\] = work_after;~        head_next[port] = work_before;~orderrandom~"
-  "void_ignored~rtl/session/session_engine.sv~!(s6.arg.first \\&\\& first_void)~1'b1~ordervoid~"
+  "void_ignored~rtl/session/session_engine.sv~!(s6.arg.first \\&\\& first_void\\[s6.arg.port\\])~1'b1~ordervoid~"
   "collision_ignored~rtl/session/session_scheduler.sv~next_collided <= next_we \\&\\& next_waddr == list_next_op.session;~next_collided <= 1'b0;~ordercollide~"
-  "quiet_ignored~rtl/session/session_scheduler.sv~head_ready\\[port\\] \\&\\& list_quiet\\[port\\];~head_ready[port];~ordervoid~"
+  "quiet_ignored~rtl/session/session_scheduler.sv~head_ready\\[port\\] \\&\\& list_quiet\\[port\\] \\&\\&~head_ready[port] \\&\\&~ordervoid~"
   "carry_result~rtl/session/session_engine.sv~next_delta_s6    = {1'b0, 16'(result.next_seq\\[15:0\\] - next_seq_s6\\[15:0\\])};~next_delta_s6    = 17'(result.next_seq[15:0] - next_seq_s6[15:0]);~carry~"
   "carry_result_signed~rtl/session/session_engine.sv~next_delta_s6    = {1'b0, 16'(result.next_seq\\[15:0\\] - next_seq_s6\\[15:0\\])};~next_delta_s6    = 17'(\$signed(16'(result.next_seq[15:0] - next_seq_s6[15:0])));~carry~"
   "carry_rewind~rtl/session/session_engine.sv~next_delta_s6         = -{1'b0, 16'(next_seq_s6\\[15:0\\] - slot_frame_low\\[s6.arg.entry\\])};~next_delta_s6         = -17'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry]);~carry~"
   "carry_rewind_signed~rtl/session/session_engine.sv~next_delta_s6         = -{1'b0, 16'(next_seq_s6\\[15:0\\] - slot_frame_low\\[s6.arg.entry\\])};~next_delta_s6         = -17'(\$signed(16'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry])));~carry~"
+  "kept_dropped~rtl/session/session_engine.sv~keep_first     = s6.kind == OP_ACCEPT || s6.kind == OP_PROVISION;~keep_first     = 1'b0;~keptfirst~"
+  "kept_early~rtl/session/session_engine.sv~            keep_hit\\[drop_entry\\] = 1'b1;~            keep_hit[drop_entry] = 1'b1; flags_next.in_flight = 1'b0;~keptfirst~"
+  "first_waits~rtl/session/session_scheduler.sv~cont_candidates\\[port\\]  = cont_open_q\\[port\\] \\&\\& any_cont\\[port\\];~cont_candidates[port]  = cont_open_q[port] \\&\\& any_cont[port] \\&\\& !first_flight[port];~firstcont~"
+  "kept_ready_withdrawn~rtl/session/session_engine.sv~slot_state\\[drop_entry\\] == SLOT_READY \\&\\& !handed_now\\[drop_entry\\])) begin~1'b0)) begin~keptfirst~"
+  "list_count_pending~rtl/session/session_scheduler.sv~first_many\\[port\\]    = list_length\\[port\\] > (SESSION_W + 1)'(1);~first_many[port]    = list_length[port] > (SESSION_W + 1)'(1) || !list_quiet[port];~listcount~"
+  "release_unseen~rtl/session/session_engine.sv~(job_reader_found || reader_release)~job_reader_found~firstcont~"
 )
 
 if [[ " $steps " == *" faults "* ]]; then
@@ -147,14 +155,17 @@ if [[ " $steps " == *" faults "* ]]; then
         cp "$source" "$copy"
         mapfile -t froms < <(printf '%s\n' "${from//@@/$'\n'}")
         mapfile -t tos < <(printf '%s\n' "${to//@@/$'\n'}")
+        # every pattern of a row must change the copy, so a line that was rewritten is reported
         for index in "${!froms[@]}"; do
+          cp "$copy" "$copy.before"
           sed -i "s#${froms[$index]}#${tos[$index]}#" "$copy"
+          if cmp -s "$copy" "$copy.before"; then
+            echo "fault $name: pattern $((index + 1)) not found in $file"
+            status=1
+            continue 3
+          fi
         done
-        if cmp -s "$copy" "$source"; then
-          echo "fault $name: pattern not found"
-          status=1
-          continue 2
-        fi
+        rm -f "$copy.before"
         sources+=("$copy")
       else
         sources+=("$source")

@@ -109,7 +109,7 @@
     provision_ok(11, 2, 1472, 800, 20000);
     provision_ok(12, 3, 1472, 800, 20000);
 
-    // prepared in a reader
+    // prepared in a reader: the first frame is finished, sent once and charged, and the new range follows it
     build_cycles = 2000;
     stale_before = longint'(counters[10]);
     start_range(2, 10, 1, 1000, 100);
@@ -119,11 +119,15 @@
     run_us(150);
     build_cycles = 60;
     run_us(50);
-    if (longint'(counters[10]) != stale_before + 1)
-      fail($sformatf("stale reader results %0d, expected %0d", counters[10], stale_before + 1));
-    if (late_frames[10] != 0)
-      fail($sformatf("%0d frames of the replaced range started", late_frames[10]));
-    if (first_start_us[10] < 0 || !covered(10))
+    if (longint'(counters[10]) != stale_before)
+      fail($sformatf("stale reader results %0d, expected %0d", counters[10], stale_before));
+    if (late_frames[10] != 1 || starts_of(10, 1) != 1 || start_seq(10, 1) != 1000)
+      fail($sformatf("%0d frames of the replaced range started (first from seq %0d), expected its first frame once",
+                     late_frames[10], start_seq(10, 1)));
+    if (first_job_at(10, 2) <= start_at(10, 1))
+      fail($sformatf("first frame of the replacing range dispatched in cycle %0d, not after the replaced one's start in %0d",
+                     first_job_at(10, 2), start_at(10, 1)));
+    if (start_at(10, 2) < 0 || !covered(10))
       fail("the replacing range of session 10 was not served");
 
     // handed to the port
@@ -1030,6 +1034,8 @@
   // at every phase of the accept, and the session's new first frame must still follow the request before it.
   task automatic case_order_void();
     int trials;
+    int void_kept;
+    void_kept = 0;
     order_reset();
     provision_ok(480, 2, 1472, 65535, 20000);
     provision_ok(481, 2, 1472, 65535, 20000);
@@ -1046,13 +1052,24 @@
       start_range(2, 480, 3 * phase + 3, 3000, 1);
       repeat (phase) @(negedge clk);
       stall_readers(1'b0);
-      run_us(30);
+      // a frame of the replaced request still in its reader is sent ahead of the others, three frame times
+      for (int step = 0; step < 60 && !(covered(480) && covered(481)); step++)
+        run_us(1);
       if (order_dispatch[481] == 0 || order_dispatch[480] <= order_dispatch[481])
         fail($sformatf("phase %0d: the replacing request of session 480 went ahead of session 481", phase));
       for (int session = 480; session < 482; session++)
         if (!covered(session))
           fail($sformatf("phase %0d: range of session %0d not served", phase, session));
+      if (starts_of(480, 3 * phase + 1) > 1 ||
+          starts_of(480, 3 * phase + 1) == 1 && first_job_at(480, 3 * phase + 3) <= start_at(480, 3 * phase + 1))
+        fail($sformatf("phase %0d: the replaced frame started %0d times, the new range's first job in cycle %0d",
+                       phase, starts_of(480, 3 * phase + 1), first_job_at(480, 3 * phase + 3)));
+      if (starts_of(480, 3 * phase + 1) == 1)
+        void_kept++;
     end
+    $display("void: the replaced frame was kept and sent in %0d of %0d phases", void_kept, trials);
+    if (void_kept == 0)
+      fail("no phase kept a replaced frame in its reader");
   endtask
 
   // List operations in consecutive cycles: a provisioning holds issue while an accept that appends a
@@ -1169,9 +1186,10 @@
       fail($sformatf("%0d sequence numbers of session 84 answered after the rewind, expected 40010", answered[84]));
   endtask
 
-  // a first frame whose session is replaced while it is built gives up the port's first-frame turn at once
+  // a first frame whose session is replaced while it is built keeps the port's first-frame turn
   task automatic case_stale_turn();
-    int sessions [3];
+    int     sessions [3];
+    longint freed;
     sessions = '{300, 301, 302};
     for (int index = 0; index < 3; index++)
       provision_ok(sessions[index], 4, 1472, 65535, 20000);
@@ -1187,22 +1205,70 @@
     while (request_count[3] != 0)
       @(negedge clk);
     run_us(2);
-    // the second session's first frame holds the port's other turn, so the third's waits for the stale one's
-    if (first_job_cycle[sessions[2]] < 0)
-      fail($sformatf("first frame of session %0d not dispatched within 2 us of the replacing request",
-                     sessions[2]));
-    else if (first_job_cycle[sessions[2]] - accept_cycle[sessions[0]] > 40)
-      fail($sformatf("first frame of session %0d dispatched %0d cycles after the replacing request",
-                     sessions[2], first_job_cycle[sessions[2]] - accept_cycle[sessions[0]]));
+    // the kept frame and the second session's frame hold both turns, so the third waits for a hand-off
+    if (first_job_cycle[sessions[2]] >= 0)
+      fail($sformatf("first frame of session %0d dispatched while the replaced frame kept its turn", sessions[2]));
     run_us(100);
-    for (int index = 0; index < 3; index++)
+    freed = first_handoff_cycle[sessions[0]];
+    if (freed < 0 || first_handoff_cycle[sessions[1]] >= 0 && first_handoff_cycle[sessions[1]] < freed)
+      freed = first_handoff_cycle[sessions[1]];
+    if (first_job_cycle[sessions[2]] < 0 || freed < 0)
+      fail($sformatf("first frame of session %0d never dispatched", sessions[2]));
+    else if (first_job_cycle[sessions[2]] < freed || first_job_cycle[sessions[2]] - freed > 40)
+      fail($sformatf("first frame of session %0d dispatched in cycle %0d, a turn was freed in cycle %0d",
+                     sessions[2], first_job_cycle[sessions[2]], freed));
+    for (int index = 1; index < 3; index++)
       if (first_start_us[sessions[index]] < 0 || !covered(sessions[index]))
         fail($sformatf("range of session %0d not served", sessions[index]));
-    if (first_start_rank[sessions[2]] <= first_start_rank[sessions[1]] ||
-        first_start_rank[sessions[0]] <= first_start_rank[sessions[2]])
+    if (start_at(sessions[0], 2) < 0 || !covered(sessions[0]))
+      fail($sformatf("replacing range of session %0d not served", sessions[0]));
+    if (!(start_at(sessions[0], 1) < start_at(sessions[1], 1) && start_at(sessions[1], 1) < start_at(sessions[2], 1) &&
+          start_at(sessions[2], 1) < start_at(sessions[0], 2)))
       fail("first frames did not start in the order of their requests");
-    if (late_frames[sessions[0]] != 0)
-      fail("the replaced first frame started");
+    if (late_frames[sessions[0]] != 1 || starts_of(sessions[0], 1) != 1 || start_seq(sessions[0], 1) != 1000)
+      fail($sformatf("the replaced first frame started %0d times, expected once", starts_of(sessions[0], 1)));
+    if (first_job_at(sessions[0], 2) <= start_at(sessions[0], 1))
+      fail("the replacing range's first frame was dispatched before the replaced frame started");
+
+    // A port drop makes both first frames in readers stale, and they give up their turns at once. A request
+    // accepted once the drop has ended is dispatched while their readers are still busy.
+    for (int index = 303; index < 306; index++)
+      provision_ok(index, 4, 1472, 65535, 20000);
+    build_cycles = 3000;
+    start_range(4, 303, 1, 1000, 100);
+    start_range(4, 304, 1, 2000, 100);
+    wait_first_job(303, 1);
+    wait_first_job(304, 1);
+    build_cycles = 60;
+    run_us(1);
+    @(negedge clk);
+    port_up[3] = 1'b0;
+    current_request[303] = -1;
+    current_request[304] = -1;
+    run_us(5);
+    @(negedge clk);
+    port_up[3] = 1'b1;
+    // the sweep over 1,024 sessions ends within about 21 us of the fall
+    run_us(25);
+    start_range(4, 305, 1, 3000, 1);
+    while (request_count[3] != 0)
+      @(negedge clk);
+    run_us(2);
+    for (int index = 0; index < 8; index++) begin
+      job_t building;
+      building = reader_job[index];
+      if (reader_busy[index] && (building.session == 10'd303 || building.session == 10'd304) &&
+          first_job_cycle[305] >= 0 && first_job_cycle[305] - accept_cycle[305] > 40)
+        fail($sformatf("drop: first frame of session 305 dispatched %0d cycles after its request, while the stale frame of session %0d was built",
+                       first_job_cycle[305] - accept_cycle[305], building.session));
+    end
+    if (first_job_cycle[305] < 0)
+      fail("drop: first frame of session 305 not dispatched within 2 us while the stale frames were built");
+    run_us(60);
+    if (starts_of(303, 1) != 0 || starts_of(304, 1) != 0)
+      fail("drop: a first frame made stale by the port drop started");
+    if (first_start_us[305] < 0 || !covered(305))
+      fail("drop: range of session 305 not served");
   endtask
 
   // a continuation dispatched while first frames of its port wait for dispatch leaves a free slot for each of
@@ -1290,6 +1356,11 @@
   int     stress_port     [STRESS_JOBS];
   bit     stress_handed   [STRESS_JOBS];
   bit     stress_resolved [STRESS_JOBS];
+  bit     stress_result   [STRESS_JOBS];
+  bit     stress_kept     [STRESS_JOBS];
+  bit     stress_kept_ready [STRESS_JOBS];
+  int     stress_kept_count;
+  int     stress_kept_ready_count;
   int     stress_epoch    [STRESS_JOBS];
   int     stress_reset_epoch;
   int     snap_length  [5];
@@ -1308,6 +1379,12 @@
   function automatic bit stress_current(input int job);
     return !stress_resolved[job] && current_request[stress_session[job]] == stress_request[job] &&
            stress_epoch[job] == stress_reset_epoch;
+  endfunction
+
+  // a first frame replaced or provisioned before its hand-off keeps its turn until its hand-off or its discard
+  function automatic bit stress_live(input int job);
+    return !stress_handed[job] && (stress_current(job) ||
+           stress_kept[job] && !stress_resolved[job] && stress_epoch[job] == stress_reset_epoch);
   endfunction
 
   always @(posedge clk) begin
@@ -1344,6 +1421,35 @@
           if (stress_session[job] == int'(dut.stage_session[6]))
             stress_resolved[job] = 1'b1;
 
+      // results taken, kept frames and stale results
+      for (int index = 0; index < 8; index++) begin
+        job_t finished;
+        finished = reader_job[index];
+        if (done_valid[index] && done_ready[index] && finished.first)
+          for (int job = 0; job < stress_jobs; job++)
+            if (stress_session[job] == int'(finished.session) && stress_request[job] == int'(finished.request_id))
+              stress_result[job] = 1'b1;
+      end
+      if (dut.stage_valid[6] && (dut.accepted_s6 || dut.stage_kind[6] == session_pkg::OP_PROVISION && dut.drop_frame))
+        for (int job = 0; job < stress_jobs; job++)
+          if (stress_session[job] == int'(dut.stage_session[6]) && !stress_handed[job] && !stress_resolved[job] &&
+              stress_epoch[job] == stress_reset_epoch) begin
+            // a frame not yet handed is kept, in its reader or built and waiting for its hand-off
+            if (!stress_kept[job]) begin
+              stress_kept[job]       = 1'b1;
+              stress_kept_ready[job] = stress_result[job];
+              stress_kept_count++;
+              if (stress_result[job])
+                stress_kept_ready_count++;
+            end
+          end
+      // a frame kept in its reader and discarded for its bucket gives up its turn
+      if (dut.stage_valid[6] && dut.stage_kind[6] == session_pkg::OP_READER && dut.count_pulse[10])
+        for (int job = 0; job < stress_jobs; job++)
+          if (stress_session[job] == int'(dut.stage_session[6]) && stress_kept[job] && stress_result[job] &&
+              !stress_kept_ready[job])
+            stress_resolved[job] = 1'b1;
+
       // first-frame jobs: at most two valid unhanded first frames per port, and the order after a TX reset
       if (dut.stage_valid[6] && dut.stage_kind[6] == session_pkg::OP_DISPATCH && dut.dispatch_commit &&
           dut.job_next.first && stress_jobs < STRESS_JOBS) begin
@@ -1357,7 +1463,7 @@
           session = int'(decided.session);
           live    = 0;
           for (int job_index = 0; job_index < stress_jobs; job_index++)
-            if (stress_port[job_index] == port && !stress_handed[job_index] && stress_current(job_index))
+            if (stress_port[job_index] == port && stress_live(job_index))
               live++;
           if (live >= 2) begin
             stress_turn_errors++;
@@ -1400,6 +1506,9 @@
           stress_port[stress_jobs]     = port;
           stress_handed[stress_jobs]   = 1'b0;
           stress_resolved[stress_jobs] = 1'b0;
+          stress_result[stress_jobs]   = 1'b0;
+          stress_kept[stress_jobs]     = 1'b0;
+          stress_kept_ready[stress_jobs] = 1'b0;
           stress_epoch[stress_jobs]    = stress_reset_epoch;
           stress_jobs++;
         end
@@ -1414,11 +1523,13 @@
                 !stress_handed[job_index] && stress_epoch[job_index] == stress_reset_epoch)
               found = job_index;
           if (found >= 0) begin
+            bit was_live;
+            was_live = stress_live(found);
             stress_handed[found] = 1'b1;
             stress_checked_handoffs++;
-            if (stress_current(found))
+            if (was_live)
               for (int job_index = 0; job_index < found; job_index++)
-                if (stress_port[job_index] == port && !stress_handed[job_index] && stress_current(job_index)) begin
+                if (stress_port[job_index] == port && stress_live(job_index)) begin
                   stress_order_errors++;
                   fail($sformatf("stress: first frame of session %0d handed to port %0d ahead of session %0d dispatched before it",
                                  txd[port].session, port + 1, stress_session[job_index]));
@@ -1454,6 +1565,8 @@
     stress_jobs        = 0;
     stress_reset_epoch = 0;
     stress_most_live   = 0;
+    stress_kept_count  = 0;
+    stress_kept_ready_count = 0;
     stress_tx_was_up   = 1'b1;
     for (int port = 0; port < 5; port++) begin
       stress_port_was_up[port] = 1'b1;
@@ -1591,14 +1704,16 @@
     $display("stress: %0d requests, %0d first jobs, %0d hand-offs and %0d rebuilt first frames checked, %0d TX resets, up to %0d first frames per port at once, %0d first frames discarded for their buckets",
              requests, stress_jobs, stress_checked_handoffs, stress_checked_restores, stress_reset_epoch, stress_most_live,
              counters[4]);
+    $display("stress: %0d first frames kept by a replacement or a provisioning, %0d of them built and waiting for their hand-offs",
+             stress_kept_count, stress_kept_ready_count);
     $display("stress: at the end drop mask %b, drop phase %0d, port up %b, requests waiting %0d %0d %0d, tx_up %0d, running %0d",
              dut.drop_mask, dut.drop_phase, dut.port_up_q, request_count[0], request_count[1], request_count[2],
              dut.tx_up_q, dut.running);
-    if (stress_most_live < 2 || stress_checked_restores == 0)
-      fail("stress: the case did not reach two first frames of a port or a rebuilt first frame");
+    if (stress_most_live < 2 || stress_checked_restores == 0 || stress_kept_count == 0 || stress_kept_ready_count == 0)
+      fail("stress: the case did not reach two first frames of a port, a rebuilt first frame, a first frame kept in its reader or one kept while waiting for its hand-off");
   endtask
 
-  // event trace of the stress case between +trace_from and +trace_to (ns)
+  // event trace between +trace_from and +trace_to (ns)
   longint trace_from = -1;
   longint trace_to   = -1;
 
@@ -1608,27 +1723,528 @@
   end
 
   always @(posedge clk)
-    if (rst_n && stress_on && trace_from >= 0 && $time / 1000 >= trace_from && $time / 1000 <= trace_to) begin
+    if (rst_n && trace_from >= 0 && $time >= trace_from && $time <= trace_to) begin
       if (dut.stage_valid[6])
         $display("T %0d S6 kind %0d session %0d port %0d first %0d entry %0d commit %0d accepted %0d listed %0d->%0d pending %0d first %0d in_flight %0d gen %0d relist %0d waits %0d front %0d remove %0d tail %0d",
-                 $time / 1000, dut.stage_kind[6], dut.stage_session[6], dut.s6.arg.port,
+                 $time, dut.stage_kind[6], dut.stage_session[6], dut.s6.arg.port,
                  dut.s6.arg.first, dut.s6.arg.entry, dut.dispatch_commit, dut.accepted_s6,
                  dut.flags_s6.listed, dut.flags_next.listed, dut.flags_s6.pending, dut.flags_s6.first,
                  dut.flags_s6.in_flight, dut.flags_s6.generation, dut.recover_relist, dut.recover_waits,
                  dut.list_front, dut.list_remove, dut.list_tail);
       for (int index = 0; index < 8; index++)
         if (job_valid[index] && job_ready[index])
-          $display("T %0d JOB reader %0d session %0d port %0d slot %0d first %0d request %0d", $time / 1000, index,
+          $display("T %0d JOB reader %0d session %0d port %0d slot %0d first %0d request %0d", $time, index,
                    job[index].session, job[index].port, job[index].slot, job[index].first, job[index].request_id);
       for (int port = 0; port < 5; port++)
         if (txd_valid[port] && txd_ready[port])
-          $display("T %0d HANDOFF port %0d slot %0d session %0d first %0d", $time / 1000, port + 1, txd[port].slot,
+          $display("T %0d HANDOFF port %0d slot %0d session %0d first %0d", $time, port + 1, txd[port].slot,
                    txd[port].session, txd[port].first);
       for (int index = 0; index < 8; index++)
         if (done_valid[index] && done_ready[index])
-          $display("T %0d RESULT reader %0d session %0d port %0d slot %0d first %0d", $time / 1000, index,
+          $display("T %0d RESULT reader %0d session %0d port %0d slot %0d first %0d", $time, index,
                    done[index].session, done[index].port, done[index].slot, done[index].first);
+      for (int port = 0; port < 5; port++)
+        if (txe_valid[port] && txe_ready[port])
+          $display("T %0d EVENT port %0d kind %0d slot %0d session %0d", $time, port + 1, txe[port].kind,
+                   txe[port].slot, txe[port].session);
       if (request_event_valid)
-        $display("T %0d REQUEST port %0d session %0d id %0d", $time / 1000, request_event.port, request_event.session,
+        $display("T %0d REQUEST port %0d session %0d id %0d", $time, request_event.port, request_event.session,
                  request_event.request_id);
     end
+
+  // kept first frames
+
+  task automatic expect_bucket(input int session, input string name);
+    longint expected;
+    longint stored;
+    logic [53:0] word;
+    expected = model_level[session] + model_rate[session] * (longint'(now_us) - model_last[session]);
+    if (expected > model_depth[session] * 256)
+      expected = model_depth[session] * 256;
+    word   = dut.u_pacer.u_bucket_ram.memory[session];
+    stored = longint'($signed(word[53:24])) + model_rate[session] * (longint'(now_us) - longint'(word[23:0]));
+    if (stored > model_depth[session] * 256)
+      stored = model_depth[session] * 256;
+    if (stored != expected)
+      fail($sformatf("%s: bucket of session %0d at %0d, expected %0d", name, session, stored, expected));
+  endtask
+
+  task automatic wait_first_job(input int session, input int request_id);
+    while (first_job_at(session, request_id) < 0)
+      @(negedge clk);
+  endtask
+
+  // the replaced request's first frame starts once with its first datagram, and the new one follows its start
+  task automatic expect_kept(input string name, input int session, input int old_request, input longint old_seq,
+                             input int new_request);
+    if (starts_of(session, old_request) != 1 || start_seq(session, old_request) != old_seq)
+      fail($sformatf("%s: the kept frame of session %0d started %0d times, from seq %0d", name, session,
+                     starts_of(session, old_request), start_seq(session, old_request)));
+    if (first_job_at(session, new_request) <= start_at(session, old_request))
+      fail($sformatf("%s: new first frame of session %0d dispatched in cycle %0d, the kept frame started in %0d",
+                     name, session, first_job_at(session, new_request), start_at(session, old_request)));
+    if (start_at(session, new_request) < 0 || !covered(session))
+      fail($sformatf("%s: the new range of session %0d was not served", name, session));
+    $display("keptfirst %s: kept frame started in cycle %0d, new first frame dispatched %0d cycles later", name,
+             start_at(session, old_request), first_job_at(session, new_request) - start_at(session, old_request));
+  endtask
+
+  task automatic case_kept_first();
+    longint stale_before;
+    longint waits_before;
+    longint discard_cycle;
+    longint checked_cycles;
+    int     result;
+    int     entry_old;
+    int     entry_young;
+    int     reader_old;
+    int     reader_young;
+    int     old_priority_lost;
+    int     young_priority_held;
+    int     both_built;
+
+    // replaced while built
+    provision_ok(600, 1, 1472, 800, 20000);
+    stale_before = longint'(counters[10]);
+    build_cycles = 600;
+    start_range(1, 600, 1, 1000, 100);
+    wait_first_job(600, 1);
+    run_us(2);
+    start_range(1, 600, 2, 5000, 3);
+    build_cycles = 60;
+    while (start_at(600, 1) < 0 && first_job_at(600, 2) < 0 && now_us < 24'(accept_us[600] + 40))
+      @(negedge clk);
+    if (first_job_at(600, 2) >= 0 && start_at(600, 1) < 0)
+      fail("replaced: the new first frame was dispatched while the kept frame was built");
+    run_us(80);
+    expect_kept("replaced", 600, 1, 1000, 2);
+    expect_bucket(600, "replaced");
+
+    // provisioned while built, once enabled and once disabling
+    provision_ok(601, 2, 1472, 800, 20000);
+    provision_ok(602, 3, 1472, 800, 20000);
+    build_cycles = 600;
+    start_range(2, 601, 1, 1000, 100);
+    start_range(3, 602, 1, 2000, 100);
+    wait_first_job(601, 1);
+    wait_first_job(602, 1);
+    build_cycles = 60;
+    run_us(2);
+    current_request[601] = -1;
+    current_request[602] = -1;
+    provision_ok(601, 2, 1472, 800, 20000);
+    provision(602, 3, 1'b0, 1472, 800, 20000, result);
+    if (result != 0)
+      fail($sformatf("disabling session 602 returned %0d", result));
+    run_us(1);
+    provision_ok(602, 3, 1472, 800, 20000);
+    start_range(2, 601, 2, 5000, 3);
+    start_range(3, 602, 2, 6000, 3);
+    run_us(100);
+    expect_kept("provisioned", 601, 1, 1000, 2);
+    expect_kept("disabled", 602, 1, 2000, 2);
+    expect_bucket(601, "provisioned");
+    expect_bucket(602, "disabled");
+    if (longint'(counters[10]) != stale_before)
+      fail($sformatf("%0d stale results from kept frames that fit their buckets", longint'(counters[10]) - stale_before));
+
+    // a kept frame that its bucket does not hold is discarded uncharged, and the new range goes ahead
+    provision_ok(603, 4, 1472, 4000, 1600);
+    start_range(4, 603, 1, 1000, 1);
+    while (started_frames[603] == 0)
+      @(negedge clk);
+    run_us(2);
+    build_cycles = 600;
+    start_range(4, 603, 2, 2000, 1);
+    wait_first_job(603, 2);
+    run_us(2);
+    stale_before = longint'(counters[10]);
+    waits_before = longint'(counters[4]);
+    start_range(4, 603, 3, 3000, 2);
+    build_cycles = 60;
+    while (longint'(counters[10]) == stale_before && now_us < 24'(accept_us[603] + 40))
+      @(negedge clk);
+    discard_cycle = cycle;
+    run_us(300);
+    if (longint'(counters[10]) != stale_before + 1)
+      fail($sformatf("bucket: %0d stale results, expected the kept frame's", longint'(counters[10]) - stale_before));
+    if (starts_of(603, 2) != 0)
+      fail("bucket: the kept frame that its bucket did not hold started");
+    if (first_job_at(603, 3) < discard_cycle || first_job_at(603, 3) - discard_cycle > 40)
+      fail($sformatf("bucket: new first frame dispatched in cycle %0d, the kept frame was discarded in %0d",
+                     first_job_at(603, 3), discard_cycle));
+    if (start_at(603, 3) < 0 || !covered(603))
+      fail("bucket: the new range of session 603 was not served");
+    if (longint'(counters[4]) == waits_before)
+      fail("bucket: the new first frame was not discarded for its bucket, so its wait was not exercised");
+    expect_bucket(603, "bucket");
+
+    // a kept frame keeps its place and its priority ahead of the port's next first frame
+    provision_ok(606, 2, 1472, 65535, 20000);
+    provision_ok(607, 2, 1472, 65535, 20000);
+    build_cycles = 300;
+    extra_build[606] = 400;
+    start_range(2, 606, 1, 1000, 100);
+    start_range(2, 607, 1, 2000, 1);
+    wait_first_job(606, 1);
+    wait_first_job(607, 1);
+    run_us(1);
+    start_range(2, 606, 2, 5000, 2);
+    while (request_count[1] != 0)
+      @(negedge clk);
+    repeat (5) @(negedge clk);
+    entry_old    = -1;
+    entry_young  = -1;
+    reader_old   = -1;
+    reader_young = -1;
+    for (int index = 0; index < job_log_cycle.size(); index++)
+      if (job_log_first[index] != 0 && job_log_session[index] == 606 && job_log_request[index] == 1)
+        entry_old = (job_log_port[index] - 1) * SLOTS + job_log_slot[index];
+      else if (job_log_first[index] != 0 && job_log_session[index] == 607 && job_log_request[index] == 1)
+        entry_young = (job_log_port[index] - 1) * SLOTS + job_log_slot[index];
+    for (int index = 0; index < 8; index++) begin
+      job_t building;
+      building = reader_job[index];
+      if (reader_busy[index] && building.session == 10'd606 && building.request_id == 32'd1)
+        reader_old = index;
+      else if (reader_busy[index] && building.session == 10'd607)
+        reader_young = index;
+    end
+    old_priority_lost   = 0;
+    young_priority_held = 0;
+    both_built          = 0;
+    checked_cycles      = 0;
+    if (reader_old < 0 || entry_old < 0 || entry_young < 0)
+      fail("order: the kept frame was not in its reader at the replacement");
+    else
+      while (reader_busy[reader_old] && reader_count[reader_old] > 2) begin
+        checked_cycles++;
+        if (build_stale[entry_old])
+          old_priority_lost++;
+        if (reader_young >= 0 && reader_busy[reader_young] && reader_count[reader_young] > 2) begin
+          both_built++;
+          if (!build_stale[entry_young])
+            young_priority_held++;
+        end
+        @(negedge clk);
+      end
+    extra_build[606] = 0;
+    build_cycles     = 60;
+    run_us(80);
+    $display("keptfirst order: %0d cycles of the kept build checked, %0d with the younger frame built beside it",
+             checked_cycles, both_built);
+    if (old_priority_lost != 0)
+      fail($sformatf("order: the kept frame lost the first-frame priority in %0d cycles", old_priority_lost));
+    if (young_priority_held != 0)
+      fail($sformatf("order: the younger first frame had the priority in %0d cycles while the kept one was built",
+                     young_priority_held));
+    if (both_built == 0)
+      fail("order: the younger first frame was not built beside the kept one");
+    if (!(first_job_at(606, 1) < first_job_at(607, 1) && first_handoff_cycle[606] < first_handoff_cycle[607] &&
+          start_at(606, 1) < start_at(607, 1) && start_at(607, 1) < start_at(606, 2)))
+      fail("order: the port's first frames did not start in the order of their dispatch");
+    if (first_start_us[607] < 0 || !covered(607))
+      fail("order: range of session 607 not served");
+    expect_kept("order", 606, 1, 1000, 2);
+
+    // a kept frame that waits for its hand-off is kept as well
+    provision_ok(608, 3, 1472, 800, 20000);
+    stale_before = longint'(counters[10]);
+    @(negedge clk);
+    txd_block[2] = 1'b1;
+    start_range(3, 608, 1, 1000, 100);
+    wait_first_job(608, 1);
+    run_us(4);
+    if (first_handoff_cycle[608] >= 0)
+      fail("ready: the first frame was handed while hand-offs were held");
+    start_range(3, 608, 2, 5000, 3);
+    while (request_count[2] != 0)
+      @(negedge clk);
+    run_us(1);
+    @(negedge clk);
+    txd_block[2] = 1'b0;
+    run_us(80);
+    expect_kept("ready", 608, 1, 1000, 2);
+    expect_bucket(608, "ready");
+    if (longint'(counters[10]) != stale_before)
+      fail($sformatf("ready: %0d stale results", longint'(counters[10]) - stale_before));
+
+    // a TX reset makes a kept frame stale, and the new range is still served
+    provision_ok(604, 5, 1472, 65535, 20000);
+    stale_before = longint'(counters[10]);
+    build_cycles = 600;
+    start_range(5, 604, 1, 1000, 100);
+    wait_first_job(604, 1);
+    run_us(2);
+    start_range(5, 604, 2, 5000, 3);
+    build_cycles = 60;
+    run_us(2);
+    @(negedge clk);
+    tx_up        = 1'b0;
+    bucket_exact = 1'b0;
+    run_us(5);
+    @(negedge clk);
+    tx_up = 1'b1;
+    for (int step = 0; step < 200 && !covered(604); step++)
+      run_us(1);
+    if (starts_of(604, 1) != 0)
+      fail("txreset: the kept frame made stale by the TX reset started");
+    if (longint'(counters[10]) != stale_before + 1)
+      fail($sformatf("txreset: %0d stale results, expected the kept frame's", longint'(counters[10]) - stale_before));
+    if (start_at(604, 2) < 0 || !covered(604))
+      fail("txreset: the new range of session 604 was not served after the TX reset");
+  endtask
+
+  // A port drop discards a kept frame in its reader, whichever cycle parity the port's fall meets.
+  // The frame is in the port's first slot entry and is finished before the sweep over sessions reaches its session.
+  task automatic case_kept_drop();
+    longint stale_before;
+    for (int phase = 0; phase < 2; phase++) begin
+      int session;
+      session = 1000 + phase;
+      provision_ok(session, 1, 1472, 65535, 20000);
+      stale_before = longint'(counters[10]);
+      build_cycles = 600;
+      start_range(1, session, 1, 1000, 100);
+      wait_first_job(session, 1);
+      run_us(2);
+      start_range(1, session, 2, 5000, 3);
+      build_cycles = 60;
+      run_us(1);
+      // the fall on an even cycle in one pass and on an odd one in the other
+      @(negedge clk);
+      while (cycle % 2 != phase)
+        @(negedge clk);
+      port_up[0] = 1'b0;
+      current_request[session] = -1;
+      run_us(5);
+      @(negedge clk);
+      port_up[0] = 1'b1;
+      run_us(40);
+      start_range(1, session, 3, 7000, 2);
+      run_us(100);
+      if (starts_of(session, 1) != 0 || starts_of(session, 2) != 0)
+        fail($sformatf("phase %0d: %0d frames of the dropped requests of session %0d started", phase,
+                       starts_of(session, 1) + starts_of(session, 2), session));
+      if (longint'(counters[10]) != stale_before + 1)
+        fail($sformatf("phase %0d: %0d stale results, expected the kept frame's", phase,
+                       longint'(counters[10]) - stale_before));
+      if (start_at(session, 3) < 0 || !covered(session))
+        fail($sformatf("phase %0d: the range of session %0d requested after the drop was not served", phase, session));
+    end
+  endtask
+
+  // A port's next first frame waits for its first-frame dispatch to retire in S7, seven cycles after the
+  // dispatch entered S0. The other ports' first frames and every port's continuations are chosen meanwhile.
+  // Both kinds of job reach the bench at the same distance from S0, so a job taken before a first-frame
+  // dispatch retired arrives at most seven cycles after that dispatch's job.
+  localparam int FIRST_FLIGHT = 7;
+
+  // continuation jobs of a port (0 for any port) within the flight of a first-frame job
+  function automatic int conts_in_flight(input longint first_cycle, input int port);
+    int count;
+    count = 0;
+    for (int index = 0; index < job_log_cycle.size(); index++)
+      if (job_log_first[index] == 0 && (port == 0 || job_log_port[index] == port) &&
+          job_log_cycle[index] > first_cycle && job_log_cycle[index] <= first_cycle + FIRST_FLIGHT)
+        count++;
+    return count;
+  endfunction
+
+  // dispatches that take in S6 the reader whose result S6 took in the cycle before, no other reader being free
+  bit release_prev;
+  int release_dispatches;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (release_prev && dut.stage_valid[6] && dut.stage_kind[6] == session_pkg::OP_DISPATCH && dut.dispatch_commit)
+        release_dispatches++;
+      release_prev = dut.stage_valid[6] && dut.stage_kind[6] == session_pkg::OP_READER && job_ready == '0 &&
+                     job_valid == '0;
+    end
+
+  // first frames of requests that arrive on all five ports at once are dispatched while each other's
+  // dispatches are in the pipeline, and continuations go between them
+  task automatic case_first_cont();
+    int     trials;
+    int     closest;
+    int     widest;
+    longint from_cycle;
+    longint first_cycle;
+    longint last_cycle;
+    int     between;
+    int     beside_any;
+    int     beside_own;
+    int     port_conts [5];
+    int     sets;
+    order_reset();
+    trials = 8;
+    cfg.max_feed_payload = 11'd100;
+    record_bytes = 100;
+    build_cycles = 40;
+    for (int session = 800; session < 820; session++)
+      provision_ok(session, session % 5 + 1, 150, 65535, 20000);
+    for (int session = 900; session < 900 + 10 * trials; session++)
+      provision_ok(session, session % 5 + 1, 150, 65535, 20000);
+    for (int session = 800; session < 820; session++)
+      start_range(session % 5 + 1, session, 1, 100000 * session, 60000);
+    run_us(50);
+    widest     = 0;
+    beside_any = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      repeat (trial * 3) @(negedge clk);
+      from_cycle = cycle;
+      // one request on every port in the same cycle, and in odd trials a second set in the next cycle
+      sets = 1 + trial % 2;
+      for (int set = 0; set < sets; set++)
+        fork
+          start_range(1, 900 + 10 * trial + 5 * set + 0, 1, 1000 + set, 1);
+          start_range(2, 900 + 10 * trial + 5 * set + 1, 1, 1000 + set, 1);
+          start_range(3, 900 + 10 * trial + 5 * set + 2, 1, 1000 + set, 1);
+          start_range(4, 900 + 10 * trial + 5 * set + 3, 1, 1000 + set, 1);
+          start_range(5, 900 + 10 * trial + 5 * set + 4, 1, 1000 + set, 1);
+        join
+      run_us(20);
+      first_cycle = -1;
+      last_cycle  = -1;
+      closest     = -1;
+      for (int session = 900 + 10 * trial; session < 900 + 10 * trial + 5 * sets; session++) begin
+        if (first_job_cycle[session] < 0 || !covered(session)) begin
+          fail($sformatf("trial %0d: range of session %0d not served", trial, session));
+          continue;
+        end
+        if (first_cycle < 0 || first_job_cycle[session] < first_cycle)
+          first_cycle = first_job_cycle[session];
+        if (first_job_cycle[session] > last_cycle)
+          last_cycle = first_job_cycle[session];
+        beside_any += conts_in_flight(first_job_cycle[session], 0);
+        for (int other = 900 + 10 * trial; other < 900 + 10 * trial + 5 * sets; other++)
+          if (other % 5 != session % 5 && first_job_cycle[other] >= first_job_cycle[session] &&
+              other != session && (closest < 0 || first_job_cycle[other] - first_job_cycle[session] < closest))
+            closest = int'(first_job_cycle[other] - first_job_cycle[session]);
+        if (sets == 2 && session < 905 + 10 * trial && first_job_cycle[session + 5] >= 0 &&
+            first_job_cycle[session + 5] <= first_job_cycle[session])
+          fail($sformatf("trial %0d: first frame of session %0d dispatched ahead of session %0d of its port", trial,
+                         session + 5, session));
+      end
+      between = 0;
+      for (int port = 0; port < 5; port++)
+        port_conts[port] = 0;
+      for (int index = 0; index < job_log_cycle.size(); index++)
+        if (job_log_first[index] == 0 && job_log_cycle[index] >= from_cycle) begin
+          port_conts[job_log_port[index] - 1]++;
+          if (job_log_cycle[index] > first_cycle && job_log_cycle[index] < last_cycle)
+            between++;
+        end
+      for (int port = 0; port < 5; port++)
+        if (port_conts[port] == 0)
+          fail($sformatf("trial %0d: no continuation on port %0d, so the port was not busy", trial, port + 1));
+      $display("firstcont: trial %0d, %0d first frames dispatched over %0d cycles, closest two of different ports %0d cycles apart, %0d continuations between",
+               trial, 5 * sets, last_cycle - first_cycle, closest, between);
+      if (closest < 0 || closest > FIRST_FLIGHT)
+        fail($sformatf("trial %0d: no first frame of a port dispatched within %0d cycles of another port's", trial,
+                       FIRST_FLIGHT));
+      if (closest > widest)
+        widest = closest;
+    end
+    $display("firstcont: first frames of different ports at most %0d cycles apart in each trial, %0d continuation jobs within a first frame's flight, %0d first frames checked",
+             widest, beside_any, order_checked);
+    if (beside_any == 0)
+      fail("no continuation dispatched while a first-frame dispatch was in the pipeline");
+    $display("firstcont: %0d dispatches took the reader released in the cycle before", release_dispatches);
+    if (release_dispatches == 0)
+      fail("no dispatch took a reader whose result was taken in the cycle before while no other reader was free");
+
+    // One port alone, with one continuation session, so that the port's room holds a continuation beside a
+    // first-frame dispatch in the pipeline: its own continuations are chosen while that dispatch is in flight.
+    for (int session = 800; session < 820; session++)
+      provision_ok(session, session % 5 + 1, 150, 65535, 20000);
+    provision_ok(830, 3, 150, 65535, 20000);
+    for (int session = 840; session < 880; session++)
+      provision_ok(session, 3, 150, 65535, 20000);
+    run_us(20);
+    start_range(3, 830, 1, 100000 * 830, 60000);
+    run_us(20);
+    beside_own = 0;
+    for (int trial = 0; trial < 40; trial++) begin
+      repeat ((trial * 7) % 80) @(negedge clk);
+      start_range(3, 840 + trial, 1, 1000, 1);
+      run_us(10);
+      if (first_job_cycle[840 + trial] < 0 || !covered(840 + trial))
+        fail($sformatf("own port: range of session %0d not served", 840 + trial));
+      else
+        beside_own += conts_in_flight(first_job_cycle[840 + trial], 3);
+    end
+    $display("firstcont: %0d continuation jobs of port 3 within the flight of its own 40 first frames", beside_own);
+    if (beside_own == 0)
+      fail("own port: no continuation of the port dispatched while its first-frame dispatch was in the pipeline");
+  endtask
+
+  // Replacing requests of one waiting session keep list operations of its port in flight while the list holds
+  // that session alone. A continuation then needs a free slot for one first frame, not two, so the port's
+  // continuations keep their pace.
+  task automatic case_list_count();
+    int     calm;
+    int     storm;
+    longint from_cycle;
+    longint storm_cycles;
+    int     request_id;
+    cfg.max_feed_payload = 11'd100;
+    record_bytes = 100;
+    build_cycles = 40;
+    provision_ok(850, 2, 150, 65535, 20000);
+    for (int session = 851; session < 854; session++)
+      provision_ok(session, 2, 1472, 65535, 20000);
+    start_range(2, 850, 1, 100000, 60000);
+    run_us(20);
+
+    // both first-frame turns held by long builds, and a third first frame waiting
+    extra_build[851] = 4000;
+    extra_build[852] = 4000;
+    start_range(2, 851, 1, 1000, 1);
+    start_range(2, 852, 1, 2000, 1);
+    wait_first_job(851, 1);
+    wait_first_job(852, 1);
+    start_range(2, 853, 1, 3000, 1);
+    while (request_count[1] != 0)
+      @(negedge clk);
+    run_us(2);
+
+    from_cycle = cycle;
+    run_us(20);
+    calm = 0;
+    for (int index = 0; index < job_log_cycle.size(); index++)
+      if (job_log_session[index] == 850 && job_log_cycle[index] >= from_cycle)
+        calm++;
+
+    request_id = 2;
+    from_cycle = cycle;
+    while (cycle - from_cycle < 1000) begin
+      while (request_count[1] < 8) begin
+        start_range(2, 853, request_id, 3000 + request_id, 1);
+        request_id++;
+      end
+      @(negedge clk);
+    end
+    storm_cycles = cycle - from_cycle;
+    storm = 0;
+    for (int index = 0; index < job_log_cycle.size(); index++)
+      if (job_log_session[index] == 850 && job_log_cycle[index] >= from_cycle)
+        storm++;
+    $display("listcount: %0d continuations in 1000 cycles with the list quiet, %0d in %0d cycles of %0d replacing requests",
+             calm, storm, storm_cycles, request_id - 2);
+    if (first_job_cycle[853] >= 0)
+      fail("the waiting first frame was dispatched while both turns were held");
+    if (storm * 1000 < calm * storm_cycles / 2)
+      fail($sformatf("continuations fell from %0d to %0d per 1000 cycles while list operations were in flight", calm,
+                     storm * 1000 / storm_cycles));
+
+    extra_build[851] = 0;
+    extra_build[852] = 0;
+    while (request_count[1] != 0)
+      @(negedge clk);
+    run_us(150);
+    for (int session = 851; session < 854; session++)
+      if (first_start_us[session] < 0 || !covered(session))
+        fail($sformatf("range of session %0d not served", session));
+  endtask

@@ -312,6 +312,19 @@ module session_engine_tb;
   int        starts_taken;
   longint    accept_us       [MAX_SESSIONS];
 
+  // every job and every start, for cases that follow one request's frames
+  longint    job_log_cycle   [$];
+  int        job_log_session [$];
+  int        job_log_request [$];
+  int        job_log_first   [$];
+  int        job_log_port    [$];
+  int        job_log_slot    [$];
+  longint    start_log_cycle   [$];
+  int        start_log_session [$];
+  int        start_log_request [$];
+  longint    start_log_seq     [$];
+  int        start_log_first   [$];
+
   // a descriptor goes out in beats, lowest bits first
   always_comb
     for (int port = 0; port < 5; port++) begin
@@ -462,6 +475,12 @@ module session_engine_tb;
             cont_job_cycle.push_back(at_cycle);
             cont_job_port.push_back(port + 1);
           end
+          job_log_cycle.push_back(at_cycle);
+          job_log_session.push_back(int'(taken.session));
+          job_log_request.push_back(int'(taken.request_id));
+          job_log_first.push_back(int'(taken.first));
+          job_log_port.push_back(port + 1);
+          job_log_slot.push_back(slot);
           if (taken.first && first_job_cycle[taken.session] < 0) begin
             first_job_cycle[taken.session] = at_cycle;
             first_job_rank[taken.session]  = jobs_taken;
@@ -629,6 +648,11 @@ module session_engine_tb;
                 fail($sformatf("session %0d starts at %0d us before its earliest %0d us",
                                session, at_now, port_slot_earliest[port][pick]));
               replay_start(session, longint'(at_now), wire_len);
+              start_log_cycle.push_back(at_cycle);
+              start_log_session.push_back(session);
+              start_log_request.push_back(slot_request[port][pick]);
+              start_log_seq.push_back(slot_seq[port][pick]);
+              start_log_first.push_back(int'(port_slot_first[port][pick]));
               started_bytes[session]  += wire_len;
               started_frames[session] += 1;
               port_wire_bytes[port]   += wire_len;
@@ -737,6 +761,37 @@ module session_engine_tb;
       if (!delivered[session][offset])
         return 1'b0;
     return 1'b1;
+  endfunction
+
+  // a request's first job and its starts, from the logs (-1 where none)
+  function automatic longint first_job_at(input int session, input int request_id);
+    for (int index = 0; index < job_log_cycle.size(); index++)
+      if (job_log_session[index] == session && job_log_request[index] == request_id && job_log_first[index] != 0)
+        return job_log_cycle[index];
+    return -1;
+  endfunction
+
+  function automatic int starts_of(input int session, input int request_id);
+    int count;
+    count = 0;
+    for (int index = 0; index < start_log_cycle.size(); index++)
+      if (start_log_session[index] == session && start_log_request[index] == request_id)
+        count++;
+    return count;
+  endfunction
+
+  function automatic longint start_at(input int session, input int request_id);
+    for (int index = 0; index < start_log_cycle.size(); index++)
+      if (start_log_session[index] == session && start_log_request[index] == request_id)
+        return start_log_cycle[index];
+    return -1;
+  endfunction
+
+  function automatic longint start_seq(input int session, input int request_id);
+    for (int index = 0; index < start_log_cycle.size(); index++)
+      if (start_log_session[index] == session && start_log_request[index] == request_id)
+        return start_log_seq[index];
+    return -1;
   endfunction
 
   // scenarios
@@ -855,6 +910,10 @@ module session_engine_tb;
     else if (test_name == "firstslot")  case_first_slot();
     else if (test_name == "twoturns")   case_two_turns();
     else if (test_name == "turnstress") case_turn_stress();
+    else if (test_name == "keptfirst")  case_kept_first();
+    else if (test_name == "keptdrop")   case_kept_drop();
+    else if (test_name == "listcount")  case_list_count();
+    else if (test_name == "firstcont")  case_first_cont();
     else                                fail($sformatf("unknown test %s", test_name));
 
     if (expected_events.size() != 0)
