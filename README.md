@@ -84,7 +84,7 @@ the 3.9 Gb/s check (known issue 3).
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at c5b0b22 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at c5b0b22 |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (28 cases pass in Verilator and Icarus with the RTL of 30f6229, and all 44 planted faults then in the table are caught, 43 of them at 30f6229 and `stale_turn_kept` once the case `staleturn` looked at the third first frame, which with two turns is the one that waits for a stale frame's turn; the random case `turnstress`, which checks the two turns, the order of first-frame hand-offs and the order after TX resets against a model kept from the jobs, passes with the 28 in Verilator and alone in Icarus with the RTL of c5b0b22, and catches the fault `relist_dropped`, the 45th; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (at 0c9c7f7 32 of 33 cases pass in Verilator and Icarus and all 51 planted faults are caught; `keptdrop` fails in both, a listed miss (known issue 34); before, 28 cases passed in Verilator and Icarus with the RTL of 30f6229, and all 44 planted faults then in the table are caught, 43 of them at 30f6229 and `stale_turn_kept` once the case `staleturn` looked at the third first frame, which with two turns is the one that waits for a stale frame's turn; the random case `turnstress`, which checks the two turns, the order of first-frame hand-offs and the order after TX resets against a model kept from the jobs, passes with the 28 in Verilator and alone in Icarus with the RTL of c5b0b22, and catches the fault `relist_dropped`, the 45th; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at c5b0b22); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 64,800 TRELLIS_COMB (77%), 40,535 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 30f6229, and 64,720 and 40,547 at c5b0b22 (`make pack` in CI), against 64,167 and 40,475 at 7a83917 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
@@ -333,8 +333,8 @@ the 3.9 Gb/s check (known issue 3).
     and two continuations hold three of a port's four TX slots and A (full-size) and B (short) take the two turns
     and the last slot, C gets its turn at A's hand-off but its slot only when A's frame has left the wire, so C's
     build no longer overlaps A's wire time and counts. `first_slot_third_phase` (in CI) meets this at many
-    phases and passes with longest counted waits of 8.540 us (ASIC form) and 9.152 us (FPGA form) at eb2c258,
-    1.460 and 0.848 us inside the rule; the arithmetic of the 10 us rule's section does not cover it. After
+    phases and passes with longest counted waits of 8.516 us (ASIC form) and 9.152 us (FPGA form) at 0c9c7f7,
+    1.484 and 0.848 us inside the rule (8.540 and 9.152 us at eb2c258); the arithmetic of the 10 us rule's section does not cover it. After
     a TX reset, the session of a first frame that was being built is back at its list's head but is dispatched
     only when that frame's stale result has been taken, so the port's first frames wait up to one build. The rule
     is waived after a TX reset only until the session's rate has refilled two frames (about 2 us for a 200-byte
@@ -343,3 +343,12 @@ the 3.9 Gb/s check (known issue 3).
     its settle and reset tolerances after it, plus the two-frame refill (`ref/model.cpp`, `ref/checker.cpp`),
     which is wider than the specification's. These were found by reading, except the slot wait, which the
     scenario shows.
+34. **Port drop sweep and slot entry 0 (design fault, not mended).** When a client port drops its sessions, the
+    sweep over the slot entries moves its index on in the first cycle of the sweep if that cycle has `slow_phase`
+    high, before the registered candidate of entry 0 (port 1, slot 0) has been offered, so that entry is never
+    discarded by the entry sweep. A frame there that is in a reader or waits for its hand-off is then discarded
+    only when the sweep over the sessions reaches its session, up to about 20 us later, and by then it can have
+    been handed, started and charged after the drop. The session bench's case `keptdrop` shows it at one of the
+    two cycle parities, in Verilator and Icarus; no top-level scenario was run for it. The fault dates from the
+    entry sweep (2b60b6f) and is not mended at 0c9c7f7, whose place and route was already running when it was
+    found.
