@@ -79,7 +79,7 @@ the 3.9 Gb/s check (known issue 3).
 |---|---|
 | Top-level scenarios, ASIC form (Verilator, reference checker) | the 43 CI scenarios pass at 0c9c7f7 (`make sim` on a copy of the tree, run record Dispatch scenarios): smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and the fifteen dispatch scenarios; before, all 40 then in CI passed at 488a1f7 and c11eb4f (`.ci/run`), and the first 22 at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
 | Top-level scenarios, FPGA form with the SRAM and PLL models | the 28 CI scenarios pass at 0c9c7f7 (`make sim` on a copy of the tree): smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and fourteen of the fifteen dispatch scenarios; `egress_small_requests_together` misses its throughput check on this form (3.894 Gb/s, known issue 3) and runs outside CI; before, all 26 then in CI passed at 488a1f7 and c11eb4f, and the first seven at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Scenarios outside CI | at 30f6229 (`runs/sim-sets.md`, section 30f6229): `sim-reset` passes on both forms, and again at c5b0b22; `sim-lead` passes with longest counted waits of 5.557, 5.708 and 5.612 us on the ASIC form and 6.017, 6.016 and 5.936 us on the FPGA form (`latency_count_end`, `latency_logger_phase`, `latency_logger_idle`), as at ee66fef. `sim-closure` passes on the ASIC form; on the FPGA form `replace_round_trip` and `cap_slot_refill` pass, and `hold_phase` and `hold_phase_full` fail only their phase sweep, 47 of 49 and 137 of 145 steps as at ee66fef (known issue 28). `sim-burst` passes on both forms: `first_burst` 1.933 and 2.097 us counted (at ee66fef 9.769 us, and 13 of 120 requests over 10 us on the FPGA form), `first_burst_ports` 1.988 and 2.152 us, `first_burst_refill` 1.692 and 1.696 us, and `early_end`. `sim-host` passes on both forms, `trace_wrap` included (3.001 us counted on the FPGA form) |
+| Scenarios outside CI | at 0c9c7f7 (`make sim-reset sim-lead sim-closure sim-burst sim-host` on a clean clone, run record Dispatch scenarios): every scenario passes on both forms except the phase sweep of `hold_phase` and `hold_phase_full` on the FPGA form, 47 of 49 and 137 of 145 steps, as at ee66fef and 30f6229 (known issue 28); longest counted waits `latency_count_end`, `latency_logger_phase` and `latency_logger_idle` 5.557, 5.708 and 5.612 us (ASIC form) and 6.017, 6.016 and 5.936 us (FPGA form), as at 30f6229; `first_burst` 1.933 and 2.097 us, `first_burst_ports` 1.956 and 2.120 us, `first_burst_refill` 1.572 and 1.576 us, `trace_wrap` 2.637 and 3.001 us, the five domain resets 4.516 to 5.762 us |
 | Dispatch scenarios (`sim-dispatch`; in CI on both forms except `egress_small_requests_together` on the FPGA form) | at 0c9c7f7 (run record Dispatch scenarios, section Replaced first frames kept), ASIC and FPGA form: `first_order_discard_late` (24 trials of A, C and D replaced just before their hand-offs, B short) and `first_order_discard_late_two` (D not replaced) 5.596 and 5.920 us counted (at 0b572c9 11.332 and 11.656 us, and 11.860 and 12.184 us, misses), `first_order_discard` 5.596 and 5.920 us, `first_order_replace_chain` 4.913 and 5.237 us, `first_slot_third_phase` 8.516 and 9.152 us, `latency_full_pair` 5.596 and 5.920 us, `latency_full_ports` 5.653 and 5.961 us, `latency_hold_expiry` 3.640 and 3.860 us, the four order scenarios, `egress_small` 3.999 Gb/s on both forms, `egress_small_requests` (short requests 1 us apart from port to port) 3.940 and 3.965 Gb/s, and `egress_small_requests_together` (five short requests at the same instant every 5 us) 3.953 Gb/s in the chip form and 3.894 Gb/s on the FPGA form, a miss of its 3.9 Gb/s check (at 0b572c9 3.899 and 3.809 Gb/s); `first_burst`, `first_burst_ports` and `first_burst_refill` pass on both forms and `latency_full_load` on the ASIC form (3.970 Gb/s) |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at c5b0b22 |

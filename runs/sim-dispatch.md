@@ -250,3 +250,8 @@ miss stays in README known issue 3.
 FPGA form and `reset_tx` in the chip form, which passes with the checker of af8aced. `first_burst`,
 `first_burst_ports` and `first_burst_refill` pass on both forms (1.933 to 2.120 us counted) and `latency_full_load`
 on the ASIC form (3.970 Gb/s).
+
+On a clean clone of 0c9c7f7, `make sim-reset sim-lead sim-closure sim-burst sim-host` passes every scenario on both
+forms except the phase sweep of `hold_phase` and `hold_phase_full` on the FPGA form (47 of 49 and 137 of 145
+steps, the figures of ee66fef and 30f6229). `long_full` (ASIC form) passes at 3.917 Gb/s with 3.324 us counted and
+`long_wrap` (ASIC form) with 5.224 us.
