@@ -146,3 +146,16 @@ receive reset path after this run.
 The FPGA form of cf17b8d had not finished, and the netlist was not run with this scenario. Only seed 1 of the
 testbench's random initial state was used. The hold windows of the ceiling figure run from 160 ns before a
 request's last byte to the next first frame on its port or 10 us, which approximates the port's own table.
+
+## 0c9c7f7
+
+`long_full` ran on both forms and `long_wrap` on the ASIC form on a clean clone of 0c9c7f7 (kept first frames,
+first-frame dispatches of several ports, the exact free-slot count), beside place and route on four seeds:
+
+| run | throughput | cap window | longest counted wait | checks |
+|---|---|---|---|---|
+| `long_full`, ASIC | 3.917 Gb/s | 51,503 of 51,538 bytes | 3.324 us | 15 of 15 |
+| `long_full`, FPGA | 3.919 Gb/s | 51,489 of 51,538 bytes | 3.870 us | 15 of 15 |
+| `long_wrap`, ASIC | | | 5.224 us | 14 of 14 |
+
+At 30f6229 the same runs gave 3.921 and 3.919 Gb/s. `long_pacing` and the FPGA form of `long_wrap` were not run.
