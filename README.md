@@ -70,10 +70,12 @@ come from `.ci/run` on a clean clone with an empty HOME. The RTL is that of 0c9c
 that is replaced or provisioned before its hand-off and sends it, dispatches first frames of different ports
 together and counts a port's waiting first frames exactly for the continuations' free slots (run record Dispatch
 scenarios, section Replaced first frames kept); later commits change tests, documents and run records only. Place
-and route of that RTL is reported in the row below (run record Place and route 24). Figures of older rows that
-name an earlier commit were not taken again at 0c9c7f7 unless the row says so. One target is open: egress with
-one-record datagrams falls to 3.894 Gb/s on the FPGA form when short requests reach all five ports at once, against
-the 3.9 Gb/s check (known issue 3).
+and route of that RTL meets every clock and hold on the committed seed 3, with the clock route and crossing checks,
+and the bitstream packs, but seeds 1, 2 and 4 had not finished routing, so sign-off on a second seed is open
+(run record Place and route 24, known issue 2). Figures of older rows that name an earlier commit were not taken
+again at 0c9c7f7 unless the row says so. One target is open: egress with one-record datagrams falls to 3.894 Gb/s on
+the FPGA form when short requests reach all five ports at once, against the 3.9 Gb/s check (known issue 3). The
+session bench's case `keptdrop` fails on a fault of the port drop sweep that is not mended (known issue 34).
 
 | item | state |
 |---|---|
@@ -87,43 +89,44 @@ the 3.9 Gb/s check (known issue 3).
 | Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (at 0c9c7f7 32 of 33 cases pass in Verilator and Icarus and all 51 planted faults are caught; `keptdrop` fails in both, a listed miss (known issue 34); before, 28 cases passed in Verilator and Icarus with the RTL of 30f6229, and all 44 planted faults then in the table are caught, 43 of them at 30f6229 and `stale_turn_kept` once the case `staleturn` looked at the third first frame, which with two turns is the one that waits for a stale frame's turn; the random case `turnstress`, which checks the two turns, the order of first-frame hand-offs and the order after TX resets against a model kept from the jobs, passes with the 28 in Verilator and alone in Icarus with the RTL of c5b0b22, and catches the fault `relist_dropped`, the 45th; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at c5b0b22); budgets in doc/interface.rst, section I/O timing |
-| Synthesis and packing | 64,800 TRELLIS_COMB (77%), 40,535 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 30f6229, and 64,720 and 40,547 at c5b0b22 (`make pack` in CI), against 64,167 and 40,475 at 7a83917 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
+| Synthesis and packing | 64,974 TRELLIS_COMB (77%), 40,678 TRELLIS_FF, 159 DP16KD and 704 TRELLIS_RAMW at 0c9c7f7 (run record Place and route 24, `make pack` in CI), and 64,800 TRELLIS_COMB, 40,535 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 30f6229, and 64,720 and 40,547 at c5b0b22 (`make pack` in CI), against 64,167 and 40,475 at 7a83917 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at c5b0b22; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at c5b0b22, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
 | CI | `.ci/run` passed at 0c9c7f7 in 697 s on a clean clone with an empty HOME, on a machine that also ran place and route; before, at c11eb4f in 636 s and at 488a1f7 in 602 s (with `first_slot_third_phase`), at 15203db in 799 s, at c5b0b22 in 769 s and at 30f6229 in 986 s on a clean clone with an empty HOME, on a machine that also ran place and route and the full-length runs, at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. At 9a33249 it passed in 584 s; later commits change records and documents only |
 | Units out of context (goal a third above the clock) | at 0c9c7f7 the session engine 71.87 and 71.52 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`, 11,026 TRELLIS_COMB placed); at 30f6229 67.97 and 69.46 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at ee66fef 69.26 and 69.05 MHz; at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | **met on seeds 1 and 4** at eb2c258, whose RTL is that of c5b0b22 (run record Place and route 23, with a placement picture that outlines the floorplan's regions): the committed seed 1 and seed 4 meet every clock and hold, route every net, keep every clock on the global network (`check_clock_routes.py`) and pass the crossing check with 107 synchronizer instances and no error; seed 1 clk_core 57.2 MHz, clk_sram 207.0, clk_tx 137.6, usb_clk 120.8, every RXC 168.0 or more, and seed 4 60.7, 200.8, 133.8, 132.5 and 152.5; `make pnr` passes on seed 1 and `make bit` packs it (1,747,188 bytes). Seed 2 stops in the placer's strict legalisation, so `make pnr-seeds` fails (known issue 2); seed 3 was still routing when this README was written (25,441 overused wires after 15,001 s, falling by about 2,000 in its last 1,500 s). At 30f6229 seed 1 met every check, and seeds 3 and 4 failed the crossing check at a port's receive reset synchronizers (8.72 and 8.12 ns against 8.00), which take 0.84 to 1.08 ns since c5b0b22 (run records Place and route 22 and 23). Before, 7a83917 closed on seeds 1 and 2 (run record Place and route 21) |
+| Full-size place and route | at 0c9c7f7 (run record Place and route 24, with a placement picture that outlines the floorplan's regions): **seed 3, the committed seed, meets every clock and hold**, routes every net, keeps every clock on the global network (`check_clock_routes.py`) and passes the crossing check with 107 synchronizer instances and no error: clk_core 54.4 MHz, clk_sram 196.0, clk_tx 128.8, usb_clk 139.8, every RXC 162.2 or more; its bitstream packs (1,753,129 bytes). **Seeds 1, 2 and 4 had not finished routing**, so the second seed that sign-off asks is missing (known issue 2). Before, at eb2c258 (the RTL of c5b0b22, run record Place and route 23), seeds 1 and 4 met every check, seed 2 stopped in the placer's strict legalisation and seed 3 did not finish; 7a83917 closed on seeds 1 and 2 (run record Place and route 21) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | at 0c9c7f7 `long_full` passes at **3.917 Gb/s** (ASIC form) and **3.919 Gb/s** (FPGA form) with 3.324 and 3.870 us counted, and `long_wrap` on the ASIC form with 5.224 us (clean clone, `runs/long-full.md`); `long_pacing` and the FPGA form of `long_wrap` were not run at 0c9c7f7; at 30f6229 all three pass on both forms (`make long` on a clean clone; c5b0b22 changed only the receive reset path after it): `long_full` at **3.921 Gb/s** (ASIC form) and **3.919 Gb/s** (FPGA form) against the 3.9 Gb/s check, every frame bit for bit, buckets, cap window (51,517 and 51,514 of 51,538 bytes) and the 10 us rule (3.666 and 3.320 us counted) (`runs/long-full.md`); `long_wrap` with 5.224 and 5.382 us counted (`runs/long-wrap.md`); `long_pacing` (`runs/long-pacing.md`). Before: 3.921 Gb/s (ASIC form, 2d21ee6 and ee66fef) and 3.922 Gb/s (FPGA form, a420564), and 3.869 Gb/s at cf17b8d with one continuation per port |
 | Netlist smoke test | passes under Verilator on the netlist of 30f6229 (smoke, 14 of 14 groups) and before on that of cf17b8d, with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
 
 ## Known issues
 
-1. **Area.** The design places 64,720 TRELLIS_COMB at c5b0b22 (64,800 at 30f6229), 77% of the device and 25% above
-   the requirements' estimate of 51,900 LUTs, with 40,547 flip-flops, 159 DP16KD and 704 TRELLIS_RAMW (run record
-   Place and route 23). It was 64,167 at 7a83917, 64,067 at 2d21ee6 and 61,196 at c385a96. The two first-frame
-   turns and the free-slot rule added about 670 to the session engine (`runs/ooc-session.md`), the fourth TX slot
-   of each port, the second continuation and the hold clock about 2,300 (`runs/ooc-egress.md`), and the first-frame
-   lists about 400. At b3897b2 the eight range readers took 13,421 LUT4 and 1,875 carry cells and the five client
-   ports 10,250 LUT4. Block RAMs are 159 against 144.
-2. **Timing margins, and seed 2.** At eb2c258, whose RTL is that of c5b0b22 (run record Place and route 23), the
-   committed seed 1 and seed 4 meet every clock and hold, every clock is on the global network and the crossing
-   check passes with 107 synchronizer instances, `make pnr` passes and `make bit` packs seed 1. Seed 2 stops in
-   the static placer's strict legalisation about six minutes after its start, on this netlist as on that of
-   30f6229, and was stopped after 36 minutes, so its report is missing and `make pnr-seeds` fails; the cells that
-   the legaliser moves were not named. Seed 3 was still routing when this was written. The margins are thin: clk_core 14% on seed 1 and 21% on seed 4
-   (range reader 0's record length into its result byte count, 14.23 ns of routing, and the session scheduler's
-   list-filled register into its chosen word, 13.57 ns), clk_tx 10% and 7%; the RXCs, clk_sram and usb_clk have
-   the third asked of a unit out of context. The largest crossing delay is port 0's receive crossing FIFO, 7.56 ns
-   on seed 1 against 8.00. Router1 took 10,824 and 7,339 s on seeds 1 and 4, two to three times its time at
-   30f6229 (3,627 to 3,922 s), on placements with 4% to 10% more wirelength. Placements put range readers and the
-   session engine over wide spans of the die, because the floorplan has regions only for the ports, the
-   crossbar, the cap and the SRAM side; boxes for the readers (81e55db) raised nextpnr's estimates but slowed
-   router1 past 7,300 s on every seed and were taken out. The TX hand-off valid still takes `tx_up` without a
-   register, although the command crossing ignores a write while its write side is in reset. Out of context at
-   30f6229 the session engine reaches 67.97 and 69.46 MHz on seeds 1 and 2 against its goal of 66.7, and at
-   2d21ee6 the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh
-   block`), limited by `port_tx`'s slot-state logic (run records Place and route 15 to 23 give the history of
-   these figures).
+1. **Area.** The design places 64,974 TRELLIS_COMB at 0c9c7f7, 77% of the device and 25% above the requirements'
+   estimate of 51,900 LUTs, with 40,678 flip-flops, 159 DP16KD and 704 TRELLIS_RAMW (run record Place and route
+   24). It was 64,720 at c5b0b22, 64,167 at 7a83917, 64,067 at 2d21ee6 and 61,196 at c385a96. The kept first
+   frames, the first-frame dispatches per port, the list lengths and the released reader added about 200 to the
+   session engine (`runs/ooc-session.md`), the two first-frame turns and the free-slot rule about 670, the fourth
+   TX slot of each port, the second continuation and the hold clock about 2,300 (`runs/ooc-egress.md`), and the
+   first-frame lists about 400. At b3897b2 the eight range readers took 13,421 LUT4 and 1,875 carry cells and the
+   five client ports 10,250 LUT4. Block RAMs are 159 against 144.
+2. **Timing margins, and the second seed (sign-off open at 0c9c7f7).** At 0c9c7f7 (run record Place and route 24)
+   seed 3, now the committed seed, meets every clock and hold, every clock is on the global network and the
+   crossing check passes with 107 synchronizer instances, and its bitstream packs; the commands of `make pnr` and
+   `make bit` were run by hand on its outputs. Seeds 1, 2 and 4 were still in router1 after about 10,500 s, with
+   20,895 to 41,390 overused wires, so the requirements' second seed is missing and `make pnr-seeds` had not
+   reported. The margins are thin: clk_core 8.1% (range reader 0's record length into its result count, 14.97 ns
+   of routing) and clk_tx 3.0% (the egress cap's choice into its level); the RXCs, clk_sram and usb_clk have the
+   third asked of a unit out of context. The largest crossing delay is port 0's receive crossing FIFO, 6.24 ns
+   against 8.00. At eb2c258 (the RTL of c5b0b22, run record Place and route 23) seeds 1 and 4 met every check with
+   clk_core 14% and 21% and clk_tx 10% and 7%, seed 2 stopped in the static placer's strict legalisation and seed
+   3 did not finish routing. Router1 takes 2.5 to 3 hours a seed on these netlists, against about one hour at
+   30f6229, on placements with 4% to 10% more wirelength. Placements put range readers and the session engine
+   over wide spans of the die, because the floorplan has regions only for the ports, the crossbar, the cap and the
+   SRAM side; boxes for the readers (81e55db) raised nextpnr's estimates but slowed router1 past 7,300 s on every
+   seed and were taken out. The TX hand-off valid still takes `tx_up` without a register, although the command
+   crossing ignores a write while its write side is in reset. Out of context at 0c9c7f7 the session engine
+   reaches 71.87 and 71.52 MHz on seeds 1 and 2 against its goal of 66.7, and at 2d21ee6 the five ports' TX side
+   with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh block`), limited by `port_tx`'s
+   slot-state logic (run records Place and route 15 to 24 give the history of these figures).
 3. **Egress at the cap (target not met on the FPGA form when short requests reach every port at once).** At
    0c9c7f7 datagrams of one 8-byte record reach 3.999 Gb/s on both forms (`egress_small`), 3.940 and 3.965 Gb/s
    with one short request per port every 5 us, the ports 1 us apart (`egress_small_requests`), and 3.953 Gb/s in
