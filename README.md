@@ -111,8 +111,8 @@ session bench's case `keptdrop` fails on a fault of the port drop sweep that is 
 2. **Timing margins, and the second seed (sign-off open at 0c9c7f7).** At 0c9c7f7 (run record Place and route 24)
    seed 3, now the committed seed, meets every clock and hold, every clock is on the global network and the
    crossing check passes with 107 synchronizer instances, and its bitstream packs; the commands of `make pnr` and
-   `make bit` were run by hand on its outputs. Seeds 1, 2 and 4 were still in router1 after about 10,500 s, with
-   20,895 to 41,390 overused wires, so the requirements' second seed is missing and `make pnr-seeds` had not
+   `make bit` were run by hand on its outputs. Seeds 1, 2 and 4 were still in router1 after about 13,200 s, with
+   9,967 to 35,629 overused wires, so the requirements' second seed is missing and `make pnr-seeds` had not
    reported. The margins are thin: clk_core 8.1% (range reader 0's record length into its result count, 14.97 ns
    of routing) and clk_tx 3.0% (the egress cap's choice into its level); the RXCs, clk_sram and usb_clk have the
    third asked of a unit out of context. The largest crossing delay is port 0's receive crossing FIFO, 6.24 ns

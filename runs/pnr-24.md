@@ -42,8 +42,9 @@ worst clk_core path is range reader 0's record length into its result count (33 
 14.97 ns of routing), as on seed 1 of c5b0b22, and the worst clk_tx path the egress cap's choice into its level
 (27 cells, 2.56 and 5.21 ns). clk_core keeps 8.1% and clk_tx 3.0%.
 
-Seeds 1, 2 and 4 were still in router1 when this record was written, after about 10,500 s, with 20,895, 41,390
-and 25,082 overused wires, falling by about 4,000, 5,000 and 6,000 in the last 1,500 s. nextpnr's estimates
+Seeds 1, 2 and 4 were still in router1 when this record was written, after about 13,200 s, with 9,967, 35,629
+and 21,229 overused wires (20,895, 41,390 and 25,082 at about 10,500 s); seed 3 had gone from 11,154 overused
+wires at 7,520 s to a complete route at 9,924 s. nextpnr's estimates
 after placement were below the targets on every seed (clk_core 35.4 to 37.8 MHz), as on earlier netlists, so
 they say nothing about the routed figures.
 
