@@ -135,6 +135,7 @@ package retx_pkg;
     logic [LEN_W-1:0]     bytes;
     logic [15:0]          tail;
     logic                 urgent;
+    logic                 cut;
   } done_t;
 
   // hand-off of a complete frame in a TX slot

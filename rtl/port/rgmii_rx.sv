@@ -109,14 +109,16 @@ module rgmii_rx
       position    <= position_next;
       header_zone <= header_zone_next;
 
-      if (state != FRAME) begin
-        crc        <= CRC32_INIT;
-        error_seen <= 1'b0;
-      end else if (rx_dv) begin
+      if (state != FRAME)
+        crc <= CRC32_INIT;
+      else if (rx_dv)
         crc <= crc32_byte(crc, rx_byte);
-        if (rx_er)
-          error_seen <= 1'b1;
-      end
+
+      // RX_ER counts from the first preamble byte, because RX_DV is asserted from there on
+      if (rx_dv && rx_er)
+        error_seen <= 1'b1;
+      else if (state != FRAME && !rx_dv)
+        error_seen <= 1'b0;
     end
 
   // header fields

@@ -139,12 +139,16 @@ module header_writer
   logic               last_queued;
   logic [READERS-1:0] out_owner;
 
+  logic [READERS-1:0] cut;
+
   for (genvar r = 0; r < READERS; r++) begin : g_urgent
     assign urgent[r] = result[r].urgent;
+    assign cut[r]    = result[r].cut;
   end
 
+  // a frame cut at its budget is discarded, so it gets no header
   assign busy              = (entry_owner & {READERS{entry_valid}}) | (out_owner & {READERS{last_queued}});
-  assign candidates        = result_valid & ~header_done & ~busy;
+  assign candidates        = result_valid & ~header_done & ~busy & ~cut;
   assign urgent_candidates = candidates & urgent;
   assign urgent_any        = |urgent_candidates;
   assign class_candidates  = urgent_any ? urgent_candidates : candidates;
@@ -349,6 +353,7 @@ module header_writer
       header_done <= '0;
     else
       header_done <= (header_done & ~result_taken)
-                   | (out_owner & {READERS{pop && queue[0].last}});
+                   | (out_owner & {READERS{pop && queue[0].last}})
+                   | (result_valid & cut & ~result_taken);
 
 endmodule

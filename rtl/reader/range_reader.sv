@@ -171,6 +171,8 @@ module range_reader
   logic                budget_short;
   logic                over_budget;
   logic                result_urgent;
+  logic                result_cut;
+  logic                cut_now;
   logic [POS_W-1:0]    budget_limit;
   logic [CLIENT_PORTS-1:0] port_select;
 
@@ -657,6 +659,11 @@ module range_reader
 
   assign ix_req_priority = rd_first;
 
+  // A first frame is cut at the record that takes it past its budget. Its
+  // bucket cannot send it at once, and a full build would hold the port's
+  // later first frames, which are handed in dispatch order.
+  assign cut_now = streaming && job_q.first && over_budget;
+
   // control
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -753,6 +760,7 @@ module range_reader
           result_status  <= 1'b1;
           result_bytes   <= '0;
           result_ecc     <= 1'b0;
+          result_cut     <= 1'b0;
           check_needed   <= 1'b0;
           check_issued   <= 1'b0;
           check_answered <= 1'b0;
@@ -848,8 +856,15 @@ module range_reader
             tail_bytes <= shifted_word[15:0];
         end
 
-        // parser step
-        if (parse_step) begin
+        // cut, else parser step
+        if (cut_now) begin
+          parse_done    <= 1'b1;
+          result_cut    <= 1'b1;
+          result_status <= 1'b0;
+          result_reason <= REASON_NONE;
+          result_count  <= 16'(record_count);
+          result_bytes  <= next_start - POS_W'(first_offset);
+        end else if (parse_step) begin
           if (!prev2_error && step_close)
             record_open <= 1'b0;
           if (parse_ecc)
@@ -962,6 +977,7 @@ module range_reader
     done.bytes      = result_bytes;
     done.tail       = tail_bytes;
     done.urgent     = result_urgent;
+    done.cut        = result_cut;
   end
 
   // counter steps
@@ -971,8 +987,8 @@ module range_reader
     if (!rst_n) begin
       counter_steps <= '0;
     end else begin
-      counter_steps[0] <= COUNTER_STEP_W'(finished && !result_status);
-      counter_steps[1] <= finished && !result_status ? COUNTER_STEP_W'(result_count) : '0;
+      counter_steps[0] <= COUNTER_STEP_W'(finished && !result_status && !result_cut);
+      counter_steps[1] <= finished && !result_status && !result_cut ? COUNTER_STEP_W'(result_count) : '0;
       counter_steps[2] <= COUNTER_STEP_W'(finished && result_status && result_reason == REASON_NOT_YET);
       counter_steps[3] <= COUNTER_STEP_W'(finished && result_status && result_reason == REASON_MISSING);
       counter_steps[4] <= COUNTER_STEP_W'(finished && result_status && result_reason == REASON_ERROR);

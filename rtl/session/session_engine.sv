@@ -1198,7 +1198,7 @@ module session_engine
     list_tail        = 1'b0;
     list_front       = 1'b0;
 
-    // A first frame whose range is replaced or provisioned before its hand-off is still sent, so the port's
+    // A first frame whose range is replaced or provisioned before its start is still sent, so the port's
     // later first frames wait for its wire time rather than for a build that never reaches the wire.
     result_kept    = result_slot_kept && !result_slot_stale && result_slot_generation == result.generation;
     result_stale   = result_slot_stale || result_slot_generation != result.generation ||
@@ -1282,7 +1282,7 @@ module session_engine
             if (result.generation == flags_s6.generation || result_slot_kept)
               flags_next.in_flight = 1'b0;
             count_pulse[COUNT_STALE] = 1'b1;
-          end else if (result.first ? holds_s6 : guard_s6) begin
+          end else if (result.first ? holds_s6 && !result.cut : guard_s6) begin
             result_build       = 1'b1;
             side_valid         = 1'b1;
             side_bytes         = result_wire;
@@ -1441,9 +1441,8 @@ module session_engine
       for (int drop_entry = 0; drop_entry < SLOT_ENTRIES; drop_entry++)
         if (port_hit[drop_entry]) begin
           if (session_match[drop_entry] && !slot_stale[drop_entry] && slot_first[drop_entry] && keep_first &&
-              (slot_state[drop_entry] == SLOT_BUILD ||
-               slot_state[drop_entry] == SLOT_READY && !handed_now[drop_entry])) begin
-            // a first frame not yet handed is kept, and its in_flight holds the new range's dispatch
+              (slot_state[drop_entry] == SLOT_BUILD || slot_state[drop_entry] == SLOT_READY)) begin
+            // a first frame not yet started is kept, and its in_flight holds the new range's dispatch
             keep_hit[drop_entry] = 1'b1;
           end else if (session_match[drop_entry] && !slot_stale[drop_entry]) begin
             drop_hit[drop_entry] = 1'b1;
