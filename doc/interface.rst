@@ -558,7 +558,8 @@ order is free. "Order free" means that either order can occur and both outcomes 
    * - two requestors on one bank
      - The logger first, then the readers with first-frame priority in the order in which they raised it, then
        the other readers round robin. Grants of one bank execute in grant order. A reader has first-frame
-       priority while it builds a first frame whose wire bytes so far are within its job's budget.
+       priority while it builds a first frame whose wire bytes so far are within its job's budget, and it cuts the
+       frame at the record that takes them past the budget.
    * - logger write and reader read of one word in one cycle
      - The write is granted and the read is granted in a later cycle and returns the written data. A read
        granted before a rewrite of a partial word returns the same bytes for every record that ends in that
@@ -577,16 +578,17 @@ order is free. "Order free" means that either order can occur and both outcomes 
    * - request against a continuation being built
      - The slot is marked stale and the session may dispatch again. The reader's result is discarded and its
        slot freed.
-   * - request against a first frame being built
-     - The frame is finished with the old request's fields and tested against the bucket. If the bucket holds
-       it, it is handed to the port and sent and charged like any frame, and the new range's first frame is
-       dispatched after its START. If not, it is discarded without a charge, and the new range's first frame can
-       be dispatched at once. A replacing request against that frame once it waits for its hand-off or has been
-       handed is decided as below.
-   * - request against a frame waiting for its hand-off
+   * - request against a first frame being built, waiting for its hand-off, or handed and not started
+     - The frame is kept, also at each later replacing request of the session. A frame being built is finished
+       with the old request's fields and tested against the bucket. If the bucket holds it, it is handed to the
+       port and sent and charged like any frame, and the new range's first frame is dispatched after its START.
+       If not, or if its reader cut it at its budget, it is discarded without a charge, and the new range's first
+       frame can be dispatched at once. A frame that waits for its hand-off or has been handed is sent and
+       charged, and the new range's first frame is dispatched after its START.
+   * - request against a continuation waiting for its hand-off
      - The frame is withdrawn and never handed. A hand-off handshake in the same cycle as the request's
        decision counts as done, and the frame is then treated as handed.
-   * - request against a frame handed and not started
+   * - request against a continuation handed and not started
      - A cancel is sent. The port answers "discarded" (CANCELLED) if the frame has not started and no egress
        cap grant for it can still arrive, and the frame is never sent or charged. It answers "already granted"
        (START, then DONE) if the frame started before the cancel or a grant for it arrives within 7 TX cycles
@@ -667,8 +669,8 @@ order is free. "Order free" means that either order can occur and both outcomes 
        check read as MISSING.
    * - provisioning against traffic of the same session
      - Provisioning is applied only in an empty session pipeline and nothing is issued behind it until it has
-       been written. It drops the session's range and prepared frame like a replacing request, so a first frame
-       being built is still sent and charged to the new bucket.
+       been written. It drops the session's range and prepared continuation like a replacing request, and keeps
+       a first frame that has not started, which is still sent and charged to the new bucket.
    * - register write against a hardware update of the same field
      - The only fields that hardware updates are STATUS, the busy and result bits of SESS_COMMIT, the counters
        and the RESET_CTRL pulses, none of which a write changes. A write to SESS_COMMIT while busy waits. A

@@ -248,18 +248,19 @@ A request that passes the frame tests is checked against its session.
   becomes pending with a first frame due, and any range in service is replaced.
 
 Replacing a range discards the session's prepared continuation, whether it is still being built or waiting for its
-hand-off, and withdraws a prepared frame that has been handed to the port and not started. A discarded frame is
-never charged. A first frame that has not been handed to the port is kept. It is finished with the fields of the
-request that it answers, tested against the bucket and, if the bucket holds it, handed to the port and sent and
-charged like any frame, so that its build is never lost to the port's later first frames (section The 10 us
-rule). If the bucket does not hold it, it is discarded. A frame already under way finishes and is charged. A
-handed frame is withdrawn with a cancel. The port answers "discarded" (CANCELLED) if
-the frame never started and no grant of the egress cap for it can still arrive, or "already granted" (START) if
-the cap has granted it, and then the frame is sent and charged like any started frame (see TX side). The
-session's new first frame is dispatched only after the answer, or after the kept frame's START or discard, and its
-request keeps the place in its port's first-frame list that it took when it was accepted (section First and
-continuation frames). A request for a
-session whose range is complete starts a new range in the same way.
+hand-off, and withdraws a continuation that has been handed to the port and not started. A discarded frame is
+never charged. A first frame that has not started is kept, whether it is being built, waits for its hand-off or
+has been handed, so that its build is never lost to the port's later first frames (section The 10 us rule). A
+first frame being built is finished with the fields of the request that it answers and tested against the bucket
+(section First and continuation frames). If the bucket holds it, it is handed to the port and sent and charged
+like any frame, and if not, it is discarded. A kept frame that waits for its hand-off or has been handed is sent
+and charged. A frame already under way finishes and is charged. A handed continuation is withdrawn with a cancel.
+The port answers "discarded" (CANCELLED) if the frame never started and no grant of the egress cap for it can
+still arrive, or "already granted" (START) if the cap has granted it, and then the frame is sent and charged like
+any started frame (see TX side). The session's new first frame is dispatched only after the answer, or after the
+kept frame's START or discard, and its request keeps the place in its port's first-frame list that it took when it
+was accepted (section First and continuation frames). A request for a session whose range is complete starts a new
+range in the same way.
 
 Datagram building
 ~~~~~~~~~~~~~~~~~
@@ -564,12 +565,15 @@ dispatch until the port takes its hand-off, so two first frames of a port can be
 built while the earlier ones wait in the port or are on the wire. The younger of two first frames being built asks
 the index, the banks and the port's TX write path without a first frame's priority until the older one has been
 handed to the port or made stale, so the older one is built as fast as if it were alone. The younger one takes what
-the older leaves, and is partly built when it gains the priority. When a frame is built, its exact wire bytes are
-known. If the bucket holds them, it is handed to the port. If not, the frame is discarded (never charged,
-``next_seq`` unchanged), its slot is freed and the session waits until its bucket holds that length, and then the
-frame is built again. Such a request is not subject to the 10 us limit, because its bucket did not allow it. A
-replacing request or a provisioning of its session leaves a first frame in a reader as it is (section Request
-rules). A first frame that is made stale while it is built, by a port drop or a TX reset, gives up its turn at
+the older leaves, and is partly built when it gains the priority. A first frame's job carries its budget, the
+bucket level at dispatch. The reader cuts the frame at the record that takes its wire bytes past the budget, and
+reports the wire bytes up to the end of that record. When a frame is built, its exact wire bytes are known. If the
+bucket holds them, it is handed to the port. If not, or if the frame was cut, the frame is discarded (never
+charged, ``next_seq`` unchanged), its slot is freed and the session waits until its bucket holds that length, and
+then the frame is built again. A frame that its bucket did not hold at dispatch thus takes the port's TX write path
+only for the records within its budget. Such a request is not subject to the 10 us limit, because its bucket did
+not allow it. A replacing request or a provisioning of its session leaves a first frame that has not started as it
+is (section Request rules). A first frame that is made stale while it is built, by a port drop or a TX reset, gives up its turn at
 once, in the operation that makes it stale. Its reader still finishes the
 frame into its slot, which stays reserved until the reader's result is taken, but from the second core cycle after
 the frame is marked stale the reader asks the index, the banks and the port's TX write path without a first frame's
@@ -856,8 +860,9 @@ The TX events are START (the frame started, with its start time and wire bytes),
 CANCELLED (the frame was withdrawn and never sent). Outside resets, every handed frame is answered with exactly
 one of START and CANCELLED. The START of a frame goes out in the cycle after its start, ahead of any other event.
 
-Discard of a handed frame. A replacing request discards the session's prepared frame, and a frame already handed
-to the port is withdrawn with a cancel (see Request rules). When the port takes the cancel it stops asking the
+Discard of a handed frame. A replacing request discards the session's prepared continuation, and a continuation
+already handed to the port is withdrawn with a cancel (see Request rules). A port drop withdraws a handed frame of
+either kind in the same way. When the port takes the cancel it stops asking the
 cap from the next cycle. The cap may have decided on a request made before then, so the port waits until no
 grant for any of its requests can still arrive, which is CAP_ROUND_TRIP = 7 TX cycles after the last cycle in
 which its request register held a request. Its answer is then one of these:
@@ -1004,9 +1009,9 @@ request's raise, or a
 raise that went to the overflow hold. The order of the entries' raises is kept as a matrix of older-than bits, which
 a raise updates for the entry that it takes.
 
-A request whose first frame is discarded before it starts (replaced, or withdrawn with a cancel) leaves its hold
-in the table. The first frame of the replacing request then ends that older hold and leaves its own standing
-until its deadline. That keeps continuations of the port back for up to 10 us of counted time longer and costs
+A request whose first frame is discarded before it starts (for its bucket, or withdrawn with a cancel) leaves its
+hold in the table. The first frame of a later request of the session then ends that older hold and leaves its own
+standing until its deadline. That keeps continuations of the port back for up to 10 us of counted time longer and costs
 egress only.
 The port unit testbench requires a first frame to end the single hold of its session, the older of two holds
 raised before its hand-off, and not a hold of its session raised after its hand-off.
@@ -1596,7 +1601,8 @@ that datagram is built again.
        response after a reset of the SRAM domain)
 
 A reader counts a datagram when it reports the job done, also when the session engine then discards the frame
-(a stale result, or a first frame that its bucket does not hold).
+(a stale result, or a first frame that its bucket does not hold). A first frame cut at its budget is not
+counted.
 
 Sizes and margins
 -----------------

@@ -202,7 +202,7 @@ limit until then.
 |---|---|
 | records logged in the same microsecond as a lookup | A datagram is built between the request's last byte (first datagram) or the session's previous start (later datagrams) and its own start. It may include any record published possibly before its start, and may stop before any record not certainly published by the earlier bound. NOT_YET, MISSING below the window and the window edge are judged against every newest sequence number possible in that interval. |
 | overwrite races | A record may read as written over from the start of the frame whose words could pass its address plus 4 MB (with 1,456 bytes of margin for words of frames that are later dropped), and does read so once that record is certainly published. Between the two, both outcomes are accepted. |
-| replaced range | Frames of the replaced range may start until the new request's last byte plus the accept tolerance, so any prefix of its datagrams may have been sent, including none. A first frame not yet handed to its port at the replacement is still sent, so the first datagram alone may start later, with the old request's fields, as long as no datagram of a later request of the session has started before it. Core reset and port down windows end it as before. The new range begins with a FIRST datagram. A request that sent nothing by that time is not checked for latency. |
+| replaced range | Frames of the replaced range may start until the new request's last byte plus the accept tolerance, so any prefix of its datagrams may have been sent, including none. A first frame that has not started at the replacement is still sent, so the first datagram alone may start later, with the old request's fields, as long as no datagram of a later request of the session has started before it. Core reset and port down windows end it as before. The new range begins with a FIRST datagram. A request that sent nothing by that time is not checked for latency. |
 | provisioning | A commit takes effect within the settle tolerance of its write. The range in service ends with any prefix, with frames allowed until then, and its first datagram may start later as in a replaced range. A request within that interval of a change to its session or to the addressing is optional. |
 | optional request | An optional request may be served or not. If served, its datagrams are checked as usual, and it need not be complete. |
 | core reset | The window runs from the RESET_CTRL write for the settle and reset tolerances, extended past any host write inside it by the settle tolerance. Ranges accepted before it end with any prefix. Requests and feed frames in it may or may not take effect. A datagram built across it may carry any status and any logged records. Records logged before it may afterwards read as MISSING or ERROR. Requests for sessions not provisioned again after it are optional. Reads in it may return 0xDEADDEAD, and counter lower bounds fall to zero after it. |
