@@ -567,7 +567,8 @@ the index, the banks and the port's TX write path without a first frame's priori
 handed to the port or made stale, so the older one is built as fast as if it were alone. The younger one takes what
 the older leaves, and is partly built when it gains the priority. A first frame's job carries its budget, the
 bucket level at dispatch. The reader cuts the frame at the record that takes its wire bytes past the budget, and
-reports the wire bytes up to the end of that record. When a frame is built, its exact wire bytes are known. If the
+reports the wire bytes up to the end of that record. A budget below the 86 wire bytes of an empty datagram cuts a
+data datagram before its first record. A status datagram is never cut. When a frame is built, its exact wire bytes are known. If the
 bucket holds them, it is handed to the port. If not, or if the frame was cut, the frame is discarded (never
 charged, ``next_seq`` unchanged), its slot is freed and the session waits until its bucket holds that length, and
 then the frame is built again. A frame that its bucket did not hold at dispatch thus takes the port's TX write path

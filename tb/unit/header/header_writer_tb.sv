@@ -156,7 +156,7 @@ module header_writer_tb;
   logic [READERS-1:0] take_gate;
   logic [READERS-1:0] taken_last;
   logic               ready_gate;
-  logic [14:0]        slot_busy;
+  logic [CLIENT_PORTS*SLOTS-1:0] slot_busy;
 
   int ready_percent   = 100;
   int build_max       = 20;
@@ -164,6 +164,7 @@ module header_writer_tb;
   int take_percent    = 50;
   int status_percent  = 30;
   int urgent_percent  = 50;
+  int cut_percent     = 15;
   int cfg_percent     = 8;
   logic saturate      = 1'b0;
   logic first_access  = 1'b0;
@@ -215,6 +216,7 @@ module header_writer_tb;
     d.frame_seq  = j.next_seq;
     d.range_done = chance(30);
     d.urgent     = j.first && chance(70);
+    d.cut        = chance(cut_percent);
     if (d.status) begin
       d.reason = reason_e'(pick(1, 4));
       d.count  = chance(10) ? 16'hffff : (d.reason == REASON_ERROR || d.reason == REASON_TOO_LARGE)
@@ -323,6 +325,7 @@ module header_writer_tb;
   done_t [READERS-1:0] kept_result;
   done_t [READERS-1:0] held_result;
   logic [READERS-1:0] kept_urgent;
+  logic [READERS-1:0] kept_cut;
   logic [READERS-1:0] accepted;
   logic [READERS-1:0] waiting;
   logic [7:0]         written [READERS];
@@ -344,6 +347,9 @@ module header_writer_tb;
   int  status_headers = 0;
   int  largest_headers = 0;
   int  urgent_headers = 0;
+  int  cut_results = 0;
+  int  cut_urgent_results = 0;
+  int  starts_past_cut = 0;
   int  reason_seen [5];
   int  port_seen [CLIENT_PORTS];
   int  slot_seen [SLOTS];
@@ -429,6 +435,12 @@ module header_writer_tb;
           kept_result[r] = result[r];
           held_result[r] = result[r];
           kept_urgent[r] = result[r].urgent;
+          kept_cut[r]    = result[r].cut;
+          if (kept_cut[r]) begin
+            cut_results++;
+            if (kept_urgent[r])
+              cut_urgent_results++;
+          end
           if (break_mode == "class")
             kept_urgent[r] = 1'b0;
           if (break_mode == "invert")
@@ -453,7 +465,7 @@ module header_writer_tb;
         urgent_waits   = 1'b0;
         ordinary_waits = 1'b0;
         for (int r = 0; r < READERS; r++)
-          if (waiting[r] && started[r] < 0) begin
+          if (waiting[r] && !kept_cut[r] && started[r] < 0) begin
             urgent_waits   |= kept_urgent[r];
             ordinary_waits |= !kept_urgent[r];
           end
@@ -468,6 +480,9 @@ module header_writer_tb;
         if (writer < 0 || !waiting[writer] || written[writer] == '1 || txw_addr >= SLOT_ADDR_W'(8))
           fail("target", $sformatf("offer to port select %b slot %0d word %0d, no waiting header there",
                                    txw_port_select, txw_slot, txw_addr));
+        else if (kept_cut[writer])
+          fail("target", $sformatf("offer to port select %b slot %0d word %0d for reader %0d, whose result is cut",
+                                   txw_port_select, txw_slot, txw_addr, writer));
         else begin
           if (txw_first !== !(break_mode == "first" && writer == 3))
             fail("priority_flag", $sformatf("reader %0d word %0d txw_first %b, header words ask with priority",
@@ -478,7 +493,10 @@ module header_writer_tb;
             if (cycle - arrived[writer] < fastest_offer)
               fastest_offer = int'(cycle - arrived[writer]);
             for (int a = 0; a < READERS; a++)
-              if (a != writer && waiting[a] && started[a] < 0) begin
+              if (a != writer && waiting[a] && kept_cut[a])
+                starts_past_cut++;
+            for (int a = 0; a < READERS; a++)
+              if (a != writer && waiting[a] && !kept_cut[a] && started[a] < 0) begin
                 if (kept_urgent[a] && !kept_urgent[writer]) begin
                   urgent_over_ordinary++;
                   bound = previous_start - CHOICE_SLACK;
@@ -514,7 +532,7 @@ module header_writer_tb;
         fail("queue", "second word without a head");
 
       // transfers
-      if (transfer && writer >= 0 && waiting[writer] && txw_addr < SLOT_ADDR_W'(8)) begin
+      if (transfer && writer >= 0 && waiting[writer] && !kept_cut[writer] && txw_addr < SLOT_ADDR_W'(8)) begin
         logic [63:0] expected;
         logic [31:0] ip;
         logic [15:0] udp;
@@ -563,30 +581,35 @@ module header_writer_tb;
           saturated_words++;
         else
           for (int r = 0; r < READERS; r++)
-            if (waiting[r] && written[r] != '1 && cycle - arrived[r] >= CHOICE_SLACK) begin
+            if (waiting[r] && !kept_cut[r] && written[r] != '1 && cycle - arrived[r] >= CHOICE_SLACK) begin
               saturated_idle++;
               break;
             end
       end
 
       // header written marks
+      // A cut result is marked without a header, as soon as it arrives.
       for (int r = 0; r < READERS; r++) begin
         logic full;
+        logic due;
         full = written[r] == '1 && (break_mode != "done" || !(r == 2 && headers > 20));
-        if (header_done[r] && !done_last[r] && waiting[r] && cycle - arrived[r] < fastest_header)
+        due  = kept_cut[r] ? cycle - arrived[r] > DONE_LATENCY
+                           : full && completed[r] >= 0 && cycle - completed[r] > DONE_LATENCY;
+        if (header_done[r] && !done_last[r] && waiting[r] && !kept_cut[r] && cycle - arrived[r] < fastest_header)
           fastest_header = int'(cycle - arrived[r]);
         if (header_done[r]) begin
-          if (!waiting[r] || !full)
+          if (!waiting[r] || !(full || kept_cut[r]))
             fail("header_done", $sformatf("reader %0d header_done with %0d of 8 words written, result waiting %b",
                                           r, $countones(written[r]), waiting[r]));
-          else if (completed[r] == cycle)
+          else if (!kept_cut[r] && completed[r] == cycle)
             fail("header_done", $sformatf("reader %0d header_done in the cycle of its last word", r));
         end else begin
           if (done_last[r] && waiting[r])
             fail("header_done", $sformatf("reader %0d header_done fell before the result was taken", r));
-          if (waiting[r] && full && completed[r] >= 0 && cycle - completed[r] > DONE_LATENCY)
-            fail("done_latency", $sformatf("reader %0d header_done not set %0d cycles after its last word", r,
-                                           cycle - completed[r]));
+          if (waiting[r] && due)
+            fail("done_latency", $sformatf("reader %0d header_done not set %0d cycles after its %s", r,
+                                           cycle - (kept_cut[r] ? arrived[r] : completed[r]),
+                                           kept_cut[r] ? "cut result" : "last word"));
         end
         if (result_taken[r] && !(result_valid[r] && header_done[r]))
           fail("session_take", $sformatf("reader %0d taken without a written header", r));
@@ -783,6 +806,8 @@ module header_writer_tb;
              saturated_words == 0 ? 0.0 : 8.0 * saturated_cycles / saturated_words);
     $display("longest wait for a header %0d cycles, fastest first word %0d and header written %0d cycles after its result",
              worst_wait, fastest_offer, fastest_header);
+    $display("%0d cut results (%0d with priority), %0d headers started while a cut result waited to be taken",
+             cut_results, cut_urgent_results, starts_past_cut);
 
     // coverage
     if (break_mode == "coverage")
@@ -810,6 +835,8 @@ module header_writer_tb;
       fail("coverage", "no reset in traffic or no accept in the first cycle after reset");
     if (saturated_cycles < 500)
       fail("coverage", "too few saturated cycles");
+    if (cut_results < 20 || cut_urgent_results < 5 || starts_past_cut < 1)
+      fail("coverage", "too few cut results, cut results with priority or headers started past one");
 
     for (int i = 0; i < CHECKS; i++)
       if (check_errors[i] > 0)

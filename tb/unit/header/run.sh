@@ -116,6 +116,8 @@ faults=(
   "reset_pending|entry_valid <= 1'b0;\\n    else if (take)|entry_valid <= 1'b1;\\n    else if (take)"
   "pop_ignored|assign load_word  = entry_valid \\&\\& (!queue_count\\[1\\] .. pop);|assign load_word  = entry_valid \\&\\& !queue_count[1];"
   "second_select|assign txw_more_select = queue\\[1\\].select;|assign txw_more_select = queue[0].select;"
+  "cut_written|result_valid \\& ~header_done \\& ~busy \\& ~cut;|result_valid \\& ~header_done \\& ~busy;"
+  "cut_unmarked|(result_valid \\& cut \\& ~result_taken)|'0"
 )
 
 if [ "${#faults[@]}" -eq 0 ]; then

@@ -342,6 +342,7 @@ module range_reader_tb;
   logic        urgent_known;
   logic        expect_rebuild;
   logic        expect_ecc;
+  logic        expect_cut;
   logic [MADDR_W-1:0] expect_start;
   int          expect_first_length;
 
@@ -349,7 +350,8 @@ module range_reader_tb;
     OUTCOME_DATA, OUTCOME_DATA_LIMIT, OUTCOME_DATA_NEWEST, OUTCOME_DATA_FULL, OUTCOME_DATA_GAP,
     OUTCOME_DATA_ECC, OUTCOME_NOT_YET, OUTCOME_MISSING_BELOW, OUTCOME_MISSING_SCAN, OUTCOME_MISSING_LIMIT,
     OUTCOME_ERROR_LOST, OUTCOME_ERROR_ECC, OUTCOME_ERROR_SEQ, OUTCOME_TOO_LARGE, OUTCOME_REBUILD_MISSING,
-    OUTCOME_REBUILD_LOST, OUTCOME_REBUILD_ERROR, OUTCOME_COUNT
+    OUTCOME_REBUILD_LOST, OUTCOME_REBUILD_ERROR, OUTCOME_CUT_AT_ONCE, OUTCOME_CUT_FIRST, OUTCOME_CUT_LATER,
+    OUTCOME_COUNT
   } outcome_e;
 
   int outcome_seen [OUTCOME_COUNT];
@@ -362,6 +364,8 @@ module range_reader_tb;
   int   checks;
   int   budget_drops = 0;
   int   budget_holds = 0;
+  int   budget_edge_kept = 0;
+  int   budget_edge_cut = 0;
   int expect_outcome;
   logic last_broken = 1'b0;  // a broken run breaks one job only
   int offset_seen  [8];
@@ -372,9 +376,17 @@ module range_reader_tb;
   int read_limit;
   int expect_words;
 
+  // record ends in bytes from the first record, at each record the parser takes
+  int take_end [256];
+  int takes;
+
+  // A first frame is cut at the record that takes its wire bytes past the
+  // budget. The parser takes a record once it has checked its prefix and
+  // sequence number, and the cut follows before the rest of its words are
+  // parsed, so an error later in that record does not end the frame first.
   task automatic build_records(input job_t j, input logic single, input logic [MADDR_W-1:0] start,
                                         output int kept, output int bytes, output int stop_kind,
-                                        output logic ecc_stop, output int reach);
+                                        output logic ecc_stop, output int reach, output logic cut);
     logic [63:0]        seq_limit;
     logic [63:0]        allowed;
     logic [MADDR_W-1:0] position;
@@ -389,7 +401,14 @@ module range_reader_tb;
     bytes     = 0;
     ecc_stop  = 1'b0;
     reach     = 0;
-    // stop kinds: 0 limit, 1 full, 2 too large, 3 bad record
+    cut       = 1'b0;
+    takes     = 0;
+    // stop kinds: 0 limit, 1 full, 2 too large, 3 bad record, 4 cut
+    if (j.first && int'(j.budget) < STATUS_WIRE) begin
+      stop_kind = 4;
+      cut       = 1'b1;
+      return;
+    end
     forever begin
       if (64'(kept) == allowed) begin
         stop_kind = 0;
@@ -424,6 +443,16 @@ module range_reader_tb;
         stop_kind = 3;
         return;
       end
+      take_end[takes] = bytes + 2 + length;
+      takes++;
+      if (j.first && STATUS_WIRE + bytes + 2 + length > int'(j.budget)) begin
+        stop_kind = 4;
+        cut       = 1'b1;
+        kept      = kept + 1;
+        bytes     = bytes + 2 + length;
+        reach     = bytes;
+        return;
+      end
       if (byte_error(position + MADDR_W'(10), length - 8)) begin
         stop_kind = 3;
         ecc_stop  = 1'b1;
@@ -456,6 +485,7 @@ module range_reader_tb;
     logic [MADDR_W-1:0] unused_address;
     logic [15:0]        unused_run;
     int                 reach;
+    logic               cut;
 
     remaining      = j.last_seq - j.next_seq;
     start_priority = j.first && int'(j.budget) >= STATUS_WIRE;
@@ -465,6 +495,7 @@ module range_reader_tb;
     first_pass     = 1'b1;
     expect_rebuild = 1'b0;
     expect_ecc     = 1'b0;
+    expect_cut     = 1'b0;
     bytes          = 0;
     outcome        = OUTCOME_DATA;
 
@@ -507,7 +538,7 @@ module range_reader_tb;
         if (expect_rebuild)
           outcome = OUTCOME_REBUILD_MISSING;
       end else begin
-        build_records(j, single, start, kept, bytes, stop_kind, ecc_stop, reach);
+        build_records(j, single, start, kept, bytes, stop_kind, ecc_stop, reach, cut);
         checked = 1'b0;
         expect_words = (int'(start[2:0]) + bytes + 7) / 8;
         if (stop_kind == 0 && !(start_priority && kept >= 2))
@@ -516,6 +547,16 @@ module range_reader_tb;
           read_limit = (int'(start[2:0]) + reach) / 8 + 3 + READ_LEAD;
         if (read_limit > (int'(start[2:0]) + int'(j.size_limit) - RESP_HDR_BYTES + 7) / 8)
           read_limit = (int'(start[2:0]) + int'(j.size_limit) - RESP_HDR_BYTES + 7) / 8;
+        // a cut frame is discarded, so it has no post-read check
+        if (cut) begin
+          expect_cut    = 1'b1;
+          expect_status = 1'b0;
+          expect_reason = REASON_NONE;
+          expect_count  = 16'(kept);
+          expect_urgent = 1'b0;
+          outcome       = (kept == 0) ? OUTCOME_CUT_AT_ONCE : (kept == 1) ? OUTCOME_CUT_FIRST : OUTCOME_CUT_LATER;
+          break;
+        end
         if (kept == 0) begin
           expect_reason = (stop_kind == 2) ? REASON_TOO_LARGE : REASON_ERROR;
           expect_count  = 16'd1;
@@ -564,10 +605,14 @@ module range_reader_tb;
 
     outcome_seen[outcome]++;
     expect_outcome = outcome;
-    if (start_priority && checks > 0 && check_known[0] && !check_priority[0])
+    if (start_priority && expect_cut)
       budget_drops++;
     if (start_priority && checks > 0 && check_known[0] && check_priority[0] && j.budget < 11'd1600 && bytes > 0)
       budget_holds++;
+    if (start_priority && !expect_status && STATUS_WIRE + bytes == int'(j.budget))
+      budget_edge_kept++;
+    if (expect_cut && kept > 0 && STATUS_WIRE + bytes == int'(j.budget) + 1)
+      budget_edge_cut++;
     expect_length = FRAME_HDR_BYTES + RESP_HDR_BYTES + bytes;
     expect_last   = (64'(expect_count) > remaining);
 
@@ -581,7 +626,7 @@ module range_reader_tb;
     expect_first_length = {byte_at(start), byte_at(start + 1'b1)};
 
     // coverage of the stream shapes
-    if (!expect_status) begin
+    if (!expect_status && !expect_cut) begin
       offset_seen[start[2:0]]++;
       length_seen[(bytes < 64) ? 0 : (bytes < 512) ? 1 : (bytes < 1400) ? 2 : 3]++;
     end
@@ -794,6 +839,7 @@ module range_reader_tb;
 
   // transmit slot
   logic [63:0] slot_memory [256];
+  logic        slot_written [256];
   int          tx_ready_percent = 80;
 
   // The crossbar grants a word in one cycle and the reader sees the grant in
@@ -818,7 +864,8 @@ module range_reader_tb;
                                txw_port, txw_slot, job_model.port, job_model.slot));
       if (txw_addr < SLOT_ADDR_W'(8))
         fail("header_write", $sformatf("write to header word %0d", txw_addr));
-      slot_memory[txw_addr] <= txw_data;
+      slot_memory[txw_addr]  <= txw_data;
+      slot_written[txw_addr] <= 1'b1;
     end
   end
 
@@ -855,6 +902,12 @@ module range_reader_tb;
     j.next_seq   = next_seq;
     j.last_seq   = next_seq + 64'(span);
     j.budget     = LEN_W'(random_budget());
+    return j;
+  endfunction
+
+  // A budget that holds every frame, for jobs whose outcome a cut would hide
+  function automatic job_t held(input job_t j);
+    j.budget = 11'd2047;
     return j;
   endfunction
 
@@ -903,11 +956,15 @@ module range_reader_tb;
     job_t       sent;
     logic [7:0] frame_byte;
     logic [MADDR_W-1:0] at;
+    logic [7:0][31:0]   counters_before;
+    logic [5:0][31:0]   counts_expected;
     if (errors > 0)
       return;
     expect_job(j);
-    for (int i = 0; i < 256; i++)
-      slot_memory[i] = {random32(), random32()};
+    for (int i = 0; i < 256; i++) begin
+      slot_memory[i]  = {random32(), random32()};
+      slot_written[i] = 1'b0;
+    end
     sent = j;
     if (break_mode == "size" && !last_broken && expect_outcome == OUTCOME_DATA_FULL) begin
       sent.size_limit = j.size_limit / 2;
@@ -919,19 +976,22 @@ module range_reader_tb;
     end
     if (break_mode == "session" && jobs_run == 3)
       sent.session = j.session ^ 10'h001;
-    if (break_mode == "slot" && !last_broken && jobs_run >= 3 && !expect_status) begin
+    if (break_mode == "slot" && !last_broken && jobs_run >= 3 && !expect_status && !expect_cut) begin
       sent.slot   = j.slot ^ 2'd1;
       last_broken = 1'b1;
     end
-    if (break_mode == "budget" && !last_broken && start_priority && checks == 1 && check_known[0]
-        && !check_priority[0]) begin
+    if (break_mode == "budget" && !last_broken && j.first && !start_priority) begin
+      sent.budget = 11'd2047;
+      last_broken = 1'b1;
+    end
+    if (break_mode == "cut" && !last_broken && expect_cut && expect_count != 0) begin
       sent.budget = 11'd2047;
       last_broken = 1'b1;
     end
     job_model  = j;
     check_pass = 0;
     corrupt_mask = '0;
-    if (break_mode == "data" && !last_broken && !expect_status && expect_first_length > 8) begin
+    if (break_mode == "data" && !last_broken && !expect_status && !expect_cut && expect_first_length > 8) begin
       last_broken = 1'b1;
       at = MADDR_W'(expect_start + MADDR_W'(expect_first_length + 1));
       corrupt_word = at[21:3];
@@ -952,11 +1012,12 @@ module range_reader_tb;
     while (!job_ready)
       @(negedge clk);
     job_active = 1'b1;
+    counters_before = counters;
     @(negedge clk);
     job_valid = 1'b0;
     job       = '0;
 
-    if (break_mode == "late" && !last_broken && jobs_run >= 5 && !expect_status) begin
+    if (break_mode == "late" && !last_broken && jobs_run >= 5 && !expect_status && !expect_cut) begin
       job_active  = 1'b0;
       last_broken = 1'b1;
     end
@@ -965,16 +1026,18 @@ module range_reader_tb;
       @(negedge clk);
       waited++;
     end
-    if (!expect_status && expect_length >= 1400) begin
+    if (!expect_status && !expect_cut && expect_length >= 1400) begin
       full_frames++;
       if (waited < full_cycles_min)
         full_cycles_min = waited;
       if (waited > full_cycles_max)
         full_cycles_max = waited;
     end
-    if (!expect_status && !expect_rebuild && !expect_ecc && waited - (expect_length + 7) / 8 > overhead_max)
+    if (!expect_status && !expect_cut && !expect_rebuild && !expect_ecc
+        && waited - (expect_length + 7) / 8 > overhead_max)
       overhead_max = waited - (expect_length + 7) / 8;
-    if (ideal != 0 && !expect_status && expect_length >= 1400 && waited > latency_bound && (speed == 0 || j.first))
+    if (ideal != 0 && !expect_status && !expect_cut && expect_length >= 1400 && waited > latency_bound
+        && (speed == 0 || j.first))
       fail("latency", $sformatf("job %0d took %0d cycles for a %0d-byte frame", jobs_run + 1, waited, expect_length));
     while (!(done_valid && done_ready) && waited < TIMEOUT) begin
       @(negedge clk);
@@ -982,6 +1045,7 @@ module range_reader_tb;
     end
     @(posedge clk);
     job_active = 1'b0;
+    @(negedge clk);
     @(negedge clk);
     jobs_run++;
     job_cycles = waited;
@@ -994,7 +1058,7 @@ module range_reader_tb;
     if (reads_granted > read_limit)
       fail("read_lead", $sformatf("job %0d read %0d words for %0d words of records, at most %0d expected",
                                   jobs_run, reads_granted, expect_words, read_limit));
-    if (early_case) begin
+    if (early_case && !expect_cut) begin
       early_jobs[start_priority]++;
       early_reads[start_priority] += reads_granted;
       early_words[start_priority] += expect_words;
@@ -1017,16 +1081,47 @@ module range_reader_tb;
     if (int'(done_taken.bytes) != expect_length - FRAME_HDR_BYTES - RESP_HDR_BYTES)
       fail("bytes", $sformatf("job %0d record bytes %0d, expected %0d", jobs_run, done_taken.bytes,
                               expect_length - FRAME_HDR_BYTES - RESP_HDR_BYTES));
-    if (!expect_status && done_taken.tail !== {expect_frame[62], expect_frame[63]})
+    if (!expect_status && !expect_cut && done_taken.tail !== {expect_frame[62], expect_frame[63]})
       fail("tail", $sformatf("job %0d frame bytes 62 and 63 %h, expected %h", jobs_run, done_taken.tail,
                              {expect_frame[62], expect_frame[63]}));
     if (urgent_known && done_taken.urgent !== expect_urgent)
       fail("urgent", $sformatf("job %0d urgent %0d, expected %0d", jobs_run, done_taken.urgent, expect_urgent));
+    if (done_taken.cut !== expect_cut)
+      fail("cut", $sformatf("job %0d first %0d budget %0d seq +%0d cut %0d, expected %0d (count %0d/%0d, bytes %0d/%0d)",
+                            jobs_run, j.first, j.budget, j.next_seq - seq_base, done_taken.cut, expect_cut,
+                            done_taken.count, expect_count, done_taken.bytes,
+                            expect_length - FRAME_HDR_BYTES - RESP_HDR_BYTES));
+
+    // Data and records count only frames that are not cut, and each status
+    // counts in its reason's counter.
+    counts_expected    = '0;
+    counts_expected[0] = 32'(!expect_status && !expect_cut);
+    counts_expected[1] = !expect_status && !expect_cut ? 32'(expect_count) : '0;
+    counts_expected[2] = 32'(expect_status && expect_reason == REASON_NOT_YET);
+    counts_expected[3] = 32'(expect_status && expect_reason == REASON_MISSING);
+    counts_expected[4] = 32'(expect_status && expect_reason == REASON_ERROR);
+    counts_expected[5] = 32'(expect_status && expect_reason == REASON_TOO_LARGE);
+    for (int k = 0; k < 6; k++)
+      if (counters[k] - counters_before[k] != counts_expected[k])
+        fail("counters", $sformatf("job %0d cut %0d status %0d: counter %0d rose by %0d, expected %0d", jobs_run,
+                                   expect_cut, expect_status, k, counters[k] - counters_before[k],
+                                   counts_expected[k]));
 
     // data words, from frame byte 64
+    // A cut frame need not be written past the record that cut it, but every
+    // word that it writes must be right.
     if (int'(done_taken.frame_len) != expect_length) begin
       fail("frame_length", $sformatf("job %0d frame length %0d, expected %0d", jobs_run, done_taken.frame_len,
                                      expect_length));
+    end else if (expect_cut) begin
+      for (int i = 64; i < expect_length; i++) begin
+        frame_byte = slot_memory[i / 8][8 * (7 - i % 8) +: 8];
+        if (slot_written[i / 8] && frame_byte !== expect_frame[i]) begin
+          fail("frame_bytes", $sformatf("job %0d seq +%0d cut frame byte %0d is %h, expected %h", jobs_run,
+                                        j.next_seq - seq_base, i, frame_byte, expect_frame[i]));
+          break;
+        end
+      end
     end else begin
       for (int i = 64; i < expect_length; i++) begin
         frame_byte = slot_memory[i / 8][8 * (7 - i % 8) +: 8];
@@ -1043,10 +1138,35 @@ module range_reader_tb;
   always @(posedge clk)
     done_ready <= ideal != 0 || random_range(0, 3) != 0;
 
+  // A budget at the wire bytes up to the end of a record that the parser
+  // takes keeps that record, and one byte less cuts the frame there.
+  task automatic aim_budget(inout job_t j);
+    avail_e             status;
+    logic [MADDR_W-1:0] start;
+    logic [15:0]        run;
+    job_t               probe;
+    int                 kept;
+    int                 bytes;
+    int                 stop_kind;
+    int                 reach;
+    logic               ecc_stop;
+    logic               cut;
+    lookup(j.next_seq, 2, frontier, 1'b0, status, start, run);
+    if (status != AVAIL_OK)
+      return;
+    probe       = j;
+    probe.first = 1'b0;
+    build_records(probe, 1'b0, start, kept, bytes, stop_kind, ecc_stop, reach, cut);
+    if (takes == 0)
+      return;
+    j.budget = LEN_W'(STATUS_WIRE + take_end[random_range(0, takes - 1)] - random_range(0, 1));
+  endtask
+
   // scenarios
   task automatic random_jobs(input int count);
     int          pick;
     logic [63:0] next_seq;
+    job_t        j;
     for (int n = 0; n < count && errors == 0; n++) begin
       pick = random_range(0, 19);
       if (carry != 0 && random_range(0, 3) == 0)
@@ -1061,7 +1181,10 @@ module range_reader_tb;
         next_seq = newest_model - 64'(INDEX_ENTRIES) - 64'(random_range(0, 70000));
       else
         next_seq = newest_model - 64'(INDEX_ENTRIES - 1) + 64'(random_range(-3, 3));
-      run_job(random_job(next_seq, random_span(), random_size_limit()));
+      j = random_job(next_seq, random_span(), random_size_limit());
+      if (j.first && random_range(0, 3) == 0)
+        aim_budget(j);
+      run_job(j);
     end
   endtask
 
@@ -1162,24 +1285,30 @@ module range_reader_tb;
     // embedded sequence number mismatch in the first record
     for (int i = 1; i < record_total; i++)
       if (record_corrupt[i]) begin
-        run_job(random_job(record_seq[i], 3, 1472));
+        run_job(held(random_job(record_seq[i], 3, 1472)));
         break;
       end
 
     // a record larger than the size limit
     record = find_record(600, 1);
     if (record >= 0)
-      run_job(random_job(record_seq[record], 5, 400));
+      run_job(held(random_job(record_seq[record], 5, 400)));
 
     // ECC error in the first record and in a later one
     record = find_record(100, 10);
     if (record >= 0) begin
       word = 19'((record_addr[record] + MADDR_W'(record_length[record] / 2)) >> 3);
       word_error[word[MEMORY_W-1:0]] = 1'b1;
-      run_job(random_job(record_seq[record], 10, 1472));
+      run_job(held(random_job(record_seq[record], 10, 1472)));
       if (record > 3)
-        run_job(random_job(record_seq[record - 3], 10, 1472));
-      run_job(random_job(record_seq[record - 1], 10, 1472));
+        run_job(held(random_job(record_seq[record - 3], 10, 1472)));
+      run_job(held(random_job(record_seq[record - 1], 10, 1472)));
+      // The cut comes before the parser reaches the error in the body of the
+      // record that crosses the budget.
+      j        = random_job(record_seq[record], 10, 1472);
+      j.first  = 1'b1;
+      j.budget = LEN_W'(STATUS_WIRE + record_length[record] + 1);
+      run_job(j);
       word_error[word[MEMORY_W-1:0]] = 1'b0;
     end
     record = find_record(8, 40);
@@ -1189,7 +1318,7 @@ module range_reader_tb;
     if (record >= 0) begin
       at = record_addr[record + 1] + MADDR_W'(8);
       word_error[at[MEMORY_W+2:3]] = 1'b1;
-      run_job(random_job(record_seq[record], 10, 1472));
+      run_job(held(random_job(record_seq[record], 10, 1472)));
       word_error[at[MEMORY_W+2:3]] = 1'b0;
     end
 
@@ -1198,7 +1327,7 @@ module range_reader_tb;
     if (record >= 0) begin
       frontier_after = record_addr[record] + MADDR_W'(HIST_SPACE) + MADDR_W'(1);
       overwrite_armed = 1'b0;
-      run_job(random_job(record_seq[record], 30, 1472));
+      run_job(held(random_job(record_seq[record], 30, 1472)));
       frontier_after  = frontier;
       overwrite_armed = 1'b0;
     end
@@ -1209,7 +1338,7 @@ module range_reader_tb;
       logic [63:0] newest_before;
       newest_before = newest_model;
       newest_after  = record_seq[record] + 64'(INDEX_ENTRIES + 100);
-      run_job(random_job(record_seq[record], 30, 1472));
+      run_job(held(random_job(record_seq[record], 30, 1472)));
       if (newest_armed)
         window_passes++;
       newest_model = newest_before;
@@ -1224,7 +1353,7 @@ module range_reader_tb;
       frontier_before = frontier;
       frontier        = record_addr[record] + MADDR_W'(HIST_SPACE - 1000);
       frontier_after  = frontier;
-      run_job(random_job(record_seq[record], 30, 1472));
+      run_job(held(random_job(record_seq[record], 30, 1472)));
       frontier       = frontier_before;
       frontier_after = frontier;
     end
@@ -1234,13 +1363,13 @@ module range_reader_tb;
     if (record >= 0) begin
       loss_from = record_addr[record + 1] + MADDR_W'(20);
       loss_to   = loss_from + MADDR_W'(8);
-      run_job(random_job(record_seq[record], 20, 1472));
+      run_job(held(random_job(record_seq[record], 20, 1472)));
       loss_from = record_addr[record] + MADDR_W'(30);
       loss_to   = loss_from + MADDR_W'(8);
-      run_job(random_job(record_seq[record], 20, 1472));
+      run_job(held(random_job(record_seq[record], 20, 1472)));
       loss_from = record_addr[record];
       loss_to   = loss_from + MADDR_W'(1);
-      run_job(random_job(record_seq[record], 20, 1472));
+      run_job(held(random_job(record_seq[record], 20, 1472)));
       loss_from = '0;
       loss_to   = '0;
     end
@@ -1276,6 +1405,29 @@ module range_reader_tb;
       run_job(random_job(record_seq[record], 50, 1472));
       run_job(random_job(newest_model + 64'd1, 50, 1472));
       newest_model = newest_before;
+    end
+
+    // first frames of two records under budgets that cut at once, at the first
+    // record and at the second, and that just hold the frame
+    record = find_pair(50);
+    if (record >= 0) begin
+      int first_end;
+      int both_end;
+      first_end = STATUS_WIRE + record_length[record] + 2;
+      both_end  = first_end + record_length[record + 1] + 2;
+      for (int shape = 0; shape < 6; shape++) begin
+        j = random_job(record_seq[record], 1, 1472);
+        j.first = 1'b1;
+        case (shape)
+          0:       j.budget = LEN_W'(random_range(0, STATUS_WIRE - 1));
+          1:       j.budget = LEN_W'(first_end - 1);
+          2:       j.budget = LEN_W'(first_end);
+          3:       j.budget = LEN_W'(both_end - 1);
+          4:       j.budget = LEN_W'(both_end);
+          default: j.budget = LEN_W'(STATUS_WIRE - 1);
+        endcase
+        run_job(j);
+      end
     end
 
     early_jobs_run();
@@ -1323,7 +1475,8 @@ module range_reader_tb;
     string names [OUTCOME_COUNT];
     names = '{"data", "data_limit", "data_newest", "data_full", "data_gap", "data_ecc", "not_yet",
               "missing_below", "missing_scan", "missing_limit", "error_lost", "error_ecc", "error_seq",
-              "too_large", "rebuild_missing", "rebuild_lost", "rebuild_error"};
+              "too_large", "rebuild_missing", "rebuild_lost", "rebuild_error", "cut_at_once", "cut_first",
+              "cut_later"};
     for (int i = 1; i < OUTCOME_COUNT; i++) begin
       $display("outcome %-16s %0d", names[i], outcome_seen[i]);
       if (outcome_seen[i] == 0)
@@ -1335,6 +1488,9 @@ module range_reader_tb;
       fail("coverage", "no first frame outgrew its budget");
     if (budget_holds == 0)
       fail("coverage", "no first frame kept its priority under a budget below 1,600");
+    if (budget_edge_kept == 0 || budget_edge_cut == 0)
+      fail("coverage", $sformatf("first frames at exactly their budget %0d, one byte past it %0d", budget_edge_kept,
+                                 budget_edge_cut));
     if (window_passes == 0)
       fail("coverage", "no record left the index window during its read");
     if (reads_held == 0 && read_ready_percent < 100)
@@ -1348,8 +1504,9 @@ module range_reader_tb;
       if (limit_seen[i] == 0)
         fail("coverage", $sformatf("size limit class %0d never seen", i));
     end
-    $display("first frames that outgrew their budget %0d, that kept their priority %0d, read requests held past the end of their stream %0d",
-             budget_drops, budget_holds, reads_held);
+    $display("first frames cut at their budget %0d, that kept their priority %0d, at exactly their budget %0d, one byte past it %0d",
+             budget_drops, budget_holds, budget_edge_kept, budget_edge_cut);
+    $display("read requests held past the end of their stream %0d", reads_held);
     $display("reads %0d, most outstanding %0d, counters %0d %0d %0d %0d %0d %0d %0d %0d", reads_total,
              max_outstanding, counters[0], counters[1], counters[2], counters[3], counters[4], counters[5],
              counters[6], counters[7]);

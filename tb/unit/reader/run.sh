@@ -122,7 +122,7 @@ run_pass "$out/verilator_trace_divided.log" verilated trace_capture_tb +divided=
 # broken inputs
 for pair in data:frame_bytes size:frame_length last:done_result session:done_identity slot:slot first:first \
             bank:bank retire:tag outstanding:outstanding stall:timeout nocover:coverage latency:latency \
-            late:late_write reset:reset_ready budget:first check:done_result withdraw:read_hold; do
+            late:late_write reset:reset_ready budget:first cut:cut check:done_result withdraw:read_hold; do
   run_break "$out/break_reader_${pair%%:*}.log" "${pair##*:}" verilated range_reader_tb +break=${pair%%:*} +jobs=300
 done
 
@@ -157,6 +157,12 @@ plant count count '    done.count      = result_count;' '    done.count      = 1
 plant bytes bytes '    done.bytes      = result_bytes;' "    done.bytes      = '0;"
 plant tail tail '          if (frame_word == WORD_W'"'"'(7))' '          if (frame_word == WORD_W'"'"'(8))'
 plant urgent urgent '    result_urgent <= job_q.first && !over_budget;' '    result_urgent <= job_q.first;'
+plant cut_ignored cut '  assign cut_now = streaming && job_q.first && over_budget;' "  assign cut_now = 1'b0;"
+plant cut_short bytes '          result_bytes  <= next_start - POS_W'"'"'(first_offset);' \
+      '          result_bytes  <= record_start - POS_W'"'"'(first_offset);'
+plant cut_counted counters \
+      "      counter_steps[0] <= COUNTER_STEP_W'(finished && !result_status && !result_cut);" \
+      "      counter_steps[0] <= COUNTER_STEP_W'(finished && !result_status);"
 plant first_budget first \
       '      rd_first <= job.first && !below(16'"'"'(job.budget), 16'"'"'(FRAME_HDR_BYTES + RESP_HDR_BYTES + WIRE_EXTRA));' \
       '      rd_first <= job.first;'
