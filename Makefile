@@ -19,12 +19,14 @@ FPGA_SIM := $(filter-out $(FPGA_FILES),$(call list,fpga/files_fpga_sim.f))
 LPF := fpga/retx.lpf
 
 # first-frame order under replacing requests and after a queue overflow, the 10 us rule with first frames
-# replaced just before their hand-offs, with a hold that ends before its first frame is ready and with two first
-# frames of a port built together, a port's third first frame behind continuations that hold its TX slots, and
-# egress at the cap with one-record datagrams and short requests, on both forms; egress_small_requests_together
-# misses its 3.9 Gb/s on the FPGA form (README known issue 3), so CI runs it on the ASIC form only
+# replaced just before or just after their hand-offs, with first frames that their buckets refuse, with
+# a hold that ends before its first frame is ready and with two first frames of a port built together, a port's
+# third first frame behind continuations that hold its TX slots, and egress at the cap with one-record datagrams
+# and short requests, on both forms; egress_small_requests_together misses its 3.9 Gb/s on the FPGA form (README
+# known issue 3), so CI runs it on the ASIC form only
 DISPATCH_CASES := first_order_replace first_order_rerequest first_order_in_flight first_order_overflow \
   first_order_discard first_order_discard_late first_order_discard_late_two first_order_replace_chain \
+  first_order_withdraw_handed first_order_bucket_discard first_order_bucket_discard_records \
   latency_hold_expiry latency_full_pair latency_full_ports first_slot_third_phase egress_small \
   egress_small_requests egress_small_requests_together
 DISPATCH_CI_CASES := $(DISPATCH_CASES)
