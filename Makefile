@@ -23,13 +23,14 @@ LPF := fpga/retx.lpf
 # a hold that ends before its first frame is ready and with two first frames of a port built together, a port's
 # third first frame behind continuations that hold its TX slots, and egress at the cap with one-record datagrams
 # and short requests, on both forms; egress_small_requests_together misses its 3.9 Gb/s on the FPGA form (README
-# known issue 3), so CI runs it on the ASIC form only
+# known issue 3), so CI runs it on the ASIC form only, and first_order_bucket_discard_records_four misses the 10 us
+# rule on both forms (README known issue 35) and runs outside CI
 DISPATCH_CASES := first_order_replace first_order_rerequest first_order_in_flight first_order_overflow \
   first_order_discard first_order_discard_late first_order_discard_late_two first_order_replace_chain \
   first_order_withdraw_handed first_order_bucket_discard first_order_bucket_discard_records \
-  latency_hold_expiry latency_full_pair latency_full_ports first_slot_third_phase egress_small \
-  egress_small_requests egress_small_requests_together
-DISPATCH_CI_CASES := $(DISPATCH_CASES)
+  first_order_bucket_discard_records_four latency_hold_expiry latency_full_pair latency_full_ports \
+  first_slot_third_phase egress_small egress_small_requests egress_small_requests_together
+DISPATCH_CI_CASES := $(filter-out first_order_bucket_discard_records_four,$(DISPATCH_CASES))
 # next_seq across a multiple of 65,536, and ECC counts after power-up, on both forms and in CI
 CARRY_CASES := carry_missing carry_too_large carry_step carry_recover ecc_power_up ecc_power_up_errors
 # scenarios run in CI on each form

@@ -1188,13 +1188,13 @@ the scenario ``latency_hold_expiry`` six requests back to back on one port with 
 hold records of 56, 1,151, 447, 519, twice 695 and 40 bytes, the second range going on with a continuation of two
 695-byte records, have a longest counted wait of 3.640 us in the chip form and 3.860 us on the FPGA form.
 
-First frames replaced before their hand-offs. A first frame whose request is replaced, or whose session is
-provisioned, before the frame has been handed to the port is still sent (section Request rules). It keeps its turn
-and its priority, so the port's later first frames wait for it as for the first datagram of any earlier request,
-whose wire time is not counted, and its build overlaps their builds as if it had not been replaced. Discarding such
-a frame would leave its build on the port's TX write path with nothing on the wire. Let k requests for full-size
-records arrive back to back on one port, each replaced just before its hand-off, and then a request for a short
-record. The write path begins the first of those frames about 1.3 us after the first request's last byte
+First frames replaced before they start. A first frame whose request is replaced, or whose session is
+provisioned, before the frame has started is still sent (section Request rules), whether it is being built, waits
+for its hand-off or has been handed. It keeps its turn and its priority, so the port's later first frames wait for
+it as for the first datagram of any earlier request, whose wire time is not counted, and its build overlaps their
+builds as if it had not been replaced. Discarding such a frame, before or after its hand-off, would leave its build
+on the port's TX write path with nothing on the wire. Let k requests for full-size records arrive back to back on
+one port, each replaced just before or just after its hand-off, and then a request for a short record. The write path begins the first of those frames about 1.3 us after the first request's last byte
 (reception, parse, acceptance, dispatch and lookup, 67 core cycles in the budget above) and needs 3.8 us for each,
 so the short request would wait at least 1.3 + 3.11k us, more than 10 us from k = 3, and a faster write path of w
 words per cycle would only move that to 1.3 + (3.8/w - 0.688)k us.
@@ -1205,11 +1205,29 @@ C2 and D2 whose last bytes come 3.0, 7.5 and 12.0 us after A's. ``first_order_di
 with A2, C2 and D2 just before each hand-off, in 24 trials: eight spacings from 4.3 us, and the latest times at
 which a design that discards the frames still discarded each of them in either form (A2 4.850 to 5.218 us, C2
 8.690 to 9.059 us and D2 12.530 to 12.909 us after A's last byte). ``first_order_discard_late_two`` leaves D
-unreplaced, so D's own full-size first datagram follows those of A and C. In all three the frames of A, C and D
-start back to back, followed by B's and those of the replacing requests, and the longest counted wait is that of
-a single full-size first frame, 5.596 us in the chip form and 5.920 us on the FPGA form (run record Dispatch
-scenarios). A design that discarded the frames counted up to 11.332 and 11.656 us for B and 11.860 and 12.184 us
-for D in the same scenarios.
+unreplaced, so D's own full-size first datagram follows those of A and C. ``first_order_withdraw_handed`` replaces
+A's and C's frames between their hand-offs and their cap grants, and in half of its 32 trials D's as well, with
+the replacements stepped 8 ns per trial across both forms' windows, which are two or three TX cycles wide. In all
+four the frames of A, C and D start back to back, followed by B's and those of the replacing requests, and the
+longest counted wait is that of a single full-size first frame, 5.596 us in the chip form and 5.920 us on the FPGA
+form (run record Dispatch scenarios). A design that discarded the frames before their hand-offs counted up to
+11.332 and 11.656 us for B and 11.860 and 12.184 us for D, and one that withdrew them after their hand-offs 11.996
+and 12.320 us for D.
+
+First frames that their buckets do not hold. Such a request does not qualify, but its first frame is dispatched
+and built like any other, and the port's later first frames wait for its result in dispatch order. The reader cuts
+it at the record that takes it past its budget (section First and continuation frames), so the frame takes the
+port's TX write path only for the records within its budget. A frame of one full-size record is cut after its
+first words. In ``first_order_bucket_discard`` sessions A, C and D, whose buckets hold 1,425 to 1,442 bytes after a
+short datagram each, ask for full-size records ahead of B's short request, and B counts 1.972 us in the chip form
+and 2.136 us on the FPGA form, where a design that built such frames in full counted 11.508 and 12.216 us. A frame
+of many short records is cut only at the record that passes its budget, so its earlier records take up to 3.8 us
+of the write path. In ``first_order_bucket_discard_records`` the frames of A, C and D hold ten records of 143 bytes
+and are cut at the tenth, and B counts 9.828 and 9.896 us. Each such frame costs a later request about 2.6 us, and
+the rule is missed from four of them: in ``first_order_bucket_discard_records_four`` B counts up to 12.444 us for a
+short record and 16.044 us for a full-size one in the chip form, and 12.528 and 16.288 us on the FPGA form. Meeting
+the rule there needs a first frame's wire bytes before its build, which the index's record addresses could give
+(README, known issue 35).
 
 A session's own replacing requests, back to back, keep the first frame that was dispatched before the next of
 them was accepted. Each later request replaces the one before it in the port's list, and the last one's first frame

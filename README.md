@@ -353,5 +353,16 @@ session bench's case `keptdrop` fails on a fault of the port drop sweep that is 
     only when the sweep over the sessions reaches its session, up to about 20 us later, and by then it can have
     been handed, started and charged after the drop. The session bench's case `keptdrop` shows it at one of the
     two cycle parities, in Verilator and Icarus; no top-level scenario was run for it. The fault dates from the
-    entry sweep (2b60b6f) and is not mended at 0c9c7f7, whose place and route was already running when it was
-    found.
+    entry sweep (2b60b6f) and is not mended at fcc7706, whose changes were limited to the first-frame and receive
+    defects that it mends.
+35. **First frames of many records that their buckets do not hold (10 us rule missed).** A first frame whose
+    bucket does not hold it is cut at the record that takes it past its budget (specification, First and
+    continuation frames), but its records within the budget still take the port's TX write path, one word per
+    core cycle, and the port's later first frames wait for its result in dispatch order. A full-size frame of ten
+    143-byte records is cut at the tenth and costs a later qualifying request about 2.6 us. At fcc7706
+    `first_order_bucket_discard_records` (three such frames ahead) passes with 9.828 us counted (ASIC form) and
+    9.896 us (FPGA form), and `first_order_bucket_discard_records_four` (four) fails on both forms: 12.428 to
+    12.444 us and 12.512 to 12.528 us counted for a short first datagram, 16.028 to 16.044 us and 16.272 to 16.288
+    us for a full-size one. It runs in `make sim-dispatch` and outside CI, a listed miss. The cut is the one
+    attempt made. Meeting the rule needs the frame's wire bytes, or a bound that decides the bucket test, before
+    the build, for example from the index's addresses of the frame's records, and was not tried.
