@@ -25,7 +25,7 @@ design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/sessi
 bench=tb/unit/session/session_engine_tb.sv
 tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate
        orderreplace orderflight orderoverflow orderdiscard orderdrop ordertx orderrandom ordervoid ordercollide carry
-       staleturn firstslot twoturns turnstress keptfirst firstcont keptdrop listcount)
+       staleturn firstslot twoturns turnstress keptfirst firstcont keptdrop listcount keephanded)
 if [ -n "${TESTS:-}" ]; then
   read -ra tests <<< "$TESTS"
 fi
@@ -135,7 +135,7 @@ faults=(
   "kept_dropped~rtl/session/session_engine.sv~keep_first     = s6.kind == OP_ACCEPT || s6.kind == OP_PROVISION;~keep_first     = 1'b0;~keptfirst~"
   "kept_early~rtl/session/session_engine.sv~            keep_hit\\[drop_entry\\] = 1'b1;~            keep_hit[drop_entry] = 1'b1; flags_next.in_flight = 1'b0;~keptfirst~"
   "first_waits~rtl/session/session_scheduler.sv~cont_candidates\\[port\\]  = cont_open_q\\[port\\] \\&\\& any_cont\\[port\\];~cont_candidates[port]  = cont_open_q[port] \\&\\& any_cont[port] \\&\\& !first_flight[port];~firstcont~"
-  "kept_ready_withdrawn~rtl/session/session_engine.sv~slot_state\\[drop_entry\\] == SLOT_READY \\&\\& !handed_now\\[drop_entry\\])) begin~1'b0)) begin~keptfirst~"
+  "kept_ready_withdrawn~rtl/session/session_engine.sv~slot_state\\[drop_entry\\] == SLOT_READY)) begin~1'b0)) begin~keptfirst~"
   "list_count_pending~rtl/session/session_scheduler.sv~first_many\\[port\\]    = list_length\\[port\\] > (SESSION_W + 1)'(1);~first_many[port]    = list_length[port] > (SESSION_W + 1)'(1) || !list_quiet[port];~listcount~"
   "release_unseen~rtl/session/session_engine.sv~(job_reader_found || reader_release)~job_reader_found~firstcont~"
 )

@@ -100,7 +100,8 @@
     $display("first: worst dispatch %0d cycles after the request", worst);
   endtask
 
-  // a replacing request while the frame is in a reader, in a TX slot, and racing its start
+  // a replacing request while the first frame is in a reader or in a TX slot, and while a continuation is in
+  // a TX slot, answered and racing its start
   task automatic case_replace();
     longint cancelled_before;
     longint stale_before;
@@ -108,6 +109,7 @@
     provision_ok(10, 2, 1472, 800, 20000);
     provision_ok(11, 2, 1472, 800, 20000);
     provision_ok(12, 3, 1472, 800, 20000);
+    provision_ok(13, 2, 1472, 800, 20000);
 
     // prepared in a reader: the first frame is finished, sent once and charged, and the new range follows it
     build_cycles = 2000;
@@ -130,7 +132,7 @@
     if (start_at(10, 2) < 0 || !covered(10))
       fail("the replacing range of session 10 was not served");
 
-    // handed to the port
+    // first frame handed to the port: kept without a cancel, sent once and charged, and the new range follows it
     port_hold[1] = 1'b1;
     cancelled_before = longint'(counters[9]);
     start_range(2, 11, 1, 1000, 100);
@@ -142,22 +144,49 @@
     run_us(20);
     port_hold[1] = 1'b0;
     run_us(60);
-    if (longint'(counters[9]) != cancelled_before + 1)
-      fail($sformatf("cancels confirmed %0d, expected %0d", counters[9], cancelled_before + 1));
-    if (late_frames[11] != 0)
-      fail($sformatf("%0d frames of the replaced range of session 11 started", late_frames[11]));
-    if (first_start_us[11] < 0 || !covered(11))
+    if (longint'(counters[9]) != cancelled_before || cancels_sent[11] != 0)
+      fail($sformatf("%0d cancels sent and %0d confirmed for the kept first frame of session 11", cancels_sent[11],
+                     longint'(counters[9]) - cancelled_before));
+    if (late_frames[11] != 1 || starts_of(11, 1) != 1 || start_seq(11, 1) != 1000)
+      fail($sformatf("%0d frames of the replaced range of session 11 started (first from seq %0d), expected its first frame once",
+                     late_frames[11], start_seq(11, 1)));
+    if (first_job_at(11, 2) <= start_at(11, 1))
+      fail($sformatf("first frame of the replacing range of session 11 dispatched in cycle %0d, not after the kept one's start in %0d",
+                     first_job_at(11, 2), start_at(11, 1)));
+    if (start_at(11, 2) < 0 || !covered(11))
       fail("the replacing range of session 11 was not served");
 
-    // the start wins the race with the cancel
-    race_mode    = 1'b1;
-    port_hold[2] = 1'b1;
+    // continuation handed to the port: withdrawn with a cancel that the port answers
+    start_range(2, 13, 1, 1000, 100);
+    while (started_frames[13] < 2)
+      @(negedge clk);
+    port_hold[1] = 1'b1;
+    while (port_slot_state[1][0] != 1 && port_slot_state[1][1] != 1 && port_slot_state[1][2] != 1)
+      @(negedge clk);
+    run_us(2);
     cancelled_before = longint'(counters[9]);
+    start_range(2, 13, 2, 7000, 3);
+    run_us(20);
+    port_hold[1] = 1'b0;
+    run_us(60);
+    if (longint'(counters[9]) != cancelled_before + 1 || cancels_sent[13] != 1)
+      fail($sformatf("cancels confirmed %0d, expected %0d, and %0d sent for session 13", counters[9],
+                     cancelled_before + 1, cancels_sent[13]));
+    if (late_frames[13] != 0)
+      fail($sformatf("%0d frames of the replaced range of session 13 started", late_frames[13]));
+    if (start_at(13, 2) < 0 || !covered(13))
+      fail("the replacing range of session 13 was not served");
+
+    // the start of a handed continuation wins the race with the cancel
+    race_mode    = 1'b1;
     start_range(3, 12, 1, 1000, 100);
+    while (started_frames[12] < 2)
+      @(negedge clk);
+    port_hold[2] = 1'b1;
     while (port_slot_state[2][0] != 1 && port_slot_state[2][1] != 1 && port_slot_state[2][2] != 1)
       @(negedge clk);
     run_us(2);
-    first_start_us[12] = -1;
+    cancelled_before = longint'(counters[9]);
     start_range(3, 12, 2, 9000, 3);
     run_us(20);
     port_hold[2] = 1'b0;
@@ -165,9 +194,11 @@
     race_mode = 1'b0;
     if (longint'(counters[9]) != cancelled_before)
       fail("a cancel that lost the race was confirmed");
+    if (cancels_sent[12] != 1)
+      fail($sformatf("%0d cancels sent for the handed continuation of session 12, expected 1", cancels_sent[12]));
     if (late_frames[12] != 1)
       fail($sformatf("%0d frames of the replaced range of session 12 started, expected the one racing", late_frames[12]));
-    if (first_start_us[12] < 0 || !covered(12))
+    if (start_at(12, 2) < 0 || !covered(12))
       fail("the replacing range of session 12 was not served");
   endtask
 
@@ -754,12 +785,15 @@
       fail("a frame of the replaced range of session 301 started");
   endtask
 
-  // (b) a replacing request whose session has a frame handed to the port keeps its place while the
-  // cancel is answered, and a later request of the port waits behind it
+  // (b) a replacing request whose session has a frame handed to the port keeps its place while that frame
+  // waits for its answer, and a later request of the port waits behind it: the START of a kept first frame,
+  // or the answer to the cancel of a continuation
   task automatic case_order_flight();
     order_reset();
     provision_ok(310, 2, 1472, 65535, 20000);
     provision_ok(311, 2, 1472, 65535, 20000);
+    provision_ok(312, 2, 1472, 65535, 20000);
+    provision_ok(313, 2, 1472, 65535, 20000);
     port_hold[1] = 1'b1;
     start_range(2, 310, 1, 1000, 12);
     while (port_slot_state[1][0] != 1 && port_slot_state[1][1] != 1 && port_slot_state[1][2] != 1)
@@ -772,7 +806,7 @@
     start_range(2, 311, 1, 6000, 2);
     run_us(10);
     if (order_dispatch[311] != 0)
-      fail("first frame of session 311 dispatched while the earlier request of session 310 waits for its answer");
+      fail("first frame of session 311 dispatched while the earlier request of session 310 waits for its kept frame");
     @(negedge clk);
     txx_block[1] = 1'b0;
     run_us(5);
@@ -782,10 +816,48 @@
     order_expected[0] = 310;
     order_expected[1] = 311;
     expect_dispatch_order("flight", 2);
-    if (late_frames[310] != 0)
-      fail("a frame of the replaced range of session 310 started");
+    if (cancels_sent[310] != 0)
+      fail($sformatf("%0d cancels sent for the kept first frame of session 310", cancels_sent[310]));
+    if (late_frames[310] != 1 || starts_of(310, 1) != 1 || start_seq(310, 1) != 1000)
+      fail($sformatf("%0d frames of the replaced range of session 310 started (first from seq %0d), expected its first frame once",
+                     late_frames[310], start_seq(310, 1)));
+    if (first_job_at(310, 2) <= start_at(310, 1))
+      fail("the first frame of the replacing request of session 310 was dispatched before the kept frame started");
     for (int session = 310; session < 312; session++)
-      if (first_start_us[session] < 0 || !covered(session))
+      if (start_at(session, session == 310 ? 2 : 1) < 0 || !covered(session))
+        fail($sformatf("range of session %0d not served", session));
+
+    // a continuation handed to the port, whose cancel is held back
+    start_range(2, 312, 1, 8000, 12);
+    while (started_frames[312] < 2)
+      @(negedge clk);
+    port_hold[1] = 1'b1;
+    while (port_slot_state[1][0] != 1 && port_slot_state[1][1] != 1 && port_slot_state[1][2] != 1)
+      @(negedge clk);
+    run_us(2);
+    @(negedge clk);
+    txx_block[1] = 1'b1;
+    order_dispatch[312] = 0;
+    start_range(2, 312, 2, 9000, 2);
+    start_range(2, 313, 1, 9500, 2);
+    run_us(10);
+    if (order_dispatch[312] != 0 || order_dispatch[313] != 0)
+      fail("a first frame of port 2 dispatched while the cancel of session 312's continuation waits for its answer");
+    @(negedge clk);
+    txx_block[1] = 1'b0;
+    run_us(5);
+    @(negedge clk);
+    port_hold[1] = 1'b0;
+    run_us(80);
+    order_expected[0] = 312;
+    order_expected[1] = 313;
+    expect_dispatch_order("flight", 2);
+    if (cancels_sent[312] != 1)
+      fail($sformatf("%0d cancels sent for the handed continuation of session 312, expected 1", cancels_sent[312]));
+    if (late_frames[312] != 0)
+      fail("a frame of the replaced range of session 312 started");
+    for (int session = 312; session < 314; session++)
+      if (start_at(session, session == 312 ? 2 : 1) < 0 || !covered(session))
         fail($sformatf("range of session %0d not served", session));
   endtask
 
@@ -1785,7 +1857,7 @@
                      name, session, first_job_at(session, new_request), start_at(session, old_request)));
     if (start_at(session, new_request) < 0 || !covered(session))
       fail($sformatf("%s: the new range of session %0d was not served", name, session));
-    $display("keptfirst %s: kept frame started in cycle %0d, new first frame dispatched %0d cycles later", name,
+    $display("%s %s: kept frame started in cycle %0d, new first frame dispatched %0d cycles later", test_name, name,
              start_at(session, old_request), first_job_at(session, new_request) - start_at(session, old_request));
   endtask
 
@@ -2032,6 +2104,202 @@
       if (start_at(session, 3) < 0 || !covered(session))
         fail($sformatf("phase %0d: the range of session %0d requested after the drop was not served", phase, session));
     end
+  endtask
+
+  // first frames handed to the port and not started
+
+  task automatic wait_handed_first(input int port, input int session);
+    bit found;
+    found = 1'b0;
+    while (!found) begin
+      @(negedge clk);
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (port_slot_state[port - 1][slot] == 1 && port_slot_owner[port - 1][slot] == session &&
+            port_slot_first[port - 1][slot])
+          found = 1'b1;
+    end
+  endtask
+
+  task automatic expect_waiting(input string name, input int session, input int old_request, input int new_request);
+    if (starts_of(session, old_request) != 0 || first_job_at(session, new_request) >= 0)
+      fail($sformatf("%s: while the kept frame of session %0d was held, it started %0d times and the new first job came in cycle %0d",
+                     name, session, starts_of(session, old_request), first_job_at(session, new_request)));
+  endtask
+
+  task automatic expect_uncancelled(input string name, input int session, input longint cancelled_before);
+    if (cancels_sent[session] != 0 || longint'(counters[9]) != cancelled_before)
+      fail($sformatf("%s: %0d cancels sent for the kept frame of session %0d, %0d confirmed", name,
+                     cancels_sent[session], session, longint'(counters[9]) - cancelled_before));
+  endtask
+
+  task automatic case_keep_handed();
+    longint cancelled_before;
+    longint recovered_before;
+    longint reset_cycle;
+    longint expected;
+    longint stored;
+    logic [53:0] word;
+    int     result;
+
+    // replaced twice while held in the port
+    provision_ok(620, 1, 1472, 800, 20000);
+    cancelled_before = longint'(counters[9]);
+    @(negedge clk);
+    port_hold[0] = 1'b1;
+    start_range(1, 620, 1, 1000, 100);
+    wait_handed_first(1, 620);
+    run_us(2);
+    start_range(1, 620, 2, 5000, 3);
+    while (request_count[0] != 0)
+      @(negedge clk);
+    run_us(5);
+    expect_waiting("replaced", 620, 1, 2);
+    start_range(1, 620, 3, 6000, 3);
+    while (request_count[0] != 0)
+      @(negedge clk);
+    run_us(5);
+    expect_waiting("replaced again", 620, 1, 3);
+    @(negedge clk);
+    port_hold[0] = 1'b0;
+    run_us(80);
+    expect_kept("replaced", 620, 1, 1000, 3);
+    if (first_job_at(620, 2) >= 0 || starts_of(620, 2) != 0)
+      fail("replaced: the range replaced while the kept frame waited was served");
+    expect_uncancelled("replaced", 620, cancelled_before);
+    expect_bucket(620, "replaced");
+
+    // provisioned while held, with a new bucket, and replaced once more before the start
+    provision_ok(621, 2, 1472, 800, 20000);
+    cancelled_before = longint'(counters[9]);
+    @(negedge clk);
+    port_hold[1] = 1'b1;
+    start_range(2, 621, 1, 1000, 100);
+    wait_handed_first(2, 621);
+    run_us(2);
+    current_request[621] = -1;
+    provision_ok(621, 2, 1472, 1200, 15000);
+    run_us(2);
+    expect_waiting("provisioned", 621, 1, 2);
+    start_range(2, 621, 2, 5000, 3);
+    while (request_count[1] != 0)
+      @(negedge clk);
+    run_us(5);
+    expect_waiting("provisioned", 621, 1, 2);
+    @(negedge clk);
+    port_hold[1] = 1'b0;
+    run_us(80);
+    expect_kept("provisioned", 621, 1, 1000, 2);
+    expect_uncancelled("provisioned", 621, cancelled_before);
+    expect_bucket(621, "provisioned");
+
+    // disabled while held: the frame still starts and is charged
+    provision_ok(622, 5, 1472, 800, 20000);
+    cancelled_before = longint'(counters[9]);
+    @(negedge clk);
+    port_hold[4] = 1'b1;
+    start_range(5, 622, 1, 1000, 100);
+    wait_handed_first(5, 622);
+    run_us(2);
+    current_request[622] = -1;
+    provision(622, 5, 1'b0, 1472, 800, 20000, result);
+    if (result != 0)
+      fail($sformatf("disabling session 622 returned %0d", result));
+    run_us(2);
+    @(negedge clk);
+    port_hold[4] = 1'b0;
+    run_us(20);
+    if (starts_of(622, 1) != 1 || start_seq(622, 1) != 1000)
+      fail($sformatf("disabled: the kept frame of session 622 started %0d times", starts_of(622, 1)));
+    expect_uncancelled("disabled", 622, cancelled_before);
+    expect_bucket(622, "disabled");
+    provision_ok(622, 5, 1472, 800, 20000);
+    start_range(5, 622, 2, 5000, 3);
+    run_us(60);
+    if (start_at(622, 2) < 0 || !covered(622))
+      fail("disabled: the range of session 622 requested after it was enabled again was not served");
+
+    // a port drop cancels a kept frame held in the port
+    provision_ok(623, 3, 1472, 65535, 20000);
+    cancelled_before = longint'(counters[9]);
+    @(negedge clk);
+    port_hold[2] = 1'b1;
+    start_range(3, 623, 1, 1000, 100);
+    wait_handed_first(3, 623);
+    run_us(2);
+    start_range(3, 623, 2, 5000, 3);
+    while (request_count[2] != 0)
+      @(negedge clk);
+    run_us(5);
+    expect_waiting("drop", 623, 1, 2);
+    expect_uncancelled("drop", 623, cancelled_before);
+    @(negedge clk);
+    port_up[2] = 1'b0;
+    current_request[623] = -1;
+    run_us(5);
+    @(negedge clk);
+    port_up[2] = 1'b1;
+    // the sweep over 1,024 sessions ends within about 21 us of the fall
+    run_us(40);
+    @(negedge clk);
+    port_hold[2] = 1'b0;
+    run_us(10);
+    if (cancels_sent[623] != 1 || longint'(counters[9]) != cancelled_before + 1)
+      fail($sformatf("drop: %0d cancels sent for the kept frame of session 623 and %0d confirmed, expected one",
+                     cancels_sent[623], longint'(counters[9]) - cancelled_before));
+    if (starts_of(623, 1) != 0 || starts_of(623, 2) != 0 || first_job_at(623, 2) >= 0)
+      fail("drop: a frame of the dropped requests of session 623 was dispatched or started");
+    start_range(3, 623, 3, 7000, 2);
+    run_us(60);
+    if (start_at(623, 3) < 0 || !covered(623))
+      fail("drop: the range of session 623 requested after the drop was not served");
+
+    // A TX reset frees a kept frame held in the port and charges it once, without a start. Three frames go
+    // first, so the bucket stays below its depth and the charges add exactly.
+    provision_ok(624, 4, 1472, 800, 20000);
+    start_range(4, 624, 1, 1000, 3);
+    while (!covered(624))
+      @(negedge clk);
+    run_us(5);
+    @(negedge clk);
+    port_hold[3] = 1'b1;
+    start_range(4, 624, 2, 2000, 100);
+    wait_handed_first(4, 624);
+    run_us(2);
+    start_range(4, 624, 3, 3000, 3);
+    while (request_count[3] != 0)
+      @(negedge clk);
+    run_us(5);
+    expect_waiting("txreset", 624, 2, 3);
+    cancelled_before = longint'(counters[9]);
+    recovered_before = longint'(counters[13]);
+    @(negedge clk);
+    tx_up        = 1'b0;
+    bucket_exact = 1'b0;
+    reset_cycle  = cycle;
+    run_us(20);
+    @(negedge clk);
+    tx_up        = 1'b1;
+    port_hold[3] = 1'b0;
+    run_us(100);
+    if (starts_of(624, 2) != 0)
+      fail("txreset: the kept frame freed by the TX reset started");
+    if (longint'(counters[13]) != recovered_before)
+      fail($sformatf("txreset: %0d frames restored, expected none", longint'(counters[13]) - recovered_before));
+    if (longint'(counters[9]) != cancelled_before || cancels_sent[624] != 0)
+      fail("txreset: a cancel was sent or confirmed for the kept frame");
+    if (first_job_at(624, 3) < reset_cycle || start_at(624, 3) < 0 || !covered(624))
+      fail($sformatf("txreset: the new range of session 624 was not served after the TX reset (first job in cycle %0d, reset in %0d)",
+                     first_job_at(624, 3), reset_cycle));
+    expected = model_level[624] - 1538 * 256 + 800 * (longint'(now_us) - model_last[624]);
+    if (expected > longint'(20000) * 256)
+      expected = longint'(20000) * 256;
+    word   = dut.u_pacer.u_bucket_ram.memory[624];
+    stored = longint'($signed(word[53:24])) + 800 * (longint'(now_us) - longint'(word[23:0]));
+    if (stored > longint'(20000) * 256)
+      stored = longint'(20000) * 256;
+    $display("keephanded txreset: level %0d, expected %0d", stored, expected);
+    if (stored != expected)
+      fail($sformatf("txreset: bucket level %0d, expected %0d with the kept frame charged once", stored, expected));
   endtask
 
   // A port's next first frame waits for its first-frame dispatch to retire in S7, seven cycles after the

@@ -178,6 +178,7 @@ module session_engine_tb;
   int      late_frames      [MAX_SESSIONS];
   bit      delivered        [MAX_SESSIONS][COVER_SPAN];
   longint  answered         [MAX_SESSIONS];
+  int      cancels_sent     [MAX_SESSIONS];
 
   // bucket replay in whole microseconds, exactly as the specification states it
   task automatic replay_start(input int session, input longint start_us, input int wire_bytes);
@@ -578,6 +579,7 @@ module session_engine_tb;
           if (at_txx_valid[port] && at_txx_ready[port]) begin
             int slot;
             slot = int'(at_txx_slot[port]);
+            cancels_sent[port_slot_owner[port][slot]]++;
             if (port_slot_state[port][slot] == 1 && !race_mode) begin
               tx_event_t answer;
               answer      = '0;
@@ -847,6 +849,7 @@ module session_engine_tb;
       release_count[session]   = 0;
       release_port[session]    = 0;
       answered[session]        = 0;
+      cancels_sent[session]    = 0;
     end
     for (int index = 0; index < 8; index++) begin
       reader_busy[index]  = 1'b0;
@@ -912,6 +915,7 @@ module session_engine_tb;
     else if (test_name == "turnstress") case_turn_stress();
     else if (test_name == "keptfirst")  case_kept_first();
     else if (test_name == "keptdrop")   case_kept_drop();
+    else if (test_name == "keephanded") case_keep_handed();
     else if (test_name == "listcount")  case_list_count();
     else if (test_name == "firstcont")  case_first_cont();
     else                                fail($sformatf("unknown test %s", test_name));
