@@ -255,3 +255,42 @@ On a clean clone of 0c9c7f7, `make sim-reset sim-lead sim-closure sim-burst sim-
 forms except the phase sweep of `hold_phase` and `hold_phase_full` on the FPGA form (47 of 49 and 137 of 145
 steps, the figures of ee66fef and 30f6229). `long_full` (ASIC form) passes at 3.917 Gb/s with 3.324 us counted and
 `long_wrap` (ASIC form) with 5.224 us.
+
+## First frames that never reach the wire, fcc7706
+
+Two cases were run at the pins of both forms against the design of 0c9c7f7 (main at c788964). In
+`first_order_withdraw_handed` A, C and D ask for 1,450-byte records and B for a short one, back to back on port 2,
+and A and C ask again while each frame waits in the port for its cap grant, with the replacements stepped 8 ns per
+trial across both forms' windows (16 to 24 ns wide), and in half of the 32 trials D as well. The design withdrew
+those frames with a cancel, and their builds held D's. In `first_order_bucket_discard` A, C and D, whose buckets
+hold 1,425 to 1,442 bytes after a short datagram each, ask for full-size records ahead of B. Their frames were
+built in full and then discarded for their buckets, and B waited for their results in dispatch order.
+`first_order_bucket_discard_records` makes each of those frames ten records of 143 bytes.
+
+fcc7706 keeps a first frame of a replaced or provisioned session until it starts, whether it is being built, waits
+for its hand-off or has been handed, and the range reader cuts a first frame at the record that takes it past its
+budget, the bucket level at dispatch. The cut result gets no header and is discarded for its bucket whatever the
+level at the result.
+
+| scenario, form | c788964 | fcc7706 |
+|---|---|---|
+| `first_order_withdraw_handed`, ASIC | FAIL, 11.996 us counted (D) | 5.596 us |
+| `first_order_withdraw_handed`, FPGA | FAIL, 12.320 us (D) | 5.920 us |
+| `first_order_bucket_discard`, ASIC | FAIL, 11.508 us (B) | 1.972 us |
+| `first_order_bucket_discard`, FPGA | FAIL, 12.216 us (B) | 2.136 us |
+| `first_order_bucket_discard_records`, ASIC | FAIL, 11.268 us (B) | 9.828 us |
+| `first_order_bucket_discard_records`, FPGA | FAIL, 11.736 us (B) | 9.896 us |
+| `first_order_bucket_discard_records_four`, ASIC | not run | **FAIL, 12.444 us (short B), 16.044 us (full-size B)** |
+| `first_order_bucket_discard_records_four`, FPGA | not run | **FAIL, 12.528 us, 16.288 us** |
+
+A frame of one full-size record is cut after its first words, so it costs B nothing. A frame of ten records is cut
+at the tenth and has written its first nine, about 160 words at one per core cycle, into the port's TX slot by
+then. Each such frame costs a later request about 2.6 us (3.2 us of the write path less the 0.688 us by which its
+request comes later), so three pass and four fail (README known issue 35). The cut is the only attempt made.
+
+`make sim` on a copy of fcc7706's tree passes every CI scenario on both forms, with the figures of 0c9c7f7:
+`first_order_discard_late` and `first_order_discard_late_two` 5.596 and 5.920 us, `first_order_replace_chain`
+4.913 and 5.237 us, `egress_small_requests` 3.940 and 3.965 Gb/s, `reset_tx` 5.436 and 5.696 us. `make
+sim-dispatch sim-reset sim-lead sim-closure sim-burst sim-host` fails only where it failed at 0c9c7f7:
+`egress_small_requests_together` on the FPGA form (3.894 Gb/s, the ASIC form 3.953 Gb/s) and the phase sweep of
+`hold_phase` and `hold_phase_full` on the FPGA form (47 of 49 and 137 of 145 steps).
