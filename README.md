@@ -66,27 +66,30 @@ inputs changes.
 ## Status
 
 Figures below name the commit and run that made them. Runs are recorded in `runs/`. The CI-length figures
-come from `.ci/run` on a clean clone with an empty HOME. The RTL is that of 0c9c7f7, which keeps a first frame
-that is replaced or provisioned before its hand-off and sends it, dispatches first frames of different ports
-together and counts a port's waiting first frames exactly for the continuations' free slots (run record Dispatch
-scenarios, section Replaced first frames kept); later commits change tests, documents and run records only. Place
-and route of that RTL meets every clock and hold on the committed seed 3, with the clock route and crossing checks,
-and the bitstream packs, but seeds 1, 2 and 4 had not finished routing, so sign-off on a second seed is open
-(run record Place and route 24, known issue 2). Figures of older rows that name an earlier commit were not taken
-again at 0c9c7f7 unless the row says so. One target is open: egress with one-record datagrams falls to 3.894 Gb/s on
-the FPGA form when short requests reach all five ports at once, against the 3.9 Gb/s check (known issue 3). The
-session bench's case `keptdrop` fails on a fault of the port drop sweep that is not mended (known issue 34).
+come from `.ci/run` on a clean clone with an empty HOME. The RTL is that of fcc7706, which keeps a first frame of
+a replaced or provisioned session until it starts, also once it has been handed to the port, cuts a first frame at
+the record that takes it past its budget, and takes RX_ER from the first preamble byte (run record Dispatch
+scenarios, section First frames that never reach the wire); later commits change tests, documents and run records
+only. The last layout that finished is of 0c9c7f7, the RTL before: it met every clock and hold on seed 3, with the
+clock route and crossing checks, and its bitstream packed, but seeds 1, 2 and 4 had not finished routing (run
+record Place and route 24). Place and route of fcc7706 on six seeds had not finished when this was written, so
+sign-off of the current RTL is open (known issue 2). Figures of older rows that name an earlier commit were not
+taken again at fcc7706 unless the row says so. Two targets are open: egress with one-record datagrams falls to
+3.894 Gb/s on the FPGA form when short requests reach all five ports at once, against the 3.9 Gb/s check (known
+issue 3), and the 10 us rule is missed behind four first frames of many records that their buckets do not hold
+(known issue 35). The session bench's case `keptdrop` fails on a fault of the port drop sweep that is not mended
+(known issue 34).
 
 | item | state |
 |---|---|
-| Top-level scenarios, ASIC form (Verilator, reference checker) | the 43 CI scenarios pass at 0c9c7f7 (`make sim` on a copy of the tree, run record Dispatch scenarios): smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and the fifteen dispatch scenarios; before, all 40 then in CI passed at 488a1f7 and c11eb4f (`.ci/run`), and the first 22 at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Top-level scenarios, FPGA form with the SRAM and PLL models | the 28 CI scenarios pass at 0c9c7f7 (`make sim` on a copy of the tree): smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and fourteen of the fifteen dispatch scenarios; `egress_small_requests_together` misses its throughput check on this form (3.894 Gb/s, known issue 3) and runs outside CI; before, all 26 then in CI passed at 488a1f7 and c11eb4f, and the first seven at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Scenarios outside CI | at 0c9c7f7 (`make sim-reset sim-lead sim-closure sim-burst sim-host` on a clean clone, run record Dispatch scenarios): every scenario passes on both forms except the phase sweep of `hold_phase` and `hold_phase_full` on the FPGA form, 47 of 49 and 137 of 145 steps, as at ee66fef and 30f6229 (known issue 28); longest counted waits `latency_count_end`, `latency_logger_phase` and `latency_logger_idle` 5.557, 5.708 and 5.612 us (ASIC form) and 6.017, 6.016 and 5.936 us (FPGA form), as at 30f6229; `first_burst` 1.933 and 2.097 us, `first_burst_ports` 1.956 and 2.120 us, `first_burst_refill` 1.572 and 1.576 us, `trace_wrap` 2.637 and 3.001 us, the five domain resets 4.516 to 5.762 us |
-| Dispatch scenarios (`sim-dispatch`; in CI on both forms except `egress_small_requests_together` on the FPGA form) | at 0c9c7f7 (run record Dispatch scenarios, section Replaced first frames kept), ASIC and FPGA form: `first_order_discard_late` (24 trials of A, C and D replaced just before their hand-offs, B short) and `first_order_discard_late_two` (D not replaced) 5.596 and 5.920 us counted (at 0b572c9 11.332 and 11.656 us, and 11.860 and 12.184 us, misses), `first_order_discard` 5.596 and 5.920 us, `first_order_replace_chain` 4.913 and 5.237 us, `first_slot_third_phase` 8.516 and 9.152 us, `latency_full_pair` 5.596 and 5.920 us, `latency_full_ports` 5.653 and 5.961 us, `latency_hold_expiry` 3.640 and 3.860 us, the four order scenarios, `egress_small` 3.999 Gb/s on both forms, `egress_small_requests` (short requests 1 us apart from port to port) 3.940 and 3.965 Gb/s, and `egress_small_requests_together` (five short requests at the same instant every 5 us) 3.953 Gb/s in the chip form and 3.894 Gb/s on the FPGA form, a miss of its 3.9 Gb/s check (at 0b572c9 3.899 and 3.809 Gb/s); `first_burst`, `first_burst_ports` and `first_burst_refill` pass on both forms and `latency_full_load` on the ASIC form (3.970 Gb/s) |
+| Top-level scenarios, ASIC form (Verilator, reference checker) | the 46 CI scenarios pass at fcc7706 (`make sim` on a copy of the tree, run record Dispatch scenarios): smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and eighteen of the nineteen dispatch scenarios; `first_order_bucket_discard_records_four` misses the 10 us rule (known issue 35) and runs outside CI; the 43 then in CI passed at 0c9c7f7; before, all 40 then in CI passed at 488a1f7 and c11eb4f (`.ci/run`), and the first 22 at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
+| Top-level scenarios, FPGA form with the SRAM and PLL models | the 31 CI scenarios pass at fcc7706 (`make sim` on a copy of the tree): smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and seventeen of the nineteen dispatch scenarios; `egress_small_requests_together` misses its throughput check on this form (3.894 Gb/s, known issue 3) and `first_order_bucket_discard_records_four` the 10 us rule (known issue 35), and both run outside CI; the 28 then in CI passed at 0c9c7f7; before, all 26 then in CI passed at 488a1f7 and c11eb4f, and the first seven at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
+| Scenarios outside CI | at fcc7706 (`make sim-dispatch sim-reset sim-lead sim-closure sim-burst sim-host` on a copy of the tree, run record Dispatch scenarios): every scenario passes on both forms except `egress_small_requests_together` and the phase sweep of `hold_phase` and `hold_phase_full` on the FPGA form, 47 of 49 and 137 of 145 steps, as at 0c9c7f7, ee66fef and 30f6229 (known issue 28), and `first_order_bucket_discard_records_four` on both forms (known issue 35); longest counted waits `latency_count_end`, `latency_logger_phase` and `latency_logger_idle` 5.557, 5.708 and 5.612 us (ASIC form) and 6.017, 6.016 and 5.936 us (FPGA form); `first_burst` 1.933 and 2.097 us, `first_burst_ports` 1.956 and 2.120 us, `first_burst_refill` 1.572 and 1.576 us, `trace_wrap` 2.516 and 2.696 us, the five domain resets 4.516 to 5.762 us |
+| Dispatch scenarios (`sim-dispatch`; in CI on both forms except `egress_small_requests_together` on the FPGA form and `first_order_bucket_discard_records_four`) | at fcc7706 (run record Dispatch scenarios, section First frames that never reach the wire), ASIC and FPGA form: `first_order_withdraw_handed` (A and C, and in half the trials D, replaced between their hand-offs and cap grants, 32 trials stepped 8 ns) 5.596 and 5.920 us counted (at c788964 11.996 and 12.320 us, misses), `first_order_bucket_discard` (three frames that their buckets do not hold ahead of B) 1.972 and 2.136 us (11.508 and 12.216 us), `first_order_bucket_discard_records` (the same with ten records a frame) 9.828 and 9.896 us (11.268 and 11.736 us), `first_order_bucket_discard_records_four` (four such frames) **12.444 and 12.528 us for a short and 16.044 and 16.288 us for a full-size first datagram, misses** (known issue 35), `first_order_discard_late` and `first_order_discard_late_two` 5.596 and 5.920 us, `first_order_discard` 5.596 and 5.920 us, `first_order_replace_chain` 4.913 and 5.237 us, `first_slot_third_phase` 8.540 and 9.152 us, `latency_full_pair` 5.596 and 5.920 us, `latency_full_ports` 5.653 and 5.961 us, `latency_hold_expiry` 3.640 and 3.860 us, the four order scenarios, `egress_small` 3.999 Gb/s on both forms, `egress_small_requests` 3.940 and 3.965 Gb/s, and `egress_small_requests_together` 3.953 Gb/s in the chip form and 3.894 Gb/s on the FPGA form, a miss of its 3.9 Gb/s check (known issue 3); `first_burst`, `first_burst_ports` and `first_burst_refill` pass on both forms and `latency_full_load` on the ASIC form (3.970 Gb/s) |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at c5b0b22 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at c5b0b22 |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (at 0c9c7f7 32 of 33 cases pass in Verilator and Icarus and all 51 planted faults are caught; `keptdrop` fails in both, a listed miss (known issue 34); before, 28 cases passed in Verilator and Icarus with the RTL of 30f6229, and all 44 planted faults then in the table are caught, 43 of them at 30f6229 and `stale_turn_kept` once the case `staleturn` looked at the third first frame, which with two turns is the one that waits for a stale frame's turn; the random case `turnstress`, which checks the two turns, the order of first-frame hand-offs and the order after TX resets against a model kept from the jobs, passes with the 28 in Verilator and alone in Icarus with the RTL of c5b0b22, and catches the fault `relist_dropped`, the 45th; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
+| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (at fcc7706 33 of 34 cases pass in Verilator and Icarus and all 51 planted faults are caught, with the new case `keephanded` for first frames kept after their hand-offs and `replace` and `orderflight` checking cancels of handed continuations; `keptdrop` fails in both, a listed miss (known issue 34); at 0c9c7f7 32 of 33 passed; before, 28 cases passed in Verilator and Icarus with the RTL of 30f6229, and all 44 planted faults then in the table are caught, 43 of them at 30f6229 and `stale_turn_kept` once the case `staleturn` looked at the third first frame, which with two turns is the one that waits for a stale frame's turn; the random case `turnstress`, which checks the two turns, the order of first-frame hand-offs and the order after TX resets against a model kept from the jobs, passes with the 28 in Verilator and alone in Icarus with the RTL of c5b0b22, and catches the fault `relist_dropped`, the 45th; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader (at fcc7706 the reader bench passes 70 of 70 runs with the budget cut in its model, and its planted faults `cut_ignored`, `cut_short` and `cut_counted` are caught; `reader_equal.sh` was not run) and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`; at fcc7706 it passes in Icarus and Verilator seeds 1 to 5 with cut results drawn, and `cut_written` and `cut_unmarked` are caught), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at c5b0b22); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 64,974 TRELLIS_COMB (77%), 40,678 TRELLIS_FF, 159 DP16KD and 704 TRELLIS_RAMW at 0c9c7f7 (run record Place and route 24, `make pack` in CI), and 64,800 TRELLIS_COMB, 40,535 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 30f6229, and 64,720 and 40,547 at c5b0b22 (`make pack` in CI), against 64,167 and 40,475 at 7a83917 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
@@ -366,3 +369,7 @@ session bench's case `keptdrop` fails on a fault of the port drop sweep that is 
     us for a full-size one. It runs in `make sim-dispatch` and outside CI, a listed miss. The cut is the one
     attempt made. Meeting the rule needs the frame's wire bytes, or a bound that decides the bucket test, before
     the build, for example from the index's addresses of the frame's records, and was not tried.
+36. **RX_ER across a one-byte gap.** `rgmii_rx` collects RX_ER from the first preamble byte on and clears it only
+    in a cycle outside the frame with RX_DV low, so if RX_DV fell for a single byte between two frames, RX_ER in
+    the first would make the second an FCS error too. Receive gaps are far longer than one byte, and no case
+    covers it; it was found by reading.
