@@ -235,6 +235,8 @@ plant slot_busy rtl/port/port_tx.sv tb_port_tx "core reset" \
   "(queued_slot & ~slot_empty) == '0;" "1'b1;"
 plant granted_cancel rtl/port/port_tx.sv tb_port_tx race \
   'cancel_pending && offer_quiet &&' 'cancel_pending &&'
+plant preamble_error rtl/port/rgmii_rx.sv tb_port_rx request,feed \
+  'else if (state != FRAME && !rx_dv)' 'else if (state != FRAME)'
 plant late_raise rtl/port/rgmii_rx.sv tb_port_rx lead \
   'take && select.check_push && address_match' 'take && select.count && address_match'
 plant raise_stage rtl/port/port_rx.sv tb_port_rx lead \

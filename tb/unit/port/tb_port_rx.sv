@@ -242,6 +242,11 @@ module tb_port_rx;
     frame.push_back(fcs[31:24]);
   endtask
 
+  // rx_er places, counted from the first byte after the sfd
+  localparam int NO_ERROR       = -100;
+  localparam int PREAMBLE_FIRST = -8;
+  localparam int SFD_BYTE       = -1;
+
   // sends frame on a port, with an optional RX_ER byte, then a gap
   // A frame on port 1 is timed against its hold when timed_hold is set.
   int staging[$];
@@ -257,7 +262,9 @@ module tb_port_rx;
       staging.push_back(32'h155);
     staging.push_back(32'h1D5);
     for (int i = 0; i < frame.size(); i++)
-      staging.push_back(32'h100 | frame[i] | (i == error_at ? 32'h200 : 0));
+      staging.push_back(32'h100 | frame[i]);
+    if (error_at != NO_ERROR)
+      staging[8 + error_at] = staging[8 + error_at] | 32'h200;
     for (int i = 0; i < gap; i++)
       staging.push_back(0);
     for (int i = 0; i < staging.size(); i++)
@@ -282,6 +289,7 @@ module tb_port_rx;
   bit          expected_optional[$];
   logic [$bits(req_desc_t)-1:0] expected_req[$];
   logic [$bits(req_desc_t)-1:0] unserved_req[$];
+  logic [$bits(req_desc_t)-1:0] refused_req[$];
   int          expected_count[2][8];
   int          expected_holds;
   int          expected_fails;
@@ -323,7 +331,8 @@ module tb_port_rx;
   task automatic request_case(input logic [7:0] version, input logic [7:0] kind_byte,
                               input logic [15:0] session, input logic [15:0] count,
                               input int expected_kind, input bit recognized, input int extra,
-                              input bit corrupt_fcs, input bit unserved = 1'b0);
+                              input bit corrupt_fcs, input bit unserved = 1'b0,
+                              input int error_at = NO_ERROR);
     logic [31:0] request_id;
     logic [63:0] first_seq;
     req_desc_t   desc;
@@ -357,21 +366,21 @@ module tb_port_rx;
       if (expected_kind != 0)
         expected_fails++;
     end
-    send(1, -1, 12 + ($urandom % 8));
-    if (expected_kind == 0) begin
-      desc.port       = 3'd1;
-      desc.src_mac    = h_src_mac;
-      desc.src_ip     = h_src_ip;
-      desc.src_udp    = h_src_udp;
-      desc.session    = session[SESSION_W-1:0];
-      desc.request_id = request_id;
-      desc.first_seq  = first_seq;
-      desc.count      = count;
-      if (unserved)
-        unserved_req.push_back(desc);
-      else
-        expected_req.push_back(desc);
-    end
+    send(1, error_at, 12 + ($urandom % 8));
+    desc.port       = 3'd1;
+    desc.src_mac    = h_src_mac;
+    desc.src_ip     = h_src_ip;
+    desc.src_udp    = h_src_udp;
+    desc.session    = session[SESSION_W-1:0];
+    desc.request_id = request_id;
+    desc.first_seq  = first_seq;
+    desc.count      = count;
+    if (expected_kind == 1)
+      refused_req.push_back(desc);
+    else if (expected_kind == 0 && unserved)
+      unserved_req.push_back(desc);
+    else if (expected_kind == 0)
+      expected_req.push_back(desc);
   endtask
 
   // feed monitor
@@ -446,6 +455,7 @@ module tb_port_rx;
   int                    requests_taken;
   bit                    beat_waiting;
   int                    beat_index;
+  bit                    refused;
 
   always @(posedge clk_core)
     if (!rst_core_n) begin
@@ -465,13 +475,21 @@ module tb_port_rx;
       if (beat_index == REQ_BEATS) begin
         beat_index = 0;
         requests_taken++;
+        refused = 1'b0;
         foreach (unserved_req[i])
           if ($bits(req_desc_t)'(beats_seen) == unserved_req[i])
             fail("stale", "a descriptor held across an RXC loss was offered after the port returned");
-        if (expected_req.size() == 0)
-          fail("request", "unexpected request descriptor");
-        else if ($bits(req_desc_t)'(beats_seen) != expected_req.pop_front())
-          fail("request", $sformatf("descriptor mismatch %h", beats_seen));
+        foreach (refused_req[i])
+          if ($bits(req_desc_t)'(beats_seen) == refused_req[i]) begin
+            fail("request", "a request frame with an FCS error was served");
+            refused = 1'b1;
+          end
+        if (!refused) begin
+          if (expected_req.size() == 0)
+            fail("request", "unexpected request descriptor");
+          else if ($bits(req_desc_t)'(beats_seen) != expected_req.pop_front())
+            fail("request", $sformatf("descriptor mismatch %h", beats_seen));
+        end
       end
     end
 
@@ -622,60 +640,61 @@ module tb_port_rx;
         payload[12] ^= 8'h40;
         pad_to(60);
         add_fcs();
-        send(0, -1, 12);
+        send(0, NO_ERROR, 12);
         expected_count[0][0]++;
       end else begin
-        feed_case(0, 1'b1, -1, breaking == "fcs" && i == 5, 0);
+        feed_case(0, 1'b1, NO_ERROR, breaking == "fcs" && i == 5, 0);
       end
     end
 
     default_header(0);
     random_payload(100, 64'd100);
-    feed_case(1, 1'b1, -1, 1'b1, 0);
+    feed_case(1, 1'b1, NO_ERROR, 1'b1, 0);
     feed_case(1, 1'b1, 70, 1'b0, 0);
     feed_case(1, 1'b1, 20, 1'b0, 0);
+    feed_case(1, 1'b1, PREAMBLE_FIRST, 1'b0, 0);
 
     random_payload(7, 64'd101);
-    feed_case(3, 1'b0, -1, 1'b0, 0);
+    feed_case(3, 1'b0, NO_ERROR, 1'b0, 0);
     random_payload(MAX_FEED + 1, 64'd102);
-    feed_case(3, 1'b0, -1, 1'b0, 0);
+    feed_case(3, 1'b0, NO_ERROR, 1'b0, 0);
     random_payload(300, 64'd103);
-    feed_case(3, 1'b1, -1, 1'b0, 200);
+    feed_case(3, 1'b1, NO_ERROR, 1'b0, 200);
     h_bad_checksum = 1'b1;
-    feed_case(3, 1'b0, -1, 1'b0, 0);
+    feed_case(3, 1'b0, NO_ERROR, 1'b0, 0);
     default_header(0);
     h_fragment = 16'h2000;
-    feed_case(3, 1'b0, -1, 1'b0, 0);
+    feed_case(3, 1'b0, NO_ERROR, 1'b0, 0);
     default_header(0);
     h_version_ihl = 8'h46;
-    feed_case(3, 1'b0, -1, 1'b0, 0);
+    feed_case(3, 1'b0, NO_ERROR, 1'b0, 0);
     default_header(0);
     h_udp_adjust = 2;
-    feed_case(3, 1'b0, -1, 1'b0, 0);
+    feed_case(3, 1'b0, NO_ERROR, 1'b0, 0);
 
     default_header(0);
     h_ethertype = 16'h86DD;
-    feed_case(2, 1'b0, -1, 1'b0, 0);
+    feed_case(2, 1'b0, NO_ERROR, 1'b0, 0);
     default_header(0);
     h_protocol = 8'd6;
-    feed_case(2, 1'b0, -1, 1'b0, 0);
+    feed_case(2, 1'b0, NO_ERROR, 1'b0, 0);
     default_header(0);
     h_dst_udp = FEED_UDP + 16'd1;
-    feed_case(2, 1'b0, -1, 1'b0, 0);
+    feed_case(2, 1'b0, NO_ERROR, 1'b0, 0);
 
     default_header(0);
     random_payload(8, 64'd104);
-    feed_case(0, 1'b1, -1, 1'b0, 0);
+    feed_case(0, 1'b1, NO_ERROR, 1'b0, 0);
     build_udp();
     truncate(20);
     add_fcs();
-    send(0, -1, 12);
+    send(0, NO_ERROR, 12);
     expected_count[0][3]++;
     h_ethertype = 16'h0806;
     build_udp();
     truncate(20);
     add_fcs();
-    send(0, -1, 12);
+    send(0, NO_ERROR, 12);
     expected_count[0][2]++;
 
     // client port
@@ -688,6 +707,8 @@ module tb_port_rx;
     default_header(1);
     request_case(8'h01, 8'h01, 16'd1023, 16'hFFFF, 0, 1'b1, 4, 1'b0);
     request_case(8'h01, 8'h01, 16'd5, 16'd5, 1, 1'b1, 0, 1'b1);
+    request_case(8'h01, 8'h01, 16'd6, 16'd5, 1, 1'b1, 0, 1'b0, 1'b0, PREAMBLE_FIRST + 2);
+    request_case(8'h01, 8'h01, 16'd8, 16'd5, 1, 1'b1, 0, 1'b0, 1'b0, SFD_BYTE);
     h_dst_mac = CLIENT_MAC + 48'd1;
     request_case(8'h01, 8'h01, 16'd5, 16'd5, 2, 1'b0, 0, 1'b0);
     default_header(1);
@@ -716,7 +737,7 @@ module tb_port_rx;
     build_udp();
     truncate(34);
     add_fcs();
-    send(1, -1, 12);
+    send(1, NO_ERROR, 12);
     expected_count[1][3]++;
 
     drain(0);
@@ -794,7 +815,7 @@ module tb_port_rx;
       random_payload(1000, 64'(200 + i));
       build_udp();
       add_fcs();
-      send(0, -1, 12);
+      send(0, NO_ERROR, 12);
       expect_feed(1'b1, 1'b1);
     end
     drain(0);
@@ -807,7 +828,7 @@ module tb_port_rx;
     random_payload(600, 64'd300);
     build_udp();
     add_fcs();
-    send(0, -1, 12);
+    send(0, NO_ERROR, 12);
     expect_feed(1'b0, 1'b1);
     // the request on port 1 is cut after its header, so its hold must end
     default_header(1);
@@ -820,7 +841,7 @@ module tb_port_rx;
       payload.push_back(8'($urandom));
     build_udp();
     add_fcs();
-    send(1, -1, 12);
+    send(1, NO_ERROR, 12);
     expected_holds++;
     expected_hold_session.push_back(SESSION_W'(16'h0123));
     hold_timed.push_back(1'b0);
@@ -837,7 +858,7 @@ module tb_port_rx;
     default_header(0);
     for (int i = 0; i < 3; i++) begin
       random_payload(64 + 100 * i, 64'(400 + i));
-      feed_case(0, 1'b1, -1, 1'b0, 0);
+      feed_case(0, 1'b1, NO_ERROR, 1'b0, 0);
     end
     default_header(1);
     request_case(8'h01, 8'h01, 16'd77, 16'd1, 0, 1'b1, 0, 1'b0);
