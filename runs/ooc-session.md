@@ -115,6 +115,23 @@ session table's flag history (25 and 23 cells, 6.24 and 6.06 ns of logic, 7.67 a
 passes through the new registers. The 16 extra CCU2C and about 130 flip-flops are the five list lengths and their
 adders, the per-port first-frame flags and sessions, and the kept flags of the slot entries.
 
+## First frames kept until they start, and the budget cut, fcc7706
+
+The session engine of fcc7706 (a handed first frame kept too, and a cut reader result discarded for its bucket)
+and the range reader (the cut at the record past the budget) were synthesized and placed and routed in the same
+way on seeds 1 and 2 at 67 MHz, on a copy of the tree, on a machine that also ran place and route on six seeds.
+
+| unit | seed 1 | seed 2 | TRELLIS_COMB placed | flip-flops |
+|---|---|---|---|---|
+| session engine | 72.24 MHz | 67.78 MHz | 11,051 | 5,058 |
+| range reader | 102.00 MHz | 102.29 MHz | 2,691 | 1,003 |
+
+Every run meets 67 MHz after routing. Seed 2's worst session engine path runs from a slot entry's result select
+through the S6 reader-result decision into the scheduler's word summary (18 cells, 3.74 ns of logic and 11.01 ns of
+routing), seed 1's into the scheduler's S7 first-frame update (17 cells, 3.56 and 10.28 ns). Seed 2 keeps 1.2% above
+the goal of 66.7 MHz, against 7.3% at 0c9c7f7, and the difference is in routing. The reader is within 2% of its
+figures at a69fc52 (104.30 and 101.99 MHz).
+
 ## Not run
 
 Only seeds 1 and 2 were run, and only out of context, where each unit has the device to itself and its ports
