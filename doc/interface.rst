@@ -617,8 +617,9 @@ order is free. "Order free" means that either order can occur and both outcomes 
      - Dispatched in the order in which their requests were accepted, however many wait, two of them built at once,
        handed to the port in the order of their dispatch and started in the order in which the port took their
        descriptors. A replacing request takes a new place behind every request accepted before it, and a session
-       whose older frame waits for the answer to its cancel keeps its place while the port waits. A first frame
-       discarded for its bucket takes a new place when its bucket holds it. A disabled, provisioned or dropped
+       whose older frame has not started (a continuation that waits for the answer to its cancel, or a kept first
+       frame) keeps its place while the port waits. A first frame discarded for its bucket takes a new place when
+       its bucket holds the wire bytes that its result reported. A disabled, provisioned or dropped
        session loses its place.
    * - dispatch lookup near the overwrite edge
      - A dispatch lookup or MISSING scan answers MISSING once ``frontier`` is more than 4,128,768 bytes past the
@@ -669,8 +670,10 @@ order is free. "Order free" means that either order can occur and both outcomes 
        check read as MISSING.
    * - provisioning against traffic of the same session
      - Provisioning is applied only in an empty session pipeline and nothing is issued behind it until it has
-       been written. It drops the session's range and prepared continuation like a replacing request, and keeps
-       a first frame that has not started, which is still sent and charged to the new bucket.
+       been written. It drops the session's range and prepared continuation like a replacing request. If it leaves
+       the session on its port, it keeps a first frame that has not started, which is still sent and charged to the
+       new bucket. If it moves the session to another port, that frame is discarded like a continuation (made
+       stale in its reader, withdrawn before its hand-off or cancelled after it).
    * - register write against a hardware update of the same field
      - The only fields that hardware updates are STATUS, the busy and result bits of SESS_COMMIT, the counters
        and the RESET_CTRL pulses, none of which a write changes. A write to SESS_COMMIT while busy waits. A

@@ -260,7 +260,10 @@ still arrive, or "already granted" (START) if the cap has granted it, and then t
 any started frame (see TX side). The session's new first frame is dispatched only after the answer, or after the
 kept frame's START or discard, and its request keeps the place in its port's first-frame list that it took when it
 was accepted (section First and continuation frames). A request for a session whose range is complete starts a new
-range in the same way.
+range in the same way. A provisioning keeps a first frame only when it leaves the session on the same port. One
+that moves the session discards the frame like a continuation (made stale, withdrawn or cancelled), because the
+session's next first frame on the new port would otherwise wait for the frame to start on the old one, and every
+first frame of the new port would wait behind it.
 
 Datagram building
 ~~~~~~~~~~~~~~~~~
@@ -588,11 +591,14 @@ request never overtakes an earlier one on the same port, however many wait. Each
 whose first frames wait for dispatch, in acceptance order. An accepted request places its session at the tail, and
 a replacing request removes the session's earlier place first, so a session holds at most one place. Only the head
 of the list is a first-frame candidate. A head that cannot be dispatched yet, because an older frame of its session
-is handed to the port and waits for its answer (section Request rules), keeps its place, and the port dispatches no
-first frame until the answer has come, which takes the cancel round trip. A session leaves the list when its first
-frame is dispatched, when the session is provisioned (which includes disabling it) and when its port drops its
-sessions. A first frame discarded for its bucket takes a new place at the tail when its bucket holds the frame,
-behind every request accepted meanwhile. A TX recovery returns the first frames that it restores and those that
+has not started, keeps its place, and the port dispatches no first frame until that frame is answered (section
+Request rules). A handed continuation is answered by its cancel's answer, which takes the cancel round trip, and a
+kept first frame by its START or its discard for its bucket. A kept first frame is always on the session's own
+port, because a provisioning that moves the session keeps nothing, so it is an earlier first frame of that port.
+A session leaves the list when its first frame is dispatched, when the session is provisioned (which includes
+disabling it) and when its port drops its sessions. A first frame discarded for its bucket takes a new place at the
+tail when its bucket holds the wire bytes that its result reported (up to the end of the record at which a cut frame
+was cut), behind every request accepted meanwhile. A TX recovery returns the first frames that it restores and those that
 were being built to the head of their ports' lists in their former order (section Domain resets).
 
 The lists are doubly linked over session numbers, in two two-port RAMs of 1,024 x 10 bits (next and previous
@@ -1010,9 +1016,9 @@ request's raise, or a
 raise that went to the overflow hold. The order of the entries' raises is kept as a matrix of older-than bits, which
 a raise updates for the entry that it takes.
 
-A request whose first frame is discarded before it starts (for its bucket, or withdrawn with a cancel) leaves its
-hold in the table. The first frame of a later request of the session then ends that older hold and leaves its own
-standing until its deadline. That keeps continuations of the port back for up to 10 us of counted time longer and costs
+A request that is replaced before its first frame is dispatched, or whose kept first frame is discarded for its
+bucket, leaves its hold in the table, because no first frame of its own starts and no release follows. The first
+frame of a later request of the session then ends that older hold and leaves its own standing until its deadline. That keeps continuations of the port back for up to 10 us of counted time longer and costs
 egress only.
 The port unit testbench requires a first frame to end the single hold of its session, the older of two holds
 raised before its hand-off, and not a hold of its session raised after its hand-off.
@@ -1041,8 +1047,8 @@ more synchronizer cycle of metastability on each side. The 16 cycles (128 ns) le
 
 Once a later request has been committed by the session pipeline, no release for an earlier request of its
 session follows. A dropped earlier request is committed, and released, before the later one, and an accepted
-later request makes the result of an earlier first frame stale, so that frame is never discarded for its
-bucket. A dropped release leaves holds that end at their deadline or with a first frame of their session, which
+later request either makes the result of an earlier first frame stale or keeps that frame, and a kept frame that
+its bucket does not hold is discarded without a release. A dropped release leaves holds that end at their deadline or with a first frame of their session, which
 can only keep continuations back longer.
 
 Raises, fails and releases merge into one event per TX cycle ahead of the hold table. The merge and the table
@@ -1056,12 +1062,15 @@ The 10 us rule
 
 A request qualifies when its session's bucket holds the wire bytes of its first datagram at the moment the
 request's last byte (the end of its FCS at the RX pins) arrives. The first datagram of a qualifying request
-starts (first preamble nibble at the TX pins) within 10 us of that last byte, not counting three waits:
+starts (first preamble nibble at the TX pins) within 10 us of that last byte, not counting four waits:
 
 * the rest of the frame already under way on that port when the last byte arrived, and the whole first datagram
   of every earlier request on that port that starts after the last byte, with its inter-frame gap,
 * the time during which the egress cap level was negative,
-* the time in which the frame waited for its own ``earliest_us``.
+* the time in which the frame waited for its own ``earliest_us``,
+* when a frame of the session's earlier request is charged after the last byte (a kept first frame, section
+  Request rules) and leaves the bucket below the first datagram's wire bytes, the time from the last byte until
+  the bucket holds them again, and 1 us more for the dispatch and build that follow.
 
 First frames of one port are served in the order in which their requests were accepted, however many wait
 (section First and continuation frames), so an earlier request's first datagram is a frame under way for a later
@@ -1386,9 +1395,9 @@ first-frame list. A frame being built is marked stale, and its reader's result i
 frame that was being built is placed at the head of the list by the recovery as well, and its slot stays reserved
 until that result has been taken, after which the session's first frame is built again. The first frames of one
 port are recovered youngest first, by the order of their dispatch that each slot keeps, so they return to the list
-in their former order, ahead of every request accepted after them. A replaced frame whose cancel was outstanding at
-the reset is charged by the recovery, which is the one case in which a replaced frame is charged without having
-been seen to start. Dispatch resumes when the sequence has ended and tx_up is high.
+in their former order, ahead of every request accepted after them. A replaced continuation whose cancel was
+outstanding at the reset, and a kept first frame that had been handed, are charged by the recovery, the two cases
+in which a frame of a replaced range is charged without having been seen to start. Dispatch resumes when the sequence has ended and tx_up is high.
 
 RXC loss and return. A core-side monitor holds a port's RX domain in reset while it sees no RXC edge for 2 us, and
 port_up falls. The port's sessions are dropped (pending ranges, prepared frames and places in the port's

@@ -1203,7 +1203,9 @@ module session_engine
     result_kept    = result_slot_kept && !result_slot_stale && result_slot_generation == result.generation;
     result_stale   = result_slot_stale || result_slot_generation != result.generation ||
                      result.generation != flags_s6.generation && !result_kept;
-    keep_first     = s6.kind == OP_ACCEPT || s6.kind == OP_PROVISION;
+    // A provisioning that moves the session keeps nothing, because the session's next first frame would hold the
+    // new port's list until the kept frame starts on the old one.
+    keep_first     = s6.kind == OP_ACCEPT || s6.kind == OP_PROVISION && provision_cfg.port == cfg_port[6];
     dispatch_ready = s6.arg.first ?
                      flags_s6.pending && flags_s6.first && !flags_s6.in_flight && !flags_s6.first_wait :
                      flags_s6.pending && !flags_s6.first && flags_s6.due && !flags_s6.in_flight;

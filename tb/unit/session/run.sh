@@ -25,7 +25,8 @@ design=(rtl/retx_pkg.sv lib/asic/sram_2p.sv rtl/session/session_pkg.sv rtl/sessi
 bench=tb/unit/session/session_engine_tb.sv
 tests=(single mixed first replace backtoback rxc txreset provision order firstpipe holds txgate txreplace txbuild rate
        orderreplace orderflight orderoverflow orderdiscard orderdrop ordertx orderrandom ordervoid ordercollide carry
-       staleturn firstslot twoturns turnstress keptfirst firstcont keptdrop listcount keephanded)
+       staleturn firstslot twoturns turnstress keptfirst firstcont keptdrop listcount keephanded moveport
+       movedrop)
 if [ -n "${TESTS:-}" ]; then
   read -ra tests <<< "$TESTS"
 fi
@@ -132,7 +133,8 @@ faults=(
   "carry_result_signed~rtl/session/session_engine.sv~next_delta_s6    = {1'b0, 16'(result.next_seq\\[15:0\\] - next_seq_s6\\[15:0\\])};~next_delta_s6    = 17'(\$signed(16'(result.next_seq[15:0] - next_seq_s6[15:0])));~carry~"
   "carry_rewind~rtl/session/session_engine.sv~next_delta_s6         = -{1'b0, 16'(next_seq_s6\\[15:0\\] - slot_frame_low\\[s6.arg.entry\\])};~next_delta_s6         = -17'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry]);~carry~"
   "carry_rewind_signed~rtl/session/session_engine.sv~next_delta_s6         = -{1'b0, 16'(next_seq_s6\\[15:0\\] - slot_frame_low\\[s6.arg.entry\\])};~next_delta_s6         = -17'(\$signed(16'(next_seq_s6[15:0] - slot_frame_low[s6.arg.entry])));~carry~"
-  "kept_dropped~rtl/session/session_engine.sv~keep_first     = s6.kind == OP_ACCEPT || s6.kind == OP_PROVISION;~keep_first     = 1'b0;~keptfirst~"
+  "move_kept~rtl/session/session_engine.sv~s6.kind == OP_PROVISION \\&\\& provision_cfg.port == cfg_port\\[6\\];~s6.kind == OP_PROVISION;~moveport~"
+  "kept_dropped~rtl/session/session_engine.sv~keep_first     = s6.kind == OP_ACCEPT || s6.kind == OP_PROVISION \\&\\& provision_cfg.port == cfg_port\\[6\\];~keep_first     = 1'b0;~keptfirst~"
   "kept_early~rtl/session/session_engine.sv~            keep_hit\\[drop_entry\\] = 1'b1;~            keep_hit[drop_entry] = 1'b1; flags_next.in_flight = 1'b0;~keptfirst~"
   "first_waits~rtl/session/session_scheduler.sv~cont_candidates\\[port\\]  = cont_open_q\\[port\\] \\&\\& any_cont\\[port\\];~cont_candidates[port]  = cont_open_q[port] \\&\\& any_cont[port] \\&\\& !first_flight[port];~firstcont~"
   "kept_ready_withdrawn~rtl/session/session_engine.sv~slot_state\\[drop_entry\\] == SLOT_READY)) begin~1'b0)) begin~keptfirst~"

@@ -2516,3 +2516,59 @@
       if (first_start_us[session] < 0 || !covered(session))
         fail($sformatf("range of session %0d not served", session));
   endtask
+
+  // a provisioning that moves a session whose first frame is handed and not started on its old port
+  task automatic case_move_port();
+    provision_ok(630, 1, 1472, 800, 20000);
+    provision_ok(631, 2, 1472, 800, 20000);
+    @(negedge clk);
+    port_hold[0] = 1'b1;
+    start_range(1, 630, 1, 1000, 100);
+    wait_handed_first(1, 630);
+    run_us(2);
+    current_request[630] = -1;
+    provision_ok(630, 2, 1472, 800, 20000);
+    run_us(1);
+    start_range(2, 630, 2, 5000, 3);
+    start_range(2, 631, 1, 7000, 3);
+    while (request_count[1] != 0)
+      @(negedge clk);
+    run_us(30);
+    if (cancels_sent[630] != 1)
+      fail($sformatf("moveport: %0d cancels sent for the first frame left on port 1, expected 1", cancels_sent[630]));
+    if (first_job_at(631, 1) < 0)
+      fail("moveport: session 631 on port 2 not dispatched while the moved session's old frame waits on port 1");
+    if (first_job_at(630, 2) < 0)
+      fail("moveport: the moved session's request on port 2 not dispatched while its old frame waits on port 1");
+    @(negedge clk);
+    port_hold[0] = 1'b0;
+    run_us(40);
+    if (starts_of(630, 1) != 0)
+      fail($sformatf("moveport: the first frame left on port 1 started %0d times", starts_of(630, 1)));
+    if (first_start_us[631] < 0 || !covered(631))
+      fail("moveport: range of session 631 not served");
+  endtask
+
+  // the same move, then the old port drops its sessions with the frame still in its slot
+  task automatic case_move_drop();
+    provision_ok(632, 1, 1472, 800, 20000);
+    @(negedge clk);
+    port_hold[0] = 1'b1;
+    start_range(1, 632, 1, 1000, 100);
+    wait_handed_first(1, 632);
+    run_us(2);
+    current_request[632] = -1;
+    provision_ok(632, 2, 1472, 800, 20000);
+    run_us(1);
+    @(negedge clk);
+    port_up[0] = 1'b0;
+    run_us(40);
+    port_up[0] = 1'b1;
+    @(negedge clk);
+    port_hold[0] = 1'b0;
+    run_us(20);
+    if (cancels_sent[632] != 1)
+      fail($sformatf("movedrop: %0d cancels sent for the first frame left on port 1, expected 1", cancels_sent[632]));
+    if (starts_of(632, 1) != 0)
+      fail($sformatf("movedrop: the first frame left on port 1 started %0d times", starts_of(632, 1)));
+  endtask

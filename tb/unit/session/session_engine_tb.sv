@@ -918,6 +918,8 @@ module session_engine_tb;
     else if (test_name == "keephanded") case_keep_handed();
     else if (test_name == "listcount")  case_list_count();
     else if (test_name == "firstcont")  case_first_cont();
+    else if (test_name == "moveport")   case_move_port();
+    else if (test_name == "movedrop")   case_move_drop();
     else                                fail($sformatf("unknown test %s", test_name));
 
     if (expected_events.size() != 0)
