@@ -540,6 +540,63 @@ across runs of ones up to bit 17, a range that ends at 2^64 - 1, 255 records in 
 followed by a new stream, a rebuild, and a reset. A comparison of the old and new tests over 431,706 cases gave
 no difference.
 
+First frames kept until they start, and the budget cut
+-------------------------------------------------------
+
+The changes of fcc7706 were worked through against the sections Request rules, First and continuation frames, TX
+side, Hold rule, TX recovery and The 10 us rule of the Retransmission server specification and the interface's
+outcomes where requests meet: a replacing request or a provisioning keeps a first frame of its session that has
+been handed and not started, a range reader cuts a first frame at the record that takes it past its budget, and
+the receive MAC takes RX_ER from the first preamble byte. The cases that showed no fault were a kept handed frame
+at a TX reset (freed, never restored, in_flight cleared, charged once) and at a port drop on its own port
+(cancelled), further replacements of the session, the port's first-frame turns and hand-off order, the free-slot
+rule, repeated cuts of one session (each rebuild takes at least one more record, so none livelocks), a cut with a
+budget below an empty datagram, an ECC error in the crossing record, status datagrams, a stale cut result after a
+TX reset, the header writer's mark for a cut result around its take, and RX_ER in each receive state. The faults
+are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 41
+     - Session 630's first frame is handed to port 1 and waits there, and a provisioning moves 630 to port 2.
+       The frame is kept, so in_flight stays set. A request of 630 and then one of 631 arrive on the idle port 2,
+       and 630 heads port 2's list but cannot be dispatched, so port 2 dispatches no first frame until the kept
+       frame starts on port 1, which takes whatever that frame waits for there.
+     - medium
+     - Mended in a54ea63: a provisioning keeps a first frame only when it leaves the session on its port, and a
+       move discards the frame like a continuation.
+     - session unit case ``moveport`` (fails on fcc7706), fault row ``move_kept``
+   * - 42
+     - The same move, and then port 1 loses RXC with the frame still in its slot. The drop tests the session's
+       new port, so the frame is neither cancelled nor withdrawn, and it starts and is charged once port 1 is
+       back.
+     - medium
+     - Mended by the fix of row 41.
+     - session unit case ``movedrop`` (fails on fcc7706)
+   * - 43
+     - A session's full-size first frame is handed and kept, and the replacing request asks for a short record
+       while the bucket holds it. The kept frame's charge leaves the bucket below the short datagram's wire bytes,
+       so the new first frame is cut twice and waits about 38 us for its refill. The reference checker excludes
+       that refill, but the section The 10 us rule named only three exclusions.
+     - low
+     - The section now states the exclusion.
+     - none needed, because the checker already applies it
+   * - 44
+     - Four statements were no longer true: the list head waited only for a cancel's answer, a request whose
+       first frame was discarded for its bucket left its hold, a replaced frame whose cancel was outstanding was
+       the only one charged unseen at a TX reset, and an accepted later request always made an earlier first
+       frame's result stale.
+     - low
+     - Reworded in the sections First and continuation frames, Hold rule and TX recovery.
+     - none needed
+
 Top-level results
 -----------------
 

@@ -288,7 +288,13 @@ issue 3), and the 10 us rule is missed behind four first frames of many records 
     the datapath, `port_tx`, the range reader and the checker that these touch; it did not cover the pacer, the
     timing wheel or the interface document in full. The changes of 0c9c7f7 (kept first frames, first-frame dispatches of several ports in the pipeline, the exact
     count of waiting first frames and the reader released by S6) had no reading apart from their writing; the session
-    bench's cases for them were written from their rules by a separate pass and are listed in known issue 31.
+    bench's cases for them were written from their rules by a separate pass and are listed in known issue 31. The
+    changes of fcc7706 (first frames kept until they start, the reader's budget cut, RX_ER from the preamble) were
+    worked through against their sections (doc/design_review.rst, section First frames kept until they start,
+    and the budget cut): rows 41 and 42, a provisioning that moves a session with a kept first frame, were mended
+    in a54ea63, and rows 43 and 44 were document faults, mended. That reading covered the session engine, the
+    reader, the header writer and the receive MAC's framing, and not the timing wheel, `port_tx`, the request
+    parser or the Murphi models.
 28. **Phase sweep on the FPGA form.** `hold_phase` and `hold_phase_full` were placed at 7196a38, where the FPGA
     form's first frame started 3.896 us after the request. It starts 4.000 us after it since the merge 437171b and
     4.016 us since 7474b14, so the last trial reaches only -0.120 us, and `hold_phase` misses its first step and
