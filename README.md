@@ -66,14 +66,17 @@ inputs changes.
 ## Status
 
 Figures below name the commit and run that made them. Runs are recorded in `runs/`. The CI-length figures
-come from `.ci/run` on a clean clone with an empty HOME. The RTL is that of fcc7706, which keeps a first frame of
-a replaced or provisioned session until it starts, also once it has been handed to the port, cuts a first frame at
-the record that takes it past its budget, and takes RX_ER from the first preamble byte (run record Dispatch
-scenarios, section First frames that never reach the wire); later commits change tests, documents and run records
-only. The last layout that finished is of 0c9c7f7, the RTL before: it met every clock and hold on seed 3, with the
-clock route and crossing checks, and its bitstream packed, but seeds 1, 2 and 4 had not finished routing (run
-record Place and route 24). Place and route of fcc7706 on six seeds had not finished when this was written, so
-sign-off of the current RTL is open (known issue 2). Figures of older rows that name an earlier commit were not
+come from `.ci/run` on a clean clone with an empty HOME. The RTL is that of a54ea63. Its parent change fcc7706 keeps
+a first frame of a replaced or provisioned session until it starts, also once it has been handed to the port, cuts
+a first frame at the record that takes it past its budget, and takes RX_ER from the first preamble byte (run record
+Dispatch scenarios, section First frames that never reach the wire), and a54ea63 keeps no first frame when a
+provisioning moves its session to another port (doc/design_review.rst, rows 41 and 42); later commits change
+documents and run records only. Scenario figures below were taken at fcc7706 unless a row names a54ea63; the
+change of a54ea63 acts only on a provisioning that moves a session. The last layout that finished is of 0c9c7f7,
+the RTL before: it met every clock and hold on seed 3, with the clock route and crossing checks, and its
+bitstream packed, but seeds 1, 2 and 4 had not finished routing (run record Place and route 24). Place and route
+of fcc7706 on six seeds had not finished when this was written, and a54ea63 has not been placed, so sign-off of
+the current RTL is open (known issue 2). Figures of older rows that name an earlier commit were not
 taken again at fcc7706 unless the row says so. Two targets are open: egress with one-record datagrams falls to
 3.894 Gb/s on the FPGA form when short requests reach all five ports at once, against the 3.9 Gb/s check (known
 issue 3), and the 10 us rule is missed behind four first frames of many records that their buckets do not hold
