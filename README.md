@@ -92,7 +92,7 @@ issue 3), and the 10 us rule is missed behind four first frames of many records 
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at c5b0b22 |
 | Lint | both forms clean under Verilator `-Wall` (waivers in `lint.vlt`), yosys `read_slang` and Icarus, in CI at c5b0b22 |
-| Unit testbenches | port (`tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (at fcc7706 33 of 34 cases pass in Verilator and Icarus and all 51 planted faults are caught, with the new case `keephanded` for first frames kept after their hand-offs and `replace` and `orderflight` checking cancels of handed continuations; `keptdrop` fails in both, a listed miss (known issue 34); at 0c9c7f7 32 of 33 passed; before, 28 cases passed in Verilator and Icarus with the RTL of 30f6229, and all 44 planted faults then in the table are caught, 43 of them at 30f6229 and `stale_turn_kept` once the case `staleturn` looked at the third first frame, which with two turns is the one that waits for a stale frame's turn; the random case `turnstress`, which checks the two turns, the order of first-frame hand-offs and the order after TX resets against a model kept from the jobs, passes with the 28 in Verilator and alone in Icarus with the RTL of c5b0b22, and catches the fault `relist_dropped`, the 45th; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader (at fcc7706 the reader bench passes 70 of 70 runs with the budget cut in its model, and its planted faults `cut_ignored`, `cut_short` and `cut_counted` are caught; `reader_equal.sh` was not run) and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`; at fcc7706 it passes in Icarus and Verilator seeds 1 to 5 with cut results drawn, and `cut_written` and `cut_unmarked` are caught), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
+| Unit testbenches | port (at fcc7706 the receive bench's cases with RX_ER on a preamble byte and on the SFD, which fail on c788964, pass in Icarus and Verilator, and the new planted fault `preamble_error` is caught; the full `tb/unit/port/run.sh` reported three failures, the Icarus run of `tb_port_tx` stopped by its 900 s limit on the loaded machine, which passed alone in 717 s, and the two cap rows of known issue 31; `tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (at a54ea63 35 of 36 cases pass in Verilator and Icarus, with the cases `moveport` and `movedrop`, which fail on fcc7706, and the new fault row `move_kept` is caught, as are the rows on the rewritten keep line; at fcc7706 33 of 34 cases passed and all 51 planted faults then in the table were caught, with the new case `keephanded` for first frames kept after their hand-offs and `replace` and `orderflight` checking cancels of handed continuations; `keptdrop` fails in both, a listed miss (known issue 34); at 0c9c7f7 32 of 33 passed; before, 28 cases passed in Verilator and Icarus with the RTL of 30f6229, and all 44 planted faults then in the table are caught, 43 of them at 30f6229 and `stale_turn_kept` once the case `staleturn` looked at the third first frame, which with two turns is the one that waits for a stale frame's turn; the random case `turnstress`, which checks the two turns, the order of first-frame hand-offs and the order after TX resets against a model kept from the jobs, passes with the 28 in Verilator and alone in Icarus with the RTL of c5b0b22, and catches the fault `relist_dropped`, the 45th; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader (at fcc7706 the reader bench passes 70 of 70 runs with the budget cut in its model, and its planted faults `cut_ignored`, `cut_short` and `cut_counted` are caught; `reader_equal.sh` was not run) and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`; at fcc7706 it passes in Icarus and Verilator seeds 1 to 5 with cut results drawn, and `cut_written` and `cut_unmarked` are caught), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at c5b0b22); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 64,974 TRELLIS_COMB (77%), 40,678 TRELLIS_FF, 159 DP16KD and 704 TRELLIS_RAMW at 0c9c7f7 (run record Place and route 24, `make pack` in CI), and 64,800 TRELLIS_COMB, 40,535 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 30f6229, and 64,720 and 40,547 at c5b0b22 (`make pack` in CI), against 64,167 and 40,475 at 7a83917 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
