@@ -159,3 +159,20 @@ first-frame dispatches of several ports, the exact free-slot count), beside plac
 | `long_wrap`, ASIC | | | 5.224 us | 14 of 14 |
 
 At 30f6229 the same runs gave 3.921 and 3.919 Gb/s. `long_pacing` and the FPGA form of `long_wrap` were not run.
+
+## fcc7706
+
+`make long` ran on a copy of fcc7706's tree (first frames kept until they start, the budget cut, RX_ER from the
+preamble), beside place and route on six seeds:
+
+| run | throughput | cap window | longest counted wait | checks | wall time |
+|---|---|---|---|---|---|
+| `long_full`, ASIC | 3.918 Gb/s | 51,502 of 51,538 bytes | 4.136 us | 15 of 15 | 3,456 s |
+| `long_wrap`, ASIC | | 39,826 | 5.224 us | 14 of 14 | 2,193 s |
+| `long_wrap`, FPGA | | 39,826 | 5.382 us | 14 of 14 | 9,533 s |
+| `long_pacing`, ASIC | | 33,836 | | 14 of 14 | 1,171 s |
+| `long_pacing`, FPGA | | 33,836 | | 14 of 14 | 5,570 s |
+
+The longest counted wait of `long_full` grew from 3.324 to 4.136 us in the chip form; which request set it was not
+analysed. The FPGA form of `long_full` had not finished when this was written. None of these was run at a54ea63,
+whose change acts only on a provisioning that moves a session.
