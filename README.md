@@ -101,7 +101,7 @@ issue 3), and the 10 us rule is missed behind four first frames of many records 
 | Units out of context (goal a third above the clock) | at fcc7706 the session engine 72.24 and 67.78 MHz and the range reader 102.00 and 102.29 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at 0c9c7f7 the session engine 71.87 and 71.52 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`, 11,026 TRELLIS_COMB placed); at 30f6229 67.97 and 69.46 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at ee66fef 69.26 and 69.05 MHz; at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
 | Full-size place and route | at 0c9c7f7 (run record Place and route 24, with a placement picture that outlines the floorplan's regions): **seed 3, the committed seed, meets every clock and hold**, routes every net, keeps every clock on the global network (`check_clock_routes.py`) and passes the crossing check with 107 synchronizer instances and no error: clk_core 54.4 MHz, clk_sram 196.0, clk_tx 128.8, usb_clk 139.8, every RXC 162.2 or more; its bitstream packs (1,753,129 bytes). **Seeds 1, 2 and 4 had not finished routing**, so the second seed that sign-off asks is missing (known issue 2). Before, at eb2c258 (the RTL of c5b0b22, run record Place and route 23), seeds 1 and 4 met every check, seed 2 stopped in the placer's strict legalisation and seed 3 did not finish; 7a83917 closed on seeds 1 and 2 (run record Place and route 21) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
-| Full-length runs | at 0c9c7f7 `long_full` passes at **3.917 Gb/s** (ASIC form) and **3.919 Gb/s** (FPGA form) with 3.324 and 3.870 us counted, and `long_wrap` on the ASIC form with 5.224 us (clean clone, `runs/long-full.md`); `long_pacing` and the FPGA form of `long_wrap` were not run at 0c9c7f7; at 30f6229 all three pass on both forms (`make long` on a clean clone; c5b0b22 changed only the receive reset path after it): `long_full` at **3.921 Gb/s** (ASIC form) and **3.919 Gb/s** (FPGA form) against the 3.9 Gb/s check, every frame bit for bit, buckets, cap window (51,517 and 51,514 of 51,538 bytes) and the 10 us rule (3.666 and 3.320 us counted) (`runs/long-full.md`); `long_wrap` with 5.224 and 5.382 us counted (`runs/long-wrap.md`); `long_pacing` (`runs/long-pacing.md`). Before: 3.921 Gb/s (ASIC form, 2d21ee6 and ee66fef) and 3.922 Gb/s (FPGA form, a420564), and 3.869 Gb/s at cf17b8d with one continuation per port |
+| Full-length runs | at fcc7706 (`make long` on a copy of the tree, `runs/long-full.md`) `long_full` passes at **3.918 Gb/s** on the ASIC form with 4.136 us counted, `long_wrap` with 5.224 and 5.382 us and `long_pacing` pass on both forms; the FPGA form of `long_full` had not finished; none was run at a54ea63; at 0c9c7f7 `long_full` passes at **3.917 Gb/s** (ASIC form) and **3.919 Gb/s** (FPGA form) with 3.324 and 3.870 us counted, and `long_wrap` on the ASIC form with 5.224 us (clean clone, `runs/long-full.md`); `long_pacing` and the FPGA form of `long_wrap` were not run at 0c9c7f7; at 30f6229 all three pass on both forms (`make long` on a clean clone; c5b0b22 changed only the receive reset path after it): `long_full` at **3.921 Gb/s** (ASIC form) and **3.919 Gb/s** (FPGA form) against the 3.9 Gb/s check, every frame bit for bit, buckets, cap window (51,517 and 51,514 of 51,538 bytes) and the 10 us rule (3.666 and 3.320 us counted) (`runs/long-full.md`); `long_wrap` with 5.224 and 5.382 us counted (`runs/long-wrap.md`); `long_pacing` (`runs/long-pacing.md`). Before: 3.921 Gb/s (ASIC form, 2d21ee6 and ee66fef) and 3.922 Gb/s (FPGA form, a420564), and 3.869 Gb/s at cf17b8d with one continuation per port |
 | Netlist smoke test | passes under Verilator on the netlist of 30f6229 (smoke, 14 of 14 groups) and before on that of cf17b8d, with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
 
 ## Known issues
