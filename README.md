@@ -72,11 +72,13 @@ a first frame at the record that takes it past its budget, and takes RX_ER from 
 Dispatch scenarios, section First frames that never reach the wire), and a54ea63 keeps no first frame when a
 provisioning moves its session to another port (doc/design_review.rst, rows 41 and 42); later commits change
 documents and run records only. Scenario figures below were taken at fcc7706 unless a row names a54ea63; the
-change of a54ea63 acts only on a provisioning that moves a session. The last layout that finished is of 0c9c7f7,
+change of a54ea63 acts only on a provisioning that moves a session, and the CI set and the sets outside CI gave
+the same results there. The last layout that finished is of 0c9c7f7,
 the RTL before: it met every clock and hold on seed 3, with the clock route and crossing checks, and its
-bitstream packed, but seeds 1, 2 and 4 had not finished routing (run record Place and route 24). Place and route
-of fcc7706 on six seeds had not finished when this was written, and a54ea63 has not been placed, so sign-off of
-the current RTL is open (known issue 2). Figures of older rows that name an earlier commit were not
+bitstream packed, but seeds 1, 2 and 4 had not finished routing (run record Place and route 24). Of the six seeds
+of fcc7706, seed 3 (the committed seed) routed and misses clk_tx at 124.5 MHz, seed 6 routed and misses clk_core
+at 48.8 MHz, and the other four were still in router1 at the stop (run record Place and route 25). a54ea63 has not been placed, so sign-off of the current RTL is open, and no
+layout of fcc7706 meets every clock (known issue 2). Figures of older rows that name an earlier commit were not
 taken again at fcc7706 unless the row says so. Two targets are open: egress with one-record datagrams falls to
 3.894 Gb/s on the FPGA form when short requests reach all five ports at once, against the 3.9 Gb/s check (known
 issue 3), and the 10 us rule is missed behind four first frames of many records that their buckets do not hold
@@ -87,7 +89,7 @@ issue 3), and the 10 us rule is missed behind four first frames of many records 
 |---|---|
 | Top-level scenarios, ASIC form (Verilator, reference checker) | the 46 CI scenarios pass at fcc7706 (`make sim` on a copy of the tree, run record Dispatch scenarios): smoke, errors, gap, four_state, cap_all_ports, latency_full_load, the four pacing scenarios, the five domain resets, ecc, mdio, trace_capture, counters, hold_phase, replace_round_trip, cap_slot_refill, the six sequence carry and power-up ECC scenarios and eighteen of the nineteen dispatch scenarios; `first_order_bucket_discard_records_four` misses the 10 us rule (known issue 35) and runs outside CI; the 43 then in CI passed at 0c9c7f7; before, all 40 then in CI passed at 488a1f7 and c11eb4f (`.ci/run`), and the first 22 at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
 | Top-level scenarios, FPGA form with the SRAM and PLL models | the 31 CI scenarios pass at fcc7706 (`make sim` on a copy of the tree): smoke, errors, reset_core, reset_sram, reset_tx, ecc, mdio, trace_capture, the six sequence carry and power-up ECC scenarios and seventeen of the nineteen dispatch scenarios; `egress_small_requests_together` misses its throughput check on this form (3.894 Gb/s, known issue 3) and `first_order_bucket_discard_records_four` the 10 us rule (known issue 35), and both run outside CI; the 28 then in CI passed at 0c9c7f7; before, all 26 then in CI passed at 488a1f7 and c11eb4f, and the first seven at 111ecb5, d88116e, 77defc3, 353fd73, 6d3b1ed and c385a96 |
-| Scenarios outside CI | at fcc7706 (`make sim-dispatch sim-reset sim-lead sim-closure sim-burst sim-host` on a copy of the tree, run record Dispatch scenarios): every scenario passes on both forms except `egress_small_requests_together` and the phase sweep of `hold_phase` and `hold_phase_full` on the FPGA form, 47 of 49 and 137 of 145 steps, as at 0c9c7f7, ee66fef and 30f6229 (known issue 28), and `first_order_bucket_discard_records_four` on both forms (known issue 35); longest counted waits `latency_count_end`, `latency_logger_phase` and `latency_logger_idle` 5.557, 5.708 and 5.612 us (ASIC form) and 6.017, 6.016 and 5.936 us (FPGA form); `first_burst` 1.933 and 2.097 us, `first_burst_ports` 1.956 and 2.120 us, `first_burst_refill` 1.572 and 1.576 us, `trace_wrap` 2.516 and 2.696 us, the five domain resets 4.516 to 5.762 us |
+| Scenarios outside CI | at fcc7706 and again at a54ea63, with the same results and figures (`make sim-dispatch sim-reset sim-lead sim-closure sim-burst sim-host` on a copy of the tree, run record Dispatch scenarios): every scenario passes on both forms except `egress_small_requests_together` and the phase sweep of `hold_phase` and `hold_phase_full` on the FPGA form, 47 of 49 and 137 of 145 steps, as at 0c9c7f7, ee66fef and 30f6229 (known issue 28), and `first_order_bucket_discard_records_four` on both forms (known issue 35); longest counted waits `latency_count_end`, `latency_logger_phase` and `latency_logger_idle` 5.557, 5.708 and 5.612 us (ASIC form) and 6.017, 6.016 and 5.936 us (FPGA form); `first_burst` 1.933 and 2.097 us, `first_burst_ports` 1.956 and 2.120 us, `first_burst_refill` 1.572 and 1.576 us, `trace_wrap` 2.516 and 2.696 us, the five domain resets 4.516 to 5.762 us |
 | Dispatch scenarios (`sim-dispatch`; in CI on both forms except `egress_small_requests_together` on the FPGA form and `first_order_bucket_discard_records_four`) | at fcc7706 (run record Dispatch scenarios, section First frames that never reach the wire), ASIC and FPGA form: `first_order_withdraw_handed` (A and C, and in half the trials D, replaced between their hand-offs and cap grants, 32 trials stepped 8 ns) 5.596 and 5.920 us counted (at c788964 11.996 and 12.320 us, misses), `first_order_bucket_discard` (three frames that their buckets do not hold ahead of B) 1.972 and 2.136 us (11.508 and 12.216 us), `first_order_bucket_discard_records` (the same with ten records a frame) 9.828 and 9.896 us (11.268 and 11.736 us), `first_order_bucket_discard_records_four` (four such frames) **12.444 and 12.528 us for a short and 16.044 and 16.288 us for a full-size first datagram, misses** (known issue 35), `first_order_discard_late` and `first_order_discard_late_two` 5.596 and 5.920 us, `first_order_discard` 5.596 and 5.920 us, `first_order_replace_chain` 4.913 and 5.237 us, `first_slot_third_phase` 8.540 and 9.152 us, `latency_full_pair` 5.596 and 5.920 us, `latency_full_ports` 5.653 and 5.961 us, `latency_hold_expiry` 3.640 and 3.860 us, the four order scenarios, `egress_small` 3.999 Gb/s on both forms, `egress_small_requests` 3.940 and 3.965 Gb/s, and `egress_small_requests_together` 3.953 Gb/s in the chip form and 3.894 Gb/s on the FPGA form, a miss of its 3.9 Gb/s check (known issue 3); `first_burst`, `first_burst_ports` and `first_burst_refill` pass on both forms and `latency_full_load` on the ASIC form (3.970 Gb/s) |
 | Every frame bit for bit, session buckets, cap window, one start per TX cycle, 10 us rule, hold rule | checked by the reference checker in each of those runs; the cap's round trip by `tb/cap_check.sv` and the bank arbiter's wait bound by a bound check in every scenario |
 | Four-state run (Icarus, FPGA form, four_state) | no unknown control output after reset, 0 errors, in CI at c5b0b22 |
@@ -95,44 +97,47 @@ issue 3), and the 10 us rule is missed behind four first frames of many records 
 | Unit testbenches | port (at fcc7706 the receive bench's cases with RX_ER on a preamble byte and on the SFD, which fail on c788964, pass in Icarus and Verilator, and the new planted fault `preamble_error` is caught; the full `tb/unit/port/run.sh` reported three failures, the Icarus run of `tb_port_tx` stopped by its 900 s limit on the loaded machine, which passed alone in 717 s, and the two cap rows of known issue 31; `tb/unit/port/run.sh`, with the hold lead check's bound corrected to 83.987 ns, and `tb/unit/port/equal.sh`, which compares `port_tx` with its text at an earlier commit under random inputs), history (`ci` mode in CI, and the full run with the case `ecc-written` on the branch of 731db03), session engine (at a54ea63 35 of 36 cases pass in Verilator and Icarus, with the cases `moveport` and `movedrop`, which fail on fcc7706, and the new fault row `move_kept` is caught, as are the rows on the rewritten keep line; at fcc7706 33 of 34 cases passed and all 51 planted faults then in the table were caught, with the new case `keephanded` for first frames kept after their hand-offs and `replace` and `orderflight` checking cancels of handed continuations; `keptdrop` fails in both, a listed miss (known issue 34); at 0c9c7f7 32 of 33 passed; before, 28 cases passed in Verilator and Icarus with the RTL of 30f6229, and all 44 planted faults then in the table are caught, 43 of them at 30f6229 and `stale_turn_kept` once the case `staleturn` looked at the third first frame, which with two turns is the one that waits for a stale frame's turn; the random case `turnstress`, which checks the two turns, the order of first-frame hand-offs and the order after TX resets against a model kept from the jobs, passes with the 28 in Verilator and alone in Icarus with the RTL of c5b0b22, and catches the fault `relist_dropped`, the 45th; 2da9d10 added a check of the due rule at every continuation job, before which the fault `due_ignored` was not caught), port TX with cases for the hold clock and the order of a port's two continuations (passing in Verilator and Icarus on the branch of f29cafa), reader (at fcc7706 the reader bench passes 70 of 70 runs with the budget cut in its model, and its planted faults `cut_ignored`, `cut_short` and `cut_counted` are caught; `reader_equal.sh` was not run) and crossbar (with `tb/unit/reader/equal.sh`, which compares `tx_crossbar` with its text at an earlier commit in the same way, and `tb/unit/reader/reader_equal.sh`, which runs `range_reader` beside its text at an earlier commit under the reader testbench), header writer (`make unit-header`; at fcc7706 it passes in Icarus and Verilator seeds 1 to 5 with cut results drawn, and `cut_written` and `cut_unmarked` are caught), time base (`make unit-timebase`, every Gray value of the TX copy and a planted fault, in CI), platform (`make unit-platform`, in CI since c385a96: the crossing FIFO, clock gate, clock and reset, host unit, counter bank and device model benches pass on both forms and all 22 planted faults are caught at 8c18a5f, the clock gate bench in Icarus and in Verilator; before it the script ran in no target and two of its faults no longer matched the FIFO's text), DP16KD model; each passed its regression and caught its planted faults on its branch, and the reader and crossbar run passed at 7494f8c on its branch and at 41b552b and a69fc52 on their branches |
 | Protocol models | `make model` passes both Murphi models and their broken-rule runs at 5e1f0b4; they do not cover the registered arbiters, the logger's bursts or the split SRAM domain (known issue 12) |
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at c5b0b22); budgets in doc/interface.rst, section I/O timing |
-| Synthesis and packing | 64,974 TRELLIS_COMB (77%), 40,678 TRELLIS_FF, 159 DP16KD and 704 TRELLIS_RAMW at 0c9c7f7 (run record Place and route 24, `make pack` in CI), and 64,800 TRELLIS_COMB, 40,535 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 30f6229, and 64,720 and 40,547 at c5b0b22 (`make pack` in CI), against 64,167 and 40,475 at 7a83917 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
+| Synthesis and packing | 65,434 TRELLIS_COMB (78%), 40,687 TRELLIS_FF, 159 DP16KD and 704 TRELLIS_RAMW at fcc7706 (run record Place and route 25, `make pack` in CI), 64,974 and 40,678 at 0c9c7f7, and 64,800 TRELLIS_COMB, 40,535 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 30f6229, and 64,720 and 40,547 at c5b0b22 (`make pack` in CI), against 64,167 and 40,475 at 7a83917 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at c5b0b22; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at c5b0b22, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
 | CI | `.ci/run` passed at a54ea63 in 1,493 s and at 9f4c4fb (the RTL of fcc7706 with its scenarios) in 1,917 s on a clean clone with an empty HOME, on a machine that also ran place and route on six seeds and the full-length runs, so past the 20 minutes aimed at; at dfd59f0 in 615 s and at 0c9c7f7 in 697 s; before, at c11eb4f in 636 s and at 488a1f7 in 602 s (with `first_slot_third_phase`), at 15203db in 799 s, at c5b0b22 in 769 s and at 30f6229 in 986 s on a clean clone with an empty HOME, on a machine that also ran place and route and the full-length runs, at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. At 9a33249 it passed in 584 s; later commits change records and documents only |
 | Units out of context (goal a third above the clock) | at fcc7706 the session engine 72.24 and 67.78 MHz and the range reader 102.00 and 102.29 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at 0c9c7f7 the session engine 71.87 and 71.52 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`, 11,026 TRELLIS_COMB placed); at 30f6229 67.97 and 69.46 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at ee66fef 69.26 and 69.05 MHz; at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
-| Full-size place and route | at 0c9c7f7 (run record Place and route 24, with a placement picture that outlines the floorplan's regions): **seed 3, the committed seed, meets every clock and hold**, routes every net, keeps every clock on the global network (`check_clock_routes.py`) and passes the crossing check with 107 synchronizer instances and no error: clk_core 54.4 MHz, clk_sram 196.0, clk_tx 128.8, usb_clk 139.8, every RXC 162.2 or more; its bitstream packs (1,753,129 bytes). **Seeds 1, 2 and 4 had not finished routing**, so the second seed that sign-off asks is missing (known issue 2). Before, at eb2c258 (the RTL of c5b0b22, run record Place and route 23), seeds 1 and 4 met every check, seed 2 stopped in the placer's strict legalisation and seed 3 did not finish; 7a83917 closed on seeds 1 and 2 (run record Place and route 21) |
+| Full-size place and route | at fcc7706 (run record Place and route 25, six seeds): **seed 3, the committed seed, misses clk_tx, 124.5 MHz against 125** (clk_core 52.8 MHz, clk_sram 190.0, usb_clk 122.9, every RXC 166.5 or more), and **seed 6 misses clk_core, 48.8 MHz against 50**, on range reader 3's record length into its result count (clk_sram 189.8 MHz, clk_tx 128.0, usb_clk 133.9, every RXC 170.6 or more); both meet hold, keep every clock on the global network and pass the crossing check with 107 synchronizer instances and no error; **seeds 1, 2, 4 and 5 had not finished routing** at the stop; no bitstream was packed. At 0c9c7f7 (run record Place and route 24, with a placement picture that outlines the floorplan's regions) seed 3 met every clock and hold with clk_core 54.4 MHz, clk_sram 196.0, clk_tx 128.8, usb_clk 139.8, every RXC 162.2 or more, the clock route and crossing checks and a packed bitstream (1,753,129 bytes), and seeds 1, 2 and 4 had not finished. Before, at eb2c258 (the RTL of c5b0b22, run record Place and route 23), seeds 1 and 4 met every check; 7a83917 closed on seeds 1 and 2 (run record Place and route 21) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
 | Full-length runs | at fcc7706 (`make long` on a copy of the tree, `runs/long-full.md`) `long_full` passes at **3.918 Gb/s** on the ASIC form with 4.136 us counted, `long_wrap` with 5.224 and 5.382 us and `long_pacing` pass on both forms; the FPGA form of `long_full` had not finished; none was run at a54ea63; at 0c9c7f7 `long_full` passes at **3.917 Gb/s** (ASIC form) and **3.919 Gb/s** (FPGA form) with 3.324 and 3.870 us counted, and `long_wrap` on the ASIC form with 5.224 us (clean clone, `runs/long-full.md`); `long_pacing` and the FPGA form of `long_wrap` were not run at 0c9c7f7; at 30f6229 all three pass on both forms (`make long` on a clean clone; c5b0b22 changed only the receive reset path after it): `long_full` at **3.921 Gb/s** (ASIC form) and **3.919 Gb/s** (FPGA form) against the 3.9 Gb/s check, every frame bit for bit, buckets, cap window (51,517 and 51,514 of 51,538 bytes) and the 10 us rule (3.666 and 3.320 us counted) (`runs/long-full.md`); `long_wrap` with 5.224 and 5.382 us counted (`runs/long-wrap.md`); `long_pacing` (`runs/long-pacing.md`). Before: 3.921 Gb/s (ASIC form, 2d21ee6 and ee66fef) and 3.922 Gb/s (FPGA form, a420564), and 3.869 Gb/s at cf17b8d with one continuation per port |
 | Netlist smoke test | passes under Verilator on the netlist of 30f6229 (smoke, 14 of 14 groups) and before on that of cf17b8d, with the output registers that synthesis marks for I/O cells simulated as I/O cells (`runs/netlist-smoke.md`) |
 
 ## Known issues
 
-1. **Area.** The design places 64,974 TRELLIS_COMB at 0c9c7f7, 77% of the device and 25% above the requirements'
-   estimate of 51,900 LUTs, with 40,678 flip-flops, 159 DP16KD and 704 TRELLIS_RAMW (run record Place and route
-   24). It was 64,720 at c5b0b22, 64,167 at 7a83917, 64,067 at 2d21ee6 and 61,196 at c385a96. The kept first
+1. **Area.** The design places 65,434 TRELLIS_COMB at fcc7706, 78% of the device and 26% above the requirements'
+   estimate of 51,900 LUTs, with 40,687 flip-flops, 159 DP16KD and 704 TRELLIS_RAMW (run record Place and route
+   25). It was 64,974 at 0c9c7f7, 64,720 at c5b0b22, 64,167 at 7a83917, 64,067 at 2d21ee6 and 61,196 at c385a96. The kept first
    frames, the first-frame dispatches per port, the list lengths and the released reader added about 200 to the
    session engine (`runs/ooc-session.md`), the two first-frame turns and the free-slot rule about 670, the fourth
    TX slot of each port, the second continuation and the hold clock about 2,300 (`runs/ooc-egress.md`), and the
    first-frame lists about 400. At b3897b2 the eight range readers took 13,421 LUT4 and 1,875 carry cells and the
    five client ports 10,250 LUT4. Block RAMs are 159 against 144.
-2. **Timing margins, and the second seed (sign-off open at 0c9c7f7).** At 0c9c7f7 (run record Place and route 24)
-   seed 3, now the committed seed, meets every clock and hold, every clock is on the global network and the
-   crossing check passes with 107 synchronizer instances, and its bitstream packs; the commands of `make pnr` and
-   `make bit` were run by hand on its outputs. Seeds 1, 2 and 4 were still in router1 after about 13,200 s, with
-   9,967 to 35,629 overused wires, so the requirements' second seed is missing and `make pnr-seeds` had not
-   reported. The margins are thin: clk_core 8.1% (range reader 0's record length into its result count, 14.97 ns
-   of routing) and clk_tx 3.0% (the egress cap's choice into its level); the RXCs, clk_sram and usb_clk have the
-   third asked of a unit out of context. The largest crossing delay is port 0's receive crossing FIFO, 6.24 ns
-   against 8.00. At eb2c258 (the RTL of c5b0b22, run record Place and route 23) seeds 1 and 4 met every check with
-   clk_core 14% and 21% and clk_tx 10% and 7%, seed 2 stopped in the static placer's strict legalisation and seed
-   3 did not finish routing. Router1 takes 2.5 to 3 hours a seed on these netlists, against about one hour at
-   30f6229, on placements with 4% to 10% more wirelength. Placements put range readers and the session engine
-   over wide spans of the die, because the floorplan has regions only for the ports, the crossbar, the cap and the
-   SRAM side; boxes for the readers (81e55db) raised nextpnr's estimates but slowed router1 past 7,300 s on every
-   seed and were taken out. The TX hand-off valid still takes `tx_up` without a register, although the command
-   crossing ignores a write while its write side is in reset. Out of context at 0c9c7f7 the session engine
-   reaches 71.87 and 71.52 MHz on seeds 1 and 2 against its goal of 66.7, and at 2d21ee6 the five ports' TX side
-   with the cap 134.52 MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh block`), limited by `port_tx`'s
-   slot-state logic (run records Place and route 15 to 24 give the history of these figures).
+2. **Timing and sign-off (open at a54ea63).** Place and route of fcc7706 ran on six seeds (run record Place and
+   route 25). Seed 6 routed, after 11,872 s of router1, and misses clk_core: **48.8 MHz against 50**, on range
+   reader 3's record length into its result count (3.47 ns of logic and 17.04 ns of routing), the path that held
+   0c9c7f7's seed 3 to 54.4 MHz. Every other clock and hold meets its target on seed 6 (clk_sram 189.8 MHz, clk_tx
+   128.0, usb_clk 133.9, every RXC 170.6 or more), every clock is on the global network and the crossing check
+   passes with 107 synchronizer instances. Seed 3, the committed seed, routed after 14,949 s and misses clk_tx by
+   0.03 ns: **124.5 MHz against 125**, on the egress cap's choice into its grant flag's enable (2.38 ns of logic and
+   5.66 ns of routing, the cap path that left 3.0% at 0c9c7f7), with clk_core 52.8 MHz, hold met, global clocks
+   and 107 crossings without error. Seeds 1, 2, 4 and 5 were still in router1 at the stop, after about 15,200 s,
+   with about 3,100, 42,000, 17,000 and 40,000 overused wires. So no layout of fcc7706 meets every clock, and
+   a54ea63, whose RTL differs from it in the provisioning rule alone, has not been placed. The last layout that met
+   every clock and hold is seed 3 of 0c9c7f7 (run record Place and route 24), whose other seeds had not finished
+   either. The reader path's logic is 3.4 to 3.5 ns on both netlists and its routing 15 to 17 ns, because each
+   reader's cells are placed over a wide span of the die; the floorplan has regions only for the ports, the
+   crossbar, the cap and the SRAM side, and boxes for the readers (81e55db) slowed router1 past 7,300 s on every
+   seed and were taken out. Router1 takes 3 to 4 hours a seed on these netlists. At eb2c258 (the RTL of c5b0b22,
+   run record Place and route 23) seeds 1 and 4 met every check with clk_core 14% and 21% and clk_tx 10% and 7%.
+   The TX hand-off valid still takes `tx_up` without a register, although the command crossing ignores a write
+   while its write side is in reset. Out of context at fcc7706 the session engine reaches 72.24 and 67.78 MHz and
+   the range reader 102.00 and 102.29 MHz against 66.7, and at 2d21ee6 the five ports' TX side with the cap 134.52
+   MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh block`), limited by `port_tx`'s slot-state logic (run
+   records Place and route 15 to 25 give the history of these figures).
 3. **Egress at the cap (target not met on the FPGA form when short requests reach every port at once).** At
    0c9c7f7 datagrams of one 8-byte record reach 3.999 Gb/s on both forms (`egress_small`), 3.940 and 3.965 Gb/s
    with one short request per port every 5 us, the ports 1 us apart (`egress_small_requests`), and 3.953 Gb/s in

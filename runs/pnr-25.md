@@ -28,3 +28,68 @@ Overused wires in router1, from the routers' progress lines:
 
 Seed 3 of 0c9c7f7 had 11,154 overused wires at 7,520 s and finished at 9,924 s; these seeds lag it by about
 3,000 s of wall time, in part from the shared machine.
+
+Seeds 6 and 3 routed, after 11,872 s and 14,949 s of router1, and each misses one clock.
+
+Seed 3, the committed seed, misses clk_tx by 0.03 ns (`ERROR: Max frequency for clock '$glbnet$clk_tx': 124.46 MHz
+(FAIL at 125.00 MHz)`), on the egress cap's choice into the enable of its grant flag (15 cells, 2.38 ns of logic and
+5.66 ns of routing), the path that kept 3.0% at 0c9c7f7. Its clk_core reaches 52.8 MHz on range reader 3's record
+length path (3.24 ns of logic, 15.69 ns of routing), clk_sram 190.0, usb_clk 122.9 and every RXC 166.5 MHz or more,
+with no hold violation; the clock route check finds the 12 DCCA nets on the global network only and the crossing
+check 107 synchronizer instances and no error.
+
+Seed 6 routed first. nextpnr failed it on clk_core (`ERROR: Max frequency for clock
+'$glbnet$clk_core': 48.76 MHz (FAIL at 50.00 MHz)`), so its target failed in make and no bitstream was packed.
+`scripts/pnr_summary.py`, `scripts/check_clock_routes.py` and `scripts/check_crossings.py` were run by hand on
+its outputs:
+
+```
+| clk_core | 50.0 | 48.8 (missed) |
+| clk_sram | 150.0 | 189.8 |
+| clk_tx | 125.0 | 128.0 |
+| usb_clk | 60.0 | 133.9 |
+| rgmii_rxc[0] | 125.0 | 170.6 |
+| hold | | none |
+check_clock_routes.py: 12 DCCA nets on the global network only
+crossings: 107 synchronizer instances, 0 errors
+```
+
+| clock | target (MHz) | fcc7706 seed 3 | fcc7706 seed 6 | 0c9c7f7 seed 3 |
+|---|---|---|---|---|
+| clk_core | 50.0 | 52.8 | **48.8** | 54.4 |
+| clk_sram | 150.0 | 190.0 | 189.8 | 196.0 |
+| clk_tx | 125.0 | **124.5** | 128.0 | 128.8 |
+| usb_clk | 60.0 | 122.9 | 133.9 | 139.8 |
+| lowest RXC | 125.0 | 166.5 | 170.6 | 162.2 |
+| hold | | none | none | none |
+| router1 | | 14,949 s | 11,872 s | 9,924 s |
+
+The worst clk_core path is range reader 3's record length (`length_low`) through the step end, `record_is_last`,
+`record_next` and the take decision into `parse_done`'s enable and `result_count`, with 3.47 ns of logic and
+17.04 ns of routing, the path of 0c9c7f7's seed 3 (3.42 and 14.97 ns) on another reader. The budget cut adds the
+cut's priority ahead of the parser step on those registers, which leaves the logic within 0.05 ns; the 2 ns more of
+routing come from the reader's placement. In the placement picture the readers' cells (blue) cover most of the
+lower half of the die.
+
+## Placement picture
+
+`placement-pnr25.png` is seed 6 (`scripts/placement_png.py`, with the floorplan's regions outlined and the range
+readers' share in blue).
+
+![placement of seed 6](placement-pnr25.png)
+
+## Not finished
+
+Seeds 1, 2, 4 and 5 were still in router1 at the stop, after about 15,200 s, with 3,125, 41,980, 16,956 and
+39,946 overused wires; seed 1 had stayed between 2,500 and 3,100 for its last 600 s. `make pnr-seeds` did not
+report, and no bitstream was packed, because no seed met every clock. The router's logs give no location of the
+overuse, so where the congestion lies was not found.
+
+## Not met
+
+No seed of fcc7706 meets every clock, so sign-off of fcc7706 is missing, and a54ea63 (the provisioning rule) was
+not placed. The two misses are of 0.5 ns and 0.03 ns, on the two paths that were already the thinnest at 0c9c7f7,
+and both are routing: the reader's parse path spans its reader's cells over half the die, and the cap's choice
+runs into its grant registers across the TX region. What was not tried: registers in the reader's record count path
+(the count and `parse_done` from a registered take), the reader's cells kept within a region of their own without
+the boxes that slowed router1 at 81e55db, and more seeds.

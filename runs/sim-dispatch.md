@@ -294,3 +294,7 @@ request comes later), so three pass and four fail (README known issue 35). The c
 sim-dispatch sim-reset sim-lead sim-closure sim-burst sim-host` fails only where it failed at 0c9c7f7:
 `egress_small_requests_together` on the FPGA form (3.894 Gb/s, the ASIC form 3.953 Gb/s) and the phase sweep of
 `hold_phase` and `hold_phase_full` on the FPGA form (47 of 49 and 137 of 145 steps).
+
+At a54ea63, which keeps no first frame when a provisioning moves its session, `.ci/run` passed on a clean clone and
+the sets outside CI gave the same results and figures as at fcc7706, `trace_wrap` 2.516 and 2.696 us included, with
+`first_order_bucket_discard_records_four` failing on both forms (16.044 and 16.288 us) as listed.
