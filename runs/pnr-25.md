@@ -80,8 +80,9 @@ readers' share in blue).
 
 ## Not finished
 
-Seeds 1, 2, 4 and 5 were still in router1 at the stop, after about 15,200 s, with 3,125, 41,980, 16,956 and
-39,946 overused wires; seed 1 had stayed between 2,500 and 3,100 for its last 600 s. `make pnr-seeds` did not
+Seeds 2, 4 and 5 were stopped by hand at about 15,300 s of router1, with 41,980, 16,956 and 39,946 overused
+wires, to free the machine for CI, and seed 1 was still in router1 at the stop, with about 3,100 overused wires,
+where it had stayed between 2,500 and 3,100 for 600 s. `make pnr-seeds` did not
 report, and no bitstream was packed, because no seed met every clock. The router's logs give no location of the
 overuse, so where the congestion lies was not found.
 
