@@ -139,7 +139,8 @@ issue 3), and the 10 us rule is missed behind four first frames of many records 
    the range reader 102.00 and 102.29 MHz against 66.7, and at 2d21ee6 the five ports' TX side with the cap 134.52
    MHz on seed 1 against 166.7 (`tb/unit/port/timing.sh block`), limited by `port_tx`'s slot-state logic (run
    records Place and route 15 to 25 give the history of these figures).
-3. **Egress at the cap (target not met on the FPGA form when short requests reach every port at once).** At
+3. **Egress at the cap (target not met on the FPGA form when short requests reach every port at once).** The
+   figures below are those of fcc7706 and a54ea63 as well, whose changes did not take this case up. At
    0c9c7f7 datagrams of one 8-byte record reach 3.999 Gb/s on both forms (`egress_small`), 3.940 and 3.965 Gb/s
    with one short request per port every 5 us, the ports 1 us apart (`egress_small_requests`), and 3.953 Gb/s in
    the chip form but **3.894 Gb/s on the FPGA form** against the 3.9 Gb/s check when the five ports' short requests
