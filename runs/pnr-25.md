@@ -80,16 +80,19 @@ readers' share in blue).
 
 ## Not finished
 
-Seeds 2, 4 and 5 were stopped by hand at about 15,300 s of router1, with 41,980, 16,956 and 39,946 overused
-wires, to free the machine for CI, and seed 1 was still in router1 at the stop, with about 3,100 overused wires,
-where it had stayed between 2,500 and 3,100 for 600 s. `make pnr-seeds` did not
-report, and no bitstream was packed, because no seed met every clock. The router's logs give no location of the
+Seed 1 routed last, after 16,484 s of router1, and meets every clock and hold: clk_core 52.5 MHz, clk_sram 200.2,
+clk_tx 127.8, usb_clk 115.9 and every RXC 161.2 MHz or more (`scripts/pnr_summary.py`). The clock route check finds
+the 12 DCCA nets on the global network only, the crossing check 107 synchronizer instances and no error, and
+`ecppack --compress` packs it into 1,751,025 bytes; these are the commands of `make pnr` and `make bit`, run by
+hand. It is now the committed seed (`fpga/seed`). Seeds 2, 4 and 5 were stopped by hand at about 15,300 s of
+router1, with 41,980, 16,956 and 39,946 overused wires, to free the machine for CI. `make pnr-seeds` did not
+report. The router's logs give no location of the
 overuse, so where the congestion lies was not found.
 
 ## Not met
 
-No seed of fcc7706 meets every clock, so sign-off of fcc7706 is missing, and a54ea63 (the provisioning rule) was
-not placed. The two misses are of 0.5 ns and 0.03 ns, on the two paths that were already the thinnest at 0c9c7f7,
+One seed of fcc7706 meets every clock, so the second seed of the sign-off is missing, and a54ea63 (the
+provisioning rule) was not placed. The two misses are of 0.5 ns and 0.03 ns, on the two paths that were already the thinnest at 0c9c7f7,
 and both are routing: the reader's parse path spans its reader's cells over half the die, and the cap's choice
 runs into its grant registers across the TX region. What was not tried: registers in the reader's record count path
 (the count and `parse_done` from a registered take), the reader's cells kept within a region of their own without
