@@ -100,7 +100,7 @@ issue 3), and the 10 us rule is missed behind four first frames of many records 
 | Pins and I/O cells | all 209 port bits in the planned banks with their I/O standards (`make pins`); every RGMII, bridge and MDIO pin path registered in its I/O cell except the 7 clock inputs (`make pack`, in CI at c5b0b22); budgets in doc/interface.rst, section I/O timing |
 | Synthesis and packing | 65,434 TRELLIS_COMB (78%), 40,687 TRELLIS_FF, 159 DP16KD and 704 TRELLIS_RAMW at fcc7706 (run record Place and route 25, `make pack` in CI), 64,974 and 40,678 at 0c9c7f7, and 64,800 TRELLIS_COMB, 40,535 TRELLIS_FF, 159 DP16KD, 704 TRELLIS_RAMW at 30f6229, and 64,720 and 40,547 at c5b0b22 (`make pack` in CI), against 64,167 and 40,475 at 7a83917 and 61,196 and 39,454 at c385a96; the clock gates are enables with the same clock nets as before (1728e6b) |
 | Planted faults | the four rows of `tests/mutations.tsv` in CI are caught at c5b0b22; rows 6 to 10, judged by the port benches in `make mutant-unit` outside CI (rows 6 to 8 one for each fixed departure, rows 9 and 10 drawn on `port_tx` after the hold clock), are all caught at c5b0b22, with the hold lead check judged since 7d081c2 (`runs/port-hold-lead.md`) |
-| CI | `.ci/run` passed at a54ea63 in 1,493 s and at 9f4c4fb (the RTL of fcc7706 with its scenarios) in 1,917 s on a clean clone with an empty HOME, on a machine that also ran place and route on six seeds and the full-length runs, so past the 20 minutes aimed at; at dfd59f0 in 615 s and at 0c9c7f7 in 697 s; before, at c11eb4f in 636 s and at 488a1f7 in 602 s (with `first_slot_third_phase`), at 15203db in 799 s, at c5b0b22 in 769 s and at 30f6229 in 986 s on a clean clone with an empty HOME, on a machine that also ran place and route and the full-length runs, at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. At 9a33249 it passed in 584 s; later commits change records and documents only |
+| CI | `.ci/run` passed at 332cfb5 (documents only since a54ea63) in 1,243 s, at a54ea63 in 1,493 s and at 9f4c4fb (the RTL of fcc7706 with its scenarios) in 1,917 s on a clean clone with an empty HOME, on a machine that also ran place and route on six seeds and the full-length runs, so past the 20 minutes aimed at; at dfd59f0 in 615 s and at 0c9c7f7 in 697 s; before, at c11eb4f in 636 s and at 488a1f7 in 602 s (with `first_slot_third_phase`), at 15203db in 799 s, at c5b0b22 in 769 s and at 30f6229 in 986 s on a clean clone with an empty HOME, on a machine that also ran place and route and the full-length runs, at ee66fef in 780 s, at b93cf8d in 639 s and at 2d21ee6 in 799 s on a clean clone with an empty HOME, and before them at c385a96, 6d3b1ed, 353fd73, 77defc3 and d88116e in 13 to 20 minutes each; it starts by checking for 5 GB free under /tmp, since a full disk had failed an earlier run. At 9a33249 it passed in 584 s; later commits change records and documents only |
 | Units out of context (goal a third above the clock) | at fcc7706 the session engine 72.24 and 67.78 MHz and the range reader 102.00 and 102.29 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at 0c9c7f7 the session engine 71.87 and 71.52 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`, 11,026 TRELLIS_COMB placed); at 30f6229 67.97 and 69.46 MHz on seeds 1 and 2 against 66.7 (`runs/ooc-session.md`); at ee66fef 69.26 and 69.05 MHz; at 2d21ee6 the session engine 69.49 and 66.17 MHz, and the five ports' TX side with the cap 134.52 MHz on seed 1 against 166.7 (known issue 2; at f43ed0a 68.32, 69.91 and 136.52 MHz, `runs/ooc-egress.md`); before those changes: history unit 79.9 and 80.4 MHz (`runs/ooc-bank-arbiter.md`); SRAM domain 212 to 219 MHz (`runs/ooc-sram.md`); one port's receive side 218 to 240 MHz; five ports' TX side with the cap **153.3 and 154.9 MHz** against 166.7 (395a239, `runs/ooc-tx.md`), and 131.72 and 154.37 MHz on one seed with and without the cap's flat choice, both limited by a port's TX event FIFO (74fcd68, run record Place and route 17); the egress cap alone 209.34 and 209.64 MHz at 74fcd68 against 192.38 and 189.54 before; range reader 104.30 and 101.99 MHz at a69fc52 against 90.26 and 95.53 at 41b552b, with no worst path through the record parser any more (run record Range reader routing demand, section Record parser from registers); crossbar 94.4 and 89.6, header writer 101.7 and 101.6 MHz (eb3fba4); session engine 69.9 and 69.9, pacer 85.5 and 82.3 MHz (`runs/ooc-session.md`) |
 | Full-size place and route | at fcc7706 (run record Place and route 25, six seeds): **seed 1, now the committed seed, meets every clock and hold** (clk_core 52.5 MHz, clk_sram 200.2, clk_tx 127.8, usb_clk 115.9, every RXC 161.2 or more), keeps every clock on the global network, passes the crossing check with 107 synchronizer instances and no error, and its bitstream packs (1,751,025 bytes); **seed 3 misses clk_tx, 124.5 MHz against 125** (clk_core 52.8 MHz, clk_sram 190.0, usb_clk 122.9, every RXC 166.5 or more), and **seed 6 misses clk_core, 48.8 MHz against 50**, on range reader 3's record length into its result count (clk_sram 189.8 MHz, clk_tx 128.0, usb_clk 133.9, every RXC 170.6 or more); both meet hold, keep every clock on the global network and pass the crossing check with 107 synchronizer instances and no error; **seeds 2, 4 and 5 did not finish routing** (stopped by hand after about 15,300 s of router1), so the second seed that sign-off asks is missing. At 0c9c7f7 (run record Place and route 24, with a placement picture that outlines the floorplan's regions) seed 3 met every clock and hold with clk_core 54.4 MHz, clk_sram 196.0, clk_tx 128.8, usb_clk 139.8, every RXC 162.2 or more, the clock route and crossing checks and a packed bitstream (1,753,129 bytes), and seeds 1, 2 and 4 had not finished. Before, at eb2c258 (the RTL of c5b0b22, run record Place and route 23), seeds 1 and 4 met every check; 7a83917 closed on seeds 1 and 2 (run record Place and route 21) |
 | Line coverage | 95.8% of the RTL's lines (3,910 of 4,083) with every one of 30 runs passing the checker (15 CI scenarios on both forms, 3e06a78, `scripts/coverage.sh --require 90`); `mdio_master.sv` (54.9%) and `trace_capture.sv` (56.0%) are exercised by the host scenarios, which this set leaves out |
