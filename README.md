@@ -73,10 +73,8 @@ Dispatch scenarios, section First frames that never reach the wire), and a54ea63
 provisioning moves its session to another port (doc/design_review.rst, rows 41 and 42); later commits change
 documents and run records only. Scenario figures below were taken at fcc7706 unless a row names a54ea63; the
 change of a54ea63 acts only on a provisioning that moves a session, and the CI set and the sets outside CI gave
-the same results there. The last layout that finished is of 0c9c7f7,
-the RTL before: it met every clock and hold on seed 3, with the clock route and crossing checks, and its
-bitstream packed, but seeds 1, 2 and 4 had not finished routing (run record Place and route 24). Of the six seeds
-of fcc7706, seed 1, now the committed seed, meets every clock and hold with the clock route and crossing checks,
+the same results there. Before, 0c9c7f7 met every clock and hold on seed 3 alone (run record Place and route
+24). Of the six seeds of fcc7706, seed 1, now the committed seed, meets every clock and hold with the clock route and crossing checks,
 and its bitstream packs; seed 3 misses clk_tx at 124.5 MHz, seed 6 misses clk_core at 48.8 MHz, and seeds 2, 4
 and 5 did not finish routing (run record Place and route 25). So the second seed that sign-off asks is missing for
 fcc7706, and a54ea63 has not been placed, so sign-off of the current RTL is open (known issue 2). Figures of older rows that name an earlier commit were not
